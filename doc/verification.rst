@@ -50,8 +50,12 @@ Directive                                               Meaning
 ``trace TRAIN``                                         the trace is armed before that train and
                                                         read back after it
 ``phase LINK TRAIN SLOT BITS``                          from that slot on, the link's serial stream
-                                                        is delayed by ``BITS`` more bit times, 1 to
-                                                        9, until the end of the run
+                                                        is delayed by ``BITS`` more bit times, 0 to
+                                                        10 in eighths (``5.5``, ``0.375``), until
+                                                        the end of the run
+``phase all TRAIN SLOT BITS``                           the same move of all 16 links at once
+``jitter PS``                                           peak-to-peak random jitter of every ASIC bit
+                                                        edge, uniform, 0 to 1,428 ps, default 0
 ``pattern_errors PPM``                                  random bit errors in the training answer of
                                                         every link, ``PPM`` per million bits, drawn
                                                         from the seed
@@ -62,6 +66,18 @@ Directive                                               Meaning
                                                         (``D mod 10``), 0 to 9
 ``expect_link LINK TRAIN FRAME STATE``                  the link is ``present`` or ``absent`` in
                                                         every frame of the train from ``FRAME`` on
+``expect_relock LINK TRAIN FRAME``                      as ``expect_link`` present, and the
+                                                        testbench reports the relock time
+``map_write TRAIN FRAME LOGICAL PHYSICAL [NS]``         the host writes ``LANE_MAP[LOGICAL]``, 0 to
+                                                        15, ``NS`` ns after the slot of that frame
+                                                        start, testbench only
+``map_sweep TRAIN FRAME LOGICAL COUNT``                 ``COUNT`` writes of 12 and ``LOGICAL``
+                                                        stepped across lane frame ends, testbench
+                                                        only
+``core_reset_at TRAIN FRAME LOGICAL SYMBOL``            core soft reset reaching the lane side at
+``[switch PHYSICAL]``                                   symbol 1 to ``18 + 9M`` of a lane frame of
+                                                        that logical lane, after a pending write
+                                                        of ``PHYSICAL``, testbench only
 ======================================================= =============================================
 
 Every ASIC sends the same layout. Frame ``f`` of a train starts after the lead and, for every
@@ -104,9 +120,11 @@ The model reads each slot of a link as ten bits of this bit stream at the receiv
 trained phase. It follows the lock rules of the specification and the receiver notes of *Link
 domain*, slot by slot:
 
-* A link that lost lock in slot ``L`` predicts in slots ``L+1`` to ``L+64`` and searches in slots
-  ``L+65`` to ``L+128``. Slot ``L+129`` decides, and a refused search starts 64 slots of prediction
-  again. A relock by prediction in slot ``L+64`` wins over the search.
+* A link that lost lock in slot ``L`` predicts in slots ``L+1`` to ``L+64``, re-centres its tap
+  for the ``R`` slots given in *Link domain* and then searches for 64 slots. The slot after the
+  search decides, ``L+129+R``, and a refused search starts 64 slots of prediction again. A relock
+  by prediction in slot ``L+64`` wins over the search. The re-centring of a move of whole bits
+  without jitter ends at the stored tap, so the model only counts its slots.
 * The search reads all ten phases of the word timer slot, which lie at offsets ``10 v - P`` to
   ``10 v + 9 - P`` from the trained phase ``P``, where ``v`` is the change of the window word since
   training. Start bits are counted up to 8 per phase, and a nonzero word without a start bit kills
@@ -131,6 +149,15 @@ Which phases a search sees depends on ``P``, so a scenario whose outcome depends
 between two values of ``P``. The testbench reads ``D`` of every link with a ``bit_offset`` from
 ``LINK_STATUS`` when the readout of that train starts and checks ``D mod 10`` against it. The
 testbench's links train to ``D`` of 72 to 84 bit times (link 0 at 72, link 15 at 84).
+
+With a move that is not a whole number of bits, or with jitter, the model does not follow the
+search of a moved link. The testbench hands each relock of the design to
+``roc_model_relock``. The link is then LOST from the slot of its move to the relock slot, which
+carries the realigned event, and is read at the new delay after it. The line counts as moved by
+the floor or the ceiling of the moves, whichever the new delay reads aligned. Until a relock is
+handed, the model reads such a move as the nearest whole number of bits, a half rounded up. The
+train is aligned again when next asked for, and its ``expect_`` lines are checked by
+``roc_model_check_expectations`` instead of at load.
 
 An ``expect_link`` line is checked by the model when it loads the scenario. A scenario whose model
 disagrees with it does not load, and the testbench compares every lane frame header, the present
@@ -214,7 +241,8 @@ Function                                                         Returns
 ``roc_model_param(name)``                                        ``matrix``, ``frames``, ``trains``,
                                                                  ``lead``, ``gap``, ``expect_drops``,
                                                                  ``seed`` (low 31 bits),
-                                                                 ``pattern_errors``
+                                                                 ``pattern_errors``, ``jitter``,
+                                                                 ``integer_moves``
 ``roc_model_train_slots(train)``                                 slots the ASICs send in that readout
 ``roc_model_link_word(train, link, slot)``                       10-bit word on the wire, 0 when idle
 ``roc_model_trained(train, link)``                               1 when the link answers the training
@@ -228,6 +256,21 @@ Function                                                         Returns
 ``roc_model_bit_offset(train, link)``                            bit offset of ``bit_offset``, -1 when
                                                                  not given
 ``roc_model_bridge_entry(train, link, slot)``                    18-bit speed bridge entry
+``roc_model_phase_eighths(train, link, index)``                  phase move ``index`` in eighths of a bit
+``roc_model_relock(train, link, slot, delay_bits)``              0 when the model takes the design's
+                                                                 relock at that slot and delay ``D``
+``roc_model_trained_delay(train, link, delay_bits)``             0, ``D`` of the training, needed for a
+                                                                 relock after a move of a half bit
+                                                                 without ``bit_offset``
+``roc_model_map_switch(train, sequence, logical, physical)``     0, or -1 for a switch that gives a
+                                                                 physical lane two logical lanes
+``roc_model_physical_lane(train, sequence)``                     physical lane 0 to 12 of that lane
+                                                                 frame
+``roc_model_core_cut(train, logical, last_sequence)``            0, lane frames of that logical lane
+                                                                 after ``last_sequence`` are lost
+``roc_model_lane_frame_lost(train, frame, row)``                 1 lost, 0 must arrive
+``roc_model_check_expectations(train)``                          0 when the frames meet the
+                                                                 ``expect_`` lines of that train
 ``roc_model_frame_count(train)``                                 frames the core closes in that train
 ``roc_model_frame_slot(train, frame)``                           slot of the frame start
 ``roc_model_present(train, frame)``                              expected present mask

@@ -18,6 +18,7 @@ add_library(roc_model_objects OBJECT
   src/crc.cc
   src/encoder.cc
   src/lane.cc
+  src/lane_map.cc
   src/link.cc
   src/model.cc
   src/order.cc

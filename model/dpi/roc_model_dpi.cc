@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <cstdint>
 #include <exception>
 #include <iostream>
@@ -29,13 +30,23 @@ State& state() {
   return instance;
 }
 
-const roc::Model* model() {
+roc::Model* model() {
   State& current = state();
   if (!current.model && !current.warned) {
     std::cerr << "roc_model: no scenario loaded\n";
     current.warned = true;
   }
   return current.model.get();
+}
+
+// Cached lane frames change when the model takes a relock or a core cut
+void forget_lane_frames() {
+  for (auto& key : state().frame_key) key = {-1, -1, -1};
+}
+
+int refuse(const char* function, const std::string& reason) {
+  std::cerr << "roc_model: " << function << ": " << reason << "\n";
+  return -1;
 }
 
 }  // namespace
@@ -72,6 +83,8 @@ int roc_model_param(const char* name) {
   if (key == "expect_drops") return scenario.expect_drops ? 1 : 0;
   if (key == "seed") return static_cast<int>(scenario.seed & 0x7FFFFFFF);
   if (key == "pattern_errors") return scenario.pattern_error_ppm;
+  if (key == "jitter") return scenario.jitter_ps;
+  if (key == "integer_moves") return scenario.integer_moves() ? 1 : 0;
   std::cerr << "roc_model: unknown parameter '" << key << "'\n";
   return -1;
 }
@@ -110,12 +123,26 @@ int roc_model_pattern_error(int train, int link, int index) {
   return static_cast<int>(current.errors[index]);
 }
 
-int roc_model_phase_move(int train, int link, int index) {
+// Moves of the scenario in slot order, so relocks taken from the design leave them alone
+const roc::PhaseMove* phase_move(int train, int link, int index) {
   const roc::Model* loaded = model();
-  if (loaded == nullptr || index < 0) return -1;
-  const auto& moves = loaded->stream().moves(train, link);
-  if (index >= static_cast<int>(moves.size())) return -1;
-  return static_cast<int>(moves[index].slot << 4) | moves[index].bits;
+  if (loaded == nullptr || index < 0) return nullptr;
+  std::vector<const roc::PhaseMove*> moves;
+  for (const roc::PhaseMove& move : loaded->scenario().phase_moves)
+    if (move.train == train && move.link == link) moves.push_back(&move);
+  std::stable_sort(moves.begin(), moves.end(),
+                   [](const roc::PhaseMove* a, const roc::PhaseMove* b) { return a->slot < b->slot; });
+  return index < static_cast<int>(moves.size()) ? moves[index] : nullptr;
+}
+
+int roc_model_phase_move(int train, int link, int index) {
+  const roc::PhaseMove* move = phase_move(train, link, index);
+  return move == nullptr ? -1 : static_cast<int>(move->slot << 4) | move->bits;
+}
+
+int roc_model_phase_eighths(int train, int link, int index) {
+  const roc::PhaseMove* move = phase_move(train, link, index);
+  return move == nullptr ? -1 : move->eighths;
 }
 
 int roc_model_bit_offset(int train, int link) {
@@ -167,6 +194,64 @@ int roc_model_lane_frame_byte(int train, int frame, int row, int overrun, int in
   const std::vector<std::uint8_t>& bytes = current.frame_bytes[flag];
   if (index < 0 || index >= static_cast<int>(bytes.size())) return -1;
   return bytes[index];
+}
+
+// LANE MAP, CORE RESETS AND RELOCKS
+
+int roc_model_map_switch(int train, int sequence, int logical, int physical) {
+  roc::Model* loaded = model();
+  if (loaded == nullptr) return -1;
+  std::string reason;
+  if (!loaded->map_switch({train, sequence, logical, physical}, reason)) return refuse("map_switch", reason);
+  return 0;
+}
+
+int roc_model_physical_lane(int train, int sequence) {
+  const roc::Model* loaded = model();
+  if (loaded == nullptr || train < 0 || train >= loaded->scenario().trains || sequence < 0) return -1;
+  return loaded->physical_lane(train, sequence);
+}
+
+int roc_model_core_cut(int train, int logical, int last_sequence) {
+  roc::Model* loaded = model();
+  if (loaded == nullptr) return -1;
+  std::string reason;
+  if (!loaded->core_cut(train, logical, last_sequence, reason)) return refuse("core_cut", reason);
+  return 0;
+}
+
+int roc_model_lane_frame_lost(int train, int frame, int row) {
+  const roc::Model* loaded = model();
+  return loaded == nullptr ? -1 : loaded->lane_frame_lost(train, frame, row);
+}
+
+int roc_model_relock(int train, int link, int slot, int delay_bits) {
+  roc::Model* loaded = model();
+  if (loaded == nullptr) return -1;
+  std::string reason;
+  if (!loaded->relock(train, link, slot, delay_bits, reason)) return refuse("relock", reason);
+  forget_lane_frames();
+  return 0;
+}
+
+int roc_model_trained_delay(int train, int link, int delay_bits) {
+  roc::Model* loaded = model();
+  if (loaded == nullptr) return -1;
+  std::string reason;
+  if (!loaded->trained_delay(train, link, delay_bits, reason)) return refuse("trained_delay", reason);
+  forget_lane_frames();
+  return 0;
+}
+
+int roc_model_check_expectations(int train) {
+  const roc::Model* loaded = model();
+  if (loaded == nullptr || train < 0 || train >= loaded->scenario().trains) return -1;
+  try {
+    loaded->check_expectations(train);
+  } catch (const std::exception& error) {
+    return refuse("check_expectations", error.what());
+  }
+  return 0;
 }
 
 int roc_model_bridge_entry(int train, int link, int slot) {

@@ -18,11 +18,16 @@ package roc_model_dpi;
   import "DPI-C" function int roc_model_pattern_error(input int train, input int link, input int index);
   import "DPI-C" function int roc_model_phase_move(input int train, input int link, input int index);
   import "DPI-C" function int roc_model_bit_offset(input int train, input int link);
+  import "DPI-C" function int roc_model_phase_eighths(input int train, input int link, input int index);
+  import "DPI-C" function int roc_model_relock(input int train, input int link, input int slot,
+                                               input int delay_bits);
+  import "DPI-C" function int roc_model_trained_delay(input int train, input int link, input int delay_bits);
 
   // FRAMES
   import "DPI-C" function int roc_model_frame_count(input int train);
   import "DPI-C" function int roc_model_frame_slot(input int train, input int frame);
   import "DPI-C" function int roc_model_present(input int train, input int frame);
+  import "DPI-C" function int roc_model_check_expectations(input int train);
 
   // LANE FRAMES
   import "DPI-C" function int roc_model_logical_lane(input int train, input int frame, input int row);
@@ -30,6 +35,13 @@ package roc_model_dpi;
   import "DPI-C" function int roc_model_lane_frame_byte(input int train, input int frame,
                                                         input int row, input int overrun,
                                                         input int index);
+  import "DPI-C" function int roc_model_lane_frame_lost(input int train, input int frame, input int row);
+
+  // LANE MAP AND CORE RESETS
+  import "DPI-C" function int roc_model_map_switch(input int train, input int sequence_number,
+                                                   input int logical, input int physical);
+  import "DPI-C" function int roc_model_physical_lane(input int train, input int sequence_number);
+  import "DPI-C" function int roc_model_core_cut(input int train, input int logical, input int last_sequence);
 
   // 8B/10B
   import "DPI-C" function int roc_model_encode_symbol(input int value, input int control,

@@ -18,6 +18,8 @@ int payload_bytes(int matrix) { return 9 * 8 * matrix / 8; }
 
 int lane_frame_length(int matrix) { return kHeaderBytes + payload_bytes(matrix) + kCrcBytes; }
 
+int row_band(int matrix, int row) { return row / matrix; }
+
 std::vector<std::uint8_t> header_bytes(const LaneHeader& header) {
   const unsigned flags = (header.overrun ? 1u : 0u) | (header.test_pattern ? 2u : 0u);
   return {
@@ -32,7 +34,7 @@ std::vector<std::uint8_t> header_bytes(const LaneHeader& header) {
       static_cast<std::uint8_t>(header.sequence),
       static_cast<std::uint8_t>(header.sequence >> 8),
       static_cast<std::uint8_t>(header.sequence >> 16),
-      static_cast<std::uint8_t>(header.sequence >> 24),
+      static_cast<std::uint8_t>(header.unconfirmed),
   };
 }
 

@@ -36,7 +36,7 @@ LinkStream::LinkStream(const Scenario& scenario)
   for (const PhaseMove& move : scenario.phase_moves) moves_[move.train][move.link].push_back(move);
   for (auto& links : moves_)
     for (auto& moves : links)
-      std::sort(moves.begin(), moves.end(),
+      std::stable_sort(moves.begin(), moves.end(),
                 [](const PhaseMove& a, const PhaseMove& b) { return a.slot < b.slot; });
 }
 
@@ -100,6 +100,10 @@ const std::vector<PhaseMove>& LinkStream::moves(int train, int link) const {
   static const std::vector<PhaseMove> none;
   if (train < 0 || train >= scenario_.trains || link < 0 || link >= kLinks) return none;
   return moves_[train][link];
+}
+
+void LinkStream::set_move_bits(int train, int link, std::size_t index, int bits) {
+  moves_.at(train).at(link).at(index).bits = bits;
 }
 
 // Bit b is inverted when output key + 1 of splitmix64 started at the seed, modulo one million, is

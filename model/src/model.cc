@@ -1,5 +1,6 @@
 #include "roc/model.h"
 
+#include <algorithm>
 #include <string>
 
 #include "roc/lane.h"
@@ -7,6 +8,15 @@
 #include "roc/pixel.h"
 
 namespace roc {
+
+namespace {
+
+int modulo(int value, int divisor) { return ((value % divisor) + divisor) % divisor; }
+
+// Change of delay that a search makes for a move of bits since the current delay, -4 to +5
+int nearest_change(int bits) { return modulo(bits + 4, kPhaseCount) - 4; }
+
+}  // namespace
 
 BridgeEntry receive_slot(LockState& state, const LinkStream& stream, int train, int link, long slot) {
   const unsigned word = stream.word_at(train, link, slot, state.offset());
@@ -17,14 +27,47 @@ BridgeEntry receive_slot(LockState& state, const LinkStream& stream, int train, 
   return state.receive(word, &phases);
 }
 
+// LINK RECEIVER
+
+LinkReceiver::LinkReceiver(const Model& model, int train, int link)
+    : LinkReceiver(model, train, link, model.trained_phase(train, link)) {}
+
+LinkReceiver::LinkReceiver(const Model& model, int train, int link, int trained_phase)
+    : model_(model),
+      train_(train),
+      link_(link),
+      state_(model.stream().trained(train, link), trained_phase),
+      plans_(model.relock_plans(train, link)) {}
+
+BridgeEntry LinkReceiver::next() {
+  if (plans_ != nullptr && plan_ < plans_->size() && slot_ >= (*plans_)[plan_].loss) {
+    const RelockPlan& plan = (*plans_)[plan_];
+    BridgeEntry entry;
+    entry.kind = SlotKind::lost;
+    if (slot_ == plan.slot) {
+      entry.event = LinkEvent::realigned;
+      state_.relock_at(plan.offset);
+      ++plan_;
+    }
+    ++slot_;
+    return entry;
+  }
+  return receive_slot(state_, model_.stream(), train_, link_, slot_++);
+}
+
+// MODEL
+
 Model::Model(Scenario scenario)
     : scenario_(std::move(scenario)),
       stream_(scenario_),
+      aligned_(scenario_.trains, false),
       frames_(scenario_.trains),
       offsets_(scenario_.trains, std::vector<std::vector<std::pair<long, int>>>(kLinks)) {
   for (int train = 0; train < scenario_.trains; ++train) {
     align(train);
-    check_expectations(train);
+    bool predicted = true;
+    for (int link = 0; link < kLinks; ++link) predicted = predicted && follows_search(train, link);
+    if (predicted) check_expectations(train);
   }
 }
 
@@ -39,6 +82,7 @@ int Model::trained_phase(int train, int link) const {
 
 int Model::read_offset(int train, int link, long slot) const {
   if (train < 0 || train >= scenario_.trains || link < 0 || link >= kLinks) return 0;
+  if (!aligned_[train]) align(train);
   int offset = 0;
   for (const auto& [from, value] : offsets_[train][link]) {
     if (from > slot) break;
@@ -47,49 +91,62 @@ int Model::read_offset(int train, int link, long slot) const {
   return offset;
 }
 
-void Model::align(int train) {
-  std::vector<LockState> receivers;
-  for (int link = 0; link < kLinks; ++link)
-    receivers.emplace_back(stream_.trained(train, link), trained_phase(train, link));
+void Model::align(int train) const {
+  std::vector<LinkReceiver> receivers;
+  for (int link = 0; link < kLinks; ++link) receivers.emplace_back(*this, train, link);
+  for (auto& offsets : offsets_[train]) offsets.clear();
+
+  const auto receive = [&](SlotKinds& kinds, std::uint16_t& realigned) {
+    realigned = 0;
+    for (int link = 0; link < kLinks; ++link) {
+      LinkReceiver& receiver = receivers[link];
+      const BridgeEntry entry = receiver.next();
+      kinds[link] = entry.kind;
+      if (entry.event == LinkEvent::realigned) realigned = static_cast<std::uint16_t>(realigned | (1u << link));
+      auto& offsets = offsets_[train][link];
+      const int last = offsets.empty() ? 0 : offsets.back().second;
+      if (receiver.offset() != last) offsets.emplace_back(receiver.slot(), receiver.offset());
+    }
+  };
 
   FrameAligner aligner(scenario_.matrix, scenario_.frames);
   const long slots = stream_.train_slots(train);
   SlotKinds kinds;
+  SlotKinds next;
+  std::uint16_t realigned = 0;
+  std::uint16_t next_realigned = 0;
+  receive(kinds, realigned);
 
   // Slots after the end of the readout are idle, so a late frame still closes and is checked
   long slot = 0;
   for (; !aligner.finished() && (slot < slots || aligner.busy()); ++slot) {
-    for (int link = 0; link < kLinks; ++link) {
-      LockState& receiver = receivers[link];
-      kinds[link] = receive_slot(receiver, stream_, train, link, slot).kind;
-      auto& offsets = offsets_[train][link];
-      const int last = offsets.empty() ? 0 : offsets.back().second;
-      if (receiver.offset() != last) offsets.emplace_back(slot + 1, receiver.offset());
-    }
-    aligner.step(slot, kinds);
+    receive(next, next_realigned);
+    aligner.step(slot, kinds, next, realigned);
+    kinds = next;
+    realigned = next_realigned;
   }
   frames_[train] = aligner.records();
+  aligned_[train] = true;
 
   for (int link = 0; link < kLinks; ++link)
-    if (receivers[link].searched() && scenario_.trained_phase(train, link) < 0)
+    if (receivers[link].searched() && scenario_.trained_phase(train, link) < 0 && follows_search(train, link))
       check_phase_independence(train, link, slot);
-}
-
-std::vector<BridgeEntry> Model::link_entries(int train, int link, int phase, long slots) const {
-  LockState receiver(stream_.trained(train, link), phase);
-  std::vector<BridgeEntry> entries;
-  for (long slot = 0; slot < slots; ++slot) entries.push_back(receive_slot(receiver, stream_, train, link, slot));
-  return entries;
 }
 
 // Which phases a search sees depends on the trained bit offset, so a scenario that relies on
 // the search must give that offset unless every offset gives the same entries.
 void Model::check_phase_independence(int train, int link, long slots) const {
-  const std::vector<BridgeEntry> reference = link_entries(train, link, 0, slots);
+  const auto entries = [&](int phase) {
+    LinkReceiver receiver(*this, train, link, phase);
+    std::vector<std::uint32_t> bits;
+    for (long slot = 0; slot < slots; ++slot) bits.push_back(receiver.next().bits());
+    return bits;
+  };
+  const std::vector<std::uint32_t> reference = entries(0);
   for (int phase = 1; phase < kPhaseCount; ++phase) {
-    const std::vector<BridgeEntry> entries = link_entries(train, link, phase, slots);
+    const std::vector<std::uint32_t> other = entries(phase);
     for (long slot = 0; slot < slots; ++slot) {
-      if (entries[slot].bits() == reference[slot].bits()) continue;
+      if (other[slot] == reference[slot]) continue;
       throw CoverageError(scenario_.name + ": link " + std::to_string(link) + " of train " +
                           std::to_string(train) + " searches, and its entry at slot " +
                           std::to_string(slot) + " depends on the trained bit offset, so the scenario "
@@ -101,10 +158,12 @@ void Model::check_phase_independence(int train, int link, long slots) const {
 void Model::check_expectations(int train) const {
   for (const LinkExpectation& expectation : scenario_.expectations) {
     if (expectation.train != train) continue;
-    const std::string where = scenario_.name + ":" + std::to_string(expectation.line) + ": expect_link: ";
-    if (expectation.frame >= static_cast<int>(frames_[train].size()))
+    const std::string where = scenario_.name + ":" + std::to_string(expectation.line) +
+                              (expectation.relock ? ": expect_relock: " : ": expect_link: ");
+    const std::vector<FrameRecord>& records = frames(train);
+    if (expectation.frame >= static_cast<int>(records.size()))
       throw ScenarioError(where + "the core closes no frame " + std::to_string(expectation.frame));
-    for (const FrameRecord& record : frames_[train]) {
+    for (const FrameRecord& record : records) {
       if (record.number < expectation.frame) continue;
       const bool present = ((record.present >> expectation.link) & 1u) != 0;
       if (present != expectation.present)
@@ -118,6 +177,7 @@ void Model::check_expectations(int train) const {
 const std::vector<FrameRecord>& Model::frames(int train) const {
   static const std::vector<FrameRecord> none;
   if (train < 0 || train >= scenario_.trains) return none;
+  if (!aligned_[train]) align(train);
   return frames_[train];
 }
 
@@ -136,7 +196,7 @@ std::vector<std::uint16_t> Model::image_row(int train, int frame, int row) const
   for (int column = 0; column < image_columns(matrix); ++column) {
     const PixelSource source = image_source(matrix, {row, column});
     if ((record->present >> source.asic) & 1u) {
-      const long slot = record->start + source.word;
+      const long slot = record->start + source.word + record->select[source.asic];
       const unsigned word =
           stream_.word_at(train, source.asic, slot, read_offset(train, source.asic, slot));
       pixels[column] = static_cast<std::uint16_t>(word & kValueMask);
@@ -156,23 +216,204 @@ std::vector<std::uint8_t> Model::lane_frame(int train, int frame, int row, bool 
   header.overrun = overrun;
   header.present = record->present;
   header.sequence = sequence_number(scenario_.matrix, frame, row);
+  header.unconfirmed = (record->unconfirmed >> (8 * row_band(scenario_.matrix, row))) & 0xFFu;
   return build_lane_frame(header, image_row(train, frame, row));
 }
+
+// LANE MAP AND CORE RESETS
+
+std::vector<LaneFrameId> Model::physical_stream(int physical) const {
+  std::vector<LaneFrameId> sent;
+  for (int train = 0; train < scenario_.trains; ++train) {
+    for (const FrameRecord& record : frames(train)) {
+      for (int row = 0; row < image_rows(scenario_.matrix); ++row) {
+        const long sequence = sequence_number(scenario_.matrix, record.number, row);
+        if (cuts_.lost(train, sequence) || map_.physical_lane(train, sequence) != physical) continue;
+        sent.push_back({train, record.number, row, sequence});
+      }
+    }
+  }
+  return sent;
+}
+
+bool Model::core_cut(int train, int logical, long last_sequence, std::string& reason) {
+  if (train < 0 || train >= scenario_.trains) {
+    reason = "train " + std::to_string(train) + " out of range";
+    return false;
+  }
+  return cuts_.add(train, logical, last_sequence, reason);
+}
+
+int Model::lane_frame_lost(int train, int frame, int row) const {
+  if (train < 0 || train >= scenario_.trains || frame < 0 || frame >= scenario_.frames || row < 0 ||
+      row >= image_rows(scenario_.matrix))
+    return -1;
+  if (frame >= static_cast<int>(frames(train).size())) return 1;
+  return cuts_.lost(train, sequence_number(scenario_.matrix, frame, row)) ? 1 : 0;
+}
+
+// RELOCKS OF THE DESIGN
+
+bool Model::follows_search(int train, int link) const {
+  return scenario_.integer_moves() || !stream_.moved(train, link);
+}
+
+const std::vector<RelockPlan>* Model::relock_plans(int train, int link) const {
+  const auto found = plans_.find({train, link});
+  return found == plans_.end() ? nullptr : &found->second;
+}
+
+bool Model::trained_delay(int train, int link, int delay_bits, std::string& reason) {
+  if (train < 0 || train >= scenario_.trains || link < 0 || link >= kLinks || delay_bits < 0) {
+    reason = "train, link or delay out of range";
+    return false;
+  }
+  const int phase = scenario_.trained_phase(train, link);
+  if (phase >= 0 && delay_bits % kPhaseCount != phase) {
+    reason = "delay " + std::to_string(delay_bits) + " of link " + std::to_string(link) +
+             " disagrees with its bit_offset " + std::to_string(phase);
+    return false;
+  }
+  trained_delays_[{train, link}] = delay_bits;
+  if (relocks_.count({train, link}) != 0) {
+    aligned_[train] = false;
+    ++generation_;
+    return plan_relocks(train, link, reason);
+  }
+  return true;
+}
+
+bool Model::relock(int train, int link, long slot, int delay_bits, std::string& reason) {
+  if (train < 0 || train >= scenario_.trains || link < 0 || link >= kLinks || slot < 0 ||
+      slot >= stream_.train_slots(train) + scenario_.frame_words()) {
+    reason = "train, link or slot out of range";
+    return false;
+  }
+
+  // A search that the model follows itself must agree with the one handed in
+  if (follows_search(train, link)) {
+    LinkReceiver receiver(*this, train, link);
+    BridgeEntry entry;
+    while (receiver.slot() <= slot) entry = receiver.next();
+    const auto delay = trained_delays_.find({train, link});
+    if (entry.event != LinkEvent::realigned) {
+      reason = "the model has no realignment of link " + std::to_string(link) + " at slot " + std::to_string(slot);
+      return false;
+    }
+    if (delay != trained_delays_.end() && delay_bits - delay->second != receiver.offset()) {
+      reason = "the model realigns link " + std::to_string(link) + " at offset " +
+               std::to_string(receiver.offset()) + ", not " + std::to_string(delay_bits - delay->second);
+      return false;
+    }
+    return true;
+  }
+
+  std::vector<DesignRelock>& relocks = relocks_[{train, link}];
+  const std::vector<DesignRelock> before = relocks;
+  const auto same = std::find_if(relocks.begin(), relocks.end(),
+                                 [&](const DesignRelock& other) { return other.slot == slot; });
+  if (same != relocks.end()) {
+    if (same->delay_bits == delay_bits) return true;
+    reason = "link " + std::to_string(link) + " already relocked at slot " + std::to_string(slot) +
+             " with delay " + std::to_string(same->delay_bits);
+    return false;
+  }
+  relocks.push_back({slot, delay_bits});
+  std::sort(relocks.begin(), relocks.end(),
+            [](const DesignRelock& a, const DesignRelock& b) { return a.slot < b.slot; });
+
+  aligned_[train] = false;
+  ++generation_;
+  if (plan_relocks(train, link, reason)) return true;
+  relocks = before;
+  std::string ignored;
+  if (relocks.empty()) relocks_.erase({train, link});
+  plan_relocks(train, link, ignored);
+  return false;
+}
+
+// Each relock closes the moves since the one before. The line then counts as moved by the whole
+// number of bits, floor or ceiling of the moves so far, that the new delay reads aligned.
+bool Model::plan_relocks(int train, int link, std::string& reason) {
+  const std::vector<PhaseMove>& moves = stream_.moves(train, link);
+  for (std::size_t index = 0; index < moves.size(); ++index)
+    stream_.set_move_bits(train, link, index, (moves[index].eighths + kPhaseSteps / 2) / kPhaseSteps);
+  plans_.erase({train, link});
+  const auto found = relocks_.find({train, link});
+  if (found == relocks_.end()) return true;
+
+  const auto delay = trained_delays_.find({train, link});
+  const int phase = scenario_.trained_phase(train, link);
+  std::vector<RelockPlan> plans;
+  std::size_t next_move = 0;
+  int eighths = 0;
+  int whole = 0;
+  int offset = 0;
+  for (const DesignRelock& relock : found->second) {
+    const std::string where = "relock of link " + std::to_string(link) + " at slot " + std::to_string(relock.slot);
+    const std::size_t first = next_move;
+    while (next_move < moves.size() && moves[next_move].slot < relock.slot) eighths += moves[next_move++].eighths;
+    if (next_move == first) {
+      reason = where + ": no phase move since the relock before";
+      return false;
+    }
+
+    // New offset from the trained phase
+    const int low = eighths / kPhaseSteps;
+    const int high = (eighths + kPhaseSteps - 1) / kPhaseSteps;
+    int moved_to = 0;
+    if (delay != trained_delays_.end()) {
+      moved_to = relock.delay_bits - delay->second;
+    } else if (phase >= 0) {
+      moved_to = offset + nearest_change(relock.delay_bits - phase - offset);
+    } else if (eighths % kPhaseSteps != kPhaseSteps / 2) {
+      moved_to = offset + nearest_change((eighths + kPhaseSteps / 2) / kPhaseSteps - offset);
+    } else {
+      reason = where + ": a move of a whole number of bits and a half needs the trained delay or bit_offset";
+      return false;
+    }
+
+    int total = 0;
+    if (modulo(moved_to - low, kPhaseCount) == 0) {
+      total = low;
+    } else if (modulo(moved_to - high, kPhaseCount) == 0) {
+      total = high;
+    } else {
+      reason = where + ": offset " + std::to_string(moved_to) + " does not read a move of " +
+               std::to_string(eighths / static_cast<double>(kPhaseSteps)) + " bits aligned";
+      return false;
+    }
+    if (total < whole) {
+      reason = where + ": the line would move back by " + std::to_string(whole - total) + " bits";
+      return false;
+    }
+
+    stream_.set_move_bits(train, link, first, total - whole);
+    for (std::size_t index = first + 1; index < next_move; ++index) stream_.set_move_bits(train, link, index, 0);
+    plans.push_back({moves[first].slot, relock.slot, moved_to});
+    whole = total;
+    offset = moved_to;
+  }
+  plans_[{train, link}] = plans;
+  return true;
+}
+
+// CURSOR
 
 BridgeEntry BridgeCursor::entry(int train, int link, long slot) {
   const Scenario& scenario = model_.scenario();
   if (train < 0 || train >= scenario.trains || link < 0 || link >= kLinks || slot < 0) return {};
 
-  if (train != train_ || link != link_ || slot < next_slot_ - 1) {
+  if (!receiver_ || train != train_ || link != link_ || slot < receiver_->slot() - 1 ||
+      generation_ != model_.generation()) {
     train_ = train;
     link_ = link;
-    next_slot_ = 0;
-    state_ = LockState(model_.stream().trained(train, link), model_.trained_phase(train, link));
+    generation_ = model_.generation();
+    receiver_ = std::make_unique<LinkReceiver>(model_, train, link);
   }
-  while (next_slot_ <= slot) {
-    last_ = receive_slot(state_, model_.stream(), train, link, next_slot_);
-    last_.train_start = next_slot_ == 0;
-    ++next_slot_;
+  while (receiver_->slot() <= slot) {
+    last_ = receiver_->next();
+    last_.train_start = receiver_->slot() == 1;
   }
   return last_;
 }

@@ -81,6 +81,23 @@ bool LockState::decide(LinkEvent& event) {
   return true;
 }
 
+void LockState::relock_at(int offset) {
+  const int position = offset + trained_phase_;
+  const int word = position >= 0 ? position / 10 : -((-position + 9) / 10);
+  phase_ = position - 10 * word;
+  word_ = word;
+  word_back_ = word_ < window_word_;
+  window_word_ = word_ + (word_back_ ? 1 : 0);
+  locked_ = true;
+  searching_ = false;
+  probation_ = 0;
+  errors_ = 0;
+  starts_ = 0;
+  unlocked_slots_ = 0;
+  phase_starts_.fill(0);
+  phase_errors_.fill(false);
+}
+
 BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases) {
   BridgeEntry entry;
   const bool idle = (word & kWordMask) == 0;
@@ -94,6 +111,23 @@ BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases) {
   }
 
   if (locked_) {
+    // PROBATION
+    // An error soon after a relock by prediction means that it relocked on pixel bits, so the
+    // search follows at once.
+    if (probation_ > 0 && error) {
+      locked_ = false;
+      searching_ = true;
+      searched_ = true;
+      probation_ = 0;
+      errors_ = 0;
+      starts_ = 0;
+      unlocked_slots_ = 0;
+      entry.event = LinkEvent::lock_lost;
+      entry.kind = SlotKind::lost;
+      return entry;
+    }
+    if (probation_ > 0) --probation_;
+
     errors_ = static_cast<std::uint16_t>((errors_ << 1) | (error ? 1u : 0u));
     if (static_cast<int>(std::bitset<kLockWindow>(errors_).count()) >= kLockErrors) {
       locked_ = false;
@@ -117,10 +151,10 @@ BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases) {
   // An unlocked link is LOST in every slot, also when the word is all zero
   entry.kind = SlotKind::lost;
 
-  // PHASE SEARCH
+  // TAP RE-CENTRING AND PHASE SEARCH
   if (searching_) {
-    if (unlocked_slots_ < kSearchSlots) {
-      if (phases != nullptr) count_phases(*phases);
+    if (unlocked_slots_ < kRecentreSlots + kSearchSlots) {
+      if (phases != nullptr && unlocked_slots_ >= kRecentreSlots) count_phases(*phases);
       ++unlocked_slots_;
       return entry;
     }
@@ -137,6 +171,7 @@ BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases) {
   starts_ = start ? starts_ + 1 : 0;
   if (starts_ == kRelockStarts) {
     locked_ = true;
+    probation_ = kProbationSlots;
     errors_ = 0;
     starts_ = 0;
     entry.event = LinkEvent::locked;

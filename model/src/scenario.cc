@@ -36,6 +36,12 @@ int Scenario::trained_phase(int train, int link) const {
   return found == bit_offset.end() ? -1 : found->second;
 }
 
+bool Scenario::integer_moves() const {
+  if (jitter_ps != 0) return false;
+  return std::all_of(phase_moves.begin(), phase_moves.end(),
+                     [](const PhaseMove& move) { return move.eighths % kPhaseSteps == 0; });
+}
+
 long Scenario::train_slots(int train) const {
   int late = 0;
   for (int link = 0; link < kLinks; ++link) late = std::max(late, link_skew(train, link));
@@ -60,9 +66,11 @@ class Parser {
   const std::string& argument(std::size_t index, const char* what) const;
   long long number(std::size_t index, const char* what, long long low, long long high) const;
   std::uint64_t unsigned_number(std::size_t index, const char* what) const;
+  int eighths(std::size_t index, const char* what, int high) const;
   void arguments(std::size_t count) const;
   void once(const std::string& directive);
   Pattern pattern(std::size_t index);
+  void add_expectation(const LinkExpectation& expectation);
 
   Scenario scenario_;
   std::vector<std::string> words_;
@@ -130,6 +138,33 @@ std::uint64_t Parser::unsigned_number(std::size_t index, const char* what) const
   return value;
 }
 
+// A whole or decimal number of bits that is a multiple of one eighth, 0 to high
+int Parser::eighths(std::size_t index, const char* what, int high) const {
+  const std::string& text = argument(index, what);
+  const std::size_t point = text.find('.');
+  const std::string whole = text.substr(0, point);
+  const std::string fraction = point == std::string::npos ? "" : text.substr(point + 1);
+  const auto digits = [](const std::string& part) {
+    return std::all_of(part.begin(), part.end(), [](char symbol) { return symbol >= '0' && symbol <= '9'; });
+  };
+  const bool good = !whole.empty() && whole.size() <= 6 && digits(whole) && fraction.size() <= 6 &&
+                    digits(fraction) && (point == std::string::npos || !fraction.empty());
+  if (!good) fail(words_[0] + ": bad number '" + text + "' for " + what);
+
+  long long scale = 1;
+  long long numerator = 0;
+  for (char symbol : fraction) {
+    scale *= 10;
+    numerator = numerator * 10 + (symbol - '0');
+  }
+  if ((numerator * kPhaseSteps) % scale != 0)
+    fail(words_[0] + ": " + what + " " + text + " is not a whole number of eighths");
+  const long long value = std::stoll(whole) * kPhaseSteps + numerator * kPhaseSteps / scale;
+  if (value > static_cast<long long>(high) * kPhaseSteps)
+    fail(words_[0] + ": " + what + " " + text + " out of range 0 to " + std::to_string(high));
+  return static_cast<int>(value);
+}
+
 void Parser::arguments(std::size_t count) const {
   if (words_.size() < count + 1)
     fail(words_[0] + ": missing arguments, expected " + std::to_string(count));
@@ -155,6 +190,13 @@ Pattern Parser::pattern(std::size_t index) {
     return {PatternKind::constant, static_cast<unsigned>(number(index + 1, "value", 0, kValueMask))};
   }
   fail(words_[0] + ": unknown pattern '" + kind + "'");
+}
+
+void Parser::add_expectation(const LinkExpectation& expectation) {
+  for (const LinkExpectation& other : scenario_.expectations)
+    if (other.link == expectation.link && other.train == expectation.train)
+      fail(words_[0] + ": repeated for this link and train, see line " + std::to_string(other.line));
+  scenario_.expectations.push_back(expectation);
 }
 
 void Parser::line(const std::string& text, int number_of_line) {
@@ -285,16 +327,62 @@ void Parser::line(const std::string& text, int number_of_line) {
     scenario_.clock_stops.push_back(stop);
   } else if (directive == "phase") {
     arguments(4);
+    const bool all = words_[1] == "all";
+    const int link = all ? 0 : static_cast<int>(number(1, "link", 0, last_link));
     PhaseMove move;
-    move.link = static_cast<int>(number(1, "link", 0, last_link));
     move.train = static_cast<int>(number(2, "train", 0, kMaxTrains - 1));
     move.slot = static_cast<long>(number(3, "slot", 0, 0x7FFFFFFF));
-    move.bits = static_cast<int>(number(4, "bits", 1, kMaxPhaseBits));
+    move.eighths = eighths(4, "bits", kMaxPhaseBits);
+    move.bits = (move.eighths + kPhaseSteps / 2) / kPhaseSteps;
+    move.common = all;
     move.line = line_;
-    for (const PhaseMove& other : scenario_.phase_moves)
-      if (other.link == move.link && other.train == move.train && other.slot == move.slot)
-        fail("phase: repeated for this link, train and slot");
-    scenario_.phase_moves.push_back(move);
+    for (int moved = all ? 0 : link; moved <= (all ? last_link : link); ++moved) {
+      move.link = moved;
+      for (const PhaseMove& other : scenario_.phase_moves)
+        if (other.link == move.link && other.train == move.train && other.slot == move.slot)
+          fail("phase: repeated for link " + std::to_string(moved) + ", train and slot");
+      scenario_.phase_moves.push_back(move);
+    }
+  } else if (directive == "jitter") {
+    arguments(1);
+    once(directive);
+    scenario_.jitter_ps = static_cast<int>(number(1, "jitter in ps", 0, kMaxJitterPs));
+  } else if (directive == "map_write") {
+    if (words_.size() != 5 && words_.size() != 6)
+      fail("map_write: expected train, frame, logical lane, physical lane and an optional delay in ns");
+    MapWrite write;
+    write.train = static_cast<int>(number(1, "train", 0, kMaxTrains - 1));
+    write.frame = static_cast<int>(number(2, "frame", 0, kMaxFrames - 1));
+    write.logical = static_cast<int>(number(3, "logical lane", 0, kLanes - 1));
+    write.physical = static_cast<int>(number(4, "physical lane", 0, 15));
+    if (words_.size() == 6) write.delay_ns = static_cast<int>(number(5, "delay in ns", 0, kMaxWriteDelayNs));
+    write.line = line_;
+    scenario_.map_writes.push_back(write);
+  } else if (directive == "map_sweep") {
+    arguments(4);
+    MapSweep sweep;
+    sweep.train = static_cast<int>(number(1, "train", 0, kMaxTrains - 1));
+    sweep.frame = static_cast<int>(number(2, "frame", 0, kMaxFrames - 1));
+    sweep.logical = static_cast<int>(number(3, "logical lane", 0, kLanes - 1));
+    sweep.count = static_cast<int>(number(4, "write count", 1, kMaxSweepWrites));
+    sweep.line = line_;
+    scenario_.map_sweeps.push_back(sweep);
+  } else if (directive == "core_reset_at") {
+    if (words_.size() != 5 && words_.size() != 7)
+      fail("core_reset_at: expected train, frame, logical lane, symbol and an optional switch PHYSICAL");
+    CoreResetAt reset;
+    reset.train = static_cast<int>(number(1, "train", 0, kMaxTrains - 1));
+    reset.frame = static_cast<int>(number(2, "frame", 0, kMaxFrames - 1));
+    reset.logical = static_cast<int>(number(3, "logical lane", 0, kLanes - 1));
+    reset.symbol = static_cast<int>(number(4, "symbol", 1, 18 + 9 * 64));
+    if (words_.size() == 7) {
+      if (words_[5] != "switch") fail("core_reset_at: expected 'switch', not '" + words_[5] + "'");
+      reset.switch_to = static_cast<int>(number(6, "physical lane", 0, kLanes));
+    }
+    reset.line = line_;
+    for (const CoreResetAt& other : scenario_.core_resets_at)
+      if (other.train == reset.train) fail("core_reset_at: repeated for this train");
+    scenario_.core_resets_at.push_back(reset);
   } else if (directive == "pattern_errors") {
     arguments(1);
     once(directive);
@@ -329,10 +417,17 @@ void Parser::line(const std::string& text, int number_of_line) {
       fail("expect_link: state must be present or absent, not '" + state + "'");
     expectation.present = state == "present";
     expectation.line = line_;
-    for (const LinkExpectation& other : scenario_.expectations)
-      if (other.link == expectation.link && other.train == expectation.train)
-        fail("expect_link: repeated for this link and train");
-    scenario_.expectations.push_back(expectation);
+    add_expectation(expectation);
+  } else if (directive == "expect_relock") {
+    arguments(3);
+    LinkExpectation expectation;
+    expectation.link = static_cast<int>(number(1, "link", 0, last_link));
+    expectation.train = static_cast<int>(number(2, "train", 0, kMaxTrains - 1));
+    expectation.frame = static_cast<int>(number(3, "frame", 0, kMaxFrames - 1));
+    expectation.present = true;
+    expectation.relock = true;
+    expectation.line = line_;
+    add_expectation(expectation);
   } else if (directive == "trace") {
     arguments(1);
     const int train = static_cast<int>(number(1, "train", 0, kMaxTrains - 1));
@@ -405,10 +500,28 @@ Scenario Parser::finish() {
     const long slots = scenario_.train_slots(move.train);
     if (move.slot >= slots)
       fail_at(move.line, "phase: slot beyond the end of the train at slot " + std::to_string(slots - 1));
-    phase_total[move.link] += move.bits;
-    if (phase_total[move.link] > kMaxPhaseTotal)
-      fail_at(move.line, "phase: link delayed by more than " + std::to_string(kMaxPhaseTotal) +
-                             " bits over the run");
+    phase_total[move.link] += move.eighths;
+    if (phase_total[move.link] > kMaxPhaseTotal * kPhaseSteps)
+      fail_at(move.line, "phase: link " + std::to_string(move.link) + " delayed by more than " +
+                             std::to_string(kMaxPhaseTotal) + " bits over the run");
+  }
+
+  // LANE MAP AND CORE RESETS
+  for (const MapWrite& write : scenario_.map_writes) {
+    check_train(write.train, write.line);
+    check_frame(write.frame, write.line);
+  }
+  for (const MapSweep& sweep : scenario_.map_sweeps) {
+    check_train(sweep.train, sweep.line);
+    check_frame(sweep.frame, sweep.line);
+  }
+  for (const CoreResetAt& reset : scenario_.core_resets_at) {
+    check_train(reset.train, reset.line);
+    check_frame(reset.frame, reset.line);
+    if (reset.symbol > scenario_.lane_frame_symbols())
+      fail_at(reset.line, "core_reset_at: symbol " + std::to_string(reset.symbol) + " out of range 1 to " +
+                              std::to_string(scenario_.lane_frame_symbols()) + " at matrix " +
+                              std::to_string(scenario_.matrix));
   }
   return scenario_;
 }

@@ -4,6 +4,7 @@ set(cases_dir ${ROC_CASES_DIR})
 add_executable(model_tests
   check.cc
   test_aligner.cc
+  test_correction.cc
   test_crc.cc
   test_encoder.cc
   test_lane.cc
@@ -43,6 +44,12 @@ set(unit_cases
   aligner_stuck_high_short_gap
   aligner_untrained_link
   aligner_whole_frame_lost
+  correction_within_one_slot
+  correction_unconfirmed_not_eligible
+  correction_no_gap_unconfirmed
+  correction_three_bits
+  correction_common_move
+  correction_relock_from_design
   crc_check_value
   crc_known_strings
   crc_residue
@@ -55,6 +62,9 @@ set(unit_cases
   encoder_rejects
   encoder_stream_runs
   lane_frame_crc
+  lane_header_unconfirmed
+  lane_map_switches
+  lane_core_cut_and_streams
   lane_frame_from_scenario
   lane_header_fields
   lane_payload_packing
@@ -64,6 +74,7 @@ set(unit_cases
   lock_kinds_while_locked
   lock_lost_on_fourth_error_in_window
   lock_relock_after_four_starts
+  lock_probation_after_prediction
   lock_search_accepts_one_bit
   lock_search_move_limits
   lock_search_next_word
@@ -85,6 +96,8 @@ set(unit_cases
   scenario_resets_and_trace
   scenario_host_and_usb_clock
   scenario_phase_and_pattern_errors
+  scenario_phase_eighths_and_jitter
+  scenario_lane_map_and_core_resets
   scenario_bit_offset_and_expectations
   scenario_pattern_error_draws
   scenario_file_errors
@@ -134,7 +147,8 @@ if(VERILATOR)
     VERBATIM)
   add_custom_target(dpi_test ALL DEPENDS ${dpi_build}/Vdpi_test)
   add_test(NAME model.dpi COMMAND ${dpi_build}/Vdpi_test +scenario=${cases_dir}/model_basic.scn
-           +phase_scenario=${cases_dir}/tb_phase_1.scn +error_scenario=${cases_dir}/tb_pattern_error_single.scn)
+           +phase_scenario=${cases_dir}/model_phase_one_bit.scn +error_scenario=${cases_dir}/tb_pattern_error_single.scn
+           +relock_scenario=${cases_dir}/model_relock_half.scn)
 else()
   add_test(NAME model.dpi COMMAND ${CMAKE_COMMAND} -E echo "verilator not found")
   set_tests_properties(model.dpi PROPERTIES FAIL_REGULAR_EXPRESSION "not found")

@@ -280,74 +280,103 @@ TEST_CASE(aligner_late_frame_runs_past_train_end) {
 namespace {
 
 std::string moved_link(int link, int phase, int bits) {
-  return "frames 5\nlead 20\ngap 40\nseed 101\nfault " + std::to_string(link) + " 0 300 360 stuck_low\nphase " +
+  return "frames 8\nlead 20\ngap 40\nseed 101\nfault " + std::to_string(link) + " 0 300 360 stuck_low\nphase " +
          std::to_string(link) + " 0 361 " + std::to_string(bits) + "\nbit_offset " + std::to_string(link) +
          " 0 " + std::to_string(phase) + "\n";
 }
 
-long event_slot(const roc::Model& model, int link, roc::LinkEvent event) {
+long event_slot(const roc::Model& model, int link, roc::LinkEvent event, long from = 0) {
   roc::BridgeCursor cursor(model);
-  for (long slot = 0; slot < model.stream().train_slots(0); ++slot)
+  for (long slot = from; slot < model.stream().train_slots(0); ++slot)
     if (cursor.entry(0, link, slot).event == event) return slot;
   return -1;
 }
 
-}  // namespace
-
-// Frames start at 20 + 296 f. The link returns one bit later at slot 361, reads start bits of
-// random pixels at its old phase until 582, and rejoins in frame 2.
-TEST_CASE(aligner_phase_search_accepts_one_bit) {
-  const roc::Model model(roc::parse_scenario_text(moved_link(3, 5, 1)));
-  const auto& frames = model.frames(0);
-  CHECK_EQ(frames.size(), std::size_t{5});
-  CHECK_EQ(frames[1].present, 0xFFF7);
-  for (int frame : {0, 2, 3, 4}) CHECK_EQ(frames[frame].present, 0xFFFF);
-  CHECK_EQ(event_slot(model, 3, roc::LinkEvent::realigned), 582L);
-  CHECK_EQ(model.read_offset(0, 3, 582), 0);
-  CHECK_EQ(model.read_offset(0, 3, 583), 1);
-  CHECK_EQ(model.stream().word_at(0, 3, 700, 1), model.stream().word(0, 3, 700));
-  CHECK_EQ(model.stream().word_at(0, 3, 300, 0), model.stream().word(0, 3, 300));
-
-  // ASIC column c, row 5 of frame 2 is word 16 c + 5
-  const auto pixels = model.image_row(0, 2, 5);
-  for (int column = 0; column < 16; ++column)
-    CHECK_EQ(static_cast<unsigned>(pixels[3 * 16 + column]),
-             roc::pixel_value(101, 0, 2, 3, static_cast<unsigned>(16 * column + 5)));
+long last_event_slot(const roc::Model& model, int link, roc::LinkEvent event, long before) {
+  roc::BridgeCursor cursor(model);
+  long found = -1;
+  for (long slot = 0; slot < before; ++slot)
+    if (cursor.entry(0, link, slot).event == event) found = slot;
+  return found;
 }
 
+// The link is absent from the frame of its return up to the frame that starts after its
+// realignment, and present from there on with entries taken select slots later
+void check_rejoin(const roc::Model& model, int link, long realigned, int select) {
+  const std::uint16_t bit = static_cast<std::uint16_t>(1u << link);
+  bool rejoined = false;
+  for (const roc::FrameRecord& record : model.frames(0)) {
+    const bool after = record.start > realigned;
+    rejoined = rejoined || after;
+    CHECK_EQ(record.present, (record.number == 0 || after) ? roc::kAllLinks : static_cast<std::uint16_t>(~bit));
+    if (after) CHECK_EQ(record.select[link], select);
+    CHECK_EQ(record.unconfirmed, 0);
+  }
+  CHECK(rejoined);
+}
+
+}  // namespace
+
+// Frames start at 20 + 296 f. The link returns one bit later at slot 361 and relocks by prediction
+// on start bits of random pixels at its old phase. The next error loses lock within the probation,
+// and the re-centring and the search follow at once.
+TEST_CASE(aligner_phase_search_accepts_one_bit) {
+  const roc::Model model(roc::parse_scenario_text(moved_link(3, 5, 1)));
+  const long realigned = event_slot(model, 3, roc::LinkEvent::realigned);
+  const long lost = last_event_slot(model, 3, roc::LinkEvent::lock_lost, realigned);
+  CHECK_EQ(realigned, lost + roc::kRecentreSlots + roc::kSearchSlots + 1);
+  CHECK_EQ(model.frames(0).size(), std::size_t{8});
+  check_rejoin(model, 3, realigned, 0);
+  CHECK_EQ(model.read_offset(0, 3, realigned), 0);
+  CHECK_EQ(model.read_offset(0, 3, realigned + 1), 1);
+  CHECK_EQ(model.stream().word_at(0, 3, 2000, 1), model.stream().word(0, 3, 2000));
+  CHECK_EQ(model.stream().word_at(0, 3, 300, 0), model.stream().word(0, 3, 300));
+
+  // ASIC column c, row 5 of frame 7 is word 16 c + 5
+  const auto pixels = model.image_row(0, 7, 5);
+  for (int column = 0; column < 16; ++column)
+    CHECK_EQ(static_cast<unsigned>(pixels[3 * 16 + column]),
+             roc::pixel_value(101, 0, 7, 3, static_cast<unsigned>(16 * column + 5)));
+}
+
+// A 7-bit move is realigned one word late, and the core takes the link's entries one slot later
+// from the next frame start on
 TEST_CASE(aligner_phase_search_seven_bits) {
-  // phase 6 to phase 3 of the next word, taken as phase 3 of the same word: one word late
+  // phase 6 to phase 3 of the next word, taken as phase 3 of the same word
   const roc::Model accepted(roc::parse_scenario_text(moved_link(4, 6, 7)));
   const long realigned = event_slot(accepted, 4, roc::LinkEvent::realigned);
   CHECK(realigned > 361);
   CHECK_EQ(accepted.read_offset(0, 4, realigned + 1), -3);
-  CHECK_EQ(accepted.stream().word_at(0, 4, 700, -3), accepted.stream().word(0, 4, 699));
-  for (int frame = 1; frame < 5; ++frame) CHECK_EQ(accepted.frames(0)[frame].present, 0xFFEF);
+  CHECK_EQ(accepted.stream().word_at(0, 4, 1700, -3), accepted.stream().word(0, 4, 1699));
+  check_rejoin(accepted, 4, realigned, 1);
 
-  // phase 2 to phase 9 of the next word, taken as phase 9 of the previous word: one word late too
+  // phase 2 to phase 9 of the next word, taken as phase 9 of the previous word
   const roc::Model back(roc::parse_scenario_text(moved_link(11, 2, 7)));
   const long back_realigned = event_slot(back, 11, roc::LinkEvent::realigned);
-  CHECK_EQ(back_realigned, 681L);
   CHECK_EQ(back.read_offset(0, 11, back_realigned), 0);
   CHECK_EQ(back.read_offset(0, 11, back_realigned + 1), -3);
-  for (int frame = 1; frame < 5; ++frame) CHECK_EQ(back.frames(0)[frame].present, 0xF7FF);
+  check_rejoin(back, 11, back_realigned, 1);
+
+  // ASIC 11 is rotated, so its row 5 is image row 26 with the columns reversed
+  const auto pixels = back.image_row(0, 7, 26);
+  for (int column = 0; column < 16; ++column)
+    CHECK_EQ(static_cast<unsigned>(pixels[3 * 16 + 15 - column]),
+             roc::pixel_value(101, 0, 7, 11, static_cast<unsigned>(16 * column + 5)));
 }
 
-// Phase 9 to phase 0 of the next word. Chance relocks on random pixels delay the search until
-// slot 989, so the link rejoins in frame 4.
+// Phase 9 to phase 0 of the next word. Chance relocks on random pixels delay the search.
 TEST_CASE(aligner_phase_search_next_word) {
   const roc::Model model(roc::parse_scenario_text(moved_link(8, 9, 1)));
-  CHECK_EQ(event_slot(model, 8, roc::LinkEvent::realigned), 989L);
-  for (int frame = 1; frame < 4; ++frame) CHECK_EQ(model.frames(0)[frame].present, 0xFEFF);
-  CHECK_EQ(model.frames(0)[4].present, 0xFFFF);
-  CHECK_EQ(model.read_offset(0, 8, 989), 0);
-  CHECK_EQ(model.read_offset(0, 8, 990), 1);
+  const long realigned = event_slot(model, 8, roc::LinkEvent::realigned);
+  CHECK(realigned > 1000);
+  check_rejoin(model, 8, realigned, 0);
+  CHECK_EQ(model.read_offset(0, 8, realigned), 0);
+  CHECK_EQ(model.read_offset(0, 8, realigned + 1), 1);
 
-  // ASIC 8 is rotated, so its row 5 is image row 26 with the columns reversed
-  const auto pixels = model.image_row(0, 4, 26);
+  const auto pixels = model.image_row(0, 7, 26);
   for (int column = 0; column < 16; ++column)
     CHECK_EQ(static_cast<unsigned>(pixels[15 - column]),
-             roc::pixel_value(101, 0, 4, 8, static_cast<unsigned>(16 * column + 5)));
+             roc::pixel_value(101, 0, 7, 8, static_cast<unsigned>(16 * column + 5)));
 }
 
 namespace {
@@ -355,35 +384,37 @@ namespace {
 // Four 7-bit moves of link 3 under constant pixels. From phase 0 the fourth needs a second word
 // back and is refused, from phase 5 only the second one reads a word back.
 const char* const kFourMoves =
-    "frames 6\nlead 20\ngap 40\npattern constant 0\n"
-    "phase 3 0 300 7\nphase 3 0 600 7\nphase 3 0 900 7\nphase 3 0 1200 7\n";
+    "frames 14\nlead 20\ngap 40\npattern constant 0\n"
+    "phase 3 0 300 7\nphase 3 0 1200 7\nphase 3 0 2100 7\nphase 3 0 3000 7\n";
 
 }  // namespace
 
 TEST_CASE(aligner_phase_search_needs_bit_offset) {
   const std::string text = kFourMoves;
-  CHECK_THROWS(roc::Model(roc::parse_scenario_text(text)), roc::CoverageError, "slot 1339 depends");
+  CHECK_THROWS(roc::Model(roc::parse_scenario_text(text)), roc::CoverageError, "depends on the trained bit offset");
   const roc::Model from_zero(roc::parse_scenario_text(text + "bit_offset 3 0 0\n"));
   const roc::Model from_five(roc::parse_scenario_text(text + "bit_offset 3 0 5\n"));
-  CHECK_EQ(from_zero.read_offset(0, 3, 1500), -9);
-  CHECK_EQ(from_five.read_offset(0, 3, 1500), -12);
+  CHECK_EQ(from_zero.read_offset(0, 3, 4100), -9);
+  CHECK_EQ(from_five.read_offset(0, 3, 4100), -12);
   CHECK_EQ(from_zero.frames(0)[1].present, 0xFFF7);
 
   // A search that every bit offset ends the same way needs no offset
-  const std::string errors = "frames 2\nfault 3 0 20 200 start_error\n";
+  const std::string errors = "frames 4\nfault 3 0 20 200 start_error\n";
   const roc::Model independent(roc::parse_scenario_text(errors));
   CHECK_EQ(independent.frames(0)[0].present, 0xFFF7);
-  CHECK_EQ(independent.frames(0)[1].present, 0xFFFF);
+  CHECK_EQ(independent.frames(0)[3].present, 0xFFFF);
 }
 
 TEST_CASE(aligner_expect_link) {
   const std::string text = moved_link(4, 6, 7);
-  const roc::Model model(roc::parse_scenario_text(text + "expect_link 4 0 1 absent\nexpect_link 7 0 0 present\n"));
+  const roc::Model model(roc::parse_scenario_text(text + "expect_link 4 0 5 present\nexpect_link 7 0 0 present\n"));
   CHECK_EQ(model.frames(0)[0].present, 0xFFFF);
-  CHECK_THROWS(roc::Model(roc::parse_scenario_text(text + "expect_link 4 0 4 present\n")),
-               roc::ScenarioError, "scenario:8: expect_link: the model has link 4 absent from frame 4");
+  CHECK_THROWS(roc::Model(roc::parse_scenario_text(text + "expect_link 4 0 1 absent\n")),
+               roc::ScenarioError, "scenario:8: expect_link: the model has link 4 present in frame 4");
   CHECK_THROWS(roc::Model(roc::parse_scenario_text(text + "expect_link 4 0 0 absent\n")),
                roc::ScenarioError, "link 4 present in frame 0");
+  CHECK_THROWS(roc::Model(roc::parse_scenario_text(text + "expect_relock 4 0 3\n")),
+               roc::ScenarioError, "scenario:8: expect_relock: the model has link 4 absent from frame 3");
 }
 
 // All links LOST for one slot exactly at a boundary without a gap, the frame still starts on time

@@ -67,9 +67,23 @@ TEST_CASE(lock_relock_after_four_starts) {
   CHECK_EQ(entries[4].kind, roc::SlotKind::pixel);
   CHECK(state.locked());
 
-  // The window starts empty after a relock
+  // The window starts empty after a relock and its probation
+  feed(state, std::vector<unsigned>(roc::kProbationSlots - 1, kPixel));
   feed(state, {kError, kError, kError});
   CHECK(state.locked());
+}
+
+// One error in the probation after a relock by prediction loses lock, and the search follows
+// without another prediction
+TEST_CASE(lock_probation_after_prediction) {
+  roc::LockState state(true);
+  feed(state, {kError, kError, kError, kError, kPixel, kPixel, kPixel, kPixel});
+  CHECK(state.locked());
+  feed(state, std::vector<unsigned>(roc::kProbationSlots - 1, kPixel));
+  const auto lost = feed(state, {kError});
+  CHECK_EQ(lost[0].event, roc::LinkEvent::lock_lost);
+  CHECK(!state.locked());
+  CHECK(state.searching());
 }
 
 TEST_CASE(lock_idle_restarts_count) {
@@ -120,9 +134,15 @@ void lose_and_predict(roc::LockState& state) {
   CHECK(state.searching());
 }
 
-// One search of 64 slots with a pixel at the given phases and a start-bit error at the others,
-// then the decision slot
+// The re-centring, one search of 64 slots with a pixel at the given phases and a start-bit error
+// at the others, then the decision slot
 roc::BridgeEntry search(roc::LockState& state, const std::vector<int>& good, int starts = 64) {
+  for (int slot = 0; slot < roc::kRecentreSlots; ++slot) {
+    CHECK(!state.counting());
+    const auto entry = state.receive(kPixel);
+    CHECK_EQ(entry.kind, roc::SlotKind::lost);
+    CHECK_EQ(entry.event, roc::LinkEvent::none);
+  }
   for (int slot = 0; slot < roc::kSearchSlots; ++slot) {
     CHECK(state.counting());
     roc::PhaseWords phases;
@@ -155,17 +175,17 @@ TEST_CASE(lock_search_accepts_one_bit) {
 }
 
 TEST_CASE(lock_search_timing) {
-  // Lost in slot 3, 64 slots of prediction, 64 of search, decision 129 slots after the loss
+  // Lost in slot 3, 64 slots of prediction, the re-centring, 64 of search, then the decision
   roc::LockState state(true, 0);
   std::vector<roc::BridgeEntry> entries = feed(state, {kError, kError, kError, kError});
-  for (int slot = 0; slot < 200 && !state.locked(); ++slot) {
+  for (int slot = 0; slot < 200 + roc::kRecentreSlots && !state.locked(); ++slot) {
     roc::PhaseWords phases;
     phases.fill(kError);
     phases[1] = kPixel;
     entries.push_back(state.receive(kError, state.counting() ? &phases : nullptr));
   }
   CHECK_EQ(entries[3].event, roc::LinkEvent::lock_lost);
-  CHECK_EQ(entries.size(), std::size_t{3 + 129 + 1});
+  CHECK_EQ(entries.size(), std::size_t{3 + 129 + roc::kRecentreSlots + 1});
   CHECK_EQ(entries.back().event, roc::LinkEvent::realigned);
 }
 

@@ -172,7 +172,9 @@ TEST_CASE(scenario_phase_and_pattern_errors) {
   CHECK_EQ(scenario.phase_moves[0].train, 1);
   CHECK_EQ(scenario.phase_moves[0].slot, 100L);
   CHECK_EQ(scenario.phase_moves[0].bits, 7);
+  CHECK_EQ(scenario.phase_moves[0].eighths, 56);
   CHECK_EQ(scenario.phase_moves[1].line, 4);
+  CHECK(scenario.integer_moves());
   CHECK_EQ(scenario.pattern_error_ppm, 1000);
   CHECK_EQ(scenario.pattern_errors.size(), std::size_t{2});
   CHECK_EQ(scenario.pattern_errors[0].bit, 1234L);
@@ -180,8 +182,13 @@ TEST_CASE(scenario_phase_and_pattern_errors) {
   CHECK_EQ(roc::parse_scenario_text("").pattern_error_ppm, 0);
 
   expect_error("phase 3 0 10\n", "phase: missing arguments");
-  expect_error("phase 3 0 10 0\n", "bits 0 out of range 1 to 9");
-  expect_error("phase 3 0 10 10\n", "bits 10 out of range 1 to 9");
+  expect_error("phase 3 0 10 10.125\n", "bits 10.125 out of range 0 to 10");
+  expect_error("phase 3 0 10 11\n", "bits 11 out of range 0 to 10");
+  expect_error("phase 3 0 10 0.1\n", "bits 0.1 is not a whole number of eighths");
+  expect_error("phase 3 0 10 -1\n", "phase: bad number '-1' for bits");
+  expect_error("phase 3 0 10 1.\n", "phase: bad number '1.' for bits");
+  expect_error("phase 3 0 10 .5\n", "phase: bad number '.5' for bits");
+  expect_error("phase 3 0 10 0x2\n", "phase: bad number '0x2' for bits");
   expect_error("phase 16 0 10 1\n", "link 16 out of range 0 to 15");
   expect_error("phase 3 0 264 1\n", "case:1: phase: slot beyond the end of the train");
   expect_error("phase 3 1 10 1\n", "case:1: train 1 beyond the last train 0");
@@ -196,7 +203,92 @@ TEST_CASE(scenario_phase_and_pattern_errors) {
 
   std::string far;
   for (int move = 0; move < 12; ++move) far += "phase 2 0 " + std::to_string(10 + move) + " 9\n";
-  expect_error(far, "case:12: phase: link delayed by more than 100 bits");
+  expect_error(far, "case:12: phase: link 2 delayed by more than 100 bits");
+}
+
+TEST_CASE(scenario_phase_eighths_and_jitter) {
+  const roc::Scenario scenario = roc::parse_scenario_text(
+      "frames 2\nphase 3 0 100 5.5\nphase 4 0 100 0.375\nphase 5 0 100 10\nphase 6 0 100 0\n"
+      "phase all 0 200 6.5\njitter 250\n");
+  CHECK_EQ(scenario.phase_moves.size(), std::size_t{4 + 16});
+  CHECK_EQ(scenario.phase_moves[0].eighths, 44);
+  CHECK_EQ(scenario.phase_moves[0].bits, 6);
+  CHECK_EQ(scenario.phase_moves[1].eighths, 3);
+  CHECK_EQ(scenario.phase_moves[1].bits, 0);
+  CHECK_EQ(scenario.phase_moves[2].bits, 10);
+  CHECK_EQ(scenario.phase_moves[3].eighths, 0);
+  for (int link = 0; link < 16; ++link) {
+    const roc::PhaseMove& move = scenario.phase_moves[4 + link];
+    CHECK_EQ(move.link, link);
+    CHECK_EQ(move.slot, 200L);
+    CHECK_EQ(move.eighths, 52);
+    CHECK(move.common);
+    CHECK_EQ(move.line, 6);
+  }
+  CHECK_EQ(scenario.jitter_ps, 250);
+  CHECK(!scenario.integer_moves());
+  CHECK(!roc::parse_scenario_text("jitter 1\n").integer_moves());
+  CHECK(roc::parse_scenario_text("jitter 0\nphase 1 0 5 3\n").integer_moves());
+  CHECK(!roc::parse_scenario_text("phase 1 0 5 3.25\n").integer_moves());
+
+  expect_error("phase 3 0 100 1\nphase all 0 100 2\n", "case:2: phase: repeated for link 3");
+  expect_error("phase all 0 10\n", "phase: missing arguments");
+  expect_error("jitter 1429\n", "jitter in ps 1429 out of range 0 to 1428");
+  expect_error("jitter 5\njitter 6\n", "case:2: jitter: repeated directive");
+  expect_error("jitter\n", "jitter: missing arguments");
+
+  std::string far;
+  for (int move = 0; move < 10; ++move) far += "phase all 0 " + std::to_string(10 + move) + " 10\n";
+  far += "phase 7 0 30 0.125\n";
+  expect_error(far, "case:11: phase: link 7 delayed by more than 100 bits");
+}
+
+TEST_CASE(scenario_lane_map_and_core_resets) {
+  const roc::Scenario scenario = roc::parse_scenario_text(
+      "frames 3\ntrains 2\nmap_write 1 2 3 12\nmap_write 0 0 3 15 250\nmap_sweep 1 1 5 40\n"
+      "core_reset_at 0 1 4 162\ncore_reset_at 1 2 0 1 switch 12\nexpect_relock 3 1 2\n");
+  CHECK_EQ(scenario.map_writes.size(), std::size_t{2});
+  CHECK_EQ(scenario.map_writes[0].train, 1);
+  CHECK_EQ(scenario.map_writes[0].frame, 2);
+  CHECK_EQ(scenario.map_writes[0].logical, 3);
+  CHECK_EQ(scenario.map_writes[0].physical, 12);
+  CHECK_EQ(scenario.map_writes[0].delay_ns, 0);
+  CHECK_EQ(scenario.map_writes[1].physical, 15);
+  CHECK_EQ(scenario.map_writes[1].delay_ns, 250);
+  CHECK_EQ(scenario.map_sweeps.size(), std::size_t{1});
+  CHECK_EQ(scenario.map_sweeps[0].logical, 5);
+  CHECK_EQ(scenario.map_sweeps[0].count, 40);
+  CHECK_EQ(scenario.core_resets_at.size(), std::size_t{2});
+  CHECK_EQ(scenario.core_resets_at[0].symbol, 162);
+  CHECK_EQ(scenario.core_resets_at[0].switch_to, -1);
+  CHECK_EQ(scenario.core_resets_at[1].logical, 0);
+  CHECK_EQ(scenario.core_resets_at[1].switch_to, 12);
+  CHECK_EQ(scenario.lane_frame_symbols(), 162);
+  CHECK_EQ(scenario.expectations.size(), std::size_t{1});
+  CHECK(scenario.expectations[0].relock);
+  CHECK(scenario.expectations[0].present);
+  CHECK_EQ(roc::parse_scenario_text("matrix 64\ncore_reset_at 0 0 0 594\n").core_resets_at[0].symbol, 594);
+
+  expect_error("map_write 0 0 12 3\n", "map_write: logical lane 12 out of range 0 to 11");
+  expect_error("map_write 0 0 3 16\n", "map_write: physical lane 16 out of range 0 to 15");
+  expect_error("map_write 0 0 3 12 -1\n", "delay in ns -1 out of range");
+  expect_error("map_write 0 0 3\n", "map_write: expected train, frame, logical lane, physical lane");
+  expect_error("map_write 0 0 3 12 5 6\n", "map_write: expected");
+  expect_error("map_write 0 1 3 12\n", "case:1: frame 1 beyond the last frame 0");
+  expect_error("map_write 1 0 3 12\n", "case:1: train 1 beyond the last train 0");
+  expect_error("map_sweep 0 0 3 0\n", "map_sweep: write count 0 out of range 1 to 4096");
+  expect_error("map_sweep 0 0 3\n", "map_sweep: missing arguments");
+  expect_error("frames 2\nmap_sweep 0 2 3 5\n", "case:2: frame 2 beyond the last frame 1");
+  expect_error("core_reset_at 0 0 3 163\n", "case:1: core_reset_at: symbol 163 out of range 1 to 162 at matrix 16");
+  expect_error("core_reset_at 0 0 3 0\n", "core_reset_at: symbol 0 out of range");
+  expect_error("core_reset_at 0 0 3 5 switch 13\n", "core_reset_at: physical lane 13 out of range 0 to 12");
+  expect_error("core_reset_at 0 0 3 5 swap 12\n", "core_reset_at: expected 'switch', not 'swap'");
+  expect_error("core_reset_at 0 0 3 5 switch\n", "core_reset_at: expected train, frame, logical lane, symbol");
+  expect_error("core_reset_at 0 0 3 5\ncore_reset_at 0 0 4 6\n", "case:2: core_reset_at: repeated for this train");
+  expect_error("trains 2\ncore_reset_at 2 0 3 5\n", "case:2: train 2 beyond the last train 1");
+  expect_error("expect_relock 3 0 0 present\n", "expect_relock: unexpected argument 'present'");
+  expect_error("expect_relock 3 0 1\n", "case:1: frame 1 beyond the last frame 0");
+  expect_error("expect_link 3 0 0 present\nexpect_relock 3 0 0\n", "case:2: expect_relock: repeated for this link and train");
 }
 
 TEST_CASE(scenario_bit_offset_and_expectations) {

@@ -13,6 +13,8 @@ struct FrameRecord {
   int number = 0;
   long start = 0;
   std::uint16_t present = 0;
+  std::uint16_t unconfirmed = 0;  // present links relocked by a search and not yet confirmed
+  std::array<int, kLinks> select{};  // raw slot of nominal slot k is k + select, -1 to 1
 };
 
 using SlotKinds = std::array<SlotKind, kLinks>;
@@ -20,21 +22,29 @@ using SlotKinds = std::array<SlotKind, kLinks>;
 inline constexpr std::uint16_t kAllLinks = 0xFFFF;
 inline constexpr int kRisingLinks = 3;
 
-// Frame state of the core, fed with the kinds of all links one slot at a time
+// Frame state of the core, fed with the kinds of all links one slot at a time. The core reads the
+// bridges one slot late, so it sees the raw kinds of the next slot as well and can take a link's
+// entry from one slot earlier or later.
 class FrameAligner {
  public:
   FrameAligner(int matrix, int frames);
 
-  void step(long slot, const SlotKinds& kinds);
+  // realigned: links whose entry of this slot carries the realigned event
+  void step(long slot, const SlotKinds& kinds, const SlotKinds& next, std::uint16_t realigned);
+  void step(long slot, const SlotKinds& kinds) { step(slot, kinds, kinds, 0); }
   bool in_frame() const { return in_frame_; }
   bool busy() const { return in_frame_ || closing_; }
   bool finished() const { return static_cast<int>(records_.size()) == frames_; }
   std::uint16_t eligible() const { return eligible_; }
+  std::uint16_t unconfirmed() const { return unconfirmed_; }
+  int select(int link) const { return select_[link]; }
   const std::vector<FrameRecord>& records() const { return records_; }
 
  private:
-  bool starts_after_end(const SlotKinds& kinds) const;
-  bool starts_on_rise(const SlotKinds& kinds) const;
+  std::uint16_t start_group() const;
+  bool starts_after_end(const SlotKinds& kinds, const SlotKinds& next, std::uint16_t group) const;
+  bool starts_on_rise(const SlotKinds& kinds, const SlotKinds& previous, std::uint16_t group) const;
+  SlotKind raw(int link, int from_slot, const SlotKinds& kinds, const SlotKinds& next) const;
 
   int frame_words_;
   int frames_;
@@ -45,7 +55,10 @@ class FrameAligner {
   FrameRecord current_;
   std::uint16_t eligible_ = kAllLinks;
   bool previous_between_ = true;
-  SlotKinds previous_;
+  SlotKinds before_;          // raw kinds of the slot before
+  SlotKinds two_before_;      // and of the slot before that
+  std::array<int, kLinks> select_{};
+  std::uint16_t unconfirmed_ = 0;
   std::vector<FrameRecord> records_;
 };
 

@@ -20,7 +20,9 @@ class LinkStream {
   // Offset 0 is the phase of the training.
   unsigned word_at(int train, int link, long slot, int offset) const;
   bool moved(int train, int link) const;
+  // In slot order, with the whole bits that the line model uses
   const std::vector<PhaseMove>& moves(int train, int link) const;
+  void set_move_bits(int train, int link, std::size_t index, int bits);
 
   // Bits of the link's training answer that the ASIC inverts, in rising order
   std::vector<long> pattern_errors(int train, int link) const;

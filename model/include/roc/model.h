@@ -1,12 +1,14 @@
 #pragma once
 
 #include <cstdint>
+#include <map>
 #include <memory>
 #include <stdexcept>
 #include <string>
 #include <vector>
 
 #include "roc/aligner.h"
+#include "roc/lane_map.h"
 #include "roc/link.h"
 #include "roc/receiver.h"
 #include "roc/scenario.h"
@@ -21,6 +23,44 @@ class CoverageError : public std::runtime_error {
 
 // Bridge entry of one slot, read at the receiver's bit offset and, during a search, at all phases
 BridgeEntry receive_slot(LockState& state, const LinkStream& stream, int train, int link, long slot);
+
+// A relock by a search in the design: the link is LOST from its loss to the relock slot, which
+// carries the realigned event, and is read at the new offset from the trained phase after it
+struct RelockPlan {
+  long loss = 0;
+  long slot = 0;
+  int offset = 0;
+};
+
+struct LaneFrameId {
+  int train = 0;
+  int frame = 0;
+  int row = 0;
+  long sequence = 0;
+};
+
+class Model;
+
+// Bridge entries of one link in slot order, from slot 0 of a train
+class LinkReceiver {
+ public:
+  LinkReceiver(const Model& model, int train, int link);
+  LinkReceiver(const Model& model, int train, int link, int trained_phase);
+
+  BridgeEntry next();
+  long slot() const { return slot_; }
+  int offset() const { return state_.offset(); }
+  bool searched() const { return state_.searched(); }
+
+ private:
+  const Model& model_;
+  int train_;
+  int link_;
+  long slot_ = 0;
+  LockState state_;
+  const std::vector<RelockPlan>* plans_;
+  std::size_t plan_ = 0;
+};
 
 class Model {
  public:
@@ -39,6 +79,7 @@ class Model {
   // Offset from the trained phase at which the receiver reads that slot
   int read_offset(int train, int link, long slot) const;
 
+  // Frames are aligned again when a relock taken from the design changed the train
   const std::vector<FrameRecord>& frames(int train) const;
   const FrameRecord* frame(int train, int frame) const;
 
@@ -46,16 +87,50 @@ class Model {
   std::vector<std::uint16_t> image_row(int train, int frame, int row) const;
   std::vector<std::uint8_t> lane_frame(int train, int frame, int row, bool overrun) const;
 
- private:
-  void align(int train);
-  std::vector<BridgeEntry> link_entries(int train, int link, int phase, long slots) const;
-  void check_phase_independence(int train, int link, long slots) const;
+  // LANE MAP
+  bool map_switch(const LaneSwitch& change, std::string& reason) { return map_.add(change, reason); }
+  int physical_lane(int train, long sequence) const { return map_.physical_lane(train, sequence); }
+  // Lane frames that a physical lane carries, in the order it sends them, lost ones left out
+  std::vector<LaneFrameId> physical_stream(int physical) const;
+
+  // CORE RESETS
+  bool core_cut(int train, int logical, long last_sequence, std::string& reason);
+  // 1 when lost to a core reset or never closed by the core, 0 when it must arrive, -1 when out of range
+  int lane_frame_lost(int train, int frame, int row) const;
+
+  // RELOCKS OF THE DESIGN
+  // Whether the model follows the search of this link itself, or takes its relocks from the design
+  bool follows_search(int train, int link) const;
+  bool relock(int train, int link, long slot, int delay_bits, std::string& reason);
+  bool trained_delay(int train, int link, int delay_bits, std::string& reason);
+  const std::vector<RelockPlan>* relock_plans(int train, int link) const;
+
   void check_expectations(int train) const;
+  // Counts the changes of relocks, so a cursor knows when its entries are stale
+  long generation() const { return generation_; }
+
+ private:
+  struct DesignRelock {
+    long slot = 0;
+    int delay_bits = 0;
+  };
+
+  void align(int train) const;
+  void check_phase_independence(int train, int link, long slots) const;
+  bool plan_relocks(int train, int link, std::string& reason);
 
   Scenario scenario_;
   LinkStream stream_;
-  std::vector<std::vector<FrameRecord>> frames_;
-  std::vector<std::vector<std::vector<std::pair<long, int>>>> offsets_;  // train, link: from slot, offset
+  LaneMap map_;
+  CoreCuts cuts_;
+  std::map<std::pair<int, int>, std::vector<DesignRelock>> relocks_;  // train, link
+  std::map<std::pair<int, int>, std::vector<RelockPlan>> plans_;
+  std::map<std::pair<int, int>, int> trained_delays_;
+  long generation_ = 0;
+
+  mutable std::vector<bool> aligned_;
+  mutable std::vector<std::vector<FrameRecord>> frames_;
+  mutable std::vector<std::vector<std::vector<std::pair<long, int>>>> offsets_;  // train, link: from slot, offset
 };
 
 // Bridge entries of one link, computed in slot order and restarted when asked for an earlier slot
@@ -68,8 +143,8 @@ class BridgeCursor {
   const Model& model_;
   int train_ = -1;
   int link_ = -1;
-  long next_slot_ = 0;
-  LockState state_{true};
+  long generation_ = -1;
+  std::unique_ptr<LinkReceiver> receiver_;
   BridgeEntry last_;
 };
 

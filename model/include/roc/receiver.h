@@ -13,6 +13,8 @@ inline constexpr int kLockErrors = 4;
 inline constexpr int kRelockStarts = 4;
 inline constexpr int kPredictionSlots = 64;
 inline constexpr int kSearchSlots = 64;
+inline constexpr int kRecentreSlots = 560;  // tap re-centring ahead of the phase search
+inline constexpr int kProbationSlots = 64;  // locked slots after a relock by prediction
 inline constexpr int kSurvivorStarts = 8;
 inline constexpr int kLatestBits = 5;  // a search moves the delay by -4 to +5 bits
 inline constexpr int kPhaseCount = 10;
@@ -41,7 +43,9 @@ class LockState {
 
   bool locked() const { return locked_; }
   bool searching() const { return searching_; }
-  bool counting() const { return searching_ && unlocked_slots_ < kSearchSlots; }
+  bool counting() const {
+    return searching_ && unlocked_slots_ >= kRecentreSlots && unlocked_slots_ < kRecentreSlots + kSearchSlots;
+  }
   bool searched() const { return searched_; }
   int phase() const { return phase_; }
   int trained_phase() const { return trained_phase_; }
@@ -49,6 +53,9 @@ class LockState {
   // Offset of a search phase, taken from the word timer slot of the window word
   int search_offset(int phase) const { return 10 * window_word_ + phase - trained_phase_; }
   bool word_back() const { return word_back_; }
+
+  // Locked at an offset from the trained phase that a search of the design chose
+  void relock_at(int offset);
 
  private:
   void count_phases(const PhaseWords& phases);
@@ -66,6 +73,7 @@ class LockState {
   std::uint16_t errors_ = 0;  // start-bit errors of the last 16 slots
   int starts_ = 0;            // consecutive start bits while predicting
   long unlocked_slots_ = 0;   // slots of the prediction or of the search so far
+  int probation_ = 0;         // locked slots of probation left
   std::array<int, kPhaseCount> phase_starts_{};
   std::array<bool, kPhaseCount> phase_errors_{};
 };

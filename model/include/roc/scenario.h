@@ -16,7 +16,11 @@ inline constexpr int kMaxFrames = 640;
 inline constexpr int kMaxTrains = 256;
 inline constexpr int kMaxIdleWords = 1280;
 inline constexpr int kMaxSkew = 31;
-inline constexpr int kMaxPhaseBits = 9;
+inline constexpr int kMaxPhaseBits = 10;
+inline constexpr int kPhaseSteps = 8;  // phase moves are given in eighths of a bit
+inline constexpr int kMaxJitterPs = 1428;  // half a bit at 350 Mb/s
+inline constexpr int kMaxWriteDelayNs = 1000000;
+inline constexpr int kMaxSweepWrites = 4096;
 inline constexpr long kTrainingBits = 175000;  // training limit of 0.5 ms at 350 Mb/s
 inline constexpr int kMaxPatternPpm = 1000000;
 inline constexpr int kMaxPhaseTotal = 100;  // bits added to one link over the run
@@ -63,12 +67,44 @@ struct ClockStop {
   int line = 0;
 };
 
-// Serial stream of one link delayed by more bits from one slot on
+// Serial stream of one link delayed by more bits from one slot on. A move that is not a whole
+// number of bits is read by the line model as the nearest whole number, halves rounded up.
 struct PhaseMove {
   int link = 0;
   int train = 0;
   long slot = 0;
   int bits = 0;
+  int eighths = 0;
+  bool common = false;  // from a phase all line
+  int line = 0;
+};
+
+// LANE_MAP write by the host, timed by the testbench
+struct MapWrite {
+  int train = 0;
+  int frame = 0;
+  int logical = 0;
+  int physical = 0;
+  int delay_ns = 0;
+  int line = 0;
+};
+
+// Alternating writes of the spare and the own lane across lane frame ends, testbench only
+struct MapSweep {
+  int train = 0;
+  int frame = 0;
+  int logical = 0;
+  int count = 0;
+  int line = 0;
+};
+
+// Core soft reset timed to reach the lane side at one symbol of a lane frame
+struct CoreResetAt {
+  int train = 0;
+  int frame = 0;
+  int logical = 0;
+  int symbol = 0;
+  int switch_to = -1;  // physical lane of a pending LANE_MAP write, -1 for none
   int line = 0;
 };
 
@@ -78,6 +114,7 @@ struct LinkExpectation {
   int train = 0;
   int frame = 0;
   bool present = false;
+  bool relock = false;  // from expect_relock
   int line = 0;
 };
 
@@ -113,6 +150,10 @@ struct Scenario {
   std::vector<PatternError> pattern_errors;
   std::map<std::pair<int, int>, int> bit_offset;  // link, train
   std::vector<LinkExpectation> expectations;
+  int jitter_ps = 0;
+  std::vector<MapWrite> map_writes;
+  std::vector<MapSweep> map_sweeps;
+  std::vector<CoreResetAt> core_resets_at;
 
   int frame_words() const { return matrix * matrix; }
   int idle_before(int train, int frame) const;
@@ -120,6 +161,9 @@ struct Scenario {
   int link_skew(int train, int link) const;
   long train_slots(int train) const;
   int trained_phase(int train, int link) const;  // -1 when not given
+  int lane_frame_symbols() const { return 18 + 9 * matrix; }  // SOP to EOP
+  // Every move a whole number of bits and no jitter, so the model follows each search itself
+  bool integer_moves() const;
 };
 
 Scenario parse_scenario(std::istream& input, const std::string& name);

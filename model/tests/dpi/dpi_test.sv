@@ -65,6 +65,8 @@ module dpi_test;
     expect_equal("lane frame length", length, 160);
     expect_equal("header row", roc_model_lane_frame_byte(1, 2, 17, 0, 4), 17);
     expect_equal("header sequence", roc_model_lane_frame_byte(1, 2, 17, 0, 8), 81);
+    expect_equal("header sequence bits 23:16", roc_model_lane_frame_byte(1, 2, 17, 0, 10), 0);
+    expect_equal("header unconfirmed", roc_model_lane_frame_byte(1, 2, 17, 0, 11), 0);
     expect_equal("no overrun", roc_model_lane_frame_byte(1, 2, 17, 0, 5), 0);
     expect_equal("overrun", roc_model_lane_frame_byte(1, 2, 17, 1, 5), 1);
     expect_equal("past the end", roc_model_lane_frame_byte(1, 2, 17, 0, length), -1);
@@ -83,6 +85,37 @@ module dpi_test;
     for (int index = 0; index < 4; index++)
       sent |= 32'(roc_model_lane_frame_byte(1, 2, 17, 1, length - 4 + index)) << (8 * index);
     expect_equal("crc", int'(sent), int'(crc));
+
+    // LANE MAP
+    expect_equal("identity", roc_model_physical_lane(0, 27), 3);
+    expect_equal("failover", roc_model_map_switch(0, 39, 3, 12), 0);
+    expect_equal("failover again", roc_model_map_switch(0, 39, 3, 12), 0);
+    expect_equal("before the failover", roc_model_physical_lane(0, 27), 3);
+    expect_equal("at the failover", roc_model_physical_lane(0, 39), 12);
+    expect_equal("next train", roc_model_physical_lane(1, 3), 12);
+    expect_equal("spare held", roc_model_map_switch(0, 40, 4, 12), -1);
+    expect_equal("lane of another logical lane", roc_model_map_switch(0, 43, 6, 12), -1);
+    expect_equal("lane out of range", roc_model_map_switch(0, 44, 8, 13), -1);
+    expect_equal("into the freed lane", roc_model_map_switch(0, 41, 5, 3), 0);
+    expect_equal("lane 5 before its switch", roc_model_physical_lane(0, 29), 5);
+    expect_equal("lane 5 after its switch", roc_model_physical_lane(0, 53), 3);
+    expect_equal("freed lane twice", roc_model_map_switch(0, 40, 4, 3), -1);
+    expect_equal("swap ends", roc_model_map_switch(0, 63, 3, 5), 0);
+    expect_equal("spare free again", roc_model_physical_lane(0, 75), 5);
+    expect_equal("physical lane before load", roc_model_physical_lane(-1, 3), -1);
+
+    // CORE CUTS
+    expect_equal("cut", roc_model_core_cut(0, 2, 50), 0);
+    expect_equal("cut on another lane", roc_model_core_cut(0, 2, 51), -1);
+    expect_equal("cut before any", roc_model_core_cut(0, 3, -1), 0);
+    expect_equal("last before the cut", roc_model_lane_frame_lost(0, 1, 18), 0);
+    expect_equal("after the cut", roc_model_lane_frame_lost(0, 1, 30), 1);
+    expect_equal("later frame", roc_model_lane_frame_lost(0, 3, 2), 1);
+    expect_equal("uncut lane", roc_model_lane_frame_lost(0, 1, 17), 0);
+    expect_equal("lane cut before any", roc_model_lane_frame_lost(0, 0, 3), 1);
+    expect_equal("next train", roc_model_lane_frame_lost(1, 1, 30), 0);
+    expect_equal("no frame 4", roc_model_lane_frame_lost(0, 4, 0), -1);
+    expect_equal("no row 32", roc_model_lane_frame_lost(0, 1, 32), -1);
 
     // 8B/10B
     expect_equal("encode K28.5", roc_model_encode_symbol('hBC, 1, 0), 'b1_0011111010);
@@ -106,6 +139,33 @@ module dpi_test;
       expect_equal("pattern error", roc_model_pattern_error(0, 7, 0), 90850);
       expect_equal("one pattern error", roc_model_pattern_error(0, 7, 1), -1);
       expect_equal("pattern error of another link", roc_model_pattern_error(0, 2, 0), 90600);
+    end
+
+    // RELOCK TAKEN FROM THE DESIGN
+    // Link 5 returns 6.5 bits late at slot 361. Trained at D = 73, it relocks at slot 1000 with
+    // D = 69, one word early, and the core takes its entries one slot later from frame 4 on.
+    if ($value$plusargs("relock_scenario=%s", scenario)) begin
+      expect_equal("load relock scenario", roc_model_load(scenario), 0);
+      expect_equal("jitter", roc_model_param("jitter"), 100);
+      expect_equal("fractional move", roc_model_param("integer_moves"), 0);
+      expect_equal("move in eighths", roc_model_phase_eighths(0, 5, 0), 52);
+      expect_equal("move rounded", roc_model_phase_move(0, 5, 0), 361 * 16 + 7);
+      expect_equal("predicted absent", roc_model_present(0, 3), 'hFFDF);
+      expect_equal("trained delay off its bit offset", roc_model_trained_delay(0, 5, 74), -1);
+      expect_equal("trained delay", roc_model_trained_delay(0, 5, 73), 0);
+      expect_equal("relock without a move", roc_model_relock(0, 5, 300, 73), -1);
+      expect_equal("relock off the move", roc_model_relock(0, 5, 1000, 71), -1);
+      expect_equal("relock", roc_model_relock(0, 5, 1000, 69), 0);
+      expect_equal("absent until the relock", roc_model_present(0, 3), 'hFFDF);
+      expect_equal("present after it", roc_model_present(0, 4), 'hFFFF);
+      expect_equal("confirmed", roc_model_lane_frame_byte(0, 4, 0, 0, 11), 0);
+      expect_equal("realigned entry", roc_model_bridge_entry(0, 5, 1000), 'h3400);
+      expect_equal("lost entry", roc_model_bridge_entry(0, 5, 999), 'h400);
+      expect_equal("expectations", roc_model_check_expectations(0), 0);
+      // Image row 0, column 80 is ASIC 5 word 0, pixel 80 of the payload at bit 720
+      pixel = roc_model_link_word(0, 5, roc_model_frame_slot(0, 4)) & 'h1FF;
+      expect_equal("moved pixel", roc_model_lane_frame_byte(0, 4, 0, 0, 12 + 90)
+                   | ((roc_model_lane_frame_byte(0, 4, 0, 0, 12 + 91) & 1) << 8), pixel);
     end
 
     if (errors != 0) $fatal(1, "dpi_test: %0d of %0d checks failed", errors, checks);
