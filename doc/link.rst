@@ -92,9 +92,15 @@ specification says. The following points were not fixed by the specification.
   treated the same way.
 * The 16-slot error window covers locked slots only. It is cleared when lock is lost and starts
   empty after a relock, so earlier errors cannot drop the link again.
-* The prediction runs for the 64 slots after the slot that lost lock, then the search counts
-  64 slots and decides on the next one, and the two alternate until the link relocks. The
-  prediction is not active during a search.
+* The prediction runs for the 64 slots after the slot that lost lock. The search then
+  re-centres the tap (560 slots, see Re-centring), counts 64 slots and decides on the next one.
+  Prediction and search alternate until the link relocks. The prediction is not active during a
+  search.
+* A relock by prediction is on probation for the 64 slots after its locked event. A start-bit
+  error in that time loses lock at once, and the search follows without another prediction.
+  Without it, a link that a fractional move leaves on the edge of its eye reads its own start bit
+  about half the time and random pixel bits otherwise. It then relocks on four start bits in
+  most prediction windows, loses lock a few slots later and does not reach the search.
 * A search moves ``D`` to the nearest delay with the surviving phase ``p``, that is ``D + d``
   with ``d`` from -4 to +5 and ``(D + d) mod 10 = p``. The word offset ``w`` changes by one when
   this crosses a word boundary, as one bit later from bit offset 9 does.
@@ -107,11 +113,71 @@ specification says. The following points were not fixed by the specification.
 * A move into the previous word while the link reads one word back is refused, and so is a move
   that would take ``w`` below 0 or the window word above 31. Training sets the window word to
   ``w`` again and ends the read one word back.
-* The event codes go on the slot where the state changes: lock lost on the fourth error, locked
-  on the fourth confirming slot, realigned on the decision slot after the search. These slots
-  are LOST.
+* The event codes go on the slot where the state changes: lock lost on the fourth error (the
+  first in a probation), locked on the fourth confirming slot, realigned on the decision slot
+  after the search. These slots are LOST.
 * Start-bit errors are counted in every slot of a trained link, locked or not. All counters
   saturate at 65,535.
+
+Re-centring
+~~~~~~~~~~~
+
+A move of half a bit, one period of the ASIC's 700 MHz clock, leaves the stored tap on the edge
+of the eye, where no phase survives the search. The search therefore first moves the tap to the
+eye that the live data shows. It checks 15 points 8 taps apart, from 56 taps below the stored tap
+to 56 above, which is one bit less two taps. A point off the line (below tap 0 or above 127) is
+checked at the end of the line and fails. At each point the ten phases count start bits over 16
+slots, as the search does over 64, and the point passes when exactly one phase shows at least 8
+start bits and no start-bit error. Runs of passing points are broken by a failing point and by a
+change of the passing phase, as in the training. The tap moves to the centre of the longest run.
+Of two runs of one length the one nearer to the stored tap is taken, and of two at the same
+distance the first. When no point passes, the tap returns to the stored tap. The search then
+counts its 64 slots at the new tap.
+
+The tap moves as in the training, one step on each falling edge of MOVE and two cycles a tap,
+and every count starts at least 8 cycles after the last step. Each stage has a fixed length in
+slots that covers its longest move, so the re-centring takes 560 slots whatever the stored tap
+and the data. A search therefore decides 625 slots after it starts, against 65 in release 1.0.
+
+====================== ================ =========================================================
+Stage                  Slots            Covers
+====================== ================ =========================================================
+First move             52               56 taps down and the settle time, 125 of 130 cycles
+Checks                 15 x 16 = 240
+Moves between points   14 x 12 = 168    8 taps and the settle time, 29 of 30 cycles
+Grade and return       100              from slot 4, 112 taps and the settle time, 237 of 240
+                                        cycles
+Total                  560              16.0 us at 35 Mword/s
+====================== ================ =========================================================
+
+The window reaches less than half a bit to either side of the stored tap, so after a move of
+``m`` bits the passing phase at the new tap puts the link at ``D + floor(m)`` or
+``D + ceil(m)``, and at exactly ``D + m`` for a whole number of bits. The search maps this into
+-4 to +5 bits as before, so a link that needs +6 bits is realigned at -4 and reads one word
+early. For a fractional move either neighbour can be taken. It is the nearer one unless the
+move is close to half a bit, or the stored tap lies within 56 taps of an end of the line, where
+the window is cut and the far eye can give the longer run.
+
+Relock time
+~~~~~~~~~~~
+
+The bound runs from the return of a good signal to the decision slot of the search that
+realigns the link, for a link that is unlocked at the return or loses lock within 16 slots of it.
+In the worst case the signal returns just after a re-centring has begun, and that search fails.
+
+=================================================================== =======
+Step                                                                Slots
+=================================================================== =======
+Rest of the search under way, re-centring and 65 slots              625
+Prediction, then a relock on pixel bits lost at the end of its      128
+probation
+Re-centring, search and decision                                    625
+Bound                                                               1,378
+=================================================================== =======
+
+The bound is 39.4 us at 35 Mword/s. Two frame times at ``M = 64`` are 8,192 slots (234 us), so a
+relock by search stays below a fifth of them. At ``M = 16`` two frame times are only 512 slots,
+less than one search, so a relock by search there usually comes later than two frame times.
 
 Train sequence
 --------------
@@ -222,8 +288,9 @@ Verification
 ------------
 
 The unit testbench in ``tb/unit/link`` drives all 16 links from its own ASIC model, which
-decodes the commands, answers with the test pattern or a readout of 4 frames of ``M = 8``, and
-adds the link skew and up to 500 ps of jitter on every bit. A lockstep reader pops the bridges
+decodes the commands, answers with the test pattern or a readout of 14 frames of ``M = 8``, and
+adds the link skew and up to 500 ps of jitter on every bit. The readout is long enough for a
+search with its re-centring and the slots after it. A lockstep reader pops the bridges
 and compares every entry with a reference of the lock rules. It runs four trains.
 
 ======================================================== =========================================
@@ -234,11 +301,16 @@ Skews of 0 to 600 ns (21 words) on 16 links              trained, tap and ``D`` 
 One link silent during training 0                        untrained, LOST in every slot
 Six start-bit errors, then saturated pixels              lock lost on the fourth error, relocked
                                                          four slots after the last one
-Link moved by 3 bits in the readout                      lock lost, realigned 129 slots later,
+Link moved by 3 bits in the readout                      lock lost, realigned 689 slots later,
                                                          then exact data
-Link moved across a word boundary: link 4 one bit later  lock lost, realigned 129 slots later
+Link moved across a word boundary: link 4 one bit later  lock lost, realigned 689 slots later
 from bit offset 9, link 6 two bits earlier from bit      with the new word offset, then exact
 offset 1 (``make sim-across``)                           data in lockstep with the other links
+Link 3 moved by 0.5, -0.5, 1, 5.5 and 6.5 bits with a    realigned within the relock bound with
+pixel bit held at 0, 1 bit with that bit held in one     ``D + floor(m)`` or ``D + ceil(m)``, the
+word of four, 2.375 bits with 100 ps jitter, 0.5 bits    sample point within 1,128 ps of the
+with random pixels, and -0.5 bits with random pixels     trained one, then exact data
+and 1,000 ps jitter (``make sim-moves``)
 Core reset in the readout of train 1                     no entry until the next train start
 Link reset after train 2, register read in the first     read acknowledged with the reset value,
 cycle after it                                           train 3 exact
@@ -254,11 +326,47 @@ Random bit errors at 1,000 ppm in every training, six    trained, tap and ``D`` 
 seeds                                                    the centre of link 0 in train 0
 ======================================================== =========================================
 
+The moves give these results. Slots count from the readout start and the move is at slot 20.
+The sample point is ``D x 2,857 ps - tap x 25 ps - skew`` after the realignment, against the
+same before the move. A link that is realigned one word early is compared with the pixels one
+slot later.
+
+========= ========== ====== ==== ========= ===== ============ ========= ============
+Move      Pixels     Jitter Lost Realigned After D            Tap       Sample point
+(bits)               (ps)                  move
+========= ========== ====== ==== ========= ===== ============ ========= ============
+0.5       bit 0 held 500    29   661       641   63 to 63     58 to 22  -528 ps
+-0.5      bit 8 held 500    29   682       662   63 to 62     58 to 26  -629 ps
+1         bit 0 held 500    23   712       692   63 to 64     58 to 54  +100 ps
+1         bit 0 held 500    36   669       649   63 to 64     58 to 78  -500 ps
+          in 1 of 4
+5.5       bit 5 held 500    27   677       657   63 to 68     58 to 26  -628 ps
+6.5       bit 6 held 500    24   690       670   63 to 59,    58 to 26  -628 ps
+                                                 word early
+2.375     random     100    26   695       675   63 to 65     66 to 42  -471 ps
+0.5       random     500    36   667       647   63 to 63     58 to 26  -628 ps
+-0.5      random     1,000  47   678       658   63 to 63     48 to 88  +428 ps
+========= ========== ====== ==== ========= ===== ============ ========= ============
+
+In the one-bit move with the bit held in one word of four, the old phase read that bit as 1 in
+all 16 words of one point, two phases passed there, and the eye split into two runs. The tap
+therefore moved 20 taps off the centre of the eye, still inside it.
+
+The receiver of release 1.0, run on the same testbench, never realigns after the moves of 0.5,
+-0.5 and 5.5 bits with a held bit, nor after 0.5 bits with random pixels. It realigns after 1 and
+3 bits at its stored tap, and after 2.375 bits with its sample point 1,071 ps from the trained
+one.
+
 ``make sim-errors`` runs the single errors and the random errors, ``make sim-across`` the moves
-across a word boundary, and ``make sim-faults`` plants four faults in a copy of the receiver.
+across a word boundary, ``make sim-moves`` the fractional moves, and ``make sim-faults`` plants
+nine faults in a copy of the receiver.
 Among them an error-free pass test and a vote replaced by the offset of the last word are caught
 by the single errors. A receiver without the skipped slot, or without the read one word back,
-fails ``sim-across`` at the first slot after the realignment.
+fails ``sim-across`` at the first slot after the realignment. A search that keeps the stored tap
+never realigns after half a bit, and one that takes the run nearest to the stored tap before the
+longest one settles on a single passing point at the edge of the eye with 1,000 ps of jitter.
+One without the probation stays in the prediction after the one-bit move whose old phase reads a
+bit that is 1 in three words of four, because it relocks on it in nearly every prediction window.
 
 We place and route out of context at 117 MHz, which is 87.5 MHz with a third of margin
 (yosys ``synth_ecp5 -nowidelut``, nextpnr-ecp5 ``--85k --package CABGA554 --speed 8
@@ -269,15 +377,17 @@ the paths from the I/O tiles into the fabric are not timed here.
 ================= ============ ============ ============= ====== ====== ======
 Run               ``clk_link`` ``clk_core`` ``eclk_link`` LUT4   CCU2C  FF
 ================= ============ ============ ============= ====== ====== ======
-One receiver      171.2 MHz                               900    177    569
-Link domain       132.0 MHz    172.7 MHz    776.4 MHz     16,614 3,157  11,193
+One receiver      167.5 MHz                               1,079  197    673
+Link domain       126.0 MHz    161.7 MHz    1,089 MHz     19,556 3,448  12,857
 ================= ============ ============ ============= ====== ====== ======
 
-The domain uses 16 DP16KD. Counting a CCU2C as two LUTs, one receiver is about 1,250 LUTs. The
-word error counters and the vote add about 120 of them and 76 FF to every receiver, and the word
-offset moves of the phase search about 140 and 41 FF. The slowest ``clk_link`` path of the domain
-runs from the link select register through ``D`` of the selected receiver into the register read
-data, not through the slot or training logic.
+The domain uses 16 DP16KD. Counting a CCU2C as two LUTs, one receiver is about 1,470 LUTs. The
+word error counters and the vote add about 120 of them and 76 FF to every receiver, the word
+offset moves of the phase search about 140 and 41 FF, and the re-centring with the probation
+about 220 and 104 FF. The slowest receiver path is still the slot word select into the IDLE test
+(5.97 ns). The slowest ``clk_link`` path of the domain (7.94 ns) runs in the sequencer from its
+state through the period end into the reset of its settle flag. These figures move by about 10%
+from run to run.
 
 Limitations
 -----------
@@ -292,9 +402,12 @@ Limitations
   frames it then fails the IDLE check of every frame and stays absent until the next training.
   Without gaps its pixels are one slot off while it is present.
 * After a phase move the prediction reads random pixel bits as start bits and can relock on four
-  of them. The lock is lost again within a few slots, and each loss starts another 64 slots of
-  prediction, which delays the search. Over 1,000 model runs of a one-bit move at ``M = 64`` with
-  random pixels, the link realigned 303 slots after its return in the median and 2,443 at most,
-  against 8,192 slots in two frame times. At ``M = 16`` two frame times are 512 slots, which 24% of
-  these runs exceed.
+  of them. The probation sends such a link to the search after its first start-bit error. A
+  relock that shows no start-bit error for 64 slots is kept. A link that a move leaves so close
+  to the edge of its eye that it reads fewer than about one start bit in 50 wrong can pass the
+  probation, and it then stays locked with wrong pixel bits until it loses lock.
+* A re-centring point needs pixels with start bits. Points that fall in the idle words between
+  frames fail, a gap of 9 or more idle words can split the eye into two runs, and a whole
+  re-centring in the lead of a train finds no point and returns to the stored tap. Saturated
+  pixels let every phase pass, so no point passes either. The search then fails as before.
 * One receiver is above the 800 LUTs per link of the resource plan.

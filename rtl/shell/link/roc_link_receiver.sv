@@ -131,7 +131,7 @@ module roc_link_receiver
   logic                check_step, check_step_first;
   logic [4:0]          check_step_slot;
   logic                count_step, count_first;
-  logic                searching, search_clear, search_full;
+  logic                counting, count_restart;
   logic [PHASES-1:0]   survivors;
 
   for (genvar phase = 0; phase < PHASES; phase++) begin : g_phase
@@ -166,13 +166,19 @@ module roc_link_receiver
       end
     end
 
+    // the first slot of a count overwrites the last result
     always_ff @(posedge clk) begin
-      if (search_clear) begin
+      if (!rst_n) begin
         starts      <= '0;
         start_error <= 1'b0;
-      end else if (tick_1 && window_1 && searching && !search_full) begin
-        if (word != 10'd0 && !word[9]) start_error <= 1'b1;
-        if (word[9] && !starts[3])     starts <= starts + 4'd1;
+      end else if (tick_1 && window_1 && counting) begin
+        if (count_restart) begin
+          start_error <= word != 10'd0 && !word[9];
+          starts      <= {3'd0, word[9]};
+        end else begin
+          if (word != 10'd0 && !word[9]) start_error <= 1'b1;
+          if (word[9] && !starts[3])     starts <= starts + 4'd1;
+        end
       end
     end
 
@@ -251,6 +257,8 @@ module roc_link_receiver
   // DIRECTION only changes while MOVE is low, and the DELAYF steps on the falling edge.
   logic [6:0] tap_target;
   logic       tap_moving;
+  logic [6:0] sweep_target;        // from the re-centring
+  logic       sweep_target_write;
 
   assign tap_moving = delay_move || tap != tap_target;
 
@@ -446,6 +454,8 @@ module roc_link_receiver
 
         default: ;
       endcase
+
+      if (sweep_target_write) tap_target <= sweep_target;
     end
 
     // a search result moves the bit phase, and the word offset when it crosses a word
@@ -484,8 +494,10 @@ module roc_link_receiver
 
   // The search counts 64 slots and decides on the next one, so the result is registered.
   logic search_accept;
+  logic sweep_pass;
 
   always_ff @(posedge clk) begin
+    sweep_pass     <= survivor_unique;
     search_accept  <= survivor_unique && !(survivor_up && up_blocked)
                                       && !(survivor_down && down_blocked);
     search_up      <= survivor_up;
@@ -512,6 +524,192 @@ module roc_link_receiver
   end
 
   // ---------------------------------------------------------------------------------------
+  // TAP RE-CENTRING
+  // ---------------------------------------------------------------------------------------
+  // A search first checks 15 taps, 8 apart and centred on the stored tap, and moves to the
+  // centre of the longest passing run. Points off the line are checked at its end and fail.
+  // Each stage lasts a fixed number of slots that covers its longest move and the settle
+  // time, so the re-centring always takes 560 slots.
+  localparam int SWEEP_POINTS   = 15;
+  localparam int SWEEP_STEP     = 8;
+  localparam int STORED_POINT   = 7;
+  localparam int LEAD_SLOTS     = 52;   // 56 taps down and settle
+  localparam int STEP_SLOTS     = 12;   // 8 taps up and settle
+  localparam int POINT_SLOTS    = 16;
+  localparam int RETURN_SLOTS   = 100;  // grade, then 112 taps and settle
+  localparam int RETURN_START   = 4;
+
+  // A move of n taps ends 2n + 4 cycles after its slot, and a slot is 2.5 cycles.
+  if (5 * LEAD_SLOTS / 2 < 2 * STORED_POINT * SWEEP_STEP + 5 + SETTLE_CYCLES
+      || 5 * STEP_SLOTS / 2 < 2 * SWEEP_STEP + 5 + SETTLE_CYCLES
+      || 5 * (RETURN_SLOTS - RETURN_START) / 2 < 4 * STORED_POINT * SWEEP_STEP + 5 + SETTLE_CYCLES)
+  begin : g_bad_budget
+    $fatal(1, "roc_link_receiver: a re-centring stage is too short for its move");
+  end
+
+  typedef enum logic [1:0] {
+    SWEEP_IDLE,
+    SWEEP_MOVE,
+    SWEEP_CHECK,
+    SWEEP_RETURN
+  } sweep_state_e;
+
+  sweep_state_e sweep_state;
+  logic         slot_update;
+  logic         sweep_begin, sweep_check, sweep_check_begin, sweep_last;
+  logic [6:0]   sweep_slots;
+  logic [3:0]   sweep_point;
+  logic [8:0]   sweep_tap;       // two's complement, may lie off the line
+  logic [8:0]   next_sweep_tap;
+  logic         point_on_line;
+  logic [6:0]   stored_tap, centre_tap;
+  logic         grade, grade_on_line, span_end;
+  logic [3:0]   grade_point;
+
+  assign slot_update       = window_2 && trained;
+  assign next_sweep_tap    = sweep_tap + 9'(SWEEP_STEP);
+  assign sweep_check_begin = sweep_state == SWEEP_MOVE
+                          && sweep_slots == (sweep_point == 4'd0 ? 7'(LEAD_SLOTS - 1) : 7'(STEP_SLOTS - 1));
+  assign sweep_last        = sweep_state == SWEEP_RETURN && sweep_slots == 7'(RETURN_SLOTS - 1);
+
+  function automatic logic [6:0] line_tap(logic [8:0] position);
+    if (position[8])      return 7'd0;
+    else if (position[7]) return 7'(LAST_TAP);
+    else                  return position[6:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    sweep_target_write <= 1'b0;
+    grade              <= 1'b0;
+    span_end           <= 1'b0;
+    if (!rst_n || train_begin || readout_begin) begin
+      sweep_state <= SWEEP_IDLE;
+      sweep_check <= 1'b0;
+      sweep_slots <= '0;
+      sweep_point <= '0;
+    end else if (slot_update) begin
+      sweep_slots <= sweep_slots + 7'd1;
+      case (sweep_state)
+        SWEEP_IDLE:
+          if (sweep_begin) begin
+            stored_tap         <= tap;
+            sweep_tap          <= {2'b00, tap} - 9'(STORED_POINT * SWEEP_STEP);
+            sweep_target       <= line_tap({2'b00, tap} - 9'(STORED_POINT * SWEEP_STEP));
+            sweep_target_write <= 1'b1;
+            point_on_line      <= tap >= 7'(STORED_POINT * SWEEP_STEP);
+            sweep_point        <= '0;
+            sweep_slots        <= '0;
+            sweep_state        <= SWEEP_MOVE;
+          end
+
+        // the check before is graded in the first slot of a move
+        SWEEP_MOVE: begin
+          if (sweep_slots == 7'd0 && sweep_point != 4'd0) grade <= 1'b1;
+          if (sweep_check_begin) begin
+            sweep_slots <= '0;
+            sweep_check <= 1'b1;
+            sweep_state <= SWEEP_CHECK;
+          end
+        end
+
+        SWEEP_CHECK:
+          if (sweep_slots == 7'(POINT_SLOTS - 1)) begin
+            sweep_slots   <= '0;
+            sweep_check   <= 1'b0;
+            grade_point   <= sweep_point;
+            grade_on_line <= point_on_line;
+            if (sweep_point == 4'(SWEEP_POINTS - 1)) begin
+              sweep_state <= SWEEP_RETURN;
+            end else begin
+              sweep_point        <= sweep_point + 4'd1;
+              sweep_tap          <= next_sweep_tap;
+              sweep_target       <= line_tap(next_sweep_tap);
+              sweep_target_write <= 1'b1;
+              point_on_line      <= next_sweep_tap[8:7] == 2'b00;
+              sweep_state        <= SWEEP_MOVE;
+            end
+          end
+
+        // last grade, end of the last run, then the move to the centre
+        SWEEP_RETURN: begin
+          if (sweep_slots == 7'd0) grade <= 1'b1;
+          if (sweep_slots == 7'd1) span_end <= 1'b1;
+          if (sweep_slots == 7'(RETURN_START)) begin
+            sweep_target       <= centre_tap;
+            sweep_target_write <= 1'b1;
+          end
+          if (sweep_last) sweep_state <= SWEEP_IDLE;
+        end
+
+        default: ;
+      endcase
+    end
+  end
+
+  // A run is a row of passing points with one phase. Of two runs of one length the one
+  // nearer to the stored point wins, and of two at the same distance the first.
+  logic       span_open, candidate_valid, chosen_found, candidate_better;
+  logic [3:0] span_first, span_last, span_phase;
+  logic [3:0] candidate_first, candidate_last, candidate_distance, candidate_length;
+  logic [3:0] chosen_first, chosen_last, chosen_distance, chosen_length;
+  logic       grade_pass;
+
+  assign grade_pass = grade_on_line && sweep_pass;
+
+  always_comb begin
+    if (candidate_first > 4'(STORED_POINT))     candidate_distance = candidate_first - 4'(STORED_POINT);
+    else if (candidate_last < 4'(STORED_POINT)) candidate_distance = 4'(STORED_POINT) - candidate_last;
+    else                                        candidate_distance = 4'd0;
+    candidate_length = candidate_last - candidate_first;
+    candidate_better = !chosen_found || candidate_length > chosen_length
+                    || (candidate_length == chosen_length && candidate_distance < chosen_distance);
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_valid <= 1'b0;
+    if (sweep_state == SWEEP_IDLE) begin
+      span_open    <= 1'b0;
+      chosen_found <= 1'b0;
+    end else begin
+      if (grade && grade_pass && span_open && survivor_phase == span_phase) begin
+        span_last <= grade_point;
+      end else if (grade || span_end) begin
+        candidate_valid <= span_open;
+        candidate_first <= span_first;
+        candidate_last  <= span_last;
+        span_open       <= grade && grade_pass;
+        span_first      <= grade_point;
+        span_last       <= grade_point;
+        span_phase      <= survivor_phase;
+      end
+      if (candidate_valid && candidate_better) begin
+        chosen_found    <= 1'b1;
+        chosen_first    <= candidate_first;
+        chosen_last     <= candidate_last;
+        chosen_distance <= candidate_distance;
+        chosen_length   <= candidate_length;
+      end
+    end
+  end
+
+  // centre of the chosen run, or the stored tap when no point passed
+  logic [4:0] chosen_sum;
+  logic [6:0] chosen_centre;
+
+  assign chosen_sum    = {1'b0, chosen_first} + {1'b0, chosen_last};
+  assign chosen_centre = stored_tap + {chosen_sum, 2'b00} - 7'(STORED_POINT * SWEEP_STEP);
+
+  always_ff @(posedge clk)
+    centre_tap <= chosen_found ? chosen_centre : stored_tap;
+
+  // A count starts on the first slot after its stage begins.
+  always_ff @(posedge clk) begin
+    if (!rst_n)                                                count_restart <= 1'b0;
+    else if (slot_update && (sweep_check_begin || sweep_last)) count_restart <= 1'b1;
+    else if (tick_1 && window_1)                               count_restart <= 1'b0;
+  end
+
+  // ---------------------------------------------------------------------------------------
   // LOCK
   // ---------------------------------------------------------------------------------------
   logic        slot_start, slot_error;
@@ -522,11 +720,17 @@ module roc_link_receiver
   slot_kind_e  kind;
   link_event_e event_code;
   logic        lose_lock, gain_lock, search_done;
+  logic        searching, recentring, search_full;
+  logic        probation;         // after a relock by prediction
+  logic [5:0]  probation_slots;
 
-  assign slot_start       = slot_word[9];
-  assign slot_error       = !slot_zero && !slot_start;
-  assign search_full      = unlocked_slots[6];
-  assign search_done      = searching && search_full;
+  assign slot_start  = slot_word[9];
+  assign slot_error  = !slot_zero && !slot_start;
+  assign search_full = unlocked_slots[6];
+  assign search_done = searching && !recentring && search_full;
+  assign counting    = sweep_check || (searching && !recentring && !search_full);
+  assign sweep_begin = (locked && lose_lock && probation)
+                    || (!locked && !searching && !gain_lock && unlocked_slots == 7'd63);
 
   always_comb begin
     lose_lock  = 1'b0;
@@ -536,8 +740,9 @@ module roc_link_receiver
     event_code = LINK_EVENT_NONE;
     if (trained) begin
       if (locked) begin
-        // a locked link never holds more than three errors in its window
-        if (slot_error && error_count == 4'd3) begin
+        // A locked link never holds more than three errors in its window. Any error soon
+        // after a relock by prediction means that it relocked on pixel bits.
+        if (slot_error && (error_count == 4'd3 || probation)) begin
           lose_lock  = 1'b1;
           event_code = LINK_EVENT_LOST;
         end else if (slot_zero) begin
@@ -557,12 +762,13 @@ module roc_link_receiver
     end
   end
 
-  assign search_clear = !searching || !rst_n;
-
   always_ff @(posedge clk) begin
     if (!rst_n || train_begin) begin
       locked         <= 1'b0;
       searching      <= 1'b0;
+      recentring     <= 1'b0;
+      probation      <= 1'b0;
+      probation_slots <= '0;
       confirm_count  <= '0;
       unlocked_slots <= '0;
       error_history  <= '0;
@@ -570,6 +776,9 @@ module roc_link_receiver
     end else if (readout_begin) begin
       locked         <= trained;
       searching      <= 1'b0;
+      recentring     <= 1'b0;
+      probation      <= 1'b0;
+      probation_slots <= '0;
       confirm_count  <= '0;
       unlocked_slots <= '0;
       error_history  <= '0;
@@ -580,12 +789,18 @@ module roc_link_receiver
           locked        <= 1'b0;
           error_history <= '0;
           error_count   <= '0;
+          searching     <= probation;
+          recentring    <= probation;
         end else begin
           error_history <= {error_history[13:0], slot_error};
           error_count   <= error_count + {3'd0, slot_error} - {3'd0, error_history[14]};
         end
+        probation_slots <= probation_slots + 6'd1;
+        if (lose_lock || probation_slots == 6'd63) probation <= 1'b0;
         confirm_count  <= '0;
         unlocked_slots <= '0;
+      end else if (searching && recentring) begin
+        if (sweep_last) recentring <= 1'b0;
       end else if (searching) begin
         unlocked_slots <= unlocked_slots + 7'd1;
         if (search_done) begin
@@ -597,9 +812,12 @@ module roc_link_receiver
         unlocked_slots <= unlocked_slots + 7'd1;
         confirm_count  <= slot_start ? confirm_count + 2'd1 : 2'd0;
         if (gain_lock) begin
-          locked <= 1'b1;
+          locked          <= 1'b1;
+          probation       <= 1'b1;
+          probation_slots <= '0;
         end else if (unlocked_slots == 7'd63) begin
           searching      <= 1'b1;
+          recentring     <= 1'b1;
           unlocked_slots <= '0;
           confirm_count  <= '0;
         end

@@ -17,9 +17,9 @@ TB := tb_link_pkg.sv tb_asic.sv tb_link_domain.sv
 
 VERILATOR_FLAGS := --timing --timescale 1ps/1ps -Wall lint.vlt
 
-.PHONY: all lint sim sim-errors sim-across sim-taps sim-icarus timing clean
+.PHONY: all lint sim sim-errors sim-across sim-moves sim-taps sim-icarus timing clean
 
-all: lint sim sim-errors sim-across
+all: lint sim sim-errors sim-across sim-moves
 
 lint:
 	verilator --lint-only $(VERILATOR_FLAGS) $(RTL) $(MODELS) --top-module roc_link_domain
@@ -75,6 +75,29 @@ $(BUILD)/across/link_%.log: $(BUILD)/verilator/Vtb_link_domain
 	$< +shift_across +shift_link=$* > $@.run 2>&1; grep -q "tb_link_domain PASSED" $@.run || (grep -m5 FAIL $@.run; exit 1)
 	mv $@.run $@
 
+# Phase moves of link 3 in eighths of a bit, with a pixel bit held at 0, held in one word of four
+# or random pixels, and
+# the jitter of the ASIC models in ps. Each must realign within the relock bound.
+MOVES := half half_early one one_quarter five_half six_half jitter half_random half_wide
+
+MOVE_half        := +move=4
+MOVE_half_early  := +move=-4
+MOVE_one         := +move=8
+MOVE_one_quarter := +move=8 +held_quarter
+MOVE_five_half   := +move=44
+MOVE_six_half    := +move=52
+MOVE_jitter      := +move=19 +jitter=100 +random_pixels
+MOVE_half_random := +move=4 +random_pixels
+MOVE_half_wide   := +move=-4 +jitter=1000 +random_pixels
+
+sim-moves: $(MOVES:%=$(BUILD)/moves/%.log)
+	@grep -H "shifted\|words early" $^
+
+$(BUILD)/moves/%.log: $(BUILD)/verilator/Vtb_link_domain
+	mkdir -p $(@D)
+	$< $(MOVE_$*) > $@.run 2>&1; grep -q "tb_link_domain PASSED" $@.run || (grep -m5 FAIL $@.run; exit 1)
+	mv $@.run $@
+
 # Every tap swept, against the real training limit of 0.5 ms.
 sim-taps: $(RTL) $(MODELS) $(TB)
 	verilator --binary -j 3 $(VERILATOR_FLAGS) -Wno-fatal $(RTL) $(MODELS) $(TB) \
@@ -114,20 +137,24 @@ $(BUILD)/%.log: $(BUILD)/%.json
 	  --freq 117 --json $< --log $@ --seed 1
 
 clean:
-	rm -rf $(BUILD)/verilator $(BUILD)/errors $(BUILD)/*.json $(BUILD)/*.log $(BUILD)/*.vvp
+	rm -rf $(BUILD)/verilator $(BUILD)/errors $(BUILD)/across $(BUILD)/moves $(BUILD)/*.json $(BUILD)/*.log $(BUILD)/*.vvp
 
 # Planted faults in a copy of the receiver; the testbench must fail on every one. The
-# tolerance faults need the runs with pattern bit errors, the word faults the moves across a word.
+# tolerance faults need the runs with pattern bit errors, the word faults the moves across a word,
+# the re-centring faults the moves of half a bit.
 FAULT_WORD      := s/vote_offset <= vote_slot - vote_index;/vote_offset <= vote_slot + 5'd1 - vote_index;/
 FAULT_LOCK      := s/error_count == 4'd3/error_count == 4'd4/
 FAULT_THRESHOLD := s/assign check_pass\[phase\]             = !errors\[4\];/assign check_pass[phase] = errors == 5'd0;/
 FAULT_VOTE      := s/if (count_first || vote_count == 7'd0) begin/if (1'b1) begin/
 FAULT_SKIP      := s/skip_slot <= search_up \&\& !word_back;/skip_slot <= 1'b0;/
 FAULT_BACK      := s/assign slot_word_next = word_back ?/assign slot_word_next = 1'b0 ?/
+FAULT_CENTRE    := s/centre_tap <= chosen_found ? chosen_centre : stored_tap;/centre_tap <= stored_tap;/
+FAULT_RANK      := s/|| candidate_length > chosen_length/|| candidate_distance < chosen_distance/
+FAULT_PROBATION := s/probation       <= 1'b1;/probation       <= 1'b0;/
 
 .PHONY: sim-faults
 sim-faults:
-	@for fault in WORD LOCK THRESHOLD VOTE SKIP BACK; do \
+	@for fault in WORD LOCK THRESHOLD VOTE SKIP BACK CENTRE RANK PROBATION; do \
 	  case $$fault in \
 	    WORD)      edit="$(FAULT_WORD)";      args="";; \
 	    LOCK)      edit="$(FAULT_LOCK)";      args="";; \
@@ -135,6 +162,9 @@ sim-faults:
 	    VOTE)      edit="$(FAULT_VOTE)";      args="+error_sweep=6";; \
 	    SKIP)      edit="$(FAULT_SKIP)";      args="+shift_across +shift_link=4";; \
 	    BACK)      edit="$(FAULT_BACK)";      args="+shift_across +shift_link=6";; \
+	    CENTRE)    edit="$(FAULT_CENTRE)";    args="$(MOVE_half)";; \
+	    RANK)      edit="$(FAULT_RANK)";      args="$(MOVE_half_wide)";; \
+	    PROBATION) edit="$(FAULT_PROBATION)"; args="$(MOVE_one_quarter)";; \
 	  esac; \
 	  dir=$(BUILD)/fault_$$fault; mkdir -p $$dir; \
 	  sed "$$edit" $(ROOT)/rtl/shell/link/roc_link_receiver.sv > $$dir/roc_link_receiver.sv; \

@@ -132,7 +132,7 @@ module tb_asic #(
       if (mode == MODE_READOUT && LINK == shift_link && readout_count - 1 == shift_train
           && word_index >= shift_slot)
         shifted = 1'b1;
-      skew_now = skew_ps[LINK] + (shifted ? shift_bits * BIT_PS : 0);
+      skew_now = skew_ps[LINK] + (shifted ? shift_eighths * BIT_PS / 8 : 0);
       case (mode)
         MODE_PATTERN: word = pattern_word(word_index);
         MODE_READOUT: word = readout_word(LINK, readout_count - 1, word_index);

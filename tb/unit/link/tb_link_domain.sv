@@ -3,13 +3,14 @@
 module tb_link_domain #(
   parameter int TAP_STEP    = 4,
   parameter int TRAIN_LIMIT = 7_000,
-  parameter int PERIOD      = 8_000
+  parameter int PERIOD      = 10_000
 );
 
   import roc_pkg::*;
   import tb_link_pkg::*;
 
   localparam int BURST        = 40;
+  localparam int RELOCK_BOUND = 1_378;  // slots from a phase move to the realignment
   localparam int ECLK_HALF_PS = 2857;
   localparam int CORE_HALF_PS = 10_000;
 
@@ -312,8 +313,49 @@ module tb_link_domain #(
   endtask
 
   function automatic int current_skew(int link);
-    return skew_ps[link] + ((link == shift_link && shift_done) ? shift_bits * BIT_PS : 0);
+    return skew_ps[link] + ((link == shift_link && shift_done) ? shift_eighths * BIT_PS / 8 : 0);
   endfunction
+
+  // ---------------------------------------------------------------------------------------
+  // REALIGNMENT PROBES
+  // ---------------------------------------------------------------------------------------
+  // A search moves the delay to one of the two whole bits around the move, and takes the
+  // delay ten bits away when that one lies outside -4 to +5 bits. The link then reads one word
+  // early or late.
+  int probe_delay [LINKS];
+  int probe_tap [LINKS];
+
+  function automatic int realigned_slip(int moved);
+    int low, high, target;
+    low  = shift_eighths >= 0 ? shift_eighths / 8 : -((7 - shift_eighths) / 8);
+    high = shift_eighths >= 0 ? (shift_eighths + 7) / 8 : -(-shift_eighths / 8);
+    for (int whole = low; whole <= high; whole++) begin
+      target = whole > 5 ? whole - 10 : (whole < -4 ? whole + 10 : whole);
+      if (moved == target) return (whole - target) / 10;
+    end
+    fail($sformatf("link %0d realigned %0d bits for a move of %0d eighths", shift_link, moved,
+                   shift_eighths));
+    return 0;
+  endfunction
+
+  // Every count of start bits must begin at least ten cycles after the last tap step.
+  int since_move [LINKS];
+
+  /* verilator lint_off BLKSEQ */
+  for (genvar link = 0; link < LINKS; link++) begin : g_realign_probe
+    always @(posedge clk_link) begin
+      probe_delay[link] = 10 * int'(dut.g_link[link].receiver.word_offset)
+                        + int'(dut.g_link[link].receiver.bit_offset);
+      probe_tap[link]   = int'(dut.g_link[link].receiver.tap);
+      if (dut.g_link[link].receiver.delay_move) since_move[link] = 0;
+      else                                      since_move[link]++;
+      if (dut.g_link[link].receiver.tick_1 && dut.g_link[link].receiver.window_1
+          && dut.g_link[link].receiver.counting && since_move[link] < 10)
+        fail($sformatf("link %0d counts start bits %0d cycles after a tap step", link,
+                       since_move[link]));
+    end
+  end
+  /* verilator lint_on BLKSEQ */
 
   // ---------------------------------------------------------------------------------------
   // BRIDGE READER AND LOCK REFERENCE
@@ -329,6 +371,8 @@ module tb_link_domain #(
   bit        in_train;
   int        shift_phase;     // 0 before, 1 waiting for the realignment, 2 after
   int        shift_lost_slot, shift_realigned_slot;
+  int        shift_slip;      // words the link reads early after its realignment
+  int        shift_delay, shift_tap;
   int        events_locked [LINKS], events_lost [LINKS], events_realigned [LINKS];
   int        trains_seen;
 
@@ -339,7 +383,10 @@ module tb_link_domain #(
     logic [8:0]  pixel;
     bit          error;
     int          errors;
-    word       = readout_word(link, train_index, slot);
+    if (link == shift_link && train_index == shift_train && shift_phase == 2)
+      word = readout_word(link, train_index, slot - shift_slip);
+    else
+      word = readout_word(link, train_index, slot);
     kind       = KIND_LOST;
     event_code = LINK_EVENT_NONE;
     pixel      = '0;
@@ -357,14 +404,19 @@ module tb_link_domain #(
       shift_phase = 1;
       return;
     end
-    if (link == shift_link && train_index == shift_train && shift_bits < 0 && slot == shift_slot - 1)
+    if (link == shift_link && train_index == shift_train && shift_eighths < 0 && slot == shift_slot - 1)
       return;
+    // Random pixels can relock the prediction for a few slots, and a fractional move can
+    // leave some slots readable before the lock is lost.
     if (link == shift_link && train_index == shift_train && shift_phase == 1) begin
-      if (got.kind != KIND_LOST)
+      if (got.kind != KIND_LOST && !shift_random && !shift_quarter && shift_eighths % 8 == 0)
         fail($sformatf("link %0d slot %0d kind %0d while realigning", link, slot, got.kind));
-      if (got.event_code == LINK_EVENT_LOST) shift_lost_slot = slot;
+      if (got.event_code == LINK_EVENT_LOST && shift_lost_slot < 0) shift_lost_slot = slot;
       if (got.event_code == LINK_EVENT_REALIGNED) begin
         shift_realigned_slot = slot;
+        shift_delay = probe_delay[link];
+        shift_tap   = probe_tap[link];
+        shift_slip  = realigned_slip(shift_delay - trained_delay[link]);
         shift_phase = 2;
         reference_locked[link] = 1'b1;
         reference_history[link] = '0;
@@ -505,6 +557,7 @@ module tb_link_domain #(
     /* verilator lint_off UNUSEDSIGNAL */
     logic [31:0] value;  // register words are read whole
     /* verilator lint_on UNUSEDSIGNAL */
+    int move, whole, moved_offset;
     setup();
     void'($value$plusargs("error_ppm=%d", error_ppm));
     void'($value$plusargs("error_seed=%d", error_seed));
@@ -514,6 +567,11 @@ module tb_link_domain #(
     void'($value$plusargs("error_runs=%d", error_runs));
     error_retry = $test$plusargs("error_retry");
     shift_across = $test$plusargs("shift_across");
+    shift_random = $test$plusargs("random_pixels");
+    shift_quarter = $test$plusargs("held_quarter");
+    move = 0;
+    void'($value$plusargs("move=%d", move));
+    void'($value$plusargs("jitter=%d", jitter_ps));
     void'($value$plusargs("shift_link=%d", shift_link));
     // the placement needs tap centres that repeat from train to train
     if (error_sweep >= 0 || error_retry) jitter_ps = 0;
@@ -540,6 +598,8 @@ module tb_link_domain #(
     bridge_pop  = 1'b0;
     shift_lost_slot      = -1;
     shift_realigned_slot = -1;
+    shift_slip           = 0;
+    for (int link = 0; link < LINKS; link++) since_move[link] = 1000;
     rst_link_n  = 1'b0;
     rst_core_n  = 1'b0;
     for (int link = 0; link < LINKS; link++) begin
@@ -554,29 +614,47 @@ module tb_link_domain #(
 
     // TRAIN 0
     wait_training_done();
-    // Shift one link by three bits towards a phase that keeps its word offset, or with
+    // Shift one link by three bits towards a phase that keeps its word offset, with
     // +shift_across into the next word from bit offsets 5 to 9 and into the previous word from
-    // 0 to 3. The zero bit is the one that the old phase then reads as its start bit.
+    // 0 to 3, or by +move eighths of a bit. The zero bit is the one that the old phase then
+    // reads as its start bit, the later one for a fractional move.
     reg_write_value(6'h03, 32'(shift_link));
     reg_read(6'h04, value);
-    if (shift_across) begin
-      if (int'(value[24:16]) % 10 >= 5)      shift_bits = 10 - int'(value[24:16]) % 10;
-      else if (int'(value[24:16]) % 10 <= 3) shift_bits = -(int'(value[24:16]) % 10 + 1);
+    if (move != 0) begin
+      shift_eighths = move;
+    end else if (shift_across) begin
+      if (int'(value[24:16]) % 10 >= 5)      shift_eighths = 8 * (10 - int'(value[24:16]) % 10);
+      else if (int'(value[24:16]) % 10 <= 3) shift_eighths = -8 * (int'(value[24:16]) % 10 + 1);
       else fail($sformatf("link %0d at bit offset 4 cannot cross a word", shift_link));
     end else begin
-      shift_bits = int'(value[24:16]) % 10 <= 6 ? 3 : -3;
+      shift_eighths = int'(value[24:16]) % 10 <= 6 ? 24 : -24;
     end
-    shift_zero_bit = 4'(shift_bits > 0 ? shift_bits - 1 : 9 + shift_bits);
+    whole = ((shift_eighths < 0 ? -shift_eighths : shift_eighths) + 7) / 8;
+    shift_zero_bit = 4'(shift_eighths > 0 ? whole - 1 : 9 - whole);
     check_training(0);
     shift_done = 1'b1;
 
     wait_readout_end();
     repeat (500) @(posedge clk_link);
-    if (shift_phase != 2)
+    if (shift_phase != 2) begin
       fail("the shifted link did not realign");
-    else
-      $display("link %0d shifted %0d bits at slot %0d: lock lost at slot %0d, realigned at slot %0d",
-               shift_link, shift_bits, shift_slot, shift_lost_slot, shift_realigned_slot);
+    end else begin
+      // sample point against the stream, as in the training check
+      moved_offset = (shift_delay + 10 * shift_slip) * BIT_PS - shift_tap * TAP_PS - current_skew(shift_link)
+                   - (trained_delay[shift_link] * BIT_PS - trained_tap[shift_link] * TAP_PS
+                      - skew_ps[shift_link]);
+      $display("link %0d shifted %0d/8 bits at slot %0d, jitter %0d ps: lock lost at slot %0d, realigned at slot %0d, %0d slots after the move",
+               shift_link, shift_eighths, shift_slot, jitter_ps, shift_lost_slot,
+               shift_realigned_slot, shift_realigned_slot - shift_slot);
+      $display("link %0d D %0d to %0d, tap %0d to %0d, %0d words early, sample point %0d ps from the trained one",
+               shift_link, trained_delay[shift_link], shift_delay, trained_tap[shift_link], shift_tap,
+               shift_slip, moved_offset);
+      if (shift_realigned_slot - shift_slot > RELOCK_BOUND)
+        fail($sformatf("realigned %0d slots after the move, bound %0d",
+                       shift_realigned_slot - shift_slot, RELOCK_BOUND));
+      if (moved_offset > BIT_PS / 2 - 300 || moved_offset < 300 - BIT_PS / 2)
+        fail($sformatf("sample point %0d ps from the eye centre", moved_offset));
+    end
     for (int link = 0; link < LINKS; link++) begin
       logic [31:0] errors, lock;
       reg_write_value(6'h03, 32'(link));
@@ -587,7 +665,9 @@ module tb_link_domain #(
                  errors[15:0], lock[15:0], lock[31:16]);
       if (link == error_link && (errors != 6 || lock != 32'h0000_0001))
         fail("counters of the link with start-bit errors");
-      if (link == shift_link && (lock[15:0] != 1 || lock[31:16] != 1))
+      if (link == shift_link && (lock[15:0] == 0 || lock[31:16] != 1
+                                 || (lock[15:0] != 1 && !shift_random && !shift_quarter
+                                     && shift_eighths % 8 == 0)))
         fail("counters of the shifted link");
       if (link != error_link && link != shift_link && (errors != 0 || lock != 0))
         fail($sformatf("counters of link %0d", link));

@@ -3,7 +3,7 @@ package tb_link_pkg;
 
   localparam int TRAINS  = 4;
   localparam int M       = 8;
-  localparam int FRAMES  = 4;
+  localparam int FRAMES  = 14;    // a search takes about 700 slots
   localparam int LEAD    = 6;     // idle words before frame 0
   localparam int GAP     = 5;     // idle words between frames
   localparam int BIT_PS  = 2857;  // 350 Mb/s
@@ -22,9 +22,14 @@ package tb_link_pkg;
   // START-BIT ERRORS, THEN SATURATED PIXELS
   int error_link, error_train, error_first, error_last, saturated_last;
 
-  // BIT SHIFT OF ONE LINK
-  int shift_link, shift_train, shift_slot, shift_bits;
-  logic [3:0] shift_zero_bit;  // pixel bit held at 0 so the old phase sees start-bit errors
+  // PHASE MOVE OF ONE LINK
+  // The move is counted in eighths of a bit. A pixel bit is held at 0 so that the old phase
+  // sees start-bit errors, unless the pixels are left random. Held in one word of four and set
+  // in the others, it lets the old phase relock on it in most prediction windows.
+  int shift_link, shift_train, shift_slot, shift_eighths;
+  logic [3:0] shift_zero_bit;
+  bit shift_random;
+  bit shift_quarter;
 
   // CORE RESET
   int core_reset_slot;
@@ -67,8 +72,10 @@ package tb_link_pkg;
     shift_link     = 3;
     shift_train    = 0;
     shift_slot     = 20;
-    shift_bits     = 0;      // set from the trained bit offset
+    shift_eighths  = 0;      // set from the trained bit offset
     shift_zero_bit = 4'd0;
+    shift_random   = 1'b0;
+    shift_quarter  = 1'b0;
 
     core_reset_slot = 120;
 
@@ -106,8 +113,8 @@ package tb_link_pkg;
       if (slot >= error_first && slot <= error_last) return {1'b0, pixel | 9'd1};
       if (slot > error_last && slot <= saturated_last) pixel = 9'h1FF;
     end
-    if (link == shift_link && train == shift_train && slot >= shift_slot - 1)
-      pixel[shift_zero_bit] = 1'b0;
+    if (link == shift_link && train == shift_train && slot >= shift_slot - 1 && !shift_random)
+      pixel[shift_zero_bit] = shift_quarter && pixel_value(link, train + TRAINS, slot) % 4 != 0;
     return {1'b1, pixel};
   endfunction
 
