@@ -6,7 +6,8 @@ slots. Twelve read engines do the copy, one per logical lane. Engine ``e`` copie
 image whose sequence number ``n = frame * 2M + row`` gives ``n mod 12 = e``, in row order, one lane
 frame per slot. The crossbar takes the next image only after it has released the current one. The
 ports are those of *Unit boundaries*, sections "Frame store to crossbar" and "Crossbar to lanes",
-plus ``lane_frame_commit`` and ``arb_conflicts`` for the trace.
+plus ``image_unconfirmed`` (16 bits, one per link, with ``image_present``), and
+``lane_frame_commit`` and ``arb_conflicts`` for the trace.
 
 Schedule
 --------
@@ -20,7 +21,8 @@ only its row and its word counter to address any link.
   only the complete slot, and the order of the reads does not matter to it.
 * Before the first read the engine writes the three header words in three cycles. A shared
   header bus shows the header words without the row, one per cycle in turn, and the engine adds
-  its row. The words therefore reach the slot in any of three orders.
+  its row and, in byte 11, the half of ``image_unconfirmed`` that belongs to the row's band. The
+  words therefore reach the slot in any of three orders.
 * The engine starts a row only when ``slot_ready`` is high, and it pulses ``slot_commit`` one
   cycle after the last payload word has been written.
 * After a commit the engine waits two cycles before it looks at ``slot_ready`` again, to give

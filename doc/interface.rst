@@ -176,7 +176,8 @@ Host addresses  Domain Registers
                        counters through a link select, listed in *Link domain*, Registers
 0x80 to 0x87    core   frame and copy status below
 0xA0 to 0xAA    core   trace capture below
-0xC0 to 0xDB    lane   lane map and lane frame counters, listed in *Lanes*, Registers
+0xC0 to 0xF0    lane   lane map, lane frame counters, switch records and lane status, listed
+                       in *Lanes*, Registers
 =============== ====== ===================================================================
 
 Core registers are in the core clock and are acknowledged one cycle after the request.
@@ -248,6 +249,8 @@ Code   Event                    Payload
 0x32   link lost                15:0 links
 0x33   link realigned           15:0 links
 0x41   lane frame commit        11:0 logical lanes
+0x42   lane switch              31:28 logical lane, 27:24 physical lane, 23:0 ``n`` of
+                                the first lane frame on it, as in ``SWITCH``
 0xF1   host trigger
 ====== ======================== ======================================================
 
@@ -278,6 +281,12 @@ entries are lost and added to ``TRACE_LOST``.
 * The window index runs from 0, the oldest entry kept, to ``TRACE_LENGTH - 1``.
 
 Events are not captured while idle or done, and those are not counted as lost.
+
+Lane switch events are made in the lane clock. They cross to the core clock one at a time and take
+the timestamp of the core cycle in which they arrive, within 0.2 us of the record. Each logical
+lane holds one waiting event, and a record that replaces a waiting one of its lane counts one loss
+in ``TRACE_LOST`` when the new event arrives. A lane or core reset loses waiting events without
+counting them.
 
 Where requests meet
 -------------------
@@ -345,7 +354,26 @@ Where requests meet
    * - Lane map write while the logical lane has a lane frame in flight
      - The lane frame ends on its old physical lane and the new target takes effect at the next
        idle of that logical lane. A write naming a physical lane that another logical lane holds
-       or is still leaving is not done.
+       or is still leaving is not done and sets ``REFUSED``.
+   * - Lane map write near the end of a lane frame (F5)
+     - The target is written in the lane domain between the last byte of the WRITE command read
+       from the FT232H and its status byte, 6 lane cycles after ``reg_req``. The first lane frame
+       on the new physical lane is the first one whose SOP leaves the framer after that write, so
+       it is no earlier than the first whose SOP leaves after the command's last byte and no later
+       than the first whose SOP leaves after the status byte. At the pins a SOP follows the framer
+       by P (*Lanes*, Latencies). ``SWITCH`` and event 0x42 name the lane frame taken.
+   * - Lane map write of an idle logical lane
+     - The route changes at once, which a read of bits 11:8 after the OK shows. The switch is
+       recorded with the next lane frame of that logical lane.
+   * - Lane map write back to the physical lane in use before the switch took effect
+     - Allowed. No switch happens and nothing is recorded.
+   * - ``LANE_STATUS`` write of 1 in the cycle of a refused write
+     - Cannot happen, because requests are serial. The hardware would win.
+   * - Lane map write during a core reset
+     - Done as usual, since the lane domain runs on. A switch that is pending when the core reset
+       reaches the lane side takes the idle after the lane frame being finished.
+   * - Lane map access in the first cycle after a lane, core or host reset
+     - Served normally. The targets are those before the reset.
    * - Access in the first cycle after a domain reset ends
      - Served normally once the crossing is ready. The register port never sees a request while
        its domain is in reset.

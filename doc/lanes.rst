@@ -57,19 +57,49 @@ With a committed slot waiting, exactly one idle separates two lane frames.
 Lane map and encoders
 ---------------------
 
-The map holds a target physical lane for every logical lane and the physical lane in use. A logical
-lane takes its target on its next idle symbol, so a lane frame in flight ends on its old physical
-lane and the backlog of the slot buffer follows on the new one. A physical lane without a source
-sends K28.5. Every physical lane has its own encoder, which keeps its running disparity through a
-change of source, so the first lane frame on the spare is valid without any resynchronization.
+The map holds a target physical lane for every logical lane and the physical lane in use (the
+route). A logical lane takes its target on its next idle symbol, so a lane frame in flight ends on
+its old physical lane and the backlog of the slot buffer follows on the new one. A physical lane
+without a source sends K28.5. Every physical lane has its own encoder, which keeps its running
+disparity through a change of source, so the first lane frame on the spare is valid without any
+resynchronization.
 
-A write that would give one physical lane two sources is refused, that is, a target that is
-another logical lane's target or is still in use by it. Moving lane 3 to the spare is one write.
-Swapping two lanes goes through the spare, one lane frame boundary at a time.
+A switch is a change of route. The first stage of the map compares target and route on every
+strobe at which the framer output is an idle symbol, and takes the target there. The first lane
+frame on the new physical lane is therefore the first one whose SOP leaves the framer on a clock
+edge after the edge that writes the target. An idle logical lane switches on the next strobe after
+the write. Failover of logical lane 3 is one write of 12 to ``LANE_MAP[3]``, failback a write of 3.
+Swapping two lanes goes through the spare, one lane frame boundary at a time (3 to 12, 5 to 3, 3 to
+5).
+
+A write that would give one physical lane two sources is refused, that is, a target above 12, a
+target of another logical lane, or a physical lane that another logical lane still uses while it
+finishes a lane frame. A refused write changes nothing and sets the sticky ``REFUSED`` bit.
+
+The targets are reset to the identity only by the device reset (``rst_device_n``). It comes from the
+reset pin and power-up, is asserted asynchronously, and is released on ``clk_ref`` and then on
+``clk_lane``, because ``clk_lane`` does not run while the pin holds the PLLs in reset. A lane, core or host
+reset leaves them, so a failed lane never gets traffic back without a write. During a lane reset
+the first map stage loads every route from its target, so each logical lane starts on its target.
 
 The encoder splits the table lookup in two stages (flags from the 5-bit group, then 5-input ROMs)
 and applies the running disparity in the third. After a lane reset the disparity is negative and
 the first code group is K28.5 at negative disparity. ``lane_symbol`` bit 0 is code bit ``a``.
+
+Switch records
+~~~~~~~~~~~~~~
+
+A switch sets a flag of its logical lane. The framer takes the lane frame number ``n`` (header
+bytes 8 to 10) from header word 2 when it loads that word, before byte 8 leaves it. The first
+number taken after a switch makes the record in ``SWITCH[l]``: ``n``, the physical lane and the
+valid bit. A logical lane that switches away and back before its next lane frame still makes a
+record.
+
+Every record is also offered to the trace as event 0x42. The events wait in a one-entry buffer per
+logical lane, which a scan visits one lane per cycle, and cross to the core clock by a toggle
+handshake in ``roc_trace`` (about 80 ns per event). A record that finds its lane's buffer still
+full replaces the waiting event and the loss is counted in ``TRACE_LOST`` when the new event
+arrives. At one record per lane frame and logical lane this does not happen while the core runs.
 
 Strobe, resets and clock gates
 ------------------------------
@@ -116,47 +146,117 @@ lane_clk_pad        out              forwarded lane clock
 Resets
 ------
 
-The slot buffers use ``roc_crossing_reset``, so each reset acts on both sides of them.
-
 =========== ===============================================================================
 Reset       Effect on the lanes
 =========== ===============================================================================
+device      As a lane reset, and the map targets return to the identity.
 lane        Every slot is discarded and the lane frames in flight are cut. ``lanes_up`` and
             ``slot_ready`` fall with the reset and stay low until both sides have seen each
-            other again. The map returns to the identity and the counters to 0. The
-            ODDRX2F outputs are low, and the first code group afterwards is K28.5 at negative
-            disparity.
-core        The core side and the lane side of every slot buffer are cleared, the framers are
-            reset and their lane frames in flight are cut and followed by idles. The map, the
-            encoders and the counters keep running, so the code groups stay valid 8b/10b.
+            other again. The targets are kept and every route is loaded from its target. The
+            counters, ``SWITCH`` and ``LANE_STATUS`` return to 0. The ODDRX2F outputs are low,
+            and the first code group afterwards is K28.5 at negative disparity.
+core        The core side of every slot buffer is cleared at once. On the lane side each
+            framer finishes the lane frame whose SOP has left it, from its slot, and then the
+            slots not yet started are discarded. The map, the encoders, the registers and a
+            pending switch keep running, so a pending switch takes the idle after the finished
+            lane frame.
+host        No effect. A register request in flight is finished by the register block.
 =========== ===============================================================================
 
 A cut lane frame has no EOP. Writes and commits are ignored while ``lanes_up`` is low.
 
+Core reset
+~~~~~~~~~~
+
+A core reset does not reset the lane side of a slot buffer. Each slot buffer runs its own
+handshake:
+
+* The core side is reset asynchronously by a core or lane reset, drops ``core_up`` and its
+  ``core_alive`` flag.
+* The lane side sees ``core_alive`` low through two flops and drops ``lane_up`` on the third
+  ``clk_lane`` edge after ``rst_core_n`` falls. This is the edge at which the core reset reaches
+  the lane side. From the next strobe on the framer starts no lane frame. A lane frame whose SOP
+  left the framer on that edge or earlier is finished, and one that would have started later is
+  dropped before its SOP.
+* When the framer output is idle again, the lane side clears the framer, its read engine and the
+  slot pointers for one cycle, then waits until the core is out of reset and 8 more cycles, and
+  raises ``lane_up``.
+* The core side comes up when it has seen ``lane_up`` low and then high again, and
+  ``slot_ready`` rises when every lane's core side is up (``lanes_up``), because the lanes finish
+  their lane frames at different times.
+
+Until then the core side writes nothing into the RAM, so the lane frame being finished reads its
+own slot intact. ``lanes_up`` stays low for at least a lane frame time less the part already sent
+(up to 9.92 us at ``M = 64``). On each logical lane the lane frames lost are those of the train
+that follow the last one whose SOP left the framer by the edge at which the reset reached the lane
+side. A second core reset during the drain changes nothing, and a lane reset cuts the drain like
+any lane frame.
+
 Registers
 ---------
 
-The lane domain has addresses 0xC0 to 0xFF on the register bus. Unlisted addresses read 0 and
-ignore writes.
+The lane domain has addresses 0xC0 to 0xFF on the register bus (``l`` is 0 to 11). Unlisted
+addresses read 0 and ignore writes.
+
+============= =========== ======= ====================================================================
+Address       Name        Access  Contents
+============= =========== ======= ====================================================================
+0x00 + ``l``  LANE_MAP    RW      3:0 target physical lane, 0 to 12, reset value ``l`` by the device
+                                  reset only. 11:8 physical lane in use, read only. Other bits
+                                  read 0 and are ignored. A refused write is not done.
+0x10 + ``l``  FRAMES      RO      lane frames with EOP sent on logical lane ``l`` since the lane
+                                  reset, 32 bits, wrapping
+0x20 + ``l``  SWITCH      RO      23:0 ``n`` of the first lane frame after the last switch, 27:24 its
+                                  physical lane, 31 set once a switch is recorded. 0 after a lane
+                                  reset.
+0x30          LANE_STATUS R/W1C   0 ``REFUSED``, set by a refused ``LANE_MAP`` write, cleared by
+                                  writing 1 and by a lane reset. Other bits 0.
+============= =========== ======= ====================================================================
 
 The host drives the port from the far side of the die, so every port input is registered once
-before it is decoded. A request then takes one cycle each to decode, to gather the addressed
-lane's registers and the lanes claimed by the others, and to check the write. The target is written
-and ``reg_ack`` is asserted on the next cycle, five cycles after ``reg_req``. Because address and
-data are held until ``reg_ack``, the input registers need no enable. Every path from the port to
-the map targets passes at least two registers of the block.
+before it is decoded. A request then takes one cycle to decode, two to gather the addressed lane's
+registers and the physical lanes claimed by the other logical lanes (by groups of four lanes, then
+across the groups), and one to check the write. The target, ``REFUSED`` and its clear are written
+on the next edge, and ``reg_ack`` is high in the cycle after it, six cycles after ``reg_req``.
+Because address and data are held until ``reg_ack``, the input registers need no enable. Every
+path from the port to the map targets passes at least two registers of the block.
 
-============= ======== ======= ======================================================================
-Address       Name     Access  Contents
-============= ======== ======= ======================================================================
-0x00 + ``l``  LANE_MAP RW      bits 3:0 target physical lane of logical lane ``l`` (0 to 11), reset
-                               value ``l``. Bits 11:8 read the physical lane in use. A value above 12,
-                               or a lane claimed by another logical lane, is not written.
-0x10 + ``l``  FRAMES   RO      lane frames with EOP sent on logical lane ``l`` since the lane reset,
-                               32 bits, wrapping
-============= ======== ======= ======================================================================
+Requests are serial, so a refusal and a clear of ``REFUSED`` never meet in one cycle. The bit
+still gives the refusal precedence. The claimed lanes are sampled three cycles before the write.
+A route that leaves a physical lane in those cycles can only make the check stricter, and targets
+change only by these requests.
 
-``lane_frame_start`` pulses for one lane cycle when a framer sends SOP, for the trace.
+Latencies
+---------
+
+These figures are exact in simulation and are what the testbench checks. ``tb/unit/lanes`` measures
+each of them.
+
+=================================== ============================================================
+Quantity                            Value
+=================================== ============================================================
+P, framer SOP to its first bit at   20 ``clk_lane`` cycles (133.33 ns) for a SOP on a strobe
+the pins                            three cycles after the strobe before, 20.5 cycles (136.67 ns)
+                                    for one two cycles after it. The framer SOP is the edge at
+                                    which its output becomes K27.7 (``lane_frame_start`` is high in
+                                    the following cycle). The bit starts at an edge of the
+                                    forwarded clock.
+Map write                           the target is written on the 5th ``clk_lane`` edge after the
+                                    edge that samples ``reg_req`` high, the edge before
+                                    ``reg_ack`` is high
+Switch                              the first lane frame whose SOP leaves the framer on an edge
+                                    after the edge that writes the target
+Core reset reaching the lane side   the 3rd ``clk_lane`` edge after ``rst_core_n`` falls
+                                    (13.3 to 20.0 ns), the 4th when the first synchronizer flop
+                                    resolves late in hardware (up to 26.7 ns)
+=================================== ============================================================
+
+P consists of 6 strobes (15 cycles) from the framer to ``lane_symbol``, the take register and the
+gearbox of the serializer, and the ODDRX2F. The gearbox pairs a code group with the one two cycles
+later, and a pair leaves in 5 cycles, the first one first, which gives the half cycle between the
+two cases.
+
+``lane_frame_start`` pulses for one lane cycle when a framer sends SOP.
 
 Timing
 ------
@@ -165,21 +265,26 @@ The lane clock runs at 150 MHz, and we close the lane side out of context at 200
 third in hand for the full design. The run covers ``roc_lanes`` with ``M = 64`` and the 13 gearboxes
 with the take and reset copies of ``roc_lane_tx`` but without the ODDRX2F (yosys ``synth_ecp5
 -nowidelut``, nextpnr-ecp5 ``--85k --package CABGA554 --speed 8 --out-of-context --placer static``,
-seed 1).
+seed 1, clk_core asked for 67 MHz). ``make timing`` in ``tb/unit/lanes`` runs both runs below
+from the wrapper ``lanes_ooc.sv``.
 
 Out of context the input ports are not timed, so a second run puts registers in front of the
-register port and the two resets and behind ``reg_ack`` and ``reg_rdata``, and pins them to the
-lower left corner of the die. These stand in for the host crossing and the reset synchronizers.
+register port and the three resets and behind ``reg_ack`` and ``reg_rdata``, and pins them to the
+lower left corner of the die (columns 2 to 13, rows 83 to 92). These stand in for the host crossing
+and the reset synchronizers. The switch event port is not registered in either run.
 
 ==================== ==================== ==================== =====================
 Result               Lane side            With far registers   Target
 ==================== ==================== ==================== =====================
-clk_lane             218.44 MHz           213.36 MHz           200 MHz
-clk_core             244.38 MHz           227.12 MHz           50 MHz
-LUT4 + CCU2C         6,521 + 624          6,849 + 624
-TRELLIS_FF           6,753                6,800
+clk_lane             206.23 MHz           211.86 MHz           200 MHz
+clk_core             194.74 MHz           182.35 MHz           50 MHz
+LUT4 + CCU2C         7,307 + 624          7,593 + 624
+TRELLIS_FF           7,891                7,968
 DP16KD               24                   24
 ==================== ==================== ==================== =====================
+
+Failover, the switch records and the core reset handshake added about 800 LUT4 and 1,100
+flip-flops to the figures of the first release (6,521 + 624 and 6,753).
 
 The changes that were needed:
 
@@ -189,7 +294,7 @@ The changes that were needed:
   them into one register, and the enable then reaches every framer and encoder across the die.
 * Every slot buffer gets its own registered copy of both resets. The 12 crossing resets are
   otherwise identical, get merged into one, and their asynchronous reset net spans all lanes.
-* The register port is registered on entry and the map write is checked over three cycles. In the
+* The register port is registered on entry and the map write is checked over several cycles. In the
   full design the host's request register reached the CE of the map targets through eight LUT
   levels across the die (8.28 ns).
 * The map stages, the encoders and the serializers take the lane reset from per-lane copies. The
@@ -197,16 +302,28 @@ The changes that were needed:
 * The encoder and map flops test the strobe outside the reset, and the strobe copies have no
   reset. Both forms had put the strobe into LUTs ahead of the data inputs (5.02 ns).
 
-The critical path in both runs is now the gather step of the register block, five LUT levels from
-the decoded lane to the claimed lanes (4.69 ns). It can get a second cycle if needed, since the
-acknowledge may come as late as 16 cycles after the request.
+* The gather of the register block takes two cycles, by groups of four logical lanes and then
+  across the groups, and the conflict of the wanted lane is formed in the second. As one step it
+  had been five LUT levels from the decoded lane to the claimed lanes (4.69 ns).
+* The framer takes its first group and clears its CRC without looking at the hold of a core reset,
+  because the clear after the hold discards both. With the hold in those terms the framer was the
+  worst path at 208.55 MHz (four LUT levels, 4.80 ns).
+* ``slot_waiting`` is registered, computed from the release count of the next cycle. The far run
+  had stopped at 197.36 MHz on the path from the release count through the Gray decode and the
+  compare into the read address enable of the framer (five LUT levels, 5.07 ns).
+
+The worst path of the lane side run now goes from a lane reset copy through the symbol and CRC
+enables of a framer (four LUT levels, 4.85 ns), and that of the far run is the scan of the switch
+events in the register block (three LUT levels, 4.72 ns). The runs were done with seed 1 only.
 
 Verification
 ------------
 
 The unit tests are in ``tb/unit/lanes`` and run with ``make`` there (Verilator). ``make planted``
-builds two faulty copies, a CRC polynomial with one bit changed and a wrong 5b/6b code for D.5, and
-passes only when the tests catch both.
+builds five faulty copies and passes only when the tests catch each: a CRC polynomial with one bit
+changed (``crc``), a wrong 5b/6b code for D.5 (``enc``), framers that are not held by a core reset
+(``core_reset``), a map check that ignores physical lanes still in use (``refused``), and switch
+records that name the lane frame after the first one on the new lane (``failover``).
 
 ================= ==================================================================================
 Test              Checks
@@ -221,10 +338,28 @@ Test              Checks
                   exactly one idle between lane frames
 ``lane_reset``    lane reset in mid-frame, the cut frame is discarded, ``lanes_up`` low during the
                   reset, a register read in the first cycle after it, later frames correct
-``core_reset``    core reset in mid-frame, lane frames cut and followed by valid idles
+``core_reset``    core resets that reach the lane side while a framer sends symbol 1, 81 and 162
+                  of a lane frame, each with and without a map write to the spare landing on that
+                  edge. No cut lane frame, the lane frame in flight arrives whole, every committed
+                  lane frame not started never arrives, ``lanes_up`` only after the EOP, a pending
+                  switch taken in the drain and recorded with the first lane frame afterwards
 ``map_change``    logical lane 3 moved onto the spare in mid-frame and back, the frame in flight ends
                   on lane 3, no lane frame lost, a conflicting write refused
+``failover``      8 failovers and failbacks of busy logical lane 3 at random points, with the spare
+                  starting both at positive and at negative disparity, failover and failback of
+                  idle logical lane 7, a swap of lanes 3 and 5 through the spare
+``refused``       values 13 and 15, another lane's target, a physical lane still in use by a lane
+                  frame in flight, ``REFUSED`` kept by a write of 0 and cleared by a write of 1,
+                  unmapped addresses, the map write latency
+``persist``       targets kept through a lane reset (the lane starts on the spare) and a core reset,
+                  ``SWITCH`` and ``REFUSED`` cleared by the lane reset only, identity after a device
+                  reset, a read in the first cycle after each lane reset
 ================= ==================================================================================
 
-The tests run with ``M = 16``. The receivers in the testbench align on K28.5 and check every code
-group. Every register access checks that ``reg_ack`` comes within 16 cycles and lasts one cycle.
+The tests run with ``M = 16``. The receivers in the testbench align on K28.5 at negative
+disparity after a reset and then check the disparity of every code group on all 13 lanes. Every
+lane frame is checked against its slot, its physical lane and its order, every first lane frame on
+a new physical lane against ``SWITCH`` and the switch event, and every SOP at the pins against P.
+Every register access checks that ``reg_ack`` comes within 16 cycles and lasts one cycle. The
+switch events are taken with a random ready in ``failover`` and ``core_reset``. A host reset does
+not reach the lane side and is not run here.

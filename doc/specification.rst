@@ -133,10 +133,14 @@ with a start bit of 1 at the predicted phase. An IDLE slot while unlocked restar
 slots up to and including the fourth confirming slot are LOST, and the next slot is classified as
 locked. The lock lost event is reported with the fourth error and the locked event with the fourth
 confirming slot. Relock by prediction needs no data transitions, so it works when every pixel is saturated.
+A relock by prediction is on probation for the next 64 slots. A start-bit error in that time loses
+lock at once, and the search follows without another 64 slots of prediction.
 
-When the prediction has not relocked the link within 64 slots, the receiver searches the ten bit
-phases over the next 64 slots. A phase survives when it shows at least 8 start bits and no
-start-bit error. The search result is accepted when exactly one phase survives. The link then
+When the prediction has not relocked the link within 64 slots, the receiver first re-centres its
+tap on the live data over a fixed 560 slots, within one bit around the stored tap (see *Link
+domain*, Re-centring). It then searches the ten bit phases over the next 64 slots. A phase
+survives when it shows at least 8 start bits and no start-bit error. The search result is
+accepted when exactly one phase survives. The link then
 relocks at the delay nearest to ``D`` with that phase, from 4 bits earlier to 5 bits later, and a
 realignment is counted. This delay may lie in the next or the previous word, and the link still
 writes one bridge entry per slot. A move into the previous word is refused when the word offset
@@ -168,7 +172,8 @@ Frame alignment
 ---------------
 
 The core pops all 16 bridges together, one slot at a time. Slot ``k`` of every link then refers to
-the same ASIC word time. The core keeps one frame state for all links.
+the same ASIC word time, after the word correction below. The core keeps one frame state for all
+links.
 
 * The eligible links are those that were PIXEL in the last slot of the previous frame of the
   train. Before the first frame of a train, and whenever that set is empty, all 16 links are
@@ -213,12 +218,42 @@ Some faults cannot be told apart from legal traffic, and these are known limitat
   remaining links are absent from that frame and no later frame of the train starts.
 * A link whose phase slips by one bit while its pixels stay above 255 keeps reading start bits and
   keeps lock. It is absent from later frames of the train and is trained again before the next.
-* A search sees start bits only, so a link that returns 6 to 9 bits later is realigned 4 to 1 bits
-  earlier, one word late. With gaps between frames it fails the IDLE checks and is absent until
-  the next training. Without gaps it is present with every pixel one slot late.
+* Without gaps between frames a relocked link shows no rise at a frame start. It stays
+  unconfirmed until the next train and is present wherever it is PIXEL in every slot of a frame,
+  with every pixel one slot off if the search left it one word off. The unconfirmed mask marks
+  these lane frames.
 
 A missing link is sent as zero pixels, and its bit in the present mask is cleared in every lane
 frame of that image.
+
+Word correction
+~~~~~~~~~~~~~~~
+
+A search sees start bits only, so a link that returns 6 to 9 bits later is realigned 4 to 1 bits
+earlier and reads every word one slot late. One that returns 5 to 9 bits earlier reads every word
+one slot early. The core corrects this at the next frame start. It reads the bridges one slot
+behind the newest entry, so that slot ``k`` of a link can be taken from raw slot ``k`` (nominal),
+``k + 1`` (late) or ``k - 1`` (early). A raw slot ``j`` is a rise when the link is IDLE in raw
+slot ``j - 1`` and PIXEL in ``j``.
+
+* A link becomes unconfirmed with the bridge entry that carries its realigned event, and it is
+  read at its nominal slot from that entry on. A train start confirms every link and reads it at
+  its nominal slot.
+* While a confirmed link is eligible, unconfirmed links do not count in the start rules. When none
+  is, the rules count all eligible links as before, with one addition. In the first slot after a
+  frame end a frame then starts only if no more eligible links are IDLE than PIXEL in that slot
+  and also in the next raw slot. A group relocked one word late is still PIXEL in the first slot
+  after its frame end, and the second count keeps it from starting a frame there.
+* At a frame start in slot ``s`` an unconfirmed link with a rise in raw slot ``s``, else ``s - 1``,
+  else ``s + 1``, is read from that raw slot in slot ``s`` and moved by the same amount for the
+  slots after it. It is confirmed and counts as IDLE before the start and PIXEL in slot ``s``.
+* Any other unconfirmed link stays unconfirmed and is absent from that frame, except in a frame
+  that starts in the first slot after a frame end. There it is present under the usual rule, read
+  at its nominal slot, and its bit is set in the unconfirmed mask of the image.
+
+Because a search leaves a link at most one word off, the links that agree with the start are
+every link within one slot of it. After a common move of all 16 links the next frame starts on
+the moved links, so the later frames of the train move by one slot with them.
 
 Frame buffers and drop decision
 -------------------------------
@@ -304,7 +339,9 @@ Bytes    Header field
 4        image row
 5        flags: bit 0 overrun, bit 1 test pattern, others 0
 6-7      link present mask, bit ``a`` for ASIC ``a``
-8-11     lane frame sequence number ``n``
+8-10     lane frame sequence number ``n``
+11       unconfirmed mask of the row's band ``b`` (rows ``bM`` to ``bM + M - 1``), bit ``i``
+         for ASIC ``8b + i``
 ======== ====================================================================
 
 The payload is the row's ``8M`` pixels in column order, packed little-endian: pixel ``p`` occupies
@@ -324,9 +361,25 @@ Lane map
 
 A logical-to-physical lane map sits between the framers' byte streams and the 8b/10b encoders.
 Each of the 13 physical lanes, the spare included, has its own encoder, so a lane that changes
-source keeps a valid running disparity. The map changes a logical lane only between its lane frames,
-so a lane frame in flight ends on its old physical lane. A physical lane without a source sends
-idles. The map is the identity after reset, and the spare lane sends idles.
+source keeps a valid running disparity. A physical lane without a source sends idles. The host
+writes a target physical lane for each logical lane in ``LANE_MAP`` (*Interface*, Register map).
+Failover of logical lane ``l`` is a write of 12, failback a write of ``l``, and two lanes are
+swapped through the spare, one write at a time.
+
+A switch is a change of the physical lane in use by a logical lane. It takes effect at the first
+idle between that logical lane's lane frames after the target is written in the lane domain, so a
+lane frame in flight ends on its old physical lane and no lane frame is cut, repeated or
+reordered. A logical lane without a lane frame in flight switches at once. The first lane frame
+sent on the new physical lane is the first one whose SOP leaves the framer after the target is
+written. Its sequence number ``n`` is recorded in ``SWITCH`` and in the trace (event 0x42). The
+window in which a write lands is given in *Interface*, Where requests meet, and the pipeline
+latency from the framer to the pins in *Lanes*, Latencies.
+
+A write is refused when its value is above 12 or when another logical lane holds that physical
+lane as its target or still uses it. A refused write changes nothing and sets the sticky
+``REFUSED`` bit. The map is the identity after the device reset (reset pin or power-up) only.
+Lane, core and host resets keep the targets, and after a lane reset every logical lane starts on
+its target. Lane frames that left on a failed lane before the switch are lost at the receiver.
 
 Resets
 ------
@@ -343,12 +396,18 @@ link       Training, lock state and error counters are cleared and every link is
            in progress as dropped and waits for the next train start.
 core       Frame buffers, the half states, the crossbar and the core side of the lane slots are
            cleared, and the train counter restarts at 0. The speed bridges are emptied and the
-           link domain discards entries until the core is back. Lane frames in flight are cut and
-           followed by idles. The core waits for the next train start.
+           link domain discards entries until the core is back. On the lane side each logical
+           lane finishes the lane frame whose SOP has left its framer when the reset reaches the
+           lane side (*Lanes*, Latencies), from its slot, and the slots not yet started are discarded. No lane frame
+           is cut. The lost lane frames of each logical lane are those of the train after the
+           last one so started. The map, the encoders and a pending switch keep running, and
+           ``slot_ready`` stays low until every framer is idle and both sides have seen each
+           other again. The core waits for the next train start.
 lane       Every lane's slots are discarded and lane frames in flight are cut. The image being
            copied is abandoned and counted as dropped. Images completed while the lanes are in
            reset wait in their halves, so later frames drop as in the drop rule. The lane map
-           returns to the identity, so a failover must be written again.
+           keeps its targets and every logical lane starts on its target, so a failover stays in
+           place. ``SWITCH`` and ``LANE_STATUS`` are cleared.
 host       The USB FIFO bridge, the host-domain registers and the host side of the three register
            crossings return to their reset values. The soft resets return to 0, so a domain held
            by its soft reset is released through its own reset synchronizer. Bytes read from the

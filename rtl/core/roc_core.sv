@@ -9,6 +9,7 @@ module roc_core
   input  logic                         rst_core_n,
   input  logic                         clk_lane,
   input  logic                         rst_lane_n,
+  input  logic                         rst_lane_device_n,  // clk_lane, lane map targets only
 
   // SPEED BRIDGES
   input  logic [LINKS-1:0]             bridge_valid,
@@ -37,6 +38,12 @@ module roc_core
   output logic                         lane_reg_ack,
   output logic [31:0]                  lane_reg_rdata,
 
+  // LANE SWITCH EVENTS, LANE CLOCK
+  output logic                         lane_switch_valid,
+  output logic [31:0]                  lane_switch_event,
+  output logic                         lane_switch_lost,
+  input  logic                         lane_switch_ready,
+
   output core_events_t                 core_events
 );
 
@@ -46,6 +53,7 @@ module roc_core
   logic [15:0] image_train;
   logic [15:0] image_frame;
   logic [15:0] image_present;
+  logic [15:0] image_unconfirmed;
   logic        image_overrun;
   logic        image_take;
   logic        image_release;
@@ -89,7 +97,8 @@ module roc_core
     .clk_core, .rst_core_n,
     .bridge_valid, .bridge_entry, .bridge_pop,
     .frames_per_train,
-    .image_valid, .image_half, .image_train, .image_frame, .image_present, .image_overrun,
+    .image_valid, .image_half, .image_train, .image_frame, .image_present, .image_unconfirmed,
+    .image_overrun,
     .image_take, .image_release, .image_abandon,
     .fb_rd_half, .fb_rd_en, .fb_rd_addr, .fb_rd_data,
     .copy_valid, .copy_cycles,
@@ -99,7 +108,8 @@ module roc_core
 
   roc_crossbar #(.M(M)) u_crossbar (
     .clk_core, .rst_core_n,
-    .image_valid, .image_half, .image_train, .image_frame, .image_present, .image_overrun,
+    .image_valid, .image_half, .image_train, .image_frame, .image_present, .image_unconfirmed,
+    .image_overrun,
     .image_take, .image_release, .image_abandon,
     .fb_rd_half, .fb_rd_en, .fb_rd_addr, .fb_rd_data,
     .lanes_up, .slot_ready, .slot_wr_en, .slot_wr_addr, .slot_wr_data, .slot_commit,
@@ -107,12 +117,14 @@ module roc_core
   );
 
   roc_lanes #(.M(M)) u_lanes (
-    .clk_core, .rst_core_n, .clk_lane, .rst_lane_n,
+    .clk_core, .rst_core_n, .clk_lane, .rst_lane_n, .rst_device_n(rst_lane_device_n),
     .lanes_up, .slot_ready, .slot_wr_en, .slot_wr_addr, .slot_wr_data, .slot_commit,
     .lane_symbol, .lane_symbol_enable,
     .reg_req(lane_reg_req), .reg_write(lane_reg_write), .reg_addr(lane_reg_addr),
     .reg_wdata(lane_reg_wdata), .reg_ack(lane_reg_ack), .reg_rdata(lane_reg_rdata),
-    .lane_frame_start
+    .lane_frame_start,
+    .switch_valid(lane_switch_valid), .switch_event(lane_switch_event),
+    .switch_lost(lane_switch_lost), .switch_ready(lane_switch_ready)
   );
 
   // EVENTS

@@ -49,6 +49,25 @@ module roc_top
 
   assign clk_host = usb_clk;
 
+  // DEVICE RESET OF THE LANE MAP
+  // Only the reset pin and power-up return the lane map targets to the identity. The lane
+  // domain reset also follows PLL B and the soft reset, which the targets must survive. The pin
+  // is taken on clk_ref first, because clk_lane does not run while the pin holds the PLLs in
+  // reset, and the lane copy is asserted by that stage.
+  logic device_reset_n, rst_lane_device_n;
+
+  roc_reset_sync u_device_reset (
+    .clk   (clk_ref),
+    .arst_n(reset_n),
+    .rst_n (device_reset_n)
+  );
+
+  roc_reset_sync u_lane_device_reset (
+    .clk   (clk_lane),
+    .arst_n(device_reset_n),
+    .rst_n (rst_lane_device_n)
+  );
+
   roc_clocking u_clocking (
     .clk_ref,
     .reset_n,
@@ -119,6 +138,8 @@ module roc_top
   logic [PHYS_LANES-1:0][9:0] lane_symbol;
   logic                       lane_symbol_enable;
   core_events_t               core_events;
+  logic                       lane_switch_valid, lane_switch_lost, lane_switch_ready;
+  logic [31:0]                lane_switch_event;
 
   roc_core #(
     .M      (M),
@@ -128,6 +149,7 @@ module roc_top
     .rst_core_n,
     .clk_lane,
     .rst_lane_n,
+    .rst_lane_device_n,
     .bridge_valid,
     .bridge_entry,
     .bridge_pop,
@@ -145,6 +167,10 @@ module roc_top
     .lane_reg_wdata,
     .lane_reg_ack,
     .lane_reg_rdata,
+    .lane_switch_valid,
+    .lane_switch_event,
+    .lane_switch_lost,
+    .lane_switch_ready,
     .core_events
   );
 
@@ -226,6 +252,10 @@ module roc_top
     .lane_reg_wdata,
     .lane_reg_ack,
     .lane_reg_rdata,
+    .lane_switch_valid,
+    .lane_switch_event,
+    .lane_switch_lost,
+    .lane_switch_ready,
     .led
   );
 

@@ -13,6 +13,7 @@ module roc_crossbar
   input  logic [15:0]                                  image_train,
   input  logic [15:0]                                  image_frame,
   input  logic [15:0]                                  image_present,
+  input  logic [15:0]                                  image_unconfirmed,
   input  logic                                         image_overrun,
   output logic                                         image_take,
   output logic                                         image_release,
@@ -68,6 +69,7 @@ module roc_crossbar
   logic [15:0]    train;
   logic [15:0]    frame;
   logic [15:0]    present;
+  logic [15:0]    unconfirmed;
   logic           overrun;
   logic [15:0]    frame_bits;      // shifted out MSB first during setup
   logic [3:0]     setup_count;
@@ -149,6 +151,7 @@ module roc_crossbar
       train       <= image_train;
       frame       <= image_frame;
       present     <= image_present;
+      unconfirmed <= image_unconfirmed;
       overrun     <= image_overrun;
       frame_bits  <= image_frame;
       setup_count <= '0;
@@ -184,7 +187,8 @@ module roc_crossbar
   end
 
   // HEADER BUS
-  // Words 0 to 2 of the header without the row, in turn, one per cycle.
+  // Words 0 to 2 of the header without the row and its band's unconfirmed mask, in turn, one per
+  // cycle.
   logic [1:0]  header_phase;
   logic [31:0] header_common;
   logic [1:0]  header_phase_next;
@@ -198,7 +202,7 @@ module roc_crossbar
     unique case (header_phase_next)
       2'd0:    header_common <= {frame, train};
       2'd1:    header_common <= {present, 7'd0, overrun, 8'd0};
-      default: header_common <= 32'(frame) << ROW_BITS;
+      default: header_common <= {8'd0, 24'(32'(frame) << ROW_BITS)};
     endcase
   end
 
@@ -283,6 +287,7 @@ module roc_crossbar
       .first_row        (first_row),
       .header_phase     (header_phase),
       .header_common    (header_common),
+      .unconfirmed      (unconfirmed),
       .done             (engine_done[e]),
       .request          (request[e]),
       .grant            (engine_grant[e]),

@@ -14,6 +14,7 @@ module roc_crossbar_engine
   input  logic [$clog2(2*M)-1:0]      first_row,
   input  logic [1:0]                  header_phase,
   input  logic [31:0]                 header_common,
+  input  logic [15:0]                 unconfirmed,
   output logic                        done,
 
   // ARBITERS AND BANK PORTS
@@ -169,14 +170,18 @@ module roc_crossbar_engine
 
   // HEADER WORDS
   // The header word on the shared bus rotates every cycle, so three cycles in the header state
-  // write all three words in some order. Only the row, in words 1 and 2, is added here, which
-  // saves a three-way mux per bit in every engine.
+  // write all three words in some order. Only the row, in words 1 and 2, and the unconfirmed
+  // mask of the row's band, in byte 11, are added here, which saves a three-way mux per bit in
+  // every engine.
   logic        in_header;
+  logic [7:0]  band_unconfirmed;
   logic [31:0] header;
 
-  assign in_header = state == ENGINE_HEADER;
-  assign header    = header_common
-                   | (header_phase == 2'd0 ? '0 : 32'(row[ROW_BITS-1:0]));
+  assign in_header        = state == ENGINE_HEADER;
+  assign band_unconfirmed = band ? unconfirmed[15:8] : unconfirmed[7:0];
+  assign header           = header_common
+                          | (header_phase == 2'd0 ? '0 : 32'(row[ROW_BITS-1:0]))
+                          | (header_phase == 2'd2 ? {band_unconfirmed, 24'd0} : '0);
 
   // SLOT WRITE PORT
   // Data return in the order of the grants, so the slot offset follows from the count of words

@@ -6,6 +6,7 @@ module roc_lane_framer #(
   input  logic        clk,
   input  logic        rst_n,           // asynchronous, from the slot buffer crossing
   input  logic        strobe,
+  input  logic        hold,            // start no further lane frame
 
   // SLOT BUFFER READ SIDE
   input  logic        slot_waiting,
@@ -19,8 +20,11 @@ module roc_lane_framer #(
   output logic        symbol_k,
   output logic [7:0]  symbol_data,
   output logic        symbol_busy,     // SOP up to and including EOP
+  output logic        quiet,           // idle at the output and no lane frame started
   output logic        frame_start,
-  output logic        frame_sent
+  output logic        frame_sent,
+  output logic        number_valid,
+  output logic [23:0] number           // header bytes 8 to 10, valid with number_valid
 );
   localparam int WORDS  = roc_pkg::HEADER_WORDS + 2 * M;
   localparam int GROUPS = roc_pkg::HEADER_WORDS + M;   // header words, then word pairs of 9 bytes
@@ -124,8 +128,10 @@ module roc_lane_framer #(
     .enable_o(gated_enable)
   );
 
-  assign take        = strobe &&
-                       (phase == PHASE_START || (phase == PHASE_DATA && remaining[0] && !group_last));
+  // A held framer still takes its first group, which the clear after the hold discards.
+  assign take  = strobe && (phase == PHASE_START ||
+                            (phase == PHASE_DATA && remaining[0] && !group_last));
+  assign quiet = phase == PHASE_IDLE && !symbol_busy;
 
   always_ff @(posedge gated_clk or negedge rst_n)
     if (!rst_n) begin
@@ -139,23 +145,30 @@ module roc_lane_framer #(
       group_last  <= 1'b0;
       next_header <= 1'b1;
     end else if (gated_enable) begin
-      symbol_busy <= phase != PHASE_IDLE;
+      symbol_busy <= phase != PHASE_IDLE && !(phase == PHASE_START && hold);
       unique case (phase)
         PHASE_IDLE: begin
           symbol_k    <= 1'b1;
           symbol_data <= roc_pkg::K28_5;
-          if (staged_valid) phase <= PHASE_START;
+          if (staged_valid && !hold) phase <= PHASE_START;
         end
 
+        // A hold that arrives before the SOP has left drops the lane frame.
         PHASE_START: begin
-          symbol_k    <= 1'b1;
-          symbol_data <= roc_pkg::K27_7;
-          byte_shift  <= {staged_high, staged_low};
-          remaining   <= 9'b000001000;
-          group       <= '0;
-          group_last  <= 1'b0;
-          next_header <= 1'b1;
-          phase       <= PHASE_DATA;
+          if (hold) begin
+            symbol_k    <= 1'b1;
+            symbol_data <= roc_pkg::K28_5;
+            phase       <= PHASE_IDLE;
+          end else begin
+            symbol_k    <= 1'b1;
+            symbol_data <= roc_pkg::K27_7;
+            byte_shift  <= {staged_high, staged_low};
+            remaining   <= 9'b000001000;
+            group       <= '0;
+            group_last  <= 1'b0;
+            next_header <= 1'b1;
+            phase       <= PHASE_DATA;
+          end
         end
 
         PHASE_DATA: begin
@@ -217,13 +230,19 @@ module roc_lane_framer #(
     .crc       (crc)
   );
 
-  // TRACE PULSES
+  // TRACE PULSES AND LANE FRAME NUMBER
+  // Header word 2 is the staged group when the second header word finishes.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      frame_start <= 1'b0;
-      frame_sent  <= 1'b0;
+      frame_start  <= 1'b0;
+      frame_sent   <= 1'b0;
+      number_valid <= 1'b0;
+      number       <= '0;
     end else begin
-      frame_start <= strobe && phase == PHASE_START;
-      frame_sent  <= strobe && phase == PHASE_END;
+      frame_start  <= strobe && phase == PHASE_START && !hold;
+      frame_sent   <= strobe && phase == PHASE_END;
+      number_valid <= strobe && phase == PHASE_DATA && remaining[0] && group == 8'd1;
+      if (strobe && phase == PHASE_DATA && remaining[0] && group == 8'd1)
+        number <= staged_low[23:0];
     end
 endmodule

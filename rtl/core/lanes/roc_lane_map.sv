@@ -10,7 +10,10 @@ module roc_lane_map (
   input  logic [roc_pkg::LANES-1:0][7:0]                     framer_data,
   input  logic [roc_pkg::LANES-1:0]                          framer_busy,
   input  logic [roc_pkg::LANES-1:0][roc_pkg::PHYS_LANES-1:0] target,   // one-hot per logical lane
+  input  logic [roc_pkg::LANES-1:0][3:0]                     target_number,
   output logic [roc_pkg::LANES-1:0][roc_pkg::PHYS_LANES-1:0] route,    // in use, one-hot
+  output logic [roc_pkg::LANES-1:0][3:0]                     route_number,
+  output logic [roc_pkg::LANES-1:0]                          switched, // route changed
 
   output logic [roc_pkg::PHYS_LANES-1:0]                     lane_k,
   output logic [roc_pkg::PHYS_LANES-1:0][7:0]                lane_data
@@ -23,7 +26,7 @@ module roc_lane_map (
 
   // STAGE 1: ROUTE AT FRAME BOUNDARIES
   // A logical lane takes its new target on an idle symbol, so a lane frame never
-  // spans two physical lanes.
+  // spans two physical lanes. A lane reset starts every logical lane on its target.
   logic [LANES-1:0][8:0] symbol;
 
   for (genvar l = 0; l < LANES; l++) begin : logical
@@ -40,13 +43,21 @@ module roc_lane_map (
     always_ff @(posedge gated_clk)
       if (gated_enable) begin
         if (!logical_rst_n[l]) begin
-          symbol[l] <= IDLE;
-          route[l]  <= PHYS'(1) << l;
+          symbol[l]       <= IDLE;
+          route[l]        <= target[l];
+          route_number[l] <= target_number[l];
         end else begin
           symbol[l] <= {framer_k[l], framer_data[l]};
-          if (!framer_busy[l]) route[l] <= target[l];
+          if (!framer_busy[l]) begin
+            route[l]        <= target[l];
+            route_number[l] <= target_number[l];
+          end
         end
       end
+
+    always_ff @(posedge clk)
+      switched[l] <= logical_strobe[l] && logical_rst_n[l] && !framer_busy[l] &&
+                     route_number[l] != target_number[l];
   end
 
   // STAGES 2 AND 3: SELECT PER PHYSICAL LANE

@@ -6,6 +6,7 @@ module roc_lanes #(
   input  logic                                       rst_core_n,
   input  logic                                       clk_lane,
   input  logic                                       rst_lane_n,
+  input  logic                                       rst_device_n,    // clk_lane, map targets only
 
   // CROSSBAR TO LANES, CORE CLOCK
   output logic                                       lanes_up,
@@ -26,7 +27,11 @@ module roc_lanes #(
   // CODE GROUPS AND TRACE, LANE CLOCK
   output logic [roc_pkg::PHYS_LANES-1:0][9:0]        lane_symbol,
   output logic                                       lane_symbol_enable,
-  output logic [roc_pkg::LANES-1:0]                  lane_frame_start
+  output logic [roc_pkg::LANES-1:0]                  lane_frame_start,
+  output logic                                       switch_valid,
+  output logic [31:0]                                switch_event,
+  output logic                                       switch_lost,
+  input  logic                                       switch_ready
 );
   localparam int LANES = roc_pkg::LANES;
   localparam int PHYS  = roc_pkg::PHYS_LANES;
@@ -86,21 +91,25 @@ module roc_lanes #(
     end
 
   // SLOT BUFFERS AND FRAMERS
-  logic [LANES-1:0]      core_up;
-  logic [LANES-1:0]      logical_reset_n;
-  logic [LANES-1:0]      framer_k, framer_busy, frame_sent;
-  logic [LANES-1:0][7:0] framer_data;
+  logic [LANES-1:0]       core_up;
+  logic [LANES-1:0]       logical_reset_n;
+  logic [LANES-1:0]       framer_k, framer_busy, frame_sent, number_valid;
+  logic [LANES-1:0][7:0]  framer_data;
+  logic [LANES-1:0][23:0] number;
 
   for (genvar l = 0; l < LANES; l++) begin : lane
-    logic        lane_rst_n, slot_waiting, slot_release, read_enable;
+    logic        lane_rst_n, lane_hold, framer_quiet, slot_waiting, slot_release, read_enable;
     logic        core_reset_copy, lane_reset_copy;
     logic [9:0]  slot_base, read_address;
     logic [35:0] read_data;
 
     // Each slot buffer gets its own copy of the two resets, so that its crossing stays
     // local instead of being merged with the other eleven into one reset tree. The lane
-    // copy also resets the first map stage of this lane.
-    (* keep *) always_ff @(posedge clk_core) core_reset_copy <= rst_core_n;
+    // copy also resets the first map stage of this lane. The core copy is asserted
+    // asynchronously, so a core reset reaches the lane side even with clk_core stopped.
+    (* keep *) always_ff @(posedge clk_core or negedge rst_core_n)
+      if (!rst_core_n) core_reset_copy <= 1'b0;
+      else             core_reset_copy <= 1'b1;
     (* keep *) always_ff @(posedge clk_lane) lane_reset_copy <= rst_lane_n;
     assign logical_reset_n[l] = lane_reset_copy;
 
@@ -112,12 +121,15 @@ module roc_lanes #(
       .clk_lane    (clk_lane),
       .rst_lane_n  (lane_reset_copy),
       .core_up     (core_up[l]),
+      .lanes_up    (lanes_up),
       .slot_ready  (slot_ready[l]),
       .slot_wr_en  (slot_wr_en[l]),
       .slot_wr_addr(slot_wr_addr[l]),
       .slot_wr_data(slot_wr_data[l]),
       .slot_commit (slot_commit[l]),
       .lane_rst_n  (lane_rst_n),
+      .lane_hold   (lane_hold),
+      .framer_quiet(framer_quiet),
       .slot_waiting(slot_waiting),
       .slot_base   (slot_base),
       .slot_release(slot_release),
@@ -133,6 +145,7 @@ module roc_lanes #(
       .clk         (clk_lane),
       .rst_n       (lane_rst_n),
       .strobe      (logical_strobe[l]),
+      .hold        (lane_hold),
       .slot_waiting(slot_waiting),
       .slot_base   (slot_base),
       .slot_release(slot_release),
@@ -142,8 +155,11 @@ module roc_lanes #(
       .symbol_k    (framer_k[l]),
       .symbol_data (framer_data[l]),
       .symbol_busy (framer_busy[l]),
+      .quiet       (framer_quiet),
       .frame_start (lane_frame_start[l]),
-      .frame_sent  (frame_sent[l])
+      .frame_sent  (frame_sent[l]),
+      .number_valid(number_valid[l]),
+      .number      (number[l])
     );
   end
 
@@ -151,21 +167,33 @@ module roc_lanes #(
 
   // LANE MAP AND REGISTERS
   logic [LANES-1:0][PHYS-1:0] target, route;
+  logic [LANES-1:0][3:0]      target_number, route_number;
+  logic [LANES-1:0]           switched;
   logic [PHYS-1:0]            lane_k;
   logic [PHYS-1:0][7:0]       lane_data;
 
   roc_lane_registers registers (
-    .clk       (clk_lane),
-    .rst_n     (rst_lane_n),
-    .reg_req   (reg_req),
-    .reg_write (reg_write),
-    .reg_addr  (reg_addr),
-    .reg_wdata (reg_wdata),
-    .reg_ack   (reg_ack),
-    .reg_rdata (reg_rdata),
-    .frame_sent(frame_sent),
-    .route     (route),
-    .target    (target)
+    .clk          (clk_lane),
+    .rst_n        (rst_lane_n),
+    .rst_device_n (rst_device_n),
+    .reg_req      (reg_req),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .frame_sent   (frame_sent),
+    .route        (route),
+    .route_number (route_number),
+    .switched     (switched),
+    .number_valid (number_valid),
+    .number       (number),
+    .target       (target),
+    .target_number(target_number),
+    .switch_valid (switch_valid),
+    .switch_event (switch_event),
+    .switch_lost  (switch_lost),
+    .switch_ready (switch_ready)
   );
 
   roc_lane_map map (
@@ -178,7 +206,10 @@ module roc_lanes #(
     .framer_data    (framer_data),
     .framer_busy    (framer_busy),
     .target         (target),
+    .target_number  (target_number),
     .route          (route),
+    .route_number   (route_number),
+    .switched       (switched),
     .lane_k         (lane_k),
     .lane_data      (lane_data)
   );

@@ -22,6 +22,7 @@ module roc_frame_store
   output logic [15:0]                                   image_train,
   output logic [15:0]                                   image_frame,
   output logic [15:0]                                   image_present,
+  output logic [15:0]                                   image_unconfirmed,
   output logic                                          image_overrun,
   input  logic                                          image_take,
   input  logic                                          image_release,
@@ -52,17 +53,30 @@ module roc_frame_store
   typedef enum logic [1:0] { FREE, WRITING, FULL, READING } half_state_e;
   typedef enum logic [1:0] { WAIT_TRAIN, BETWEEN, IN_FRAME, AFTER_END } align_state_e;
 
-  // SLOT REGISTER
+  // SLOT DELAY LINE
+  // Every link is read one slot late, so that a link found one word off can be read from the raw
+  // slot after or before its nominal one. A link or core reset clears the line, which drops the
+  // slots held in it.
   logic                       slot_valid;
   logic                       slot_clock;
   logic                       slot_load;
-  bridge_entry_t [LINKS-1:0]  slot_entry;
+  logic                       line_clear;
+  bridge_entry_t [LINKS-1:0]  slot_entry;      // raw slot k
+  bridge_entry_t [LINKS-1:0]  nominal_entry;   // raw slot k-1, the slot in the aligner
+  bridge_entry_t [LINKS-1:0]  early_entry;     // raw slot k-2
+  logic [LINKS-1:0]           rise_late;       // IDLE in raw slot k-1, PIXEL in k
+  logic [LINKS-1:0]           rise_nominal;    // same one slot earlier
+  logic [LINKS-1:0]           rise_early;      // same two slots earlier
+  logic [LINKS-1:0]           realigned_late;  // realigned event in raw slot k
+  logic [LINKS-1:0]           realigned_now;   // in k-1
+  logic [LINKS-1:0]           realigned_before;
 
   assign bridge_pop = rst_core_n && bridge_ready && &bridge_valid;
+  assign line_clear = !rst_core_n || !bridge_ready;
 
   roc_clock_gate u_slot_gate (
     .clk_i    (clk_core),
-    .enable_i (bridge_pop),
+    .enable_i (bridge_pop || line_clear),
     .clk_o    (slot_clock),
     .enable_o (slot_load)
   );
@@ -72,29 +86,66 @@ module roc_frame_store
     else             slot_valid <= bridge_pop;
   end
 
-  always_ff @(posedge slot_clock)
-    if (slot_load) slot_entry <= bridge_entry;
+  always_ff @(posedge slot_clock) begin
+    if (slot_load) begin
+      if (line_clear) begin
+        slot_entry       <= '0;
+        nominal_entry    <= '0;
+        early_entry      <= '0;
+        rise_late        <= '0;
+        rise_nominal     <= '0;
+        rise_early       <= '0;
+        realigned_late   <= '0;
+        realigned_now    <= '0;
+        realigned_before <= '0;
+      end else begin
+        slot_entry       <= bridge_entry;
+        nominal_entry    <= slot_entry;
+        early_entry      <= nominal_entry;
+        rise_nominal     <= rise_late;
+        rise_early       <= rise_nominal;
+        realigned_now    <= realigned_late;
+        realigned_before <= realigned_now;
+        for (int link = 0; link < LINKS; link++) begin
+          rise_late[link]      <= slot_entry[link].kind == KIND_IDLE
+                               && bridge_entry[link].kind == KIND_PIXEL;
+          realigned_late[link] <= bridge_entry[link].event_code == LINK_EVENT_REALIGNED;
+        end
+      end
+    end
+  end
 
-  // SLOT CLASSIFICATION
-  logic [LINKS-1:0] slot_pixel;
-  logic [LINKS-1:0] slot_idle;
-  logic [LINKS-1:0] slot_counted;
-  logic [LINKS-1:0] slot_train_start;
-  logic             slot_restart;
+  // RAW SLOT KINDS
+  logic [2:0][LINKS-1:0] raw_pixel;   // index 0 late, 1 nominal, 2 early
+  logic [2:0][LINKS-1:0] raw_idle;
+  logic [2:0][LINKS-1:0] raw_counted;
+  logic                  slot_restart;
+  logic                  restart_before;  // train start in raw slot k-2
 
   always_comb begin
     for (int link = 0; link < LINKS; link++) begin
-      slot_pixel[link]       = slot_entry[link].kind == KIND_PIXEL;
-      slot_idle[link]        = slot_entry[link].kind == KIND_IDLE;
-      slot_counted[link]     = slot_entry[link].kind != KIND_LOST;
-      slot_train_start[link] = slot_entry[link].train_start;
+      raw_pixel[0][link]     = slot_entry[link].kind == KIND_PIXEL;
+      raw_pixel[1][link]     = nominal_entry[link].kind == KIND_PIXEL;
+      raw_pixel[2][link]     = early_entry[link].kind == KIND_PIXEL;
+      raw_idle[0][link]      = slot_entry[link].kind == KIND_IDLE;
+      raw_idle[1][link]      = nominal_entry[link].kind == KIND_IDLE;
+      raw_idle[2][link]      = early_entry[link].kind == KIND_IDLE;
+      raw_counted[0][link]   = slot_entry[link].kind != KIND_LOST;
+      raw_counted[1][link]   = nominal_entry[link].kind != KIND_LOST;
+      raw_counted[2][link]   = early_entry[link].kind != KIND_LOST;
     end
-    slot_restart = |slot_train_start;
+    slot_restart   = nominal_entry[0].train_start;
+    restart_before = early_entry[0].train_start;
   end
 
 `ifndef SYNTHESIS
   // BRIDGE LOCKSTEP
   // Train start bits that differ between links mean the bridges are out of step.
+  logic [LINKS-1:0] slot_train_start;
+
+  always_comb
+    for (int link = 0; link < LINKS; link++) slot_train_start[link] = slot_entry[link].train_start;
+
   always_ff @(posedge clk_core)
     if (rst_core_n && slot_valid)
       assert (slot_train_start == '0 || slot_train_start == '1)
@@ -113,54 +164,123 @@ module roc_frame_store
   logic                   frame_written;
   logic                   frame_half;
   logic [LINKS-1:0]       present;
-  logic [LINKS-1:0]       previous_idle;
+  logic [LINKS-1:0]       flagged;         // unconfirmed links of this frame
   logic [LINKS-1:0]       eligible;
+  logic [LINKS-1:0]       confirmed;
+  logic [LINKS-1:0]       read_late;       // read one raw slot after the nominal one
+  logic [LINKS-1:0]       read_early;      // one raw slot before
   logic                   closing_written; // frame waiting for its check slot
   logic                   closing_half;
   logic [LINKS-1:0]       closing_present;
-  logic [LINKS-1:0]       previous_idle_next;
+  logic [LINKS-1:0]       closing_flag;
   logic [LINKS-1:0]       eligible_next;
 
+  // LINK READ AHEAD
+  // The read state that the slot will meet, from the registers and the train starts and realigned
+  // events that the aligner has not yet seen. A correction at a frame start is missed here for one
+  // slot, which is always inside that frame.
+  logic [LINKS-1:0] ahead_confirmed;
+  logic [LINKS-1:0] ahead_reset;
+  logic [LINKS-1:0] ahead_late;
+  logic [LINKS-1:0] ahead_early;
+  logic [LINKS-1:0] slot_pixel;
+  logic [LINKS-1:0] slot_idle;
+  logic [LINKS-1:0] slot_counted;
+  logic [LINKS-1:0] slot_rise;
+
+  always_comb begin
+    ahead_confirmed = ({LINKS{slot_restart}}
+                       | ((confirmed | {LINKS{restart_before}}) & ~realigned_before))
+                    & ~realigned_now;
+    ahead_reset     = {LINKS{slot_restart || restart_before}} | realigned_now | realigned_before;
+    ahead_late      = read_late & ~ahead_reset;
+    ahead_early     = read_early & ~ahead_reset;
+    for (int link = 0; link < LINKS; link++) begin
+      if (ahead_late[link]) begin
+        slot_pixel[link]   = raw_pixel[0][link];
+        slot_idle[link]    = raw_idle[0][link];
+        slot_counted[link] = raw_counted[0][link];
+        slot_rise[link]    = rise_late[link];
+      end else if (ahead_early[link]) begin
+        slot_pixel[link]   = raw_pixel[2][link];
+        slot_idle[link]    = raw_idle[2][link];
+        slot_counted[link] = raw_counted[2][link];
+        slot_rise[link]    = rise_early[link];
+      end else begin
+        slot_pixel[link]   = raw_pixel[1][link];
+        slot_idle[link]    = raw_idle[1][link];
+        slot_counted[link] = raw_counted[1][link];
+        slot_rise[link]    = rise_nominal[link];
+      end
+    end
+  end
+
   // START RULE LOOKAHEAD
-  // The start rules are evaluated while the slot is still in the slot register, against the
-  // aligner state that the slot will meet one cycle later.
+  // The start rules are evaluated while the slot is still in the delay line, against the aligner
+  // state that the slot will meet one cycle later. They are counted both over the confirmed
+  // eligible links and over all eligible links, and the second count is used when no confirmed
+  // link is eligible.
   logic [LINKS-1:0] eligible_ahead;
+  logic [LINKS-1:0] confirmed_ahead;
   logic [LINKS-1:0] rising;
-  logic [4:0]       rising_count;
-  logic [4:0]       live_count;
-  logic [4:0]       eligible_pixels;
-  logic [4:0]       eligible_idles;
+  logic             some_confirmed;
+  logic             rise_confirmed;
+  logic             follow_confirmed;
+  logic             rise_all;
+  logic             follow_all;
   logic             rise_ahead;
   logic             follow_ahead;
 
   always_comb begin
     // Slot 0 of a train follows all-IDLE slots between frames, with every link eligible.
     eligible_ahead  = slot_restart ? '1 : eligible_next;
-    rising          = eligible_ahead & slot_pixel & (slot_restart ? '1 : previous_idle_next);
-    rising_count    = 5'($countones(rising));
-    live_count      = 5'($countones(eligible_ahead & slot_counted));
-    eligible_pixels = 5'($countones(eligible_ahead & slot_pixel));
-    eligible_idles  = 5'($countones(eligible_ahead & slot_idle));
+    confirmed_ahead = eligible_ahead & ahead_confirmed;
+    rising          = slot_restart ? slot_pixel : slot_rise;
+    some_confirmed  = confirmed_ahead != '0;
 
     // Rising links are a subset of the live ones, so an equal count is the smaller threshold.
-    rise_ahead   = rising_count != 0 && (rising_count >= 5'd3 || rising_count == live_count);
-    follow_ahead = eligible_idles <= eligible_pixels;
+    rise_confirmed   = rule_rise(confirmed_ahead & rising, confirmed_ahead & slot_counted);
+    follow_confirmed = rule_follow(confirmed_ahead & slot_idle, confirmed_ahead & slot_pixel);
+    rise_all         = rule_rise(eligible_ahead & rising, eligible_ahead & slot_counted);
+
+    // Links that are all unconfirmed must also follow in the next raw slot, because a group
+    // relocked one word late is still PIXEL in the first slot after its frame end.
+    follow_all = rule_follow(eligible_ahead & slot_idle, eligible_ahead & slot_pixel)
+              && rule_follow(eligible_ahead & raw_idle[0], eligible_ahead & raw_pixel[0]);
+
+    rise_ahead   = some_confirmed ? rise_confirmed : rise_all;
+    follow_ahead = some_confirmed ? follow_confirmed : follow_all;
   end
 
+  function automatic logic rule_rise(logic [LINKS-1:0] rise_set, logic [LINKS-1:0] live_set);
+    logic [4:0] rise_count = 5'($countones(rise_set));
+    logic [4:0] live_count = 5'($countones(live_set));
+    return rise_count != 0 && (rise_count >= 5'd3 || rise_count == live_count);
+  endfunction
+
+  function automatic logic rule_follow(logic [LINKS-1:0] idle_set, logic [LINKS-1:0] pixel_set);
+    return $countones(idle_set) <= $countones(pixel_set);
+  endfunction
+
   // ALIGNER REGISTER
-  // The aligner runs one cycle behind the slot register. bridge_ready and frames_per_train are
-  // delayed with the slot, so a link reset still drops the slot held when it came.
-  logic                     staged_valid;
-  logic                     staged_ready;
-  logic [15:0]              staged_frames;
-  logic [LINKS-1:0]         staged_pixel;
-  logic [LINKS-1:0]         staged_idle;
-  logic                     staged_any_pixel;
-  logic                     staged_restart;
-  logic                     staged_rise;
-  logic                     staged_follow;
-  logic [LINKS-1:0][8:0]    staged_data;
-  link_event_e [LINKS-1:0]  staged_event;
+  // The aligner runs one cycle behind the delay line. bridge_ready and frames_per_train are
+  // delayed with the slot, so a link reset still drops the slot held when it came. The aligner
+  // keeps all three raw slots of every link, because a link corrected at a frame start is read
+  // from another slot from the next slot on.
+  logic                         staged_valid;
+  logic                         staged_ready;
+  logic [15:0]                  staged_frames;
+  logic [LINKS-1:0]             staged_pixel;     // as read ahead, for the eligible links
+  logic                         staged_any_pixel;
+  logic                         staged_restart;
+  logic                         staged_rise;
+  logic                         staged_follow;
+  logic [LINKS-1:0]             staged_realigned;
+  logic [2:0][LINKS-1:0]        staged_raw_pixel;
+  logic [2:0][LINKS-1:0]        staged_raw_idle;
+  logic [2:0][LINKS-1:0]        staged_raw_rise;
+  logic [2:0][LINKS-1:0][8:0]   staged_data;
+  link_event_e [LINKS-1:0]      staged_event;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) staged_valid <= 1'b0;
@@ -168,17 +288,70 @@ module roc_frame_store
     staged_ready  <= bridge_ready;
     staged_frames <= frames_per_train;
     if (slot_valid) begin
-      staged_pixel     <= slot_pixel;
-      staged_idle      <= slot_idle;
-      staged_any_pixel <= |slot_pixel;
-      staged_restart   <= slot_restart;
-      staged_rise      <= rise_ahead;
-      staged_follow    <= follow_ahead;
+      staged_pixel       <= slot_pixel;
+      staged_any_pixel   <= |slot_pixel;
+      staged_restart     <= slot_restart;
+      staged_rise        <= rise_ahead;
+      staged_follow      <= follow_ahead;
+      staged_realigned   <= realigned_now;
+      staged_raw_pixel   <= raw_pixel;
+      staged_raw_idle    <= raw_idle;
+      staged_raw_rise    <= {rise_early, rise_nominal, rise_late};
       for (int link = 0; link < LINKS; link++) begin
-        staged_data[link]  <= slot_entry[link].pixel;
-        staged_event[link] <= slot_entry[link].event_code;
+        staged_data[0][link] <= slot_entry[link].pixel;
+        staged_data[1][link] <= nominal_entry[link].pixel;
+        staged_data[2][link] <= early_entry[link].pixel;
+        staged_event[link]   <= nominal_entry[link].event_code;
       end
     end
+  end
+
+  // LINK READ
+  // A train start confirms every link and reads it at its nominal slot. A realigned event then
+  // makes its link unconfirmed. An unconfirmed link is compared with a frame start by its rise
+  // from IDLE in the raw slots around it, nominal first, then early.
+  logic [LINKS-1:0] confirmed_now;
+  logic [LINKS-1:0] late_now;
+  logic [LINKS-1:0] early_now;
+  logic [LINKS-1:0] pixel_now;
+  logic [LINKS-1:0] idle_now;
+  logic [LINKS-1:0] rise_now;
+  logic [LINKS-1:0] candidate_late;
+  logic [LINKS-1:0] candidate_early;
+  logic [LINKS-1:0] candidate;
+  logic [LINKS-1:0] data_late;
+  logic [LINKS-1:0] data_early;
+
+  always_comb begin
+    confirmed_now   = (confirmed | {LINKS{staged_restart}}) & ~staged_realigned;
+    late_now        = read_late & ~staged_realigned & ~{LINKS{staged_restart}};
+    early_now       = read_early & ~staged_realigned & ~{LINKS{staged_restart}};
+    candidate_early = ~staged_raw_rise[1] & staged_raw_rise[2];
+    candidate_late  = ~staged_raw_rise[1] & ~staged_raw_rise[2] & staged_raw_rise[0];
+    candidate       = staged_raw_rise[1] | staged_raw_rise[0] | staged_raw_rise[2];
+
+    for (int link = 0; link < LINKS; link++) begin
+      if (late_now[link]) begin
+        pixel_now[link] = staged_raw_pixel[0][link];
+        idle_now[link]  = staged_raw_idle[0][link];
+        rise_now[link]  = staged_raw_rise[0][link];
+      end else if (early_now[link]) begin
+        pixel_now[link] = staged_raw_pixel[2][link];
+        idle_now[link]  = staged_raw_idle[2][link];
+        rise_now[link]  = staged_raw_rise[2][link];
+      end else begin
+        pixel_now[link] = staged_raw_pixel[1][link];
+        idle_now[link]  = staged_raw_idle[1][link];
+        rise_now[link]  = staged_raw_rise[1][link];
+      end
+    end
+
+    // Outside a frame the pixels of an unconfirmed link are read as if it were corrected in this
+    // slot, which keeps the start decision off the data path.
+    data_late  = (confirmed_now & late_now)
+               | (~confirmed_now & candidate_late & {LINKS{align_state != IN_FRAME}});
+    data_early = (confirmed_now & early_now)
+               | (~confirmed_now & candidate_early & {LINKS{align_state != IN_FRAME}});
   end
 
   // HALF TABLE
@@ -186,6 +359,7 @@ module roc_frame_store
   logic [1:0][15:0]       half_train;
   logic [1:0][15:0]       half_frame;
   logic [1:0][LINKS-1:0]  half_present;
+  logic [1:0][LINKS-1:0]  half_unconfirmed;
   logic                   write_pointer;
   logic                   read_pointer;
   logic                   reading_half;
@@ -210,11 +384,15 @@ module roc_frame_store
   logic                   written_now;
   logic                   half_now;
   logic [LINKS-1:0]       present_now;
+  logic [LINKS-1:0]       start_present;
+  logic [LINKS-1:0]       corrected;
+  logic [LINKS-1:0]       flag_now;
   logic                   closing_done;
   logic                   complete;
   logic                   complete_written;
   logic                   complete_half;
   logic [LINKS-1:0]       complete_present;
+  logic [LINKS-1:0]       complete_flag;
 
   always_comb begin
     slot_active = staged_valid && staged_ready;
@@ -249,36 +427,47 @@ module roc_frame_store
     last        = slot_active && in_frame && !restart && count_at_last;
     written_now = start ? claim : frame_written;
     half_now    = start ? claim_half : frame_half;
-    present_now = start ? staged_pixel & (after_end || restart ? '1 : previous_idle)
-                        : present & staged_pixel;
+
+    // A confirmed link needs IDLE before the start unless the slot before was in a frame or is
+    // before the train. An unconfirmed link with a candidate is corrected and confirmed. Without
+    // one it is present only in a frame that follows the last without a gap, and then flagged.
+    corrected     = {LINKS{start}} & ~confirmed_now & candidate;
+    start_present = (confirmed_now & (after_end || restart ? pixel_now : rise_now))
+                  | (~confirmed_now & (candidate | (after_end ? pixel_now : '0)));
+    present_now   = start ? start_present : present & pixel_now;
+    flag_now      = start ? ~confirmed_now & ~candidate : flagged;
 
     // The last frame of a train is complete at its last slot, any other one slot later.
     closing_done     = slot_active && after_end;
     complete         = closing_done || (last && train_done);
     complete_written = closing_done ? closing_written : written_now;
     complete_half    = closing_done ? closing_half : half_now;
-    complete_present = closing_done ? closing_present & (start ? '1 : staged_idle) : present_now;
+    complete_present = closing_done ? closing_present & (start ? '1 : idle_now) : present_now;
+    complete_flag    = closing_done ? closing_flag : flag_now;
 
     // State met by the next slot
-    previous_idle_next = previous_idle;
-    eligible_next      = eligible;
+    eligible_next = eligible;
     if (!staged_ready) begin
-      previous_idle_next = '1;
-      eligible_next      = '1;
+      eligible_next = '1;
     end else if (slot_active) begin
-      previous_idle_next = staged_idle;
       if (restart)   eligible_next = '1;
       else if (last) eligible_next = staged_any_pixel ? staged_pixel : '1;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      previous_idle <= '1;
-      eligible      <= '1;
+    if (!rst_core_n || !staged_ready) begin
+      eligible   <= '1;
+      confirmed  <= '1;
+      read_late  <= '0;
+      read_early <= '0;
     end else begin
-      previous_idle <= previous_idle_next;
-      eligible      <= eligible_next;
+      eligible <= eligible_next;
+      if (slot_active) begin
+        confirmed  <= confirmed_now | corrected;
+        read_late  <= late_now | (corrected & candidate_late);
+        read_early <= early_now | (corrected & candidate_early);
+      end
     end
   end
 
@@ -295,9 +484,11 @@ module roc_frame_store
       frame_written   <= 1'b0;
       frame_half      <= 1'b0;
       present         <= '0;
+      flagged         <= '0;
       closing_written <= 1'b0;
       closing_half    <= 1'b0;
       closing_present <= '0;
+      closing_flag    <= '0;
     end else if (!staged_ready) begin
       align_state     <= WAIT_TRAIN;
       frame_written   <= 1'b0;
@@ -328,6 +519,7 @@ module roc_frame_store
         slot_count    <= slot_index + 1'b1;
         count_at_last <= !start && slot_count == LAST_SLOT - 1'b1;
         present       <= present_now;
+        flagged       <= flag_now;
         if (!last) begin
           align_state <= IN_FRAME;
         end else if (train_done) begin
@@ -337,6 +529,7 @@ module roc_frame_store
           closing_written <= written_now;
           closing_half    <= half_now;
           closing_present <= present_now;
+          closing_flag    <= flag_now;
         end
       end
     end
@@ -388,7 +581,9 @@ module roc_frame_store
       ram_copy     <= band_ram[BAND];
       address_copy <= band_address[BAND];
       lane_copy    <= band_lane[BAND];
-      pixel_copy   <= staged_data[link];
+      if (data_late[link])       pixel_copy <= staged_data[0][link];
+      else if (data_early[link]) pixel_copy <= staged_data[2][link];
+      else                       pixel_copy <= staged_data[1][link];
     end
 
     roc_frame_bank u_bank (
@@ -412,9 +607,11 @@ module roc_frame_store
   logic             end_seen;
   logic             end_seen_half;
   logic [LINKS-1:0] end_seen_present;
+  logic [LINKS-1:0] end_seen_unconfirmed;
   logic             end_valid;
   logic             end_half;
   logic [LINKS-1:0] end_present;
+  logic [LINKS-1:0] end_unconfirmed;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -424,10 +621,12 @@ module roc_frame_store
       end_seen  <= complete && complete_written;
       end_valid <= end_seen;
     end
-    end_seen_half    <= complete_half;
-    end_seen_present <= complete_present;
-    end_half         <= end_seen_half;
-    end_present      <= end_seen_present;
+    end_seen_half        <= complete_half;
+    end_seen_present     <= complete_present;
+    end_seen_unconfirmed <= complete_present & complete_flag;
+    end_half             <= end_seen_half;
+    end_present          <= end_seen_present;
+    end_unconfirmed      <= end_seen_unconfirmed;
   end
 
   // HALF HANDOFF
@@ -441,11 +640,12 @@ module roc_frame_store
   logic                reading_half_next;
 
   always_comb begin
-    image_valid   = half_state[read_pointer] == FULL;
-    image_half    = read_pointer;
-    image_train   = half_train[read_pointer];
-    image_frame   = half_frame[read_pointer];
-    image_present = half_present[read_pointer];
+    image_valid       = half_state[read_pointer] == FULL;
+    image_half        = read_pointer;
+    image_train       = half_train[read_pointer];
+    image_frame       = half_frame[read_pointer];
+    image_present     = half_present[read_pointer];
+    image_unconfirmed = half_unconfirmed[read_pointer];
 
     take_ok    = image_take && image_valid;
     release_ok = image_release && half_state[reading_half] == READING;
@@ -498,7 +698,10 @@ module roc_frame_store
       half_train[claim_half] <= restart ? (train_seen ? train_number + 16'd1 : 16'd0) : train_number;
       half_frame[claim_half] <= frame_count_now;
     end
-    if (end_valid) half_present[end_half] <= end_present;
+    if (end_valid) begin
+      half_present[end_half]     <= end_present;
+      half_unconfirmed[end_half] <= end_unconfirmed;
+    end
   end
 
   // OVERRUN FLAG

@@ -57,6 +57,10 @@ module roc_host #(
   output logic [31:0]           lane_reg_wdata,
   input  logic                  lane_reg_ack,
   input  logic [31:0]           lane_reg_rdata,
+  input  logic                  lane_switch_valid,
+  input  logic [31:0]           lane_switch_event,
+  input  logic                  lane_switch_lost,
+  output logic                  lane_switch_ready,
 
   output logic [3:0]            led
 );
@@ -324,6 +328,12 @@ module roc_host #(
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
     .core_events (core_events),
+    .clk_lane    (clk_lane),
+    .rst_lane_n  (rst_lane_n),
+    .switch_valid(lane_switch_valid),
+    .switch_event(lane_switch_event),
+    .switch_lost (lane_switch_lost),
+    .switch_ready(lane_switch_ready),
     .reg_req     (core_master_req && trace_select),
     .reg_write   (core_master_write),
     .reg_addr    (core_master_addr),

@@ -5,6 +5,14 @@ module roc_trace (
 
   input  roc_pkg::core_events_t core_events,
 
+  // lane switch events, lane clock
+  input  logic                  clk_lane,
+  input  logic                  rst_lane_n,
+  input  logic                  switch_valid,
+  input  logic [31:0]           switch_event,
+  input  logic                  switch_lost,
+  output logic                  switch_ready,
+
   // register port, core addresses 0x20 to 0x2F
   input  logic                  reg_req,
   input  logic                  reg_write,
@@ -22,7 +30,7 @@ module roc_trace (
   localparam int BANKS       = 8;
   localparam int BANK_DEPTH  = 1024;
   localparam int FIFO_DEPTH  = 16;
-  localparam int KINDS       = 9;
+  localparam int KINDS       = 10;
 
   // EVENT KINDS in entry order
   localparam int KIND_BOUNDARY  = 0;
@@ -33,7 +41,8 @@ module roc_trace (
   localparam int KIND_LOST      = 5;
   localparam int KIND_REALIGNED = 6;
   localparam int KIND_COMMIT    = 7;
-  localparam int KIND_TRIGGER   = 8;
+  localparam int KIND_SWITCH    = 8;
+  localparam int KIND_TRIGGER   = 9;
 
   // SOURCE AND CODE
   localparam logic [7:0] EVENT_FRAME_DROP    = 8'h14;
@@ -44,6 +53,7 @@ module roc_trace (
   localparam logic [7:0] EVENT_LINK_LOST     = 8'h32;
   localparam logic [7:0] EVENT_LINK_REALIGN  = 8'h33;
   localparam logic [7:0] EVENT_LANE_COMMIT   = 8'h41;
+  localparam logic [7:0] EVENT_LANE_SWITCH   = 8'h42;
   localparam logic [7:0] EVENT_HOST_TRIGGER  = 8'hF1;
 
   // REGISTERS
@@ -79,6 +89,7 @@ module roc_trace (
     logic [15:0]      link_lost;
     logic [15:0]      link_realigned;
     logic [11:0]      lane_commit;
+    logic [31:0]      lane_switch;
     logic [31:0]      timestamp;
   } record_t;
 
@@ -98,14 +109,69 @@ module roc_trace (
     else             timestamp <= timestamp + 32'd1;
   end
 
+  // LANE SWITCH CROSSING
+  // One event at a time crosses by a toggle handshake. The data is held on the lane side from
+  // the toggle until the core side has taken it, so the core register loads it directly.
+  logic        switch_lane_rst_n, switch_lane_ready, switch_core_rst_n;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        switch_core_ready;   // the core side takes events whenever they arrive
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        switch_sent, switch_taken, switch_sent_at_core, switch_taken_at_lane;
+  logic [32:0] switch_hold;
+  logic [32:0] switch_arrived_data;
+  logic        switch_arrived;
+
+  roc_crossing_reset switch_crossing (
+    .clk_a  (clk_lane),
+    .rst_a_n(rst_lane_n),
+    .clk_b  (clk_core),
+    .rst_b_n(rst_core_n),
+    .a_rst_n(switch_lane_rst_n),
+    .a_ready(switch_lane_ready),
+    .b_rst_n(switch_core_rst_n),
+    .b_ready(switch_core_ready)
+  );
+
+  assign switch_ready = switch_lane_ready && switch_sent == switch_taken_at_lane;
+
+  always_ff @(posedge clk_lane or negedge switch_lane_rst_n)
+    if (!switch_lane_rst_n) begin
+      switch_sent <= 1'b0;
+      switch_hold <= '0;
+    end else if (switch_valid && switch_ready) begin
+      switch_sent <= !switch_sent;
+      switch_hold <= {switch_lost, switch_event};
+    end
+
+  roc_sync taken_sync (
+    .clk(clk_lane), .rst_n(switch_lane_rst_n), .d(switch_taken), .q(switch_taken_at_lane)
+  );
+  roc_sync sent_sync (
+    .clk(clk_core), .rst_n(switch_core_rst_n), .d(switch_sent), .q(switch_sent_at_core)
+  );
+
+  always_ff @(posedge clk_core or negedge switch_core_rst_n)
+    if (!switch_core_rst_n) begin
+      switch_taken        <= 1'b0;
+      switch_arrived      <= 1'b0;
+      switch_arrived_data <= '0;
+    end else begin
+      switch_taken   <= switch_sent_at_core;
+      switch_arrived <= switch_sent_at_core != switch_taken;
+      if (switch_sent_at_core != switch_taken) switch_arrived_data <= switch_hold;
+    end
+
   // EVENT RECORD
   // One record holds every event of one core cycle, so a frame boundary burst takes one FIFO entry.
   record_t record;
+  logic    record_switch_lost;   // counted as lost, not stored
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
-      record <= '0;
+      record             <= '0;
+      record_switch_lost <= 1'b0;
     end else begin
+      record_switch_lost           <= switch_arrived && switch_arrived_data[32];
       record.kinds[KIND_BOUNDARY]  <= core_events.frame_start || core_events.frame_end;
       record.kinds[KIND_DROP]      <= core_events.frame_drop;
       record.kinds[KIND_TAKE]      <= core_events.half_take;
@@ -114,6 +180,7 @@ module roc_trace (
       record.kinds[KIND_LOST]      <= |core_events.link_lost;
       record.kinds[KIND_REALIGNED] <= |core_events.link_realigned;
       record.kinds[KIND_COMMIT]    <= |core_events.lane_frame_commit;
+      record.kinds[KIND_SWITCH]    <= switch_arrived;
       record.kinds[KIND_TRIGGER]   <= 1'b0;
       record.frame_start           <= core_events.frame_start;
       record.frame_end             <= core_events.frame_end;
@@ -126,6 +193,7 @@ module roc_trace (
       record.link_lost             <= core_events.link_lost;
       record.link_realigned        <= core_events.link_realigned;
       record.lane_commit           <= core_events.lane_frame_commit;
+      record.lane_switch           <= switch_arrived_data[31:0];
       record.timestamp             <= timestamp;
     end
   end
@@ -158,7 +226,10 @@ module roc_trace (
 
   assign offered   = capturing && !arm_command && |push_record.kinds;
   assign fifo_push = offered && !fifo_full;
-  assign lost_now  = offered && fifo_full ? 4'($countones(record.kinds[KIND_COMMIT:0])) : 4'd0;
+  // A switch event that replaced an older one of its lane brings that loss along.
+  assign lost_now  = !offered ? 4'd0 :
+                     fifo_full ? 4'($countones(record.kinds[KIND_SWITCH:0])) + 4'(record_switch_lost) :
+                     4'(record_switch_lost);
   assign head      = fifo_memory[fifo_read_pointer[3:0]];
 
   always_ff @(posedge clk_core) begin
@@ -231,6 +302,10 @@ module roc_trace (
       select[KIND_COMMIT]: begin
         event_code = EVENT_LANE_COMMIT;
         payload    = {20'd0, head.lane_commit};
+      end
+      select[KIND_SWITCH]: begin
+        event_code = EVENT_LANE_SWITCH;
+        payload    = head.lane_switch;
       end
       select[KIND_TRIGGER]: begin
         event_code = EVENT_HOST_TRIGGER;

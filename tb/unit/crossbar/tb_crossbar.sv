@@ -29,6 +29,7 @@ module tb_crossbar;
   logic [15:0]                                      image_train;
   logic [15:0]                                      image_frame;
   logic [15:0]                                      image_present;
+  logic [15:0]                                      image_unconfirmed;
   logic                                             image_overrun;
   logic                                             image_take;
   logic                                             image_release;
@@ -92,6 +93,15 @@ module tb_crossbar;
     endcase
   endfunction
 
+  // Unconfirmed links in both bands, a subset of the present ones
+  function automatic logic [15:0] unconfirmed_mask(int index);
+    unique case (index % 3)
+      1:       return present_mask(index) & 16'h8421;
+      2:       return present_mask(index) & 16'h0190;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
   // FRAME STORE
   typedef enum {HALF_FREE, HALF_WRITING, HALF_FULL, HALF_READING} half_state_e;
 
@@ -100,6 +110,7 @@ module tb_crossbar;
     logic        half;
     logic [15:0] frame;
     logic [15:0] present;
+    logic [15:0] unconfirmed;
     logic        overrun;
     int          end_cycle;
   } image_t;
@@ -180,11 +191,13 @@ module tb_crossbar;
   function automatic logic [35:0] expected_word(image_t image, int row, int word);
     /* verilator no_inline_task */
     logic [31:0] sequence_number;
+    logic [7:0]  band_unconfirmed;
     logic [35:0] value;
-    sequence_number = 32'(image.frame) * ROWS + 32'(row);
+    sequence_number  = 32'(image.frame) * ROWS + 32'(row);
+    band_unconfirmed = row < M ? image.unconfirmed[7:0] : image.unconfirmed[15:8];
     if (word == 0) return {4'd0, image.frame, 16'(TRAIN)};
     if (word == 1) return {4'd0, image.present, 7'd0, image.overrun, 8'(row)};
-    if (word == 2) return {4'd0, sequence_number};
+    if (word == 2) return {4'd0, band_unconfirmed, sequence_number[23:0]};
     value = '0;
     for (int i = 0; i < 4; i++) begin
       int column = 4 * (word - HEADER_WORDS) + i;
@@ -232,6 +245,7 @@ module tb_crossbar;
     image_train   = 16'(TRAIN);
     image_frame   = '0;
     image_present = '0;
+    image_unconfirmed = '0;
     image_overrun = 1'b0;
     lanes_up      = 1'b0;
     slot_ready    = '0;
@@ -264,6 +278,7 @@ module tb_crossbar;
             writing[half].half    = half;
             writing[half].frame   = 16'(first_frame + next_frame);
             writing[half].present = present_mask(next_frame);
+            writing[half].unconfirmed = unconfirmed_mask(next_frame);
             writing[half].overrun = overrun_pending;
             overrun_pending = 1'b0;
             fill(half, next_frame, writing[half].present);
@@ -323,9 +338,9 @@ module tb_crossbar;
             copy_sum += copy;
             rate_sum += rate;
             if (copy > copy_worst) copy_worst = copy;
-            $display("frame %0d: copy %0d cycles = %0.2f us, %0.2f reads per cycle (%0.2f in cycles with reads), %0d conflicts, present %h%s",
+            $display("frame %0d: copy %0d cycles = %0.2f us, %0.2f reads per cycle (%0.2f in cycles with reads), %0d conflicts, present %h, unconfirmed %h%s",
                      current.frame, copy, copy * 0.02, rate, real'(reads_image) / real'(busy_image),
-                     arb_conflicts, current.present, current.overrun ? ", overrun" : "");
+                     arb_conflicts, current.present, current.unconfirmed, current.overrun ? ", overrun" : "");
             if ((check_bound || current.end_cycle > abandon_at + abandon_length + FRAME_CYCLES)
                 && copy > FRAME_CYCLES)
               fail($sformatf("copy of %0d cycles exceeds the bound of %0d", copy, FRAME_CYCLES));
@@ -418,6 +433,7 @@ module tb_crossbar;
         image_half    <= queue[0].half;
         image_frame   <= queue[0].frame;
         image_present <= queue[0].present;
+        image_unconfirmed <= queue[0].unconfirmed;
         image_overrun <= queue[0].overrun;
       end
       lanes_up <= lanes_state;

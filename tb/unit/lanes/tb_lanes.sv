@@ -8,10 +8,21 @@ module tb_lanes;
   localparam int PHYS        = roc_pkg::PHYS_LANES;
   localparam int WORDS       = roc_pkg::HEADER_WORDS + 2 * M;
   localparam int FRAME_BYTES = 12 + 9 * M + 4;
+  localparam int FRAME_SYMBOLS = FRAME_BYTES + 2;     // SOP to EOP
+
+  // Figures of the lanes note: pipeline latency P from a framer SOP to the first bit of that SOP
+  // at the pins, for a SOP on a strobe three and two cycles after the strobe before, the map
+  // write latency in lane cycles from the edge that samples reg_req, and the lane cycle edge
+  // after the fall of rst_core_n at which the lane side takes a core reset.
+  localparam realtime LANE_PERIOD = 6668ps;
+  localparam realtime P_FIRST  = 20.0 * LANE_PERIOD;
+  localparam realtime P_SECOND = 20.5 * LANE_PERIOD;
+  localparam int      MAP_WRITE_EDGES  = 5;
+  localparam int      CORE_RESET_EDGE  = 3;
 
   // CLOCKS AND RESETS
   logic eclk_lane, clk_lane, clk_core = 1'b0;
-  logic rst_lane_n = 1'b0, rst_core_n = 1'b0;
+  logic rst_lane_n = 1'b0, rst_core_n = 1'b0, rst_device_n = 1'b0;
 
   always begin
     eclk_lane = 1'b1; clk_lane = 1'b1; #1667;
@@ -33,12 +44,27 @@ module tb_lanes;
   logic [PHYS-1:0][9:0]        lane_symbol;
   logic                        lane_symbol_enable;
   logic [LANES-1:0]            lane_frame_start;
+  logic                        switch_valid, switch_lost, switch_ready;
+  logic [31:0]                 switch_event;
   logic [PHYS-1:0]             lane_pad;
   logic                        lane_clk_pad;
 
   roc_lanes #(.M(M)) dut (.*);
 
   roc_lane_tx tx (.*);
+
+  // TRACE CAPTURE
+  // The switch events cross into the trace, which is read back over its register port.
+  logic        trace_req = 1'b0, trace_write = 1'b0, trace_ack;
+  logic [5:0]  trace_addr = '0;
+  logic [31:0] trace_wdata = '0, trace_rdata;
+
+  roc_trace trace (
+    .clk_core, .rst_core_n, .core_events('0),
+    .clk_lane, .rst_lane_n, .switch_valid, .switch_event, .switch_lost, .switch_ready,
+    .reg_req(trace_req), .reg_write(trace_write), .reg_addr(trace_addr), .reg_wdata(trace_wdata),
+    .reg_ack(trace_ack), .reg_rdata(trace_rdata)
+  );
 
   // FAILURES
   int failures = 0;
@@ -59,6 +85,24 @@ module tb_lanes;
   int           received_before_reset [LANES];
   int           last_physical [LANES];
   bit [PHYS-1:0] allowed_physical [LANES];
+  // Rings with free-running head and tail counts, because Verilator mishandles arrays of
+  // queues in processes with delays.
+  localparam int RING = 32;
+  int           slot_ring [LANES][RING];    // committed, SOP not yet left the framer
+  int           slot_head [LANES], slot_tail [LANES];
+  bit           must_not_arrive [int];      // discarded by a core reset
+  int           map_target [LANES];         // the testbench's own map
+  int           previous_physical [LANES];  // physical lane of the last lane frame received
+  logic [31:0]  expected_switch [LANES];
+  logic [31:0]  trace_ring [LANES][RING];
+  int           trace_head [LANES], trace_tail [LANES];
+  int           switches_seen [LANES];
+  int           spare_disparity_seen [2];
+  realtime      sop_ring [LANES][RING];     // framer SOP edges not yet seen at the pins
+  bit           sop_second [LANES][RING];   // SOP on a strobe two cycles after the one before
+  int           sop_head [LANES], sop_tail [LANES];
+  realtime      p_min = 1s, p_max = 0;
+  int           p_samples = 0;
 
   function automatic int key(input int lane, input int number);
     return lane * 65536 + number;
@@ -86,6 +130,9 @@ module tb_lanes;
       commit[l]           = 1'b0;
       allowed_physical[l] = PHYS'(1) << l;
       last_physical[l]    = l;
+      map_target[l]        = l;
+      previous_physical[l] = l;
+      expected_switch[l]   = '0;
     end
 
   // Writes the words of one lane frame in a rotated order and commits it. Returns 0 when
@@ -105,6 +152,7 @@ module tb_lanes;
     header[3] = 8'(number >> 8);
     header[4] = 8'(lane);
     for (int i = 5; i < 12; i++) header[i] = 8'($urandom);
+    for (int i = 0; i < 3; i++) header[8 + i] = 8'(key(lane, number) >> (8 * i));
     for (int p = 0; p < 8 * M; p++) pixels.push_back($urandom_range(0, 511));
     for (int w = 0; w < 3; w++)
       words[w] = {4'b0, header[4*w+3], header[4*w+2], header[4*w+1], header[4*w]};
@@ -132,6 +180,8 @@ module tb_lanes;
     commit[lane] = 1'b1;
     expected[key(lane, number)] = image;
     committed[lane]++;
+    slot_ring[lane][slot_tail[lane] % RING] = number;
+    slot_tail[lane]++;
     @(negedge clk_core);
     commit[lane] = 1'b0;
     done = 1'b1;
@@ -174,6 +224,10 @@ module tb_lanes;
   bit           check_reset_comma [PHYS];
   int           current_lane [PHYS];
   int           current_sequence [PHYS];
+  bit           positive_at_sop [PHYS];
+  realtime      bit_edges [PHYS][10];      // edge of each bit in the window, by bit count
+  int           bit_index [PHYS];
+  realtime      sop_pins [PHYS];
 
   initial
     for (int p = 0; p < PHYS; p++) begin
@@ -235,13 +289,35 @@ module tb_lanes;
     for (int n = awaited[lane]; n < number; n++)
       if (!may_lose.exists(key(lane, n))) fail($sformatf("lane %0d frame %0d lost", lane, n));
     awaited[lane] = number + 1;
+    if (must_not_arrive.exists(key(lane, number)))
+      fail($sformatf("lane %0d frame %0d arrived after a core reset discarded it", lane, number));
     if (!allowed_physical[lane][p])
       fail($sformatf("lane %0d frame %0d on physical lane %0d", lane, number, p));
+
+    // first lane frame on a new physical lane: switch record and trace event
+    if (p != previous_physical[lane]) begin
+      logic [31:0] event_value;
+      expected_switch[lane] = {1'b1, 3'b0, 4'(p), 24'(key(lane, number))};
+      switches_seen[lane]++;
+      if (p == PHYS - 1) spare_disparity_seen[positive_at_sop[p]]++;
+      if (trace_head[lane] == trace_tail[lane]) begin
+        fail($sformatf("lane %0d frame %0d: no switch event", lane, number));
+      end else begin
+        event_value = trace_ring[lane][trace_head[lane] % RING];
+        trace_head[lane]++;
+        if (event_value != {4'(lane), 4'(p), 24'(key(lane, number))})
+          fail($sformatf("lane %0d: switch event %08x, expected physical %0d n %06x", lane,
+                         event_value, p, key(lane, number)));
+      end
+      previous_physical[lane] = p;
+    end
     last_physical[lane] = p;
     received[lane]++;
   endfunction
 
   function automatic void take_symbol(input int p, input logic [9:0] symbol);
+    realtime framer_edge, latency;
+    bit      second;
     decoded_t decoded = decode(symbol, positive[p]);
     positive[p] = decoded.positive;
 
@@ -262,6 +338,17 @@ module tb_lanes;
         if (length[p] == 5) begin
           current_lane[p]     = frame[p][4];
           current_sequence[p] = {frame[p][3], frame[p][2]};
+          if (current_lane[p] < LANES && sop_head[current_lane[p]] != sop_tail[current_lane[p]]) begin
+            framer_edge = sop_ring[current_lane[p]][sop_head[current_lane[p]] % RING];
+            second      = sop_second[current_lane[p]][sop_head[current_lane[p]] % RING];
+            sop_head[current_lane[p]]++;
+            latency     = sop_pins[p] - framer_edge;
+            if (latency < p_min) p_min = latency;
+            if (latency > p_max) p_max = latency;
+            p_samples++;
+            if (latency != (second ? P_SECOND : P_FIRST))
+              fail($sformatf("physical lane %0d: SOP %.0f ps after the framer", p, latency));
+          end
         end
       end else if (in_frame[p]) begin
         fail($sformatf("physical lane %0d: frame too long", p));
@@ -282,8 +369,10 @@ module tb_lanes;
           if (idles[p] < min_idles[p]) min_idles[p] = idles[p];
           if (idles[p] > max_idles[p]) max_idles[p] = idles[p];
         end
-        in_frame[p] = 1'b1;
-        length[p]   = 0;
+        in_frame[p]        = 1'b1;
+        length[p]          = 0;
+        positive_at_sop[p] = positive[p];
+        sop_pins[p]        = bit_edges[p][(bit_index[p] + 1) % 10];
       end
       roc_pkg::K29_7:
         if (!in_frame[p]) begin
@@ -304,6 +393,8 @@ module tb_lanes;
     #800;
     for (int p = 0; p < PHYS; p++) begin
       window[p] = {lane_pad[p], window[p][9:1]};
+      bit_index[p] = (bit_index[p] + 1) % 10;
+      bit_edges[p][bit_index[p]] = $realtime - 800ps;
       if (!aligned[p]) begin
         if (window[p] == COMMA_NEGATIVE || window[p] == COMMA_POSITIVE) begin
           // the encoder restarts at negative disparity after a lane reset
@@ -369,6 +460,140 @@ module tb_lanes;
     for (int l = 0; l < LANES; l++)
       if (lane_frame_start[l]) frame_starts[l]++;
 
+  // TRACE EVENTS
+  always @(posedge clk_lane)
+    if (switch_valid && switch_ready) begin
+      if (switch_event[31:28] >= 4'(LANES)) fail($sformatf("switch event %08x", switch_event));
+      else begin
+        trace_ring[switch_event[31:28]][trace_tail[switch_event[31:28]] % RING] = switch_event;
+        trace_tail[switch_event[31:28]]++;
+      end
+      if (switch_lost) fail("switch event lost");
+    end
+
+  logic [31:0] switch_log [256];        // every event taken by the trace, in order
+  int          switch_count = 0;
+
+  always @(posedge clk_lane)
+    if (switch_valid && switch_ready && switch_count < 256) begin
+      switch_log[switch_count] = switch_event;
+      switch_count++;
+    end
+
+  task automatic trace_access(input bit write, input logic [5:0] address, input logic [31:0] data,
+                              output logic [31:0] value);
+    int cycles = 0;
+    @(negedge clk_core);
+    trace_req   = 1'b1;
+    trace_write = write;
+    trace_addr  = address;
+    trace_wdata = data;
+    @(negedge clk_core);
+    trace_req = 1'b0;
+    while (!trace_ack && cycles < 16) begin
+      @(negedge clk_core);
+      cycles++;
+    end
+    if (!trace_ack) fail($sformatf("no trace acknowledge for %02x", address));
+    value = trace_rdata;
+  endtask
+
+  // Reads the trace window and compares its lane switch entries with the events taken.
+  task automatic check_trace();
+    logic [31:0] length, word [3];
+    int          seen = 0;
+    trace_access(1'b0, 6'h25, '0, length);
+    trace_access(1'b1, 6'h28, '0, word[0]);
+    for (int i = 0; i < length; i++) begin
+      for (int w = 0; w < 3; w++) trace_access(1'b0, 6'h29, '0, word[w]);
+      if (word[1][7:0] != 8'h42) begin
+        fail($sformatf("trace entry %0d has code %02x", i, word[1][7:0]));
+      end else begin
+        if (seen >= switch_count || word[0] != switch_log[seen])
+          fail($sformatf("trace entry %0d: lane switch %08x, expected %08x", i, word[0],
+                         switch_log[seen]));
+        seen++;
+      end
+    end
+    trace_access(1'b0, 6'h27, '0, length);
+    if (length != 0) fail($sformatf("TRACE_LOST %0d", length));
+    if (seen != switch_count || seen == 0)
+      fail($sformatf("%0d lane switch entries in the trace, %0d events", seen, switch_count));
+    $display("%0d lane switch events in the trace", seen);
+  endtask
+
+  // FRAMER SIDE
+  // Tracked on the falling edge after each lane clock edge: the strobe edges since the last SOP
+  // left a framer (SOP = 1), the strobes applied at the last edges, the slot queues and the edge
+  // at which the lane side takes a core reset.
+  realtime last_edge;
+  int      strobe_index [LANES];
+  bit      applied [LANES][10];         // by edge count
+  int      edges_seen = 0;
+  bit      next_applied [LANES];
+  bit      lane_up_before [LANES];
+  int      index_at_reset [LANES];
+  bit      finishing [LANES];          // lane frame in flight when the core reset came
+  realtime core_reset_fall;
+  realtime core_reset_taken;
+  event    tracked;
+
+  logic [LANES-1:0] lane_side_up;
+  for (genvar l = 0; l < LANES; l++) begin : probe
+    assign lane_side_up[l] = dut.lane[l].slots.lane_up;
+  end
+
+  always @(posedge clk_lane) last_edge = $realtime;
+
+  initial for (int l = 0; l < LANES; l++) lane_up_before[l] = 1'b0;
+
+  always @(negedge clk_lane) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_frame_start[l]) begin
+        strobe_index[l] = 1;
+        sop_ring[l][sop_tail[l] % RING]   = last_edge;
+        sop_second[l][sop_tail[l] % RING] = applied[l][(edges_seen + 7) % 10];   // edge - 2
+        sop_tail[l]++;
+        if (slot_head[l] == slot_tail[l]) fail($sformatf("lane %0d: SOP without a committed frame", l));
+        else                              slot_head[l]++;
+      end else if (next_applied[l]) begin
+        strobe_index[l]++;
+      end
+      next_applied[l] = dut.logical_strobe[l];
+      applied[l][edges_seen % 10] = next_applied[l];
+      if (dut.frame_sent[l]) finishing[l] = 1'b0;
+      // the lane side takes a core reset: frames not started are discarded
+      if (lane_up_before[l] && !lane_side_up[l] && rst_lane_n) begin
+        index_at_reset[l] = strobe_index[l];
+        finishing[l]      = dut.framer_busy[l] && !dut.frame_sent[l];
+        core_reset_taken  = last_edge;
+        for (int i = slot_head[l]; i < slot_tail[l]; i++) begin
+          must_not_arrive[key(l, slot_ring[l][i % RING])] = 1'b1;
+          may_lose[key(l, slot_ring[l][i % RING])]        = 1'b1;
+        end
+        slot_head[l] = slot_tail[l];
+      end
+      lane_up_before[l] = lane_side_up[l];
+    end
+    edges_seen++;
+    -> tracked;
+  end
+
+  always @(negedge rst_core_n) core_reset_fall = $realtime;
+
+  // lanes_up only after every lane frame in flight has its EOP
+  always @(posedge lanes_up)
+    for (int l = 0; l < LANES; l++)
+      if (finishing[l]) fail($sformatf("lanes_up before lane %0d finished its lane frame", l));
+
+  // strobe edges from the one after the current edge up to depth edges ahead, period 5
+  function automatic int strobes_ahead(input int l, input int depth);
+    int count = 0, newest = edges_seen - 1;   // entry of the edge after the current one
+    for (int k = 1; k <= depth; k++)
+      count += k == 1 ? applied[l][newest % 10] : applied[l][(newest + k - 6) % 10];
+    return count;
+  endfunction
+
   // HELPERS
   task automatic reset_all();
     rst_lane_n = 1'b0;
@@ -376,6 +601,7 @@ module tb_lanes;
     repeat (8) @(negedge clk_core);
     rst_core_n = 1'b1;
     @(negedge clk_lane) rst_lane_n = 1'b1;
+    rst_device_n = 1'b1;
     wait (lanes_up);
   endtask
 
@@ -391,6 +617,11 @@ module tb_lanes;
           if (!may_lose.exists(key(l, n))) pending = 1'b1;
     end while (pending && elapsed < limit_us);
     if (pending) fail("committed frames not received");
+    #2us;
+  endtask
+
+  task automatic drain_lane(input int lane);
+    wait (awaited[lane] == committed[lane]);
     #2us;
   endtask
 
@@ -434,6 +665,9 @@ module tb_lanes;
       register_access(1'b0, 6'(l), '0, value);
       if (value != {20'b0, 4'(l), 4'b0, 4'(l)}) fail($sformatf("lane %0d: map register %08x", l, value));
     end
+    for (int l = 0; l < LANES; l++) check_switch_register(l);
+    register_access(1'b0, 6'h30, '0, value);
+    if (value != 0) fail($sformatf("LANE_STATUS %08x", value));
     if (frames_seen[PHYS-1] != 0) fail("spare lane sent a frame");
     if (!aligned[PHYS-1]) fail("spare lane not sending idles");
   endtask
@@ -457,15 +691,8 @@ module tb_lanes;
     wait_mid_frame(3);
     cuts = cut_frames[3];
 
-    @(negedge clk_lane);
-    cut_allowed = 1'b1;
-    for (int p = 0; p < PHYS; p++) begin
-      disturbed[p]         = 1'b1;
-      check_reset_comma[p] = 1'b1;
-    end
-    mark_in_flight();
     received_before_reset = received;
-    rst_lane_n = 1'b0;
+    begin_lane_reset(1'b0);
     repeat (6) @(negedge clk_core);
     if (lanes_up) fail("lanes_up high during a lane reset");
     repeat (40) @(negedge clk_lane);
@@ -494,30 +721,330 @@ module tb_lanes;
       fail($sformatf("lane 3 frame counter %0d after the reset", value));
   endtask
 
-  task automatic test_core_reset();
-    int cuts;
-    start_writers();
-    #10us;
-    wait_mid_frame(3);
-    cuts = cut_frames[3];
-
-    @(negedge clk_core);
+  // Asserts the lane reset, and the device reset with it when device is set, as the reset pin
+  // does. Every slot is discarded, so the queues restart, and the map starts on its targets.
+  task automatic begin_lane_reset(input bit device);
+    @(negedge clk_lane);
     cut_allowed = 1'b1;
+    for (int p = 0; p < PHYS; p++) begin
+      disturbed[p]         = 1'b1;
+      check_reset_comma[p] = 1'b1;
+    end
     mark_in_flight();
+    rst_lane_n = 1'b0;
+    if (device) rst_device_n = 1'b0;
+    #1;
+    for (int l = 0; l < LANES; l++) begin
+      slot_head[l]  = slot_tail[l];
+      sop_head[l]   = sop_tail[l];
+      trace_head[l] = trace_tail[l];
+      expected_switch[l] = '0;
+      if (device) map_target[l] = l;
+      previous_physical[l] = map_target[l];
+      allowed_physical[l]  = PHYS'(1) << map_target[l];
+    end
+  endtask
+
+  // Ends a lane reset with a register read in the first cycle after it.
+  task automatic end_lane_reset(input logic [5:0] address, input logic [31:0] expected_value);
+    @(negedge clk_lane);
+    rst_lane_n   = 1'b1;
+    rst_device_n = 1'b1;
+    reg_req      = 1'b1;
+    reg_write    = 1'b0;
+    reg_addr     = address;
+    @(negedge clk_lane);
+    reg_req = 1'b0;
+    wait (reg_ack);
+    if (reg_rdata != expected_value)
+      fail($sformatf("register %02x after the lane reset %08x, expected %08x", address, reg_rdata,
+                     expected_value));
+    @(negedge clk_core);
+    if (slot_ready != '0) fail("slot_ready high in the first core cycle after the reset");
+    wait (lanes_up);
+    cut_allowed = 1'b0;
+  endtask
+
+  // Core reset in mid-traffic with a register read in the first lane cycle after it.
+  task automatic core_reset_pulse(input int core_cycles);
+    @(negedge clk_core);
     rst_core_n = 1'b0;
     repeat (3) @(negedge clk_core);
     if (lanes_up) fail("lanes_up high during a core reset");
-    repeat (10) @(negedge clk_core);
+    repeat (core_cycles) @(negedge clk_core);
     rst_core_n = 1'b1;
     @(negedge clk_core);
     if (slot_ready != '0) fail("slot_ready high in the first core cycle after the reset");
-
     wait (lanes_up);
+  endtask
+
+  function automatic logic [31:0] map_value(input int lane);
+    return {20'b0, 4'(dut.route_number[lane]), 4'b0, 4'(map_target[lane])};
+  endfunction
+
+  // Writes a target and checks the refused bit against the testbench's own map.
+  task automatic map_write(input int lane, input int physical, input bit expect_refused);
+    logic [31:0] value;
+    bit          refused_before;
+    register_access(1'b0, 6'h30, '0, value);
+    refused_before = value[0];
+    register_access(1'b1, 6'(lane), 32'(physical), value);
+    register_access(1'b0, 6'h30, '0, value);
+    if (value[0] != (refused_before || expect_refused))
+      fail($sformatf("LANE_MAP[%0d] = %0d: REFUSED %0d, expected %0d", lane, physical, value[0],
+                     refused_before || expect_refused));
+    if (!expect_refused) map_target[lane] = physical;
+    register_access(1'b0, 6'(lane), '0, value);
+    if (value[3:0] != 4'(map_target[lane]))
+      fail($sformatf("LANE_MAP[%0d] target %0d, expected %0d", lane, value[3:0], map_target[lane]));
+  endtask
+
+  task automatic check_switch_register(input int lane);
+    logic [31:0] value;
+    register_access(1'b0, 6'h20 + 6'(lane), '0, value);
+    if (value != expected_switch[lane])
+      fail($sformatf("SWITCH[%0d] %08x, expected %08x", lane, value, expected_switch[lane]));
+  endtask
+
+  // Moves a logical lane to a physical lane and waits for its first lane frame there.
+  task automatic switch_lane(input int lane, input int physical);
+    int switches = switches_seen[lane];
+    allowed_physical[lane] = (PHYS'(1) << physical) | (PHYS'(1) << last_physical[lane]);
+    map_write(lane, physical, 1'b0);
+    wait (switches_seen[lane] > switches);
+    allowed_physical[lane] = PHYS'(1) << physical;
+    check_switch_register(lane);
+  endtask
+
+  // Core reset timed so that the lane side takes it while the framer of lane sends symbol, with
+  // a map write of that lane to the spare landing on the same edge when with_switch is set.
+  task automatic core_reset_at(input int lane, input int symbol, input bit with_switch);
+    int target   = symbol == 1 ? FRAME_SYMBOLS + 2 : symbol;   // SOP after EOP and one idle
+    int depth    = with_switch ? MAP_WRITE_EDGES + 1 : CORE_RESET_EDGE;
+    int switches = switches_seen[lane];
+    int limit    = 0;
+    do begin
+      @(tracked);
+      if (++limit > 100_000) begin
+        fail("core reset target never predicted");
+        return;
+      end
+    end while (edges_seen < 10 || strobe_index[lane] > target ||
+               strobe_index[lane] + strobes_ahead(lane, depth) != target);
+
+    if (with_switch) begin
+      allowed_physical[lane] = (PHYS'(1) << (PHYS - 1)) | (PHYS'(1) << last_physical[lane]);
+      map_target[lane] = PHYS - 1;
+      reg_req   = 1'b1;
+      reg_write = 1'b1;
+      reg_addr  = 6'(lane);
+      reg_wdata = PHYS - 1;
+      @(negedge clk_lane);
+      reg_req = 1'b0;
+      repeat (depth - CORE_RESET_EDGE - 1) @(negedge clk_lane);
+    end
+    rst_core_n = 1'b0;
+    wait (!lane_side_up[lane]);
+    @(tracked);
+    if ((core_reset_taken - core_reset_fall) / LANE_PERIOD > CORE_RESET_EDGE ||
+        (core_reset_taken - core_reset_fall) / LANE_PERIOD <= CORE_RESET_EDGE - 1)
+      fail($sformatf("core reset taken %0t ps after rst_core_n fell", core_reset_taken - core_reset_fall));
+    if (index_at_reset[lane] != symbol)
+      fail($sformatf("core reset taken at symbol %0d, expected %0d", index_at_reset[lane], symbol));
+    if (with_switch && (dut.route_number[lane] != 4'(lane) || dut.target_number[lane] != 4'(PHYS - 1)))
+      fail("map write not pending when the core reset was taken");
+    $display("core reset at symbol %0d of lane %0d%0s, %.0f ps after rst_core_n", index_at_reset[lane],
+             lane, with_switch ? " with a pending switch" : "", core_reset_taken - core_reset_fall);
+
+    repeat (20) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    if (with_switch) begin
+      wait (lanes_up);
+      if (dut.route_number[lane] != 4'(PHYS - 1)) fail("switch did not take the idle after the reset");
+      wait (switches_seen[lane] > switches);
+      allowed_physical[lane] = PHYS'(1) << (PHYS - 1);
+      check_switch_register(lane);
+      switch_lane(lane, lane);
+    end else begin
+      wait (lanes_up);
+      #10us;
+    end
+  endtask
+
+  int core_symbols [3] = '{1, (FRAME_SYMBOLS + 1) / 2, FRAME_SYMBOLS};
+
+  task automatic test_core_reset();
+    int lane = 0;
+    start_writers();
+    #10us;
+    foreach (core_symbols[i])
+      for (int with_switch = 0; with_switch < 2; with_switch++) begin
+        lane = (lane + 5) % LANES;
+        core_reset_at(lane, core_symbols[i], with_switch != 0);
+        #5us;
+      end
+    stop_writers();
+    drain(60);
+  endtask
+
+  // Failover and failback of a busy lane, repeated at random points so that the spare starts
+  // at either running disparity, then an idle lane, then a swap of two lanes through the spare.
+  task automatic test_failover();
+    logic [31:0] value;
+    trace_access(1'b1, 6'h20, 32'h1, value);
+    start_writers();
+    #10us;
+    for (int i = 0; i < 8; i++) begin
+      #($urandom_range(1000, 9000) * 1ns);
+      switch_lane(3, PHYS - 1);
+      #($urandom_range(1000, 9000) * 1ns);
+      switch_lane(3, 3);
+    end
+    if (spare_disparity_seen[0] == 0 || spare_disparity_seen[1] == 0)
+      fail($sformatf("spare took over at one disparity only (%p)", spare_disparity_seen));
+    $display("spare took over %0d times at negative, %0d at positive disparity",
+             spare_disparity_seen[0], spare_disparity_seen[1]);
+
+    // idle lane: the switch is at once and recorded with the next lane frame
+    writing[7] = 1'b0;
+    wait (active_writers == LANES - 1);
+    drain_lane(7);
+    map_write(7, PHYS - 1, 1'b0);
+    register_access(1'b0, 6'h07, '0, value);
+    if (value[11:8] != 4'(PHYS - 1)) fail("idle lane did not switch at once");
+    allowed_physical[7] = PHYS'(1) << (PHYS - 1);
+    fork writer(7, 3); join_none
+    wait (switches_seen[7] == 1);
+    check_switch_register(7);
+    wait (active_writers == LANES - 1);
+    drain_lane(7);
+    map_write(7, 7, 1'b0);
+    register_access(1'b0, 6'h07, '0, value);
+    if (value[11:8] != 4'd7) fail("idle lane did not fail back at once");
+    allowed_physical[7] = PHYS'(1) << 7;
+    fork writer(7, 3); join_none
+    wait (switches_seen[7] == 2);
+    check_switch_register(7);
+
+    // swap of lanes 3 and 5 through the spare
+    switch_lane(3, PHYS - 1);
+    switch_lane(5, 3);
+    switch_lane(3, 5);
     #10us;
     stop_writers();
     drain(60);
-    cut_allowed = 1'b0;
-    if (cut_frames[3] == cuts) fail("frame in flight on lane 3 was not cut");
+    if (frames_seen[PHYS - 1] == 0) fail("no lane frame on the spare");
+    check_trace();
+  endtask
+
+  logic [5:0] unmapped [9] = '{6'h0C, 6'h0F, 6'h1C, 6'h1F, 6'h2C, 6'h2F, 6'h31, 6'h3E, 6'h3F};
+
+  // Refused writes, the sticky bit and its clear, unmapped addresses and the write latency.
+  task automatic test_refused();
+    logic [31:0] value;
+    int          edges;
+    start_writers();
+    #5us;
+
+    map_write(2, 13, 1'b1);
+    map_write(2, 15, 1'b1);
+    register_access(1'b1, 6'h30, 32'h0, value);
+    register_access(1'b0, 6'h30, '0, value);
+    if (value != 32'h1) fail($sformatf("LANE_STATUS %08x after a write of 0", value));
+    register_access(1'b1, 6'h30, 32'h1, value);
+    register_access(1'b0, 6'h30, '0, value);
+    if (value != 32'h0) fail($sformatf("LANE_STATUS %08x after a write of 1", value));
+
+    // a physical lane still in use by a lane frame in flight, then another lane's target
+    wait_mid_frame(3);
+    allowed_physical[3] = (PHYS'(1) << (PHYS - 1)) | (PHYS'(1) << 3);
+    map_write(3, PHYS - 1, 1'b0);
+    if (dut.route_number[3] == 4'd3) map_write(4, 3, 1'b1);
+    else                             fail("lane 3 left physical lane 3 in mid-frame");
+    map_write(5, PHYS - 1, 1'b1);
+    wait (last_physical[3] == PHYS - 1);
+    allowed_physical[3] = PHYS'(1) << (PHYS - 1);
+    wait_mid_frame(PHYS - 1);
+    allowed_physical[3] = (PHYS'(1) << (PHYS - 1)) | (PHYS'(1) << 3);
+    map_write(3, 3, 1'b0);
+    wait_mid_frame(PHYS - 1);
+    if (dut.route_number[3] == 4'(PHYS - 1)) map_write(6, PHYS - 1, 1'b1);
+    else                                     fail("lane 3 left the spare in mid-frame");
+    wait (last_physical[3] == 3);
+    allowed_physical[3] = PHYS'(1) << 3;
+    map_write(1, 1, 1'b0);
+
+    // latency from the edge that samples reg_req to the target write
+    @(negedge clk_lane);
+    reg_req = 1'b1; reg_write = 1'b1; reg_addr = 6'h09; reg_wdata = PHYS - 1;
+    @(negedge clk_lane);
+    reg_req = 1'b0;
+    edges = 1;
+    while (dut.target_number[9] != 4'(PHYS - 1) && edges < 20) begin
+      @(negedge clk_lane);
+      edges++;
+    end
+    if (edges - 1 != MAP_WRITE_EDGES)
+      fail($sformatf("target written %0d edges after reg_req was sampled", edges - 1));
+    if (!reg_ack) fail("target written without reg_ack in the same cycle");
+    map_target[9] = PHYS - 1;
+    allowed_physical[9] = (PHYS'(1) << (PHYS - 1)) | (PHYS'(1) << 9);
+    wait (switches_seen[9] == 1);
+    allowed_physical[9] = PHYS'(1) << (PHYS - 1);
+    check_switch_register(9);
+
+    // unmapped addresses read 0 and ignore writes
+    register_access(1'b1, 6'h30, 32'h1, value);
+    foreach (unmapped[i]) begin
+      register_access(1'b1, unmapped[i], 32'hFFFF_FFFF, value);
+      register_access(1'b0, unmapped[i], '0, value);
+      if (value != 0) fail($sformatf("address %02x reads %08x", unmapped[i], value));
+    end
+    register_access(1'b0, 6'h30, '0, value);
+    if (value != 0) fail("unmapped write set REFUSED");
+    stop_writers();
+    drain(60);
+  endtask
+
+  // The map survives lane and core resets and returns to the identity only on a device reset.
+  task automatic test_persist();
+    logic [31:0] value;
+    start_writers();
+    #5us;
+    switch_lane(3, PHYS - 1);
+    map_write(6, PHYS - 1, 1'b1);
+
+    // lane reset: targets kept, the lane starts on its target, SWITCH and REFUSED cleared
+    begin_lane_reset(1'b0);
+    repeat (40) @(negedge clk_lane);
+    end_lane_reset(6'h03, {20'b0, 4'(PHYS - 1), 4'b0, 4'(PHYS - 1)});
+    check_switch_register(3);
+    register_access(1'b0, 6'h30, '0, value);
+    if (value != 0) fail("REFUSED kept through a lane reset");
+    #10us;
+    if (last_physical[3] != PHYS - 1) fail("lane 3 not on the spare after the lane reset");
+
+    // core reset: map, SWITCH and REFUSED kept
+    map_write(6, PHYS - 1, 1'b1);
+    switch_lane(3, 3);
+    switch_lane(3, PHYS - 1);
+    core_reset_pulse(10);
+    register_access(1'b0, 6'h03, '0, value);
+    if (value != {20'b0, 4'(PHYS - 1), 4'b0, 4'(PHYS - 1)}) fail($sformatf("LANE_MAP[3] %08x after a core reset", value));
+    check_switch_register(3);
+    register_access(1'b0, 6'h30, '0, value);
+    if (value != 1) fail("REFUSED lost in a core reset");
+    #10us;
+    if (last_physical[3] != PHYS - 1) fail("lane 3 not on the spare after the core reset");
+
+    // device reset: identity
+    begin_lane_reset(1'b1);
+    repeat (40) @(negedge clk_lane);
+    end_lane_reset(6'h03, 32'h0303);
+    #10us;
+    stop_writers();
+    drain(60);
+    if (last_physical[3] != 3) fail("lane 3 not back on its own lane after the device reset");
   endtask
 
   task automatic test_map_change();
@@ -577,6 +1104,9 @@ module tb_lanes;
       "lane_reset":   test_lane_reset();
       "core_reset":   test_core_reset();
       "map_change":   test_map_change();
+      "failover":     test_failover();
+      "refused":      test_refused();
+      "persist":      test_persist();
       default:        fail({"unknown test ", name});
     endcase
 
@@ -585,6 +1115,8 @@ module tb_lanes;
     $display("committed %p", committed);
     $display("received  %p", received);
     $display("frames per physical lane %p, cut %p", frames_seen, cut_frames);
+    $display("P from %.0f to %.0f ps over %0d lane frames", p_min, p_max, p_samples);
+    if (p_samples == 0) fail("no SOP latency measured");
     if (failures == 0) $display("PASS tb_lanes %0s", name);
     else               $fatal(1, "FAIL tb_lanes %0s, %0d failures", name, failures);
     $finish;

@@ -28,10 +28,30 @@ sim64: $(BUILD)/m64/Vtb_frame_store
 	$< +test=basic | tee $(BUILD)/sim64.log
 	grep -q '^PASS' $(BUILD)/sim64.log
 
-# A wrong expected word must make the testbench fail.
+# $(call plant,name,sed script,test) builds a copy of the store changed by the script, which must
+# fail the test.
+define plant
+	mkdir -p $(BUILD)/planted/$(1)
+	sed "$(2)" $(ROOT)/rtl/core/store/roc_frame_store.sv > $(BUILD)/planted/$(1)/roc_frame_store.sv
+	! cmp -s $(ROOT)/rtl/core/store/roc_frame_store.sv $(BUILD)/planted/$(1)/roc_frame_store.sv
+	verilator $(VFLAGS) -GM=16 --Mdir $(BUILD)/planted/$(1)/obj --top-module tb_frame_store \
+	  $(filter-out %/roc_frame_store.sv, $(RTL)) $(BUILD)/planted/$(1)/roc_frame_store.sv \
+	  $(MODELS) $(TB) > $(BUILD)/planted/$(1)/build.log 2>&1
+	$(BUILD)/planted/$(1)/obj/Vtb_frame_store +test=$(3) > $(BUILD)/planted/$(1).log 2>&1
+	grep -q '^FAIL' $(BUILD)/planted/$(1).log
+endef
+
+# A wrong expected word must make the testbench fail, and so must a store that never corrects a
+# relocked link, keeps it unconfirmed or read off across a train start, flags the wrong links or
+# lets a group relocked one word late start a frame right after a frame end.
 planted: $(BUILD)/m16/Vtb_frame_store
 	$< +test=basic +plant=1 | tee $(BUILD)/planted.log
 	grep -q '^FAIL' $(BUILD)/planted.log
+	$(call plant,correct,s/corrected     = {LINKS{start}}/corrected     = {LINKS{1'b0}}/,relock)
+	$(call plant,confirm,s/(confirmed | {LINKS{staged_restart}})/(confirmed)/,relock)
+	$(call plant,select,s/read_late \& ~staged_realigned \& ~{LINKS{staged_restart}}/read_late/,relock)
+	$(call plant,flag,s/start ? ~confirmed_now \& ~candidate/start ? confirmed_now \& ~candidate/,nogap)
+	$(call plant,follow,s/&& rule_follow/|| rule_follow/,common)
 
 # Train start bits that differ between links must trip the lockstep assertion.
 lockstep: $(BUILD)/m16/Vtb_frame_store
@@ -48,4 +68,4 @@ timing: $(RTL)
 	  --placer static --freq 67 --json store.json --report report.json --log nextpnr.log
 
 clean:
-	rm -rf $(BUILD)/m16 $(BUILD)/m64 $(BUILD)/ooc
+	rm -rf $(BUILD)/m16 $(BUILD)/m64 $(BUILD)/planted $(BUILD)/ooc

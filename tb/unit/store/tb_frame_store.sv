@@ -6,8 +6,9 @@ module tb_frame_store;
 
   localparam int FRAME_SLOTS = M * M;
   localparam int RAM_WORDS   = M * M / 8;
-  localparam int START_DELAY = 2;       // cycles from the pop of a slot to the frame start decision
-  localparam int FULL_DELAY  = 6;       // cycles after the pop of the check slot until FULL is safe
+  localparam int READ_DELAY  = 1;       // slots popped after a slot before it reaches the aligner
+  localparam int START_DELAY = 2;       // cycles from that pop to the frame start decision
+  localparam int FULL_DELAY  = 6;       // cycles after that pop for the check slot until FULL is safe
 
   // DUT PORTS
   logic                                              clk_core = 1'b0;
@@ -22,6 +23,7 @@ module tb_frame_store;
   logic [15:0]                                       image_train;
   logic [15:0]                                       image_frame;
   logic [15:0]                                       image_present;
+  logic [15:0]                                       image_unconfirmed;
   logic                                              image_overrun;
   logic                                              image_take = 1'b0;
   logic                                              image_release = 1'b0;
@@ -54,6 +56,9 @@ module tb_frame_store;
     int        frame;
     int        first;                   // stream index of the first slot
     int        present;
+    int        unconfirmed;
+    int        late;                    // links whose pixels are one slot later in the stream
+    int        early;
     bit        lost;                    // dropped or abandoned, never sent whole
   } frame_t;
 
@@ -91,6 +96,9 @@ module tb_frame_store;
     record.frame   = frame;
     record.first   = stream.size();
     record.present = 16'hFFFF;
+    record.unconfirmed = 0;
+    record.late    = 0;
+    record.early   = 0;
     record.lost    = 1'b0;
     for (int word = 0; word < FRAME_SLOTS; word++) begin
       slot_t slot = idle_slot();
@@ -110,6 +118,26 @@ module tb_frame_store;
     stream[index].entry[link].pixel = kind == KIND_PIXEL ? pixel : 9'd0;
   endtask
 
+  // Link lost from slot `from`, relocked by a search at `relock` and read `shift` slots late
+  // (early when negative) from the next slot up to slot `to`. Train start bits stay in place.
+  task automatic relock(int link, int from, int relock, int shift, int to = -1);
+    if (to < 0) to = stream.size();
+    if (shift > 0) begin
+      for (int slot = to - 1; slot > relock; slot--) begin
+        stream[slot].entry[link].kind  = stream[slot - shift].entry[link].kind;
+        stream[slot].entry[link].pixel = stream[slot - shift].entry[link].pixel;
+      end
+    end else begin
+      for (int slot = relock + 1; slot < to; slot++) begin
+        bit available = slot - shift < stream.size();
+        stream[slot].entry[link].kind  = available ? stream[slot - shift].entry[link].kind : KIND_IDLE;
+        stream[slot].entry[link].pixel = available ? stream[slot - shift].entry[link].pixel : 9'd0;
+      end
+    end
+    for (int slot = from; slot <= relock; slot++) set_kind(slot, link, KIND_LOST);
+    stream[relock].entry[link].event_code = LINK_EVENT_REALIGNED;
+  endtask
+
   // EXPECTED LAYOUT
   // Inverse of the stored layout: RAM word back to the ASIC word that was written there.
   function automatic logic [35:0] expected_word(int index, int link, int part, int address);
@@ -119,7 +147,8 @@ module tb_frame_store;
       int local_column = (address % (M / 4)) * 4 + lane;
       int row          = link < 8 ? local_row : M - 1 - local_row;
       int column       = link < 8 ? local_column : M - 1 - local_column;
-      int slot         = frames[index].first + column * M + row;
+      int slot         = frames[index].first + column * M + row
+                       + (frames[index].late >> link & 1) - (frames[index].early >> link & 1);
       word[9*lane +: 9] = stream[slot].entry[link].pixel;
     end
     return word;
@@ -168,11 +197,13 @@ module tb_frame_store;
     end
     if (image_train != 16'(frames[expected_next].train) || image_frame != 16'(frames[expected_next].frame)
         || image_present != 16'(frames[expected_next].present)
+        || image_unconfirmed != 16'(frames[expected_next].unconfirmed)
         || image_overrun != overrun_expected(expected_next)) begin
-      $display("ERROR: image train %0d frame %0d present %h overrun %0d, expected %0d %0d %h %0d",
-               image_train, image_frame, image_present, image_overrun,
+      $display("ERROR: image train %0d frame %0d present %h unconfirmed %h overrun %0d, expected %0d %0d %h %h %0d",
+               image_train, image_frame, image_present, image_unconfirmed, image_overrun,
                frames[expected_next].train, frames[expected_next].frame,
-               16'(frames[expected_next].present), overrun_expected(expected_next));
+               16'(frames[expected_next].present), 16'(frames[expected_next].unconfirmed),
+               overrun_expected(expected_next));
       errors++;
     end
   endtask
@@ -316,7 +347,7 @@ module tb_frame_store;
 
   // Waits until the given frame of the list is complete, which takes the slot after its end.
   task automatic wait_frame_full(int index);
-    while (head < frames[index].first + FRAME_SLOTS + 1) @(posedge clk_core);
+    while (head < frames[index].first + FRAME_SLOTS + 1 + READ_DELAY) @(posedge clk_core);
     repeat (FULL_DELAY) @(posedge clk_core);
   endtask
 
@@ -413,7 +444,7 @@ module tb_frame_store;
     index = add_frame(0, 1);
     add_gap(3);
     index = add_frame(0, 2);
-    stream[frames[index].first].tag = 1'b1;
+    stream[frames[index].first + READ_DELAY].tag = 1'b1;
     if (offset == 0) frames[index].lost = 1'b1;
     add_gap(3);
     index = add_frame(0, 3);
@@ -422,7 +453,7 @@ module tb_frame_store;
     drain(offset == 0 ? "release with frame start" : "release one cycle ahead", offset == 0 ? 1 : 0);
   endtask
 
-  // Link reset while the frame start slot is in the slot register.
+  // Link reset while the frame start slot is read ahead of the aligner.
   task automatic test_link_reset_at_start();
     int index;
     int first;
@@ -436,7 +467,7 @@ module tb_frame_store;
     do begin
       @(negedge clk_core);
       #1ns;
-    end while (!(bridge_pop && head == first));
+    end while (!(bridge_pop && head == first + READ_DELAY));
     @(negedge clk_core);
     bridge_ready = 1'b0;
     stream = stream[0:head - 1];
@@ -501,7 +532,7 @@ module tb_frame_store;
     index = add_frame(0, 0);
     add_gap(80);
     index = add_frame(0, 1);
-    stream[frames[index].first].tag = 1'b1;
+    stream[frames[index].first + READ_DELAY].tag = 1'b1;
     add_gap(3);
     index = add_frame(0, 2);
     add_gap(4);
@@ -680,6 +711,100 @@ module tb_frame_store;
     frames_per_train = 16'd64;
   endtask
 
+  // One link relocked one word late or early in frame 1, with gaps. It is corrected at the start
+  // of frame 2, and the train start of train 1 reads it at its nominal slot again.
+  task automatic test_relock_one_word(int link, int shift);
+    int index;
+    int train_end;
+    reset_all();
+    add_gap(8, 1'b1);
+    for (int frame = 0; frame < 5; frame++) begin
+      index = add_frame(0, frame);
+      add_gap(6);
+    end
+    train_end = stream.size();
+    add_gap(4, 1'b1);
+    for (int frame = 0; frame < 2; frame++) begin
+      index = add_frame(1, frame);
+      add_gap(6);
+    end
+    relock(link, frames[1].first + 60, frames[1].first + 200, shift, train_end);
+    frames[1].present = 16'hFFFF & ~(1 << link);
+    for (index = 2; index < 5; index++) begin
+      if (shift > 0) frames[index].late  = 1 << link;
+      else           frames[index].early = 1 << link;
+    end
+    drain(shift > 0 ? "relock one word late" : "relock one word early", 0);
+  endtask
+
+  // A link relocked two words late stays absent and unconfirmed. In train 1 it is one word late
+  // without a relock, and the train start has confirmed it, so it is absent again.
+  task automatic test_relock_two_words();
+    int index;
+    int train_end;
+    int second;
+    reset_all();
+    add_gap(8, 1'b1);
+    for (int frame = 0; frame < 4; frame++) begin
+      index = add_frame(0, frame);
+      add_gap(6);
+    end
+    train_end = stream.size();
+    add_gap(4, 1'b1);
+    second = stream.size();
+    for (int frame = 0; frame < 2; frame++) begin
+      index = add_frame(1, frame);
+      frames[index].present = 16'hFFF7;
+      add_gap(6);
+    end
+    relock(3, frames[1].first + 60, frames[1].first + 200, 2, train_end);
+    for (index = 1; index < 4; index++) frames[index].present = 16'hFFF7;
+    for (int slot = stream.size() - 1; slot >= second; slot--) begin
+      stream[slot].entry[3].kind  = stream[slot - 1].entry[3].kind;
+      stream[slot].entry[3].pixel = stream[slot - 1].entry[3].pixel;
+    end
+    drain("relock two words late", 0);
+  endtask
+
+  // All 16 links relocked one word late or early in frame 1, with gaps. With no confirmed link
+  // left, frame 2 starts on the moved links, which are then all present at their nominal slot.
+  task automatic test_common_move(int shift);
+    int index;
+    reset_all();
+    add_gap(8, 1'b1);
+    for (int frame = 0; frame < 5; frame++) begin
+      index = add_frame(0, frame);
+      add_gap(shift > 0 ? 6 : 1);
+    end
+    for (int link = 0; link < LINKS; link++)
+      relock(link, frames[1].first + 60, frames[1].first + 190 + 3 * link, shift);
+    frames[1].present = 0;
+    for (index = 2; index < 5; index++) begin
+      if (shift > 0) frames[index].late  = 16'hFFFF;
+      else           frames[index].early = 16'hFFFF;
+    end
+    drain(shift > 0 ? "common move, late" : "common move, early", 0);
+  endtask
+
+  // Without gaps an unconfirmed link that is PIXEL in every slot is present, read at its
+  // nominal slot and flagged. With all 16 links moved the frames still follow each other.
+  task automatic test_relock_no_gap(bit all_links);
+    int index;
+    int moved;
+    reset_all();
+    frames_per_train = 16'd6;
+    add_gap(4, 1'b1);
+    for (int frame = 0; frame < 6; frame++) index = add_frame(0, frame);
+    add_gap(4);
+    moved = all_links ? 16'hFFFF : 16'h0080;
+    for (int link = 0; link < LINKS; link++)
+      if (moved >> link & 1) relock(link, frames[1].first + 60, frames[1].first + 200 + link, 1);
+    frames[1].present = 16'hFFFF & ~moved;
+    for (index = 2; index < 6; index++) frames[index].unconfirmed = moved;
+    drain(all_links ? "no gap, all links moved" : "no gap, one link moved", 0);
+    frames_per_train = 16'd64;
+  endtask
+
   // Train start bits set on part of the links only: the lockstep assertion must fire.
   task automatic test_lockstep();
     int index;
@@ -715,6 +840,13 @@ module tb_frame_store;
       if (only == "all" || only == "stuckmid")   test_stuck_high_mid_frame();
       if (only == "all" || only == "single")     test_single_word();
       if (only == "all" || only == "overrun")    test_overrun_rule();
+      if (only == "all" || only == "relock")     test_relock_one_word(5, 1);
+      if (only == "all" || only == "relock")     test_relock_one_word(10, -1);
+      if (only == "all" || only == "relock")     test_relock_two_words();
+      if (only == "all" || only == "common")     test_common_move(1);
+      if (only == "all" || only == "common")     test_common_move(-1);
+      if (only == "all" || only == "nogap")      test_relock_no_gap(1'b0);
+      if (only == "all" || only == "nogap")      test_relock_no_gap(1'b1);
       if (only == "lockstep")                    test_lockstep();
     end
     if (errors == 0) $display("PASS M=%0d", M);
