@@ -44,9 +44,10 @@ Directive                                               Meaning
 ``reset host TRAIN FRAME``                              host domain reset by the host reset command
                                                         in the middle of that frame, which times
                                                         its own reset, so no ``HOLD``
-``usb_clock_stop TRAIN FRAME US``                       the FT232H holds its clock low from the
-                                                        middle of that frame for ``US`` us, 1 to
-                                                        10,000
+``usb_clock_stop TRAIN FRAME US [reply]``               the FT232H holds its clock low from the
+                                                        middle of that frame for ``US`` us, 0.001
+                                                        to 10,000 with up to three decimals; with
+                                                        ``reply``, after byte 6 of a reply
 ``trace TRAIN``                                         the trace is armed before that train and
                                                         read back after it
 ``phase LINK TRAIN SLOT BITS``                          from that slot on, the link's serial stream

@@ -337,7 +337,7 @@ bool Model::relock(int train, int link, long slot, int delay_bits, std::string& 
 bool Model::plan_relocks(int train, int link, std::string& reason) {
   const std::vector<PhaseMove>& moves = stream_.moves(train, link);
   for (std::size_t index = 0; index < moves.size(); ++index)
-    stream_.set_move_bits(train, link, index, (moves[index].eighths + kPhaseSteps / 2) / kPhaseSteps);
+    stream_.set_move_bits(train, link, index, move_read_bits(moves[index].eighths));
   plans_.erase({train, link});
   const auto found = relocks_.find({train, link});
   if (found == relocks_.end()) return true;

@@ -67,6 +67,7 @@ class Parser {
   long long number(std::size_t index, const char* what, long long low, long long high) const;
   std::uint64_t unsigned_number(std::size_t index, const char* what) const;
   int eighths(std::size_t index, const char* what, int high) const;
+  long long microseconds_in_ns(std::size_t index, const char* what, long long low, long long high) const;
   void arguments(std::size_t count) const;
   void once(const std::string& directive);
   Pattern pattern(std::size_t index);
@@ -163,6 +164,25 @@ int Parser::eighths(std::size_t index, const char* what, int high) const {
   if (value > static_cast<long long>(high) * kPhaseSteps)
     fail(words_[0] + ": " + what + " " + text + " out of range 0 to " + std::to_string(high));
   return static_cast<int>(value);
+}
+
+// Whole microseconds or up to three decimals, returned in nanoseconds
+long long Parser::microseconds_in_ns(std::size_t index, const char* what, long long low, long long high) const {
+  const std::string& text = argument(index, what);
+  const std::size_t point = text.find('.');
+  const std::string whole = text.substr(0, point);
+  const std::string decimals = point == std::string::npos ? "" : text.substr(point + 1);
+  bool good = !whole.empty() && whole.size() <= 6 && decimals.size() <= 3 &&
+              (point == std::string::npos || !decimals.empty());
+  for (const char symbol : whole + decimals) good = good && symbol >= '0' && symbol <= '9';
+  if (!good) fail(words_[0] + ": bad time '" + text + "' for " + what);
+  long long value = std::stoll(whole) * 1000;
+  if (!decimals.empty()) value += std::stoll(decimals + std::string(3 - decimals.size(), '0'));
+  if (value < low || value > high) {
+    fail(words_[0] + ": " + what + " " + text + " out of range 0.001 to " + std::to_string(high / 1000) +
+         " us");
+  }
+  return value;
 }
 
 void Parser::arguments(std::size_t count) const {
@@ -315,11 +335,13 @@ void Parser::line(const std::string& text, int number_of_line) {
         fail("reset: repeated for this train and frame");
     scenario_.resets.push_back(reset);
   } else if (directive == "usb_clock_stop") {
-    arguments(3);
+    const bool reply = words_.size() == 5 && words_[4] == "reply";
+    arguments(reply ? 4 : 3);
     ClockStop stop;
     stop.train = static_cast<int>(number(1, "train", 0, kMaxTrains - 1));
     stop.frame = static_cast<int>(number(2, "frame", 0, kMaxFrames - 1));
-    stop.us = static_cast<int>(number(3, "stop time", 1, 10000));
+    stop.ns = static_cast<int>(microseconds_in_ns(3, "stop time", 1, 10000000));
+    stop.reply = reply;
     stop.line = line_;
     for (const ClockStop& other : scenario_.clock_stops)
       if (other.train == stop.train && other.frame == stop.frame)
@@ -333,7 +355,7 @@ void Parser::line(const std::string& text, int number_of_line) {
     move.train = static_cast<int>(number(2, "train", 0, kMaxTrains - 1));
     move.slot = static_cast<long>(number(3, "slot", 0, 0x7FFFFFFF));
     move.eighths = eighths(4, "bits", kMaxPhaseBits);
-    move.bits = (move.eighths + kPhaseSteps / 2) / kPhaseSteps;
+    move.bits = move_read_bits(move.eighths);
     move.common = all;
     move.line = line_;
     for (int moved = all ? 0 : link; moved <= (all ? last_link : link); ++moved) {
@@ -527,6 +549,14 @@ Scenario Parser::finish() {
 }
 
 }  // namespace
+
+int move_read_bits(int eighths) {
+  const int low = eighths / kPhaseSteps;
+  const int high = (eighths + kPhaseSteps - 1) / kPhaseSteps;
+  if (low % kPhaseCount == 0) return low;
+  if (high % kPhaseCount == 0) return high;
+  return (eighths + kPhaseSteps / 2) / kPhaseSteps;
+}
 
 Scenario parse_scenario(std::istream& input, const std::string& name) {
   Parser parser(name);

@@ -145,18 +145,26 @@ TEST_CASE(scenario_resets_and_trace) {
 
 TEST_CASE(scenario_host_and_usb_clock) {
   const roc::Scenario scenario = roc::parse_scenario_text(
-      "frames 4\ntrains 2\nreset host 1 2\nusb_clock_stop 0 3 25\nusb_clock_stop 1 2 1\n");
+      "frames 4\ntrains 2\nreset host 1 2\nusb_clock_stop 0 3 25\nusb_clock_stop 1 2 1\n"
+      "usb_clock_stop 1 3 0.44 reply\nusb_clock_stop 1 1 0.8\n");
   CHECK_EQ(scenario.resets.size(), std::size_t{1});
   CHECK(scenario.resets[0].domain == roc::ResetDomain::host);
   CHECK_EQ(scenario.resets[0].train, 1);
   CHECK_EQ(scenario.resets[0].frame, 2);
-  CHECK_EQ(scenario.clock_stops.size(), std::size_t{2});
+  CHECK_EQ(scenario.clock_stops.size(), std::size_t{4});
   CHECK_EQ(scenario.clock_stops[0].frame, 3);
-  CHECK_EQ(scenario.clock_stops[0].us, 25);
+  CHECK_EQ(scenario.clock_stops[0].ns, 25000);
+  CHECK(!scenario.clock_stops[0].reply);
+  CHECK_EQ(scenario.clock_stops[2].ns, 440);
+  CHECK(scenario.clock_stops[2].reply);
+  CHECK_EQ(scenario.clock_stops[3].ns, 800);
   CHECK_EQ(scenario.clock_stops[1].line, 5);
 
   expect_error("usb_clock_stop 0 0\n", "usb_clock_stop: missing arguments");
-  expect_error("usb_clock_stop 0 0 0\n", "stop time 0 out of range 1 to 10000");
+  expect_error("usb_clock_stop 0 0 0\n", "stop time 0 out of range 0.001 to 10000 us");
+  expect_error("usb_clock_stop 0 0 0.0001\n", "bad time '0.0001'");
+  expect_error("usb_clock_stop 0 0 1.\n", "bad time '1.'");
+  expect_error("usb_clock_stop 0 0 1 late\n", "unexpected argument 'late'");
   expect_error("frames 2\nusb_clock_stop 0 2 5\n", "case:2: frame 2 beyond the last frame 1");
   expect_error("usb_clock_stop 1 0 5\n", "case:1: train 1 beyond the last train 0");
   expect_error("usb_clock_stop 0 0 5\nusb_clock_stop 0 0 6\n", "case:2: usb_clock_stop: repeated");

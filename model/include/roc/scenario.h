@@ -63,7 +63,8 @@ struct DomainReset {
 struct ClockStop {
   int train = 0;
   int frame = 0;
-  int us = 0;
+  int ns = 0;          // written in microseconds with up to three decimals
+  bool reply = false;  // the stop begins inside a reply
   int line = 0;
 };
 
@@ -165,6 +166,11 @@ struct Scenario {
   // Every move a whole number of bits and no jitter, so the model follows each search itself
   bool integer_moves() const;
 };
+
+// Whole bits that a move in eighths reads as until the design hands in a relock. A move within a
+// bit of a whole word reads as that word, because start bits still line up there and the receiver
+// keeps lock. Any other move reads as the nearest whole number of bits, a half rounded up.
+int move_read_bits(int eighths);
 
 Scenario parse_scenario(std::istream& input, const std::string& name);
 Scenario parse_scenario_text(const std::string& text, const std::string& name = "scenario");
