@@ -67,6 +67,57 @@ time. Verilator evaluates the right-hand side of an intra-assignment delay when 
 the model queues its bit transitions and a separate process plays them out. Only changes of the
 line are queued, so an idle link costs no simulation events.
 
+Phase moves, jitter and relock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``phase`` line delays every later bit of a link from the start of a readout slot, in eighths of
+a bit (357 ps). The line holds its last bit for the added time. ``phase all`` moves all 16 links
+at the same slot, as a glitch of the common ASIC clock would. ``jitter P`` adds a uniform random
+offset of up to ``P / 2`` ps either way to every edge of every link, drawn from the scenario's
+seed with one stream per link. The ASIC models read these lines from the scenario file
+themselves, and ``relock_pkg`` parses them once for all. At the start of the run the relock
+monitor compares every move and the jitter with what the model parsed
+(``roc_model_phase_move``, ``roc_model_phase_eighths``).
+
+The relock monitor (``relock_monitor.sv``) watches the bridge writes of every link in the link
+domain. It counts the slots of each train from the entry with the train start flag and records
+every link event with its slot. At the train start it reads ``D`` of each link from its word and
+bit offset and hands it to the model with ``roc_model_trained_delay``. A realigned entry is
+checked against the window of *Link domain*, Relock time:
+
+* its slot lies at most 1,378 slots after the return, which is the latest move or end of a
+  ``stuck_low`` fault of that link before it;
+* the new ``D`` read 12 link cycles later differs from the old one by the move since the last
+  realignment, rounded down or up to whole bits and mapped into -4 to +5 bits, as *Link domain*,
+  Re-centring states. The interface note allows the farther of the two only for a move of a
+  whole number of bits and a half, so the bench counts every other pick of it and notes it in
+  the log.
+
+The bench then hands the relock to the model with ``roc_model_relock``. Where every move is whole
+and there is no jitter the model follows the search itself and checks the relock against its own.
+Otherwise it takes the slot and delay from the design, and the bench checks the scenario's
+``expect_link`` and ``expect_relock`` lines at the end of the run with
+``roc_model_check_expectations``.
+
+A case is a link whose signal returns in a train, at the end of a ``stuck_low`` fault or with a
+move. The relock time runs from the return to the last locked or realigned event before the link
+is present again, and the rejoin time to the first slot of the first frame from which the link is
+present to the end of the train. Both come from the design, the events from the bridge writes
+and the present masks from the image headers of the core (``image_present``), which every lane
+frame header carries. A case passes when the link relocks within two frame times of its return
+and is present from a frame after the return to the end of the train, at the latest from the
+first frame that starts two frame times after the return. A link that never loses lock relocks
+in 0 us. A case that the train ends too early to judge is a miss. Every case gives a closing
+line, for example::
+
+  relock tb_relock_half link 15 train 0: move 5.5 bits at slot 249, realigned at slot 944,
+  relock 19.86 us, rejoin 27.29 us in frame 4, two frame times 14.63 us, miss
+
+A miss fails the run at ``M = 64`` only. Two frame times of ``M = 16`` are 512 slots, less than
+the 560 slots of one re-centring, so no search can meet them. The short scenarios instead expect
+the link from the first frame that starts 705 slots after its return, the decision of a search
+that has not relocked on pixel bits, and their closing lines report the miss against 14.63 us.
+
 Lane receiver
 ~~~~~~~~~~~~~
 
@@ -75,23 +126,145 @@ delays ``lane_clk`` once for all 13 receivers, which sample on the edges of that
 (``SAMPLE_DELAY`` of 0), and the self-test bench keeps the delay inside the receiver. It aligns
 on the first K28.5 and then decodes every ten bits, bit ``a`` first. The decoder table is built
 from the encoder in ``tb_pkg``, so a code group is accepted only where an encoder at the current
-running disparity could have sent it. Every invalid code group and every disparity error is a
-failure.
+running disparity could have sent it. The running disparity is carried on from the first K28.5
+and never taken over from a received code group, so every disparity error is counted, a splice
+at a lane switch included, and fails outside reset windows. The lane clock stops while the lane
+domain is reset. A pause of more than 20 ns restarts the count of K28.5 of the lane, and the
+first K28.5 afterwards must be the one sent at negative disparity, unless the bench holds the
+receiver across that point during a lane soft reset.
 
-A lane frame runs from SOP (K27.7) to EOP (K29.7). A K28.5 or an SOP inside a frame cuts it, which
-is a failure. Every control character other than EOP and every invalid code group between SOP and
-EOP is also counted as a starved lane outside reset windows, and the count of all lanes must be 0 at
-the end of the run. At EOP the receiver checks:
+All 13 receivers check lane frames alike, the spare included. A lane frame runs from SOP (K27.7)
+to EOP (K29.7). Every control character other than EOP and every invalid code group between SOP
+and EOP is counted as a starved lane outside reset windows, and the count of all lanes must be 0
+at the end of the run, so an idle inside a lane frame fails. When the twelfth byte is in, the
+header is published with the time of the SOP at the pins, the K28.5 count of the lane since its
+reset and the running disparity ahead of the SOP, for the map checks. At EOP the receiver checks:
 
-* The length is ``12 + 9M + 4`` bytes and the CRC-32 computed by the bench matches.
+* The length is ``12 + 9M + 4`` bytes and the CRC-32 computed by the bench matches. A lane frame
+  without EOP, with a faulty code group or with a bad CRC passes only where
+  ``roc_model_lane_frame_lost`` names it lost. Inside a lane reset window it is tolerated.
 * The row is below ``2M``, every flag other than the overrun flag is clear and the sequence number
-  is ``frame x 2M + row``.
-* ``n mod 12`` and ``roc_model_logical_lane`` both equal the physical lane.
+  (bytes 8 to 10) is ``frame x 2M + row``.
+* ``n mod 12`` equals ``roc_model_logical_lane``, and the physical lane equals
+  ``roc_model_physical_lane`` after the switches handed to the model. A logical lane with a map
+  write not yet handed in has its lane frames checked at the end of the run.
 * The present mask equals ``roc_model_present``.
 * Every byte equals ``roc_model_lane_frame_byte``, with the overrun flag either clear or set. Which
   of the two must match is decided at the end of the run.
 
-The spare lane 12 must carry idles and nothing else.
+Lane map
+~~~~~~~~
+
+``lane_map_check`` runs the ``map_write``, ``map_sweep`` and ``core_reset_at`` directives from the
+host sequence, ahead of the reset directives of the same frame. A ``map_write`` is issued
+``delay_ns`` after the frame's first slot leaves link 0. The bench keeps its own copy of the map
+(target and lane in use of every logical lane) and expects a write to be refused when the value is
+above 12 or another logical lane holds it as target or in use.
+
+For every write the bench measures t0, the rise of RD# after the last command byte, and t1, the
+CLKOUT edge that takes the reply byte, from the FT232H pins. A refused write must read back REFUSED
+in ``LANE_STATUS``, leave ``LANE_MAP`` as it was, and clear with a write of 1. For an accepted write
+the bench waits until a lane frame of that logical lane has left the framer after t1 and reads
+``SWITCH``. The recorded lane frame must be seen on the new physical lane, must have left the
+framer after t0, and the lane frame of that logical lane before it must have left no later than
+t1. The time a lane frame left the framer is its SOP at the pins less 417 ps and less the latency
+``FRAMER_TO_PIN`` of 135 ns (6 strobes and the serializer). The switch is then handed to the model
+with ``roc_model_map_switch``. A lane reset after the write clears the record and starts the lane
+on its target, so the first lane frame of the lane on the target is taken instead, and it must lie
+in the window or be the first of that lane after the reset. Where a frame holds a write and a
+reset, the write is checked after the reset, so that the reset falls while the switch is pending,
+and after every such reset all 12 ``LANE_MAP`` registers must read the bench's map. For a traced
+train the lane switch entries (0x42) must equal the recorded switches one for one.
+
+A ``map_sweep`` aims each write at the idle after a lane frame of the logical lane that has just
+been seen at the pins, 250 ns ahead for the host path, and moves the aim one CLKOUT period per
+write across all sweep directives of that lane, centred on the aim. Without ``+usb_ppm`` the sweep
+runs CLKOUT 150 ppm fast. The sweep passes only if some switches take the aimed lane frame end and
+some the next one, and every switch must pass the window check.
+
+A ``core_reset_at`` waits for a lane frame of the logical lane that another of the same image
+follows, and writes ``SOFT_RESET`` so that ``rst_core_n`` falls (205 ns after the write is queued)
+at the given symbol of the following lane frame. With ``switch`` the map write is queued first, timed to
+reach the lane domain after the idle ahead of that lane frame. The reads behind the release
+alternate ``LANE_MAP`` and ``TRACE_PRE`` from the first cycle on. ``LANE_MAP`` must answer OK with
+the map every time. After every core reset of a running lane domain the bench takes the last lane
+frame of each logical lane of the train as the cut, checks that it left the framer before the
+reset reached the lane side (20 ns after ``rst_core_n`` falls) and hands it in with
+``roc_model_core_cut``. At the end of the run every lane frame of such a train must have arrived
+exactly when the model does not name it lost. The log gives the symbol at which the reset reached
+the aimed lane and whether the switch was still pending.
+
+Two probes print the latencies that the windows use, the framer's SOP pulse to the pins and
+``rst_core_n`` to the lane hold. No check reads them.
+
+The lane map scenarios use ``M = 16`` and 5 frames and run in CI, except the whole train.
+
+============================== =============================================== ===========================
+Scenario                       Stimulus                                        Expected
+============================== =============================================== ===========================
+``tb_failover_busy``           lane 3 to the spare in frame 1, lane frames     switch in the window, trace
+                               waiting, trace armed                            entry 0x42, bit-exact
+``tb_failover_idle``           lane 7 to the spare before the first lane frame switch recorded with lane
+                                                                               frame 7
+``tb_failover_parity``         lane 2 to the spare, back, then lane 9          K28.5 count odd at the
+                                                                               first, even at the second
+``tb_failover_back``           lane 3 to the spare in frame 1, back in frame 3 both switches in the window
+``tb_failover_swap``           lanes 3 and 6 swapped through the spare         three switches, bit-exact
+``tb_failover_refused``        spare taken twice, value 13, lane 8 taken,      four writes refused, map
+                               lane 8 to lane 3, lane 3 back to its taken lane kept, REFUSED cleared
+``tb_failover_sweep``          8 writes of lane 4 across a lane frame end,     both outcomes, every switch
+                               CLKOUT 150 ppm fast                             in the window
+``tb_failover_reset_lane``     lane soft reset with lane 3's switch pending,   lane 3 on the spare after
+                               again in train 1                                both resets
+``tb_failover_reset_host``     host reset with lane 3's switch pending, again  map kept, switch recorded
+                               in train 1
+``tb_core_reset_first``        core reset at symbol 1 of lane 3, switch to the lost lane frames as the
+                               spare pending in train 0                        model names them
+``tb_core_reset_half``         core reset at symbol 81 of lane 4, switch       as above
+                               pending in train 0, lane 7 on lane 4 in train 1
+``tb_core_reset_last``         core reset at symbol 162 of lane 5, switch      as above
+                               pending in train 0, lane 5 back in train 1
+``tb_train_failover``          ``M = 64``, 640 frames without gaps, lane 3 to  bit-exact on all 13 lanes,
+                               the spare at frame 200 and back at frame 400,   last EOP in the gap
+                               outside CI
+============================== =============================================== ===========================
+
+All twelve short scenarios passed on the RTL of the working tree, one build, two runs side by
+side on the shared machine.
+
+============================== ======================= ======== =====================================
+Scenario                       Result                  Wall     Lane map outcome
+============================== ======================= ======== =====================================
+``tb_failover_busy``           5626 passed, 0 failed   31 s     switch at lane frame 15, trace entry
+``tb_failover_idle``           2095 passed, 0 failed   20 s     switch at lane frame 7, 9.4 us later
+``tb_failover_parity``         2220 passed, 0 failed   19 s     spare K28.5 count 16609 (odd, RD+),
+                                                                then 17138 (even, RD-)
+``tb_failover_back``           2157 passed, 0 failed   23 s     lane frames 15 and 87
+``tb_failover_swap``           2220 passed, 0 failed   27 s     lane frames 15, 54 and 87
+``tb_failover_refused``        2437 passed, 0 failed   22 s     2 accepted, 4 refused
+``tb_failover_sweep``          4302 passed, 0 failed   61 s     3 at the aimed end (-66.7 to -33.3 ns),
+                                                                5 one lane frame later (-16.7 to 50 ns)
+``tb_failover_reset_lane``     4209 passed, 0 failed   57 s     switch taken at the reset, lane frame
+                                                                39 first on the spare
+``tb_failover_reset_host``     4984 passed, 0 failed   60 s     switch at lane frame 15
+``tb_core_reset_first``        2644 passed, 0 failed   61 s     symbol 15 with the switch, 1 without
+``tb_core_reset_half``         2730 passed, 0 failed   53 s     symbol 80 with the switch, 81 without
+``tb_core_reset_last``         2730 passed, 0 failed   38 s     symbol 161 with the switch, 162
+                                                                without
+============================== ======================= ======== =====================================
+
+Every pending switch of the core reset scenarios was still pending at the reset and took effect
+with the first lane frame of the lane in train 1. With a pending switch the reset cannot reach
+symbol 1, because its write follows the map write over the FT232H, so it reached symbol 15. The
+probes gave 133.3 to 136.7 ns from the framer's SOP pulse to the pins and 13.4 to 17.6 ns from
+``rst_core_n`` to the lane hold. The twelve scenarios add about 470 s of run time, under three
+minutes with ``make -j 3``.
+
+A copy of the RTL with the switch one lane frame late, a logical lane taking its target only on
+the second of two idles in a row (``roc_lane_map``, stage 1, ``if (!framer_busy[l])`` changed to
+``if (!framer_busy[l] && symbol[l] == IDLE)``), fails ``tb_failover_busy``. ``SWITCH`` then
+records lane frame 15 on the old physical lane, the trace holds three switch entries that match
+no switch, and lane frames 39 onwards arrive on the spare where the model expects lane 3.
 
 Scoreboard
 ~~~~~~~~~~
@@ -191,6 +364,49 @@ A link reset restarts the sequencer, which sends START_TESTPATTERN while the ASI
 their readout. The ASIC model ends the readout there and counts it as done. Its command sampler
 ignores the pause of ``asic_clk`` during the reset when it measures the clock period.
 
+Host domain resets
+~~~~~~~~~~~~~~~~~~
+
+A ``reset host`` directive writes ``SOFT_RESET`` bit 3 when link 0 reaches the middle of that
+frame, and a ``usb_clock_stop`` directive holds CLKOUT low from there for the time it gives, in
+microseconds with up to three decimals. Before either, the bench writes ``SCRATCH`` and clears the sticky bits of ``RESET_STATUS`` and
+``PLL_STATUS``. It then queues a probe of every domain, reads of the five host registers and four
+more rounds of probes, which wait in the FT232H until the bridge reads again. The reset net of the
+host domain in ``roc_top`` times the checks below, so these directives do not run on a netlist.
+
+================================ ==============================================================
+Check                            Expected
+================================ ==============================================================
+reset by command                 exactly 32 ``usb_clk`` cycles
+reset by a CLKOUT stop           asserted at most 0.8 us after the last CLKOUT edge, released
+                                 at most 50 cycles after CLKOUT returns
+first read of the FT232H         17 or 18 cycles after the reset ends
+host registers after the reset   ``RESET_STATUS`` 0x00000F00, ``SCRATCH`` 0, ``SOFT_RESET`` 0,
+                                 ``PLL_STATUS`` 0x00000303, ``IDENTITY``
+every probe, the first included  OK with its value
+================================ ==============================================================
+
+CLKOUT stops after a falling edge, so it stays low for the directive's time plus half a period
+(8.3 ns). A stop that holds it low longer than 0.8 us must reset the host domain. A stop shorter
+than 0.45 us must not. Then ``SCRATCH`` must keep its value, the sticky bits must stay clear and
+every queued command must be answered as if nothing had happened. Between the two bounds either
+outcome passes, and the log says which one occurred.
+
+With ``reply`` as its last word the bench first sends a BURST_READ of 16 words of ``TRACE_PRE`` and CLKOUT stops at
+the falling edge after the sixth of its 65 reply bytes is taken, while the bridge still holds the
+rest and may have an access in flight. After a reset exactly those six bytes must have arrived,
+the first word must be right, and the reply to the next command must follow them directly, so a
+byte of the cut reply sent after the reset fails the parse of every later reply. After a pause the
+whole reply must arrive with the right value in every word.
+
+A host event of the same train that link 0 reaches while a soft reset is still held is served
+inside that hold. ``RESET_STATUS`` must then show the held domain before the event. After the
+host reset ``SOFT_RESET`` must read 0 and the first probe of the held domain must be OK with its
+value, because the soft reset was released through the domain's own synchronizer before the
+bridge reads again. The images are judged as under *Domain resets*, with the start of the host
+reset as the release. A link reset ends the readout of its train, so a host event meant to come
+inside a link reset must be in the same frame.
+
 Trace readback
 ~~~~~~~~~~~~~~
 
@@ -259,6 +475,18 @@ Scenario              Stimulus                                               Exp
                                                                              whole with header train 0
 ``tb_reset_link``     link soft reset in frame 2 of train 0                  frames 2 to 4 lost, train 1
                                                                              trained again and whole
+``tb_reset_host``     host reset command in frame 2 of train 0 and frame 3   every image whole, host
+                      of train 1                                             registers at reset values
+``tb_usb_clock_stop`` CLKOUT stopped for 5 us in train 0 and 20 us in        every image whole, host
+                      train 1                                                domain reset and released
+                                                                             within its bounds
+``tb_host_held``      core soft reset released by the host reset command     SOFT_RESET 0 and every probe
+                      in train 0, lane and link soft resets by CLKOUT stops  OK after it, images as for
+                      of 2 and 5 us in train 1                               the domain reset
+``tb_usb_stop_reply`` CLKOUT stopped for 2 us and 0.82 us after the sixth    the rest of the reply
+                      byte of a 65-byte reply                                dropped, every image whole
+``tb_usb_stop_short`` CLKOUT stopped for 0.44 us, idle and inside a reply,   no reset at 0.44 us, reset at
+                      and for 0.82 us                                        0.82 us, every image whole
 ``tb_trace``          1 train, 8 start-bit errors on link 3 in frame 1,      lock lost and locked of link
                       trace armed before it                                  3, 5 frame boundaries, no loss
 ``tb_full``           ``M = 64``, 1 train of 3 frames, outside CI            all links present, copy time
@@ -266,7 +494,8 @@ Scenario              Stimulus                                               Exp
 ``tb_train_a``        ``M = 64``, 1 train of 640 frames without gaps,        all links present, no lane
                       the worst lane load, outside CI                        starved, copies within bound
 ``tb_train_b``        ``M = 64``, 1 train of 640 frames, 1,280 idle words    as ``tb_train_a``, last EOP
-                      after every frame, ``+training_to_limit``, outside CI  within 99.4 ms of the start
+                      before every frame, ``+training_to_limit``, outside    within 99.4 ms of the start
+                      CI
 ===================== ====================================================== ==============================
 
 The expected masks come from the model. The table gives them so that a run can be read without it.
@@ -285,6 +514,7 @@ Command                                     Does
 ``make -f tb/top/tb.mk tb-selftest``        loopback bench of the testbench parts
 ``make -f tb/top/tb.mk tb-gate``            netlist smoke run of ``tb_normal``
 ``make -f tb/top/tb.mk tb-xcheck``          four-state check of the control outputs
+``make -f tb/top/tb.mk relock``             full-size relocks, a table of every case
 =========================================== ==================================================
 
 Logs go to ``build/tb/logs``, or to ``logs`` under ``TB_BUILD_ROOT``. ``TB_TARGET=standin`` runs
@@ -296,6 +526,12 @@ The two trains share one build with the real train period of 8,750,000 link cycl
 core each. Each writes its run line and closing line to ``tb_train_a.result`` or
 ``tb_train_b.result`` next to its log. Notes are flushed as they are written, so the image copy
 lines show the progress of a long run.
+
+The relock target first checks that every scenario file equals the draw of
+``scripts/draw_moves.py --check``, builds ``M = 64`` with 4 frames and runs every
+``tb_relock_full`` scenario, two at a time (``TB_RELOCK_JOBS``). It writes one row per case to
+``relock.result`` next to the logs and fails when a case misses, when a run has failures that its
+missed cases do not account for, or when a run gives no closing lines.
 
 ============================= ========================================================
 Plusarg                       Effect
@@ -313,7 +549,13 @@ Plusarg                       Effect
                               ``train_map``, ``link_keep``, ``trace_link``, ``overrun``,
                               ``train_gap`` (a gap of 0.5 ms), ``no_hold`` (training
                               not held, its check kept), ``eop_starved`` (EOP counted
-                              as a non-data symbol)
+                              as a non-data symbol), ``usb_stop_long`` (CLKOUT held
+                              1 us where the directive asks for less than 0.45 us),
+                              ``reply_resumed`` (two bytes of a cut reply arrive
+                              after the reset), ``held_kept`` (``SOFT_RESET`` expected
+                              to keep its held bit through a host reset),
+                              ``relock_delay`` (every realignment expected two bits
+                              further)
 ============================= ========================================================
 
 Bit errors are limited to the test pattern, because the model does not know about random errors
@@ -420,6 +662,37 @@ Scenario          ``+plant=``       Result
 ``tb_trace``      ``trace_link``    2 failed, link lost entry names link 3, no locked entry of link 4
 ================= ================= ==================================================================
 
+The host domain resets ran on the RTL of commit ``fc422e2`` with the bench of this note, one
+scenario at a time. Every image that the rules require arrived whole, every lane frame was
+bit-exact, and the first read of the FT232H came 17.0 cycles after every host reset ended.
+
+===================== ======================== ============ ===================================================== ========
+Scenario              Checks                   Lane frames  Host domain                                           Wall
+===================== ======================== ============ ===================================================== ========
+``tb_reset_host``     4449 passed, 0 failed    320          32.00 cycles in reset, twice                          47 s
+``tb_usb_clock_stop`` 4431 passed, 0 failed    320          reset 0.668 and 0.685 us after the last edge,         52 s
+                                                            released 40.5 and 41.5 cycles after CLKOUT returned
+``tb_host_held``      2498 passed, 0 failed    74           core released by the command, lanes and links by      54 s
+                                                            stops (reset after 0.702 and 0.746 us), each held
+                                                            domain out of reset 13 to 27 ns after the host reset
+``tb_usb_stop_reply`` 2737 passed, 0 failed    160          reset 0.718 and 0.712 us after the last edge, 6 of    21 s
+                                                            65 reply bytes taken, the rest dropped
+``tb_usb_stop_short`` 3207 passed, 0 failed    160          not reset by 0.44 us, idle or in a reply, reset       20 s
+                                                            0.732 us after the last edge by 0.82 us
+===================== ======================== ============ ===================================================== ========
+
+``tb_usb_stop_short`` and ``tb_usb_stop_reply`` also pass with ``+usb_ppm=200 +usb_wander_ppm=50
++usb_busy_percent=20`` (3433 and 2878 checks), with the resets 0.692 to 0.740 us after the last
+edge. Each of these checks fails when its condition is planted:
+
+===================== ================= ==========================================================
+Scenario              ``+plant=``       Result
+===================== ================= ==========================================================
+``tb_usb_stop_short`` ``usb_stop_long`` 2 failed, host domain reset by both stops below 0.45 us
+``tb_usb_stop_reply`` ``reply_resumed`` 45 failed, the replies after both stops misread
+``tb_host_held``      ``held_kept``     3 failed, ``SOFT_RESET`` reads 0 after each host reset
+===================== ================= ==========================================================
+
 ``tb_link_lost`` also passes with ``+asic_seed=5 +asic_drift_ps=20 +usb_ppm=200
 +usb_wander_ppm=50``. With ``+asic_ber_ppm=200`` in the test pattern one link per train came out
 absent, which the model does not predict, so this option is not used in CI. The gate-level run has
@@ -445,6 +718,70 @@ next burst.
 
   tb_train_a: 640 images, 81920 lane frames bit-exact, 0 non-data symbols inside lane frames, copies 58.90 to 70.84 us, last EOP 75.276 ms after the start of train 0, margin 24.124 ms, 0 failed
   tb_train_b: 640 images, 81920 lane frames bit-exact, 0 non-data symbols inside lane frames, copies 58.90 to 70.84 us, last EOP 98.884 ms after the start of train 0, margin 0.516 ms, 0 failed
+
+The runs above used a lead of 20 words. ``tb_train_b`` now has the largest lead of 1,280 words as
+well as the largest gaps, and was run again on the RTL of commit ``fc422e2``, alone on one core of
+the loaded machine. It gave 820,211 checks passed and 0 failed in 7,133 s (13.95 us/s). The
+readout started 0.500 ms after the train start and the last EOP left 98.920 ms after it, so the
+lead costs 36 us and 0.480 ms of the 99.4 ms gap is left.
+
+::
+
+  tb_train_b: 640 images, 81920 lane frames bit-exact, 0 non-data symbols inside lane frames, copies 58.90 to 70.84 us, last EOP 98.920 ms after the start of train 0, margin 0.480 ms, 0 failed
+
+Relock at full size
+~~~~~~~~~~~~~~~~~~~
+
+``scripts/draw_moves.py`` draws every move before the run from one splitmix64 stream with a fixed
+seed. The 81 moves from 0 to 10 bits in eighths are shuffled and dealt to nine runs of nine links,
+each link drawn without repeat. Every moved link loses its signal for 100 slots at a slot drawn
+in frame 0 and returns with its move. The four common runs drop all 16 links for 100 slots and
+return them 3 or 7 bits later, with gaps of 40 words or none. Every run has ``M = 64``, 4 frames,
+random pixels and 100 ps of jitter. Each run simulates 1.02 ms in 64 to 80 s of wall time, and
+the 13 runs take 513 s two at a time on the shared machine. Two runs of the target, on the
+working trees of two points of this release, gave the same table.
+
+=============================== ===== ========================= =================== ================== ======
+Runs                            Cases Relocked by               Relock time         Rejoin time        Missed
+=============================== ===== ========================= =================== ================== ======
+nine runs, moves 0 to 10 bits   81    search 74, lock kept 7    18.09 to 19.89 us   22.51 to 134.66 us 4
+common 3 bits, gaps or none     32    search                    18.11 to 19.97 us   51.20 to 72.86 us  0
+common 7 bits, gaps or none     32    search                    18.20 to 19.86 us   41.11 to 111.49 us 0
+=============================== ===== ========================= =================== ================== ======
+
+Every time is against two frame times, 234.06 us. The four missed cases are the moves of 9.375,
+9.75, 9.875 and 10 bits. The stored sampling point then reads every word one whole word late and
+without a start-bit error, so the link keeps lock, the search never runs and no word correction
+follows. Such a link stays absent to the end of the train. The moves of 0, 0.125 and 0.25 bits
+keep lock too, and those links are present again in the next frame. Without gaps every link of a
+common move rejoins with its bit set in the unconfirmed mask.
+
+Until the design hands in a relock, the model reads a move within a bit of a whole word as that
+word, because the start bits still line up there and the receiver keeps lock, and any other move
+as the nearest whole bit. With the nearest whole bit for every move, it searched and corrected
+link 14 of ``tb_relock_full_01`` after its move of 9.375 bits, while the design kept it one word
+late, and 769 checks of that run failed on the present mask. In nine of the 55 realignments
+after a fractional move other than a half bit the search took the farther neighbour, which
+*Link domain*, Re-centring, allows for any fractional move. They were links 4, 5, 6, 13 and 14,
+and the data stayed bit-exact.
+
+The short scenarios take their links, seeds and return slots from the same script. Each passes
+bit-exact with its expectations, and each of its cases misses two frame times of ``M = 16``.
+
+====================== ========================= ================== ================= ===========
+Scenario               Links and moves           Relock time        Rejoin time       14.63 us
+====================== ========================= ================== ================= ===========
+``tb_phase_1``         0, 7, 8 by 1 bit          18.40 to 19.86 us  24.09 us          miss
+``tb_phase_wrap``      8 by 1, 6 and 12 by 5     18.26 to 19.34 us  24.09 us          miss
+``tb_relock_half``     0.5, 5.5, 6.5 bits        18.51 to 19.86 us  19.91 to 27.29 us miss
+``tb_relock_common``   all 16 by 7, no gaps      18.11 to 19.83 us  18.89 to 26.20 us miss
+====================== ========================= ================== ================= ===========
+
+``miss_relock_common`` is the common 7-bit move with gaps of 40 words. Every link is still
+searching when frame 0 ends, so the core starts the next frame in the first slot after it, inside
+the gap, and no link is present again in the train. At full size the same happens whenever a
+common move returns less than a search, about 705 slots, before the end of a frame. The drawn
+common runs return early in frame 0 and do not meet it.
 
 Simulation speed
 ~~~~~~~~~~~~~~~~
@@ -495,7 +832,10 @@ microsecond because its links idle in the gaps.
 Not covered yet
 ---------------
 
-* A host reset and a board reset in mid-traffic have no CI scenario. ``+board_reset_us`` exists.
+* A board reset in mid-traffic has no CI scenario. ``+board_reset_us`` exists.
+* No CLKOUT stop between 0.45 and 0.8 us is run, because either outcome passes there. The short
+  and long stops are each run at one phase of ``clk_ref`` per scenario, and a stop inside a reply
+  always begins after its sixth byte.
 * The lane reset of ``tb_reset_lane`` cuts one image, but no later frame is dropped, because the
   4 us hold is shorter than a frame time. A drop in the halves is not reached in CI.
 * TIMEOUT and BAD_COMMAND replies are not provoked, and the trace trigger and window limits are

@@ -3,18 +3,36 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# Known-issues list of failing scenarios, empty when none is listed. Every tests/cases/miss_*.scn
+# must be on it and every name on it must have its file.
+listed=(miss_phase_7 miss_relock_common)
+
 shopt -s nullglob
 cases=(tests/cases/miss_*.scn)
-if [ "${#cases[@]}" -eq 0 ]; then
-    echo "misses: no miss_*.scn in tests/cases"
-    exit 1
-fi
-
-logs=${TB_BUILD_ROOT:-build/tb}/logs
-mkdir -p "$logs"
 status=0
 for scenario in "${cases[@]}"; do
     name=$(basename "${scenario%.scn}")
+    if [[ " ${listed[*]} " != *" $name "* ]]; then
+        echo "misses: $scenario is not on the list in scripts/misses.sh"
+        status=1
+    fi
+done
+for name in "${listed[@]}"; do
+    if [ ! -f "tests/cases/$name.scn" ]; then
+        echo "misses: $name is listed, but tests/cases/$name.scn is missing"
+        status=1
+    fi
+done
+if [ "${#listed[@]}" -eq 0 ] && [ "${#cases[@]}" -eq 0 ]; then
+    echo "misses: no miss is listed"
+    exit 0
+fi
+[ "$status" -eq 0 ] || exit 1
+
+logs=${TB_BUILD_ROOT:-build/tb}/logs
+mkdir -p "$logs"
+for name in "${listed[@]}"; do
+    scenario=tests/cases/$name.scn
     expected=$(grep -m1 '^# Expected failure: ' "$scenario" | sed 's/^# Expected failure: //')
     if [ -z "$expected" ]; then
         echo "misses: $scenario has no '# Expected failure:' line"

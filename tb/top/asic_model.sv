@@ -3,6 +3,7 @@
 module asic_model
   import tb_pkg::*;
   import roc_model_dpi::*;
+  import relock_pkg::*;
 #(
   parameter int      LINK = 0,
   parameter int      CLOCK_MULTIPLIER = 4,         // board multiplier, ASIC clock to ADC clock
@@ -33,12 +34,16 @@ module asic_model
   initial begin
     automatic longint unsigned seed = 1;
     automatic int drift_ps = 0;
+    automatic string path;
     void'($value$plusargs("asic_seed=%d", seed));
     void'($value$plusargs("asic_drift_ps=%d", drift_ps));
     void'($value$plusargs("asic_ber_ppm=%d", bit_error_ppm));
     seed = (seed * 64'd6364136223846793005 + 64'(LINK) * 64'd1442695040888963407) >> 33;
     phase = 1ps * real'(seed % 64'd2857);
     drift_amplitude = 1ps * real'(drift_ps);
+    if ($value$plusargs("scenario=%s", path)) load(path);
+    foreach (moves[index]) if (moves[index].link == LINK) link_moves.push_back(moves[index]);
+    jitter_state = scenario_seed ^ (64'(LINK) << 48);
     link = 0;
     readouts_done = 0;
     start_edge = -1;
@@ -93,8 +98,9 @@ module asic_model
   // PHASE MOVES AND PATTERN ERRORS
   // A move delays every later bit, so the line holds its last bit for the added bit times.
   realtime moved;
+  move_t link_moves [$];
   int move_index;
-  int move;                    // slot << 4 | bits, -1 when none is left
+  longint unsigned jitter_state;
   int answer_train;
   int answer_bit;
   int error_index;
@@ -136,7 +142,7 @@ module asic_model
       automatic logic value = next_bit();
       if (value != queued) begin
         transitions.push_back('{$realtime + position * clock_period / BITS_PER_CLOCK + SKEW + phase +
-                                moved + drift(), value});
+                                moved + drift() + jitter_draw(jitter_state), value});
         queued = value;
         -> scheduled;
       end
@@ -236,7 +242,7 @@ module asic_model
         mode = slots_in_train > 0 ? MODE_READOUT : MODE_IDLE;
         word_position = 10;
         move_index = 0;
-        move = roc_model_phase_move(readout_train, LINK, 0);
+        while (move_index < link_moves.size() && link_moves[move_index].train < readout_train) move_index++;
       end
       default: ;
     endcase
@@ -257,11 +263,12 @@ module asic_model
       case (mode)
         MODE_PATTERN: word = 10'(roc_model_pattern_word(pattern_index++));
         MODE_READOUT: begin
-          if (move >= 0 && slot == move >> 4) begin
-            moved += (move & 15) * clock_period / BITS_PER_CLOCK;
-            note($sformatf("link %0d delayed by %0d bits from slot %0d of train %0d", LINK, move & 15,
-                           slot, readout_train));
-            move = roc_model_phase_move(readout_train, LINK, ++move_index);
+          while (move_index < link_moves.size() && link_moves[move_index].train == readout_train &&
+                 link_moves[move_index].slot == slot) begin
+            moved += link_moves[move_index].eighths * BIT_TIME / EIGHTHS;
+            note($sformatf("link %0d delayed by %s bits from slot %0d of train %0d", LINK,
+                           bits_text(link_moves[move_index].eighths), slot, readout_train));
+            move_index++;
           end
           word = 10'(roc_model_link_word(readout_train, LINK, slot++));
         end

@@ -25,11 +25,14 @@ dpi=(-LDFLAGS "$root/$model_build/libroc_model_dpi.a" model/dpi/roc_model_dpi_pk
 # The generated C++ is built with -O2 rather than Verilator's default of -Os. It builds slower
 # and runs the full-size scenarios a few percent faster.
 common=(--binary --timing -j "$jobs" --timescale 1ps/1ps -O2 -Wno-fatal -Wno-TIMESCALEMOD -MAKEFLAGS OPT_FAST=-O2)
-testbench=(tb/top/tb_pkg.sv tb/top/lane_receiver.sv tb/top/asic_model.sv)
+testbench=(tb/top/tb_pkg.sv tb/top/lane_receiver.sv tb/top/relock_pkg.sv tb/top/asic_model.sv)
 
 # SELFTEST
 if [ "$target" = selftest ]; then
   output=$build_root/selftest
+  if [ -f "$output/selftest" ] && [ "$output/selftest" -ot "$model_build/libroc_model_dpi.a" ]; then
+    rm -f "$output/selftest"
+  fi
   verilator "${common[@]}" -Wall --top-module selftest --Mdir "$output" -o selftest \
     "${dpi[@]}" "${testbench[@]}" \
     tb/top/selftest/selftest_pkg.sv tb/top/selftest/lane_transmitter.sv tb/top/selftest/selftest.sv
@@ -40,7 +43,7 @@ fi
 # The stand-in replaces the design with a behavioural source of the model's lane frames.
 # Without the file list every RTL file is read, package files first.
 if [ "$target" = standin ]; then
-  design=(+define+ROC_DUT=standin_top tb/top/selftest/selftest_pkg.sv tb/top/selftest/lane_transmitter.sv
+  design=(+define+ROC_DUT=standin_top +define+TB_NO_LINK_PROBE tb/top/selftest/selftest_pkg.sv tb/top/selftest/lane_transmitter.sv
           tb/top/selftest/standin_top.sv)
 elif [ -f flow/files.f ]; then
   design=(-F flow/files.f)
@@ -72,9 +75,13 @@ if [ -n "${COVERAGE:-}" ]; then
   output=${output}_coverage
 fi
 
+# Verilator does not track the model library, so a newer library forces the link again.
+if [ -f "$output/tb_roc_top" ] && [ "$output/tb_roc_top" -ot "$model_build/libroc_model_dpi.a" ]; then
+  rm -f "$output/tb_roc_top"
+fi
 verilator "${common[@]}" --top-module tb_roc_top --Mdir "$output" -o tb_roc_top \
   -GM="$M" -GFRAMES="$FRAMES" -GTRAIN_PERIOD="$TRAIN_PERIOD" -GBURST_CYCLES="$BURST_CYCLES" \
   -GTRAIN_LIMIT_CYCLES="$TRAIN_LIMIT_CYCLES" \
   "${dpi[@]}" "${design[@]}" "${primitives[@]}" \
-  "${testbench[@]}" tb/top/ft232h_model.sv tb/top/tb_roc_top.sv
+  "${testbench[@]}" tb/top/relock_monitor.sv tb/top/ft232h_model.sv tb/top/lane_map_check.sv tb/top/tb_roc_top.sv
 echo "$output/tb_roc_top"

@@ -67,10 +67,13 @@ module ft232h_model
   // CLOCK
   // CLKOUT runs at 60 MHz plus a static offset and an optional slow wander, both in ppm.
   // stop_clock holds it low for a while, as the FT232H does in a USB suspend or reset.
+  // stop_clock_in_reply waits for a given number of reply bytes first.
   real offset_ppm;
   real wander_ppm;
   realtime wander_period = 50us;
   realtime stop_for;
+  int stop_at_byte = -1;
+  int bytes_taken;
   realtime stopped_at = -1us;
   realtime restarted_at = -1us;
   event restarted;
@@ -91,7 +94,7 @@ module ft232h_model
       #(8333.333ps / (1.0 + ppm * 1.0e-6));
       // verilator lint_on ZERODLY
       usb_clk = ~usb_clk;
-      if (!usb_clk && stop_for > 0) begin
+      if (!usb_clk && stop_for > 0 && bytes_taken >= stop_at_byte) begin
         stopped_at = $realtime;
         // verilator lint_off ZERODLY
         #(stop_for);
@@ -104,8 +107,21 @@ module ft232h_model
   end
 
   task automatic stop_clock(input realtime duration);
+    stop_at_byte = -1;
     stop_for = duration;
     @(restarted);
+  endtask
+
+  // The stop begins at the falling edge after the edge that takes byte `bytes` from now. The plant
+  // reply_resumed takes two more bytes of the cut reply once the clock is back.
+  task automatic stop_clock_in_reply(input int bytes, input realtime duration);
+    stop_at_byte = bytes_taken + bytes;
+    stop_for = duration;
+    @(restarted);
+    if (plant == "reply_resumed") begin
+      from_device.push_back(8'h00);
+      from_device.push_back(8'h00);
+    end
   endtask
 
   // FIFO FLAGS
@@ -163,6 +179,7 @@ module ft232h_model
     if (!usb_wr_n && !usb_txe_n) begin
       from_device.push_back(usb_data);
       last_byte_at = $realtime;
+      bytes_taken++;
     end
     oe_previous_n = usb_oe_n;
 
@@ -375,6 +392,17 @@ module ft232h_model
     end
     if (command.command != COMMAND_READ) status = int'(from_device.pop_front());
   endtask
+
+  // A host domain reset drops the rest of the oldest reply. Its bytes taken so far are the first
+  // `taken` in the FIFO, and later replies follow them.
+  function automatic void abandon_reply(input int taken, output byte unsigned bytes [$], output int length);
+    pending_t command = pending.pop_front();
+    length = 4 * command.words + 1;
+    bytes.delete();
+    for (int index = 0; index < taken && from_device.size() > 0; index++)
+      bytes.push_back(from_device.pop_front());
+    commands++;
+  endfunction
 
   task automatic expect_status(input int status, input int expected, input string what);
     check(status == expected, $sformatf("%s answered %s, expected %s", what, status_name(status),

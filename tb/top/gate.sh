@@ -72,8 +72,8 @@ verilator --binary --timing -j 3 --timescale 1ps/1ps -O2 -Wno-fatal -Wno-lint -W
   -GTRAIN_LIMIT_CYCLES="$TRAIN_LIMIT_CYCLES" \
   -LDFLAGS "$root/$model_build/libroc_model_dpi.a" model/dpi/roc_model_dpi_pkg.sv \
   "$netlist" "$library" -v "$(yosys-config --datdir)/simcells.v" "${primitives[@]}" \
-  tb/top/tb_pkg.sv tb/top/lane_receiver.sv tb/top/asic_model.sv tb/top/ft232h_model.sv \
-  tb/top/tb_roc_top.sv > "$output/build.log" 2>&1 || { grep -m 10 '%Error' "$output/build.log"; exit 1; }
+  tb/top/tb_pkg.sv tb/top/lane_receiver.sv tb/top/relock_pkg.sv tb/top/asic_model.sv tb/top/ft232h_model.sv \
+  tb/top/lane_map_check.sv tb/top/tb_roc_top.sv > "$output/build.log" 2>&1 || { grep -m 10 '%Error' "$output/build.log"; exit 1; }
 
 # RUN
 "$output/obj/tb_roc_top" +scenario="$scenario" > "$output/run.log" 2>&1 || true

@@ -19,20 +19,33 @@ module lane_receiver
   localparam int FRAME_BYTES = 12 + 9 * M + 4;
 
   // SAMPLING
+  // The running disparity is carried from the first K28.5 after the lane reset and never taken
+  // from a received code group, so every disparity error is counted, also one at a splice.
+  localparam realtime CLOCK_PAUSE = 20ns;   // the lane clock stops while the lane domain is reset
   logic [9:0] window;
   int bit_phase;
   bit aligned;
   bit disparity;
+  bit from_reset = 1;   // the next K28.5 is the first after a lane reset
+  realtime last_edge = -1ns;
   int code_errors;
-  int idles;
+  int disparity_errors;
+  int idles;       // K28.5 since the lane reset
+  int idle_run;    // K28.5 since the last other symbol
   int others;
   int lane_frames;
   int starved;   // non-data symbols between SOP and EOP outside reset windows
+  int restarts;
 
   // LANE FRAME STATE
   bit in_frame;
   logic [7:0] frame_bytes [$];
   int frame_faults;
+  int header_index = -1;   // record in lane_headers of the lane frame in progress
+  realtime sop_time;
+  int sop_idles;
+  int sop_idle_run;
+  bit sop_disparity;
 
   // A bench that delays lane_clk itself sets SAMPLE_DELAY to 0, which saves one timed process
   // per lane.
@@ -46,21 +59,35 @@ module lane_receiver
   end
 
   task automatic sample();
-    if (resynchronize || !enable) begin
-      if (in_frame)
-        check_link(0, $sformatf("lane %0d lane frame cut after %0d bytes by a realignment", LANE,
-                                frame_bytes.size()));
+    if (last_edge >= 0 && $realtime - last_edge > CLOCK_PAUSE) begin
+      if (in_frame) cut_frame("cut by a lane clock stop");
+      if (LANE == 0) note($sformatf("lane clock stopped for %0.3f us", ($realtime - last_edge) / 1us));
+      restarts++;
       aligned = 0;
-      in_frame = 0;
-      frame_bytes.delete();
+      from_reset = 1;
+      idles = 0;
+    end
+    last_edge = $realtime;
+    if (resynchronize || !enable) begin
+      if (in_frame) cut_frame("cut by a realignment");
+      aligned = 0;
+      // the first K28.5 after the reset may pass while the bench holds the receiver
+      if (resynchronize) from_reset = 0;
     end else begin
       window = {window[8:0], lane_data};
       if (!aligned) begin
         if (window == COMMA_NEGATIVE || window == COMMA_POSITIVE) begin
+          if (from_reset) begin
+            check_link(window == COMMA_NEGATIVE,
+                       $sformatf("lane %0d first K28.5 after the lane reset at negative disparity", LANE));
+            idles = 0;
+          end
+          from_reset = 0;
           aligned = 1;
           bit_phase = 0;
           disparity = window == COMMA_NEGATIVE;
           idles++;
+          idle_run = 1;
         end
       end else if (++bit_phase == 10) begin
         bit_phase = 0;
@@ -69,6 +96,22 @@ module lane_receiver
     end
   endtask
 
+  // A lane frame that ends without a good EOP. Outside a lane reset window it passes only where
+  // the model names it lost.
+  function automatic void cut_frame(input string why);
+    string what = $sformatf("lane %0d lane frame %s after %0d bytes", LANE, why, frame_bytes.size());
+    in_frame = 0;
+    frame_bytes.delete();
+    if (header_index >= 0) begin
+      lane_headers[header_index].ended = 1;
+      lane_headers[header_index].tolerated = reset_window;
+      lane_headers[header_index].fault = why;
+    end
+    if (header_index < 0 || reset_window) check_link(0, what);
+    else check_lost_lane_frame(header_index);
+    header_index = -1;
+  endfunction
+
   // CODE GROUPS
   task automatic code_group(input logic [9:0] code);
     bit control;
@@ -76,56 +119,73 @@ module lane_receiver
     bit disparity_next;
     decode_status_e status = decode_8b10b(code, disparity, disparity_next, control, data);
 
+    bit disparity_before = disparity;
+
+    // An invalid code group gives no disparity. A disparity error is counted and the running
+    // disparity goes on as the code group's own, as a transmitter at the other disparity sent it.
     disparity = disparity_next;
     if (in_frame && !reset_window && (status != DECODE_OK || (control && (data != K29_7 || plant == "eop_starved"))))
       starved++;
 
     if (status != DECODE_OK) begin
       code_errors++;
+      if (status == DECODE_DISPARITY) disparity_errors++;
       if (in_frame) frame_faults++;
+      idle_run = 0;
       check_link(0, $sformatf("lane %0d code group %b %s", LANE, code,
                               status == DECODE_DISPARITY ? "has the wrong disparity" : "is invalid"));
       return;
     end
 
-    if (SPARE) begin
-      if (control && data == K28_5) begin
-        idles++;
-      end else begin
-        others++;
-        if (others <= 4) check(0, $sformatf("spare lane %0d sent %s %02h", LANE,
-                                            control ? "K" : "D", data));
-      end
-      return;
-    end
-
     if (control && data == K27_7) begin
-      if (in_frame) check_link(0, $sformatf("lane %0d SOP inside a lane frame after %0d bytes",
-                                            LANE, frame_bytes.size()));
+      if (in_frame) cut_frame("cut by an SOP");
       in_frame = 1;
       frame_faults = 0;
       frame_bytes.delete();
+      sop_time = $realtime - 9 * LANE_BIT_TIME;
+      sop_idles = idles;
+      sop_idle_run = idle_run;
+      sop_disparity = disparity_before;
+      idle_run = 0;
     end else if (control && data == K29_7) begin
       if (in_frame) finish_frame();
       else check_link(0, $sformatf("lane %0d EOP outside a lane frame", LANE));
       in_frame = 0;
+      header_index = -1;
     end else if (control && data == K28_5) begin
       idles++;
-      if (in_frame) begin
-        check_link(0, $sformatf("lane %0d lane frame cut after %0d bytes", LANE, frame_bytes.size()));
-        in_frame = 0;
-      end
+      idle_run++;
+      if (in_frame) cut_frame("cut by an idle");
     end else if (control) begin
       others++;
+      idle_run = 0;
       check_link(0, $sformatf("lane %0d unexpected control character K %02h", LANE, data));
     end else if (in_frame) begin
       frame_bytes.push_back(data);
+      if (frame_bytes.size() == 12) header_seen();
       if (frame_bytes.size() > FRAME_BYTES) frame_faults++;
     end else begin
       others++;
+      idle_run = 0;
       check_link(0, $sformatf("lane %0d data byte %02h outside a lane frame", LANE, data));
     end
   endtask
+
+  // The header is published as soon as it is in, for the map checks that time host writes.
+  function automatic void header_seen();
+    lane_header_t header;
+    header.physical = LANE;
+    header.train = model_train_of(field(0, 2));
+    header.frame = field(2, 2);
+    header.row = field(4, 1);
+    header.number = field(8, 3);
+    header.sop = sop_time;
+    header.idles = sop_idles;
+    header.idle_run = sop_idle_run;
+    header.disparity = sop_disparity;
+    lane_headers.push_back(header);
+    header_index = lane_headers.size() - 1;
+  endfunction
 
   // LANE FRAME CHECKS
   function automatic int field(input int first, input int count);
@@ -150,15 +210,16 @@ module lane_receiver
 
     lane_frames++;
     if (frame_bytes.size() != FRAME_BYTES || frame_faults != 0) begin
-      check_link(0, $sformatf("lane %0d lane frame of %0d bytes with %0d faulty code groups",
-                              LANE, frame_bytes.size(), frame_faults));
+      cut_frame($sformatf("of %0d bytes with %0d faulty code groups", frame_bytes.size(), frame_faults));
       return;
     end
 
     for (int i = 0; i < FRAME_BYTES - 4; i++) crc = crc32_byte(crc, frame_bytes[i]);
     crc = ~crc;
-    check_link(crc == 32'(field(FRAME_BYTES - 4, 4)),
-               $sformatf("lane %0d CRC %08h, computed %08h", LANE, field(FRAME_BYTES - 4, 4), crc));
+    if (crc != 32'(field(FRAME_BYTES - 4, 4))) begin
+      cut_frame($sformatf("with CRC %08h, computed %08h,", field(FRAME_BYTES - 4, 4), crc));
+      return;
+    end
 
     // header
     train = field(0, 2);
@@ -166,13 +227,18 @@ module lane_receiver
     row = field(4, 1);
     flags = field(5, 1);
     present = field(6, 2);
-    sequence_number = field(8, 4);
+    sequence_number = field(8, 3);
     model_train = model_train_of(train);
     check(row < ROWS && (flags & ~1) == 0 && sequence_number == frame * ROWS + row,
           $sformatf("lane %0d header train %0d frame %0d row %0d flags %02h sequence %0d",
                     LANE, train, frame, row, flags, sequence_number));
-    check(sequence_number % 12 == LANE && roc_model_logical_lane(model_train, frame, row) == LANE,
-          $sformatf("lane frame %0d of train %0d on physical lane %0d", sequence_number, train, LANE));
+    check(roc_model_logical_lane(model_train, frame, row) == sequence_number % LOGICAL_LANES,
+          $sformatf("lane frame %0d of train %0d on logical lane %0d, the model gives %0d", sequence_number,
+                    train, sequence_number % LOGICAL_LANES, roc_model_logical_lane(model_train, frame, row)));
+    lane_headers[header_index].ended = 1;
+    lane_headers[header_index].whole = 1;
+    if (map_unsettled[sequence_number % LOGICAL_LANES] == 0) check_physical_lane(header_index);
+    else physical_deferred.push_back(header_index);
     check(present == (roc_model_present(model_train, frame) & 32'hFFFF),
           $sformatf("train %0d frame %0d present mask %04h, expected %04h", train, frame, present,
                     roc_model_present(model_train, frame)));
@@ -225,11 +291,9 @@ module lane_receiver
   // END OF RUN
   function automatic void report();
     check(aligned || !enable, $sformatf("lane %0d aligned to K28.5", LANE));
-    if (SPARE)
-      check(idles > 0 && others == 0,
-            $sformatf("spare lane %0d carried only idles (%0d idles, %0d others)", LANE, idles, others));
-    note($sformatf("lane %0d: %0d lane frames, %0d idles, %0d code errors, %0d non-data symbols inside lane frames",
-                   LANE, lane_frames, idles, code_errors, starved));
+    note($sformatf("lane %0d%s: %0d lane frames, %0d idles since the lane reset, %0d code errors of which %0d disparity errors, %0d non-data symbols inside lane frames, %0d restarts",
+                   LANE, SPARE ? " (spare)" : "", lane_frames, idles, code_errors, disparity_errors,
+                   starved, restarts));
   endfunction
 
 endmodule

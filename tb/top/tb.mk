@@ -1,4 +1,4 @@
-TB_SHORT_CASES := $(filter-out tests/cases/tb_full% tests/cases/tb_train% tests/cases/tb_selftest.scn,$(wildcard tests/cases/tb_*.scn))
+TB_SHORT_CASES := $(filter-out tests/cases/tb_full% tests/cases/tb_relock_full% tests/cases/tb_train% tests/cases/tb_selftest.scn,$(wildcard tests/cases/tb_*.scn))
 TB_TARGET ?= top
 TB_BUILD_ROOT ?= build/tb
 export TB_BUILD_ROOT
@@ -49,3 +49,17 @@ tb-train-b: tb-build-train
 	TB_NO_BUILD=1 tb/top/run.sh tests/cases/tb_train_b.scn +training_to_limit > $(TB_BUILD_ROOT)/logs/tb_train_b.result; \
 	  status=$$?; grep -a '^tb_train_b: ' $(TB_BUILD_ROOT)/logs/top_tb_train_b.log >> $(TB_BUILD_ROOT)/logs/tb_train_b.result; \
 	  cat $(TB_BUILD_ROOT)/logs/tb_train_b.result; exit $$status
+
+# Whole train with a failover and a failback in mid-train, on the same build
+.PHONY: tb-train-failover
+tb-train-failover: tb-build-train
+	TB_NO_BUILD=1 tb/top/run.sh tests/cases/tb_train_failover.scn > $(TB_BUILD_ROOT)/logs/tb_train_failover.result; \
+	  status=$$?; grep -a '^tb_train_failover: ' $(TB_BUILD_ROOT)/logs/top_tb_train_failover.log >> $(TB_BUILD_ROOT)/logs/tb_train_failover.result; \
+	  cat $(TB_BUILD_ROOT)/logs/tb_train_failover.result; exit $$status
+
+# RELOCK AT FULL SIZE
+# Every tb_relock_full scenario on one build, two at a time, with a table of every case in
+# relock.result next to the logs.
+.PHONY: relock
+relock:
+	tb/top/relock.sh

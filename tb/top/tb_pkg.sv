@@ -366,6 +366,59 @@ package tb_pkg;
                    complete, partial, missing, received.size()));
   endfunction
 
+  // LANE FRAMES AT THE PINS
+  // One record per lane frame whose header was read, in order of arrival of the header. The SOP
+  // time is the sample of its bit a.
+  localparam int LOGICAL_LANES = 12;
+  localparam int SPARE_LANE = 12;
+  localparam realtime LANE_BIT_TIME = 1666.67ps;
+
+  typedef struct {
+    int      physical;
+    int      train;       // model train
+    int      frame;
+    int      row;
+    int      number;      // lane frame sequence number
+    realtime sop;
+    int      idles;       // K28.5 on its physical lane since the lane reset, ahead of SOP
+    int      idle_run;    // K28.5 right ahead of SOP
+    bit      disparity;   // running disparity ahead of SOP
+    bit      ended;       // EOP or cut seen
+    bit      whole;       // EOP, length, code groups and CRC correct
+    bit      tolerated;   // faulty inside a lane reset window
+    string   fault;
+  } lane_header_t;
+
+  lane_header_t lane_headers [$];
+
+  // The map as the host wrote it, and the logical lanes with a switch not yet handed to the model.
+  // Their lane frames are checked against the model at the end of the run.
+  int lane_target [LOGICAL_LANES] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11};
+  int map_unsettled [LOGICAL_LANES];
+  int physical_deferred [$];
+
+  function automatic void check_physical_lane(input int index);
+    lane_header_t header = lane_headers[index];
+    int expected = roc_model_physical_lane(header.train, header.number);
+    check(expected == header.physical,
+          $sformatf("train %0d lane frame %0d on physical lane %0d, the model puts it on %0d",
+                    header.train, header.number, header.physical, expected));
+  endfunction
+
+  // A lane frame without EOP or with a bad CRC passes only where the model names it lost.
+  function automatic void check_lost_lane_frame(input int index);
+    lane_header_t header = lane_headers[index];
+    int lost = roc_model_lane_frame_lost(header.train, header.frame, header.row);
+    check(lost == 1, $sformatf("train %0d frame %0d row %0d on lane %0d %s, the model %s", header.train,
+                               header.frame, header.row, header.physical, header.fault,
+                               lost == 0 ? "expects it whole" : "does not know it"));
+  endfunction
+
+  function automatic void check_deferred_lanes();
+    foreach (physical_deferred[index]) check_physical_lane(physical_deferred[index]);
+    physical_deferred.delete();
+  endfunction
+
   function automatic void summary();
     if (tolerated > 0) note($sformatf("%0d lane faults inside reset windows", tolerated));
     $display("%0d passed, %0d failed", passed, failed);

@@ -103,6 +103,40 @@ module tb_roc_top
     );
   end
 
+  // RELOCK MONITOR
+  // Link events and delays are probed where the receivers write the speed bridges, which a
+  // netlist and the stand-in do not have.
+`ifdef TB_GATE_LEVEL
+`define TB_NO_LINK_PROBE
+`endif
+`ifndef TB_NO_LINK_PROBE
+  logic [LINKS-1:0] bridge_write;
+  logic [17:0]      bridge_data [LINKS];
+  logic [4:0]       link_word_offset [LINKS];
+  logic [3:0]       link_bit_offset [LINKS];
+
+  for (genvar index = 0; index < LINKS; index++) begin : g_relock_probe
+    assign bridge_write[index] = dut.u_link_domain.g_link[index].bridge.wr_en;
+    assign bridge_data[index] = dut.u_link_domain.g_link[index].bridge.wr_data;
+    assign link_word_offset[index] = dut.u_link_domain.word_offset[index];
+    assign link_bit_offset[index] = dut.u_link_domain.bit_offset[index];
+  end
+
+  relock_monitor #(.M(M)) u_relock (
+    .clk_link(dut.u_link_domain.clk_link),
+    .write(bridge_write),
+    .entry(bridge_data),
+    .word_offset(link_word_offset),
+    .bit_offset(link_bit_offset),
+    .clk_core(dut.u_core.clk_core),
+    .image_valid(dut.u_core.image_valid),
+    .image_train(dut.u_core.image_train),
+    .image_frame(dut.u_core.image_frame),
+    .image_present(dut.u_core.image_present),
+    .image_unconfirmed(dut.u_core.image_unconfirmed)
+  );
+`endif
+
   // LANES
   // One process delays lane_clk by a quarter bit (417 ps) for all receivers, which then sample on
   // the edges of the delayed copy without a timed process of their own.
@@ -158,6 +192,24 @@ module tb_roc_top
     .usb_oe_n,
     .usb_siwu_n,
     .fpga_drives_data(`ROC_USB_DATA_ENABLE)
+  );
+
+  // LANE MAP
+  // The core reset net only times the window of the core cut.
+  lane_map_check #(.M(M), .FRAMES(FRAMES)) u_lane_map (
+    .usb_clk,
+    .usb_rd_n,
+    .usb_wr_n,
+    .usb_oe_n,
+    .usb_rxf_n,
+    .usb_txe_n,
+`ifdef TB_GATE_LEVEL
+    .rst_core_n(1'b1),
+    .rst_lane_n(1'b1)
+`else
+    .rst_core_n(dut.rst_core_n),
+    .rst_lane_n(dut.rst_lane_n)
+`endif
   );
 
   // COPY TIME
@@ -308,12 +360,15 @@ module tb_roc_top
   reset_request_t reset_requests [$];
   localparam realtime RESET_HOLD = 4us;  // unless the directive gives a hold
 
-  // A host reset or a stop of CLKOUT, which must leave the lane frames untouched.
+  // A host reset or a stop of CLKOUT, which must leave the lane frames untouched. A stop with
+  // `reply` begins while the bridge sends a reply.
   typedef struct {
     bit      clock_stop;
     int      train;
     int      frame;
     realtime stop;
+    bit      reply;
+    bit      done;   // served while a soft reset was held
   } host_event_t;
 
   host_event_t host_events [$];
@@ -324,6 +379,22 @@ module tb_roc_top
     if ($sformatf("%0d", value) != word)
       abort($sformatf("%s: the testbench reads reset and trace numbers in decimal only, not %s", path, word));
     return value;
+  endfunction
+
+  // Microseconds, whole or with up to three decimals
+  function automatic realtime directive_time(input string word, input string path);
+    int point = -1;
+    int fraction = 0;
+    for (int index = 0; index < word.len(); index++) if (word[index] == "." && point < 0) point = index;
+    if (point < 0) return directive_number(word, path) * 1us;
+    if (point == 0 || word.len() - point - 1 < 1 || word.len() - point - 1 > 3)
+      abort($sformatf("%s: the testbench reads times with up to three decimals, not %s", path, word));
+    for (int index = point + 1; index < point + 4; index++) begin
+      if (index < word.len() && (word[index] < "0" || word[index] > "9"))
+        abort($sformatf("%s: bad time %s", path, word));
+      fraction = fraction * 10 + (index < word.len() ? int'(word[index]) - int'("0") : 0);
+    end
+    return directive_number(word.substr(0, point - 1), path) * 1us + fraction * 1ns;
   endfunction
 
   function automatic void read_host_directives(input string path);
@@ -340,11 +411,15 @@ module tb_roc_top
       if ($sscanf(text, "%s", directive) != 1) continue;
       if (directive == "reset" && $sscanf(text, "%s %s %s %s", directive, first, second, third) == 4 &&
           first == "host") begin
-        host_events.push_back('{0, directive_number(second, path), directive_number(third, path), 0});
+        host_events.push_back('{0, directive_number(second, path), directive_number(third, path), 0, 0, 0});
       end else if (directive == "usb_clock_stop" &&
                    $sscanf(text, "%s %s %s %s", directive, first, second, third) == 4) begin
+        fourth = "";
+        void'($sscanf(text, "%s %s %s %s %s", directive, first, second, third, fourth));
+        if (fourth != "" && fourth != "reply" && fourth[0] != "#")
+          abort($sformatf("%s: usb_clock_stop ends with reply or nothing, not %s", path, fourth));
         host_events.push_back('{1, directive_number(first, path), directive_number(second, path),
-                                directive_number(third, path) * 1us});
+                                directive_time(third, path), fourth == "reply", 0});
       end else if (directive == "reset" && $sscanf(text, "%s %s %s %s", directive, first, second, third) == 4) begin
         request.domain = first == "link" ? DOMAIN_LINK : first == "core" ? DOMAIN_CORE : DOMAIN_LANE;
         request.train = directive_number(second, path);
@@ -394,7 +469,7 @@ module tb_roc_top
     case (domain)
       DOMAIN_LINK: return value == 32'(TRAIN_PERIOD);
       DOMAIN_CORE: return value == 32'd4096;
-      default: return value[3:0] == 4'd5;
+      default: return value[3:0] == 4'(lane_target[5]);
     endcase
   endfunction
 
@@ -414,10 +489,13 @@ module tb_roc_top
   // DOMAIN RESET IN MID-TRAFFIC
   localparam int SWEEP_READS = 16;
 
+  function automatic bit slot_reached(input int train, input int slot);
+    return g_asic[0].u_asic.readout_train > train ||
+           (g_asic[0].u_asic.readout_train == train && g_asic[0].u_asic.slot >= slot);
+  endfunction
+
   task automatic wait_for_slot(input int train, input int slot);
-    while (g_asic[0].u_asic.readout_train < train ||
-           (g_asic[0].u_asic.readout_train == train && g_asic[0].u_asic.slot < slot))
-      #100ns;
+    while (!slot_reached(train, slot)) #100ns;
   endtask
 
   task automatic domain_reset(input reset_request_t request);
@@ -429,6 +507,9 @@ module tb_roc_top
     int status;
     int first_ok = -1;
     string replies;
+    int host_index = -1;
+    int host_slot;
+    realtime host_reset_at;
 
     // assert in the middle of the frame
     wait_for_slot(request.train, roc_model_frame_slot(request.train, request.frame) + M * M / 2);
@@ -436,7 +517,8 @@ module tb_roc_top
     record.train = request.train;
     record.frame = request.frame;
     record.asserted = $realtime;
-    reset_window = 1;
+    // A core or link reset leaves every lane frame whole.
+    reset_window = request.domain == DOMAIN_LANE;
     note($sformatf("%s soft reset in train %0d frame %0d", name, request.train, request.frame));
     if (request.domain == DOMAIN_LANE) begin
       resynchronize = 1;
@@ -454,6 +536,33 @@ module tb_roc_top
     u_host.read_register(SCRATCH, OK, value);
     check(value == (32'hA5C3_0000 | 32'(request.frame)),
           $sformatf("SCRATCH reads %08h during the %s reset", value, name));
+
+    // A host event of this train that comes before the end of the hold releases the soft reset
+    foreach (host_events[index])
+      if (host_index < 0 && !host_events[index].done && host_events[index].train == request.train &&
+          host_events[index].frame >= request.frame)
+        host_index = index;
+    if (host_index >= 0)
+      host_slot = roc_model_frame_slot(request.train, host_events[host_index].frame) + M * M / 2;
+    while ($realtime < record.asserted + request.hold && !(host_index >= 0 && slot_reached(request.train, host_slot)))
+      @(posedge usb_clk);
+    if (host_index >= 0 && slot_reached(request.train, host_slot)) begin
+      host_events[host_index].done = 1;
+      host_domain_reset(host_events[host_index], 3'(1) << int'(request.domain), host_reset_at);
+      if (host_reset_at >= 0) begin
+        record.released = host_reset_at;
+        note($sformatf("%s reset released by the host domain reset at %0.3f us, domain reset ended at %0.3f us",
+                       name, host_reset_at / 1us, domain_reset_end[request.domain] / 1us));
+        domain_resets.push_back(record);
+        fork
+          begin
+            #(2 * FRAME_TIME + 8 * LANE_FRAME_TIME);
+            reset_window = 0;
+          end
+        join_none
+        return;
+      end
+    end
 
     // release and read back to back
     while ($realtime < record.asserted + request.hold) @(posedge usb_clk);
@@ -506,7 +615,11 @@ module tb_roc_top
   localparam int HOST_RESET_CYCLES = 32;       // reset by command
   localparam int HOST_SETTLE_CYCLES = 16;      // no read of the FT232H after any host reset
   localparam realtime CLOCK_LOSS_BOUND = 0.8us;
+  localparam realtime CLOCK_UNSEEN_BOUND = 0.45us;
+  localparam realtime CLOCK_RETURN_SEEN = 0.5us;
   localparam int CLOCK_RETURN_CYCLES = 50;
+  localparam int REPLY_WORDS = 16;             // BURST_READ of TRACE_PRE, the slowest port
+  localparam int REPLY_STOP_BYTE = 6;          // inside the second word
   realtime host_reset_began = -1us;
   realtime host_reset_ended = -1us;
   realtime first_open_after = -1us;
@@ -517,48 +630,70 @@ module tb_roc_top
 `endif
   always @(negedge usb_oe_n) if (first_open_after < host_reset_ended) first_open_after = $realtime;
 
-  task automatic expect_probe(input domain_e domain, input int status, input logic [31:0] value,
-                              input string after);
-    u_host.expect_status(status, OK, $sformatf("%s probe %s", domain_name(domain), after));
+  task automatic expect_probe(input domain_e domain, input int status, input int expected,
+                              input logic [31:0] value, input string after);
+    u_host.expect_status(status, expected, $sformatf("%s probe %s", domain_name(domain), after));
     if (status == OK)
       check(probe_value_ok(domain, value),
             $sformatf("%s probe %s returns %08h", domain_name(domain), after, value));
+    else
+      check(value == 0, $sformatf("%s probe %s returns %08h, zero when refused", domain_name(domain),
+                                  after, value));
   endtask
 
-  task automatic host_domain_reset(input host_event_t request);
-    string name = request.clock_stop ? $sformatf("CLKOUT stop of %0d us", int'(request.stop / 1us))
-                                     : "host reset";
-    string after = {"after the ", name};
+  // The soft resets in `held` are set when the event comes, and `reset_at` returns the start of
+  // the host domain reset, or -1 us without one. The CLKOUT stops of the interface note's bounds
+  // are counted from the last falling edge, so they include the half period before the stop.
+  task automatic host_domain_reset(input host_event_t request, input logic [2:0] held,
+                                   output realtime reset_at);
+    string name = request.clock_stop ? $sformatf("CLKOUT stop of %0.3f us", request.stop / 1us) : "host reset";
+    string after;
     logic [31:0] value;
     logic [31:0] words [$];
+    byte unsigned cut [$];
     int status;
+    int length;
     realtime asserted;
     realtime deadline;
+    realtime low = request.stop + USB_PERIOD / 2;
+    realtime played = request.stop;
     real cycles;
+    bit reset;
 
 `ifdef TB_GATE_LEVEL
     abort("host domain resets need the host reset net of roc_top, which a netlist hides");
 `endif
+    if (request.reply) name = {name, " in a reply"};
+    after = {"after the ", name};
     wait_for_slot(request.train, roc_model_frame_slot(request.train, request.frame) + M * M / 2);
-    note($sformatf("%s in train %0d frame %0d", name, request.train, request.frame));
+    if (held == 0) note($sformatf("%s in train %0d frame %0d", name, request.train, request.frame));
+    else note($sformatf("%s in train %0d frame %0d, soft reset %03b held", name, request.train, request.frame, held));
 
     // registers away from their reset values
     u_host.write_register(SCRATCH, 32'h5A00_0000 | 32'(request.frame), OK);
     u_host.write_register(RESET_STATUS, 32'h0000_0F00, OK);
     u_host.write_register(PLL_STATUS, 32'h0000_0300, OK);
     u_host.read_register(RESET_STATUS, OK, value);
-    check(value[11:8] == 0 && value[3:0] == 0, $sformatf("RESET_STATUS %08h clear before the %s", value, name));
+    check(value[11:8] == {1'b0, held} && value[3:0] == {1'b0, held},
+          $sformatf("RESET_STATUS %08h before the %s, soft reset %03b held", value, name, held));
     asserted = $realtime;
 
     // reset, with the next commands waiting in the FT232H for its end
+    // The plant usb_stop_long stops CLKOUT for 1 us where the directive asks for less than 0.45 us.
+    if (plant == "usb_stop_long" && low < CLOCK_UNSEEN_BOUND) played = 1us;
     if (request.clock_stop) begin
+      if (request.reply) u_host.queue_burst_read(TRACE_PRE, REPLY_WORDS);
       fork
-        u_host.stop_clock(request.stop);
+        if (request.reply) u_host.stop_clock_in_reply(REPLY_STOP_BYTE, played);
+        else u_host.stop_clock(played);
       join_none
-      while (u_host.stopped_at < asserted) #10ns;
+      deadline = $realtime + 20us;
+      while (u_host.stopped_at < asserted && $realtime < deadline) #10ns;
+      check(u_host.stopped_at >= asserted, $sformatf("CLKOUT stopped for the %s", name));
     end else begin
       u_host.write_register(SOFT_RESET, HOST_RESET, OK);
     end
+    if (held[DOMAIN_LANE]) resynchronize = 0;
     for (int domain = 0; domain < 3; domain++) u_host.queue_read(probe_address(domain_e'(domain)));
     u_host.queue_read(RESET_STATUS);
     u_host.queue_read(SCRATCH);
@@ -568,14 +703,30 @@ module tb_roc_top
     for (int read = 0; read < HOST_SWEEP_READS; read++)
       for (int domain = 0; domain < 3; domain++) u_host.queue_read(probe_address(domain_e'(domain)));
 
-    // reset timing
-    deadline = $realtime + request.stop + 100us;
-    while ((host_reset_began < asserted || host_reset_ended < host_reset_began ||
-            (request.clock_stop && u_host.restarted_at < asserted)) && $realtime < deadline)
-      #100ns;
-    check(host_reset_began >= asserted && host_reset_ended > host_reset_began,
-          $sformatf("host domain reset asserted and released %s", after));
-    if (host_reset_began >= asserted && request.clock_stop) begin
+    // reset or pause
+    // The watch sees the returning clock within 0.25 us, so a loss not seen by then never is.
+    if (request.clock_stop) begin
+      deadline = $realtime + request.stop + 100us;
+      while (u_host.restarted_at < asserted && $realtime < deadline) #10ns;
+      while ($realtime < u_host.restarted_at + CLOCK_RETURN_SEEN) #10ns;
+    end else begin
+      deadline = $realtime + 100us;
+      while (host_reset_began < asserted && $realtime < deadline) #100ns;
+    end
+    reset = host_reset_began >= asserted;
+    reset_at = reset ? host_reset_began : -1us;
+    deadline = $realtime + 100us;
+    while (reset && host_reset_ended < host_reset_began && $realtime < deadline) #100ns;
+    if (!request.clock_stop || low > CLOCK_LOSS_BOUND)
+      check(reset && host_reset_ended > host_reset_began,
+            $sformatf("host domain reset asserted and released %s", after));
+    else if (low < CLOCK_UNSEEN_BOUND)
+      check(!reset, $sformatf("host domain keeps running through the %s, CLKOUT low %0.3f us", name,
+                              low / 1us));
+    else
+      note($sformatf("%s: CLKOUT low %0.3f us, between the bounds, host domain %s", name, low / 1us,
+                     reset ? "reset" : "not reset"));
+    if (reset && request.clock_stop) begin
       cycles = (host_reset_ended - u_host.restarted_at) / USB_PERIOD;
       note($sformatf("%s: CLKOUT low from %0.3f us, host reset %0.3f us later, CLKOUT back at %0.3f us, released %0.1f cycles later",
                      name, u_host.stopped_at / 1us, (host_reset_began - u_host.stopped_at) / 1us,
@@ -586,40 +737,70 @@ module tb_roc_top
       check(host_reset_ended > u_host.restarted_at && cycles <= CLOCK_RETURN_CYCLES,
             $sformatf("host domain released %0.1f cycles after CLKOUT returned, bound %0d", cycles,
                       CLOCK_RETURN_CYCLES));
-    end else if (host_reset_began >= asserted) begin
+    end else if (reset) begin
       cycles = (host_reset_ended - host_reset_began) / USB_PERIOD;
       note($sformatf("%s: from %0.3f to %0.3f us, %0.2f cycles", name, host_reset_began / 1us,
                      host_reset_ended / 1us, cycles));
       check(cycles > HOST_RESET_CYCLES - 0.5 && cycles < HOST_RESET_CYCLES + 0.5,
             $sformatf("host reset command holds the host domain %0.2f cycles, expected %0d", cycles,
                       HOST_RESET_CYCLES));
+    end else if (request.clock_stop) begin
+      note($sformatf("%s: CLKOUT low from %0.3f to %0.3f us, no host reset", name,
+                     u_host.stopped_at / 1us, u_host.restarted_at / 1us));
+    end
+
+    // reply in flight, dropped by a reset or finished after a pause
+    if (request.reply && reset) begin
+      u_host.abandon_reply(REPLY_STOP_BYTE, cut, length);
+      note($sformatf("%s: %0d of %0d reply bytes taken before the stop, the rest dropped", name,
+                     cut.size(), length));
+      check(cut.size() == REPLY_STOP_BYTE && length > REPLY_STOP_BYTE,
+            $sformatf("%s: %0d of %0d reply bytes taken before the stop, expected %0d", name,
+                      cut.size(), length, REPLY_STOP_BYTE));
+      if (cut.size() >= 4)
+        check(probe_value_ok(DOMAIN_CORE, {cut[3], cut[2], cut[1], cut[0]}),
+              $sformatf("%s: first word of the cut reply %02h%02h%02h%02h", name, cut[3], cut[2],
+                        cut[1], cut[0]));
+    end else if (request.reply) begin
+      u_host.collect(status, words);
+      u_host.expect_status(status, OK, $sformatf("BURST_READ %02h x %0d across the %s", TRACE_PRE,
+                                                 REPLY_WORDS, name));
+      foreach (words[index])
+        check(probe_value_ok(DOMAIN_CORE, words[index]),
+              $sformatf("word %0d of the reply across the %s reads %08h", index, name, words[index]));
     end
 
     // the first command waited through the settling time and is served normally
     for (int domain = 0; domain < 3; domain++) begin
       u_host.collect(status, words);
-      expect_probe(domain_e'(domain), status, words[0], {"first ", after});
+      expect_probe(domain_e'(domain), status, !reset && held[domain] ? DOMAIN_IN_RESET : OK, words[0],
+                   {"first ", after});
     end
-    cycles = (first_open_after - host_reset_ended) / USB_PERIOD;
-    note($sformatf("%s: first OE# %0.1f cycles after the host domain reset ended", name, cycles));
-    check(first_open_after > host_reset_ended && cycles > HOST_SETTLE_CYCLES && cycles < HOST_SETTLE_CYCLES + 3,
-          $sformatf("first read of the waiting command %0.1f cycles after the host reset ended, expected %0d to %0d",
-                    cycles, HOST_SETTLE_CYCLES + 1, HOST_SETTLE_CYCLES + 2));
+    if (reset) begin
+      cycles = (first_open_after - host_reset_ended) / USB_PERIOD;
+      note($sformatf("%s: first OE# %0.1f cycles after the host domain reset ended", name, cycles));
+      check(first_open_after > host_reset_ended && cycles > HOST_SETTLE_CYCLES && cycles < HOST_SETTLE_CYCLES + 3,
+            $sformatf("first read of the waiting command %0.1f cycles after the host reset ended, expected %0d to %0d",
+                      cycles, HOST_SETTLE_CYCLES + 1, HOST_SETTLE_CYCLES + 2));
+    end
 
-    // host registers at their reset values
+    // host registers at their reset values, or kept through a pause
     u_host.collect(status, words);
     u_host.expect_status(status, OK, {"READ RESET_STATUS ", after});
-    check(words[0] == 32'h0000_0F00,
-          $sformatf("RESET_STATUS reads %08h %s, sticky bits set and every domain out of reset", words[0], after));
+    check(words[0] == (reset ? 32'h0000_0F00 : {20'd0, 1'b0, held, 5'd0, held}),
+          $sformatf("RESET_STATUS reads %08h %s", words[0], after));
     u_host.collect(status, words);
     u_host.expect_status(status, OK, {"READ SCRATCH ", after});
-    check(words[0] == 0, $sformatf("SCRATCH reads %08h %s", words[0], after));
+    check(words[0] == (reset ? 0 : 32'h5A00_0000 | 32'(request.frame)),
+          $sformatf("SCRATCH reads %08h %s", words[0], after));
     u_host.collect(status, words);
     u_host.expect_status(status, OK, {"READ SOFT_RESET ", after});
-    check(words[0] == 0, $sformatf("SOFT_RESET reads %08h %s", words[0], after));
+    check(words[0] == (reset && plant != "held_kept" ? 0 : 32'(held)),
+          $sformatf("SOFT_RESET reads %08h %s", words[0], after));
     u_host.collect(status, words);
     u_host.expect_status(status, OK, {"READ PLL_STATUS ", after});
-    check(words[0] == 32'h0000_0303, $sformatf("PLL_STATUS reads %08h %s", words[0], after));
+    check(words[0] == (reset ? 32'h0000_0303 : 32'h0000_0003),
+          $sformatf("PLL_STATUS reads %08h %s", words[0], after));
     u_host.collect(status, words);
     u_host.expect_status(status, OK, {"READ IDENTITY ", after});
     check(words[0] == 32'h524F_4301, $sformatf("IDENTITY reads %08h %s", words[0], after));
@@ -628,13 +809,15 @@ module tb_roc_top
     for (int read = 0; read < HOST_SWEEP_READS; read++)
       for (int domain = 0; domain < 3; domain++) begin
         u_host.collect(status, words);
-        expect_probe(domain_e'(domain), status, words[0], after);
+        expect_probe(domain_e'(domain), status, !reset && held[domain] ? DOMAIN_IN_RESET : OK, words[0],
+                     after);
       end
 
     // the sticky bits clear by writing 1
     u_host.write_register(RESET_STATUS, 32'h0000_0F00, OK);
     u_host.read_register(RESET_STATUS, OK, value);
-    check(value[11:8] == 0, $sformatf("RESET_STATUS %08h after clearing its sticky bits", value));
+    check(value[11:8] == (reset ? 4'd0 : {1'b0, held}),
+          $sformatf("RESET_STATUS %08h after clearing its sticky bits", value));
   endtask
 
   // TRACE
@@ -689,6 +872,7 @@ module tb_roc_top
       logic [7:0] code = words[3 * entry + 1][7:0];
       longint stamp = longint'({words[3 * entry + 2][7:0], words[3 * entry + 1][31:8]});
       realtime at = real'(stamp) * CORE_PERIOD;
+      u_lane_map.trace_entry(code, payload);
       check(stamp >= last_time, $sformatf("trace entry %0d time %0d after %0d", entry, stamp, last_time));
       last_time = stamp;
       if (code == 8'h11 || code == 8'h13) begin
@@ -715,6 +899,7 @@ module tb_roc_top
                     frame_ends, frames));
     check(lost_at >= 0, $sformatf("trace holds a link lost entry of link %0d", fault_link));
     check(locked_at >= 0, $sformatf("trace holds a link locked entry of link %0d after the loss", fault_link));
+    u_lane_map.trace_done(train);
     note($sformatf("trace: %0d entries, %0d lost, link %0d lost at %0.2f us and locked at %0.2f us of core time",
                    length, lost, fault_link, lost_at / 1us, locked_at / 1us));
   endtask
@@ -745,6 +930,7 @@ module tb_roc_top
   initial begin
     logic [31:0] value;
     int polls;
+    realtime host_reset_at;
 
     wait (reset_n);
     #2us;
@@ -769,12 +955,15 @@ module tb_roc_top
         trace_arm();
       end
       for (int frame = 0; frame < 1024; frame++) begin
+        u_lane_map.frame_directives(train, frame);
         foreach (reset_requests[index])
           if (reset_requests[index].train == train && reset_requests[index].frame == frame)
             domain_reset(reset_requests[index]);
         foreach (host_events[index])
-          if (host_events[index].train == train && host_events[index].frame == frame)
-            host_domain_reset(host_events[index]);
+          if (host_events[index].train == train && host_events[index].frame == frame &&
+              !host_events[index].done)
+            host_domain_reset(host_events[index], 3'b000, host_reset_at);
+        u_lane_map.frame_done(train, frame);
       end
       if (trace_train.exists(train)) trace_readout(train);
     end
@@ -810,6 +999,7 @@ module tb_roc_top
     bit lane_resets_only = 1;
     foreach (reset_requests[index])
       if (reset_requests[index].domain != DOMAIN_LANE) lane_resets_only = 0;
+    if (u_lane_map.core_resets.size() > 0) lane_resets_only = 0;
 
     u_host.read_register(CORE_FRAMES_PER_TRAIN, OK, value);
     check(value == 32'(frames), $sformatf("FRAMES_PER_TRAIN reads %0d, expected %0d", value, frames));
@@ -881,6 +1071,9 @@ module tb_roc_top
     note("copy time not checked in this build");
 `endif
     check_train_times();
+`ifndef TB_NO_LINK_PROBE
+    u_relock.report(scenario_name);
+`endif
     closing_line();
     summary();
     if (failed > 0 || passed == 0) $fatal(1, "top-level testbench failed");

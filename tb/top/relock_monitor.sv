@@ -1,0 +1,313 @@
+// Relock monitor: link events at the speed bridges, relock window and hand-off to the model.
+`timescale 1ps/1ps
+module relock_monitor
+  import tb_pkg::*;
+  import roc_model_dpi::*;
+  import relock_pkg::*;
+#(
+  parameter int M = 16,
+  parameter int RELOCK_BOUND_SLOTS = 1378  // return to the decision of the realigning search
+) (
+  input logic             clk_link,
+  input logic [LINKS-1:0] write,
+  input logic [17:0]      entry [LINKS],
+  input logic [4:0]       word_offset [LINKS],
+  input logic [3:0]       bit_offset [LINKS],
+
+  // image headers, clk_core
+  input logic             clk_core,
+  input logic             image_valid,
+  input logic [15:0]      image_train,
+  input logic [15:0]      image_frame,
+  input logic [15:0]      image_present,
+  input logic [15:0]      image_unconfirmed
+);
+
+  localparam int LOCKED = 1;
+  localparam int LOCK_LOST = 2;
+  localparam int REALIGNED = 3;
+  localparam int SAMPLE_CYCLES = 12;   // new delay settled after the realigned entry
+  localparam int TWO_FRAMES = 2 * M * M;
+  localparam int FULL_MATRIX = 64;     // two frame times fail a case at full size only
+
+  typedef struct {
+    int train;
+    int link;
+    int slot;
+    int code;
+    int delay_before;
+    int delay_after;
+  } link_event_t;
+
+  link_event_t events [$];
+  int train_of [LINKS];
+  int slot_of [LINKS];
+  int delay_of [LINKS];          // at the train start and after each realignment
+  int pending [LINKS];           // event waiting for its new delay, -1 when none
+  int countdown [LINKS];
+  bit hand_off;
+  int handed;
+  int far_neighbours;
+  bit planted_delay;   // +plant=relock_delay expects two bits more at every realignment
+
+  initial begin
+    string path;
+    if ($value$plusargs("scenario=%s", path)) load(path);
+    if (load_error != "") begin
+      check(0, load_error);
+      summary();
+      $fatal(1, "%s", load_error);
+    end
+    hand_off = design_relocks();
+    if ($value$plusargs("plant=%s", path)) planted_delay = path == "relock_delay";
+    foreach (train_of[link]) begin
+      train_of[link] = -1;
+      pending[link] = -1;
+    end
+
+    // the model has loaded the scenario by now
+    #1ps;
+    compare_moves();
+    if (hand_off) note("the model takes its relocks from the design");
+  end
+
+  // The ASIC models read the moves from the scenario file, the model parses them itself.
+  function automatic void compare_moves();
+    int trains = roc_model_param("trains");
+    int listed;
+    int index;
+    int slot;
+    check(roc_model_param("jitter") == jitter_ps,
+          $sformatf("jitter of %0d ps in the ASIC models, %0d ps in the model", jitter_ps, roc_model_param("jitter")));
+    for (int train = 0; train < trains; train++)
+      for (int link = 0; link < LINKS; link++) begin
+        index = 0;
+        foreach (moves[move])
+          if (moves[move].train == train && moves[move].link == link) begin
+            slot = roc_model_phase_move(train, link, index) >> 4;
+            check(slot == moves[move].slot && roc_model_phase_eighths(train, link, index) == moves[move].eighths,
+                  $sformatf("move %0d of link %0d in train %0d: %s bits at slot %0d, the model has %0d eighths at slot %0d",
+                            index, link, train, bits_text(moves[move].eighths), moves[move].slot,
+                            roc_model_phase_eighths(train, link, index), slot));
+            index++;
+            listed++;
+          end
+        check(roc_model_phase_move(train, link, index) < 0,
+              $sformatf("the model has more than %0d moves of link %0d in train %0d", index, link, train));
+      end
+    note($sformatf("%0d phase moves, jitter %0d ps", listed, jitter_ps));
+  endfunction
+
+  function automatic int delay(input int link);
+    return 10 * int'(word_offset[link]) + int'(bit_offset[link]);
+  endfunction
+
+  // BRIDGE WRITES
+  always @(posedge clk_link) begin
+    for (int link = 0; link < LINKS; link++) begin
+      if (pending[link] >= 0) countdown[link]--;
+      if (pending[link] >= 0 && countdown[link] == 0) begin
+        events[pending[link]].delay_after = delay(link);
+        delay_of[link] = delay(link);
+        relocked(pending[link]);
+        pending[link] = -1;
+      end
+      if (write[link]) begin
+        automatic int code = int'(entry[link][14:12]);
+        if (entry[link][11]) begin
+          train_of[link]++;
+          slot_of[link] = 0;
+          delay_of[link] = delay(link);
+          if (roc_model_trained(train_of[link], link) == 1)
+            check(roc_model_trained_delay(train_of[link], link, delay_of[link]) == 0,
+                  $sformatf("model takes delay %0d of link %0d in train %0d", delay_of[link], link, train_of[link]));
+        end else begin
+          slot_of[link]++;
+        end
+        if (code != 0 && train_of[link] >= 0) begin
+          events.push_back('{train_of[link], link, slot_of[link], code, delay_of[link], -1});
+          if (code == REALIGNED) begin
+            pending[link] = events.size() - 1;
+            countdown[link] = SAMPLE_CYCLES;
+          end
+        end
+      end
+    end
+  end
+
+  // IMAGES OF THE DESIGN
+  // Present and unconfirmed masks of every image, as its lane frame headers carry them
+  logic [31:0] image_masks [longint];
+
+  always @(posedge clk_core)
+    if (image_valid && !image_masks.exists(image_key(int'(image_train), int'(image_frame))))
+      image_masks[image_key(int'(image_train), int'(image_frame))] = {image_unconfirmed, image_present};
+
+  function automatic bit design_present(input int train, input int frame, input int link);
+    if (!image_masks.exists(image_key(train, frame))) return 0;
+    return image_masks[image_key(train, frame)][link];
+  endfunction
+
+  function automatic bit design_unconfirmed(input int train, input int frame, input int link);
+    if (!image_masks.exists(image_key(train, frame))) return 0;
+    return image_masks[image_key(train, frame)][16 + link];
+  endfunction
+
+  // RELOCK WINDOW
+  // The search keeps the phase nearest to the stored delay, 4 bits earlier to 5 bits later. After
+  // a fractional move the re-centred tap may lie in either neighbouring bit, because the window
+  // is cut where the stored tap is near an end of the line. Every pick of the far neighbour is
+  // counted, since the interface note allows it at a half bit only.
+  function automatic int nearest(input int bits);
+    int phase = ((bits % 10) + 10) % 10;
+    return phase > 5 ? phase - 10 : phase;
+  endfunction
+
+  function automatic void relocked(input int index);
+    link_event_t found = events[index];
+    int moved;
+    int returned = -1;
+    int change = found.delay_after - found.delay_before;
+    int low;
+    int high;
+    int previous = -1;
+    int status;
+    string far;
+
+    // moves since the link's last realignment in this train
+    foreach (events[other])
+      if (other < index && events[other].link == found.link && events[other].train == found.train &&
+          events[other].code == REALIGNED)
+        previous = events[other].slot;
+    foreach (moves[move])
+      if (moves[move].link == found.link && moves[move].train == found.train &&
+          moves[move].slot > previous && moves[move].slot <= found.slot) begin
+        moved += moves[move].eighths;
+        returned = moves[move].slot;
+      end
+    foreach (returns[fault])
+      if (returns[fault].link == found.link && returns[fault].train == found.train &&
+          returns[fault].slot > previous && returns[fault].slot <= found.slot && returns[fault].slot > returned)
+        returned = returns[fault].slot;
+
+    if (planted_delay) moved += 2 * EIGHTHS;
+    low = nearest(moved / EIGHTHS);
+    high = nearest((moved + EIGHTHS - 1) / EIGHTHS);
+    if (change != nearest((moved + EIGHTHS / 2) / EIGHTHS) && moved % EIGHTHS != EIGHTHS / 2) begin
+      far_neighbours++;
+      far = ", the far neighbour";
+    end
+    note($sformatf("link %0d train %0d realigned at slot %0d, delay %0d to %0d, moved %s bits since slot %0d%s",
+                   found.link, found.train, found.slot, found.delay_before, found.delay_after, bits_text(moved),
+                   returned, far));
+    check(change == low || change == high,
+          $sformatf("link %0d realigned at slot %0d with delay %0d, %0d from %0d, move of %s bits allows %0d or %0d",
+                    found.link, found.slot, found.delay_after, change, found.delay_before, bits_text(moved),
+                    low, high));
+    check(returned >= 0 && found.slot - returned <= RELOCK_BOUND_SLOTS,
+          $sformatf("link %0d realigned at slot %0d, %0d slots after its return at slot %0d, bound %0d",
+                    found.link, found.slot, found.slot - returned, returned, RELOCK_BOUND_SLOTS));
+    // where the model follows the search itself, it checks the relock against its own
+    status = roc_model_relock(found.train, found.link, found.slot, found.delay_after);
+    check(status == 0, $sformatf("model takes the relock of link %0d at slot %0d, delay %0d", found.link,
+                                 found.slot, found.delay_after));
+    handed++;
+  endfunction
+
+  // CASES
+  // A case is a link whose signal returns, from a stuck_low fault or with a phase move, inside
+  // the train. It passes when the link relocks within two frame times of the return and is
+  // present from a frame after the return to the end of the train, at the latest from the first
+  // frame that starts two frame times after the return. Short frames are
+  // reported against their own two frame times, which a search with its fixed re-centring
+  // cannot meet, and the scenario's expectations decide there.
+  function automatic real slot_us(input int slots);
+    return real'(slots) * LINK_WORD_TIME / 1us;
+  endfunction
+
+  function automatic void report(input string scenario);
+    move_t cases [$];
+    bit found;
+    foreach (returns[index]) cases.push_back(returns[index]);
+    foreach (moves[index]) begin
+      found = 0;
+      foreach (cases[other])
+        if (cases[other].link == moves[index].link && cases[other].train == moves[index].train &&
+            cases[other].slot == moves[index].slot) begin
+          cases[other].eighths += moves[index].eighths;
+          found = 1;
+        end
+      if (!found) cases.push_back(moves[index]);
+    end
+    cases.sort(item) with (64'(item.train) * 64'h1_0000_0000 + 64'(item.slot) * 64 + 64'(item.link));
+    foreach (cases[index]) report_case(scenario, cases[index]);
+    note($sformatf("%0d relocks handed to the model, %0d of them at the far neighbour of a fractional move",
+                   handed, far_neighbours));
+
+    // expect_link and expect_relock of a train with relocks from the design
+    if (hand_off)
+      for (int train = 0; train < roc_model_param("trains"); train++)
+        check(roc_model_check_expectations(train) == 0,
+              $sformatf("train %0d meets the expectations of the scenario", train));
+  endfunction
+
+  function automatic void report_case(input string scenario, input move_t found);
+    int frames = roc_model_frame_count(found.train);
+    int required = -1;
+    int rejoin = -1;
+    int relock = -1;
+    int relock_code;
+    bit lost;
+    bit pass;
+    bit unconfirmed;
+    string relock_text;
+    string rejoin_text;
+    string verdict;
+
+    if (found.slot >= roc_model_train_slots(found.train)) return;
+    for (int frame = frames - 1; frame >= 0; frame--)
+      if (roc_model_frame_slot(found.train, frame) >= found.slot + TWO_FRAMES) required = frame;
+    for (int frame = frames - 1; frame >= 0; frame--) begin
+      if (roc_model_frame_slot(found.train, frame) <= found.slot) break;
+      if (!design_present(found.train, frame, found.link)) break;
+      rejoin = frame;
+    end
+    foreach (events[index])
+      if (events[index].link == found.link && events[index].train == found.train &&
+          events[index].slot >= found.slot &&
+          (rejoin < 0 || events[index].slot < roc_model_frame_slot(found.train, rejoin))) begin
+        if (events[index].code == LOCK_LOST) lost = 1;
+        if (events[index].code == LOCKED || events[index].code == REALIGNED) begin
+          relock = events[index].slot;
+          relock_code = events[index].code;
+        end
+      end
+
+    if (relock >= 0)
+      relock_text = $sformatf("%s at slot %0d, relock %0.2f us", relock_code == REALIGNED ? "realigned" : "locked",
+                              relock, slot_us(relock - found.slot));
+    else if (!lost)
+      relock_text = "lock kept, relock 0.00 us";
+    else
+      relock_text = "no relock";
+    if (rejoin >= 0) begin
+      unconfirmed = design_unconfirmed(found.train, rejoin, found.link);
+      rejoin_text = $sformatf("rejoin %0.2f us in frame %0d", slot_us(roc_model_frame_slot(found.train, rejoin) - found.slot),
+                              rejoin);
+      if (unconfirmed) rejoin_text = {rejoin_text, " unconfirmed"};
+    end else begin
+      rejoin_text = "no rejoin";
+    end
+    pass = rejoin >= 0 && (required < 0 || rejoin <= required) &&
+           (relock < 0 ? !lost : relock - found.slot <= TWO_FRAMES);
+    verdict = pass ? "pass" : "miss";
+    if (!pass && rejoin < 0 && required < 0) verdict = "miss, the train ends before two frame times";
+    $display("relock %s link %0d train %0d: move %s bits at slot %0d, %s, %s, two frame times %0.2f us, %s",
+             scenario, found.link, found.train, bits_text(found.eighths), found.slot, relock_text, rejoin_text,
+             slot_us(TWO_FRAMES), verdict);
+    if (M == FULL_MATRIX)
+      check(pass, $sformatf("link %0d of train %0d relocks and rejoins within two frame times of its return at slot %0d",
+                            found.link, found.train, found.slot));
+  endfunction
+
+endmodule
