@@ -8,7 +8,7 @@ FILES  := flow/files.f
 RTL    := $(patsubst ../%,%,$(shell grep -v '^\s*\#' $(FILES)))
 MODELS := $(wildcard sim/ecp5/*.sv)
 
-.PHONY: ci test lint parse model-test units tb misses coverage trains gate xcheck synth constraints pack faults model pnr seeds bitstream full-train release clean
+.PHONY: ci test lint parse model-test units tb misses coverage trains relock gate xcheck synth constraints pack faults model pnr seeds bitstream full-train release clean
 
 # CI
 ci test:
@@ -32,7 +32,11 @@ model-test:
 units:
 	mkdir -p $(addprefix $(BUILD)/,link store crossbar lanes host)
 	tb/unit/top/run.sh $(BUILD)/units/top
-	for unit in link store crossbar lanes host; do $(MAKE) --no-print-directory -C tb/unit/$$unit all; done
+	$(MAKE) --no-print-directory -j $(JOBS) $(addprefix unit-,link store crossbar lanes host)
+
+# The units share the job slots of the level above, so their runs go side by side.
+unit-%:
+	$(MAKE) --no-print-directory -C tb/unit/$* all
 
 # TESTBENCH
 tb: model-test
@@ -50,7 +54,10 @@ full-train: model-test
 
 # Trains A and B of 640 full-size frames run side by side, each for about one and a half hours.
 trains: model-test
-	$(MAKE) --no-print-directory -f tb/top/tb.mk tb-train-a tb-train-b -j 2
+	$(MAKE) --no-print-directory -f tb/top/tb.mk tb-train-a tb-train-b tb-train-failover -j 3
+
+relock: model-test
+	$(MAKE) --no-print-directory -f tb/top/tb.mk relock
 
 gate: model-test
 	$(MAKE) --no-print-directory -f tb/top/tb.mk tb-gate
@@ -95,7 +102,7 @@ bitstream: seeds
 	flow/pack.sh $(BUILD)/seeds/seed1/roc_top_seed1.config $(BUILD)/seeds/seed1/roc_top.bit
 
 # The release runs from a clean checkout, with make -j 4 release.
-release: seeds bitstream trains full-train coverage gate xcheck
+release: seeds bitstream trains relock full-train coverage gate xcheck
 
 clean:
 	rm -rf $(BUILD)/*

@@ -138,7 +138,10 @@ Crossing                       From, to           Synchronizer
 Speed bridges, 16              clk_link, clk_core ``roc_async_fifo``, Gray pointers through two
                                                   flip-flops, ``roc_crossing_reset``
 Lane slot buffers, 12          clk_core, clk_lane ``roc_slot_buffer``, Gray slot counters through
-                                                  two flip-flops, ``roc_crossing_reset``
+                                                  two flip-flops. Its own reset handshake lets the
+                                                  lane side finish a lane frame after a core
+                                                  reset: ``core_alive`` and ``lane_up`` through two
+                                                  flip-flops each (*Lanes*, Resets)
 Link register port             clk_host, clk_link ``roc_register_crossing``, request and
                                                   acknowledge through two flip-flops, address
                                                   and data held until acknowledged
@@ -146,11 +149,15 @@ Core register port, trace      clk_host, clk_core same, the trace is read throug
 Lane register port             clk_host, clk_lane same
 Link events                    clk_link, clk_core carried in the speed bridge entries
 Core events into the trace     clk_core           none, the trace runs on clk_core
+Lane switch events             clk_lane, clk_core toggle request and acknowledge through two
+                                                  flip-flops, the event word held until taken
 Gearing cells                  eclk, clk_link or  inside each IDDRX2F and ODDRX2F, aligned by the
                                clk_lane           edge clock start-up
 Soft resets                    clk_host, domains  asynchronous assertion, release through
                                                   ``roc_reset_sync`` in the target clock
 Board reset                    pad, every domain  ``roc_reset_sync`` per domain
+Device reset of the lane map   pad, clk_ref,      ``roc_reset_sync`` on clk_ref, then on clk_lane,
+                               clk_lane           so that it asserts while clk_lane is stopped
 Reset requests                 clk_ref, domains   asynchronous assertion, release through
                                                   ``roc_reset_sync`` in the target clock
 ``usb_clk`` watch              clk_host, clk_ref  bit 2 of a 3-bit counter through two flip-flops,

@@ -275,14 +275,13 @@ known issues.
        0 alone, refuses it because its word offset differs, and the link stays absent for the rest
        of the train. A 7-bit move is taken for a 3-bit move the other way.
      - high
-     - Partly fixed. The search takes the nearest delay with the surviving phase, -4 to +5 bits,
-       and changes the word offset when that crosses a word. The receiver skips one window slot
-       when it moves into the next word and reads one word back when it moves into the previous
-       one, so every link still writes one entry per slot. Moves of 6 to 9 bits stay open. They
-       need a word correction from the frame starts of the other links, which is not built.
+     - The search takes the nearest delay with the surviving phase, -4 to +5 bits, and changes the
+       word offset when that crosses a word. A move of 6 to 9 bits leaves the link one word off,
+       which the core's word correction (F3) removes at the next frame start. Moves within a bit
+       of a whole word keep lock and are open.
      - Scenarios ``tb_phase_1``, ``tb_phase_7``, ``tb_phase_refused`` and ``tb_phase_wrap``;
-       ``tb/unit/link`` ``sim-across``; listed miss ``miss_phase_7``; model tests
-       ``lock_search_*`` and ``aligner_phase_search_*``.
+       ``tb/unit/link`` ``sim-across``; ``make relock``; model tests ``lock_search_*``,
+       ``aligner_phase_search_*`` and ``correction_*``.
    * - U6
      - One bit error in the 640 bits of the delay measurement leaves a link untrained for all 640
        frames of its train (12% of link trainings at 200 ppm). One error in a sweep check splits
@@ -307,3 +306,74 @@ known issues.
      - The resets are sampled uninverted and inverted after the second stage. The report names
        every sink reached through logic and fails on any.
      - ``scripts/crossings.py`` on the release seed (in ``make seeds``).
+
+Review of the failover plan
+---------------------------
+
+The plan for spare lane failover and the word correction after a search was reviewed in the same
+way, from the requirements and the plan alone. The budgets were recomputed and hold: 11 lane frames
+of 9.92 us fit the 117.03 us frame, the overhead is 3.2%, the train fits the 99.4 ms gap, and 140
+block RAMs are planned. Rows F1 to F5 are the faults shown and the fixes made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Row
+     - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - F1
+     - With the map behind the encoders, the spare sits at positive disparity after an odd number
+       of K28.5 while logical lane 3 reaches its idle at negative disparity, so the first code
+       group after the switch is a disparity error about half the time. Failback is the same.
+     - high
+     - The map sits ahead of 13 encoders, one per physical lane, as the lanes of the first release
+       already do. Every physical lane keeps its own running disparity across a change of source.
+     - The top-level receivers decode all 13 lanes with a strict decoder that counts disparity
+       errors from the lane reset; ``tb_failover_busy``, ``tb_failover_idle``, ``tb_failover_back``,
+       ``tb_failover_swap`` and ``tb_failover_parity`` (the spare's K28.5 count odd and even at the
+       switch); ``tb/unit/lanes`` ``failover``.
+   * - F2
+     - A link that returns half a bit off is sampled on the edge of its eye at the stored tap. About
+       a quarter of its start bits read wrong, no phase survives a search, and the link stays
+       absent until the next training, about 51 ms.
+     - high
+     - A search first re-centres the tap on live data, 15 points across one bit around the stored
+       tap, in a fixed 560 slots. A relock by prediction is on probation for 64 slots, so a link on
+       the edge of its eye reaches the search.
+     - ``tb/unit/link`` ``sim-moves`` (0.5, -0.5, 1, 5.5 and 6.5 bits with jitter; the receiver
+       without re-centring fails the half-bit moves); top-level ``make relock``, 81 moves in eighths
+       of a bit from 0 to 10 bits at full size with 100 ps of jitter; ``tb_relock_half``.
+   * - F3
+     - One clock pair feeds all 16 ASICs, so a glitch moves every link at once. A word correction
+       that compares a relocked link with the present links finds none.
+     - medium
+     - The core reads every link one slot late and corrects a relocked link by one slot at the next
+       frame start. With no confirmed link eligible the relocked links start the frame themselves
+       and are compared with that start, and after a frame end they must agree in the next slot as
+       well. A link domain reset still untrains every link until the next training.
+     - ``tb_relock_common``; common moves of all 16 links by 3 and 7 bits with and without gaps in
+       ``make relock``; ``tb/unit/store`` correction tests; model tests ``correction_*``. A common
+       move whose search is still running at a frame end is open (``miss_relock_common``).
+   * - F4
+     - A core reset at symbol 300 of 595 clears the slot read pointers, and 12 lanes end a lane frame
+       without EOP while the lane domain runs on. A pending switch lands on the cut lane frame.
+     - medium
+     - Each framer finishes the lane frame whose SOP has left, from its slot, before the slot
+       buffer's lane side clears and acknowledges. Slots not started are discarded.
+     - ``tb_core_reset_first``, ``tb_core_reset_half`` and ``tb_core_reset_last``, each with and
+       without a pending switch, the lost lane frames handed to the model and compared exactly;
+       ``tb/unit/lanes`` ``core_reset`` at symbols 1, 81 and 162.
+   * - F5
+     - A map write crosses the host, core and lane clocks with a latency that varies by about 27 ns,
+       so a write near an idle takes effect at lane frame ``n`` on one run and ``n + 12`` on
+       another. A model that predicts the switch is flaky, and one that copies it cannot fail.
+     - medium
+     - The lane domain records the first lane frame on the new lane in ``SWITCH`` and in the trace.
+       The testbench checks the record against the window of *Interface*, Where requests meet,
+       before the model takes it.
+     - ``tb_failover_sweep`` (writes stepped one ``usb_clk`` cycle apart across a lane frame
+       boundary with CLKOUT 150 ppm fast; switches land on both sides); planted fault 7, a switch
+       one lane frame late, caught by ``tb_failover_busy``.

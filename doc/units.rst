@@ -106,25 +106,26 @@ Frame store to crossbar
 
 Images are handed over in order, one at a time.
 
-================ ===== ==================================================================
-Port             Dir   Notes
-================ ===== ==================================================================
-image_valid      out   a FULL half waits for the crossbar
-image_half       out   its half
-image_train      out   16 bits
-image_frame      out   16 bits
-image_present    out   16-bit present mask
-image_overrun    out   overrun flag for every lane frame of the image
-image_take       in    pulse, FULL to READING
-image_release    in    pulse, READING to FREE
-image_abandon    in    pulse with ``image_release`` when a lane reset cut the copy
-fb_rd_half       in    half being read
-fb_rd_en         in    16 x 2, per link and RAM of the half
-fb_rd_addr       in    16 x 2 x 9 bits
-fb_rd_data       out   16 x 2 x 36 bits, ``FB_READ_LATENCY`` cycles after ``fb_rd_en``
-copy_valid       out   pulse at each release
-copy_cycles      out   core cycles from the frame end to the release
-================ ===== ==================================================================
+================= ===== ==================================================================
+Port              Dir   Notes
+================= ===== ==================================================================
+image_valid       out   a FULL half waits for the crossbar
+image_half        out   its half
+image_train       out   16 bits
+image_frame       out   16 bits
+image_present     out   16-bit present mask
+image_unconfirmed out   16-bit mask of present links not yet confirmed after a search
+image_overrun     out   overrun flag for every lane frame of the image
+image_take        in    pulse, FULL to READING
+image_release     in    pulse, READING to FREE
+image_abandon     in    pulse with ``image_release`` when a lane reset cut the copy
+fb_rd_half        in    half being read
+fb_rd_en          in    16 x 2, per link and RAM of the half
+fb_rd_addr        in    16 x 2 x 9 bits
+fb_rd_data        out   16 x 2 x 36 bits, ``FB_READ_LATENCY`` cycles after ``fb_rd_en``
+copy_valid        out   pulse at each release
+copy_cycles       out   core cycles from the frame end to the release
+================= ===== ==================================================================
 
 Crossbar to lanes
 -----------------

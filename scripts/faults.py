@@ -79,6 +79,16 @@ FLOW_OPERATORS = {
     "package": _once(r"--package\s+CABGA554", "--package CABGA381"),
 }
 
+# NAMED FAULTS
+# Faults that a release asks for by name rather than by draw. Each names its file and the line it
+# changes, found by content, so the row records the line number of the day it is planted.
+NAMED = {
+    "late-switch": ("rtl/core/lanes/roc_lane_map.sv", "if (!framer_busy[l]) begin",
+                    "if (!framer_busy[l] && symbol[l] == IDLE) begin", "tb",
+                    "a logical lane takes its target only on the second of two idles, "
+                    "so a switch under backlog comes one lane frame late"),
+}
+
 KINDS = {
     "rtl": (["rtl/**/*.sv"], RTL_OPERATORS, "tb"),
     "constraints": (["constr/*.lpf"], CONSTRAINT_OPERATORS, "constraints"),
@@ -147,6 +157,26 @@ def draw(args):
         print(f"{row['id']}: {row['file']}:{row['line']} {row['operator']}")
 
 
+def plant(args):
+    relative, pattern, replacement, check, note = NAMED[args.name]
+    lines = (ROOT / relative).read_text().splitlines()
+    found = [number for number, line in enumerate(lines, start=1) if pattern in line]
+    if len(found) != 1:
+        sys.exit(f"faults: {args.name}: {len(found)} lines of {relative} hold the pattern, need 1")
+    number = found[0]
+    rows = read_table()
+    if any(row["operator"] == args.name for row in rows):
+        sys.exit(f"faults: {args.name} is in the table already")
+    original = lines[number - 1]
+    rows.append({
+        "id": str(len(rows) + 1), "seed": "", "file": relative, "line": str(number),
+        "operator": args.name, "original": original, "mutated": original.replace(pattern, replacement),
+        "check": check, "status": "planted", "note": note,
+    })
+    write_table(rows)
+    print(f"{rows[-1]['id']}: {relative}:{number} {args.name}")
+
+
 def apply(args):
     rows = {row["id"]: row for row in read_table()}
     row = rows.get(args.id)
@@ -189,6 +219,9 @@ def main():
     drawing.add_argument("--seed", type=int, required=True)
     drawing.add_argument("--count", type=int, default=1)
     drawing.set_defaults(run=draw)
+    planting = commands.add_parser("plant")
+    planting.add_argument("name", choices=sorted(NAMED))
+    planting.set_defaults(run=plant)
     applying = commands.add_parser("apply")
     applying.add_argument("id")
     applying.add_argument("destination")

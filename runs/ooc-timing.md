@@ -75,3 +75,26 @@ same day:
 The slowest clk_link path of the link domain is the register read of `D` in both runs (7.50 and
 7.57 ns). Nearly the same receiver RTL gave 164.9 MHz here and 180.15 MHz in the run above, so these
 figures move by about 10% between runs.
+
+## Release 1.1 units
+
+The units that release 1.1 changed were timed again out of context in the same way, seed 1, on the
+working tree that became commits 8f75863 (link receiver) and 1e499c3 (frame store, lanes). The
+crossbar and host were not run again; the crossbar gains about 8 LUTs per engine for the header
+mask, and the host only passes the lane switch event to the trace.
+
+| Unit | Clock | Target (MHz) | Before (MHz) | After (MHz) | LUT4 + CCU2C, after | Worst path after |
+|---|---|---|---|---|---|---|
+| Link receiver, one link | clk_link | 117 | 180.15 | 167.45 | 1,079 + 197 | slot word select, as before |
+| Link domain, 16 links and bridges | clk_link | 117 | 126.0 | 125.98 | 19,556 + 3,448 | sequencer, 7.94 ns |
+| Frame store | clk_core | 67 | 98.84 | 85.50 | 3,473 + 136 | train start of raw slot k-2 through the read select and eligible count to the start decision |
+| Lane side | clk_lane | 200 | 218.44 | 206.23 | 7,307 + 624 | framer symbol and CRC enables, 4 LUT levels, 4.85 ns |
+| Lane side with far registers | clk_lane | 200 | 213.36 | 211.86 | 7,593 + 624 | switch event scan, 3 levels, 4.72 ns |
+
+The lane side needed two fixes on the way. The hold of the framers during a core reset had put
+four LUT levels into the framer (208.55 MHz); the framer now ignores the hold when it takes its
+first group and clears its CRC. The run with far registers stopped at 197.36 MHz on
+`slot_waiting` into the framer's read engine, which is now registered. The frame store went from
+82.01 to 85.50 MHz when the realigned flags were registered at the pop. The re-centring adds about
+380 LUT4 per link receiver, which is 1,470 LUT equivalents per link against 800 in the resource
+table of the requirements.
