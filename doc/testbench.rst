@@ -756,9 +756,10 @@ follows. Such a link stays absent to the end of the train. The moves of 0, 0.125
 keep lock too, and those links are present again in the next frame. Without gaps every link of a
 common move rejoins with its bit set in the unconfirmed mask.
 
-Until the design hands in a relock, the model reads a move within a bit of a whole word as that
-word, because the start bits still line up there and the receiver keeps lock, and any other move
-as the nearest whole bit. With the nearest whole bit for every move, it searched and corrected
+The model reads a fractional move as the nearest whole bit until the design shows how it read it.
+A relock by a search is handed in as above. A link that has not lost lock 80 slots after a move
+within a bit of a whole word kept its start bits in place, and the monitor hands the model that
+whole word with ``roc_model_move_read``. Without this hand-in the model searched and corrected
 link 14 of ``tb_relock_full_01`` after its move of 9.375 bits, while the design kept it one word
 late, and 769 checks of that run failed on the present mask. In nine of the 55 realignments
 after a fractional move other than a half bit the search took the farther neighbour, which

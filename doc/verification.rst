@@ -263,6 +263,9 @@ Function                                                         Returns
 ``roc_model_trained_delay(train, link, delay_bits)``             0, ``D`` of the training, needed for a
                                                                  relock after a move of a half bit
                                                                  without ``bit_offset``
+``roc_model_move_read(train, link, slot, bits)``                 0 when the model reads the move at that
+                                                                 slot as ``bits``, its floor or ceiling,
+                                                                 for a link that kept lock through it
 ``roc_model_map_switch(train, sequence, logical, physical)``     0, or -1 for a switch that gives a
                                                                  physical lane two logical lanes
 ``roc_model_physical_lane(train, sequence)``                     physical lane 0 to 12 of that lane

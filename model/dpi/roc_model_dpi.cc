@@ -234,6 +234,15 @@ int roc_model_relock(int train, int link, int slot, int delay_bits) {
   return 0;
 }
 
+int roc_model_move_read(int train, int link, int slot, int bits) {
+  roc::Model* loaded = model();
+  if (loaded == nullptr) return -1;
+  std::string reason;
+  if (!loaded->move_read(train, link, slot, bits, reason)) return refuse("move_read", reason);
+  forget_lane_frames();
+  return 0;
+}
+
 int roc_model_trained_delay(int train, int link, int delay_bits) {
   roc::Model* loaded = model();
   if (loaded == nullptr) return -1;

@@ -22,6 +22,7 @@ package roc_model_dpi;
   import "DPI-C" function int roc_model_relock(input int train, input int link, input int slot,
                                                input int delay_bits);
   import "DPI-C" function int roc_model_trained_delay(input int train, input int link, input int delay_bits);
+  import "DPI-C" function int roc_model_move_read(input int train, input int link, input int slot, input int bits);
 
   // FRAMES
   import "DPI-C" function int roc_model_frame_count(input int train);

@@ -263,6 +263,28 @@ const std::vector<RelockPlan>* Model::relock_plans(int train, int link) const {
   return found == plans_.end() ? nullptr : &found->second;
 }
 
+bool Model::move_read(int train, int link, long slot, int bits, std::string& reason) {
+  if (train < 0 || train >= scenario_.trains || link < 0 || link >= kLinks) {
+    reason = "train or link out of range";
+    return false;
+  }
+  const std::vector<PhaseMove>& moves = stream_.moves(train, link);
+  const auto move = std::find_if(moves.begin(), moves.end(), [slot](const PhaseMove& other) { return other.slot == slot; });
+  if (move == moves.end()) {
+    reason = "link " + std::to_string(link) + " has no move at slot " + std::to_string(slot);
+    return false;
+  }
+  if (bits != move->eighths / kPhaseSteps && bits != (move->eighths + kPhaseSteps - 1) / kPhaseSteps) {
+    reason = "a move of " + std::to_string(move->eighths / static_cast<double>(kPhaseSteps)) +
+             " bits does not read as " + std::to_string(bits);
+    return false;
+  }
+  read_bits_[{train, link, slot}] = bits;
+  aligned_[train] = false;
+  ++generation_;
+  return plan_relocks(train, link, reason);
+}
+
 bool Model::trained_delay(int train, int link, int delay_bits, std::string& reason) {
   if (train < 0 || train >= scenario_.trains || link < 0 || link >= kLinks || delay_bits < 0) {
     reason = "train, link or delay out of range";
@@ -336,8 +358,11 @@ bool Model::relock(int train, int link, long slot, int delay_bits, std::string& 
 // number of bits, floor or ceiling of the moves so far, that the new delay reads aligned.
 bool Model::plan_relocks(int train, int link, std::string& reason) {
   const std::vector<PhaseMove>& moves = stream_.moves(train, link);
-  for (std::size_t index = 0; index < moves.size(); ++index)
-    stream_.set_move_bits(train, link, index, move_read_bits(moves[index].eighths));
+  for (std::size_t index = 0; index < moves.size(); ++index) {
+    const auto read = read_bits_.find({train, link, moves[index].slot});
+    stream_.set_move_bits(train, link, index,
+                          read != read_bits_.end() ? read->second : move_read_bits(moves[index].eighths));
+  }
   plans_.erase({train, link});
   const auto found = relocks_.find({train, link});
   if (found == relocks_.end()) return true;

@@ -550,13 +550,7 @@ Scenario Parser::finish() {
 
 }  // namespace
 
-int move_read_bits(int eighths) {
-  const int low = eighths / kPhaseSteps;
-  const int high = (eighths + kPhaseSteps - 1) / kPhaseSteps;
-  if (low % kPhaseCount == 0) return low;
-  if (high % kPhaseCount == 0) return high;
-  return (eighths + kPhaseSteps / 2) / kPhaseSteps;
-}
+int move_read_bits(int eighths) { return (eighths + kPhaseSteps / 2) / kPhaseSteps; }
 
 Scenario parse_scenario(std::istream& input, const std::string& name) {
   Parser parser(name);

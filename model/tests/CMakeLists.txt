@@ -49,6 +49,7 @@ set(unit_cases
   correction_no_gap_unconfirmed
   correction_three_bits
   correction_common_move
+  correction_move_read
   correction_relock_from_design
   crc_check_value
   crc_known_strings

@@ -237,3 +237,20 @@ TEST_CASE(correction_relock_from_design) {
   CHECK(reason.find("the model has no realignment") != std::string::npos);
   CHECK_EQ(off.frames(0)[3].present, 0xFFDF);
 }
+
+// A move of 9.375 bits that the design reads as a whole word keeps lock one word late. The
+// link rises one slot after the frame start and stays absent.
+TEST_CASE(correction_move_read) {
+  const std::string text = "frames 5\nlead 20\ngap 40\nseed 7\njitter 100\nfault 5 0 300 360 stuck_low\n"
+                           "phase 5 0 361 9.375\n";
+  roc::Model model(roc::parse_scenario_text(text));
+  std::string reason;
+  CHECK(!model.move_read(0, 5, 361, 8, reason));
+  CHECK(reason.find("does not read as 8") != std::string::npos);
+  CHECK(!model.move_read(0, 5, 100, 9, reason));
+  CHECK(reason.find("no move at slot 100") != std::string::npos);
+  CHECK(model.move_read(0, 5, 361, 10, reason));
+  for (int frame = 2; frame < 5; ++frame) CHECK_EQ(model.frames(0)[frame].present, 0xFFDF);
+  CHECK(model.move_read(0, 5, 361, 9, reason));
+  CHECK_EQ(model.frames(0)[4].present, roc::kAllLinks);
+}

@@ -27,6 +27,7 @@ module relock_monitor
   localparam int LOCK_LOST = 2;
   localparam int REALIGNED = 3;
   localparam int SAMPLE_CYCLES = 12;   // new delay settled after the realigned entry
+  localparam int KEEP_SLOTS = 80;      // a link still locked this long after a move kept lock
   localparam int TWO_FRAMES = 2 * M * M;
   localparam int FULL_MATRIX = 64;     // two frame times fail a case at full size only
 
@@ -124,6 +125,7 @@ module relock_monitor
         end else begin
           slot_of[link]++;
         end
+        if (hand_off && train_of[link] >= 0) kept_lock(link);
         if (code != 0 && train_of[link] >= 0) begin
           events.push_back('{train_of[link], link, slot_of[link], code, delay_of[link], -1});
           if (code == REALIGNED) begin
@@ -134,6 +136,35 @@ module relock_monitor
       end
     end
   end
+
+  // MOVES THROUGH WHICH LOCK WAS KEPT
+  // A move that keeps the start bits in place, within a bit of a whole word, may keep lock. The
+  // model cannot tell on which side of the bit the stored sampling point reads it, so a link
+  // that has not lost lock 80 slots after its move hands the whole word to the model.
+  function automatic void kept_lock(input int link);
+    int low;
+    int high;
+    int bits;
+    bit lost;
+    foreach (moves[move]) begin
+      if (moves[move].link != link || moves[move].train != train_of[link] ||
+          moves[move].slot + KEEP_SLOTS != slot_of[link])
+        continue;
+      lost = 0;
+      foreach (events[index])
+        if (events[index].link == link && events[index].train == train_of[link] &&
+            events[index].slot >= moves[move].slot && events[index].code == LOCK_LOST)
+          lost = 1;
+      low = moves[move].eighths / EIGHTHS;
+      high = (moves[move].eighths + EIGHTHS - 1) / EIGHTHS;
+      bits = low % 10 == 0 ? low : high % 10 == 0 ? high : -1;
+      if (lost || bits < 0) continue;
+      note($sformatf("link %0d train %0d kept lock through its move of %s bits at slot %0d, read as %0d bits",
+                     link, train_of[link], bits_text(moves[move].eighths), moves[move].slot, bits));
+      check(roc_model_move_read(train_of[link], link, moves[move].slot, bits) == 0,
+            $sformatf("model takes the move of link %0d at slot %0d as %0d bits", link, moves[move].slot, bits));
+    end
+  endfunction
 
   // IMAGES OF THE DESIGN
   // Present and unconfirmed masks of every image, as its lane frame headers carry them

@@ -298,16 +298,19 @@ module tb_xcheck;
 
   // LANE FRAMES
   // SOP (K27.7) code groups in a sliding window of each lane, which shows that lane frames flow.
-  reg [9:0] lane_window [0:11];
+  reg [9:0] lane_window [0:12];
   integer sop_count = 0;
+  integer spare_sop_count = 0;
   integer index;
 
   always @(lane_clk) begin
     #417;
-    for (index = 0; index < 12; index = index + 1) begin
+    for (index = 0; index < 13; index = index + 1) begin
       lane_window[index] = {lane_window[index][8:0], lane[index]};
-      if (lane_window[index] === 10'b1101101000 || lane_window[index] === 10'b0010010111)
+      if (lane_window[index] === 10'b1101101000 || lane_window[index] === 10'b0010010111) begin
         sop_count = sop_count + 1;
+        if (index == 12) spare_sop_count = spare_sop_count + 1;
+      end
     end
   end
 
@@ -315,6 +318,7 @@ module tb_xcheck;
   localparam [7:0] IDENTITY = 8'h00;
   localparam [7:0] SOFT_RESET = 8'h02;
   localparam [7:0] RESET_STATUS = 8'h03;
+  localparam [7:0] LANE_MAP_3 = 8'hC3;
 
   task wait_for_frame;
     input integer train;
@@ -400,6 +404,10 @@ module tb_xcheck;
       domain_reset(32'h1, "link");
       #15000000;
     end else begin
+      // logical lane 3 moves to the spare before the lane reset and stays there through it
+      wait_for_frame(0, 0);
+      write_register(LANE_MAP_3, 32'd12);
+      await_reply("WRITE LANE_MAP 3");
       wait_for_frame(0, 1);
       domain_reset(32'h4, "lane");
       wait_for_frame(0, 2);
@@ -410,14 +418,17 @@ module tb_xcheck;
       wait_for_frame(0, 4);
       domain_reset(32'h2, "core");
       #10000000;
+      write_register(LANE_MAP_3, 32'd3);
+      await_reply("WRITE LANE_MAP 3 back");
     end
 
     read_register(RESET_STATUS);
     await_reply("READ RESET_STATUS");
-    $display("%0s: %0d lane_clk, %0d asic_clk, %0d usb_clk and %0d clk_ref edges checked, %0d SOP code groups on the lanes",
-             run, lane_edges, asic_edges, usb_edges, ref_edges, sop_count);
+    $display("%0s: %0d lane_clk, %0d asic_clk, %0d usb_clk and %0d clk_ref edges checked, %0d SOP code groups on the lanes, %0d on the spare",
+             run, lane_edges, asic_edges, usb_edges, ref_edges, sop_count, spare_sop_count);
     check(lane_edges > 0 && asic_edges > 0 && usb_edges > 0, "every clock ran");
     check(sop_count >= 4 * 2 * M, "lane frames were sent");
+    if (run != "link") check(spare_sop_count > 0, "lane frames were sent on the spare lane");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed > 0) $fatal(1, "unknown outputs after reset");
     $finish;

@@ -5,6 +5,7 @@
 #include <memory>
 #include <stdexcept>
 #include <string>
+#include <tuple>
 #include <vector>
 
 #include "roc/aligner.h"
@@ -103,6 +104,8 @@ class Model {
   bool follows_search(int train, int link) const;
   bool relock(int train, int link, long slot, int delay_bits, std::string& reason);
   bool trained_delay(int train, int link, int delay_bits, std::string& reason);
+  // The design kept lock through the move at this slot and reads it as this whole number of bits
+  bool move_read(int train, int link, long slot, int bits, std::string& reason);
   const std::vector<RelockPlan>* relock_plans(int train, int link) const;
 
   void check_expectations(int train) const;
@@ -126,6 +129,7 @@ class Model {
   std::map<std::pair<int, int>, std::vector<DesignRelock>> relocks_;  // train, link
   std::map<std::pair<int, int>, std::vector<RelockPlan>> plans_;
   std::map<std::pair<int, int>, int> trained_delays_;
+  std::map<std::tuple<int, int, long>, int> read_bits_;  // train, link, move slot
   long generation_ = 0;
 
   mutable std::vector<bool> aligned_;

@@ -167,9 +167,8 @@ struct Scenario {
   bool integer_moves() const;
 };
 
-// Whole bits that a move in eighths reads as until the design hands in a relock. A move within a
-// bit of a whole word reads as that word, because start bits still line up there and the receiver
-// keeps lock. Any other move reads as the nearest whole number of bits, a half rounded up.
+// Whole bits that a move in eighths reads as until the design hands in how it read it: the nearest
+// whole number of bits, a half rounded up
 int move_read_bits(int eighths);
 
 Scenario parse_scenario(std::istream& input, const std::string& name);
