@@ -512,7 +512,7 @@ Command                                     Does
 ``make -f tb/top/tb.mk tb-train-a``         whole train without gaps
 ``make -f tb/top/tb.mk tb-train-b``         whole train with the largest gaps
 ``make -f tb/top/tb.mk tb-selftest``        loopback bench of the testbench parts
-``make -f tb/top/tb.mk tb-gate``            netlist smoke run of ``tb_normal``
+``make -f tb/top/tb.mk tb-gate``            netlist smoke run of ``tb_failover_busy``
 ``make -f tb/top/tb.mk tb-xcheck``          four-state check of the control outputs
 ``make -f tb/top/tb.mk relock``             full-size relocks, a table of every case
 =========================================== ==================================================

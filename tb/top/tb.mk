@@ -28,7 +28,7 @@ tb-full:
 	tb/top/run.sh tests/cases/tb_full.scn
 
 tb-gate:
-	tb/top/gate.sh tests/cases/tb_normal.scn
+	tb/top/gate.sh tests/cases/tb_failover_busy.scn
 
 tb-xcheck:
 	tb/top/xcheck.sh
