@@ -594,7 +594,7 @@ module tb_lanes;
     return count;
   endfunction
 
-  // HELPERS
+  // RESETS AND WAITS
   task automatic reset_all();
     rst_lane_n = 1'b0;
     rst_core_n = 1'b0;
