@@ -111,26 +111,17 @@ BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases) {
   }
 
   if (locked_) {
-    // PROBATION
-    // An error soon after a relock by prediction means that it relocked on pixel bits, so the
-    // search follows at once.
-    if (probation_ > 0 && error) {
-      locked_ = false;
-      searching_ = true;
-      searched_ = true;
-      probation_ = 0;
-      errors_ = 0;
-      starts_ = 0;
-      unlocked_slots_ = 0;
-      entry.event = LinkEvent::lock_lost;
-      entry.kind = SlotKind::lost;
-      return entry;
-    }
-    if (probation_ > 0) --probation_;
-
+    // LOCK LOSS
+    // An error in the probation after a relock by prediction means that it relocked on pixel
+    // bits, so lock is lost at once and the search follows without another prediction.
+    const bool on_probation = probation_ > 0;
+    if (on_probation) --probation_;
     errors_ = static_cast<std::uint16_t>((errors_ << 1) | (error ? 1u : 0u));
-    if (static_cast<int>(std::bitset<kLockWindow>(errors_).count()) >= kLockErrors) {
+    if ((on_probation && error) || static_cast<int>(std::bitset<kLockWindow>(errors_).count()) >= kLockErrors) {
       locked_ = false;
+      searching_ = on_probation;
+      searched_ = searched_ || on_probation;
+      probation_ = 0;
       starts_ = 0;
       unlocked_slots_ = 0;
       entry.event = LinkEvent::lock_lost;

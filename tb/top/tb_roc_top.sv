@@ -553,13 +553,7 @@ module tb_roc_top
         record.released = host_reset_at;
         note($sformatf("%s reset released by the host domain reset at %0.3f us, domain reset ended at %0.3f us",
                        name, host_reset_at / 1us, domain_reset_end[request.domain] / 1us));
-        domain_resets.push_back(record);
-        fork
-          begin
-            #(2 * FRAME_TIME + 8 * LANE_FRAME_TIME);
-            reset_window = 0;
-          end
-        join_none
+        close_reset(record);
         return;
       end
     end
@@ -591,9 +585,12 @@ module tb_roc_top
     u_host.read_register(address, OK, value);
     check(probe_value_ok(request.domain, value),
           $sformatf("READ %02h after the %s reset returns %08h", address, name, value));
-    domain_resets.push_back(record);
+    close_reset(record);
+  endtask
 
-    // the window covers the drain of the lanes and the next frame start
+  // The window covers the drain of the lanes and the next frame start.
+  task automatic close_reset(input domain_reset_t record);
+    domain_resets.push_back(record);
     fork
       begin
         #(2 * FRAME_TIME + 8 * LANE_FRAME_TIME);
