@@ -13,7 +13,10 @@ bridges, trace capture and a 60 MHz FT232H host bridge.
 Release 1.1 is commit `44d76a6`. The rows that name `runs/release-1.1.md` come from
 `make -k -j 4 release` and from `.ci/run`, each on a clean checkout of that commit. The other rows
 name their own record, which gives the commit it ran on. The pins and clock constraints are those
-of release 1.0 (`856cdda`).
+of release 1.0 (`856cdda`). Later commits add the records and merge two duplicated pieces of the
+model receiver and of the testbench, with no RTL change; on 5cb5bf6 the model tests, the 37 short
+scenarios, the listed misses and `make relock` give the same results (*Release 1.1*, Later
+commits).
 
 | Item | Result | Record |
 |---|---|---|

@@ -166,6 +166,14 @@ check of the 13 runs passes.
 | `.ci/run` on 98e7cb2 | 11 passed, 1 failed: `tb_relock_half` 24 failures | an intermediate model rule read every move within a bit of a whole word as that word, so the half-bit move of link 0 was expected to keep lock; the rule was replaced by the hand-in above (3cd88d6) |
 | gate-level `tb_failover_busy` on the working tree of 3cd88d6 | 3,820 passed, 0 failed, the switch to the spare checked against its window | the gate-level target runs this scenario (44d76a6) |
 
+## Later commits
+
+Commit 5cb5bf6 merges the two lock-loss paths of the model receiver and the two closing paths of
+the testbench's domain reset task, and 6ec40db renames one section comment of the lane unit bench.
+Neither changes the RTL. On 5cb5bf6, 91 ctest cases, the 37 short scenarios, the two listed misses
+and the selftest (43 passed) give the same results as on 44d76a6, and `make relock` gives the same
+table, 145 cases with the same 4 missed and identical check counts in all 13 runs.
+
 ## CI on a clean checkout
 
 `.ci/run` on a fresh clone of 44d76a6, with an empty HOME and nothing in `build/`, as CI runs it,
