@@ -115,7 +115,8 @@ specification says. The following points were not fixed by the specification.
   ``w`` again and ends the read one word back.
 * The event codes go on the slot where the state changes: lock lost on the fourth error (the
   first in a probation), locked on the fourth confirming slot, realigned on the decision slot
-  after the search. These slots are LOST.
+  after the search. These slots are LOST. A relock at a rise carries the realigned event on the
+  slot of the relock, with the word read at the new phase (see Phase ties and rises).
 * Start-bit errors are counted in every slot of a trained link, locked or not. All counters
   saturate at 65,535.
 
@@ -178,6 +179,156 @@ Bound                                                               1,378
 The bound is 39.4 us at 35 Mword/s. Two frame times at ``M = 64`` are 8,192 slots (234 us), so a
 relock by search stays below a fifth of them. At ``M = 16`` two frame times are only 512 slots,
 less than one search, so a relock by search there usually comes later than two frame times.
+A link whose phases tie is not bounded by this table. It relocks at its first rise after the
+search, which is the next frame start with gaps.
+
+Phase ties and rises
+~~~~~~~~~~~~~~~~~~~~
+
+Constant pixels can let more than one phase pass a search. A word ``{1, v}`` with ``n`` set bits
+repeats every ten bits, so ``n`` phases read a start bit in every slot and none reads an error
+(three for 0x180, ten for 0x1FF). Such a search does not decide, and the link stays LOST with the
+phases tied. It then searches again at once, without the prediction (which would relock at the
+old phase) and without another re-centring. A search that finds no phase, as inside a long gap,
+leaves the tie standing. Only a search with one surviving phase or a rise ends it.
+
+A rise is a slot in which exactly one phase shows an all-zero word in the ten bits before it and
+a start bit now. It is read from the direct bits of the window slot, so it needs no count. A tied
+link relocks at the phase of its first rise, in that slot, with a realigned event.
+
+A locked link is checked at every rise too. With correct alignment a rise can only show at the
+locked phase, both in the direct read and in the read one word back. A rise at any other phase
+means that the link has moved under data that kept it locked, as 0x1FF does at every phase, or
+that the locked phase lost a start bit. The two cannot be told apart in one slot when the rise is
+later in the slot than the locked phase, because a start bit sampled as 0 right after an idle
+slot leaves ten zeros before the next set bit. The top-level testbench showed relocks by one or
+two bits on links that had not moved (100 ps of jitter), which is what a lost start bit gives. A
+locked link therefore relocks, without a lock-lost event, as follows.
+
+* A rise earlier in the slot than the locked phase relocks at once. A single wrong sample cannot
+  give it, because an extra set bit before the start bit leaves the locked phase rising as well.
+* A later rise whose slot follows a non-zero slot at the locked phase relocks at once. This is
+  the late move of a word that ends in zeros (0x000, 0x100, 0x180), which shows ten zeros and a
+  start bit at the move itself.
+* A later rise after an all-zero slot is noted with its phase. The link relocks at the noted
+  phase in the first later slot in which the locked phase reads a start-bit error, or at the next
+  rise if that is at the noted phase. A rise at the locked phase, a lock loss or a readout start
+  drops the note.
+
+At a relock in the slot of the rise the word is the rising word. At a relock confirmed by an
+error it is the word that the noted phase reads in that slot, so the rising word itself went out
+as it was read at the old phase. The same rules bring a link back at the end of a dropout.
+
+The word offset at a relock is the one that puts the new delay (word offset times ten plus bit
+phase) nearest to the stored delay, and of two at the same distance the later word. With the
+stored bit offset ``b`` and the new phase ``p`` the link keeps its word when ``-5 < p - b <= 5``,
+takes the next word when ``p - b <= -5`` and the previous word when ``p - b > 5``. A stored
+delay of 77 moved by 2.5 bits therefore relocks at 80, not 70.
+
+====================== =============================== ===============================================
+New word               Read after the relock           Entry of the relock slot
+====================== =============================== ===============================================
+same as read           direct, one word back ends      the word at the new phase (PIXEL at a rise)
+next                   direct, window word + 1         the word at the new phase, next slot skipped
+previous               one word back                   the word before at the new phase (IDLE at a
+                                                       rise), and the rising word in the next slot
+====================== =============================== ===============================================
+
+A link that already reads one word back cannot go a further word back, so when the nearest delay
+lies there it takes the previous word (the nearest delay that it can read). Its window word never
+goes past 31 and its word offset never below 0, so the word is kept in those cases. In the row
+"next" the rising word lands one slot after its own, which the frame store's word correction
+takes up at the frame start that the rise belongs to, as it does for the whole word offset.
+
+A bit error inside a long idle stretch also looks like a rise. If it is earlier in the slot than
+the locked phase the link relocks on it, reads errors at the next words and takes the normal path
+of lock loss and search. Only in a train without gaps can a constant value with no rise keep a
+link absent (tied) or locked at a wrong phase until its data change.
+
+The unit testbench runs these cases (``make sim-constant``) on link 3, trained at bit offset 3,
+in three frames of 1,000 words with 40- or 1,280-word gaps. The move is 3 or 7 bits late, at slot
+20 of frame 0. Its stored delay is 63. A 3-bit move rises at phase 6, later in the slot than the
+locked phase. A 7-bit move rises at phase 0, earlier in the slot, and relocks at delay 60, which
+is nearer to 63 than the 70 that it moved to.
+
+============================== ========== ========================================================
+Pixels                         Dropout    Expected relock
+============================== ========== ========================================================
+0x000, 0x100, 0x180, 7 bits    yes        at the return
+0x000, 0x100, 0x180, 3 bits    yes        slot after the return (error at the old phase)
+0x1FF, 7 bits                  yes        at the return
+0x1FF, 3 bits                  yes        next frame start (second rise at phase 6)
+0x000, 0x100, 0x180            no         at the move
+0x1FF, 3 bits                  no         second frame start after the move
+0x1FF, 7 bits                  no         next frame start
+0x140 (3 bits), 0x104 (7 bits) no         first frame start after the search, after a lock loss
+============================== ========== ========================================================
+
+Each run checks the slot of the realigned event against the rise in the words sent, the entry of
+that slot, the counters (no lock loss where none is expected) and every later entry against the
+moved stream. ``make sim-rise`` adds two runs. Link 4 (bit offset 9) with 0x180 pixels moves
+2 bits into the next word over a dropout and must relock at delay 71, not 61. Link 9 loses the
+start bit of the first word of every other frame, with pixel bit 8 set so that phase ``b + 1``
+rises, in 90 frames with 100 ps of jitter, and must count 45 start-bit errors and no lock loss or
+realignment. Faults planted in a copy of the receiver by ``make sim-faults`` must fail these runs.
+
+============ ============================================== ===================================
+Fault        Edit                                           Run that must fail
+============ ============================================== ===================================
+TIE          a search that finds no phase ends the tie      0x140, 3 bits, 1,280-word gaps
+RISE         a locked link ignores every rise               0x1FF, 3 bits, no dropout
+NEAREST      no relock into the next word                   link 4, 2 bits over a dropout
+LATE         every late rise relocks at once                link 9 with lost start bits
+CONFIRM      no relock on an error after a noted rise       0x000, 3 bits, dropout
+============ ============================================== ===================================
+
+Eye scan stepping
+~~~~~~~~~~~~~~~~~
+
+The receiver steps its own DELAYF for a scan and grades each tap. A ``scan_start`` is taken only
+from a trained receiver that is not scanning and not at a training start, and it ends the lock
+at once (lock-lost event, then LOST in every slot). The tap in use is kept as the stored tap. The
+line is loaded to tap 0 (LOADN) and stepped up to 127. At each tap the receiver waits
+``SETTLE_CYCLES`` after the last step and then grades the next ``SCAN_WORDS`` non-idle slots at
+its locked phase and word offset. A slot with a non-zero word and no start bit is an error. A tap
+that sees fewer than ``SCAN_WORDS`` non-idle slots within ``SCAN_TIMEOUT`` slots is written as
+not measured with the words it saw. The scanned link never relocks during the scan.
+
+After tap 127, or on ``scan_abort`` or a training start, the tap returns to the stored tap and
+the link takes the search path with re-centring, so it relocks within the relock time above and
+stays unconfirmed until a frame start. A training start also loads the line to tap 0 for its own
+sweep, and a link domain reset clears the scan with the rest of the receiver. The stored tap is
+not changed by a scan, so the next training gives the same tap and ``D`` as it would without it.
+
+Each training writes one result per sweep point on the same port, with ``result_source`` set,
+the tap, the word errors over the 64 checked words of the passing phase (of phase 0 when none
+passes, 16 or more saturate), 64 words and measured set. All result outputs are registered, so
+they follow the scan or sweep step by one cycle.
+
+==================== ===== =============================================================
+Port                 Dir   Notes
+==================== ===== =============================================================
+``scan_start``       in    one cycle, ignored unless trained and not busy
+``scan_abort``       in    one cycle, ends a busy scan
+``scan_busy``        out   from the cycle after ``scan_start`` to the return of the tap
+``result_write``     out   one cycle a tap (scan) or a sweep point (training)
+``result_source``    out   0 scan, 1 training sweep
+``result_tap``       out   [6:0] tap of the result
+``result_errors``    out   [15:0] start-bit errors (scan) or word errors (sweep)
+``result_words``     out   [7:0] words graded
+``result_measured``  out   ``SCAN_WORDS`` words seen before the time-out
+==================== ===== =============================================================
+
+``SCAN_WORDS`` (64) and ``SCAN_TIMEOUT`` (1,024 slots) are parameters of ``roc_top``, and the unit
+testbench uses 16 and 256. ``SCAN_WORDS`` must be 1 to 255 and not above ``SCAN_TIMEOUT``. A scan
+of 128 taps takes about 128 x (``SCAN_WORDS`` + 4) slots on a busy link, 8,700 slots (250 us) at
+the default values, and up to 128 x ``SCAN_TIMEOUT`` slots on an idle one.
+
+The ``eye`` and ``abort`` runs of ``make sim-scan`` cover the receiver side. The testbench also
+checks in every run that a result is measured exactly when it has ``SCAN_WORDS`` words, that a
+tap times out only where the link idles, and that no receiver scans without a training result.
+The ``abort`` run must show at least one tap that timed out after the last frame, and a planted
+fault that marks every tap measured fails it.
 
 Train sequence
 --------------
@@ -231,6 +382,140 @@ rd_valid      out   head present
 rd_data       out   head entry
 ============= ===== =====================================================
 
+Reset and control distribution
+------------------------------
+
+The domain reset and the sequencer's controls reach each receiver through registered copies, one
+set per receiver, held in ``roc_link_domain`` with keep attributes. No reset or enable net then
+spans the domain in one cycle. The net from a source to its 16 copies has a whole cycle and a
+fanout of 16, and each copy drives only its own receiver. In release 1.1 the slowest
+``clk_link`` path of the whole design on seed 4 (2.1% margin) ran from the domain reset into the
+tap sweep registers of the receivers.
+
+The copies have no reset of their own, because synthesis would fold a shared reset term back
+onto them. Where the copy of a register would arrive a cycle late, the sequencer gives the value
+a cycle early instead, so that the receivers see it exactly as before.
+
+======================== ========================================== ============================
+Receiver input           Copy taken from                            At the receiver
+======================== ========================================== ============================
+``rst_n``                ``rst_link_n``                             one cycle later, at
+                                                                    assertion and at release
+``slot_strobe``,         sequencer strobes, registered one cycle    exact
+``slot_odd``             ahead
+``train_begin``,         the sequencer's issue of START_TESTPATTERN exact
+``readout_begin``        and START_READOUT
+``window_flags[0]``,     copy of the sequencer's gate of the next   exact
+``first_flags[0]``       slot, and the strobe
+``window_flags[31:1]``,  sequencer shift registers, masked by a     exact in every strobe cycle
+``first_flags[31:1]``    copy of the bridges' up flag
+``pattern_slot``         sequencer register                         exact in every strobe cycle
+``train_end``            sequencer register                         one cycle later
+``counter_clear``        register port                              one cycle later
+``nominal_word``,        NOMINAL register                           one cycle later
+``nominal_bit``
+======================== ========================================== ============================
+
+The receivers read the flags and the pattern slot only in strobe cycles. Those registers only
+change at a strobe or when a bridge goes down, and strobes are never in adjacent cycles, so a
+copy one cycle late holds the same value there. The bridge flag copy repeats the clear of the
+shift registers.
+
+The receiver's copy of the reset also resets its IDDRX2F and the write side of its speed bridge.
+The sequencer, the register port, the eye scan control and the ODDRX2F of the ASIC clock and
+command stay on ``rst_link_n``, so an access in the first cycle after a reset is taken exactly as
+before. A receiver therefore runs one cycle into a reset. Nothing that it gives in that cycle is
+taken, because the bridges' up flag and the eye scan control are already reset. A reset must
+last two cycles for the receivers to show their reset values at its release, which every reset
+source of the design does.
+
+The sequencer registers the gate of the next slot, so that the receivers can copy it. The gate
+takes the readout state of the slot exactly, but the bridges' up flag of the cycle before. When
+a bridge goes down in the cycle before a slot, the receivers still take that slot, and it is not
+written because the bridge is down. This is the one change in behaviour that we expect. The unit
+runs of the receiver (``make all`` in ``tb/unit/link``) check every bridge entry against the lock
+reference with the copies in place.
+
+Eye scan
+--------
+
+The eye scan control and its memory are in ``roc_eye_memory``. A write of SCAN_CONTROL acts in
+the cycle after the write, so that the lock flag of the named link can be selected in a cycle of
+its own. A START is taken when the link is locked, the sequencer is not in training and no scan
+is busy, and a one-cycle ``scan_start`` goes to that receiver. Any other START sets REFUSED and changes nothing else. ABORT sends
+``scan_abort`` to the receiver under scan. A training start ends a scan in the domain without an
+abort, because the receiver leaves the scan by itself. The receiver under scan writes LOST to its
+bridge from its lock-lost event until it realigns after the scan, so the core flags the link
+missing in the frame headers as it does for any lost link.
+
+The memory takes the results of one link, the link of the memory, through a registered select.
+A scan stores results with source 0 while it is busy, and a training sweep stores results with
+source 1 while it fills. The memory is one DP16KD (``roc_sram_2p``, 512 x 36, of which 128 x 25
+are used). The written flags are 128 registers, so a new scan or sweep clears them in one cycle.
+The clear is registered and lands in the cycle after the start, long before the first result.
+The block RAM reads the entry at SCAN_INDEX in every cycle, and a read of SCAN_DATA takes it in
+the cycle after the request and advances the index in the same cycle.
+
+================================================== ==================================================
+Event                                              SCAN_STATUS and memory
+================================================== ==================================================
+START taken for link ``L``                         busy, source 0, link ``L``, done and incomplete
+                                                   cleared, written flags cleared
+Result of tap 127 stored                           busy cleared, done and unread set
+ABORT, or a training start, while busy             busy cleared, incomplete set
+Receiver's ``scan_busy`` low 7 cycles after START  busy cleared, incomplete set
+or later, while busy
+Training start with SWEEP_LINK enabled, unread     source 1, link from SWEEP_LINK, done and
+clear and no scan completing in that cycle         incomplete cleared, written flags cleared
+Result of the last sweep point stored              done set
+Readout start or training start while the sweep    incomplete set
+still fills
+Read of SCAN_DATA at index 127                     unread cleared, unless a scan completes in that
+                                                   cycle
+START refused                                      REFUSED set
+Link domain reset                                  incomplete set, all else 0
+================================================== ==================================================
+
+The last sweep point is the highest multiple of ``TAP_STEP`` up to 127. The busy flag of the
+link of the memory is taken through two registers, one more than its results, because the
+receiver registers its results and not its busy flag. A receiver must therefore raise
+``scan_busy`` within five cycles of ``scan_start`` and hold it until the cycle before its last
+``result_write``. Only a complete scan sets unread, so the sweep of the next training overwrites
+a scan that was aborted, also by that training's own start.
+
+The unit testbench runs three scans (``make sim-scan``), with ``SCAN_WORDS`` 16 and
+``SCAN_TIMEOUT`` 256:
+
+* ``eye`` scans link 3 in the readout, with the late edges of its bits 1,000 ps late. The taps
+  without errors must match the eye of the ASIC model within two taps, every tap must be
+  measured, and the link must be LOST in every bridge entry from its lock-lost event until it
+  realigns at its trained ``D``.
+* ``abort`` starts a scan 200 slots before the end of the readout, so that the next training
+  aborts it. SCAN_STATUS must then read incomplete, and the training must give the same tap and
+  ``D`` as the one before it (jitter off).
+* ``registers`` takes link 7 through the table above, all but the rows of a receiver that drops
+  its busy flag early and of a sweep cut short. It reads the reset values,
+  starts refused in a training, on an untrained link and in a scan, REFUSED kept by a write of 0
+  and cleared by a write of 1, an ABORT, a whole scan read back through the auto-incrementing
+  index with unread checked before and after entry 127, a training that must leave the unread
+  scan alone, the sweep of link 9 in the next training read back with the written flags, and a
+  scan cut by a link reset, after which the registers read their reset values and the next
+  training repeats the tap and ``D``.
+
+Each of three faults planted by hand in a copy of ``roc_eye_memory`` fails the ``registers``
+run: unread cleared at entry 126, a sweep that ignores unread, and a START taken on a link that
+is not locked. A START taken in a training cannot be told apart, because every receiver drops
+its lock at the training start.
+
+A scanned eye is judged against the eye that the line leaves open, where no edge can fall with a
+peak-to-peak jitter ``J``. Each edge of the run of passing taps around the stored tap must lie
+between one tap inside that eye and ``J / 4`` plus one tap outside it. The outer allowance is
+needed because a tap is graded over ``SCAN_WORDS`` words, and only about half of their start bits
+have an edge next to them, so a tap a little way into the jitter can pass by chance. With
+16 words and ``J = 500 ps``, an edge seven taps outside (eight start-bit edges per tap, each
+wrong with the probability that the jitter reaches past the sample) has a probability of about
+2e-6.
+
 Registers
 ---------
 
@@ -252,6 +537,17 @@ Address Name          Type Reset                    Fields
 0x07    SUMMARY       ro                            [15:0] trained, [31:16] locked, one bit a link
 0x08    SEQUENCER     ro                            [2:0] state, [4] training, [5] readout,
                                                     [31:16] trains started
+0x09    SCAN_CONTROL  wo                            [3:0] link, [8] START, [9] ABORT, each acting
+                                                    when written as 1, reads 0
+0x0A    SCAN_STATUS   ro,  incomplete set, all      [0] busy, [1] done, [2] incomplete, [3] source
+                      w1c  else 0                   (1 training sweep), [7:4] link of the memory,
+                                                    [8] unread, [16] REFUSED, cleared by writing 1
+0x0B    SWEEP_LINK    rw   0                        [3:0] link of the training sweep, [4] enable
+0x0C    SCAN_INDEX    rw   0                        [6:0] entry read next at 0x0D
+0x0D    SCAN_DATA     ro                            [15:0] start-bit errors, [23:16] non-idle words
+                                                    graded, [30] measured, [31] written in this
+                                                    scan or sweep. Each read advances SCAN_INDEX
+                                                    by one, 127 wraps to 0
 ======= ============= ==== ======================== =================================================
 
 The sequencer states are 0 off, 1 burst, 2 burst wait and test pattern, 3 training, 4 stop,
@@ -282,6 +578,8 @@ BURST_CYCLES         52,500       0.6 ms between START_BURST and START_TESTPATTE
 TRAIN_LIMIT_CYCLES   43,750       0.5 ms
 NOMINAL_DELAY        0            reset value of the NOMINAL register
 TAP_STEP             1            taps between sweep points, 4 in the unit testbench
+SCAN_WORDS           64           non-idle words graded at each tap of a scan
+SCAN_TIMEOUT         1,024        slots at one tap before it is stored not measured
 ==================== ============ =====================================================
 
 Verification
@@ -370,24 +668,29 @@ bit that is 1 in three words of four, because it relocks on it in nearly every p
 
 We place and route out of context at 117 MHz, which is 87.5 MHz with a third of margin
 (yosys ``synth_ecp5 -nowidelut``, nextpnr-ecp5 ``--85k --package CABGA554 --speed 8
---out-of-context --placer static``, seed 1). For the whole domain the DELAYF, IDDRX2F and
+--out-of-context --placer static``, seed 1, and seed 2 for the domain). For the whole domain the DELAYF, IDDRX2F and
 ODDRX2F are replaced by fabric stand-ins, because a DELAYF cannot be placed without its pad, so
-the paths from the I/O tiles into the fabric are not timed here.
+the paths from the I/O tiles into the fabric are not timed here. The domain's top
+(``roc_link_domain_ooc``) registers the reset, so that its distribution is timed.
 
-================= ============ ============ ============= ====== ====== ======
-Run               ``clk_link`` ``clk_core`` ``eclk_link`` LUT4   CCU2C  FF
-================= ============ ============ ============= ====== ====== ======
-One receiver      167.5 MHz                               1,079  197    673
-Link domain       126.0 MHz    161.7 MHz    1,089 MHz     19,556 3,448  12,857
-================= ============ ============ ============= ====== ====== ======
+==================== ============ ============ ============= ====== ====== ======
+Run                  ``clk_link`` ``clk_core`` ``eclk_link`` LUT4   CCU2C  FF
+==================== ============ ============ ============= ====== ====== ======
+One receiver         147.4 MHz                               1,389  211    751
+Link domain, seed 1  129.1 MHz    161.7 MHz    800.0 MHz     25,496 3,705  16,033
+Link domain, seed 2  124.5 MHz    169.3 MHz    843.2 MHz     25,496 3,705  16,033
+==================== ============ ============ ============= ====== ====== ======
 
-The domain uses 16 DP16KD. Counting a CCU2C as two LUTs, one receiver is about 1,470 LUTs. The
+The receivers register their scan results before the 16-to-1 select of the scan memory, and the
+sequencer's step flags are not cleared by the command issue, because both had put the domain
+below 117 MHz. The slowest ``clk_link`` paths are now inside a receiver's scan logic (7.75 ns on
+seed 1 and 8.03 ns on seed 2, listed in the out-of-context run record).
+
+The domain uses 17 DP16KD, one of them the scan memory. Counting a CCU2C as two LUTs, one receiver is about 1,470 LUTs. The
 word error counters and the vote add about 120 of them and 76 FF to every receiver, the word
 offset moves of the phase search about 140 and 41 FF, and the re-centring with the probation
 about 220 and 104 FF. The slowest receiver path is still the slot word select into the IDLE test
-(5.97 ns). The slowest ``clk_link`` path of the domain (7.94 ns) runs in the sequencer from its
-state through the period end into the reset of its settle flag. These figures move by about 10%
-from run to run.
+(5.97 ns). These figures move by about 10% from run to run.
 
 Limitations
 -----------

@@ -29,6 +29,7 @@
 ../rtl/shell/host/roc_usb_fifo.sv
 ../rtl/shell/lane/roc_lane_gearbox.sv
 ../rtl/shell/lane/roc_lane_tx.sv
+../rtl/shell/link/roc_eye_memory.sv
 ../rtl/shell/link/roc_link_domain.sv
 ../rtl/shell/link/roc_link_receiver.sv
 ../rtl/shell/link/roc_link_sequencer.sv

@@ -6,7 +6,9 @@ module roc_top
   parameter int FRAMES             = 640,
   parameter int TRAIN_PERIOD       = 8_750_000,  // link cycles, 100 ms
   parameter int BURST_CYCLES       = 52_500,     // 0.6 ms
-  parameter int TRAIN_LIMIT_CYCLES = 43_750      // 0.5 ms
+  parameter int TRAIN_LIMIT_CYCLES = 43_750,     // 0.5 ms
+  parameter int SCAN_WORDS         = 64,         // non-idle words graded at each tap
+  parameter int SCAN_TIMEOUT       = 1_024       // slots
 ) (
   // BOARD
   input  logic              clk_ref,
@@ -112,7 +114,9 @@ module roc_top
     .M                  (M),
     .TRAIN_PERIOD       (TRAIN_PERIOD),
     .BURST_CYCLES       (BURST_CYCLES),
-    .TRAIN_LIMIT_CYCLES (TRAIN_LIMIT_CYCLES)
+    .TRAIN_LIMIT_CYCLES (TRAIN_LIMIT_CYCLES),
+    .SCAN_WORDS         (SCAN_WORDS),
+    .SCAN_TIMEOUT       (SCAN_TIMEOUT)
   ) u_link_domain (
     .eclk_link,
     .clk_link,

@@ -7,7 +7,9 @@ module roc_link_domain
   parameter int BURST_CYCLES       = 52_500,     // 0.6 ms
   parameter int TRAIN_LIMIT_CYCLES = 43_750,     // 0.5 ms
   parameter int NOMINAL_DELAY      = 0,
-  parameter int TAP_STEP           = 1
+  parameter int TAP_STEP           = 1,
+  parameter int SCAN_WORDS         = 64,
+  parameter int SCAN_TIMEOUT       = 1_024       // slots
 ) (
   // clocks and resets
   input  logic                         eclk_link,
@@ -52,6 +54,10 @@ module roc_link_domain
   localparam logic [5:0] REG_LINK_LOCK   = 6'h06;
   localparam logic [5:0] REG_SUMMARY     = 6'h07;
   localparam logic [5:0] REG_SEQUENCER   = 6'h08;
+  localparam logic [5:0] REG_SCAN_STATUS = 6'h0A;
+  localparam logic [5:0] REG_SWEEP_LINK  = 6'h0B;
+  localparam logic [5:0] REG_SCAN_INDEX  = 6'h0C;
+  localparam logic [5:0] REG_SCAN_DATA   = 6'h0D;
 
   // ---------------------------------------------------------------------------------------
   // REGISTERS
@@ -72,6 +78,14 @@ module roc_link_domain
   logic [15:0]      start_errors [LINKS];
   logic [15:0]      lock_losses [LINKS];
   logic [15:0]      realignments [LINKS];
+
+  // eye scan
+  logic [LINKS-1:0] scan_start, scan_abort, scan_busy;
+  logic [LINKS-1:0] result_write, result_source, result_measured;
+  logic [6:0]       result_tap [LINKS];
+  logic [15:0]      result_errors [LINKS];
+  logic [7:0]       result_words [LINKS];
+  logic [31:0]      scan_status, sweep_link, scan_index, scan_data;
 
   // sequencer status
   logic [2:0]  state_code;
@@ -119,15 +133,19 @@ module roc_link_domain
   end
 
   // The selected link is registered, and every access is acknowledged two cycles after its
-  // request, so a read always sees the select written by the access before it.
+  // request, so a read always sees the select written by the access before it. D is formed
+  // one cycle after the select, which is still before the next request can be read.
+  logic [4:0]  selected_word;
+  logic [3:0]  selected_bit;
   logic [8:0]  selected_delay;
   logic [6:0]  selected_tap;
   logic [2:0]  selected_flags;
   logic [15:0] selected_errors, selected_losses, selected_realignments;
 
   always_ff @(posedge clk_link) begin
-    selected_delay        <= (9'(word_offset[link_select]) << 3) + (9'(word_offset[link_select]) << 1)
-                           + 9'(bit_offset[link_select]);
+    selected_word         <= word_offset[link_select];
+    selected_bit          <= bit_offset[link_select];
+    selected_delay        <= (9'(selected_word) << 3) + (9'(selected_word) << 1) + 9'(selected_bit);
     selected_tap          <= tap[link_select];
     selected_flags        <= {train_done[link_select], locked[link_select], trained[link_select]};
     selected_errors       <= start_errors[link_select];
@@ -159,6 +177,10 @@ module roc_link_domain
           REG_SUMMARY:     reg_rdata <= {locked, trained};
           REG_SEQUENCER:   reg_rdata <= {train_count, 8'd0, 2'd0, readout, training,
                                          1'b0, state_code};
+          REG_SCAN_STATUS: reg_rdata <= scan_status;
+          REG_SWEEP_LINK:  reg_rdata <= sweep_link;
+          REG_SCAN_INDEX:  reg_rdata <= scan_index;
+          REG_SCAN_DATA:   reg_rdata <= scan_data;
           default: ;
         endcase
       end
@@ -168,10 +190,15 @@ module roc_link_domain
   // ---------------------------------------------------------------------------------------
   // SEQUENCER
   // ---------------------------------------------------------------------------------------
-  logic        slot_strobe, slot_odd;
+  logic        strobe_ahead, odd_ahead;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        slot_strobe, slot_odd;        // word timer, probed by the unit testbench
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [4:0]  pattern_slot;
   logic        train_begin, train_end, readout_begin;
-  logic [31:0] window_flags, first_flags;
+  logic        train_begin_next, readout_begin_next;
+  logic        window_gate_next, first_gate_next;
+  logic [30:0] window_shift, first_shift;
   logic        bridges_up;
   logic        command_bit;
 
@@ -184,14 +211,20 @@ module roc_link_domain
     .enable           (sequencer_enable),
     .period           (period),
     .all_trained_done (&train_done),
-    .slot_strobe      (slot_strobe),
-    .slot_odd         (slot_odd),
-    .pattern_slot     (pattern_slot),
-    .train_begin      (train_begin),
-    .train_end        (train_end),
-    .readout_begin    (readout_begin),
-    .window_flags     (window_flags),
-    .first_flags      (first_flags),
+    .slot_strobe        (slot_strobe),
+    .slot_odd           (slot_odd),
+    .strobe_ahead       (strobe_ahead),
+    .odd_ahead          (odd_ahead),
+    .pattern_slot       (pattern_slot),
+    .train_begin        (train_begin),
+    .train_begin_next   (train_begin_next),
+    .train_end          (train_end),
+    .readout_begin      (readout_begin),
+    .readout_begin_next (readout_begin_next),
+    .window_gate_next   (window_gate_next),
+    .first_gate_next    (first_gate_next),
+    .window_shift       (window_shift),
+    .first_shift        (first_shift),
     .bridges_up       (bridges_up),
     .command_bit      (command_bit),
     .state_code       (state_code),
@@ -244,6 +277,49 @@ module roc_link_domain
     logic       delay_loadn, delay_move, delay_direction;
     logic [3:0] capture;
 
+    // RECEIVER COPIES
+    // Every receiver gets its own registered copy of the reset and the sequencer controls, so
+    // that no reset or enable net spans the domain in one cycle. The copies carry keep
+    // attributes because synthesis would otherwise merge them into one net, and they have no
+    // reset, which would fold a shared term back onto them. Strobes, train and readout starts
+    // and the window gates are copied from their values a cycle early and arrive exactly as
+    // before. The reset, the train end, the counter clear and the nominal delay arrive one
+    // cycle later at every receiver.
+    (* keep *) logic        reset_n;
+    (* keep *) logic        strobe, odd, begin_train, end_train, begin_readout;
+    (* keep *) logic [4:0]  slot;
+    (* keep *) logic        window_gate, first_gate, bridges_open;
+    (* keep *) logic [30:0] window_past, first_past;
+    (* keep *) logic [4:0]  word;
+    (* keep *) logic [3:0]  bit_phase;
+    (* keep *) logic        clear;
+
+    (* keep *) always_ff @(posedge clk_link) begin
+      reset_n       <= rst_link_n;
+      strobe        <= strobe_ahead;
+      odd           <= odd_ahead;
+      begin_train   <= train_begin_next;
+      end_train     <= train_end;
+      begin_readout <= readout_begin_next;
+      slot          <= pattern_slot;
+      window_gate   <= window_gate_next;
+      first_gate    <= first_gate_next;
+      bridges_open  <= bridges_up;
+      window_past   <= window_shift;
+      first_past    <= first_shift;
+      word          <= nominal_word;
+      bit_phase     <= nominal_bit;
+      clear         <= counter_clear[link];
+    end
+
+    // The pattern slot and the shifted flags only change after a strobe and are read in the
+    // strobe cycles, so a copy one cycle late is exact there. A bridge going down clears the
+    // sequencer flags in the cycle after it, which the open bit repeats.
+    logic [31:0] link_window_flags, link_first_flags;
+
+    assign link_window_flags = {window_past & {31{bridges_open}}, strobe && window_gate};
+    assign link_first_flags  = {first_past & {31{bridges_open}}, strobe && first_gate};
+
     // CFLAG is not needed because the receiver keeps its own tap count.
     /* verilator lint_off PINCONNECTEMPTY */
     DELAYF #(
@@ -263,7 +339,7 @@ module roc_link_domain
       .D       (delayed),
       .SCLK    (clk_link),
       .ECLK    (eclk_link),
-      .RST     (!rst_link_n),
+      .RST     (!reset_n),
       .ALIGNWD (1'b0),
       .Q0      (capture[3]),
       .Q1      (capture[2]),
@@ -272,25 +348,36 @@ module roc_link_domain
     );
 
     roc_link_receiver #(
-      .TAP_STEP (TAP_STEP)
+      .TAP_STEP     (TAP_STEP),
+      .SCAN_WORDS   (SCAN_WORDS),
+      .SCAN_TIMEOUT (SCAN_TIMEOUT)
     ) receiver (
       .clk             (clk_link),
-      .rst_n           (rst_link_n),
+      .rst_n           (reset_n),
       .capture         (capture),
       .delay_loadn     (delay_loadn),
       .delay_move      (delay_move),
       .delay_direction (delay_direction),
-      .slot_strobe     (slot_strobe),
-      .slot_odd        (slot_odd),
-      .pattern_slot    (pattern_slot),
-      .train_begin     (train_begin),
-      .train_end       (train_end),
-      .readout_begin   (readout_begin),
-      .window_flags    (window_flags),
-      .first_flags     (first_flags),
-      .nominal_word    (nominal_word),
-      .nominal_bit     (nominal_bit),
-      .counter_clear   (counter_clear[link]),
+      .slot_strobe     (strobe),
+      .slot_odd        (odd),
+      .pattern_slot    (slot),
+      .train_begin     (begin_train),
+      .train_end       (end_train),
+      .readout_begin   (begin_readout),
+      .window_flags    (link_window_flags),
+      .first_flags     (link_first_flags),
+      .nominal_word    (word),
+      .nominal_bit     (bit_phase),
+      .counter_clear   (clear),
+      .scan_start      (scan_start[link]),
+      .scan_abort      (scan_abort[link]),
+      .scan_busy       (scan_busy[link]),
+      .result_write    (result_write[link]),
+      .result_source   (result_source[link]),
+      .result_tap      (result_tap[link]),
+      .result_errors   (result_errors[link]),
+      .result_words    (result_words[link]),
+      .result_measured (result_measured[link]),
       .train_done      (train_done[link]),
       .trained         (trained[link]),
       .locked          (locked[link]),
@@ -310,7 +397,7 @@ module roc_link_domain
       .DEPTH (1024)
     ) bridge (
       .wr_clk   (clk_link),
-      .wr_rst_n (rst_link_n),
+      .wr_rst_n (reset_n),
       .wr_en    (entry_write[link] && bridges_up),
       .wr_data  (entry[link]),
       .wr_ready (wr_ready[link]),
@@ -321,6 +408,37 @@ module roc_link_domain
       .rd_data  (bridge_entry[link])
     );
   end
+
+  // ---------------------------------------------------------------------------------------
+  // EYE SCAN
+  // ---------------------------------------------------------------------------------------
+  roc_eye_memory #(
+    .TAP_STEP (TAP_STEP)
+  ) eye_memory (
+    .clk              (clk_link),
+    .rst_n            (rst_link_n),
+    .reg_write_strobe (reg_write_strobe),
+    .reg_read_pending (reg_pending && !reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .scan_status      (scan_status),
+    .sweep_link       (sweep_link),
+    .scan_index       (scan_index),
+    .scan_data        (scan_data),
+    .training         (training),
+    .train_begin      (train_begin),
+    .readout_begin    (readout_begin),
+    .locked           (locked),
+    .scan_start       (scan_start),
+    .scan_abort       (scan_abort),
+    .scan_busy        (scan_busy),
+    .result_write     (result_write),
+    .result_source    (result_source),
+    .result_tap       (result_tap),
+    .result_errors    (result_errors),
+    .result_words     (result_words),
+    .result_measured  (result_measured)
+  );
 
   // ---------------------------------------------------------------------------------------
   // STATUS

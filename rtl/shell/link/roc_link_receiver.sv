@@ -4,7 +4,9 @@ module roc_link_receiver
 #(
   parameter int TAP_STEP      = 1,   // taps between sweep points
   parameter int CHECK_WORDS   = 64,  // two whole test patterns
-  parameter int SETTLE_CYCLES = 8
+  parameter int SETTLE_CYCLES = 8,
+  parameter int SCAN_WORDS    = 64,
+  parameter int SCAN_TIMEOUT  = 1024
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -29,6 +31,17 @@ module roc_link_receiver
   input  logic [4:0]    nominal_word,
   input  logic [3:0]    nominal_bit,
   input  logic          counter_clear,
+
+  // eye scan
+  input  logic          scan_start,
+  input  logic          scan_abort,
+  output logic          scan_busy,
+  output logic          result_write,
+  output logic          result_source,    // 0 scan, 1 training sweep
+  output logic [6:0]    result_tap,
+  output logic [15:0]   result_errors,
+  output logic [7:0]    result_words,
+  output logic          result_measured,
 
   // results
   output logic          train_done,
@@ -65,7 +78,11 @@ module roc_link_receiver
   logic        first_1, first_2;
   logic [4:0]  active_word;
   logic [3:0]  active_bit;
-  logic        realign;          // from the phase search
+  logic        realign;          // from the phase search or a rise
+  logic        realign_rise;     // at a rise from idle
+  logic        rise_moved, rise_confirm, rise_up, rise_down;
+  logic        slot_start, slot_error;
+  logic [3:0]  realign_phase;
   logic        search_up;        // into the next word
   logic        search_down;      // into the previous word
   logic [3:0]  survivor_phase;
@@ -77,7 +94,7 @@ module roc_link_receiver
   // path. A realignment loads its new phase here in the same cycle as the bit offset.
   always_ff @(posedge clk) begin
     active_word <= trained ? window_word : nominal_word;
-    if (window_2 && realign) active_bit <= survivor_phase;
+    if (window_2 && realign) active_bit <= realign_phase;
     else                     active_bit <= trained ? bit_offset : nominal_bit;
   end
 
@@ -117,6 +134,13 @@ module roc_link_receiver
       slot_zero <= slot_word_next == 10'd0;
     end
 
+  // rise from idle at every phase of this slot
+  logic [9:0] rise_phases;
+
+  for (genvar phase = 0; phase < 10; phase++) begin : g_rise
+    assign rise_phases[phase] = snapshot[31-phase -: 10] == 10'd0 && snapshot[21-phase];
+  end
+
   // ---------------------------------------------------------------------------------------
   // PHASE CHECKERS
   // ---------------------------------------------------------------------------------------
@@ -125,6 +149,7 @@ module roc_link_receiver
   // pattern index is the inverted low five bits. A word is an error when it is not a pattern
   // word or does not follow the word before it, so one bit error gives at most two.
   logic [PHASES-1:0]   check_pass;
+  logic [5*PHASES-1:0] phase_errors;
   logic [PHASES-1:0]   decoded_valids;
   logic [5*PHASES-1:0] decoded_indices;
   logic                check_run, check_first;
@@ -132,6 +157,7 @@ module roc_link_receiver
   logic [4:0]          check_step_slot;
   logic                count_step, count_first;
   logic                counting, count_restart;
+  logic                search_done;
   logic [PHASES-1:0]   survivors;
 
   for (genvar phase = 0; phase < PHASES; phase++) begin : g_phase
@@ -183,6 +209,7 @@ module roc_link_receiver
     end
 
     assign check_pass[phase]             = !errors[4];
+    assign phase_errors[5*phase +: 5]    = errors;
     assign decoded_valids[phase]         = decoded_valid;
     assign decoded_indices[5*phase +: 5] = decoded_index;
     assign survivors[phase]              = starts[3] && !start_error;
@@ -259,6 +286,9 @@ module roc_link_receiver
   logic       tap_moving;
   logic [6:0] sweep_target;        // from the re-centring
   logic       sweep_target_write;
+  logic [6:0] scan_target;         // from the eye scan
+  logic       scan_target_write;
+  logic       scan_launch, scan_resume;
 
   assign tap_moving = delay_move || tap != tap_target;
 
@@ -269,10 +299,10 @@ module roc_link_receiver
       delay_direction <= 1'b0;
       tap             <= '0;
     end else begin
-      delay_loadn <= !train_begin;
+      delay_loadn <= !(train_begin || scan_launch);
       // The sweep starts upwards after every reset of the line, so each training takes the
-      // same number of cycles whatever the last move was.
-      if (train_begin) begin
+      // same number of cycles whatever the last move was. A scan starts the same way.
+      if (train_begin || scan_launch) begin
         delay_move      <= 1'b0;
         delay_direction <= 1'b0;
         tap             <= '0;
@@ -456,14 +486,27 @@ module roc_link_receiver
       endcase
 
       if (sweep_target_write) tap_target <= sweep_target;
+      if (scan_launch)        tap_target <= '0;
+      if (scan_target_write)  tap_target <= scan_target;
     end
 
     // a search result moves the bit phase, and the word offset when it crosses a word
     if (rst_n && !train_begin && window_2 && realign) begin
-      bit_offset <= survivor_phase;
-      if (search_up && !word_back) window_word <= window_word + 5'd1;
-      if (search_up)               word_offset <= word_offset + 5'd1;
-      else if (search_down)        word_offset <= word_offset - 5'd1;
+      bit_offset <= realign_phase;
+      if (realign_rise) begin
+        if (rise_up) begin
+          window_word <= window_word + 5'd1;
+          word_offset <= window_word + 5'd1;
+        end else if (rise_down) begin
+          word_offset <= window_word - 5'd1;
+        end else begin
+          word_offset <= window_word;
+        end
+      end else begin
+        if (search_up && !word_back) window_word <= window_word + 5'd1;
+        if (search_up)               word_offset <= word_offset + 5'd1;
+        else if (search_down)        word_offset <= word_offset - 5'd1;
+      end
     end
   end
 
@@ -493,19 +536,94 @@ module roc_link_receiver
   end
 
   // The search counts 64 slots and decides on the next one, so the result is registered.
-  logic search_accept;
+  logic search_accept, search_tie;
   logic sweep_pass;
 
   always_ff @(posedge clk) begin
     sweep_pass     <= survivor_unique;
     search_accept  <= survivor_unique && !(survivor_up && up_blocked)
                                       && !(survivor_down && down_blocked);
+    search_tie     <= more_than_one(survivors);
     search_up      <= survivor_up;
     search_down    <= survivor_down;
     survivor_phase <= '0;
     for (int phase = 0; phase < PHASES; phase++)
       if (survivors[phase]) survivor_phase <= 4'(phase);
   end
+
+  // A tied link relocks where exactly one phase rises from an idle word. A locked link that
+  // rises at another phase has moved under data that kept it locked (0x1FF reads a start bit at
+  // every phase), so it relocks there too. With correct alignment a rise can only show at the
+  // locked phase, in both the direct and the one word back read.
+  //
+  // A start bit lost at the locked phase (a sample on the edge) shows the same bits as a move
+  // to a later phase in that slot. Such a rise after an idle slot is only noted. The link
+  // relocks at the noted phase in the first later slot in which the locked phase reads an
+  // error, or at the next rise if that is at the same phase. A rise at the locked phase drops
+  // the note. A rise earlier in the slot than the locked phase, or one right after a pixel,
+  // relocks at once because a single wrong sample cannot give it.
+  logic       rise_unique, rise_now;
+  logic [3:0] rise_phase;
+  logic [8:0] rise_pixel;
+  logic       rise_later, rise_earlier;   // over half a word from the stored delay
+  logic [9:0] later_phases;               // after the locked phase in the slot
+  logic       noted;
+  logic [3:0] noted_phase;
+  logic       noted_later, noted_earlier;
+  logic [9:0] noted_word, noted_word_back;
+
+  always_comb
+    for (int phase = 0; phase < PHASES; phase++) later_phases[phase] = phase > int'(bit_offset);
+
+  // The slot word still holds the slot before here.
+  always_ff @(posedge clk)
+    if (tick_1) begin
+      rise_unique     <= rise_phases != '0 && !more_than_one(rise_phases);
+      rise_now        <= rise_phases != '0 && !more_than_one(rise_phases) && !rise_phases[bit_offset]
+                      && ((rise_phases & later_phases) == '0 || !slot_zero
+                          || (noted && rise_phases[noted_phase]));
+      noted_word      <= snapshot[21 - noted_phase -: 10];
+      noted_word_back <= snapshot[31 - noted_phase -: 10];
+      for (int phase = 0; phase < PHASES; phase++)
+        if (rise_phases[phase]) begin
+          rise_phase   <= 4'(phase);
+          rise_pixel   <= snapshot[20-phase -: 9];
+          rise_later   <= phase - int'(bit_offset) <= -5;
+          rise_earlier <= phase - int'(bit_offset) >= 6;
+        end
+    end
+
+  assign rise_confirm = noted && !rise_now && slot_error;
+  assign rise_moved   = rise_now || rise_confirm;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || train_begin || readout_begin || !locked || (window_2 && realign)) begin
+      noted <= 1'b0;
+    end else if (window_2 && trained && !scan_busy && rise_unique) begin
+      noted         <= rise_phase != bit_offset;
+      noted_phase   <= rise_phase;
+      noted_later   <= rise_later;
+      noted_earlier <= rise_earlier;
+    end
+  end
+
+  // The new delay is the one nearest the stored delay, the later word on a tie. A link read one
+  // word back cannot go a further word back, so it takes the nearest delay it can read.
+  logic       relock_later, relock_earlier;
+  logic [9:0] relock_word;
+
+  assign relock_later   = rise_confirm ? noted_later : rise_later;
+  assign relock_earlier = rise_confirm ? noted_earlier : rise_earlier;
+  assign rise_up        = relock_later && !word_back && window_word != 5'd31;
+  assign rise_down      = word_back ? !relock_later : relock_earlier && word_offset != 5'd0;
+
+  always_comb begin
+    if (rise_confirm)   relock_word = rise_down ? noted_word_back : noted_word;
+    else if (rise_down) relock_word = 10'd0;
+    else                relock_word = {1'b1, rise_pixel};
+  end
+
+  assign realign_phase = !realign_rise ? survivor_phase : rise_confirm ? noted_phase : rise_phase;
 
   // A move into the next word raises the window word, and the next window slot would give the
   // decision slot again, so it is skipped. A move into the previous word reads every later slot
@@ -516,8 +634,8 @@ module roc_link_receiver
       word_back <= 1'b0;
       skip_slot <= 1'b0;
     end else if (window_2 && trained && realign) begin
-      word_back <= search_down || (word_back && !search_up);
-      skip_slot <= search_up && !word_back;
+      word_back <= realign_rise ? rise_down : search_down || (word_back && !search_up);
+      skip_slot <= realign_rise ? rise_up : search_up && !word_back;
     end else if (tick_1 && window_1) begin
       skip_slot <= 1'b0;
     end
@@ -582,7 +700,8 @@ module roc_link_receiver
     sweep_target_write <= 1'b0;
     grade              <= 1'b0;
     span_end           <= 1'b0;
-    if (!rst_n || train_begin || readout_begin) begin
+    if (scan_launch && sweep_state == SWEEP_IDLE) stored_tap <= tap;
+    if (!rst_n || train_begin || readout_begin || scan_busy) begin
       sweep_state <= SWEEP_IDLE;
       sweep_check <= 1'b0;
       sweep_slots <= '0;
@@ -647,8 +766,10 @@ module roc_link_receiver
   end
 
   // A run is a row of passing points with one phase. Of two runs of one length the one
-  // nearer to the stored point wins, and of two at the same distance the first.
-  logic       span_open, candidate_valid, chosen_found, candidate_better;
+  // nearer to the stored point wins, and of two at the same distance the first. Data that
+  // let two phases pass at some point (constant pixels) cannot place the eye, and the points
+  // that pass then lie on its edges where jitter breaks the tie, so the tap stays.
+  logic       span_open, candidate_valid, chosen_found, candidate_better, sweep_tied;
   logic [3:0] span_first, span_last, span_phase;
   logic [3:0] candidate_first, candidate_last, candidate_distance, candidate_length;
   logic [3:0] chosen_first, chosen_last, chosen_distance, chosen_length;
@@ -670,7 +791,9 @@ module roc_link_receiver
     if (sweep_state == SWEEP_IDLE) begin
       span_open    <= 1'b0;
       chosen_found <= 1'b0;
+      sweep_tied   <= 1'b0;
     end else begin
+      if (grade && grade_on_line && search_tie) sweep_tied <= 1'b1;
       if (grade && grade_pass && span_open && survivor_phase == span_phase) begin
         span_last <= grade_point;
       end else if (grade || span_end) begin
@@ -692,7 +815,7 @@ module roc_link_receiver
     end
   end
 
-  // centre of the chosen run, or the stored tap when no point passed
+  // centre of the chosen run, or the stored tap when no point passed or one tied
   logic [4:0] chosen_sum;
   logic [6:0] chosen_centre;
 
@@ -700,29 +823,30 @@ module roc_link_receiver
   assign chosen_centre = stored_tap + {chosen_sum, 2'b00} - 7'(STORED_POINT * SWEEP_STEP);
 
   always_ff @(posedge clk)
-    centre_tap <= chosen_found ? chosen_centre : stored_tap;
+    centre_tap <= chosen_found && !sweep_tied ? chosen_centre : stored_tap;
 
   // A count starts on the first slot after its stage begins.
   always_ff @(posedge clk) begin
     if (!rst_n)                                                count_restart <= 1'b0;
-    else if (slot_update && (sweep_check_begin || sweep_last)) count_restart <= 1'b1;
+    else if (slot_update && (sweep_check_begin || sweep_last || search_done)) count_restart <= 1'b1;
     else if (tick_1 && window_1)                               count_restart <= 1'b0;
   end
 
   // ---------------------------------------------------------------------------------------
   // LOCK
   // ---------------------------------------------------------------------------------------
-  logic        slot_start, slot_error;
   logic [14:0] error_history;     // previous 15 slots while locked
   logic [3:0]  error_count;
   logic [1:0]  confirm_count;
   logic [6:0]  unlocked_slots;
   slot_kind_e  kind;
   link_event_e event_code;
-  logic        lose_lock, gain_lock, search_done;
+  logic        lose_lock, gain_lock;
   logic        searching, recentring, search_full;
   logic        probation;         // after a relock by prediction
   logic [5:0]  probation_slots;
+  logic        tied;              // searches that end on two or more phases
+  logic        scan_loss;         // lock lost event of a scan start
 
   assign slot_start  = slot_word[9];
   assign slot_error  = !slot_zero && !slot_start;
@@ -730,19 +854,39 @@ module roc_link_receiver
   assign search_done = searching && !recentring && search_full;
   assign counting    = sweep_check || (searching && !recentring && !search_full);
   assign sweep_begin = (locked && lose_lock && probation)
-                    || (!locked && !searching && !gain_lock && unlocked_slots == 7'd63);
+                    || (!locked && !searching && !gain_lock && unlocked_slots == 7'd63)
+                    || (searching && recentring && sweep_state == SWEEP_IDLE);
+
+  slot_kind_e relock_kind;
 
   always_comb begin
-    lose_lock  = 1'b0;
-    gain_lock  = 1'b0;
-    realign    = 1'b0;
-    kind       = KIND_LOST;
-    event_code = LINK_EVENT_NONE;
+    if (relock_word == 10'd0) relock_kind = KIND_IDLE;
+    else if (relock_word[9])  relock_kind = KIND_PIXEL;
+    else                      relock_kind = KIND_LOST;
+  end
+
+  always_comb begin
+    lose_lock    = 1'b0;
+    gain_lock    = 1'b0;
+    realign      = 1'b0;
+    realign_rise = 1'b0;
+    kind         = KIND_LOST;
+    event_code   = LINK_EVENT_NONE;
     if (trained) begin
-      if (locked) begin
+      if (scan_loss) begin
+        lose_lock  = 1'b1;
+        event_code = LINK_EVENT_LOST;
+      end else if (scan_busy) begin
+        kind = KIND_LOST;
+      end else if (locked) begin
         // A locked link never holds more than three errors in its window. Any error soon
         // after a relock by prediction means that it relocked on pixel bits.
-        if (slot_error && (error_count == 4'd3 || probation)) begin
+        if (rise_moved) begin
+          realign      = 1'b1;
+          realign_rise = 1'b1;
+          kind         = relock_kind;
+          event_code   = LINK_EVENT_REALIGNED;
+        end else if (slot_error && (error_count == 4'd3 || probation)) begin
           lose_lock  = 1'b1;
           event_code = LINK_EVENT_LOST;
         end else if (slot_zero) begin
@@ -751,7 +895,12 @@ module roc_link_receiver
           kind = KIND_PIXEL;
         end
       end else if (searching) begin
-        if (search_done && search_accept) begin
+        if (tied && rise_unique) begin
+          realign      = 1'b1;
+          realign_rise = 1'b1;
+          kind         = relock_kind;
+          event_code   = LINK_EVENT_REALIGNED;
+        end else if (search_done && search_accept) begin
           realign    = 1'b1;
           event_code = LINK_EVENT_REALIGNED;
         end
@@ -763,27 +912,39 @@ module roc_link_receiver
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || train_begin) begin
+    if (!rst_n || train_begin)                scan_loss <= 1'b0;
+    else if (scan_launch)                     scan_loss <= locked && !(window_2 && lose_lock);
+    else if (window_2 && trained)             scan_loss <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || train_begin || scan_launch) begin
       locked         <= 1'b0;
       searching      <= 1'b0;
       recentring     <= 1'b0;
+      tied           <= 1'b0;
       probation      <= 1'b0;
       probation_slots <= '0;
       confirm_count  <= '0;
       unlocked_slots <= '0;
       error_history  <= '0;
       error_count    <= '0;
-    end else if (readout_begin) begin
+    end else if (scan_resume) begin
+      searching      <= 1'b1;
+      recentring     <= 1'b1;
+      unlocked_slots <= '0;
+    end else if (readout_begin && !scan_busy) begin
       locked         <= trained;
       searching      <= 1'b0;
       recentring     <= 1'b0;
+      tied           <= 1'b0;
       probation      <= 1'b0;
       probation_slots <= '0;
       confirm_count  <= '0;
       unlocked_slots <= '0;
       error_history  <= '0;
       error_count    <= '0;
-    end else if (window_2 && trained) begin
+    end else if (window_2 && trained && !scan_busy) begin
       if (locked) begin
         if (lose_lock) begin
           locked        <= 1'b0;
@@ -791,22 +952,32 @@ module roc_link_receiver
           error_count   <= '0;
           searching     <= probation;
           recentring    <= probation;
+        end else if (realign) begin
+          error_history <= '0;
+          error_count   <= '0;
         end else begin
           error_history <= {error_history[13:0], slot_error};
           error_count   <= error_count + {3'd0, slot_error} - {3'd0, error_history[14]};
         end
         probation_slots <= probation_slots + 6'd1;
-        if (lose_lock || probation_slots == 6'd63) probation <= 1'b0;
+        if (lose_lock || realign || probation_slots == 6'd63) probation <= 1'b0;
         confirm_count  <= '0;
         unlocked_slots <= '0;
       end else if (searching && recentring) begin
         if (sweep_last) recentring <= 1'b0;
       end else if (searching) begin
+        // A tie repeats the search and waits for the rise. A search that finds no phase,
+        // as inside a long gap, leaves it standing.
         unlocked_slots <= unlocked_slots + 7'd1;
-        if (search_done) begin
+        if (realign) begin
           unlocked_slots <= '0;
           searching      <= 1'b0;
-          if (realign) locked <= 1'b1;
+          tied           <= 1'b0;
+          locked         <= 1'b1;
+        end else if (search_done) begin
+          unlocked_slots <= '0;
+          searching      <= search_tie || tied;
+          tied           <= search_tie || tied;
         end
       end else begin
         unlocked_slots <= unlocked_slots + 7'd1;
@@ -837,7 +1008,7 @@ module roc_link_receiver
       loss_pulse    <= 1'b0;
       realign_pulse <= 1'b0;
     end else begin
-      error_pulse   <= window_2 && trained && slot_error;
+      error_pulse   <= window_2 && trained && slot_error && !scan_busy;
       loss_pulse    <= window_2 && trained && lose_lock;
       realign_pulse <= window_2 && trained && realign;
     end
@@ -856,6 +1027,121 @@ module roc_link_receiver
   end
 
   // ---------------------------------------------------------------------------------------
+  // EYE SCAN
+  // ---------------------------------------------------------------------------------------
+  // A scan loads the line to tap 0 and steps it up to 127. At each tap it settles, then
+  // grades SCAN_WORDS non-idle words at the locked phase or gives up after SCAN_TIMEOUT
+  // slots. At the end or on an abort the stored tap is restored and the link searches.
+  // The training writes one result per sweep point through the same counters.
+  localparam int SCAN_COUNT_BITS = $clog2(SCAN_TIMEOUT + SETTLE_CYCLES + 1);
+
+  if (SCAN_WORDS < 1 || SCAN_WORDS > 255 || SCAN_TIMEOUT < SCAN_WORDS) begin : g_bad_scan
+    $fatal(1, "roc_link_receiver: SCAN_WORDS must be 1 to 255 and at most SCAN_TIMEOUT");
+  end
+
+  typedef enum logic [2:0] {
+    SCAN_IDLE,
+    SCAN_MOVE,
+    SCAN_SETTLE,
+    SCAN_GRADE,
+    SCAN_WRITE,
+    SCAN_RETURN
+  } scan_state_e;
+
+  scan_state_e                scan_state;
+  logic [SCAN_COUNT_BITS-1:0] scan_count;
+  logic [7:0]                 scan_words, scan_errors;
+  logic                       scan_measured;
+  logic                       scan_armed, scan_step;
+  logic                       scan_words_full, scan_slots_full;
+
+  assign scan_busy         = scan_state != SCAN_IDLE;
+  assign scan_launch       = scan_start && trained && !scan_busy && !train_begin;
+  assign scan_resume       = scan_state == SCAN_RETURN && !tap_moving;
+  assign scan_target_write = (scan_state == SCAN_WRITE)
+                          || (scan_abort && scan_busy && scan_state != SCAN_RETURN);
+  assign scan_target       = (scan_state == SCAN_WRITE && tap != 7'(LAST_TAP) && !scan_abort)
+                           ? tap + 7'd1 : stored_tap;
+  assign scan_words_full   = !slot_zero && scan_words == 8'(SCAN_WORDS - 1);
+  assign scan_slots_full   = scan_count == SCAN_COUNT_BITS'(SCAN_TIMEOUT - 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) scan_step <= 1'b0;
+    else        scan_step <= tick_1 && scan_armed && scan_state == SCAN_GRADE;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || train_begin) begin
+      scan_state <= SCAN_IDLE;
+      scan_armed <= 1'b0;
+    end else if (scan_launch) begin
+      scan_state <= SCAN_MOVE;
+    end else if (scan_abort && scan_busy && scan_state != SCAN_RETURN) begin
+      scan_state <= SCAN_RETURN;
+    end else begin
+      case (scan_state)
+        SCAN_MOVE:
+          if (!tap_moving) begin
+            scan_count <= '0;
+            scan_state <= SCAN_SETTLE;
+          end
+
+        SCAN_SETTLE: begin
+          scan_count <= scan_count + 1'b1;
+          if (scan_count == SCAN_COUNT_BITS'(SETTLE_CYCLES - 1)) begin
+            scan_count  <= '0;
+            scan_words  <= '0;
+            scan_errors <= '0;
+            scan_armed  <= 1'b0;
+            scan_state  <= SCAN_GRADE;
+          end
+        end
+
+        // the first word graded is taken after the settle time
+        SCAN_GRADE: begin
+          if (slot_strobe) scan_armed <= 1'b1;
+          if (scan_step) begin
+            scan_count <= scan_count + 1'b1;
+            if (!slot_zero) scan_words <= scan_words + 8'd1;
+            if (!slot_zero && !slot_start) scan_errors <= scan_errors + 8'd1;
+            if (scan_words_full || scan_slots_full) begin
+              scan_measured <= scan_words_full;
+              scan_armed    <= 1'b0;
+              scan_state    <= SCAN_WRITE;
+            end
+          end
+        end
+
+        SCAN_WRITE:
+          scan_state <= tap == 7'(LAST_TAP) ? SCAN_RETURN : SCAN_MOVE;
+
+        SCAN_RETURN:
+          if (!tap_moving) scan_state <= SCAN_IDLE;
+
+        default: ;
+      endcase
+    end
+
+    // sweep point of the training, at the phase that passes
+    if (train_state == TRAIN_GRADE && !measuring) begin
+      scan_errors   <= {3'd0, phase_errors[5*check_phase +: 5]};
+      scan_words    <= 8'(CHECK_WORDS);
+      scan_measured <= 1'b1;
+    end
+  end
+
+  // The results are registered because the domain selects them from all 16 receivers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) result_write <= 1'b0;
+    else        result_write <= scan_state == SCAN_WRITE || (train_state == TRAIN_SCORE && !measuring);
+    result_source   <= !scan_busy;
+    result_tap      <= tap;
+    result_errors   <= {8'd0, scan_errors};
+    result_words    <= scan_words;
+    result_measured <= scan_measured;
+  end
+
+  // ---------------------------------------------------------------------------------------
   // BRIDGE ENTRY
   // ---------------------------------------------------------------------------------------
   always_ff @(posedge clk) begin
@@ -865,7 +1151,9 @@ module roc_link_receiver
     entry.event_code  <= event_code;
     entry.train_start <= first_2;
     entry.kind        <= kind;
-    entry.pixel       <= (kind == KIND_PIXEL) ? slot_word[8:0] : 9'd0;
+    if (kind != KIND_PIXEL) entry.pixel <= 9'd0;
+    else if (realign_rise)  entry.pixel <= relock_word[8:0];
+    else                    entry.pixel <= slot_word[8:0];
   end
 
 endmodule

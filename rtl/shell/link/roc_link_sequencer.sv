@@ -10,16 +10,22 @@ module roc_link_sequencer #(
   input  logic        enable,
   input  logic [31:0] period,
 
-  // receivers
+  // receivers, through a registered copy per receiver
   input  logic        all_trained_done,
   output logic        slot_strobe,
   output logic        slot_odd,
+  output logic        strobe_ahead,       // slot_strobe one cycle early
+  output logic        odd_ahead,
   output logic [4:0]  pattern_slot,
   output logic        train_begin,
+  output logic        train_begin_next,
   output logic        train_end,
   output logic        readout_begin,
-  output logic [31:0] window_flags,
-  output logic [31:0] first_flags,
+  output logic        readout_begin_next,
+  output logic        window_gate_next,
+  output logic        first_gate_next,
+  output logic [30:0] window_shift,
+  output logic [30:0] first_shift,
 
   // speed bridges
   input  logic        bridges_up,
@@ -44,21 +50,27 @@ module roc_link_sequencer #(
   // WORD TIMER
   // ---------------------------------------------------------------------------------------
   // Two slots every five cycles. Commands are issued in phase 0, the even slot is taken in
-  // phase 4 and the odd slot in phase 2 of the next group.
+  // phase 4 and the odd slot in phase 2 of the next group. The strobes are also given a cycle
+  // early, so that the copy in each receiver is exact.
   logic [2:0] phase;
-  logic [2:0] phase_next;
+  logic [2:0] phase_next, phase_after;
 
-  assign phase_next = (phase == 3'd4) ? 3'd0 : phase + 3'd1;
+  assign phase_next  = (phase == 3'd4) ? 3'd0 : phase + 3'd1;
+  assign phase_after = (phase_next == 3'd4) ? 3'd0 : phase_next + 3'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase       <= '0;
-      slot_strobe <= 1'b0;
-      slot_odd    <= 1'b0;
+      phase        <= '0;
+      slot_strobe  <= 1'b0;
+      slot_odd     <= 1'b0;
+      strobe_ahead <= 1'b0;
+      odd_ahead    <= 1'b0;
     end else begin
-      phase       <= phase_next;
-      slot_strobe <= phase_next == 3'd2 || phase_next == 3'd4;
-      slot_odd    <= phase_next == 3'd2;
+      phase        <= phase_next;
+      slot_strobe  <= phase_next == 3'd2 || phase_next == 3'd4;
+      slot_odd     <= phase_next == 3'd2;
+      strobe_ahead <= phase_after == 3'd2 || phase_after == 3'd4;
+      odd_ahead    <= phase_after == 3'd2;
     end
   end
 
@@ -115,8 +127,7 @@ module roc_link_sequencer #(
   logic        pattern_start_pending;
   logic        readout_start_pending;
   logic        readout_open;
-  logic [30:0] window_shift;
-  logic [30:0] first_shift;
+  logic        window_gate, first_gate;
   logic        aligned_issue;
   logic        window_now;
   logic        first_now;
@@ -126,28 +137,33 @@ module roc_link_sequencer #(
 
   assign aligned_issue = command_ready && phase == 3'd0;
 
-  // The counter compares are registered, which moves each step by one cycle, and they are
-  // cleared with their counter. Training is only judged done a few cycles in, once the
-  // receivers have seen the registered start.
-  logic step_restart, period_restart;
-
-  assign period_restart = state == SEQ_BURST && command_issue;
-  assign step_restart   = period_restart || (state == SEQ_PATTERN && command_issue);
+  // The counter compares are registered, which moves each step by one cycle. They are not
+  // cleared at the issue, because the issue came through eight LUT levels into their reset.
+  // In the first cycle of a step they still hold the compares of the last one, so the flags
+  // of the training are ignored in that cycle. The others are harmless then, because the
+  // command port is busy after an issue and the period flag is only read in readout.
+  // Training is only judged done a few cycles in, once the receivers have seen the start.
+  logic step_fresh;               // first cycle of a step
+  logic train_judged;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || step_restart) begin
+    if (!rst_n) begin
+      step_fresh    <= 1'b0;
       burst_elapsed <= 1'b0;
       limit_reached <= 1'b0;
       train_settled <= 1'b0;
+      period_end    <= 1'b0;
     end else begin
+      step_fresh    <= (state == SEQ_BURST || state == SEQ_PATTERN) && command_issue;
       burst_elapsed <= step_count >= 32'(BURST_CYCLES);
       limit_reached <= step_count >= 32'(TRAIN_LIMIT_CYCLES);
       train_settled <= step_count >= 32'd4;
+      period_end    <= period_count >= period - 32'd1;
     end
-    if (!rst_n || period_restart) period_end <= 1'b0;
-    else                          period_end <= period_count >= period - 32'd1;
     window_drained <= window_shift == '0;
   end
+
+  assign train_judged = train_settled && !step_fresh;
 
   always_comb begin
     command_issue = 1'b0;
@@ -197,7 +213,7 @@ module roc_link_sequencer #(
           end
 
         SEQ_TRAIN:
-          if (train_settled && (all_trained_done || limit_reached)) state <= SEQ_STOP;
+          if (train_judged && (all_trained_done || limit_reached)) state <= SEQ_STOP;
 
         SEQ_STOP:
           if (command_issue) state <= SEQ_READOUT_START;
@@ -222,9 +238,12 @@ module roc_link_sequencer #(
 
   assign pattern_issue = state == SEQ_PATTERN && command_issue;
   assign readout_issue = state == SEQ_READOUT_START && command_issue;
-  assign limit_stop    = state == SEQ_TRAIN && train_settled && !all_trained_done && limit_reached;
+  assign limit_stop    = state == SEQ_TRAIN && train_judged && !all_trained_done && limit_reached;
 
   // receiver controls, one cycle after the event
+  assign train_begin_next   = pattern_issue;
+  assign readout_begin_next = readout_issue;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       train_begin   <= 1'b0;
@@ -268,36 +287,49 @@ module roc_link_sequencer #(
   // writes its slot k when the word timer is at slot k + w. The window only opens at slot 0
   // with every bridge up, and a bridge going down ends it for the rest of the train, so all
   // links write the same slots.
-  assign window_now = slot_strobe && bridges_up
-                   && (readout_open || (readout_start_pending && !slot_odd));
-  assign first_now  = slot_strobe && bridges_up && readout_start_pending && !slot_odd;
+  logic pending_next, open_next, slot_even;
 
-  assign window_flags = {window_shift, window_now};
-  assign first_flags  = {first_shift, first_now};
+  assign slot_even    = slot_strobe && !slot_odd;
+  assign pending_next = bridges_up && (readout_issue || (readout_start_pending && !slot_even));
+  assign open_next    = bridges_up && !(state == SEQ_READOUT && period_end)
+                     && (readout_open || (!readout_issue && readout_start_pending && slot_even));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       readout_start_pending <= 1'b0;
       readout_open          <= 1'b0;
-      window_shift          <= '0;
-      first_shift           <= '0;
-    end else if (!bridges_up) begin
-      readout_start_pending <= 1'b0;
-      readout_open          <= 1'b0;
-      window_shift          <= '0;
-      first_shift           <= '0;
     end else begin
-      if (readout_issue) begin
-        readout_start_pending <= 1'b1;
-      end else if (slot_strobe && readout_start_pending && !slot_odd) begin
-        readout_start_pending <= 1'b0;
-        readout_open          <= 1'b1;
-      end
-      if (state == SEQ_READOUT && period_end) readout_open <= 1'b0;
-      if (slot_strobe) begin
-        window_shift <= window_flags[30:0];
-        first_shift  <= first_flags[30:0];
-      end
+      readout_start_pending <= pending_next;
+      readout_open          <= open_next;
+    end
+  end
+
+  // The gates of the next slot are registered here and in the copy of every receiver. They
+  // take the readout state of the slot exactly, but the bridges as they were a cycle before,
+  // so a slot that follows a bridge going down by one cycle is still taken. It is not written.
+  assign window_gate_next = open_next || (pending_next && !odd_ahead);
+  assign first_gate_next  = pending_next && !odd_ahead;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_gate <= 1'b0;
+      first_gate  <= 1'b0;
+    end else begin
+      window_gate <= window_gate_next;
+      first_gate  <= first_gate_next;
+    end
+  end
+
+  assign window_now = slot_strobe && window_gate;
+  assign first_now  = slot_strobe && first_gate;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !bridges_up) begin
+      window_shift <= '0;
+      first_shift  <= '0;
+    end else if (slot_strobe) begin
+      window_shift <= {window_shift[29:0], window_now};
+      first_shift  <= {first_shift[29:0], first_now};
     end
   end
 

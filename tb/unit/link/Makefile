@@ -6,6 +6,7 @@ RTL := $(ROOT)/rtl/core/roc_pkg.sv \
        $(ROOT)/rtl/wrap/roc_sram_2p.sv \
        $(ROOT)/rtl/shell/link/roc_link_receiver.sv \
        $(ROOT)/rtl/shell/link/roc_link_sequencer.sv \
+       $(ROOT)/rtl/shell/link/roc_eye_memory.sv \
        $(ROOT)/rtl/shell/link/roc_link_domain.sv
 
 MODELS := $(ROOT)/sim/ecp5/DP16KD.sv \
@@ -16,19 +17,21 @@ MODELS := $(ROOT)/sim/ecp5/DP16KD.sv \
 TB := tb_link_pkg.sv tb_asic.sv tb_link_domain.sv
 
 VERILATOR_FLAGS := --timing --timescale 1ps/1ps -Wall lint.vlt
+JOBS            ?= 3
 
-.PHONY: all lint sim sim-errors sim-across sim-moves sim-taps sim-icarus timing clean
+.PHONY: all lint sim sim-errors sim-across sim-moves sim-constant sim-scan sim-rise sim-taps sim-icarus timing clean
 
-all: lint sim sim-errors sim-across sim-moves
+all: lint sim sim-errors sim-across sim-moves sim-constant sim-scan sim-rise
 
 lint:
 	verilator --lint-only $(VERILATOR_FLAGS) $(RTL) $(MODELS) --top-module roc_link_domain
-	verilator --lint-only $(VERILATOR_FLAGS) $(RTL) $(ROOT)/sim/ecp5/DP16KD.sv ooc_io_cells.sv --top-module roc_link_domain
+	verilator --lint-only $(VERILATOR_FLAGS) $(RTL) $(ROOT)/sim/ecp5/DP16KD.sv ooc_io_cells.sv \
+	  roc_link_domain_ooc.sv --top-module roc_link_domain_ooc
 	verilator --lint-only $(VERILATOR_FLAGS) $(RTL) $(MODELS) $(TB) --top-module tb_link_domain
 
 $(BUILD)/verilator/Vtb_link_domain: $(RTL) $(MODELS) $(TB) lint.vlt
 	mkdir -p $(BUILD)
-	verilator --binary -j 3 $(VERILATOR_FLAGS) -Wno-fatal $(RTL) $(MODELS) $(TB) \
+	verilator --binary -j $(JOBS) $(VERILATOR_FLAGS) -Wno-fatal $(RTL) $(MODELS) $(TB) \
 	  --top-module tb_link_domain --Mdir $(BUILD)/verilator -o Vtb_link_domain >$(BUILD)/verilator.log 2>&1 \
 	  || (tail -30 $(BUILD)/verilator.log; exit 1)
 
@@ -98,9 +101,68 @@ $(BUILD)/moves/%.log: $(BUILD)/verilator/Vtb_link_domain
 	$< $(MOVE_$*) > $@.run 2>&1; grep -q "tb_link_domain PASSED" $@.run || (grep -m5 FAIL $@.run; exit 1)
 	mv $@.run $@
 
+# Constant pixels on link 3 (trained at bit offset 3), moved 3 or 7 bits later at slot 20 of
+# frame 0, in three frames of 1,000 words with 40- or 1,280-word gaps. Names are
+# pixel_bits_gap_dropout. After a dropout of 20 slots every value relocks at its return. Without
+# one, 0x000, 0x100 and 0x180 show ten zeros and a start bit at the move and relock there, 0x1FF
+# keeps lock and relocks at the next frame start, and 0x140 and 0x104 lose lock, tie in the search
+# and relock at the first frame start after it, also after searches inside a 1,280-word gap.
+CONSTANTS := $(foreach pixel,000 100 180 1FF,$(foreach bits,3 7,$(foreach gap,40 1280,$(pixel)_$(bits)_$(gap)_20))) \
+             000_3_1280_0 100_7_40_0 180_3_40_0 1FF_3_40_0 1FF_7_1280_0 \
+             140_3_40_0 140_3_1280_0 104_7_40_0 104_7_1280_0
+constant_field  = $(word $(2),$(subst _, ,$(1)))
+constant_period = $(if $(filter 40,$(call constant_field,$(1),3)),15000,26000)
+constant_args   = +constant=$(call constant_field,$(1),1) +move=$(shell echo $$((8 * $(call constant_field,$(1),2)))) \
+                  +gap_words=$(call constant_field,$(1),3) +frames=3 +frame_words=1000 +period=$(call constant_period,$(1)) \
+                  +dropout=$(call constant_field,$(1),4)
+
+# Relocks at a rise. Link 4 (bit offset 9) with constant pixels moves 2 bits into the next word
+# over a dropout and must take the word nearest its stored delay. Link 9 loses the start bit of
+# the first word of every other frame, which shows a rise one bit later, in a long run with
+# 100 ps of jitter, and must never realign.
+RISES := nearest lost_start
+
+RISE_nearest    := +shift_link=4 +constant=180 +move=16 +gap_words=40 +frames=3 +frame_words=1000 +period=15000 +dropout=20
+RISE_lost_start := +lost_start=9 +jitter=100 +random_pixels +frames=90 +period=25000
+
+sim-rise: $(RISES:%=$(BUILD)/rise/%.log)
+	@grep -H "shifted\|lost start" $^
+
+$(BUILD)/rise/%.log: $(BUILD)/verilator/Vtb_link_domain
+	mkdir -p $(@D)
+	$< $(RISE_$*) > $@.run 2>&1; grep -q "tb_link_domain PASSED" $@.run || (grep -m5 FAIL $@.run; exit 1)
+	mv $@.run $@
+
+sim-constant: $(CONSTANTS:%=$(BUILD)/constant/%.log)
+	@grep -H "pixels at" $^
+
+$(BUILD)/constant/%.log: $(BUILD)/verilator/Vtb_link_domain
+	mkdir -p $(@D)
+	$< $(call constant_args,$*) > $@.run 2>&1; grep -q "tb_link_domain PASSED" $@.run || (grep -m5 FAIL $@.run; exit 1)
+	mv $@.run $@
+
+# Eye scan of link 3 with its late edges 1,000 ps late, in a readout of 60 frames, and a scan
+# that the next training aborts, without jitter so that the training repeats exactly. Its taps
+# after the last frame must time out. The
+# register run takes the scan registers of link 7 through refusals, ABORT, a whole scan, the
+# sweep of link 9 and a link reset in a scan, in a readout of 90 frames.
+SCANS := eye abort registers
+
+SCAN_eye       := +scan_link=3 +shift_link=8 +eye_jitter=1000 +frames=60 +period=19000
+SCAN_abort     := +scan_link=3 +shift_link=8 +jitter=0 +scan_abort_train
+SCAN_registers := +scan_link=7 +scan_registers +jitter=0 +frames=90 +period=25000
+
+sim-scan: $(SCANS:%=$(BUILD)/scan/%.log)
+	@grep -H "scan:\|scan aborted" $^
+
+$(BUILD)/scan/%.log: $(BUILD)/verilator/Vtb_link_domain
+	mkdir -p $(@D)
+	$< $(SCAN_$*) > $@.run 2>&1; grep -q "tb_link_domain PASSED" $@.run || (grep -m5 FAIL $@.run; exit 1)
+	mv $@.run $@
+
 # Every tap swept, against the real training limit of 0.5 ms.
 sim-taps: $(RTL) $(MODELS) $(TB)
-	verilator --binary -j 3 $(VERILATOR_FLAGS) -Wno-fatal $(RTL) $(MODELS) $(TB) \
+	verilator --binary -j $(JOBS) $(VERILATOR_FLAGS) -Wno-fatal $(RTL) $(MODELS) $(TB) \
 	  -GTAP_STEP=1 -GTRAIN_LIMIT=43750 -GPERIOD=26000 \
 	  --top-module tb_link_domain --Mdir $(BUILD)/verilator_taps -o Vtb >$(BUILD)/verilator_taps.log 2>&1 \
 	  || (tail -30 $(BUILD)/verilator_taps.log; exit 1)
@@ -113,9 +175,13 @@ sim-icarus:
 	vvp -n $(BUILD)/tb_link_domain.vvp | tee $(BUILD)/sim_icarus.log
 	grep -q "tb_link_domain PASSED" $(BUILD)/sim_icarus.log
 
-# Out-of-context timing at 87.5 MHz with a third of margin.
+# Out-of-context timing at 87.5 MHz with a third of margin. The domain was closed on seeds 1
+# and 2 (SEED=2 with its own BUILD).
+SEED ?= 1
+
 timing: $(BUILD)/receiver.log $(BUILD)/domain.log
 	grep -h "Max frequency" $^
+	python3 net_span.py $(BUILD)/domain_report.json
 
 CELLS := $(shell yosys-config --datdir)/ecp5
 
@@ -125,36 +191,49 @@ $(BUILD)/receiver.json: $(RTL)
 	  $(ROOT)/rtl/shell/link/roc_link_receiver.sv --top roc_link_receiver; \
 	  synth_ecp5 -nowidelut -top roc_link_receiver -json $@"
 
-# DELAYF must sit next to its pad, so the domain run uses fabric stand-ins for the I/O cells.
-$(BUILD)/domain.json: $(RTL) ooc_io_cells.sv
+# DELAYF must sit next to its pad, so the domain run uses fabric stand-ins for the I/O cells. Its
+# top registers the reset, and the report lists the nets that reach more than one receiver.
+$(BUILD)/domain.json: $(RTL) ooc_io_cells.sv roc_link_domain_ooc.sv
 	mkdir -p $(BUILD)
 	yosys -q -l $(BUILD)/domain_synth.log -p "read_slang --allow-lib-module-redef \
-	  -v $(CELLS)/cells_sim.v ooc_io_cells.sv $(RTL) --top roc_link_domain; \
-	  synth_ecp5 -nowidelut -top roc_link_domain -json $@"
+	  -v $(CELLS)/cells_sim.v ooc_io_cells.sv $(RTL) roc_link_domain_ooc.sv --top roc_link_domain_ooc; \
+	  synth_ecp5 -nowidelut -top roc_link_domain_ooc -json $@"
+
+$(BUILD)/domain.log: PNR_REPORT = --report $(BUILD)/domain_report.json --detailed-timing-report
 
 $(BUILD)/%.log: $(BUILD)/%.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
-	  --freq 117 --json $< --log $@ --seed 1
+	  --freq 117 --json $< --log $@ --seed $(SEED) $(PNR_REPORT)
 
 clean:
-	rm -rf $(BUILD)/verilator $(BUILD)/errors $(BUILD)/across $(BUILD)/moves $(BUILD)/*.json $(BUILD)/*.log $(BUILD)/*.vvp
+	rm -rf $(BUILD)/verilator $(BUILD)/errors $(BUILD)/across $(BUILD)/moves $(BUILD)/constant $(BUILD)/scan $(BUILD)/rise \
+	  $(BUILD)/*.json $(BUILD)/*.log $(BUILD)/*.vvp
 
 # Planted faults in a copy of the receiver; the testbench must fail on every one. The
 # tolerance faults need the runs with pattern bit errors, the word faults the moves across a word,
-# the re-centring faults the moves of half a bit.
+# the re-centring faults the moves of half a bit, the tie and rise faults the constant pixels and
+# the time-out fault the scan cut by a training.
 FAULT_WORD      := s/vote_offset <= vote_slot - vote_index;/vote_offset <= vote_slot + 5'd1 - vote_index;/
 FAULT_LOCK      := s/error_count == 4'd3/error_count == 4'd4/
 FAULT_THRESHOLD := s/assign check_pass\[phase\]             = !errors\[4\];/assign check_pass[phase] = errors == 5'd0;/
 FAULT_VOTE      := s/if (count_first || vote_count == 7'd0) begin/if (1'b1) begin/
-FAULT_SKIP      := s/skip_slot <= search_up \&\& !word_back;/skip_slot <= 1'b0;/
+FAULT_SKIP      := s/: search_up \&\& !word_back;/: 1'b0;/
 FAULT_BACK      := s/assign slot_word_next = word_back ?/assign slot_word_next = 1'b0 ?/
-FAULT_CENTRE    := s/centre_tap <= chosen_found ? chosen_centre : stored_tap;/centre_tap <= stored_tap;/
+FAULT_CENTRE    := s/centre_tap <= chosen_found && !sweep_tied ? chosen_centre : stored_tap;/centre_tap <= stored_tap;/
 FAULT_RANK      := s/|| candidate_length > chosen_length/|| candidate_distance < chosen_distance/
 FAULT_PROBATION := s/probation       <= 1'b1;/probation       <= 1'b0;/
+FAULT_TIE       := s/searching      <= search_tie || tied;/searching      <= search_tie;/
+FAULT_RISE      := s/assign rise_moved   = rise_now || rise_confirm;/assign rise_moved   = 1'b0;/
+FAULT_NEAREST   := s/assign rise_up        = relock_later/assign rise_up        = 1'b0/
+FAULT_LATE      := s/((rise_phases \& later_phases) == '0 ||/(1'b1 ||/
+FAULT_CONFIRM   := s/assign rise_confirm = noted \&\& !rise_now \&\& slot_error;/assign rise_confirm = 1'b0;/
+FAULT_TIMEOUT   := s/scan_measured <= scan_words_full;/scan_measured <= 1'b1;/
+
+FAULTS ?= WORD LOCK THRESHOLD VOTE SKIP BACK CENTRE RANK PROBATION TIE RISE TIMEOUT NEAREST LATE CONFIRM
 
 .PHONY: sim-faults
 sim-faults:
-	@for fault in WORD LOCK THRESHOLD VOTE SKIP BACK CENTRE RANK PROBATION; do \
+	@for fault in $(FAULTS); do \
 	  case $$fault in \
 	    WORD)      edit="$(FAULT_WORD)";      args="";; \
 	    LOCK)      edit="$(FAULT_LOCK)";      args="";; \
@@ -165,12 +244,18 @@ sim-faults:
 	    CENTRE)    edit="$(FAULT_CENTRE)";    args="$(MOVE_half)";; \
 	    RANK)      edit="$(FAULT_RANK)";      args="$(MOVE_half_wide)";; \
 	    PROBATION) edit="$(FAULT_PROBATION)"; args="$(MOVE_one_quarter)";; \
+	    TIE)       edit="$(FAULT_TIE)";       args="$(call constant_args,140_3_1280_0)";; \
+	    RISE)      edit="$(FAULT_RISE)";      args="$(call constant_args,1FF_3_40_0)";; \
+	    TIMEOUT)   edit="$(FAULT_TIMEOUT)";   args="$(SCAN_abort)";; \
+	    NEAREST)   edit="$(FAULT_NEAREST)";   args="$(RISE_nearest)";; \
+	    LATE)      edit="$(FAULT_LATE)";      args="$(RISE_lost_start)";; \
+	    CONFIRM)   edit="$(FAULT_CONFIRM)";   args="$(call constant_args,000_3_40_20)";; \
 	  esac; \
 	  dir=$(BUILD)/fault_$$fault; mkdir -p $$dir; \
 	  sed "$$edit" $(ROOT)/rtl/shell/link/roc_link_receiver.sv > $$dir/roc_link_receiver.sv; \
 	  if cmp -s $$dir/roc_link_receiver.sv $(ROOT)/rtl/shell/link/roc_link_receiver.sv; then \
 	    echo "fault $$fault: edit does not apply"; exit 1; fi; \
-	  verilator --binary -j 3 $(VERILATOR_FLAGS) -Wno-fatal \
+	  verilator --binary -j $(JOBS) $(VERILATOR_FLAGS) -Wno-fatal \
 	    $(filter-out %/roc_link_receiver.sv,$(RTL)) $$dir/roc_link_receiver.sv $(MODELS) $(TB) \
 	    --top-module tb_link_domain --Mdir $$dir -o Vtb >$$dir/build.log 2>&1 || exit 1; \
 	  $$dir/Vtb $$args > $$dir/sim.log 2>&1; \

@@ -130,7 +130,7 @@ module tb_asic #(
 
     if (bit_index == 0) begin
       if (mode == MODE_READOUT && LINK == shift_link && readout_count - 1 == shift_train
-          && word_index >= shift_slot)
+          && word_index >= shift_slot + dropout_slots)
         shifted = 1'b1;
       skew_now = skew_ps[LINK] + (shifted ? shift_eighths * BIT_PS / 8 : 0);
       case (mode)
@@ -152,7 +152,10 @@ module tb_asic #(
       end
     end
 
-    due[tail % EVENTS]   = $time + 64'(skew_now) + 64'($urandom_range(0, jitter_ps));
+    if (LINK == scan_link && eye_jitter_ps > 0)
+      due[tail % EVENTS] = $time + 64'(skew_now) + ($urandom_range(0, 1) != 0 ? 64'(eye_jitter_ps) : 64'd0);
+    else
+      due[tail % EVENTS] = $time + 64'(skew_now) + 64'($urandom_range(0, jitter_ps));
     level[tail % EVENTS] = value;
     tail = tail + 1;
   end

@@ -1,9 +1,11 @@
 `timescale 1ps/1ps
 // Unit testbench of the link domain with 16 ASIC models and a lockstep bridge reader.
 module tb_link_domain #(
-  parameter int TAP_STEP    = 4,
-  parameter int TRAIN_LIMIT = 7_000,
-  parameter int PERIOD      = 10_000
+  parameter int TAP_STEP     = 4,
+  parameter int TRAIN_LIMIT  = 7_000,
+  parameter int PERIOD       = 10_000,
+  parameter int SCAN_WORDS   = 16,
+  parameter int SCAN_TIMEOUT = 256
 );
 
   import roc_pkg::*;
@@ -55,7 +57,9 @@ module tb_link_domain #(
     .BURST_CYCLES       (BURST),
     .TRAIN_LIMIT_CYCLES (TRAIN_LIMIT),
     .NOMINAL_DELAY      (0),
-    .TAP_STEP           (TAP_STEP)
+    .TAP_STEP           (TAP_STEP),
+    .SCAN_WORDS         (SCAN_WORDS),
+    .SCAN_TIMEOUT       (SCAN_TIMEOUT)
   ) dut (
     .eclk_link    (eclk_link),
     .clk_link     (clk_link),
@@ -294,6 +298,12 @@ module tb_link_domain #(
                          link, trained_delay[link], trained_tap[link], offset - reference));
       end
       trace_error(link, train);
+      if (sweep_results[link] != SWEEP_POINTS)
+        fail($sformatf("link %0d train %0d: %0d sweep results, expected %0d", link, train,
+                       sweep_results[link], SWEEP_POINTS));
+      if (line_tap[link] != int'(value[14:8]))
+        fail($sformatf("link %0d train %0d: DELAYF at tap %0d, receiver at tap %0d", link, train,
+                       line_tap[link], value[14:8]));
       measurements = 0;
       for (int i = 0; i < window_count[link]; i++)
         measurements += int'(window_measure[link][i]);
@@ -325,17 +335,39 @@ module tb_link_domain #(
   int probe_delay [LINKS];
   int probe_tap [LINKS];
 
-  function automatic int realigned_slip(int moved);
+  // A relock at a rise keeps the window word, so it may read one word early or late
+  // whatever the move.
+  function automatic int realigned_slip(int moved, bit at_rise);
     int low, high, target;
     low  = shift_eighths >= 0 ? shift_eighths / 8 : -((7 - shift_eighths) / 8);
     high = shift_eighths >= 0 ? (shift_eighths + 7) / 8 : -(-shift_eighths / 8);
+    // a relock at a rise takes the delay nearest the stored one, the later on a tie
+    if (at_rise && (moved > 5 || moved < -4))
+      fail($sformatf("link %0d relocked at a rise %0d bits from its stored delay", shift_link, moved));
     for (int whole = low; whole <= high; whole++) begin
       target = whole > 5 ? whole - 10 : (whole < -4 ? whole + 10 : whole);
       if (moved == target) return (whole - target) / 10;
+      if (at_rise && (moved == whole - 10 || moved == whole || moved == whole + 10))
+        return (whole - moved) / 10;
     end
     fail($sformatf("link %0d realigned %0d bits for a move of %0d eighths", shift_link, moved,
                    shift_eighths));
     return 0;
+  endfunction
+
+  // A late whole-bit move of constant pixels rises later in the slot than the old phase. After
+  // an idle slot the relock waits for the first slot in which the old phase reads an error (1,
+  // the slot after the rise) or, where it reads bit m-1 of the word before as a start bit, for
+  // the next rise (-1). Otherwise it is at the rise (0).
+  function automatic int rise_relock_delay();
+    int         bits, old_phase;
+    logic [9:0] word;
+    bits      = shift_eighths / 8;
+    old_phase = trained_delay[shift_link] % 10;
+    if (constant_pixel < 0 || shift_eighths <= 0 || old_phase + bits >= 10) return 0;
+    if (dropout_slots == 0 && constant_rises_at_move()) return 0;
+    word = {1'b1, 9'(constant_pixel)};
+    return word[bits - 1] ? -1 : 1;
   endfunction
 
   // Every count of start bits must begin at least ten cycles after the last tap step.
@@ -358,6 +390,201 @@ module tb_link_domain #(
   /* verilator lint_on BLKSEQ */
 
   // ---------------------------------------------------------------------------------------
+  // SCAN AND SWEEP RESULTS
+  // ---------------------------------------------------------------------------------------
+  // Every training writes one result per sweep point, in tap order. A scan writes one per tap
+  // from 0 to 127, kept here for the eye check. Results are kept as the memory holds them,
+  // {measured, words, errors}.
+  localparam int SWEEP_POINTS = 127 / TAP_STEP + 1;
+
+  int          sweep_results [LINKS];
+  int          scan_results [LINKS];
+  logic [24:0] scan_entry [LINKS][128];
+  logic [24:0] sweep_entry [LINKS][128];
+  bit          busy_at_train [LINKS];    // a scan was running at a training start
+  int          scan_timeouts [LINKS];    // taps not measured
+  int          line_tap [LINKS];         // tap of the DELAYF model
+
+  function automatic logic [24:0] result_value(logic [3:0] link);
+    return {dut.result_measured[link], dut.result_words[link], dut.result_errors[link]};
+  endfunction
+
+  /* verilator lint_off BLKSEQ */
+  for (genvar link = 0; link < LINKS; link++) begin : g_result_probe
+    always @(posedge clk_link) begin
+      line_tap[link] = dut.g_link[link].delay_line.tap;
+      if (dut.g_link[link].receiver.train_begin) begin
+        if (dut.g_link[link].receiver.scan_busy) busy_at_train[link] = 1'b1;
+        sweep_results[link] = 0;
+      end
+      if (dut.scan_start[link]) begin
+        scan_results[link]  = 0;
+        scan_timeouts[link] = 0;
+      end
+      if (dut.g_link[link].receiver.scan_busy && !dut.g_link[link].receiver.trained)
+        fail($sformatf("link %0d scans without a training result", link));
+      if (dut.g_link[link].receiver.result_write) begin
+        if (dut.g_link[link].receiver.result_source) begin
+          if (int'(dut.g_link[link].receiver.result_tap) != sweep_results[link] * TAP_STEP
+              || !dut.g_link[link].receiver.result_measured
+              || dut.g_link[link].receiver.result_words != 8'd64
+              || dut.g_link[link].receiver.result_errors > 16'd16)
+            fail($sformatf("link %0d sweep result %0d: tap %0d words %0d errors %0d measured %0d",
+                           link, sweep_results[link], dut.g_link[link].receiver.result_tap,
+                           dut.g_link[link].receiver.result_words,
+                           dut.g_link[link].receiver.result_errors,
+                           dut.g_link[link].receiver.result_measured));
+          sweep_entry[link][dut.g_link[link].receiver.result_tap] = result_value(4'(link));
+          sweep_results[link]++;
+        end else if (scan_results[link] < 128) begin
+          if (int'(dut.g_link[link].receiver.result_tap) != scan_results[link])
+            fail($sformatf("link %0d scan result %0d at tap %0d", link, scan_results[link],
+                           dut.g_link[link].receiver.result_tap));
+          scan_entry[link][scan_results[link]] = result_value(4'(link));
+          // A tap times out only where the link idles for most of SCAN_TIMEOUT slots.
+          if (dut.g_link[link].receiver.result_measured
+              != (int'(dut.g_link[link].receiver.result_words) == SCAN_WORDS))
+            fail($sformatf("link %0d scan tap %0d: %0d words, measured %0d", link, scan_results[link],
+                           dut.g_link[link].receiver.result_words,
+                           dut.g_link[link].receiver.result_measured));
+          if (!dut.g_link[link].receiver.result_measured) begin
+            scan_timeouts[link]++;
+            if (slot < readout_words() && gap_words < SCAN_TIMEOUT - SCAN_WORDS)
+              fail($sformatf("link %0d scan tap %0d timed out at slot %0d of the readout", link,
+                             scan_results[link], slot));
+          end
+          scan_results[link]++;
+          if (scan_results[link] == 128)
+            $display("link %0d: last scan result at slot %0d", link, slot);
+        end else begin
+          fail($sformatf("link %0d: more than 128 scan results", link));
+        end
+      end
+    end
+  end
+  /* verilator lint_on BLKSEQ */
+
+  // The capture samples on the same grid of ECLK edges as the ASIC clock that launches the
+  // bits, so a sample lies (-skew - tap x 25 ps) mod 2,857 ps after the edge that starts its
+  // bit. It reads that bit without error when this is more than the late edge of the eye, and
+  // the locked phase keeps reading the start bit while the sample stays in the same bit as at
+  // the trained tap.
+  function automatic bit eye_open(int link, int tap_value);
+    longint position, centre;
+    position = 64'(1000 * BIT_PS) - 64'(current_skew(link)) - 64'(TAP_PS * tap_value);
+    centre   = 64'(1000 * BIT_PS) - 64'(current_skew(link)) - 64'(TAP_PS * trained_tap[link]);
+    return position / 64'(BIT_PS) == centre / 64'(BIT_PS)
+        && position % 64'(BIT_PS) > 64'(eye_jitter_ps);
+  endfunction
+
+  task automatic check_eye(input int link);
+    int expect_low, expect_high, low, high, measured, edge_shift;
+    expect_low  = -1;
+    expect_high = -1;
+    low         = -1;
+    high        = -1;
+    measured    = 0;
+    edge_shift  = 0;
+    void'($value$plusargs("eye_shift=%d", edge_shift));   // a wrong eye, to see the check fail
+    for (int tap_value = 0; tap_value < 128; tap_value++) begin
+      if (eye_open(link, tap_value - edge_shift)) begin
+        if (expect_low < 0) expect_low = tap_value;
+        expect_high = tap_value;
+      end
+      measured += int'(scan_entry[link][tap_value][24]);
+      if (scan_entry[link][tap_value][24] && scan_entry[link][tap_value][15:0] == 0) begin
+        if (low < 0) low = tap_value;
+        else if (high != tap_value - 1) fail($sformatf("link %0d: zero-error taps not in one run", link));
+        high = tap_value;
+      end
+    end
+    $display("link %0d scan: %0d taps measured, zero errors at taps %0d to %0d, eye at %0d to %0d (edge %0d ps late)",
+             link, measured, low, high, expect_low, expect_high, eye_jitter_ps);
+    if (low < 0 || expect_low < 0 || low - expect_low > 2 || expect_low - low > 2
+        || high - expect_high > 2 || expect_high - high > 2)
+      fail($sformatf("link %0d: zero-error taps %0d to %0d, eye at %0d to %0d", link, low, high,
+                     expect_low, expect_high));
+    if (measured != 128) fail($sformatf("link %0d: %0d taps measured", link, measured));
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // SCAN REGISTERS
+  // ---------------------------------------------------------------------------------------
+  localparam logic [5:0] SCAN_CONTROL = 6'h09;
+  localparam logic [5:0] SCAN_STATUS  = 6'h0A;
+  localparam logic [5:0] SWEEP_LINK   = 6'h0B;
+  localparam logic [5:0] SCAN_INDEX   = 6'h0C;
+  localparam logic [5:0] SCAN_DATA    = 6'h0D;
+
+  localparam logic [31:0] STATUS_BUSY       = 32'h0001;
+  localparam logic [31:0] STATUS_DONE       = 32'h0002;
+  localparam logic [31:0] STATUS_INCOMPLETE = 32'h0004;
+  localparam logic [31:0] STATUS_SWEEP      = 32'h0008;
+  localparam logic [31:0] STATUS_UNREAD     = 32'h0100;
+  localparam logic [31:0] STATUS_REFUSED    = 32'h1_0000;
+
+  localparam int UNTRAINED_LINK = 5;   // not trained in train 0
+  localparam int SWEEP_TARGET   = 9;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [31:0] status_link(int link);
+    return {24'd0, 4'(link), 4'd0};
+  endfunction
+
+  task automatic expect_register(input logic [5:0] addr, input logic [31:0] expected,
+                                 input string label);
+    logic [31:0] value;
+    reg_read(addr, value);
+    if (value != expected)
+      fail($sformatf("%s: register %02x reads %08x, expected %08x", label, addr, value, expected));
+  endtask
+
+  task automatic scan_control(input int link, input bit start, input bit abort);
+    reg_write_value(SCAN_CONTROL, {22'd0, abort, start, 4'd0, 4'(link)});
+  endtask
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // A refused START sets only REFUSED, which a write of 0 keeps and a write of 1 clears.
+  task automatic expect_refused(input int link, input logic [31:0] prior, input string label);
+    scan_control(link, 1'b1, 1'b0);
+    expect_register(SCAN_STATUS, prior | STATUS_REFUSED, label);
+    reg_write_value(SCAN_STATUS, ~STATUS_REFUSED);
+    expect_register(SCAN_STATUS, prior | STATUS_REFUSED, {label, ", after writing 0 to REFUSED"});
+    reg_write_value(SCAN_STATUS, STATUS_REFUSED);
+    expect_register(SCAN_STATUS, prior, {label, ", after clearing REFUSED"});
+  endtask
+
+  // Reads the whole memory from entry 0 through the auto-incrementing index. A scan fills
+  // every entry, a sweep every TAP_STEP. Unread stays set until entry 127 is read.
+  task automatic expect_memory(input int link, input bit sweep, input string label);
+    logic [31:0] value, expected;
+    logic [24:0] entry;
+    bit          written;
+    int          misses;
+    misses = 0;
+    reg_write_value(SCAN_INDEX, 32'd0);
+    for (int index = 0; index < 128; index++) begin
+      if (index == 127 && !sweep)
+        expect_register(SCAN_STATUS, STATUS_DONE | STATUS_UNREAD | status_link(link),
+                        {label, ", before entry 127"});
+      reg_read(SCAN_DATA, value);
+      written  = !sweep || index % TAP_STEP == 0;
+      entry    = sweep ? sweep_entry[link][index] : scan_entry[link][index];
+      expected = {1'b1, entry[24], 6'd0, entry[23:0]};
+      if (written ? value != expected : value[31]) begin
+        misses++;
+        if (misses <= 4)
+          fail($sformatf("%s: entry %0d reads %08x, expected %s%08x", label, index, value,
+                         written ? "" : "unwritten, not ", expected));
+      end
+    end
+    expect_register(SCAN_INDEX, 32'd0, {label, ", index after 128 reads"});
+    expect_register(SCAN_STATUS, STATUS_DONE | (sweep ? STATUS_SWEEP : '0) | status_link(link),
+                    {label, ", after entry 127"});
+    $display("%s: 128 entries of link %0d read, %0d wrong", label, link, misses);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
   // BRIDGE READER AND LOCK REFERENCE
   // ---------------------------------------------------------------------------------------
   // The reference applies the lock rules to the word each link sends in slot k. The
@@ -372,9 +599,12 @@ module tb_link_domain #(
   int        shift_phase;     // 0 before, 1 waiting for the realignment, 2 after
   int        shift_lost_slot, shift_realigned_slot;
   int        shift_slip;      // words the link reads early after its realignment
+  int        rise_late_slot;  // 1 when a relock at a rise takes the next word
   int        shift_delay, shift_tap;
   int        events_locked [LINKS], events_lost [LINKS], events_realigned [LINKS];
   int        trains_seen;
+  int        scan_phase;      // 0 before, 1 requested, 2 unlocked, 3 realigned
+  int        scan_train, scan_lost_slot, scan_realigned_slot;
 
   function automatic void expect_entry(int link, bridge_entry_t got);
     logic [9:0]  word;
@@ -399,27 +629,66 @@ module tb_link_domain #(
     if (got.event_code == LINK_EVENT_REALIGNED) events_realigned[link]++;
 
     // the word at the shift itself may decode either way, and so may the word before an
-    // earlier shift, whose last bits it overwrites
-    if (link == shift_link && train_index == shift_train && slot == shift_slot) begin
+    // earlier shift, whose last bits it overwrites. After a dropout the shift shows at the
+    // return.
+    if (link == shift_link && train_index == shift_train && slot == shift_slot + dropout_slots) begin
       shift_phase = 1;
-      return;
+      if (got.event_code != LINK_EVENT_REALIGNED) return;
     end
-    if (link == shift_link && train_index == shift_train && shift_eighths < 0 && slot == shift_slot - 1)
+    if (link == shift_link && train_index == shift_train && shift_eighths < 0
+        && slot == shift_slot + dropout_slots - 1)
       return;
     // Random pixels can relock the prediction for a few slots, and a fractional move can
     // leave some slots readable before the lock is lost.
     if (link == shift_link && train_index == shift_train && shift_phase == 1) begin
-      if (got.kind != KIND_LOST && !shift_random && !shift_quarter && shift_eighths % 8 == 0)
+      if (got.kind != KIND_LOST && !shift_random && !shift_quarter && shift_eighths % 8 == 0
+          && got.event_code != LINK_EVENT_REALIGNED && !constant_keeps_lock())
         fail($sformatf("link %0d slot %0d kind %0d while realigning", link, slot, got.kind));
       if (got.event_code == LINK_EVENT_LOST && shift_lost_slot < 0) shift_lost_slot = slot;
       if (got.event_code == LINK_EVENT_REALIGNED) begin
         shift_realigned_slot = slot;
         shift_delay = probe_delay[link];
         shift_tap   = probe_tap[link];
-        shift_slip  = realigned_slip(shift_delay - trained_delay[link]);
+        shift_slip  = realigned_slip(shift_delay - trained_delay[link], got.kind == KIND_PIXEL);
         shift_phase = 2;
         reference_locked[link] = 1'b1;
         reference_history[link] = '0;
+        // A tie, or a lock kept over the move, ends at the link's own rise with that slot's pixel.
+        if (constant_ties() || constant_relock_in_lock()) begin
+          // a relock into the next word gives the rising word in the slot after its own
+          rise_late_slot = shift_delay / 10 > trained_delay[link] / 10 ? 1 : 0;
+          word = readout_word(link, train_index, slot - shift_slip - rise_late_slot);
+          if (got.kind != KIND_PIXEL || got.pixel != word[8:0] || !word[9]
+              || (readout_word(link, train_index, slot - shift_slip - rise_late_slot - 1) != 0
+                  && rise_relock_delay() != 1
+                  && !(dropout_slots == 0 && constant_rises_at_move())))
+            fail($sformatf("link %0d slot %0d: realigned with kind %0d pixel %03x, not at a rise",
+                           link, slot, got.kind, got.pixel));
+        end
+      end
+      return;
+    end
+
+    // The scanned link is LOST from its lock lost event until a search realigns it at its
+    // stored delay.
+    if (link == scan_link && train_index == scan_train && scan_phase == 1
+        && got.event_code == LINK_EVENT_LOST) begin
+      scan_phase     = 2;
+      scan_lost_slot = slot;
+    end
+    if (link == scan_link && train_index == scan_train && scan_phase == 2) begin
+      if (got.kind != KIND_LOST || (got.event_code != LINK_EVENT_NONE && slot != scan_lost_slot
+                                    && got.event_code != LINK_EVENT_REALIGNED))
+        fail($sformatf("link %0d slot %0d: kind %0d event %0d in a scan", link, slot, got.kind,
+                       got.event_code));
+      if (got.event_code == LINK_EVENT_REALIGNED) begin
+        scan_phase          = 3;
+        scan_realigned_slot = slot;
+        reference_locked[link]  = 1'b1;
+        reference_history[link] = '0;
+        if (probe_delay[link] != trained_delay[link])
+          fail($sformatf("link %0d realigned at D %0d after the scan, trained at %0d", link,
+                         probe_delay[link], trained_delay[link]));
       end
       return;
     end
@@ -467,7 +736,7 @@ module tb_link_domain #(
     end else begin
       if (bridge_pop && &bridge_valid) begin
         if (bridge_entry[0].train_start) begin
-          if (in_train && slot < READOUT_WORDS)
+          if (in_train && slot < readout_words())
             fail($sformatf("train start after %0d slots", slot));
           train_index = g_asic[0].asic.readout_count - 1;
           trains_seen++;
@@ -557,7 +826,8 @@ module tb_link_domain #(
     /* verilator lint_off UNUSEDSIGNAL */
     logic [31:0] value;  // register words are read whole
     /* verilator lint_on UNUSEDSIGNAL */
-    int move, whole, moved_offset;
+    int move, whole, moved_offset, period, search_end, rise_slot, scan_tap, scan_delay;
+    bit scan_aborted, scan_registers;
     setup();
     void'($value$plusargs("error_ppm=%d", error_ppm));
     void'($value$plusargs("error_seed=%d", error_seed));
@@ -599,7 +869,19 @@ module tb_link_domain #(
     shift_lost_slot      = -1;
     shift_realigned_slot = -1;
     shift_slip           = 0;
-    for (int link = 0; link < LINKS; link++) since_move[link] = 1000;
+    rise_late_slot       = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      since_move[link]    = 1000;
+      sweep_results[link] = 0;
+      scan_results[link]  = 0;
+      busy_at_train[link] = 1'b0;
+    end
+    scan_phase   = 0;
+    scan_train   = -1;
+    scan_aborted = $test$plusargs("scan_abort_train");
+    scan_registers = $test$plusargs("scan_registers");
+    period       = 0;
+    void'($value$plusargs("period=%d", period));
     rst_link_n  = 1'b0;
     rst_core_n  = 1'b0;
     for (int link = 0; link < LINKS; link++) begin
@@ -611,6 +893,16 @@ module tb_link_domain #(
     rst_core_n <= 1'b1;
     repeat (4) @(posedge clk_link);
     rst_link_n <= 1'b1;
+    if (period != 0) reg_write_value(6'h01, 32'(period));
+
+    // Scan registers after the reset, and a START refused in the training
+    if (scan_registers) begin
+      expect_register(SCAN_STATUS, STATUS_INCOMPLETE, "SCAN_STATUS after the reset");
+      expect_register(SWEEP_LINK, 32'd0, "SWEEP_LINK after the reset");
+      expect_register(SCAN_INDEX, 32'd0, "SCAN_INDEX after the reset");
+      while (!status[32]) @(posedge clk_link);
+      expect_refused(scan_link, STATUS_INCOMPLETE, "START in a training");
+    end
 
     // TRAIN 0
     wait_training_done();
@@ -634,6 +926,40 @@ module tb_link_domain #(
     check_training(0);
     shift_done = 1'b1;
 
+    // Scan one link in the readout of train 0, or late enough that the next training aborts it.
+    // The register run refuses a START on a link that is not locked and one in a scan, aborts
+    // the first scan and lets the second one end.
+    if (scan_registers) begin
+      expect_register(SCAN_STATUS, STATUS_INCOMPLETE, "SCAN_STATUS after a training without a sweep");
+      wait_for_slot(0, 100);
+      if (dut.locked[UNTRAINED_LINK]) fail($sformatf("link %0d locked", UNTRAINED_LINK));
+      expect_refused(UNTRAINED_LINK, STATUS_INCOMPLETE, "START on a link that is not locked");
+      scan_train = 0;
+      scan_phase = 1;
+      scan_control(scan_link, 1'b1, 1'b0);
+      expect_register(SCAN_STATUS, STATUS_BUSY | status_link(scan_link), "SCAN_STATUS in a scan");
+      expect_refused(SWEEP_TARGET, STATUS_BUSY | status_link(scan_link), "START in a scan");
+      wait_for_slot(0, 400);
+      scan_control(scan_link, 1'b0, 1'b1);
+      expect_register(SCAN_STATUS, STATUS_INCOMPLETE | status_link(scan_link), "SCAN_STATUS after ABORT");
+      while (scan_phase != 3 && slot < 2000) @(posedge clk_core);
+      if (scan_phase != 3) fail("the scanned link did not realign after ABORT");
+      $display("scan of link %0d aborted at slot 400 after %0d taps, realigned at slot %0d",
+               scan_link, scan_results[scan_link], scan_realigned_slot);
+      scan_phase = 1;
+      scan_control(scan_link, 1'b1, 1'b0);
+      expect_register(SCAN_STATUS, STATUS_BUSY | status_link(scan_link), "SCAN_STATUS in the second scan");
+      reg_write_value(SWEEP_LINK, 32'h10 | 32'(SWEEP_TARGET));
+      expect_register(SWEEP_LINK, 32'h10 | 32'(SWEEP_TARGET), "SWEEP_LINK");
+      $display("scan of link %0d started again at slot %0d of train 0", scan_link, slot);
+    end else if (scan_link >= 0) begin
+      wait_for_slot(0, scan_aborted ? readout_words() - 200 : 100);
+      scan_train = 0;
+      scan_phase = 1;
+      reg_write_value(6'h09, 32'h100 | 32'(scan_link));
+      $display("scan of link %0d started at slot %0d of train 0", scan_link, slot);
+    end
+
     wait_readout_end();
     repeat (500) @(posedge clk_link);
     if (shift_phase != 2) begin
@@ -649,26 +975,79 @@ module tb_link_domain #(
       $display("link %0d D %0d to %0d, tap %0d to %0d, %0d words early, sample point %0d ps from the trained one",
                shift_link, trained_delay[shift_link], shift_delay, trained_tap[shift_link], shift_tap,
                shift_slip, moved_offset);
-      if (shift_realigned_slot - shift_slot > RELOCK_BOUND)
+      if (shift_realigned_slot - shift_slot > RELOCK_BOUND && !constant_ties() && !constant_relock_in_lock())
         fail($sformatf("realigned %0d slots after the move, bound %0d",
                        shift_realigned_slot - shift_slot, RELOCK_BOUND));
       if (moved_offset > BIT_PS / 2 - 300 || moved_offset < 300 - BIT_PS / 2)
         fail($sformatf("sample point %0d ps from the eye centre", moved_offset));
     end
+    // A link that keeps lock over the move, or returns from a dropout, relocks at its next rise.
+    // A tie waits for the first rise after the search that found it, which decides 689 slots
+    // after the lock was lost.
+    if (shift_phase == 2 && constant_relock_in_lock()) begin
+      rise_slot = constant_rise_slot();
+      if (rise_relock_delay() < 0) rise_slot = first_rise(shift_link, shift_train, rise_slot);
+      else                         rise_slot += rise_relock_delay();
+      $display("link %0d with pixels at %03x: lock lost at slot %0d, rise at slot %0d, relocked at slot %0d",
+               shift_link, constant_pixel, shift_lost_slot, rise_slot, shift_realigned_slot);
+      if (shift_lost_slot >= 0 || shift_realigned_slot != rise_slot + shift_slip + rise_late_slot)
+        fail($sformatf("link %0d relocked at slot %0d, lost at %0d, its rise is at slot %0d", shift_link,
+                       shift_realigned_slot, shift_lost_slot, rise_slot + shift_slip + rise_late_slot));
+    end else if (constant_ties() && shift_phase == 2) begin
+      search_end = shift_lost_slot + 689;
+      rise_slot  = LEAD;
+      while (rise_slot <= search_end) rise_slot += frame_words + gap_words;
+      $display("link %0d with pixels at %03x: search ends near slot %0d, rise at slot %0d, relocked at slot %0d",
+               shift_link, constant_pixel, search_end, rise_slot, shift_realigned_slot);
+      if (rise_slot - search_end < 70 || rise_slot > LEAD + frames * (frame_words + gap_words))
+        fail("the frame layout puts no rise clear of the first search");
+      if (shift_realigned_slot != rise_slot + shift_slip)
+        fail($sformatf("link %0d relocked at slot %0d, its rise is at slot %0d", shift_link,
+                       shift_realigned_slot, rise_slot + shift_slip));
+    end
+
+    if (scan_link >= 0 && !scan_aborted) begin
+      $display("link %0d scan: lock lost at slot %0d, realigned at slot %0d", scan_link,
+               scan_lost_slot, scan_realigned_slot);
+      if (scan_results[scan_link] != 128)
+        fail($sformatf("link %0d: %0d scan results", scan_link, scan_results[scan_link]));
+      else
+        check_eye(scan_link);
+      if (scan_phase != 3) fail($sformatf("link %0d not realigned after its scan", scan_link));
+      expect_register(SCAN_STATUS, STATUS_DONE | STATUS_UNREAD | status_link(scan_link),
+                      "SCAN_STATUS after a whole scan");
+    end
+
     for (int link = 0; link < LINKS; link++) begin
       logic [31:0] errors, lock;
       reg_write_value(6'h03, 32'(link));
       reg_read(6'h05, errors);
       reg_read(6'h06, lock);
+      if (link == scan_link) begin
+        // the scan loses lock once, and the search after a whole scan realigns once
+        $display("link %2d: start-bit errors %0d, lock losses %0d, realignments %0d", link,
+                 errors[15:0], lock[15:0], lock[31:16]);
+        if (lock[15:0] != (scan_registers ? 2 : 1)
+            || lock[31:16] != (scan_aborted ? 0 : scan_registers ? 2 : 1))
+          fail("counters of the scanned link");
+        continue;
+      end
       if (link == error_link || link == shift_link || lock != 0)
         $display("link %2d: start-bit errors %0d, lock losses %0d, realignments %0d", link,
                  errors[15:0], lock[15:0], lock[31:16]);
       if (link == error_link && (errors != 6 || lock != 32'h0000_0001))
         fail("counters of the link with start-bit errors");
-      if (link == shift_link && (lock[15:0] == 0 || lock[31:16] != 1
-                                 || (lock[15:0] != 1 && !shift_random && !shift_quarter
+      if (link == shift_link && ((lock[15:0] == 0) != constant_relock_in_lock() || lock[31:16] != 1
+                                 || (lock[15:0] > 1 && !shift_random && !shift_quarter
                                      && shift_eighths % 8 == 0)))
         fail("counters of the shifted link");
+      if (link == lost_start_link) begin
+        $display("link %2d: start-bit errors %0d, lock losses %0d, realignments %0d after lost start bits",
+                 link, errors[15:0], lock[15:0], lock[31:16]);
+        if (errors != (frames + 1) / 2 || lock != 0)
+          fail($sformatf("counters of link %0d with lost start bits", link));
+        continue;
+      end
       if (link != error_link && link != shift_link && (errors != 0 || lock != 0))
         fail($sformatf("counters of link %0d", link));
     end
@@ -679,7 +1058,34 @@ module tb_link_domain #(
 
     // TRAIN 1, cut by a core reset
     wait_training_done();
+    scan_tap   = scan_link >= 0 ? trained_tap[scan_link] : 0;
+    scan_delay = scan_link >= 0 ? trained_delay[scan_link] : 0;
     check_training(1);
+    // without jitter an aborted scan leaves the next training as it was
+    if (scan_link >= 0 && scan_aborted) begin
+      $display("link %0d: scan aborted by the training after %0d taps, trained at tap %0d D %0d, before at tap %0d D %0d",
+               scan_link, scan_results[scan_link], trained_tap[scan_link], trained_delay[scan_link],
+               scan_tap, scan_delay);
+      if (!busy_at_train[scan_link] || scan_results[scan_link] >= 128)
+        fail($sformatf("link %0d: the scan was not running at the training", scan_link));
+      $display("link %0d: %0d scanned taps timed out after the readout", scan_link,
+               scan_timeouts[scan_link]);
+      if (scan_timeouts[scan_link] == 0) fail("no scanned tap timed out after the readout");
+      if (trained_tap[scan_link] != scan_tap || trained_delay[scan_link] != scan_delay)
+        fail($sformatf("link %0d trained at tap %0d D %0d after an aborted scan, at tap %0d D %0d before",
+                       scan_link, trained_tap[scan_link], trained_delay[scan_link], scan_tap,
+                       scan_delay));
+      expect_register(SCAN_STATUS, STATUS_INCOMPLETE | status_link(scan_link),
+                      "SCAN_STATUS after a training start in a scan");
+    end
+    // The sweep leaves an unread scan alone, and reading entry 127 clears unread.
+    if (scan_registers) begin
+      expect_register(SCAN_STATUS, STATUS_DONE | STATUS_UNREAD | status_link(scan_link),
+                      "SCAN_STATUS after a training with the scan unread");
+      reg_write_value(SCAN_INDEX, 32'hFFFF_FFFF);
+      expect_register(SCAN_INDEX, 32'h7F, "SCAN_INDEX written with ones");
+      expect_memory(scan_link, 1'b0, "scan memory");
+    end
     wait_for_slot(1, core_reset_slot);
     @(posedge clk_core);
     rst_core_n <= 1'b0;
@@ -690,7 +1096,20 @@ module tb_link_domain #(
     // TRAIN 2, then a link reset in its idle tail
     wait_training_done();
     check_training(2);
-    wait_for_slot(2, READOUT_WORDS);
+    // The sweep fills the read memory, then a scan runs into the link reset.
+    if (scan_registers) begin
+      expect_register(SCAN_STATUS, STATUS_DONE | STATUS_SWEEP | status_link(SWEEP_TARGET),
+                      "SCAN_STATUS after a training with the sweep on");
+      expect_memory(SWEEP_TARGET, 1'b1, "sweep memory");
+      wait_for_slot(2, readout_words() - 150);
+      scan_train = 2;
+      scan_phase = 1;
+      scan_control(scan_link, 1'b1, 1'b0);
+      expect_register(SCAN_STATUS, STATUS_BUSY | status_link(scan_link), "SCAN_STATUS in the last scan");
+      scan_tap   = trained_tap[scan_link];
+      scan_delay = trained_delay[scan_link];
+    end
+    wait_for_slot(2, readout_words());
     @(posedge clk_link);
     rst_link_n <= 1'b0;
     repeat (20) @(posedge clk_link);
@@ -705,11 +1124,21 @@ module tb_link_domain #(
       fail($sformatf("register read in the first cycle after the link reset: ack %0d data %0h",
                      reg_ack, reg_rdata));
     $display("link reset in train 2, register read in the first cycle after it");
+    if (scan_registers) begin
+      if (dut.scan_busy[scan_link]) fail("the receiver still scans after the link reset");
+      expect_register(SCAN_STATUS, STATUS_INCOMPLETE, "SCAN_STATUS after the link reset");
+      expect_register(SWEEP_LINK, 32'd0, "SWEEP_LINK after the link reset");
+      expect_register(SCAN_INDEX, 32'd0, "SCAN_INDEX after the link reset");
+    end
+    if (period != 0) reg_write_value(6'h01, 32'(period));
 
     // TRAIN 3
     wait_training_done();
     check_training(3);
-    wait_for_slot(3, READOUT_WORDS);
+    if (scan_registers && (trained_tap[scan_link] != scan_tap || trained_delay[scan_link] != scan_delay))
+      fail($sformatf("link %0d trained at tap %0d D %0d after a scan cut by the link reset, at tap %0d D %0d before",
+                     scan_link, trained_tap[scan_link], trained_delay[scan_link], scan_tap, scan_delay));
+    wait_for_slot(3, readout_words());
 
     if (error_sweep >= 0) begin
       $display("single errors: %0d in the wait, %0d in tap checks, %0d between checks, %0d in the measurement at bits %0d to %0d",
@@ -727,9 +1156,14 @@ module tb_link_domain #(
   /* verilator lint_on INITIALDLY */
 
   // watchdog
+  /* verilator lint_off ZERODLY */
   initial begin
-    #(64'(5 * PERIOD) * 64'(4 * ECLK_HALF_PS));
+    int cycles;
+    cycles = PERIOD;
+    void'($value$plusargs("period=%d", cycles));
+    #(64'(5 * cycles) * 64'(4 * ECLK_HALF_PS));
     $fatal(1, "tb_link_domain FAILED: time-out");
   end
+  /* verilator lint_on ZERODLY */
 
 endmodule

@@ -3,15 +3,19 @@ package tb_link_pkg;
 
   localparam int TRAINS  = 4;
   localparam int M       = 8;
-  localparam int FRAMES  = 14;    // a search takes about 700 slots
   localparam int LEAD    = 6;     // idle words before frame 0
-  localparam int GAP     = 5;     // idle words between frames
   localparam int BIT_PS  = 2857;  // 350 Mb/s
   localparam int TAP_PS  = 25;
   localparam int LATENCY_BITS = 20;
 
-  localparam int FRAME_WORDS   = M * M;
-  localparam int READOUT_WORDS = LEAD + FRAMES * (FRAME_WORDS + GAP);
+  // FRAME LAYOUT
+  // By default 14 frames of M x M words with 5 idle words between them, so that the readout
+  // covers a search (about 700 slots). +frames, +frame_words and +gap_words change it.
+  int frames, frame_words, gap_words;
+
+  function automatic int readout_words();
+    return LEAD + frames * (frame_words + gap_words);
+  endfunction
 
   // LINK SETUP
   int skew_ps [roc_pkg::LINKS];
@@ -22,6 +26,10 @@ package tb_link_pkg;
   // START-BIT ERRORS, THEN SATURATED PIXELS
   int error_link, error_train, error_first, error_last, saturated_last;
 
+  // A link that loses the start bit of the first word of every other frame in train 0, with
+  // pixel bit 8 set so that the next phase seems to rise from idle
+  int lost_start_link;
+
   // PHASE MOVE OF ONE LINK
   // The move is counted in eighths of a bit. A pixel bit is held at 0 so that the old phase
   // sees start-bit errors, unless the pixels are left random. Held in one word of four and set
@@ -30,6 +38,18 @@ package tb_link_pkg;
   logic [3:0] shift_zero_bit;
   bit shift_random;
   bit shift_quarter;
+
+  // CONSTANT PIXELS AND A DROPOUT
+  // The shifted link can send one pixel value in every word of its train, and fall silent
+  // for some slots from the move on.
+  int constant_pixel;   // -1 for the usual pixels
+  int dropout_slots;
+
+  // EYE SCAN
+  // The scanned link sends pixels with bit 0 low, so that every start bit follows a 0, and its
+  // edges come either on time or eye_jitter_ps late. The eye is then sharp at both ends.
+  int scan_link;
+  int eye_jitter_ps;
 
   // CORE RESET
   int core_reset_slot;
@@ -67,7 +87,7 @@ package tb_link_pkg;
     error_train    = 0;
     error_first    = 100;
     error_last     = 105;
-    saturated_last = LEAD + 2 * (FRAME_WORDS + GAP) - GAP - 1;  // end of frame 1
+    saturated_last = LEAD + 2 * (frame_words + gap_words) - gap_words - 1;  // end of frame 1
 
     shift_link     = 3;
     shift_train    = 0;
@@ -76,6 +96,23 @@ package tb_link_pkg;
     shift_zero_bit = 4'd0;
     shift_random   = 1'b0;
     shift_quarter  = 1'b0;
+
+    frames      = 14;
+    frame_words = M * M;
+    gap_words   = 5;
+    void'($value$plusargs("frames=%d", frames));
+    void'($value$plusargs("frame_words=%d", frame_words));
+    void'($value$plusargs("gap_words=%d", gap_words));
+    constant_pixel = -1;
+    dropout_slots  = 0;
+    void'($value$plusargs("constant=%h", constant_pixel));
+    void'($value$plusargs("dropout=%d", dropout_slots));
+    scan_link     = -1;
+    eye_jitter_ps = 0;
+    void'($value$plusargs("scan_link=%d", scan_link));
+    void'($value$plusargs("eye_jitter=%d", eye_jitter_ps));
+    lost_start_link = -1;
+    void'($value$plusargs("lost_start=%d", lost_start_link));
 
     core_reset_slot = 120;
 
@@ -104,11 +141,19 @@ package tb_link_pkg;
     logic [8:0] pixel;
     if (slot < LEAD) return 10'd0;
     offset = slot - LEAD;
-    frame  = offset / (FRAME_WORDS + GAP);
-    word   = offset % (FRAME_WORDS + GAP);
-    if (frame >= FRAMES || word >= FRAME_WORDS) return 10'd0;
+    frame  = offset / (frame_words + gap_words);
+    word   = offset % (frame_words + gap_words);
+    if (frame >= frames || word >= frame_words) return 10'd0;
+    if (link == shift_link && train == shift_train && slot >= shift_slot
+        && slot < shift_slot + dropout_slots)
+      return 10'd0;
+    if (link == shift_link && train == shift_train && constant_pixel >= 0)
+      return {1'b1, 9'(constant_pixel)};
 
     pixel = pixel_value(link, train, slot);
+    if (link == scan_link) pixel[0] = 1'b0;
+    if (link == lost_start_link && train == 0 && word == 0 && frame % 2 == 0)
+      return {2'b01, pixel[7:0]};
     if (link == error_link && train == error_train) begin
       if (slot >= error_first && slot <= error_last) return {1'b0, pixel | 9'd1};
       if (slot > error_last && slot <= saturated_last) pixel = 9'h1FF;
@@ -116,6 +161,54 @@ package tb_link_pkg;
     if (link == shift_link && train == shift_train && slot >= shift_slot - 1 && !shift_random)
       pixel[shift_zero_bit] = shift_quarter && pixel_value(link, train + TRAINS, slot) % 4 != 0;
     return {1'b1, pixel};
+  endfunction
+
+  // RELOCK WITH CONSTANT PIXELS
+  // After a late move of m bits the old phase reads bit m-1 of the word before as its start
+  // bit, so a constant word with that bit set keeps the link locked until its rise. A word
+  // with more than one set bit lets that many phases pass a search, which then ties.
+  function automatic bit constant_keeps_lock();
+    logic [9:0] word;
+    int         bits;
+    word = {1'b1, 9'(constant_pixel)};
+    bits = (shift_eighths + 7) / 8;
+    return constant_pixel >= 0 && bits >= 1 && bits <= 9 && word[bits-1];
+  endfunction
+
+  function automatic bit constant_ties();
+    return constant_pixel >= 0 && $countones({1'b1, 9'(constant_pixel)}) > 1;
+  endfunction
+
+  // The line holds the last bit of the word before a late move, so a word ending in at least
+  // 10 - m zeros shows a rise from idle at the move itself.
+  function automatic bit constant_rises_at_move();
+    logic [9:0] word;
+    int         zeros, bits;
+    word  = {1'b1, 9'(constant_pixel)};
+    bits  = (shift_eighths + 7) / 8;
+    zeros = 0;
+    while (zeros < 9 && !word[zeros]) zeros++;
+    return constant_pixel >= 0 && zeros > 0 && zeros + bits >= 10;
+  endfunction
+
+  // The link keeps lock over the move and relocks at its next rise, at the move, at the end of
+  // a dropout or at the next frame start, with no lock loss.
+  function automatic bit constant_relock_in_lock();
+    return constant_pixel >= 0
+        && (dropout_slots > 0 || constant_keeps_lock() || constant_rises_at_move());
+  endfunction
+
+  function automatic int constant_rise_slot();
+    if (dropout_slots == 0 && constant_rises_at_move()) return shift_slot;
+    return first_rise(shift_link, shift_train, shift_slot);
+  endfunction
+
+  // first rise from idle after a slot, in the words as sent
+  function automatic int first_rise(int link, int train, int after);
+    for (int slot = after + 1; slot < readout_words(); slot++)
+      if (readout_word(link, train, slot) >= 10'h200 && readout_word(link, train, slot - 1) == 10'd0)
+        return slot;
+    return -1;
   endfunction
 
   function automatic logic [9:0] pattern_word(int index);
