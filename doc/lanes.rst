@@ -101,6 +101,45 @@ handshake in ``roc_trace`` (about 80 ns per event). A record that finds its lane
 full replaces the waiting event and the loss is counted in ``TRACE_LOST`` when the new event
 arrives. At one record per lane frame and logical lane this does not happen while the core runs.
 
+A lane reset clears the waiting events and the one offered to the trace. The first cycle of the
+reset counts them before the local reset copy clears them, and the count is kept by the device
+reset only. After the reset the register block offers the count ahead of any new event, as a
+transfer with logical lane 0xF and the count in bits 4:0, and keeps it until the trace takes it.
+An event that the trace has already taken is not counted, because it crosses after the reset.
+The counts of events lost in the crossing at a core reset are made in ``roc_trace`` (*Interface*,
+Trace capture).
+
+Test pattern
+------------
+
+Each physical lane can send PRBS-7 (x^7 + x^6 + 1) in place of its code groups, so that a
+receiver can check the spare before a failover or a failed lane after one. The generator sits
+beside the encoder of the physical lane and replaces only the last encoder stage. The encoder is
+bypassed, so the pattern has no running disparity and no commas.
+
+* At the start of a test the generator state is all ones. The first generated bit is bit 0 of the
+  first pattern group, which is code bit ``a`` and leaves first. Every group carries the next 10
+  bits of the sequence, so the first group is 0x040 in ``lane_symbol`` (bits ``a`` to ``j`` 0000001000).
+* The pattern register holds the group to be sent next, and its upper seven bits are the
+  generator state. An error insertion inverts bit 0 of that group, so the sequence after it is
+  unchanged and a receiver counts exactly one bit error.
+* On leaving a test the lane sends K28.5 for 32 symbols. The encoder restarts at negative running
+  disparity, so the first of them is K28.5 at negative disparity. The lane stays blocked until
+  the last of them has left the encoder.
+
+Only a physical lane that no logical lane uses may be put in test. A lane is in use while it is
+the target or the route of a logical lane, or while a routed symbol is still in its map or encoder
+stages. The last condition covers the lane frame that finishes on a lane after its logical lane
+has moved to the spare. A ``LANE_TEST`` write that sets any such lane is refused as a whole, and
+a ``LANE_MAP`` write naming a lane in test or leaving it is refused. Both set ``REFUSED``. A
+write that only clears lanes is never refused.
+
+The test enables are reset by the lane reset only, so a lane reset ends every test at once and
+the encoder starts afresh with K28.5 at negative disparity. A core reset leaves the tests
+running. The check of a ``LANE_TEST`` write uses the lanes in use as registered two cycles
+earlier. A lane can only become used by a ``LANE_MAP`` write, and requests are serial, so the
+delay never lets a test through.
+
 Strobe, resets and clock gates
 ------------------------------
 
@@ -153,13 +192,14 @@ device      As a lane reset, and the map targets return to the identity.
 lane        Every slot is discarded and the lane frames in flight are cut. ``lanes_up`` and
             ``slot_ready`` fall with the reset and stay low until both sides have seen each
             other again. The targets are kept and every route is loaded from its target. The
-            counters, ``SWITCH`` and ``LANE_STATUS`` return to 0. The ODDRX2F outputs are low,
-            and the first code group afterwards is K28.5 at negative disparity.
+            counters, ``SWITCH``, ``LANE_STATUS`` and ``LANE_TEST`` return to 0, which ends every
+            test at once. Waiting switch events are counted for ``TRACE_LOST``. The ODDRX2F
+            outputs are low, and the first code group afterwards is K28.5 at negative disparity.
 core        The core side of every slot buffer is cleared at once. On the lane side each
             framer finishes the lane frame whose SOP has left it, from its slot, and then the
-            slots not yet started are discarded. The map, the encoders, the registers and a
-            pending switch keep running, so a pending switch takes the idle after the finished
-            lane frame.
+            slots not yet started are discarded. The map, the encoders, the registers, the
+            tests and a pending switch keep running, so a pending switch takes the idle after
+            the finished lane frame.
 host        No effect. A register request in flight is finished by the register block.
 =========== ===============================================================================
 
@@ -209,8 +249,14 @@ Address       Name        Access  Contents
 0x20 + ``l``  SWITCH      RO      23:0 ``n`` of the first lane frame after the last switch, 27:24 its
                                   physical lane, 31 set once a switch is recorded. 0 after a lane
                                   reset.
-0x30          LANE_STATUS R/W1C   0 ``REFUSED``, set by a refused ``LANE_MAP`` write, cleared by
-                                  writing 1 and by a lane reset. Other bits 0.
+0x30          LANE_STATUS R/W1C   0 ``REFUSED``, set by a refused ``LANE_MAP`` or ``LANE_TEST`` write,
+                                  cleared by writing 1 and by a lane reset. Other bits 0.
+0x31          LANE_TEST   RW      12:0 one bit per physical lane, spare last. A written 1 puts the
+                                  lane in test, a 0 ends its test. Reads the lanes in test or still
+                                  sending their 32 K28.5. 0 after a lane reset. A write that sets a
+                                  lane in use is refused as a whole.
+0x32          LANE_ERROR  W       12:0 inverts bit 0 of the next pattern group of each named lane in
+                                  test. Lanes not in test ignore it. Reads 0.
 ============= =========== ======= ====================================================================
 
 The host drives the port from the far side of the die, so every port input is registered once
@@ -276,15 +322,17 @@ and the reset synchronizers. The switch event port is not registered in either r
 ==================== ==================== ==================== =====================
 Result               Lane side            With far registers   Target
 ==================== ==================== ==================== =====================
-clk_lane             206.23 MHz           211.86 MHz           200 MHz
-clk_core             194.74 MHz           182.35 MHz           50 MHz
-LUT4 + CCU2C         7,307 + 624          7,593 + 624
-TRELLIS_FF           7,891                7,968
+clk_lane             216.45 MHz           203.17 MHz           200 MHz
+clk_core             183.45 MHz           179.89 MHz           50 MHz
+LUT4 + CCU2C         8,250 + 669          8,262 + 669
+TRELLIS_FF           8,355                8,432
 DP16KD               24                   24
 ==================== ==================== ==================== =====================
 
 Failover, the switch records and the core reset handshake added about 800 LUT4 and 1,100
-flip-flops to the figures of the first release (6,521 + 624 and 6,753).
+flip-flops to the figures of the first release (6,521 + 624 and 6,753). The test pattern and the
+count of events lost in a lane reset added about 950 LUT4 and 460 flip-flops more (7,307 + 624
+and 7,891 before).
 
 The changes that were needed:
 
@@ -312,49 +360,73 @@ The changes that were needed:
   had stopped at 197.36 MHz on the path from the release count through the Gray decode and the
   compare into the read address enable of the framer (five LUT levels, 5.07 ns).
 
-The worst path of the lane side run now goes from a lane reset copy through the symbol and CRC
-enables of a framer (four LUT levels, 4.85 ns), and that of the far run is the scan of the switch
-events in the register block (three LUT levels, 4.72 ns). The runs were done with seed 1 only.
+* ``record_due`` is cleared through its data input. As a clear on LSR it shared a LUT with the
+  28 record enables, which was placed far from the flop, and the far run stopped at 198.61 MHz
+  (5.03 ns, 3.99 ns of it routing).
+
+The worst path of the lane side run now goes from a recorded switch into the switch event
+register (4.62 ns), and that of the far run from the lane up flag of a slot buffer through the
+symbol and CRC enables of a framer (five LUT levels, 4.92 ns). The runs were done with seed 1
+only, and the far run keeps only 1.6% over its target.
 
 Verification
 ------------
 
 The unit tests are in ``tb/unit/lanes`` and run with ``make`` there (Verilator). ``make planted``
-builds five faulty copies and passes only when the tests catch each: a CRC polynomial with one bit
+builds nine faulty copies and passes only when the tests catch each: a CRC polynomial with one bit
 changed (``crc``), a wrong 5b/6b code for D.5 (``enc``), framers that are not held by a core reset
-(``core_reset``), a map check that ignores physical lanes still in use (``refused``), and switch
-records that name the lane frame after the first one on the new lane (``failover``).
+(``core_reset``), a map check that ignores physical lanes still in use (``refused``), switch
+records that name the lane frame after the first one on the new lane (``failover``), a wrong trace
+code for the switch event (``failover``), a PRBS tap at x^5 in place of x^6 (``pattern_spare``), a
+test check that ignores symbols still in the map and encoder stages (``pattern_sweep``) and a lane
+reset that does not count the waiting events (``trace_reset``).
 
-================= ==================================================================================
-Test              Checks
-================= ==================================================================================
-``crc``           check value 0xCBF43926 over ``123456789``, 200 random messages against a bitwise CRC
-``enc``           40,000 random symbols through an independent decoder with disparity and x.A7
-                  checks, all 256 data codes and K28.5, K27.7, K29.7 at both disparities
-``lanes normal``  8 lane frames on each of the 12 lanes written from the core side, decoded from the
-                  serial pads, checked for disparity, SOP, EOP, CRC and every byte against an
-                  independent packing. Counters, map registers and idle spare.
-``backpressure``  20 queued lane frames on one lane, slot use reaches 7 with ``slot_ready`` low,
-                  exactly one idle between lane frames
-``lane_reset``    lane reset in mid-frame, the cut frame is discarded, ``lanes_up`` low during the
-                  reset, a register read in the first cycle after it, later frames correct
-``core_reset``    core resets that reach the lane side while a framer sends symbol 1, 81 and 162
-                  of a lane frame, each with and without a map write to the spare landing on that
-                  edge. No cut lane frame, the lane frame in flight arrives whole, every committed
-                  lane frame not started never arrives, ``lanes_up`` only after the EOP, a pending
-                  switch taken in the drain and recorded with the first lane frame afterwards
-``map_change``    logical lane 3 moved onto the spare in mid-frame and back, the frame in flight ends
-                  on lane 3, no lane frame lost, a conflicting write refused
-``failover``      8 failovers and failbacks of busy logical lane 3 at random points, with the spare
-                  starting both at positive and at negative disparity, failover and failback of
-                  idle logical lane 7, a swap of lanes 3 and 5 through the spare
-``refused``       values 13 and 15, another lane's target, a physical lane still in use by a lane
-                  frame in flight, ``REFUSED`` kept by a write of 0 and cleared by a write of 1,
-                  unmapped addresses, the map write latency
-``persist``       targets kept through a lane reset (the lane starts on the spare) and a core reset,
-                  ``SWITCH`` and ``REFUSED`` cleared by the lane reset only, identity after a device
-                  reset, a read in the first cycle after each lane reset
-================= ==================================================================================
+=================== ==================================================================================
+Test                Checks
+=================== ==================================================================================
+``crc``             check value 0xCBF43926 over ``123456789``, 200 random messages against a bitwise CRC
+``enc``             40,000 random symbols through an independent decoder with disparity and x.A7
+                    checks, all 256 data codes and K28.5, K27.7, K29.7 at both disparities
+``lanes normal``    8 lane frames on each of the 12 lanes written from the core side, decoded from the
+                    serial pads, checked for disparity, SOP, EOP, CRC and every byte against an
+                    independent packing. Counters, map registers and idle spare.
+``backpressure``    20 queued lane frames on one lane, slot use reaches 7 with ``slot_ready`` low,
+                    exactly one idle between lane frames
+``lane_reset``      lane reset in mid-frame, the cut frame is discarded, ``lanes_up`` low during the
+                    reset, a register read in the first cycle after it, later frames correct
+``core_reset``      core resets that reach the lane side while a framer sends symbol 1, 81 and 162
+                    of a lane frame, each with and without a map write to the spare landing on that
+                    edge. No cut lane frame, the lane frame in flight arrives whole, every committed
+                    lane frame not started never arrives, ``lanes_up`` only after the EOP, a pending
+                    switch taken in the drain and recorded with the first lane frame afterwards
+``map_change``      logical lane 3 moved onto the spare in mid-frame and back, the frame in flight ends
+                    on lane 3, no lane frame lost, a conflicting write refused
+``failover``        8 failovers and failbacks of busy logical lane 3 at random points, with the spare
+                    starting both at positive and at negative disparity, failover and failback of
+                    idle logical lane 7, a swap of lanes 3 and 5 through the spare
+``refused``         values 13 and 15, another lane's target, a physical lane still in use by a lane
+                    frame in flight, ``REFUSED`` kept by a write of 0 and cleared by a write of 1,
+                    unmapped addresses, the map write latency
+``persist``         targets kept through a lane reset (the lane starts on the spare) and a core reset,
+                    ``SWITCH`` and ``REFUSED`` cleared by the lane reset only, identity after a device
+                    reset, a read in the first cycle after each lane reset
+``pattern_spare``   the spare in test while the 12 lanes carry traffic, no bit error in 3 us, 4 error
+                    insertions counted one each (lane 3, not in test, named too and left clean), map
+                    writes onto the lane in test and while it sends its K28.5 refused, the test kept
+                    through a core reset, failover onto the spare after the test, a lane reset that
+                    ends a test at once
+``pattern_failed``  tests of a target and of a set with one target refused as a whole, a test of
+                    lane 3 refused while its last lane frame is still on it and accepted after the
+                    failover, 3 error insertions, a failback onto the lane in test refused, then
+                    accepted after it has left
+``pattern_sweep``   a test of lane 3 written 12 to ``3 * 163 + 16`` cycles after the SOP of the
+                    lane frame that a map write in the same lane frame makes its last, in one-cycle
+                    steps. Refused exactly when ``reg_req`` is sampled before the EOP of that lane
+                    frame reaches ``lane_symbol``, no lane frame cut
+``trace_reset``     48 lane resets placed 0 to 47 cycles after the record of a switch, across the
+                    scan, the offer and the crossing, with the trace armed. Every record is an entry
+                    or counted in ``TRACE_LOST``, every count sent arrives
+=================== ==================================================================================
 
 The tests run with ``M = 16``. The receivers in the testbench align on K28.5 at negative
 disparity after a reset and then check the disparity of every code group on all 13 lanes. Every
@@ -363,3 +435,17 @@ a new physical lane against ``SWITCH`` and the switch event, and every SOP at th
 Every register access checks that ``reg_ack`` comes within 16 cycles and lasts one cycle. The
 switch events are taken with a random ready in ``failover`` and ``core_reset``. A host reset does
 not reach the lane side and is not run here.
+
+The receivers check a lane in test against their own PRBS-7 generator. The first pattern group
+must be the one of the all-ones state and must come outside a lane frame. The receiver locks after
+24 bits that follow the recurrence and from then on compares every bit, so an inserted error
+counts once and must fall in bit 0 of a group. After the test is cleared, the first group that
+differs from the generator in two bits or more must be K28.5 at negative disparity, and at least
+32 idles must pass before the next SOP. A probe in the encoder checks that the lane is free
+exactly 32 strobes after its last pattern group.
+
+The events lost in resets of the core domain are tested in ``tb/unit/host/tb_trace.sv`` with a
+stand-in for the lane registers: an event in the crossing at a core reset counts one loss, an event
+taken before the reset none, an event offered during the reset waits, two core resets over one
+event count it once, an event in the crossing at a lane reset arrives, and counts from the lane
+side are added while idle and while armed without making an entry.

@@ -5,6 +5,8 @@ module roc_enc8b10b (
   input  logic       strobe,
   input  logic       k,
   input  logic [7:0] data,
+  input  logic       bypass,  // send pattern in place of the code group
+  input  logic [9:0] pattern,
   output logic [9:0] symbol   // bit 0 is code bit a, sent first
 );
   // 5B/6B CODES, abcdei WITH a AS MSB, FORM FOR NEGATIVE DISPARITY
@@ -143,6 +145,8 @@ module roc_enc8b10b (
     end
 
   // STAGE 3: RUNNING DISPARITY
+  // A bypassed group leaves the disparity negative, so the first code group after a test
+  // pattern starts from negative disparity as after a reset.
   assign middle = disparity ^ looked_up.six_unbalanced;
   assign six    = disparity ? looked_up.six_positive : looked_up.six_negative;
   assign four   = middle ? looked_up.four_positive : looked_up.four_negative;
@@ -152,6 +156,9 @@ module roc_enc8b10b (
       if (!rst_n) begin
         disparity <= 1'b0;
         symbol    <= '0;
+      end else if (bypass) begin
+        disparity <= 1'b0;
+        symbol    <= pattern;
       end else begin
         disparity <= middle ^ looked_up.four_unbalanced;
         symbol    <= {<<{six, four}};

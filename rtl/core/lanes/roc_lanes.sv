@@ -1,6 +1,7 @@
-// Lane side of the concentrator core: slot buffers, framers, lane map and encoders.
+// Lane side of the concentrator core: slot buffers, framers, lane map, encoders and test pattern.
 module roc_lanes #(
-  parameter int M = 64
+  parameter int M             = 64,
+  parameter int LEAVE_SYMBOLS = 32
 ) (
   input  logic                                       clk_core,
   input  logic                                       rst_core_n,
@@ -171,6 +172,7 @@ module roc_lanes #(
   logic [LANES-1:0]           switched;
   logic [PHYS-1:0]            lane_k;
   logic [PHYS-1:0][7:0]       lane_data;
+  logic [PHYS-1:0]            carrying, test_busy, test_enable, error_insert;
 
   roc_lane_registers registers (
     .clk          (clk_lane),
@@ -190,6 +192,10 @@ module roc_lanes #(
     .number       (number),
     .target       (target),
     .target_number(target_number),
+    .carrying     (carrying),
+    .test_busy    (test_busy),
+    .test_enable  (test_enable),
+    .error_insert (error_insert),
     .switch_valid (switch_valid),
     .switch_event (switch_event),
     .switch_lost  (switch_lost),
@@ -214,15 +220,78 @@ module roc_lanes #(
     .lane_data      (lane_data)
   );
 
-  // ENCODERS
+  // TEST PATTERN AND ENCODERS
+  // PRBS-7, each bit the XOR of the bits sent six and seven places before it. The pattern
+  // register holds the next code group, and its last seven bits are the generator state, so
+  // an error is inserted by inverting bit 0 without disturbing the sequence.
+  function automatic logic [9:0] prbs_next(input logic [6:0] state);   // last seven bits sent
+    logic [16:0] bits;
+    bits[6:0] = state;
+    for (int i = 7; i < 17; i++) bits[i] = bits[i-6] ^ bits[i-7];
+    return bits[16:7];
+  endfunction
+
+  localparam logic [9:0] PRBS_FIRST = prbs_next('1);
+  localparam int         LEAVE_BITS = $clog2(LEAVE_SYMBOLS + 1);
+
   for (genvar p = 0; p < PHYS; p++) begin : encoder
+    logic                  routed;
+    logic [3:0]            history;       // routed, one to four strobes back
+    (* keep *) logic       enable_copy;
+    (* keep *) logic       error_copy;
+    logic                  testing;
+    logic [LEAVE_BITS-1:0] leaving;       // K28.5 still to send after a test
+    logic [9:0]            pattern;
+
+    always_comb begin
+      routed = 1'b0;
+      for (int l = 0; l < LANES; l++) routed |= route[l][p];
+    end
+
+    // A routed symbol passes two map and two encoder stages after the route before it reaches
+    // the last encoder stage, which is the only one that the pattern replaces.
+    always_ff @(posedge clk_lane)
+      if (!physical_reset_n[p])       history <= '0;
+      else if (physical_strobe[p])    history <= {history[2:0], routed};
+
+    assign carrying[p]  = |history;
+    assign test_busy[p] = testing || leaving != '0;
+
+    always_ff @(posedge clk_lane)
+      if (!physical_reset_n[p]) begin
+        enable_copy <= 1'b0;
+        error_copy  <= 1'b0;
+        testing     <= 1'b0;
+        leaving     <= '0;
+        pattern     <= PRBS_FIRST;
+      end else begin
+        enable_copy <= test_enable[p];
+        error_copy  <= error_insert[p];
+        if (physical_strobe[p]) begin
+          if (enable_copy) begin
+            testing <= 1'b1;
+            leaving <= '0;
+          end else if (testing) begin
+            testing <= 1'b0;
+            leaving <= LEAVE_BITS'(LEAVE_SYMBOLS);
+          end else if (leaving != '0) begin
+            leaving <= leaving - 1'b1;
+          end
+          pattern <= testing ? prbs_next(pattern[9:3]) ^ {9'b0, error_copy} : PRBS_FIRST;
+        end else if (error_copy && testing) begin
+          pattern[0] <= !pattern[0];
+        end
+      end
+
     roc_enc8b10b encode (
-      .clk   (clk_lane),
-      .rst_n (physical_reset_n[p]),
-      .strobe(physical_strobe[p]),
-      .k     (lane_k[p]),
-      .data  (lane_data[p]),
-      .symbol(lane_symbol[p])
+      .clk    (clk_lane),
+      .rst_n  (physical_reset_n[p]),
+      .strobe (physical_strobe[p]),
+      .k      (lane_k[p]),
+      .data   (lane_data[p]),
+      .bypass (testing),
+      .pattern(pattern),
+      .symbol (lane_symbol[p])
     );
   end
 endmodule

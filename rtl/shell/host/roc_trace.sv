@@ -110,38 +110,119 @@ module roc_trace (
   end
 
   // LANE SWITCH CROSSING
-  // One event at a time crosses by a toggle handshake. The data is held on the lane side from
-  // the toggle until the core side has taken it, so the core register loads it directly.
+  // One transfer at a time crosses by a toggle handshake. The data is held on the lane side from
+  // the toggle until the core side has taken it, so the core register loads it directly. A
+  // transfer is a switch event or a count of events lost in a reset. The lane side offers one
+  // with the logical lane field at 0xF after a lane reset, for the events it held.
+  localparam int COUNT_BITS = 6;
+
+  typedef struct packed {
+    logic [COUNT_BITS-1:0] reset_lost;   // events lost in lane or core resets
+    logic                  replaced;     // one event replaced before this one
+    logic                  is_event;
+    logic [31:0]           lane_switch;
+  } transfer_t;
+
   logic        switch_lane_rst_n, switch_lane_ready, switch_core_rst_n;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic        switch_core_ready;   // the core side takes events whenever they arrive
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic        switch_core_alive;
   logic        switch_sent, switch_taken, switch_sent_at_core, switch_taken_at_lane;
-  logic [32:0] switch_hold;
-  logic [32:0] switch_arrived_data;
+  transfer_t   switch_hold;
+  transfer_t   switch_arrived_data;
   logic        switch_arrived;
 
-  roc_crossing_reset switch_crossing (
-    .clk_a  (clk_lane),
-    .rst_a_n(rst_lane_n),
-    .clk_b  (clk_core),
-    .rst_b_n(rst_core_n),
-    .a_rst_n(switch_lane_rst_n),
-    .a_ready(switch_lane_ready),
-    .b_rst_n(switch_core_rst_n),
-    .b_ready(switch_core_ready)
+  // The handshake takes the core reset only, so a transfer already handed over still arrives
+  // after a lane reset. switch_ready stays low through a lane reset by crossing_up. The core
+  // side takes transfers whenever they arrive, so only the lane side waits for the other.
+  roc_reset_sync switch_lane_release (.clk(clk_lane), .arst_n(rst_core_n), .rst_n(switch_lane_rst_n));
+  roc_reset_sync switch_core_release (.clk(clk_core), .arst_n(rst_core_n), .rst_n(switch_core_rst_n));
+
+  always_ff @(posedge clk_core or negedge switch_core_rst_n)
+    if (!switch_core_rst_n) switch_core_alive <= 1'b0;
+    else                    switch_core_alive <= 1'b1;
+
+  roc_sync lane_sees_core (
+    .clk(clk_lane), .rst_n(switch_lane_rst_n), .d(switch_core_alive), .q(switch_lane_ready)
   );
 
-  assign switch_ready = switch_lane_ready && switch_sent == switch_taken_at_lane;
+  // LOSSES IN A CORE RESET
+  // A core reset clears both sides of the crossing. The transfer held on the lane side and not
+  // yet seen taken is then counted as lost and the count is sent on its own once the crossing
+  // is up again. These flops take the lane reset only, and the lane side waits for them before
+  // it takes the next event. The held transfer has no reset, because it must outlast both
+  // resets: the core side loads it after a lane reset and the count uses it after a core reset.
+  logic                  crossing_up;     // crossing reset seen on the lane clock
+  logic                  unconfirmed;     // held transfer not yet seen taken
+  logic [COUNT_BITS-1:0] crossing_lost;   // waiting to be sent
+  logic                  lost_send;
+  logic                  event_send;
+  logic [COUNT_BITS:0]   held_lost;
+  logic [COUNT_BITS:0]   lost_total;
+
+  logic                  lane_alive;
 
   always_ff @(posedge clk_lane or negedge switch_lane_rst_n)
-    if (!switch_lane_rst_n) begin
-      switch_sent <= 1'b0;
-      switch_hold <= '0;
-    end else if (switch_valid && switch_ready) begin
-      switch_sent <= !switch_sent;
-      switch_hold <= {switch_lost, switch_event};
+    if (!switch_lane_rst_n) lane_alive <= 1'b0;
+    else                    lane_alive <= 1'b1;
+
+  roc_sync up_sync (
+    .clk(clk_lane), .rst_n(rst_lane_n), .d(lane_alive), .q(crossing_up)
+  );
+
+  // The free flags are registered and drop in the cycle after a send, to keep the handshake
+  // compare off the path from switch_valid into the held transfer. switch_lane_ready stays
+  // direct, because a core reset clears the crossing at once.
+  logic idle_next, event_free, count_free;
+
+  assign idle_next = crossing_up && switch_lane_ready && switch_sent == switch_taken_at_lane &&
+                     !unconfirmed && !event_send && !lost_send;
+
+  always_ff @(posedge clk_lane or negedge rst_lane_n)
+    if (!rst_lane_n) begin
+      event_free <= 1'b0;
+      count_free <= 1'b0;
+    end else begin
+      event_free <= idle_next && crossing_lost == '0;
+      count_free <= idle_next && crossing_lost != '0;
     end
+
+  assign switch_ready = event_free && switch_lane_ready;
+  assign event_send   = switch_valid && switch_ready;
+  assign lost_send    = count_free && switch_lane_ready;
+  assign held_lost    = {1'b0, switch_hold.reset_lost} + (COUNT_BITS+1)'(switch_hold.replaced) +
+                        (COUNT_BITS+1)'(switch_hold.is_event);
+  assign lost_total   = {1'b0, crossing_lost} + held_lost;
+
+  always_ff @(posedge clk_lane or negedge rst_lane_n)
+    if (!rst_lane_n) begin
+      unconfirmed   <= 1'b0;
+      crossing_lost <= '0;
+    end else if (!crossing_up) begin
+      if (unconfirmed) begin
+        unconfirmed   <= 1'b0;
+        crossing_lost <= lost_total[COUNT_BITS] ? '1 : lost_total[COUNT_BITS-1:0];
+      end
+    end else if (event_send) begin
+      unconfirmed <= 1'b1;
+    end else if (lost_send) begin
+      unconfirmed   <= 1'b1;
+      crossing_lost <= '0;
+    end else begin
+      unconfirmed <= switch_sent != switch_taken_at_lane || (unconfirmed && !switch_lane_ready);
+    end
+
+  always_ff @(posedge clk_lane)
+    if (event_send)
+      switch_hold <= switch_event[31:28] == 4'hF ?
+                     '{reset_lost: COUNT_BITS'(switch_event[4:0]), replaced: 1'b0, is_event: 1'b0,
+                       lane_switch: '0} :
+                     '{reset_lost: '0, replaced: switch_lost, is_event: 1'b1,
+                       lane_switch: switch_event};
+    else if (lost_send)
+      switch_hold <= '{reset_lost: crossing_lost, replaced: 1'b0, is_event: 1'b0, lane_switch: '0};
+
+  always_ff @(posedge clk_lane or negedge switch_lane_rst_n)
+    if (!switch_lane_rst_n)            switch_sent <= 1'b0;
+    else if (event_send || lost_send) switch_sent <= !switch_sent;
 
   roc_sync taken_sync (
     .clk(clk_lane), .rst_n(switch_lane_rst_n), .d(switch_taken), .q(switch_taken_at_lane)
@@ -163,15 +244,18 @@ module roc_trace (
 
   // EVENT RECORD
   // One record holds every event of one core cycle, so a frame boundary burst takes one FIFO entry.
-  record_t record;
-  logic    record_switch_lost;   // counted as lost, not stored
+  record_t               record;
+  logic                  record_switch_lost;   // counted as lost, not stored
+  logic [COUNT_BITS-1:0] record_reset_lost;    // counted whatever the capture state
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       record             <= '0;
       record_switch_lost <= 1'b0;
+      record_reset_lost  <= '0;
     end else begin
-      record_switch_lost           <= switch_arrived && switch_arrived_data[32];
+      record_switch_lost           <= switch_arrived && switch_arrived_data.replaced;
+      record_reset_lost            <= switch_arrived ? switch_arrived_data.reset_lost : '0;
       record.kinds[KIND_BOUNDARY]  <= core_events.frame_start || core_events.frame_end;
       record.kinds[KIND_DROP]      <= core_events.frame_drop;
       record.kinds[KIND_TAKE]      <= core_events.half_take;
@@ -180,7 +264,7 @@ module roc_trace (
       record.kinds[KIND_LOST]      <= |core_events.link_lost;
       record.kinds[KIND_REALIGNED] <= |core_events.link_realigned;
       record.kinds[KIND_COMMIT]    <= |core_events.lane_frame_commit;
-      record.kinds[KIND_SWITCH]    <= switch_arrived;
+      record.kinds[KIND_SWITCH]    <= switch_arrived && switch_arrived_data.is_event;
       record.kinds[KIND_TRIGGER]   <= 1'b0;
       record.frame_start           <= core_events.frame_start;
       record.frame_end             <= core_events.frame_end;
@@ -193,7 +277,7 @@ module roc_trace (
       record.link_lost             <= core_events.link_lost;
       record.link_realigned        <= core_events.link_realigned;
       record.lane_commit           <= core_events.lane_frame_commit;
-      record.lane_switch           <= switch_arrived_data[31:0];
+      record.lane_switch           <= switch_arrived_data.lane_switch;
       record.timestamp             <= timestamp;
     end
   end
@@ -213,7 +297,7 @@ module roc_trace (
   record_t                push_record;
   record_t                head;
   logic                   offered;
-  logic [3:0]             lost_now;
+  logic [6:0]             lost_now;
 
   assign fifo_clear = !capturing || arm_command;
   assign fifo_full  = fifo_write_pointer == {~fifo_read_pointer[4], fifo_read_pointer[3:0]};
@@ -226,10 +310,12 @@ module roc_trace (
 
   assign offered   = capturing && !arm_command && |push_record.kinds;
   assign fifo_push = offered && !fifo_full;
-  // A switch event that replaced an older one of its lane brings that loss along.
-  assign lost_now  = !offered ? 4'd0 :
-                     fifo_full ? 4'($countones(record.kinds[KIND_SWITCH:0])) + 4'(record_switch_lost) :
-                     4'(record_switch_lost);
+  // A switch event that replaced an older one of its lane brings that loss along. Events lost in
+  // a lane or core reset are counted in any capture state, because a core reset clears the
+  // state in which they were made.
+  assign lost_now  = (!offered ? 7'd0 :
+                      fifo_full ? 7'($countones(record.kinds[KIND_SWITCH:0])) + 7'(record_switch_lost) :
+                      7'(record_switch_lost)) + 7'(record_reset_lost);
   assign head      = fifo_memory[fifo_read_pointer[3:0]];
 
   always_ff @(posedge clk_core) begin
@@ -399,7 +485,7 @@ module roc_trace (
   logic        lost_clear;
   logic [32:0] lost_sum;
 
-  assign lost_sum = {1'b0, lost_clear ? 32'd0 : lost_count} + {29'd0, lost_now};
+  assign lost_sum = {1'b0, lost_clear ? 32'd0 : lost_count} + {26'd0, lost_now};
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) lost_count <= '0;

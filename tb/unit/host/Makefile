@@ -75,7 +75,7 @@ $(OOC)/roc_host.py:
 
 $(OOC)/roc_trace.py:
 	mkdir -p $(OOC)
-	printf 'ctx.addClock("clk_core", 67)\n' > $@
+	printf 'ctx.addClock("clk_core", 67)\nctx.addClock("clk_lane", 200)\n' > $@
 
 $(OOC)/%.log: $(OOC)/%.json $(OOC)/%.py
 	$(NEXTPNR) --json $< --pre-pack $(OOC)/$*.py --report $(OOC)/$*.timing.json -l $@ > /dev/null

@@ -1,5 +1,5 @@
 `timescale 1ns / 1ps
-// Testbench of roc_trace on its own register port: first cycle after reset and the lost counter.
+// Testbench of roc_trace on its own register port: first cycle after reset, the lost counter and lane switch events lost in resets.
 module tb_trace;
   import roc_pkg::*;
 
@@ -15,8 +15,20 @@ module tb_trace;
 
   always #10 clk_core = ~clk_core;
 
+  // lane side, standing in for the lane registers
+  logic         clk_lane = 0;
+  logic         rst_lane_n = 0;
+  logic         switch_valid = 0;
+  logic [31:0]  switch_event = '0;
+  logic         switch_lost = 0;
+  logic         switch_ready;
+
+  always #3.333 clk_lane = ~clk_lane;
+
   roc_trace dut (
     .clk_core (clk_core), .rst_core_n (rst_core_n), .core_events (core_events),
+    .clk_lane (clk_lane), .rst_lane_n (rst_lane_n), .switch_valid (switch_valid),
+    .switch_event (switch_event), .switch_lost (switch_lost), .switch_ready (switch_ready),
     .reg_req (reg_req), .reg_write (reg_write), .reg_addr (reg_addr), .reg_wdata (reg_wdata),
     .reg_ack (reg_ack), .reg_rdata (reg_rdata)
   );
@@ -50,13 +62,70 @@ module tb_trace;
     rdata = reg_rdata;
   endtask
 
+  // LANE SIDE
+  // Offers one transfer and returns once the trace has taken it on the lane clock.
+  task automatic offer(input logic [31:0] value);
+    int cycles = 0;
+    @(negedge clk_lane);
+    switch_valid = 1;
+    switch_event = value;
+    switch_lost  = 0;
+    while (!switch_ready && cycles < 2000) begin
+      @(negedge clk_lane);
+      cycles++;
+    end
+    @(negedge clk_lane);
+    switch_valid = 0;
+    check(cycles < 2000, $sformatf("transfer %08x never taken", value));
+  endtask
+
+  task automatic wait_ready();
+    int cycles = 0;
+    @(negedge clk_lane);
+    while (!switch_ready && cycles < 2000) begin
+      @(negedge clk_lane);
+      cycles++;
+    end
+    check(switch_ready, "lane side never ready again");
+  endtask
+
+  task automatic core_reset(input int cycles);
+    @(negedge clk_core);
+    rst_core_n = 0;
+    repeat (cycles) @(negedge clk_core);
+    rst_core_n = 1;
+  endtask
+
+  task automatic expect_lost(input int expected, input string after);
+    logic [31:0] value;
+    repeat (40) @(posedge clk_core);
+    #1;
+    access(0, 6'h27, 0, value);
+    check(value == 32'(expected), $sformatf("TRACE_LOST %0d after %s, expected %0d", value, after, expected));
+  endtask
+
+  // Entries of the window with code 0x42.
+  task automatic switch_entries(output int count);
+    logic [31:0] length, word;
+    count = 0;
+    access(0, 6'h25, 0, length);
+    access(1, 6'h28, 0, word);
+    for (int i = 0; i < int'(length); i++) begin
+      logic [31:0] words [3];
+      for (int w = 0; w < 3; w++) access(0, 6'h29, 0, words[w]);
+      if (words[1][7:0] == 8'h42) count++;
+    end
+  endtask
+
   logic [31:0] value;
   int          clears = 0;
+  int          entries;
 
   initial begin
     repeat (5) @(posedge clk_core);
     #1;
     rst_core_n = 1;
+    rst_lane_n = 1;
 
     // REGISTER ACCESS IN THE FIRST CYCLE AFTER RESET
     access(1, 6'h23, 32'd7, value);
@@ -117,6 +186,84 @@ module tb_trace;
     check(clears == 3, "clears raced against losses");
     access(0, 6'h27, 0, value);
     check(value > 0, "losses after the last clear counted");
+
+    // LANE SWITCH EVENTS LOST IN RESETS
+    // An event taken on the lane side and still in the crossing at a core reset counts one
+    // loss after the reset, in any capture state, and the lane side waits until that count
+    // has crossed.
+    core_events = '0;
+    access(1, 6'h20, 32'd1, value);
+    access(1, 6'h27, 0, value);
+    wait_ready();
+    offer(32'h3C00_0123);
+    core_reset(3);
+    check(!switch_ready, "lane side ready while its event is lost");
+    expect_lost(1, "an event in the crossing at a core reset");
+    wait_ready();
+
+    // an event fully taken before a core reset is not counted
+    access(1, 6'h20, 32'd1, value);
+    offer(32'h3C00_0124);
+    wait_ready();
+    repeat (5) @(posedge clk_core);
+    switch_entries(entries);
+    check(entries == 1, $sformatf("%0d switch entries before the core reset", entries));
+    core_reset(3);
+    expect_lost(0, "a core reset with nothing in the crossing");
+
+    // an event offered during a core reset waits and is not lost
+    @(negedge clk_core);
+    rst_core_n = 0;
+    @(negedge clk_lane);
+    switch_valid = 1;
+    switch_event = 32'h3C00_0125;
+    repeat (30) begin
+      @(posedge clk_lane);
+      check(!switch_ready, "ready during a core reset");
+    end
+    @(negedge clk_core);
+    rst_core_n = 1;
+    wait_ready();
+    @(negedge clk_lane);
+    switch_valid = 0;
+    wait_ready();
+    expect_lost(0, "an event offered during a core reset");
+
+    // a second core reset before the count has crossed counts the loss once
+    offer(32'h3C00_0126);
+    core_reset(3);
+    repeat (2) @(posedge clk_core);
+    core_reset(3);
+    expect_lost(1, "two core resets over one lost event");
+    wait_ready();
+
+    // a transfer in the crossing at a lane reset still arrives, and the count of 5 that the
+    // lane registers send after the reset is added while idle
+    access(1, 6'h27, 0, value);
+    access(1, 6'h20, 32'd1, value);
+    offer(32'h3C00_0127);
+    @(negedge clk_lane);
+    rst_lane_n = 0;
+    repeat (3) @(negedge clk_lane);
+    check(!switch_ready, "ready during a lane reset");
+    repeat (7) @(negedge clk_lane);
+    rst_lane_n = 1;
+    expect_lost(0, "a lane reset");
+    switch_entries(entries);
+    check(entries == 1, $sformatf("%0d switch entries after a lane reset over one transfer", entries));
+    wait_ready();
+    access(1, 6'h20, 32'd4, value);
+    offer(32'hF000_0005);
+    expect_lost(5, "a count of 5 from the lane registers while idle");
+
+    // and while armed, where a count makes no entry
+    access(1, 6'h20, 32'd1, value);
+    offer(32'hF000_0003);
+    offer(32'h3C00_0128);
+    wait_ready();
+    expect_lost(8, "a count of 3 while armed");
+    switch_entries(entries);
+    check(entries == 1, $sformatf("%0d switch entries with a count and an event", entries));
 
     if (errors != 0) $fatal(1, "tb_trace FAILED");
     $display("tb_trace PASSED");

@@ -178,4 +178,22 @@ package lanes_tb_pkg;
     return result;
   endfunction
 
+  // PRBS-7
+  // x^7 + x^6 + 1 as a recurrence: every bit is the XOR of the bits six and seven places
+  // before it. history[0] is the latest bit.
+  function automatic bit prbs7_bit(input bit [6:0] history);
+    return history[5] ^ history[6];
+  endfunction
+
+  // The next ten bits in sending order after a history.
+  function automatic logic [9:0] prbs7_symbol(input bit [6:0] history);
+    logic [9:0] symbol;
+    bit [6:0]   state = history;
+    for (int i = 0; i < 10; i++) begin
+      symbol[i] = prbs7_bit(state);
+      state     = {state[5:0], symbol[i]};
+    end
+    return symbol;
+  endfunction
+
 endpackage

@@ -10,6 +10,8 @@ module tb_enc8b10b;
   logic       strobe = 1'b0;
   logic       k = 1'b1;
   logic [7:0] data = roc_pkg::K28_5;
+  logic       bypass = 1'b0;
+  logic [9:0] pattern = '0;
   logic [9:0] symbol;
 
   roc_enc8b10b dut (.*);

@@ -229,6 +229,30 @@ module tb_lanes;
   int           bit_index [PHYS];
   realtime      sop_pins [PHYS];
 
+  // TEST PATTERN RECEIVERS
+  // A lane expected to enter a test is decoded as usual until a group that is no code group,
+  // which must be the first PRBS-7 group and outside a lane frame. The checker then hunts on
+  // the received bits, locks after 24 bits that follow the recurrence and from then on
+  // compares every bit with its own generator, so one inserted error counts once. After the
+  // test is cleared, the first group that differs from the generator in two bits or more must
+  // be K28.5 at negative disparity, and at least LEAVE_SYMBOLS idles must pass before a SOP.
+  typedef enum {MODE_CODE, MODE_ENTER, MODE_PATTERN} mode_e;
+  localparam int LEAVE_SYMBOLS = 32;
+  localparam int LOCK_BITS     = 24;
+
+  mode_e        mode [PHYS];
+  bit           leave_requested [PHYS];
+  bit [6:0]     received_history [PHYS];
+  bit [6:0]     generator [PHYS];
+  int           hunt_run [PHYS];
+  bit           locked [PHYS];
+  int           pattern_errors [PHYS];
+  int           pattern_bits [PHYS];
+  int           tests_started [PHYS];
+  int           tests_ended [PHYS];
+  int           leave_idles [PHYS];        // idles since the pattern ended, -1 when not counting
+  logic [9:0]   pattern_first;
+
   initial
     for (int p = 0; p < PHYS; p++) begin
       window[p]           = '0;
@@ -245,7 +269,51 @@ module tb_lanes;
       disturbed[p]        = 1'b1;
       check_reset_comma[p] = 1'b1;
       current_lane[p]     = -1;
+      mode[p]             = MODE_CODE;
+      leave_requested[p]  = 1'b0;
+      leave_idles[p]      = -1;
     end
+
+  initial pattern_first = prbs7_symbol('1);
+
+  function automatic void pattern_bit(input int p, input bit value, input int position);
+    if (locked[p]) begin
+      bit expected = prbs7_bit(generator[p]);
+      if (value != expected) begin
+        pattern_errors[p]++;
+        if (position != 0) fail($sformatf("physical lane %0d: pattern error in bit %0d of a group", p, position));
+      end
+      generator[p] = {generator[p][5:0], expected};
+      pattern_bits[p]++;
+    end else begin
+      if (value == prbs7_bit(received_history[p])) hunt_run[p]++;
+      else                                         hunt_run[p] = 0;
+      if (hunt_run[p] >= LOCK_BITS) begin
+        locked[p]    = 1'b1;
+        generator[p] = {received_history[p][5:0], value};
+      end
+    end
+    received_history[p] = {received_history[p][5:0], value};
+  endfunction
+
+  // Returns 1 when the group ends the test and is to be decoded as a code group.
+  function automatic bit pattern_symbol(input int p, input logic [9:0] symbol);
+    if (leave_requested[p] && locked[p]) begin
+      if ($countones(prbs7_symbol(generator[p]) ^ symbol) >= 2) begin
+        if (symbol != COMMA_NEGATIVE)
+          fail($sformatf("physical lane %0d: test pattern ended with %010b, not K28.5 at negative disparity",
+                         p, symbol));
+        mode[p]            = MODE_CODE;
+        leave_requested[p] = 1'b0;
+        positive[p]        = 1'b0;
+        leave_idles[p]     = 0;
+        tests_ended[p]++;
+        return 1'b1;
+      end
+    end
+    for (int i = 0; i < 10; i++) pattern_bit(p, symbol[i], i);
+    return 1'b0;
+  endfunction
 
   function automatic void cut_frame(input int p, input string why);
     if (!cut_allowed) fail($sformatf("physical lane %0d: frame cut by %0s", p, why));
@@ -318,8 +386,40 @@ module tb_lanes;
   function automatic void take_symbol(input int p, input logic [9:0] symbol);
     realtime framer_edge, latency;
     bit      second;
-    decoded_t decoded = decode(symbol, positive[p]);
+    decoded_t decoded;
+
+    if (mode[p] == MODE_PATTERN)
+      if (!pattern_symbol(p, symbol)) return;
+    decoded = decode(symbol, positive[p]);
+
+    // start of a test pattern
+    if (mode[p] == MODE_ENTER && !decoded.ok) begin
+      if (in_frame[p]) cut_frame(p, "a test pattern");
+      if (symbol != pattern_first)
+        fail($sformatf("physical lane %0d: first test pattern group %010b, expected %010b", p, symbol,
+                       pattern_first));
+      mode[p]             = MODE_PATTERN;
+      received_history[p] = '0;
+      hunt_run[p]         = 0;
+      locked[p]           = 1'b0;
+      pattern_errors[p]   = 0;
+      pattern_bits[p]     = 0;
+      tests_started[p]++;
+      for (int i = 0; i < 10; i++) pattern_bit(p, symbol[i], i);
+      return;
+    end
     positive[p] = decoded.positive;
+
+    // idles after a test
+    if (leave_idles[p] >= 0 && decoded.ok) begin
+      if (decoded.k && decoded.value == roc_pkg::K28_5) begin
+        leave_idles[p]++;
+      end else begin
+        if (leave_idles[p] < LEAVE_SYMBOLS)
+          fail($sformatf("physical lane %0d: %0d idles after the test pattern", p, leave_idles[p]));
+        leave_idles[p] = -1;
+      end
+    end
 
     if (!decoded.ok) begin
       if (disturbed[p]) begin
@@ -388,6 +488,17 @@ module tb_lanes;
     endcase
   endfunction
 
+  // The serializers stop in mid-symbol when the lane reset reaches them. The receivers drop
+  // the broken group and hunt for a comma only once the serializers run again, because the
+  // bits before the stop still hold idles at the old alignment.
+  always @(negedge tx.clock_reset_n)
+    for (int p = 0; p < PHYS; p++)
+      if (disturbed[p]) begin
+        aligned[p] = 1'b0;
+        window[p]  = '0;
+        if (in_frame[p]) cut_frame(p, "a lane reset");
+      end
+
   // Every edge of the forwarded clock starts a bit, sampled near its middle.
   always @(lane_clk_pad) begin
     #800;
@@ -396,7 +507,7 @@ module tb_lanes;
       bit_index[p] = (bit_index[p] + 1) % 10;
       bit_edges[p][bit_index[p]] = $realtime - 800ps;
       if (!aligned[p]) begin
-        if (window[p] == COMMA_NEGATIVE || window[p] == COMMA_POSITIVE) begin
+        if (tx.clock_reset_n && (window[p] == COMMA_NEGATIVE || window[p] == COMMA_POSITIVE)) begin
           // the encoder restarts at negative disparity after a lane reset
           if (check_reset_comma[p] && window[p] != COMMA_NEGATIVE)
             fail($sformatf("physical lane %0d: first idle after reset at positive disparity", p));
@@ -461,9 +572,13 @@ module tb_lanes;
       if (lane_frame_start[l]) frame_starts[l]++;
 
   // TRACE EVENTS
+  int reported_lost = 0;    // counts of events lost in lane resets, offered to the trace
+
   always @(posedge clk_lane)
     if (switch_valid && switch_ready) begin
-      if (switch_event[31:28] >= 4'(LANES)) fail($sformatf("switch event %08x", switch_event));
+      if (switch_event[31:28] == 4'hF && switch_event[27:5] == '0 && !switch_lost)
+        reported_lost += int'(switch_event[4:0]);
+      else if (switch_event[31:28] >= 4'(LANES)) fail($sformatf("switch event %08x", switch_event));
       else begin
         trace_ring[switch_event[31:28]][trace_tail[switch_event[31:28]] % RING] = switch_event;
         trace_tail[switch_event[31:28]]++;
@@ -475,7 +590,7 @@ module tb_lanes;
   int          switch_count = 0;
 
   always @(posedge clk_lane)
-    if (switch_valid && switch_ready && switch_count < 256) begin
+    if (switch_valid && switch_ready && switch_event[31:28] != 4'hF && switch_count < 256) begin
       switch_log[switch_count] = switch_event;
       switch_count++;
     end
@@ -733,7 +848,14 @@ module tb_lanes;
     mark_in_flight();
     rst_lane_n = 1'b0;
     if (device) rst_device_n = 1'b0;
+    for (int p = 0; p < PHYS; p++) begin
+      mode[p]            = MODE_CODE;
+      leave_requested[p] = 1'b0;
+      leave_idles[p]     = -1;
+    end
     #1;
+    wait (!lanes_up);
+    mark_in_flight();
     for (int l = 0; l < LANES; l++) begin
       slot_head[l]  = slot_tail[l];
       sop_head[l]   = sop_tail[l];
@@ -937,7 +1059,7 @@ module tb_lanes;
     check_trace();
   endtask
 
-  logic [5:0] unmapped [9] = '{6'h0C, 6'h0F, 6'h1C, 6'h1F, 6'h2C, 6'h2F, 6'h31, 6'h3E, 6'h3F};
+  logic [5:0] unmapped [9] = '{6'h0C, 6'h0F, 6'h1C, 6'h1F, 6'h2C, 6'h2F, 6'h33, 6'h3E, 6'h3F};
 
   // Refused writes, the sticky bit and its clear, unmapped addresses and the write latency.
   task automatic test_refused();
@@ -1085,9 +1207,344 @@ module tb_lanes;
     drain(60);
   endtask
 
+  // TEST PATTERN
+  logic [PHYS-1:0] test_expected = '0;   // lanes put in test by the testbench
+  int              leave_checks = 0;
+  realtime         eop_edges [PHYS][$];  // edges at which an EOP reached lane_symbol
+
+  // The leave sequence is counted at the encoder: from the strobe that sends the last pattern
+  // group, LEAVE_SYMBOLS strobes until the lane is free again.
+  for (genvar p = 0; p < PHYS; p++) begin : leave_watch
+    bit was_testing = 1'b0, strobe_before = 1'b0, counting = 1'b0;
+    int count = 0;
+    always @(negedge clk_lane) begin
+      if (counting && strobe_before) count++;
+      if (!dut.physical_reset_n[p] || dut.encoder[p].testing) counting = 1'b0;
+      if (was_testing && !dut.encoder[p].testing && dut.test_busy[p] && dut.physical_reset_n[p]) begin
+        counting = 1'b1;
+        count    = 0;
+      end
+      if (counting && !dut.test_busy[p]) begin
+        counting = 1'b0;
+        leave_checks++;
+        if (count != LEAVE_SYMBOLS)
+          fail($sformatf("physical lane %0d free %0d strobes after its last test group", p, count));
+      end
+      was_testing   = dut.encoder[p].testing;
+      strobe_before = dut.physical_strobe[p];
+    end
+
+    always @(negedge clk_lane)
+      if (lane_symbol_enable) begin
+        decoded_t low, high;
+        low  = decode(lane_symbol[p], 1'b0);
+        high = decode(lane_symbol[p], 1'b1);
+        if ((low.ok && low.k && low.value == roc_pkg::K29_7) ||
+            (high.ok && high.k && high.value == roc_pkg::K29_7))
+          eop_edges[p].push_back(last_edge);
+      end
+  end
+
+  function automatic logic [PHYS-1:0] leaving_lanes();
+    logic [PHYS-1:0] lanes = '0;
+    for (int p = 0; p < PHYS; p++) lanes[p] = leave_requested[p];
+    return lanes;
+  endfunction
+
+  // Writes LANE_TEST and checks REFUSED and the read-back. Lanes newly named are decoded as
+  // entering a test, lanes cleared as leaving it.
+  task automatic lane_test_write(input logic [PHYS-1:0] lanes, input bit expect_refused);
+    logic [31:0]     value;
+    bit              refused_before;
+    logic [PHYS-1:0] reading;
+    register_access(1'b0, 6'h30, '0, value);
+    refused_before = value[0];
+    for (int p = 0; p < PHYS; p++)
+      if (lanes[p] && !test_expected[p]) mode[p] = MODE_ENTER;
+    register_access(1'b1, 6'h31, 32'(lanes), value);
+    register_access(1'b0, 6'h30, '0, value);
+    if (value[0] != (refused_before || expect_refused))
+      fail($sformatf("LANE_TEST = %04x: REFUSED %0d, expected %0d", lanes, value[0],
+                     refused_before || expect_refused));
+    if (value[0] && !refused_before && !expect_refused) expect_refused = 1'b1;
+    for (int p = 0; p < PHYS; p++) begin
+      if (expect_refused && mode[p] == MODE_ENTER) mode[p] = MODE_CODE;
+      if (!expect_refused && test_expected[p] && !lanes[p]) leave_requested[p] = 1'b1;
+    end
+    if (!expect_refused) test_expected = lanes;
+    reading = test_expected | leaving_lanes();
+    register_access(1'b0, 6'h31, '0, value);
+    if (value != 32'(reading)) fail($sformatf("LANE_TEST reads %04x, expected %04x", value, reading));
+  endtask
+
+  task automatic wait_locked(input int p);
+    int waited = 0;
+    while (!(mode[p] == MODE_PATTERN && locked[p])) begin
+      #100ns;
+      if (++waited > 100) begin
+        fail($sformatf("physical lane %0d: no test pattern locked", p));
+        return;
+      end
+    end
+  endtask
+
+  // Polls LANE_TEST until the lane has left its test.
+  task automatic wait_left(input int p);
+    logic [31:0] value;
+    int          reads = 0;
+    do begin
+      register_access(1'b0, 6'h31, '0, value);
+      if (++reads > 100) begin
+        fail($sformatf("physical lane %0d never left its test", p));
+        return;
+      end
+    end while (value[p]);
+    if (mode[p] != MODE_CODE) fail($sformatf("physical lane %0d free before its pattern ended", p));
+  endtask
+
+  task automatic insert_errors(input int p, input logic [PHYS-1:0] lanes, input int count);
+    logic [31:0] value;
+    int          errors_before = pattern_errors[p];
+    for (int i = 1; i <= count; i++) begin
+      register_access(1'b1, 6'h32, 32'(lanes), value);
+      #300ns;
+      if (pattern_errors[p] != errors_before + i)
+        fail($sformatf("physical lane %0d: %0d errors counted after %0d inserted", p,
+                       pattern_errors[p] - errors_before, i));
+    end
+    register_access(1'b0, 6'h32, '0, value);
+    if (value != 0) fail($sformatf("LANE_ERROR reads %08x", value));
+  endtask
+
+  task automatic clear_refused();
+    logic [31:0] value;
+    register_access(1'b1, 6'h30, 32'h1, value);
+  endtask
+
+  // The spare in test while the 12 lanes carry traffic, a core reset that leaves the test
+  // running, the leave sequence and a failover onto the spare afterwards, and a lane reset
+  // that ends a test.
+  task automatic test_pattern_spare();
+    logic [31:0] value;
+    start_writers();
+    #5us;
+    lane_test_write(13'h1000, 1'b0);
+    wait_locked(PHYS - 1);
+    #3us;
+    if (pattern_errors[PHYS - 1] != 0)
+      fail($sformatf("%0d errors on the spare without insertion", pattern_errors[PHYS - 1]));
+
+    // errors, with lane 3 named too, which is not in test and must stay clean
+    insert_errors(PHYS - 1, 13'h1008, 4);
+
+    // map writes onto a lane in test
+    map_write(5, PHYS - 1, 1'b1);
+    map_write(3, PHYS - 1, 1'b1);
+    clear_refused();
+
+    // a core reset does not touch the test
+    core_reset_pulse(10);
+    register_access(1'b0, 6'h31, '0, value);
+    if (value != 32'h1000) fail($sformatf("LANE_TEST %08x after a core reset", value));
+    #3us;
+    if (mode[PHYS - 1] != MODE_PATTERN || pattern_errors[PHYS - 1] != 4)
+      fail($sformatf("spare test after the core reset: %0d errors", pattern_errors[PHYS - 1]));
+
+    // leave, a map write while leaving, then failover onto the spare
+    lane_test_write('0, 1'b0);
+    if (!dut.test_busy[PHYS - 1]) fail("spare left its test before the map write");
+    map_write(3, PHYS - 1, 1'b1);
+    wait_left(PHYS - 1);
+    clear_refused();
+    switch_lane(3, PHYS - 1);
+    #5us;
+    switch_lane(3, 3);
+
+    // a lane reset ends the test at once
+    lane_test_write(13'h1000, 1'b0);
+    wait_locked(PHYS - 1);
+    begin_lane_reset(1'b0);
+    test_expected = '0;
+    repeat (40) @(negedge clk_lane);
+    if (dut.test_busy != '0) fail("test running during a lane reset");
+    end_lane_reset(6'h31, 32'h0);
+    #5us;
+    map_write(5, PHYS - 1, 1'b0);
+    map_write(5, 5, 1'b0);
+    stop_writers();
+    drain(60);
+    if (tests_started[PHYS - 1] != 2 || tests_ended[PHYS - 1] != 1)
+      fail($sformatf("spare: %0d tests started, %0d ended", tests_started[PHYS - 1], tests_ended[PHYS - 1]));
+    if (leave_checks != 1) fail($sformatf("%0d leave sequences counted", leave_checks));
+  endtask
+
+  // Refusals on targets and as a whole, a failed lane tested after its last lane frame has
+  // left, a failback onto the lane in test and leaving it, then the failback.
+  task automatic test_pattern_failed();
+    start_writers();
+    #5us;
+    lane_test_write(13'h0020, 1'b1);
+    lane_test_write(13'h1020, 1'b1);
+    if (dut.test_busy != '0) fail("a refused test started");
+    clear_refused();
+
+    wait_mid_frame(3);
+    allowed_physical[3] = (PHYS'(1) << (PHYS - 1)) | (PHYS'(1) << 3);
+    map_write(3, PHYS - 1, 1'b0);
+    if (dut.route_number[3] != 4'd3) fail("lane 3 left physical lane 3 in mid-frame");
+    lane_test_write(13'h0008, 1'b1);
+    wait (last_physical[3] == PHYS - 1);
+    allowed_physical[3] = PHYS'(1) << (PHYS - 1);
+    clear_refused();
+
+    lane_test_write(13'h0008, 1'b0);
+    wait_locked(3);
+    insert_errors(3, 13'h0008, 3);
+    map_write(3, 3, 1'b1);
+    clear_refused();
+    lane_test_write('0, 1'b0);
+    map_write(3, 3, 1'b1);
+    wait_left(3);
+    clear_refused();
+    switch_lane(3, 3);
+    #5us;
+    stop_writers();
+    drain(60);
+    if (tests_started[3] != 1 || tests_ended[3] != 1 || leave_checks != 1)
+      fail($sformatf("lane 3: %0d tests started, %0d ended, %0d leave sequences", tests_started[3],
+                     tests_ended[3], leave_checks));
+  endtask
+
+  // A test of physical lane 3 written in one-cycle steps across the last lane frame of logical
+  // lane 3 on it, after a write that moves the lane to the spare in the same lane frame. The
+  // write must be refused when reg_req is sampled before the EOP of that lane frame reaches
+  // lane_symbol and accepted from that edge on, and no lane frame is ever cut.
+  localparam int SWEEP_FIRST = 12;
+  localparam int SWEEP_LAST  = 3 * FRAME_SYMBOLS + 16;   // cycles after the SOP, past the EOP at lane_symbol
+
+  task automatic test_pattern_sweep();
+    logic [31:0] value;
+    int          accepted = 0, refused = 0, first_accepted = -1;
+    start_writers();
+    #5us;
+    for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+      realtime sop_edge, request_edge, eop_edge;
+      bit      was_refused, expect_refused;
+
+      // the lane frame that will be the last one on physical lane 3
+      do @(negedge clk_lane); while (!lane_frame_start[3]);
+      sop_edge = last_edge;
+      allowed_physical[3] = (PHYS'(1) << (PHYS - 1)) | (PHYS'(1) << 3);
+      mode[3] = MODE_ENTER;
+      for (int cycle = 1; cycle <= offset; cycle++) begin
+        if (cycle == 1) begin
+          reg_req = 1'b1; reg_write = 1'b1; reg_addr = 6'h03; reg_wdata = PHYS - 1;
+        end else if (cycle == offset) begin
+          reg_req = 1'b1; reg_write = 1'b1; reg_addr = 6'h31; reg_wdata = 32'h0008;
+        end else begin
+          reg_req = 1'b0;
+        end
+        @(negedge clk_lane);
+      end
+      request_edge = last_edge;
+      reg_req = 1'b0;
+      wait (reg_ack);
+      @(negedge clk_lane);
+      map_target[3] = PHYS - 1;
+      register_access(1'b0, 6'h30, '0, value);
+      was_refused = value[0];
+
+      // the EOP of that lane frame at lane_symbol
+      wait (last_physical[3] == PHYS - 1);
+      allowed_physical[3] = PHYS'(1) << (PHYS - 1);
+      eop_edge = 0;
+      foreach (eop_edges[3][i])
+        if (eop_edge == 0 && eop_edges[3][i] > sop_edge + 20 * LANE_PERIOD) eop_edge = eop_edges[3][i];
+      eop_edges[3].delete();
+      expect_refused = request_edge < eop_edge;
+      if (eop_edge == 0 || was_refused != expect_refused)
+        fail($sformatf("test write %0d cycles after the SOP, %.0f ps from the EOP at lane_symbol: %0s",
+                       offset, request_edge - eop_edge, was_refused ? "refused" : "accepted"));
+
+      if (was_refused) begin
+        refused++;
+        mode[3] = MODE_CODE;
+        clear_refused();
+      end else begin
+        accepted++;
+        if (first_accepted < 0) first_accepted = offset;
+        test_expected = 13'h0008;
+        wait_locked(3);
+        lane_test_write('0, 1'b0);
+        wait_left(3);
+      end
+      allowed_physical[3] = (PHYS'(1) << (PHYS - 1)) | (PHYS'(1) << 3);
+      map_write(3, 3, 1'b0);
+      wait (last_physical[3] == 3);
+      allowed_physical[3] = PHYS'(1) << 3;
+    end
+    stop_writers();
+    drain(60);
+    $display("test writes: %0d refused, %0d accepted, the first accepted %0d cycles after the SOP",
+             refused, accepted, first_accepted);
+    if (refused == 0 || accepted == 0) fail("the sweep did not reach both outcomes");
+    if (tests_started[3] != accepted || tests_ended[3] != accepted)
+      fail($sformatf("%0d tests started and %0d ended for %0d accepted", tests_started[3], tests_ended[3],
+                     accepted));
+  endtask
+
+  // SWITCH EVENTS LOST IN LANE RESETS
+  // Every record made is either an entry of the trace or counted in TRACE_LOST. A lane reset
+  // is placed one cycle later on each round after the record of a switch, across the scan,
+  // the output register and the crossing.
+  int events_made = 0;
+
+  always @(negedge clk_lane)
+    for (int l = 0; l < LANES; l++)
+      if (dut.registers.reset_n && dut.number_valid[l] && dut.registers.record_due[l]) events_made++;
+
+  task automatic test_trace_reset();
+    logic [31:0] value, length, word [3];
+    int          entries = 0, lost;
+    trace_access(1'b1, 6'h27, '0, value);
+    trace_access(1'b1, 6'h20, 32'h1, value);
+    start_writers();
+    #5us;
+    for (int delay = 0; delay < 48; delay++) begin
+      int made = events_made;
+      allowed_physical[3] = (PHYS'(1) << (PHYS - 1)) | (PHYS'(1) << 3);
+      map_write(3, map_target[3] == 3 ? PHYS - 1 : 3, 1'b0);
+      while (events_made == made) @(negedge clk_lane);
+      repeat (delay) @(negedge clk_lane);
+      begin_lane_reset(1'b0);
+      repeat (20) @(negedge clk_lane);
+      end_lane_reset(6'h03, {20'b0, 4'(map_target[3]), 4'b0, 4'(map_target[3])});
+      #3us;
+    end
+    stop_writers();
+    drain(60);
+
+    trace_access(1'b1, 6'h20, 32'h4, value);
+    trace_access(1'b0, 6'h27, '0, value);
+    lost = int'(value);
+    trace_access(1'b0, 6'h25, '0, length);
+    trace_access(1'b1, 6'h28, '0, word[0]);
+    for (int i = 0; i < int'(length); i++) begin
+      for (int w = 0; w < 3; w++) trace_access(1'b0, 6'h29, '0, word[w]);
+      if (word[1][7:0] == 8'h42) entries++;
+    end
+    $display("%0d switch records, %0d trace entries, TRACE_LOST %0d, %0d counted by the lane side",
+             events_made, entries, lost, reported_lost);
+    if (entries + lost != events_made)
+      fail($sformatf("%0d records made, %0d entries and %0d lost", events_made, entries, lost));
+    if (lost == 0 || reported_lost != lost) fail("no loss counted, or counts that did not all arrive");
+  endtask
+
   // MAIN
   initial begin
-    #2ms;
+    string name;
+    if ($value$plusargs("test=%s", name) && name == "pattern_sweep") #20ms;
+    else                                                            #2ms;
     $fatal(1, "FAIL tb_lanes time-out, %0d failures", failures);
   end
 
@@ -1107,6 +1564,10 @@ module tb_lanes;
       "failover":     test_failover();
       "refused":      test_refused();
       "persist":      test_persist();
+      "pattern_spare":  test_pattern_spare();
+      "pattern_failed": test_pattern_failed();
+      "pattern_sweep":  test_pattern_sweep();
+      "trace_reset":    test_trace_reset();
       default:        fail({"unknown test ", name});
     endcase
 
