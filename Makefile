@@ -8,7 +8,7 @@ FILES  := flow/files.f
 RTL    := $(patsubst ../%,%,$(shell grep -v '^\s*\#' $(FILES)))
 MODELS := $(wildcard sim/ecp5/*.sv)
 
-.PHONY: ci test lint parse model-test units tb misses coverage trains relock gate xcheck synth constraints pack faults model pnr seeds bitstream full-train release clean
+.PHONY: ci test lint parse model-test units tb misses coverage trains relock gate xcheck synth constraints pack faults model pnr seeds bitstream full-train eye-scan release clean registers host-test
 
 # CI
 ci test:
@@ -52,6 +52,9 @@ coverage: model-test
 full-train: model-test
 	$(MAKE) --no-print-directory -f tb/top/tb.mk tb-full
 
+eye-scan: model-test
+	$(MAKE) --no-print-directory -f tb/top/tb.mk tb-eye-scan
+
 # Trains A and B of 640 full-size frames run side by side, each for about one and a half hours.
 trains: model-test
 	$(MAKE) --no-print-directory -f tb/top/tb.mk tb-train-a tb-train-b tb-train-failover -j 3
@@ -81,6 +84,19 @@ constraints: synth
 pack: synth
 	flow/pnr.sh --pack-only $(BUILD)/synth/roc_top.json $(BUILD)/pack
 
+# REGISTER TABLE AND HOST PROGRAM
+# The second run moves TRACE_PRE to 0xAB in a copy of the table and must fail on the RTL decoding.
+registers:
+	mkdir -p $(BUILD)/registers
+	scripts/registers.py
+	sed 's/^address = 0xA3$$/address = 0xAB/' doc/registers.toml > $(BUILD)/registers/moved.toml
+	! scripts/registers.py --table $(BUILD)/registers/moved.toml > $(BUILD)/registers/moved.log
+	grep -q 'trace: TRACE_PRE at 0xab is not decoded' $(BUILD)/registers/moved.log
+
+# The simulated board runs the short-frame build of `make tb`, which it builds when missing.
+host-test:
+	scripts/host_tests.sh
+
 # PLANTED FAULTS
 faults:
 	scripts/run_faults.sh $(BUILD)/faults
@@ -102,7 +118,7 @@ bitstream: seeds
 	flow/pack.sh $(BUILD)/seeds/seed1/roc_top_seed1.config $(BUILD)/seeds/seed1/roc_top.bit
 
 # The release runs from a clean checkout, with make -j 4 release.
-release: seeds bitstream trains relock full-train coverage gate xcheck
+release: seeds bitstream trains relock full-train eye-scan coverage gate xcheck
 
 clean:
 	rm -rf $(BUILD)/*

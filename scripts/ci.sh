@@ -37,9 +37,12 @@ stage parse make --no-print-directory parse &
   stage constraints make --no-print-directory constraints
   stage pack make --no-print-directory pack ) &
 ( stage model-test make --no-print-directory model-test
-  stage tb make --no-print-directory tb
-  stage misses make --no-print-directory misses ) &
+  stage tb make --no-print-directory tb JOBS=8
+  stage misses make --no-print-directory misses &
+  stage host make --no-print-directory host-test &
+  wait ) &
 stage units make --no-print-directory units &
+stage registers make --no-print-directory registers &
 stage xcheck make --no-print-directory -f tb/top/tb.mk tb-xcheck &
 stage faults make --no-print-directory faults &
 wait
@@ -48,7 +51,7 @@ wait
 passed=0
 failed=0
 printf '%-14s %-6s %s\n' stage result seconds | tee "$out/times.txt"
-for name in tools lint parse synth constraints pack model-test tb misses units xcheck faults; do
+for name in tools lint parse synth constraints pack model-test tb misses host registers units xcheck faults; do
     if [ -f "$out/$name.result" ]; then
         read -r _ result seconds < "$out/$name.result"
     else
