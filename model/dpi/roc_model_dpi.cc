@@ -169,6 +169,25 @@ int roc_model_present(int train, int frame) {
   return record == nullptr ? -1 : static_cast<int>(record->present);
 }
 
+int roc_model_frame_number(int train, int index) {
+  const roc::Model* loaded = model();
+  if (loaded == nullptr || index < 0) return -1;
+  const auto& records = loaded->frames(train);
+  return index < static_cast<int>(records.size()) ? records[index].number : -1;
+}
+
+int roc_model_asic_frame(int train, int frame) {
+  const roc::Model* loaded = model();
+  const roc::FrameRecord* record = loaded == nullptr ? nullptr : loaded->frame(train, frame);
+  return record == nullptr ? -1 : record->asic_frame;
+}
+
+int roc_model_abandoned_slot(int train, int frame) {
+  const roc::Model* loaded = model();
+  const roc::FrameRecord* record = loaded == nullptr ? nullptr : loaded->frame(train, frame);
+  return record == nullptr ? -1 : static_cast<int>(record->abandoned);
+}
+
 int roc_model_logical_lane(int train, int frame, int row) {
   const roc::Model* loaded = model();
   if (loaded == nullptr || train < 0 || frame < 0 || row < 0) return -1;
@@ -230,6 +249,15 @@ int roc_model_relock(int train, int link, int slot, int delay_bits) {
   if (loaded == nullptr) return -1;
   std::string reason;
   if (!loaded->relock(train, link, slot, delay_bits, reason)) return refuse("relock", reason);
+  forget_lane_frames();
+  return 0;
+}
+
+int roc_model_scan(int train, int link, int first_slot, int end_slot) {
+  roc::Model* loaded = model();
+  if (loaded == nullptr) return -1;
+  std::string reason;
+  if (!loaded->scan(train, link, first_slot, end_slot, reason)) return refuse("scan", reason);
   forget_lane_frames();
   return 0;
 }

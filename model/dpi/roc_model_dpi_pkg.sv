@@ -24,10 +24,19 @@ package roc_model_dpi;
   import "DPI-C" function int roc_model_trained_delay(input int train, input int link, input int delay_bits);
   import "DPI-C" function int roc_model_move_read(input int train, input int link, input int slot, input int bits);
 
+  // EYE SCANS
+  // A scan of the design runs from the slot of its lock loss to the first slot of the search
+  // after it. An end slot of -1 marks a scan still running, and a later call sets its end.
+  import "DPI-C" function int roc_model_scan(input int train, input int link, input int first_slot,
+                                             input int end_slot);
+
   // FRAMES
   import "DPI-C" function int roc_model_frame_count(input int train);
   import "DPI-C" function int roc_model_frame_slot(input int train, input int frame);
   import "DPI-C" function int roc_model_present(input int train, input int frame);
+  import "DPI-C" function int roc_model_frame_number(input int train, input int index);
+  import "DPI-C" function int roc_model_asic_frame(input int train, input int frame);
+  import "DPI-C" function int roc_model_abandoned_slot(input int train, input int frame);
   import "DPI-C" function int roc_model_check_expectations(input int train);
 
   // LANE FRAMES

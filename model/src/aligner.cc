@@ -1,6 +1,7 @@
 #include "roc/aligner.h"
 
 #include <algorithm>
+#include <cstdlib>
 
 namespace roc {
 
@@ -35,6 +36,14 @@ SlotKind FrameAligner::raw(int link, int from_slot, const SlotKinds& kinds, cons
   }
 }
 
+// A rise in raw slot + from_slot, -1 to 1. A PIXEL entry with the realigned event is a relock at
+// the link's own rise, where the receiver found an idle word before the start bit, so it is a rise
+// whatever the entry before it.
+bool FrameAligner::rises(int link, int from_slot, const SlotKinds& kinds, const SlotKinds& next) const {
+  if (raw(link, from_slot, kinds, next) != SlotKind::pixel) return false;
+  return raw(link, from_slot - 1, kinds, next) == SlotKind::idle || has(realigned_[from_slot + 1], link);
+}
+
 // Unconfirmed links start a frame only when no confirmed link is eligible
 std::uint16_t FrameAligner::start_group() const {
   const auto confirmed = static_cast<std::uint16_t>(eligible_ & ~unconfirmed_);
@@ -60,41 +69,85 @@ bool FrameAligner::starts_after_end(const SlotKinds& kinds, const SlotKinds& nex
   return more_pixels(kinds) && (confirmed || more_pixels(next));
 }
 
-bool FrameAligner::starts_on_rise(const SlotKinds& kinds, const SlotKinds& previous, std::uint16_t group) const {
-  int rising = 0;
+bool FrameAligner::starts_on_rise(const SlotKinds& kinds, std::uint16_t rising, std::uint16_t group) const {
+  int risen = 0;
   int alive = 0;
   for (int link = 0; link < kLinks; ++link) {
     if (!has(group, link)) continue;
-    rising += (previous[link] == SlotKind::idle && kinds[link] == SlotKind::pixel) ? 1 : 0;
+    risen += has(rising, link) ? 1 : 0;
     alive += (kinds[link] != SlotKind::lost) ? 1 : 0;
   }
-  return rising >= std::max(1, std::min(kRisingLinks, alive));
+  return risen >= std::max(1, std::min(kRisingLinks, alive));
 }
 
-void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& next, std::uint16_t realigned) {
-  if (finished()) return;
+// Numbers follow the ASICs' count. Once the period is known, a start advances the number by the
+// frames that fit in the slots since the last start, rounded half up, so a frame that no link
+// showed is still counted.
+int FrameAligner::next_number(long slot) const {
+  if (starts_ == 0) return 0;
+  if (period_ == 0) return last_number_ + 1;
+  const long frames = (2 * (slot - last_start_) + period_) / (2 * period_);
+  return last_number_ + static_cast<int>(std::max(1L, frames));
+}
+
+// Once the period is known, a provisional frame restarts only within one slot of a whole number
+// of periods, at least one, from the last start that was neither provisional nor a restart.
+// Otherwise the return of every link from a common dropout would move the frame off the ASICs'
+// grid. A provisional second frame goes by the period up to its own start.
+bool FrameAligner::on_grid(long slot) const {
+  if (period_ == 0) return true;
+  const long distance = slot - grid_start_;
+  const long periods = std::max(1L, (2 * distance + period_) / (2 * period_));
+  return std::abs(distance - periods * period_) <= 1;
+}
+
+void FrameAligner::unconfirm(int link) {
+  unconfirmed_ = with(unconfirmed_, link);
+  select_[link] = 0;
+}
+
+void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& next, std::uint16_t realigned,
+                        std::uint16_t next_realigned) {
+  if (finished_) return;
+  realigned_[1] = realigned;
+  realigned_[2] = next_realigned;
 
   // UNCONFIRMED LINKS
-  for (int link = 0; link < kLinks; ++link) {
-    if (!has(realigned, link)) continue;
-    unconfirmed_ = with(unconfirmed_, link);
-    select_[link] = 0;
-  }
+  // The event of a relock one slot late stays with the correction that took it a slot earlier
+  for (int link = 0; link < kLinks; ++link)
+    if (has(realigned, link) && !has(consumed_, link)) unconfirm(link);
+  consumed_ = 0;
 
   // CORRECTED KINDS
   SlotKinds kinds;
-  SlotKinds previous;
+  std::uint16_t rising = 0;
   for (int link = 0; link < kLinks; ++link) {
     kinds[link] = raw(link, select_[link], raw_kinds, next);
-    previous[link] = raw(link, select_[link] - 1, raw_kinds, next);
+    if (rises(link, select_[link], raw_kinds, next)) rising = with(rising, link);
   }
 
   const bool between = !in_frame_;
+  const bool after_end = closing_;
+  const bool confirmed_eligible = (eligible_ & ~unconfirmed_) != 0;
   bool starts = false;
+  bool restarts = false;
 
   // FRAME START
+  // A provisional frame gives way to a rise of its links, all eligible links counting.
   const std::uint16_t group = start_group();
-  if (between) starts = closing_ ? starts_after_end(kinds, next, group) : starts_on_rise(kinds, previous, group);
+  if (between) {
+    starts = after_end ? starts_after_end(kinds, next, group) : starts_on_rise(kinds, rising, group);
+  } else if (provisional_ && position_ > 0) {
+    restarts = on_grid(slot) && starts_on_rise(kinds, rising, eligible_);
+  }
+
+  int number = current_.number;
+  bool ends_readout = false;
+  if (starts) {
+    number = next_number(slot);
+    ends_readout = number >= frames_;
+    starts = !ends_readout;
+  }
 
   // CHECK AFTER THE END
   if (closing_) {
@@ -107,36 +160,59 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
     records_.push_back(current_);
     closing_ = false;
   }
+  if (ends_readout) {
+    finished_ = true;
+    return;
+  }
 
   // WORD CORRECTION
   // An unconfirmed link that rose within one slot of the start takes its entries that many slots
   // later or earlier from now on. A rise at the start itself is preferred, then the earlier one.
-  if (starts) {
+  if (starts || restarts) {
     for (int link = 0; link < kLinks; ++link) {
       if (!has(unconfirmed_, link)) continue;
       for (int move : {0, -1, 1}) {
-        if (raw(link, move - 1, raw_kinds, next) != SlotKind::idle || raw(link, move, raw_kinds, next) != SlotKind::pixel)
-          continue;
+        if (!rises(link, move, raw_kinds, next)) continue;
         select_[link] = move;
         unconfirmed_ = without(unconfirmed_, link);
         kinds[link] = SlotKind::pixel;
-        previous[link] = SlotKind::idle;
+        rising = with(rising, link);
+        if (move == 1 && has(next_realigned, link)) consumed_ = with(consumed_, link);
         break;
       }
     }
   }
 
-  // PRESENCE
+  // FRAME NUMBER
   if (starts) {
+    if (starts_ == 0) first_start_ = slot;
+    if (starts_ == 1) period_ = slot - first_start_;
+    ++starts_;
+    current_.abandoned = -1;
+  } else if (restarts) {
+    if (starts_ == 2) period_ = slot - first_start_;
+    current_.abandoned = current_.start;
+  }
+  if (starts || restarts) {
+    last_start_ = slot;
+    last_number_ = number;
+  }
+  if (starts && !(after_end && !confirmed_eligible)) grid_start_ = slot;
+
+  // PRESENCE
+  // A restart is a start at a rise like one between frames
+  const bool at_rise = (starts && !after_end) || restarts;
+  if (starts || restarts) {
     in_frame_ = true;
+    provisional_ = starts && after_end && !confirmed_eligible;
     position_ = 0;
-    current_.number = started_++;
+    current_.number = number;
     current_.start = slot;
     current_.present = 0;
     current_.select = select_;
     for (int link = 0; link < kLinks; ++link) {
-      const bool idle_before = !previous_between_ || previous[link] == SlotKind::idle;
-      if (kinds[link] == SlotKind::pixel && idle_before) current_.present = with(current_.present, link);
+      if (kinds[link] == SlotKind::pixel && (!at_rise || has(rising, link)))
+        current_.present = with(current_.present, link);
     }
   } else if (in_frame_) {
     for (int link = 0; link < kLinks; ++link) {
@@ -144,9 +220,22 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
     }
   }
 
+  // LOSS OF SIGNAL
+  // A confirmed link that does not rise at a start at a rise or a restart is unconfirmed from that
+  // start, and any link that is not PIXEL in another slot of a frame from that slot. Either is read
+  // at its nominal slot from the next slot on.
+  if (at_rise) {
+    for (int link = 0; link < kLinks; ++link)
+      if (!has(unconfirmed_, link) && !has(rising, link)) unconfirm(link);
+  } else if (in_frame_) {
+    for (int link = 0; link < kLinks; ++link)
+      if (kinds[link] != SlotKind::pixel) unconfirm(link);
+  }
+
   // FRAME END
   if (in_frame_ && ++position_ == frame_words_) {
     in_frame_ = false;
+    provisional_ = false;
     current_.unconfirmed = unconfirmed_;
     eligible_ = 0;
     for (int link = 0; link < kLinks; ++link) {
@@ -158,14 +247,15 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
     if (current_.number == frames_ - 1) {
       current_.unconfirmed &= current_.present;
       records_.push_back(current_);
+      finished_ = true;
     } else {
       closing_ = true;
     }
   }
 
-  previous_between_ = between && !starts;
   two_before_ = before_;
   before_ = raw_kinds;
+  realigned_[0] = realigned;
 }
 
 bool overrun_flag(int frame, int last_whole) { return frame != last_whole + 1; }

@@ -129,7 +129,7 @@ std::vector<long> LinkStream::pattern_errors(int train, int link) const {
 }
 
 // A move holds the line at its last bit for the added bit times, then the words follow later.
-unsigned LinkStream::line_bit(int train, int link, long position) const {
+long LinkStream::sent_position(int train, int link, long position) const {
   long added = 0;
   for (const PhaseMove& move : moves_[train][link]) {
     const long from = 10 * move.slot + added;
@@ -141,18 +141,33 @@ unsigned LinkStream::line_bit(int train, int link, long position) const {
     }
     added += move.bits;
   }
-  const long sent = position - added;
-  if (sent < 0) return 0;
-  return (word(train, link, sent / 10) >> (9 - sent % 10)) & 1u;
+  return position - added;
+}
+
+unsigned long long LinkStream::bits_at(int train, int link, long position, int count) const {
+  if (train < 0 || train >= scenario_.trains || link < 0 || link >= kLinks) return 0;
+  unsigned long long value = 0;
+  long cached_slot = -1;
+  unsigned cached_word = 0;
+  for (int bit = 0; bit < count; ++bit) {
+    const long sent = sent_position(train, link, position + bit);
+    unsigned line = 0;
+    if (sent >= 0) {
+      if (sent / 10 != cached_slot) {
+        cached_slot = sent / 10;
+        cached_word = word(train, link, cached_slot);
+      }
+      line = (cached_word >> (9 - sent % 10)) & 1u;
+    }
+    value = (value << 1) | line;
+  }
+  return value;
 }
 
 unsigned LinkStream::word_at(int train, int link, long slot, int offset) const {
   if (train < 0 || train >= scenario_.trains || link < 0 || link >= kLinks) return 0;
   if (offset == 0 && moves_[train][link].empty()) return word(train, link, slot);
-  unsigned value = 0;
-  for (int bit = 0; bit < 10; ++bit)
-    value = (value << 1) | line_bit(train, link, 10 * slot + offset + bit);
-  return value;
+  return static_cast<unsigned>(bits_at(train, link, 10 * slot + offset, 10));
 }
 
 }  // namespace roc

@@ -15,6 +15,7 @@ namespace {
 int usage() {
   std::cerr << "usage: roc-model crc STRING\n"
                "       roc-model frames SCENARIO\n"
+               "       roc-model frame-sources SCENARIO\n"
                "       roc-model lane-frames SCENARIO\n"
                "       roc-model slots SCENARIO TRAIN LINK FIRST LAST\n";
   return 2;
@@ -32,6 +33,16 @@ int print_frames(const roc::Model& model) {
   for (int train = 0; train < model.scenario().trains; ++train) {
     for (const roc::FrameRecord& record : model.frames(train))
       std::printf("%d %d %ld %04x\n", train, record.number, record.start, record.present);
+  }
+  return 0;
+}
+
+int print_frame_sources(const roc::Model& model) {
+  std::printf("# train frame start asic_frame abandoned unconfirmed\n");
+  for (int train = 0; train < model.scenario().trains; ++train) {
+    for (const roc::FrameRecord& record : model.frames(train))
+      std::printf("%d %d %ld %d %ld %04x\n", train, record.number, record.start, record.asic_frame, record.abandoned,
+                  record.unconfirmed);
   }
   return 0;
 }
@@ -80,6 +91,7 @@ int main(int argc, char** argv) {
       return 0;
     }
     if (command == "frames" && argc == 3) return print_frames(*roc::Model::load(argv[2]));
+    if (command == "frame-sources" && argc == 3) return print_frame_sources(*roc::Model::load(argv[2]));
     if (command == "lane-frames" && argc == 3) return print_lane_frames(*roc::Model::load(argv[2]));
     if (command == "slots" && argc == 7) {
       const auto model = roc::Model::load(argv[2]);

@@ -20,11 +20,17 @@ int nearest_change(int bits) { return modulo(bits + 4, kPhaseCount) - 4; }
 
 BridgeEntry receive_slot(LockState& state, const LinkStream& stream, int train, int link, long slot) {
   const unsigned word = stream.word_at(train, link, slot, state.offset());
-  if (!state.counting()) return state.receive(word);
+  const bool rises = state.locked() || state.tied();
+  if (!state.counting() && !rises) return state.receive(word);
+  // One read of the 29 line bits that the ten phases of this slot and of the slot before cover
+  const unsigned long long bits = stream.bits_at(train, link, 10 * (slot - 1) + state.search_offset(0), 29);
   PhaseWords phases;
-  for (int phase = 0; phase < kPhaseCount; ++phase)
-    phases[phase] = stream.word_at(train, link, slot, state.search_offset(phase));
-  return state.receive(word, &phases);
+  PhaseWords before;
+  for (int phase = 0; phase < kPhaseCount; ++phase) {
+    phases[phase] = static_cast<unsigned>(bits >> (9 - phase)) & kWordMask;
+    before[phase] = static_cast<unsigned>(bits >> (19 - phase)) & kWordMask;
+  }
+  return state.receive(word, &phases, rises ? &before : nullptr);
 }
 
 // LINK RECEIVER
@@ -37,10 +43,33 @@ LinkReceiver::LinkReceiver(const Model& model, int train, int link, int trained_
       train_(train),
       link_(link),
       state_(model.stream().trained(train, link), trained_phase),
-      plans_(model.relock_plans(train, link)) {}
+      plans_(model.relock_plans(train, link)),
+      scans_(model.scans(train, link)) {}
+
+bool LinkReceiver::planned() const {
+  return plans_ != nullptr && plan_ < plans_->size() && slot_ >= (*plans_)[plan_].loss;
+}
 
 BridgeEntry LinkReceiver::next() {
-  if (plans_ != nullptr && plan_ < plans_->size() && slot_ >= (*plans_)[plan_].loss) {
+  // EYE SCAN
+  if (scans_ != nullptr && scan_ < scans_->size() && slot_ >= (*scans_)[scan_].first) {
+    const ScanWindow& scan = (*scans_)[scan_];
+    if (scan.end < 0 || slot_ < scan.end) {
+      BridgeEntry entry;
+      entry.kind = SlotKind::lost;
+      if (slot_ == scan.first) {
+        entry.event = LinkEvent::lock_lost;
+        state_.begin_scan();
+      }
+      ++slot_;
+      return entry;
+    }
+    state_.end_scan();
+    ++scan_;
+  }
+
+  // RELOCK FROM THE DESIGN
+  if (planned()) {
     const RelockPlan& plan = (*plans_)[plan_];
     BridgeEntry entry;
     entry.kind = SlotKind::lost;
@@ -103,9 +132,15 @@ void Model::align(int train) const {
       const BridgeEntry entry = receiver.next();
       kinds[link] = entry.kind;
       if (entry.event == LinkEvent::realigned) realigned = static_cast<std::uint16_t>(realigned | (1u << link));
+      // A relock at a rise gives the rising word in its own slot, and the word nearest to the
+      // stored delay from the next slot on
       auto& offsets = offsets_[train][link];
-      const int last = offsets.empty() ? 0 : offsets.back().second;
-      if (receiver.offset() != last) offsets.emplace_back(receiver.slot(), receiver.offset());
+      const auto change = [&offsets](long from, int offset) {
+        const int last = offsets.empty() ? 0 : offsets.back().second;
+        if (offset != last) offsets.emplace_back(from, offset);
+      };
+      if (receiver.rose()) change(receiver.slot() - 1, receiver.rise_offset());
+      change(receiver.slot(), receiver.offset());
     }
   };
 
@@ -121,11 +156,12 @@ void Model::align(int train) const {
   long slot = 0;
   for (; !aligner.finished() && (slot < slots || aligner.busy()); ++slot) {
     receive(next, next_realigned);
-    aligner.step(slot, kinds, next, realigned);
+    aligner.step(slot, kinds, next, realigned, next_realigned);
     kinds = next;
     realigned = next_realigned;
   }
   frames_[train] = aligner.records();
+  for (FrameRecord& record : frames_[train]) record.asic_frame = asic_frame(train, record.start);
   aligned_[train] = true;
 
   for (int link = 0; link < kLinks; ++link)
@@ -161,7 +197,7 @@ void Model::check_expectations(int train) const {
     const std::string where = scenario_.name + ":" + std::to_string(expectation.line) +
                               (expectation.relock ? ": expect_relock: " : ": expect_link: ");
     const std::vector<FrameRecord>& records = frames(train);
-    if (expectation.frame >= static_cast<int>(records.size()))
+    if (records.empty() || records.back().number < expectation.frame)
       throw ScenarioError(where + "the core closes no frame " + std::to_string(expectation.frame));
     for (const FrameRecord& record : records) {
       if (record.number < expectation.frame) continue;
@@ -183,8 +219,27 @@ const std::vector<FrameRecord>& Model::frames(int train) const {
 
 const FrameRecord* Model::frame(int train, int frame) const {
   const auto& records = frames(train);
-  if (frame < 0 || frame >= static_cast<int>(records.size())) return nullptr;
-  return &records[frame];
+  const auto found = std::lower_bound(records.begin(), records.end(), frame,
+                                      [](const FrameRecord& record, int number) { return record.number < number; });
+  return found == records.end() || found->number != frame ? nullptr : &*found;
+}
+
+// The ASIC frame whose slots in the scenario's layout overlap the frame's most, the later one of
+// two, or -1 when none does. Skews and phase moves are left out, as they shift a frame by a few
+// slots only.
+int Model::asic_frame(int train, long start) const {
+  const long words = scenario_.frame_words();
+  int best = -1;
+  long best_overlap = 0;
+  for (int frame = 0; frame < scenario_.frames; ++frame) {
+    const long first = scenario_.frame_slot(train, frame);
+    const long overlap = std::min(first, start) + words - std::max(first, start);
+    if (overlap > 0 && overlap >= best_overlap) {
+      best = frame;
+      best_overlap = overlap;
+    }
+  }
+  return best;
 }
 
 std::vector<std::uint16_t> Model::image_row(int train, int frame, int row) const {
@@ -248,7 +303,7 @@ int Model::lane_frame_lost(int train, int frame, int row) const {
   if (train < 0 || train >= scenario_.trains || frame < 0 || frame >= scenario_.frames || row < 0 ||
       row >= image_rows(scenario_.matrix))
     return -1;
-  if (frame >= static_cast<int>(frames(train).size())) return 1;
+  if (this->frame(train, frame) == nullptr) return 1;
   return cuts_.lost(train, sequence_number(scenario_.matrix, frame, row)) ? 1 : 0;
 }
 
@@ -420,6 +475,58 @@ bool Model::plan_relocks(int train, int link, std::string& reason) {
     offset = moved_to;
   }
   plans_[{train, link}] = plans;
+  return true;
+}
+
+// EYE SCANS OF THE DESIGN
+
+const std::vector<ScanWindow>* Model::scans(int train, int link) const {
+  const auto found = scans_.find({train, link});
+  return found == scans_.end() ? nullptr : &found->second;
+}
+
+// The design refuses a scan of a link that is not locked, so the model does as well
+bool Model::scan(int train, int link, long first, long end, std::string& reason) {
+  if (train < 0 || train >= scenario_.trains || link < 0 || link >= kLinks || first < 1 ||
+      first >= stream_.train_slots(train) + scenario_.frame_words() || (end >= 0 && end <= first)) {
+    reason = "train, link or slots out of range";
+    return false;
+  }
+  const std::string where = "scan of link " + std::to_string(link) + " at slot " + std::to_string(first);
+  const auto by_first = [](const ScanWindow& a, const ScanWindow& b) { return a.first < b.first; };
+
+  const std::vector<ScanWindow>* known = scans(train, link);
+  const std::vector<ScanWindow> before = known == nullptr ? std::vector<ScanWindow>{} : *known;
+  const auto same = std::find_if(before.begin(), before.end(), [first](const ScanWindow& other) { return other.first == first; });
+  std::vector<ScanWindow> after = before;
+  if (same != before.end()) {
+    if (same->end == end) return true;
+    if (same->end >= 0) {
+      reason = where + " already ends at slot " + std::to_string(same->end);
+      return false;
+    }
+    after[same - before.begin()].end = end;
+  } else {
+    // Lock state in the slot before, with the scans taken so far
+    LinkReceiver receiver(*this, train, link);
+    while (receiver.slot() < first) receiver.next();
+    if (!receiver.locked() || receiver.planned()) {
+      reason = where + ": the link is not locked, so the design refuses the scan";
+      return false;
+    }
+    after.push_back({first, end});
+    std::sort(after.begin(), after.end(), by_first);
+  }
+  for (std::size_t index = 0; index + 1 < after.size(); ++index) {
+    if (after[index].end > after[index + 1].first) {
+      reason = where + " overlaps the scan at slot " + std::to_string(after[index + 1].first);
+      return false;
+    }
+  }
+
+  scans_[{train, link}] = after;
+  aligned_[train] = false;
+  ++generation_;
   return true;
 }
 

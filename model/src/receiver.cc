@@ -49,24 +49,14 @@ void LockState::count_phases(const PhaseWords& phases) {
   }
 }
 
-// One surviving phase gives the nearest delay with that phase, -4 to +5 bits from the stored one.
-// A move into the next word raises the window word unless the link reads a word back, and a move
-// into the previous word reads a word back and is refused while it already does.
-bool LockState::decide(LinkEvent& event) {
-  int survivors = 0;
-  int survivor = 0;
-  for (int phase = 0; phase < kPhaseCount; ++phase) {
-    if (phase_starts_[phase] >= kSurvivorStarts && !phase_errors_[phase]) {
-      ++survivors;
-      survivor = phase;
-    }
-  }
-  phase_starts_.fill(0);
-  phase_errors_.fill(false);
-  const bool up = phase_ - survivor >= kPhaseCount - kLatestBits;
-  const bool down = survivor - phase_ > kLatestBits;
-  if (survivors != 1 || (down && word_back_)) return false;
-  phase_ = survivor;
+// The nearest delay with the phase, -4 to +5 bits from the stored one. A move into the next word
+// raises the window word unless the link reads a word back, and a move into the previous word
+// reads a word back and is refused while it already does.
+bool LockState::accept(int phase, LinkEvent& event) {
+  const bool up = phase_ - phase >= kPhaseCount - kLatestBits;
+  const bool down = phase - phase_ > kLatestBits;
+  if (down && word_back_) return false;
+  phase_ = phase;
   if (up) {
     ++word_;
     if (word_back_)
@@ -81,6 +71,66 @@ bool LockState::decide(LinkEvent& event) {
   return true;
 }
 
+// Surviving phases of the search, with the link realigned when exactly one survives
+int LockState::decide(LinkEvent& event) {
+  int survivors = 0;
+  int survivor = 0;
+  for (int phase = 0; phase < kPhaseCount; ++phase) {
+    if (phase_starts_[phase] >= kSurvivorStarts && !phase_errors_[phase]) {
+      ++survivors;
+      survivor = phase;
+    }
+  }
+  phase_starts_.fill(0);
+  phase_errors_.fill(false);
+  if (survivors == 1 && !accept(survivor, event)) return 0;
+  return survivors;
+}
+
+// The one phase that shows an idle word in the slot before and a start bit now, or -1
+int LockState::rising_phase(const PhaseWords& phases, const PhaseWords& before) const {
+  int rising = -1;
+  for (int phase = 0; phase < kPhaseCount; ++phase) {
+    if ((before[phase] & kWordMask) != 0 || (phases[phase] & kStartBit) == 0) continue;
+    if (rising >= 0) return -1;
+    rising = phase;
+  }
+  return rising;
+}
+
+// The word is the one that puts the new delay nearest to the stored one, the later word at five
+// bits. A link that reads one word back cannot go a further word back. The entry of the slot is
+// the word read at the new phase and word, except that a move into the next word gives the
+// rising word and skips the next one.
+void LockState::relock_at_rise(int phase, const PhaseWords& phases, const PhaseWords& before, BridgeEntry& entry) {
+  const bool later = phase - phase_ <= -5;
+  const bool earlier = phase - phase_ >= 6;
+  const bool up = later && !word_back_;
+  const bool down = word_back_ ? !later : earlier;
+  const unsigned word = (down ? before[phase] : phases[phase]) & kWordMask;
+  rose_ = true;
+  rise_offset_ = search_offset(phase) - (down ? 10 : 0);
+
+  if (up) ++window_word_;
+  word_ = down ? window_word_ - 1 : window_word_;
+  word_back_ = down;
+  phase_ = phase;
+
+  entry.kind = word == 0 ? SlotKind::idle : (word & kStartBit) != 0 ? SlotKind::pixel : SlotKind::lost;
+  entry.pixel = word & kValueMask;
+  entry.event = LinkEvent::realigned;
+  locked_ = true;
+  searching_ = false;
+  tied_ = false;
+  noted_ = false;
+  probation_ = 0;
+  errors_ = 0;
+  starts_ = 0;
+  unlocked_slots_ = 0;
+  phase_starts_.fill(0);
+  phase_errors_.fill(false);
+}
+
 void LockState::relock_at(int offset) {
   const int position = offset + trained_phase_;
   const int word = position >= 0 ? position / 10 : -((-position + 9) / 10);
@@ -90,6 +140,8 @@ void LockState::relock_at(int offset) {
   window_word_ = word_ + (word_back_ ? 1 : 0);
   locked_ = true;
   searching_ = false;
+  tied_ = false;
+  noted_ = false;
   probation_ = 0;
   errors_ = 0;
   starts_ = 0;
@@ -98,11 +150,33 @@ void LockState::relock_at(int offset) {
   phase_errors_.fill(false);
 }
 
-BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases) {
+void LockState::begin_scan() {
+  locked_ = false;
+  searching_ = false;
+  tied_ = false;
+  noted_ = false;
+  probation_ = 0;
+  errors_ = 0;
+  starts_ = 0;
+  unlocked_slots_ = 0;
+}
+
+void LockState::end_scan() {
+  searching_ = true;
+  searched_ = true;
+  unlocked_slots_ = 0;
+  phase_starts_.fill(0);
+  phase_errors_.fill(false);
+}
+
+BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases, const PhaseWords* before) {
   BridgeEntry entry;
+  rose_ = false;
   const bool idle = (word & kWordMask) == 0;
   const bool start = (word & kStartBit) != 0;
   const bool error = !idle && !start;
+  const bool after_idle = last_word_ == 0;
+  last_word_ = word & kWordMask;
 
   // Untrained links have no word boundary to classify against
   if (!trained_) {
@@ -111,6 +185,25 @@ BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases) {
   }
 
   if (locked_) {
+    // RISE AT ANOTHER PHASE
+    // A start bit sampled as 0 right after an idle slot shows the same bits as a move to a later
+    // phase, so such a rise is only noted. The link relocks at the noted phase at the next
+    // start-bit error or the next rise at that phase. Any other rise away from the locked phase
+    // means that the link moved under data that kept it locked (0x1FF passes at every phase).
+    if (phases != nullptr && before != nullptr) {
+      const int rising = rising_phase(*phases, *before);
+      const bool now = rising >= 0 && rising != phase_ &&
+                       (rising < phase_ || !after_idle || (noted_ && noted_phase_ == rising));
+      if (now || (noted_ && error)) {
+        relock_at_rise(now ? rising : noted_phase_, *phases, *before, entry);
+        return entry;
+      }
+      if (rising >= 0) {
+        noted_ = rising != phase_;
+        noted_phase_ = rising;
+      }
+    }
+
     // LOCK LOSS
     // An error in the probation after a relock by prediction means that it relocked on pixel
     // bits, so lock is lost at once and the search follows without another prediction.
@@ -119,6 +212,7 @@ BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases) {
     errors_ = static_cast<std::uint16_t>((errors_ << 1) | (error ? 1u : 0u));
     if ((on_probation && error) || static_cast<int>(std::bitset<kLockWindow>(errors_).count()) >= kLockErrors) {
       locked_ = false;
+      noted_ = false;
       searching_ = on_probation;
       searched_ = searched_ || on_probation;
       probation_ = 0;
@@ -142,7 +236,19 @@ BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases) {
   // An unlocked link is LOST in every slot, also when the word is all zero
   entry.kind = SlotKind::lost;
 
+  // TIE
+  if (tied_ && phases != nullptr && before != nullptr) {
+    const int rising = rising_phase(*phases, *before);
+    if (rising >= 0) {
+      relock_at_rise(rising, *phases, *before, entry);
+      return entry;
+    }
+  }
+
   // TAP RE-CENTRING AND PHASE SEARCH
+  // A tie searches again at once, without the prediction, which would relock at the old phase on
+  // constant pixels, and without another re-centring. Only a rise or a search that finds one
+  // phase ends it, because a search inside a gap finds none.
   if (searching_) {
     if (unlocked_slots_ < kRecentreSlots + kSearchSlots) {
       if (phases != nullptr && unlocked_slots_ >= kRecentreSlots) count_phases(*phases);
@@ -151,9 +257,15 @@ BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases) {
     }
     searching_ = false;
     unlocked_slots_ = 0;
-    if (decide(entry.event)) {
+    const int survivors = decide(entry.event);
+    if (entry.event == LinkEvent::realigned) {
       locked_ = true;
+      tied_ = false;
       errors_ = 0;
+    } else if (tied_ || survivors > 1) {
+      tied_ = true;
+      searching_ = true;
+      unlocked_slots_ = kRecentreSlots;
     }
     return entry;
   }

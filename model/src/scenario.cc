@@ -82,6 +82,7 @@ class Parser {
   std::map<std::pair<int, int>, int> skew_lines_;
   std::map<std::pair<int, int>, int> untrained_lines_;
   std::map<int, int> trace_lines_;
+  std::map<int, int> trace_lost_lines_;
   std::map<std::pair<int, int>, int> offset_lines_;
 };
 
@@ -335,13 +336,23 @@ void Parser::line(const std::string& text, int number_of_line) {
         fail("reset: repeated for this train and frame");
     scenario_.resets.push_back(reset);
   } else if (directive == "usb_clock_stop") {
-    const bool reply = words_.size() == 5 && words_[4] == "reply";
-    arguments(reply ? 4 : 3);
     ClockStop stop;
+    std::size_t next = 4;
+    if (words_.size() > next && words_[next] == "reply") {
+      stop.reply = true;
+      ++next;
+      if (words_.size() > next && words_[next] != "phase")
+        stop.reply_byte = static_cast<int>(number(next++, "reply byte", 1, 64));
+    }
+    if (words_.size() > next && words_[next] == "phase") {
+      stop.phase_ns = static_cast<int>(number(next + 1, "phase in ns", 0, 39));
+      next += 2;
+    }
+    if (words_.size() < 4) fail("usb_clock_stop: missing arguments, expected 3");
+    if (words_.size() > next) fail("usb_clock_stop: unexpected argument '" + words_[next] + "'");
     stop.train = static_cast<int>(number(1, "train", 0, kMaxTrains - 1));
     stop.frame = static_cast<int>(number(2, "frame", 0, kMaxFrames - 1));
     stop.ns = static_cast<int>(microseconds_in_ns(3, "stop time", 1, 10000000));
-    stop.reply = reply;
     stop.line = line_;
     for (const ClockStop& other : scenario_.clock_stops)
       if (other.train == stop.train && other.frame == stop.frame)
@@ -390,21 +401,69 @@ void Parser::line(const std::string& text, int number_of_line) {
     sweep.line = line_;
     scenario_.map_sweeps.push_back(sweep);
   } else if (directive == "core_reset_at") {
-    if (words_.size() != 5 && words_.size() != 7)
-      fail("core_reset_at: expected train, frame, logical lane, symbol and an optional switch PHYSICAL");
+    if (words_.size() != 5 && words_.size() != 7 && words_.size() != 8)
+      fail("core_reset_at: expected train, frame, logical lane, symbol and an optional switch PHYSICAL [ahead]");
     CoreResetAt reset;
     reset.train = static_cast<int>(number(1, "train", 0, kMaxTrains - 1));
     reset.frame = static_cast<int>(number(2, "frame", 0, kMaxFrames - 1));
     reset.logical = static_cast<int>(number(3, "logical lane", 0, kLanes - 1));
     reset.symbol = static_cast<int>(number(4, "symbol", 1, 18 + 9 * 64));
-    if (words_.size() == 7) {
+    if (words_.size() >= 7) {
       if (words_[5] != "switch") fail("core_reset_at: expected 'switch', not '" + words_[5] + "'");
       reset.switch_to = static_cast<int>(number(6, "physical lane", 0, kLanes));
+    }
+    if (words_.size() == 8) {
+      if (words_[7] != "ahead") fail("core_reset_at: expected 'ahead', not '" + words_[7] + "'");
+      reset.ahead = true;
     }
     reset.line = line_;
     for (const CoreResetAt& other : scenario_.core_resets_at)
       if (other.train == reset.train) fail("core_reset_at: repeated for this train");
     scenario_.core_resets_at.push_back(reset);
+  } else if (directive == "eye_scan" || directive == "eye_scan_abort") {
+    arguments(3);
+    EyeScanCommand command;
+    command.train = static_cast<int>(number(1, "train", 0, kMaxTrains - 1));
+    command.frame = static_cast<int>(number(2, "frame", 0, kMaxFrames - 1));
+    command.link = static_cast<int>(number(3, "link", 0, last_link));
+    command.abort = directive == "eye_scan_abort";
+    command.line = line_;
+    scenario_.eye_scans.push_back(command);
+  } else if (directive == "lane_test" || directive == "lane_error" || directive == "lane_test_sweep") {
+    LaneTest test;
+    if (directive == "lane_test") {
+      arguments(4);
+      const std::string& state = words_[4];
+      if (state != "on" && state != "off") fail("lane_test: state must be on or off, not '" + state + "'");
+      test.kind = state == "on" ? LaneTestKind::on : LaneTestKind::off;
+      test.lane = static_cast<int>(number(3, "physical lane", 0, kLanes));
+    } else if (directive == "lane_error") {
+      arguments(3);
+      test.kind = LaneTestKind::error;
+      test.lane = static_cast<int>(number(3, "physical lane", 0, kLanes));
+    } else {
+      arguments(4);
+      test.kind = LaneTestKind::sweep;
+      test.lane = static_cast<int>(number(3, "logical lane", 0, kLanes - 1));
+      test.count = static_cast<int>(number(4, "write count", 1, kMaxSweepWrites));
+    }
+    test.train = static_cast<int>(number(1, "train", 0, kMaxTrains - 1));
+    test.frame = static_cast<int>(number(2, "frame", 0, kMaxFrames - 1));
+    test.line = line_;
+    scenario_.lane_tests.push_back(test);
+  } else if (directive == "expect_spare_parity") {
+    if (words_.size() < 2) fail("expect_spare_parity: missing parities");
+    once(directive);
+    for (std::size_t index = 1; index < words_.size(); ++index) {
+      if (words_[index] != "odd" && words_[index] != "even")
+        fail("expect_spare_parity: parity must be odd or even, not '" + words_[index] + "'");
+      scenario_.spare_parities.push_back(words_[index] == "odd" ? 1 : 0);
+    }
+  } else if (directive == "expect_trace_lost") {
+    arguments(2);
+    const int train = static_cast<int>(number(1, "train", 0, kMaxTrains - 1));
+    if (!trace_lost_lines_.emplace(train, line_).second) fail("expect_trace_lost: repeated for this train");
+    scenario_.trace_lost[train] = static_cast<int>(number(2, "lost events", 0, 0x7FFFFFFF));
   } else if (directive == "pattern_errors") {
     arguments(1);
     once(directive);
@@ -537,6 +596,13 @@ Scenario Parser::finish() {
     check_train(sweep.train, sweep.line);
     check_frame(sweep.frame, sweep.line);
   }
+  for (const LaneTest& test : scenario_.lane_tests) {
+    check_train(test.train, test.line);
+    check_frame(test.frame, test.line);
+  }
+  // A scan may start after the readout, so its frame counts on past the last one
+  for (const EyeScanCommand& command : scenario_.eye_scans) check_train(command.train, command.line);
+  for (const auto& [train, line] : trace_lost_lines_) check_train(train, line);
   for (const CoreResetAt& reset : scenario_.core_resets_at) {
     check_train(reset.train, reset.line);
     check_frame(reset.frame, reset.line);

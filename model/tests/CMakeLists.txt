@@ -11,6 +11,7 @@ add_executable(model_tests
   test_lock.cc
   test_order.cc
   test_pixel.cc
+  test_scan.cc
   test_scenario.cc
 )
 target_link_libraries(model_tests PRIVATE roc_model)
@@ -44,6 +45,9 @@ set(unit_cases
   aligner_stuck_high_short_gap
   aligner_untrained_link
   aligner_whole_frame_lost
+  aligner_frame_numbers_from_slots
+  aligner_tie_decided_at_rise
+  aligner_rise_relock_cases
   correction_within_one_slot
   correction_unconfirmed_not_eligible
   correction_no_gap_unconfirmed
@@ -51,6 +55,15 @@ set(unit_cases
   correction_common_move
   correction_move_read
   correction_relock_from_design
+  correction_kept_lock_word_move
+  correction_start_without_rise
+  correction_provisional_abandoned
+  correction_gapless_common_dropout
+  correction_restart_needs_rise
+  correction_restart_sets_period
+  correction_rise_relock_early
+  correction_restart_on_grid
+  correction_gapless_no_restart
   crc_check_value
   crc_known_strings
   crc_residue
@@ -82,6 +95,10 @@ set(unit_cases
   lock_search_refusals
   lock_search_seven_bits
   lock_search_then_prediction
+  lock_tie_waits_for_rise
+  lock_rise_at_another_phase
+  lock_rise_nearest_word
+  lock_rise_noted_after_idle
   lock_search_timing
   lock_untrained_never_locks
   lock_window_slides
@@ -91,6 +108,9 @@ set(unit_cases
   pixel_key_fields
   pixel_splitmix_reference
   pixel_test_pattern
+  scan_then_search
+  scan_taken_in_two_steps
+  scan_tie_decided_at_rise
   scenario_defaults_and_layout
   scenario_errors
   scenario_faults_and_skew
@@ -102,6 +122,7 @@ set(unit_cases
   scenario_bit_offset_and_expectations
   scenario_pattern_error_draws
   scenario_file_errors
+  scenario_testbench_directives
 )
 foreach(name IN LISTS unit_cases)
   add_test(NAME model.${name} COMMAND model_tests ${name})
@@ -121,6 +142,12 @@ add_test(NAME model.cli_frames
   COMMAND ${CMAKE_COMMAND} -DPROGRAM=$<TARGET_FILE:roc-model>
           "-DARGUMENTS=frames;${cases_dir}/model_stuck_high.scn"
           "-DEXPECTED=\n0 10 3568 ffdf\n0 11 3924 ffdf\n0 12 4280 ffdf\n0 13 4636 ffdf\n$"
+          -P ${CMAKE_CURRENT_SOURCE_DIR}/run_expect.cmake)
+
+add_test(NAME model.cli_frame_sources
+  COMMAND ${CMAKE_COMMAND} -DPROGRAM=$<TARGET_FILE:roc-model>
+          "-DARGUMENTS=frame-sources;${cases_dir}/model_frame_numbers.scn"
+          "-DEXPECTED=\n0 1 316 1 -1 0000\n0 3 972 2 -1 0000\n0 4 1268 3 -1 0000\n$"
           -P ${CMAKE_CURRENT_SOURCE_DIR}/run_expect.cmake)
 
 add_test(NAME model.cli_lane_frames

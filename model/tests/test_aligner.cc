@@ -1,3 +1,4 @@
+#include <cstdio>
 #include <memory>
 #include <string>
 #include <vector>
@@ -192,6 +193,9 @@ TEST_CASE(aligner_common_dropout) {
   CHECK_EQ(static_cast<unsigned>(model->image_row(0, 13, 31)[127]), roc::pixel_value(11, 0, 13, 15, 0));
 }
 
+// Start-bit errors over the first four words of frame 2. The first follows the gap and shows a
+// rise later in the slot, which the next error confirms, so the links relock off their phase,
+// lose lock and search. They stay out of frame 3 as well.
 TEST_CASE(aligner_start_with_lost_links) {
   const auto model = load_case("model_lost_start.scn");
   const std::vector<unsigned> masks = {0xFFC0, 0xFE00};
@@ -200,11 +204,13 @@ TEST_CASE(aligner_start_with_lost_links) {
     CHECK_EQ(frames.size(), std::size_t{4});
     for (int frame = 0; frame < 4; ++frame) {
       CHECK_EQ(frames[frame].start, 8L + frame * 276);
-      CHECK_EQ(static_cast<unsigned>(frames[frame].present), frame == 2 ? masks[train] : 0xFFFFu);
+      CHECK_EQ(static_cast<unsigned>(frames[frame].present), frame >= 2 ? masks[train] : 0xFFFFu);
     }
   }
 }
 
+// The late or early link does not rise at the start of frame 0, so it is absent and unconfirmed.
+// Frame 1 finds its rise one slot away and takes it from then on.
 TEST_CASE(aligner_late_and_early_link) {
   const auto model = load_case("model_skew.scn");
   for (int train = 0; train < 2; ++train) {
@@ -212,12 +218,17 @@ TEST_CASE(aligner_late_and_early_link) {
     CHECK_EQ(frames.size(), std::size_t{4});
     for (int frame = 0; frame < 4; ++frame) {
       CHECK_EQ(frames[frame].start, 8L + frame * 259);
-      CHECK_EQ(frames[frame].present, 0xFF7F);
+      CHECK_EQ(frames[frame].present, frame == 0 ? 0xFF7F : 0xFFFF);
+      CHECK_EQ(frames[frame].select[7], frame == 0 ? 0 : (train == 0 ? 1 : -1));
+      CHECK_EQ(frames[frame].unconfirmed, 0);
     }
+    CHECK_EQ(static_cast<unsigned>(model->image_row(train, 3, 0)[7 * 16]),
+             roc::pixel_value(5, static_cast<unsigned>(train), 3, 7, 0));
   }
 }
 
-// Without gaps only the first frame sees the late link, the rule has no idle slot to test
+// Without gaps the late link shows no rise after frame 0. It is present with every pixel one slot
+// off and its bit set in the unconfirmed mask.
 TEST_CASE(aligner_late_link_without_gaps) {
   const auto model = load_case("model_skew.scn");
   const auto& frames = model->frames(2);
@@ -226,6 +237,7 @@ TEST_CASE(aligner_late_link_without_gaps) {
   for (int frame = 1; frame < 4; ++frame) {
     CHECK_EQ(frames[frame].start, 8L + frame * 256);
     CHECK_EQ(frames[frame].present, 0xFFFF);
+    CHECK_EQ(frames[frame].unconfirmed, 0x0080);
   }
   CHECK_EQ(static_cast<unsigned>(model->image_row(2, 1, 0)[7 * 16]), roc::pixel_value(5, 2, 0, 7, 255));
 }
@@ -317,17 +329,18 @@ void check_rejoin(const roc::Model& model, int link, long realigned, int select)
 
 }  // namespace
 
-// Frames start at 20 + 296 f. The link returns one bit later at slot 361 and relocks by prediction
-// on start bits of random pixels at its old phase. The next error loses lock within the probation,
-// and the re-centring and the search follow at once.
+// Frames start at 20 + 296 f. The link keeps lock through the dropout and returns one bit later
+// at slot 361. Its rise at phase 6 follows an idle slot and is later than the locked phase 5, so it
+// is only noted, and the start-bit error at the old phase in the next slot relocks the link there
+// without a lock loss.
 TEST_CASE(aligner_phase_search_accepts_one_bit) {
   const roc::Model model(roc::parse_scenario_text(moved_link(3, 5, 1)));
   const long realigned = event_slot(model, 3, roc::LinkEvent::realigned);
-  const long lost = last_event_slot(model, 3, roc::LinkEvent::lock_lost, realigned);
-  CHECK_EQ(realigned, lost + roc::kRecentreSlots + roc::kSearchSlots + 1);
+  CHECK_EQ(realigned, 362L);
+  CHECK_EQ(last_event_slot(model, 3, roc::LinkEvent::lock_lost, realigned), -1L);
   CHECK_EQ(model.frames(0).size(), std::size_t{8});
   check_rejoin(model, 3, realigned, 0);
-  CHECK_EQ(model.read_offset(0, 3, realigned), 0);
+  CHECK_EQ(model.read_offset(0, 3, realigned), 1);
   CHECK_EQ(model.read_offset(0, 3, realigned + 1), 1);
   CHECK_EQ(model.stream().word_at(0, 3, 2000, 1), model.stream().word(0, 3, 2000));
   CHECK_EQ(model.stream().word_at(0, 3, 300, 0), model.stream().word(0, 3, 300));
@@ -353,7 +366,7 @@ TEST_CASE(aligner_phase_search_seven_bits) {
   // phase 2 to phase 9 of the next word, taken as phase 9 of the previous word
   const roc::Model back(roc::parse_scenario_text(moved_link(11, 2, 7)));
   const long back_realigned = event_slot(back, 11, roc::LinkEvent::realigned);
-  CHECK_EQ(back.read_offset(0, 11, back_realigned), 0);
+  CHECK_EQ(back.read_offset(0, 11, back_realigned), -3);
   CHECK_EQ(back.read_offset(0, 11, back_realigned + 1), -3);
   check_rejoin(back, 11, back_realigned, 1);
 
@@ -364,13 +377,14 @@ TEST_CASE(aligner_phase_search_seven_bits) {
              roc::pixel_value(101, 0, 7, 11, static_cast<unsigned>(16 * column + 5)));
 }
 
-// Phase 9 to phase 0 of the next word. Chance relocks on random pixels delay the search.
+// Phase 9 to phase 0 of the next word. The rise after the return is earlier in the slot than the
+// locked phase and relocks at once. Its slot gives the rising word, and the next word follows.
 TEST_CASE(aligner_phase_search_next_word) {
   const roc::Model model(roc::parse_scenario_text(moved_link(8, 9, 1)));
   const long realigned = event_slot(model, 8, roc::LinkEvent::realigned);
-  CHECK(realigned > 1000);
+  CHECK_EQ(realigned, 362L);
   check_rejoin(model, 8, realigned, 0);
-  CHECK_EQ(model.read_offset(0, 8, realigned), 0);
+  CHECK_EQ(model.read_offset(0, 8, realigned), -9);
   CHECK_EQ(model.read_offset(0, 8, realigned + 1), 1);
 
   const auto pixels = model.image_row(0, 7, 26);
@@ -381,20 +395,28 @@ TEST_CASE(aligner_phase_search_next_word) {
 
 namespace {
 
-// Four 7-bit moves of link 3 under constant pixels. From phase 0 the fourth needs a second word
-// back and is refused, from phase 5 only the second one reads a word back.
+// Four 7-bit moves of link 3 under constant pixels. Each move of a word that ends in zeros shows a
+// rise, so the link relocks at once. From phase 0 the first one reads a word back and the fourth,
+// which would need a second word back, stays one word back. From phase 5 the second one reads a
+// word back.
 const char* const kFourMoves =
     "frames 14\nlead 20\ngap 40\npattern constant 0\n"
+    "phase 3 0 300 7\nphase 3 0 1200 7\nphase 3 0 2100 7\nphase 3 0 3000 7\n";
+
+// The same moves under random pixels without gaps show no rise and are found by searches
+const char* const kFourSearches =
+    "frames 14\nlead 20\ngap 0\nseed 1\n"
     "phase 3 0 300 7\nphase 3 0 1200 7\nphase 3 0 2100 7\nphase 3 0 3000 7\n";
 
 }  // namespace
 
 TEST_CASE(aligner_phase_search_needs_bit_offset) {
   const std::string text = kFourMoves;
-  CHECK_THROWS(roc::Model(roc::parse_scenario_text(text)), roc::CoverageError, "depends on the trained bit offset");
+  CHECK_THROWS(roc::Model(roc::parse_scenario_text(kFourSearches)), roc::CoverageError,
+               "depends on the trained bit offset");
   const roc::Model from_zero(roc::parse_scenario_text(text + "bit_offset 3 0 0\n"));
   const roc::Model from_five(roc::parse_scenario_text(text + "bit_offset 3 0 5\n"));
-  CHECK_EQ(from_zero.read_offset(0, 3, 4100), -9);
+  CHECK_EQ(from_zero.read_offset(0, 3, 4100), -2);
   CHECK_EQ(from_five.read_offset(0, 3, 4100), -12);
   CHECK_EQ(from_zero.frames(0)[1].present, 0xFFF7);
 
@@ -410,11 +432,11 @@ TEST_CASE(aligner_expect_link) {
   const roc::Model model(roc::parse_scenario_text(text + "expect_link 4 0 5 present\nexpect_link 7 0 0 present\n"));
   CHECK_EQ(model.frames(0)[0].present, 0xFFFF);
   CHECK_THROWS(roc::Model(roc::parse_scenario_text(text + "expect_link 4 0 1 absent\n")),
-               roc::ScenarioError, "scenario:8: expect_link: the model has link 4 present in frame 4");
+               roc::ScenarioError, "scenario:8: expect_link: the model has link 4 present in frame 2");
   CHECK_THROWS(roc::Model(roc::parse_scenario_text(text + "expect_link 4 0 0 absent\n")),
                roc::ScenarioError, "link 4 present in frame 0");
-  CHECK_THROWS(roc::Model(roc::parse_scenario_text(text + "expect_relock 4 0 3\n")),
-               roc::ScenarioError, "scenario:8: expect_relock: the model has link 4 absent from frame 3");
+  CHECK_THROWS(roc::Model(roc::parse_scenario_text(text + "expect_relock 4 0 1\n")),
+               roc::ScenarioError, "scenario:8: expect_relock: the model has link 4 absent from frame 1");
 }
 
 // All links LOST for one slot exactly at a boundary without a gap, the frame still starts on time
@@ -523,4 +545,134 @@ TEST_CASE(aligner_whole_frame_lost) {
     CHECK_EQ(frames[frame].present, 0xFFFF);
   }
   CHECK_EQ(static_cast<unsigned>(model->image_row(0, 1, 0)[0]), roc::pixel_value(31, 0, 2, 0, 0));
+}
+
+// Every link silent over the whole of frame 2 and its gaps. The period is known from frames 0 and
+// 1, so the next frame is numbered 3 from the slots that passed, as the ASICs count it.
+TEST_CASE(aligner_frame_numbers_from_slots) {
+  std::string text = "frames 6\nlead 20\ngap 40\nseed 29\n";
+  for (int link = 0; link < roc::kLinks; ++link) text += "fault " + std::to_string(link) + " 0 600 880 stuck_low\n";
+  const roc::Model model(roc::parse_scenario_text(text));
+  const auto& frames = model.frames(0);
+  const std::vector<int> numbers = {0, 1, 3, 4, 5};
+  CHECK_EQ(frames.size(), numbers.size());
+  for (std::size_t index = 0; index < frames.size() && index < numbers.size(); ++index) {
+    CHECK_EQ(frames[index].number, numbers[index]);
+    CHECK_EQ(frames[index].asic_frame, numbers[index]);
+    CHECK_EQ(frames[index].start, model.scenario().frame_slot(0, numbers[index]));
+    CHECK_EQ(frames[index].present, roc::kAllLinks);
+  }
+  CHECK(model.frame(0, 2) == nullptr);
+  CHECK_EQ(model.frame(0, 3)->start, 908L);
+  CHECK_EQ(model.lane_frame_lost(0, 2, 0), 1);
+  CHECK_EQ(model.lane_frame_lost(0, 3, 0), 0);
+  const auto bytes = model.lane_frame(0, 3, 0, false);
+  CHECK_EQ(static_cast<unsigned>(bytes[2] | bytes[3] << 8), 3u);
+  CHECK_EQ(static_cast<unsigned>(model.image_row(0, 3, 0)[0]), roc::pixel_value(29, 0, 3, 0, 0));
+
+  // The numbers assume one period. A longer gap before frame 2 counts as a skipped frame, so
+  // ASIC frame 2 is numbered 3, and the readout ends when the next number reaches the frame count.
+  const roc::Model long_gap(roc::parse_scenario_text("frames 5\nlead 20\ngap 40\ngap_at 0 2 400\nseed 29\n"));
+  const auto& shifted = long_gap.frames(0);
+  CHECK_EQ(shifted.size(), std::size_t{4});
+  CHECK(long_gap.frame(0, 2) == nullptr);
+  const std::vector<int> asic_frames = {0, 1, 2, 3};
+  const std::vector<int> shifted_numbers = {0, 1, 3, 4};
+  for (std::size_t index = 0; index < shifted.size() && index < asic_frames.size(); ++index) {
+    CHECK_EQ(shifted[index].number, shifted_numbers[index]);
+    CHECK_EQ(shifted[index].asic_frame, asic_frames[index]);
+  }
+
+  // With three frames the number of ASIC frame 2 is the frame count itself
+  const roc::Model past_end(roc::parse_scenario_text("frames 3\nlead 20\ngap 40\ngap_at 0 2 400\nseed 29\n"));
+  CHECK_EQ(past_end.frames(0).size(), std::size_t{2});
+}
+
+// Link 5 sends one constant value, loses lock, and returns 3 or 7 bits late. Its search inside
+// frame 3 finds two or more phases, and the link is held LOST until its own rise at the start of
+// frame 4, where it relocks with the realigned event. The word is the one nearest to the stored
+// delay. In the same word the entry is PIXEL, a rise, and the link joins frame 4. In the previous
+// word the entry is the IDLE word before the rise and the rise follows one slot late. In the next
+// word (trained at 8, 3 bits) the rising word comes one slot late and the next word is skipped, so
+// the word correction reads the gap in the last slot of frame 4 and the link is absent from it.
+TEST_CASE(aligner_tie_decided_at_rise) {
+  for (unsigned value : {0x100u, 0x180u, 0x1FFu}) {
+    for (int trained : {2, 8}) {
+      for (int bits : {3, 7}) {
+        std::string text = "frames 6\nlead 20\ngap 40\nseed 31\nbit_offset 5 0 " + std::to_string(trained) +
+                           "\nfault 5 0 347 420 start_error\nphase 5 0 421 " + std::to_string(bits) + "\n";
+        for (int frame = 0; frame < 6; ++frame)
+          text += "pattern_at 5 0 " + std::to_string(frame) + " constant " + std::to_string(value) + "\n";
+        const roc::Model model(roc::parse_scenario_text(text));
+        const int late = trained + bits >= 10 ? 1 : 0;
+        const int change = (trained + bits) % 10 - trained;
+        const bool next_word = change <= -5;
+        const bool previous_word = change >= 6;
+
+        const long lost = event_slot(model, 5, roc::LinkEvent::lock_lost);
+        const long search_end = lost + roc::kPredictionSlots + roc::kRecentreSlots + roc::kSearchSlots;
+        CHECK_EQ(lost, 350L);
+        CHECK_EQ(event_slot(model, 5, roc::LinkEvent::locked), -1L);
+        const long realigned = event_slot(model, 5, roc::LinkEvent::realigned);
+        CHECK(search_end < model.scenario().frame_slot(0, 3) + 256);
+        CHECK_EQ(realigned, model.scenario().frame_slot(0, 4) + late);
+
+        roc::BridgeCursor cursor(model);
+        CHECK_EQ(cursor.entry(0, 5, realigned - 1).kind, roc::SlotKind::lost);
+        const roc::BridgeEntry rise = cursor.entry(0, 5, realigned);
+        CHECK_EQ(rise.kind, previous_word ? roc::SlotKind::idle : roc::SlotKind::pixel);
+        CHECK_EQ(rise.pixel, previous_word ? 0u : value);
+        CHECK_EQ(model.read_offset(0, 5, realigned), change - (previous_word ? 10 : 0));
+        CHECK_EQ(model.read_offset(0, 5, realigned + 1), change + (next_word ? 10 : 0) - (previous_word ? 10 : 0));
+
+        const auto& frames = model.frames(0);
+        CHECK_EQ(frames.size(), std::size_t{6});
+        CHECK_EQ(frames[3].present, 0xFFDF);
+        CHECK_EQ(frames[4].present, next_word ? 0xFFDF : roc::kAllLinks);
+        CHECK_EQ(frames[5].present, roc::kAllLinks);
+        for (int frame = 4; frame < 6; ++frame) {
+          CHECK_EQ(frames[frame].unconfirmed, 0);
+          if (frame == 5 || !next_word) CHECK_EQ(frames[frame].select[5], next_word ? 0 : late + (previous_word ? 1 : 0));
+        }
+        CHECK_EQ(static_cast<unsigned>(model.image_row(0, 4, 0)[5 * 16]), next_word ? 0u : value);
+      }
+    }
+  }
+}
+
+// The relock cases of a locked link at a rise, as the receiver's unit testbench runs them: link 3
+// trained at bit offset 3, frames of 256 words with 40-word gaps, a move 3 or 7 bits late at
+// slot 40, and either no dropout or a dropout of 20 slots that ends at the move. No case loses
+// lock, and the realigned event comes where the rules put it.
+TEST_CASE(aligner_rise_relock_cases) {
+  struct Case {
+    unsigned value;
+    int bits;
+    bool dropout;
+    long expected;  // -1, -2: first and second frame start after the move
+  };
+  const long move = 40;
+  const std::vector<Case> cases = {
+      {0x000, 7, true, move},      {0x100, 7, true, move},      {0x180, 7, true, move},
+      {0x000, 3, true, move + 1},  {0x100, 3, true, move + 1},  {0x180, 3, true, move + 1},
+      {0x1FF, 7, true, move},      {0x1FF, 3, true, -1},        {0x000, 7, false, move},
+      {0x100, 3, false, move},     {0x180, 7, false, move},     {0x1FF, 3, false, -2},
+      {0x1FF, 7, false, -1},
+  };
+  for (const Case& item : cases) {
+    std::string text = "matrix 16\nframes 3\nlead 20\ngap 40\nseed 5\nbit_offset 3 0 3\n"
+                       "phase 3 0 " + std::to_string(move) + " " + std::to_string(item.bits) + "\n";
+    if (item.dropout) text += "fault 3 0 " + std::to_string(move - 20) + " " + std::to_string(move - 1) + " stuck_low\n";
+    for (int frame = 0; frame < 3; ++frame)
+      text += "pattern_at 3 0 " + std::to_string(frame) + " constant " + std::to_string(item.value) + "\n";
+    const roc::Model model(roc::parse_scenario_text(text));
+    long expected = item.expected;
+    if (expected < 0) expected = model.scenario().frame_slot(0, static_cast<int>(-expected));
+    const long realigned = event_slot(model, 3, roc::LinkEvent::realigned);
+    if (realigned != expected && realigned != expected + 1)
+      std::printf("value %03x, %d bits, dropout %d: realigned at %ld, expected %ld\n", item.value, item.bits,
+                  item.dropout ? 1 : 0, realigned, expected);
+    CHECK(realigned == expected || realigned == expected + 1);
+    CHECK_EQ(event_slot(model, 3, roc::LinkEvent::lock_lost), -1L);
+  }
 }

@@ -19,9 +19,9 @@ roc::SlotKind framed(long slot, long first) {
   return in_frame ? roc::SlotKind::pixel : roc::SlotKind::idle;
 }
 
-roc::FrameAligner run(const KindOf& kind_of, const RealignedAt& realigned_at, long slots, int frames = 2) {
-  roc::FrameAligner aligner(16, frames);
-  for (long slot = 0; slot < slots; ++slot) {
+void step_slots(roc::FrameAligner& aligner, const KindOf& kind_of, const RealignedAt& realigned_at, long first,
+                long last) {
+  for (long slot = first; slot <= last; ++slot) {
     roc::SlotKinds kinds;
     roc::SlotKinds next;
     std::uint16_t realigned = 0;
@@ -32,6 +32,11 @@ roc::FrameAligner run(const KindOf& kind_of, const RealignedAt& realigned_at, lo
     }
     aligner.step(slot, kinds, next, realigned);
   }
+}
+
+roc::FrameAligner run(const KindOf& kind_of, const RealignedAt& realigned_at, long slots, int frames = 2) {
+  roc::FrameAligner aligner(16, frames);
+  step_slots(aligner, kind_of, realigned_at, 0, slots - 1);
   return aligner;
 }
 
@@ -235,11 +240,13 @@ TEST_CASE(correction_relock_from_design) {
   CHECK(reason.find("does not read a move") != std::string::npos);
   CHECK(!off.relock(0, 4, 1000, 71, reason));
   CHECK(reason.find("the model has no realignment") != std::string::npos);
-  CHECK_EQ(off.frames(0)[3].present, 0xFFDF);
+  // without a relock handed in, the model's own receiver takes the rise after the return
+  CHECK_EQ(off.frames(0)[3].present, roc::kAllLinks);
 }
 
 // A move of 9.375 bits that the design reads as a whole word keeps lock one word late. The
-// link rises one slot after the frame start and stays absent.
+// dropout before it left the link unconfirmed, so the next frame start takes its rise one slot
+// late.
 TEST_CASE(correction_move_read) {
   const std::string text = "frames 5\nlead 20\ngap 40\nseed 7\njitter 100\nfault 5 0 300 360 stuck_low\n"
                            "phase 5 0 361 9.375\n";
@@ -250,7 +257,318 @@ TEST_CASE(correction_move_read) {
   CHECK(!model.move_read(0, 5, 100, 9, reason));
   CHECK(reason.find("no move at slot 100") != std::string::npos);
   CHECK(model.move_read(0, 5, 361, 10, reason));
-  for (int frame = 2; frame < 5; ++frame) CHECK_EQ(model.frames(0)[frame].present, 0xFFDF);
+  for (int frame = 2; frame < 5; ++frame) {
+    CHECK_EQ(model.frames(0)[frame].present, roc::kAllLinks);
+    CHECK_EQ(model.frames(0)[frame].select[5], 1);
+  }
+  CHECK_EQ(static_cast<unsigned>(model.image_row(0, 4, 0)[5 * 16]), roc::pixel_value(7, 0, 4, 5, 0));
   CHECK(model.move_read(0, 5, 361, 9, reason));
   CHECK_EQ(model.frames(0)[4].present, roc::kAllLinks);
+}
+
+namespace {
+
+std::string all_links(const std::string& directive, const std::string& rest) {
+  std::string text;
+  for (int link = 0; link < roc::kLinks; ++link) text += directive + " " + std::to_string(link) + " " + rest + "\n";
+  return text;
+}
+
+std::string bit_offsets() {
+  std::string text;
+  for (int link = 0; link < roc::kLinks; ++link)
+    text += "bit_offset " + std::to_string(link) + " 0 " + std::to_string(link % 10) + "\n";
+  return text;
+}
+
+}  // namespace
+
+// Link 3 moves by a whole word inside frame 1 and keeps lock. The held line gives one IDLE slot,
+// which is a loss of signal. With gaps the next frame start takes the link one slot late, without
+// gaps it is sent with its unconfirmed bit and every pixel one slot off.
+TEST_CASE(correction_kept_lock_word_move) {
+  constexpr std::uint64_t seed = 23;
+  unsigned word = 60;
+  while (roc::pixel_value(seed, 0, 1, 3, word) & 1u) ++word;  // a held 0 reads as IDLE
+
+  for (int gap : {40, 0}) {
+    const long first = 20 + 256 + gap;
+    const long moved = first + word + 1;
+    const std::string text = "frames 5\nlead 20\nseed 23\ngap " + std::to_string(gap) + "\nphase 3 0 " +
+                             std::to_string(moved) + " 10\n";
+    const roc::Model model(roc::parse_scenario_text(text));
+    roc::BridgeCursor cursor(model);
+    CHECK_EQ(cursor.entry(0, 3, moved).kind, roc::SlotKind::idle);
+    CHECK_EQ(cursor.entry(0, 3, moved + 1).kind, roc::SlotKind::pixel);
+    CHECK_EQ(model.read_offset(0, 3, moved + 1), 0);
+
+    const auto& frames = model.frames(0);
+    CHECK_EQ(frames.size(), std::size_t{5});
+    CHECK_EQ(frames[1].present, 0xFFF7);
+    for (int frame = 2; frame < 5; ++frame) {
+      CHECK_EQ(frames[frame].present, roc::kAllLinks);
+      CHECK_EQ(frames[frame].select[3], gap == 0 ? 0 : 1);
+      CHECK_EQ(frames[frame].unconfirmed, gap == 0 ? 0x0008 : 0);
+    }
+    const unsigned expected = gap == 0 ? roc::pixel_value(seed, 0, 3, 3, 255) : roc::pixel_value(seed, 0, 4, 3, 0);
+    CHECK_EQ(static_cast<unsigned>(model.image_row(0, 4, 0)[3 * 16]), expected);
+    CHECK_EQ(static_cast<unsigned>(model.lane_frame(0, 4, 0, false)[11]), gap == 0 ? 0x08u : 0u);
+  }
+}
+
+// Link 6 sends frames 1 and 2 one slot late without a loss of lock. It does not rise at the start
+// of frame 1, so it is absent and unconfirmed from that start, and frame 2 corrects it.
+TEST_CASE(correction_start_without_rise) {
+  const auto kind_of = [](int link, long slot) {
+    const long late = link == 6 ? 1 : 0;
+    const bool pixel = (slot >= 4 && slot < 260) || (slot >= 300 + late && slot < 556 + late) ||
+                       (slot >= 600 + late && slot < 856 + late);
+    return pixel ? roc::SlotKind::pixel : roc::SlotKind::idle;
+  };
+  const auto never = [](int, long) { return false; };
+  roc::FrameAligner aligner(16, 3);
+  step_slots(aligner, kind_of, never, 0, 299);
+  CHECK_EQ(aligner.unconfirmed(), 0);
+  step_slots(aligner, kind_of, never, 300, 300);
+  CHECK(aligner.in_frame());
+  CHECK_EQ(aligner.unconfirmed(), 0x0040);
+  step_slots(aligner, kind_of, never, 301, 900);
+
+  const auto& records = aligner.records();
+  CHECK_EQ(records.size(), std::size_t{3});
+  CHECK_EQ(records[1].present, 0xFFBF);
+  CHECK_EQ(records[2].start, 600L);
+  CHECK_EQ(records[2].present, roc::kAllLinks);
+  CHECK_EQ(records[2].select[6], 1);
+  CHECK_EQ(records[2].unconfirmed, 0);
+}
+
+// Every link reads start-bit errors from slot 7600 and returns 7 bits late at 7700, 550 slots
+// before the end of frame 1, with 40-word gaps. The errors show no rise, so the links lose lock
+// and are still searching at the end of frame 1. Frame 2 starts provisionally in the first slot
+// after it and runs to its end without them. Frame 3 starts there as well and gives way to the
+// links' own rise, two periods and one slot after frame 1, which restarts it with the same number.
+// No frame number moves.
+TEST_CASE(correction_provisional_abandoned) {
+  const std::string text = "matrix 64\nframes 5\nlead 20\ngap 40\nseed 17\n" + bit_offsets() +
+                           all_links("fault", "0 7600 7699 start_error") + "phase all 0 7700 7\n";
+  const roc::Model model(roc::parse_scenario_text(text));
+  const auto& frames = model.frames(0);
+  CHECK_EQ(frames.size(), std::size_t{5});
+  for (int frame = 0; frame < 5 && frame < static_cast<int>(frames.size()); ++frame) {
+    CHECK_EQ(frames[frame].number, frame);
+    CHECK_EQ(frames[frame].asic_frame, frame);
+  }
+  if (frames.size() != 5) return;
+  CHECK_EQ(frames[1].present, 0);
+  CHECK_EQ(frames[2].start, 8252L);
+  CHECK_EQ(frames[2].abandoned, -1L);
+  CHECK_EQ(frames[2].present, 0);
+  CHECK_EQ(frames[3].abandoned, 12348L);
+  CHECK_EQ(frames[3].start, model.scenario().frame_slot(0, 3) + 1);
+  CHECK_EQ(frames[4].start, model.scenario().frame_slot(0, 4) + 1);
+  for (int frame = 3; frame < 5; ++frame) {
+    CHECK_EQ(frames[frame].present, roc::kAllLinks);
+    CHECK_EQ(frames[frame].unconfirmed, 0);
+  }
+  CHECK_EQ(static_cast<unsigned>(model.image_row(0, 4, 0)[0]), roc::pixel_value(17, 0, 4, 0, 0));
+  CHECK_EQ(static_cast<unsigned>(model.image_row(0, 4, 127)[8 * 64 - 1]), roc::pixel_value(17, 0, 4, 15, 0));
+}
+
+// Without gaps a common dropout leaves no confirmed link, and the frames still start in the first
+// slot after each end. Every later frame is present and unconfirmed, with lock kept through the
+// dropout, and after a 7-bit move whose rise at the return relocks every link at once, one word
+// late because 3 bits back is nearer than 7 on.
+TEST_CASE(correction_gapless_common_dropout) {
+  const std::string text = "frames 8\nlead 20\ngap 0\nseed 19\n" + bit_offsets() + all_links("fault", "0 600 699 stuck_low");
+  const roc::Model kept(roc::parse_scenario_text(text));
+  const roc::Model moved(roc::parse_scenario_text(text + "phase all 0 700 7\n"));
+  for (const roc::Model* model : {&kept, &moved}) {
+    const auto& frames = model->frames(0);
+    const int back = 3;
+    CHECK_EQ(frames.size(), std::size_t{8});
+    for (int frame = 0; frame < 8; ++frame) {
+      CHECK_EQ(frames[frame].number, frame);
+      CHECK_EQ(frames[frame].start, 20L + 256 * frame);
+      CHECK_EQ(frames[frame].present, frame == 2 || (frame > 2 && frame < back) ? 0 : roc::kAllLinks);
+      CHECK_EQ(frames[frame].unconfirmed, frame < back ? 0 : roc::kAllLinks);
+    }
+    const unsigned expected = model == &kept ? roc::pixel_value(19, 0, 7, 0, 0) : roc::pixel_value(19, 0, 6, 0, 255);
+    CHECK_EQ(static_cast<unsigned>(model->image_row(0, 7, 0)[0]), expected);
+  }
+}
+
+// Every link is LOST across the end of frame 1, so frame 2 starts provisionally in the slot after
+// it and restarts at the rise in slot 596, one period after frame 1. A restart is a start at a
+// rise. Link 9, confirmed by a rise at the provisional start, shows no rise at the restart and is
+// absent and unconfirmed. Link 6 sends PIXEL from slot 567 on without a rise near the restart and
+// is absent as well. Frame 3 confirms both again.
+TEST_CASE(correction_restart_needs_rise) {
+  const auto kind_of = [](int link, long slot) {
+    if (link == 9) {
+      if (slot >= 546 && slot < 555) return roc::SlotKind::lost;
+      if (slot == 555) return roc::SlotKind::idle;
+      if (slot >= 556 && slot < 596) return roc::SlotKind::pixel;
+    } else if (slot >= 546 && slot <= 566) {
+      return roc::SlotKind::lost;
+    } else if (link == 6 && slot > 566 && slot < 596) {
+      return roc::SlotKind::pixel;
+    }
+    const bool in_frame = (slot >= 4 && slot < 260) || (slot >= 300 && slot < 546) || (slot >= 596 && slot < 852) ||
+                          (slot >= 892 && slot < 1148);
+    return in_frame ? roc::SlotKind::pixel : roc::SlotKind::idle;
+  };
+  const auto realigned_at = [](int link, long slot) { return link != 9 && slot == 566; };
+  roc::FrameAligner aligner(16, 4);
+  step_slots(aligner, kind_of, realigned_at, 0, 556);
+  CHECK(aligner.provisional());
+  CHECK_EQ(aligner.unconfirmed(), 0xFDFF);
+  step_slots(aligner, kind_of, realigned_at, 557, 596);
+  CHECK(!aligner.provisional());
+  CHECK_EQ(aligner.unconfirmed(), 0x0240);
+  step_slots(aligner, kind_of, realigned_at, 597, 1200);
+
+  const auto& records = aligner.records();
+  CHECK_EQ(records.size(), std::size_t{4});
+  if (records.size() != 4) return;
+  CHECK_EQ(records[1].present, 0);
+  CHECK_EQ(records[2].number, 2);
+  CHECK_EQ(records[2].start, 596L);
+  CHECK_EQ(records[2].abandoned, 556L);
+  CHECK_EQ(records[2].present, 0xFDBF);
+  CHECK_EQ(records[2].unconfirmed, 0);
+  CHECK_EQ(records[3].number, 3);
+  CHECK_EQ(records[3].present, roc::kAllLinks);
+  CHECK_EQ(records[3].unconfirmed, 0);
+}
+
+// Frame 1 starts provisionally after the common loss at the end of frame 0, so the period is 256
+// slots until a restart moves it. The links' rise at slot 300 is 40 slots off that grid and does
+// not restart the frame, which keeps its start and number and runs on without the links. The
+// links are PIXEL and unconfirmed at its end, so frame 2 starts provisionally right after it as
+// well, and no later rise of this train is on the grid of 256 slots.
+TEST_CASE(correction_restart_sets_period) {
+  const auto kind_of = [](int, long slot) {
+    if (slot >= 250 && slot <= 270) return roc::SlotKind::lost;
+    const bool in_frame = (slot >= 4 && slot < 250) || (slot >= 300 && slot < 556) || (slot >= 700 && slot < 956) ||
+                          (slot >= 996 && slot < 1252);
+    return in_frame ? roc::SlotKind::pixel : roc::SlotKind::idle;
+  };
+  const auto realigned_at = [](int, long slot) { return slot == 270; };
+  roc::FrameAligner aligner(16, 5);
+  step_slots(aligner, kind_of, realigned_at, 0, 1300);
+
+  const auto& records = aligner.records();
+  CHECK_EQ(records.size(), std::size_t{5});
+  if (records.size() != 5) return;
+  for (int frame = 1; frame < 5; ++frame) {
+    CHECK_EQ(records[frame].number, frame);
+    CHECK_EQ(records[frame].start, 4L + 256 * frame);
+    CHECK_EQ(records[frame].abandoned, -1L);
+    CHECK_EQ(records[frame].present, 0);
+  }
+
+  // A restart one slot after the provisional start is on that grid and moves the period to 257
+  // slots. The next start, 385 slots after the restart, is then one frame on, not two.
+  const auto moved_kind = [](int, long slot) {
+    if (slot >= 250 && slot <= 260) return roc::SlotKind::lost;
+    const bool in_frame = (slot >= 4 && slot < 250) || (slot >= 261 && slot < 517) || (slot >= 646 && slot < 902);
+    return in_frame ? roc::SlotKind::pixel : roc::SlotKind::idle;
+  };
+  const auto moved_realigned = [](int, long slot) { return slot == 261; };
+  roc::FrameAligner moved(16, 4);
+  step_slots(moved, moved_kind, moved_realigned, 0, 1000);
+  const auto& restarted = moved.records();
+  CHECK_EQ(restarted.size(), std::size_t{3});
+  if (restarted.size() != 3) return;
+  CHECK_EQ(restarted[1].start, 261L);
+  CHECK_EQ(restarted[1].abandoned, 260L);
+  CHECK_EQ(restarted[2].start, 646L);
+  CHECK_EQ(restarted[2].number, 2);
+}
+
+// Link 6 relocks at its own rise one slot ahead of the others. The PIXEL entry with the realigned
+// event is a rise although the entry before it is LOST, so frame 1 takes the link one slot early.
+TEST_CASE(correction_rise_relock_early) {
+  const auto kind_of = [](int link, long slot) {
+    if (link == 6 && slot >= 200 && slot < 299) return roc::SlotKind::lost;
+    if (link == 6 && slot >= 299 && slot < 555) return roc::SlotKind::pixel;
+    const bool in_frame = (slot >= 4 && slot < 260) || (slot >= 300 && slot < 556);
+    return in_frame ? roc::SlotKind::pixel : roc::SlotKind::idle;
+  };
+  const auto realigned_at = [](int link, long slot) { return link == 6 && slot == 299; };
+  const roc::FrameAligner aligner = run(kind_of, realigned_at, 600);
+  const auto& records = aligner.records();
+  CHECK_EQ(records.size(), std::size_t{2});
+  CHECK_EQ(records[0].present, 0xFFBF);
+  CHECK_EQ(records[1].start, 300L);
+  CHECK_EQ(records[1].present, roc::kAllLinks);
+  CHECK_EQ(records[1].select[6], -1);
+  CHECK_EQ(records[1].unconfirmed, 0);
+}
+
+// Frames of 256 slots with 40-slot gaps, so the period is 296. Every link is LOST from slot 540
+// to 570, across the end of frame 1, and is realigned at 570. Frame 2 starts provisionally at 556
+// and restarts at the links' rise only within one slot of 596, one period after frame 1.
+TEST_CASE(correction_restart_on_grid) {
+  const auto frames_with_rise = [](long rise) {
+    const auto kind_of = [rise](int, long slot) {
+      if (slot >= 540 && slot <= 570) return roc::SlotKind::lost;
+      if (slot > 570 && slot < 892) return slot >= rise && slot < rise + 256 ? roc::SlotKind::pixel : roc::SlotKind::idle;
+      const bool in_frame = (slot >= 4 && slot < 260) || (slot >= 300 && slot < 556) || (slot >= 892 && slot < 1148);
+      return in_frame ? roc::SlotKind::pixel : roc::SlotKind::idle;
+    };
+    const auto realigned_at = [](int, long slot) { return slot == 570; };
+    roc::FrameAligner aligner(16, 4);
+    step_slots(aligner, kind_of, realigned_at, 0, 1200);
+    return aligner.records();
+  };
+
+  for (long rise : {595L, 596L, 597L}) {
+    const auto records = frames_with_rise(rise);
+    CHECK_EQ(records.size(), std::size_t{4});
+    CHECK_EQ(records[2].number, 2);
+    CHECK_EQ(records[2].start, rise);
+    CHECK_EQ(records[2].abandoned, 556L);
+    CHECK_EQ(records[2].present, roc::kAllLinks);
+    CHECK_EQ(records[2].unconfirmed, 0);
+    CHECK_EQ(records[3].number, 3);
+    CHECK_EQ(records[3].start, 892L);
+  }
+
+  // off the grid the provisional frame runs on, without the links
+  for (long rise : {594L, 598L, 620L}) {
+    const auto records = frames_with_rise(rise);
+    CHECK(records.size() >= std::size_t{3});
+    CHECK_EQ(records[2].number, 2);
+    CHECK_EQ(records[2].start, 556L);
+    CHECK_EQ(records[2].abandoned, -1L);
+    CHECK_EQ(records[2].present, 0);
+  }
+}
+
+// Without gaps the period is the frame length, so the return of every link from a common dropout
+// across the start of frame 2 never restarts it. The relock at the rise comes 14 slots into the
+// provisional frame, which keeps its start, and the links join it with their unconfirmed bit.
+TEST_CASE(correction_gapless_no_restart) {
+  const auto kind_of = [](int, long slot) {
+    if (slot >= 500 && slot < 530) return roc::SlotKind::lost;
+    return slot >= 4 && slot < 4 + 4 * 256 ? roc::SlotKind::pixel : roc::SlotKind::idle;
+  };
+  const auto realigned_at = [](int, long slot) { return slot == 530; };
+  roc::FrameAligner aligner(16, 4);
+  step_slots(aligner, kind_of, realigned_at, 0, 540);
+  CHECK(aligner.provisional());
+  step_slots(aligner, kind_of, realigned_at, 541, 1100);
+
+  const auto& records = aligner.records();
+  CHECK_EQ(records.size(), std::size_t{4});
+  for (int frame = 0; frame < 4 && frame < static_cast<int>(records.size()); ++frame) {
+    CHECK_EQ(records[frame].number, frame);
+    CHECK_EQ(records[frame].start, 4L + 256 * frame);
+    CHECK_EQ(records[frame].abandoned, -1L);
+  }
+  CHECK_EQ(records[2].present, 0);
+  CHECK_EQ(records[3].present, roc::kAllLinks);
+  CHECK_EQ(records[3].unconfirmed, roc::kAllLinks);
 }

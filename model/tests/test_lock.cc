@@ -1,6 +1,7 @@
 #include <vector>
 
 #include "check.h"
+#include "roc/pixel.h"
 #include "roc/receiver.h"
 
 namespace {
@@ -135,9 +136,10 @@ void lose_and_predict(roc::LockState& state) {
 }
 
 // The re-centring, one search of 64 slots with a pixel at the given phases and a start-bit error
-// at the others, then the decision slot
+// at the others, then the decision slot. A tied link searches again without re-centring.
 roc::BridgeEntry search(roc::LockState& state, const std::vector<int>& good, int starts = 64) {
-  for (int slot = 0; slot < roc::kRecentreSlots; ++slot) {
+  const int recentre = state.tied() ? 0 : roc::kRecentreSlots;
+  for (int slot = 0; slot < recentre; ++slot) {
     CHECK(!state.counting());
     const auto entry = state.receive(kPixel);
     CHECK_EQ(entry.kind, roc::SlotKind::lost);
@@ -262,12 +264,13 @@ TEST_CASE(lock_search_move_limits) {
 }
 
 TEST_CASE(lock_search_refusals) {
-  // two surviving phases
+  // two surviving phases tie, and the link searches again at once
   roc::LockState two(true, 5);
   lose_and_predict(two);
   CHECK_EQ(search(two, {6, 7}).event, roc::LinkEvent::none);
   CHECK(!two.locked());
-  CHECK(!two.searching());
+  CHECK(two.tied());
+  CHECK(two.searching());
 
   // seven start bits do not make a survivor
   roc::LockState few(true, 5);
@@ -290,7 +293,8 @@ TEST_CASE(lock_search_then_prediction) {
   for (int slot = 0; slot < roc::kPredictionSlots - 3; ++slot) state.receive(kError);
   feed(state, {kPixel, kPixel, kPixel});
   CHECK(state.searching());
-  search(state, {6, 7});
+  search(state, {6}, 7);
+  CHECK(!state.tied());
   const auto entries = feed(state, {kPixel, kPixel, kPixel, kPixel});
   CHECK_EQ(entries[0].event, roc::LinkEvent::none);
   CHECK_EQ(entries[3].event, roc::LinkEvent::locked);
@@ -303,4 +307,185 @@ TEST_CASE(lock_search_then_prediction) {
   CHECK(!again.searching());
   again.receive(kError);
   CHECK(again.searching());
+}
+
+namespace {
+
+// One tied slot: the words of the ten phases now and in the slot before
+roc::BridgeEntry tied_slot(roc::LockState& state, const std::vector<int>& rising, unsigned word = kError) {
+  roc::PhaseWords phases;
+  roc::PhaseWords before;
+  phases.fill(kPixel);
+  before.fill(kError);
+  for (int phase : rising) before[phase] = kIdle;
+  return state.receive(word, &phases, &before);
+}
+
+}  // namespace
+
+// Two phases tie. The link stays LOST and searches again without a prediction, and relocks at
+// the first slot in which exactly one phase rises from an idle word.
+TEST_CASE(lock_tie_waits_for_rise) {
+  roc::LockState state(true, 5);
+  lose_and_predict(state);
+  CHECK_EQ(search(state, {6, 7}).event, roc::LinkEvent::none);
+  CHECK(state.tied());
+
+  // four start bits at the stored phase do not relock a tied link
+  for (int slot = 0; slot < 8; ++slot) {
+    const auto entry = tied_slot(state, {});
+    CHECK_EQ(entry.kind, roc::SlotKind::lost);
+    CHECK_EQ(entry.event, roc::LinkEvent::none);
+  }
+  CHECK(!state.locked());
+
+  // two rising phases do not decide, one does
+  CHECK_EQ(tied_slot(state, {6, 7}).event, roc::LinkEvent::none);
+  const auto decided = tied_slot(state, {7});
+  CHECK_EQ(decided.kind, roc::SlotKind::pixel);
+  CHECK_EQ(decided.pixel, kPixel & roc::kValueMask);
+  CHECK_EQ(decided.event, roc::LinkEvent::realigned);
+  CHECK(state.locked());
+  CHECK(!state.tied());
+  CHECK_EQ(state.offset(), 2);
+  CHECK_EQ(feed(state, {kPixel})[0].kind, roc::SlotKind::pixel);
+
+  // a later search that finds one phase decides as usual, and one that finds none keeps the tie
+  roc::LockState searched(true, 5);
+  lose_and_predict(searched);
+  search(searched, {6, 7});
+  CHECK_EQ(search(searched, {6}).event, roc::LinkEvent::realigned);
+  CHECK_EQ(searched.offset(), 1);
+  // the word is the one nearest to the stored delay, the later one at five bits, also from a
+  // link that reads one word back
+  roc::LockState wrapped(true, 5);
+  lose_and_predict(wrapped);
+  search(wrapped, {6, 7});
+  tied_slot(wrapped, {0});
+  CHECK_EQ(wrapped.offset(), 5);
+  CHECK_EQ(wrapped.rise_offset(), -5);
+  CHECK(!wrapped.word_back());
+  roc::LockState back(true, 2);
+  lose_and_predict(back);
+  search(back, {9});
+  CHECK(back.word_back());
+  lose_and_predict(back);
+  search(back, {6, 7});
+  CHECK_EQ(tied_slot(back, {9}).event, roc::LinkEvent::realigned);
+  CHECK_EQ(back.offset(), -3);
+  CHECK_EQ(back.rise_offset(), -3);
+  CHECK(back.word_back());
+
+  roc::LockState idle(true, 5);
+  lose_and_predict(idle);
+  search(idle, {6, 7});
+  CHECK_EQ(search(idle, {}).event, roc::LinkEvent::none);
+  CHECK(idle.tied());
+  CHECK(idle.searching());
+}
+
+// A locked link that rises at another phase relocks there at once, ahead of the lock-loss check,
+// and a rise at its own phase changes nothing
+TEST_CASE(lock_rise_at_another_phase) {
+  roc::LockState state(true, 3);
+  feed(state, {kPixel, kError, kError});
+  CHECK_EQ(tied_slot(state, {3}).event, roc::LinkEvent::none);
+  CHECK(state.locked());
+  CHECK_EQ(state.offset(), 0);
+
+  const auto entry = tied_slot(state, {6});
+  CHECK_EQ(entry.kind, roc::SlotKind::pixel);
+  CHECK_EQ(entry.pixel, kPixel & roc::kValueMask);
+  CHECK_EQ(entry.event, roc::LinkEvent::realigned);
+  CHECK(state.locked());
+  CHECK_EQ(state.offset(), 3);
+
+  // the error window starts empty after the relock
+  feed(state, {kError, kError});
+  CHECK(state.locked());
+
+  // two rising phases are no rise
+  CHECK_EQ(tied_slot(state, {1, 2}).event, roc::LinkEvent::none);
+  CHECK_EQ(state.offset(), 3);
+
+  // without the words of the phases the receiver cannot see a rise
+  roc::LockState blind(true, 3);
+  CHECK_EQ(blind.receive(kPixel).event, roc::LinkEvent::none);
+}
+
+// The word at a rise puts the new delay nearest to the stored one: a delay of 77 that rises at
+// phase 0 takes 80, not 70, and at five bits either way the later word
+TEST_CASE(lock_rise_nearest_word) {
+  const auto delay_after = [](int trained_phase, int rising) {
+    roc::LockState state(true, trained_phase);
+    state.relock_at(7 * 10 + 7 - trained_phase);
+    feed(state, {kPixel});
+    tied_slot(state, {rising});
+    return state.offset() + trained_phase;
+  };
+  CHECK_EQ(delay_after(7, 0), 80);
+  CHECK_EQ(delay_after(7, 1), 81);
+  CHECK_EQ(delay_after(7, 2), 82);
+  CHECK_EQ(delay_after(7, 3), 73);
+  CHECK_EQ(delay_after(7, 9), 79);
+  CHECK_EQ(delay_after(0, 0), 80);
+  CHECK_EQ(delay_after(2, 2), 82);
+
+  // a move of a whole word less a bit or two reads one word back
+  roc::LockState back(true, 0);
+  back.relock_at(2);
+  feed(back, {kPixel});
+  const auto entry = tied_slot(back, {9});
+  CHECK_EQ(back.offset(), -1);
+  CHECK(back.word_back());
+  CHECK_EQ(back.rise_offset(), -1);
+  CHECK_EQ(entry.kind, roc::SlotKind::idle);
+  CHECK_EQ(entry.event, roc::LinkEvent::realigned);
+
+  // one word back already, the nearest delay a further word back is not taken
+  roc::LockState twice(true, 0);
+  twice.relock_at(-8);
+  CHECK(twice.word_back());
+  feed(twice, {kPixel});
+  tied_slot(twice, {9});
+  CHECK_EQ(twice.offset(), -1);
+  CHECK(twice.word_back());
+}
+
+// A rise later in the slot than the locked phase right after an idle slot may be a start bit
+// sampled as 0, so it is only noted. A start-bit error confirms it and relocks at the noted phase
+// with the word that phase reads, and a rise at the locked phase drops the note.
+TEST_CASE(lock_rise_noted_after_idle) {
+  roc::LockState confirmed(true, 3);
+  feed(confirmed, {kIdle});
+  CHECK_EQ(tied_slot(confirmed, {5}).event, roc::LinkEvent::none);
+  CHECK_EQ(confirmed.offset(), 0);
+  roc::PhaseWords phases;
+  phases.fill(kPixel);
+  phases[5] = 0x2C3;
+  const auto entry = confirmed.receive(kError, &phases, &phases);
+  CHECK_EQ(entry.event, roc::LinkEvent::realigned);
+  CHECK_EQ(entry.kind, roc::SlotKind::pixel);
+  CHECK_EQ(entry.pixel, 0x0C3u);
+  CHECK_EQ(confirmed.offset(), 2);
+
+  // a second rise at the noted phase relocks as well
+  roc::LockState again(true, 3);
+  feed(again, {kIdle});
+  tied_slot(again, {5});
+  feed(again, {kIdle});
+  CHECK_EQ(tied_slot(again, {5}).event, roc::LinkEvent::realigned);
+  CHECK_EQ(again.offset(), 2);
+
+  // a rise at the locked phase drops the note, and an earlier rise after idle relocks at once
+  roc::LockState dropped(true, 3);
+  feed(dropped, {kIdle});
+  tied_slot(dropped, {5});
+  feed(dropped, {kIdle});
+  tied_slot(dropped, {3}, kPixel);
+  CHECK_EQ(dropped.receive(kError, &phases, &phases).event, roc::LinkEvent::none);
+  CHECK_EQ(dropped.offset(), 0);
+  feed(dropped, {kIdle});
+  CHECK_EQ(tied_slot(dropped, {1}).event, roc::LinkEvent::realigned);
+  CHECK_EQ(dropped.offset(), -2);
 }

@@ -277,6 +277,19 @@ TEST_CASE(scenario_lane_map_and_core_resets) {
   CHECK(scenario.expectations[0].present);
   CHECK_EQ(roc::parse_scenario_text("matrix 64\ncore_reset_at 0 0 0 594\n").core_resets_at[0].symbol, 594);
 
+  const roc::Scenario scans = roc::parse_scenario_text("frames 3\ntrains 2\neye_scan 1 2 7\neye_scan_abort 1 2 7\n");
+  CHECK_EQ(scans.eye_scans.size(), std::size_t{2});
+  CHECK_EQ(scans.eye_scans[0].train, 1);
+  CHECK_EQ(scans.eye_scans[0].frame, 2);
+  CHECK_EQ(scans.eye_scans[0].link, 7);
+  CHECK(!scans.eye_scans[0].abort);
+  CHECK(scans.eye_scans[1].abort);
+  CHECK_EQ(scans.eye_scans[1].line, 4);
+  expect_error("eye_scan 0 0 16\n", "eye_scan: link 16 out of range 0 to 15");
+  expect_error("eye_scan 0 0\n", "eye_scan: missing arguments, expected 3");
+  expect_error("eye_scan_abort 1 0 3\n", "case:1: train 1 beyond the last train 0");
+  CHECK_EQ(roc::parse_scenario_text("frames 5\neye_scan 0 39 3\n").eye_scans[0].frame, 39);
+
   expect_error("map_write 0 0 12 3\n", "map_write: logical lane 12 out of range 0 to 11");
   expect_error("map_write 0 0 3 16\n", "map_write: physical lane 16 out of range 0 to 15");
   expect_error("map_write 0 0 3 12 -1\n", "delay in ns -1 out of range");
@@ -343,4 +356,41 @@ TEST_CASE(scenario_file_errors) {
                roc::ScenarioError, "cannot open");
   const roc::Scenario scenario = roc::load_scenario(std::string(ROC_CASES_DIR) + "/model_basic.scn");
   CHECK_EQ(scenario.trains, 2);
+}
+
+// Directives that only the testbench acts on
+TEST_CASE(scenario_testbench_directives) {
+  const roc::Scenario scenario = roc::parse_scenario_text(
+      "frames 3\ntrains 2\nlane_test 0 1 12 on\nlane_error 0 2 12\nlane_test 1 0 3 off\nlane_test_sweep 1 2 3 40\n"
+      "expect_spare_parity odd even odd\nexpect_trace_lost 1 7\nusb_clock_stop 0 1 2 reply 3 phase 12\n"
+      "usb_clock_stop 0 2 2 phase 39\ncore_reset_at 1 1 4 100 switch 12 ahead\n");
+  CHECK_EQ(scenario.lane_tests.size(), std::size_t{4});
+  CHECK_EQ(scenario.lane_tests[0].kind, roc::LaneTestKind::on);
+  CHECK_EQ(scenario.lane_tests[0].lane, 12);
+  CHECK_EQ(scenario.lane_tests[1].kind, roc::LaneTestKind::error);
+  CHECK_EQ(scenario.lane_tests[1].frame, 2);
+  CHECK_EQ(scenario.lane_tests[2].kind, roc::LaneTestKind::off);
+  CHECK_EQ(scenario.lane_tests[2].train, 1);
+  CHECK_EQ(scenario.lane_tests[3].kind, roc::LaneTestKind::sweep);
+  CHECK_EQ(scenario.lane_tests[3].count, 40);
+  CHECK(scenario.spare_parities == std::vector<int>({1, 0, 1}));
+  CHECK_EQ(scenario.trace_lost.at(1), 7);
+  CHECK_EQ(scenario.clock_stops.size(), std::size_t{2});
+  CHECK(scenario.clock_stops[0].reply);
+  CHECK_EQ(scenario.clock_stops[0].reply_byte, 3);
+  CHECK_EQ(scenario.clock_stops[0].phase_ns, 12);
+  CHECK(!scenario.clock_stops[1].reply);
+  CHECK_EQ(scenario.clock_stops[1].phase_ns, 39);
+  CHECK(scenario.core_resets_at[0].ahead);
+  CHECK_EQ(scenario.core_resets_at[0].switch_to, 12);
+
+  expect_error("lane_test 0 0 3 maybe\n", "lane_test: state must be on or off, not 'maybe'");
+  expect_error("lane_test 0 0 13 on\n", "lane_test: physical lane 13 out of range 0 to 12");
+  expect_error("lane_test_sweep 0 0 12 4\n", "lane_test_sweep: logical lane 12 out of range 0 to 11");
+  expect_error("expect_spare_parity\n", "expect_spare_parity: missing parities");
+  expect_error("expect_spare_parity odd 1\n", "parity must be odd or even, not '1'");
+  expect_error("expect_trace_lost 0 1\nexpect_trace_lost 0 2\n", "case:2: expect_trace_lost: repeated for this train");
+  expect_error("usb_clock_stop 0 0 2 phase 40\n", "phase in ns 40 out of range 0 to 39");
+  expect_error("usb_clock_stop 0 0 2 reply 65\n", "reply byte 65 out of range 1 to 64");
+  expect_error("core_reset_at 0 0 3 5 switch 12 early\n", "core_reset_at: expected 'ahead', not 'early'");
 }

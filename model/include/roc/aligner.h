@@ -13,8 +13,10 @@ struct FrameRecord {
   int number = 0;
   long start = 0;
   std::uint16_t present = 0;
-  std::uint16_t unconfirmed = 0;  // present links relocked by a search and not yet confirmed
+  std::uint16_t unconfirmed = 0;  // present links not confirmed since their last loss of signal
   std::array<int, kLinks> select{};  // raw slot of nominal slot k is k + select, -1 to 1
+  long abandoned = -1;  // start of the provisional frame that this one restarted, -1 for none
+  int asic_frame = -1;  // ASIC frame it was cut from, set by the model, -1 for none
 };
 
 using SlotKinds = std::array<SlotKind, kLinks>;
@@ -29,12 +31,15 @@ class FrameAligner {
  public:
   FrameAligner(int matrix, int frames);
 
-  // realigned: links whose entry of this slot carries the realigned event
-  void step(long slot, const SlotKinds& kinds, const SlotKinds& next, std::uint16_t realigned);
+  // realigned: links whose entry of this slot carries the realigned event, next_realigned the
+  // same for the next slot
+  void step(long slot, const SlotKinds& kinds, const SlotKinds& next, std::uint16_t realigned,
+            std::uint16_t next_realigned = 0);
   void step(long slot, const SlotKinds& kinds) { step(slot, kinds, kinds, 0); }
   bool in_frame() const { return in_frame_; }
+  bool provisional() const { return provisional_; }
   bool busy() const { return in_frame_ || closing_; }
-  bool finished() const { return static_cast<int>(records_.size()) == frames_; }
+  bool finished() const { return finished_; }
   std::uint16_t eligible() const { return eligible_; }
   std::uint16_t unconfirmed() const { return unconfirmed_; }
   int select(int link) const { return select_[link]; }
@@ -43,20 +48,35 @@ class FrameAligner {
  private:
   std::uint16_t start_group() const;
   bool starts_after_end(const SlotKinds& kinds, const SlotKinds& next, std::uint16_t group) const;
-  bool starts_on_rise(const SlotKinds& kinds, const SlotKinds& previous, std::uint16_t group) const;
+  bool starts_on_rise(const SlotKinds& kinds, std::uint16_t rising, std::uint16_t group) const;
   SlotKind raw(int link, int from_slot, const SlotKinds& kinds, const SlotKinds& next) const;
+  bool rises(int link, int from_slot, const SlotKinds& kinds, const SlotKinds& next) const;
+  int next_number(long slot) const;
+  bool on_grid(long slot) const;
+  void unconfirm(int link);
 
   int frame_words_;
   int frames_;
-  int started_ = 0;
+  bool finished_ = false;
   bool in_frame_ = false;
-  bool closing_ = false;  // frame ended, its check after the end is due in this slot
+  bool closing_ = false;      // frame ended, its check after the end is due in this slot
+  bool provisional_ = false;  // started after a frame end with no confirmed link eligible
   long position_ = 0;
+
+  // FRAME NUMBERS
+  int starts_ = 0;          // final frame starts of the train
+  long first_start_ = 0;
+  long last_start_ = 0;
+  long grid_start_ = 0;     // last start that was neither provisional nor a restart
+  long period_ = 0;         // slots from the first to the second frame start, 0 until known
+  int last_number_ = 0;
+
   FrameRecord current_;
   std::uint16_t eligible_ = kAllLinks;
-  bool previous_between_ = true;
   SlotKinds before_;          // raw kinds of the slot before
   SlotKinds two_before_;      // and of the slot before that
+  std::array<std::uint16_t, 3> realigned_{};  // realigned events of the raw slots before, now and next
+  std::uint16_t consumed_ = 0;  // realigned events of the next slot that a correction took
   std::array<int, kLinks> select_{};
   std::uint16_t unconfirmed_ = 0;
   std::vector<FrameRecord> records_;

@@ -19,6 +19,8 @@ class LinkStream {
   // Ten bits read from the line at slot and bit offset, after the phase moves of the train.
   // Offset 0 is the phase of the training.
   unsigned word_at(int train, int link, long slot, int offset) const;
+  // Up to 64 line bits from a bit position, the first in the most significant place
+  unsigned long long bits_at(int train, int link, long position, int count) const;
   bool moved(int train, int link) const;
   // In slot order, with the whole bits that the line model uses
   const std::vector<PhaseMove>& moves(int train, int link) const;
@@ -29,7 +31,7 @@ class LinkStream {
 
  private:
   unsigned clean_word(int train, int link, long slot) const;
-  unsigned line_bit(int train, int link, long position) const;
+  long sent_position(int train, int link, long position) const;
 
   const Scenario& scenario_;
   std::vector<std::vector<long>> frame_slots_;

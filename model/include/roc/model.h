@@ -33,6 +33,13 @@ struct RelockPlan {
   int offset = 0;
 };
 
+// An eye scan in the design: the link is LOST from the lock loss in slot first, and searches from
+// slot end on, or to the end of the train when end is -1
+struct ScanWindow {
+  long first = 0;
+  long end = -1;
+};
+
 struct LaneFrameId {
   int train = 0;
   int frame = 0;
@@ -51,7 +58,12 @@ class LinkReceiver {
   BridgeEntry next();
   long slot() const { return slot_; }
   int offset() const { return state_.offset(); }
+  bool rose() const { return state_.rose(); }
+  int rise_offset() const { return state_.rise_offset(); }
   bool searched() const { return state_.searched(); }
+  bool locked() const { return state_.locked(); }
+  // Inside a relock taken from the design, where the lock state is not followed
+  bool planned() const;
 
  private:
   const Model& model_;
@@ -61,6 +73,8 @@ class LinkReceiver {
   LockState state_;
   const std::vector<RelockPlan>* plans_;
   std::size_t plan_ = 0;
+  const std::vector<ScanWindow>* scans_;
+  std::size_t scan_ = 0;
 };
 
 class Model {
@@ -82,6 +96,7 @@ class Model {
 
   // Frames are aligned again when a relock taken from the design changed the train
   const std::vector<FrameRecord>& frames(int train) const;
+  // By frame number, nullptr for a number that the core skips or never closes
   const FrameRecord* frame(int train, int frame) const;
 
   // Pixels of one image row in column order, zero for absent links
@@ -108,6 +123,11 @@ class Model {
   bool move_read(int train, int link, long slot, int bits, std::string& reason);
   const std::vector<RelockPlan>* relock_plans(int train, int link) const;
 
+  // EYE SCANS OF THE DESIGN
+  // A scan with the same first slot as one taken before sets its end
+  bool scan(int train, int link, long first, long end, std::string& reason);
+  const std::vector<ScanWindow>* scans(int train, int link) const;
+
   void check_expectations(int train) const;
   // Counts the changes of relocks, so a cursor knows when its entries are stale
   long generation() const { return generation_; }
@@ -119,6 +139,7 @@ class Model {
   };
 
   void align(int train) const;
+  int asic_frame(int train, long start) const;
   void check_phase_independence(int train, int link, long slots) const;
   bool plan_relocks(int train, int link, std::string& reason);
 
@@ -130,6 +151,7 @@ class Model {
   std::map<std::pair<int, int>, std::vector<RelockPlan>> plans_;
   std::map<std::pair<int, int>, int> trained_delays_;
   std::map<std::tuple<int, int, long>, int> read_bits_;  // train, link, move slot
+  std::map<std::pair<int, int>, std::vector<ScanWindow>> scans_;  // train, link
   long generation_ = 0;
 
   mutable std::vector<bool> aligned_;

@@ -38,8 +38,9 @@ class LockState {
  public:
   explicit LockState(bool trained, int trained_phase = 0);
 
-  // The caller reads the word at offset() and, while counting(), the words of all ten phases
-  BridgeEntry receive(unsigned word, const PhaseWords* phases = nullptr);
+  // The caller reads the word at offset() and, while counting(), locked() or tied(), the words of
+  // all ten phases. While locked() or tied() it also gives those of the slot before.
+  BridgeEntry receive(unsigned word, const PhaseWords* phases = nullptr, const PhaseWords* before = nullptr);
 
   bool locked() const { return locked_; }
   bool searching() const { return searching_; }
@@ -47,29 +48,48 @@ class LockState {
     return searching_ && unlocked_slots_ >= kRecentreSlots && unlocked_slots_ < kRecentreSlots + kSearchSlots;
   }
   bool searched() const { return searched_; }
+  // Two or more phases passed the last search, and the link waits for its rise from idle
+  bool tied() const { return tied_; }
   int phase() const { return phase_; }
   int trained_phase() const { return trained_phase_; }
   int offset() const { return 10 * word_ + phase_ - trained_phase_; }
   // Offset of a search phase, taken from the word timer slot of the window word
   int search_offset(int phase) const { return 10 * window_word_ + phase - trained_phase_; }
   bool word_back() const { return word_back_; }
+  // The last slot relocked at a rise, and the offset at which it read its own entry
+  bool rose() const { return rose_; }
+  int rise_offset() const { return rise_offset_; }
 
   // Locked at an offset from the trained phase that a search of the design chose
   void relock_at(int offset);
 
+  // An eye scan holds the link unlocked with its offset kept, and the search with re-centring
+  // follows it
+  void begin_scan();
+  void end_scan();
+
  private:
   void count_phases(const PhaseWords& phases);
-  bool decide(LinkEvent& event);
+  int decide(LinkEvent& event);
+  bool accept(int phase, LinkEvent& event);
+  int rising_phase(const PhaseWords& phases, const PhaseWords& before) const;
+  void relock_at_rise(int phase, const PhaseWords& phases, const PhaseWords& before, BridgeEntry& entry);
 
   bool trained_;
   bool locked_;
   bool searching_ = false;
   bool searched_ = false;
+  bool tied_ = false;
   int trained_phase_;
   int phase_;
   int word_ = 0;             // word offset less the trained one
   int window_word_ = 0;      // word offset of the window flags less the trained one
   bool word_back_ = false;   // slots read from the bits of the slot before
+  bool rose_ = false;
+  int rise_offset_ = 0;
+  unsigned last_word_ = 0;   // word read in the slot before
+  bool noted_ = false;       // a later rise after an idle slot waits for its confirmation
+  int noted_phase_ = 0;
   std::uint16_t errors_ = 0;  // start-bit errors of the last 16 slots
   int starts_ = 0;            // consecutive start bits while predicting
   long unlocked_slots_ = 0;   // slots of the prediction or of the search so far

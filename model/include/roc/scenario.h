@@ -65,6 +65,8 @@ struct ClockStop {
   int frame = 0;
   int ns = 0;          // written in microseconds with up to three decimals
   bool reply = false;  // the stop begins inside a reply
+  int reply_byte = 6;  // reply bytes taken before the stop
+  int phase_ns = -1;   // stop this long after a clk_ref edge, -1 for any
   int line = 0;
 };
 
@@ -106,6 +108,29 @@ struct CoreResetAt {
   int logical = 0;
   int symbol = 0;
   int switch_to = -1;  // physical lane of a pending LANE_MAP write, -1 for none
+  bool ahead = false;  // the write lands while the lane frame before is in flight
+  int line = 0;
+};
+
+// Eye scan started or aborted by the host in the middle of a frame, testbench only. The model
+// takes the scan itself from the design.
+struct EyeScanCommand {
+  int train = 0;
+  int frame = 0;  // past the last frame for a scan after the readout
+  int link = 0;
+  bool abort = false;
+  int line = 0;
+};
+
+// Lane test pattern commands of the host, testbench only
+enum class LaneTestKind { on, off, error, sweep };
+
+struct LaneTest {
+  LaneTestKind kind = LaneTestKind::on;
+  int train = 0;
+  int frame = 0;
+  int lane = 0;    // physical lane, or the logical lane of a sweep
+  int count = 0;   // writes of a sweep
   int line = 0;
 };
 
@@ -155,6 +180,10 @@ struct Scenario {
   std::vector<MapWrite> map_writes;
   std::vector<MapSweep> map_sweeps;
   std::vector<CoreResetAt> core_resets_at;
+  std::vector<LaneTest> lane_tests;
+  std::vector<EyeScanCommand> eye_scans;
+  std::vector<int> spare_parities;   // K28.5 count parity at each switch onto the spare, 1 odd
+  std::map<int, int> trace_lost;     // train, TRACE_LOST expected after it
 
   int frame_words() const { return matrix * matrix; }
   int idle_before(int train, int frame) const;

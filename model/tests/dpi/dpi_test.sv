@@ -58,6 +58,11 @@ module dpi_test;
     expect_equal("frame slot", roc_model_frame_slot(0, 1), 269);
     expect_equal("present", roc_model_present(0, 3), 'hFFFF);
     expect_equal("no frame 4", roc_model_present(0, 4), -1);
+    expect_equal("frame number", roc_model_frame_number(0, 2), 2);
+    expect_equal("no fifth frame", roc_model_frame_number(0, 4), -1);
+    expect_equal("ASIC frame", roc_model_asic_frame(1, 3), 3);
+    expect_equal("no ASIC frame", roc_model_asic_frame(1, 4), -1);
+    expect_equal("not restarted", roc_model_abandoned_slot(0, 1), -1);
 
     // LANE FRAMES
     expect_equal("logical lane", roc_model_logical_lane(1, 2, 17), 9);
@@ -150,7 +155,7 @@ module dpi_test;
       expect_equal("fractional move", roc_model_param("integer_moves"), 0);
       expect_equal("move in eighths", roc_model_phase_eighths(0, 5, 0), 52);
       expect_equal("move rounded", roc_model_phase_move(0, 5, 0), 361 * 16 + 7);
-      expect_equal("predicted absent", roc_model_present(0, 3), 'hFFDF);
+      expect_equal("own relock at the rise", roc_model_present(0, 3), 'hFFFF);
       expect_equal("trained delay off its bit offset", roc_model_trained_delay(0, 5, 74), -1);
       expect_equal("trained delay", roc_model_trained_delay(0, 5, 73), 0);
       expect_equal("relock without a move", roc_model_relock(0, 5, 300, 73), -1);
@@ -167,6 +172,20 @@ module dpi_test;
       expect_equal("moved pixel", roc_model_lane_frame_byte(0, 4, 0, 0, 12 + 90)
                    | ((roc_model_lane_frame_byte(0, 4, 0, 0, 12 + 91) & 1) << 8), pixel);
     end
+
+    // EYE SCAN TAKEN FROM THE DESIGN
+    // Link 2 of the first scenario is scanned from slot 300 and searches from slot 400 on. The
+    // search ends after the last frame starts, so the link is absent from frame 1 on.
+    void'($value$plusargs("scenario=%s", scenario));
+    expect_equal("load again", roc_model_load(scenario), 0);
+    expect_equal("scan running", roc_model_scan(0, 2, 300, -1), 0);
+    expect_equal("scan loss entry", roc_model_bridge_entry(0, 2, 300), 'h2400);
+    expect_equal("absent in the scan", roc_model_present(0, 1), 'hFFFB);
+    expect_equal("second scan of the link", roc_model_scan(0, 2, 350, 380), -1);
+    expect_equal("scan end", roc_model_scan(0, 2, 300, 400), 0);
+    expect_equal("scan end moved", roc_model_scan(0, 2, 300, 500), -1);
+    expect_equal("searching after the scan", roc_model_bridge_entry(0, 2, 400), 'h400);
+    expect_equal("absent after the scan", roc_model_present(0, 3), 'hFFFB);
 
     if (errors != 0) $fatal(1, "dpi_test: %0d of %0d checks failed", errors, checks);
     $display("dpi_test: %0d checks passed", checks);
