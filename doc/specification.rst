@@ -182,10 +182,10 @@ links.
   than PIXEL. Frames without a gap therefore follow each other directly, even when every link is
   LOST in that slot.
 * In any other slot between frames, slot 0 of a train included, a link rises when it was IDLE in
-  the previous slot and is PIXEL now. A frame starts when at least ``R`` eligible links rise, where ``R`` is 3, or the
-  number of eligible links that are not LOST in this slot if that is smaller, and at least 1. A single bit
-  error or a link stuck high cannot start a frame, and links that went silent do not hold a frame
-  back.
+  the previous slot and is PIXEL now. A frame starts when at least ``R`` eligible links rise, where
+  ``R`` is 3, or the number of eligible links that are not LOST in this slot if that is smaller,
+  and at least 1. A single bit error or a link stuck high cannot start a frame, and links that
+  went silent do not hold a frame back.
 * A frame lasts exactly ``M * M`` slots from its start, counted in slots and not in words.
 * A link is present in a frame when its kind is PIXEL in every slot of the frame, when it was IDLE
   in the slot before the start if that slot was between frames, and when it is IDLE in the slot
@@ -199,16 +199,109 @@ links.
 
 An absent link covers a line stuck low or high, a dropout, a slipped word and a link that is early
 or late. A short dropout common to all links makes every link absent for that frame and leaves the
-later frames in place. A relocked link rejoins at the first frame whose first slot finds it locked,
-which is within two frame times of its signal returning.
+later frames in place. With gaps the next frame start confirms the links again, and without gaps
+they are sent with their unconfirmed bits set until the next train. A relocked link rejoins at the
+first frame whose first slot finds it locked, which is within two frame times of its signal
+returning.
+
+A missing link is sent as zero pixels, and its bit in the present mask is cleared in every lane
+frame of that image.
+
+Frame numbers
+~~~~~~~~~~~~~
+
+Frames are numbered as the ASICs count them, so a frame that no link showed still uses up its
+number. Let ``P`` be the number of slots from the start of the first frame of a train to the
+start of its second frame, and ``D`` the number of slots since the last frame start. A restarted
+provisional frame (below) counts at its restart for both. Every frame start other than a restart
+advances the number by ``round(D / P)``, with halves rounded up, and by at least 1. Until the
+second frame of the train has started, the number advances by 1. A frame whose number would be
+``FRAMES_PER_TRAIN`` or more is not started, and the train ends there as after its last frame.
+
+The core counts the slots since the last start. Each time the count reaches ``P + P/2``, rounded
+up, without a start, it adds one frame that was not seen and subtracts ``P``. The numbers follow the ASICs as
+long as no gap of a train is longer than the gap after its first frame by half a period or more.
+At ``M = 64`` a frame lasts 4,096 slots, so every gap up to the assumed 1,330 words is safe. At
+``M = 16`` a frame lasts 256 slots, and gaps that differ by 128 slots or more shift the numbers.
+
+A dropped frame keeps its number too, so the overrun flag of the next image covers both.
+
+Word correction
+~~~~~~~~~~~~~~~
+
+A search sees start bits only, so a link that returns 6 to 9 bits later is realigned 4 to 1 bits
+earlier and reads every word one slot late. One that returns 5 to 9 bits earlier reads every word
+one slot early. A link can also move by a whole word while it keeps lock. The core corrects both
+at the next frame start. It reads the bridges one slot behind the newest entry, so that slot ``k``
+of a link can be taken from raw slot ``k`` (nominal), ``k + 1`` (late) or ``k - 1`` (early). A raw
+slot ``j`` is a rise when the link is IDLE in raw slot ``j - 1`` and PIXEL in ``j``. A PIXEL entry
+that carries the realigned event is also a rise, whatever the entry before it, because the receiver
+relocks only at the link's own rise and holds a tied link LOST up to it.
+
+* A train start confirms every link and reads it at its nominal slot.
+* A link becomes unconfirmed with the bridge entry that carries its realigned event, and it is
+  read at its nominal slot from that entry on.
+* A confirmed link loses its signal in the first slot of a frame in which it is not PIXEL (IDLE or
+  LOST). Every slot of the frame counts, up to and including its last slot, except the start slot
+  of a frame that starts at a rise. One slot is enough, whether or not the receiver kept lock, so
+  the single IDLE slot of a link that moves a whole word late is caught. The link is absent from
+  that frame, becomes unconfirmed and is read at its nominal slot from the next slot on.
+* At a frame start at a rise, which is a start in a slot between frames other than the first slot
+  after a frame end, or the restart of a provisional frame, a confirmed link that does not rise in
+  its own slot is absent from that frame. It also becomes unconfirmed and is read at its nominal
+  slot from the next slot on, so the next frame start moves it if it rises within one slot.
+* While a confirmed link is eligible, unconfirmed links do not count in the start rules. When none
+  is, the rules count all eligible links, with one addition. In the first slot after a frame end a
+  frame then starts only if no more eligible links are IDLE than PIXEL in that slot and also in the
+  next raw slot. A group relocked one word late is still PIXEL in the first slot after its frame
+  end, and the second count keeps it from starting a frame there.
+* At a frame start in slot ``s`` an unconfirmed link with a rise in raw slot ``s``, else ``s - 1``,
+  else ``s + 1``, is read from that raw slot in slot ``s`` and moved by the same amount for the
+  slots after it. It is confirmed and counts as IDLE before the start and PIXEL in slot ``s``.
+  A relock keeps the word that was in the receiver window, so its first entry can land one slot
+  early or late. When the correction takes the link from raw slot ``s + 1`` because of that entry,
+  the realigned event it carries does not make the link unconfirmed again.
+* Any other unconfirmed link stays unconfirmed and is absent from that frame, except in a frame
+  that starts in the first slot after a frame end. There it is present under the usual rule, read
+  at its nominal slot, and its bit is set in the unconfirmed mask of the image.
+
+A link whose words are found one slot off is therefore either corrected or sent with its bit set.
+Because a search leaves a link at most one word off, the links that agree with the start are
+every link within one slot of it. After a common move of all 16 links the next frame starts on
+the moved links, so the later frames of the train move by one slot with them.
+
+A frame that starts in the first slot after a frame end while no confirmed link is eligible is
+provisional. It keeps the frame grid through a dropout common to every link. While it runs, from
+the slot after its start slot up to its last slot, a slot in which the rule for slots between
+frames is met abandons it. At least ``R`` eligible links must rise there, unconfirmed links
+included. The frame then starts again in that slot, in the same half and with the same number, and
+the word correction applies as at any other start. The restarted frame is not provisional, and a
+provisional frame that reaches its end without such a rise is an ordinary frame. A restart is not
+counted again in ``FRAMES`` or ``DROPS``, and the trace records it as a frame start event. No link
+can rise in the slot right after the start of a provisional frame, because the start would have
+corrected it, so the core looks for the rise from the slot after that.
+
+The rise must also fall on the frame grid. Let ``S`` be the last frame start of the train that was
+neither provisional nor a restart, ``D`` the number of slots from ``S`` to the rise and ``n`` equal
+to ``round(D / P)``, with halves rounded up, and at least 1. The rise restarts the frame only if
+``D`` is within one slot of ``n * P``. Otherwise the provisional frame runs on, and its unconfirmed
+links are present or absent as in any frame that starts right after a frame end. Without this
+condition, the return of every link from a common dropout in a train without gaps restarts the
+frame at the return and moves every later frame off the ASICs' grid. A provisional frame is never
+the first of its train, so ``P`` is always known. It is taken from the start of the second frame,
+even when that start is provisional, and moved to its restart. A restart leaves ``S`` in place. In
+a train without gaps only a rise in the last slot of a provisional frame, one slot ahead of the
+next frame, can restart it.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
 
 Some faults cannot be told apart from legal traffic, and these are known limitations:
 
-* Without a gap between frames there is no IDLE slot around a frame boundary. A link that starts a
-  word early or late is then caught only in the first frame of the train, and a link stuck high
-  only in the frame where it sticks.
-* A dropout of every link that covers a whole frame and its gaps looks like a longer gap. The
-  frame is not seen, and later frames of the train are numbered one lower.
+* Without a gap between frames there is no IDLE slot around a frame boundary. A link that moves a
+  word early while it keeps lock drops a word and shows no IDLE slot. It stays confirmed and is
+  read one slot off without its unconfirmed bit until the last frame of the train, whose last slot
+  finds it IDLE. A link stuck high is caught only in the frame where it sticks.
 * All lines low for one slot exactly at a boundary without a gap looks like a gap of one word.
 * With half or more of the eligible links stuck high across a gap, the next frame starts early in
   the gap, and the stuck links count as present.
@@ -218,42 +311,22 @@ Some faults cannot be told apart from legal traffic, and these are known limitat
   remaining links are absent from that frame and no later frame of the train starts.
 * A link whose phase slips by one bit while its pixels stay above 255 keeps reading start bits and
   keeps lock. It is absent from later frames of the train and is trained again before the next.
-* Without gaps between frames a relocked link shows no rise at a frame start. It stays
-  unconfirmed until the next train and is present wherever it is PIXEL in every slot of a frame,
-  with every pixel one slot off if the search left it one word off. The unconfirmed mask marks
-  these lane frames.
-
-A missing link is sent as zero pixels, and its bit in the present mask is cleared in every lane
-frame of that image.
-
-Word correction
-~~~~~~~~~~~~~~~
-
-A search sees start bits only, so a link that returns 6 to 9 bits later is realigned 4 to 1 bits
-earlier and reads every word one slot late. One that returns 5 to 9 bits earlier reads every word
-one slot early. The core corrects this at the next frame start. It reads the bridges one slot
-behind the newest entry, so that slot ``k`` of a link can be taken from raw slot ``k`` (nominal),
-``k + 1`` (late) or ``k - 1`` (early). A raw slot ``j`` is a rise when the link is IDLE in raw
-slot ``j - 1`` and PIXEL in ``j``.
-
-* A link becomes unconfirmed with the bridge entry that carries its realigned event, and it is
-  read at its nominal slot from that entry on. A train start confirms every link and reads it at
-  its nominal slot.
-* While a confirmed link is eligible, unconfirmed links do not count in the start rules. When none
-  is, the rules count all eligible links as before, with one addition. In the first slot after a
-  frame end a frame then starts only if no more eligible links are IDLE than PIXEL in that slot
-  and also in the next raw slot. A group relocked one word late is still PIXEL in the first slot
-  after its frame end, and the second count keeps it from starting a frame there.
-* At a frame start in slot ``s`` an unconfirmed link with a rise in raw slot ``s``, else ``s - 1``,
-  else ``s + 1``, is read from that raw slot in slot ``s`` and moved by the same amount for the
-  slots after it. It is confirmed and counts as IDLE before the start and PIXEL in slot ``s``.
-* Any other unconfirmed link stays unconfirmed and is absent from that frame, except in a frame
-  that starts in the first slot after a frame end. There it is present under the usual rule, read
-  at its nominal slot, and its bit is set in the unconfirmed mask of the image.
-
-Because a search leaves a link at most one word off, the links that agree with the start are
-every link within one slot of it. After a common move of all 16 links the next frame starts on
-the moved links, so the later frames of the train move by one slot with them.
+* Without gaps between frames a relocked link, or one that lost its signal, shows no rise at a
+  frame start. It stays unconfirmed until the next train and is present wherever it is PIXEL in
+  every slot of a frame, with every pixel one slot off if it is one word off. The unconfirmed mask
+  marks these lane frames.
+* Frame numbers follow the ASICs only while the gaps of a train stay within half a period of the
+  gap after its first frame (*Frame numbers* above).
+* With gaps, a dropout common to every link across the end of the first frame of a train makes the
+  second frame provisional, and ``P`` is then one frame length, shorter than the true period. The
+  links return at the start of the second ASIC frame, which is off that grid, so the frame is not
+  restarted. The frames are aligned again only at the next start at a rise, and their numbers can
+  be wrong until the next train.
+* Constant pixels can let two or more receiver phases pass (three for 0x180, ten for 0x1FF), and
+  the receiver then holds the link LOST. With gaps the link's own rise from idle decides the tie,
+  0x1FF included, and the link joins the frame that this rise starts (*Word correction* above).
+  Without gaps there is no rise, so a link that relocks on a constant value stays absent until its
+  pixels change enough for a search to find a single phase.
 
 Frame buffers and drop decision
 -------------------------------

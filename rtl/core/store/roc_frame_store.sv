@@ -64,12 +64,13 @@ module roc_frame_store
   bridge_entry_t [LINKS-1:0]  slot_entry;      // raw slot k
   bridge_entry_t [LINKS-1:0]  nominal_entry;   // raw slot k-1, the slot in the aligner
   bridge_entry_t [LINKS-1:0]  early_entry;     // raw slot k-2
-  logic [LINKS-1:0]           rise_late;       // IDLE in raw slot k-1, PIXEL in k
+  logic [LINKS-1:0]           rise_late;       // PIXEL in raw slot k after IDLE or with a realigned event
   logic [LINKS-1:0]           rise_nominal;    // same one slot earlier
   logic [LINKS-1:0]           rise_early;      // same two slots earlier
   logic [LINKS-1:0]           realigned_late;  // realigned event in raw slot k
   logic [LINKS-1:0]           realigned_now;   // in k-1
   logic [LINKS-1:0]           realigned_before;
+  logic [LINKS-1:0]           read_reset;      // train start in k-1 or k-2, realigned event in k-1
 
   assign bridge_pop = rst_core_n && bridge_ready && &bridge_valid;
   assign line_clear = !rst_core_n || !bridge_ready;
@@ -98,6 +99,7 @@ module roc_frame_store
         realigned_late   <= '0;
         realigned_now    <= '0;
         realigned_before <= '0;
+        read_reset       <= '0;
       end else begin
         slot_entry       <= bridge_entry;
         nominal_entry    <= slot_entry;
@@ -106,9 +108,15 @@ module roc_frame_store
         rise_early       <= rise_nominal;
         realigned_now    <= realigned_late;
         realigned_before <= realigned_now;
+        read_reset       <= {LINKS{slot_entry[0].train_start || nominal_entry[0].train_start}}
+                          | realigned_late;
+
+        // A relock at the link's own rise is a rise whatever the entry before it, which is LOST
+        // while the receiver holds a tie.
         for (int link = 0; link < LINKS; link++) begin
-          rise_late[link]      <= slot_entry[link].kind == KIND_IDLE
-                               && bridge_entry[link].kind == KIND_PIXEL;
+          rise_late[link]      <= bridge_entry[link].kind == KIND_PIXEL
+                               && (slot_entry[link].kind == KIND_IDLE
+                                   || bridge_entry[link].event_code == LINK_EVENT_REALIGNED);
           realigned_late[link] <= bridge_entry[link].event_code == LINK_EVENT_REALIGNED;
         end
       end
@@ -156,7 +164,7 @@ module roc_frame_store
   align_state_e           align_state;
   logic [SLOT_BITS-1:0]   slot_count;
   logic                   count_at_last;   // slot_count is LAST_SLOT
-  logic [15:0]            frame_count;     // frames started in this train
+  logic [15:0]            frame_next;      // number of the next frame that starts
   logic [15:0]            frame_number;
   logic [15:0]            train_number;
   logic                   train_seen;
@@ -174,13 +182,25 @@ module roc_frame_store
   logic [LINKS-1:0]       closing_present;
   logic [LINKS-1:0]       closing_flag;
   logic [LINKS-1:0]       eligible_next;
+  logic [LINKS-1:0]       kept_next;       // links that stay confirmed after the last slot
+  logic                   provisional;     // frame started with no confirmed link eligible
+  logic                   provisional_open; // same, past the slot after its start
+  logic                   on_grid;         // slot within one slot of the frame grid
+  logic [LINKS-1:0]       realigned_taken; // late realigned events that a correction took
+  logic [LINKS-1:0]       taken_before;    // same, one slot earlier
+  logic [2:0][LINKS-1:0]  staged_raw_pixel;
 
   // LINK READ AHEAD
-  // The read state that the slot will meet, from the registers and the train starts and realigned
-  // events that the aligner has not yet seen. A correction at a frame start is missed here for one
-  // slot, which is always inside that frame.
+  // The read state that the slot will meet, from the registers and the train starts, realigned
+  // events and losses of signal that the aligner has not yet seen. A loss in the slot before is
+  // taken from the raw kind of a link read off its nominal slot, which needs no aligner logic.
+  // The changes at a frame start are missed here for one slot, which is always inside that frame
+  // and never decides a start. The aligner may or may not have taken the slot before yet, so a
+  // realigned event there is ignored when either of the last two slots took it.
+  logic [LINKS-1:0] realigned_past;
   logic [LINKS-1:0] ahead_confirmed;
-  logic [LINKS-1:0] ahead_reset;
+  logic [LINKS-1:0] ahead_lost_late;
+  logic [LINKS-1:0] ahead_lost_early;
   logic [LINKS-1:0] ahead_late;
   logic [LINKS-1:0] ahead_early;
   logic [LINKS-1:0] slot_pixel;
@@ -189,12 +209,14 @@ module roc_frame_store
   logic [LINKS-1:0] slot_rise;
 
   always_comb begin
+    realigned_past  = realigned_before & ~realigned_taken & ~taken_before;
     ahead_confirmed = ({LINKS{slot_restart}}
-                       | ((confirmed | {LINKS{restart_before}}) & ~realigned_before))
+                       | ((confirmed | {LINKS{restart_before}}) & ~realigned_past))
                     & ~realigned_now;
-    ahead_reset     = {LINKS{slot_restart || restart_before}} | realigned_now | realigned_before;
-    ahead_late      = read_late & ~ahead_reset;
-    ahead_early     = read_early & ~ahead_reset;
+    ahead_lost_late  = {LINKS{align_state == IN_FRAME}} & read_late & ~staged_raw_pixel[0];
+    ahead_lost_early = {LINKS{align_state == IN_FRAME}} & read_early & ~staged_raw_pixel[2];
+    ahead_late      = read_late & ~read_reset & ~realigned_past & ~ahead_lost_late;
+    ahead_early     = read_early & ~read_reset & ~realigned_past & ~ahead_lost_early;
     for (int link = 0; link < LINKS; link++) begin
       if (ahead_late[link]) begin
         slot_pixel[link]   = raw_pixel[0][link];
@@ -219,7 +241,7 @@ module roc_frame_store
   // The start rules are evaluated while the slot is still in the delay line, against the aligner
   // state that the slot will meet one cycle later. They are counted both over the confirmed
   // eligible links and over all eligible links, and the second count is used when no confirmed
-  // link is eligible.
+  // link is eligible. The rise over all eligible links also restarts a provisional frame.
   logic [LINKS-1:0] eligible_ahead;
   logic [LINKS-1:0] confirmed_ahead;
   logic [LINKS-1:0] rising;
@@ -234,7 +256,7 @@ module roc_frame_store
   always_comb begin
     // Slot 0 of a train follows all-IDLE slots between frames, with every link eligible.
     eligible_ahead  = slot_restart ? '1 : eligible_next;
-    confirmed_ahead = eligible_ahead & ahead_confirmed;
+    confirmed_ahead = (slot_restart ? '1 : eligible_next & kept_next) & ahead_confirmed;
     rising          = slot_restart ? slot_pixel : slot_rise;
     some_confirmed  = confirmed_ahead != '0;
 
@@ -258,8 +280,10 @@ module roc_frame_store
     return rise_count != 0 && (rise_count >= 5'd3 || rise_count == live_count);
   endfunction
 
+  // No more IDLE than PIXEL links, counted as pixel + (16 - idle) >= 16 to save the comparator.
   function automatic logic rule_follow(logic [LINKS-1:0] idle_set, logic [LINKS-1:0] pixel_set);
-    return $countones(idle_set) <= $countones(pixel_set);
+    logic [5:0] balance = 6'($countones({pixel_set, ~idle_set}));
+    return balance >= 6'(LINKS);
   endfunction
 
   // ALIGNER REGISTER
@@ -275,8 +299,10 @@ module roc_frame_store
   logic                         staged_restart;
   logic                         staged_rise;
   logic                         staged_follow;
+  logic                         staged_rise_all;
+  logic                         staged_confirmed;   // a confirmed link is eligible
   logic [LINKS-1:0]             staged_realigned;
-  logic [2:0][LINKS-1:0]        staged_raw_pixel;
+  logic [LINKS-1:0]             staged_realigned_late;
   logic [2:0][LINKS-1:0]        staged_raw_idle;
   logic [2:0][LINKS-1:0]        staged_raw_rise;
   logic [2:0][LINKS-1:0][8:0]   staged_data;
@@ -293,7 +319,10 @@ module roc_frame_store
       staged_restart     <= slot_restart;
       staged_rise        <= rise_ahead;
       staged_follow      <= follow_ahead;
+      staged_rise_all    <= rise_all;
+      staged_confirmed   <= some_confirmed;
       staged_realigned   <= realigned_now;
+      staged_realigned_late <= realigned_late;
       staged_raw_pixel   <= raw_pixel;
       staged_raw_idle    <= raw_idle;
       staged_raw_rise    <= {rise_early, rise_nominal, rise_late};
@@ -307,9 +336,12 @@ module roc_frame_store
   end
 
   // LINK READ
-  // A train start confirms every link and reads it at its nominal slot. A realigned event then
-  // makes its link unconfirmed. An unconfirmed link is compared with a frame start by its rise
-  // from IDLE in the raw slots around it, nominal first, then early.
+  // A train start confirms every link and reads it at its nominal slot. A realigned event or a
+  // loss of signal then makes its link unconfirmed and reads it at its nominal slot again. An
+  // unconfirmed link is compared with a frame start by its rise in the raw slots around it,
+  // nominal first, then early. A relock that lands one slot late is such a rise, and its realigned
+  // event must then leave the correction that it fed in place.
+  logic [LINKS-1:0] realigned_kept;
   logic [LINKS-1:0] confirmed_now;
   logic [LINKS-1:0] late_now;
   logic [LINKS-1:0] early_now;
@@ -321,11 +353,13 @@ module roc_frame_store
   logic [LINKS-1:0] candidate;
   logic [LINKS-1:0] data_late;
   logic [LINKS-1:0] data_early;
+  logic             correction_open;
 
   always_comb begin
-    confirmed_now   = (confirmed | {LINKS{staged_restart}}) & ~staged_realigned;
-    late_now        = read_late & ~staged_realigned & ~{LINKS{staged_restart}};
-    early_now       = read_early & ~staged_realigned & ~{LINKS{staged_restart}};
+    realigned_kept  = staged_realigned & ~realigned_taken;
+    confirmed_now   = (confirmed | {LINKS{staged_restart}}) & ~realigned_kept;
+    late_now        = read_late & ~realigned_kept & ~{LINKS{staged_restart}};
+    early_now       = read_early & ~realigned_kept & ~{LINKS{staged_restart}};
     candidate_early = ~staged_raw_rise[1] & staged_raw_rise[2];
     candidate_late  = ~staged_raw_rise[1] & ~staged_raw_rise[2] & staged_raw_rise[0];
     candidate       = staged_raw_rise[1] | staged_raw_rise[0] | staged_raw_rise[2];
@@ -346,12 +380,13 @@ module roc_frame_store
       end
     end
 
-    // Outside a frame the pixels of an unconfirmed link are read as if it were corrected in this
-    // slot, which keeps the start decision off the data path.
-    data_late  = (confirmed_now & late_now)
-               | (~confirmed_now & candidate_late & {LINKS{align_state != IN_FRAME}});
-    data_early = (confirmed_now & early_now)
-               | (~confirmed_now & candidate_early & {LINKS{align_state != IN_FRAME}});
+    // Outside a frame, and in a provisional frame that a rise may restart, the pixels of an
+    // unconfirmed link are read as if it were corrected in this slot, which keeps the start
+    // decision off the data path. Such a link was IDLE inside the provisional frame, so it is
+    // absent unless the frame restarts here.
+    correction_open = align_state != IN_FRAME || (provisional_open && on_grid);
+    data_late  = (confirmed_now & late_now) | (~confirmed_now & candidate_late & {LINKS{correction_open}});
+    data_early = (confirmed_now & early_now) | (~confirmed_now & candidate_early & {LINKS{correction_open}});
   end
 
   // HALF TABLE
@@ -374,15 +409,22 @@ module roc_frame_store
   logic [15:0]            frame_count_now;
   logic                   frames_left;
   logic                   start;
+  logic                   reopen;
+  logic                   provisional_start;
+  logic                   frame_begin;
+  logic                   skip;            // next slot counts a frame that was not seen
   logic                   claim;
   logic                   claim_half;
   logic                   drop;
   logic                   frame_slot;
   logic [SLOT_BITS-1:0]   slot_index;
   logic                   last;
+  logic                   count_end;       // last slot by count, a restart there included
   logic                   train_done;
   logic                   written_now;
   logic                   half_now;
+  logic [LINKS-1:0]       needed_now;
+  logic [LINKS-1:0]       lost_now;
   logic [LINKS-1:0]       present_now;
   logic [LINKS-1:0]       start_present;
   logic [LINKS-1:0]       corrected;
@@ -408,12 +450,17 @@ module roc_frame_store
     abandon_half = after_end ? closing_half : frame_half;
 
     // Compare before the train start mux, which keeps the mux off the carry chain.
-    frame_count_now = restart ? 16'd0 : frame_count;
-    train_done      = frame_count >= train_frames;
+    frame_count_now = restart ? 16'd0 : frame_next;
+    train_done      = frame_next >= train_frames;
     frames_left     = restart ? staged_frames != 16'd0 : !train_done;
     start = slot_active && frames_left
          && (after_end && !restart ? staged_follow
                                    : (restart || align_state == BETWEEN) && staged_rise);
+
+    // A rise inside a provisional frame starts it again in the same half with the same number,
+    // but only on the frame grid.
+    reopen      = slot_active && in_frame && !restart && provisional_open && staged_rise_all && on_grid;
+    frame_begin = start || reopen;
 
     // A frame started by the train start that abandoned the last one goes straight into the
     // abandoned half, which the table shows as FREE only one cycle later.
@@ -421,21 +468,29 @@ module roc_frame_store
     claim_half = link_abandon ? abandon_half : write_pointer;
     drop       = start && !claim;
 
+    provisional_start = start && after_end && !restart && !staged_confirmed;
+
     // A frame never starts in its own last slot, so the last slot is known without the start.
     frame_slot  = start || (slot_active && in_frame && !restart);
-    slot_index  = start ? '0 : slot_count;
-    last        = slot_active && in_frame && !restart && count_at_last;
+    slot_index  = frame_begin ? '0 : slot_count;
+    count_end   = slot_active && in_frame && !restart && count_at_last;
+    last        = count_end && !(provisional_open && staged_rise_all && on_grid);
     written_now = start ? claim : frame_written;
     half_now    = start ? claim_half : frame_half;
 
-    // A confirmed link needs IDLE before the start unless the slot before was in a frame or is
-    // before the train. An unconfirmed link with a candidate is corrected and confirmed. Without
-    // one it is present only in a frame that follows the last without a gap, and then flagged.
-    corrected     = {LINKS{start}} & ~confirmed_now & candidate;
-    start_present = (confirmed_now & (after_end || restart ? pixel_now : rise_now))
+    // A confirmed link must rise at a start between frames and at a restart, and be PIXEL at a
+    // start right after a frame end and in every other slot of the frame. Failing that, it is
+    // absent, loses its confirmation and is read at its nominal slot from the next slot on.
+    needed_now = frame_begin && !after_end && !restart ? rise_now : pixel_now;
+    lost_now   = {LINKS{frame_slot}} & confirmed_now & ~needed_now;
+
+    // An unconfirmed link with a candidate is corrected and confirmed. Without one it is present
+    // only in a frame that follows the last without a gap, and then flagged.
+    corrected     = {LINKS{frame_begin}} & ~confirmed_now & candidate;
+    start_present = (confirmed_now & needed_now)
                   | (~confirmed_now & (candidate | (after_end ? pixel_now : '0)));
-    present_now   = start ? start_present : present & pixel_now;
-    flag_now      = start ? ~confirmed_now & ~candidate : flagged;
+    present_now   = frame_begin ? start_present : present & pixel_now;
+    flag_now      = frame_begin ? ~confirmed_now & ~candidate : flagged;
 
     // The last frame of a train is complete at its last slot, any other one slot later.
     closing_done     = slot_active && after_end;
@@ -447,52 +502,67 @@ module roc_frame_store
 
     // State met by the next slot
     eligible_next = eligible;
+    kept_next     = '1;
     if (!staged_ready) begin
       eligible_next = '1;
     end else if (slot_active) begin
-      if (restart)   eligible_next = '1;
-      else if (last) eligible_next = staged_any_pixel ? staged_pixel : '1;
+      if (restart) begin
+        eligible_next = '1;
+      end else if (count_end) begin
+        // A restart in the last slot leaves these sets unused until the end of the restarted
+        // frame, so the end test skips the restart to keep the rise off this path.
+        eligible_next = staged_any_pixel ? staged_pixel : '1;
+        kept_next     = staged_pixel;
+      end
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n || !staged_ready) begin
-      eligible   <= '1;
-      confirmed  <= '1;
-      read_late  <= '0;
-      read_early <= '0;
+      eligible        <= '1;
+      confirmed       <= '1;
+      read_late       <= '0;
+      read_early      <= '0;
+      realigned_taken <= '0;
+      taken_before    <= '0;
     end else begin
       eligible <= eligible_next;
       if (slot_active) begin
-        confirmed  <= confirmed_now | corrected;
-        read_late  <= late_now | (corrected & candidate_late);
-        read_early <= early_now | (corrected & candidate_early);
+        confirmed       <= (confirmed_now & ~lost_now) | corrected;
+        read_late       <= (late_now & ~lost_now) | (corrected & candidate_late);
+        read_early      <= (early_now & ~lost_now) | (corrected & candidate_early);
+        realigned_taken <= corrected & candidate_late & staged_realigned_late;
+        taken_before    <= realigned_taken;
       end
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
-      align_state     <= WAIT_TRAIN;
-      slot_count      <= '0;
-      count_at_last   <= 1'b0;
-      frame_count     <= '0;
-      frame_number    <= '0;
-      train_number    <= '0;
-      train_seen      <= 1'b0;
-      train_frames    <= 16'(FRAMES);
-      frame_written   <= 1'b0;
-      frame_half      <= 1'b0;
-      present         <= '0;
-      flagged         <= '0;
-      closing_written <= 1'b0;
-      closing_half    <= 1'b0;
-      closing_present <= '0;
-      closing_flag    <= '0;
+      align_state      <= WAIT_TRAIN;
+      slot_count       <= '0;
+      count_at_last    <= 1'b0;
+      frame_next       <= '0;
+      frame_number     <= '0;
+      train_number     <= '0;
+      train_seen       <= 1'b0;
+      train_frames     <= 16'(FRAMES);
+      frame_written    <= 1'b0;
+      frame_half       <= 1'b0;
+      present          <= '0;
+      flagged          <= '0;
+      provisional      <= 1'b0;
+      provisional_open <= 1'b0;
+      closing_written  <= 1'b0;
+      closing_half     <= 1'b0;
+      closing_present  <= '0;
+      closing_flag     <= '0;
     end else if (!staged_ready) begin
-      align_state     <= WAIT_TRAIN;
-      frame_written   <= 1'b0;
-      closing_written <= 1'b0;
+      align_state      <= WAIT_TRAIN;
+      frame_written    <= 1'b0;
+      provisional      <= 1'b0;
+      provisional_open <= 1'b0;
+      closing_written  <= 1'b0;
     end else if (slot_active) begin
       if (after_end) begin
         closing_written <= 1'b0;
@@ -500,26 +570,37 @@ module roc_frame_store
       end
 
       if (restart) begin
-        train_number  <= train_seen ? train_number + 16'd1 : 16'd0;
-        train_seen    <= 1'b1;
-        train_frames  <= staged_frames;
-        frame_count   <= '0;
-        frame_written <= 1'b0;
-        align_state   <= BETWEEN;
+        train_number     <= train_seen ? train_number + 16'd1 : 16'd0;
+        train_seen       <= 1'b1;
+        train_frames     <= staged_frames;
+        frame_next       <= '0;
+        frame_written    <= 1'b0;
+        provisional      <= 1'b0;
+        provisional_open <= 1'b0;
+        align_state      <= BETWEEN;
       end
 
       if (start) begin
-        frame_count   <= frame_count_now + 16'd1;
+        frame_next    <= frame_count_now + 16'd1;
         frame_number  <= frame_count_now;
         frame_written <= claim;
         frame_half    <= claim_half;
+      end else if (skip) begin
+        frame_next    <= frame_next + 16'd1;
       end
 
       if (frame_slot) begin
         slot_count    <= slot_index + 1'b1;
-        count_at_last <= !start && slot_count == LAST_SLOT - 1'b1;
+        count_at_last <= !frame_begin && slot_count == LAST_SLOT - 1'b1;
         present       <= present_now;
         flagged       <= flag_now;
+        if (frame_begin) begin
+          provisional      <= provisional_start;
+          provisional_open <= 1'b0;
+        end else begin
+          provisional      <= provisional && !last;
+          provisional_open <= provisional && !last;
+        end
         if (!last) begin
           align_state <= IN_FRAME;
         end else if (train_done) begin
@@ -531,6 +612,114 @@ module roc_frame_store
           closing_present <= present_now;
           closing_flag    <= flag_now;
         end
+      end
+    end
+  end
+
+  // FRAME NUMBERS
+  // The number advances by the frames that the ASICs sent unseen, counted from the slots since the
+  // last start against the spacing of the first two frames of the train. The span is the distance
+  // that the next slot will have from the last start, less one period per frame counted unseen,
+  // and a frame is counted when the next slot is 1.5 periods away, rounded up.
+  localparam int SPAN_BITS = 24;
+
+  logic [SPAN_BITS-1:0] span;
+  logic [SPAN_BITS-1:0] period;
+  logic [SPAN_BITS-1:0] period_half;     // period / 2 rounded up
+  logic [SPAN_BITS-1:0] skip_at;         // span one slot before 1.5 periods
+  logic                 period_known;
+  logic                 first_started;   // first frame of the train has started
+  logic                 second_provisional;
+
+  assign skip = slot_active && !restart && !frame_begin && period_known && !train_done
+             && span == skip_at;
+
+  // The derived bounds lag the period by two cycles, while the span is still near 1.
+  always_ff @(posedge clk_core) begin
+    period_half <= (period >> 1) + SPAN_BITS'(period[0]);
+    skip_at     <= period + period_half - 1'b1;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n || !staged_ready) begin
+      span               <= '0;
+      period             <= '0;
+      period_known       <= 1'b0;
+      first_started      <= 1'b0;
+      second_provisional <= 1'b0;
+    end else if (slot_active) begin
+      if (restart) begin
+        period_known       <= 1'b0;
+        first_started      <= 1'b0;
+        second_provisional <= 1'b0;
+      end
+
+      if (start) begin
+        span          <= SPAN_BITS'(1);
+        first_started <= 1'b1;
+        if (first_started && !period_known && !restart) begin
+          period             <= span;
+          period_known       <= 1'b1;
+          second_provisional <= provisional_start;
+        end else begin
+          second_provisional <= 1'b0;
+        end
+      end else if (reopen) begin
+        span               <= SPAN_BITS'(1);
+        second_provisional <= 1'b0;
+        if (second_provisional) period <= period + span;
+      end else if (skip) begin
+        span <= period_half;
+      end else if (~&span) begin
+        span <= span + 1'b1;
+      end
+    end
+  end
+
+  // FRAME GRID
+  // A provisional frame restarts only within one slot of a whole number of periods, at least one,
+  // from the last start that was neither provisional nor a restart. Otherwise the return of every
+  // link from a common dropout would move the frame off the ASICs' grid. The phase is the distance
+  // of the next slot from that start modulo the period.
+  logic [SPAN_BITS-1:0] grid_phase;
+  logic [SPAN_BITS-1:0] grid_phase_count;
+  logic [SPAN_BITS-1:0] period_last;     // period - 1
+  logic                 grid_passed;     // a whole period has passed
+  logic                 grid_passed_count;
+  logic                 grid_wrap;
+  logic                 grid_base;
+  logic                 grid_period;     // period set or moved, one period from the base
+
+  always_ff @(posedge clk_core) period_last <= period - 1'b1;
+
+  always_comb begin
+    grid_base         = start && !provisional_start;
+    grid_period       = (start && first_started && !period_known && !restart)
+                     || (reopen && second_provisional);
+    grid_wrap         = grid_phase == period_last;
+    grid_phase_count  = grid_wrap ? '0 : grid_phase + 1'b1;
+    grid_passed_count = grid_passed || grid_wrap;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n || !staged_ready) begin
+      grid_phase  <= '0;
+      grid_passed <= 1'b0;
+      on_grid     <= 1'b0;
+    end else if (slot_active) begin
+      if (grid_base) begin
+        grid_phase  <= SPAN_BITS'(1);
+        grid_passed <= 1'b0;
+        on_grid     <= 1'b0;
+      end else if (grid_period) begin
+        grid_phase  <= SPAN_BITS'(1);
+        grid_passed <= 1'b1;
+        on_grid     <= 1'b1;
+      end else begin
+        grid_phase  <= grid_phase_count;
+        grid_passed <= grid_passed_count;
+        on_grid     <= (grid_passed_count && grid_phase_count <= SPAN_BITS'(1))
+                    || grid_phase_count == period_last;
       end
     end
   end
@@ -760,11 +949,11 @@ module roc_frame_store
       core_events <= '0;
     end else begin
       core_events                <= '0;
-      core_events.frame_start    <= start;
+      core_events.frame_start    <= frame_begin;
       core_events.frame_end      <= complete;
       core_events.frame_drop     <= drop || link_abandon;
       core_events.frame_number   <= start ? frame_count_now : frame_number;
-      core_events.started        <= start ? present_now : '0;
+      core_events.started        <= frame_begin ? present_now : '0;
       core_events.completed      <= complete ? complete_present : '0;
       core_events.half_take      <= take_ok;
       core_events.half_release   <= release_ok;

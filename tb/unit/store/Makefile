@@ -27,6 +27,8 @@ sim16: $(BUILD)/m16/Vtb_frame_store
 sim64: $(BUILD)/m64/Vtb_frame_store
 	$< +test=basic | tee $(BUILD)/sim64.log
 	grep -q '^PASS' $(BUILD)/sim64.log
+	$< +test=provisional | tee $(BUILD)/sim64-provisional.log
+	grep -q '^PASS' $(BUILD)/sim64-provisional.log
 
 # $(call plant,name,sed script,test) builds a copy of the store changed by the script, which must
 # fail the test.
@@ -43,15 +45,27 @@ endef
 
 # A wrong expected word must make the testbench fail, and so must a store that never corrects a
 # relocked link, keeps it unconfirmed or read off across a train start, flags the wrong links or
-# lets a group relocked one word late start a frame right after a frame end.
+# lets a group relocked one word late start a frame right after a frame end. The same goes for a
+# store that ignores a loss of signal inside a frame or a missed rise at a start, never restarts
+# a provisional frame, restarts one off the frame grid, misses a loss of signal in the last slot,
+# numbers frames by count, takes no relock for a rise, or lets the realigned event of a relock one
+# slot late undo its correction.
 planted: $(BUILD)/m16/Vtb_frame_store
 	$< +test=basic +plant=1 | tee $(BUILD)/planted.log
 	grep -q '^FAIL' $(BUILD)/planted.log
-	$(call plant,correct,s/corrected     = {LINKS{start}}/corrected     = {LINKS{1'b0}}/,relock)
+	$(call plant,correct,s/corrected     = {LINKS{frame_begin}}/corrected     = {LINKS{1'b0}}/,relock)
 	$(call plant,confirm,s/(confirmed | {LINKS{staged_restart}})/(confirmed)/,relock)
-	$(call plant,select,s/read_late \& ~staged_realigned \& ~{LINKS{staged_restart}}/read_late/,relock)
-	$(call plant,flag,s/start ? ~confirmed_now \& ~candidate/start ? confirmed_now \& ~candidate/,nogap)
+	$(call plant,select,s/read_late \& ~realigned_kept \& ~{LINKS{staged_restart}}/read_late/,relock)
+	$(call plant,flag,s/frame_begin ? ~confirmed_now \& ~candidate/frame_begin ? confirmed_now \& ~candidate/,nogap)
 	$(call plant,follow,s/&& rule_follow/|| rule_follow/,common)
+	$(call plant,loss,s/lost_now   = {LINKS{frame_slot}}/lost_now   = {LINKS{frame_begin}}/,slip)
+	$(call plant,rise,s/confirmed_now \& ~needed_now;/confirmed_now \& ~needed_now \& ~{LINKS{frame_begin}};/,missed)
+	$(call plant,reopen,s/provisional_open \&\& staged_rise_all \&\& on_grid;/1'b0;/,provisional)
+	$(call plant,kept,s/eligible_next \& kept_next/eligible_next/,provisional)
+	$(call plant,grid,s/ \&\& on_grid//g,grid)
+	$(call plant,skip,s/\&\& span == skip_at/\&\& 1'b0/,unseen)
+	$(call plant,relock,s/|| bridge_entry\[link\].event_code == LINK_EVENT_REALIGNED//,riserelock)
+	$(call plant,taken,s/corrected \& candidate_late \& staged_realigned_late/{LINKS{1'b0}}/,riserelock)
 
 # Train start bits that differ between links must trip the lockstep assertion.
 lockstep: $(BUILD)/m16/Vtb_frame_store

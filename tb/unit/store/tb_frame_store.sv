@@ -59,6 +59,7 @@ module tb_frame_store;
     int        unconfirmed;
     int        late;                    // links whose pixels are one slot later in the stream
     int        early;
+    int        loose;                   // absent links whose pixels are not checked
     bit        lost;                    // dropped or abandoned, never sent whole
   } frame_t;
 
@@ -99,6 +100,7 @@ module tb_frame_store;
     record.unconfirmed = 0;
     record.late    = 0;
     record.early   = 0;
+    record.loose   = 0;
     record.lost    = 1'b0;
     for (int word = 0; word < FRAME_SLOTS; word++) begin
       slot_t slot = idle_slot();
@@ -225,6 +227,7 @@ module tb_frame_store;
       for (int link = 0; link < LINKS; link++)
         for (int part = 0; part < FB_PARTS; part++) begin
           logic [35:0] expected = expected_word(read.index, link, part, read.address);
+          if (frames[read.index].loose >> link & 1) continue;
           if (planted != 0 && read.address == 1 && link == 9 && part == 1) expected ^= 36'h1;
           if (fb_rd_data[link][part] !== expected) begin
             if (errors < 10)
@@ -303,6 +306,13 @@ module tb_frame_store;
       take_now = take_with_release && image_valid && !hold;
     end
   end
+
+  // FRAME START EVENTS
+  int start_events;
+
+  always @(posedge clk_core)
+    if (!rst_core_n)                    start_events <= 0;
+    else if (core_events.frame_start)   start_events <= start_events + 1;
 
   // RUN CONTROL
   task automatic reset_all();
@@ -393,6 +403,8 @@ module tb_frame_store;
           for (int link = 0; link < LINKS; link++) set_kind(slot, link, KIND_IDLE);
         frames[index].present = 0;
       end
+      // every link lost its signal in frame 10 and nothing confirms it without a gap
+      if (frame == 11) frames[index].unconfirmed = 16'hFFFF;
     end
     add_gap(4);
     drain("all low in frame 10", 0);
@@ -425,7 +437,7 @@ module tb_frame_store;
     add_gap(8, 1'b1);
     for (int frame = 0; frame < 6; frame++) begin
       index = add_frame(0, frame);
-      add_gap(frame == 3 ? 200 : 3);
+      add_gap(frame == 3 ? 100 : 3);
     end
     frames[2].lost = 1'b1;
     frames[3].lost = 1'b1;
@@ -595,6 +607,7 @@ module tb_frame_store;
         for (int link = 0; link < LINKS; link++) set_kind(frames[index].first, link, KIND_LOST);
         frames[index].present = 0;
       end
+      if (frame > 3) frames[index].unconfirmed = 16'hFFFF;
     end
     // the last frame of a train skips the check after its end
     add_gap(4);
@@ -674,7 +687,7 @@ module tb_frame_store;
     add_gap(8, 1'b1);
     for (int frame = 0; frame < 10; frame++) begin
       index = add_frame(0, frame);
-      add_gap(frame == 3 ? 200 : frame >= 6 ? 40 : 8);
+      add_gap(frame == 3 ? 100 : frame >= 6 ? 40 : 8);
     end
     frames[2].lost = 1'b1;
     frames[3].lost = 1'b1;
@@ -738,7 +751,8 @@ module tb_frame_store;
   endtask
 
   // A link relocked two words late stays absent and unconfirmed. In train 1 it is one word late
-  // without a relock, and the train start has confirmed it, so it is absent again.
+  // without a relock. The train start confirms it, frame 0 finds no rise and unconfirms it again,
+  // and frame 1 corrects it.
   task automatic test_relock_two_words();
     int index;
     int train_end;
@@ -754,7 +768,8 @@ module tb_frame_store;
     second = stream.size();
     for (int frame = 0; frame < 2; frame++) begin
       index = add_frame(1, frame);
-      frames[index].present = 16'hFFF7;
+      if (frame == 0) frames[index].present = 16'hFFF7;
+      else            frames[index].late    = 16'h0008;
       add_gap(6);
     end
     relock(3, frames[1].first + 60, frames[1].first + 200, 2, train_end);
@@ -784,6 +799,11 @@ module tb_frame_store;
       else           frames[index].early = 16'hFFFF;
     end
     drain(shift > 0 ? "common move, late" : "common move, early", 0);
+    // a frame started too early would be provisional and restart at the rise, seen only here
+    if (start_events != int'(status_frames)) begin
+      $display("ERROR: %0d start events for %0d frames", start_events, status_frames);
+      errors++;
+    end
   endtask
 
   // Without gaps an unconfirmed link that is PIXEL in every slot is present, read at its
@@ -805,6 +825,272 @@ module tb_frame_store;
     frames_per_train = 16'd64;
   endtask
 
+  // A link keeps lock and moves by one word in slot `at` of the stream, up to slot `to`: one word
+  // late inserts an IDLE slot, one word early drops the word in that slot.
+  task automatic slip(int link, int at, int shift, int to = -1);
+    if (to < 0) to = stream.size();
+    if (shift > 0) begin
+      for (int slot = to - 1; slot > at; slot--) begin
+        stream[slot].entry[link].kind  = stream[slot - 1].entry[link].kind;
+        stream[slot].entry[link].pixel = stream[slot - 1].entry[link].pixel;
+      end
+      set_kind(at, link, KIND_IDLE);
+    end else begin
+      for (int slot = at; slot < to; slot++) begin
+        bit available = slot + 1 < stream.size();
+        stream[slot].entry[link].kind  = available ? stream[slot + 1].entry[link].kind : KIND_IDLE;
+        stream[slot].entry[link].pixel = available ? stream[slot + 1].entry[link].pixel : 9'd0;
+      end
+    end
+  endtask
+
+  // Loss of signal with gaps. A word late shows one IDLE slot in frame 1, a word early shows IDLE
+  // in its last slot. Either way the link is unconfirmed and frame 2 corrects it.
+  task automatic test_slip_gaps(int link, int shift);
+    int index;
+    int train_end;
+    reset_all();
+    add_gap(8, 1'b1);
+    for (int frame = 0; frame < 5; frame++) begin
+      index = add_frame(0, frame);
+      add_gap(6);
+    end
+    train_end = stream.size();
+    add_gap(4, 1'b1);
+    for (int frame = 0; frame < 2; frame++) begin
+      index = add_frame(1, frame);
+      add_gap(6);
+    end
+    slip(link, frames[1].first + 100, shift, train_end);
+    frames[1].present = 16'hFFFF & ~(1 << link);
+    for (index = 2; index < 5; index++) begin
+      if (shift > 0) frames[index].late  = 1 << link;
+      else           frames[index].early = 1 << link;
+    end
+    drain(shift > 0 ? "word late, lock kept" : "word early, lock kept", 0);
+  endtask
+
+  // Loss of signal without gaps: the link that showed one IDLE slot is sent with its bit set.
+  task automatic test_slip_no_gap();
+    int index;
+    reset_all();
+    frames_per_train = 16'd6;
+    add_gap(4, 1'b1);
+    for (int frame = 0; frame < 6; frame++) index = add_frame(0, frame);
+    add_gap(4);
+    slip(7, frames[1].first + 100, 1);
+    frames[1].present = 16'hFF7F;
+    for (index = 2; index < 6; index++) frames[index].unconfirmed = 16'h0080;
+    drain("word late, no gap", 0);
+    frames_per_train = 16'd64;
+  endtask
+
+  // Link 4 moves a word late in the gap before frame 1, which it misses. Frame 2 corrects it. It
+  // moves back in the gap before frame 3, which it misses too, and frame 4 reads it nominal again.
+  task automatic test_rise_missed();
+    int index;
+    int train_end;
+    reset_all();
+    add_gap(8, 1'b1);
+    for (int frame = 0; frame < 6; frame++) begin
+      index = add_frame(0, frame);
+      add_gap(6);
+    end
+    train_end = stream.size();
+    add_gap(4);
+    slip(4, frames[1].first - 3, 1, train_end);
+    slip(4, frames[3].first - 3, -1, train_end);
+    frames[1].present = 16'hFFEF;
+    frames[2].late    = 16'h0010;
+    frames[3].present = 16'hFFEF;
+    frames[3].loose   = 16'h0010;  // its start slot is read late
+    drain("rise missed at a start", 0);
+  endtask
+
+  // All links lost from `from` slots into frame 2 and relocked a word off 10 slots into frame 3,
+  // with 40-slot gaps. Frame 3 starts provisional right after frame 2 and ends before any rise.
+  // Frame 4 starts provisional after it, and the rise of the ASIC frame 4 restarts it there with
+  // its number. Relocked in the gap before frame 3 instead, the links restart frame 3 itself.
+  task automatic test_provisional(int from, int shift, bit in_gap = 1'b0);
+    int index;
+    int first_moved;
+    reset_all();
+    add_gap(8, 1'b1);
+    for (int frame = 0; frame < 6; frame++) begin
+      index = add_frame(0, frame);
+      add_gap(40);
+    end
+    for (int link = 0; link < LINKS; link++)
+      relock(link, frames[2].first + from, frames[3].first + (in_gap ? -20 : 10), shift);
+    frames[2].present = 0;
+    first_moved = 3;
+    if (!in_gap) begin
+      frames[3].present = 0;
+      frames[3].loose   = 16'hFFFF;  // starts 40 slots ahead of the ASIC frame
+      first_moved       = 4;
+    end
+    for (index = first_moved; index < 6; index++) begin
+      if (shift > 0) frames[index].late  = 16'hFFFF;
+      else           frames[index].early = 16'hFFFF;
+    end
+    drain($sformatf("provisional, lost at %0d%s", from, in_gap ? ", back in gap" : ""), 0);
+    if (status_frames != 32'd6 || start_events != 7) begin
+      $display("ERROR: %0d frames and %0d start events, expected 6 and 7", status_frames, start_events);
+      errors++;
+    end
+  endtask
+
+  // Every link lost from the end of frame 0 to 35 slots into frame 1, without gaps, and back at a
+  // rise 36 slots into it. Frame 1 starts provisional on the grid and the rise is off the grid, so
+  // frame 1 runs on with every link absent. The later frames start on the grid with every link
+  // present and flagged.
+  task automatic test_grid_no_gap();
+    int index;
+    reset_all();
+    frames_per_train = 16'd5;
+    add_gap(4, 1'b1);
+    for (int frame = 0; frame < 5; frame++) begin
+      index = add_frame(0, frame);
+      if (frame >= 2) frames[index].unconfirmed = 16'hFFFF;
+    end
+    add_gap(4);
+    for (int link = 0; link < LINKS; link++) begin
+      for (int slot = frames[1].first - 10; slot < frames[1].first + 35; slot++)
+        set_kind(slot, link, KIND_LOST);
+      set_kind(frames[1].first + 35, link, KIND_IDLE);
+    end
+    frames[0].present = 0;
+    frames[1].present = 0;
+    drain("no gap, back off the grid", 0);
+    if (status_frames != 32'd5 || start_events != 5) begin
+      $display("ERROR: %0d frames and %0d start events, expected 5 and 5", status_frames, start_events);
+      errors++;
+    end
+    frames_per_train = 16'd64;
+  endtask
+
+  // Every link lost from the end of frame 2 into the gap before frame 3, with 40-slot gaps, and
+  // relocked `shift` words late. Frame 3 starts provisional right after frame 2. A rise one period
+  // after the start of frame 2 restarts it there. A rise two slots later does not, and frame 3,
+  // the last of the train, runs on with every link absent. Train 1 reads the links nominal again.
+  task automatic test_grid_gaps(int shift);
+    int index;
+    int train_end;
+    reset_all();
+    frames_per_train = 16'd4;
+    add_gap(8, 1'b1);
+    for (int frame = 0; frame < 4; frame++) begin
+      index = add_frame(0, frame);
+      add_gap(40);
+    end
+    train_end = stream.size();
+    add_gap(4, 1'b1);
+    for (int frame = 0; frame < 2; frame++) begin
+      index = add_frame(1, frame);
+      add_gap(6);
+    end
+    for (int link = 0; link < LINKS; link++)
+      relock(link, frames[2].first + FRAME_SLOTS - 6, frames[3].first - 10, shift, train_end);
+    frames[2].present = 0;
+    if (shift != 0) begin
+      frames[3].present = 0;
+      frames[3].loose   = 16'hFFFF;  // starts 40 slots ahead of the ASIC frame
+    end
+    drain($sformatf("gaps, back %0d off the grid", shift), 0);
+    if (status_frames != 32'd6 || start_events != (shift != 0 ? 6 : 7)) begin
+      $display("ERROR: %0d frames and %0d start events, expected 6 and %0d", status_frames,
+               start_events, shift != 0 ? 6 : 7);
+      errors++;
+    end
+    frames_per_train = 16'd64;
+  endtask
+
+  // Link 6 held LOST from 100 slots into frame 1 and relocked at its own rise, with the realigned
+  // event on its first PIXEL entry, `shift` slots after the start of frame 2. It joins frame 2
+  // corrected by that amount and stays confirmed, so its realigned event one slot after the start
+  // must not undo the correction. Train 1 reads it at its nominal slot again.
+  task automatic test_rise_relock(int shift);
+    int index;
+    int train_end;
+    int at;
+    reset_all();
+    add_gap(8, 1'b1);
+    for (int frame = 0; frame < 5; frame++) begin
+      index = add_frame(0, frame);
+      add_gap(6);
+    end
+    train_end = stream.size();
+    add_gap(4, 1'b1);
+    for (int frame = 0; frame < 2; frame++) begin
+      index = add_frame(1, frame);
+      add_gap(6);
+    end
+    at = frames[2].first + shift;
+    if (shift > 0) begin
+      for (int slot = train_end - 1; slot >= at; slot--) begin
+        stream[slot].entry[6].kind  = stream[slot - shift].entry[6].kind;
+        stream[slot].entry[6].pixel = stream[slot - shift].entry[6].pixel;
+      end
+    end else begin
+      for (int slot = at; slot < train_end; slot++) begin
+        stream[slot].entry[6].kind  = stream[slot - shift].entry[6].kind;
+        stream[slot].entry[6].pixel = stream[slot - shift].entry[6].pixel;
+      end
+    end
+    for (int slot = frames[1].first + 100; slot < at; slot++) set_kind(slot, 6, KIND_LOST);
+    stream[at].entry[6].event_code = LINK_EVENT_REALIGNED;
+    frames[1].present = 16'hFFBF;
+    for (index = 2; index < 5; index++) begin
+      if (shift > 0) frames[index].late  = 16'h0040;
+      if (shift < 0) frames[index].early = 16'h0040;
+    end
+    drain($sformatf("relock at a rise, %0d", shift), 0);
+  endtask
+
+  // Every link silent through frame 3 and its gap: frame 4 is numbered from the slots that passed.
+  task automatic test_unseen_frame();
+    int index;
+    reset_all();
+    add_gap(8, 1'b1);
+    for (int frame = 0; frame < 6; frame++) begin
+      index = add_frame(0, frame);
+      add_gap(6);
+    end
+    for (int slot = frames[3].first; slot < frames[4].first; slot++)
+      for (int link = 0; link < LINKS; link++) set_kind(slot, link, KIND_IDLE);
+    frames.delete(3);
+    drain("frame not seen", 0);
+  endtask
+
+  // A frame numbered past the end of the train is not started. Frame 2 of a train of 3 is not
+  // seen, the next one would be frame 3, and train 1 follows as usual.
+  task automatic test_unseen_at_end();
+    int index;
+    int extra;
+    reset_all();
+    frames_per_train = 16'd3;
+    add_gap(8, 1'b1);
+    for (int frame = 0; frame < 4; frame++) begin
+      index = add_frame(0, frame);
+      add_gap(6);
+    end
+    for (int slot = frames[2].first; slot < frames[3].first; slot++)
+      for (int link = 0; link < LINKS; link++) set_kind(slot, link, KIND_IDLE);
+    frames.delete(3);
+    frames.delete(2);
+    add_gap(4, 1'b1);
+    for (int frame = 0; frame < 3; frame++) begin
+      index = add_frame(1, frame);
+      add_gap(6);
+    end
+    drain("frame past the train end", 0);
+    if (status_frames != 32'd5) begin
+      $display("ERROR: %0d frames started, expected 5", status_frames);
+      errors++;
+    end
+    frames_per_train = 16'd64;
+  endtask
+
   // Train start bits set on part of the links only: the lockstep assertion must fire.
   task automatic test_lockstep();
     int index;
@@ -821,6 +1107,7 @@ module tb_frame_store;
     if (!$value$plusargs("plant=%d", planted)) planted = 0;
     if (!$value$plusargs("test=%s", only)) only = "all";
     if (only == "all" || only == "basic")        test_basic(M == 64 ? 3 : 6);
+    if (M == 64 && only == "provisional")        test_provisional(FRAME_SLOTS - 600, 1);
     if (M == 16) begin
       if (only == "all" || only == "stuck")      test_stuck_high();
       if (only == "all" || only == "low")        test_all_low();
@@ -847,6 +1134,23 @@ module tb_frame_store;
       if (only == "all" || only == "common")     test_common_move(-1);
       if (only == "all" || only == "nogap")      test_relock_no_gap(1'b0);
       if (only == "all" || only == "nogap")      test_relock_no_gap(1'b1);
+      if (only == "all" || only == "slip")       test_slip_gaps(5, 1);
+      if (only == "all" || only == "slip")       test_slip_gaps(9, -1);
+      if (only == "all" || only == "slipnogap")  test_slip_no_gap();
+      if (only == "all" || only == "missed")     test_rise_missed();
+      if (only == "all" || only == "provisional") test_provisional(100, 1);
+      if (only == "all" || only == "provisional") test_provisional(100, -1);
+      if (only == "all" || only == "provisional") test_provisional(FRAME_SLOTS - 1, 1);
+      if (only == "all" || only == "provisional") test_provisional(FRAME_SLOTS - 1, 1, 1'b1);
+      if (only == "all" || only == "provisional") test_provisional(FRAME_SLOTS - 1, -1, 1'b1);
+      if (only == "all" || only == "grid")       test_grid_no_gap();
+      if (only == "all" || only == "grid")       test_grid_gaps(0);
+      if (only == "all" || only == "grid")       test_grid_gaps(2);
+      if (only == "all" || only == "riserelock") test_rise_relock(0);
+      if (only == "all" || only == "riserelock") test_rise_relock(1);
+      if (only == "all" || only == "riserelock") test_rise_relock(-1);
+      if (only == "all" || only == "unseen")     test_unseen_frame();
+      if (only == "all" || only == "unseen")     test_unseen_at_end();
       if (only == "lockstep")                    test_lockstep();
     end
     if (errors == 0) $display("PASS M=%0d", M);
