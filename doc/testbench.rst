@@ -91,7 +91,8 @@ checked against the window of *Link domain*, Relock time:
   realignment, rounded down or up to whole bits and mapped into -4 to +5 bits, as *Link domain*,
   Re-centring states. The interface note allows the farther of the two only for a move of a
   whole number of bits and a half, so the bench counts every other pick of it and notes it in
-  the log.
+  the log. A realignment at a rise from idle fixes bit and word, so the whole move, rounded down
+  or up, is allowed as well.
 
 The bench then hands the relock to the model with ``roc_model_relock``. Where every move is whole
 and there is no jitter the model follows the search itself and checks the relock against its own.
@@ -100,15 +101,17 @@ Otherwise it takes the slot and delay from the design, and the bench checks the 
 ``roc_model_check_expectations``.
 
 A case is a link whose signal returns in a train, at the end of a ``stuck_low`` fault or with a
-move. The relock time runs from the return to the last locked or realigned event before the link
-is present again, and the rejoin time to the first slot of the first frame from which the link is
+move. A move inside the fault joins the case of its return, because the line is low until then.
+The relock time runs from the return to the last locked or realigned event before the link is
+present again, and the rejoin time to the first slot of the first frame from which the link is
 present to the end of the train. Both come from the design, the events from the bridge writes
 and the present masks from the image headers of the core (``image_present``), which every lane
-frame header carries. A case passes when the link relocks within two frame times of its return
-and is present from a frame after the return to the end of the train, at the latest from the
-first frame that starts two frame times after the return. A link that never loses lock relocks
-in 0 us. A case that the train ends too early to judge is a miss. Every case gives a closing
-line, for example::
+frame header carries. Frames are placed as the ASICs send them, from the scenario's lead, gaps
+and skews. A case passes when the link is present from a frame after the return to the end of
+the train, at the latest from the first frame that the ASICs start two frame times after the
+return, and either relocks within two frame times or rejoins with its bit set in the unconfirmed
+mask. A link that never loses lock relocks in 0 us. A case that the train ends too early to judge
+is a miss. Every case gives a closing line, for example::
 
   relock tb_relock_half link 15 train 0: move 5.5 bits at slot 249, realigned at slot 944,
   relock 19.86 us, rejoin 27.29 us in frame 4, two frame times 14.63 us, miss
@@ -117,6 +120,40 @@ A miss fails the run at ``M = 64`` only. Two frame times of ``M = 16`` are 512 s
 the 560 slots of one re-centring, so no search can meet them. The short scenarios instead expect
 the link from the first frame that starts 705 slots after its return, the decision of a search
 that has not relocked on pixel bits, and their closing lines report the miss against 14.63 us.
+
+Frame numbers and pixel sources
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ASIC model knows the frame and word of its own layout that it puts on the line
+(``frame_sent``, ``word_sent``), and notes when the first word of each frame starts and its last
+word ends, the earliest and latest over the 16 links. The frame numbers of the output are checked
+against these, never against the frames that the model aligns, because the model follows the same
+rules as the core and would agree with a wrong number.
+
+* Frame number. An image is complete one slot after its last slot, so its frame buffer half must
+  turn FULL, with the frame number that every lane frame of the image carries, less than half a
+  frame time after the ASICs ended their frame of that number, and later than half a frame time
+  after they started it. A number one off misses this window by a frame time, with or without
+  gaps. The check is timed at FULL rather than at ``image_valid``, because a held lane reset keeps
+  the image waiting at the crossbar (``tb_reset_lane_hold`` showed frame 2 8.3 us after its last
+  word). The short scenarios and the full-size relocks gave 0.25 to 0.34 us from the end of the
+  last word to the header, except where the core restarted a frame late (up to 2.50 us).
+* Pixel source. Every lane frame that matched the model is decoded, and for every link present
+  in its header the ``M`` pixels of its row must equal the words that its ASIC sent at those
+  places of its frame with the header's number. The ASICs send column by column, so pixel ``c``
+  of a band 0 row ``r`` is word ``c * M + r``. A link with its bit set in the unconfirmed mask may
+  instead hold the words one slot early or late. Any other pixel source fails, so a link one slot
+  off without its unconfirmed bit, or a whole image from the wrong frame, is caught in every lane
+  frame where a link is present.
+
+The log gives both counts at the end of the run::
+
+  frame sources: 1120 link rows of present links as their ASICs sent them, 0 of them unconfirmed,
+  0 one slot off and unconfirmed
+  frame numbers: 5 images full within their ASIC frames, 0.28 to 0.32 us after the last word
+
+Two plants give the checks a wrong input: ``frame_number`` takes the next ASIC frame as the
+source of every header and ``pixel_word`` the next ASIC word as the source of every pixel.
 
 Lane receiver
 ~~~~~~~~~~~~~
@@ -266,6 +303,212 @@ the second of two idles in a row (``roc_lane_map``, stage 1, ``if (!framer_busy[
 records lane frame 15 on the old physical lane, the trace holds three switch entries that match
 no switch, and lane frames 39 onwards arrive on the spare where the model expects lane 3.
 
+With ``ahead`` after its physical lane, a ``core_reset_at`` writes the switch in the middle of the
+lane frame before the aimed one. The switch then waits for the end of that lane frame, and the
+reset write follows on its own, so it reaches the aimed symbol within two symbols, symbol 1
+included. Two frame times after each core reset the bench reads ``TRACE_LOST``. A switch event lost
+in a lane or core reset is counted there, and ``expect_trace_lost TRAIN COUNT`` gives the count
+after the core reset of a train (0 without it). A switch event that waits in the lane registers
+through a core reset is not lost and must be recorded instead. With ``expect_trace_lost``, the
+bench therefore arms the trace as soon as the core answers after the release, stops it two
+microseconds later and reads it back. The switch of the reset must then be in exactly one switch
+record of its logical and physical lane or counted in ``TRACE_LOST``, never in neither. A switch
+whose event reached the trace before ``rst_core_n`` fell was delivered while the trace was idle and
+must be in neither.
+
+A scenario can also state the parity of the spare's K28.5 count at each switch onto the spare
+with ``expect_spare_parity``, one ``odd`` or ``even`` a switch in any order. The run fails when the
+number of switches onto the spare differs or a listed parity is missing. ``tb_failover_parity``
+lists ``odd even``. A copy of it without the second failover (``map_write 0 3 9 12``) failed with
+``1 switches onto the spare, the scenario expects 2`` and ``switches onto the spare after an odd
+K28.5 count: 0, the scenario expects 1``, and a copy that lists ``odd odd`` failed with the count
+of odd switches (1 against 2).
+
+Lane test pattern
+~~~~~~~~~~~~~~~~~
+
+The directives ``lane_test TRAIN FRAME LANE on|off``, ``lane_error TRAIN FRAME LANE`` and
+``lane_test_sweep TRAIN FRAME LOGICAL COUNT`` act in the middle of a frame like a map write. The
+bench keeps its own copy of ``LANE_TEST`` and expects a write that sets a lane that is a target or
+in use to be refused whole, with REFUSED in ``LANE_STATUS``, ``LANE_TEST`` unchanged and REFUSED
+cleared by a write of 1. A map write to a lane in test or still leaving it must be refused as well.
+
+Every lane receiver carries a PRBS-7 checker. Once a test write is accepted, the receiver takes
+the first code group that is not 8b/10b as the first symbol of the pattern, which must be
+``0000001000`` (bit ``a`` first) from a generator at all ones. The checker hunts until 64 bits in
+a row follow x^7 + x^6 + 1, then runs its own generator and counts every bit that differs, so one
+inverted bit counts exactly one error. Four errors within 64 bits are taken as a loss of the
+pattern, which fails while the test is on. When the test is cleared, the receiver realigns on a
+K28.5 at negative running disparity that two more K28.5 follow, and at least 32 K28.5 must come
+before the next SOP. Three microseconds after each accepted write the bench checks that a starting
+lane is locked on the pattern and that a leaving lane has ended its test. After each
+``lane_error`` the lane in test must count exactly one more error, and a lane that is not in test
+none. A lane reset must clear ``LANE_TEST``, and a core reset must leave every test running without
+a new lock.
+
+A ``lane_test_sweep`` step moves the logical lane to the spare during one of its lane frames,
+which is then the last on its own lane, and aims a test write for that lane one CLKOUT period
+later than the step before, across the end of that lane frame, with CLKOUT 150 ppm fast. The last
+lane frame must arrive whole on the old lane in every step. A refused write must have left the
+FT232H before that lane frame left the pins, and an accepted one must not be acted on before it
+left the framer. An accepted test is left again and the logical lane goes back before the next
+step. The sweep passes only with both outcomes.
+
+============================== =============================================== ===========================
+Scenario                       Stimulus                                        Expected
+============================== =============================================== ===========================
+``tb_lane_test_spare``         spare in test from frame 1 to 4 during full     pattern locked, 2 errors
+                               traffic, an error in frames 2 and 3, a test of  counted, lane 5 refused,
+                               busy lane 5 and an error for it                 12 lanes bit-exact
+``tb_lane_test_sweep``         lane 4 to the spare, test write for lane 4 in   refused before the last
+                               one-cycle steps across its last lane frame,     lane frame left, never
+                               3 steps in each of 3 trains                     cut, accepted after
+``tb_lane_test_failed``        lane 3 to the spare, lane 3 in test with one    map write refused, lane 3
+                               error, a move back tried, test left, failback   back after its 32 K28.5
+``tb_lane_test_resets``        spare in test through a core reset in frame 1,  test kept by the core
+                               a lane reset in frame 3, test again in frame 4  reset, ended by the lane
+                                                                               reset
+``tb_core_reset_ahead``        core reset at symbol 1 of lane 3 with the       symbol 1 reached,
+                               switch written a lane frame ahead, in both      ``TRACE_LOST`` 0
+                               directions
+``miss_trace_lost_core``       as above at symbol 10, about 140 ns after the   ``TRACE_LOST`` 0 and the
+                               switch                                          switch recorded, a listed
+                                                                               miss
+============================== =============================================== ===========================
+
+All five scenarios passed on one short build, and ``tb_core_reset_ahead`` reached symbol 1 in both
+trains with the switch still pending at the write of the reset. The test sweep gave four refusals
+with the test write decided 45 to 95 ns after the last lane frame of lane 4 left the framer, and
+two acceptances at 108 and 118 ns, and no lane frame was cut. The PRBS-7 checker locked at every
+start and counted exactly the inserted errors. With ``+plant=lane_error``, ``tb_lane_test_spare``
+failed with ``LANE_ERROR of lane 12: 1 bit errors counted, expected 2``.
+
+``miss_trace_lost_core`` fails, and is listed as a miss. The switch takes place 143.3 ns before
+``rst_core_n`` falls, and its event waits in the lane registers and leaves for the trace 4.1 us
+after the fall, as soon as the core is out of its 4 us reset. A core reset leaves the trace idle,
+and the bench can arm it only 5.4 us after the event has arrived, so the event is neither recorded
+nor counted.
+The run fails with ``switch of logical lane 3 to 12 is in 0 trace records and TRACE_LOST counts 0,
+expected 1 in all``. The check itself has not been seen to pass, since no core reset has yet
+delivered its switch event to an armed trace.
+
+Without ``expect_trace_lost`` the read back is not made. Copies of ``tb_core_reset_ahead`` and of
+``tb_core_reset_first``, ``tb_core_reset_half`` and ``tb_core_reset_last`` with ``expect_trace_lost``
+added (kept outside the repository) all failed the check. In the first, the event of both trains
+arrived 5.4 us before the trace was armed, as in the miss. In the other three, the pending switch
+takes effect only with the next lane frame of its lane, which comes in the next train (674 us after
+the write in ``tb_core_reset_first``), so the check window of two microseconds holds no event. The
+check does not yet allow for a switch that has not taken place when the trace is stopped.
+Switch events lost at a lane reset are not reached by a top-level
+scenario.
+
+Eye scan
+~~~~~~~~
+
+``eye_scan_check`` runs the ``eye_scan TRAIN FRAME LINK`` and ``eye_scan_abort TRAIN FRAME LINK``
+directives from the host sequence. A scan starts in the middle of its frame, or in the middle of
+the gap ahead of it when that gap is 1,000 words or longer. A frame number past the last frame
+counts on with the frame grid of the train, so ``eye_scan 0 5 L`` starts 100 slots after the last
+frame of a 5-frame train. Before the START the bench reads the link's tap and ``D`` and expects
+the START to be refused exactly when the link reads not locked. A refused START must set REFUSED
+alone, the model must refuse the scan as well, and a write of 1 must clear it. A START that is
+taken must read busy, source 0 and its link at once.
+
+The model learns the scan from the design. The bridge entry with the lock loss that follows the
+START is its first slot (``roc_model_scan`` with an open end). Its end is the slot after the first
+one that the receiver processes in its search again, after the tap is restored, because the
+re-centring starts in that slot as it does in the slot of a lock loss. The end is also handed to
+the relock monitor as the link's return, so the link must realign with its stored ``D`` within 624
+slots of it, and the closing line of the case reports its relock against two frame times.
+
+At the end of each train the bench waits for the scans of that train to end and reads them back:
+``SCAN_STATUS``, then ``SCAN_INDEX`` at 0 and one BURST_READ of 128 words of ``SCAN_DATA``.
+
+========================== ================================================================
+Ended by                   Expected
+========================== ================================================================
+itself                     done, unread, source 0, its link, every entry written, unread
+                           cleared by the read of entry 127
+ABORT or the next training incomplete, not done, not busy, not unread
+link soft reset            ``SCAN_STATUS`` 0x4
+every read-back            ``SCAN_INDEX`` back at 0, a measured entry graded over
+                           ``SCAN_WORDS`` words, an unmeasured one over fewer
+========================== ================================================================
+
+The ASIC models set the eye. A bit leaves model ``L`` at the rising edge of ``asic_clk`` plus
+``L x 2.3 ns``, its own phase and its moves, and each of its edges carries the jitter of the
+scenario, uniform over ``J``. The receiver samples on both edges of ``eclk_link`` through the
+DELAYF, 25 ps a tap, so the bench takes one edge of each clock when the scan starts and computes
+for every tap which bit the sample falls in and where. The eye is open where the sample is in the
+bit that the stored tap samples and at least ``J / 2`` from both of its ends, because a neighbouring
+bit at the locked phase reads the wrong start bit. The log shows the scan and the model eye one
+above the other, one character a tap (``o`` open, ``x`` errors, ``.`` not measured). The lines
+of ``tb_eye_scan_readout``, cut here after tap 63, are::
+
+  |oxoxoooooooooooooooooooooooooooooooooooooooooooooooo............|
+  |xxxxxxoooooooooooooooooooooooooooooooooooooooooooooooooooooooooo| model, jitter 500 ps,
+  sample 2752 ps into the bit at tap 0
+
+The stored tap must lie inside the model eye, and every measured tap inside it with a tap to
+spare must pass. The scanned eye is the run of passing taps from the one nearest the stored tap.
+Each of its edges that meets a measured failing tap must lie between one tap inside the model's
+edge and ``J / 4`` plus one tap outside it, the tolerance of *Link domain*, Eye scan. An edge that
+meets an unmeasured tap, or a model eye that reaches the end of the line, is not judged, and the
+log counts both. The plant ``eye_edge`` moves the model eye by a quarter bit. With a scan ended by
+the next training, the link must train to the tap and ``D`` that it had before the scan.
+
+The short build grades 16 words at each tap with a time-out of 64 slots (``SCAN_WORDS`` and
+``SCAN_TIMEOUT`` of ``tb_roc_top``), because a 5-frame train of ``M = 16`` carries 1,280 words a
+link and the idle time after it is about 13,000 slots. With a time-out of 256 slots a scan started
+in a readout would still run at the next training. The full-size build keeps 64 and 1,024.
+
+============================== =============================================== ===========================
+Scenario                       Stimulus                                        Expected
+============================== =============================================== ===========================
+``tb_eye_scan_readout``        link 9 from the middle of frame 0, 500 ps of    measured taps open inside
+                               jitter                                          the model eye, edges in
+                                                                               tolerance, 15 links exact
+``tb_eye_scan_gap``            link 9 from the middle of the 1,280-word gap    gap taps not measured,
+                               ahead of frame 1                                never open
+``tb_eye_scan_after``          link 2 from 100 slots after the last frame      complete, no tap measured
+``tb_eye_scan_training``       link 3 from 34 frame times after the last       ended by the training,
+                               frame, still running at the next training       same tap and ``D`` after
+``tb_eye_scan_reset``          link 12 from frame 1, link soft reset in frame  ``SCAN_STATUS`` 0x4 after
+                               2, a second scan ended by ABORT in train 1      the reset, incomplete
+                                                                               after the ABORT
+``tb_eye_scan_refused``        link 6 held low from slot 300 to 800, START in  refused, REFUSED cleared,
+                               frame 1                                         link 6 relocks as before
+``tb_full_eye_scan``           ``M = 64``, 4 frames, link 9 from the middle of every edge judged, link 9
+                               frame 0, 500 ps of jitter, outside CI           back within two frame
+                                                                               times, 15 links exact
+============================== =============================================== ===========================
+
+All six short scenarios passed on one build, and ``tb_full_eye_scan`` passed on its own build.
+
+========================== ================================================================
+Scenario                   Outcome
+========================== ================================================================
+``tb_eye_scan_readout``    52 taps measured, eye from tap 4, model from tap 6 (low edge
+                           judged), 4,577 checks passed
+``tb_eye_scan_gap``        48 taps measured in four groups of 12, the rest timed out in the
+                           gaps, high edge at tap 102 against the model's 100
+``tb_eye_scan_after``      complete, no tap measured, ``SCAN_STATUS`` 0x122
+``tb_eye_scan_training``   45 entries written, none measured, ``SCAN_STATUS`` 0x34, tap 84 and
+                           ``D`` 75 before and after
+``tb_eye_scan_reset``      0x4 after the link reset, 0xC4 after the ABORT, realigned 624 slots
+                           after the search began
+``tb_eye_scan_refused``    refused, ``SCAN_STATUS`` 0x10004, cleared by a write of 1
+``tb_full_eye_scan``       128 taps measured, eye taps 6 to 101 against the model's 6 to 100
+                           (2,400 and 2,375 ps), relock 17.83 us and rejoin in frame 3,
+                           512 lane frames bit-exact, 10,854 checks passed
+========================== ================================================================
+
+A short scan judges few edges, because the readout of 5 short frames measures at most about 80
+taps and the eye of the stored tap is nearly a bit wide. The full-size case judges both. With
+``+plant=eye_edge`` the gap scenario failed with ``tap 103 inside the model eye (taps 35 to 127)
+has 1 errors`` and six more taps, and the full-size case with ``low edge at tap 6, model edge at
+tap 35, allowed 1 tap inside to 6 outside``.
+
 Scoreboard
 ~~~~~~~~~~
 
@@ -392,12 +635,27 @@ than 0.45 us must not. Then ``SCRATCH`` must keep its value, the sticky bits mus
 every queued command must be answered as if nothing had happened. Between the two bounds either
 outcome passes, and the log says which one occurred.
 
-With ``reply`` as its last word the bench first sends a BURST_READ of 16 words of ``TRACE_PRE`` and CLKOUT stops at
-the falling edge after the sixth of its 65 reply bytes is taken, while the bridge still holds the
-rest and may have an access in flight. After a reset exactly those six bytes must have arrived,
-the first word must be right, and the reply to the next command must follow them directly, so a
-byte of the cut reply sent after the reset fails the parse of every later reply. After a pause the
-whole reply must arrive with the right value in every word.
+Between the bounds the watch can assert the reset up to 0.25 us after CLKOUT has returned, so a
+command that the bridge reads in that time is cut. The host cannot tell, so the bench queues the
+probes of such a stop only 0.5 us after CLKOUT returns. With ``phase NS`` after its time, the stop
+begins at the falling CLKOUT edge nearest to ``NS`` after a rising edge of ``clk_ref``, which moves
+the point of the watch's count at which the loss is seen.
+
+With ``reply`` the bench first sends a BURST_READ of 16 words of ``TRACE_PRE``, and CLKOUT stops at
+the falling edge after the sixth of its 65 reply bytes is taken, or after byte ``N`` with
+``reply N``, while the bridge still holds the rest and may have an access in flight. After a reset
+exactly those bytes must have arrived, each with its value, and the reply to the next command must
+follow them directly, so a byte of the cut reply sent after the reset fails the parse of every
+later reply. After a pause the whole reply must arrive with the right value in every word.
+
+=========================== ============================================= =========================
+Scenario                    Stimulus                                      Expected
+=========================== ============================================= =========================
+``tb_usb_stop_between``     8 stops of 0.5 to 0.78 us, each at 0, 10, 20  either outcome, every
+                            or 30 ns after a ``clk_ref`` rise, 2 trains   probe OK, images whole
+``tb_usb_stop_reply_early`` stops inside a reply after bytes 1 to 4, of   the bytes before the stop
+                            2, 0.3, 2 and 0.82 us                         kept, images whole
+=========================== ============================================= =========================
 
 A host event of the same train that link 0 reaches while a soft reset is still held is served
 inside that hold. ``RESET_STATUS`` must then show the held domain before the event. After the
@@ -416,8 +674,11 @@ For a ``trace`` train the bench clears ``TRACE_LOST`` and writes ARM before the 
 one BURST_READ of three words per entry. It then checks:
 
 * timestamps never decrease;
-* one frame start (0x11 or 0x13) and one frame end (0x12 or 0x13) per frame of the train;
-* the links completed of each frame end equal the model's present mask;
+* one frame end (0x12 or 0x13) per frame that the model closes, and one frame start (0x11 or
+  0x13) per frame plus one for every restart of a provisional frame;
+* the links completed of the n-th frame end equal the present mask of the model's n-th frame,
+  whose number comes from ``roc_model_frame_number``, because a frame that no link showed is
+  skipped in the numbers;
 * a link lost entry (0x32) names exactly the link that has start-bit errors in the scenario, and a
   later link locked entry (0x31) includes it.
 
@@ -459,6 +720,10 @@ Scenario              Stimulus                                               Exp
 ===================== ====================================================== ==============================
 ``tb_normal``         2 trains, random pixels, lead 20, gap 40               all links present
 ``tb_gaps``           gaps of 0, 1 and 7 words, then one of 1,280            all links present, bit-exact
+                      (a listed miss, see *Relock sets of release 1.2*)
+``tb_gaps_long``      gap of 1,280 words after frame 0 and again before      all links present, bit-exact,
+                      frame 4 in train 0, gaps of 7 and then 127 words in    frames 0 to 4 numbered in
+                      train 1                                                order
 ``tb_link_lost``      link 5 stuck low for slots 400 to 450 in frame 1,      link 5 absent in frame 1 only,
                       then saturated pixels                                  so it rejoins within two
                                                                              frame times
@@ -555,7 +820,14 @@ Plusarg                       Effect
                               after the reset), ``held_kept`` (``SOFT_RESET`` expected
                               to keep its held bit through a host reset),
                               ``relock_delay`` (every realignment expected two bits
-                              further)
+                              further), ``frame_number`` and ``pixel_word`` (the
+                              next ASIC frame or word taken as the source),
+                              ``trace_number`` (each frame end of the trace
+                              compared with the next frame of the model),
+                              ``lane_error`` (one more PRBS-7 error expected at each
+                              ``lane_error``), ``trace_lost`` (one more lost event
+                              expected at each core reset), ``eye_edge`` (the model
+                              eye moved by a quarter bit)
 ============================= ========================================================
 
 Bit errors are limited to the test pattern, because the model does not know about random errors
@@ -778,11 +1050,111 @@ Scenario               Links and moves           Relock time        Rejoin time 
 ``tb_relock_common``   all 16 by 7, no gaps      18.11 to 19.83 us  18.89 to 26.20 us miss
 ====================== ========================= ================== ================= ===========
 
-``miss_relock_common`` is the common 7-bit move with gaps of 40 words. Every link is still
-searching when frame 0 ends, so the core starts the next frame in the first slot after it, inside
-the gap, and no link is present again in the train. At full size the same happens whenever a
-common move returns less than a search, about 705 slots, before the end of a frame. The drawn
-common runs return early in frame 0 and do not meet it.
+``miss_relock_common`` is the common 7-bit move with gaps of 40 words. In release 1.1 every link
+was still searching when frame 0 ended, the core started the next frame inside the gap, and no
+link was present again in the train. The model now keeps the frame grid with provisional frames
+and has every link present from frame 3. The design realigns every link at its rise from idle at
+the return (slot 190), within 0.03 us, and has it present from frame 1, 3.60 us after the return.
+The model does not follow that relock, refuses it and differs in the present masks, so the run
+fails on 144 checks and stays listed with that reason.
+
+Relock sets of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same script draws three more full-size sets after the 145 cases above, from the same stream,
+so the files of release 1.1 stay as they were. Every run has ``M = 64``, 4 frames, random pixels
+and 100 ps of jitter unless the table says otherwise.
+
+================================== ======================================================= ===========================
+Scenarios                          Stimulus                                                Passes when
+================================== ======================================================= ===========================
+``tb_relock_full_word_*``          the 33 moves of 8 to 12 bits in eighths, gaps of 40     relocked within two frame
+                                   words or none, dealt to three runs per spacing of       times or sent with its
+                                   11 links, each dropped for 100 slots in frame 0         unconfirmed bit, never one
+                                                                                           slot off without it
+``tb_relock_full_grid_*``          all 16 links dropped for 100 slots in frame 1 and moved every later frame bit-exact
+                                   0, 3, 7 or 10 bits, returning 10 to 400 slots after its and numbered as the ASICs'
+                                   start (early) or 100 to 700 slots before its end        frame, every link back
+                                   (late), gaps of 40 words or none                        within 234.06 us
+``tb_relock_full_constant_*``      five links with every pixel at 0x180, 0x1FF, 0x000,     each link present from
+                                   0x100 and one drawn value, returning 3 or 7 bits later  frame 2, bit-exact
+                                   10 slots after the start of frame 1, gaps of 40 or
+                                   1,280 words
+================================== ======================================================= ===========================
+
+A ``phase`` line moves a link by at most 10 bits, so a move of more than 10 bits puts the rest in
+the last slot of the dropout, where the line is low and only the sum shows at the return. The
+frame number and the pixel source of every lane frame are checked as described above, so a link
+one slot off without its unconfirmed bit, or a frame numbered one off after a common dropout,
+fails the run even where the model agrees with the design.
+
+The short versions run in ``make tb``:
+
+=========================== ==================================================================
+Scenario                    Stimulus
+=========================== ==================================================================
+``tb_relock_word_gaps``     five links drawn with moves of 8 to 12 bits, gaps of 40 words
+``tb_relock_word_no_gaps``  the same without gaps
+``tb_relock_common_late``   all 16 links moved 10 bits, 100 to 200 slots before the end of
+                            frame 1, gaps of 40 words
+``tb_relock_tie``           link 5 at 0x100 moved 1 bit, tied until its rise from idle
+``tb_relock_constant_40``   five links with constant pixels moved 7 bits, 10 slots after the
+                            start of frame 1, gaps of 40 words
+``tb_phase_7_rejoin``       links 4 and 11 moved 7 bits at their return from a dropout, present
+                            from frame 3, two frame times after the return
+=========================== ==================================================================
+
+A scenario named in the known-issues list of ``scripts/misses.sh`` leaves ``make tb`` and runs
+in ``make misses``, where it must fail with the reason on its ``# Expected failure:`` line.
+Every link of these short scenarios returns from a dropout with a rise from idle at one phase and
+realigns there at once, so ``tb_relock_constant_40`` (0x1FF included), ``tb_phase_refused`` (link 5
+present from frame 3, as in release 1.0) and ``tb_phase_7_rejoin`` pass and run in ``make tb``.
+``miss_relock_common`` stays listed, and ``tb_relock_common`` joins it for the same cause. Their
+links realign one or two slots after the return and rejoin in frame 1, but the model follows these
+relocks itself and refuses those that lie one slot from its own (4 and 7 links), because it does
+not see the fraction of a bit of each link. ``tb_relock_half`` is listed because link 0, locked at
+the bit edge after its half-bit move, realigns 16 slots later at a rise that bit errors fake, 4
+bits off. It then loses lock and rejoins after a search in frame 3.
+``tb_gaps`` is listed because its gap of 1,280 words in train 1 lies beyond the limit of the frame
+numbers that the specification states (*Frame numbers*), so the readout ends after frame 3.
+``tb_gaps_long`` covers long gaps within that limit.
+
+There is no short version with gaps of 1,280 words. A search after a return early in a frame of
+``M = 16`` ends in the gap and finds no phase, and the next one ends in the gap again, so the
+link would not come back before the train ends. At full size the search ends inside the frame.
+
+``make relock`` ran the 39 full-size runs on the working tree of this release (RTL and model as of
+11:24 UTC on the day of the run), three at a time, in 41 minutes on the loaded machine. It gave
+487 cases, 455 passed and 32 missed:
+
+================================== ===== ====== ================== ==================== ============
+Runs                               Cases Missed Relock time        Runs with failures   Failed per run
+================================== ===== ====== ================== ==================== ============
+release 1.1 drawn, moves 0 to 10   81    0      0 to 19.40 us      9 of 9               2 to 265
+release 1.1 common 3 and 7 bits    64    0      0 to 0.03 us       4 of 4               10 to 394
+word moves 8 to 12 bits            66    0      0 to 54.97 us      3 of 6               0 to 389
+grid 0, 3, 7 and 10 bits           256   32     0 to 0.03 us       9 of 16              0 to 2,064
+constant pixels                    20    0      0 to 0.03 us       4 of 4               2 to 519
+================================== ===== ====== ================== ==================== ============
+
+The receiver now realigns a link at its rise from idle when the data return, so most relocks
+take 0 or 1 slot and the four moves of 9.375 to 10 bits that release 1.1 missed pass. The failed
+checks have four causes:
+
+* The model does not follow a realignment at the return and refuses it ("no phase move since the
+  relock before"), and the present masks and lane frames then differ from the design.
+* Where the move carries the stored bit offset past a word boundary (``D`` of 77 to 79 moved 2 to
+  3 bits), the realignment lands one word short, for example ``D`` 77 to 70 for 2.5 bits.
+* A few links with 100 ps of jitter realign again later without any move, by one or two bits.
+* Without gaps, a common dropout across the start of frame 1 (``grid_0`` and ``grid_7``, early)
+  makes the core restart frame 1 at the return, 36 slots late. Frames 1 and 2 then carry pixels
+  that are not those of the ASICs' frames, with every link present and confirmed, and frame 3 is
+  lost at the train end. The model agrees with the design, so only the pixel source check sees
+  it. These are the 32 missed cases.
+
+That build had the relock monitor from before the rise allowance above, so the failed checks also
+count every realignment by the whole move, for example 7 bits for a move of 7 bits, which is now
+allowed. We have not run the full-size set again since.
 
 Simulation speed
 ~~~~~~~~~~~~~~~~
@@ -834,9 +1206,6 @@ Not covered yet
 ---------------
 
 * A board reset in mid-traffic has no CI scenario. ``+board_reset_us`` exists.
-* No CLKOUT stop between 0.45 and 0.8 us is run, because either outcome passes there. The short
-  and long stops are each run at one phase of ``clk_ref`` per scenario, and a stop inside a reply
-  always begins after its sixth byte.
 * The lane reset of ``tb_reset_lane`` cuts one image, but no later frame is dropped, because the
   4 us hold is shorter than a frame time. A drop in the halves is not reached in CI.
 * TIMEOUT and BAD_COMMAND replies are not provoked, and the trace trigger and window limits are

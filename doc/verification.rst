@@ -137,11 +137,19 @@ domain*, slot by slot:
   a move into the previous word leaves ``v`` alone, as *Link domain*, Lock, describes.
 * The count of confirming start bits starts again at every search, because the specification
   asks for consecutive slots of prediction.
+* A search that finds two or more phases is a tie. The link stays LOST and searches again without
+  a prediction, which would relock it at the old phase on constant pixels. From the slot after the
+  tied search, every slot compares the ten phases of this slot with those of the slot before. The
+  first slot in which exactly one phase has an all-zero word before and a start bit now relocks
+  the link at that phase, by the rules of an accepted search. Its entry is PIXEL with the rising
+  word and carries the realigned event. A later search that finds one phase decides as usual,
+  and one that finds none ends the tie.
 
 Start bits alone cannot tell a move of ``b`` bits from a move of ``10 - b`` bits the other way in
 the next word, so the search takes the nearer one. A move of 1 to 5 bits later rejoins, also
-across a word boundary, and a move of 6 to 9 bits later realigns the link one word late. With
-gaps between frames that link then fails the IDLE check of every frame and stays absent. The
+across a word boundary, and a move of 6 to 9 bits later realigns the link one word late. The
+word correction at the next frame start takes it one slot late with gaps, and without gaps it
+is sent with its unconfirmed bit. The
 model does not check the range of ``D``. The testbench's delays and the 100-bit limit on the moves
 keep it inside.
 
@@ -176,10 +184,10 @@ Scenario                              Links and expectation
 ``tb_phase_7``                        links 4 and 11 (bit offsets 6, 2) return seven bits late. Link
                                       4 realigns one word late in its word and link 11 in the
                                       previous word. Both stay absent for the rest of the train
-``tb_phase_refused``                  link 8 (bit offset 9) moves one bit into the next word and
-                                      rejoins in frame 3. Link 5 sends 0x100, so its first search
-                                      finds two phases and is refused, and the second one, which
-                                      covers a frame start, realigns it
+``tb_phase_refused``                  link 8 (bit offset 9) moves one bit into the next word. Link 5
+                                      sends 0x100, on which a search finds two phases. Both realign
+                                      at their rise from idle at the return and are present from
+                                      frame 2, link 5 expected from frame 3 as in release 1.0
 ``tb_phase_wrap``                     link 8 (bit offset 9) one bit and link 4 (bit offset 6) five
                                       bits into the next word, link 0 (bit offset 2) five bits in
                                       its word. All three rejoin in frame 2
@@ -222,7 +230,16 @@ Slots after the end of the readout are idle, so a frame that started late still 
 needs the slot after its end for the IDLE check. The sequencer must keep the readout running for
 that long.
 
-``roc-model frames FILE`` prints the start slot and present mask of every frame, and
+The model's aligner follows *Specification*, Frame alignment and Word correction, including the
+loss of signal, the provisional frame and the frame numbers counted from the slots. It gives each
+frame the ASIC frame it was cut from, so a testbench can hold the header's frame number to the
+ASICs' own count. That is the ASIC frame whose slots in the scenario's layout overlap the frame
+most, the later one of two, with skews and phase moves left out. A frame that overlaps no ASIC
+frame, such as a provisional frame that runs inside a gap longer than a frame, has none (-1).
+
+``roc-model frames FILE`` prints the start slot and present mask of every frame,
+``roc-model frame-sources FILE`` its ASIC frame, the start of the provisional frame it restarted
+(-1 for none) and its unconfirmed mask, and
 ``roc-model lane-frames FILE`` every expected lane frame with its logical lane. A bad scenario ends
 with a message giving the file and line and a nonzero exit code.
 
@@ -231,8 +248,9 @@ DPI-C functions
 
 The testbench imports the package ``roc_model_dpi`` from ``model/dpi/roc_model_dpi_pkg.sv`` and links
 ``libroc_model_dpi.a``, which contains the whole model. The model of the last loaded scenario is
-held for the whole simulation. Frame numbers are those of the core, counted by frame start. They
-equal the ASIC frame numbers unless faults make the core miss a frame or start an extra one.
+held for the whole simulation. Every ``frame`` argument is a frame number as the header carries
+it. A number that the core skips or never closes gives -1, so a testbench walks the closed frames
+with ``roc_model_frame_number``.
 
 ================================================================ =======================================
 Function                                                         Returns
@@ -278,6 +296,12 @@ Function                                                         Returns
 ``roc_model_frame_count(train)``                                 frames the core closes in that train
 ``roc_model_frame_slot(train, frame)``                           slot of the frame start
 ``roc_model_present(train, frame)``                              expected present mask
+``roc_model_frame_number(train, index)``                         number of the ``index``-th frame that
+                                                                 the core closes, -1 past the last
+``roc_model_asic_frame(train, frame)``                           ASIC frame that the frame was cut
+                                                                 from, -1 for none
+``roc_model_abandoned_slot(train, frame)``                       start slot of the provisional frame
+                                                                 that this frame restarted, -1 for none
 ``roc_model_logical_lane(train, frame, row)``                    ``(frame * 2M + row) mod 12``
 ``roc_model_lane_frame_length()``                                header, payload and CRC bytes
 ``roc_model_lane_frame_byte(train, frame, row, overrun, index)`` byte ``index`` of the lane frame, SOP

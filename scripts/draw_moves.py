@@ -18,6 +18,13 @@ SHORT_MATRIX = 16
 SHORT_FRAMES = 5
 LEAD = 20
 GAP = 40
+LONG_GAP = 1280
+WORD_RUNS = 3                # moves of 8 to 12 bits in eighths, per spacing
+COMMON_MOVES = (0, 3, 7, 10)
+LATE_RETURN = (100, 700)     # slots before a frame end, full size
+CONSTANTS = (0x180, 0x1FF, 0x000, 0x100)
+CONSTANT_MOVES = (3, 7)
+CONSTANT_RETURN = 10         # slots after a frame start
 
 # A search without a relock on pixel bits decides this many slots after the return: lock lost
 # within 16 slots, 64 slots of prediction, then 560 of re-centring, 64 of search and the decision.
@@ -105,6 +112,18 @@ def dropout(link, first):
     return f"fault {link} 0 {first} {first + DROPOUT_SLOTS - 1} stuck_low"
 
 
+# A phase line moves a link by at most 10 bits. A larger move puts the rest in the last slot of
+# the dropout, where the line is low and the delay shows only at the return.
+def move(link, back, eighths):
+    if eighths > 10 * EIGHTHS:
+        return [f"phase {link} 0 {back - 1} {bits_text(eighths - 10 * EIGHTHS)}", f"phase {link} 0 {back} 10"]
+    return [f"phase {link} 0 {back} {bits_text(eighths)}"] if eighths else []
+
+
+def constant_lines(link, value, frames):
+    return [f"pattern_at {link} 0 {frame} constant 0x{value:03X}" for frame in range(frames)]
+
+
 def draw(stream):
     files = {}
 
@@ -147,6 +166,10 @@ def draw(stream):
     links = stream.sample(range(LINKS), 3)
     lines = header("Three links return half a bit off after a dropout, with jitter",
                    SHORT_MATRIX, SHORT_FRAMES, seed, GAP, JITTER_PS)
+    lines[1:1] = ["# Listed as a miss: link 0 realigns at its rise, at the bit edge after a half-bit move, and 16",
+                  "# slots later the receiver, still locked, takes a rise that bit errors at that edge fake and",
+                  "# realigns 4 bits off. The link then loses lock and rejoins after a search, in frame 3.",
+                  "# Expected failure: link 0 realigned at slot 155 with delay 69"]
     for link, eighths in zip(links, (4, 44, 52)):
         first = frame_slot(SHORT_MATRIX, GAP, 0) + stream.below(SHORT_MATRIX * SHORT_MATRIX - DROPOUT_SLOTS)
         back = first + DROPOUT_SLOTS
@@ -182,8 +205,8 @@ def draw(stream):
         f"bit offset 9 and link {second} five bits from bit offset {bit_offset(second)}, both into the next word, "
         f"and link {third} five bits inside its word", seed, cases, frame)
     # SHORT RELOCK, COMMON MOVE
-    # Without gaps the links rejoin unconfirmed. With gaps every link is still searching at the
-    # end of the frame, so the next frame starts in the gap, which is a listed miss.
+    # Every link realigns at its rise from idle at the return. Without gaps the links rejoin
+    # unconfirmed, with gaps confirmed by the word correction.
     for gap, name in ((0, "tb_relock_common.scn"), (GAP, "miss_relock_common.scn")):
         seed = 1 + stream.below(99999)
         first = frame_slot(SHORT_MATRIX, gap, 0) + stream.below(SHORT_MATRIX * SHORT_MATRIX - DROPOUT_SLOTS)
@@ -192,16 +215,139 @@ def draw(stream):
         lines = header("All 16 links lose their signal and return 7 bits later, "
                        + ("without gaps" if gap == 0 else "with gaps between frames"), SHORT_MATRIX, SHORT_FRAMES,
                        seed, gap, 0)
-        if gap:
-            lines[1:1] = ["# Listed as a miss: every link is still searching when frame 0 ends, so the next frame starts",
-                          "# in the first slot after it, inside the gap, and no link is present for the rest of the train.",
-                          f"# Expected failure: expect_relock: the model has link 0 absent from frame {frame}"]
+        lines[1:1] = ["# Listed as a miss: the design realigns every link at its rise from idle, one or two slots after",
+                      "# the return. The model follows these relocks itself and refuses a realignment one slot from",
+                      "# its own, as it does not see the fraction of a bit of each link.",
+                      "# Expected failure: the model has no realignment of link"]
         lines.append("")
         lines += [dropout(link, first) for link in range(LINKS)]
         lines.append(f"phase all 0 {back} 7")
         lines.append("")
         lines += [f"expect_relock {link} 0 {frame}" for link in range(LINKS)]
         files[name] = lines
+
+    # FULL SIZE, MOVES AROUND A WHOLE WORD
+    # Every move of 8 to 12 bits in eighths, with and without gaps, dealt to three runs each.
+    words = list(range(8 * EIGHTHS, 12 * EIGHTHS + 1))
+    for gap in (GAP, 0):
+        spacing = "gaps" if gap else "no_gaps"
+        moves = stream.shuffle(list(words))
+        per_run = len(moves) // WORD_RUNS
+        for run in range(WORD_RUNS):
+            seed = 1 + stream.below(99999)
+            links = stream.sample(range(LINKS), per_run)
+            lines = header(f"{per_run} links lose their signal in frame 0 for {DROPOUT_SLOTS} slots and return 8 to 12 bits "
+                           + ("later, with gaps between frames" if gap else "later, without gaps"),
+                           FULL_MATRIX, FULL_FRAMES, seed, gap, JITTER_PS)
+            for index, link in enumerate(links):
+                eighths = moves[run * per_run + index]
+                first = frame_slot(FULL_MATRIX, gap, 0) + stream.below(FULL_MATRIX * FULL_MATRIX - DROPOUT_SLOTS)
+                back = first + DROPOUT_SLOTS
+                lines.append("")
+                lines.append(f"# link {link} moved by {bits_text(eighths)} bits, back at slot {back}")
+                lines.append(dropout(link, first))
+                lines += move(link, back, eighths)
+            files[f"tb_relock_full_word_{spacing}_{run + 1}.scn"] = lines
+
+    # FULL SIZE, COMMON DROPOUT ACROSS THE FRAME GRID
+    # All 16 links drop for 100 slots in frame 1 and return early in it, or 100 to 700 slots
+    # before its end, where a search ends after the next frame start.
+    for bits in COMMON_MOVES:
+        for gap in (GAP, 0):
+            spacing = "gaps" if gap else "no_gaps"
+            for place in ("early", "late"):
+                seed = 1 + stream.below(99999)
+                start = frame_slot(FULL_MATRIX, gap, 1)
+                if place == "early":
+                    back = start + CONSTANT_RETURN + stream.below(400 - CONSTANT_RETURN + 1)
+                else:
+                    back = start + FULL_MATRIX * FULL_MATRIX - LATE_RETURN[0] - stream.below(LATE_RETURN[1] - LATE_RETURN[0] + 1)
+                first = back - DROPOUT_SLOTS
+                returned = f"return {bits} bits later" if bits else "return in place"
+                lines = header(f"All 16 links lose their signal for {DROPOUT_SLOTS} slots and {returned}, "
+                               f"{back - start} slots after the start of frame 1, "
+                               + ("with gaps between frames" if gap else "without gaps"),
+                               FULL_MATRIX, FULL_FRAMES, seed, gap, JITTER_PS)
+                lines.append("")
+                lines += [dropout(link, first) for link in range(LINKS)]
+                lines += move("all", back, bits * EIGHTHS)
+                files[f"tb_relock_full_grid_{bits}_{spacing}_{place}.scn"] = lines
+
+    # FULL SIZE, CONSTANT PIXELS
+    # Five links with constant pixels, one value drawn, return 10 slots after the start of frame
+    # 1 and must be present from frame 2.
+    for gap in (GAP, LONG_GAP):
+        for bits in CONSTANT_MOVES:
+            seed = 1 + stream.below(99999)
+            values = list(CONSTANTS) + [stream.below(512)]
+            links = stream.sample(range(LINKS), len(values))
+            back = frame_slot(FULL_MATRIX, gap, 1) + CONSTANT_RETURN
+            lines = header(f"Five links with constant pixels return {bits} bits later, {CONSTANT_RETURN} slots after the start "
+                           f"of frame 1, with gaps of {gap} words", FULL_MATRIX, FULL_FRAMES, seed, gap, JITTER_PS)
+            for link, value in sorted(zip(links, values)):
+                lines.append("")
+                lines.append(f"# link {link} sends 0x{value:03X}")
+                lines += constant_lines(link, value, FULL_FRAMES)
+                lines.append(dropout(link, back - DROPOUT_SLOTS))
+                lines += move(link, back, bits * EIGHTHS)
+                lines.append(f"expect_relock {link} 0 2")
+            files[f"tb_relock_full_constant_{gap}_{bits}.scn"] = lines
+
+    # SHORT VERSIONS
+    # Five moves of 8 to 12 bits with and without gaps, a common move of 10 bits late in frame 1,
+    # and constant pixels with gaps of 40 words. Each link is expected from the first frame after
+    # a search.
+    for gap in (GAP, 0):
+        spacing = "gaps" if gap else "no_gaps"
+        seed = 1 + stream.below(99999)
+        links = stream.sample(range(LINKS), 5)
+        chosen = stream.sample(words, 5)
+        lines = header("Five links lose their signal in frame 0 and return 8 to 12 bits later, "
+                       + ("with gaps between frames" if gap else "without gaps"),
+                       SHORT_MATRIX, SHORT_FRAMES, seed, gap, JITTER_PS)
+        for link, eighths in zip(links, chosen):
+            first = frame_slot(SHORT_MATRIX, gap, 0) + stream.below(SHORT_MATRIX * SHORT_MATRIX - DROPOUT_SLOTS)
+            back = first + DROPOUT_SLOTS
+            lines.append("")
+            lines.append(f"# link {link} moved by {bits_text(eighths)} bits, back at slot {back}")
+            lines.append(dropout(link, first))
+            lines += move(link, back, eighths)
+            lines.append(f"expect_relock {link} 0 {expected_frame(SHORT_MATRIX, gap, SHORT_FRAMES, back)}")
+        files[f"tb_relock_word_{spacing}.scn"] = lines
+
+    seed = 1 + stream.below(99999)
+    start = frame_slot(SHORT_MATRIX, GAP, 1)
+    back = start + SHORT_MATRIX * SHORT_MATRIX - 100 - stream.below(101)
+    frame = expected_frame(SHORT_MATRIX, GAP, SHORT_FRAMES, back)
+    lines = header(f"All 16 links lose their signal and return 10 bits later, {start + SHORT_MATRIX * SHORT_MATRIX - back} "
+                   "slots before the end of frame 1, with gaps between frames", SHORT_MATRIX, SHORT_FRAMES, seed, GAP, 0)
+    lines.append("")
+    lines += [dropout(link, back - DROPOUT_SLOTS) for link in range(LINKS)]
+    lines += move("all", back, 10 * EIGHTHS)
+    lines.append("")
+    lines += [f"expect_relock {link} 0 {frame}" for link in range(LINKS)]
+    files["tb_relock_common_late.scn"] = lines
+
+    # Only the short gap has a short version. With gaps of 1,280 words every search after a return
+    # early in a short frame falls into a gap and finds no phase, so no link would come back.
+    gap, bits = GAP, 7
+    seed = 1 + stream.below(99999)
+    values = list(CONSTANTS) + [stream.below(512)]
+    links = stream.sample(clear_links(), len(values))
+    back = frame_slot(SHORT_MATRIX, gap, 1) + CONSTANT_RETURN
+    frame = expected_frame(SHORT_MATRIX, gap, SHORT_FRAMES, back)
+    lines = header(f"Five links with constant pixels return {bits} bits later, {CONSTANT_RETURN} slots after the start "
+                   f"of frame 1, with gaps of {gap} words", SHORT_MATRIX, SHORT_FRAMES, seed, gap, 0)
+    lines.append("")
+    lines += [f"bit_offset {link} 0 {bit_offset(link)}" for link in sorted(links)]
+    for link, value in sorted(zip(links, values)):
+        lines.append("")
+        lines.append(f"# link {link} sends 0x{value:03X}")
+        lines += constant_lines(link, value, SHORT_FRAMES)
+        lines.append(dropout(link, back - DROPOUT_SLOTS))
+        lines += move(link, back, bits * EIGHTHS)
+        lines.append(f"expect_relock {link} 0 {frame}")
+    files[f"tb_relock_constant_{gap}.scn"] = lines
     return files
 
 

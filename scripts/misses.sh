@@ -4,8 +4,13 @@ set -u
 cd "$(dirname "$0")/.."
 
 # Known-issues list of failing scenarios, empty when none is listed. Every tests/cases/miss_*.scn
-# must be on it and every name on it must have its file.
-listed=(miss_phase_7 miss_relock_common)
+# must be on it and every name on it must have its file. A listed tb_ scenario leaves make tb and
+# runs here instead.
+listed=(miss_relock_common miss_trace_lost_core tb_gaps tb_relock_common tb_relock_half)
+if [ "${1:-}" = --list ]; then
+    echo "${listed[@]}"
+    exit 0
+fi
 
 shopt -s nullglob
 cases=(tests/cases/miss_*.scn)

@@ -106,6 +106,12 @@ module asic_model
   int error_index;
   int error_bit;               // -1 when none is left
 
+  // FRAME SENT
+  // Frame and word of the ASIC's own layout on the line, -1 between frames
+  int frame_sent = -1;
+  int word_sent = -1;
+  int frame_pointer;
+
   /* verilator lint_off BLKSEQ */
   // A behavioural process: blocking updates keep the decoder and the bit stream in order.
   always @(posedge asic_clk) begin
@@ -140,6 +146,9 @@ module asic_model
     // next_bit comes first because a phase move changes the delay of the bit it returns
     for (int position = 0; position < BITS_PER_CLOCK; position++) begin
       automatic logic value = next_bit();
+      if (word_position == 1 && word_sent >= 0)
+        frame_edge(readout_train, frame_sent, word_sent, $realtime + position * clock_period / BITS_PER_CLOCK +
+                   SKEW + phase + moved + drift());
       if (value != queued) begin
         transitions.push_back('{$realtime + position * clock_period / BITS_PER_CLOCK + SKEW + phase +
                                 moved + drift() + jitter_draw(jitter_state), value});
@@ -241,6 +250,7 @@ module asic_model
         slots_in_train = readout_train < trains ? roc_model_train_slots(readout_train) : 0;
         mode = slots_in_train > 0 ? MODE_READOUT : MODE_IDLE;
         word_position = 10;
+        frame_pointer = 0;
         move_index = 0;
         while (move_index < link_moves.size() && link_moves[move_index].train < readout_train) move_index++;
       end
@@ -255,6 +265,8 @@ module asic_model
     if (word_position == 10) begin
       word_position = 0;
       word = '0;
+      word_sent = -1;
+      frame_sent = -1;
       if (mode == MODE_PATTERN && stopping) mode = MODE_IDLE;
       if (mode == MODE_READOUT && slot == slots_in_train) begin
         mode = MODE_IDLE;
@@ -270,6 +282,8 @@ module asic_model
                            bits_text(link_moves[move_index].eighths), slot, readout_train));
             move_index++;
           end
+          word_sent = asic_word(readout_train, LINK, slot, frame_pointer);
+          if (word_sent >= 0) frame_sent = frame_pointer;
           word = 10'(roc_model_link_word(readout_train, LINK, slot++));
         end
         default: ;

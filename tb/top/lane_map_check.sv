@@ -3,6 +3,7 @@
 module lane_map_check
   import tb_pkg::*;
   import roc_model_dpi::*;
+  import lane_test_pkg::*;
 #(
   parameter int M = 16,
   parameter int FRAMES = 5,
@@ -34,7 +35,13 @@ module lane_map_check
 
   // REGISTERS
   localparam byte unsigned SOFT_RESET = 8'h02;
+  localparam byte unsigned TRACE_CONTROL = 8'hA0;
   localparam byte unsigned TRACE_PRE = 8'hA3;
+  localparam byte unsigned TRACE_LENGTH = 8'hA5;
+  localparam byte unsigned TRACE_LOST = 8'hA7;
+  localparam byte unsigned TRACE_INDEX = 8'hA8;
+  localparam byte unsigned TRACE_DATA = 8'hA9;
+  localparam realtime TRACE_LOST_SETTLE = 2us;
   localparam byte unsigned LANE_MAP = 8'hC0;
   localparam byte unsigned LANE_SWITCH = 8'hE0;
   localparam byte unsigned LANE_STATUS = 8'hF0;
@@ -70,7 +77,7 @@ module lane_map_check
   always @(negedge rst_core_n) if (rst_lane_n) core_falls.push_back($realtime);
 
   // DIRECTIVES
-  typedef enum int { MAP_WRITE, MAP_SWEEP, CORE_RESET_AT } directive_e;
+  typedef enum int { MAP_WRITE, MAP_SWEEP, CORE_RESET_AT, TEST_ON, TEST_OFF, TEST_ERROR, TEST_SWEEP } directive_e;
 
   typedef struct {
     directive_e kind;
@@ -80,9 +87,12 @@ module lane_map_check
     int value;      // physical lane, write count or symbol
     int delay_ns;
     int physical;   // core_reset_at switch, -1 for none
+    bit ahead;      // core_reset_at switch written while the lane frame before is in flight
   } directive_t;
 
   directive_t directives [$];
+  string reset_domain_in_frame [longint];
+  int trace_lost_expected [int];   // TRACE_LOST after the core reset of a train
   bit reset_in_frame [longint];
   string path;
 
@@ -122,7 +132,7 @@ module lane_map_check
       count = 0;
       foreach (word[i]) if (word[i] != "") count = i + 1;
       if (count < 1) continue;
-      entry = '{MAP_WRITE, 0, 0, 0, 0, 0, -1};
+      entry = '{MAP_WRITE, 0, 0, 0, 0, 0, -1, 0};
       if (word[0] == "map_write" && count >= 5) begin
         entry.kind = MAP_WRITE;
         entry.value = decimal(word[4]);
@@ -133,10 +143,28 @@ module lane_map_check
       end else if (word[0] == "core_reset_at" && count >= 5) begin
         entry.kind = CORE_RESET_AT;
         entry.value = decimal(word[4]);
-        if (count == 7) entry.physical = decimal(word[6]);
+        if (count >= 7) entry.physical = decimal(word[6]);
+        entry.ahead = count == 8 && word[7] == "ahead";
+      end else if (word[0] == "lane_test" && count == 5) begin
+        entry.kind = word[4] == "on" ? TEST_ON : TEST_OFF;
+        entry.value = decimal(word[3]);
+      end else if (word[0] == "lane_error" && count == 4) begin
+        entry.kind = TEST_ERROR;
+        entry.value = decimal(word[3]);
+      end else if (word[0] == "lane_test_sweep" && count == 5) begin
+        entry.kind = TEST_SWEEP;
+        entry.value = decimal(word[4]);
+      end else if (word[0] == "expect_trace_lost" && count == 3) begin
+        trace_lost_expected[decimal(word[1])] = decimal(word[2]);
+        continue;
+      end else if (word[0] == "expect_spare_parity") begin
+        for (int i = 1; i < count; i++) spare_parity_expected.push_back(word[i] == "odd");
+        continue;
       end else begin
-        if (word[0] == "reset" && count >= 4)
+        if (word[0] == "reset" && count >= 4 && word[1] != "host") begin
           reset_in_frame[(longint'(decimal(word[2])) << 20) | longint'(decimal(word[3]))] = 1;
+          reset_domain_in_frame[(longint'(decimal(word[2])) << 20) | longint'(decimal(word[3]))] = word[1];
+        end
         continue;
       end
       entry.train = decimal(word[1]);
@@ -156,6 +184,10 @@ module lane_map_check
         tb_roc_top.may_lose = 1;
         for (int train = directives[index].train + 1; train < tb_roc_top.trains; train++)
           header_train[train] = train - directives[index].train - 1;
+      end
+      else if (directives[index].kind == TEST_SWEEP) begin
+        test_sweep_total[directives[index].logical] += directives[index].value;
+        if (!$test$plusargs("usb_ppm=")) tb_roc_top.u_host.offset_ppm = SWEEP_USB_PPM;
       end
       else if (directives[index].kind == MAP_SWEEP) begin
         sweep_total[directives[index].logical] += directives[index].value;
@@ -274,10 +306,15 @@ module lane_map_check
   int writes_accepted;
   int writes_refused;
   int spare_switches [2];   // by parity of the spare's K28.5 count
+  bit spare_parity_seen [$];       // at each switch onto the spare, 1 odd
+  bit spare_parity_expected [$];   // from expect_spare_parity
 
+  // A lane in test or leaving it is claimed as well.
   function automatic bit claimed(input int logical, input int physical);
     for (int other = 0; other < LOGICAL_LANES; other++)
       if (other != logical && (lane_target[other] == physical || lane_route[other] == physical)) return 1;
+    if (physical >= 0 && physical < PHYSICAL_LANES && (test_mask[physical] || $realtime < leaving_until[physical]))
+      return 1;
     return 0;
   endfunction
 
@@ -436,6 +473,7 @@ module lane_map_check
       string parity = lane_headers[index].idles % 2 == 1 ? "odd" : "even";
       string disparity = lane_headers[index].disparity ? "positive" : "negative";
       spare_switches[lane_headers[index].idles % 2]++;
+      spare_parity_seen.push_back(lane_headers[index].idles % 2 == 1);
       note($sformatf("%s: spare lane had sent %0d K28.5 since its reset, %s, %0d right ahead of SOP, running disparity %s",
                      where, lane_headers[index].idles, parity, lane_headers[index].idle_run, disparity));
     end
@@ -527,7 +565,9 @@ module lane_map_check
     int symbol;
     int reached;      // symbol of the lane frame in flight when the reset reached the lane side
     int pending;      // lane frame of a pending switch, -1 without one
+    bit ahead;        // switch written while the lane frame before was in flight
   } core_reset_t;
+  localparam int REACH_TOLERANCE = 2;   // symbols, host path estimates against the measured reach
 
   core_reset_t core_resets [$];
   int core_cut [int][LOGICAL_LANES];
@@ -547,6 +587,7 @@ module lane_map_check
     domain_reset_t record;
     string replies;
     string name = $sformatf("core reset at symbol %0d of lane %0d", request.value, request.logical);
+    bit traced_reset;
 
     // Aim at the lane frame after next of the logical lane. A pending switch is written after
     // the idle ahead of that lane frame and before the reset reaches it.
@@ -557,10 +598,21 @@ module lane_map_check
       return;
     end
     aimed = framer_time(lane_headers[index].sop) + LANE_FRAME_PERIOD;
-    core_resets.push_back('{request.train, request.logical, request.value, -1, -1});
-    reach = aimed + (request.value - 1) * LANE_SYMBOL_TIME;
+    core_resets.push_back('{request.train, request.logical, request.value, -1, -1, request.ahead});
+    reach = aimed + (request.value - 1) * LANE_SYMBOL_TIME + (request.ahead ? LANE_SYMBOL_TIME / 2 : 0);
     issue = reach - CORE_RESET_REACH - WRITE_TO_CORE_RESET;
-    if (request.physical >= 0) begin
+    // Ahead, the write lands in the middle of the lane frame before the aimed one, and the switch
+    // waits for its end, so the reset write can follow on its own and reach symbol 1.
+    if (request.physical >= 0 && request.ahead) begin
+      wait_until(aimed - LANE_FRAME_PERIOD / 2 - WRITE_TO_LANE - 40ns);
+      host_idle();
+      wait_until(aimed - LANE_FRAME_PERIOD / 2 - WRITE_TO_LANE);
+      map_write(request.logical, request.physical, $sformatf("%s, switch written ahead", name));
+      check($realtime < issue - 40ns, $sformatf("%s: switch written ahead before the reset write at %0.3f us",
+                                                name, issue / 1us));
+      wait_until(issue - 40ns);
+      host_idle();
+    end else if (request.physical >= 0) begin
       realtime arrival = request.value == 1 ? aimed - LANE_SYMBOL_TIME / 2
                                             : aimed + (request.value / 2) * LANE_SYMBOL_TIME;
       wait_until(arrival - WRITE_TO_LANE - 40ns);
@@ -577,7 +629,7 @@ module lane_map_check
     note($sformatf("%s in train %0d frame %0d, aimed at %0.3f us", name, request.train, request.frame,
                    reach / 1us));
     tb_roc_top.u_host.queue_write(SOFT_RESET, 32'(1) << int'(DOMAIN_CORE));
-    if (request.physical >= 0) map_write_finish(pending);
+    if (request.physical >= 0 && !request.ahead) map_write_finish(pending);
     tb_roc_top.u_host.collect(status, words);
     tb_roc_top.u_host.expect_status(status, OK, "WRITE SOFT_RESET core");
 
@@ -614,6 +666,29 @@ module lane_map_check
     end
     note($sformatf("%s: replies behind the release: %s", name, replies));
     read(TRACE_PRE, OK, value);
+
+    // A core reset leaves the trace idle, so it is armed again as soon as the core answers.
+    traced_reset = request.physical >= 0 && trace_lost_expected.exists(request.train);
+    if (traced_reset) begin
+      write(TRACE_CONTROL, 1, OK);
+      armed_at = $realtime;
+    end
+
+    // Switch events waiting at the reset are counted in TRACE_LOST once the crossing is back.
+    #(TRACE_LOST_SETTLE);
+    if (traced_reset) write(TRACE_CONTROL, 4, OK);
+    read(TRACE_LOST, OK, value);
+    begin
+      int expected = trace_lost_expected.exists(request.train) ? trace_lost_expected[request.train] : 0;
+      string crossing = held_at_reset ? "holding a transfer" : "idle";
+      if (plant == "trace_lost") expected++;
+      check(int'(value) == expected, $sformatf("TRACE_LOST reads %0d after the %s, expected %0d", value, name,
+                                               expected));
+      note($sformatf("%s: TRACE_LOST %0d, switch of logical lane %0d %0.1f ns and last event sent to the trace %0.1f ns before rst_core_n fell, trace crossing %s",
+                     name, value, request.logical, (core_falls[$] - switched_at[request.logical]) / 1ns,
+                     (core_falls[$] - event_sent_at) / 1ns, crossing));
+    end
+    if (traced_reset) trace_after_reset(request, name, int'(value));
     record.domain = DOMAIN_CORE;
     record.train = request.train;
     record.frame = request.frame;
@@ -683,12 +758,25 @@ module lane_map_check
         note($sformatf("core reset aimed at symbol %0d of lane %0d reached it at symbol %0d of lane frame %0d at the latest",
                        core_resets[index].symbol, core_resets[index].logical, core_resets[index].reached,
                        last[core_resets[index].logical]));
+        // A switch written ahead leaves the reset write alone, so it reaches its symbol.
+        if (core_resets[index].ahead)
+          check(core_resets[index].reached >= core_resets[index].symbol - REACH_TOLERANCE &&
+                core_resets[index].reached <= core_resets[index].symbol + REACH_TOLERANCE,
+                $sformatf("core reset with a switch written ahead reached symbol %0d of lane %0d, aimed at %0d",
+                          core_resets[index].reached, core_resets[index].logical, core_resets[index].symbol));
       end
   endtask
 
   // LATENCY PROBES
   // The framer's SOP pulse and the lane hold of logical lane 0 are probed only to print the
   // latencies that the windows use. No check depends on them.
+  realtime test_decided_at;
+  realtime switched_at [LOGICAL_LANES];
+  realtime event_sent_at;
+  realtime armed_at;
+  realtime switch_traced_at = -1;
+  realtime traced_before_reset = -1;
+  bit held_at_reset;
 `ifndef TB_GATE_LEVEL
 `ifndef TB_NO_LINK_PROBE
   realtime framer_starts [LOGICAL_LANES][$];
@@ -704,6 +792,40 @@ module lane_map_check
   end
 
   always @(posedge lane_hold_probe) hold_rises.push_back($realtime);
+
+  // decision on a LANE_TEST write, for the test sweep notes
+  logic test_decided_probe;
+
+  assign test_decided_probe = tb_roc_top.dut.u_core.u_lanes.registers.test_allowed ||
+                              tb_roc_top.dut.u_core.u_lanes.registers.write_refused;
+
+  always @(posedge test_decided_probe) test_decided_at = $realtime;
+
+  // switch events of the lanes and the trace crossing holding one, for the core reset notes
+  logic [LOGICAL_LANES-1:0] switched_probe;
+  logic crossing_unconfirmed;
+
+  assign switched_probe = tb_roc_top.dut.u_core.u_lanes.switched;
+  assign crossing_unconfirmed = tb_roc_top.dut.u_host.trace.unconfirmed;
+
+  for (genvar logical = 0; logical < LOGICAL_LANES; logical++) begin : g_switch_probe
+    always @(posedge switched_probe[logical]) switched_at[logical] = $realtime;
+  end
+
+  always @(negedge rst_core_n) begin
+    held_at_reset = crossing_unconfirmed;
+    traced_before_reset = switch_traced_at;
+    switch_traced_at = -1;
+  end
+
+  logic event_sent_probe;
+  assign event_sent_probe = tb_roc_top.dut.u_host.trace.event_send;
+  always @(posedge event_sent_probe) event_sent_at = $realtime;
+
+  logic switch_arrived_probe;
+  assign switch_arrived_probe = tb_roc_top.dut.u_host.trace.switch_arrived &&
+                                tb_roc_top.dut.u_host.trace.switch_arrived_data.is_event;
+  always @(posedge switch_arrived_probe) switch_traced_at = $realtime;
 
   function automatic void report_latencies();
     realtime shortest = 1s;
@@ -754,15 +876,243 @@ module lane_map_check
           if (!reset_in_frame.exists((longint'(train) << 20) | longint'(frame))) settle_all();
         end
         MAP_SWEEP: map_sweep(entry.logical, entry.value);
+        TEST_ON: lane_test_set(test_mask | PHYSICAL_LANES'(1) << entry.value, $sformatf("train %0d frame %0d", train, frame));
+        TEST_OFF: lane_test_set(test_mask & ~(PHYSICAL_LANES'(1) << entry.value), $sformatf("train %0d frame %0d", train, frame));
+        TEST_ERROR: lane_error(entry.value);
+        TEST_SWEEP: lane_test_sweep(entry.logical, entry.value);
         default: core_reset_at(entry);
       endcase
     end
+    foreach (test_locks_before[lane]) test_locks_before[lane] = pattern_locks[lane];
   endtask
 
   task automatic frame_done(input int train, input int frame);
+    longint key = (longint'(train) << 20) | longint'(frame);
     if (unsettled.size() > 0) settle_all();
-    if (reset_in_frame.exists((longint'(train) << 20) | longint'(frame)) && (writes_accepted + writes_refused) > 0)
+    if (reset_in_frame.exists(key) && (writes_accepted + writes_refused) > 0)
       check_map_registers($sformatf("after the reset in train %0d frame %0d", train, frame));
+    if (reset_in_frame.exists(key) && tests_written > 0) lane_test_after_reset(reset_domain_in_frame[key]);
+  endtask
+
+  // LANE TEST PATTERN
+  // The bench keeps LANE_TEST as written. A test write is refused when it sets the bit of a lane
+  // that is a target or in use. The receiver of every lane named is told before the write, so that
+  // it takes the first code group that is not 8b/10b as the pattern start, and told again after a
+  // refusal.
+  localparam byte unsigned LANE_TEST = 8'hF1;
+  localparam byte unsigned LANE_ERROR = 8'hF2;
+  localparam realtime LEAVE_TIME = (LEAVE_SYMBOLS + 30) * LANE_SYMBOL_TIME;   // leave and write path
+  localparam realtime PATTERN_SETTLE = 3us;
+  localparam realtime TEST_AIM = 50ns;   // write at the lane domain after the EOP leaves the framer
+
+  logic [PHYSICAL_LANES-1:0] test_mask;
+  realtime leaving_until [PHYSICAL_LANES];
+  int errors_inserted [PHYSICAL_LANES];
+  int test_locks_before [PHYSICAL_LANES];
+  int tests_written;
+  int tests_refused;
+
+  function automatic bit lane_in_use(input int physical);
+    for (int logical = 0; logical < LOGICAL_LANES; logical++)
+      if (lane_target[logical] == physical || lane_route[logical] == physical) return 1;
+    return 0;
+  endfunction
+
+  always @(negedge rst_lane_n) begin
+    test_mask = '0;
+    foreach (test_expected[lane]) test_expected[lane] = 0;
+    foreach (leaving_until[lane]) leaving_until[lane] = 0;
+  end
+
+  // t0 and t1 as for a map write
+  task automatic test_write_timed(input logic [PHYSICAL_LANES-1:0] mask, output realtime t0, output realtime t1);
+    int status;
+    logic [31:0] words [$];
+    int read_base;
+    int written_base;
+    host_idle();
+    read_base = bytes_read;
+    written_base = bytes_written;
+    tb_roc_top.u_host.queue_write(LANE_TEST, 32'(mask));
+    while (bytes_read < read_base + 6) #1ns;
+    while (rd_rose_at < read_at[read_base + 5] || !usb_rd_n) #1ns;
+    t0 = rd_rose_at;
+    tb_roc_top.u_host.collect(status, words);
+    tb_roc_top.u_host.expect_status(status, OK, $sformatf("WRITE LANE_TEST %04h", mask));
+    t1 = written_at.size() > written_base ? written_at[written_base] : $realtime;
+  endtask
+
+  // Writes LANE_TEST and returns whether it was refused. With `judged` the bench's map decides the
+  // refusal, otherwise the caller does.
+  task automatic lane_test_write(input logic [PHYSICAL_LANES-1:0] mask, input string origin, input bit judged,
+                                 output bit refused, output realtime t0, output realtime t1);
+    logic [31:0] value;
+    logic [PHYSICAL_LANES-1:0] starting = mask & ~test_mask;
+    logic [PHYSICAL_LANES-1:0] ending = test_mask & ~mask;
+    bit expected = 0;
+    for (int lane = 0; lane < PHYSICAL_LANES; lane++) if (starting[lane] && lane_in_use(lane)) expected = 1;
+    for (int lane = 0; lane < PHYSICAL_LANES; lane++) begin
+      if (starting[lane]) test_expected[lane] = 1;
+      if (ending[lane]) test_expected[lane] = 0;
+    end
+    tests_written++;
+    test_write_timed(mask, t0, t1);
+    read(LANE_STATUS, OK, value);
+    refused = value[0];
+    if (judged)
+      check(refused == expected, $sformatf("%s: LANE_TEST %04h %s, the bench's map %s it", origin, mask,
+                                           refused ? "refused" : "accepted", expected ? "refuses" : "accepts"));
+    if (refused) begin
+      tests_refused++;
+      foreach (test_expected[lane]) test_expected[lane] = test_mask[lane];
+      read(LANE_TEST, OK, value);
+      check(value[PHYSICAL_LANES-1:0] == test_mask,
+            $sformatf("%s: LANE_TEST reads %04h after the refused write, %04h kept", origin, value, test_mask));
+      write(LANE_STATUS, 1, OK);
+      read(LANE_STATUS, OK, value);
+      check(value == 0, $sformatf("%s: LANE_STATUS reads %08h after writing 1", origin, value));
+      note($sformatf("%s: LANE_TEST %04h refused", origin, mask));
+      return;
+    end
+    for (int lane = 0; lane < PHYSICAL_LANES; lane++)
+      if (ending[lane]) leaving_until[lane] = $realtime + LEAVE_TIME;
+    test_mask = mask;
+
+    // read back: lanes in test, and those still leaving
+    read(LANE_TEST, OK, value);
+    check((value[PHYSICAL_LANES-1:0] & ~ending) == mask && value[31:PHYSICAL_LANES] == 0,
+          $sformatf("%s: LANE_TEST reads %04h after writing %04h", origin, value, mask));
+    note($sformatf("%s: LANE_TEST %04h accepted, %04h leaving at the read", origin, mask,
+                   value[PHYSICAL_LANES-1:0] & ending));
+  endtask
+
+  task automatic lane_test_set(input logic [PHYSICAL_LANES-1:0] mask, input string origin);
+    bit refused;
+    realtime t0;
+    realtime t1;
+    logic [PHYSICAL_LANES-1:0] starting = mask & ~test_mask;
+    logic [PHYSICAL_LANES-1:0] ending = test_mask & ~mask;
+    int starts [PHYSICAL_LANES];
+    int ends [PHYSICAL_LANES];
+    logic [31:0] value;
+    foreach (starts[lane]) starts[lane] = pattern_starts[lane];
+    foreach (ends[lane]) ends[lane] = leaves[lane];
+    lane_test_write(mask, origin, 1, refused, t0, t1);
+    if (refused) return;
+    #(PATTERN_SETTLE);
+    for (int lane = 0; lane < PHYSICAL_LANES; lane++) begin
+      if (starting[lane])
+        check(pattern_starts[lane] == starts[lane] + 1 && pattern_locked[lane],
+              $sformatf("%s: lane %0d sends PRBS-7 and the receiver locked", origin, lane));
+      if (ending[lane])
+        check(!pattern_locked[lane] && leaves[lane] == ends[lane] + 1,
+              $sformatf("%s: lane %0d left its test with K28.5 from negative disparity", origin, lane));
+    end
+    read(LANE_TEST, OK, value);
+    check(value[PHYSICAL_LANES-1:0] == mask, $sformatf("%s: LANE_TEST reads %04h once the leaving lanes are done",
+                                                       origin, value));
+  endtask
+
+  // One bit error in the next PRBS symbol of a lane in test, none elsewhere
+  task automatic lane_error(input int lane);
+    logic [31:0] value;
+    int counted = pattern_errors[lane];
+    int expected = test_mask[lane] ? 1 : 0;
+    write(LANE_ERROR, 32'(1) << lane, OK);
+    errors_inserted[lane] += expected;
+    #(PATTERN_SETTLE);
+    if (plant == "lane_error") expected++;
+    check(pattern_errors[lane] - counted == expected,
+          $sformatf("LANE_ERROR of lane %0d: %0d bit errors counted, expected %0d", lane, pattern_errors[lane] - counted,
+                    expected));
+    read(LANE_ERROR, OK, value);
+    check(value == 0, $sformatf("LANE_ERROR reads %08h", value));
+    note($sformatf("LANE_ERROR of lane %0d%s: %0d bit errors counted", lane, test_mask[lane] ? " in test" : "",
+                   pattern_errors[lane] - counted));
+  endtask
+
+  // A lane reset ends every test at once. A core reset leaves them running without a new lock.
+  task automatic lane_test_after_reset(input string domain);
+    logic [31:0] value;
+    read(LANE_TEST, OK, value);
+    check(value[PHYSICAL_LANES-1:0] == test_mask,
+          $sformatf("LANE_TEST reads %04h after the %s reset, expected %04h", value, domain, test_mask));
+    if (domain == "core")
+      for (int lane = 0; lane < PHYSICAL_LANES; lane++)
+        if (test_mask[lane])
+          check(pattern_locked[lane] && pattern_locks[lane] == test_locks_before[lane],
+                $sformatf("lane %0d keeps its PRBS-7 lock through the core reset (%0d locks before, %0d after)",
+                          lane, test_locks_before[lane], pattern_locks[lane]));
+  endtask
+
+  // TEST SWEEP
+  // Each step moves the logical lane to the spare during the first of its lane frames in an image,
+  // which is then the last on its own lane, and aims a test write for that lane at the end of it,
+  // one CLKOUT period later than the step before. An accepted test is left again, and the lane
+  // goes back to its own lane before the next step.
+  int test_sweep_total [LOGICAL_LANES];
+  int test_sweep_done [LOGICAL_LANES];
+  int test_sweep_sides [LOGICAL_LANES][2];   // refused, accepted
+
+  task automatic lane_test_sweep(input int logical, input int count);
+    realtime period = 16666.67ps / (1.0 + tb_roc_top.u_host.offset_ppm * 1.0e-6);
+    for (int step = 0; step < count; step++) begin
+      int own = lane_route[logical];
+      int index;
+      bit refused;
+      realtime t0;
+      realtime t1;
+      realtime framer_end;
+      realtime pin_end;
+      realtime offset;
+      realtime deadline;
+      string origin = $sformatf("lane test sweep %0d of lane %0d", test_sweep_done[logical] + 1, logical);
+
+      do next_header(logical, index);
+      while (index >= 0 && lane_headers[index].number % ROWS != logical);
+      if (index < 0 || own == SPARE_LANE) begin
+        check(0, $sformatf("%s: no lane frame to aim at on its own lane", origin));
+        return;
+      end
+      map_write(logical, SPARE_LANE, {origin, ", failover"});
+      framer_end = framer_time(lane_headers[index].sop) + FRAME_SYMBOLS * LANE_SYMBOL_TIME;
+      pin_end = lane_headers[index].sop - SAMPLE_OFFSET + (FRAME_SYMBOLS + 1) * LANE_SYMBOL_TIME;
+      offset = real'(test_sweep_done[logical] - test_sweep_total[logical] / 2) * period;
+      test_sweep_done[logical]++;
+      wait_until(framer_end + TEST_AIM - WRITE_TO_LANE + offset - 40ns);
+      host_idle();
+      wait_until(framer_end + TEST_AIM - WRITE_TO_LANE + offset);
+      lane_test_write(test_mask | PHYSICAL_LANES'(1) << own, origin, 0, refused, t0, t1);
+
+      // the last lane frame on the old lane is whole
+      deadline = $realtime + 10us;
+      while (!lane_headers[index].ended && $realtime < deadline) #10ns;
+      check(lane_headers[index].whole && lane_headers[index].physical == own,
+            $sformatf("%s: lane frame %0d on lane %0d whole, not cut by the test (%s)", origin,
+                      lane_headers[index].number, own, lane_headers[index].fault));
+      if (refused) begin
+        test_sweep_sides[logical][0]++;
+        check(t0 < pin_end, $sformatf("%s: refused, written at %0.3f us, after the last lane frame had left the pins at %0.3f us",
+                                      origin, t0 / 1us, pin_end / 1us));
+      end else begin
+        test_sweep_sides[logical][1]++;
+        check(t1 > framer_end - (FRAMER_TO_PIN_MAX - FRAMER_TO_PIN), $sformatf("%s: accepted by %0.3f us, before the last lane frame left the framer at %0.3f us",
+                                            origin, t1 / 1us, framer_end / 1us));
+      end
+      note($sformatf("%s: test write %0.1f ns from the aim, t0 %0.1f ns and t1 %0.1f ns after the EOP of lane frame %0d left the framer at %0.3f us, %s",
+                     origin, offset / 1ns, (t0 - framer_end) / 1ns, (t1 - framer_end) / 1ns,
+                     lane_headers[index].number, framer_end / 1us, refused ? "refused" : "accepted"));
+      note($sformatf("%s: the test write was decided in the lane domain %0.1f ns after that EOP", origin,
+                     (test_decided_at - framer_end) / 1ns));
+      settle_all();
+      if (!refused) begin
+        #(PATTERN_SETTLE);
+        check(pattern_locked[own], $sformatf("%s: lane %0d sends PRBS-7", origin, own));
+        lane_test_set(test_mask & ~(PHYSICAL_LANES'(1) << own), {origin, ", test left"});
+      end
+      map_write(logical, own, {origin, ", failback"});
+      settle_all();
+    end
   endtask
 
   // TRACE
@@ -777,6 +1127,42 @@ module lane_map_check
   function automatic void trace_entry(input logic [7:0] code, input logic [31:0] payload);
     if (code == 8'h42) traced.push_back('{int'(payload[31:28]), int'(payload[27:24]), int'(payload[23:0])});
   endfunction
+
+  // Every switch event around a core reset is either a trace record or counted in TRACE_LOST.
+  task automatic trace_after_reset(input directive_t request, input string name, input int lost);
+    logic [31:0] value;
+    logic [31:0] words [$];
+    int length;
+    int found;
+    int expected = 1;
+    string arrival = "not probed";
+
+    read(TRACE_LENGTH, OK, value);
+    length = int'(value[13:0]);
+    if (length > 0) begin
+      write(TRACE_INDEX, 0, OK);
+      tb_roc_top.u_host.burst_read(TRACE_DATA, 3 * length, OK, words);
+    end
+    for (int entry = 0; entry < length && 3 * entry + 2 < words.size(); entry++) begin
+      logic [31:0] payload = words[3 * entry];
+      if (words[3 * entry + 1][7:0] == 8'h42 && int'(payload[31:28]) == request.logical &&
+          int'(payload[27:24]) == request.physical)
+        found++;
+    end
+    // A switch that reached the trace before the reset fell is outside the check.
+    if (traced_before_reset >= 0 && traced_before_reset >= switched_at[request.logical]) begin
+      expected = 0;
+      arrival = $sformatf("%0.1f ns before rst_core_n fell", (core_falls[$] - traced_before_reset) / 1ns);
+    end else if (switch_traced_at >= armed_at)
+      arrival = $sformatf("%0.1f ns after the trace was armed", (switch_traced_at - armed_at) / 1ns);
+    else if (switch_traced_at >= 0)
+      arrival = $sformatf("%0.1f ns before the trace was armed", (armed_at - switch_traced_at) / 1ns);
+    check(found + lost == expected,
+          $sformatf("%s: switch of logical lane %0d to %0d is in %0d trace records and TRACE_LOST counts %0d, expected %0d in all (switch event reached the trace %s)",
+                    name, request.logical, request.physical, found, lost, expected, arrival));
+    note($sformatf("%s: trace after the release holds %0d entries, %0d of them the switch of logical lane %0d, switch event reached the trace %s",
+                   name, length, found, request.logical, arrival));
+  endtask
 
   function automatic void trace_done(input int train);
     int found;
@@ -837,6 +1223,33 @@ module lane_map_check
         check(sweep_sides[logical][0] > 0 && sweep_sides[logical][1] > 0,
               $sformatf("map sweep of lane %0d with CLKOUT at %0.0f ppm: %0d switches at the aimed lane frame end, %0d one lane frame later",
                         logical, tb_roc_top.u_host.offset_ppm, sweep_sides[logical][0], sweep_sides[logical][1]));
+    // A switch onto the spare that never came leaves its parity unchecked, so it fails.
+    if (spare_parity_expected.size() > 0) begin
+      string seen_text;
+      string expected_text;
+      foreach (spare_parity_seen[index]) seen_text = {seen_text, spare_parity_seen[index] ? " odd" : " even"};
+      foreach (spare_parity_expected[index])
+        expected_text = {expected_text, spare_parity_expected[index] ? " odd" : " even"};
+      check(spare_parity_seen.size() == spare_parity_expected.size(),
+            $sformatf("%0d switches onto the spare, the scenario expects %0d", spare_parity_seen.size(),
+                      spare_parity_expected.size()));
+      check(spare_parity_seen.sum() with (int'(item)) == spare_parity_expected.sum() with (int'(item)),
+            $sformatf("switches onto the spare after an odd K28.5 count: %0d, the scenario expects %0d",
+                      spare_parity_seen.sum() with (int'(item)), spare_parity_expected.sum() with (int'(item))));
+      note($sformatf("spare K28.5 count parity at its switches:%s, expected%s", seen_text, expected_text));
+    end
+    foreach (test_sweep_total[logical])
+      if (test_sweep_total[logical] > 0)
+        check(test_sweep_sides[logical][0] > 0 && test_sweep_sides[logical][1] > 0,
+              $sformatf("lane test sweep of lane %0d: %0d test writes refused while in use, %0d accepted after",
+                        logical, test_sweep_sides[logical][0], test_sweep_sides[logical][1]));
+    for (int lane = 0; lane < PHYSICAL_LANES; lane++)
+      if (errors_inserted[lane] > 0 || pattern_errors[lane] > 0)
+        check(pattern_errors[lane] == errors_inserted[lane],
+              $sformatf("lane %0d: %0d PRBS-7 bit errors counted, %0d inserted", lane, pattern_errors[lane],
+                        errors_inserted[lane]));
+    if (tests_written > 0)
+      note($sformatf("lane test: %0d writes, %0d refused", tests_written, tests_refused));
     foreach (core_resets[index])
       check(core_resets[index].reached >= 0,
             $sformatf("core reset aimed at symbol %0d of lane %0d placed", core_resets[index].symbol,

@@ -1,8 +1,41 @@
 // Lane deserializer, 8b/10b decoder and lane frame checker of the testbench.
 `timescale 1ps/1ps
+
+// LANE TEST PATTERN STATE
+// Shared by the receivers and the host driver in lane_map_check.
+package lane_test_pkg;
+
+  localparam int PHYSICAL_LANES = 13;
+  localparam int LEAVE_SYMBOLS = 32;       // K28.5 after a test before a lane frame
+  localparam int PATTERN_LOCK_BITS = 64;   // bits that follow PRBS-7 before the checker locks
+  localparam int PATTERN_LOSS_ERRORS = 4;  // errors within PATTERN_LOSS_WINDOW bits lose the lock
+  localparam int PATTERN_LOSS_WINDOW = 64;
+
+  // Set by the driver from an accepted LANE_TEST write until the write that clears it or a lane
+  // reset. The receiver then takes the first code group that is not 8b/10b as the pattern start.
+  bit test_expected [PHYSICAL_LANES];
+
+  // RECEIVER FIGURES
+  bit pattern_locked [PHYSICAL_LANES];
+  int pattern_locks [PHYSICAL_LANES];      // lock gained
+  int pattern_losses [PHYSICAL_LANES];     // lock lost while the test was expected
+  longint pattern_bits [PHYSICAL_LANES];   // bits checked while locked
+  int pattern_errors [PHYSICAL_LANES];     // bits that differ from the generator
+  int pattern_starts [PHYSICAL_LANES];     // first non-8b/10b code group after a test write
+  int leaves [PHYSICAL_LANES];             // K28.5 at negative disparity found after a test
+  int leave_short [PHYSICAL_LANES];        // lane frames that followed a test too soon
+
+  // PRBS-7, x^7 + x^6 + 1, so every bit is the sum of the bits 6 and 7 before it
+  function automatic logic prbs_next(input logic [6:0] history);   // bit 0 the latest
+    return history[5] ^ history[6];
+  endfunction
+
+endpackage
+
 module lane_receiver
   import tb_pkg::*;
   import roc_model_dpi::*;
+  import lane_test_pkg::*;
 #(
   parameter int      LANE = 0,
   parameter int      M = 16,
@@ -47,6 +80,78 @@ module lane_receiver
   int sop_idle_run;
   bit sop_disparity;
 
+  // TEST PATTERN
+  // Watch: a test write was accepted and 8b/10b goes on up to the first code group that is not
+  // 8b/10b, where PRBS-7 starts. Hunt and locked: every bit goes to the PRBS-7 checker, which runs
+  // its own generator once locked, so a single wrong bit counts one error. Once the test is no
+  // longer expected, a K28.5 at negative disparity that two more K28.5 follow ends it.
+  typedef enum int { PATTERN_OFF, PATTERN_WATCH, PATTERN_HUNT, PATTERN_LOCKED } pattern_e;
+  localparam logic [9:0] PATTERN_FIRST = 10'b0000001000;   // first 10 bits from all ones, bit a left
+  localparam int ERROR_DELAY = 40;   // bits, so that the K28.5 ending a test are not errors
+  pattern_e pattern_state = PATTERN_OFF;
+  logic [6:0] received_history;
+  logic [6:0] generator;
+  int pattern_run;
+  longint pattern_bit_count;
+  longint error_at [$];        // errors not yet counted
+  longint recent_errors [$];   // errors within the loss window
+  bit confirming;              // aligned on a K28.5 after a test, not yet confirmed
+  int confirm_idles;
+  int leave_idles = -1;        // K28.5 since a test ended, -1 when none is open
+
+  function automatic void pattern_reset();
+    pattern_state = PATTERN_OFF;
+    pattern_locked[LANE] = 0;
+    confirming = 0;
+    error_at.delete();
+    recent_errors.delete();
+  endfunction
+
+  function automatic void pattern_bit(input logic value);
+    logic expected;
+    pattern_bit_count++;
+    while (error_at.size() > 0 && error_at[0] + longint'(ERROR_DELAY) <= pattern_bit_count) begin
+      void'(error_at.pop_front());
+      pattern_errors[LANE]++;
+    end
+    if (pattern_state == PATTERN_HUNT) begin
+      pattern_run = prbs_next(received_history) == value ? pattern_run + 1 : 0;
+      received_history = {received_history[5:0], value};
+      if (pattern_run >= PATTERN_LOCK_BITS) begin
+        pattern_state = PATTERN_LOCKED;
+        pattern_locked[LANE] = 1;
+        pattern_locks[LANE]++;
+        generator = received_history;
+        recent_errors.delete();
+      end
+      return;
+    end
+
+    expected = prbs_next(generator);
+    generator = {generator[5:0], expected};
+    received_history = {received_history[5:0], value};
+    pattern_bits[LANE]++;
+    if (value != expected) begin
+      error_at.push_back(pattern_bit_count);
+      recent_errors.push_back(pattern_bit_count);
+    end
+    while (recent_errors.size() > 0 && recent_errors[0] + longint'(PATTERN_LOSS_WINDOW) <= pattern_bit_count)
+      void'(recent_errors.pop_front());
+
+    // A burst is a loss of the pattern, not bit errors.
+    if (recent_errors.size() >= PATTERN_LOSS_ERRORS) begin
+      while (error_at.size() > 0 && error_at[error_at.size() - 1] >= recent_errors[0]) void'(error_at.pop_back());
+      recent_errors.delete();
+      pattern_state = PATTERN_HUNT;
+      pattern_run = 0;
+      pattern_locked[LANE] = 0;
+      if (test_expected[LANE]) begin
+        pattern_losses[LANE]++;
+        check_link(0, $sformatf("lane %0d lost the PRBS-7 lock during its test", LANE));
+      end
+    end
+  endfunction
+
   // A bench that delays lane_clk itself sets SAMPLE_DELAY to 0, which saves one timed process
   // per lane.
   if (SAMPLE_DELAY > 0) begin : g_delayed
@@ -66,15 +171,37 @@ module lane_receiver
       aligned = 0;
       from_reset = 1;
       idles = 0;
+      pattern_reset();
+      leave_idles = -1;
     end
     last_edge = $realtime;
     if (resynchronize || !enable) begin
       if (in_frame) cut_frame("cut by a realignment");
       aligned = 0;
+      pattern_reset();
       // the first K28.5 after the reset may pass while the bench holds the receiver
       if (resynchronize) from_reset = 0;
     end else begin
       window = {window[8:0], lane_data};
+      if (pattern_state == PATTERN_OFF && test_expected[LANE]) pattern_state = PATTERN_WATCH;
+      if (pattern_state == PATTERN_WATCH && !test_expected[LANE]) pattern_state = PATTERN_OFF;
+      if (pattern_state == PATTERN_HUNT || pattern_state == PATTERN_LOCKED) begin
+        pattern_bit(lane_data);
+        if (!confirming && !test_expected[LANE] && window == COMMA_NEGATIVE) begin
+          confirming = 1;
+          confirm_idles = 1;
+          aligned = 1;
+          bit_phase = 0;
+          disparity = 1;
+        end else if (confirming) begin
+          bit_phase++;
+          if (bit_phase == 10) begin
+            bit_phase = 0;
+            confirm_group(window);
+          end
+        end
+        return;
+      end
       if (!aligned) begin
         if (window == COMMA_NEGATIVE || window == COMMA_POSITIVE) begin
           if (from_reset) begin
@@ -112,6 +239,28 @@ module lane_receiver
     header_index = -1;
   endfunction
 
+  // The end of a test is taken once three K28.5 follow each other from negative disparity, because
+  // PRBS-7 can hold a single K28.5.
+  task automatic confirm_group(input logic [9:0] code);
+    bit control;
+    logic [7:0] data;
+    bit disparity_next;
+    decode_status_e status = decode_8b10b(code, disparity, disparity_next, control, data);
+    if (status != DECODE_OK || !control || data != K28_5) begin
+      confirming = 0;
+      aligned = 0;
+      return;
+    end
+    disparity = disparity_next;
+    if (++confirm_idles < 3) return;
+    pattern_reset();
+    leaves[LANE]++;
+    idles = confirm_idles;
+    idle_run = confirm_idles;
+    leave_idles = confirm_idles;
+    from_reset = 0;
+  endtask
+
   // CODE GROUPS
   task automatic code_group(input logic [9:0] code);
     bit control;
@@ -120,6 +269,22 @@ module lane_receiver
     decode_status_e status = decode_8b10b(code, disparity, disparity_next, control, data);
 
     bit disparity_before = disparity;
+
+    // the first code group that is not 8b/10b starts the test pattern
+    if (pattern_state == PATTERN_WATCH &&
+        (status != DECODE_OK || (control && data != K28_5 && data != K27_7 && data != K29_7) ||
+         (!control && !in_frame))) begin
+      if (in_frame) cut_frame("cut by the test pattern");
+      check(code == PATTERN_FIRST, $sformatf("lane %0d test pattern starts with %b, from a generator at all ones %b",
+                                             LANE, code, PATTERN_FIRST));
+      pattern_starts[LANE]++;
+      pattern_state = PATTERN_HUNT;
+      pattern_run = 0;
+      received_history = '0;
+      for (int i = 9; i >= 0; i--) pattern_bit(code[i]);
+      aligned = 0;
+      return;
+    end
 
     // An invalid code group gives no disparity. A disparity error is counted and the running
     // disparity goes on as the code group's own, as a transmitter at the other disparity sent it.
@@ -138,6 +303,12 @@ module lane_receiver
     end
 
     if (control && data == K27_7) begin
+      if (leave_idles >= 0) begin
+        if (leave_idles < LEAVE_SYMBOLS) leave_short[LANE]++;
+        check(leave_idles >= LEAVE_SYMBOLS, $sformatf("lane %0d sent %0d K28.5 after its test before a lane frame, at least %0d",
+                                                      LANE, leave_idles, LEAVE_SYMBOLS));
+        leave_idles = -1;
+      end
       if (in_frame) cut_frame("cut by an SOP");
       in_frame = 1;
       frame_faults = 0;
@@ -155,6 +326,7 @@ module lane_receiver
     end else if (control && data == K28_5) begin
       idles++;
       idle_run++;
+      if (leave_idles >= 0) leave_idles++;
       if (in_frame) cut_frame("cut by an idle");
     end else if (control) begin
       others++;
@@ -290,10 +462,17 @@ module lane_receiver
 
   // END OF RUN
   function automatic void report();
-    check(aligned || !enable, $sformatf("lane %0d aligned to K28.5", LANE));
+    if (test_expected[LANE])
+      check(pattern_locked[LANE] || !enable, $sformatf("lane %0d in test at the end, locked on PRBS-7", LANE));
+    else
+      check(aligned || !enable, $sformatf("lane %0d aligned to K28.5", LANE));
     note($sformatf("lane %0d%s: %0d lane frames, %0d idles since the lane reset, %0d code errors of which %0d disparity errors, %0d non-data symbols inside lane frames, %0d restarts",
                    LANE, SPARE ? " (spare)" : "", lane_frames, idles, code_errors, disparity_errors,
                    starved, restarts));
+    if (pattern_starts[LANE] > 0)
+      note($sformatf("lane %0d test pattern: %0d starts, %0d locks, %0d bits checked, %0d bit errors, %0d ends",
+                     LANE, pattern_starts[LANE], pattern_locks[LANE], pattern_bits[LANE], pattern_errors[LANE],
+                     leaves[LANE]));
   endfunction
 
 endmodule

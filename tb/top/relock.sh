@@ -22,7 +22,8 @@ if [ ! -f "${scenarios[0]}" ]; then
 fi
 
 # BUILD AND RUN
-if ! M=64 FRAMES=4 tb/top/build.sh top > "$logs/build_top_m64_f4.log" 2>&1; then
+# TB_NO_BUILD runs on the build that is there, as tb/top/run.sh does.
+if [ -z "${TB_NO_BUILD:-}" ] && ! M=64 FRAMES=4 tb/top/build.sh top > "$logs/build_top_m64_f4.log" 2>&1; then
   echo "relock: build failed, see $logs/build_top_m64_f4.log" >&2
   exit 1
 fi
@@ -60,7 +61,7 @@ for scenario in "${scenarios[@]}"; do
     relock_us=$(grep -oE 'relock [0-9.]+ us' <<< "$line" | grep -oE '[0-9.]+')
     rejoin=$(grep -oE 'rejoin [0-9.]+ us in frame [0-9]+( unconfirmed)?|no rejoin' <<< "$line")
     rejoin_us=$(grep -oE 'rejoin [0-9.]+ us' <<< "$line" | grep -oE '[0-9.]+')
-    verdict=${line##*, }
+    verdict=$(sed -E 's/.* two frame times [0-9.]+ us, //' <<< "$line")
     rejoin=${rejoin#rejoin * us }
     printf '| %-34s | %4s | %6s | %6s | %-24s | %9s | %-22s | %9s | %-4s |\n' "$name" "$link" "$move" "$back" \
       "$relock" "${relock_us:--}" "$rejoin" "${rejoin_us:--}" "${verdict%%,*}" >> "$result"

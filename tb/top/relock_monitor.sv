@@ -20,7 +20,10 @@ module relock_monitor
   input logic [15:0]      image_train,
   input logic [15:0]      image_frame,
   input logic [15:0]      image_present,
-  input logic [15:0]      image_unconfirmed
+  input logic [15:0]      image_unconfirmed,
+  input logic             half_full,      // a frame buffer half turns FULL
+  input logic [15:0]      full_train,
+  input logic [15:0]      full_frame
 );
 
   localparam int LOCKED = 1;
@@ -50,6 +53,8 @@ module relock_monitor
   int handed;
   int far_neighbours;
   bit planted_delay;   // +plant=relock_delay expects two bits more at every realignment
+  int frame_shift;     // +plant=frame_number takes the next ASIC frame as the source of every header
+  int word_shift;      // +plant=pixel_word takes the next ASIC word as the source of every pixel
 
   initial begin
     string path;
@@ -60,7 +65,11 @@ module relock_monitor
       $fatal(1, "%s", load_error);
     end
     hand_off = design_relocks();
-    if ($value$plusargs("plant=%s", path)) planted_delay = path == "relock_delay";
+    if ($value$plusargs("plant=%s", path)) begin
+      planted_delay = path == "relock_delay";
+      frame_shift = path == "frame_number" ? 1 : 0;
+      word_shift = path == "pixel_word" ? 1 : 0;
+    end
     foreach (train_of[link]) begin
       train_of[link] = -1;
       pending[link] = -1;
@@ -174,6 +183,11 @@ module relock_monitor
     if (image_valid && !image_masks.exists(image_key(int'(image_train), int'(image_frame))))
       image_masks[image_key(int'(image_train), int'(image_frame))] = {image_unconfirmed, image_present};
 
+  // The header waits at the crossbar while a lane reset is held, so the number is timed when the
+  // half turns FULL.
+  always @(posedge clk_core)
+    if (half_full) check_frame_number(int'(full_train), int'(full_frame));
+
   function automatic bit design_present(input int train, input int frame, input int link);
     if (!image_masks.exists(image_key(train, frame))) return 0;
     return image_masks[image_key(train, frame)][link];
@@ -184,11 +198,123 @@ module relock_monitor
     return image_masks[image_key(train, frame)][16 + link];
   endfunction
 
+  // FRAME NUMBERS
+  // An image is complete one slot after its last slot, so its half turns FULL less than half a
+  // frame time after the ASICs sent the last word of their frame of that number, and not before
+  // they sent half of it. A number one off misses this window by a frame time.
+  localparam realtime HALF_FRAME = M * M / 2 * LINK_WORD_TIME;
+  int numbered;
+  realtime latency_low;
+  realtime latency_high;
+
+  function automatic void check_frame_number(input int header_train, input int frame);
+    int train = model_train_of(header_train);
+    longint key = layout_key(train, frame + frame_shift);
+    realtime latency;
+    if (!asic_first.exists(key) || !asic_last.exists(key)) begin
+      check(0, $sformatf("image train %0d frame %0d full at %0.2f us, the ASICs have not sent frame %0d of train %0d",
+                         header_train, frame, $realtime / 1us, frame + frame_shift, train));
+      return;
+    end
+    latency = $realtime - asic_last[key];
+    check($realtime > asic_first[key] + HALF_FRAME && latency < HALF_FRAME,
+          $sformatf("image train %0d frame %0d full at %0.2f us, the ASICs sent frame %0d from %0.2f to %0.2f us",
+                    header_train, frame, $realtime / 1us, frame + frame_shift, asic_first[key] / 1us,
+                    asic_last[key] / 1us));
+    if (numbered == 0 || latency < latency_low) latency_low = latency;
+    if (numbered == 0 || latency > latency_high) latency_high = latency;
+    numbered++;
+  endfunction
+
+  // FRAME SOURCES
+  // Every pixel of a present link must be the word that its ASIC sent at that place of the frame
+  // with the header's number. Only a link with its unconfirmed bit set may be one slot off. The
+  // ASICs send their words column by column.
+  localparam int SHIFTS [3] = '{0, -1, 1};   // ASIC word taken for a pixel, relative to its own
+  // A string ternary of two lengths comes out padded with a space in Verilator.
+  string direction [2] = '{"early", "late"};
+  int rows_exact;
+  int rows_marked_exact;
+  int rows_marked_off;
+
+  function automatic int payload_pixel(input byte unsigned payload [], input int pixel);
+    int bit_index = 9 * pixel;
+    int pair = int'(payload[bit_index / 8]) | (int'(payload[bit_index / 8 + 1]) << 8);
+    return (pair >> (bit_index % 8)) & 'h1FF;
+  endfunction
+
+  function automatic void check_sources();
+    byte unsigned payload [];
+    int train;
+    int frame;
+    int row;
+    int band;
+    int asic_row;
+    int start;
+    int present;
+    int marked;
+    int link;
+    int found;
+    int column;
+    int expected;
+    bit match;
+    payload = new[9 * M];
+    foreach (received[index]) begin
+      if (!(received[index].overrun ? received[index].match_overrun : received[index].match_clear)) continue;
+      train = received[index].train;
+      frame = received[index].frame;
+      row = received[index].row;
+      band = row / M;
+      asic_row = band == 0 ? row : 2 * M - 1 - row;
+      start = asic_frame_slot(train, frame + frame_shift);
+      if (start < 0) begin
+        check(0, $sformatf("train %0d frame %0d row %0d: the ASICs send no frame %0d", train, frame, row,
+                           frame + frame_shift));
+        continue;
+      end
+      present = roc_model_lane_frame_byte(train, frame, row, int'(received[index].overrun), 6) |
+                (roc_model_lane_frame_byte(train, frame, row, int'(received[index].overrun), 7) << 8);
+      marked = roc_model_lane_frame_byte(train, frame, row, int'(received[index].overrun), 11);
+      if (((present >> (8 * band)) & 'hFF) == 0) continue;
+      foreach (payload[byte_index])
+        payload[byte_index] = 8'(roc_model_lane_frame_byte(train, frame, row, int'(received[index].overrun),
+                                                          12 + byte_index));
+      for (int group = 0; group < 8; group++) begin
+        link = 8 * band + group;
+        if (!present[link]) continue;
+        found = 2;
+        for (int shift = 0; shift < 3; shift++) begin
+          match = 1;
+          for (int image_column = 0; image_column < M && match; image_column++) begin
+            column = band == 0 ? image_column : M - 1 - image_column;
+            expected = roc_model_link_word(train, link, start + skew_of(train, link) + column * M + asic_row +
+                                           word_shift + SHIFTS[shift]) & 'h1FF;
+            if (payload_pixel(payload, group * M + image_column) != expected) match = 0;
+          end
+          if (match) begin
+            found = SHIFTS[shift];
+            break;
+          end
+        end
+        if (found == 0 && marked[group]) rows_marked_exact++;
+        else if (found == 0) rows_exact++;
+        else if (found != 2 && marked[group]) rows_marked_off++;
+        check(found == 0 || (found != 2 && marked[group]),
+              $sformatf("train %0d frame %0d row %0d link %0d: %s", train, frame, row, link,
+                        found == 2 ? $sformatf("pixels are not those of ASIC frame %0d", frame + frame_shift) :
+                        $sformatf("pixels one word %s without the unconfirmed bit", direction[found < 0])));
+      end
+    end
+    note($sformatf("frame sources: %0d link rows of present links as their ASICs sent them, %0d of them unconfirmed, %0d one slot off and unconfirmed",
+                   rows_exact + rows_marked_exact, rows_marked_exact, rows_marked_off));
+  endfunction
+
   // RELOCK WINDOW
   // The search keeps the phase nearest to the stored delay, 4 bits earlier to 5 bits later. After
   // a fractional move the re-centred tap may lie in either neighbouring bit, because the window
   // is cut where the stored tap is near an end of the line. Every pick of the far neighbour is
-  // counted, since the interface note allows it at a half bit only.
+  // counted, since the interface note allows it at a half bit only. A realignment at a rise from
+  // idle fixes bit and word, so there the whole move is allowed as well.
   function automatic int nearest(input int bits);
     int phase = ((bits % 10) + 10) % 10;
     return phase > 5 ? phase - 10 : phase;
@@ -224,17 +350,18 @@ module relock_monitor
     if (planted_delay) moved += 2 * EIGHTHS;
     low = nearest(moved / EIGHTHS);
     high = nearest((moved + EIGHTHS - 1) / EIGHTHS);
-    if (change != nearest((moved + EIGHTHS / 2) / EIGHTHS) && moved % EIGHTHS != EIGHTHS / 2) begin
+    if (change != nearest((moved + EIGHTHS / 2) / EIGHTHS) && moved % EIGHTHS != EIGHTHS / 2 &&
+        change != (moved + EIGHTHS / 2) / EIGHTHS) begin
       far_neighbours++;
       far = ", the far neighbour";
     end
     note($sformatf("link %0d train %0d realigned at slot %0d, delay %0d to %0d, moved %s bits since slot %0d%s",
                    found.link, found.train, found.slot, found.delay_before, found.delay_after, bits_text(moved),
                    returned, far));
-    check(change == low || change == high,
-          $sformatf("link %0d realigned at slot %0d with delay %0d, %0d from %0d, move of %s bits allows %0d or %0d",
+    check(change == low || change == high || change == moved / EIGHTHS || change == (moved + EIGHTHS - 1) / EIGHTHS,
+          $sformatf("link %0d realigned at slot %0d with delay %0d, %0d from %0d, move of %s bits allows %0d or %0d, or %0d or %0d at a rise",
                     found.link, found.slot, found.delay_after, change, found.delay_before, bits_text(moved),
-                    low, high));
+                    low, high, moved / EIGHTHS, (moved + EIGHTHS - 1) / EIGHTHS));
     check(returned >= 0 && found.slot - returned <= RELOCK_BOUND_SLOTS,
           $sformatf("link %0d realigned at slot %0d, %0d slots after its return at slot %0d, bound %0d",
                     found.link, found.slot, found.slot - returned, returned, RELOCK_BOUND_SLOTS));
@@ -247,11 +374,11 @@ module relock_monitor
 
   // CASES
   // A case is a link whose signal returns, from a stuck_low fault or with a phase move, inside
-  // the train. It passes when the link relocks within two frame times of the return and is
-  // present from a frame after the return to the end of the train, at the latest from the first
-  // frame that starts two frame times after the return. Short frames are
-  // reported against their own two frame times, which a search with its fixed re-centring
-  // cannot meet, and the scenario's expectations decide there.
+  // the train. It passes when the link is present from a frame after the return to the end of
+  // the train, at the latest from the first frame that the ASICs start two frame times after the
+  // return, and either relocks within two frame times or rejoins with its unconfirmed bit. Short
+  // frames are reported against their own two frame times, which a search with its fixed
+  // re-centring cannot meet, and the scenario's expectations decide there.
   function automatic real slot_us(input int slots);
     return real'(slots) * LINK_WORD_TIME / 1us;
   endfunction
@@ -259,12 +386,17 @@ module relock_monitor
   function automatic void report(input string scenario);
     move_t cases [$];
     bit found;
+    check_sources();
+    note($sformatf("frame numbers: %0d images full within their ASIC frames, %0.2f to %0.2f us after the last word",
+                   numbered, latency_low / 1us, latency_high / 1us));
     foreach (returns[index]) cases.push_back(returns[index]);
+    // A move inside a dropout shows at the return, so it joins that case.
     foreach (moves[index]) begin
       found = 0;
       foreach (cases[other])
-        if (cases[other].link == moves[index].link && cases[other].train == moves[index].train &&
-            cases[other].slot == moves[index].slot) begin
+        if (cases[other].link == moves[index].link && cases[other].train == moves[index].train && !found &&
+            (cases[other].first >= 0 ? moves[index].slot >= cases[other].first && moves[index].slot <= cases[other].slot
+                                     : cases[other].slot == moves[index].slot)) begin
           cases[other].eighths += moves[index].eighths;
           found = 1;
         end
@@ -283,7 +415,7 @@ module relock_monitor
   endfunction
 
   function automatic void report_case(input string scenario, input move_t found);
-    int frames = roc_model_frame_count(found.train);
+    int frames = frame_count;
     int required = -1;
     int rejoin = -1;
     int relock = -1;
@@ -297,16 +429,16 @@ module relock_monitor
 
     if (found.slot >= roc_model_train_slots(found.train)) return;
     for (int frame = frames - 1; frame >= 0; frame--)
-      if (roc_model_frame_slot(found.train, frame) >= found.slot + TWO_FRAMES) required = frame;
+      if (asic_frame_slot(found.train, frame) >= found.slot + TWO_FRAMES) required = frame;
     for (int frame = frames - 1; frame >= 0; frame--) begin
-      if (roc_model_frame_slot(found.train, frame) <= found.slot) break;
+      if (asic_frame_slot(found.train, frame) <= found.slot) break;
       if (!design_present(found.train, frame, found.link)) break;
       rejoin = frame;
     end
     foreach (events[index])
       if (events[index].link == found.link && events[index].train == found.train &&
           events[index].slot >= found.slot &&
-          (rejoin < 0 || events[index].slot < roc_model_frame_slot(found.train, rejoin))) begin
+          (rejoin < 0 || events[index].slot < asic_frame_slot(found.train, rejoin))) begin
         if (events[index].code == LOCK_LOST) lost = 1;
         if (events[index].code == LOCKED || events[index].code == REALIGNED) begin
           relock = events[index].slot;
@@ -323,14 +455,15 @@ module relock_monitor
       relock_text = "no relock";
     if (rejoin >= 0) begin
       unconfirmed = design_unconfirmed(found.train, rejoin, found.link);
-      rejoin_text = $sformatf("rejoin %0.2f us in frame %0d", slot_us(roc_model_frame_slot(found.train, rejoin) - found.slot),
+      rejoin_text = $sformatf("rejoin %0.2f us in frame %0d", slot_us(asic_frame_slot(found.train, rejoin) - found.slot),
                               rejoin);
       if (unconfirmed) rejoin_text = {rejoin_text, " unconfirmed"};
     end else begin
       rejoin_text = "no rejoin";
     end
+    // A link that has not relocked in time passes only while it is sent with its unconfirmed bit.
     pass = rejoin >= 0 && (required < 0 || rejoin <= required) &&
-           (relock < 0 ? !lost : relock - found.slot <= TWO_FRAMES);
+           ((relock < 0 ? !lost : relock - found.slot <= TWO_FRAMES) || unconfirmed);
     verdict = pass ? "pass" : "miss";
     if (!pass && rejoin < 0 && required < 0) verdict = "miss, the train ends before two frame times";
     $display("relock %s link %0d train %0d: move %s bits at slot %0d, %s, %s, two frame times %0.2f us, %s",

@@ -12,6 +12,7 @@ package relock_pkg;
     int slot;
     int eighths;   // delay added from this slot on
     int line;
+    int first;     // first slot of the dropout that ends here, -1 for a move
   } move_t;
 
   move_t moves [$];
@@ -20,6 +21,20 @@ package relock_pkg;
   longint unsigned scenario_seed;
   bit loaded;
   string load_error;
+
+  // FRAME LAYOUT OF THE ASICS
+  // Frames as the ASICs send them, from the scenario's lead, gaps and skews. The checks of frame
+  // numbers and pixel sources use this layout, never the frames that the model aligns.
+  int matrix = 16;
+  int frame_count = 1;
+  int train_count = 1;
+  int lead = 8;
+  int gap = 0;
+  int gap_at [longint];     // by train and frame
+  int skew_at [longint];    // by train and link, in words
+  int starts [int][$];      // first slot of every frame, by train
+  realtime asic_first [longint];   // first bit of the frame on the earliest link
+  realtime asic_last [longint];    // end of its last word on the latest link
 
   // SCENARIO READER
   // The reference model parses the same lines. Here only phase and jitter are read, decimal only,
@@ -54,6 +69,19 @@ package relock_pkg;
     return 1;
   endfunction
 
+  function automatic bit signed_number(input string word, output int value);
+    if (word.len() > 1 && word[0] == "-") begin
+      if (!whole_number(word.substr(1, word.len() - 1), value)) return 0;
+      value = -value;
+      return 1;
+    end
+    return whole_number(word, value);
+  endfunction
+
+  function automatic longint layout_key(input int train, input int index);
+    return (longint'(train) << 20) | longint'(index);
+  endfunction
+
   // $sscanf of Verilator returns -1 when the line has fewer words than the format
   function automatic void split(input string text, output string words [$]);
     int first = -1;
@@ -75,6 +103,9 @@ package relock_pkg;
     string words [$];
     int count;
     int link;
+    int value;
+    int train;
+    int index;
     move_t move;
     if (loaded) return;
     loaded = 1;
@@ -96,12 +127,36 @@ package relock_pkg;
       if (words[0] == "seed" && count == 2) begin
         scenario_seed = 64'(words[1].len() > 2 && words[1].substr(0, 1) == "0x" ?
                             words[1].substr(2, words[1].len() - 1).atohex() : words[1].atoi());
+      end else if (words[0] inside {"matrix", "frames", "trains", "lead", "gap"} && count == 2) begin
+        if (!whole_number(words[1], value)) begin
+          load_error = $sformatf("%s:%0d: the testbench reads %s in decimal only", path, line, words[0]);
+          continue;
+        end
+        case (words[0])
+          "matrix": matrix = value;
+          "frames": frame_count = value;
+          "trains": train_count = value;
+          "lead": lead = value;
+          default: gap = value;
+        endcase
+      end else if (words[0] inside {"gap_at", "skew"} && count == 4) begin
+        if (!whole_number(words[1], index) || !whole_number(words[2], train) || !signed_number(words[3], value)) begin
+          load_error = $sformatf("%s:%0d: the testbench reads %s in decimal only", path, line, words[0]);
+          continue;
+        end
+        // gap_at names the train first, skew the link
+        if (words[0] == "gap_at") gap_at[layout_key(index, train)] = value;
+        else skew_at[layout_key(train, index)] = value;
       end else if (words[0] == "jitter") begin
         if (count != 2 || !whole_number(words[1], jitter_ps))
           load_error = $sformatf("%s:%0d: jitter takes picoseconds in decimal", path, line);
       end else if (words[0] == "fault" && count == 6 && words[5] == "stuck_low" && words[4] != "end") begin
         if (!whole_number(words[1], move.link) || !whole_number(words[2], move.train) ||
             !whole_number(words[4], move.slot)) begin
+          load_error = $sformatf("%s:%0d: the testbench reads fault numbers in decimal only", path, line);
+          continue;
+        end
+        if (!whole_number(words[3], move.first)) begin
           load_error = $sformatf("%s:%0d: the testbench reads fault numbers in decimal only", path, line);
           continue;
         end
@@ -116,6 +171,7 @@ package relock_pkg;
           continue;
         end
         move.line = line;
+        move.first = -1;
         if (words[1] == "all") begin
           for (int index = 0; index < LINKS; index++) begin
             move.link = index;
@@ -131,6 +187,42 @@ package relock_pkg;
     end
     $fclose(file);
     moves.sort(item) with (64'(item.train) * 64'h1_0000_0000 + 64'(item.slot));
+    for (int train = 0; train < train_count; train++) begin
+      automatic int slot = 0;
+      for (int frame = 0; frame < frame_count; frame++) begin
+        if (gap_at.exists(layout_key(train, frame))) slot += gap_at[layout_key(train, frame)];
+        else slot += frame == 0 ? lead : gap;
+        starts[train].push_back(slot);
+        slot += matrix * matrix;
+      end
+    end
+  endfunction
+
+  function automatic int asic_frame_slot(input int train, input int frame);
+    if (!starts.exists(train) || frame < 0 || frame >= starts[train].size()) return -1;
+    return starts[train][frame];
+  endfunction
+
+  function automatic int skew_of(input int train, input int link);
+    return skew_at.exists(layout_key(train, link)) ? skew_at[layout_key(train, link)] : 0;
+  endfunction
+
+  // Word of the frame that the link sends in this slot, or -1 between frames. The frame index
+  // only moves forward, so a readout walks the layout once.
+  function automatic int asic_word(input int train, input int link, input int slot, inout int frame);
+    int sent = slot - skew_of(train, link);
+    if (!starts.exists(train)) return -1;
+    while (frame < starts[train].size() && sent >= starts[train][frame] + matrix * matrix) frame++;
+    if (frame >= starts[train].size() || sent < starts[train][frame]) return -1;
+    return sent - starts[train][frame];
+  endfunction
+
+  // First and last word of a frame on the line of one link
+  function automatic void frame_edge(input int train, input int frame, input int word, input realtime at);
+    longint key = layout_key(train, frame);
+    if (word == 0 && (!asic_first.exists(key) || at < asic_first[key])) asic_first[key] = at;
+    if (word == matrix * matrix - 1 && (!asic_last.exists(key) || at + 10 * BIT_TIME > asic_last[key]))
+      asic_last[key] = at + 10 * BIT_TIME;
   endfunction
 
   // The model follows the search itself only for whole-bit moves without jitter.

@@ -1,4 +1,6 @@
-TB_SHORT_CASES := $(filter-out tests/cases/tb_full% tests/cases/tb_relock_full% tests/cases/tb_train% tests/cases/tb_selftest.scn,$(wildcard tests/cases/tb_*.scn))
+TB_LISTED := $(patsubst %,tests/cases/%.scn,$(shell scripts/misses.sh --list))
+TB_SHORT_CASES := $(filter-out tests/cases/tb_full% tests/cases/tb_relock_full% tests/cases/tb_train% tests/cases/tb_selftest.scn \
+                    $(TB_LISTED),$(wildcard tests/cases/tb_*.scn))
 TB_TARGET ?= top
 TB_BUILD_ROOT ?= build/tb
 export TB_BUILD_ROOT
@@ -26,6 +28,12 @@ tb-case-%: tb-build-short
 
 tb-full:
 	tb/top/run.sh tests/cases/tb_full.scn
+
+# Eye scan of one link at full size. It builds in its own folder, because make -j runs it beside
+# the full-size relocks of the same size.
+.PHONY: tb-eye-scan
+tb-eye-scan:
+	TB_BUILD_ROOT=$(TB_BUILD_ROOT)/eye tb/top/run.sh tests/cases/tb_full_eye_scan.scn
 
 tb-gate:
 	tb/top/gate.sh tests/cases/tb_failover_busy.scn

@@ -20,7 +20,10 @@ module tb_roc_top
   parameter int BURST_CYCLES = 200,
   parameter int TRAIN_LIMIT_CYCLES = 43750,
   parameter int ASIC_LATENCY_BITS = 37,
-  parameter realtime LINK_SKEW_STEP = 2300ps  // 34.5 ns across the 16 links, 1.2 words
+  parameter realtime LINK_SKEW_STEP = 2300ps, // 34.5 ns across the 16 links, 1.2 words
+  // The short frames carry too few words for a whole scan at the full grading and time-out.
+  parameter int SCAN_WORDS = M >= 64 ? 64 : 16,
+  parameter int SCAN_TIMEOUT = M >= 64 ? 1024 : 64
 );
 
   localparam int LINKS = 16;
@@ -66,6 +69,11 @@ module tb_roc_top
     .TRAIN_PERIOD(TRAIN_PERIOD),
     .BURST_CYCLES(BURST_CYCLES),
     .TRAIN_LIMIT_CYCLES(TRAIN_LIMIT_CYCLES)
+`ifndef TB_NO_LINK_PROBE
+    // the stand-in has no link domain
+    , .SCAN_WORDS(SCAN_WORDS),
+    .SCAN_TIMEOUT(SCAN_TIMEOUT)
+`endif
   ) dut (
 `endif
     .clk_ref,
@@ -133,7 +141,20 @@ module tb_roc_top
     .image_train(dut.u_core.image_train),
     .image_frame(dut.u_core.image_frame),
     .image_present(dut.u_core.image_present),
-    .image_unconfirmed(dut.u_core.image_unconfirmed)
+    .image_unconfirmed(dut.u_core.image_unconfirmed),
+    .half_full(dut.u_core.u_store.end_valid),
+    .full_train(dut.u_core.u_store.half_train[dut.u_core.u_store.end_half]),
+    .full_frame(dut.u_core.u_store.half_frame[dut.u_core.u_store.end_half])
+  );
+
+  // EYE SCAN
+  eye_scan_check #(.M(M), .SCAN_WORDS(SCAN_WORDS), .SCAN_TIMEOUT(SCAN_TIMEOUT), .LINK_SKEW_STEP(LINK_SKEW_STEP))
+    u_eye_scan (
+    .clk_link(dut.u_link_domain.clk_link),
+    .eclk_link(dut.u_link_domain.eclk_link),
+    .asic_clk,
+    .bridge_write,
+    .entry(bridge_data)
   );
 `endif
 
@@ -193,6 +214,15 @@ module tb_roc_top
     .usb_siwu_n,
     .fpga_drives_data(`ROC_USB_DATA_ENABLE)
   );
+
+  // SIMULATED BOARD
+  // With +board_port=N a host program drives the FT232H model over TCP instead of the bench.
+`ifdef TB_GATE_LEVEL
+  bit board_mode = 0;
+`else
+  board_bridge u_board ();
+  bit board_mode = $test$plusargs("board_port=");
+`endif
 
   // LANE MAP
   // The core reset net only times the window of the core cut.
@@ -369,6 +399,8 @@ module tb_roc_top
     realtime stop;
     bit      reply;
     bit      done;   // served while a soft reset was held
+    int      reply_byte;   // reply bytes taken before a stop in a reply
+    int      phase_ns;     // last CLKOUT edge this long after a clk_ref rise, -1 for any
   } host_event_t;
 
   host_event_t host_events [$];
@@ -397,6 +429,36 @@ module tb_roc_top
     return directive_number(word.substr(0, point - 1), path) * 1us + fraction * 1ns;
   endfunction
 
+  // usb_clock_stop TRAIN FRAME US [reply [BYTE]] [phase NS]
+  function automatic host_event_t clock_stop_event(input string text, input string path);
+    string word [8];
+    int count;
+    int next = 4;
+    host_event_t event_entry = '{1, 0, 0, 0, 0, 0, REPLY_STOP_BYTE, -1};
+    for (int i = 0; i < text.len(); i++)
+      if (text[i] == "#") begin
+        text = i == 0 ? "" : text.substr(0, i - 1);
+        break;
+      end
+    void'($sscanf(text, "%s %s %s %s %s %s %s %s", word[0], word[1], word[2], word[3], word[4], word[5],
+                  word[6], word[7]));
+    foreach (word[i]) if (word[i] != "") count = i + 1;
+    event_entry.train = directive_number(word[1], path);
+    event_entry.frame = directive_number(word[2], path);
+    event_entry.stop = directive_time(word[3], path);
+    if (next < count && word[next] == "reply") begin
+      event_entry.reply = 1;
+      next++;
+      if (next < count && word[next] != "phase") event_entry.reply_byte = directive_number(word[next++], path);
+    end
+    if (next + 1 < count && word[next] == "phase") begin
+      event_entry.phase_ns = directive_number(word[next + 1], path);
+      next += 2;
+    end
+    if (next != count) abort($sformatf("%s: usb_clock_stop ends with [reply [BYTE]] [phase NS], not %s", path, word[next]));
+    return event_entry;
+  endfunction
+
   function automatic void read_host_directives(input string path);
     int file = $fopen(path, "r");
     string text;
@@ -411,15 +473,10 @@ module tb_roc_top
       if ($sscanf(text, "%s", directive) != 1) continue;
       if (directive == "reset" && $sscanf(text, "%s %s %s %s", directive, first, second, third) == 4 &&
           first == "host") begin
-        host_events.push_back('{0, directive_number(second, path), directive_number(third, path), 0, 0, 0});
+        host_events.push_back('{0, directive_number(second, path), directive_number(third, path), 0, 0, 0, 0, -1});
       end else if (directive == "usb_clock_stop" &&
                    $sscanf(text, "%s %s %s %s", directive, first, second, third) == 4) begin
-        fourth = "";
-        void'($sscanf(text, "%s %s %s %s %s", directive, first, second, third, fourth));
-        if (fourth != "" && fourth != "reply" && fourth[0] != "#")
-          abort($sformatf("%s: usb_clock_stop ends with reply or nothing, not %s", path, fourth));
-        host_events.push_back('{1, directive_number(first, path), directive_number(second, path),
-                                directive_time(third, path), fourth == "reply", 0});
+        host_events.push_back(clock_stop_event(text, path));
       end else if (directive == "reset" && $sscanf(text, "%s %s %s %s", directive, first, second, third) == 4) begin
         request.domain = first == "link" ? DOMAIN_LINK : first == "core" ? DOMAIN_CORE : DOMAIN_LANE;
         request.train = directive_number(second, path);
@@ -638,9 +695,45 @@ module tb_roc_top
                                   after, value));
   endtask
 
+  // CLKOUT STOP AT A CLK_REF PHASE
+  // The stop begins at a falling CLKOUT edge, which is picked within a quarter CLKOUT period of the
+  // wanted time after a rising clk_ref edge. The watch of the clock loss samples on clk_ref, so the
+  // phase moves the detection by up to one clk_ref cycle.
+  localparam realtime CLK_REF_PERIOD = 40ns;
+  localparam realtime CLK_REF_FIRST_RISE = 20ns;
+
+  function automatic realtime clk_ref_phase(input realtime when);
+    real cycles = (when - CLK_REF_FIRST_RISE) / CLK_REF_PERIOD;
+    return (cycles - $floor(cycles)) * CLK_REF_PERIOD;
+  endfunction
+
+  task automatic stop_clock_at_phase(input realtime phase, input realtime duration);
+    realtime distance;
+    do begin
+      @(posedge usb_clk);
+      distance = clk_ref_phase($realtime + USB_PERIOD / 2) - phase;
+      if (distance > CLK_REF_PERIOD / 2) distance -= CLK_REF_PERIOD;
+      if (distance < -CLK_REF_PERIOD / 2) distance += CLK_REF_PERIOD;
+    end while (distance > USB_PERIOD / 4 || distance < -USB_PERIOD / 4);
+    u_host.stop_clock(duration);
+    note($sformatf("CLKOUT stopped %0.2f ns after a rising edge of clk_ref, asked for %0.0f ns",
+                   clk_ref_phase(u_host.stopped_at) / 1ns, phase / 1ns));
+  endtask
+
   // The soft resets in `held` are set when the event comes, and `reset_at` returns the start of
   // the host domain reset, or -1 us without one. The CLKOUT stops of the interface note's bounds
   // are counted from the last falling edge, so they include the half period before the stop.
+  function automatic void queue_probes();
+    for (int domain = 0; domain < 3; domain++) u_host.queue_read(probe_address(domain_e'(domain)));
+    u_host.queue_read(RESET_STATUS);
+    u_host.queue_read(SCRATCH);
+    u_host.queue_read(SOFT_RESET);
+    u_host.queue_read(PLL_STATUS);
+    u_host.queue_read(IDENTITY);
+    for (int read = 0; read < HOST_SWEEP_READS; read++)
+      for (int domain = 0; domain < 3; domain++) u_host.queue_read(probe_address(domain_e'(domain)));
+  endfunction
+
   task automatic host_domain_reset(input host_event_t request, input logic [2:0] held,
                                    output realtime reset_at);
     string name = request.clock_stop ? $sformatf("CLKOUT stop of %0.3f us", request.stop / 1us) : "host reset";
@@ -656,6 +749,7 @@ module tb_roc_top
     realtime played = request.stop;
     real cycles;
     bit reset;
+    bit between;
 
 `ifdef TB_GATE_LEVEL
     abort("host domain resets need the host reset net of roc_top, which a netlist hides");
@@ -681,7 +775,8 @@ module tb_roc_top
     if (request.clock_stop) begin
       if (request.reply) u_host.queue_burst_read(TRACE_PRE, REPLY_WORDS);
       fork
-        if (request.reply) u_host.stop_clock_in_reply(REPLY_STOP_BYTE, played);
+        if (request.reply) u_host.stop_clock_in_reply(request.reply_byte, played);
+        else if (request.phase_ns >= 0) stop_clock_at_phase(request.phase_ns * 1ns, played);
         else u_host.stop_clock(played);
       join_none
       deadline = $realtime + 20us;
@@ -691,21 +786,18 @@ module tb_roc_top
       u_host.write_register(SOFT_RESET, HOST_RESET, OK);
     end
     if (held[DOMAIN_LANE]) resynchronize = 0;
-    for (int domain = 0; domain < 3; domain++) u_host.queue_read(probe_address(domain_e'(domain)));
-    u_host.queue_read(RESET_STATUS);
-    u_host.queue_read(SCRATCH);
-    u_host.queue_read(SOFT_RESET);
-    u_host.queue_read(PLL_STATUS);
-    u_host.queue_read(IDENTITY);
-    for (int read = 0; read < HOST_SWEEP_READS; read++)
-      for (int domain = 0; domain < 3; domain++) u_host.queue_read(probe_address(domain_e'(domain)));
+    between = request.clock_stop && low >= CLOCK_UNSEEN_BOUND && low <= CLOCK_LOSS_BOUND;
+    if (!between) queue_probes();
 
     // reset or pause
     // The watch sees the returning clock within 0.25 us, so a loss not seen by then never is.
+    // Between the bounds the reset can begin after CLKOUT has returned and drop bytes that the
+    // bridge has read by then, so the probes are only sent once the watch has seen the return.
     if (request.clock_stop) begin
       deadline = $realtime + request.stop + 100us;
       while (u_host.restarted_at < asserted && $realtime < deadline) #10ns;
       while ($realtime < u_host.restarted_at + CLOCK_RETURN_SEEN) #10ns;
+      if (between) queue_probes();
     end else begin
       deadline = $realtime + 100us;
       while (host_reset_began < asserted && $realtime < deadline) #100ns;
@@ -717,7 +809,7 @@ module tb_roc_top
     if (!request.clock_stop || low > CLOCK_LOSS_BOUND)
       check(reset && host_reset_ended > host_reset_began,
             $sformatf("host domain reset asserted and released %s", after));
-    else if (low < CLOCK_UNSEEN_BOUND)
+    else if (low < CLOCK_UNSEEN_BOUND || plant == "between_kept")
       check(!reset, $sformatf("host domain keeps running through the %s, CLKOUT low %0.3f us", name,
                               low / 1us));
     else
@@ -748,12 +840,16 @@ module tb_roc_top
 
     // reply in flight, dropped by a reset or finished after a pause
     if (request.reply && reset) begin
-      u_host.abandon_reply(REPLY_STOP_BYTE, cut, length);
+      u_host.abandon_reply(request.reply_byte, cut, length);
       note($sformatf("%s: %0d of %0d reply bytes taken before the stop, the rest dropped", name,
                      cut.size(), length));
-      check(cut.size() == REPLY_STOP_BYTE && length > REPLY_STOP_BYTE,
+      check(cut.size() == request.reply_byte && length > request.reply_byte,
             $sformatf("%s: %0d of %0d reply bytes taken before the stop, expected %0d", name,
-                      cut.size(), length, REPLY_STOP_BYTE));
+                      cut.size(), length, request.reply_byte));
+      // every word reads TRACE_PRE, so each byte taken is known
+      foreach (cut[index])
+        check(cut[index] == 8'(32'd4096 >> (8 * (index % 4))),
+              $sformatf("%s: byte %0d of the cut reply %02h", name, index, cut[index]));
       if (cut.size() >= 4)
         check(probe_value_ok(DOMAIN_CORE, {cut[3], cut[2], cut[1], cut[0]}),
               $sformatf("%s: first word of the cut reply %02h%02h%02h%02h", name, cut[3], cut[2],
@@ -836,12 +932,15 @@ module tb_roc_top
     int fault_link = -1;
     int frame_starts;
     int frame_ends;
+    int closed;
+    int restarts;
     realtime lost_at = -1;
     realtime locked_at = -1;
     longint last_time = -1;
+    int last = roc_model_frame_number(train, roc_model_frame_count(train) - 1);
 
-    while (!(images_seen.exists(image_key(train, frames - 1)) &&
-             images_seen[image_key(train, frames - 1)] == ROWS) && readouts_done[0] <= train)
+    while (!(images_seen.exists(image_key(train, last)) &&
+             images_seen[image_key(train, last)] == ROWS) && readouts_done[0] <= train)
       #1us;
     #(2 * FRAME_TIME);
     u_host.write_register(TRACE_CONTROL, 4, OK);
@@ -876,11 +975,13 @@ module tb_roc_top
         check(payload[15:0] != 0, $sformatf("trace entry %0d frame start with links %04h", entry, payload[15:0]));
         frame_starts++;
       end
+      // A frame that no link showed is skipped in the numbers, so the n-th end is looked up by index.
       if (code == 8'h12 || code == 8'h13) begin
-        int expected = roc_model_present(train, frame_ends);
-        check(payload[31:16] == 16'(expected),
-              $sformatf("trace entry %0d frame %0d end with links %04h, present %04h", entry, frame_ends,
-                        payload[31:16], 16'(expected)));
+        int number = roc_model_frame_number(train, plant == "trace_number" ? frame_ends + 1 : frame_ends);
+        int expected = roc_model_present(train, number);
+        check(number >= 0 && payload[31:16] == 16'(expected),
+              $sformatf("trace entry %0d frame end %0d (frame %0d) with links %04h, present %04h", entry,
+                        frame_ends, number, payload[31:16], 16'(expected)));
         frame_ends++;
       end
       if (code == 8'h32) begin
@@ -891,9 +992,13 @@ module tb_roc_top
       if (code == 8'h31 && fault_link >= 0 && payload[fault_link] && lost_at >= 0 && locked_at < 0)
         locked_at = at;
     end
-    check(frame_starts == frames && frame_ends == frames,
-          $sformatf("trace holds %0d frame starts and %0d frame ends of %0d frames", frame_starts,
-                    frame_ends, frames));
+    // a restart of a provisional frame is traced as a second start of the same frame
+    closed = roc_model_frame_count(train);
+    for (int index = 0; index < closed; index++)
+      if (roc_model_abandoned_slot(train, roc_model_frame_number(train, index)) >= 0) restarts++;
+    check(frame_starts == closed + restarts && frame_ends == closed,
+          $sformatf("trace holds %0d frame starts and %0d frame ends, the model has %0d frames and %0d restarts",
+                    frame_starts, frame_ends, closed, restarts));
     check(lost_at >= 0, $sformatf("trace holds a link lost entry of link %0d", fault_link));
     check(locked_at >= 0, $sformatf("trace holds a link locked entry of link %0d after the loss", fault_link));
     u_lane_map.trace_done(train);
@@ -929,7 +1034,7 @@ module tb_roc_top
     int polls;
     realtime host_reset_at;
 
-    wait (reset_n);
+    wait (reset_n && !board_mode);
     #2us;
     u_host.discard_before(reset_released_at);
     u_host.read_register(IDENTITY, OK, value);
@@ -953,6 +1058,9 @@ module tb_roc_top
       end
       for (int frame = 0; frame < 1024; frame++) begin
         u_lane_map.frame_directives(train, frame);
+`ifndef TB_NO_LINK_PROBE
+        u_eye_scan.frame_directives(train, frame);
+`endif
         foreach (reset_requests[index])
           if (reset_requests[index].train == train && reset_requests[index].frame == frame)
             domain_reset(reset_requests[index]);
@@ -963,6 +1071,9 @@ module tb_roc_top
         u_lane_map.frame_done(train, frame);
       end
       if (trace_train.exists(train)) trace_readout(train);
+`ifndef TB_NO_LINK_PROBE
+      u_eye_scan.train_done(train);
+`endif
     end
 
     // the last copy is released before its last lane frame leaves
@@ -1069,6 +1180,7 @@ module tb_roc_top
 `endif
     check_train_times();
 `ifndef TB_NO_LINK_PROBE
+    u_eye_scan.report();
     u_relock.report(scenario_name);
 `endif
     closing_line();
