@@ -161,6 +161,11 @@ are read after the reset, so a host that does not wait can lose count of its byt
 ``usb_clk`` abandons whatever the bridge held, including reply bytes not yet taken by the
 FT232H.
 
+After a CLKOUT stop the host waits 0.5 us from the return of the clock before it sends its next
+command. A stop between 0.45 and 0.8 us can still be seen as a loss up to 0.25 us after the clock
+returns, and a command that the bridge reads in that time is cut without a reply. Bytes sent after
+the wait stay in the FT232H until the bridge reads again.
+
 Link, core and lane registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -172,12 +177,13 @@ where nothing is mapped.
 =============== ====== ===================================================================
 Host addresses  Domain Registers
 =============== ====== ===================================================================
-0x40 to 0x48    link   sequencer control and period, nominal delay, per-link status and error
-                       counters through a link select, listed in *Link domain*, Registers
+0x40 to 0x4D    link   sequencer control and period, nominal delay, per-link status and error
+                       counters through a link select, eye scan, listed in *Link domain*,
+                       Registers
 0x80 to 0x87    core   frame and copy status below
 0xA0 to 0xAA    core   trace capture below
-0xC0 to 0xF0    lane   lane map, lane frame counters, switch records and lane status, listed
-                       in *Lanes*, Registers
+0xC0 to 0xF2    lane   lane map, lane frame counters, switch records, lane status and lane test
+                       pattern, listed in *Lanes*, Registers
 =============== ====== ===================================================================
 
 Core registers are in the core clock and are acknowledged one cycle after the request.
@@ -285,8 +291,27 @@ Events are not captured while idle or done, and those are not counted as lost.
 Lane switch events are made in the lane clock. They cross to the core clock one at a time and take
 the timestamp of the core cycle in which they arrive, within 0.2 us of the record. Each logical
 lane holds one waiting event, and a record that replaces a waiting one of its lane counts one loss
-in ``TRACE_LOST`` when the new event arrives. A lane or core reset loses waiting events without
-counting them.
+in ``TRACE_LOST`` when the new event arrives.
+
+Events that a lane or core reset takes off the path are counted in ``TRACE_LOST`` in any capture
+state, once both domains run again.
+
+* A lane reset loses the events waiting in the lane registers and the one offered to the trace.
+  The lane registers keep their count through the reset and send it afterwards as a transfer of
+  its own (logical lane field 0xF), which makes no entry.
+* An event that the trace has taken before a lane reset still crosses and is written as usual,
+  because the handshake takes the core reset only.
+* A core reset loses the event in the crossing. The lane side counts it and sends the count once
+  the crossing is up again, before the next event. Events waiting in the lane registers are kept
+  and follow.
+
+An event kept through a core reset is not lost, so it is not counted in ``TRACE_LOST`` and must be
+a trace record. It reaches the trace as soon as the core reset ends, while the trace is still idle
+from the reset, and the host can arm the trace only once the core answers. Such an event is
+therefore neither recorded nor counted at present.
+
+A core reset clears ``TRACE_LOST``, so the count read after it holds the losses of that reset and
+later ones.
 
 Where requests meet
 -------------------
@@ -304,6 +329,10 @@ Where requests meet
      - The hardware wins and the bit stays set.
    * - Write to ``TRACE_LOST`` in a cycle that loses events
      - The counter holds the losses of that cycle. No loss goes uncounted.
+   * - Lane or core reset while a lane switch event waits or crosses
+     - Counted in ``TRACE_LOST`` unless the core side has taken it, and never both written and
+       counted. One that the core side has taken when a core reset comes is lost with the
+       capture, like any other entry.
    * - Read of ``TRACE_LOST`` or ``TRACE_LENGTH`` in a cycle that updates it
      - Returns the value before that cycle's update.
    * - Trace read while triggered or done
