@@ -1050,13 +1050,12 @@ Scenario               Links and moves           Relock time        Rejoin time 
 ``tb_relock_common``   all 16 by 7, no gaps      18.11 to 19.83 us  18.89 to 26.20 us miss
 ====================== ========================= ================== ================= ===========
 
-``miss_relock_common`` is the common 7-bit move with gaps of 40 words. In release 1.1 every link
-was still searching when frame 0 ended, the core started the next frame inside the gap, and no
-link was present again in the train. The model now keeps the frame grid with provisional frames
-and has every link present from frame 3. The design realigns every link at its rise from idle at
-the return (slot 190), within 0.03 us, and has it present from frame 1, 3.60 us after the return.
-The model does not follow that relock, refuses it and differs in the present masks, so the run
-fails on 144 checks and stays listed with that reason.
+``tb_relock_common_gaps`` is the common 7-bit move with gaps of 40 words. In release 1.1 every
+link was still searching when frame 0 ended, the core started the next frame inside the gap, and
+no link was present again in the train (it was then the listed miss ``miss_relock_common``). The
+design now realigns every link at its rise from idle at the return, within 0.03 us, and has it
+present from frame 1. The model takes each link's trained phase from the delay the design trained,
+so its own relocks land in the design's slots, and both scenarios pass.
 
 Relock sets of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1109,10 +1108,11 @@ in ``make misses``, where it must fail with the reason on its ``# Expected failu
 Every link of these short scenarios returns from a dropout with a rise from idle at one phase and
 realigns there at once, so ``tb_relock_constant_40`` (0x1FF included), ``tb_phase_refused`` (link 5
 present from frame 3, as in release 1.0) and ``tb_phase_7_rejoin`` pass and run in ``make tb``.
-``miss_relock_common`` stays listed, and ``tb_relock_common`` joins it for the same cause. Their
-links realign one or two slots after the return and rejoin in frame 1, but the model follows these
-relocks itself and refuses those that lie one slot from its own (4 and 7 links), because it does
-not see the fraction of a bit of each link. ``tb_relock_half`` is listed because link 0, locked at
+``tb_relock_common`` and ``tb_relock_common_gaps`` pass. Their links realign one to four slots
+after the return and rejoin in frame 1, and the model, which takes each link's trained phase from
+the delay the design trained, relocks in the same slots. It accepts a design relock one slot from
+its own and moves its own there; two slots or more are refused.
+``tb_relock_half`` is listed because link 0, locked at
 the bit edge after its half-bit move, realigns 16 slots later at a rise that bit errors fake, 4
 bits off. It then loses lock and rejoins after a search in frame 3.
 ``tb_gaps`` is listed because its gap of 1,280 words in train 1 lies beyond the limit of the frame

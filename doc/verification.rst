@@ -278,9 +278,9 @@ Function                                                         Returns
 ``roc_model_phase_eighths(train, link, index)``                  phase move ``index`` in eighths of a bit
 ``roc_model_relock(train, link, slot, delay_bits)``              0 when the model takes the design's
                                                                  relock at that slot and delay ``D``
-``roc_model_trained_delay(train, link, delay_bits)``             0, ``D`` of the training, needed for a
-                                                                 relock after a move of a half bit
-                                                                 without ``bit_offset``
+``roc_model_trained_delay(train, link, delay_bits)``             0, ``D`` of the training; without
+                                                                 ``bit_offset`` the model takes the
+                                                                 link's trained phase from it
 ``roc_model_move_read(train, link, slot, bits)``                 0 when the model reads the move at that
                                                                  slot as ``bits``, its floor or ceiling,
                                                                  for a link that kept lock through it

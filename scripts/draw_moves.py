@@ -207,7 +207,7 @@ def draw(stream):
     # SHORT RELOCK, COMMON MOVE
     # Every link realigns at its rise from idle at the return. Without gaps the links rejoin
     # unconfirmed, with gaps confirmed by the word correction.
-    for gap, name in ((0, "tb_relock_common.scn"), (GAP, "miss_relock_common.scn")):
+    for gap, name in ((0, "tb_relock_common.scn"), (GAP, "tb_relock_common_gaps.scn")):
         seed = 1 + stream.below(99999)
         first = frame_slot(SHORT_MATRIX, gap, 0) + stream.below(SHORT_MATRIX * SHORT_MATRIX - DROPOUT_SLOTS)
         back = first + DROPOUT_SLOTS
@@ -215,10 +215,6 @@ def draw(stream):
         lines = header("All 16 links lose their signal and return 7 bits later, "
                        + ("without gaps" if gap == 0 else "with gaps between frames"), SHORT_MATRIX, SHORT_FRAMES,
                        seed, gap, 0)
-        lines[1:1] = ["# Listed as a miss: the design realigns every link at its rise from idle, one or two slots after",
-                      "# the return. The model follows these relocks itself and refuses a realignment one slot from",
-                      "# its own, as it does not see the fraction of a bit of each link.",
-                      "# Expected failure: the model has no realignment of link"]
         lines.append("")
         lines += [dropout(link, first) for link in range(LINKS)]
         lines.append(f"phase all 0 {back} 7")

@@ -21,7 +21,7 @@ int nearest_change(int bits) { return modulo(bits + 4, kPhaseCount) - 4; }
 BridgeEntry receive_slot(LockState& state, const LinkStream& stream, int train, int link, long slot) {
   const unsigned word = stream.word_at(train, link, slot, state.offset());
   const bool rises = state.locked() || state.tied();
-  if (!state.counting() && !rises) return state.receive(word);
+  if (!state.counting() && !rises && !state.forced()) return state.receive(word);
   // One read of the 29 line bits that the ten phases of this slot and of the slot before cover
   const unsigned long long bits = stream.bits_at(train, link, 10 * (slot - 1) + state.search_offset(0), 29);
   PhaseWords phases;
@@ -30,7 +30,7 @@ BridgeEntry receive_slot(LockState& state, const LinkStream& stream, int train, 
     phases[phase] = static_cast<unsigned>(bits >> (9 - phase)) & kWordMask;
     before[phase] = static_cast<unsigned>(bits >> (19 - phase)) & kWordMask;
   }
-  return state.receive(word, &phases, rises ? &before : nullptr);
+  return state.receive(word, &phases, rises || state.forced() ? &before : nullptr);
 }
 
 // LINK RECEIVER
@@ -44,6 +44,7 @@ LinkReceiver::LinkReceiver(const Model& model, int train, int link, int trained_
       link_(link),
       state_(model.stream().trained(train, link), trained_phase),
       plans_(model.relock_plans(train, link)),
+      shifts_(model.rise_shifts(train, link)),
       scans_(model.scans(train, link)) {}
 
 bool LinkReceiver::planned() const {
@@ -81,6 +82,17 @@ BridgeEntry LinkReceiver::next() {
     ++slot_;
     return entry;
   }
+
+  // RELOCK AT A RISE IN THE DESIGN'S SLOT
+  if (shifts_ != nullptr) {
+    for (const RiseShift& shift : *shifts_) {
+      if (shift.own == shift.slot) continue;
+      if (slot_ == shift.slot)
+        state_.force_rise(shift.phase);
+      else if (slot_ == shift.own)
+        state_.hold_rise();
+    }
+  }
   return receive_slot(state_, model_.stream(), train_, link_, slot_++);
 }
 
@@ -106,7 +118,9 @@ std::unique_ptr<Model> Model::load(const std::string& path) {
 
 int Model::trained_phase(int train, int link) const {
   const int phase = scenario_.trained_phase(train, link);
-  return phase < 0 ? 0 : phase;
+  if (phase >= 0) return phase;
+  const auto delay = trained_delays_.find({train, link});
+  return delay == trained_delays_.end() ? 0 : delay->second % kPhaseCount;
 }
 
 int Model::read_offset(int train, int link, long slot) const {
@@ -170,8 +184,10 @@ void Model::align(int train) const {
 }
 
 // Which phases a search sees depends on the trained bit offset, so a scenario that relies on
-// the search must give that offset unless every offset gives the same entries.
+// the search must give that offset unless every offset gives the same entries. A trained delay
+// handed in by the design gives it as well.
 void Model::check_phase_independence(int train, int link, long slots) const {
+  if (trained_delays_.count({train, link}) != 0) return;
   const auto entries = [&](int phase) {
     LinkReceiver receiver(*this, train, link, phase);
     std::vector<std::uint32_t> bits;
@@ -318,6 +334,11 @@ const std::vector<RelockPlan>* Model::relock_plans(int train, int link) const {
   return found == plans_.end() ? nullptr : &found->second;
 }
 
+const std::vector<RiseShift>* Model::rise_shifts(int train, int link) const {
+  const auto found = shifts_.find({train, link});
+  return found == shifts_.end() ? nullptr : &found->second;
+}
+
 bool Model::move_read(int train, int link, long slot, int bits, std::string& reason) {
   if (train < 0 || train >= scenario_.trains || link < 0 || link >= kLinks) {
     reason = "train or link out of range";
@@ -351,13 +372,15 @@ bool Model::trained_delay(int train, int link, int delay_bits, std::string& reas
              " disagrees with its bit_offset " + std::to_string(phase);
     return false;
   }
+  // The phase labels of the receiver follow the training of the design, because which rise
+  // relocks in which slot depends on them.
+  const int before = trained_phase(train, link);
   trained_delays_[{train, link}] = delay_bits;
-  if (relocks_.count({train, link}) != 0) {
+  if (trained_phase(train, link) != before || relocks_.count({train, link}) != 0) {
     aligned_[train] = false;
     ++generation_;
-    return plan_relocks(train, link, reason);
   }
-  return true;
+  return relocks_.count({train, link}) == 0 || plan_relocks(train, link, reason);
 }
 
 bool Model::relock(int train, int link, long slot, int delay_bits, std::string& reason) {
@@ -367,22 +390,62 @@ bool Model::relock(int train, int link, long slot, int delay_bits, std::string& 
     return false;
   }
 
-  // A search that the model follows itself must agree with the one handed in
+  // A search that the model follows itself must agree with the one handed in. A relock at a rise
+  // may land one slot from the model's own, because the model does not see the fraction of a
+  // bit of each link, and the model then moves its relock to the design's slot.
   if (follows_search(train, link)) {
+    struct OwnRelock {
+      long slot = 0;
+      int offset = 0;
+      int phase = 0;
+    };
+    std::vector<RiseShift>& shifts = shifts_[{train, link}];
+    const auto taken = [&shifts](long own) {
+      return std::any_of(shifts.begin(), shifts.end(), [own](const RiseShift& shift) { return shift.slot == own; });
+    };
+    std::vector<OwnRelock> near;
     LinkReceiver receiver(*this, train, link);
-    BridgeEntry entry;
-    while (receiver.slot() <= slot) entry = receiver.next();
+    while (receiver.slot() <= slot + 1) {
+      const BridgeEntry entry = receiver.next();
+      const long at = receiver.slot() - 1;
+      if (entry.event == LinkEvent::realigned && at >= slot - 1 && (at == slot || (receiver.rose() && !taken(at))))
+        near.push_back({at, receiver.offset(), receiver.phase()});
+    }
+    const auto exact = std::find_if(near.begin(), near.end(), [slot](const OwnRelock& own) { return own.slot == slot; });
+    const OwnRelock* own = exact != near.end() ? &*exact : near.empty() ? nullptr : &near.front();
+    if (own == nullptr) {
+      if (shifts.empty()) shifts_.erase({train, link});
+      reason = "the model has no realignment of link " + std::to_string(link) + " within one slot of slot " +
+               std::to_string(slot);
+      return false;
+    }
     const auto delay = trained_delays_.find({train, link});
-    if (entry.event != LinkEvent::realigned) {
-      reason = "the model has no realignment of link " + std::to_string(link) + " at slot " + std::to_string(slot);
+    if (delay != trained_delays_.end() && delay_bits - delay->second != own->offset) {
+      if (shifts.empty()) shifts_.erase({train, link});
+      reason = "the model realigns link " + std::to_string(link) + " at offset " + std::to_string(own->offset) +
+               ", not " + std::to_string(delay_bits - delay->second);
       return false;
     }
-    if (delay != trained_delays_.end() && delay_bits - delay->second != receiver.offset()) {
-      reason = "the model realigns link " + std::to_string(link) + " at offset " +
-               std::to_string(receiver.offset()) + ", not " + std::to_string(delay_bits - delay->second);
-      return false;
-    }
-    return true;
+    if (taken(slot)) return true;
+    const std::vector<RiseShift> before = shifts;
+    shifts.push_back({own->slot, slot, own->phase});
+    std::sort(shifts.begin(), shifts.end(), [](const RiseShift& a, const RiseShift& b) { return a.slot < b.slot; });
+    if (own->slot == slot) return true;
+    aligned_[train] = false;
+    ++generation_;
+
+    // The moved relock must read at the same offset in its new slot
+    LinkReceiver moved(*this, train, link);
+    BridgeEntry entry;
+    while (moved.slot() <= slot) entry = moved.next();
+    if (entry.event == LinkEvent::realigned && moved.offset() == own->offset) return true;
+    reason = "the model cannot move its realignment of link " + std::to_string(link) + " from slot " +
+             std::to_string(own->slot) + " to slot " + std::to_string(slot) + " at offset " +
+             std::to_string(own->offset);
+    shifts = before;
+    if (shifts.empty()) shifts_.erase({train, link});
+    ++generation_;
+    return false;
   }
 
   std::vector<DesignRelock>& relocks = relocks_[{train, link}];

@@ -172,6 +172,10 @@ void LockState::end_scan() {
 BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases, const PhaseWords* before) {
   BridgeEntry entry;
   rose_ = false;
+  const int forced = forced_phase_;
+  const bool held = held_;
+  forced_phase_ = -1;
+  held_ = false;
   const bool idle = (word & kWordMask) == 0;
   const bool start = (word & kStartBit) != 0;
   const bool error = !idle && !start;
@@ -190,7 +194,11 @@ BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases, const Ph
     // phase, so such a rise is only noted. The link relocks at the noted phase at the next
     // start-bit error or the next rise at that phase. Any other rise away from the locked phase
     // means that the link moved under data that kept it locked (0x1FF passes at every phase).
-    if (phases != nullptr && before != nullptr) {
+    if (forced >= 0 && phases != nullptr && before != nullptr) {
+      relock_at_rise(forced, *phases, *before, entry);
+      return entry;
+    }
+    if (phases != nullptr && before != nullptr && !held) {
       const int rising = rising_phase(*phases, *before);
       const bool now = rising >= 0 && rising != phase_ &&
                        (rising < phase_ || !after_idle || (noted_ && noted_phase_ == rising));
@@ -237,8 +245,8 @@ BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases, const Ph
   entry.kind = SlotKind::lost;
 
   // TIE
-  if (tied_ && phases != nullptr && before != nullptr) {
-    const int rising = rising_phase(*phases, *before);
+  if ((tied_ || forced >= 0) && phases != nullptr && before != nullptr) {
+    const int rising = forced >= 0 ? forced : held ? -1 : rising_phase(*phases, *before);
     if (rising >= 0) {
       relock_at_rise(rising, *phases, *before, entry);
       return entry;

@@ -55,6 +55,8 @@ set(unit_cases
   correction_common_move
   correction_move_read
   correction_relock_from_design
+  correction_rise_relock_one_slot_off
+  correction_trained_delay_sets_phase
   correction_kept_lock_word_move
   correction_start_without_rise
   correction_provisional_abandoned

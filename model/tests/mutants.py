@@ -178,6 +178,10 @@ MUTANTS = [
     ("src/aligner.cc", "  return std::abs(distance - periods * period_) <= 1;", "  return std::abs(distance - periods * period_) <= 2;"),
     ("src/aligner.cc", "  if (period_ == 0) return true;", "  if (starts_ < 3) return true;"),
     ("src/aligner.cc", "  if (starts && !(after_end && !confirmed_eligible)) grid_start_ = slot;", "  if (starts) grid_start_ = slot;"),
+    ("src/model.cc", "at >= slot - 1 && (at == slot ||", "at >= slot - 2 && (at == slot ||"),
+    ("src/model.cc", "    while (receiver.slot() <= slot + 1) {", "    while (receiver.slot() <= slot + 2) {"),
+    ("src/model.cc", "        state_.force_rise(shift.phase);", "        state_.hold_rise();"),
+    ("src/model.cc", "return delay == trained_delays_.end() ? 0 : delay->second % kPhaseCount;", "return 0;"),
 ]
 
 FAILED_LINE = re.compile(r"^\s*\d+ - (\S+) \((.*)\)\s*$")

@@ -244,6 +244,80 @@ TEST_CASE(correction_relock_from_design) {
   CHECK_EQ(off.frames(0)[3].present, roc::kAllLinks);
 }
 
+// Link 5 returns 7 bits late at slot 361 and the model relocks it at its rise in slot 363. The
+// design may take that relock one slot early or late, and the model then relocks in the
+// design's slot. Two slots off is refused.
+TEST_CASE(correction_rise_relock_one_slot_off) {
+  const std::string text = "frames 5\nlead 20\ngap 40\nseed 7\nfault 5 0 300 360 stuck_low\nphase 5 0 361 7\n";
+  const auto realigned_slots = [](const roc::Model& model) {
+    roc::BridgeCursor cursor(model);
+    std::vector<long> slots;
+    for (long slot = 350; slot < 380; ++slot)
+      if (cursor.entry(0, 5, slot).event == roc::LinkEvent::realigned) slots.push_back(slot);
+    return slots;
+  };
+  std::string reason;
+
+  roc::Model own(roc::parse_scenario_text(text));
+  CHECK(own.follows_search(0, 5));
+  CHECK(realigned_slots(own) == std::vector<long>{363});
+  CHECK_EQ(own.read_offset(0, 5, 400), -3);
+  CHECK(own.trained_delay(0, 5, 70, reason));
+  CHECK(own.relock(0, 5, 363, 67, reason));
+  CHECK(realigned_slots(own) == std::vector<long>{363});
+
+  for (long slot : {362L, 364L}) {
+    roc::Model moved(roc::parse_scenario_text(text));
+    CHECK(moved.trained_delay(0, 5, 70, reason));
+    CHECK(moved.relock(0, 5, slot, 67, reason));
+    CHECK(realigned_slots(moved) == std::vector<long>{slot});
+    CHECK_EQ(moved.read_offset(0, 5, 400), -3);
+    CHECK(moved.relock(0, 5, slot, 67, reason));
+    roc::BridgeCursor cursor(moved);
+    CHECK(cursor.entry(0, 5, slot).kind == roc::SlotKind::pixel);
+    CHECK_EQ(moved.frames(0)[2].present, roc::kAllLinks);
+    CHECK_EQ(moved.frames(0)[2].unconfirmed, 0);
+  }
+
+  // Refused: two slots off, and one slot off at another offset
+  for (long slot : {361L, 365L}) {
+    roc::Model far(roc::parse_scenario_text(text));
+    CHECK(!far.relock(0, 5, slot, 67, reason));
+    CHECK(reason.find("no realignment of link 5 within one slot") != std::string::npos);
+    CHECK(realigned_slots(far) == std::vector<long>{363});
+  }
+  roc::Model word(roc::parse_scenario_text(text));
+  CHECK(word.trained_delay(0, 5, 70, reason));
+  CHECK(!word.relock(0, 5, 364, 77, reason));
+  CHECK(reason.find("realigns link 5 at offset -3, not 7") != std::string::npos);
+  CHECK(realigned_slots(word) == std::vector<long>{363});
+
+  // A relock that one design relock moved is not taken again by the next slot
+  roc::Model twice(roc::parse_scenario_text(text));
+  CHECK(twice.relock(0, 5, 364, 67, reason));
+  CHECK(!twice.relock(0, 5, 365, 67, reason));
+}
+
+// Which slot a rise relocks in depends on the phase labels of the receiver, so the trained delay
+// of the design sets them where the scenario gives no bit_offset
+TEST_CASE(correction_trained_delay_sets_phase) {
+  const std::string text = "frames 5\nlead 20\ngap 40\nseed 7\nfault 5 0 300 360 stuck_low\nphase 5 0 361 7\n";
+  std::string reason;
+  roc::Model model(roc::parse_scenario_text(text));
+  CHECK_EQ(model.trained_phase(0, 5), 0);
+  CHECK(model.trained_delay(0, 5, 73, reason));
+  CHECK_EQ(model.trained_phase(0, 5), 3);
+  roc::BridgeCursor cursor(model);
+  CHECK(cursor.entry(0, 5, 362).event == roc::LinkEvent::realigned);
+  CHECK(cursor.entry(0, 5, 363).event == roc::LinkEvent::none);
+  CHECK(model.relock(0, 5, 362, 70, reason));
+
+  roc::Model given(roc::parse_scenario_text(text + "bit_offset 5 0 3\n"));
+  CHECK(!given.trained_delay(0, 5, 74, reason));
+  CHECK(given.trained_delay(0, 5, 83, reason));
+  CHECK_EQ(given.trained_phase(0, 5), 3);
+}
+
 // A move of 9.375 bits that the design reads as a whole word keeps lock one word late. The
 // dropout before it left the link unconfirmed, so the next frame start takes its rise one slot
 // late.

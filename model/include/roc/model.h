@@ -33,6 +33,14 @@ struct RelockPlan {
   int offset = 0;
 };
 
+// A relock at a rise that the design took one slot from the model's own. The model relocks at
+// the design's slot with the phase it chose itself.
+struct RiseShift {
+  long own = 0;
+  long slot = 0;
+  int phase = 0;
+};
+
 // An eye scan in the design: the link is LOST from the lock loss in slot first, and searches from
 // slot end on, or to the end of the train when end is -1
 struct ScanWindow {
@@ -60,6 +68,7 @@ class LinkReceiver {
   int offset() const { return state_.offset(); }
   bool rose() const { return state_.rose(); }
   int rise_offset() const { return state_.rise_offset(); }
+  int phase() const { return state_.phase(); }
   bool searched() const { return state_.searched(); }
   bool locked() const { return state_.locked(); }
   // Inside a relock taken from the design, where the lock state is not followed
@@ -73,6 +82,7 @@ class LinkReceiver {
   LockState state_;
   const std::vector<RelockPlan>* plans_;
   std::size_t plan_ = 0;
+  const std::vector<RiseShift>* shifts_;
   const std::vector<ScanWindow>* scans_;
   std::size_t scan_ = 0;
 };
@@ -89,7 +99,8 @@ class Model {
   const LinkStream& stream() const { return stream_; }
   int matrix() const { return scenario_.matrix; }
 
-  // Bit offset the receiver trained to, as given by the scenario, 0 when not given
+  // Bit offset the receiver trained to, as given by the scenario or by the trained delay of the
+  // design, 0 when neither is known
   int trained_phase(int train, int link) const;
   // Offset from the trained phase at which the receiver reads that slot
   int read_offset(int train, int link, long slot) const;
@@ -122,6 +133,7 @@ class Model {
   // The design kept lock through the move at this slot and reads it as this whole number of bits
   bool move_read(int train, int link, long slot, int bits, std::string& reason);
   const std::vector<RelockPlan>* relock_plans(int train, int link) const;
+  const std::vector<RiseShift>* rise_shifts(int train, int link) const;
 
   // EYE SCANS OF THE DESIGN
   // A scan with the same first slot as one taken before sets its end
@@ -149,6 +161,7 @@ class Model {
   CoreCuts cuts_;
   std::map<std::pair<int, int>, std::vector<DesignRelock>> relocks_;  // train, link
   std::map<std::pair<int, int>, std::vector<RelockPlan>> plans_;
+  std::map<std::pair<int, int>, std::vector<RiseShift>> shifts_;  // train, link: relocks taken at a rise
   std::map<std::pair<int, int>, int> trained_delays_;
   std::map<std::tuple<int, int, long>, int> read_bits_;  // train, link, move slot
   std::map<std::pair<int, int>, std::vector<ScanWindow>> scans_;  // train, link

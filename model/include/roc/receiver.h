@@ -63,6 +63,12 @@ class LockState {
   // Locked at an offset from the trained phase that a search of the design chose
   void relock_at(int offset);
 
+  // A rise relock that the design took one slot from the model's own. The next slot relocks at
+  // the phase given, or keeps its phase where the model would relock.
+  void force_rise(int phase) { forced_phase_ = phase; }
+  void hold_rise() { held_ = true; }
+  bool forced() const { return forced_phase_ >= 0; }
+
   // An eye scan holds the link unlocked with its offset kept, and the search with re-centring
   // follows it
   void begin_scan();
@@ -90,6 +96,8 @@ class LockState {
   unsigned last_word_ = 0;   // word read in the slot before
   bool noted_ = false;       // a later rise after an idle slot waits for its confirmation
   int noted_phase_ = 0;
+  int forced_phase_ = -1;   // relocks the next slot at this phase
+  bool held_ = false;       // the next slot does not relock at a rise
   std::uint16_t errors_ = 0;  // start-bit errors of the last 16 slots
   int starts_ = 0;            // consecutive start bits while predicting
   long unlocked_slots_ = 0;   // slots of the prediction or of the search so far
