@@ -247,13 +247,34 @@ module tb_xcheck;
     end
   endtask
 
+  // A burst read of count words answers with 4 data bytes a word and then the status.
+  task burst_read;
+    input [7:0] address;
+    input integer count;
+    begin
+      send(8'h03);
+      send(address);
+      send(count[7:0]);
+      send(count[15:8]);
+      expected = expected + 4 * count + 1;
+      status_at = expected - 1;
+    end
+  endtask
+
+  function [31:0] reply_word;
+    input integer at;
+    reply_word = {replies[(at + 3) % 1024], replies[(at + 2) % 1024], replies[(at + 1) % 1024], replies[at % 1024]};
+  endfunction
+
+  integer reply_wait = 200;   // 100 ns steps
+
   // The reply must come within 20 us, and its status byte must be OK.
   task await_reply;
     input [8*40-1:0] what;
     integer waited;
     begin
       waited = 0;
-      while (received < expected && waited < 200) begin
+      while (received < expected && waited < reply_wait) begin
         #100000;
         waited = waited + 1;
       end
@@ -318,6 +339,7 @@ module tb_xcheck;
   localparam [7:0] IDENTITY = 8'h00;
   localparam [7:0] SOFT_RESET = 8'h02;
   localparam [7:0] RESET_STATUS = 8'h03;
+  localparam [7:0] SELECT = 8'h43;
   localparam [7:0] LANE_MAP_3 = 8'hC3;
 
   task wait_for_frame;
@@ -368,6 +390,8 @@ module tb_xcheck;
 
   // FORCED UNKNOWN
   // +force_x=lane, asic_cmd or usb_wr_n puts X on that output for 50 ns, for a negative test.
+  // +force_x=scan_data puts X on bit 5 of the eye memory's block RAM output during the scan
+  // readback. The conversion flattens the design, so the net has an escaped name.
   reg [8*16-1:0] force_x;
 
   task force_unknown;
@@ -375,7 +399,8 @@ module tb_xcheck;
       if (force_x == "lane") force lane[3] = 1'bx;
       if (force_x == "asic_cmd") force asic_cmd = 1'bx;
       if (force_x == "usb_wr_n") force usb_wr_n = 1'bx;
-      if (force_x != "") $display("%0t X forced on %0s", $realtime, force_x);
+      if (force_x == "lane" || force_x == "asic_cmd" || force_x == "usb_wr_n")
+        $display("%0t X forced on %0s", $realtime, force_x);
       #50000;
       release lane[3];
       release asic_cmd;
@@ -383,9 +408,159 @@ module tb_xcheck;
     end
   endtask
 
+  // LANE TEST
+  // Transitions on the spare show that the pattern reaches its pin.
+  localparam [7:0] LANE_STATUS = 8'hF0;
+  localparam [7:0] LANE_TEST = 8'hF1;
+  localparam [7:0] LANE_ERROR = 8'hF2;
+
+  reg lane_testing = 1'b0;
+  reg spare_before = 1'b0;
+  integer test_edges = 0;
+  integer spare_toggles = 0;
+
+  always @(lane_clk) if (lane_testing) begin
+    test_edges = test_edges + 1;
+    check(^lane !== 1'bx, "spare and the other lanes known during the lane test");
+    if (lane[12] !== spare_before) spare_toggles = spare_toggles + 1;
+    spare_before = lane[12];
+  end
+
+  task lane_test;
+    begin
+      $display("%0t lane test of the spare, %0d SOP seen so far", $realtime, sop_count);
+      lane_testing = 1'b1;
+      write_register(LANE_TEST, 32'h1000);
+      await_reply("WRITE LANE_TEST");
+      read_register(LANE_TEST);
+      await_reply("READ LANE_TEST");
+      check(reply_word(status_at + 1) === 32'h1000, "LANE_TEST reads the spare alone");
+      read_register(LANE_STATUS);
+      await_reply("READ LANE_STATUS");
+      check(reply_word(status_at + 1) === 32'h0, "LANE_STATUS refused clear after the test write");
+      #3000000;
+      write_register(LANE_ERROR, 32'h1000);
+      await_reply("WRITE LANE_ERROR");
+      #3000000;
+      write_register(LANE_TEST, 32'h0);
+      await_reply("WRITE LANE_TEST 0");
+
+      // LANE_TEST shows the spare until its 32 K28.5 symbols have left
+      #1000000;
+      read_register(LANE_TEST);
+      await_reply("READ LANE_TEST after the clear");
+      check(reply_word(status_at + 1) === 32'h0, "LANE_TEST reads 0 after the K28.5 symbols");
+      lane_testing = 1'b0;
+      $display("%0t lane test ended, %0d lane_clk edges watched, %0d transitions on the spare",
+               $realtime, test_edges, spare_toggles);
+      check(spare_toggles > 100, "the spare toggles during the lane test");
+    end
+  endtask
+
+  // EYE SCAN
+  // Every tap is visited even though the training sweeps every fourth one, because the scan
+  // steps the DELAYF by one tap.
+  localparam [7:0] LINK_STATUS = 8'h44;
+  localparam [7:0] SCAN_CONTROL = 8'h49;
+  localparam [7:0] SCAN_STATUS = 8'h4A;
+  localparam [7:0] SCAN_INDEX = 8'h4C;
+  localparam [7:0] SCAN_DATA = 8'h4D;
+  localparam integer SCAN_LINK = 5;
+  localparam integer TAPS = 128;
+
+  reg [31:0] value;
+  reg [31:0] scan_entry;
+  integer base;
+  integer polls;
+  integer written;
+  integer measured;
+  integer unknown;
+  integer tap;
+  reg [8*TAPS-1:0] eye_row;
+
+  task eye_scan_start;
+    begin
+      write_register(SELECT, SCAN_LINK);
+      await_reply("WRITE SELECT");
+      read_register(LINK_STATUS);
+      await_reply("READ LINK_STATUS");
+      value = reply_word(status_at + 1);
+      $display("%0t eye scan of link %0d at tap %0d, LINK_STATUS %08h", $realtime, SCAN_LINK, value[14:8], value);
+      check(value[1] === 1'b1, "scanned link locked at the start of the scan");
+      write_register(SCAN_CONTROL, 32'h100 | SCAN_LINK);
+      await_reply("WRITE SCAN_CONTROL START");
+      read_register(SCAN_STATUS);
+      await_reply("READ SCAN_STATUS after START");
+      value = reply_word(status_at + 1);
+      check(value[0] === 1'b1 && value[16] === 1'b0, "scan busy and not refused after START");
+    end
+  endtask
+
+  task eye_scan_finish;
+    begin
+      polls = 0;
+      value = 32'h1;
+      while (value[0] !== 1'b0 && polls < 200) begin
+        #1000000;
+        read_register(SCAN_STATUS);
+        await_reply("READ SCAN_STATUS");
+        value = reply_word(status_at + 1);
+        polls = polls + 1;
+      end
+      $display("%0t eye scan ended, SCAN_STATUS %08h", $realtime, value);
+      check(^value !== 1'bx, "SCAN_STATUS known");
+      check(value[0] === 1'b0 && value[1] === 1'b1 && value[2] === 1'b0 && value[3] === 1'b0 &&
+            value[7:4] === SCAN_LINK && value[8] === 1'b1, "scan done, complete and unread");
+
+      write_register(SCAN_INDEX, 0);
+      await_reply("WRITE SCAN_INDEX");
+      if (force_x == "scan_data") begin
+        force dut.\u_link_domain.eye_memory.memory.g_512x36.ram_data [5] = 1'bx;
+        $display("%0t X forced on %0s", $realtime, force_x);
+      end
+      base = expected;
+      reply_wait = 2000;
+      burst_read(SCAN_DATA, TAPS);
+      await_reply("BURST_READ SCAN_DATA");
+      reply_wait = 200;
+      release dut.\u_link_domain.eye_memory.memory.g_512x36.ram_data [5];
+      written = 0;
+      measured = 0;
+      unknown = 0;
+      for (tap = 0; tap < TAPS; tap = tap + 1) begin
+        scan_entry = reply_word(base + 4 * tap);
+        if (^scan_entry === 1'bx) begin
+          unknown = unknown + 1;
+          if (unknown <= 5) $display("%0t FAIL SCAN_DATA entry %0d reads %b", $realtime, tap, scan_entry);
+        end
+        if (scan_entry[31] === 1'b1) written = written + 1;
+        if (scan_entry[31] === 1'b1 && scan_entry[30] === 1'b1) measured = measured + 1;
+        eye_row[8 * (TAPS - 1 - tap) +: 8] = ^scan_entry === 1'bx ? "?" : scan_entry[31] !== 1'b1 ? " " :
+                                             scan_entry[30] !== 1'b1 ? "." : scan_entry[15:0] == 0 ? "o" : "x";
+      end
+      $display("eye scan of link %0d: %0d entries written, %0d measured, %0d with X or Z, taps 0 to 127", SCAN_LINK,
+               written, measured, unknown);
+      $display("(o open, x errors, . not measured, ? unknown):");
+      $display("  |%s|", eye_row);
+      check(unknown == 0, "every SCAN_DATA entry known");
+      check(written == TAPS, "every tap written, although the training sweeps every fourth");
+      check(measured > 0, "taps measured");
+
+      read_register(SCAN_STATUS);
+      await_reply("READ SCAN_STATUS after the readback");
+      value = reply_word(status_at + 1);
+      check(value[1] === 1'b1 && value[8] === 1'b0, "scan still done and no longer unread after entry 127");
+      read_register(SCAN_INDEX);
+      await_reply("READ SCAN_INDEX");
+      check(reply_word(status_at + 1) === 32'h0, "SCAN_INDEX wrapped to 0");
+    end
+  endtask
+
   // RUN
   // +run=domains: lane reset, host reset, CLKOUT stop and core reset in frames 1 to 4 of train 0.
   // +run=link: link reset in frame 2 of train 0, then the start of the training of train 1.
+  // +run=scan: eye scan of one link from the start of the readout of train 0, with a lane test
+  // of the spare while it runs.
   reg [8*16-1:0] run;
 
   initial begin
@@ -398,7 +573,13 @@ module tb_xcheck;
     read_register(IDENTITY);
     await_reply("READ IDENTITY");
 
-    if (run == "link") begin
+    if (run == "scan") begin
+      while (readout_train < 0 || slot < LEAD) #100000;
+      eye_scan_start;
+      lane_test;
+      eye_scan_finish;
+      #5000000;
+    end else if (run == "link") begin
       wait_for_frame(0, 2);
       force_unknown;
       domain_reset(32'h1, "link");
@@ -428,7 +609,7 @@ module tb_xcheck;
              run, lane_edges, asic_edges, usb_edges, ref_edges, sop_count, spare_sop_count);
     check(lane_edges > 0 && asic_edges > 0 && usb_edges > 0, "every clock ran");
     check(sop_count >= 4 * 2 * M, "lane frames were sent");
-    if (run != "link") check(spare_sop_count > 0, "lane frames were sent on the spare lane");
+    if (run == "domains") check(spare_sop_count > 0, "lane frames were sent on the spare lane");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed > 0) $fatal(1, "unknown outputs after reset");
     $finish;
