@@ -777,7 +777,7 @@ Command                                     Does
 ``make -f tb/top/tb.mk tb-train-a``         whole train without gaps
 ``make -f tb/top/tb.mk tb-train-b``         whole train with the largest gaps
 ``make -f tb/top/tb.mk tb-selftest``        loopback bench of the testbench parts
-``make -f tb/top/tb.mk tb-gate``            netlist smoke run of ``tb_failover_busy``
+``make -f tb/top/tb.mk tb-gate``            netlist runs of a failover, a lane test and an eye scan
 ``make -f tb/top/tb.mk tb-xcheck``          four-state check of the control outputs
 ``make -f tb/top/tb.mk relock``             full-size relocks, a table of every case
 =========================================== ==================================================
@@ -874,18 +874,58 @@ drop or corrupt lane frame ``N`` of train 0 or lengthen every copy.
 Netlist and four-state runs
 ---------------------------
 
-``gate.sh`` synthesizes ``roc_top`` with the scenario's parameters through ``synth_ecp5``, writes
-the netlist and runs the bench on it with the Yosys ECP5 cell library read from its install
-location. Primitives missing from that library come from ``sim/ecp5``. The copy time probe is left
-out because the netlist is flat.
+``gate.sh`` synthesizes ``roc_top`` through ``synth_ecp5`` with the scenario's sizes and the short
+eye scan of the bench (16 words a tap, a time-out of 64 slots). It then builds the bench on the
+netlist with the Yosys ECP5 cell library read from its install location. Primitives missing from
+that library come from ``sim/ecp5``. The scenarios of one call must share their sizes and run on one
+build. ``tb-gate`` runs three of them:
+
+- ``tb_failover_busy``, a failover of a busy lane with the trace read back,
+- ``tb_lane_test_spare``, PRBS-7 on the spare with two inserted errors and a refused test of a busy
+  lane, judged by the lane receivers at the pins,
+- ``tb_eye_scan_after``, an eye scan of link 2 after the last frame of train 0.
+
+The netlist is flat, so the copy time probe, the relock monitor, the latency notes of the lane
+checks and the eye scan check are left out. The eye scan check also tells the model which slots a
+scan took, and it reads them from the receiver nets. At gate level a driver that ``gate.sh`` writes
+and binds into the bench takes its place. It runs only the scans after the last frame of a train,
+for which the model needs no slots, and checks them through the registers. The START must be
+accepted on a locked link, and the scan must end done and unread with all 128 entries written and
+none measured. Reading entry 127 must clear unread, and the next training must give the tap and
+delay of the one before. Any other ``eye_scan`` or ``eye_scan_abort`` line is a failed check at gate
+level, so a scan in traffic is never passed over in silence. The eye itself, which only a scan in
+traffic grades, is therefore checked on the RTL alone.
 
 ``xcheck.sh`` converts the RTL with ``read_slang`` and ``write_verilog``. The device primitives stay
 black boxes with the parameters of their ``sim/ecp5`` models, and ``strip_parameters.py`` removes
-the constants that the conversion lists as parameters but the models do not declare. Icarus then
-runs the result with the links idle and the FT232H flags inactive. Starting 30 us after reset, it
-samples ``asic_clk``, ``asic_cmd``, ``lane``, ``lane_clk``, the ``usb_*`` outputs and ``led`` every
-100 ns for 20 us, and any X or Z is a failure. It also counts the clock edges in that window, so a
-silent clock is visible in the log.
+the constants that the conversion lists as parameters but the models do not declare. The train is
+shortened, the receivers train on every fourth tap (``TAP_STEP`` 4), and the eye scan grades 4 words
+a tap with a time-out of 16 slots. Icarus runs ``tb_xcheck`` three times side by side on one build.
+An X or Z on any output at an edge of its clock is a failure, and so is a clock that never ran.
+
+======= ======================================================================================
+Run     Actions
+======= ======================================================================================
+domains lane 3 moved to the spare, then lane, host and core resets and a CLKOUT stop in frames
+        1 to 4 of train 0
+link    link reset in frame 2 of train 0, then the start of the training of train 1
+scan    eye scan of link 5 from the start of the readout of train 0, with a lane test of the
+        spare while it runs
+======= ======================================================================================
+
+In the scan run the 128 ``SCAN_DATA`` entries are read in one burst, and an X or Z in any of them
+is a failure. The scan must end done, complete and unread, with every entry written. The training
+visits every fourth tap only, but the scan steps the DELAYF one tap at a time, so it still writes
+all 128 entries. At 4 words a tap the whole line is scanned inside the readout of one short train
+and ends before the next training, which would abort it. The lane test sets ``LANE_TEST`` for the
+spare, inserts one error with ``LANE_ERROR`` and clears the test. Every lane is checked at each
+``lane_clk`` edge while it runs, and the spare must toggle. ``LANE_TEST`` is read back 1 us after
+the clear, because it still shows a lane that is sending its 32 K28.5 symbols.
+
+The new checks were seen to fail. With ``+force_x=scan_data`` the scan run puts X on bit 5 of the
+eye memory's block RAM output during the readback. All 128 entries then read with X, and the run
+ends with 513 failed checks, the data bus check at the ``usb_clk`` edges among them. Reading
+``LANE_TEST`` at once after the clear failed as well, which is how its K28.5 tail was found.
 
 Results
 -------
@@ -905,7 +945,7 @@ Run                          Checks                       Lane frames           
 ``tb_full``, ``M = 64``      3595 passed, 0 failed        384, bit-exact        70.84 us of 117.03
 ``tb_train_a``, ``M = 64``   820003 passed, 0 failed      81920, bit-exact      70.84 us of 117.03
 ``tb_train_b``, ``M = 64``   820004 passed, 0 failed      81920, bit-exact      70.84 us of 117.03
-``xcheck.sh``                200 passed, 0 failed
+``xcheck.sh``, three runs    476905 passed, 0 failed
 ``selftest``                 43 passed, 0 failed          30 faults, all caught
 ============================ ============================ ===================== =================
 
@@ -967,8 +1007,10 @@ Scenario              ``+plant=``       Result
 
 ``tb_link_lost`` also passes with ``+asic_seed=5 +asic_drift_ps=20 +usb_ppm=200
 +usb_wander_ppm=50``. With ``+asic_ber_ppm=200`` in the test pattern one link per train came out
-absent, which the model does not predict, so this option is not used in CI. The gate-level run has
-been built and simulated, but not yet with the full training limit, so no netlist result is given.
+absent, which the model does not predict, so this option is not used in CI. The netlist of ``tb-gate``
+was synthesized with the eye scan parameters above, but its Verilator build had not finished when
+this note was written, so no netlist result is given and the gate-level eye scan driver has been
+linted against the bench but not yet run.
 
 The two whole trains ran side by side on the RTL of commit ``db33c79`` with the bench of this
 note. Both sent all 640 images whole and every lane frame bit-exact, and no lane sent an idle or

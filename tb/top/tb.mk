@@ -35,8 +35,9 @@ tb-full:
 tb-eye-scan:
 	TB_BUILD_ROOT=$(TB_BUILD_ROOT)/eye tb/top/run.sh tests/cases/tb_full_eye_scan.scn
 
+# The netlist runs a failover, a lane test of the spare and an eye scan after the last frame.
 tb-gate:
-	tb/top/gate.sh tests/cases/tb_failover_busy.scn
+	tb/top/gate.sh tests/cases/tb_failover_busy.scn tests/cases/tb_lane_test_spare.scn tests/cases/tb_eye_scan_after.scn
 
 tb-xcheck:
 	tb/top/xcheck.sh
