@@ -377,3 +377,87 @@ block RAMs are planned. Rows F1 to F5 are the faults shown and the fixes made.
      - ``tb_failover_sweep`` (writes stepped one ``usb_clk`` cycle apart across a lane frame
        boundary with CLKOUT 150 ppm fast; switches land on both sides); planted fault 7, a switch
        one lane frame late, caught by ``tb_failover_busy``.
+
+Release 1.2 review
+------------------
+
+The plan for release 1.2 was reviewed in the same way, from the requirements, the whole plan and
+the documents of release 1.1, on the relock rule against silent word slips, the reset distribution,
+the eye scan, the lane test pattern and the host program. Rows G1 to G5 are the faults shown and
+the fixes made. The runs that cover them are in the release 1.2 record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Row
+     - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - G1
+     - A gapless train stops after a common dropout. With a frame allowed to start after a frame end
+       only from a confirmed link, all 16 links dropping for 100 slots in frame 10 leave no confirmed
+       link, no rise ever comes, and frames 11 to 639 are lost.
+     - high
+     - The frame grid is kept. With no confirmed link eligible at a frame end, the next frame starts in
+       the first slot after it as a provisional frame, with its unconfirmed links sent present and
+       marked. A provisional frame is restarted only at a rise that lies within one slot of the
+       period the train has shown, so a gapless train never restarts.
+     - ``tb_relock_full_grid_*`` in ``make relock``: common 100-slot dropouts with moves of 0, 3, 7 and
+       10 bits, early and 100 to 700 slots before a frame end, with and without gaps, each header's
+       frame number checked against the ASIC model's own frame; ``tb/unit/store`` ``grid`` cases;
+       model tests ``correction_gapless_no_restart`` and ``correction_restart_on_grid``. Open: the
+       gapless early returns with moves of 0 and 7 bits miss (32 cases), because a stuck-low
+       dropout across a frame start keeps lock and the frame starts at the return off the grid.
+   * - G2
+     - Frame numbers shift silently. With 40-word gaps all links return 7 bits moved 300 slots before
+       the end of frame 20 and decide inside frame 21, which never starts. Frame 22's rise starts a
+       frame numbered 21, and every later frame is one off with the overrun flag clear.
+     - high
+     - A provisional frame whose links show idle and a rise is abandoned, and the frame at the rise
+       takes its place. Frame numbers advance by the periods that have passed since the last start,
+       so a frame that no link showed is still counted.
+     - Every scenario checks each header's frame number against the ASIC model's own frame index;
+       ``tb_relock_common_late`` and the late ``tb_relock_full_grid_*`` runs; ``tb_gaps_long``;
+       ``tb/unit/store`` provisional and numbering cases; ``tb_relock_common_gaps``, the listed miss
+       ``miss_relock_common`` of release 1.1, passes since the model takes each link's trained
+       phase from the design.
+   * - G3
+     - A lane test cuts the last lane frame of a lane just failed over. The lane is no longer a target
+       but still carries up to 595 symbols of its last lane frame, which PRBS-7 would replace.
+     - medium
+     - Only a lane that is neither a target nor carrying a lane frame can enter test. Any other request,
+       and a map write whose target is in test, is refused with the sticky bit. ``roc-host`` waits for
+       the recorded switch before it enables a test.
+     - ``tb_lane_test_sweep`` (failover of a busy lane, then the test-enable write stepped one
+       ``usb_clk`` cycle apart across its last lane frame: no lane frame cut, refused while the lane
+       is in use); ``tb_lane_test_failed``, ``tb_lane_test_spare``, ``tb_lane_test_resets``;
+       ``tb/unit/lanes`` ``pattern_sweep``.
+   * - G4
+     - The eye scan shows a false eye on idle lines and collides with training. After the last frame,
+       or inside a 1,280-word gap, every tap counts zero errors and an eye of 128 taps is printed. A
+       scan running at a training start steps the DELAYF while the training sweeps it.
+     - medium
+     - Each tap is graded over a fixed number of non-idle words, with a time-out that marks it not
+       measured. A training start or a link reset aborts the scan, restores the tap and marks the
+       memory incomplete. The memory carries link, source and a done bit, and a training sweep never
+       overwrites an unread scan.
+     - ``tb_eye_scan_readout``, ``tb_eye_scan_gap``, ``tb_eye_scan_after``, ``tb_eye_scan_training``
+       (the next training gives the same tap and word offset), ``tb_eye_scan_reset`` and
+       ``tb_eye_scan_refused``; ``tb_full_eye_scan`` at full size in ``make release``, both edges
+       against the ASIC model's eye; ``tb/unit/link`` scan and register runs; the host test of the eye
+       scan on the simulated board. Open: the training sweep's eye spans every tap (listed in the host
+       tests).
+   * - G5
+     - Constant bright pixels miss two frame times. With 40-word gaps a link returns 7 bits moved with
+       every pixel at 0x180, three phases tie, and the link rejoins a frame late, 236 us against
+       234.06 us. A link at 0x1FF stayed absent for the rest of the train.
+     - medium
+     - A tie, 0x1FF included, is decided at the link's own rise from idle, and the link joins the frame
+       that this rise starts. A locked link that shows a rise at another phase relocks there. Only
+       gapless trains keep the constant-value limit.
+     - ``tb_relock_full_constant_*`` in ``make relock`` (40- and 1,280-word gaps, moves of 3 and 7 bits,
+       pixels 0x000, 0x100, 0x180, 0x1FF and one drawn value); ``tb_relock_constant_40``;
+       ``tb/unit/link`` ``sim-constant`` (25 runs). Every case rejoins in the next frame; in the runs
+       with 3-bit moves the model holds two links absent in that frame where the design sends them.
