@@ -26,7 +26,7 @@ four-state and gate-level runs, with no RTL change (*Release 1.2*, Later commits
 | Host program | `roc-host` with every command: 10 unit and stand-in cases and 16 simulated-board cases pass in CI (`make host-test`); the FT232H setup only against a stand-in of pyftdi | `doc/roc-host.rst`, `doc/bringup.rst`, `runs/release-1.2.md` |
 | Relock at full size | 487 cases drawn by rule (`make relock`): 455 relock and rejoin within two frame times, including the 4 moves that release 1.1 missed; 32 miss (two gapless common dropouts across a frame start); 11 of 39 runs fail other checks | `runs/release-1.2.md`, `runs/release-1.2/relock.md` |
 | Full-size frames and eye scan | 3 frames of 64 x 64 pass bit-exact (7,345 checks); a scan of one link during a full-size train, all 128 taps measured, both edges within the ASIC model's eye, the link back in frame 3 and every lane frame bit-exact (10,854 checks) | `runs/release-1.2.md` |
-| Whole trains | trains A (no gaps), B (lead and gaps of 1,280 words, training held to 0.5 ms) and a failover train (lane 3 to the spare at frame 200 and back at frame 400) of 640 full-size frames (`make trains`): train A 640 images and 81,920 lane frames bit-exact, 1,476,267 checks, 0 failed, last EOP 75.276 ms after the train start, 24.124 ms inside the 99.4 ms gap; train B: not finished at 16:57 (image 592 of 640 at 91.5 ms), 0 failed checks up to there; the failover train 640 images and 81,920 lane frames bit-exact, 1,476,392 checks, 0 failed, last EOP 75.276 ms after the train start, 24.124 ms inside the 99.4 ms gap | `runs/release-1.2.md` |
+| Whole trains | trains A (no gaps), B (lead and gaps of 1,280 words, training held to 0.5 ms) and a failover train (lane 3 to the spare at frame 200 and back at frame 400) of 640 full-size frames (`make trains`): train A 640 images and 81,920 lane frames bit-exact, 1,476,267 checks, 0 failed, last EOP 75.276 ms after the train start, 24.124 ms inside the 99.4 ms gap; train B 640 images and 81,920 lane frames bit-exact, 1,476,268 checks, 0 failed, last EOP 98.920 ms after the train start, 0.480 ms inside the 99.4 ms gap; the failover train 640 images and 81,920 lane frames bit-exact, 1,476,392 checks, 0 failed, last EOP 75.276 ms after the train start, 24.124 ms inside the 99.4 ms gap | `runs/release-1.2.md` |
 | Line coverage of the RTL | 94.1% of 2,866 lines over the short scenarios and the full-size run (`make coverage`) | `runs/release-1.2.md` |
 | Gate-level smoke run | `tb_failover_busy` passes bit-exact on the synthesized netlist, 3,820 checks, the switch to the spare at lane frame 15 inside its window (`make gate`); the runs with a lane test and an eye scan that a later commit adds were not run to their end | `runs/release-1.2.md` |
 | Four-state run (Icarus) | no X or Z over a short train with a failover, a reset of each domain, a CLKOUT stop and a link retraining: 151,580 and 139,109 checks, 0 failed; no eye scan or lane test in it on 521cbf7; with a01bf6d a third run scans a link and tests the spare lane, 186,216 checks, 0 failed | `runs/release-1.2.md` |

@@ -166,7 +166,7 @@ jitter alone.
 | Run | Result | Wall time |
 |---|---|---|
 | Train A, 640 full-size frames, no gaps (`tb-train-a`) | 1,476,267 passed, 0 failed; 640 images, 81920 lane frames bit-exact, 0 non-data symbols inside lane frames, copies 58.90 to 70.84 us, last EOP 75.276 ms after the start of train 0, margin 24.124 ms, 0 failed | 8,138 s |
-| Train B, 640 full-size frames, lead and gaps of 1,280 words, training held to 0.5 ms (`tb-train-b`) | not finished when this record was written (16:57 UTC): image 592 of 640 copied at 91.5 ms of simulated time, 0 failed checks up to there | |
+| Train B, 640 full-size frames, lead and gaps of 1,280 words, training held to 0.5 ms (`tb-train-b`) | 1,476,268 passed, 0 failed; 640 images, 81920 lane frames bit-exact, 0 non-data symbols inside lane frames, copies 58.90 to 70.84 us, last EOP 98.920 ms after the start of train 0, margin 0.480 ms, 0 failed | 8,943 s |
 | Failover train, 640 full-size frames, no gaps, logical lane 3 to the spare at frame 200 and back at frame 400 (`tb-train-failover`) | 1,476,392 passed, 0 failed; 640 images, 81920 lane frames bit-exact, 0 non-data symbols inside lane frames, copies 58.90 to 70.84 us, last EOP 75.276 ms after the start of train 0, margin 24.124 ms, 0 failed | 8,152 s |
 | Full-size scenario, 3 frames (`tb_full`) | 7,345 passed, 0 failed; 384 lane frames bit-exact; copies 58.90 to 70.84 us of 117.03 us | 98 s |
 | Full-size eye scan of link 9 during a train of 4 frames (`tb_full_eye_scan`) | 10,854 passed, 0 failed; 128 taps written and measured, eye taps 6 to 101 (2,400 ps) against the model's 6 to 100 (2,375 ps), both edges judged; the link realigned 17.83 us after the scan ended and rejoined in frame 3, 38.09 us; 512 lane frames bit-exact | 100 s |
@@ -184,12 +184,12 @@ output fails 513 checks. A later commit makes the gate-level target run `tb_lane
 `tb_eye_scan_after` on the netlist as well. Its netlist was synthesized, but the Verilator build of
 the bench on it did not finish within this release, so those two runs have no result.
 
-The trains that finished sent all 640 images whole and every lane frame bit-exact on every
-physical lane, with no idle or other non-data symbol between SOP and EOP. In the failover train the
-switches were recorded at lane frames 25,479 and 51,075 and checked against their windows, and the
-spare had sent an even number of K28.5 at the switch. The trains ran at about 11 us of simulated
-time per second, against 12.3 to 14.6 in release 1.1, because of the load of the other runs, and a
-train that had not finished when this record was written is given with the point it had reached.
+All three trains sent all 640 images whole and every lane frame bit-exact on every physical lane,
+with no idle or other non-data symbol between SOP and EOP. In the failover train the switches were
+recorded at lane frames 25,479 and 51,075 and checked against their windows, and the spare had sent
+an even number of K28.5 at the switch. Train B's last EOP is 0.480 ms inside the 99.4 ms gap, as in
+release 1.1. The trains ran at 10.9 to 12.8 us of simulated time per second, against 12.3 to 14.6
+in release 1.1, because of the load of the other runs.
 
 Closing lines of the full-size runs:
 
@@ -197,6 +197,7 @@ Closing lines of the full-size runs:
 tb_full: 3 images, 384 lane frames bit-exact, 0 non-data symbols inside lane frames, copies 58.90 to 70.84 us, last EOP 0.732 ms after the start of train 0, margin 98.668 ms, 0 failed
 eye scan of link 9 in train 0: eye taps 6 to 101, 96 taps (2400 ps), model taps 6 to 100 (2375 ps)
 tb_full_eye_scan: 4 images, 512 lane frames bit-exact, 0 non-data symbols inside lane frames, copies 58.90 to 70.84 us, last EOP 0.849 ms after the start of train 0, margin 98.551 ms, 0 failed
+tb_train_b: 640 images, 81920 lane frames bit-exact, 0 non-data symbols inside lane frames, copies 58.90 to 70.84 us, last EOP 98.920 ms after the start of train 0, margin 0.480 ms, 0 failed
 tb_train_a: 640 images, 81920 lane frames bit-exact, 0 non-data symbols inside lane frames, copies 58.90 to 70.84 us, last EOP 75.276 ms after the start of train 0, margin 24.124 ms, 0 failed
 tb_train_failover: 640 images, 81920 lane frames bit-exact, 0 non-data symbols inside lane frames, copies 58.90 to 70.84 us, last EOP 75.276 ms after the start of train 0, margin 24.124 ms, 0 failed
 ```
