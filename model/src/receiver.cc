@@ -119,6 +119,11 @@ void LockState::relock_at_rise(int phase, const PhaseWords& phases, const PhaseW
   entry.kind = word == 0 ? SlotKind::idle : (word & kStartBit) != 0 ? SlotKind::pixel : SlotKind::lost;
   entry.pixel = word & kValueMask;
   entry.event = LinkEvent::realigned;
+  enter_lock();
+}
+
+// Lock taken at a rise or handed in, with every count of the old lock and search cleared
+void LockState::enter_lock() {
   locked_ = true;
   searching_ = false;
   tied_ = false;
@@ -138,16 +143,7 @@ void LockState::relock_at(int offset) {
   word_ = word;
   word_back_ = word_ < window_word_;
   window_word_ = word_ + (word_back_ ? 1 : 0);
-  locked_ = true;
-  searching_ = false;
-  tied_ = false;
-  noted_ = false;
-  probation_ = 0;
-  errors_ = 0;
-  starts_ = 0;
-  unlocked_slots_ = 0;
-  phase_starts_.fill(0);
-  phase_errors_.fill(false);
+  enter_lock();
 }
 
 void LockState::begin_scan() {

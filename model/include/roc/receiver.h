@@ -80,6 +80,7 @@ class LockState {
   bool accept(int phase, LinkEvent& event);
   int rising_phase(const PhaseWords& phases, const PhaseWords& before) const;
   void relock_at_rise(int phase, const PhaseWords& phases, const PhaseWords& before, BridgeEntry& entry);
+  void enter_lock();
 
   bool trained_;
   bool locked_;
