@@ -37,7 +37,7 @@ stage parse make --no-print-directory parse &
   stage constraints make --no-print-directory constraints
   stage pack make --no-print-directory pack ) &
 ( stage model-test make --no-print-directory model-test
-  stage tb make --no-print-directory tb JOBS=8
+  stage tb env TB_JOBS=8 make --no-print-directory tb JOBS=8
   stage misses make --no-print-directory misses &
   stage host make --no-print-directory host-test &
   wait ) &

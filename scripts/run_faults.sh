@@ -20,6 +20,12 @@ run_one() {
     if ! python3 scripts/faults.py apply "$id" "$copy" > "$log" 2>&1; then
         echo "fault $id: NOT APPLIED"; cat "$log"; return 1
     fi
+    # An equivalent fault cannot be caught, so its copy is only made, which still shows that its
+    # line is there. The table's note gives the reason.
+    if [ "$status" = equivalent ]; then
+        echo "fault $id: listed as equivalent, copy made, checks not run"
+        return 0
+    fi
     local caught=0
     case $check in
         tb)
@@ -42,10 +48,6 @@ run_one() {
     esac
     if [ "$caught" -eq 1 ]; then
         echo "fault $id: caught ($check)"
-        return 0
-    fi
-    if [ "$status" = equivalent ]; then
-        echo "fault $id: not caught, listed as equivalent"
         return 0
     fi
     echo "fault $id: NOT CAUGHT ($check), see $log"

@@ -198,7 +198,10 @@ endmodule
 
 bind tb_roc_top gate_eye_scan #(.M(M)) u_gate_eye_scan ();
 MODULE
-verilator --binary --timing -j 3 --timescale 1ps/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
+# The netlist gives about 225 MB of C++, so the compiler runs wide and optimizes less. At -j 3 and
+# the default -Os the build took 45 minutes.
+verilator --binary --timing -j "${GATE_JOBS:-8}" --timescale 1ps/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
+  -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_SLOW=-O0 \
   --top-module tb_roc_top --Mdir "$output/obj" -o tb_roc_top -I"$cells" +define+TB_GATE_LEVEL \
   -GM="$M" -GFRAMES="$FRAMES" -GTRAIN_PERIOD="$TRAIN_PERIOD" -GBURST_CYCLES="$BURST_CYCLES" \
   -GTRAIN_LIMIT_CYCLES="$TRAIN_LIMIT_CYCLES" \
