@@ -205,15 +205,30 @@ slot leaves ten zeros before the next set bit. The top-level testbench showed re
 two bits on links that had not moved (100 ps of jitter), which is what a lost start bit gives. A
 locked link therefore relocks, without a lock-lost event, as follows.
 
-* A rise earlier in the slot than the locked phase relocks at once. A single wrong sample cannot
-  give it, because an extra set bit before the start bit leaves the locked phase rising as well.
-* A later rise whose slot follows a non-zero slot at the locked phase relocks at once. This is
-  the late move of a word that ends in zeros (0x000, 0x100, 0x180), which shows ten zeros and a
-  start bit at the move itself.
+* A rise earlier in the slot than the locked phase relocks at once when the locked phase read
+  the same word in the two slots before the one that holds the new start bit. That word is zero
+  after a dropout or in a gap, and the constant pixel after a move under constant pixels.
+* A later rise whose slot follows a non-zero slot at the locked phase relocks at once when that
+  slot repeats the word before it. This is the late move of a constant word that ends in zeros
+  (0x000, 0x100, 0x180), which shows ten zeros and a start bit at the move itself.
 * A later rise after an all-zero slot is noted with its phase. The link relocks at the noted
   phase in the first later slot in which the locked phase reads a start-bit error, or at the next
-  rise if that is at the noted phase. A rise at the locked phase, a lock loss or a readout start
-  drops the note.
+  rise if that is at the noted phase. Any other rise, a lock loss or a readout start drops the
+  note.
+* Any other rise is ignored and is not noted.
+
+The steady word is needed because a link sampled on the edge of its eye, as a half-bit move
+leaves it after a relock at its rise, fakes rises inside random pixels. A zero pixel followed by a
+start bit sampled as 0 gives ten zeros and a set bit at a later phase, right after a pixel, and an
+early sample after a run of zeros gives an earlier rise. The top-level testbench showed such a
+link realign 4 bits off 16 slots after its relock, with no move. Random pixels repeat a word in
+one slot of 512, so the check rejects nearly every such rise, while the link's start-bit errors
+take it through lock loss and the search as usual. A real move under random pixels that happens
+to show a rise is also left to the search.
+
+The check does not help after an idle slot. A link on the edge of its eye that is still locked
+at a frame start can relock one bit early on an early sample of its start bit, or note a rise one
+bit late and relock at its next start-bit error. Both are realignments without a move.
 
 At a relock in the slot of the rise the word is the rising word. At a relock confirmed by an
 error it is the word that the noted phase reads in that slot, so the rising word itself went out
@@ -266,11 +281,13 @@ Pixels                         Dropout    Expected relock
 
 Each run checks the slot of the realigned event against the rise in the words sent, the entry of
 that slot, the counters (no lock loss where none is expected) and every later entry against the
-moved stream. ``make sim-rise`` adds two runs. Link 4 (bit offset 9) with 0x180 pixels moves
+moved stream. ``make sim-rise`` adds three runs. Link 4 (bit offset 9) with 0x180 pixels moves
 2 bits into the next word over a dropout and must relock at delay 71, not 61. Link 9 loses the
 start bit of the first word of every other frame, with pixel bit 8 set so that phase ``b + 1``
 rises, in 90 frames with 100 ps of jitter, and must count 45 start-bit errors and no lock loss or
-realignment. Faults planted in a copy of the receiver by ``make sim-faults`` must fail these runs.
+realignment. A third run loses the start bit in mid-frame instead, after a pixel of 0x000, so that
+the rise follows a pixel, and must count the same. Faults planted in a copy of the receiver by
+``make sim-faults`` must fail these runs.
 
 ============ ============================================== ===================================
 Fault        Edit                                           Run that must fail
@@ -280,6 +297,8 @@ RISE         a locked link ignores every rise               0x1FF, 3 bits, no dr
 NEAREST      no relock into the next word                   link 4, 2 bits over a dropout
 LATE         every late rise relocks at once                link 9 with lost start bits
 CONFIRM      no relock on an error after a noted rise       0x000, 3 bits, dropout
+STEADY       a later rise after a pixel needs no steady     link 9 with lost start bits in
+             word                                           mid-frame
 ============ ============================================== ===================================
 
 Eye scan stepping

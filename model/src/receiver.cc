@@ -176,6 +176,10 @@ BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases, const Ph
   const bool start = (word & kStartBit) != 0;
   const bool error = !idle && !start;
   const bool after_idle = last_word_ == 0;
+  const bool steady = last_word_ == earlier_word_;
+  const bool steady_before = earlier_word_ == earliest_word_;
+  earliest_word_ = earlier_word_;
+  earlier_word_ = last_word_;
   last_word_ = word & kWordMask;
 
   // Untrained links have no word boundary to classify against
@@ -189,21 +193,27 @@ BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases, const Ph
     // A start bit sampled as 0 right after an idle slot shows the same bits as a move to a later
     // phase, so such a rise is only noted. The link relocks at the noted phase at the next
     // start-bit error or the next rise at that phase. Any other rise away from the locked phase
-    // means that the link moved under data that kept it locked (0x1FF passes at every phase).
+    // means that the link moved under data that kept it locked (0x1FF passes at every phase), but
+    // only after a steady word, because a link sampled on the edge fakes rises in random data. A
+    // later rise needs the word before to repeat, and an earlier one, whose start bit falls in the
+    // word before, the two words before that to match.
     if (forced >= 0 && phases != nullptr && before != nullptr) {
       relock_at_rise(forced, *phases, *before, entry);
       return entry;
     }
     if (phases != nullptr && before != nullptr && !held) {
       const int rising = rising_phase(*phases, *before);
+      const bool second = noted_ && noted_phase_ == rising;
+      const bool steady_rise = rising < phase_ ? steady_before : after_idle || steady || second;
       const bool now = rising >= 0 && rising != phase_ &&
-                       (rising < phase_ || !after_idle || (noted_ && noted_phase_ == rising));
+                       (rising < phase_ || !after_idle || (noted_ && noted_phase_ == rising)) &&
+                       steady_rise;
       if (now || (noted_ && error)) {
         relock_at_rise(now ? rising : noted_phase_, *phases, *before, entry);
         return entry;
       }
       if (rising >= 0) {
-        noted_ = rising != phase_;
+        noted_ = rising > phase_ && after_idle;
         noted_phase_ = rising;
       }
     }

@@ -405,7 +405,7 @@ const char* const kFourMoves =
 
 // The same moves under random pixels without gaps show no rise and are found by searches
 const char* const kFourSearches =
-    "frames 14\nlead 20\ngap 0\nseed 1\n"
+    "frames 16\nlead 20\ngap 0\nseed 1\n"
     "phase 3 0 300 7\nphase 3 0 1200 7\nphase 3 0 2100 7\nphase 3 0 3000 7\n";
 
 }  // namespace

@@ -9,6 +9,7 @@ namespace {
 constexpr unsigned kPixel = 0x2A5;
 constexpr unsigned kError = 0x0A5;
 constexpr unsigned kIdle = 0x000;
+constexpr unsigned kZeroPixel = 0x200;
 
 std::vector<roc::BridgeEntry> feed(roc::LockState& state, const std::vector<unsigned>& words) {
   std::vector<roc::BridgeEntry> entries;
@@ -419,7 +420,7 @@ TEST_CASE(lock_rise_nearest_word) {
   const auto delay_after = [](int trained_phase, int rising) {
     roc::LockState state(true, trained_phase);
     state.relock_at(7 * 10 + 7 - trained_phase);
-    feed(state, {kPixel});
+    feed(state, {kPixel, kPixel, kPixel});
     tied_slot(state, {rising});
     return state.offset() + trained_phase;
   };
@@ -434,7 +435,7 @@ TEST_CASE(lock_rise_nearest_word) {
   // a move of a whole word less a bit or two reads one word back
   roc::LockState back(true, 0);
   back.relock_at(2);
-  feed(back, {kPixel});
+  feed(back, {kPixel, kPixel, kPixel});
   const auto entry = tied_slot(back, {9});
   CHECK_EQ(back.offset(), -1);
   CHECK(back.word_back());
@@ -446,7 +447,7 @@ TEST_CASE(lock_rise_nearest_word) {
   roc::LockState twice(true, 0);
   twice.relock_at(-8);
   CHECK(twice.word_back());
-  feed(twice, {kPixel});
+  feed(twice, {kPixel, kPixel, kPixel});
   tied_slot(twice, {9});
   CHECK_EQ(twice.offset(), -1);
   CHECK(twice.word_back());
@@ -485,7 +486,43 @@ TEST_CASE(lock_rise_noted_after_idle) {
   tied_slot(dropped, {3}, kPixel);
   CHECK_EQ(dropped.receive(kError, &phases, &phases).event, roc::LinkEvent::none);
   CHECK_EQ(dropped.offset(), 0);
-  feed(dropped, {kIdle});
+  feed(dropped, {kIdle, kIdle, kIdle});
   CHECK_EQ(tied_slot(dropped, {1}).event, roc::LinkEvent::realigned);
   CHECK_EQ(dropped.offset(), -2);
+}
+
+// A link sampled on the edge fakes rises in random data (a zero pixel, then a lost start bit), so
+// a rise that does not follow an idle slot is taken only after a steady word. A later rise needs
+// the word before to repeat, an earlier one the two words before that. Constant pixels and a gap
+// keep both relocks.
+TEST_CASE(lock_rise_needs_steady_word) {
+  roc::PhaseWords phases;
+  phases.fill(kPixel);
+
+  roc::LockState later(true, 3);
+  feed(later, {kPixel, kZeroPixel});
+  CHECK_EQ(tied_slot(later, {4}).event, roc::LinkEvent::none);
+  CHECK_EQ(later.receive(kError, &phases, &phases).event, roc::LinkEvent::none);
+  CHECK(later.locked());
+  CHECK_EQ(later.offset(), 0);
+
+  roc::LockState earlier(true, 3);
+  feed(earlier, {kPixel, kZeroPixel});
+  CHECK_EQ(tied_slot(earlier, {1}).event, roc::LinkEvent::none);
+  CHECK_EQ(earlier.offset(), 0);
+
+  roc::LockState constant(true, 3);
+  feed(constant, {kZeroPixel, kZeroPixel});
+  CHECK_EQ(tied_slot(constant, {4}).event, roc::LinkEvent::realigned);
+  CHECK_EQ(constant.offset(), 1);
+
+  roc::LockState moved(true, 3);
+  feed(moved, {kZeroPixel, kZeroPixel, kError});
+  CHECK_EQ(tied_slot(moved, {1}).event, roc::LinkEvent::realigned);
+  CHECK_EQ(moved.offset(), -2);
+
+  roc::LockState gap(true, 3);
+  feed(gap, {kPixel, kIdle, kIdle, kError});
+  CHECK_EQ(tied_slot(gap, {1}).event, roc::LinkEvent::realigned);
+  CHECK_EQ(gap.offset(), -2);
 }

@@ -95,6 +95,8 @@ class LockState {
   bool rose_ = false;
   int rise_offset_ = 0;
   unsigned last_word_ = 0;   // word read in the slot before
+  unsigned earlier_word_ = 0;   // and in the two slots before that
+  unsigned earliest_word_ = 0;
   bool noted_ = false;       // a later rise after an idle slot waits for its confirmation
   int noted_phase_ = 0;
   int forced_phase_ = -1;   // relocks the next slot at this phase

@@ -125,6 +125,7 @@ module roc_link_receiver
   // predicted slot word
   logic [9:0] slot_word, slot_word_next;
   logic       slot_zero;
+  logic       slot_same, last_same;   // word repeats the slot before, now and one slot back
 
   assign slot_word_next = word_back ? snapshot[31 - active_bit -: 10] : snapshot[21 - active_bit -: 10];
 
@@ -132,6 +133,8 @@ module roc_link_receiver
     if (tick_1) begin
       slot_word <= slot_word_next;
       slot_zero <= slot_word_next == 10'd0;
+      slot_same <= slot_word_next == slot_word;
+      last_same <= slot_same;
     end
 
   // rise from idle at every phase of this slot
@@ -559,10 +562,13 @@ module roc_link_receiver
   // A start bit lost at the locked phase (a sample on the edge) shows the same bits as a move
   // to a later phase in that slot. Such a rise after an idle slot is only noted. The link
   // relocks at the noted phase in the first later slot in which the locked phase reads an
-  // error, or at the next rise if that is at the same phase. A rise at the locked phase drops
-  // the note. A rise earlier in the slot than the locked phase, or one right after a pixel,
-  // relocks at once because a single wrong sample cannot give it.
-  logic       rise_unique, rise_now;
+  // error, or at the next rise if that is at the same phase. Any other rise drops the note.
+  //
+  // A link sampled on the edge also fakes rises inside random data, so a rise that does not
+  // follow an idle slot must follow a steady word. A later rise needs the slot before to
+  // repeat its own predecessor (constant pixels), and an earlier rise, whose start bit falls
+  // in the slot before, needs the two slots before that to match (idle or constant pixels).
+  logic       rise_unique, rise_now, rise_notable;
   logic [3:0] rise_phase;
   logic [8:0] rise_pixel;
   logic       rise_later, rise_earlier;   // over half a word from the stored delay
@@ -580,8 +586,9 @@ module roc_link_receiver
     if (tick_1) begin
       rise_unique     <= rise_phases != '0 && !more_than_one(rise_phases);
       rise_now        <= rise_phases != '0 && !more_than_one(rise_phases) && !rise_phases[bit_offset]
-                      && ((rise_phases & later_phases) == '0 || !slot_zero
-                          || (noted && rise_phases[noted_phase]));
+                      && ((rise_phases & later_phases) == '0 ? last_same
+                          : (!slot_zero && slot_same) || (noted && rise_phases[noted_phase]));
+      rise_notable    <= (rise_phases & later_phases) != '0 && slot_zero;
       noted_word      <= snapshot[21 - noted_phase -: 10];
       noted_word_back <= snapshot[31 - noted_phase -: 10];
       for (int phase = 0; phase < PHASES; phase++)
@@ -600,7 +607,7 @@ module roc_link_receiver
     if (!rst_n || train_begin || readout_begin || !locked || (window_2 && realign)) begin
       noted <= 1'b0;
     end else if (window_2 && trained && !scan_busy && rise_unique) begin
-      noted         <= rise_phase != bit_offset;
+      noted         <= rise_notable;
       noted_phase   <= rise_phase;
       noted_later   <= rise_later;
       noted_earlier <= rise_earlier;

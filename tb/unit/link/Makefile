@@ -119,11 +119,13 @@ constant_args   = +constant=$(call constant_field,$(1),1) +move=$(shell echo $$(
 # Relocks at a rise. Link 4 (bit offset 9) with constant pixels moves 2 bits into the next word
 # over a dropout and must take the word nearest its stored delay. Link 9 loses the start bit of
 # the first word of every other frame, which shows a rise one bit later, in a long run with
-# 100 ps of jitter, and must never realign.
-RISES := nearest lost_start
+# 100 ps of jitter, and must never realign. The inside run loses it in mid-frame after a zero
+# pixel instead, where the rise follows a pixel.
+RISES := nearest lost_start lost_start_inside
 
-RISE_nearest    := +shift_link=4 +constant=180 +move=16 +gap_words=40 +frames=3 +frame_words=1000 +period=15000 +dropout=20
-RISE_lost_start := +lost_start=9 +jitter=100 +random_pixels +frames=90 +period=25000
+RISE_nearest           := +shift_link=4 +constant=180 +move=16 +gap_words=40 +frames=3 +frame_words=1000 +period=15000 +dropout=20
+RISE_lost_start        := +lost_start=9 +jitter=100 +random_pixels +frames=90 +period=25000
+RISE_lost_start_inside := $(RISE_lost_start) +lost_start_inside
 
 sim-rise: $(RISES:%=$(BUILD)/rise/%.log)
 	@grep -H "shifted\|lost start" $^
@@ -225,11 +227,12 @@ FAULT_PROBATION := s/probation       <= 1'b1;/probation       <= 1'b0;/
 FAULT_TIE       := s/searching      <= search_tie || tied;/searching      <= search_tie;/
 FAULT_RISE      := s/assign rise_moved   = rise_now || rise_confirm;/assign rise_moved   = 1'b0;/
 FAULT_NEAREST   := s/assign rise_up        = relock_later/assign rise_up        = 1'b0/
-FAULT_LATE      := s/((rise_phases \& later_phases) == '0 ||/(1'b1 ||/
+FAULT_LATE      := s/: (!slot_zero \&\& slot_same) ||/: 1'b1 ||/
+FAULT_STEADY    := s/(!slot_zero \&\& slot_same)/!slot_zero/
 FAULT_CONFIRM   := s/assign rise_confirm = noted \&\& !rise_now \&\& slot_error;/assign rise_confirm = 1'b0;/
 FAULT_TIMEOUT   := s/scan_measured <= scan_words_full;/scan_measured <= 1'b1;/
 
-FAULTS ?= WORD LOCK THRESHOLD VOTE SKIP BACK CENTRE RANK PROBATION TIE RISE TIMEOUT NEAREST LATE CONFIRM
+FAULTS ?= WORD LOCK THRESHOLD VOTE SKIP BACK CENTRE RANK PROBATION TIE RISE TIMEOUT NEAREST LATE CONFIRM STEADY
 
 .PHONY: sim-faults
 sim-faults:
@@ -249,6 +252,7 @@ sim-faults:
 	    TIMEOUT)   edit="$(FAULT_TIMEOUT)";   args="$(SCAN_abort)";; \
 	    NEAREST)   edit="$(FAULT_NEAREST)";   args="$(RISE_nearest)";; \
 	    LATE)      edit="$(FAULT_LATE)";      args="$(RISE_lost_start)";; \
+	    STEADY)    edit="$(FAULT_STEADY)";    args="$(RISE_lost_start_inside)";; \
 	    CONFIRM)   edit="$(FAULT_CONFIRM)";   args="$(call constant_args,000_3_40_20)";; \
 	  esac; \
 	  dir=$(BUILD)/fault_$$fault; mkdir -p $$dir; \

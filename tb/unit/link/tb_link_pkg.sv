@@ -29,6 +29,7 @@ package tb_link_pkg;
   // A link that loses the start bit of the first word of every other frame in train 0, with
   // pixel bit 8 set so that the next phase seems to rise from idle
   int lost_start_link;
+  bit lost_start_inside;   // the lost start bit follows a zero pixel in mid-frame
 
   // PHASE MOVE OF ONE LINK
   // The move is counted in eighths of a bit. A pixel bit is held at 0 so that the old phase
@@ -113,6 +114,7 @@ package tb_link_pkg;
     void'($value$plusargs("eye_jitter=%d", eye_jitter_ps));
     lost_start_link = -1;
     void'($value$plusargs("lost_start=%d", lost_start_link));
+    lost_start_inside = $test$plusargs("lost_start_inside");
 
     core_reset_slot = 120;
 
@@ -152,8 +154,10 @@ package tb_link_pkg;
 
     pixel = pixel_value(link, train, slot);
     if (link == scan_link) pixel[0] = 1'b0;
-    if (link == lost_start_link && train == 0 && word == 0 && frame % 2 == 0)
-      return {2'b01, pixel[7:0]};
+    if (link == lost_start_link && train == 0 && frame % 2 == 0) begin
+      if (lost_start_inside && word == frame_words / 2 - 1) return 10'h200;
+      if (word == (lost_start_inside ? frame_words / 2 : 0)) return {2'b01, pixel[7:0]};
+    end
     if (link == error_link && train == error_train) begin
       if (slot >= error_first && slot <= error_last) return {1'b0, pixel | 9'd1};
       if (slot > error_last && slot <= saturated_last) pixel = 9'h1FF;
