@@ -84,6 +84,12 @@ the end of a training and lists every link. Each link must be trained and locked
 ``status`` after the first readouts must show every link locked and present, with no lock loss
 and no start-bit error.
 
+Where the ASICs' gaps between frames are fixed, their frame period goes into ``FRAME_PERIOD``
+before the next train (``roc-host write FRAME_PERIOD 4136`` for 4,096 pixels and 40 idle words).
+The core then keeps every frame of a train on the ASICs' grid through a dropout of all links
+(*Specification*, Set frame period). The value must be exact, so we read it off the trace of a
+train without it, as the distance between two frame starts.
+
 .. example: train
 
 ::
@@ -93,22 +99,22 @@ and no start-bit error.
    domains in reset: none, soft reset bits 0x0
    sequencer readout, 1 trains started
    link  trained  locked  present  unconfirmed  tap  word  bit  errors  losses  realigned
-   0     yes      yes     yes      n/a          56   7     2    0       0       0
-   1     yes      yes     yes      n/a          70   7     3    0       0       0
-   2     yes      yes     yes      n/a          77   7     4    0       0       0
-   3     yes      yes     yes      n/a          84   7     5    0       0       0
-   4     yes      yes     yes      n/a          91   7     6    0       0       0
-   5     yes      yes     yes      n/a          34   7     6    0       0       0
-   6     yes      yes     yes      n/a          41   7     7    0       0       0
-   7     yes      yes     yes      n/a          48   7     8    0       0       0
-   8     yes      yes     yes      n/a          56   7     9    0       0       0
-   9     yes      yes     yes      n/a          55   8     0    0       0       0
-   10    yes      yes     no       n/a          67   8     1    0       0       0
-   11    yes      yes     yes      n/a          75   8     2    0       0       0
-   12    yes      yes     yes      n/a          83   8     2    0       0       0
-   13    yes      yes     yes      n/a          90   8     3    0       0       0
-   14    yes      yes     yes      n/a          33   8     3    0       0       0
-   15    yes      yes     yes      n/a          40   8     4    0       0       0
+   0     yes      yes     yes      no           56   7     2    0       0       0
+   1     yes      yes     yes      no           70   7     3    0       0       0
+   2     yes      yes     yes      no           77   7     4    0       0       0
+   3     yes      yes     yes      no           84   7     5    0       0       0
+   4     yes      yes     yes      no           91   7     6    0       0       0
+   5     yes      yes     yes      no           34   7     6    0       0       0
+   6     yes      yes     yes      no           41   7     7    0       0       0
+   7     yes      yes     yes      no           48   7     8    0       0       0
+   8     yes      yes     yes      no           56   7     9    0       0       0
+   9     yes      yes     yes      no           55   8     0    0       0       0
+   10    yes      yes     no       no           67   8     1    0       0       0
+   11    yes      yes     yes      no           75   8     2    0       0       0
+   12    yes      yes     yes      no           83   8     2    0       0       0
+   13    yes      yes     yes      no           90   8     3    0       0       0
+   14    yes      yes     yes      no           33   8     3    0       0       0
+   15    yes      yes     yes      no           40   8     4    0       0       0
    core: not read
    lanes: not read
 
@@ -125,23 +131,23 @@ The dropout shows only in the trace, as a frame end without the link (see Trace 
    domains in reset: none, soft reset bits 0x0
    sequencer readout, 2 trains started
    link  trained  locked  present  unconfirmed  tap  word  bit  errors  losses  realigned
-   0     yes      yes     yes      n/a          56   7     2    0       0       0
-   1     yes      yes     yes      n/a          70   7     3    0       0       0
-   2     yes      yes     yes      n/a          77   7     4    0       0       0
-   3     yes      yes     yes      n/a          84   7     5    0       0       0
-   4     yes      yes     yes      n/a          91   7     6    0       0       0
-   5     yes      yes     yes      n/a          34   7     6    0       0       0
-   6     yes      yes     yes      n/a          41   7     7    0       0       0
-   7     yes      yes     yes      n/a          48   7     8    0       0       0
-   8     yes      yes     yes      n/a          56   7     9    0       0       0
-   9     yes      yes     yes      n/a          55   8     0    0       0       0
-   10    yes      yes     yes      n/a          67   8     1    0       0       0
-   11    yes      yes     yes      n/a          75   8     2    0       0       0
-   12    yes      yes     yes      n/a          83   8     2    0       0       0
-   13    yes      yes     yes      n/a          90   8     3    0       0       0
-   14    yes      yes     yes      n/a          33   8     3    0       0       0
-   15    yes      yes     yes      n/a          40   8     4    0       0       0
-   core: train 0, 5 frames, 0 dropped, 0 abandoned, present 0xffff, 5 frames a train
+   0     yes      yes     yes      no           56   7     2    0       0       0
+   1     yes      yes     yes      no           70   7     3    0       0       0
+   2     yes      yes     yes      no           77   7     4    0       0       0
+   3     yes      yes     yes      no           84   7     5    0       0       0
+   4     yes      yes     yes      no           91   7     6    0       0       0
+   5     yes      yes     yes      no           34   7     6    0       0       0
+   6     yes      yes     yes      no           41   7     7    0       0       0
+   7     yes      yes     yes      no           48   7     8    0       0       0
+   8     yes      yes     yes      no           56   7     9    0       0       0
+   9     yes      yes     yes      no           55   8     0    0       0       0
+   10    yes      yes     yes      no           67   8     1    0       0       0
+   11    yes      yes     yes      no           75   8     2    0       0       0
+   12    yes      yes     yes      no           83   8     2    0       0       0
+   13    yes      yes     yes      no           90   8     3    0       0       0
+   14    yes      yes     yes      no           33   8     3    0       0       0
+   15    yes      yes     yes      no           40   8     4    0       0       0
+   core: train 0, 5 frames, 0 dropped, 0 abandoned, present 0xffff, unconfirmed 0x0000, 5 frames a train
    lane  target  in use  lane frames  last switch
    0     0       0       28           -
    1     1       1       28           -

@@ -461,3 +461,63 @@ the fixes made. The runs that cover them are in the release 1.2 record.
        pixels 0x000, 0x100, 0x180, 0x1FF and one drawn value); ``tb_relock_constant_40``;
        ``tb/unit/link`` ``sim-constant`` (25 runs). Every case rejoins in the next frame; in the runs
        with 3-bit moves the model holds two links absent in that frame where the design sends them.
+
+Set frame period review
+-----------------------
+
+The set frame period (*Specification*, Set frame period) changes the frame alignment, so its rule
+text was reviewed in the same way before the release was run again, from the requirements and the
+frame alignment sections alone, by working slot-by-slot cases at ``M = 16`` with gaps of 0, 40 and
+100 slots. Rows H1 to H5 are the faults shown and what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Row
+     - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - H1
+     - A common return within one slot of a frame start. Without gaps all links IDLE from slot 200
+       to 266 and PIXEL from 267, ASIC frame 1 starting at 266: the start at 266 takes every link
+       from raw slot 267 and confirms it, so every later frame is one word late without a mark.
+     - high
+     - None. The links' data cannot tell this return from a common move of one word, which the
+       word correction must follow. Listed in the specification's known limitations for both
+       modes.
+     - Known limitation; no test claims it.
+   * - H2
+     - A common move of one word late at a frame boundary costs the rest of the train. The forced
+       start at ``S + n * P`` finds the links IDLE and absent, and the rise one slot later was not
+       looked at, because a provisional frame looked for its restart only from its second slot.
+     - medium
+     - A frame forced onto the grid can be restarted from the slot right after its start. The links
+       that the forced start took from that slot do not count towards the restart.
+     - ``tb_period_word_late``; ``tb/unit/store`` ``periodlate``; model test
+       ``correction_period_word_late``.
+   * - H3
+     - A ``FRAME_PERIOD`` below one frame, or one slot off, loses frames. At 200 with ``M = 16`` and
+       no gaps, every grid slot but one falls inside a frame or off the real starts, and every frame
+       after the first is lost.
+     - low
+     - A value below ``M * M`` counts as 0, so the period is measured. The specification states that
+       the value must be exact and what a wrong one costs.
+     - Model test ``correction_period_rise_off_grid`` (a period below one frame is measured). No
+       store case sets a period below one frame.
+   * - H4
+     - A common dropout across the first frame start of a train. The first frame starts at the
+       return, 90 slots late in the example, and the grid of the whole train follows it.
+     - medium
+     - None in this release. Listed in the specification's known limitations.
+     - Known limitation; no test claims it.
+   * - H5
+     - Two readings of the text: where the restart search of a provisional frame begins, and whether
+       the word correction applies at a forced start. They give a lost frame or a kept one, and a
+       silent offset or a marked loss.
+     - low
+     - The text now says that a forced frame is searched from its second slot and that the word
+       correction applies at a forced start as at any other.
+     - Same tests as H2; ``tb_period_dropout_gapless``, ``tb_period_dropout_gaps``,
+       ``tb_period_gap_dropout`` and the ``tb_relock_full_period_*`` set in ``make relock``.

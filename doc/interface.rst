@@ -180,7 +180,7 @@ Host addresses  Domain Registers
 0x40 to 0x4D    link   sequencer control and period, nominal delay, per-link status and error
                        counters through a link select, eye scan, listed in *Link domain*,
                        Registers
-0x80 to 0x87    core   frame and copy status below
+0x80 to 0x89    core   frame and copy status below
 0xA0 to 0xAA    core   trace capture below
 0xC0 to 0xF2    lane   lane map, lane frame counters, switch records, lane status and lane test
                        pattern, listed in *Lanes*, Registers
@@ -199,6 +199,9 @@ Address Name              Access Reset      Bits
 0x85    COPY_LAST         R      0          19:0 core cycles from FULL to release of the last image
 0x86    COPY_MAX          R, W   0          19:0 longest copy since the last write, any write clears
 0x87    FRAMES_PER_TRAIN  RW     ``FRAMES`` 15:0 frames per train, taken at the next train start
+0x88    FRAME_PERIOD      RW     0          15:0 frame period in slots, taken at the next train start; 0 or a value below
+                                            ``M * M`` measures it in each train (*Specification*, Set frame period)
+0x89    UNCONFIRMED       R      0          15:0 unconfirmed mask of the last complete frame
 ======= ================= ====== ========== =============================================================
 
 Trace registers
@@ -286,7 +289,8 @@ entries are lost and added to ``TRACE_LOST``.
 * STOP ends an armed or triggered capture at once, with the window as it stands.
 * The window index runs from 0, the oldest entry kept, to ``TRACE_LENGTH - 1``.
 
-Events are not captured while idle or done, and those are not counted as lost.
+Events are not captured while idle or done, and those are not counted as lost. The one exception
+is the drain of the lane switch events at a core reset, described below.
 
 Lane switch events are made in the lane clock. They cross to the core clock one at a time and take
 the timestamp of the core cycle in which they arrive, within 0.2 us of the record. Each logical
@@ -301,14 +305,24 @@ state, once both domains run again.
   its own (logical lane field 0xF), which makes no entry.
 * An event that the trace has taken before a lane reset still crosses and is written as usual,
   because the handshake takes the core reset only.
-* A core reset loses the event in the crossing. The lane side counts it and sends the count once
-  the crossing is up again, before the next event. Events waiting in the lane registers are kept
-  and follow.
+* A core reset loses the event in the crossing, and the trace's lane side counts it.
+* A core reset also drains the lane registers. From the start of the core reset until the 69th
+  rising edge of the lane clock after it ends (460 ns), the trace's lane side takes every
+  transfer offered to it. Each event counts one loss, or two when it replaced a waiting one, and
+  a count from the lane registers is added as it stands. The sum crosses as one count after the
+  drain, before the next event. Events offered after the drain cross and are written as usual.
 
-An event kept through a core reset is not lost, so it is not counted in ``TRACE_LOST`` and must be
-a trace record. It reaches the trace as soon as the core reset ends, while the trace is still idle
-from the reset, and the host can arm the trace only once the core answers. Such an event is
-therefore neither recorded nor counted at present.
+We drain rather than keep the waiting events, because a kept event would reach the trace as soon
+as the core reset ends. The trace is then still idle from the reset, and the host can arm it only
+once the core answers, so the event would be neither written nor counted. Note the following
+about the drain:
+
+* The end of the drain is exact in simulation. On the board it can move by one lane cycle,
+  because the end of the core reset is synchronized into the lane clock.
+* An event made during the drain is counted too, even though it did not wait at the reset.
+* The drain lasts at least 66 lane cycles, even after a core reset of one core cycle. The lane
+  registers offer all 12 waiting events within two rounds of their scan (24 lane cycles) when
+  each is taken at once.
 
 A core reset clears ``TRACE_LOST``, so the count read after it holds the losses of that reset and
 later ones.
@@ -373,8 +387,8 @@ Where requests meet
      - Returns the value before that cycle's count. The count is never lost.
    * - Write that clears the link error counters in the cycle in which one of them counts
      - The clear wins and that count is lost. The counters are statistics, not a record.
-   * - Write to ``FRAMES_PER_TRAIN`` during a train
-     - Takes effect at the next train start, so a train never changes length.
+   * - Write to ``FRAMES_PER_TRAIN`` or ``FRAME_PERIOD`` during a train
+     - Takes effect at the next train start, so a train never changes length or grid.
    * - Frame start in the cycle in which the crossbar releases the half it needs
      - The frame is dropped. The drop decision reads the half states at their registered value,
        so it sees the release one cycle later.

@@ -279,7 +279,8 @@ the word correction applies as at any other start. The restarted frame is not pr
 provisional frame that reaches its end without such a rise is an ordinary frame. A restart is not
 counted again in ``FRAMES`` or ``DROPS``, and the trace records it as a frame start event. No link
 can rise in the slot right after the start of a provisional frame, because the start would have
-corrected it, so the core looks for the rise from the slot after that.
+corrected it, so the core looks for the rise from the slot after that. A frame forced onto the grid
+by a set frame period (below) is the exception.
 
 The rise must also fall on the frame grid. Let ``S`` be the last frame start of the train that was
 neither provisional nor a restart, ``D`` the number of slots from ``S`` to the rise and ``n`` equal
@@ -292,6 +293,38 @@ the first of its train, so ``P`` is always known. It is taken from the start of 
 even when that start is provisional, and moved to its restart. A restart leaves ``S`` in place. In
 a train without gaps only a rise in the last slot of a provisional frame, one slot ahead of the
 next frame, can restart it.
+
+Set frame period
+~~~~~~~~~~~~~~~~
+
+The ASICs' frame period can be given in ``FRAME_PERIOD``, in slots from one frame start to the
+next. It is taken at the next train start, like ``FRAMES_PER_TRAIN``. At 0, and at any value below
+``M * M``, the core measures ``P`` as above. Any other value is ``P`` from slot 0 of the train on,
+so the grid is known before the second frame starts, and the core keeps every later frame of the
+train on it:
+
+* The first frame of the train starts by the rules above, and ``S`` is its start slot. ``S``
+  moves to every later start that is neither provisional nor a restart.
+* Any other frame starts only in a slot within one slot of ``S + n * P``, with ``n`` a whole
+  number of at least 1. This holds for the first slot after a frame end as for a rise, so a rise
+  or a frame end anywhere else starts nothing.
+* When no frame has started by the slot at exactly ``S + n * P`` and none is running there, the
+  frame starts in that slot as a provisional frame, even when every link is IDLE. Its links are
+  present or absent as at a start at a rise, or as at a start in the first slot after a frame end
+  where the slot is one, so a link that is IDLE there is absent and becomes unconfirmed. The word
+  correction applies as at any other start. Such a frame can be restarted from the slot right
+  after its start, so a common move of a whole word late restarts it there. The links that the
+  start itself took from the next raw slot do not count towards that restart, because their rise
+  is already used.
+* ``P`` is neither measured nor moved by a restart.
+
+A dropout common to every link then never moves a frame off the grid, across any frame start of
+the train after the first, with or without gaps. Links that return inside a frame are absent from
+it and come back as after any loss of signal. With gaps the next start confirms them, and without
+gaps they are sent with their unconfirmed bits set. The value must be the ASICs' period exactly,
+and the gaps of a train must not vary. A period one slot off loses the frames after the first
+common dropout, and one two or more slots off loses every frame after the first, with the links
+marked absent.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -307,8 +340,9 @@ Some faults cannot be told apart from legal traffic, and these are known limitat
   the gap, and the stuck links count as present.
 * With fewer than 3 eligible links that are not LOST, a single error word in a gap can start a
   frame.
-* Without gaps, if more than half of the links go silent exactly at a frame boundary, the
-  remaining links are absent from that frame and no later frame of the train starts.
+* Without gaps and without ``FRAME_PERIOD``, if more than half of the links go silent exactly at a
+  frame boundary, the remaining links are absent from that frame and no later frame of the train
+  starts.
 * A link whose phase slips by one bit while its pixels stay above 255 keeps reading start bits and
   keeps lock. It is absent from later frames of the train and is trained again before the next.
 * Without gaps between frames a relocked link, or one that lost its signal, shows no rise at a
@@ -317,11 +351,17 @@ Some faults cannot be told apart from legal traffic, and these are known limitat
   marks these lane frames.
 * Frame numbers follow the ASICs only while the gaps of a train stay within half a period of the
   gap after its first frame (*Frame numbers* above).
-* With gaps, a dropout common to every link across the end of the first frame of a train makes the
-  second frame provisional, and ``P`` is then one frame length, shorter than the true period. The
+* With gaps and without ``FRAME_PERIOD``, a dropout common to every link across the end of the
+  first frame of a train makes the second frame provisional, and ``P`` is then one frame length, shorter than the true period. The
   links return at the start of the second ASIC frame, which is off that grid, so the frame is not
   restarted. The frames are aligned again only at the next start at a rise, and their numbers can
   be wrong until the next train.
+* A common return from a dropout within one slot of a frame start looks exactly like a common move
+  of one word, with or without ``FRAME_PERIOD``. The word correction then reads every link one
+  slot off the ASICs' words, without a mark, until the train ends or a gap shows the offset.
+* The first frame of a train starts at the first rise after slot 0. A common dropout across that
+  start moves the first frame, and with ``FRAME_PERIOD`` set the grid of the whole train, to the
+  links' return.
 * Constant pixels can let two or more receiver phases pass (three for 0x180, ten for 0x1FF), and
   the receiver then holds the link LOST. With gaps the link's own rise from idle decides the tie,
   0x1FF included, and the link joins the frame that this rise starts (*Word correction* above).

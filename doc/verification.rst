@@ -24,6 +24,10 @@ Directive                                               Meaning
                                                         0 to 1,280 (default 8)
 ``gap W``                                               idle words between frames, default for all,
                                                         0 to 1,280 (default 0)
+``frame_period N``                                      ``FRAME_PERIOD`` in slots, 0 to 65,535,
+                                                        written before the first train. 0, or a
+                                                        value below ``M * M``, measures the
+                                                        period (default 0)
 ``gap_at TRAIN FRAME W``                                idle words before that frame, ``FRAME`` 0
                                                         replaces the lead of that train
 ``pattern KIND``                                        default pixels: ``random``, ``saturated``,
@@ -237,6 +241,11 @@ ASICs' own count. That is the ASIC frame whose slots in the scenario's layout ov
 most, the later one of two, with skews and phase moves left out. A frame that overlaps no ASIC
 frame, such as a provisional frame that runs inside a gap longer than a frame, has none (-1).
 
+With ``frame_period`` the aligner follows *Set frame period* as well. A frame start forced on the
+grid can also fall after the end of the readout, when a train's numbers lag the ASICs' because no
+link showed its first frame. The model then goes on through idle slots until the last number of the
+train has started and closed, so the testbench must keep the readout running until then.
+
 ``roc-model frames FILE`` prints the start slot and present mask of every frame,
 ``roc-model frame-sources FILE`` its ASIC frame, the start of the provisional frame it restarted
 (-1 for none) and its unconfirmed mask, and
@@ -261,7 +270,7 @@ Function                                                         Returns
                                                                  ``lead``, ``gap``, ``expect_drops``,
                                                                  ``seed`` (low 31 bits),
                                                                  ``pattern_errors``, ``jitter``,
-                                                                 ``integer_moves``
+                                                                 ``integer_moves``, ``frame_period``
 ``roc_model_train_slots(train)``                                 slots the ASICs send in that readout
 ``roc_model_link_word(train, link, slot)``                       10-bit word on the wire, 0 when idle
 ``roc_model_trained(train, link)``                               1 when the link answers the training

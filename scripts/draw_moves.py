@@ -252,22 +252,7 @@ def draw(stream):
         for gap in (GAP, 0):
             spacing = "gaps" if gap else "no_gaps"
             for place in ("early", "late"):
-                seed = 1 + stream.below(99999)
-                start = frame_slot(FULL_MATRIX, gap, 1)
-                if place == "early":
-                    back = start + CONSTANT_RETURN + stream.below(400 - CONSTANT_RETURN + 1)
-                else:
-                    back = start + FULL_MATRIX * FULL_MATRIX - LATE_RETURN[0] - stream.below(LATE_RETURN[1] - LATE_RETURN[0] + 1)
-                first = back - DROPOUT_SLOTS
-                returned = f"return {bits} bits later" if bits else "return in place"
-                lines = header(f"All 16 links lose their signal for {DROPOUT_SLOTS} slots and {returned}, "
-                               f"{back - start} slots after the start of frame 1, "
-                               + ("with gaps between frames" if gap else "without gaps"),
-                               FULL_MATRIX, FULL_FRAMES, seed, gap, JITTER_PS)
-                lines.append("")
-                lines += [dropout(link, first) for link in range(LINKS)]
-                lines += move("all", back, bits * EIGHTHS)
-                files[f"tb_relock_full_grid_{bits}_{spacing}_{place}.scn"] = lines
+                files[f"tb_relock_full_grid_{bits}_{spacing}_{place}.scn"] = grid_case(stream, bits, gap, place)
 
     # FULL SIZE, CONSTANT PIXELS
     # Five links with constant pixels, one value drawn, return 10 slots after the start of frame
@@ -344,7 +329,38 @@ def draw(stream):
         lines += move(link, back, bits * EIGHTHS)
         lines.append(f"expect_relock {link} 0 {frame}")
     files[f"tb_relock_constant_{gap}.scn"] = lines
+
+    # FULL SIZE, COMMON DROPOUT WITH THE FRAME PERIOD SET
+    # The grid set again, drawn afresh, with FRAME_PERIOD at one frame and its gap.
+    for bits in COMMON_MOVES:
+        for gap in (GAP, 0):
+            spacing = "gaps" if gap else "no_gaps"
+            for place in ("early", "late"):
+                period = FULL_MATRIX * FULL_MATRIX + gap
+                files[f"tb_relock_full_period_{bits}_{spacing}_{place}.scn"] = grid_case(stream, bits, gap, place, period)
     return files
+
+
+def grid_case(stream, bits, gap, place, period=0):
+    seed = 1 + stream.below(99999)
+    start = frame_slot(FULL_MATRIX, gap, 1)
+    if place == "early":
+        back = start + CONSTANT_RETURN + stream.below(400 - CONSTANT_RETURN + 1)
+    else:
+        back = start + FULL_MATRIX * FULL_MATRIX - LATE_RETURN[0] - stream.below(LATE_RETURN[1] - LATE_RETURN[0] + 1)
+    first = back - DROPOUT_SLOTS
+    returned = f"return {bits} bits later" if bits else "return in place"
+    lines = header(f"All 16 links lose their signal for {DROPOUT_SLOTS} slots and {returned}, "
+                   f"{back - start} slots after the start of frame 1, "
+                   + ("with gaps between frames" if gap else "without gaps")
+                   + (f", frame period {period} slots" if period else ""),
+                   FULL_MATRIX, FULL_FRAMES, seed, gap, JITTER_PS)
+    if period:
+        lines.append(f"frame_period {period}")
+    lines.append("")
+    lines += [dropout(link, first) for link in range(LINKS)]
+    lines += move("all", back, bits * EIGHTHS)
+    return lines
 
 
 def phase_scenario(title, seed, cases, frame):

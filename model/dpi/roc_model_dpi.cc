@@ -80,6 +80,7 @@ int roc_model_param(const char* name) {
   if (key == "trains") return scenario.trains;
   if (key == "lead") return scenario.lead;
   if (key == "gap") return scenario.gap;
+  if (key == "frame_period") return scenario.frame_period;
   if (key == "expect_drops") return scenario.expect_drops ? 1 : 0;
   if (key == "seed") return static_cast<int>(scenario.seed & 0x7FFFFFFF);
   if (key == "pattern_errors") return scenario.pattern_error_ppm;

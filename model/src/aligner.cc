@@ -17,9 +17,15 @@ std::uint16_t without(std::uint16_t mask, int link) {
 
 }  // namespace
 
-FrameAligner::FrameAligner(int matrix, int frames) : frame_words_(matrix * matrix), frames_(frames) {
+FrameAligner::FrameAligner(int matrix, int frames, long period) : frame_words_(matrix * matrix), frames_(frames) {
   before_.fill(SlotKind::idle);
   two_before_.fill(SlotKind::idle);
+
+  // A period shorter than a frame cannot be the ASICs' own, so it is measured instead
+  if (period >= frame_words_) {
+    period_ = period;
+    fixed_period_ = true;
+  }
 }
 
 // Raw kind of the link at slot + from_slot, -2 to 1
@@ -101,6 +107,13 @@ bool FrameAligner::on_grid(long slot) const {
   return std::abs(distance - periods * period_) <= 1;
 }
 
+// Exactly a whole number of periods, at least one, from the last start that was neither
+// provisional nor a restart
+bool FrameAligner::grid_point(long slot) const {
+  const long distance = slot - grid_start_;
+  return distance >= period_ && distance % period_ == 0;
+}
+
 void FrameAligner::unconfirm(int link) {
   unconfirmed_ = with(unconfirmed_, link);
   select_[link] = 0;
@@ -130,6 +143,7 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
   const bool after_end = closing_;
   const bool confirmed_eligible = (eligible_ & ~unconfirmed_) != 0;
   bool starts = false;
+  bool forced = false;
   bool restarts = false;
 
   // FRAME START
@@ -137,8 +151,17 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
   const std::uint16_t group = start_group();
   if (between) {
     starts = after_end ? starts_after_end(kinds, next, group) : starts_on_rise(kinds, rising, group);
+    // A set period keeps every later start on its grid and fills each grid slot left empty
+    if (fixed_period_ && starts_ > 0) {
+      starts = starts && on_grid(slot);
+      forced = !starts && grid_point(slot);
+      starts = starts || forced;
+    }
   } else if (provisional_ && position_ > 0) {
-    restarts = on_grid(slot) && starts_on_rise(kinds, rising, eligible_);
+    // The design counts the rises of the slot after a forced start before that start has moved
+    // the links it corrected, so it leaves those links out, and the model does the same.
+    const auto risen = position_ == 1 ? static_cast<std::uint16_t>(rising & ~forced_corrected_) : rising;
+    restarts = on_grid(slot) && starts_on_rise(kinds, risen, eligible_);
   }
 
   int number = current_.number;
@@ -168,6 +191,7 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
   // WORD CORRECTION
   // An unconfirmed link that rose within one slot of the start takes its entries that many slots
   // later or earlier from now on. A rise at the start itself is preferred, then the earlier one.
+  std::uint16_t corrected = 0;
   if (starts || restarts) {
     for (int link = 0; link < kLinks; ++link) {
       if (!has(unconfirmed_, link)) continue;
@@ -177,34 +201,37 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
         unconfirmed_ = without(unconfirmed_, link);
         kinds[link] = SlotKind::pixel;
         rising = with(rising, link);
+        corrected = with(corrected, link);
         if (move == 1 && has(next_realigned, link)) consumed_ = with(consumed_, link);
         break;
       }
     }
   }
+  if (starts) forced_corrected_ = forced ? corrected : 0;
 
   // FRAME NUMBER
+  const bool provisional = starts && (forced || (after_end && !confirmed_eligible));
   if (starts) {
     if (starts_ == 0) first_start_ = slot;
-    if (starts_ == 1) period_ = slot - first_start_;
+    if (starts_ == 1 && !fixed_period_) period_ = slot - first_start_;
     ++starts_;
     current_.abandoned = -1;
   } else if (restarts) {
-    if (starts_ == 2) period_ = slot - first_start_;
+    if (starts_ == 2 && !fixed_period_) period_ = slot - first_start_;
     current_.abandoned = current_.start;
   }
   if (starts || restarts) {
     last_start_ = slot;
     last_number_ = number;
   }
-  if (starts && !(after_end && !confirmed_eligible)) grid_start_ = slot;
+  if (starts && !provisional) grid_start_ = slot;
 
   // PRESENCE
   // A restart is a start at a rise like one between frames
   const bool at_rise = (starts && !after_end) || restarts;
   if (starts || restarts) {
     in_frame_ = true;
-    provisional_ = starts && after_end && !confirmed_eligible;
+    provisional_ = provisional;
     position_ = 0;
     current_.number = number;
     current_.start = slot;

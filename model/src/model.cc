@@ -158,7 +158,7 @@ void Model::align(int train) const {
     }
   };
 
-  FrameAligner aligner(scenario_.matrix, scenario_.frames);
+  FrameAligner aligner(scenario_.matrix, scenario_.frames, scenario_.frame_period);
   const long slots = stream_.train_slots(train);
   SlotKinds kinds;
   SlotKinds next;
@@ -166,9 +166,12 @@ void Model::align(int train) const {
   std::uint16_t next_realigned = 0;
   receive(kinds, realigned);
 
-  // Slots after the end of the readout are idle, so a late frame still closes and is checked
+  // Slots after the end of the readout are idle, so a late frame still closes and is checked, and
+  // a set period goes on forcing frames on its grid until the numbers run out
   long slot = 0;
-  for (; !aligner.finished() && (slot < slots || aligner.busy()); ++slot) {
+  const long limit = slots + (scenario_.frames + 1L) * std::max<long>(scenario_.frame_period, scenario_.frame_words());
+  for (; !aligner.finished() && (slot < slots || aligner.busy() || aligner.forcing()); ++slot) {
+    if (slot > limit) throw std::logic_error(scenario_.name + ": the aligner forces no frame on its grid");
     receive(next, next_realigned);
     aligner.step(slot, kinds, next, realigned, next_realigned);
     kinds = next;

@@ -256,6 +256,10 @@ void Parser::line(const std::string& text, int number_of_line) {
     arguments(1);
     once(directive);
     scenario_.gap = static_cast<int>(number(1, "idle words", 0, kMaxIdleWords));
+  } else if (directive == "frame_period") {
+    arguments(1);
+    once(directive);
+    scenario_.frame_period = static_cast<int>(number(1, "period in slots", 0, kMaxFramePeriod));
   } else if (directive == "gap_at") {
     arguments(3);
     const int train = static_cast<int>(number(1, "train", 0, kMaxTrains - 1));

@@ -66,6 +66,13 @@ set(unit_cases
   correction_rise_relock_early
   correction_restart_on_grid
   correction_gapless_no_restart
+  correction_period_gapless_dropout
+  correction_measured_period_gapless_shift
+  correction_period_dropout_with_gaps
+  correction_period_forced_in_gap
+  correction_period_forced_after_readout
+  correction_period_word_late
+  correction_period_rise_off_grid
   crc_check_value
   crc_known_strings
   crc_residue
@@ -101,6 +108,7 @@ set(unit_cases
   lock_rise_at_another_phase
   lock_rise_nearest_word
   lock_rise_noted_after_idle
+  lock_rise_needs_steady_word
   lock_search_timing
   lock_untrained_never_locks
   lock_window_slides
@@ -120,6 +128,7 @@ set(unit_cases
   scenario_host_and_usb_clock
   scenario_phase_and_pattern_errors
   scenario_phase_eighths_and_jitter
+  scenario_frame_period
   scenario_lane_map_and_core_resets
   scenario_bit_offset_and_expectations
   scenario_pattern_error_draws

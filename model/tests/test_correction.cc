@@ -1,5 +1,6 @@
 #include <functional>
 #include <string>
+#include <utility>
 #include <vector>
 
 #include "check.h"
@@ -645,4 +646,183 @@ TEST_CASE(correction_gapless_no_restart) {
   CHECK_EQ(records[2].present, 0);
   CHECK_EQ(records[3].present, roc::kAllLinks);
   CHECK_EQ(records[3].unconfirmed, roc::kAllLinks);
+}
+
+// SET FRAME PERIOD
+
+// Without gaps and with the period set to one frame, every link is stuck low from 64 slots before
+// the start of frame 1 to 36 slots after it. Frame 1 is forced on the grid with every link absent,
+// and the return inside it restarts nothing. Frames 2 and 3 follow on the grid with every link
+// present and unconfirmed, after a move of 0 or of 7 bits, which relocks one word late.
+TEST_CASE(correction_period_gapless_dropout) {
+  const std::string text = "frames 4\nlead 20\ngap 0\nseed 19\nframe_period 256\n" + bit_offsets() +
+                           all_links("fault", "0 212 311 stuck_low");
+  const roc::Model kept(roc::parse_scenario_text(text));
+  const roc::Model moved(roc::parse_scenario_text(text + "phase all 0 312 7\n"));
+  for (const roc::Model* model : {&kept, &moved}) {
+    const auto& frames = model->frames(0);
+    CHECK_EQ(frames.size(), std::size_t{4});
+    if (frames.size() != 4) return;
+    for (int frame = 0; frame < 4; ++frame) {
+      CHECK_EQ(frames[frame].number, frame);
+      CHECK_EQ(frames[frame].start, 20L + 256 * frame);
+      CHECK_EQ(frames[frame].asic_frame, frame);
+      CHECK_EQ(frames[frame].abandoned, -1L);
+      CHECK_EQ(frames[frame].present, frame < 2 ? 0 : roc::kAllLinks);
+      CHECK_EQ(frames[frame].unconfirmed, frame < 2 ? 0 : roc::kAllLinks);
+    }
+    const unsigned expected = model == &kept ? roc::pixel_value(19, 0, 3, 0, 0) : roc::pixel_value(19, 0, 2, 0, 255);
+    CHECK_EQ(static_cast<unsigned>(model->image_row(0, 3, 0)[0]), expected);
+  }
+}
+
+// The same dropout with the period measured is the silent shift that a set period removes. Frame 1
+// is the second start of the train, so no period is known and nothing holds it to a grid. It starts
+// at the return, 36 slots late, with every link present and confirmed, and carries the words 36 on
+// of every link.
+TEST_CASE(correction_measured_period_gapless_shift) {
+  const std::string text = "frames 4\nlead 20\ngap 0\nseed 19\n" + bit_offsets() + all_links("fault", "0 212 311 stuck_low");
+  const roc::Model model(roc::parse_scenario_text(text));
+  const auto& frames = model.frames(0);
+  CHECK(frames.size() >= std::size_t{3});
+  if (frames.size() < 3) return;
+  CHECK_EQ(frames[1].number, 1);
+  CHECK_EQ(frames[1].start, 312L);
+  CHECK_EQ(frames[1].present, roc::kAllLinks);
+  CHECK_EQ(frames[1].unconfirmed, 0);
+  CHECK_EQ(frames[2].start, 568L);
+  CHECK_EQ(static_cast<unsigned>(model.image_row(0, 1, 0)[0]), roc::pixel_value(19, 0, 1, 0, 36));
+}
+
+// With 40-word gaps and the period set to 296 slots, the same dropout forces frame 1 on the grid
+// between frames, with every link absent. The next start is at the links' rise, or forced on the
+// grid and corrected one slot late after the 7-bit move, and confirms every link.
+TEST_CASE(correction_period_dropout_with_gaps) {
+  const std::string text = "frames 4\nlead 20\ngap 40\nseed 19\nframe_period 296\n" + bit_offsets() +
+                           all_links("fault", "0 252 351 stuck_low");
+  const roc::Model kept(roc::parse_scenario_text(text));
+  const roc::Model moved(roc::parse_scenario_text(text + "phase all 0 352 7\n"));
+  for (const roc::Model* model : {&kept, &moved}) {
+    const auto& frames = model->frames(0);
+    CHECK_EQ(frames.size(), std::size_t{4});
+    if (frames.size() != 4) return;
+    for (int frame = 0; frame < 4; ++frame) {
+      CHECK_EQ(frames[frame].number, frame);
+      CHECK_EQ(frames[frame].start, 20L + 296 * frame);
+      CHECK_EQ(frames[frame].abandoned, -1L);
+      CHECK_EQ(frames[frame].present, frame < 2 ? 0 : roc::kAllLinks);
+      CHECK_EQ(frames[frame].unconfirmed, 0);
+    }
+    for (int frame = 2; frame < 4; ++frame)
+      for (int link = 0; link < roc::kLinks; ++link) CHECK_EQ(frames[frame].select[link], model == &kept ? 0 : 1);
+    CHECK_EQ(static_cast<unsigned>(model->image_row(0, 3, 0)[0]), roc::pixel_value(19, 0, 3, 0, 0));
+  }
+}
+
+// Every link is stuck low from the gap before frame 2 to the gap before frame 4, so no link shows
+// frames 2 and 3. With the period set both are forced on the grid with every link absent, and
+// frame 4 starts at the links' rise with its own number. Measured, the two frames are counted from
+// the slots and never start.
+TEST_CASE(correction_period_forced_in_gap) {
+  const std::string text = "frames 5\nlead 20\ngap 40\nseed 29\n" + all_links("fault", "0 580 1190 stuck_low");
+  const roc::Model set(roc::parse_scenario_text(text + "frame_period 296\n"));
+  const auto& frames = set.frames(0);
+  CHECK_EQ(frames.size(), std::size_t{5});
+  for (int frame = 0; frame < 5 && frame < static_cast<int>(frames.size()); ++frame) {
+    CHECK_EQ(frames[frame].number, frame);
+    CHECK_EQ(frames[frame].start, 20L + 296 * frame);
+    CHECK_EQ(frames[frame].asic_frame, frame);
+    CHECK_EQ(frames[frame].present, frame == 2 || frame == 3 ? 0 : roc::kAllLinks);
+    CHECK_EQ(frames[frame].unconfirmed, 0);
+  }
+  CHECK_EQ(static_cast<unsigned>(set.image_row(0, 4, 0)[0]), roc::pixel_value(29, 0, 4, 0, 0));
+
+  const roc::Model measured(roc::parse_scenario_text(text));
+  const auto& seen = measured.frames(0);
+  CHECK_EQ(seen.size(), std::size_t{3});
+  if (seen.size() != 3) return;
+  CHECK_EQ(seen[2].number, 4);
+  CHECK_EQ(seen[2].start, 1204L);
+}
+
+// No link shows frame 0, so the first start of the train is ASIC frame 1 and every number is one
+// behind. With the period set, the last number is forced on the grid after the end of the readout,
+// every link absent, and the train ends with it.
+TEST_CASE(correction_period_forced_after_readout) {
+  const std::string text = "frames 4\nlead 20\ngap 40\nseed 29\n" + all_links("fault", "0 0 290 stuck_low");
+  const roc::Model set(roc::parse_scenario_text(text + "frame_period 296\n"));
+  const auto& frames = set.frames(0);
+  CHECK_EQ(frames.size(), std::size_t{4});
+  if (frames.size() != 4) return;
+  for (int frame = 0; frame < 4; ++frame) {
+    CHECK_EQ(frames[frame].number, frame);
+    CHECK_EQ(frames[frame].start, 316L + 296 * frame);
+    CHECK_EQ(frames[frame].present, frame < 3 ? roc::kAllLinks : 0);
+  }
+  CHECK(frames[3].start > set.stream().train_slots(0));
+  CHECK_EQ(roc::Model(roc::parse_scenario_text(text)).frames(0).size(), std::size_t{3});
+}
+
+// Every link moves a whole word late in the gap before frame 2 and keeps lock, so nothing marks the
+// move. Frame 2 is forced on the grid, where every link is IDLE, and the links' rise in the next
+// slot restarts it and confirms them in place. Each later frame goes the same way, one slot after
+// its grid slot, and no frame is lost. Measured, frame 2 starts at the rise.
+TEST_CASE(correction_period_word_late) {
+  const std::string text = "frames 5\nlead 20\ngap 40\nseed 23\nphase all 0 590 10\n";
+  const roc::Model set(roc::parse_scenario_text(text + "frame_period 296\n"));
+  const roc::Model measured(roc::parse_scenario_text(text));
+  for (const roc::Model* model : {&set, &measured}) {
+    const auto& frames = model->frames(0);
+    CHECK_EQ(frames.size(), std::size_t{5});
+    if (frames.size() != 5) return;
+    for (int frame = 2; frame < 5; ++frame) {
+      const long grid = 20L + 296 * frame;
+      CHECK_EQ(frames[frame].number, frame);
+      CHECK_EQ(frames[frame].start, grid + 1);
+      CHECK_EQ(frames[frame].abandoned, model == &set ? grid : -1L);
+      CHECK_EQ(frames[frame].present, roc::kAllLinks);
+      CHECK_EQ(frames[frame].unconfirmed, 0);
+      CHECK_EQ(frames[frame].select[7], 0);
+    }
+    CHECK_EQ(static_cast<unsigned>(model->image_row(0, 4, 0)[0]), roc::pixel_value(23, 0, 4, 0, 0));
+  }
+}
+
+// Frames of 256 slots from slot 4 with the period set to 296. Every link sends frame 1 from slot
+// 300 + shift. One slot early or on the grid, the rise starts the frame. One slot late, the start
+// forced at 300 finds every link IDLE and the rise restarts it. Farther off, the rise starts
+// nothing and the forced frame runs on without the links. A period below one frame is measured.
+TEST_CASE(correction_period_rise_off_grid) {
+  const auto records_with = [](long shift, long period) {
+    const auto kind_of = [shift](int, long slot) {
+      const bool in_frame = (slot >= 4 && slot < 260) || (slot >= 300 + shift && slot < 556 + shift) ||
+                            (slot >= 596 && slot < 852);
+      return in_frame ? roc::SlotKind::pixel : roc::SlotKind::idle;
+    };
+    roc::FrameAligner aligner(16, 3, period);
+    step_slots(aligner, kind_of, [](int, long) { return false; }, 0, 300);
+    const bool provisional = aligner.provisional();
+    step_slots(aligner, kind_of, [](int, long) { return false; }, 301, 900);
+    return std::make_pair(provisional, aligner.records());
+  };
+
+  for (long shift : {-1L, 0L, 1L, -2L, 2L, 10L}) {
+    const auto [provisional, records] = records_with(shift, 296);
+    CHECK_EQ(records.size(), std::size_t{3});
+    if (records.size() != 3) continue;
+    const bool near = shift >= -1 && shift <= 1;
+    CHECK_EQ(provisional, !near || shift == 1);
+    CHECK_EQ(records[1].number, 1);
+    CHECK_EQ(records[1].start, shift == 1 ? 301L : near ? 300L + shift : 300L);
+    CHECK_EQ(records[1].abandoned, shift == 1 ? 300L : -1L);
+    CHECK_EQ(records[1].present, near ? roc::kAllLinks : 0);
+    CHECK_EQ(records[2].number, 2);
+    CHECK_EQ(records[2].start, 596L);
+    CHECK_EQ(records[2].present, roc::kAllLinks);
+  }
+
+  const auto [provisional, measured] = records_with(10, 100);
+  CHECK(!provisional);
+  CHECK_EQ(measured[1].start, 310L);
+  CHECK_EQ(measured[1].present, roc::kAllLinks);
 }

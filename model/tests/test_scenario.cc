@@ -251,6 +251,18 @@ TEST_CASE(scenario_phase_eighths_and_jitter) {
   expect_error(far, "case:11: phase: link 7 delayed by more than 100 bits");
 }
 
+TEST_CASE(scenario_frame_period) {
+  CHECK_EQ(roc::parse_scenario_text("frames 2\n").frame_period, 0);
+  CHECK_EQ(roc::parse_scenario_text("frame_period 4096\n").frame_period, 4096);
+  CHECK_EQ(roc::parse_scenario_text("frame_period 0xFFFF\n").frame_period, 0xFFFF);
+  CHECK_EQ(roc::parse_scenario_text("frame_period 0\n").frame_period, 0);
+  expect_error("frame_period 65536\n", "period in slots 65536 out of range 0 to 65535");
+  expect_error("frame_period -1\n", "out of range 0 to 65535");
+  expect_error("frame_period 296\nframe_period 296\n", "case:2: frame_period: repeated directive");
+  expect_error("frame_period\n", "frame_period: missing arguments");
+  expect_error("frame_period 296 4\n", "frame_period: unexpected argument '4'");
+}
+
 TEST_CASE(scenario_lane_map_and_core_resets) {
   const roc::Scenario scenario = roc::parse_scenario_text(
       "frames 3\ntrains 2\nmap_write 1 2 3 12\nmap_write 0 0 3 15 250\nmap_sweep 1 1 5 40\n"

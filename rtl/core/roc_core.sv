@@ -25,7 +25,7 @@ module roc_core
   input  logic                         core_reg_write,
   input  logic [5:0]                   core_reg_addr,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]                  core_reg_wdata,  // only frames per train is writable
+  input  logic [31:0]                  core_reg_wdata,  // 15:0 of the two writable registers
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                         core_reg_ack,
   output logic [31:0]                  core_reg_rdata,
@@ -83,7 +83,9 @@ module roc_core
   logic [31:0]  status_drops;
   logic [31:0]  status_abandons;
   logic [15:0]  status_present;
+  logic [15:0]  status_unconfirmed;
   logic [15:0]  frames_per_train;
+  logic [15:0]  frame_period;
 
   core_events_t     store_events;
   logic [LANES-1:0] lane_frame_commit;
@@ -96,14 +98,15 @@ module roc_core
   roc_frame_store #(.M(M), .FRAMES(FRAMES)) u_store (
     .clk_core, .rst_core_n,
     .bridge_valid, .bridge_entry, .bridge_pop,
-    .frames_per_train,
+    .frames_per_train, .frame_period,
     .image_valid, .image_half, .image_train, .image_frame, .image_present, .image_unconfirmed,
     .image_overrun,
     .image_take, .image_release, .image_abandon,
     .fb_rd_half, .fb_rd_en, .fb_rd_addr, .fb_rd_data,
     .copy_valid, .copy_cycles,
     .core_events(store_events),
-    .status_train, .status_frames, .status_drops, .status_abandons, .status_present
+    .status_train, .status_frames, .status_drops, .status_abandons, .status_present,
+    .status_unconfirmed
   );
 
   roc_crossbar #(.M(M)) u_crossbar (
@@ -159,10 +162,13 @@ module roc_core
       core_reg_ack     <= 1'b0;
       core_reg_rdata   <= '0;
       frames_per_train <= 16'(FRAMES);
+      frame_period     <= '0;
     end else begin
       core_reg_ack <= core_reg_req;
       if (core_reg_req && core_reg_write && core_reg_addr == 6'h07)
         frames_per_train <= core_reg_wdata[15:0];  // upper bits are ignored
+      if (core_reg_req && core_reg_write && core_reg_addr == 6'h08)
+        frame_period <= core_reg_wdata[15:0];
       if (core_reg_req) begin
         unique case (core_reg_addr)
           6'h00:   core_reg_rdata <= {16'd0, status_train};
@@ -173,6 +179,8 @@ module roc_core
           6'h05:   core_reg_rdata <= {12'd0, copy_last};
           6'h06:   core_reg_rdata <= {12'd0, copy_max};
           6'h07:   core_reg_rdata <= {16'd0, frames_per_train};
+          6'h08:   core_reg_rdata <= {16'd0, frame_period};
+          6'h09:   core_reg_rdata <= {16'd0, status_unconfirmed};
           default: core_reg_rdata <= '0;
         endcase
       end

@@ -405,6 +405,8 @@ module tb_roc_top
 
   host_event_t host_events [$];
   bit trace_train [int];
+  int frame_period;   // FRAME_PERIOD written before the first train, 0 when not given
+  bit core_reset_given;
 
   function automatic int directive_number(input string word, input string path);
     int value = word.atoi();
@@ -487,9 +489,17 @@ module tb_roc_top
         reset_requests.push_back(request);
       end else if (directive == "trace" && $sscanf(text, "%s %s", directive, first) == 2) begin
         trace_train[directive_number(first, path)] = 1;
+      end else if (directive == "frame_period" && $sscanf(text, "%s %s", directive, first) == 2) begin
+        frame_period = directive_number(first, path);
       end
+      if (directive == "core_reset_at" || (directive == "reset" && $sscanf(text, "%s %s", directive, first) == 2 &&
+                                           first == "core"))
+        core_reset_given = 1;
     end
     $fclose(file);
+    // A core reset clears FRAME_PERIOD, which the bench writes once only.
+    if (frame_period != 0 && core_reset_given)
+      abort($sformatf("%s: the testbench writes frame_period once and takes no core reset with it", path));
     reset_requests.sort(item) with (item.train * 1024 + item.frame);
     host_events.sort(item) with (item.train * 1024 + item.frame);
     void'($value$plusargs("plant=%s", plant));
@@ -510,6 +520,7 @@ module tb_roc_top
   localparam byte unsigned TRACE_INDEX = 8'hA8;
   localparam byte unsigned TRACE_DATA = 8'hA9;
   localparam byte unsigned LANE_MAP_5 = 8'hC5;
+  localparam byte unsigned CORE_FRAME_PERIOD = 8'h88;
   localparam int OK = 0;
   localparam int DOMAIN_IN_RESET = 1;
 
@@ -1050,6 +1061,12 @@ module tb_roc_top
     end while (value[2:0] != 0 && polls < 200);
     check(value[2:0] == 0, $sformatf("every domain out of reset, RESET_STATUS %08h", value));
 
+    // frame period, taken at the first train start
+    if (frame_period != 0) u_host.write_register(CORE_FRAME_PERIOD, 32'(frame_period), OK);
+    u_host.read_register(CORE_FRAME_PERIOD, OK, value);
+    check(value == 32'(frame_period), $sformatf("FRAME_PERIOD reads %0d, expected %0d", value, frame_period));
+    check(!train_start.exists(0), "FRAME_PERIOD set before the first train start");
+
     for (int train = 0; train < trains; train++) begin
       check_bit_offsets(train);
       if (trace_train.exists(train)) begin
@@ -1093,6 +1110,14 @@ module tb_roc_top
   localparam byte unsigned CORE_COPY_LAST = 8'h85;
   localparam byte unsigned CORE_COPY_MAX = 8'h86;
   localparam byte unsigned CORE_FRAMES_PER_TRAIN = 8'h87;
+  localparam byte unsigned CORE_UNCONFIRMED = 8'h89;
+
+  // Unconfirmed mask of a frame, from the band bytes of its rows 0 and M
+  function automatic int model_unconfirmed(input int train, input int frame);
+    int low = roc_model_lane_frame_byte(train, frame, 0, 0, 11);
+    int high = roc_model_lane_frame_byte(train, frame, M, 0, 11);
+    return low < 0 || high < 0 ? -1 : low | (high << 8);
+  endfunction
 
   function automatic int images_received(input bit whole);
     int rows_of [longint];
@@ -1139,6 +1164,9 @@ module tb_roc_top
     u_host.read_register(CORE_PRESENT, OK, value);
     check(value == 32'(roc_model_present(trains - 1, frames - 1)),
           $sformatf("PRESENT reads %04h, the model gives %04h", value, roc_model_present(trains - 1, frames - 1)));
+    u_host.read_register(CORE_UNCONFIRMED, OK, value);
+    check(value == 32'(model_unconfirmed(trains - 1, frames - 1)),
+          $sformatf("UNCONFIRMED reads %04h, the model gives %04h", value, model_unconfirmed(trains - 1, frames - 1)));
   endtask
 
   // RUN

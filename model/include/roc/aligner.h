@@ -29,7 +29,8 @@ inline constexpr int kRisingLinks = 3;
 // entry from one slot earlier or later.
 class FrameAligner {
  public:
-  FrameAligner(int matrix, int frames);
+  // period: the set frame period in slots, 0 or less than a frame to measure it
+  FrameAligner(int matrix, int frames, long period = 0);
 
   // realigned: links whose entry of this slot carries the realigned event, next_realigned the
   // same for the next slot
@@ -39,6 +40,9 @@ class FrameAligner {
   bool in_frame() const { return in_frame_; }
   bool provisional() const { return provisional_; }
   bool busy() const { return in_frame_ || closing_; }
+  // A set period forces a start at every grid slot until the numbers run out, after the end of
+  // the readout as well
+  bool forcing() const { return fixed_period_ && starts_ > 0 && !finished_; }
   bool finished() const { return finished_; }
   std::uint16_t eligible() const { return eligible_; }
   std::uint16_t unconfirmed() const { return unconfirmed_; }
@@ -53,6 +57,7 @@ class FrameAligner {
   bool rises(int link, int from_slot, const SlotKinds& kinds, const SlotKinds& next) const;
   int next_number(long slot) const;
   bool on_grid(long slot) const;
+  bool grid_point(long slot) const;
   void unconfirm(int link);
 
   int frame_words_;
@@ -60,7 +65,7 @@ class FrameAligner {
   bool finished_ = false;
   bool in_frame_ = false;
   bool closing_ = false;      // frame ended, its check after the end is due in this slot
-  bool provisional_ = false;  // started after a frame end with no confirmed link eligible
+  bool provisional_ = false;  // started after a frame end with no confirmed link eligible, or forced
   long position_ = 0;
 
   // FRAME NUMBERS
@@ -69,6 +74,7 @@ class FrameAligner {
   long last_start_ = 0;
   long grid_start_ = 0;     // last start that was neither provisional nor a restart
   long period_ = 0;         // slots from the first to the second frame start, 0 until known
+  bool fixed_period_ = false;  // period set from slot 0, never measured
   int last_number_ = 0;
 
   FrameRecord current_;
@@ -77,6 +83,7 @@ class FrameAligner {
   SlotKinds two_before_;      // and of the slot before that
   std::array<std::uint16_t, 3> realigned_{};  // realigned events of the raw slots before, now and next
   std::uint16_t consumed_ = 0;  // realigned events of the next slot that a correction took
+  std::uint16_t forced_corrected_ = 0;  // links that the last forced start corrected
   std::array<int, kLinks> select_{};
   std::uint16_t unconfirmed_ = 0;
   std::vector<FrameRecord> records_;

@@ -24,6 +24,7 @@ inline constexpr int kMaxSweepWrites = 4096;
 inline constexpr long kTrainingBits = 175000;  // training limit of 0.5 ms at 350 Mb/s
 inline constexpr int kMaxPatternPpm = 1000000;
 inline constexpr int kMaxPhaseTotal = 100;  // bits added to one link over the run
+inline constexpr int kMaxFramePeriod = 0xFFFF;  // FRAME_PERIOD is 16 bits wide
 
 class ScenarioError : public std::runtime_error {
  public:
@@ -160,6 +161,7 @@ struct Scenario {
   std::uint64_t seed = 0;
   int lead = 8;
   int gap = 0;
+  int frame_period = 0;  // FRAME_PERIOD in slots, 0 to measure the period
   Pattern pattern;
   bool expect_drops = false;
 

@@ -15,6 +15,7 @@ module roc_frame_store
   input  logic                                          bridge_ready = 1'b1, // link side up
 
   input  logic [15:0]                                   frames_per_train,
+  input  logic [15:0]                                   frame_period = '0, // below M * M measured
 
   // IMAGES
   output logic                                          image_valid,
@@ -43,7 +44,8 @@ module roc_frame_store
   output logic [31:0]                                   status_frames,
   output logic [31:0]                                   status_drops,
   output logic [31:0]                                   status_abandons,
-  output logic [15:0]                                   status_present
+  output logic [15:0]                                   status_present,
+  output logic [15:0]                                   status_unconfirmed
 );
 
   localparam int SIDE_BITS = $clog2(M);
@@ -184,8 +186,11 @@ module roc_frame_store
   logic [LINKS-1:0]       eligible_next;
   logic [LINKS-1:0]       kept_next;       // links that stay confirmed after the last slot
   logic                   provisional;     // frame started with no confirmed link eligible
-  logic                   provisional_open; // same, past the slot after its start
+  logic                   provisional_open; // same, while a rise may restart it
   logic                   on_grid;         // slot within one slot of the frame grid
+  logic                   grid_open;       // a start after the first may be taken here
+  logic                   grid_force;      // set period, grid slot that forces a start
+  logic [LINKS-1:0]       forced_corrected; // links that a forced start in the aligner corrects
   logic [LINKS-1:0]       realigned_taken; // late realigned events that a correction took
   logic [LINKS-1:0]       taken_before;    // same, one slot earlier
   logic [2:0][LINKS-1:0]  staged_raw_pixel;
@@ -195,8 +200,10 @@ module roc_frame_store
   // events and losses of signal that the aligner has not yet seen. A loss in the slot before is
   // taken from the raw kind of a link read off its nominal slot, which needs no aligner logic.
   // The changes at a frame start are missed here for one slot, which is always inside that frame
-  // and never decides a start. The aligner may or may not have taken the slot before yet, so a
-  // realigned event there is ignored when either of the last two slots took it.
+  // and decides only the restart of a forced start. There a link that the start found lost is
+  // still read at its old slot, which matters only for a link read off its nominal slot. The
+  // aligner may or may not have taken the slot before yet, so a realigned event there is ignored
+  // when either of the last two slots took it.
   logic [LINKS-1:0] realigned_past;
   logic [LINKS-1:0] ahead_confirmed;
   logic [LINKS-1:0] ahead_lost_late;
@@ -242,6 +249,10 @@ module roc_frame_store
   // state that the slot will meet one cycle later. They are counted both over the confirmed
   // eligible links and over all eligible links, and the second count is used when no confirmed
   // link is eligible. The rise over all eligible links also restarts a provisional frame.
+  //
+  // A forced start can be restarted in the very next slot, which this lookahead evaluates before
+  // the start has moved the links it corrects. A link corrected one slot late would show its rise
+  // again there, so the links that the start may correct are left out of the count.
   logic [LINKS-1:0] eligible_ahead;
   logic [LINKS-1:0] confirmed_ahead;
   logic [LINKS-1:0] rising;
@@ -263,7 +274,8 @@ module roc_frame_store
     // Rising links are a subset of the live ones, so an equal count is the smaller threshold.
     rise_confirmed   = rule_rise(confirmed_ahead & rising, confirmed_ahead & slot_counted);
     follow_confirmed = rule_follow(confirmed_ahead & slot_idle, confirmed_ahead & slot_pixel);
-    rise_all         = rule_rise(eligible_ahead & rising, eligible_ahead & slot_counted);
+    rise_all         = rule_rise(eligible_ahead & rising & ~forced_corrected,
+                                 eligible_ahead & slot_counted);
 
     // Links that are all unconfirmed must also follow in the next raw slot, because a group
     // relocked one word late is still PIXEL in the first slot after its frame end.
@@ -287,13 +299,14 @@ module roc_frame_store
   endfunction
 
   // ALIGNER REGISTER
-  // The aligner runs one cycle behind the delay line. bridge_ready and frames_per_train are
-  // delayed with the slot, so a link reset still drops the slot held when it came. The aligner
-  // keeps all three raw slots of every link, because a link corrected at a frame start is read
-  // from another slot from the next slot on.
+  // The aligner runs one cycle behind the delay line. bridge_ready, frames_per_train and
+  // frame_period are delayed with the slot, so a link reset still drops the slot held when it
+  // came. The aligner keeps all three raw slots of every link, because a link corrected at a frame
+  // start is read from another slot from the next slot on.
   logic                         staged_valid;
   logic                         staged_ready;
   logic [15:0]                  staged_frames;
+  logic [15:0]                  staged_period;
   logic [LINKS-1:0]             staged_pixel;     // as read ahead, for the eligible links
   logic                         staged_any_pixel;
   logic                         staged_restart;
@@ -313,6 +326,7 @@ module roc_frame_store
     else             staged_valid <= slot_valid;
     staged_ready  <= bridge_ready;
     staged_frames <= frames_per_train;
+    staged_period <= frame_period;
     if (slot_valid) begin
       staged_pixel       <= slot_pixel;
       staged_any_pixel   <= |slot_pixel;
@@ -387,6 +401,11 @@ module roc_frame_store
     correction_open = align_state != IN_FRAME || (provisional_open && on_grid);
     data_late  = (confirmed_now & late_now) | (~confirmed_now & candidate_late & {LINKS{correction_open}});
     data_early = (confirmed_now & early_now) | (~confirmed_now & candidate_early & {LINKS{correction_open}});
+
+    // Corrections of a possible forced start, for the lookahead
+    forced_corrected = {LINKS{staged_valid && grid_force && !staged_restart
+                              && (align_state == BETWEEN || align_state == AFTER_END)}}
+                     & ~confirmed_now & candidate;
   end
 
   // HALF TABLE
@@ -409,6 +428,8 @@ module roc_frame_store
   logic [15:0]            frame_count_now;
   logic                   frames_left;
   logic                   start;
+  logic                   start_rule;      // rise or follow rule met
+  logic                   start_forced;    // grid slot that no rule start takes
   logic                   reopen;
   logic                   provisional_start;
   logic                   frame_begin;
@@ -453,9 +474,13 @@ module roc_frame_store
     frame_count_now = restart ? 16'd0 : frame_next;
     train_done      = frame_next >= train_frames;
     frames_left     = restart ? staged_frames != 16'd0 : !train_done;
-    start = slot_active && frames_left
-         && (after_end && !restart ? staged_follow
-                                   : (restart || align_state == BETWEEN) && staged_rise);
+    // With a set period every start after the first of the train must fall on the grid, and a
+    // grid slot that no frame takes starts one anyway.
+    start_rule   = (after_end && !restart ? staged_follow
+                                          : (restart || align_state == BETWEEN) && staged_rise)
+                && (restart || grid_open);
+    start_forced = !restart && grid_force && (after_end || align_state == BETWEEN) && !start_rule;
+    start        = slot_active && frames_left && (start_rule || start_forced);
 
     // A rise inside a provisional frame starts it again in the same half with the same number,
     // but only on the frame grid.
@@ -468,7 +493,7 @@ module roc_frame_store
     claim_half = link_abandon ? abandon_half : write_pointer;
     drop       = start && !claim;
 
-    provisional_start = start && after_end && !restart && !staged_confirmed;
+    provisional_start = start && !restart && ((after_end && !staged_confirmed) || start_forced);
 
     // A frame never starts in its own last slot, so the last slot is known without the start.
     frame_slot  = start || (slot_active && in_frame && !restart);
@@ -596,7 +621,7 @@ module roc_frame_store
         flagged       <= flag_now;
         if (frame_begin) begin
           provisional      <= provisional_start;
-          provisional_open <= 1'b0;
+          provisional_open <= start_forced;
         end else begin
           provisional      <= provisional && !last;
           provisional_open <= provisional && !last;
@@ -618,9 +643,10 @@ module roc_frame_store
 
   // FRAME NUMBERS
   // The number advances by the frames that the ASICs sent unseen, counted from the slots since the
-  // last start against the spacing of the first two frames of the train. The span is the distance
-  // that the next slot will have from the last start, less one period per frame counted unseen,
-  // and a frame is counted when the next slot is 1.5 periods away, rounded up.
+  // last start against the spacing of the first two frames of the train, or against the set
+  // period. The span is the distance that the next slot will have from the last start, less one
+  // period per frame counted unseen, and a frame is counted when the next slot is 1.5 periods
+  // away, rounded up.
   localparam int SPAN_BITS = 24;
 
   logic [SPAN_BITS-1:0] span;
@@ -628,11 +654,17 @@ module roc_frame_store
   logic [SPAN_BITS-1:0] period_half;     // period / 2 rounded up
   logic [SPAN_BITS-1:0] skip_at;         // span one slot before 1.5 periods
   logic                 period_known;
+  logic                 period_fixed;    // set period in force for this train
+  logic                 period_given;    // set period at least one frame long
+
+  // A period shorter than a frame cannot be the ASICs' own, and is measured instead.
+  assign period_given = staged_period >= 16'(M * M);
   logic                 first_started;   // first frame of the train has started
   logic                 second_provisional;
 
-  assign skip = slot_active && !restart && !frame_begin && period_known && !train_done
-             && span == skip_at;
+  // A set period is known before the first start, when the span still counts from the last train.
+  assign skip = slot_active && !restart && !frame_begin && period_known && first_started
+             && !train_done && span == skip_at;
 
   // The derived bounds lag the period by two cycles, while the span is still near 1.
   always_ff @(posedge clk_core) begin
@@ -645,13 +677,16 @@ module roc_frame_store
       span               <= '0;
       period             <= '0;
       period_known       <= 1'b0;
+      period_fixed       <= 1'b0;
       first_started      <= 1'b0;
       second_provisional <= 1'b0;
     end else if (slot_active) begin
       if (restart) begin
-        period_known       <= 1'b0;
+        period_known       <= period_given;
+        period_fixed       <= period_given;
         first_started      <= 1'b0;
         second_provisional <= 1'b0;
+        if (period_given) period <= SPAN_BITS'(staged_period);
       end
 
       if (start) begin
@@ -681,6 +716,10 @@ module roc_frame_store
   // from the last start that was neither provisional nor a restart. Otherwise the return of every
   // link from a common dropout would move the frame off the ASICs' grid. The phase is the distance
   // of the next slot from that start modulo the period.
+  //
+  // With a set period the grid also gates every start after the first of the train, and a slot
+  // exactly a whole number of periods from the base forces one. Both flags are registered for the
+  // next slot to keep them off the start decision path.
   logic [SPAN_BITS-1:0] grid_phase;
   logic [SPAN_BITS-1:0] grid_phase_count;
   logic [SPAN_BITS-1:0] period_last;     // period - 1
@@ -689,6 +728,9 @@ module roc_frame_store
   logic                 grid_wrap;
   logic                 grid_base;
   logic                 grid_period;     // period set or moved, one period from the base
+  logic                 grid_point_count; // next slot a whole number of periods from the base
+  logic                 on_grid_count;
+  logic                 grid_fixed_next; // set period and a first start, for the next slot
 
   always_ff @(posedge clk_core) period_last <= period - 1'b1;
 
@@ -699,6 +741,11 @@ module roc_frame_store
     grid_wrap         = grid_phase == period_last;
     grid_phase_count  = grid_wrap ? '0 : grid_phase + 1'b1;
     grid_passed_count = grid_passed || grid_wrap;
+    grid_point_count  = grid_passed_count && grid_phase_count == '0;
+    on_grid_count     = (grid_passed_count && grid_phase_count <= SPAN_BITS'(1))
+                     || grid_phase_count == period_last;
+    grid_fixed_next   = (restart ? period_given : period_fixed)
+                     && (start || (first_started && !restart));
   end
 
   always_ff @(posedge clk_core) begin
@@ -706,20 +753,27 @@ module roc_frame_store
       grid_phase  <= '0;
       grid_passed <= 1'b0;
       on_grid     <= 1'b0;
+      grid_open   <= 1'b1;
+      grid_force  <= 1'b0;
     end else if (slot_active) begin
       if (grid_base) begin
         grid_phase  <= SPAN_BITS'(1);
         grid_passed <= 1'b0;
         on_grid     <= 1'b0;
+        grid_open   <= !grid_fixed_next;
+        grid_force  <= 1'b0;
       end else if (grid_period) begin
         grid_phase  <= SPAN_BITS'(1);
         grid_passed <= 1'b1;
         on_grid     <= 1'b1;
+        grid_open   <= 1'b1;
+        grid_force  <= 1'b0;
       end else begin
         grid_phase  <= grid_phase_count;
         grid_passed <= grid_passed_count;
-        on_grid     <= (grid_passed_count && grid_phase_count <= SPAN_BITS'(1))
-                    || grid_phase_count == period_last;
+        on_grid     <= on_grid_count;
+        grid_open   <= !grid_fixed_next || on_grid_count;
+        grid_force  <= grid_fixed_next && grid_point_count;
       end
     end
   end
@@ -976,13 +1030,17 @@ module roc_frame_store
       status_drops    <= '0;
       status_abandons <= '0;
       status_present  <= '0;
+      status_unconfirmed <= '0;
       drop_step       <= '0;
     end else begin
       if (start)      status_frames   <= status_frames + 32'd1;
       drop_step    <= 2'(drop || link_abandon) + 2'(abandon_ok);
       status_drops <= status_drops + 32'(drop_step);
       if (abandon_ok) status_abandons <= status_abandons + 32'd1;
-      if (complete)   status_present  <= complete_present;
+      if (complete) begin
+        status_present     <= complete_present;
+        status_unconfirmed <= complete_present & complete_flag;
+      end
     end
   end
 

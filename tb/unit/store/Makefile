@@ -29,6 +29,8 @@ sim64: $(BUILD)/m64/Vtb_frame_store
 	grep -q '^PASS' $(BUILD)/sim64.log
 	$< +test=provisional | tee $(BUILD)/sim64-provisional.log
 	grep -q '^PASS' $(BUILD)/sim64-provisional.log
+	$< +test=period | tee $(BUILD)/sim64-period.log
+	grep -q '^PASS' $(BUILD)/sim64-period.log
 
 # $(call plant,name,sed script,test) builds a copy of the store changed by the script, which must
 # fail the test.
@@ -49,7 +51,9 @@ endef
 # store that ignores a loss of signal inside a frame or a missed rise at a start, never restarts
 # a provisional frame, restarts one off the frame grid, misses a loss of signal in the last slot,
 # numbers frames by count, takes no relock for a rise, or lets the realigned event of a relock one
-# slot late undo its correction.
+# slot late undo its correction. With a set frame period, a store that starts a frame after a frame
+# end or at a rise off the grid, never forces a start at a grid slot, or refuses a rise one slot
+# ahead of it, must fail as well.
 planted: $(BUILD)/m16/Vtb_frame_store
 	$< +test=basic +plant=1 | tee $(BUILD)/planted.log
 	grep -q '^FAIL' $(BUILD)/planted.log
@@ -66,6 +70,11 @@ planted: $(BUILD)/m16/Vtb_frame_store
 	$(call plant,skip,s/\&\& span == skip_at/\&\& 1'b0/,unseen)
 	$(call plant,relock,s/|| bridge_entry\[link\].event_code == LINK_EVENT_REALIGNED//,riserelock)
 	$(call plant,taken,s/corrected \& candidate_late \& staged_realigned_late/{LINKS{1'b0}}/,riserelock)
+	$(call plant,periodfollow,s/(restart || grid_open);/(restart || grid_open || after_end);/,periodfollow)
+	$(call plant,periodrise,s/(restart || grid_open);/(restart || grid_open || !after_end);/,periodrise)
+	$(call plant,periodforce,s/start_forced = !restart \&\& grid_force/start_forced = 1'b0 \&\& grid_force/,periodforced)
+	$(call plant,periodgapless,s/start_forced = !restart \&\& grid_force/start_forced = 1'b0 \&\& grid_force/,periodgapless)
+	$(call plant,periodearly,s/|| grid_phase_count == period_last;/|| 1'b0;/,periodearly)
 
 # Train start bits that differ between links must trip the lockstep assertion.
 lockstep: $(BUILD)/m16/Vtb_frame_store

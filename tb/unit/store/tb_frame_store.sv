@@ -18,6 +18,7 @@ module tb_frame_store;
   logic                                              bridge_pop;
   logic                                              bridge_ready = 1'b1;
   logic [15:0]                                       frames_per_train = 16'd64;
+  logic [15:0]                                       frame_period = 16'd0;
   logic                                              image_valid;
   logic                                              image_half;
   logic [15:0]                                       image_train;
@@ -40,6 +41,7 @@ module tb_frame_store;
   logic [31:0]                                       status_drops;
   logic [31:0]                                       status_abandons;
   logic [15:0]                                       status_present;
+  logic [15:0]                                       status_unconfirmed;
 
   roc_frame_store #(.M(M), .FRAMES(64)) dut (.*);
 
@@ -1091,6 +1093,145 @@ module tb_frame_store;
     frames_per_train = 16'd64;
   endtask
 
+  // SET FRAME PERIOD
+  // Every period case sets FRAMES_PER_TRAIN to the frames it sends, so that no grid slot after
+  // the stream forces a frame that never completes.
+  task automatic check_period_run(string name, int frames_started, int start_count);
+    int last = frames.size() - 1;
+    if (status_frames != 32'(frames_started) || start_events != start_count) begin
+      $display("ERROR: %s: %0d frames and %0d start events, expected %0d and %0d", name, status_frames,
+               start_events, frames_started, start_count);
+      errors++;
+    end
+    if (status_present != 16'(frames[last].present)
+        || status_unconfirmed != 16'(frames[last].present & frames[last].unconfirmed)) begin
+      $display("ERROR: %s: PRESENT %h UNCONFIRMED %h, expected %h %h", name, status_present,
+               status_unconfirmed, 16'(frames[last].present),
+               16'(frames[last].present & frames[last].unconfirmed));
+      errors++;
+    end
+    frames_per_train = 16'd64;
+    frame_period     = 16'd0;
+  endtask
+
+  // Stream of one train with gaps of `gap` slots, with the gap before frame `moved` changed by
+  // `shift` slots.
+  task automatic period_train(int count, int gap, int moved = -1, int shift = 0);
+    int index;
+    reset_all();
+    frames_per_train = 16'(count);
+    frame_period     = 16'(FRAME_SLOTS + gap);
+    add_gap(8, 1'b1);
+    for (int frame = 0; frame < count; frame++) begin
+      if (frame > 0) add_gap(frame == moved ? gap + shift : gap);
+      index = add_frame(0, frame);
+    end
+    add_gap(gap > 4 ? gap : 4);
+  endtask
+
+  task automatic set_all(int first, int last, slot_kind_e kind);
+    for (int slot = first; slot <= last; slot++)
+      for (int link = 0; link < LINKS; link++) set_kind(slot, link, kind, 9'h0C3);
+  endtask
+
+  // Every link idle from 10 slots into the gap before frame 2 to 10 slots into it. No link rises
+  // at the grid slot, so frame 2 is forced there with every link absent, and the rise 10 slots
+  // later does not restart it. Frame 3 confirms the links at its rise.
+  task automatic test_period_forced();
+    period_train(5, 40);
+    set_all(frames[2].first - 30, frames[2].first + 9, KIND_IDLE);
+    frames[2].present = 0;
+    drain("period, forced in gap", 0);
+    check_period_run("period, forced in gap", 5, 5);
+  endtask
+
+  // Every link idle from 40 slots before frame 1 to 60 slots into it, without gaps. Frame 1 is
+  // forced at the first slot after frame 0, and the return off the grid starts nothing. The links
+  // are sent flagged from frame 2 on.
+  task automatic test_period_gapless();
+    period_train(5, 0);
+    set_all(frames[1].first - 40, frames[1].first + 59, KIND_IDLE);
+    frames[0].present = 0;
+    frames[1].present = 0;
+    for (int index = 2; index < 5; index++) frames[index].unconfirmed = 16'hFFFF;
+    drain("period, no gap", 0);
+    check_period_run("period, no gap", 5, 5);
+  endtask
+
+  // Every link PIXEL for three slots after the end of frame 1, 40 slots ahead of the grid. The
+  // follow rule is met there but off the grid, so frame 2 starts at its own rise and frame 1 is
+  // absent, its links not IDLE after its end.
+  task automatic test_period_follow();
+    period_train(5, 40);
+    set_all(frames[1].first + FRAME_SLOTS, frames[1].first + FRAME_SLOTS + 2, KIND_PIXEL);
+    frames[1].present = 0;
+    drain("period, follow off grid", 0);
+    check_period_run("period, follow off grid", 5, 5);
+  endtask
+
+  // Every link rises for two slots 5 slots ahead of frame 2, and for one slot 2 slots ahead of
+  // frame 3. Neither rise is within one slot of the grid, so both frames start at their own rise.
+  task automatic test_period_rise();
+    period_train(5, 40);
+    set_all(frames[2].first - 5, frames[2].first - 4, KIND_PIXEL);
+    set_all(frames[3].first - 2, frames[3].first - 2, KIND_PIXEL);
+    drain("period, rise off grid", 0);
+    check_period_run("period, rise off grid", 5, 5);
+  endtask
+
+  // Frame 2 and the frames after it one slot early: the rise one slot ahead of the grid starts
+  // frame 2 and moves the grid with it.
+  task automatic test_period_early();
+    period_train(5, 40, 2, -1);
+    drain("period, one slot early", 0);
+    check_period_run("period, one slot early", 5, 5);
+  endtask
+
+  // Frame 2 and the frames after it one slot late. The grid slot finds every link IDLE, so frame
+  // 2 is forced there, and the rise one slot later, within one slot of the grid, restarts it with
+  // every link present. A restart leaves the grid where it was, so frames 3 and 4 start the same
+  // way.
+  task automatic test_period_late();
+    period_train(5, 40, 2, 1);
+    drain("period, one slot late", 0);
+    check_period_run("period, one slot late", 5, 8);
+  endtask
+
+  // Every link idle through frame 1 and its gap. Frame 1 is forced on the grid with every link
+  // absent and keeps its number, so frame 2 is numbered 2. A measured period would number it 1.
+  task automatic test_period_numbers();
+    period_train(5, 40);
+    set_all(frames[1].first, frames[2].first - 1, KIND_IDLE);
+    frames[1].present = 0;
+    drain("period, silent frame", 0);
+    check_period_run("period, silent frame", 5, 5);
+  endtask
+
+  // FRAME_PERIOD is cleared in train 0, which keeps its grid. Train 1 measures P again: frame 1
+  // unseen starts nothing, and ASIC frames 2 and 3 are numbered 1 and 2.
+  task automatic test_period_zero();
+    int index;
+    int train_end;
+    period_train(4, 40);
+    set_all(frames[1].first, frames[2].first - 1, KIND_IDLE);
+    frames[1].present = 0;
+    train_end = stream.size();
+    add_gap(4, 1'b1);
+    for (int frame = 0; frame < 4; frame++) begin
+      if (frame > 0) add_gap(40);
+      index = add_frame(1, frame);
+    end
+    add_gap(40);
+    set_all(frames[5].first, frames[6].first - 1, KIND_IDLE);
+    frames.delete(5);
+    frames[5].frame = 1;
+    frames[6].frame = 2;
+    while (head < frames[0].first + 20) @(posedge clk_core);
+    frame_period = 16'd0;
+    drain("period cleared", 0);
+    check_period_run("period cleared", 7, 7);
+  endtask
+
   // Train start bits set on part of the links only: the lockstep assertion must fire.
   task automatic test_lockstep();
     int index;
@@ -1153,6 +1294,14 @@ module tb_frame_store;
       if (only == "all" || only == "unseen")     test_unseen_at_end();
       if (only == "lockstep")                    test_lockstep();
     end
+    if (only == "all" || only == "period" || only == "periodforced") test_period_forced();
+    if (only == "all" || only == "period" || only == "periodgapless") test_period_gapless();
+    if (only == "all" || only == "period" || only == "periodfollow") test_period_follow();
+    if (only == "all" || only == "period" || only == "periodrise")   test_period_rise();
+    if (only == "all" || only == "period" || only == "periodearly")  test_period_early();
+    if (only == "all" || only == "period" || only == "periodlate")   test_period_late();
+    if (only == "all" || only == "period" || only == "periodnumbers") test_period_numbers();
+    if (only == "all" || only == "period" || only == "periodzero")   test_period_zero();
     if (errors == 0) $display("PASS M=%0d", M);
     else             $display("FAIL M=%0d, %0d errors", M, errors);
     $finish;
