@@ -106,8 +106,9 @@ reset counts them before the local reset copy clears them, and the count is kept
 reset only. After the reset the register block offers the count ahead of any new event, as a
 transfer with logical lane 0xF and the count in bits 4:0, and keeps it until the trace takes it.
 An event that the trace has already taken is not counted, because it crosses after the reset.
-The counts of events lost in the crossing at a core reset are made in ``roc_trace`` (*Interface*,
-Trace capture).
+The events lost in the crossing at a core reset, and those that wait here through one, are
+counted in ``roc_trace``. It takes every offer from the start of the core reset until 69 lane
+cycles after its end (*Interface*, Trace capture).
 
 Test pattern
 ------------
@@ -373,13 +374,14 @@ Verification
 ------------
 
 The unit tests are in ``tb/unit/lanes`` and run with ``make`` there (Verilator). ``make planted``
-builds nine faulty copies and passes only when the tests catch each: a CRC polynomial with one bit
+builds ten faulty copies and passes only when the tests catch each: a CRC polynomial with one bit
 changed (``crc``), a wrong 5b/6b code for D.5 (``enc``), framers that are not held by a core reset
 (``core_reset``), a map check that ignores physical lanes still in use (``refused``), switch
 records that name the lane frame after the first one on the new lane (``failover``), a wrong trace
 code for the switch event (``failover``), a PRBS tap at x^5 in place of x^6 (``pattern_spare``), a
-test check that ignores symbols still in the map and encoder stages (``pattern_sweep``) and a lane
-reset that does not count the waiting events (``trace_reset``).
+test check that ignores symbols still in the map and encoder stages (``pattern_sweep``), a lane
+reset that does not count the waiting events (``trace_reset``) and a trace that does not drain the
+waiting events at a core reset (``trace_core``).
 
 =================== ==================================================================================
 Test                Checks
@@ -426,6 +428,10 @@ Test                Checks
 ``trace_reset``     48 lane resets placed 0 to 47 cycles after the record of a switch, across the
                     scan, the offer and the crossing, with the trace armed. Every record is an entry
                     or counted in ``TRACE_LOST``, every count sent arrives
+``trace_core``      48 core resets of 20 and 2 core cycles in turn, placed 0 to 47 cycles after the
+                    record of a switch, the trace armed again 1 us after each. Every record is an
+                    entry, a loss in ``TRACE_LOST`` or reached the trace before the reset, and none
+                    reaches the trace while it is idle
 =================== ==================================================================================
 
 The tests run with ``M = 16``. The receivers in the testbench align on K28.5 at negative
@@ -446,6 +452,7 @@ exactly 32 strobes after its last pattern group.
 
 The events lost in resets of the core domain are tested in ``tb/unit/host/tb_trace.sv`` with a
 stand-in for the lane registers: an event in the crossing at a core reset counts one loss, an event
-taken before the reset none, an event offered during the reset waits, two core resets over one
-event count it once, an event in the crossing at a lane reset arrives, and counts from the lane
-side are added while idle and while armed without making an entry.
+taken before the reset none, an event offered during the reset is taken and counted, events taken
+up to the 69th lane clock edge after the reset are counted and later ones written, two core resets
+over one event count it once, an event in the crossing at a lane reset arrives, and counts from
+the lane side are added while idle and while armed without making an entry.

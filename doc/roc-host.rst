@@ -90,8 +90,10 @@ that timed out (measured = 0) are shown blank and do not end the run, and their 
 eye is reported. Where no measured tap with errors lies beyond an end of the run, that edge is
 unknown and the width is printed as a lower bound ("at least").
 
-``status`` shows the unconfirmed mask as ``n/a``. No register holds it, since it travels only in
-the lane frame headers.
+``status`` shows the unconfirmed mask of the last complete frame, read from ``UNCONFIRMED``. The
+table marks each link, and the JSON output gives the mask as ``unconfirmed`` of the core and
+``unconfirmed_mask`` of the links. A link has its bit set only when it was sent present and
+unconfirmed, which happens in trains without gaps (*Specification*, Word correction).
 
 Errors
 ------
@@ -175,7 +177,8 @@ Check                             Expected
                                   the table is current
 Same, TRACE_PRE moved to 0xAB     fails on the RTL check
 Protocol and stand-in tests       framing, statuses as named errors, trace decoding, eye width,
-                                  FT232H setup sequence
+                                  FT232H setup sequence, the unconfirmed mask of ``status`` per
+                                  link and whole from a scripted ``UNCONFIRMED`` of 0x0120
 ``check-registers`` after reset   every register holds its reset value, RW registers read back
                                   two patterns, read-only ones ignore a write, unlisted addresses
                                   read 0, and a table entry with a wrong reset value or access
@@ -191,8 +194,9 @@ Lane test                         spare lane in test and an inserted error, a wr
                                   and no other lane left 8b/10b
 Link status after the dropout     a trace of train 1 has a frame end without link 5 and ends
                                   with all 16 links, and after its readout every link is locked
-                                  with no lock loss or start-bit error, present in the last
-                                  frame, with 10 frames and no drop in the core
+                                  with no lock loss or start-bit error, present and confirmed
+                                  in the last frame (``UNCONFIRMED`` 0), with 10 frames and no
+                                  drop in the core
 Trace of train 2                  5 frame starts and 5 frame ends, the first with all 16 links,
                                   every link lost event names link 3, a frame end without link 3,
                                   link 3 locked again later, times in order, none lost
@@ -285,23 +289,23 @@ and counts no error, and the core counts from the core reset above.
    domains in reset: none, soft reset bits 0x0
    sequencer readout, 2 trains started
    link  trained  locked  present  unconfirmed  tap  word  bit  errors  losses  realigned
-   0     yes      yes     yes      n/a          56   7     2    0       0       0
-   1     yes      yes     yes      n/a          70   7     3    0       0       0
-   2     yes      yes     yes      n/a          77   7     4    0       0       0
-   3     yes      yes     yes      n/a          84   7     5    0       0       0
-   4     yes      yes     yes      n/a          91   7     6    0       0       0
-   5     yes      yes     yes      n/a          34   7     6    0       0       0
-   6     yes      yes     yes      n/a          41   7     7    0       0       0
-   7     yes      yes     yes      n/a          48   7     8    0       0       0
-   8     yes      yes     yes      n/a          56   7     9    0       0       0
-   9     yes      yes     yes      n/a          55   8     0    0       0       0
-   10    yes      yes     yes      n/a          67   8     1    0       0       0
-   11    yes      yes     yes      n/a          75   8     2    0       0       0
-   12    yes      yes     yes      n/a          83   8     2    0       0       0
-   13    yes      yes     yes      n/a          90   8     3    0       0       0
-   14    yes      yes     yes      n/a          33   8     3    0       0       0
-   15    yes      yes     yes      n/a          40   8     4    0       0       0
-   core: train 0, 5 frames, 0 dropped, 0 abandoned, present 0xffff, 5 frames a train
+   0     yes      yes     yes      no           56   7     2    0       0       0
+   1     yes      yes     yes      no           70   7     3    0       0       0
+   2     yes      yes     yes      no           77   7     4    0       0       0
+   3     yes      yes     yes      no           84   7     5    0       0       0
+   4     yes      yes     yes      no           91   7     6    0       0       0
+   5     yes      yes     yes      no           34   7     6    0       0       0
+   6     yes      yes     yes      no           41   7     7    0       0       0
+   7     yes      yes     yes      no           48   7     8    0       0       0
+   8     yes      yes     yes      no           56   7     9    0       0       0
+   9     yes      yes     yes      no           55   8     0    0       0       0
+   10    yes      yes     yes      no           67   8     1    0       0       0
+   11    yes      yes     yes      no           75   8     2    0       0       0
+   12    yes      yes     yes      no           83   8     2    0       0       0
+   13    yes      yes     yes      no           90   8     3    0       0       0
+   14    yes      yes     yes      no           33   8     3    0       0       0
+   15    yes      yes     yes      no           40   8     4    0       0       0
+   core: train 0, 5 frames, 0 dropped, 0 abandoned, present 0xffff, unconfirmed 0x0000, 5 frames a train
    lane  target  in use  lane frames  last switch
    0     0       0       28           -
    1     1       1       28           -

@@ -369,11 +369,10 @@ Scenario                       Stimulus                                        E
                                a lane reset in frame 3, test again in frame 4  reset, ended by the lane
                                                                                reset
 ``tb_core_reset_ahead``        core reset at symbol 1 of lane 3 with the       symbol 1 reached,
-                               switch written a lane frame ahead, in both      ``TRACE_LOST`` 0
-                               directions
-``miss_trace_lost_core``       as above at symbol 10, about 140 ns after the   ``TRACE_LOST`` 0 and the
-                               switch                                          switch recorded, a listed
-                                                                               miss
+                               switch written a lane frame ahead, in both      ``TRACE_LOST`` 1 and the
+                               directions                                      switch once in all
+``tb_trace_lost_core``         as above at symbol 10, about 140 ns after the   ``TRACE_LOST`` 1 and the
+                               switch                                          switch once in all
 ============================== =============================================== ===========================
 
 All five scenarios passed on one short build, and ``tb_core_reset_ahead`` reached symbol 1 in both
@@ -383,19 +382,19 @@ two acceptances at 108 and 118 ns, and no lane frame was cut. The PRBS-7 checker
 start and counted exactly the inserted errors. With ``+plant=lane_error``, ``tb_lane_test_spare``
 failed with ``LANE_ERROR of lane 12: 1 bit errors counted, expected 2``.
 
-``miss_trace_lost_core`` fails, and is listed as a miss. The switch takes place 143.3 ns before
-``rst_core_n`` falls, and its event waits in the lane registers and leaves for the trace 4.1 us
-after the fall, as soon as the core is out of its 4 us reset. A core reset leaves the trace idle,
-and the bench can arm it only 5.4 us after the event has arrived, so the event is neither recorded
-nor counted.
-The run fails with ``switch of logical lane 3 to 12 is in 0 trace records and TRACE_LOST counts 0,
-expected 1 in all``. The check itself has not been seen to pass, since no core reset has yet
-delivered its switch event to an armed trace.
+``tb_trace_lost_core`` passes. The switch takes place 143.3 ns before ``rst_core_n`` falls, and
+its event still waits in the lane registers when the reset reaches the lane side. The trace's lane
+side takes it during the reset and counts it, so ``TRACE_LOST`` reads 1 after the release and the
+trace holds no record of it (*Interface*, Trace capture). Before this drain the event left for the
+trace 4.1 us after the fall, as soon as the core was out of its 4 us reset, and arrived 5.4 us
+before the bench could arm the trace. The scenario was then a listed miss and failed with
+``switch of logical lane 3 to 12 is in 0 trace records and TRACE_LOST counts 0, expected 1 in all``.
+The same drain counts the events of both resets of ``tb_core_reset_ahead``, which now expects
+``TRACE_LOST`` 1 after each.
 
-Without ``expect_trace_lost`` the read back is not made. Copies of ``tb_core_reset_ahead`` and of
-``tb_core_reset_first``, ``tb_core_reset_half`` and ``tb_core_reset_last`` with ``expect_trace_lost``
-added (kept outside the repository) all failed the check. In the first, the event of both trains
-arrived 5.4 us before the trace was armed, as in the miss. In the other three, the pending switch
+Without ``expect_trace_lost`` the read back is not made. Copies of ``tb_core_reset_first``,
+``tb_core_reset_half`` and ``tb_core_reset_last`` with ``expect_trace_lost`` added (kept outside the
+repository) failed the check before the drain was added. In these three, the pending switch
 takes effect only with the next lane frame of its lane, which comes in the next train (674 us after
 the write in ``tb_core_reset_first``), so the check window of two microseconds holds no event. The
 check does not yet allow for a switch that has not taken place when the trace is stopped.
@@ -1197,6 +1196,100 @@ checks have four causes:
 That build had the relock monitor from before the rise allowance above, so the failed checks also
 count every realignment by the whole move, for example 7 bits for a move of 7 bits, which is now
 allowed. We have not run the full-size set again since.
+
+Set frame period
+~~~~~~~~~~~~~~~~
+
+A scenario gives the ASICs' frame period with ``frame_period N``, and the model uses ``P = N`` in
+every train. The bench reads the same line, writes ``FRAME_PERIOD`` once every domain is out of
+reset and reads it back before the first train starts. Every scenario reads the register, so one
+without the line checks its reset value of 0. A core reset clears the register and the bench
+writes it only once, so a scenario with both ``frame_period`` and a core reset is refused at load.
+At the end of the run ``UNCONFIRMED`` is read where ``PRESENT`` is, and must equal the unconfirmed
+bytes of rows 0 and ``M`` of the model's last frame.
+
+Each short scenario disturbs all 16 links at once near a frame start. The checks of frame numbers
+and pixel sources above then fail any frame that starts off the ASICs' grid.
+
+================================ ================================================= ==============================
+Scenario                         Stimulus                                          Expected
+================================ ================================================= ==============================
+``tb_period_dropout_gapless``    no gaps, ``frame_period 256``, all 16 links low   frames start at 20, 276, 532,
+                                 for slots 236 to 335, 40 slots before frame 1 to  788 and 1044, no link in
+                                 60 slots into it, back in place                   frames 0 and 1, every link
+                                                                                   flagged from frame 2
+``tb_period_dropout_gaps``       gaps of 40 words, ``frame_period 296``, all 16    frames start at 20, 316, 612,
+                                 links low for slots 266 to 365, from 10 slots     908 and 1204, no link in
+                                 before the end of frame 0, back 7 bits later      frames 0 and 1, every link
+                                                                                   confirmed from frame 2
+``tb_period_gap_dropout``        gaps of 100 words, ``frame_period 356``, all 16   frame 1 forced at slot 376
+                                 links low for slots 286 to 385, from inside the   with no link, no restart at
+                                 gap to 10 slots after the start of frame 1        the return, every link
+                                                                                   confirmed from frame 2
+``tb_period_word_late``          gaps of 40 words, ``frame_period 296``, all 16    frames 2 to 4 forced on the
+                                 links moved 10 bits at slot 590, in the gap       grid and restarted one slot
+                                 before frame 2                                    later, every link present
+``miss_period_unset_gapless``    ``tb_period_dropout_gapless`` without             a listed miss, see below
+                                 ``frame_period``
+================================ ================================================= ==============================
+
+All four ``tb_period`` scenarios passed on one short build of the working tree, with the RTL and
+model of the set period as of 18:39 UTC on the day of the run, and with the same counts on an
+earlier build of 18:17 UTC. The model gave the start slots in the table, and the design matched it
+bit for bit:
+
+================================ ============= ====== ====================================================
+Scenario                         Checks passed Failed Frame sources
+================================ ============= ====== ====================================================
+``tb_period_dropout_gapless``    2,849         0      768 link rows as sent, all 768 unconfirmed
+``tb_period_dropout_gaps``       2,913         0      768 link rows as sent, none unconfirmed
+``tb_period_gap_dropout``        3,105         0      1,024 link rows as sent, none unconfirmed
+``tb_period_word_late``          3,377         0      1,280 link rows as sent, none unconfirmed
+``miss_period_unset_gapless``    2,070         768    fails as listed
+================================ ============= ====== ====================================================
+
+``miss_period_unset_gapless`` is the silent shift that the set period removes. Every link is IDLE
+in the first slot after frame 0, so frame 1 cannot follow it, and ``P`` is not known before the
+second start. The return 60 slots into frame 1 starts it there, and frames 1 to 3 carry every
+link present and confirmed, 60 slots off the ASICs' frames. The model agrees with the design, and
+768 checks fail, as many as those frames have link rows. The 40 that the log prints are all pixel
+source checks (``train 0 frame 1 row 8 link 0: pixels are not those of ASIC frame 1``).
+
+In ``tb_period_word_late`` the model and the design restart each forced frame at the rise one
+slot after the grid slot, so the move costs no frame. The specification says that such a move
+costs one frame (*Set frame period*), and it also says that no link can rise in the slot right
+after the start of a provisional frame (*Word correction*). Neither holds for a forced start,
+whose confirmed links are not corrected at the start. The unit testbench of the store expects the
+restart as well (``+test=periodlate``).
+
+The draw adds one more full-size set after the sets above, so the earlier files stay as they were:
+
+================================== ======================================================= ===========================
+Scenarios                          Stimulus                                                Passes when
+================================== ======================================================= ===========================
+``tb_relock_full_period_*``        the 16 cases of ``tb_relock_full_grid_*`` drawn afresh, every later frame bit-exact
+                                   with ``frame_period`` at ``M * M`` plus the gap (4,136  and numbered as the ASICs'
+                                   or 4,096 slots)                                         frame, every link back
+                                                                                           within 234.06 us
+================================== ======================================================= ===========================
+
+We ran the 16 runs of the set, three at a time, on one build of the working tree as of 18:20 UTC,
+with ``tb/top/run.sh`` and not through ``make relock``, so the table of ``relock.result`` was not
+written and the older sets were not run again. Every run passed with no failed check, and all 256
+cases passed:
+
+======================== ===== ====== ============ ================= ========================================
+Runs                     Cases Missed Relock time  Rejoin            Frame sources
+======================== ===== ====== ============ ================= ========================================
+gaps of 40 words         128   0      0 to 0.17 us frame 2, confirmed every link row as sent
+no gaps, moves 0 and 3   64    0      0 to 0.17 us frame 2, flagged   every link row as sent
+no gaps, moves 7 and 10  64    0      0 to 0.14 us frame 2, flagged   frames 2 and 3 one slot off and flagged
+======================== ===== ====== ============ ================= ========================================
+
+The rejoin came 5.43 to 116.26 us after the return. The gapless runs of 0 and 7 bits returning
+early are those that missed in ``tb_relock_full_grid_*``, where frame 1 restarted at the return.
+Without gaps a link moved by 7 or 10 bits is one word off until the next train, as stated in
+*Known limitations*, and it is sent with its unconfirmed bit set.
 
 Simulation speed
 ~~~~~~~~~~~~~~~~

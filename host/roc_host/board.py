@@ -115,13 +115,12 @@ class Board:
 
     def links(self):
         summary, sequencer = self.bridge.reads([address("SUMMARY"), address("SEQUENCER")])
-        present = self.read("PRESENT")
+        present, unconfirmed = self.bridge.reads([address("PRESENT"), address("UNCONFIRMED")])
         rows = []
         for link in range(LINKS):
             row = self.link_status(link)
             row["present"] = bool(present >> link & 1)
-            # The unconfirmed mask travels only in the lane frame headers, no register holds it.
-            row["unconfirmed"] = None
+            row["unconfirmed"] = bool(unconfirmed >> link & 1)
             rows.append(row)
         return {
             "sequencer": SEQUENCER_STATES.get(bits(sequencer, 2, 0), "unknown"),
@@ -131,11 +130,13 @@ class Board:
             "trained_mask": bits(summary, 15, 0),
             "locked_mask": bits(summary, 31, 16),
             "present_mask": present & 0xFFFF,
+            "unconfirmed_mask": unconfirmed & 0xFFFF,
             "links": rows,
         }
 
     def core_status(self):
-        names = ["TRAIN", "FRAMES", "DROPS", "ABANDONS", "PRESENT", "COPY_LAST", "COPY_MAX", "FRAMES_PER_TRAIN"]
+        names = ["TRAIN", "FRAMES", "DROPS", "ABANDONS", "PRESENT", "UNCONFIRMED", "COPY_LAST", "COPY_MAX",
+                 "FRAMES_PER_TRAIN"]
         values = self.bridge.reads([address(name) for name in names])
         return {name.lower(): value for name, value in zip(names, values)}
 

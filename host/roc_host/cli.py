@@ -113,7 +113,7 @@ def print_status(result):
     else:
         print(f"sequencer {links['sequencer']}, {links['trains']} trains started")
         rows = [dict(row, trained=yes(row["trained"]), locked=yes(row["locked"]), present=yes(row["present"]),
-                     unconfirmed="n/a" if row["unconfirmed"] is None else yes(row["unconfirmed"]))
+                     unconfirmed=yes(row["unconfirmed"]))
                 for row in links["links"]]
         print(table(rows, [("link", "link"), ("trained", "trained"), ("locked", "locked"),
                            ("present", "present"), ("unconfirmed", "unconfirmed"), ("tap", "tap"),
@@ -124,7 +124,8 @@ def print_status(result):
         print(f"core: {core['error']}")
     else:
         print(f"core: train {core['train']}, {core['frames']} frames, {core['drops']} dropped, "
-              f"{core['abandons']} abandoned, present {core['present']:#06x}, {core['frames_per_train']} frames a train")
+              f"{core['abandons']} abandoned, present {core['present']:#06x}, unconfirmed {core['unconfirmed']:#06x}, "
+              f"{core['frames_per_train']} frames a train")
     lanes = result["lanes"]
     if "error" in lanes:
         print(f"lanes: {lanes['error']}")

@@ -108,6 +108,7 @@ class BoardCommands(unittest.TestCase):
         self.assertTrue(status["pll"]["a_locked"] and status["pll"]["b_locked"])
         self.assertEqual(status["in_reset"], {"link": False, "core": False, "lane": False})
         self.assertEqual(len(status["links"]["links"]), LINKS)
+        self.assertEqual((status["links"]["unconfirmed_mask"], status["core"]["unconfirmed"]), (0, 0))
         self.assertEqual([row["target"] for row in status["lanes"]["lanes"]], list(range(12)))
         self.assertEqual([row["in_use"] for row in status["lanes"]["lanes"]], list(range(12)))
 
@@ -201,6 +202,10 @@ class BoardTraffic(unittest.TestCase):
         self.assertEqual(links["present_mask"], 0xFFFF)
         core = results[0]["core"]
         self.assertEqual((core["frames"], core["drops"], core["present"]), (2 * FRAMES, 0, 0xFFFF))
+        # With gaps between frames an unconfirmed link is absent rather than sent with its bit set,
+        # and link 5 is confirmed again at the next frame start, so the last frame has no bit set.
+        self.assertEqual((links["unconfirmed_mask"], core["unconfirmed"]), (0, 0))
+        self.assertEqual([row["link"] for row in links["links"] if row["unconfirmed"]], [])
 
     def test_02_trace_of_train_2(self):
         self.assertEqual(sequencer(self.board)["trains"], 2)

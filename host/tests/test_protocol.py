@@ -1,9 +1,13 @@
+import io
+import json
 import struct
 import unittest
+from contextlib import redirect_stdout
 
-from roc_host import protocol
+from roc_host import cli, protocol
 from roc_host.board import Board
 from roc_host.protocol import BadCommand, Bridge, DomainInReset, LinkError, Timeout
+from roc_host.registers import address
 from roc_host.trace import decode
 
 
@@ -124,6 +128,39 @@ class DecodeTest(unittest.TestCase):
         for entry in entries[80:]:
             entry["measured"] = False
         self.assertFalse(Board.eye(2, "scan", entries)["closed"])
+
+
+class StatusTest(unittest.TestCase):
+    """The unconfirmed mask of the last complete frame comes from UNCONFIRMED, per link and whole."""
+
+    def status(self, json_output):
+        scripted = ScriptedBoard({address("PRESENT"): 0xFFFF, address("UNCONFIRMED"): 0x0120})
+        board = Board(Bridge(scripted, 1.0), wait_s=1.0)
+        arguments = cli.parser().parse_args(["--transport", "sim"] + (["--json"] if json_output else []) +
+                                            ["session"])
+        output = io.StringIO()
+        with redirect_stdout(output):
+            self.assertEqual(cli.session(arguments, board, ["status"]), 0)
+        return output.getvalue()
+
+    def test_json(self):
+        result = json.loads(self.status(True))
+        self.assertEqual(result["core"]["unconfirmed"], 0x0120)
+        self.assertEqual(result["links"]["unconfirmed_mask"], 0x0120)
+        self.assertEqual([link for link, row in enumerate(result["links"]["links"]) if row["unconfirmed"]], [5, 8])
+
+    def test_table(self):
+        lines = self.status(False).splitlines()
+        start = next(index for index, line in enumerate(lines) if line.startswith("link "))
+        column = lines[start].split().index("unconfirmed")
+        rows = {}
+        for line in lines[start + 1:]:
+            if not line.split()[0].isdigit():
+                break
+            rows[int(line.split()[0])] = line.split()[column]
+        self.assertEqual([link for link, value in rows.items() if value == "yes"], [5, 8])
+        self.assertEqual(sorted(set(rows.values())), ["no", "yes"])
+        self.assertIn("unconfirmed 0x0120", next(line for line in lines if line.startswith("core:")))
 
 
 if __name__ == "__main__":

@@ -168,13 +168,53 @@ module roc_trace (
     .clk(clk_lane), .rst_n(rst_lane_n), .d(lane_alive), .q(crossing_up)
   );
 
+  // DRAIN THROUGH A CORE RESET
+  // While the core side is down, and for DRAIN_CYCLES after it is seen up again, the lane side
+  // takes every transfer offered and adds it to crossing_lost. Events that waited in the lane
+  // registers through a core reset would otherwise reach an idle trace and vanish. The tail
+  // covers a short reset, in which the lane registers cannot empty their 12 waiting events.
+  // crossing_up is low for two cycles after every lane reset, so the drain waits until
+  // lane_settled to tell a core reset from a lane reset.
+  localparam int DRAIN_CYCLES = 64;
+
+  logic [1:0]                    settle_count;
+  logic                          lane_settled;
+  logic [$clog2(DRAIN_CYCLES):0] drain_left;
+  logic                          drain_ready;
+  logic                          drain_take;
+  logic [COUNT_BITS:0]           drain_count;
+  logic [COUNT_BITS:0]           drain_total;
+
+  assign lane_settled = settle_count == 2'd3;
+
+  always_ff @(posedge clk_lane or negedge rst_lane_n)
+    if (!rst_lane_n) begin
+      settle_count <= '0;
+      drain_left   <= '0;
+      drain_ready  <= 1'b0;
+    end else begin
+      if (!lane_settled) settle_count <= settle_count + 2'd1;
+      if (lane_settled && !crossing_up) begin
+        drain_left  <= ($clog2(DRAIN_CYCLES)+1)'(DRAIN_CYCLES);
+        drain_ready <= 1'b1;
+      end else if (drain_left != '0) begin
+        drain_left  <= drain_left - 1'b1;
+        drain_ready <= drain_left != ($clog2(DRAIN_CYCLES)+1)'(1);
+      end
+    end
+
+  assign drain_take  = switch_valid && drain_ready;
+  assign drain_count = switch_event[31:28] == 4'hF ? {2'b0, switch_event[4:0]} :
+                       (COUNT_BITS+1)'(1) + (COUNT_BITS+1)'(switch_lost);
+  assign drain_total = {1'b0, crossing_lost} + drain_count;
+
   // The free flags are registered and drop in the cycle after a send, to keep the handshake
   // compare off the path from switch_valid into the held transfer. switch_lane_ready stays
   // direct, because a core reset clears the crossing at once.
   logic idle_next, event_free, count_free;
 
   assign idle_next = crossing_up && switch_lane_ready && switch_sent == switch_taken_at_lane &&
-                     !unconfirmed && !event_send && !lost_send;
+                     !unconfirmed && !event_send && !lost_send && !drain_ready;
 
   always_ff @(posedge clk_lane or negedge rst_lane_n)
     if (!rst_lane_n) begin
@@ -185,8 +225,8 @@ module roc_trace (
       count_free <= idle_next && crossing_lost != '0;
     end
 
-  assign switch_ready = event_free && switch_lane_ready;
-  assign event_send   = switch_valid && switch_ready;
+  assign switch_ready = event_free && switch_lane_ready || drain_ready;
+  assign event_send   = switch_valid && event_free && switch_lane_ready;
   assign lost_send    = count_free && switch_lane_ready;
   assign held_lost    = {1'b0, switch_hold.reset_lost} + (COUNT_BITS+1)'(switch_hold.replaced) +
                         (COUNT_BITS+1)'(switch_hold.is_event);
@@ -196,6 +236,8 @@ module roc_trace (
     if (!rst_lane_n) begin
       unconfirmed   <= 1'b0;
       crossing_lost <= '0;
+    end else if (drain_take) begin
+      crossing_lost <= drain_total[COUNT_BITS] ? '1 : drain_total[COUNT_BITS-1:0];
     end else if (!crossing_up) begin
       if (unconfirmed) begin
         unconfirmed   <= 1'b0;

@@ -121,6 +121,20 @@ module tb_trace;
   int          clears = 0;
   int          entries;
 
+  // DRAIN EDGES
+  // Lane clock edges since the release of the core reset, and the edge of the last transfer taken.
+  localparam int DRAIN_LAST_EDGE = 69;   // last edge at which the drain takes a transfer
+
+  int lane_edges = 0;
+  int last_taken_edge = -1;
+
+  always @(posedge clk_lane) begin
+    lane_edges++;
+    if (switch_valid && switch_ready) last_taken_edge = lane_edges;
+  end
+
+  always @(posedge rst_core_n) lane_edges = 0;
+
   initial begin
     repeat (5) @(posedge clk_core);
     #1;
@@ -197,7 +211,7 @@ module tb_trace;
     wait_ready();
     offer(32'h3C00_0123);
     core_reset(3);
-    check(!switch_ready, "lane side ready while its event is lost");
+    check(!switch_ready || dut.drain_ready, "lane side ready to send while its event is lost");
     expect_lost(1, "an event in the crossing at a core reset");
     wait_ready();
 
@@ -211,23 +225,52 @@ module tb_trace;
     core_reset(3);
     expect_lost(0, "a core reset with nothing in the crossing");
 
-    // an event offered during a core reset waits and is not lost
+    // an event offered during a core reset is taken at once and counted
     @(negedge clk_core);
     rst_core_n = 0;
-    @(negedge clk_lane);
-    switch_valid = 1;
-    switch_event = 32'h3C00_0125;
-    repeat (30) begin
-      @(posedge clk_lane);
-      check(!switch_ready, "ready during a core reset");
-    end
+    repeat (4) @(negedge clk_lane);
+    offer(32'h3C00_0125);
+    check(!rst_core_n, "event not taken during the core reset");
     @(negedge clk_core);
     rst_core_n = 1;
     wait_ready();
-    @(negedge clk_lane);
-    switch_valid = 0;
-    wait_ready();
-    expect_lost(0, "an event offered during a core reset");
+    expect_lost(1, "an event offered during a core reset");
+    switch_entries(entries);
+    check(entries == 0, $sformatf("%0d switch entries of an event taken in a core reset", entries));
+
+    // The drain runs on for a fixed number of lane cycles after the release. Events taken up to
+    // its last edge are counted, later ones cross and are written.
+    begin
+      int last_counted = -1;
+      int first_written = -1;
+      for (int delay = 60; delay < 76; delay++) begin
+        int taken_edge;
+        core_reset(3);
+        fork
+          access(1, 6'h20, 32'd1, value);
+          begin
+            repeat (delay) @(posedge clk_lane);
+            offer(32'h3C00_0200 + 32'(delay));
+          end
+        join
+        taken_edge = last_taken_edge;
+        wait_ready();
+        repeat (40) @(posedge clk_core);
+        #1;
+        access(0, 6'h27, 0, value);
+        switch_entries(entries);
+        check(entries + int'(value) == 1,
+              $sformatf("event taken %0d lane cycles after a core reset: %0d entries, %0d lost", taken_edge,
+                        entries, value));
+        if (value == 1) last_counted = taken_edge;
+        else if (first_written < 0) first_written = taken_edge;
+      end
+      $display("drain after a core reset: counted up to %0d lane cycles, written from %0d", last_counted,
+               first_written);
+      check(last_counted == DRAIN_LAST_EDGE && first_written > last_counted,
+            $sformatf("events counted up to lane edge %0d after the release, expected %0d", last_counted,
+                      DRAIN_LAST_EDGE));
+    end
 
     // a second core reset before the count has crossed counts the loss once
     offer(32'h3C00_0126);

@@ -21,7 +21,7 @@ TB_PKG   := lanes_tb_pkg.sv
 
 VERILATOR := verilator --binary --timing -j 3 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style
 LANE_TESTS := normal backpressure lane_reset core_reset map_change failover refused persist \
-              pattern_spare pattern_failed pattern_sweep trace_reset
+              pattern_spare pattern_failed pattern_sweep trace_reset trace_core
 
 .PHONY: all lint crc enc lanes planted timing clean
 
@@ -72,7 +72,8 @@ endef
 # Planted faults: a wrong CRC polynomial bit, a wrong 5b/6b code, no hold of the framers in a
 # core reset, a map check that ignores lanes still in use, a switch recorded one lane frame late,
 # a wrong trace code for the lane switch, a wrong PRBS-7 tap, a lane test check that ignores
-# symbols still in the pipeline and waiting events not counted at a lane reset. Each must be caught.
+# symbols still in the pipeline, waiting events not counted at a lane reset and no drain of the
+# waiting events at a core reset. Each must be caught.
 PLANTED := $(BUILD)/planted
 planted:
 	mkdir -p $(PLANTED)
@@ -94,6 +95,7 @@ planted:
 	$(call plant,tap,core/lanes/roc_lanes.sv,s/bits\[i-6\] ^ bits\[i-7\]/bits[i-5] ^ bits[i-7]/,pattern_spare)
 	$(call plant,carry,core/lanes/roc_lane_registers.sv,s/ | owned_part\[2\] | carrying;/ | owned_part[2];/,pattern_sweep)
 	$(call plant,count,core/lanes/roc_lane_registers.sv,s/lost_part\[g\] <= reset_first ?/lost_part[g] <= 1'"'"'b0 ?/,trace_reset)
+	$(call plant,drain,shell/host/roc_trace.sv,s/if (lane_settled \&\& !crossing_up)/if (1'"'"'b0)/,trace_core)
 	@echo "planted faults caught"
 
 # OUT-OF-CONTEXT TIMING

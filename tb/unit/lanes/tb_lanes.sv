@@ -1540,6 +1540,73 @@ module tb_lanes;
     if (lost == 0 || reported_lost != lost) fail("no loss counted, or counts that did not all arrive");
   endtask
 
+  // SWITCH EVENTS WAITING AT A CORE RESET
+  // Every record made is an entry of the trace, a loss in TRACE_LOST, or reached the core side
+  // before the reset, which takes the capture with it. The core reset is placed one lane cycle
+  // later on each round after the record, with 20 and 2 core cycles in turn. The trace is armed
+  // again 1 us after the reset, about when a host first reaches the core.
+  int arrived_armed = 0;       // at the core side of the trace while capturing
+  int arrived_idle = 0;        // while idle or done
+  int armed_at_reset = 0;
+
+  always @(posedge clk_core)
+    if (rst_core_n && trace.switch_arrived && trace.switch_arrived_data.is_event) begin
+      if (trace.capturing) arrived_armed++;
+      else                 arrived_idle++;
+    end
+
+  always @(negedge rst_core_n) armed_at_reset = arrived_armed;
+
+  task automatic test_trace_core();
+    logic [31:0] value, length, word [3];
+    int          rounds_lost = 0, rounds_before = 0, rounds_written = 0;
+    trace_access(1'b1, 6'h20, 32'h1, value);
+    start_writers();
+    #5us;
+    for (int delay = 0; delay < 48; delay++) begin
+      int made = events_made;
+      int armed = arrived_armed;
+      int idle = arrived_idle;
+      int entries = 0;
+      int early;
+      allowed_physical[3] = (PHYS'(1) << (PHYS - 1)) | (PHYS'(1) << 3);
+      map_write(3, map_target[3] == 3 ? PHYS - 1 : 3, 1'b0);
+      while (events_made == made) @(negedge clk_lane);
+      repeat (delay) @(negedge clk_lane);
+
+      @(negedge clk_core);
+      rst_core_n = 1'b0;
+      repeat (delay % 2 == 0 ? 20 : 2) @(negedge clk_core);
+      rst_core_n = 1'b1;
+      #1us;
+      trace_access(1'b1, 6'h20, 32'h1, value);
+      wait (lanes_up);
+      #3us;
+
+      trace_access(1'b1, 6'h20, 32'h4, value);
+      trace_access(1'b0, 6'h27, '0, value);
+      trace_access(1'b0, 6'h25, '0, length);
+      trace_access(1'b1, 6'h28, '0, word[0]);
+      for (int i = 0; i < int'(length); i++) begin
+        for (int w = 0; w < 3; w++) trace_access(1'b0, 6'h29, '0, word[w]);
+        if (word[1][7:0] == 8'h42) entries++;
+      end
+      early = armed_at_reset - armed;
+      if (events_made - made != early + entries + int'(value) || arrived_idle != idle)
+        fail($sformatf("core reset %0d lane cycles after the record: %0d made, %0d reached the trace before the reset, %0d written and %0d lost after it, %0d reached the idle trace",
+                       delay, events_made - made, early, entries, value, arrived_idle - idle));
+      rounds_lost += int'(value);
+      rounds_before += early;
+      rounds_written += entries;
+      trace_access(1'b1, 6'h20, 32'h1, value);
+    end
+    stop_writers();
+    drain(60);
+    $display("%0d switch records: %0d reached the trace before a core reset, %0d written and %0d counted after it",
+             events_made, rounds_before, rounds_written, rounds_lost);
+    if (rounds_lost == 0 || rounds_before == 0) fail("the sweep did not reach both a loss and an event taken before the reset");
+  endtask
+
   // MAIN
   initial begin
     string name;
@@ -1568,6 +1635,7 @@ module tb_lanes;
       "pattern_failed": test_pattern_failed();
       "pattern_sweep":  test_pattern_sweep();
       "trace_reset":    test_trace_reset();
+      "trace_core":     test_trace_core();
       default:        fail({"unknown test ", name});
     endcase
 

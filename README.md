@@ -93,10 +93,13 @@ Each item is open or is a limit of what was run.
   covered by a model test; no top-level scenario reaches it.
 - The relock at a rise at another phase (receiver, *Link domain*, Phase ties and rises) waits for a
   confirming start-bit error when the rise comes late after an idle slot. Until then pixels read
-  at the old phase pass as PIXEL. A lost start bit just after a 0x000 pixel relocks at once, and an
-  unrelated start-bit error while a rise is noted relocks wrongly. `tb_relock_half` is listed: its
-  link 0 realigns half a bit off after the move, takes a rise faked by bit errors at slot 155 and
-  realigns 4 bits off, then searches and rejoins in frame 3.
+  at the old phase pass as PIXEL, and an unrelated start-bit error while a rise is noted relocks
+  wrongly. A rise that does not follow an idle slot is taken only after a steady word, so a link on
+  the edge of its eye no longer realigns at rises that its bit errors fake inside its pixels. After
+  an idle slot, at a frame start, they still can. `tb_relock_half` is listed: its link 0 realigns
+  half a bit off after the move, loses lock at that edge and is realigned by a search at the other
+  neighbour of the move (delay 72 at slot 807), which the relock monitor and the model refuse as a
+  realignment without a move. It rejoins in frame 3.
 - `make relock` fails: besides its 32 missed cases (first item), 7 of its 39 runs fail because a
   link that did not move realigns by one bit at a rise that bit errors fake under 100 ps of jitter,
   long after any return, and 2 runs because the model holds two links with constant pixels, moved
@@ -109,21 +112,20 @@ Each item is open or is a limit of what was run.
   first frame by more than half a period at `M = 16`, so the frame numbers jump by six and the
   readout ends after frame 3. This is the limit of the frame numbering (*Specification*, Frame
   numbers). `tb_gaps_long` covers long gaps within the limit.
-- `miss_trace_lost_core` is listed: a switch event that waits on the lane side through a core
-  reset is delivered after it, while the trace is idle, so it is neither recorded nor counted in
-  `TRACE_LOST`. No top-level scenario reaches a lane reset with an event waiting; the lanes unit
-  bench does (`trace_reset`).
+- A core reset drains the lane switch events into `TRACE_LOST` until 69 lane cycles after it
+  ends, so an event made in that time is counted although it did not wait at the reset. No
+  top-level scenario reaches a lane reset with an event waiting; the lanes unit bench does
+  (`trace_reset`).
 - The training sweep records at each tap the errors of whichever phase passes there, not of the
   phase it finally takes, so its eye spans all 128 taps. The host test of the sweep eye is a listed
   miss. The eye scan itself grades at the locked phase and is checked against the ASIC model.
 - In short frames a scan measures at most about 80 taps in one readout, so each short scenario
   judges one edge of the eye; the full-size scan judges both. Every link's eye width comes from the
   one jitter value of its scenario.
-- `roc-host status` shows no unconfirmed mask, because no register holds it. The FT232H transport
-  was run only against a stand-in of pyftdi's device object, and the TIMEOUT status only against a
-  scripted byte stream. In the simulated-board runs the host moves lanes, scans links and resets
-  domains that the scenario does not know of, so the testbench's own model checks report failures
-  that are printed and not judged; the host tests judge their own results.
+- The FT232H transport was run only against a stand-in of pyftdi's device object, and the TIMEOUT
+  status only against a scripted byte stream. In the simulated-board runs the host moves lanes,
+  scans links and resets domains that the scenario does not know of, so the testbench's own model
+  checks report failures that are printed and not judged; the host tests judge their own results.
 - After a CLKOUT stop the host-domain reset can start up to about 0.2 us after the clock returns,
   and a command read in that window is cut. The host waits 0.5 us (*Interface*).
 - The gate-level target runs a lane test of the spare and an eye scan after the last frame since
