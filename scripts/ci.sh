@@ -37,7 +37,8 @@ stage parse make --no-print-directory parse &
   stage constraints make --no-print-directory constraints
   stage pack make --no-print-directory pack ) &
 ( stage model-test make --no-print-directory model-test
-  stage tb env TB_JOBS=8 make --no-print-directory tb JOBS=8
+  stage tb-build env TB_JOBS=8 make --no-print-directory -f tb/top/tb.mk tb-build-short
+  stage tb make --no-print-directory tb JOBS=8 &
   stage misses make --no-print-directory misses &
   stage host make --no-print-directory host-test &
   wait ) &
@@ -51,7 +52,7 @@ wait
 passed=0
 failed=0
 printf '%-14s %-6s %s\n' stage result seconds | tee "$out/times.txt"
-for name in tools lint parse synth constraints pack model-test tb misses host registers units xcheck faults; do
+for name in tools lint parse synth constraints pack model-test tb-build tb misses host registers units xcheck faults; do
     if [ -f "$out/$name.result" ]; then
         read -r _ result seconds < "$out/$name.result"
     else

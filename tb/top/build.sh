@@ -79,8 +79,12 @@ fi
 if [ -f "$output/tb_roc_top" ] && [ "$output/tb_roc_top" -ot "$model_build/libroc_model_dpi.a" ]; then
   rm -f "$output/tb_roc_top"
 fi
-verilator "${common[@]}" --top-module tb_roc_top --Mdir "$output" -o tb_roc_top \
-  -GM="$M" -GFRAMES="$FRAMES" -GTRAIN_PERIOD="$TRAIN_PERIOD" -GBURST_CYCLES="$BURST_CYCLES" \
+# Short-frame builds compile the testbench's main process without optimization, which saves about
+# eight minutes of build for 8% of run time. Full-size runs keep -O2 throughout.
+quick=()
+if [ "$M" -lt 64 ]; then quick=(-MAKEFLAGS "-f $root/tb/top/main_process.mk"); fi
+verilator "${common[@]}" "${quick[@]}" --top-module tb_roc_top \
+  --Mdir "$output" -o tb_roc_top -GM="$M" -GFRAMES="$FRAMES" -GTRAIN_PERIOD="$TRAIN_PERIOD" -GBURST_CYCLES="$BURST_CYCLES" \
   -GTRAIN_LIMIT_CYCLES="$TRAIN_LIMIT_CYCLES" \
   "${dpi[@]}" "${design[@]}" "${primitives[@]}" \
   "${testbench[@]}" tb/top/relock_monitor.sv tb/top/ft232h_model.sv tb/top/lane_map_check.sv \
