@@ -10,33 +10,33 @@ bridges, trace capture and a 60 MHz FT232H host bridge.
 
 ## Status
 
-Release 1.2 is commit `521cbf7`. The rows that name `runs/release-1.2.md` come from
-`make -k -j 6 release` and from `.ci/run`, each on a clean checkout of that commit. The other rows
-name their own record. The pins and clock constraints are those of release 1.0 (`856cdda`). Later
-commits change the model's relock hand-in, the test lists, the planted-fault rows and the
-four-state and gate-level runs, with no RTL change (*Release 1.2*, Later commits).
+Release 1.2 is commit `fa2f1e0`. The rows that name `runs/release-1.2.md` come from
+`make -k -j 6 release` on a clean checkout of that commit, from `make relock` on a clean checkout
+of 15fd5d9 (the same RTL, with the draw of one short scenario's header corrected) and from
+`.ci/run` on a clean checkout of f03edd7. The first run of release 1.2, on 521cbf7, is in
+`runs/release-1.2-first.md`. The pins and clock constraints are those of release 1.0 (`856cdda`).
 
 | Item | Result | Record |
 |---|---|---|
-| Specification, interface, clock and reset plan, pin plan, register table, interface budgets | written, with the loss-of-signal rule, provisional frames on the train's grid, frame numbers by periods, the eye scan and the lane test pattern; one register table (`doc/registers.toml`) checked against the RTL decoding and the interface tables in CI | `doc/` |
-| Design review | 44 rows; G1 to G5 for release 1.2, G1 and G4 partly open | `doc/design_review.rst` |
-| Reference model | 112 ctest cases pass on 521cbf7, 114 on 118c261 (`make model-test`) | `runs/release-1.2.md` |
-| Unit testbenches | link (ties and rises, constant pixels, eye scan stepping, scan registers), frame store (loss of signal, provisional frames, grid, numbering, rise relock), lanes (test pattern, refused writes, trace losses), host and clocking pass (`make units`) | `runs/release-1.2.md` |
-| Top-level scenarios, short frames | 54 of 54 in `make tb` pass bit-exact on all 13 lanes, each header's frame number checked against the ASIC model's own frame, among them 6 eye scan, 4 lane test, 2 new CLKOUT-stop and a core reset ahead of a pending switch at symbol 1; 5 listed misses fail as listed (`make misses`); on 118c261 two of them pass and leave the list | `runs/release-1.2.md` |
-| Host program | `roc-host` with every command: 10 unit and stand-in cases and 16 simulated-board cases pass in CI (`make host-test`); the FT232H setup only against a stand-in of pyftdi | `doc/roc-host.rst`, `doc/bringup.rst`, `runs/release-1.2.md` |
-| Relock at full size | 487 cases drawn by rule (`make relock`): 455 relock and rejoin within two frame times, including the 4 moves that release 1.1 missed; 32 miss (two gapless common dropouts across a frame start); 11 of 39 runs fail other checks | `runs/release-1.2.md`, `runs/release-1.2/relock.md` |
-| Full-size frames and eye scan | 3 frames of 64 x 64 pass bit-exact (7,345 checks); a scan of one link during a full-size train, all 128 taps measured, both edges within the ASIC model's eye, the link back in frame 3 and every lane frame bit-exact (10,854 checks) | `runs/release-1.2.md` |
-| Whole trains | trains A (no gaps), B (lead and gaps of 1,280 words, training held to 0.5 ms) and a failover train (lane 3 to the spare at frame 200 and back at frame 400) of 640 full-size frames (`make trains`): train A 640 images and 81,920 lane frames bit-exact, 1,476,267 checks, 0 failed, last EOP 75.276 ms after the train start, 24.124 ms inside the 99.4 ms gap; train B 640 images and 81,920 lane frames bit-exact, 1,476,268 checks, 0 failed, last EOP 98.920 ms after the train start, 0.480 ms inside the 99.4 ms gap; the failover train 640 images and 81,920 lane frames bit-exact, 1,476,392 checks, 0 failed, last EOP 75.276 ms after the train start, 24.124 ms inside the 99.4 ms gap | `runs/release-1.2.md` |
-| Line coverage of the RTL | 94.1% of 2,866 lines over the short scenarios and the full-size run (`make coverage`) | `runs/release-1.2.md` |
-| Gate-level smoke run | `tb_failover_busy` passes bit-exact on the synthesized netlist, 3,820 checks, the switch to the spare at lane frame 15 inside its window (`make gate`); the runs with a lane test and an eye scan that a later commit adds were not run to their end | `runs/release-1.2.md` |
-| Four-state run (Icarus) | no X or Z over a short train with a failover, a reset of each domain, a CLKOUT stop and a link retraining: 151,580 and 139,109 checks, 0 failed; no eye scan or lane test in it on 521cbf7; with a01bf6d a third run scans a link and tests the spare lane, 186,216 checks, 0 failed | `runs/release-1.2.md` |
-| Synthesis | 48,908 LUT4 and 4,953 CCU2C, 33,708 FF, 137 of 208 block RAMs, 2 of 4 PLLs, 53 I/O, no multipliers | `runs/release-1.2.md` |
-| Place and route | every clock met on seeds 1 to 4, no hold violation reported; seed 1: clk_link 105.95, clk_core 77.57, clk_lane 193.31, usb_clk 142.09 MHz; least margin 14.5% (clk_link, seed 2), above the 5% aim on every clock and seed | `runs/release-1.2.md` |
-| Clock crossings | every crossing net a register-to-register net under 2.16 ns; no sink reached through logic | `runs/release-1.2.md` |
-| Out-of-context timing | every changed unit at least a third over its clock; frame store 81.03 MHz against its 85 MHz aim | `runs/ooc-timing.md` |
+| Specification, interface, clock and reset plan, pin plan, register table, interface budgets | written, with the loss-of-signal rule, provisional frames on the train's grid, frame numbers by periods, the set frame period, the eye scan and the lane test pattern; one register table (`doc/registers.toml`) checked against the RTL decoding and the interface tables in CI | `doc/` |
+| Design review | 49 rows; G1 to G5 for release 1.2 and H1 to H5 for the set frame period, G1 and G4 partly open, H1 and H4 listed as limits | `doc/design_review.rst` |
+| Reference model | 123 ctest cases pass (`make model-test`) | `runs/release-1.2.md` |
+| Unit testbenches | link (ties and rises, steady word at a rise, constant pixels, eye scan stepping, scan registers), frame store (loss of signal, provisional frames, grid, numbering, rise relock, set frame period), lanes (test pattern, refused writes, trace losses at lane and core resets), host and clocking pass (`make units`) | `runs/release-1.2.md` |
+| Top-level scenarios, short frames | 61 of 61 in `make tb` pass bit-exact on all 13 lanes, each header's frame number and every pixel checked against the ASIC model's own frame, among them 4 with a set frame period and a switch event counted in `TRACE_LOST` through a core reset; 3 listed misses fail as listed (`make misses`) | `runs/release-1.2.md` |
+| Host program | `roc-host` with every command, the unconfirmed mask in `status`: 12 unit and stand-in cases and 16 simulated-board cases pass in CI (`make host-test`); the FT232H setup only against a stand-in of pyftdi | `doc/roc-host.rst`, `doc/bringup.rst`, `runs/release-1.2.md` |
+| Relock at full size | 743 cases drawn by rule (`make relock`): 711 relock and rejoin within two frame times; 32 miss, the two gapless common dropouts across the first frame start without `FRAME_PERIOD`, which all 256 cases of the same dropouts with it pass; 11 of 55 runs fail other checks | `runs/release-1.2.md`, `runs/release-1.2/relock.md` |
+| Full-size frames and eye scan | 3 frames of 64 x 64 pass bit-exact (7,378 checks); a scan of one link during a full-size train, all 128 taps measured, both edges within the ASIC model's eye, the link back in frame 3 and every lane frame bit-exact (10,887 checks) | `runs/release-1.2.md` |
+| Whole trains | TRAINS | `runs/release-1.2.md` |
+| Line coverage of the RTL | 94.6% of 2,916 lines over the short scenarios and the full-size run (`make coverage`) | `runs/release-1.2.md` |
+| Gate-level smoke run | on the synthesized netlist (`make gate`): `tb_failover_busy` 3,843 checks, `tb_lane_test_spare` (PRBS-7 on the spare with one inserted error) 2,131 checks and `tb_eye_scan_after` (a scan after the last frame) 5,299 checks, 0 failed | `runs/release-1.2.md` |
+| Four-state run (Icarus) | no X or Z over a short train with a failover, a reset of each domain, a CLKOUT stop, a link retraining, an eye scan and a lane test of the spare: 151,580, 139,109 and 186,216 checks, 0 failed | `runs/release-1.2.md` |
+| Synthesis | 49,178 LUT4 and 4,973 CCU2C, 33,817 FF, 137 of 208 block RAMs, 2 of 4 PLLs, 53 I/O, no multipliers | `runs/release-1.2.md` |
+| Place and route | every clock met on seeds 1 to 4, no hold violation reported; seed 1: clk_link 98.15, clk_core 74.37, clk_lane 173.43, usb_clk 141.24 MHz; least margin 8.7% (clk_lane, seed 4), above the 5% aim on every clock and seed | `runs/release-1.2.md` |
+| Clock crossings | every crossing net a register-to-register net under 2.57 ns; no sink reached through logic | `runs/release-1.2.md` |
+| Out-of-context timing | every changed unit at least a third over its clock: link domain 123.90 MHz, frame store 80.89 MHz (below the 85 MHz it had before the release 1.2 rules), trace 110.57 and 252.97 MHz | `runs/ooc-timing.md` |
 | Bitstream | packs with ecppack from seed 1 (`make bitstream`) | `runs/release-1.2.md` |
-| Planted faults | 7 rows; on 521cbf7 two rows named moved lines of the store and could not be applied; with the rows moved (4ee4ef4), fault 2 is caught and fault 3 stays equivalent | `tests/faults/faults.csv` |
-| CI | on 521cbf7 13 of 14 stages passed in 34 min 41 s, the planted faults failing on two moved rows; on e99d252 all 14 stages passed in 22 min 53 s, each on a clean checkout with an empty HOME on a machine shared with the release runs | `runs/release-1.2.md` |
+| Planted faults | 7 rows; 6 caught (4 by the short scenarios, one each by the constraint and flow checks), fault 3 listed as equivalent, its copy made and its checks no longer run | `tests/faults/faults.csv` |
+| CI | all 15 stages passed in 18 min 44 s on a clean checkout of f03edd7 with an empty HOME, on a machine shared with the release runs | `runs/release-1.2.md` |
 
 ## Commands
 
@@ -49,7 +49,7 @@ four-state and gate-level runs, with no RTL change (*Release 1.2*, Later commits
 | `make pnr SEED=n` | Place and route of the whole design with one seed. |
 | `make seeds` | Seeds 1 to 4 side by side, with the crossing table and the placement picture of seed 1. |
 | `make trains` | Trains A and B and the failover train, 640 full-size frames each, side by side, about 2 h. |
-| `make relock` | Full-size relocks of 487 drawn cases with a table of every case; fails while any case or check misses. |
+| `make relock` | Full-size relocks of 743 drawn cases with a table of every case; fails while any case or check misses. |
 | `make full-train`, `make eye-scan` | Full-size frames (64 x 64), one train of 3 frames, bit-exact; an eye scan of one link during a full-size train. |
 | `make coverage` | Line coverage of the RTL over every top-level scenario. |
 | `make gate`, `make xcheck` | Gate-level smoke run on the synthesized netlist; four-state run in Icarus. |
@@ -81,16 +81,34 @@ their results under `build/` and rerun when the content of their inputs changes.
 
 Each item is open or is a limit of what was run.
 
-- A stuck-low dropout of every link across a frame start keeps the links locked, so the store sees
-  idle where the frame should start, as in a gap, and starts the frame at the links' return, off
-  the train's grid and with the links present and confirmed. The restart position rule covers only
-  provisional frames, not starts between frames. The model follows the same rule and agrees, so
-  only the testbench's check against the ASIC model's own frames and words sees it. Starting frames
-  only on the train's grid once its period is known is the proposed fix and is not built.
-- With gaps, a common dropout across the end of frame 0 makes frame 1 provisional, so the period is
-  taken as one frame length. No later rise lies on that grid, and the rest of the train starts
-  provisionally with its links absent. This follows from the model and the store rules and is
-  covered by a model test; no top-level scenario reaches it.
+- With `FRAME_PERIOD` at 0 (its reset value) a stuck-low dropout of every link across a frame
+  start keeps the links locked, so the store sees idle where the frame should start, as in a gap,
+  and starts the frame at the links' return, off the train's grid and with the links present and
+  confirmed. Before the second frame start this cannot be told from a gap. The listed miss
+  `miss_period_unset_gapless` and the 32 gapless early cases of `tb_relock_full_grid_*` show it.
+  With the ASICs' period in `FRAME_PERIOD` the frames stay on the grid (*Specification*, Set frame
+  period), and the same draws with the register set (`tb_relock_full_period_*`) pass. The bring-up
+  guide sets it. Also without the register, a common dropout across the end of frame 0 of a train
+  with gaps makes frame 1 provisional and the period one frame length, and the rest of the train
+  starts provisionally with its links absent (model test only).
+- With `FRAME_PERIOD` set, a common return within one slot of a frame start cannot be told from a
+  common move of one word and is read one slot off without a mark, and a common dropout across the
+  first frame start of a train moves the grid of the whole train (design review H1 and H4, listed in
+  the specification). After a common move of one word late in a train with gaps every later frame
+  is forced onto the grid and restarted one slot later: the data are right, and the trace shows two
+  frame starts per frame.
+- A frame forced onto the grid after the ASICs' last frame, which happens when the store's count
+  lags theirs, completes in the model as if slots went on. The core gets no slots once the
+  sequencer ends the readout, so the two agree only while the readout window covers that frame.
+  No scenario reaches it at the end of a readout.
+- A common move of a whole word inside a frame while the links keep lock shows an IDLE slot on
+  only some links. Those lose their signal and are corrected one slot late at the next start,
+  which the other links then restart, so they stay absent for the rest of the train (model run of
+  a scenario with `phase all 0 450 10`, both with and without `FRAME_PERIOD`; not a test).
+- The store's unit bench has no case with unconfirmed links one word late at a forced start, so a
+  fault in the mask that keeps them out of the restart count would not be caught there. No store
+  case sets a `FRAME_PERIOD` below one frame; the model test does. `roc-host status` does not show
+  `FRAME_PERIOD`; `roc-host read FRAME_PERIOD` does.
 - The relock at a rise at another phase (receiver, *Link domain*, Phase ties and rises) waits for a
   confirming start-bit error when the rise comes late after an idle slot. Until then pixels read
   at the old phase pass as PIXEL, and an unrelated start-bit error while a rise is noted relocks
@@ -100,14 +118,13 @@ Each item is open or is a limit of what was run.
   half a bit off after the move, loses lock at that edge and is realigned by a search at the other
   neighbour of the move (delay 72 at slot 807), which the relock monitor and the model refuse as a
   realignment without a move. It rejoins in frame 3.
-- `make relock` fails: besides its 32 missed cases (first item), 7 of its 39 runs fail because a
-  link that did not move realigns by one bit at a rise that bit errors fake under 100 ps of jitter,
-  long after any return, and 2 runs because the model holds two links with constant pixels, moved
-  3 bits with lock kept, absent in the frame where the design realigns them and sends them.
-- On 521cbf7 `tb_relock_common` and `miss_relock_common` were listed, because the model refused
-  the design's relocks one to four slots from its own. Since 118c261 the model takes each link's
-  trained phase from the design and both pass (the second renamed `tb_relock_common_gaps`). The
-  model's tolerance of one slot is covered only by a ctest case.
+- `make relock` fails: besides its 32 missed cases without `FRAME_PERIOD` (first item), 7 of its
+  55 runs fail because a link that did not move realigns by one bit at a rise after an idle slot
+  that bit errors fake under 100 ps of jitter, long after any return, and 2 runs because the model
+  holds two links with constant pixels, moved 3 bits with lock kept, absent in the frame where the
+  design realigns them and sends them.
+- The model accepts a design relock one slot from its own and moves its own there. That tolerance
+  is covered only by a ctest case.
 - `tb_gaps` is listed: its 1,280-word gap before frame 4 of train 1 is longer than the gap after the
   first frame by more than half a period at `M = 16`, so the frame numbers jump by six and the
   readout ends after frame 3. This is the limit of the frame numbering (*Specification*, Frame
@@ -128,17 +145,13 @@ Each item is open or is a limit of what was run.
   checks report failures that are printed and not judged; the host tests judge their own results.
 - After a CLKOUT stop the host-domain reset can start up to about 0.2 us after the clock returns,
   and a command read in that window is cut. The host waits 0.5 us (*Interface*).
-- The gate-level target runs a lane test of the spare and an eye scan after the last frame since
-  cc195be, but that build did not finish within the release, so the only gate-level result is
-  `tb_failover_busy`. At gate level an eye scan runs only after the last frame of a train, where
-  every tap times out, because the eye scan check reads receiver nets that the flat netlist lacks.
-  The eye itself is graded on the RTL only.
-- The relock table of `make relock` and the whole trains ran on 521cbf7, before the model change of
-  118c261; they were not run again on it.
-- Out of context the frame store reaches 81.03 MHz, above the 67 MHz floor and below its 85 MHz
-  aim. The link domain was last timed out of context before the final receiver change, which was
-  timed alone. The host bridge run stops in packing on the DELAYG of the FT232H inputs, so only the
-  trace was timed there.
+- At gate level an eye scan runs only after the last frame of a train, where every tap times out,
+  because the eye scan check reads receiver nets that the flat netlist lacks. The eye itself is
+  graded on the RTL only.
+- Out of context the frame store reaches 80.89 MHz, 62% over its 50 MHz clock and below the 85 MHz
+  it reached before the release 1.2 rules. The link domain reaches 123.90 MHz after the last
+  receiver change (116.28 MHz before it, 0.4 MHz under a third over its clock). The host bridge run
+  stops in packing on the DELAYG of the FT232H inputs, so only the trace was timed there.
 - The re-centring needs start bits, so a re-centring in the lead of a train keeps the stored tap.
   A point where two phases pass splits a run, and near an end of the delay line the window is cut.
 - A link left very close to the edge of its eye after a move may pass the 64-slot probation and
@@ -168,6 +181,6 @@ Each item is open or is a limit of what was run.
 - The whole design is 48,908 LUT4 and 4,953 carry cells against the estimate of 46,000 in the
   requirements' resource table, and fills 76% of the device's LUT sites. The eye scan and the rise
   relock make a link receiver about 1,600 LUT-equivalents against 800 in that table.
-- CI ran 22 min 53 s on a machine shared with the whole trains, against its aim of twenty minutes.
-  The planted faults (five short-frame builds and runs) and the short-frame testbench are its
-  longest stages.
+- CI ran 18 min 44 s on a clean checkout while the release runs shared the machine, under its aim
+  of twenty minutes with little to spare. The model tests, testbench build and short scenarios
+  (1,116 s in a row) and the unit testbenches (1,082 s) are its longest stages.

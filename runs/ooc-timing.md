@@ -284,3 +284,27 @@ run (build with the guard removed, default arguments). The second training ends 
 cycle on the stale limit flag (`training took 1 link cycles, limit 7000`), no link is trained,
 and the testbench reports `got kind 2 ... expected kind 0` at slot 0 of train 1 and stops on a
 time-out. The unmodified RTL trains in 6,290 cycles there.
+
+## Units changed after the first release 1.2 run
+
+Seed 1, the same flow and targets. The link domain of 222f71f (the receiver of the first release
+1.2 run, whose last rise changes had been timed alone only) was run once more before the receiver
+change of 8944154, and each changed unit after it.
+
+| Unit | Commit | Target (MHz) | Achieved (MHz) | Size | Worst path |
+|---|---|---|---|---|---|
+| Link domain, 16 links and bridges | 222f71f | 117 | 116.28 (32.9% over 87.5 MHz) | | slot start of receiver 5 through the rise snapshot and `rise_unique` into the search accept and `window_2` |
+| Link receiver, one link | 222f71f | 117 | 141.56 | | `up_phases` compare into `rise_later` |
+| Link receiver, one link | 8944154 | 117 | 136.54 | 2,073 LUT4, 783 FF | scan state |
+| Link domain, 16 links and bridges | 8944154 | 117 | 123.90 | | scan state to the `sweep_target` CE of one receiver |
+| Frame store (`M = 64`) | d29654b | 67, aim 85 | 80.89 | 143 LUT4 and 35 FF more than 81.03 MHz run | `slot_active` through `count_end` and `eligible_next` into the lookahead counters, as before |
+| Trace capture | fa2f1e0 | 67 / 200 | clk_core 110.57, clk_lane 252.97 | | not recorded |
+
+```
+link domain 222f71f: ERROR: Max frequency for clock  'clk_link': 116.28 MHz (FAIL at 117.00 MHz)
+```
+
+The link domain at 222f71f sits 0.4 MHz under the third and 6.9 MHz over it after the receiver
+change. Both lie inside the run-to-run spread of about 10% seen above. The frame store keeps 62%
+over its 50 MHz clock and stays below the 85 MHz that the store reached before the release 1.2
+rules. The set frame period adds only registered flags, so its worst path is unchanged.

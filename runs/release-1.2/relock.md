@@ -1,8 +1,8 @@
 # Relock at full size, release 1.2
 
-Written by `tb/top/relock.sh` in `make relock` of the release run on a clean clone of 521cbf7 (first line of its table below). One row per drawn case; a case passes when the link relocks and rejoins within two frame times (234.06 us) from its return, or is sent with its unconfirmed bit. The failed checks of each run, apart from its cases, are in the release record.
+Written by `tb/top/relock.sh` in `make relock` on a clean clone of 15fd5d9, whose RTL is that of the release commit fa2f1e0 (first line of its table below). One row per drawn case; a case passes when the link relocks and rejoins within two frame times (234.06 us) from its return, or is sent with its unconfirmed bit. The failed checks of each run, apart from its cases, are in the release record.
 
-    Relock at full size, 2026-12-21, 521cbf7, 1179 s
+    Relock at full size, 2026-12-21, 15fd5d9, 794 s
 
 | Scenario                           | Link |   Move | Return | Relock                   | Relock us | Rejoin                 | Rejoin us | Case |
 |------------------------------------|------|--------|--------|--------------------------|-----------|------------------------|-----------|------|
@@ -427,6 +427,262 @@ Written by `tb/top/relock.sh` in `make relock` of the release run on a clean clo
 | tb_relock_full_grid_7_no_gaps_late |   13 |      7 |   7715 | realigned at slot 7716   |      0.03 | in frame 2 unconfirmed |     14.20 | pass |
 | tb_relock_full_grid_7_no_gaps_late |   14 |      7 |   7715 | realigned at slot 7716   |      0.03 | in frame 2 unconfirmed |     14.20 | pass |
 | tb_relock_full_grid_7_no_gaps_late |   15 |      7 |   7715 | realigned at slot 7716   |      0.03 | in frame 2 unconfirmed |     14.20 | pass |
+| tb_relock_full_period_0_gaps_early |    0 |      0 |   4456 | lock kept                |      0.00 | in frame 2             |    109.60 | pass |
+| tb_relock_full_period_0_gaps_early |    1 |      0 |   4456 | lock kept                |      0.00 | in frame 2             |    109.60 | pass |
+| tb_relock_full_period_0_gaps_early |    2 |      0 |   4456 | lock kept                |      0.00 | in frame 2             |    109.60 | pass |
+| tb_relock_full_period_0_gaps_early |    3 |      0 |   4456 | lock kept                |      0.00 | in frame 2             |    109.60 | pass |
+| tb_relock_full_period_0_gaps_early |    4 |      0 |   4456 | lock kept                |      0.00 | in frame 2             |    109.60 | pass |
+| tb_relock_full_period_0_gaps_early |    5 |      0 |   4456 | lock kept                |      0.00 | in frame 2             |    109.60 | pass |
+| tb_relock_full_period_0_gaps_early |    6 |      0 |   4456 | lock kept                |      0.00 | in frame 2             |    109.60 | pass |
+| tb_relock_full_period_0_gaps_early |    7 |      0 |   4456 | lock kept                |      0.00 | in frame 2             |    109.60 | pass |
+| tb_relock_full_period_0_gaps_early |    8 |      0 |   4456 | lock kept                |      0.00 | in frame 2             |    109.60 | pass |
+| tb_relock_full_period_0_gaps_early |    9 |      0 |   4456 | lock kept                |      0.00 | in frame 2             |    109.60 | pass |
+| tb_relock_full_period_0_gaps_early |   10 |      0 |   4456 | lock kept                |      0.00 | in frame 2             |    109.60 | pass |
+| tb_relock_full_period_0_gaps_early |   11 |      0 |   4456 | lock kept                |      0.00 | in frame 2             |    109.60 | pass |
+| tb_relock_full_period_0_gaps_early |   12 |      0 |   4456 | lock kept                |      0.00 | in frame 2             |    109.60 | pass |
+| tb_relock_full_period_0_gaps_early |   13 |      0 |   4456 | lock kept                |      0.00 | in frame 2             |    109.60 | pass |
+| tb_relock_full_period_0_gaps_early |   14 |      0 |   4456 | lock kept                |      0.00 | in frame 2             |    109.60 | pass |
+| tb_relock_full_period_0_gaps_early |   15 |      0 |   4456 | lock kept                |      0.00 | in frame 2             |    109.60 | pass |
+| tb_relock_full_period_0_gaps_late  |    0 |      0 |   7698 | lock kept                |      0.00 | in frame 2             |     16.97 | pass |
+| tb_relock_full_period_0_gaps_late  |    1 |      0 |   7698 | lock kept                |      0.00 | in frame 2             |     16.97 | pass |
+| tb_relock_full_period_0_gaps_late  |    2 |      0 |   7698 | lock kept                |      0.00 | in frame 2             |     16.97 | pass |
+| tb_relock_full_period_0_gaps_late  |    3 |      0 |   7698 | lock kept                |      0.00 | in frame 2             |     16.97 | pass |
+| tb_relock_full_period_0_gaps_late  |    4 |      0 |   7698 | lock kept                |      0.00 | in frame 2             |     16.97 | pass |
+| tb_relock_full_period_0_gaps_late  |    5 |      0 |   7698 | lock kept                |      0.00 | in frame 2             |     16.97 | pass |
+| tb_relock_full_period_0_gaps_late  |    6 |      0 |   7698 | lock kept                |      0.00 | in frame 2             |     16.97 | pass |
+| tb_relock_full_period_0_gaps_late  |    7 |      0 |   7698 | lock kept                |      0.00 | in frame 2             |     16.97 | pass |
+| tb_relock_full_period_0_gaps_late  |    8 |      0 |   7698 | lock kept                |      0.00 | in frame 2             |     16.97 | pass |
+| tb_relock_full_period_0_gaps_late  |    9 |      0 |   7698 | lock kept                |      0.00 | in frame 2             |     16.97 | pass |
+| tb_relock_full_period_0_gaps_late  |   10 |      0 |   7698 | lock kept                |      0.00 | in frame 2             |     16.97 | pass |
+| tb_relock_full_period_0_gaps_late  |   11 |      0 |   7698 | lock kept                |      0.00 | in frame 2             |     16.97 | pass |
+| tb_relock_full_period_0_gaps_late  |   12 |      0 |   7698 | lock kept                |      0.00 | in frame 2             |     16.97 | pass |
+| tb_relock_full_period_0_gaps_late  |   13 |      0 |   7698 | lock kept                |      0.00 | in frame 2             |     16.97 | pass |
+| tb_relock_full_period_0_gaps_late  |   14 |      0 |   7698 | lock kept                |      0.00 | in frame 2             |     16.97 | pass |
+| tb_relock_full_period_0_gaps_late  |   15 |      0 |   7698 | lock kept                |      0.00 | in frame 2             |     16.97 | pass |
+| tb_relock_full_period_0_no_gaps_early |    0 |      0 |   4180 | lock kept                |      0.00 | in frame 2 unconfirmed |    115.20 | pass |
+| tb_relock_full_period_0_no_gaps_early |    1 |      0 |   4180 | lock kept                |      0.00 | in frame 2 unconfirmed |    115.20 | pass |
+| tb_relock_full_period_0_no_gaps_early |    2 |      0 |   4180 | lock kept                |      0.00 | in frame 2 unconfirmed |    115.20 | pass |
+| tb_relock_full_period_0_no_gaps_early |    3 |      0 |   4180 | lock kept                |      0.00 | in frame 2 unconfirmed |    115.20 | pass |
+| tb_relock_full_period_0_no_gaps_early |    4 |      0 |   4180 | lock kept                |      0.00 | in frame 2 unconfirmed |    115.20 | pass |
+| tb_relock_full_period_0_no_gaps_early |    5 |      0 |   4180 | lock kept                |      0.00 | in frame 2 unconfirmed |    115.20 | pass |
+| tb_relock_full_period_0_no_gaps_early |    6 |      0 |   4180 | lock kept                |      0.00 | in frame 2 unconfirmed |    115.20 | pass |
+| tb_relock_full_period_0_no_gaps_early |    7 |      0 |   4180 | lock kept                |      0.00 | in frame 2 unconfirmed |    115.20 | pass |
+| tb_relock_full_period_0_no_gaps_early |    8 |      0 |   4180 | lock kept                |      0.00 | in frame 2 unconfirmed |    115.20 | pass |
+| tb_relock_full_period_0_no_gaps_early |    9 |      0 |   4180 | lock kept                |      0.00 | in frame 2 unconfirmed |    115.20 | pass |
+| tb_relock_full_period_0_no_gaps_early |   10 |      0 |   4180 | lock kept                |      0.00 | in frame 2 unconfirmed |    115.20 | pass |
+| tb_relock_full_period_0_no_gaps_early |   11 |      0 |   4180 | lock kept                |      0.00 | in frame 2 unconfirmed |    115.20 | pass |
+| tb_relock_full_period_0_no_gaps_early |   12 |      0 |   4180 | lock kept                |      0.00 | in frame 2 unconfirmed |    115.20 | pass |
+| tb_relock_full_period_0_no_gaps_early |   13 |      0 |   4180 | lock kept                |      0.00 | in frame 2 unconfirmed |    115.20 | pass |
+| tb_relock_full_period_0_no_gaps_early |   14 |      0 |   4180 | lock kept                |      0.00 | in frame 2 unconfirmed |    115.20 | pass |
+| tb_relock_full_period_0_no_gaps_early |   15 |      0 |   4180 | lock kept                |      0.00 | in frame 2 unconfirmed |    115.20 | pass |
+| tb_relock_full_period_0_no_gaps_late |    0 |      0 |   8022 | lock kept                |      0.00 | in frame 2 unconfirmed |      5.43 | pass |
+| tb_relock_full_period_0_no_gaps_late |    1 |      0 |   8022 | lock kept                |      0.00 | in frame 2 unconfirmed |      5.43 | pass |
+| tb_relock_full_period_0_no_gaps_late |    2 |      0 |   8022 | lock kept                |      0.00 | in frame 2 unconfirmed |      5.43 | pass |
+| tb_relock_full_period_0_no_gaps_late |    3 |      0 |   8022 | lock kept                |      0.00 | in frame 2 unconfirmed |      5.43 | pass |
+| tb_relock_full_period_0_no_gaps_late |    4 |      0 |   8022 | lock kept                |      0.00 | in frame 2 unconfirmed |      5.43 | pass |
+| tb_relock_full_period_0_no_gaps_late |    5 |      0 |   8022 | lock kept                |      0.00 | in frame 2 unconfirmed |      5.43 | pass |
+| tb_relock_full_period_0_no_gaps_late |    6 |      0 |   8022 | lock kept                |      0.00 | in frame 2 unconfirmed |      5.43 | pass |
+| tb_relock_full_period_0_no_gaps_late |    7 |      0 |   8022 | lock kept                |      0.00 | in frame 2 unconfirmed |      5.43 | pass |
+| tb_relock_full_period_0_no_gaps_late |    8 |      0 |   8022 | lock kept                |      0.00 | in frame 2 unconfirmed |      5.43 | pass |
+| tb_relock_full_period_0_no_gaps_late |    9 |      0 |   8022 | lock kept                |      0.00 | in frame 2 unconfirmed |      5.43 | pass |
+| tb_relock_full_period_0_no_gaps_late |   10 |      0 |   8022 | lock kept                |      0.00 | in frame 2 unconfirmed |      5.43 | pass |
+| tb_relock_full_period_0_no_gaps_late |   11 |      0 |   8022 | lock kept                |      0.00 | in frame 2 unconfirmed |      5.43 | pass |
+| tb_relock_full_period_0_no_gaps_late |   12 |      0 |   8022 | lock kept                |      0.00 | in frame 2 unconfirmed |      5.43 | pass |
+| tb_relock_full_period_0_no_gaps_late |   13 |      0 |   8022 | lock kept                |      0.00 | in frame 2 unconfirmed |      5.43 | pass |
+| tb_relock_full_period_0_no_gaps_late |   14 |      0 |   8022 | lock kept                |      0.00 | in frame 2 unconfirmed |      5.43 | pass |
+| tb_relock_full_period_0_no_gaps_late |   15 |      0 |   8022 | lock kept                |      0.00 | in frame 2 unconfirmed |      5.43 | pass |
+| tb_relock_full_period_10_gaps_early |    0 |     10 |   4223 | lock kept                |      0.00 | in frame 2             |    116.26 | pass |
+| tb_relock_full_period_10_gaps_early |    1 |     10 |   4223 | lock kept                |      0.00 | in frame 2             |    116.26 | pass |
+| tb_relock_full_period_10_gaps_early |    2 |     10 |   4223 | lock kept                |      0.00 | in frame 2             |    116.26 | pass |
+| tb_relock_full_period_10_gaps_early |    3 |     10 |   4223 | lock kept                |      0.00 | in frame 2             |    116.26 | pass |
+| tb_relock_full_period_10_gaps_early |    4 |     10 |   4223 | lock kept                |      0.00 | in frame 2             |    116.26 | pass |
+| tb_relock_full_period_10_gaps_early |    5 |     10 |   4223 | lock kept                |      0.00 | in frame 2             |    116.26 | pass |
+| tb_relock_full_period_10_gaps_early |    6 |     10 |   4223 | lock kept                |      0.00 | in frame 2             |    116.26 | pass |
+| tb_relock_full_period_10_gaps_early |    7 |     10 |   4223 | lock kept                |      0.00 | in frame 2             |    116.26 | pass |
+| tb_relock_full_period_10_gaps_early |    8 |     10 |   4223 | lock kept                |      0.00 | in frame 2             |    116.26 | pass |
+| tb_relock_full_period_10_gaps_early |    9 |     10 |   4223 | lock kept                |      0.00 | in frame 2             |    116.26 | pass |
+| tb_relock_full_period_10_gaps_early |   10 |     10 |   4223 | lock kept                |      0.00 | in frame 2             |    116.26 | pass |
+| tb_relock_full_period_10_gaps_early |   11 |     10 |   4223 | lock kept                |      0.00 | in frame 2             |    116.26 | pass |
+| tb_relock_full_period_10_gaps_early |   12 |     10 |   4223 | lock kept                |      0.00 | in frame 2             |    116.26 | pass |
+| tb_relock_full_period_10_gaps_early |   13 |     10 |   4223 | lock kept                |      0.00 | in frame 2             |    116.26 | pass |
+| tb_relock_full_period_10_gaps_early |   14 |     10 |   4223 | lock kept                |      0.00 | in frame 2             |    116.26 | pass |
+| tb_relock_full_period_10_gaps_early |   15 |     10 |   4223 | lock kept                |      0.00 | in frame 2             |    116.26 | pass |
+| tb_relock_full_period_10_gaps_late |    0 |     10 |   7950 | lock kept                |      0.00 | in frame 2             |      9.77 | pass |
+| tb_relock_full_period_10_gaps_late |    1 |     10 |   7950 | lock kept                |      0.00 | in frame 2             |      9.77 | pass |
+| tb_relock_full_period_10_gaps_late |    2 |     10 |   7950 | lock kept                |      0.00 | in frame 2             |      9.77 | pass |
+| tb_relock_full_period_10_gaps_late |    3 |     10 |   7950 | lock kept                |      0.00 | in frame 2             |      9.77 | pass |
+| tb_relock_full_period_10_gaps_late |    4 |     10 |   7950 | lock kept                |      0.00 | in frame 2             |      9.77 | pass |
+| tb_relock_full_period_10_gaps_late |    5 |     10 |   7950 | lock kept                |      0.00 | in frame 2             |      9.77 | pass |
+| tb_relock_full_period_10_gaps_late |    6 |     10 |   7950 | lock kept                |      0.00 | in frame 2             |      9.77 | pass |
+| tb_relock_full_period_10_gaps_late |    7 |     10 |   7950 | lock kept                |      0.00 | in frame 2             |      9.77 | pass |
+| tb_relock_full_period_10_gaps_late |    8 |     10 |   7950 | lock kept                |      0.00 | in frame 2             |      9.77 | pass |
+| tb_relock_full_period_10_gaps_late |    9 |     10 |   7950 | lock kept                |      0.00 | in frame 2             |      9.77 | pass |
+| tb_relock_full_period_10_gaps_late |   10 |     10 |   7950 | lock kept                |      0.00 | in frame 2             |      9.77 | pass |
+| tb_relock_full_period_10_gaps_late |   11 |     10 |   7950 | lock kept                |      0.00 | in frame 2             |      9.77 | pass |
+| tb_relock_full_period_10_gaps_late |   12 |     10 |   7950 | lock kept                |      0.00 | in frame 2             |      9.77 | pass |
+| tb_relock_full_period_10_gaps_late |   13 |     10 |   7950 | lock kept                |      0.00 | in frame 2             |      9.77 | pass |
+| tb_relock_full_period_10_gaps_late |   14 |     10 |   7950 | lock kept                |      0.00 | in frame 2             |      9.77 | pass |
+| tb_relock_full_period_10_gaps_late |   15 |     10 |   7950 | lock kept                |      0.00 | in frame 2             |      9.77 | pass |
+| tb_relock_full_period_10_no_gaps_early |    0 |     10 |   4437 | lock kept                |      0.00 | in frame 2 unconfirmed |    107.86 | pass |
+| tb_relock_full_period_10_no_gaps_early |    1 |     10 |   4437 | lock kept                |      0.00 | in frame 2 unconfirmed |    107.86 | pass |
+| tb_relock_full_period_10_no_gaps_early |    2 |     10 |   4437 | lock kept                |      0.00 | in frame 2 unconfirmed |    107.86 | pass |
+| tb_relock_full_period_10_no_gaps_early |    3 |     10 |   4437 | lock kept                |      0.00 | in frame 2 unconfirmed |    107.86 | pass |
+| tb_relock_full_period_10_no_gaps_early |    4 |     10 |   4437 | lock kept                |      0.00 | in frame 2 unconfirmed |    107.86 | pass |
+| tb_relock_full_period_10_no_gaps_early |    5 |     10 |   4437 | lock kept                |      0.00 | in frame 2 unconfirmed |    107.86 | pass |
+| tb_relock_full_period_10_no_gaps_early |    6 |     10 |   4437 | lock kept                |      0.00 | in frame 2 unconfirmed |    107.86 | pass |
+| tb_relock_full_period_10_no_gaps_early |    7 |     10 |   4437 | lock kept                |      0.00 | in frame 2 unconfirmed |    107.86 | pass |
+| tb_relock_full_period_10_no_gaps_early |    8 |     10 |   4437 | lock kept                |      0.00 | in frame 2 unconfirmed |    107.86 | pass |
+| tb_relock_full_period_10_no_gaps_early |    9 |     10 |   4437 | lock kept                |      0.00 | in frame 2 unconfirmed |    107.86 | pass |
+| tb_relock_full_period_10_no_gaps_early |   10 |     10 |   4437 | lock kept                |      0.00 | in frame 2 unconfirmed |    107.86 | pass |
+| tb_relock_full_period_10_no_gaps_early |   11 |     10 |   4437 | lock kept                |      0.00 | in frame 2 unconfirmed |    107.86 | pass |
+| tb_relock_full_period_10_no_gaps_early |   12 |     10 |   4437 | lock kept                |      0.00 | in frame 2 unconfirmed |    107.86 | pass |
+| tb_relock_full_period_10_no_gaps_early |   13 |     10 |   4437 | lock kept                |      0.00 | in frame 2 unconfirmed |    107.86 | pass |
+| tb_relock_full_period_10_no_gaps_early |   14 |     10 |   4437 | lock kept                |      0.00 | in frame 2 unconfirmed |    107.86 | pass |
+| tb_relock_full_period_10_no_gaps_early |   15 |     10 |   4437 | lock kept                |      0.00 | in frame 2 unconfirmed |    107.86 | pass |
+| tb_relock_full_period_10_no_gaps_late |    0 |     10 |   7976 | lock kept                |      0.00 | in frame 2 unconfirmed |      6.74 | pass |
+| tb_relock_full_period_10_no_gaps_late |    1 |     10 |   7976 | lock kept                |      0.00 | in frame 2 unconfirmed |      6.74 | pass |
+| tb_relock_full_period_10_no_gaps_late |    2 |     10 |   7976 | lock kept                |      0.00 | in frame 2 unconfirmed |      6.74 | pass |
+| tb_relock_full_period_10_no_gaps_late |    3 |     10 |   7976 | lock kept                |      0.00 | in frame 2 unconfirmed |      6.74 | pass |
+| tb_relock_full_period_10_no_gaps_late |    4 |     10 |   7976 | lock kept                |      0.00 | in frame 2 unconfirmed |      6.74 | pass |
+| tb_relock_full_period_10_no_gaps_late |    5 |     10 |   7976 | lock kept                |      0.00 | in frame 2 unconfirmed |      6.74 | pass |
+| tb_relock_full_period_10_no_gaps_late |    6 |     10 |   7976 | lock kept                |      0.00 | in frame 2 unconfirmed |      6.74 | pass |
+| tb_relock_full_period_10_no_gaps_late |    7 |     10 |   7976 | lock kept                |      0.00 | in frame 2 unconfirmed |      6.74 | pass |
+| tb_relock_full_period_10_no_gaps_late |    8 |     10 |   7976 | lock kept                |      0.00 | in frame 2 unconfirmed |      6.74 | pass |
+| tb_relock_full_period_10_no_gaps_late |    9 |     10 |   7976 | lock kept                |      0.00 | in frame 2 unconfirmed |      6.74 | pass |
+| tb_relock_full_period_10_no_gaps_late |   10 |     10 |   7976 | lock kept                |      0.00 | in frame 2 unconfirmed |      6.74 | pass |
+| tb_relock_full_period_10_no_gaps_late |   11 |     10 |   7976 | lock kept                |      0.00 | in frame 2 unconfirmed |      6.74 | pass |
+| tb_relock_full_period_10_no_gaps_late |   12 |     10 |   7976 | lock kept                |      0.00 | in frame 2 unconfirmed |      6.74 | pass |
+| tb_relock_full_period_10_no_gaps_late |   13 |     10 |   7976 | lock kept                |      0.00 | in frame 2 unconfirmed |      6.74 | pass |
+| tb_relock_full_period_10_no_gaps_late |   14 |     10 |   7976 | lock kept                |      0.00 | in frame 2 unconfirmed |      6.74 | pass |
+| tb_relock_full_period_10_no_gaps_late |   15 |     10 |   7976 | lock kept                |      0.00 | in frame 2 unconfirmed |      6.74 | pass |
+| tb_relock_full_period_3_gaps_early |    0 |      3 |   4366 | realigned at slot 4367   |      0.03 | in frame 2             |    112.17 | pass |
+| tb_relock_full_period_3_gaps_early |    1 |      3 |   4366 | realigned at slot 4367   |      0.03 | in frame 2             |    112.17 | pass |
+| tb_relock_full_period_3_gaps_early |    2 |      3 |   4366 | realigned at slot 4367   |      0.03 | in frame 2             |    112.17 | pass |
+| tb_relock_full_period_3_gaps_early |    3 |      3 |   4366 | realigned at slot 4370   |      0.11 | in frame 2             |    112.17 | pass |
+| tb_relock_full_period_3_gaps_early |    4 |      3 |   4366 | realigned at slot 4367   |      0.03 | in frame 2             |    112.17 | pass |
+| tb_relock_full_period_3_gaps_early |    5 |      3 |   4366 | realigned at slot 4368   |      0.06 | in frame 2             |    112.17 | pass |
+| tb_relock_full_period_3_gaps_early |    6 |      3 |   4366 | realigned at slot 4367   |      0.03 | in frame 2             |    112.17 | pass |
+| tb_relock_full_period_3_gaps_early |    7 |      3 |   4366 | realigned at slot 4367   |      0.03 | in frame 2             |    112.17 | pass |
+| tb_relock_full_period_3_gaps_early |    8 |      3 |   4366 | realigned at slot 4367   |      0.03 | in frame 2             |    112.17 | pass |
+| tb_relock_full_period_3_gaps_early |    9 |      3 |   4366 | realigned at slot 4368   |      0.06 | in frame 2             |    112.17 | pass |
+| tb_relock_full_period_3_gaps_early |   10 |      3 |   4366 | realigned at slot 4367   |      0.03 | in frame 2             |    112.17 | pass |
+| tb_relock_full_period_3_gaps_early |   11 |      3 |   4366 | realigned at slot 4367   |      0.03 | in frame 2             |    112.17 | pass |
+| tb_relock_full_period_3_gaps_early |   12 |      3 |   4366 | realigned at slot 4368   |      0.06 | in frame 2             |    112.17 | pass |
+| tb_relock_full_period_3_gaps_early |   13 |      3 |   4366 | realigned at slot 4372   |      0.17 | in frame 2             |    112.17 | pass |
+| tb_relock_full_period_3_gaps_early |   14 |      3 |   4366 | realigned at slot 4369   |      0.09 | in frame 2             |    112.17 | pass |
+| tb_relock_full_period_3_gaps_early |   15 |      3 |   4366 | realigned at slot 4370   |      0.11 | in frame 2             |    112.17 | pass |
+| tb_relock_full_period_3_gaps_late  |    0 |      3 |   7812 | realigned at slot 7813   |      0.03 | in frame 2             |     13.71 | pass |
+| tb_relock_full_period_3_gaps_late  |    1 |      3 |   7812 | realigned at slot 7815   |      0.09 | in frame 2             |     13.71 | pass |
+| tb_relock_full_period_3_gaps_late  |    2 |      3 |   7812 | realigned at slot 7813   |      0.03 | in frame 2             |     13.71 | pass |
+| tb_relock_full_period_3_gaps_late  |    3 |      3 |   7812 | realigned at slot 7815   |      0.09 | in frame 2             |     13.71 | pass |
+| tb_relock_full_period_3_gaps_late  |    4 |      3 |   7812 | realigned at slot 7813   |      0.03 | in frame 2             |     13.71 | pass |
+| tb_relock_full_period_3_gaps_late  |    5 |      3 |   7812 | realigned at slot 7813   |      0.03 | in frame 2             |     13.71 | pass |
+| tb_relock_full_period_3_gaps_late  |    6 |      3 |   7812 | realigned at slot 7813   |      0.03 | in frame 2             |     13.71 | pass |
+| tb_relock_full_period_3_gaps_late  |    7 |      3 |   7812 | realigned at slot 7813   |      0.03 | in frame 2             |     13.71 | pass |
+| tb_relock_full_period_3_gaps_late  |    8 |      3 |   7812 | realigned at slot 7813   |      0.03 | in frame 2             |     13.71 | pass |
+| tb_relock_full_period_3_gaps_late  |    9 |      3 |   7812 | realigned at slot 7816   |      0.11 | in frame 2             |     13.71 | pass |
+| tb_relock_full_period_3_gaps_late  |   10 |      3 |   7812 | realigned at slot 7814   |      0.06 | in frame 2             |     13.71 | pass |
+| tb_relock_full_period_3_gaps_late  |   11 |      3 |   7812 | realigned at slot 7814   |      0.06 | in frame 2             |     13.71 | pass |
+| tb_relock_full_period_3_gaps_late  |   12 |      3 |   7812 | realigned at slot 7813   |      0.03 | in frame 2             |     13.71 | pass |
+| tb_relock_full_period_3_gaps_late  |   13 |      3 |   7812 | realigned at slot 7813   |      0.03 | in frame 2             |     13.71 | pass |
+| tb_relock_full_period_3_gaps_late  |   14 |      3 |   7812 | realigned at slot 7813   |      0.03 | in frame 2             |     13.71 | pass |
+| tb_relock_full_period_3_gaps_late  |   15 |      3 |   7812 | realigned at slot 7813   |      0.03 | in frame 2             |     13.71 | pass |
+| tb_relock_full_period_3_no_gaps_early |    0 |      3 |   4509 | realigned at slot 4510   |      0.03 | in frame 2 unconfirmed |    105.80 | pass |
+| tb_relock_full_period_3_no_gaps_early |    1 |      3 |   4509 | realigned at slot 4510   |      0.03 | in frame 2 unconfirmed |    105.80 | pass |
+| tb_relock_full_period_3_no_gaps_early |    2 |      3 |   4509 | realigned at slot 4510   |      0.03 | in frame 2 unconfirmed |    105.80 | pass |
+| tb_relock_full_period_3_no_gaps_early |    3 |      3 |   4509 | realigned at slot 4512   |      0.09 | in frame 2 unconfirmed |    105.80 | pass |
+| tb_relock_full_period_3_no_gaps_early |    4 |      3 |   4509 | realigned at slot 4513   |      0.11 | in frame 2 unconfirmed |    105.80 | pass |
+| tb_relock_full_period_3_no_gaps_early |    5 |      3 |   4509 | realigned at slot 4513   |      0.11 | in frame 2 unconfirmed |    105.80 | pass |
+| tb_relock_full_period_3_no_gaps_early |    6 |      3 |   4509 | realigned at slot 4510   |      0.03 | in frame 2 unconfirmed |    105.80 | pass |
+| tb_relock_full_period_3_no_gaps_early |    7 |      3 |   4509 | realigned at slot 4510   |      0.03 | in frame 2 unconfirmed |    105.80 | pass |
+| tb_relock_full_period_3_no_gaps_early |    8 |      3 |   4509 | realigned at slot 4510   |      0.03 | in frame 2 unconfirmed |    105.80 | pass |
+| tb_relock_full_period_3_no_gaps_early |    9 |      3 |   4509 | realigned at slot 4511   |      0.06 | in frame 2 unconfirmed |    105.80 | pass |
+| tb_relock_full_period_3_no_gaps_early |   10 |      3 |   4509 | realigned at slot 4510   |      0.03 | in frame 2 unconfirmed |    105.80 | pass |
+| tb_relock_full_period_3_no_gaps_early |   11 |      3 |   4509 | realigned at slot 4510   |      0.03 | in frame 2 unconfirmed |    105.80 | pass |
+| tb_relock_full_period_3_no_gaps_early |   12 |      3 |   4509 | realigned at slot 4515   |      0.17 | in frame 2 unconfirmed |    105.80 | pass |
+| tb_relock_full_period_3_no_gaps_early |   13 |      3 |   4509 | realigned at slot 4510   |      0.03 | in frame 2 unconfirmed |    105.80 | pass |
+| tb_relock_full_period_3_no_gaps_early |   14 |      3 |   4509 | realigned at slot 4510   |      0.03 | in frame 2 unconfirmed |    105.80 | pass |
+| tb_relock_full_period_3_no_gaps_early |   15 |      3 |   4509 | realigned at slot 4510   |      0.03 | in frame 2 unconfirmed |    105.80 | pass |
+| tb_relock_full_period_3_no_gaps_late |    0 |      3 |   7681 | realigned at slot 7682   |      0.03 | in frame 2 unconfirmed |     15.17 | pass |
+| tb_relock_full_period_3_no_gaps_late |    1 |      3 |   7681 | realigned at slot 7682   |      0.03 | in frame 2 unconfirmed |     15.17 | pass |
+| tb_relock_full_period_3_no_gaps_late |    2 |      3 |   7681 | realigned at slot 7682   |      0.03 | in frame 2 unconfirmed |     15.17 | pass |
+| tb_relock_full_period_3_no_gaps_late |    3 |      3 |   7681 | realigned at slot 7683   |      0.06 | in frame 2 unconfirmed |     15.17 | pass |
+| tb_relock_full_period_3_no_gaps_late |    4 |      3 |   7681 | realigned at slot 7682   |      0.03 | in frame 2 unconfirmed |     15.17 | pass |
+| tb_relock_full_period_3_no_gaps_late |    5 |      3 |   7681 | realigned at slot 7682   |      0.03 | in frame 2 unconfirmed |     15.17 | pass |
+| tb_relock_full_period_3_no_gaps_late |    6 |      3 |   7681 | realigned at slot 7682   |      0.03 | in frame 2 unconfirmed |     15.17 | pass |
+| tb_relock_full_period_3_no_gaps_late |    7 |      3 |   7681 | realigned at slot 7682   |      0.03 | in frame 2 unconfirmed |     15.17 | pass |
+| tb_relock_full_period_3_no_gaps_late |    8 |      3 |   7681 | realigned at slot 7682   |      0.03 | in frame 2 unconfirmed |     15.17 | pass |
+| tb_relock_full_period_3_no_gaps_late |    9 |      3 |   7681 | realigned at slot 7684   |      0.09 | in frame 2 unconfirmed |     15.17 | pass |
+| tb_relock_full_period_3_no_gaps_late |   10 |      3 |   7681 | realigned at slot 7682   |      0.03 | in frame 2 unconfirmed |     15.17 | pass |
+| tb_relock_full_period_3_no_gaps_late |   11 |      3 |   7681 | realigned at slot 7682   |      0.03 | in frame 2 unconfirmed |     15.17 | pass |
+| tb_relock_full_period_3_no_gaps_late |   12 |      3 |   7681 | realigned at slot 7682   |      0.03 | in frame 2 unconfirmed |     15.17 | pass |
+| tb_relock_full_period_3_no_gaps_late |   13 |      3 |   7681 | realigned at slot 7682   |      0.03 | in frame 2 unconfirmed |     15.17 | pass |
+| tb_relock_full_period_3_no_gaps_late |   14 |      3 |   7681 | realigned at slot 7682   |      0.03 | in frame 2 unconfirmed |     15.17 | pass |
+| tb_relock_full_period_3_no_gaps_late |   15 |      3 |   7681 | realigned at slot 7682   |      0.03 | in frame 2 unconfirmed |     15.17 | pass |
+| tb_relock_full_period_7_gaps_early |    0 |      7 |   4224 | realigned at slot 4227   |      0.09 | in frame 2             |    116.23 | pass |
+| tb_relock_full_period_7_gaps_early |    1 |      7 |   4224 | realigned at slot 4225   |      0.03 | in frame 2             |    116.23 | pass |
+| tb_relock_full_period_7_gaps_early |    2 |      7 |   4224 | realigned at slot 4225   |      0.03 | in frame 2             |    116.23 | pass |
+| tb_relock_full_period_7_gaps_early |    3 |      7 |   4224 | realigned at slot 4225   |      0.03 | in frame 2             |    116.23 | pass |
+| tb_relock_full_period_7_gaps_early |    4 |      7 |   4224 | realigned at slot 4225   |      0.03 | in frame 2             |    116.23 | pass |
+| tb_relock_full_period_7_gaps_early |    5 |      7 |   4224 | realigned at slot 4225   |      0.03 | in frame 2             |    116.23 | pass |
+| tb_relock_full_period_7_gaps_early |    6 |      7 |   4224 | realigned at slot 4225   |      0.03 | in frame 2             |    116.23 | pass |
+| tb_relock_full_period_7_gaps_early |    7 |      7 |   4224 | realigned at slot 4225   |      0.03 | in frame 2             |    116.23 | pass |
+| tb_relock_full_period_7_gaps_early |    8 |      7 |   4224 | realigned at slot 4225   |      0.03 | in frame 2             |    116.23 | pass |
+| tb_relock_full_period_7_gaps_early |    9 |      7 |   4224 | realigned at slot 4226   |      0.06 | in frame 2             |    116.23 | pass |
+| tb_relock_full_period_7_gaps_early |   10 |      7 |   4224 | realigned at slot 4226   |      0.06 | in frame 2             |    116.23 | pass |
+| tb_relock_full_period_7_gaps_early |   11 |      7 |   4224 | realigned at slot 4225   |      0.03 | in frame 2             |    116.23 | pass |
+| tb_relock_full_period_7_gaps_early |   12 |      7 |   4224 | realigned at slot 4226   |      0.06 | in frame 2             |    116.23 | pass |
+| tb_relock_full_period_7_gaps_early |   13 |      7 |   4224 | realigned at slot 4225   |      0.03 | in frame 2             |    116.23 | pass |
+| tb_relock_full_period_7_gaps_early |   14 |      7 |   4224 | realigned at slot 4225   |      0.03 | in frame 2             |    116.23 | pass |
+| tb_relock_full_period_7_gaps_early |   15 |      7 |   4224 | realigned at slot 4225   |      0.03 | in frame 2             |    116.23 | pass |
+| tb_relock_full_period_7_gaps_late  |    0 |      7 |   7571 | realigned at slot 7572   |      0.03 | in frame 2             |     20.60 | pass |
+| tb_relock_full_period_7_gaps_late  |    1 |      7 |   7571 | realigned at slot 7572   |      0.03 | in frame 2             |     20.60 | pass |
+| tb_relock_full_period_7_gaps_late  |    2 |      7 |   7571 | realigned at slot 7572   |      0.03 | in frame 2             |     20.60 | pass |
+| tb_relock_full_period_7_gaps_late  |    3 |      7 |   7571 | realigned at slot 7572   |      0.03 | in frame 2             |     20.60 | pass |
+| tb_relock_full_period_7_gaps_late  |    4 |      7 |   7571 | realigned at slot 7572   |      0.03 | in frame 2             |     20.60 | pass |
+| tb_relock_full_period_7_gaps_late  |    5 |      7 |   7571 | realigned at slot 7572   |      0.03 | in frame 2             |     20.60 | pass |
+| tb_relock_full_period_7_gaps_late  |    6 |      7 |   7571 | realigned at slot 7572   |      0.03 | in frame 2             |     20.60 | pass |
+| tb_relock_full_period_7_gaps_late  |    7 |      7 |   7571 | realigned at slot 7572   |      0.03 | in frame 2             |     20.60 | pass |
+| tb_relock_full_period_7_gaps_late  |    8 |      7 |   7571 | realigned at slot 7572   |      0.03 | in frame 2             |     20.60 | pass |
+| tb_relock_full_period_7_gaps_late  |    9 |      7 |   7571 | realigned at slot 7573   |      0.06 | in frame 2             |     20.60 | pass |
+| tb_relock_full_period_7_gaps_late  |   10 |      7 |   7571 | realigned at slot 7572   |      0.03 | in frame 2             |     20.60 | pass |
+| tb_relock_full_period_7_gaps_late  |   11 |      7 |   7571 | realigned at slot 7572   |      0.03 | in frame 2             |     20.60 | pass |
+| tb_relock_full_period_7_gaps_late  |   12 |      7 |   7571 | realigned at slot 7573   |      0.06 | in frame 2             |     20.60 | pass |
+| tb_relock_full_period_7_gaps_late  |   13 |      7 |   7571 | realigned at slot 7572   |      0.03 | in frame 2             |     20.60 | pass |
+| tb_relock_full_period_7_gaps_late  |   14 |      7 |   7571 | realigned at slot 7572   |      0.03 | in frame 2             |     20.60 | pass |
+| tb_relock_full_period_7_gaps_late  |   15 |      7 |   7571 | realigned at slot 7572   |      0.03 | in frame 2             |     20.60 | pass |
+| tb_relock_full_period_7_no_gaps_early |    0 |      7 |   4275 | realigned at slot 4280   |      0.14 | in frame 2 unconfirmed |    112.49 | pass |
+| tb_relock_full_period_7_no_gaps_early |    1 |      7 |   4275 | realigned at slot 4276   |      0.03 | in frame 2 unconfirmed |    112.49 | pass |
+| tb_relock_full_period_7_no_gaps_early |    2 |      7 |   4275 | realigned at slot 4276   |      0.03 | in frame 2 unconfirmed |    112.49 | pass |
+| tb_relock_full_period_7_no_gaps_early |    3 |      7 |   4275 | realigned at slot 4276   |      0.03 | in frame 2 unconfirmed |    112.49 | pass |
+| tb_relock_full_period_7_no_gaps_early |    4 |      7 |   4275 | realigned at slot 4276   |      0.03 | in frame 2 unconfirmed |    112.49 | pass |
+| tb_relock_full_period_7_no_gaps_early |    5 |      7 |   4275 | realigned at slot 4276   |      0.03 | in frame 2 unconfirmed |    112.49 | pass |
+| tb_relock_full_period_7_no_gaps_early |    6 |      7 |   4275 | realigned at slot 4276   |      0.03 | in frame 2 unconfirmed |    112.49 | pass |
+| tb_relock_full_period_7_no_gaps_early |    7 |      7 |   4275 | realigned at slot 4276   |      0.03 | in frame 2 unconfirmed |    112.49 | pass |
+| tb_relock_full_period_7_no_gaps_early |    8 |      7 |   4275 | realigned at slot 4276   |      0.03 | in frame 2 unconfirmed |    112.49 | pass |
+| tb_relock_full_period_7_no_gaps_early |    9 |      7 |   4275 | realigned at slot 4276   |      0.03 | in frame 2 unconfirmed |    112.49 | pass |
+| tb_relock_full_period_7_no_gaps_early |   10 |      7 |   4275 | realigned at slot 4276   |      0.03 | in frame 2 unconfirmed |    112.49 | pass |
+| tb_relock_full_period_7_no_gaps_early |   11 |      7 |   4275 | realigned at slot 4276   |      0.03 | in frame 2 unconfirmed |    112.49 | pass |
+| tb_relock_full_period_7_no_gaps_early |   12 |      7 |   4275 | realigned at slot 4277   |      0.06 | in frame 2 unconfirmed |    112.49 | pass |
+| tb_relock_full_period_7_no_gaps_early |   13 |      7 |   4275 | realigned at slot 4276   |      0.03 | in frame 2 unconfirmed |    112.49 | pass |
+| tb_relock_full_period_7_no_gaps_early |   14 |      7 |   4275 | realigned at slot 4276   |      0.03 | in frame 2 unconfirmed |    112.49 | pass |
+| tb_relock_full_period_7_no_gaps_early |   15 |      7 |   4275 | realigned at slot 4276   |      0.03 | in frame 2 unconfirmed |    112.49 | pass |
+| tb_relock_full_period_7_no_gaps_late |    0 |      7 |   7789 | realigned at slot 7790   |      0.03 | in frame 2 unconfirmed |     12.09 | pass |
+| tb_relock_full_period_7_no_gaps_late |    1 |      7 |   7789 | realigned at slot 7790   |      0.03 | in frame 2 unconfirmed |     12.09 | pass |
+| tb_relock_full_period_7_no_gaps_late |    2 |      7 |   7789 | realigned at slot 7790   |      0.03 | in frame 2 unconfirmed |     12.09 | pass |
+| tb_relock_full_period_7_no_gaps_late |    3 |      7 |   7789 | realigned at slot 7790   |      0.03 | in frame 2 unconfirmed |     12.09 | pass |
+| tb_relock_full_period_7_no_gaps_late |    4 |      7 |   7789 | realigned at slot 7790   |      0.03 | in frame 2 unconfirmed |     12.09 | pass |
+| tb_relock_full_period_7_no_gaps_late |    5 |      7 |   7789 | realigned at slot 7790   |      0.03 | in frame 2 unconfirmed |     12.09 | pass |
+| tb_relock_full_period_7_no_gaps_late |    6 |      7 |   7789 | realigned at slot 7790   |      0.03 | in frame 2 unconfirmed |     12.09 | pass |
+| tb_relock_full_period_7_no_gaps_late |    7 |      7 |   7789 | realigned at slot 7790   |      0.03 | in frame 2 unconfirmed |     12.09 | pass |
+| tb_relock_full_period_7_no_gaps_late |    8 |      7 |   7789 | realigned at slot 7790   |      0.03 | in frame 2 unconfirmed |     12.09 | pass |
+| tb_relock_full_period_7_no_gaps_late |    9 |      7 |   7789 | realigned at slot 7791   |      0.06 | in frame 2 unconfirmed |     12.09 | pass |
+| tb_relock_full_period_7_no_gaps_late |   10 |      7 |   7789 | realigned at slot 7790   |      0.03 | in frame 2 unconfirmed |     12.09 | pass |
+| tb_relock_full_period_7_no_gaps_late |   11 |      7 |   7789 | realigned at slot 7792   |      0.09 | in frame 2 unconfirmed |     12.09 | pass |
+| tb_relock_full_period_7_no_gaps_late |   12 |      7 |   7789 | realigned at slot 7792   |      0.09 | in frame 2 unconfirmed |     12.09 | pass |
+| tb_relock_full_period_7_no_gaps_late |   13 |      7 |   7789 | realigned at slot 7790   |      0.03 | in frame 2 unconfirmed |     12.09 | pass |
+| tb_relock_full_period_7_no_gaps_late |   14 |      7 |   7789 | realigned at slot 7790   |      0.03 | in frame 2 unconfirmed |     12.09 | pass |
+| tb_relock_full_period_7_no_gaps_late |   15 |      7 |   7789 | realigned at slot 7790   |      0.03 | in frame 2 unconfirmed |     12.09 | pass |
 | tb_relock_full_word_gaps_1         |    2 |   10.5 |    157 | lock kept                |      0.00 | in frame 1             |    114.26 | pass |
 | tb_relock_full_word_gaps_1         |   14 |  8.375 |    780 | realigned at slot 781    |      0.03 | in frame 1             |     96.46 | pass |
 | tb_relock_full_word_gaps_1         |    6 |  11.75 |    839 | realigned at slot 844    |      0.14 | in frame 1             |     94.77 | pass |
@@ -453,7 +709,7 @@ Written by `tb/top/relock.sh` in `make relock` of the release run on a clean clo
 | tb_relock_full_word_gaps_3         |    4 |  8.125 |   1377 | realigned at slot 1378   |      0.03 | in frame 1             |     79.40 | pass |
 | tb_relock_full_word_gaps_3         |    5 |  8.625 |   1676 | realigned at slot 1677   |      0.03 | in frame 1             |     70.86 | pass |
 | tb_relock_full_word_gaps_3         |    3 |  11.25 |   1930 | realigned at slot 1933   |      0.09 | in frame 1             |     63.60 | pass |
-| tb_relock_full_word_gaps_3         |    0 |    9.5 |   1953 | realigned at slot 2633   |     19.43 | in frame 1             |     62.94 | pass |
+| tb_relock_full_word_gaps_3         |    0 |    9.5 |   1953 | realigned at slot 2637   |     19.54 | in frame 1             |     62.94 | pass |
 | tb_relock_full_word_gaps_3         |   12 |   8.25 |   2136 | realigned at slot 2137   |      0.03 | in frame 1             |     57.71 | pass |
 | tb_relock_full_word_gaps_3         |   10 |  10.25 |   2182 | lock kept                |      0.00 | in frame 1             |     56.40 | pass |
 | tb_relock_full_word_gaps_3         |    7 |    8.5 |   2519 | realigned at slot 2520   |      0.03 | in frame 1             |     46.77 | pass |
@@ -494,43 +750,59 @@ Written by `tb/top/relock.sh` in `make relock` of the release run on a clean clo
 | tb_relock_full_word_no_gaps_3      |   11 | 11.125 |   3863 | realigned at slot 3865   |      0.06 | in frame 1 unconfirmed |      7.23 | pass |
 | tb_relock_full_word_no_gaps_3      |   10 | 10.625 |   3990 | realigned at slot 3992   |      0.06 | in frame 1 unconfirmed |      3.60 | pass |
 
-487 cases, 32 missed
-tb_relock_full_01: 9119 passed, 0 failed (exit 0, 123 s, finish at 1ms; walltime 122.815 s; speed 12.527 us/s, build/tb/logs/top_tb_relock_full_01.log)
-tb_relock_full_02: 9120 passed, 3 failed (exit 1, 112 s, build/tb/logs/top_tb_relock_full_02.log)
-tb_relock_full_03: 9121 passed, 0 failed (exit 0, 116 s, finish at 1ms; walltime 116.111 s; speed 12.466 us/s, build/tb/logs/top_tb_relock_full_03.log)
-tb_relock_full_04: 9120 passed, 0 failed (exit 0, 125 s, finish at 1ms; walltime 125.137 s; speed 12.376 us/s, build/tb/logs/top_tb_relock_full_04.log)
-tb_relock_full_05: 9121 passed, 3 failed (exit 1, 117 s, build/tb/logs/top_tb_relock_full_05.log)
-tb_relock_full_06: 9120 passed, 3 failed (exit 1, 120 s, build/tb/logs/top_tb_relock_full_06.log)
-tb_relock_full_07: 9116 passed, 0 failed (exit 0, 131 s, finish at 1ms; walltime 130.222 s; speed 12.288 us/s, build/tb/logs/top_tb_relock_full_07.log)
-tb_relock_full_08: 9123 passed, 0 failed (exit 0, 119 s, finish at 1ms; walltime 119.028 s; speed 12.310 us/s, build/tb/logs/top_tb_relock_full_08.log)
-tb_relock_full_09: 9121 passed, 2 failed (exit 1, 113 s, build/tb/logs/top_tb_relock_full_09.log)
-tb_relock_full_common_3_gaps: 8708 passed, 0 failed (exit 0, 107 s, finish at 1ms; walltime 107.076 s; speed 12.518 us/s, build/tb/logs/top_tb_relock_full_common_3_gaps.log)
-tb_relock_full_common_3_no_gaps: 8708 passed, 0 failed (exit 0, 104 s, finish at 1ms; walltime 104.114 s; speed 12.362 us/s, build/tb/logs/top_tb_relock_full_common_3_no_gaps.log)
-tb_relock_full_common_7_gaps: 8708 passed, 0 failed (exit 0, 103 s, finish at 1ms; walltime 103.896 s; speed 12.584 us/s, build/tb/logs/top_tb_relock_full_common_7_gaps.log)
-tb_relock_full_common_7_no_gaps: 8708 passed, 0 failed (exit 0, 99 s, finish at 1ms; walltime 99.062 s; speed 12.775 us/s, build/tb/logs/top_tb_relock_full_common_7_no_gaps.log)
-tb_relock_full_constant_1280_3: 7756 passed, 258 failed (exit 1, 101 s, build/tb/logs/top_tb_relock_full_constant_1280_3.log)
-tb_relock_full_constant_1280_7: 9421 passed, 0 failed (exit 0, 103 s, finish at 1ms; walltime 102.794 s; speed 13.523 us/s, build/tb/logs/top_tb_relock_full_constant_1280_7.log)
-tb_relock_full_constant_40_3: 7371 passed, 259 failed (exit 1, 92 s, build/tb/logs/top_tb_relock_full_constant_40_3.log)
-tb_relock_full_constant_40_7: 9037 passed, 0 failed (exit 0, 94 s, finish at 1ms; walltime 93.773 s; speed 14.750 us/s, build/tb/logs/top_tb_relock_full_constant_40_7.log)
-tb_relock_full_grid_0_gaps_early: 8644 passed, 0 failed (exit 0, 99 s, finish at 1ms; walltime 99.360 s; speed 13.883 us/s, build/tb/logs/top_tb_relock_full_grid_0_gaps_early.log)
-tb_relock_full_grid_0_gaps_late: 8644 passed, 0 failed (exit 0, 105 s, finish at 1ms; walltime 104.718 s; speed 13.967 us/s, build/tb/logs/top_tb_relock_full_grid_0_gaps_late.log)
-tb_relock_full_grid_0_no_gaps_early: 5556 passed, 2064 failed (exit 1, 104 s, build/tb/logs/top_tb_relock_full_grid_0_no_gaps_early.log)
-tb_relock_full_grid_0_no_gaps_late: 8644 passed, 0 failed (exit 0, 97 s, finish at 1ms; walltime 97.210 s; speed 14.417 us/s, build/tb/logs/top_tb_relock_full_grid_0_no_gaps_late.log)
-tb_relock_full_grid_10_gaps_early: 8676 passed, 0 failed (exit 0, 103 s, finish at 1ms; walltime 103.403 s; speed 14.099 us/s, build/tb/logs/top_tb_relock_full_grid_10_gaps_early.log)
-tb_relock_full_grid_10_gaps_late: 8676 passed, 0 failed (exit 0, 95 s, finish at 1ms; walltime 95.280 s; speed 14.740 us/s, build/tb/logs/top_tb_relock_full_grid_10_gaps_late.log)
-tb_relock_full_grid_10_no_gaps_early: 8676 passed, 0 failed (exit 0, 103 s, finish at 1ms; walltime 103.157 s; speed 14.132 us/s, build/tb/logs/top_tb_relock_full_grid_10_no_gaps_early.log)
-tb_relock_full_grid_10_no_gaps_late: 8676 passed, 0 failed (exit 0, 127 s, finish at 1ms; walltime 126.747 s; speed 13.336 us/s, build/tb/logs/top_tb_relock_full_grid_10_no_gaps_late.log)
-tb_relock_full_grid_3_gaps_early: 8708 passed, 0 failed (exit 0, 135 s, finish at 1ms; walltime 135.473 s; speed 13.092 us/s, build/tb/logs/top_tb_relock_full_grid_3_gaps_early.log)
-tb_relock_full_grid_3_gaps_late: 8708 passed, 0 failed (exit 0, 136 s, finish at 1ms; walltime 136.200 s; speed 13.225 us/s, build/tb/logs/top_tb_relock_full_grid_3_gaps_late.log)
-tb_relock_full_grid_3_no_gaps_early: 8708 passed, 0 failed (exit 0, 147 s, finish at 1ms; walltime 145.967 s; speed 12.698 us/s, build/tb/logs/top_tb_relock_full_grid_3_no_gaps_early.log)
-tb_relock_full_grid_3_no_gaps_late: 8708 passed, 0 failed (exit 0, 142 s, finish at 1ms; walltime 141.829 s; speed 12.501 us/s, build/tb/logs/top_tb_relock_full_grid_3_no_gaps_late.log)
-tb_relock_full_grid_7_gaps_early: 8708 passed, 0 failed (exit 0, 146 s, finish at 1ms; walltime 145.370 s; speed 12.500 us/s, build/tb/logs/top_tb_relock_full_grid_7_gaps_early.log)
-tb_relock_full_grid_7_gaps_late: 8708 passed, 0 failed (exit 0, 142 s, finish at 1ms; walltime 141.778 s; speed 12.746 us/s, build/tb/logs/top_tb_relock_full_grid_7_gaps_late.log)
-tb_relock_full_grid_7_no_gaps_early: 3830 passed, 657 failed (exit 1, 140 s, build/tb/logs/top_tb_relock_full_grid_7_no_gaps_early.log)
-tb_relock_full_grid_7_no_gaps_late: 8708 passed, 0 failed (exit 0, 145 s, finish at 1ms; walltime 145.415 s; speed 12.883 us/s, build/tb/logs/top_tb_relock_full_grid_7_no_gaps_late.log)
-tb_relock_full_word_gaps_1: 9006 passed, 0 failed (exit 0, 138 s, finish at 1ms; walltime 137.985 s; speed 12.542 us/s, build/tb/logs/top_tb_relock_full_word_gaps_1.log)
-tb_relock_full_word_gaps_2: 9015 passed, 0 failed (exit 0, 137 s, finish at 1ms; walltime 137.254 s; speed 12.817 us/s, build/tb/logs/top_tb_relock_full_word_gaps_2.log)
-tb_relock_full_word_gaps_3: 7346 passed, 262 failed (exit 1, 134 s, build/tb/logs/top_tb_relock_full_word_gaps_3.log)
-tb_relock_full_word_no_gaps_1: 7356 passed, 258 failed (exit 1, 120 s, build/tb/logs/top_tb_relock_full_word_no_gaps_1.log)
-tb_relock_full_word_no_gaps_2: 7344 passed, 264 failed (exit 1, 112 s, build/tb/logs/top_tb_relock_full_word_no_gaps_2.log)
-tb_relock_full_word_no_gaps_3: 9011 passed, 0 failed (exit 0, 111 s, finish at 1ms; walltime 110.603 s; speed 12.221 us/s, build/tb/logs/top_tb_relock_full_word_no_gaps_3.log)
+743 cases, 32 missed
+    tb_relock_full_01: 9152 passed, 0 failed (exit 0, 71 s, finish at 1ms; walltime 70.717 s; speed 16.684 us/s, build/tb/logs/top_tb_relock_full_01.log)
+    tb_relock_full_02: 9153 passed, 3 failed (exit 1, 73 s, build/tb/logs/top_tb_relock_full_02.log)
+    tb_relock_full_03: 9154 passed, 0 failed (exit 0, 65 s, finish at 1ms; walltime 64.233 s; speed 18.995 us/s, build/tb/logs/top_tb_relock_full_03.log)
+    tb_relock_full_04: 9153 passed, 0 failed (exit 0, 71 s, finish at 1ms; walltime 70.286 s; speed 16.447 us/s, build/tb/logs/top_tb_relock_full_04.log)
+    tb_relock_full_05: 9154 passed, 3 failed (exit 1, 54 s, build/tb/logs/top_tb_relock_full_05.log)
+    tb_relock_full_06: 9153 passed, 3 failed (exit 1, 53 s, build/tb/logs/top_tb_relock_full_06.log)
+    tb_relock_full_07: 9149 passed, 0 failed (exit 0, 49 s, finish at 1ms; walltime 49.035 s; speed 20.886 us/s, build/tb/logs/top_tb_relock_full_07.log)
+    tb_relock_full_08: 9156 passed, 0 failed (exit 0, 56 s, finish at 1ms; walltime 55.850 s; speed 18.338 us/s, build/tb/logs/top_tb_relock_full_08.log)
+    tb_relock_full_09: 9154 passed, 2 failed (exit 1, 51 s, build/tb/logs/top_tb_relock_full_09.log)
+    tb_relock_full_common_3_gaps: 8741 passed, 0 failed (exit 0, 57 s, finish at 1ms; walltime 57.092 s; speed 17.937 us/s, build/tb/logs/top_tb_relock_full_common_3_gaps.log)
+    tb_relock_full_common_3_no_gaps: 8741 passed, 0 failed (exit 0, 54 s, finish at 1ms; walltime 53.722 s; speed 18.990 us/s, build/tb/logs/top_tb_relock_full_common_3_no_gaps.log)
+    tb_relock_full_common_7_gaps: 8741 passed, 0 failed (exit 0, 54 s, finish at 1ms; walltime 53.369 s; speed 19.188 us/s, build/tb/logs/top_tb_relock_full_common_7_gaps.log)
+    tb_relock_full_common_7_no_gaps: 8741 passed, 0 failed (exit 0, 55 s, finish at 1ms; walltime 55.202 s; speed 18.485 us/s, build/tb/logs/top_tb_relock_full_common_7_no_gaps.log)
+    tb_relock_full_constant_1280_3: 7789 passed, 258 failed (exit 1, 60 s, build/tb/logs/top_tb_relock_full_constant_1280_3.log)
+    tb_relock_full_constant_1280_7: 9454 passed, 0 failed (exit 0, 64 s, finish at 1ms; walltime 64.422 s; speed 17.544 us/s, build/tb/logs/top_tb_relock_full_constant_1280_7.log)
+    tb_relock_full_constant_40_3: 7404 passed, 259 failed (exit 1, 55 s, build/tb/logs/top_tb_relock_full_constant_40_3.log)
+    tb_relock_full_constant_40_7: 9070 passed, 0 failed (exit 0, 51 s, finish at 1ms; walltime 50.522 s; speed 20.270 us/s, build/tb/logs/top_tb_relock_full_constant_40_7.log)
+    tb_relock_full_grid_0_gaps_early: 8677 passed, 0 failed (exit 0, 59 s, finish at 1ms; walltime 59.090 s; speed 17.331 us/s, build/tb/logs/top_tb_relock_full_grid_0_gaps_early.log)
+    tb_relock_full_grid_0_gaps_late: 8677 passed, 0 failed (exit 0, 55 s, finish at 1ms; walltime 54.335 s; speed 18.846 us/s, build/tb/logs/top_tb_relock_full_grid_0_gaps_late.log)
+    tb_relock_full_grid_0_no_gaps_early: 5589 passed, 2064 failed (exit 1, 59 s, build/tb/logs/top_tb_relock_full_grid_0_no_gaps_early.log)
+    tb_relock_full_grid_0_no_gaps_late: 8677 passed, 0 failed (exit 0, 51 s, finish at 1ms; walltime 51.388 s; speed 19.853 us/s, build/tb/logs/top_tb_relock_full_grid_0_no_gaps_late.log)
+    tb_relock_full_grid_10_gaps_early: 8709 passed, 0 failed (exit 0, 48 s, finish at 1ms; walltime 48.571 s; speed 21.085 us/s, build/tb/logs/top_tb_relock_full_grid_10_gaps_early.log)
+    tb_relock_full_grid_10_gaps_late: 8709 passed, 0 failed (exit 0, 58 s, finish at 1ms; walltime 58.512 s; speed 17.504 us/s, build/tb/logs/top_tb_relock_full_grid_10_gaps_late.log)
+    tb_relock_full_grid_10_no_gaps_early: 8709 passed, 0 failed (exit 0, 53 s, finish at 1ms; walltime 53.007 s; speed 19.244 us/s, build/tb/logs/top_tb_relock_full_grid_10_no_gaps_early.log)
+    tb_relock_full_grid_10_no_gaps_late: 8709 passed, 0 failed (exit 0, 50 s, finish at 1ms; walltime 49.857 s; speed 20.464 us/s, build/tb/logs/top_tb_relock_full_grid_10_no_gaps_late.log)
+    tb_relock_full_grid_3_gaps_early: 8741 passed, 0 failed (exit 0, 45 s, finish at 1ms; walltime 44.950 s; speed 22.782 us/s, build/tb/logs/top_tb_relock_full_grid_3_gaps_early.log)
+    tb_relock_full_grid_3_gaps_late: 8741 passed, 0 failed (exit 0, 45 s, finish at 1ms; walltime 44.961 s; speed 22.777 us/s, build/tb/logs/top_tb_relock_full_grid_3_gaps_late.log)
+    tb_relock_full_grid_3_no_gaps_early: 8741 passed, 0 failed (exit 0, 44 s, finish at 1ms; walltime 43.551 s; speed 23.422 us/s, build/tb/logs/top_tb_relock_full_grid_3_no_gaps_early.log)
+    tb_relock_full_grid_3_no_gaps_late: 8741 passed, 0 failed (exit 0, 44 s, finish at 1ms; walltime 44.252 s; speed 23.057 us/s, build/tb/logs/top_tb_relock_full_grid_3_no_gaps_late.log)
+    tb_relock_full_grid_7_gaps_early: 8741 passed, 0 failed (exit 0, 45 s, finish at 1ms; walltime 44.793 s; speed 22.863 us/s, build/tb/logs/top_tb_relock_full_grid_7_gaps_early.log)
+    tb_relock_full_grid_7_gaps_late: 8741 passed, 0 failed (exit 0, 46 s, finish at 1ms; walltime 45.699 s; speed 22.413 us/s, build/tb/logs/top_tb_relock_full_grid_7_gaps_late.log)
+    tb_relock_full_grid_7_no_gaps_early: 3862 passed, 658 failed (exit 1, 46 s, build/tb/logs/top_tb_relock_full_grid_7_no_gaps_early.log)
+    tb_relock_full_grid_7_no_gaps_late: 8741 passed, 0 failed (exit 0, 53 s, finish at 1ms; walltime 52.783 s; speed 19.326 us/s, build/tb/logs/top_tb_relock_full_grid_7_no_gaps_late.log)
+    tb_relock_full_period_0_gaps_early: 8688 passed, 0 failed (exit 0, 59 s, finish at 1ms; walltime 58.591 s; speed 17.479 us/s, build/tb/logs/top_tb_relock_full_period_0_gaps_early.log)
+    tb_relock_full_period_0_gaps_late: 8688 passed, 0 failed (exit 0, 52 s, finish at 1ms; walltime 52.044 s; speed 19.678 us/s, build/tb/logs/top_tb_relock_full_period_0_gaps_late.log)
+    tb_relock_full_period_0_no_gaps_early: 7664 passed, 0 failed (exit 0, 53 s, finish at 1ms; walltime 52.878 s; speed 19.311 us/s, build/tb/logs/top_tb_relock_full_period_0_no_gaps_early.log)
+    tb_relock_full_period_0_no_gaps_late: 8688 passed, 0 failed (exit 0, 48 s, finish at 1ms; walltime 47.866 s; speed 21.333 us/s, build/tb/logs/top_tb_relock_full_period_0_no_gaps_late.log)
+    tb_relock_full_period_10_gaps_early: 8720 passed, 0 failed (exit 0, 55 s, finish at 1ms; walltime 55.283 s; speed 18.524 us/s, build/tb/logs/top_tb_relock_full_period_10_gaps_early.log)
+    tb_relock_full_period_10_gaps_late: 8720 passed, 0 failed (exit 0, 54 s, finish at 1ms; walltime 53.697 s; speed 19.072 us/s, build/tb/logs/top_tb_relock_full_period_10_gaps_late.log)
+    tb_relock_full_period_10_no_gaps_early: 8720 passed, 0 failed (exit 0, 49 s, finish at 1ms; walltime 49.831 s; speed 20.491 us/s, build/tb/logs/top_tb_relock_full_period_10_no_gaps_early.log)
+    tb_relock_full_period_10_no_gaps_late: 8720 passed, 0 failed (exit 0, 55 s, finish at 1ms; walltime 54.967 s; speed 18.575 us/s, build/tb/logs/top_tb_relock_full_period_10_no_gaps_late.log)
+    tb_relock_full_period_3_gaps_early: 8752 passed, 0 failed (exit 0, 59 s, finish at 1ms; walltime 58.969 s; speed 17.368 us/s, build/tb/logs/top_tb_relock_full_period_3_gaps_early.log)
+    tb_relock_full_period_3_gaps_late: 8752 passed, 0 failed (exit 0, 53 s, finish at 1ms; walltime 52.359 s; speed 19.560 us/s, build/tb/logs/top_tb_relock_full_period_3_gaps_late.log)
+    tb_relock_full_period_3_no_gaps_early: 8752 passed, 0 failed (exit 0, 58 s, finish at 1ms; walltime 58.052 s; speed 17.590 us/s, build/tb/logs/top_tb_relock_full_period_3_no_gaps_early.log)
+    tb_relock_full_period_3_no_gaps_late: 8752 passed, 0 failed (exit 0, 56 s, finish at 1ms; walltime 56.116 s; speed 18.196 us/s, build/tb/logs/top_tb_relock_full_period_3_no_gaps_late.log)
+    tb_relock_full_period_7_gaps_early: 8752 passed, 0 failed (exit 0, 59 s, finish at 1ms; walltime 59.566 s; speed 17.193 us/s, build/tb/logs/top_tb_relock_full_period_7_gaps_early.log)
+    tb_relock_full_period_7_gaps_late: 8752 passed, 0 failed (exit 0, 53 s, finish at 1ms; walltime 52.687 s; speed 19.448 us/s, build/tb/logs/top_tb_relock_full_period_7_gaps_late.log)
+    tb_relock_full_period_7_no_gaps_early: 8752 passed, 0 failed (exit 0, 63 s, finish at 1ms; walltime 63.594 s; speed 16.057 us/s, build/tb/logs/top_tb_relock_full_period_7_no_gaps_early.log)
+    tb_relock_full_period_7_no_gaps_late: 8752 passed, 0 failed (exit 0, 62 s, finish at 1ms; walltime 62.257 s; speed 16.402 us/s, build/tb/logs/top_tb_relock_full_period_7_no_gaps_late.log)
+    tb_relock_full_word_gaps_1: 9039 passed, 0 failed (exit 0, 66 s, finish at 1ms; walltime 66.248 s; speed 15.492 us/s, build/tb/logs/top_tb_relock_full_word_gaps_1.log)
+    tb_relock_full_word_gaps_2: 9048 passed, 0 failed (exit 0, 71 s, finish at 1ms; walltime 70.418 s; speed 14.564 us/s, build/tb/logs/top_tb_relock_full_word_gaps_2.log)
+    tb_relock_full_word_gaps_3: 7380 passed, 258 failed (exit 1, 83 s, build/tb/logs/top_tb_relock_full_word_gaps_3.log)
+    tb_relock_full_word_no_gaps_1: 7389 passed, 258 failed (exit 1, 67 s, build/tb/logs/top_tb_relock_full_word_no_gaps_1.log)
+    tb_relock_full_word_no_gaps_2: 7377 passed, 264 failed (exit 1, 65 s, build/tb/logs/top_tb_relock_full_word_no_gaps_2.log)
+    tb_relock_full_word_no_gaps_3: 9044 passed, 0 failed (exit 0, 64 s, finish at 1ms; walltime 64.332 s; speed 15.857 us/s, build/tb/logs/top_tb_relock_full_word_no_gaps_3.log)
