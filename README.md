@@ -26,7 +26,7 @@ of 15fd5d9 (the same RTL, with the draw of one short scenario's header corrected
 | Host program | `roc-host` with every command, the unconfirmed mask in `status`: 12 unit and stand-in cases and 16 simulated-board cases pass in CI (`make host-test`); the FT232H setup only against a stand-in of pyftdi | `doc/roc-host.rst`, `doc/bringup.rst`, `runs/release-1.2.md` |
 | Relock at full size | 743 cases drawn by rule (`make relock`): 711 relock and rejoin within two frame times; 32 miss, the two gapless common dropouts across the first frame start without `FRAME_PERIOD`, which all 256 cases of the same dropouts with it pass; 11 of 55 runs fail other checks | `runs/release-1.2.md`, `runs/release-1.2/relock.md` |
 | Full-size frames and eye scan | 3 frames of 64 x 64 pass bit-exact (7,378 checks); a scan of one link during a full-size train, all 128 taps measured, both edges within the ASIC model's eye, the link back in frame 3 and every lane frame bit-exact (10,887 checks) | `runs/release-1.2.md` |
-| Whole trains | TRAINS | `runs/release-1.2.md` |
+| Whole trains | trains A (no gaps), B (lead and gaps of 1,280 words, training held to 0.5 ms) and a failover train (lane 3 to the spare at frame 200 and back at frame 400) of 640 full-size frames (`make trains`), each with 640 images and 81,920 lane frames bit-exact and 0 failed: train A 1,476,300 checks, last EOP 75.276 ms after the train start, 24.124 ms inside the 99.4 ms gap; train B 1,476,301 checks, last EOP 98.920 ms, 0.480 ms inside the gap; the failover train 1,476,425 checks, last EOP 75.276 ms | `runs/release-1.2.md` |
 | Line coverage of the RTL | 94.6% of 2,916 lines over the short scenarios and the full-size run (`make coverage`) | `runs/release-1.2.md` |
 | Gate-level smoke run | on the synthesized netlist (`make gate`): `tb_failover_busy` 3,843 checks, `tb_lane_test_spare` (PRBS-7 on the spare with one inserted error) 2,131 checks and `tb_eye_scan_after` (a scan after the last frame) 5,299 checks, 0 failed | `runs/release-1.2.md` |
 | Four-state run (Icarus) | no X or Z over a short train with a failover, a reset of each domain, a CLKOUT stop, a link retraining, an eye scan and a lane test of the spare: 151,580, 139,109 and 186,216 checks, 0 failed | `runs/release-1.2.md` |

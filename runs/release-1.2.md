@@ -149,3 +149,102 @@ The steady-word rule of the receiver removes the faked rises inside pixels (`tb_
 slot 155), but these false realignments come at a rise after an idle slot, at a frame start, where
 a link on the edge of its eye can still take a later rise and realign one bit off. They are the
 open item of the receiver in the README.
+
+## Simulation
+
+| Run | Result | Wall time |
+|---|---|---|
+| Train A, 640 full-size frames, no gaps (`tb-train-a`) | 1,476,300 passed, 0 failed; 640 images, 81920 lane frames bit-exact, 0 non-data symbols inside lane frames, copies 58.90 to 70.84 us, last EOP 75.276 ms after the start of train 0, margin 24.124 ms | 7,421 s |
+| Train B, 640 full-size frames, lead and gaps of 1,280 words, training held to 0.5 ms (`tb-train-b`) | 1,476,301 passed, 0 failed; 640 images, 81920 lane frames bit-exact, 0 non-data symbols inside lane frames, copies 58.90 to 70.84 us, last EOP 98.920 ms after the start of train 0, margin 0.480 ms | 8,199 s |
+| Failover train, 640 full-size frames, no gaps, logical lane 3 to the spare at frame 200 and back at frame 400 (`tb-train-failover`) | 1,476,425 passed, 0 failed; 640 images, 81920 lane frames bit-exact, 0 non-data symbols inside lane frames, copies 58.90 to 70.84 us, last EOP 75.276 ms after the start of train 0, margin 24.124 ms | 7,350 s |
+| Full-size scenario, 3 frames (`tb_full`) | 7,378 passed, 0 failed; 384 lane frames bit-exact; copies 58.90 to 70.84 us of 117.03 us | 75 s |
+| Full-size eye scan of link 9 during a train of 4 frames (`tb_full_eye_scan`) | 10,887 passed, 0 failed; 128 taps written and measured, eye taps 6 to 101 (2,400 ps) against the model's 6 to 100 (2,375 ps), both edges judged; the link realigned 17.83 us after the scan ended and rejoined in frame 3, 38.09 us; 512 lane frames bit-exact | 79 s |
+| Line coverage, every short scenario of `make tb` and `tb_full` | 2,758 of 2,916 lines, 94.6% | |
+| Four-state run (Icarus), domains, with logical lane 3 on the spare through the lane, host and core resets | 151,580 passed, 0 failed | |
+| Four-state run (Icarus), link retraining | 139,109 passed, 0 failed | |
+| Four-state run (Icarus), an eye scan of link 5 during the readout and the spare in the test pattern with one inserted error | 186,216 passed, 0 failed | |
+| Gate-level `tb_failover_busy` on the synthesized netlist | 3,843 passed, 0 failed; the switch to the spare inside its window | |
+| Gate-level `tb_lane_test_spare` | 2,131 passed, 0 failed; the PRBS-7 checker locked on the spare and counted the inserted errors | |
+| Gate-level `tb_eye_scan_after` | 5,299 passed, 0 failed; a scan of link 2 after the last frame, 128 taps written, none measured, the next training giving the same tap and word offset | |
+
+The gate-level build now compiles with eight jobs at `-O1` (a573f6e). On 222f71f, the RTL of the
+first run, the same three scenarios passed with 3,820, 2,108 and 5,276 checks, the first time the
+last two ran to their end; that build took 17 minutes under load against 45 minutes before.
+
+All three trains sent all 640 images whole and every lane frame bit-exact on every physical lane,
+with no idle or other non-data symbol between SOP and EOP. In the failover train the switches were
+recorded at lane frames 25,479 and 51,075 and checked against their windows, and the spare had sent
+an even number of K28.5 at the switch. Train B's last EOP is 0.480 ms inside the 99.4 ms gap, as in
+the first run. The trains ran at 11.3 to 13.3 us of simulated time per second while the other runs
+shared the machine. None of the three sets `FRAME_PERIOD`, so they run with the measured period.
+
+Closing lines of the full-size runs:
+
+```
+tb_full: 3 images, 384 lane frames bit-exact, 0 non-data symbols inside lane frames, copies 58.90 to 70.84 us, last EOP 0.732 ms after the start of train 0, margin 98.668 ms, 0 failed
+eye scan of link 9 in train 0: eye taps 6 to 101, 96 taps (2400 ps), model taps 6 to 100 (2375 ps)
+tb_full_eye_scan: 4 images, 512 lane frames bit-exact, 0 non-data symbols inside lane frames, copies 58.90 to 70.84 us, last EOP 0.849 ms after the start of train 0, margin 98.551 ms, 0 failed
+tb_train_a: 640 images, 81920 lane frames bit-exact, 0 non-data symbols inside lane frames, copies 58.90 to 70.84 us, last EOP 75.276 ms after the start of train 0, margin 24.124 ms, 0 failed
+tb_train_b: 640 images, 81920 lane frames bit-exact, 0 non-data symbols inside lane frames, copies 58.90 to 70.84 us, last EOP 98.920 ms after the start of train 0, margin 0.480 ms, 0 failed
+tb_train_failover: 640 images, 81920 lane frames bit-exact, 0 non-data symbols inside lane frames, copies 58.90 to 70.84 us, last EOP 75.276 ms after the start of train 0, margin 24.124 ms, 0 failed
+```
+
+Line coverage of the files that changed most: frame store 96.8%, link receiver 96.9%, trace
+88.0%, scan memory 89.9%, link domain 82.3%, core 94.6%.
+
+## CI on a clean checkout
+
+`.ci/run` on a fresh clone of f03edd7, with an empty HOME and nothing in `build/`, while the release
+runs shared the machine. It passed every stage in 18 min 44 s of wall time, with the closing line
+`15 passed, 0 failed`.
+
+| Stage | Result | Seconds |
+|---|---|---|
+| tools | pass | 1 |
+| lint | pass | 12 |
+| parse | pass | 15 |
+| synth | pass | 907 |
+| constraints | pass | 16 |
+| pack | pass | 17 |
+| model-test (123 cases) | pass | 61 |
+| tb-build (short-frame testbench) | pass | 237 |
+| tb (61 short scenarios, eight at a time) | pass | 818 |
+| misses (3 listed, each failing for its stated reason) | pass | 251 |
+| host (12 unit and stand-in cases, 16 simulated-board cases in three groups) | pass | 240 |
+| registers | pass | 0 |
+| units | pass | 1,082 |
+| xcheck (three runs) | pass | 745 |
+| faults (6 caught, fault 3 equivalent and not run) | pass | 664 |
+
+Three changes brought it from 22 min 53 s (first run) to this. The main process of `tb_roc_top`
+is one coroutine of about 90,000 lines of C++, which g++ took nine minutes to compile at `-O2`;
+short-frame builds now compile that file at `-O0` in under a minute, and `tb_normal` runs 8% slower
+with it (69.4 s against 64.3 s). The build is a stage of its own, after which the short scenarios,
+the misses and the host tests run side by side. The equivalent planted fault, which cannot be
+caught, ran the whole short suite for 23 minutes and was the last stage to end; its copy is still
+made, which shows that its line is there, but its checks are not run.
+
+## Runs on the way
+
+| Run | Result | What followed |
+|---|---|---|
+| Design review of the set frame period rule, from the requirements and the frame alignment sections | four faults and two ambiguities shown by slot-by-slot cases (H1 to H5) | forced frames restartable from their second slot, periods below one frame measured, the two limits listed |
+| Short `tb_period_*` scenarios and the period set on the working tree of 18:17 and 18:39 | all pass; the gapless case without the register fails as the listed miss | the set was added to `make relock` |
+| `make relock` in the release run on fa2f1e0 | stopped at the draw check: `tests/cases/tb_relock_half.scn differs from the draw` | the draw takes the new header (15fd5d9) and `make relock` ran on a clean clone of it |
+| Link domain out of context on 222f71f | 116.28 MHz against 117 | after the receiver change 123.90 MHz (`ooc-timing.md`) |
+| `.ci/run` stages on a snapshot of the working tree without `.git` | 13 of 14 passed; the planted faults need `git ls-files` | CI on a clean clone (above) |
+
+## Not run
+
+- No board, so no measurement of the FT232H or link timing: the ECP5 I/O figures and the DELAYG
+  step in the budget stay assumed. The FT232H transport of `roc-host` ran only against a stand-in
+  of the pyftdi device object.
+- nextpnr's hold check does not include clock skew on ECP5 global clocks.
+- Out of context, the changed units ran on seed 1 only.
+
+## Later commits
+
+Commit 15fd5d9 corrects the header that `scripts/draw_moves.py` writes for `tb_relock_half`, so
+that the draw check of `make relock` passes; `make relock` above ran on it. Commit f03edd7 changes
+the short-frame testbench build and the order of the CI stages (CI on a clean checkout, above).
+Neither changes the RTL or the model. The commits after them add this record and the README.
