@@ -86,7 +86,11 @@ bit offset and hands it to the model with ``roc_model_trained_delay``. A realign
 checked against the window of *Link domain*, Relock time:
 
 * its slot lies at most 1,378 slots after the return, which is the latest move or end of a
-  ``stuck_low`` fault of that link before it;
+  ``stuck_low`` fault of that link before it. A link that has not lost lock since its last
+  realignment may instead realign within one slot of the first frame start that its ASIC sends
+  after the return, because constant pixels that pass at the old phase keep it locked until that
+  rise (*Link domain*, Phase ties and rises). A realignment with no move since the one before
+  still fails;
 * the new ``D`` read 12 link cycles later differs from the old one by the move since the last
   realignment, rounded down or up to whole bits and mapped into -4 to +5 bits, as *Link domain*,
   Re-centring states. The interface note allows the farther of the two only for a move of a

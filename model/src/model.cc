@@ -72,6 +72,19 @@ BridgeEntry LinkReceiver::next() {
   // RELOCK FROM THE DESIGN
   if (planned()) {
     const RelockPlan& plan = (*plans_)[plan_];
+
+    // A link that kept lock through its move stays locked at its old offset, and only the
+    // design's slot relocks it at a rise
+    if (plan.rise) {
+      if (slot_ == plan.slot) {
+        state_.force_rise(modulo(plan.offset + state_.trained_phase(), kPhaseCount));
+        ++plan_;
+      } else {
+        state_.hold_rise();
+      }
+      return receive_slot(state_, model_.stream(), train_, link_, slot_++);
+    }
+
     BridgeEntry entry;
     entry.kind = SlotKind::lost;
     if (slot_ == plan.slot) {
@@ -541,6 +554,34 @@ bool Model::plan_relocks(int train, int link, std::string& reason) {
     offset = moved_to;
   }
   plans_[{train, link}] = plans;
+
+  // RELOCKS AT A RISE
+  // The design relocks a locked link only at a rise at the new phase, or at a start-bit error at
+  // the old phase after such a rise was noted. A relock is taken as one when the model's receiver,
+  // held at the old offset, keeps lock from the move to the relock slot, lands on the design's
+  // offset there and shows the rise or the error within one slot of it. Any other relock stays a
+  // search with the link LOST up to it.
+  std::vector<RelockPlan>& stored = plans_[{train, link}];
+  const int trained = trained_phase(train, link);
+  for (RelockPlan& plan : stored) {
+    plan.rise = true;
+    const int phase = modulo(plan.offset + trained, kPhaseCount);
+    LinkReceiver receiver(*this, train, link);
+    bool noted = false;
+    bool taken = false;
+    while (plan.rise && receiver.slot() <= plan.slot + 1) {
+      const long slot = receiver.slot();
+      const BridgeEntry entry = receiver.next();
+      if (slot >= plan.loss && slot < plan.slot && (!receiver.locked() || entry.event != LinkEvent::none))
+        plan.rise = false;
+      if (slot == plan.slot && (entry.event != LinkEvent::realigned || receiver.offset() != plan.offset))
+        plan.rise = false;
+      const bool rising = slot >= plan.loss && receiver.rise_phase() == phase;
+      if (slot >= plan.slot - 1 && (rising || (noted && slot <= plan.slot && receiver.start_error()))) taken = true;
+      noted = noted || rising;
+    }
+    plan.rise = plan.rise && taken;
+  }
   return true;
 }
 

@@ -168,6 +168,7 @@ void LockState::end_scan() {
 BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases, const PhaseWords* before) {
   BridgeEntry entry;
   rose_ = false;
+  rise_phase_ = phases != nullptr && before != nullptr ? rising_phase(*phases, *before) : -1;
   const int forced = forced_phase_;
   const bool held = held_;
   forced_phase_ = -1;
@@ -175,6 +176,7 @@ BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases, const Ph
   const bool idle = (word & kWordMask) == 0;
   const bool start = (word & kStartBit) != 0;
   const bool error = !idle && !start;
+  start_error_ = error;
   const bool after_idle = last_word_ == 0;
   const bool steady = last_word_ == earlier_word_;
   const bool steady_before = earlier_word_ == earliest_word_;

@@ -109,6 +109,7 @@ set(unit_cases
   lock_rise_nearest_word
   lock_rise_noted_after_idle
   lock_rise_needs_steady_word
+  lock_kept_relock_from_design
   lock_search_timing
   lock_untrained_never_locks
   lock_window_slides

@@ -1,6 +1,8 @@
+#include <string>
 #include <vector>
 
 #include "check.h"
+#include "roc/model.h"
 #include "roc/pixel.h"
 #include "roc/receiver.h"
 
@@ -525,4 +527,54 @@ TEST_CASE(lock_rise_needs_steady_word) {
   feed(gap, {kPixel, kIdle, kIdle, kError});
   CHECK_EQ(tied_slot(gap, {1}).event, roc::LinkEvent::realigned);
   CHECK_EQ(gap.offset(), -2);
+}
+
+// Link 10 sends 0x1FF and returns from a dropout 3 bits late at slot 326, 10 slots into frame 1,
+// with jitter, so the model takes its relocks from the design. The link keeps lock at its old
+// phase, and the design relocks it at its next rise, the start of frame 2 in slot 612. The model
+// must keep the link locked up to that slot and give the rise there, so frame 2 takes the link.
+// A relock handed in where the line shows no rise is still taken as a search.
+TEST_CASE(lock_kept_relock_from_design) {
+  const auto scenario = [](const std::string& pixel) {
+    std::string text = "frames 4\nlead 20\ngap 40\nseed 7\njitter 100\nbit_offset 10 0 1\n"
+                       "fault 10 0 226 325 stuck_low\nphase 10 0 326 3\n";
+    for (int frame = 0; frame < 4; ++frame)
+      text += "pattern_at 10 0 " + std::to_string(frame) + " constant " + pixel + "\n";
+    return roc::parse_scenario_text(text);
+  };
+  std::string reason;
+
+  roc::Model model(scenario("0x1FF"));
+  CHECK(!model.follows_search(0, 10));
+  CHECK(model.trained_delay(0, 10, 81, reason));
+  CHECK(model.relock(0, 10, 612, 84, reason));
+  CHECK(model.relock_plans(0, 10) != nullptr && model.relock_plans(0, 10)->front().rise);
+  roc::BridgeCursor cursor(model);
+  for (long slot = 330; slot < 572; ++slot) CHECK(cursor.entry(0, 10, slot).kind == roc::SlotKind::pixel);
+  CHECK(cursor.entry(0, 10, 611).kind == roc::SlotKind::idle);
+  CHECK_EQ(cursor.entry(0, 10, 612).event, roc::LinkEvent::realigned);
+  CHECK(cursor.entry(0, 10, 612).kind == roc::SlotKind::pixel);
+  CHECK_EQ(model.read_offset(0, 10, 613), 3);
+  CHECK_EQ(model.frames(0)[2].start, 612);
+  CHECK_EQ(model.frames(0)[2].present, roc::kAllLinks);
+  CHECK_EQ(model.frames(0)[3].present, roc::kAllLinks);
+
+  roc::Model search(scenario("0x1FF"));
+  CHECK(search.trained_delay(0, 10, 81, reason));
+  CHECK(search.relock(0, 10, 400, 84, reason));
+  CHECK(!search.relock_plans(0, 10)->front().rise);
+  roc::BridgeCursor lost(search);
+  CHECK(lost.entry(0, 10, 399).kind == roc::SlotKind::lost);
+  CHECK_EQ(lost.entry(0, 10, 400).event, roc::LinkEvent::realigned);
+  CHECK(lost.entry(0, 10, 400).kind == roc::SlotKind::lost);
+
+  // With 0x000 the rise at the return is noted, and the error at the old phase in the next slot
+  // relocks the link there
+  roc::Model noted(scenario("0x000"));
+  CHECK(noted.trained_delay(0, 10, 81, reason));
+  CHECK(noted.relock(0, 10, 327, 84, reason));
+  CHECK(noted.relock_plans(0, 10)->front().rise);
+  roc::BridgeCursor confirmed(noted);
+  CHECK_EQ(confirmed.entry(0, 10, 327).event, roc::LinkEvent::realigned);
+  CHECK(confirmed.entry(0, 10, 327).kind == roc::SlotKind::pixel);
 }

@@ -329,6 +329,8 @@ module relock_monitor
     int high;
     int previous = -1;
     int status;
+    int rise = -1;
+    bit lost;
     string far;
 
     // moves since the link's last realignment in this train
@@ -362,7 +364,20 @@ module relock_monitor
           $sformatf("link %0d realigned at slot %0d with delay %0d, %0d from %0d, move of %s bits allows %0d or %0d, or %0d or %0d at a rise",
                     found.link, found.slot, found.delay_after, change, found.delay_before, bits_text(moved),
                     low, high, moved / EIGHTHS, (moved + EIGHTHS - 1) / EIGHTHS));
-    check(returned >= 0 && found.slot - returned <= RELOCK_BOUND_SLOTS,
+
+    // A link that kept lock since its return, with constant pixels whose phases all pass, can
+    // realign only at its next rise, the next frame start that its ASIC sends. That slot, or one
+    // on either side of it, is allowed beyond the bound.
+    foreach (events[other])
+      if (events[other].link == found.link && events[other].train == found.train && events[other].slot > previous &&
+          events[other].slot <= found.slot && events[other].code == LOCK_LOST)
+        lost = 1;
+    for (int frame = frame_count - 1; frame >= 0; frame--)
+      if (asic_frame_slot(found.train, frame) >= 0 &&
+          asic_frame_slot(found.train, frame) + skew_of(found.train, found.link) > returned)
+        rise = asic_frame_slot(found.train, frame) + skew_of(found.train, found.link);
+    check(returned >= 0 && (found.slot - returned <= RELOCK_BOUND_SLOTS ||
+                            (!lost && rise >= 0 && found.slot >= rise - 1 && found.slot <= rise + 1)),
           $sformatf("link %0d realigned at slot %0d, %0d slots after its return at slot %0d, bound %0d",
                     found.link, found.slot, found.slot - returned, returned, RELOCK_BOUND_SLOTS));
     // where the model follows the search itself, it checks the relock against its own

@@ -31,6 +31,7 @@ struct RelockPlan {
   long loss = 0;
   long slot = 0;
   int offset = 0;
+  bool rise = false;  // the link kept lock and relocks at its rise instead
 };
 
 // A relock at a rise that the design took one slot from the model's own. The model relocks at
@@ -68,6 +69,8 @@ class LinkReceiver {
   int offset() const { return state_.offset(); }
   bool rose() const { return state_.rose(); }
   int rise_offset() const { return state_.rise_offset(); }
+  int rise_phase() const { return state_.rise_phase(); }
+  bool start_error() const { return state_.start_error(); }
   int phase() const { return state_.phase(); }
   bool searched() const { return state_.searched(); }
   bool locked() const { return state_.locked(); }

@@ -59,6 +59,10 @@ class LockState {
   // The last slot relocked at a rise, and the offset at which it read its own entry
   bool rose() const { return rose_; }
   int rise_offset() const { return rise_offset_; }
+  // Phase of the rise in the last slot, -1 when none or when no phase words came with it
+  int rise_phase() const { return rise_phase_; }
+  // The last slot read a start-bit error at the offset it had before any relock in that slot
+  bool start_error() const { return start_error_; }
 
   // Locked at an offset from the trained phase that a search of the design chose
   void relock_at(int offset);
@@ -94,6 +98,8 @@ class LockState {
   bool word_back_ = false;   // slots read from the bits of the slot before
   bool rose_ = false;
   int rise_offset_ = 0;
+  int rise_phase_ = -1;
+  bool start_error_ = false;
   unsigned last_word_ = 0;   // word read in the slot before
   unsigned earlier_word_ = 0;   // and in the two slots before that
   unsigned earliest_word_ = 0;
