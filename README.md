@@ -13,18 +13,19 @@ bridges, trace capture and a 60 MHz FT232H host bridge.
 Release 1.2 is commit `fa2f1e0`. The rows that name `runs/release-1.2.md` come from
 `make -k -j 6 release` on a clean checkout of that commit, from `make relock` on a clean checkout
 of 15fd5d9 (the same RTL, with the draw of one short scenario's header corrected) and from
-`.ci/run` on a clean checkout of f03edd7. The first run of release 1.2, on 521cbf7, is in
-`runs/release-1.2-first.md`. The pins and clock constraints are those of release 1.0 (`856cdda`).
+`.ci/run` on a clean checkout of f03edd7. Commit c579585 then changes the model's relock hand-in
+and the relock monitor, with no RTL change; `make relock` and `.ci/run` ran again on it. The first
+run of release 1.2, on 521cbf7, is in `runs/release-1.2-first.md`. The pins and clock constraints are those of release 1.0 (`856cdda`).
 
 | Item | Result | Record |
 |---|---|---|
 | Specification, interface, clock and reset plan, pin plan, register table, interface budgets | written, with the loss-of-signal rule, provisional frames on the train's grid, frame numbers by periods, the set frame period, the eye scan and the lane test pattern; one register table (`doc/registers.toml`) checked against the RTL decoding and the interface tables in CI | `doc/` |
 | Design review | 49 rows; G1 to G5 for release 1.2 and H1 to H5 for the set frame period, G1 and G4 partly open, H1 and H4 listed as limits | `doc/design_review.rst` |
-| Reference model | 123 ctest cases pass (`make model-test`) | `runs/release-1.2.md` |
+| Reference model | 123 ctest cases pass on fa2f1e0, 124 on c579585 (`make model-test`) | `runs/release-1.2.md` |
 | Unit testbenches | link (ties and rises, steady word at a rise, constant pixels, eye scan stepping, scan registers), frame store (loss of signal, provisional frames, grid, numbering, rise relock, set frame period), lanes (test pattern, refused writes, trace losses at lane and core resets), host and clocking pass (`make units`) | `runs/release-1.2.md` |
 | Top-level scenarios, short frames | 61 of 61 in `make tb` pass bit-exact on all 13 lanes, each header's frame number and every pixel checked against the ASIC model's own frame, among them 4 with a set frame period and a switch event counted in `TRACE_LOST` through a core reset; 3 listed misses fail as listed (`make misses`) | `runs/release-1.2.md` |
 | Host program | `roc-host` with every command, the unconfirmed mask in `status`: 12 unit and stand-in cases and 16 simulated-board cases pass in CI (`make host-test`); the FT232H setup only against a stand-in of pyftdi | `doc/roc-host.rst`, `doc/bringup.rst`, `runs/release-1.2.md` |
-| Relock at full size | 743 cases drawn by rule (`make relock`): 711 relock and rejoin within two frame times; 32 miss, the two gapless common dropouts across the first frame start without `FRAME_PERIOD`, which all 256 cases of the same dropouts with it pass; 11 of 55 runs fail other checks | `runs/release-1.2.md`, `runs/release-1.2/relock.md` |
+| Relock at full size | 743 cases drawn by rule (`make relock`): 711 relock and rejoin within two frame times; 32 miss, the two gapless common dropouts across the first frame start without `FRAME_PERIOD`, which all 256 cases of the same dropouts with it pass; 11 of 55 runs fail other checks, 9 on c579585 | `runs/release-1.2.md`, `runs/release-1.2/relock.md` |
 | Full-size frames and eye scan | 3 frames of 64 x 64 pass bit-exact (7,378 checks); a scan of one link during a full-size train, all 128 taps measured, both edges within the ASIC model's eye, the link back in frame 3 and every lane frame bit-exact (10,887 checks) | `runs/release-1.2.md` |
 | Whole trains | trains A (no gaps), B (lead and gaps of 1,280 words, training held to 0.5 ms) and a failover train (lane 3 to the spare at frame 200 and back at frame 400) of 640 full-size frames (`make trains`), each with 640 images and 81,920 lane frames bit-exact and 0 failed: train A 1,476,300 checks, last EOP 75.276 ms after the train start, 24.124 ms inside the 99.4 ms gap; train B 1,476,301 checks, last EOP 98.920 ms, 0.480 ms inside the gap; the failover train 1,476,425 checks, last EOP 75.276 ms | `runs/release-1.2.md` |
 | Line coverage of the RTL | 94.6% of 2,916 lines over the short scenarios and the full-size run (`make coverage`) | `runs/release-1.2.md` |
@@ -36,7 +37,7 @@ of 15fd5d9 (the same RTL, with the draw of one short scenario's header corrected
 | Out-of-context timing | every changed unit at least a third over its clock: link domain 123.90 MHz, frame store 80.89 MHz (below the 85 MHz it had before the release 1.2 rules), trace 110.57 and 252.97 MHz | `runs/ooc-timing.md` |
 | Bitstream | packs with ecppack from seed 1 (`make bitstream`) | `runs/release-1.2.md` |
 | Planted faults | 7 rows; 6 caught (4 by the short scenarios, one each by the constraint and flow checks), fault 3 listed as equivalent, its copy made and its checks no longer run | `tests/faults/faults.csv` |
-| CI | all 15 stages passed in 18 min 44 s on a clean checkout of f03edd7 with an empty HOME, on a machine shared with the release runs | `runs/release-1.2.md` |
+| CI | all 15 stages passed in 18 min 44 s on a clean checkout of f03edd7 and in 16 min 23 s on one of c579585, each with an empty HOME on a machine shared with other runs | `runs/release-1.2.md` |
 
 ## Commands
 
@@ -120,11 +121,17 @@ Each item is open or is a limit of what was run.
   realignment without a move. It rejoins in frame 3.
 - `make relock` fails: besides its 32 missed cases without `FRAME_PERIOD` (first item), 7 of its
   55 runs fail because a link that did not move realigns by one bit at a rise after an idle slot
-  that bit errors fake under 100 ps of jitter, long after any return, and 2 runs because the model
-  holds two links with constant pixels, moved 3 bits with lock kept, absent in the frame where the
-  design realigns them and sends them.
+  that bit errors fake under 100 ps of jitter, long after any return. In the release run 2 more
+  runs failed because the model held two links with constant pixels, moved 3 bits with lock kept,
+  absent in the frame where the design realigns them at its rise and sends them. The model and the
+  relock monitor take that relock since c579585, on which `make relock` gave the same 743 rows with
+  9 runs failing checks (`runs/release-1.2.md`, Later commits).
 - The model accepts a design relock one slot from its own and moves its own there. That tolerance
-  is covered only by a ctest case.
+  is covered only by a ctest case. The relock monitor allows a realignment past the search bound
+  only for a link without a lock loss at the first frame start after its return; it does not check
+  that the pixels are constant.
+- The model's planted-fault target (`mutants`, outside CI) has six rows whose text is no longer
+  found exactly once in `model.cc` and `aligner.cc`, so it fails until they are redrawn.
 - `tb_gaps` is listed: its 1,280-word gap before frame 4 of train 1 is longer than the gap after the
   first frame by more than half a period at `M = 16`, so the frame numbers jump by six and the
   readout ends after frame 3. This is the limit of the frame numbering (*Specification*, Frame

@@ -247,4 +247,18 @@ made, which shows that its line is there, but its checks are not run.
 Commit 15fd5d9 corrects the header that `scripts/draw_moves.py` writes for `tb_relock_half`, so
 that the draw check of `make relock` passes; `make relock` above ran on it. Commit f03edd7 changes
 the short-frame testbench build and the order of the CI stages (CI on a clean checkout, above).
-Neither changes the RTL or the model. The commits after them add this record and the README.
+Neither changes the RTL or the model.
+
+Commit c579585 changes the model's relock hand-in and the relock monitor, with no RTL change. The
+model built every design relock under jitter as a search, with the link LOST up to the relock
+slot, so the two links of `tb_relock_full_constant_40_3` and `constant_1280_3` that keep lock after
+their 3-bit move and relock at the rise of the frame 2 start had no rise there and were absent
+where the design sends them. The monitor bounded every realignment by the search time. On a clean
+clone of c579585, `make relock` (four at a time, 917 s) gave the same 743 rows, 32 missed, and 9
+of the 55 runs fail checks: the two constant runs now pass with 0 failed, and
+`tb_relock_full_grid_7_no_gaps_early` fails 2,000 checks instead of 658, because the model now
+starts frame 1 at the return as the design does and only the pixel source checks fail, as in
+`grid_0`. The false realignments of `tb_relock_full_02`, `_05`, `_06`, `_09` and the three word
+runs fail as before. `.ci/run` on a clean clone of c579585 passed all 15 stages in 16 min 23 s,
+with 124 ctest cases. The whole trains, which move no link, were not run again on it. The commits
+after it add this record and the README.
