@@ -204,12 +204,10 @@ BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases, const Ph
       return entry;
     }
     if (phases != nullptr && before != nullptr && !held) {
-      const int rising = rising_phase(*phases, *before);
+      const int rising = rise_phase_;
       const bool second = noted_ && noted_phase_ == rising;
-      const bool steady_rise = rising < phase_ ? steady_before : after_idle || steady || second;
       const bool now = rising >= 0 && rising != phase_ &&
-                       (rising < phase_ || !after_idle || (noted_ && noted_phase_ == rising)) &&
-                       steady_rise;
+                       (rising < phase_ ? steady_before : second || (!after_idle && steady));
       if (now || (noted_ && error)) {
         relock_at_rise(now ? rising : noted_phase_, *phases, *before, entry);
         return entry;

@@ -166,7 +166,7 @@ MUTANTS = [
     ("src/scenario.cc", "    if (words_.size() >= 7) {", "    if (words_.size() == 7) {"),
     ("src/receiver.cc", "      if (now || (noted_ && error)) {", "      if (false) {"),
     ("src/receiver.cc", "      const bool now = rising >= 0 && rising != phase_ &&", "      const bool now = rising >= 0 &&"),
-    ("src/receiver.cc", "(rising < phase_ || !after_idle || (noted_ && noted_phase_ == rising))", "(true)"),
+    ("src/receiver.cc", "second || (!after_idle && steady))", "after_idle || steady || second)"),
     ("src/receiver.cc", "      if (now || (noted_ && error)) {", "      if (now) {"),
     ("src/receiver.cc", "  const bool after_idle = last_word_ == 0;", "  const bool after_idle = (word & kWordMask) == 0;"),
     ("src/model.cc", "const bool rises = state.locked() || state.tied();", "const bool rises = state.tied();"),

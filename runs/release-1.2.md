@@ -261,4 +261,7 @@ starts frame 1 at the return as the design does and only the pixel source checks
 `grid_0`. The false realignments of `tb_relock_full_02`, `_05`, `_06`, `_09` and the three word
 runs fail as before. `.ci/run` on a clean clone of c579585 passed all 15 stages in 16 min 23 s,
 with 124 ctest cases. The whole trains, which move no link, were not run again on it. The commits
-after it add this record and the README.
+after it add this record and the README, and one takes the model receiver's rise phase from the
+value it already computes for the slot, with the relock condition written as the RTL writes it
+(no change of behaviour: 124 ctest cases, five short relock scenarios and the three listed misses
+as before).
