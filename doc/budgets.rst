@@ -40,29 +40,30 @@ ASIC clock and command pairs
 
 Both pairs leave through ODDRX2F on ``eclk_link`` in the same bank, so their skew at the pins is
 small. The command carries one bit per 87.5 MHz cycle (11.43 ns, two periods of the ASIC clock).
-The clock pair is driven with the pattern 1, 0, 1, 0 per link cycle, which puts one rising edge of
-the ASIC clock on every command transition. We assume that the ASIC samples the command on the
-rising edge in the middle of the bit, 5.71 ns after the transition. Driving the clock pair with
-0, 1, 0, 1 instead would put every rising edge 2.86 ns from a transition and remove the
-dependence on which edge the ASIC uses.
+The clock pair is driven with 0, 1, 0, 1 per link cycle, D0 first, so both rising edges of the
+ASIC clock in a command bit lie at least 2.86 ns from a transition, whichever one the ASIC uses.
+The first rising edge comes 2.86 ns after the transition that starts the bit and the second
+2.86 ns before the transition that ends it.
 
 ================================================ ========= =========
 Item                                             ns        Status
 ================================================ ========= =========
 Command bit                                      11.43
-Transition to sampling edge                      5.71
+Transition to nearest rising edge                2.86
 ODDRX2F skew between the pairs                   0.16      data sheet figure for GDDRX2 output,
                                                            assumed to hold at 175 MHz
 Board skew between the pairs                     0.20      assumed
 Jitter of the clock pair, peak to peak           0.20      assumed
 ASIC command setup time                          1.00      assumed
 ASIC command hold time                           1.00      assumed
-Setup margin                                     4.15
-Hold margin                                      4.15
+Setup margin                                     1.30
+Hold margin                                      1.30
 ================================================ ========= =========
 
-Each margin is the 5.71 ns from transition to sampling edge less the skews, the jitter and the
-setup or hold time. The clock pair itself must meet the input requirement of the board's clock multiplier, whose
+Each margin is the 2.86 ns from a transition to the nearest rising edge less the skews, the jitter
+and the setup or hold time (1.56 ns). The setup margin holds at the first edge and the hold margin
+at the second. The other two margins are 7.01 ns, setup at the second edge and hold at the first.
+The clock pair itself must meet the input requirement of the board's clock multiplier, whose
 jitter tolerance is not yet known.
 
 Lanes and lane clock

@@ -181,6 +181,6 @@ pointer or a held handshake word is safe when that delay stays below the period 
 clock, so that a value is never sampled across two changes of its source.
 ``scripts/crossings.py`` lists every net from a register on one clock to a register on another in
 the routed design, grouped by the receiving synchronizer, with its worst delay, and fails if any
-exceeds 3.33 ns, the period of the fastest fabric clock. In the release run the worst crossing net
-was 1.67 ns, against 6.67 ns for the fastest receiving fabric clock (``clk_lane``). The table is in
-the record of the release place and route.
+exceeds a bound of 3.33 ns. The bound is the period of ``eclk_lane`` and half the 6.67 ns period
+of ``clk_lane``, the fastest fabric clock, so it holds for every receiving clock with room to spare.
+The table and its worst net are in the record of the release place and route.

@@ -94,6 +94,8 @@ The next command is served normally in both cases.
 Register map
 ------------
 
+Bits outside the listed fields read 0, and writes to them are ignored.
+
 Host registers
 ~~~~~~~~~~~~~~
 
@@ -247,9 +249,10 @@ word 2.
 ====== ======================== ======================================================
 Code   Event                    Payload
 ====== ======================== ======================================================
-0x11   frame start              15:0 links started
+0x11   frame start              15:0 links present in the first slot of the frame
 0x12   frame end                31:16 links completed
-0x13   frame end and start      31:16 links completed, 15:0 links started
+0x13   frame end and start      31:16 links completed, 15:0 links present in the first slot of
+                                the frame
 0x14   frame drop               15:0 frame number
 0x21   half take
 0x22   half release             15:0 arbitration conflicts of the image
@@ -388,7 +391,9 @@ Where requests meet
    * - Write that clears the link error counters in the cycle in which one of them counts
      - The clear wins and that count is lost. The counters are statistics, not a record.
    * - Write to ``FRAMES_PER_TRAIN`` or ``FRAME_PERIOD`` during a train
-     - Takes effect at the next train start, so a train never changes length or grid.
+     - Takes effect at the next train start, so a train never changes length or grid. A write
+       between START_READOUT and slot 0 of that train reaching the core may take effect in that
+       train or the next.
    * - Frame start in the cycle in which the crossbar releases the half it needs
      - The frame is dropped. The drop decision reads the half states at their registered value,
        so it sees the release one cycle later.

@@ -204,7 +204,9 @@ core        The core side of every slot buffer is cleared at once. On the lane s
 host        No effect. A register request in flight is finished by the register block.
 =========== ===============================================================================
 
-A cut lane frame has no EOP. Writes and commits are ignored while ``lanes_up`` is low.
+A cut lane frame lacks bytes or its EOP, so it fails its length or CRC check at the receiver,
+which discards it. Its last code group is cut by the low outputs and can read as any code group,
+K29.7 included. Writes and commits are ignored while ``lanes_up`` is low.
 
 Core reset
 ~~~~~~~~~~

@@ -364,9 +364,12 @@ The sequencer starts at reset when the enable register is set, which is its rese
 5. The window closes when the period counter reaches the period register. If the sequencer is
    still enabled, the next START_BURST follows.
 
+A train under way runs to the end of its period whatever CONTROL holds. With enable 0 the sequencer
+is then off (state 0) and sends nothing. Writing 1 while it is off sends START_BURST at once.
+
 Commands are sent MSB first, one bit per link cycle, with at least 8 idle bits after the last bit
-of a command. The ASIC clock is an ODDRX2F with the pattern 1010, and the command is an ODDRX2F
-with the same bit on all four inputs.
+of a command. The ASIC clock is an ODDRX2F with the pattern 0101, D0 first, and the command is an
+ODDRX2F with the same bit on all four inputs.
 
 Speed bridges
 -------------
@@ -546,7 +549,8 @@ Address Name          Type Reset                    Fields
 ======= ============= ==== ======================== =================================================
 0x00    CONTROL       rw   1                        [0] sequencer enable
 0x01    PERIOD        rw   ``TRAIN_PERIOD``         [31:0] train period in link cycles
-0x02    NOMINAL       rw   ``NOMINAL_DELAY``        [8:0] delay ``D`` of untrained links, 319 at most
+0x02    NOMINAL       rw   ``NOMINAL_DELAY``        [8:0] delay ``D`` of untrained links, a value
+                                                    above 319 is taken as 319
 0x03    SELECT        rw   0                        [3:0] link shown at 0x04 to 0x06
 0x04    LINK_STATUS   ro                            [0] trained, [1] locked, [2] training done,
                                                     [14:8] tap, [24:16] ``D``
@@ -555,7 +559,8 @@ Address Name          Type Reset                    Fields
 0x06    LINK_LOCK     ro                            [15:0] lock losses, [31:16] realignments
 0x07    SUMMARY       ro                            [15:0] trained, [31:16] locked, one bit a link
 0x08    SEQUENCER     ro                            [2:0] state, [4] training, [5] readout,
-                                                    [31:16] trains started
+                                                    [31:16] START_READOUT commands sent since the
+                                                    link domain reset, wrapping
 0x09    SCAN_CONTROL  wo                            [3:0] link, [8] START, [9] ABORT, each acting
                                                     when written as 1, reads 0
 0x0A    SCAN_STATUS   ro,  incomplete set, all      [0] busy, [1] done, [2] incomplete, [3] source

@@ -121,15 +121,16 @@ A trained link starts the train locked. Each slot is classified at the predicted
 ========= ====================================================================
 Kind      Slot contents
 ========= ====================================================================
-IDLE      all ten bits are 0
+IDLE      the link is locked and all ten bits are 0
 PIXEL     the link is locked and the start bit is 1
-LOST      the link is not locked, or the word is not all zero and its start bit is 0
+LOST      the link is not locked, an all-zero word included, or the word is not all zero and
+          its start bit is 0
 ========= ====================================================================
 
 A nonzero word with a start bit of 0 is a start-bit error. Lock is lost when 4 of the last 16 slots
 were start-bit errors, counting the current one. The error window counts only while the link is
 locked and is cleared at the train start and at relock. An unlocked link relocks after 4 consecutive slots
-with a start bit of 1 at the predicted phase. An IDLE slot while unlocked restarts that count. The
+with a start bit of 1 at the predicted phase. An all-zero word while unlocked restarts that count. The
 slots up to and including the fourth confirming slot are LOST, and the next slot is classified as
 locked. The lock lost event is reported with the fourth error and the locked event with the fourth
 confirming slot. Relock by prediction needs no data transitions, so it works when every pixel is saturated.
@@ -450,7 +451,8 @@ Bytes    Header field
 0-1      train number, counted from 0 after a core reset
 2-3      frame number in the train, 0 to 639, skipping dropped frames
 4        image row
-5        flags: bit 0 overrun, bit 1 test pattern, others 0
+5        flags: bit 0 overrun, bit 1 test pattern, always 0, because only readout words are
+         framed, others 0
 6-7      link present mask, bit ``a`` for ASIC ``a``
 8-10     lane frame sequence number ``n``
 11       unconfirmed mask of the row's band ``b`` (rows ``bM`` to ``bM + M - 1``), bit ``i``
@@ -540,7 +542,9 @@ the register port on its own within its 16 cycles. Every host reset lasts at lea
 320 ns), so the crossing is back up only after the port is idle again. A write abandoned this way
 may or may not have been done.
 
-A lane frame that is cut has no EOP and fails its CRC at the receiver, which discards it.
+A cut lane frame lacks bytes or its EOP, so it fails its length or CRC check at the receiver,
+which discards it. Its last code group is cut by the low outputs and can read as any code group,
+K29.7 included.
 
 Rates and sizes
 ---------------

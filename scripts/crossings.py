@@ -75,5 +75,5 @@ if through_logic:
     for source, sink, lut, cell, port, delay in sorted(through_logic):
         print(f"| {source} | {sink} | `{lut}` | `{cell}` | {port} | {delay:.2f} |")
 print()
-print(f"Worst crossing net: {worst:.2f} ns, against 3.33 ns, the period of the fastest fabric clock.")
+print(f"Worst crossing net: {worst:.2f} ns, against a bound of 3.33 ns, the period of eclk_lane.")
 sys.exit(0 if worst < 3.33 and not through_logic else 1)

@@ -185,8 +185,8 @@ Each item is open or is a limit of what was run.
 - The frame alignment rules have the known limitations listed in the specification (faults that look
   like legal traffic without gaps, constant pixels in trains without gaps, half the links stuck
   high, frame numbers after gaps that differ by half a period or more).
-- The whole design is 48,908 LUT4 and 4,953 carry cells against the estimate of 46,000 in the
-  requirements' resource table, and fills 76% of the device's LUT sites. The eye scan and the rise
+- The whole design (LUT4 and carry cells in the status table) is above the estimate of 46,000 LUTs
+  in the requirements' resource table, and fills 76% of the device's LUT sites. The eye scan and the rise
   relock make a link receiver about 1,600 LUT-equivalents against 800 in that table.
 - CI ran 18 min 44 s on a clean checkout while the release runs shared the machine, under its aim
   of twenty minutes with little to spare. The model tests, testbench build and short scenarios
