@@ -255,15 +255,21 @@ relocks only at the link's own rise and holds a tied link LOST up to it.
   frame then starts only if no more eligible links are IDLE than PIXEL in that slot and also in the
   next raw slot. A group relocked one word late is still PIXEL in the first slot after its frame
   end, and the second count keeps it from starting a frame there.
-* At a frame start in slot ``s`` an unconfirmed link with a rise in raw slot ``s``, else ``s - 1``,
-  else ``s + 1``, is read from that raw slot in slot ``s`` and moved by the same amount for the
-  slots after it. It is confirmed and counts as IDLE before the start and PIXEL in slot ``s``.
+* At a frame start in slot ``s`` other than the first slot after a frame end, an unconfirmed link
+  with a rise in raw slot ``s``, else ``s - 1``, else ``s + 1``, is read from that raw slot in slot
+  ``s`` and moved by the same amount for the slots after it. It is confirmed and counts as IDLE
+  before the start and PIXEL in slot ``s``. A restart in the slot right after a start in the first
+  slot after a frame end does not take a rise in raw slot ``s - 1``.
   A relock keeps the word that was in the receiver window, so its first entry can land one slot
   early or late. When the correction takes the link from raw slot ``s + 1`` because of that entry,
   the realigned event it carries does not make the link unconfirmed again.
-* Any other unconfirmed link stays unconfirmed and is absent from that frame, except in a frame
-  that starts in the first slot after a frame end. There it is present under the usual rule, read
-  at its nominal slot, and its bit is set in the unconfirmed mask of the image.
+* A frame that starts in the first slot after a frame end, by the rules or forced onto the grid,
+  corrects and confirms no link. Without a gap before the start, a link one word off shows no rise
+  there, so a rise within one slot of it only ends a dropout. Every unconfirmed link stays
+  unconfirmed, is present under the usual rule, is read at its nominal slot and has its bit set in
+  the unconfirmed mask of the image.
+* At any other start an unconfirmed link that is not corrected stays unconfirmed and is absent
+  from that frame.
 
 A link whose words are found one slot off is therefore either corrected or sent with its bit set.
 Because a search leaves a link at most one word off, the links that agree with the start are
@@ -277,10 +283,10 @@ frames is met abandons it. At least ``R`` eligible links must rise there, unconf
 included. The frame then starts again in that slot, in the same half and with the same number, and
 the word correction applies as at any other start. The restarted frame is not provisional, and a
 provisional frame that reaches its end without such a rise is an ordinary frame. A restart is not
-counted again in ``FRAMES`` or ``DROPS``, and the trace records it as a frame start event. No link
-can rise in the slot right after the start of a provisional frame, because the start would have
-corrected it, so the core looks for the rise from the slot after that. A frame forced onto the grid
-by a set frame period (below) is the exception.
+counted again in ``FRAMES`` or ``DROPS``, and the trace records it as a frame start event. The core
+looks for the rise from the second slot after the start, because a rise in the slot right after a
+start in the first slot after a frame end only ends a dropout. A frame forced onto the grid (below)
+can be restarted from the slot right after its start.
 
 The rise must also fall on the frame grid. Let ``S`` be the last frame start of the train that was
 neither provisional nor a restart, ``D`` the number of slots from ``S`` to the rise and ``n`` equal
@@ -293,6 +299,13 @@ the first of its train, so ``P`` is always known. It is taken from the start of 
 even when that start is provisional, and moved to its restart. A restart leaves ``S`` in place. In
 a train without gaps only a rise in the last slot of a provisional frame, one slot ahead of the
 next frame, can restart it.
+
+A frame that ends with no link PIXEL in its last slot is no legal traffic, because only a dropout
+makes a link leave a frame before its end. Once ``P`` is known, the slot at ``S + n * P`` that
+follows such an end starts a frame when no frame has started by then, as with a set frame period
+(below). This frame is forced and provisional, even when every link is IDLE. A dropout common to
+every link across the start of any frame after the second then keeps the later frames on the grid,
+and the frames that it touches are sent with their links absent or flagged.
 
 Set frame period
 ~~~~~~~~~~~~~~~~
@@ -312,10 +325,10 @@ train on it:
   frame starts in that slot as a provisional frame, even when every link is IDLE. Its links are
   present or absent as at a start at a rise, or as at a start in the first slot after a frame end
   where the slot is one, so a link that is IDLE there is absent and becomes unconfirmed. The word
-  correction applies as at any other start. Such a frame can be restarted from the slot right
-  after its start, so a common move of a whole word late restarts it there. The links that the
-  start itself took from the next raw slot do not count towards that restart, because their rise
-  is already used.
+  correction applies as at a start by the rules in the same slot, so none applies in the first
+  slot after a frame end. Such a frame can be restarted from the slot right after its start, so a
+  common move of a whole word late restarts it there. The links that the start itself took from
+  the next raw slot do not count towards that restart, because their rise is already used.
 * ``P`` is neither measured nor moved by a restart.
 
 A dropout common to every link then never moves a frame off the grid, across any frame start of
@@ -335,7 +348,8 @@ Some faults cannot be told apart from legal traffic, and these are known limitat
   word early while it keeps lock drops a word and shows no IDLE slot. It stays confirmed and is
   read one slot off without its unconfirmed bit until the last frame of the train, whose last slot
   finds it IDLE. A link stuck high is caught only in the frame where it sticks.
-* All lines low for one slot exactly at a boundary without a gap looks like a gap of one word.
+* All lines low from exactly a boundary without a gap look like a gap, since the frame before it
+  ends with its links PIXEL. The next frame starts at their return.
 * With half or more of the eligible links stuck high across a gap, the next frame starts early in
   the gap, and the stuck links count as present.
 * With fewer than 3 eligible links that are not LOST, a single error word in a gap can start a
@@ -346,9 +360,9 @@ Some faults cannot be told apart from legal traffic, and these are known limitat
 * A link whose phase slips by one bit while its pixels stay above 255 keeps reading start bits and
   keeps lock. It is absent from later frames of the train and is trained again before the next.
 * Without gaps between frames a relocked link, or one that lost its signal, shows no rise at a
-  frame start. It stays unconfirmed until the next train and is present wherever it is PIXEL in
-  every slot of a frame, with every pixel one slot off if it is one word off. The unconfirmed mask
-  marks these lane frames.
+  frame start that could place it, since any rise there only ends a dropout. It stays unconfirmed
+  until the next train and is present wherever it is PIXEL in every slot of a frame, with every
+  pixel one slot off if it is one word off. The unconfirmed mask marks these lane frames.
 * Frame numbers follow the ASICs only while the gaps of a train stay within half a period of the
   gap after its first frame (*Frame numbers* above).
 * With gaps and without ``FRAME_PERIOD``, a dropout common to every link across the end of the
@@ -361,7 +375,9 @@ Some faults cannot be told apart from legal traffic, and these are known limitat
   slot off the ASICs' words, without a mark, until the train ends or a gap shows the offset.
 * The first frame of a train starts at the first rise after slot 0. A common dropout across that
   start moves the first frame, and with ``FRAME_PERIOD`` set the grid of the whole train, to the
-  links' return.
+  links' return. Without ``FRAME_PERIOD`` a common dropout of IDLE slots across the start of the
+  second frame does the same, because ``P`` is not known before that start, and that frame is sent
+  with its links present and confirmed.
 * Constant pixels can let two or more receiver phases pass (three for 0x180, ten for 0x1FF), and
   the receiver then holds the link LOST. With gaps the link's own rise from idle decides the tie,
   0x1FF included, and the link joins the frame that this rise starts (*Word correction* above).

@@ -157,7 +157,14 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
       forced = !starts && grid_point(slot);
       starts = starts || forced;
     }
-  } else if (provisional_ && position_ > 0) {
+
+    // A frame that every link left before its end is no legal traffic, so the next grid slot
+    // starts a frame even when no link shows it
+    if (held_ && !starts) {
+      forced = grid_point(slot);
+      starts = forced;
+    }
+  } else if (provisional_ && position_ > (forced_ ? 0 : 1)) {
     // The design counts the rises of the slot after a forced start before that start has moved
     // the links it corrected, so it leaves those links out, and the model does the same.
     const auto risen = position_ == 1 ? static_cast<std::uint16_t>(rising & ~forced_corrected_) : rising;
@@ -191,11 +198,15 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
   // WORD CORRECTION
   // An unconfirmed link that rose within one slot of the start takes its entries that many slots
   // later or earlier from now on. A rise at the start itself is preferred, then the earlier one.
+  // Without a gap before the start, a rise next to it only ends a dropout and moves no link. That
+  // holds for the rise in the first slot after a frame end at a restart in the slot after it.
   std::uint16_t corrected = 0;
-  if (starts || restarts) {
+  const bool no_gap_before = restarts && position_ == 1 && without_gap_;
+  if ((starts && !after_end) || restarts) {
     for (int link = 0; link < kLinks; ++link) {
       if (!has(unconfirmed_, link)) continue;
       for (int move : {0, -1, 1}) {
+        if (move == -1 && no_gap_before) continue;
         if (!rises(link, move, raw_kinds, next)) continue;
         select_[link] = move;
         unconfirmed_ = without(unconfirmed_, link);
@@ -229,6 +240,11 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
   // PRESENCE
   // A restart is a start at a rise like one between frames
   const bool at_rise = (starts && !after_end) || restarts;
+  if (starts) {
+    forced_ = forced;
+    without_gap_ = after_end;
+    held_ = false;
+  }
   if (starts || restarts) {
     in_frame_ = true;
     provisional_ = provisional;
@@ -268,6 +284,7 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
     for (int link = 0; link < kLinks; ++link) {
       if (kinds[link] == SlotKind::pixel) eligible_ = with(eligible_, link);
     }
+    held_ = eligible_ == 0 && period_ != 0;
     if (eligible_ == 0) eligible_ = kAllLinks;
 
     // The last frame of the train closes at its own last slot, without the check after the end

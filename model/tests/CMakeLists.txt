@@ -73,6 +73,10 @@ set(unit_cases
   correction_period_forced_after_readout
   correction_period_word_late
   correction_period_rise_off_grid
+  correction_no_gap_rise_at_boundary
+  correction_common_dropout_keeps_grid
+  correction_forced_after_end_moves_nothing
+  correction_restart_after_end_ignores_start_slot
   crc_check_value
   crc_known_strings
   crc_residue

@@ -475,8 +475,8 @@ TEST_CASE(correction_gapless_common_dropout) {
 
 // Every link is LOST across the end of frame 1, so frame 2 starts provisionally in the slot after
 // it and restarts at the rise in slot 596, one period after frame 1. A restart is a start at a
-// rise. Link 9, confirmed by a rise at the provisional start, shows no rise at the restart and is
-// absent and unconfirmed. Link 6 sends PIXEL from slot 567 on without a rise near the restart and
+// rise. Link 9 rises at the provisional start, which confirms no link without a gap before it, and
+// shows no rise at the restart, so it is absent and stays unconfirmed. Link 6 sends PIXEL from slot 567 on without a rise near the restart and
 // is absent as well. Frame 3 confirms both again.
 TEST_CASE(correction_restart_needs_rise) {
   const auto kind_of = [](int link, long slot) {
@@ -497,7 +497,7 @@ TEST_CASE(correction_restart_needs_rise) {
   roc::FrameAligner aligner(16, 4);
   step_slots(aligner, kind_of, realigned_at, 0, 556);
   CHECK(aligner.provisional());
-  CHECK_EQ(aligner.unconfirmed(), 0xFDFF);
+  CHECK_EQ(aligner.unconfirmed(), roc::kAllLinks);
   step_slots(aligner, kind_of, realigned_at, 557, 596);
   CHECK(!aligner.provisional());
   CHECK_EQ(aligner.unconfirmed(), 0x0240);
@@ -543,22 +543,22 @@ TEST_CASE(correction_restart_sets_period) {
     CHECK_EQ(records[frame].present, 0);
   }
 
-  // A restart one slot after the provisional start is on that grid and moves the period to 257
-  // slots. The next start, 385 slots after the restart, is then one frame on, not two.
+  // A restart in the last slot of the provisional frame is on that grid and moves the period to
+  // 511 slots. The next start, 511 slots after the restart, is then one frame on, not two.
   const auto moved_kind = [](int, long slot) {
-    if (slot >= 250 && slot <= 260) return roc::SlotKind::lost;
-    const bool in_frame = (slot >= 4 && slot < 250) || (slot >= 261 && slot < 517) || (slot >= 646 && slot < 902);
+    if (slot >= 250 && slot <= 261) return roc::SlotKind::lost;
+    const bool in_frame = (slot >= 4 && slot < 250) || (slot >= 515 && slot < 771) || (slot >= 1026 && slot < 1282);
     return in_frame ? roc::SlotKind::pixel : roc::SlotKind::idle;
   };
-  const auto moved_realigned = [](int, long slot) { return slot == 261; };
+  const auto moved_realigned = [](int, long) { return false; };
   roc::FrameAligner moved(16, 4);
-  step_slots(moved, moved_kind, moved_realigned, 0, 1000);
+  step_slots(moved, moved_kind, moved_realigned, 0, 1400);
   const auto& restarted = moved.records();
   CHECK_EQ(restarted.size(), std::size_t{3});
   if (restarted.size() != 3) return;
-  CHECK_EQ(restarted[1].start, 261L);
+  CHECK_EQ(restarted[1].start, 515L);
   CHECK_EQ(restarted[1].abandoned, 260L);
-  CHECK_EQ(restarted[2].start, 646L);
+  CHECK_EQ(restarted[2].start, 1026L);
   CHECK_EQ(restarted[2].number, 2);
 }
 
@@ -825,4 +825,111 @@ TEST_CASE(correction_period_rise_off_grid) {
   CHECK(!provisional);
   CHECK_EQ(measured[1].start, 310L);
   CHECK_EQ(measured[1].present, roc::kAllLinks);
+}
+
+// FRAME BOUNDARIES WITHOUT A GAP
+
+// Frames of 256 slots from slot 4 without gaps. Link 4 is IDLE in the last two slots of frame 0 and
+// the first of frame 1, or link 5 moves a word late with its IDLE slot last in frame 0. The rise
+// within one slot of the start of frame 1 only ends a dropout, so it moves and confirms nothing.
+// The link is read at its nominal slot and sent flagged wherever it is PIXEL in every slot.
+TEST_CASE(correction_no_gap_rise_at_boundary) {
+  for (const bool slipped : {false, true}) {
+    const int moved = slipped ? 5 : 4;
+    const auto kind_of = [slipped, moved](int link, long slot) {
+      const long end = link == moved && slipped ? 4 + 4 * 256 + 1 : 4 + 4 * 256;
+      if (link == moved && (slipped ? slot == 259 : slot >= 258 && slot <= 260)) return roc::SlotKind::idle;
+      return slot >= 4 && slot < end ? roc::SlotKind::pixel : roc::SlotKind::idle;
+    };
+    const roc::FrameAligner aligner = run(kind_of, [](int, long) { return false; }, 1100, 4);
+    const auto& records = aligner.records();
+    CHECK_EQ(records.size(), std::size_t{4});
+    if (records.size() != 4) continue;
+    const std::uint16_t others = static_cast<std::uint16_t>(roc::kAllLinks & ~(1u << moved));
+    CHECK_EQ(records[0].present, others);
+    CHECK_EQ(records[1].present, slipped ? roc::kAllLinks : others);
+    for (int frame = 1; frame < 4; ++frame) {
+      CHECK_EQ(records[frame].start, 4L + 256 * frame);
+      CHECK_EQ(records[frame].select[moved], 0);
+      CHECK_EQ(records[frame].unconfirmed, records[frame].present & (1u << moved));
+    }
+    CHECK_EQ(records[3].present, roc::kAllLinks);
+  }
+}
+
+// Every link is IDLE from 3 slots before the start of frame 2 to 6 slots into it, with the period
+// measured. Frame 1 ends with no link PIXEL, which is no legal traffic, so frame 2 is forced on the
+// grid with every link absent, and the return off the grid restarts nothing. Without gaps frame 3
+// follows with every link flagged, with gaps its rise confirms them.
+TEST_CASE(correction_common_dropout_keeps_grid) {
+  for (const long gap : {0L, 40L}) {
+    const long period = 256 + gap;
+    const long second = 4 + 2 * period;
+    const auto kind_of = [gap, period, second](int, long slot) {
+      if (slot >= second - gap - 3 && slot <= second + 5) return roc::SlotKind::idle;
+      const long offset = slot - 4;
+      const bool in_frame = offset >= 0 && offset < 4 * period && offset % period < 256;
+      return in_frame ? roc::SlotKind::pixel : roc::SlotKind::idle;
+    };
+    const roc::FrameAligner aligner = run(kind_of, [](int, long) { return false; }, 4 * period + 100, 4);
+    const auto& records = aligner.records();
+    CHECK_EQ(records.size(), std::size_t{4});
+    if (records.size() != 4) continue;
+    for (int frame = 0; frame < 4; ++frame) {
+      CHECK_EQ(records[frame].number, frame);
+      CHECK_EQ(records[frame].start, 4 + period * frame);
+      CHECK_EQ(records[frame].abandoned, -1L);
+    }
+    CHECK_EQ(records[1].present, 0);
+    CHECK_EQ(records[2].present, 0);
+    CHECK_EQ(records[3].present, roc::kAllLinks);
+    CHECK_EQ(records[3].unconfirmed, gap == 0 ? roc::kAllLinks : 0);
+  }
+}
+
+// Every link is IDLE in the last slot of frame 1 and the first of frame 2, without gaps. Links 0
+// and 1 come back in the next slot, too few to restart a frame, and the others 9 slots later. The
+// start forced in the first slot after the end, by a set period or by the period measured, moves
+// neither link, so frame 2 has every link absent.
+TEST_CASE(correction_forced_after_end_moves_nothing) {
+  const auto kind_of = [](int link, long slot) {
+    if (slot >= 515 && slot <= (link < 2 ? 516 : 525)) return roc::SlotKind::idle;
+    return slot >= 4 && slot < 4 + 4 * 256 ? roc::SlotKind::pixel : roc::SlotKind::idle;
+  };
+  for (const long period : {0L, 256L}) {
+    roc::FrameAligner aligner(16, 4, period);
+    step_slots(aligner, kind_of, [](int, long) { return false; }, 0, 1100);
+    const auto& records = aligner.records();
+    CHECK_EQ(records.size(), std::size_t{4});
+    if (records.size() != 4) continue;
+    CHECK_EQ(records[2].start, 516L);
+    CHECK_EQ(records[2].present, 0);
+    CHECK_EQ(records[2].select[0], 0);
+    CHECK_EQ(records[3].start, 772L);
+    CHECK_EQ(records[3].present, roc::kAllLinks);
+    CHECK_EQ(records[3].unconfirmed, roc::kAllLinks);
+  }
+}
+
+// With the period set and no gaps, links 0 to 14 move a word late with their IDLE slot first in
+// frame 2, which is forced there and restarted one slot later. Link 15 is IDLE in the last slot of
+// frame 1 only. Its rise at the forced start, the slot before the restart, only ends a dropout, so
+// the restart leaves it unconfirmed and absent, and frame 3 sends it flagged.
+TEST_CASE(correction_restart_after_end_ignores_start_slot) {
+  const auto kind_of = [](int link, long slot) {
+    const long late = link < 15 && slot >= 516 ? 1 : 0;
+    if (link < 15 ? slot == 516 : slot == 515) return roc::SlotKind::idle;
+    return slot >= 4 + late && slot < 4 + 5 * 256 + late ? roc::SlotKind::pixel : roc::SlotKind::idle;
+  };
+  roc::FrameAligner aligner(16, 4, 256);
+  step_slots(aligner, kind_of, [](int, long) { return false; }, 0, 1100);
+  const auto& records = aligner.records();
+  CHECK_EQ(records.size(), std::size_t{4});
+  if (records.size() != 4) return;
+  CHECK_EQ(records[2].start, 517L);
+  CHECK_EQ(records[2].abandoned, 516L);
+  CHECK_EQ(records[2].present, 0x7FFF);
+  CHECK_EQ(records[2].select[15], 0);
+  CHECK_EQ(records[3].present, roc::kAllLinks);
+  CHECK_EQ(records[3].unconfirmed, 0x8000);
 }

@@ -66,6 +66,8 @@ class FrameAligner {
   bool in_frame_ = false;
   bool closing_ = false;      // frame ended, its check after the end is due in this slot
   bool provisional_ = false;  // started after a frame end with no confirmed link eligible, or forced
+  bool forced_ = false;       // started on the grid by force
+  bool without_gap_ = false;  // started in the first slot after a frame end
   long position_ = 0;
 
   // FRAME NUMBERS
@@ -75,6 +77,7 @@ class FrameAligner {
   long grid_start_ = 0;     // last start that was neither provisional nor a restart
   long period_ = 0;         // slots from the first to the second frame start, 0 until known
   bool fixed_period_ = false;  // period set from slot 0, never measured
+  bool held_ = false;       // last frame ended with no link PIXEL, so the grid forces the next start
   int last_number_ = 0;
 
   FrameRecord current_;

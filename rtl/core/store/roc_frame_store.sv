@@ -189,7 +189,9 @@ module roc_frame_store
   logic                   provisional_open; // same, while a rise may restart it
   logic                   on_grid;         // slot within one slot of the frame grid
   logic                   grid_open;       // a start after the first may be taken here
-  logic                   grid_force;      // set period, grid slot that forces a start
+  logic                   grid_force;      // grid slot that forces a start
+  logic                   grid_held;       // last frame ended with no link PIXEL
+  logic                   follows_end;     // last slot started a frame right after a frame end
   logic [LINKS-1:0]       forced_corrected; // links that a forced start in the aligner corrects
   logic [LINKS-1:0]       realigned_taken; // late realigned events that a correction took
   logic [LINKS-1:0]       taken_before;    // same, one slot earlier
@@ -355,6 +357,10 @@ module roc_frame_store
   // unconfirmed link is compared with a frame start by its rise in the raw slots around it,
   // nominal first, then early. A relock that lands one slot late is such a rise, and its realigned
   // event must then leave the correction that it fed in place.
+  //
+  // Without a gap before a start, a rise next to it only ends a dropout, so a start right after a
+  // frame end corrects no link. A restart in the slot after such a start ignores the rise in that
+  // start slot for the same reason.
   logic [LINKS-1:0] realigned_kept;
   logic [LINKS-1:0] confirmed_now;
   logic [LINKS-1:0] late_now;
@@ -365,6 +371,7 @@ module roc_frame_store
   logic [LINKS-1:0] candidate_late;
   logic [LINKS-1:0] candidate_early;
   logic [LINKS-1:0] candidate;
+  logic [LINKS-1:0] rise_before;
   logic [LINKS-1:0] data_late;
   logic [LINKS-1:0] data_early;
   logic             correction_open;
@@ -374,9 +381,10 @@ module roc_frame_store
     confirmed_now   = (confirmed | {LINKS{staged_restart}}) & ~realigned_kept;
     late_now        = read_late & ~realigned_kept & ~{LINKS{staged_restart}};
     early_now       = read_early & ~realigned_kept & ~{LINKS{staged_restart}};
-    candidate_early = ~staged_raw_rise[1] & staged_raw_rise[2];
-    candidate_late  = ~staged_raw_rise[1] & ~staged_raw_rise[2] & staged_raw_rise[0];
-    candidate       = staged_raw_rise[1] | staged_raw_rise[0] | staged_raw_rise[2];
+    rise_before     = staged_raw_rise[2] & ~{LINKS{follows_end}};
+    candidate_early = ~staged_raw_rise[1] & rise_before;
+    candidate_late  = ~staged_raw_rise[1] & ~rise_before & staged_raw_rise[0];
+    candidate       = staged_raw_rise[1] | staged_raw_rise[0] | rise_before;
 
     for (int link = 0; link < LINKS; link++) begin
       if (late_now[link]) begin
@@ -394,17 +402,17 @@ module roc_frame_store
       end
     end
 
-    // Outside a frame, and in a provisional frame that a rise may restart, the pixels of an
+    // Between frames, and in a provisional frame that a rise may restart, the pixels of an
     // unconfirmed link are read as if it were corrected in this slot, which keeps the start
     // decision off the data path. Such a link was IDLE inside the provisional frame, so it is
     // absent unless the frame restarts here.
-    correction_open = align_state != IN_FRAME || (provisional_open && on_grid);
+    correction_open = (align_state != IN_FRAME && align_state != AFTER_END)
+                   || (provisional_open && on_grid);
     data_late  = (confirmed_now & late_now) | (~confirmed_now & candidate_late & {LINKS{correction_open}});
     data_early = (confirmed_now & early_now) | (~confirmed_now & candidate_early & {LINKS{correction_open}});
 
     // Corrections of a possible forced start, for the lookahead
-    forced_corrected = {LINKS{staged_valid && grid_force && !staged_restart
-                              && (align_state == BETWEEN || align_state == AFTER_END)}}
+    forced_corrected = {LINKS{staged_valid && grid_force && !staged_restart && align_state == BETWEEN}}
                      & ~confirmed_now & candidate;
   end
 
@@ -433,6 +441,7 @@ module roc_frame_store
   logic                   reopen;
   logic                   provisional_start;
   logic                   frame_begin;
+  logic                   correcting;      // start with a gap before it, or reopen
   logic                   skip;            // next slot counts a frame that was not seen
   logic                   claim;
   logic                   claim_half;
@@ -509,13 +518,14 @@ module roc_frame_store
     needed_now = frame_begin && !after_end && !restart ? rise_now : pixel_now;
     lost_now   = {LINKS{frame_slot}} & confirmed_now & ~needed_now;
 
-    // An unconfirmed link with a candidate is corrected and confirmed. Without one it is present
-    // only in a frame that follows the last without a gap, and then flagged.
-    corrected     = {LINKS{frame_begin}} & ~confirmed_now & candidate;
+    // An unconfirmed link with a candidate is corrected and confirmed. In a frame that follows
+    // the last without a gap it is present by its own kind and flagged.
+    correcting    = (start && !after_end) || reopen;
+    corrected     = {LINKS{correcting}} & ~confirmed_now & candidate;
     start_present = (confirmed_now & needed_now)
-                  | (~confirmed_now & (candidate | (after_end ? pixel_now : '0)));
+                  | (~confirmed_now & (after_end ? pixel_now : candidate));
     present_now   = frame_begin ? start_present : present & pixel_now;
-    flag_now      = frame_begin ? ~confirmed_now & ~candidate : flagged;
+    flag_now      = frame_begin ? ~confirmed_now & ~corrected : flagged;
 
     // The last frame of a train is complete at its last slot, any other one slot later.
     closing_done     = slot_active && after_end;
@@ -578,6 +588,7 @@ module roc_frame_store
       flagged          <= '0;
       provisional      <= 1'b0;
       provisional_open <= 1'b0;
+      follows_end      <= 1'b0;
       closing_written  <= 1'b0;
       closing_half     <= 1'b0;
       closing_present  <= '0;
@@ -587,8 +598,11 @@ module roc_frame_store
       frame_written    <= 1'b0;
       provisional      <= 1'b0;
       provisional_open <= 1'b0;
+      follows_end      <= 1'b0;
       closing_written  <= 1'b0;
     end else if (slot_active) begin
+      follows_end <= start && after_end;
+
       if (after_end) begin
         closing_written <= 1'b0;
         align_state     <= BETWEEN;
@@ -731,6 +745,7 @@ module roc_frame_store
   logic                 grid_point_count; // next slot a whole number of periods from the base
   logic                 on_grid_count;
   logic                 grid_fixed_next; // set period and a first start, for the next slot
+  logic                 held_next;
 
   always_ff @(posedge clk_core) period_last <= period - 1'b1;
 
@@ -746,6 +761,10 @@ module roc_frame_store
                      || grid_phase_count == period_last;
     grid_fixed_next   = (restart ? period_given : period_fixed)
                      && (start || (first_started && !restart));
+
+    // A frame that every link left before its end is no legal traffic, so the next grid slot
+    // starts a frame as with a set period.
+    held_next         = !restart && !start && (last ? period_known && !staged_any_pixel : grid_held);
   end
 
   always_ff @(posedge clk_core) begin
@@ -755,7 +774,10 @@ module roc_frame_store
       on_grid     <= 1'b0;
       grid_open   <= 1'b1;
       grid_force  <= 1'b0;
+      grid_held   <= 1'b0;
     end else if (slot_active) begin
+      grid_held <= held_next;
+
       if (grid_base) begin
         grid_phase  <= SPAN_BITS'(1);
         grid_passed <= 1'b0;
@@ -773,7 +795,7 @@ module roc_frame_store
         grid_passed <= grid_passed_count;
         on_grid     <= on_grid_count;
         grid_open   <= !grid_fixed_next || on_grid_count;
-        grid_force  <= grid_fixed_next && grid_point_count;
+        grid_force  <= (grid_fixed_next || held_next) && grid_point_count;
       end
     end
   end

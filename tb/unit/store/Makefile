@@ -53,14 +53,15 @@ endef
 # numbers frames by count, takes no relock for a rise, or lets the realigned event of a relock one
 # slot late undo its correction. With a set frame period, a store that starts a frame after a frame
 # end or at a rise off the grid, never forces a start at a grid slot, or refuses a rise one slot
-# ahead of it, must fail as well.
+# ahead of it, must fail as well. So must a store that corrects a link at a start right after a
+# frame end, or that forces no start on the grid after a frame that no link ended.
 planted: $(BUILD)/m16/Vtb_frame_store
 	$< +test=basic +plant=1 | tee $(BUILD)/planted.log
 	grep -q '^FAIL' $(BUILD)/planted.log
-	$(call plant,correct,s/corrected     = {LINKS{frame_begin}}/corrected     = {LINKS{1'b0}}/,relock)
+	$(call plant,correct,s/corrected     = {LINKS{correcting}}/corrected     = {LINKS{1'b0}}/,relock)
 	$(call plant,confirm,s/(confirmed | {LINKS{staged_restart}})/(confirmed)/,relock)
 	$(call plant,select,s/read_late \& ~realigned_kept \& ~{LINKS{staged_restart}}/read_late/,relock)
-	$(call plant,flag,s/frame_begin ? ~confirmed_now \& ~candidate/frame_begin ? confirmed_now \& ~candidate/,nogap)
+	$(call plant,flag,s/frame_begin ? ~confirmed_now \& ~corrected/frame_begin ? confirmed_now \& ~corrected/,nogap)
 	$(call plant,follow,s/&& rule_follow/|| rule_follow/,common)
 	$(call plant,loss,s/lost_now   = {LINKS{frame_slot}}/lost_now   = {LINKS{frame_begin}}/,slip)
 	$(call plant,rise,s/confirmed_now \& ~needed_now;/confirmed_now \& ~needed_now \& ~{LINKS{frame_begin}};/,missed)
@@ -74,6 +75,8 @@ planted: $(BUILD)/m16/Vtb_frame_store
 	$(call plant,periodrise,s/(restart || grid_open);/(restart || grid_open || !after_end);/,periodrise)
 	$(call plant,periodforce,s/start_forced = !restart \&\& grid_force/start_forced = 1'b0 \&\& grid_force/,periodforced)
 	$(call plant,periodgapless,s/start_forced = !restart \&\& grid_force/start_forced = 1'b0 \&\& grid_force/,periodgapless)
+	$(call plant,nogapcorrect,s/correcting    = (start \&\& !after_end) || reopen;/correcting    = start || reopen;/,nogapstart)
+	$(call plant,held,s/(grid_fixed_next || held_next) \&\& grid_point_count/grid_fixed_next \&\& grid_point_count/,dropout)
 	$(call plant,periodearly,s/|| grid_phase_count == period_last;/|| 1'b0;/,periodearly)
 
 # Train start bits that differ between links must trip the lockstep assertion.

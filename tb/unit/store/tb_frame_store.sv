@@ -785,6 +785,8 @@ module tb_frame_store;
 
   // All 16 links relocked one word late or early in frame 1, with gaps. With no confirmed link
   // left, frame 2 starts on the moved links, which are then all present at their nominal slot.
+  // One word early the links fill the gap of one slot, so frame 2 follows frame 1 without a gap
+  // and sends them flagged. Frame 3 confirms them at its rise.
   task automatic test_common_move(int shift);
     int index;
     reset_all();
@@ -800,6 +802,7 @@ module tb_frame_store;
       if (shift > 0) frames[index].late  = 16'hFFFF;
       else           frames[index].early = 16'hFFFF;
     end
+    if (shift < 0) frames[2].unconfirmed = 16'hFFFF;
     drain(shift > 0 ? "common move, late" : "common move, early", 0);
     // a frame started too early would be provisional and restart at the rise, seen only here
     if (start_events != int'(status_frames)) begin
@@ -1093,6 +1096,60 @@ module tb_frame_store;
     frames_per_train = 16'd64;
   endtask
 
+  // FRAME BOUNDARIES WITHOUT A GAP
+  // Link 4 is IDLE in the last two slots of frame 0 and the first slot of frame 1, or link 5 moves
+  // a word late with its IDLE slot last in frame 0. Either rises within one slot of the start of
+  // frame 1, which says nothing about the ASIC frame without a gap. The link stays unconfirmed, is
+  // read at its nominal slot and is sent flagged wherever it is PIXEL in every slot.
+  task automatic test_boundary_no_gap(bit slipped);
+    int index;
+    int link;
+    reset_all();
+    frames_per_train = 16'd6;
+    add_gap(4, 1'b1);
+    for (int frame = 0; frame < 6; frame++) index = add_frame(0, frame);
+    add_gap(4);
+    link = slipped ? 5 : 4;
+    if (slipped) begin
+      slip(link, frames[0].first + FRAME_SLOTS - 1, 1);
+    end else begin
+      set_kind(frames[0].first + FRAME_SLOTS - 2, link, KIND_IDLE);
+      set_kind(frames[0].first + FRAME_SLOTS - 1, link, KIND_IDLE);
+      set_kind(frames[1].first, link, KIND_IDLE);
+    end
+    frames[0].present = 16'hFFFF & ~(1 << link);
+    if (!slipped) frames[1].present = frames[0].present;
+    for (index = slipped ? 1 : 2; index < 6; index++) frames[index].unconfirmed = 1 << link;
+    drain(slipped ? "no gap, word late at end" : "no gap, idle at boundary", 0);
+    frames_per_train = 16'd64;
+  endtask
+
+  // Every link IDLE from 3 slots before frame 2 to 6 slots into it, with the period measured.
+  // Frame 1 ends with no link PIXEL, so frame 2 is forced on the grid with every link absent and
+  // the return off the grid restarts nothing. Without gaps the later frames follow with every link
+  // flagged. With gaps frame 3 confirms the links at its rise.
+  task automatic test_common_dropout(int gap);
+    int index;
+    reset_all();
+    frames_per_train = 16'd6;
+    add_gap(4, 1'b1);
+    for (int frame = 0; frame < 6; frame++) begin
+      if (frame > 0) add_gap(gap);
+      index = add_frame(0, frame);
+      if (gap == 0 && frame >= 3) frames[index].unconfirmed = 16'hFFFF;
+    end
+    add_gap(gap > 4 ? gap : 4);
+    set_all(frames[2].first - gap - 3, frames[2].first + 5, KIND_IDLE);
+    frames[1].present = 0;
+    frames[2].present = 0;
+    drain(gap == 0 ? "common dropout, no gap" : "common dropout, gaps", 0);
+    if (status_frames != 32'd6 || start_events != 6) begin
+      $display("ERROR: %0d frames and %0d start events, expected 6 and 6", status_frames, start_events);
+      errors++;
+    end
+    frames_per_train = 16'd64;
+  endtask
+
   // SET FRAME PERIOD
   // Every period case sets FRAMES_PER_TRAIN to the frames it sends, so that no grid slot after
   // the stream forces a frame that never completes.
@@ -1292,6 +1349,10 @@ module tb_frame_store;
       if (only == "all" || only == "riserelock") test_rise_relock(-1);
       if (only == "all" || only == "unseen")     test_unseen_frame();
       if (only == "all" || only == "unseen")     test_unseen_at_end();
+      if (only == "all" || only == "nogapstart") test_boundary_no_gap(1'b0);
+      if (only == "all" || only == "nogapstart") test_boundary_no_gap(1'b1);
+      if (only == "all" || only == "dropout")    test_common_dropout(0);
+      if (only == "all" || only == "dropout")    test_common_dropout(40);
       if (only == "lockstep")                    test_lockstep();
     end
     if (only == "all" || only == "period" || only == "periodforced") test_period_forced();

@@ -82,12 +82,15 @@ their results under `build/` and rerun when the content of their inputs changes.
 
 Each item is open or is a limit of what was run.
 
-- With `FRAME_PERIOD` at 0 (its reset value) a stuck-low dropout of every link across a frame
-  start keeps the links locked, so the store sees idle where the frame should start, as in a gap,
-  and starts the frame at the links' return, off the train's grid and with the links present and
-  confirmed. Before the second frame start this cannot be told from a gap. The listed miss
-  `miss_period_unset_gapless` and the 32 gapless early cases of `tb_relock_full_grid_*` show it.
-  With the ASICs' period in `FRAME_PERIOD` the frames stay on the grid (*Specification*, Set frame
+- With `FRAME_PERIOD` at 0 (its reset value) a stuck-low dropout of every link across the second
+  frame start of a train keeps the links locked, so the store sees idle where the frame should
+  start, as in a gap, and starts the frame at the links' return, off the train's grid and with the
+  links present and confirmed. The period is not known before that start, so this cannot be told
+  from a gap. The listed miss `miss_period_unset_gapless` and the 32 gapless early cases of
+  `tb_relock_full_grid_*` show it. Across a later frame start the frame before it ends with no link
+  PIXEL, and the next grid slot forces a start as a set period does (*Specification*, Word
+  correction). A dropout that begins exactly at a frame boundary without a gap still looks like a
+  gap, and the next frame starts at the links' return. With the ASICs' period in `FRAME_PERIOD` the frames stay on the grid (*Specification*, Set frame
   period), and the same draws with the register set (`tb_relock_full_period_*`) pass. The bring-up
   guide sets it. Also without the register, a common dropout across the end of frame 0 of a train
   with gaps makes frame 1 provisional and the period one frame length, and the rest of the train
@@ -98,8 +101,8 @@ Each item is open or is a limit of what was run.
   the specification). After a common move of one word late in a train with gaps every later frame
   is forced onto the grid and restarted one slot later: the data are right, and the trace shows two
   frame starts per frame.
-- A frame forced onto the grid after the ASICs' last frame, which happens when the store's count
-  lags theirs, completes in the model as if slots went on. The core gets no slots once the
+- A frame forced onto the grid after the ASICs' last frame, by a set period or after a frame that
+  no link ended, which happens when the store's count lags theirs, completes in the model as if slots went on. The core gets no slots once the
   sequencer ends the readout, so the two agree only while the readout window covers that frame.
   No scenario reaches it at the end of a readout.
 - A common move of a whole word inside a frame while the links keep lock shows an IDLE slot on
