@@ -22,6 +22,7 @@ add_library(roc_model_objects OBJECT
   src/link.cc
   src/model.cc
   src/order.cc
+  src/own_pixels.cc
   src/pixel.cc
   src/receiver.cc
   src/scenario.cc

@@ -10,6 +10,7 @@
 #include "roc/encoder.h"
 #include "roc/lane.h"
 #include "roc/model.h"
+#include "roc/own_pixels.h"
 #include "roc/pixel.h"
 
 namespace {
@@ -82,6 +83,7 @@ int roc_model_param(const char* name) {
   if (key == "gap") return scenario.gap;
   if (key == "frame_period") return scenario.frame_period;
   if (key == "expect_drops") return scenario.expect_drops ? 1 : 0;
+  if (key == "expect_own_pixels") return scenario.expect_own_pixels ? 1 : 0;
   if (key == "seed") return static_cast<int>(scenario.seed & 0x7FFFFFFF);
   if (key == "pattern_errors") return scenario.pattern_error_ppm;
   if (key == "jitter") return scenario.jitter_ps;
@@ -290,6 +292,19 @@ int roc_model_check_expectations(int train) {
     return refuse("check_expectations", error.what());
   }
   return 0;
+}
+
+// Failed links of the train's images, each printed, or -1
+int roc_model_check_own_pixels(int train) {
+  const roc::Model* loaded = model();
+  if (loaded == nullptr || train < 0 || train >= loaded->scenario().trains) return -1;
+  try {
+    const std::vector<std::string> failures = roc::check_own_pixels(*loaded, train);
+    for (const std::string& failure : failures) std::cerr << "roc_model: own pixels: " << failure << "\n";
+    return static_cast<int>(failures.size());
+  } catch (const std::exception& error) {
+    return refuse("check_own_pixels", error.what());
+  }
 }
 
 int roc_model_bridge_entry(int train, int link, int slot) {

@@ -38,6 +38,7 @@ package roc_model_dpi;
   import "DPI-C" function int roc_model_asic_frame(input int train, input int frame);
   import "DPI-C" function int roc_model_abandoned_slot(input int train, input int frame);
   import "DPI-C" function int roc_model_check_expectations(input int train);
+  import "DPI-C" function int roc_model_check_own_pixels(input int train);
 
   // LANE FRAMES
   import "DPI-C" function int roc_model_logical_lane(input int train, input int frame, input int row);

@@ -522,6 +522,10 @@ void Parser::line(const std::string& text, int number_of_line) {
     arguments(0);
     once(directive);
     scenario_.expect_drops = true;
+  } else if (directive == "expect_own_pixels") {
+    arguments(0);
+    once(directive);
+    scenario_.expect_own_pixels = true;
   } else {
     fail("unknown directive '" + directive + "'");
   }

@@ -10,6 +10,7 @@ add_executable(model_tests
   test_lane.cc
   test_lock.cc
   test_order.cc
+  test_own_pixels.cc
   test_pixel.cc
   test_scan.cc
   test_scenario.cc
@@ -116,6 +117,11 @@ set(unit_cases
   order_is_a_permutation
   order_small_matrix
   order_specification_examples
+  own_pixels_directive
+  own_pixels_asic_words
+  own_pixels_faulted_frames
+  own_pixels_clean_model
+  own_pixels_wrong_image
   pixel_key_fields
   pixel_splitmix_reference
   pixel_test_pattern

@@ -1211,6 +1211,13 @@ module tb_roc_top
     u_eye_scan.report();
     u_relock.report(scenario_name);
 `endif
+
+    // OWN PIXELS
+    // The model's images are checked after the relocks of the design have been handed in
+    if (roc_model_param("expect_own_pixels") == 1)
+      for (int train = 0; train < trains; train++)
+        check(roc_model_check_own_pixels(train) == 0,
+              $sformatf("train %0d: every present, confirmed link of the model carries its ASIC's words", train));
     closing_line();
     summary();
     if (failed > 0 || passed == 0) $fatal(1, "top-level testbench failed");

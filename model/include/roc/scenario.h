@@ -164,6 +164,7 @@ struct Scenario {
   int frame_period = 0;  // FRAME_PERIOD in slots, 0 to measure the period
   Pattern pattern;
   bool expect_drops = false;
+  bool expect_own_pixels = false;  // every present, confirmed link carries its ASIC's words
 
   std::map<std::pair<int, int>, int> gap_at;                // train, frame
   std::map<std::tuple<int, int, int>, Pattern> pattern_at;  // link, train, frame
