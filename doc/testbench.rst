@@ -159,6 +159,45 @@ The log gives both counts at the end of the run::
 Two plants give the checks a wrong input: ``frame_number`` takes the next ASIC frame as the
 source of every header and ``pixel_word`` the next ASIC word as the source of every pixel.
 
+Own pixels of the model
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A scenario with ``expect_own_pixels`` also checks the model's own images against the ASICs. The
+model aligns frames by the same rules as the core and the bench compares the two bit for bit, so a
+rule that both follow wrongly shows only there. At the end of the run, after every relock of the
+design has been handed in, ``roc_model_check_own_pixels`` takes each image of every train at its
+frame number. Every link present with its bit clear in the unconfirmed mask must hold in its
+``M * M`` pixels the words that its ASIC sends in the frame of that number, taken from the
+scenario's seed and patterns before any fault. A link whose words of that frame a ``fault`` line
+changes must not be present and confirmed at all, which also catches a start-bit error that keeps
+the value. Absent and flagged links are not judged. Each train gives one check, and every failed
+link is printed with its count of wrong pixels, on one line of the log::
+
+  roc_model: own pixels: train 0 frame 2 link 4: 256 of 256 pixels are not those of ASIC frame 2,
+  they are its words one later
+
+The model test ``own_pixels_wrong_image`` hands the check images with one link a word late, one
+pixel changed, the image of the next frame and a number past the last frame, and expects each to
+fail. ``own_pixels_faulted_frames`` does the same for a confirmed link with a start-bit error.
+Both failed on a copy of the check without its fault rule and without the compare of word 0.
+
+================================ ================================================ ==============================
+Scenario                         Stimulus                                         Expected
+================================ ================================================ ==============================
+``tb_gapless_idle_boundary``     no gaps, 2 trains. Link 4 low for slots 274 to   links 4 and 5 absent from
+                                 276 in train 0, the last two words of frame 0    frame 0 of their train, absent
+                                 and the first of frame 1. Link 5 moved 10 bits   or flagged from frame 1, never
+                                 at slot 275 in train 1, so that slot is IDLE     one slot off and confirmed
+``tb_gapless_common_dropout``    no gaps, no ``frame_period``, all 16 links low   frames 1 and 2 absent or
+                                 for slots 529 to 537, from 3 slots before the    flagged, frames 3 and 4 on the
+                                 start of frame 2 to 6 slots after it             grid with every link present
+================================ ================================================ ==============================
+
+Only these two scenarios switch the check on. We also ran it on every other short scenario of
+this RTL with a local switch. It passed in 63 of the 64, among them the listed misses ``tb_gaps``
+and ``tb_relock_half``, whose failures are other checks. It failed in ``miss_period_unset_gapless``
+for all 16 links of frames 1 to 3, which are present and confirmed 60 slots off the ASICs' frames.
+
 Lane receiver
 ~~~~~~~~~~~~~
 
