@@ -374,8 +374,11 @@ Where requests meet
        once, and the domain reset clears both sides of the crossing. The abandoned access may or
        may not have been done before the reset.
    * - Domain reset while an access waits
-     - DOMAIN_IN_RESET, unless the acknowledge arrived in the same host cycle, which gives OK. A
-       write answered DOMAIN_IN_RESET may have been done before the reset.
+     - DOMAIN_IN_RESET, unless the acknowledge arrived in the same host cycle, which gives OK.
+       The bridge takes the acknowledge and the ready of each crossing through one register each
+       in the host clock, so an acknowledge has arrived once that register holds it, which needs
+       the crossing to keep it up to the next host clock edge. A write answered DOMAIN_IN_RESET
+       may have been done before the reset.
    * - Access after a TIMEOUT on the same domain
      - The old handshake is still outstanding and finishes exactly as issued, so a timed-out
        write can take effect later. Its answer is dropped. Until then accesses to that domain end

@@ -26,6 +26,7 @@ module roc_register_crossing (
 
   // CROSSING RESET
   logic host_side_rst_n;
+  logic host_side_ready;
   logic domain_side_rst_n;
   logic domain_ready;
 
@@ -35,7 +36,7 @@ module roc_register_crossing (
     .clk_b   (clk_domain),
     .rst_b_n (rst_domain_n),
     .a_rst_n (host_side_rst_n),
-    .a_ready (host_ready),
+    .a_ready (host_side_ready),
     .b_rst_n (domain_side_rst_n),
     .b_ready (domain_ready)
   );
@@ -54,6 +55,10 @@ module roc_register_crossing (
   logic [31:0] request_wdata;
   logic        acknowledge;      // level, domain clock
   logic        acknowledge_seen;
+  logic        answered;         // pulse, host_rdata loaded
+  logic        host_idle;
+  logic        ready_copy;
+  logic        idle_copy;
   logic [31:0] answer_rdata;     // domain clock, stable while acknowledge is high
 
   roc_sync #(.WIDTH(1)) acknowledge_sync (
@@ -63,8 +68,6 @@ module roc_register_crossing (
     .q     (acknowledge_seen)
   );
 
-  assign host_free = host_ready && host_state == HOST_IDLE;
-
   always_ff @(posedge clk_host or negedge host_side_rst_n) begin
     if (!host_side_rst_n) begin
       host_state    <= HOST_IDLE;
@@ -72,15 +75,16 @@ module roc_register_crossing (
       request_write <= 1'b0;
       request_addr  <= '0;
       request_wdata <= '0;
-      host_done     <= 1'b0;
-      host_rdata    <= '0;
+      host_idle     <= 1'b1;
+      answered      <= 1'b0;
     end else begin
-      host_done <= 1'b0;
+      answered <= 1'b0;
 
       case (host_state)
         HOST_IDLE: begin
-          if (host_start && host_ready) begin
+          if (host_start && host_side_ready) begin
             host_state    <= HOST_REQUEST;
+            host_idle     <= 1'b0;
             request       <= 1'b1;
             request_write <= host_write;
             request_addr  <= host_addr;
@@ -92,19 +96,47 @@ module roc_register_crossing (
           if (acknowledge_seen) begin
             host_state <= HOST_RELEASE;
             request    <= 1'b0;
-            host_done  <= 1'b1;
-            host_rdata <= answer_rdata;
+            answered   <= 1'b1;
           end
         end
 
         HOST_RELEASE: begin
-          if (!acknowledge_seen) host_state <= HOST_IDLE;
+          if (!acknowledge_seen) begin
+            host_state <= HOST_IDLE;
+            host_idle  <= 1'b1;
+          end
         end
 
-        default: host_state <= HOST_IDLE;
+        default: begin
+          host_state <= HOST_IDLE;
+          host_idle  <= 1'b1;
+        end
       endcase
     end
   end
+
+  // HOST OUTPUTS
+  // Either reset clears the host side above at any moment, so the bridge sees it only through
+  // these copies, which the domain reset leaves alone. The read data have no reset. A domain reset
+  // that cuts their load also clears answered before host_done takes it, so host_done never comes
+  // with touched data.
+  always_ff @(posedge clk_host or negedge rst_host_n) begin
+    if (!rst_host_n) begin
+      ready_copy <= 1'b0;
+      idle_copy  <= 1'b0;
+      host_done  <= 1'b0;
+    end else begin
+      ready_copy <= host_side_ready;
+      idle_copy  <= host_idle;
+      host_done  <= answered;
+    end
+  end
+
+  assign host_ready = ready_copy;
+  assign host_free  = ready_copy && idle_copy;
+
+  always_ff @(posedge clk_host)
+    if (host_state == HOST_REQUEST && acknowledge_seen) host_rdata <= answer_rdata;
 
   // DOMAIN SIDE
   typedef enum logic [1:0] {

@@ -208,12 +208,36 @@ module roc_trace (
                        (COUNT_BITS+1)'(1) + (COUNT_BITS+1)'(switch_lost);
   assign drain_total = {1'b0, crossing_lost} + drain_count;
 
+  // LANE COPIES OF THE HANDSHAKE
+  // A core reset clears switch_lane_ready, switch_sent and switch_taken_at_lane at any moment, so
+  // the lane logic reads them only through these registers, which the core reset leaves alone. A
+  // send is held open by send_recent for the cycle in which sent_copy is still old.
+  logic core_ready;
+  logic sent_copy;
+  logic taken_copy;
+  logic send_recent;
+  logic transfer_open;
+
+  always_ff @(posedge clk_lane or negedge rst_lane_n)
+    if (!rst_lane_n) begin
+      core_ready  <= 1'b0;
+      sent_copy   <= 1'b0;
+      taken_copy  <= 1'b0;
+      send_recent <= 1'b0;
+    end else begin
+      core_ready  <= switch_lane_ready;
+      sent_copy   <= switch_sent;
+      taken_copy  <= switch_taken_at_lane;
+      send_recent <= event_send || lost_send;
+    end
+
+  assign transfer_open = sent_copy != taken_copy || send_recent;
+
   // The free flags are registered and drop in the cycle after a send, to keep the handshake
-  // compare off the path from switch_valid into the held transfer. switch_lane_ready stays
-  // direct, because a core reset clears the crossing at once.
+  // compare off the path from switch_valid into the held transfer.
   logic idle_next, event_free, count_free;
 
-  assign idle_next = crossing_up && switch_lane_ready && switch_sent == switch_taken_at_lane &&
+  assign idle_next = crossing_up && core_ready && !transfer_open &&
                      !unconfirmed && !event_send && !lost_send && !drain_ready;
 
   always_ff @(posedge clk_lane or negedge rst_lane_n)
@@ -225,9 +249,9 @@ module roc_trace (
       count_free <= idle_next && crossing_lost != '0;
     end
 
-  assign switch_ready = event_free && switch_lane_ready || drain_ready;
-  assign event_send   = switch_valid && event_free && switch_lane_ready;
-  assign lost_send    = count_free && switch_lane_ready;
+  assign switch_ready = event_free && core_ready || drain_ready;
+  assign event_send   = switch_valid && event_free && core_ready;
+  assign lost_send    = count_free && core_ready;
   assign held_lost    = {1'b0, switch_hold.reset_lost} + (COUNT_BITS+1)'(switch_hold.replaced) +
                         (COUNT_BITS+1)'(switch_hold.is_event);
   assign lost_total   = {1'b0, crossing_lost} + held_lost;
@@ -249,7 +273,7 @@ module roc_trace (
       unconfirmed   <= 1'b1;
       crossing_lost <= '0;
     end else begin
-      unconfirmed <= switch_sent != switch_taken_at_lane || (unconfirmed && !switch_lane_ready);
+      unconfirmed <= transfer_open || (unconfirmed && !core_ready);
     end
 
   always_ff @(posedge clk_lane)

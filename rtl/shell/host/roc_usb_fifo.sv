@@ -219,9 +219,11 @@ module roc_usb_fifo #(
 
       BUS_DRIVE: bus_next = BUS_CHECK;
 
+      // Every taken byte sets or clears the pending flush, so a strobe held back by queued
+      // bytes never fires inside the next reply.
       BUS_CHECK: begin
         if (write_taken) begin
-          if (tx_head[8]) flush_next = 1'b1;
+          flush_next = tx_head[8];
           if (tx_count > 1 && !txe_sampled_n) begin
             bus_next     = BUS_DRIVE;
             writing_next = 1'b1;

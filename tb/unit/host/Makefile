@@ -19,7 +19,7 @@ SLOW_CLOCKS := +link_period=50.0 +core_period=13.333 +lane_period=30.0
 
 .PHONY: all test lint planted clean check_sources
 
-all: lint test
+all: lint test resets resets-planted
 
 check_sources:
 	@for f in $(COMMON_SOURCES) $(RTL_SOURCES); do \
@@ -79,3 +79,35 @@ $(OOC)/roc_trace.py:
 
 $(OOC)/%.log: $(OOC)/%.json $(OOC)/%.py
 	$(NEXTPNR) --json $< --pre-pack $(OOC)/$*.py --report $(OOC)/$*.timing.json -l $@ > /dev/null
+
+# RESET PATHS
+# No register of the host or lane clock may take a register that another domain's reset clears
+# through logic. The core side of the register crossing, which the host reset clears, is listed
+# and not judged. The planted run reads the crossing from before its host-side copies and must
+# fail.
+RESETS      := $(BUILD)/resets
+RESET_OWN   := --own clk_host=rst_host_n,reset_n --own clk_ref=reset_n --own clk_link=rst_link_n \
+               --own clk_core=rst_core_n --own clk_lane=rst_lane_n
+RESET_READ  := read_slang --allow-lib-module-redef --blackboxed-module DP16KD --blackboxed-module DELAYG \
+               -v $(CELLS)/cells_bb.v -v $(CELLS)/cells_sim.v
+
+.PHONY: resets resets-planted
+
+resets: check_sources
+	mkdir -p $(RESETS)
+	yosys -q -l $(RESETS)/roc_host.log -p "$(RESET_READ) $(SYNTH_RTL) --top roc_host; \
+	  proc; flatten; opt_clean; write_json $(RESETS)/roc_host.json"
+	python3 reset_paths.py $(RESETS)/roc_host.json --top roc_host $(RESET_OWN) \
+	  --judge clk_host --judge clk_lane
+
+resets-planted: check_sources
+	mkdir -p $(RESETS)
+	sed -e 's/host_ready <= ready_copy/host_ready = host_side_ready/' \
+	    -e 's/^  assign host_ready = ready_copy;/  assign host_ready = host_side_ready;/' \
+	  $(HOST)/roc_register_crossing.sv > $(RESETS)/planted_crossing.sv
+	grep -q 'assign host_ready = host_side_ready;' $(RESETS)/planted_crossing.sv
+	yosys -q -l $(RESETS)/planted.log -p "$(RESET_READ) $(filter-out %/roc_register_crossing.sv,$(SYNTH_RTL)) \
+	  $(RESETS)/planted_crossing.sv --top roc_host; proc; flatten; opt_clean; write_json $(RESETS)/planted.json"
+	! python3 reset_paths.py $(RESETS)/planted.json --top roc_host $(RESET_OWN) --judge clk_host --judge clk_lane \
+	  > $(RESETS)/planted.txt
+	grep -q 'domain_ready\[1\] -> bridge.state' $(RESETS)/planted.txt

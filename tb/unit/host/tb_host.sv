@@ -931,6 +931,70 @@ module tb_host;
     $display("trace read during capture: %0d entries compared in %0d passes", compared, passes);
   endtask
 
+  // SIWU# AT REPLY ENDS
+  // Groups of a READ, a BURST_READ of a link register, a READ and a WRITE go out together while
+  // TXE# is high on 40% of the edges. Every SIWU# strobe must fall where a reply ends, with the
+  // bytes of the whole group taken.
+  int          siwu_bytes [$];   // bytes taken before each strobe
+  bit          siwu_watch = 0;
+
+  // SIWU# set at a rising edge is sampled by the FT232H at the next one, so the count at the
+  // falling edge between them is what that strobe follows.
+  always @(negedge clk_host) if (siwu_watch && !usb_siwu_n) siwu_bytes.push_back(usb.bytes_written);
+
+  task automatic test_siwu_reply_end();
+    int           stall_before;
+    int           misplaced = 0;
+    int           strobes = 0;
+    stall_before = usb.tx_stall;
+    usb.tx_stall = 40;
+    for (int group = 0; group < 24; group++) begin
+      int           count;
+      int           start;
+      int           ends [$];
+      byte unsigned reply [$];
+      count = $urandom_range(8, 2);
+      repeat (10) @(posedge clk_host);
+      start = usb.bytes_written;
+      ends  = '{start + 5, start + 5 + 4 * count + 1, start + 5 + 4 * count + 6,
+                start + 5 + 4 * count + 7};
+      siwu_bytes.delete();
+      siwu_watch = 1;
+      send('{READ, domain_address(LINK, 6'h05)});
+      send('{BURST, domain_address(LINK, 6'h06), 8'(count), 8'd0});
+      send('{READ, domain_address(LINK, 6'h07)});
+      send('{WRITE, HOST_SCRATCH, 8'h5A, 8'hA5, 8'h00, 8'h00});
+      receive(4 * count + 12, reply);
+      repeat (20) @(posedge clk_host);
+      siwu_watch = 0;
+      if (reply.size() == 4 * count + 12)
+        check(reply[0] == OK && reply[4 * count + 5] == OK && reply[4 * count + 6] == OK &&
+              reply[4 * count + 11] == OK, $sformatf("group %0d statuses", group));
+      foreach (siwu_bytes[i]) begin
+        strobes++;
+        if (!(siwu_bytes[i] inside {ends})) begin
+          misplaced++;
+          check(0, $sformatf("group %0d: SIWU# after byte %0d, inside a reply (burst of %0d)",
+                             group, siwu_bytes[i] - start, count));
+        end
+      end
+      check(siwu_bytes.size() != 0 && siwu_bytes[$] == ends[3],
+            $sformatf("group %0d: no SIWU# after the last reply", group));
+    end
+    usb.tx_stall = stall_before;
+    $display("SIWU# at reply ends: %0d strobes in 24 groups, %0d inside a reply", strobes, misplaced);
+  endtask
+
+  // Run from its own process, which keeps the main sequence within what Verilator splits safely.
+  event siwu_start;
+  event siwu_done;
+
+  initial forever begin
+    @(siwu_start);
+    test_siwu_reply_end();
+    -> siwu_done;
+  end
+
   // RUN
   initial begin
     if ($test$plusargs("stall")) begin
@@ -946,6 +1010,8 @@ module tb_host;
     test_host_registers();
     test_bad_command();
     test_domain_registers();
+    -> siwu_start;
+    @(siwu_done);
     test_domain_held_in_reset();
     test_silent_clock_stop();
     test_hung_domain();
