@@ -39,10 +39,16 @@ $(BUILD)/tb_trace/Vtb_trace: check_sources $(RTL_SOURCES) tb_trace.sv
 	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/tb_trace $(COMMON_SOURCES) $(RTL_SOURCES) \
 	  tb_trace.sv --top-module tb_trace
 
+# SIWU# strobe rounds on further seeds, each clock set
+SIWU_SEEDS := 2 3 4
+
 test: $(BUILD)/tb_host/Vtb_host $(BUILD)/tb_trace/Vtb_trace
 	$(BUILD)/tb_trace/Vtb_trace
 	$(BUILD)/tb_host/Vtb_host
 	$(BUILD)/tb_host/Vtb_host +stall $(SLOW_CLOCKS)
+	for seed in $(SIWU_SEEDS); do \
+	  $(BUILD)/tb_host/Vtb_host +siwu_only +verilator+seed+$$seed || exit 1; \
+	  $(BUILD)/tb_host/Vtb_host +siwu_only +verilator+seed+$$seed $(SLOW_CLOCKS) || exit 1; done
 
 # Must fail: the identity check expects a wrong value.
 planted: $(BUILD)/tb_host/Vtb_host

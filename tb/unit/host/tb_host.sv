@@ -433,6 +433,110 @@ module tb_host;
     end
   endtask
 
+  // SIWU# STROBES
+  // The byte count of every strobe is compared with the counts at which replies end. It is taken
+  // at the falling edge before the strobe's edge, so a byte taken on that edge counts too.
+  bit siwu_watch = 0;
+  int siwu_base;
+  int siwu_reply_ends [$];
+  int siwu_counts [$];
+
+  always @(negedge clk_host) begin
+    if (siwu_watch && rst_host_n && !usb_siwu_n) begin
+      int  taken;
+      bit  at_end;
+      taken  = usb.bytes_written - siwu_base + int'(!usb_wr_n && !usb_txe_n);
+      at_end = 0;
+      foreach (siwu_reply_ends[i]) if (siwu_reply_ends[i] == taken) at_end = 1;
+      siwu_counts.push_back(taken);
+      check(at_end, $sformatf("SIWU# strobed after byte %0d, inside a reply", taken));
+    end
+  end
+
+  // READ, BURST_READ of a link register, READ and WRITE queued together, with TXE# high on 40% of
+  // the edges. The burst words come through the link crossing one by one, so the send FIFO runs
+  // empty inside the burst reply.
+  int siwu_rounds = 32;
+
+  task automatic test_siwu_strobe();
+    int stall_before;
+    int total;
+    int errors_before;
+    void'($value$plusargs("siwu_rounds=%d", siwu_rounds));
+    stall_before  = usb.tx_stall;
+    usb.tx_stall  = 40;
+    usb.to_host.delete();
+    siwu_base     = usb.bytes_written;
+    siwu_reply_ends.delete();
+    siwu_counts.delete();
+    // the reply before the rounds may still be waiting for its strobe
+    siwu_reply_ends.push_back(0);
+    total         = 0;
+    errors_before = errors;
+    siwu_watch    = 1;
+
+    for (int round = 0; round < siwu_rounds; round++) begin
+      byte unsigned  reply [$];
+      logic [5:0]    first_addr;
+      logic [5:0]    burst_addr;
+      logic [5:0]    second_addr;
+      logic [5:0]    write_addr;
+      logic [31:0]   write_value;
+      int            count;
+      int            size;
+      int            base;
+      bit            strobed;
+      first_addr  = 6'($urandom);
+      burst_addr  = 6'($urandom);
+      second_addr = 6'($urandom);
+      write_addr  = 6'($urandom);
+      write_value = $urandom;
+      count       = $urandom_range(8, 2);
+      size        = 5 + 4 * count + 1 + 5 + 1;
+
+      send('{READ, domain_address(LINK, first_addr)});
+      send('{BURST, domain_address(LINK, burst_addr), 8'(count), 8'd0});
+      send('{READ, domain_address(LINK, second_addr)});
+      send('{WRITE, domain_address(LINK, write_addr), write_value[7:0], write_value[15:8],
+             write_value[23:16], write_value[31:24]});
+      siwu_reply_ends.push_back(total + 5);
+      siwu_reply_ends.push_back(total + 5 + 4 * count + 1);
+      siwu_reply_ends.push_back(total + 5 + 4 * count + 1 + 5);
+      siwu_reply_ends.push_back(total + size);
+      receive(size, reply);
+      total += size;
+
+      // replies
+      if (reply.size() == size) begin
+        check(reply[0] == OK && {reply[4], reply[3], reply[2], reply[1]} == mirror[LINK][first_addr],
+              $sformatf("round %0d: first read of link 0x%02x", round, first_addr));
+        for (int i = 0; i < count; i++)
+          check({reply[5+4*i+3], reply[5+4*i+2], reply[5+4*i+1], reply[5+4*i]} == mirror[LINK][burst_addr],
+                $sformatf("round %0d: burst word %0d of link 0x%02x", round, i, burst_addr));
+        base = 5 + 4 * count;
+        check(reply[base] == OK, $sformatf("round %0d: burst status %0d", round, reply[base]));
+        check(reply[base+1] == OK &&
+              {reply[base+5], reply[base+4], reply[base+3], reply[base+2]} == mirror[LINK][second_addr],
+              $sformatf("round %0d: second read of link 0x%02x", round, second_addr));
+        check(reply[base+6] == OK, $sformatf("round %0d: write status %0d", round, reply[base+6]));
+      end
+      mirror[LINK][write_addr] = write_value;
+
+      // strobe after the last reply
+      strobed = 0;
+      for (int cycle = 0; cycle < 40 && !strobed; cycle++) begin
+        @(posedge clk_host);
+        foreach (siwu_counts[i]) if (siwu_counts[i] == total) strobed = 1;
+      end
+      check(strobed, $sformatf("round %0d: no SIWU# strobe after its last reply", round));
+    end
+
+    siwu_watch   = 0;
+    usb.tx_stall = stall_before;
+    $display("SIWU# strobes: %0d rounds, %0d bytes, %0d strobes, %0d errors", siwu_rounds, total,
+             siwu_counts.size(), errors - errors_before);
+  endtask
+
   // A read of the lane domain while PLL B is unlocked and its clock is stopped, followed by the
   // soft reset write queued behind it.
   task automatic test_domain_held_in_reset();
@@ -943,21 +1047,26 @@ module tb_host;
     force_reset = '0;
     repeat (40) @(posedge clk_host);
 
-    test_host_registers();
-    test_bad_command();
-    test_domain_registers();
-    test_domain_held_in_reset();
-    test_silent_clock_stop();
-    test_hung_domain();
-    test_reset_mid_request();
-    test_first_cycle_after_reset();
-    test_host_reset();
-    test_usb_clock_pause();
-    test_usb_clock_stop();
-    test_host_reset_command();
-    test_trace_window();
-    test_trace_burst();
-    test_trace_read_during_capture();
+    if ($test$plusargs("siwu_only")) begin
+      test_siwu_strobe();
+    end else begin
+      test_host_registers();
+      test_bad_command();
+      test_domain_registers();
+      test_siwu_strobe();
+      test_domain_held_in_reset();
+      test_silent_clock_stop();
+      test_hung_domain();
+      test_reset_mid_request();
+      test_first_cycle_after_reset();
+      test_host_reset();
+      test_usb_clock_pause();
+      test_usb_clock_stop();
+      test_host_reset_command();
+      test_trace_window();
+      test_trace_burst();
+      test_trace_read_during_capture();
+    end
 
     repeat (20) @(posedge clk_host);
     errors += usb.errors + link_registers.errors + core_registers.errors + lane_registers.errors;
