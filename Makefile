@@ -8,7 +8,7 @@ FILES  := flow/files.f
 RTL    := $(patsubst ../%,%,$(shell grep -v '^\s*\#' $(FILES)))
 MODELS := $(wildcard sim/ecp5/*.sv)
 
-.PHONY: ci test lint parse model-test units tb misses coverage trains relock gate xcheck synth constraints pack faults model pnr seeds bitstream full-train eye-scan release clean registers host-test
+.PHONY: ci test lint parse model-test units tb misses coverage trains relock gate xcheck synth constraints pack faults model pnr seeds bitstream full-train eye-scan release clean registers host-test reset-flags
 
 # CI
 ci test:
@@ -96,6 +96,25 @@ registers:
 # The simulated board runs the short-frame build of `make tb`, which it builds when missing.
 host-test:
 	scripts/host_tests.sh
+
+# RESET FLAGS
+# The hand-made cases come first: three must fail on their named paths and one must pass.
+ELABORATE := proc; flatten; opt_expr; opt_clean; opt_dff; opt_clean
+
+reset-flags:
+	mkdir -p $(BUILD)/reset_flags
+	for top in reset_flag_logic reset_flag_split reset_flag_split_bus reset_flag_registered; do \
+	  yosys -q -p "read_slang tests/cases/reset_flags.sv --top $$top; $(ELABORATE); \
+	    write_json $(BUILD)/reset_flags/$$top.json"; done
+	! scripts/reset_crossings.py $(BUILD)/reset_flags/reset_flag_logic.json --top reset_flag_logic > $(BUILD)/reset_flags/logic.txt
+	grep -q 'logic: ready -> state.D' $(BUILD)/reset_flags/logic.txt
+	! scripts/reset_crossings.py $(BUILD)/reset_flags/reset_flag_split.json --top reset_flag_split > $(BUILD)/reset_flags/split.txt
+	grep -q 'read by 2 bits of 2 registers on clk_near, 0 of them through logic' $(BUILD)/reset_flags/split.txt
+	! scripts/reset_crossings.py $(BUILD)/reset_flags/reset_flag_split_bus.json --top reset_flag_split_bus > $(BUILD)/reset_flags/split_bus.txt
+	grep -q 'read by 2 bits of 1 registers on clk_near, 0 of them through logic' $(BUILD)/reset_flags/split_bus.txt
+	scripts/reset_crossings.py $(BUILD)/reset_flags/reset_flag_registered.json --top reset_flag_registered
+	yosys -q -l $(BUILD)/reset_flags/roc_top.log -p "tcl flow/read.tcl; $(ELABORATE); write_json $(BUILD)/reset_flags/roc_top.json"
+	scripts/reset_crossings.py $(BUILD)/reset_flags/roc_top.json | tee $(BUILD)/reset_flags/roc_top.txt
 
 # PLANTED FAULTS
 faults:

@@ -340,3 +340,48 @@ asked for, so a testbench reads one link's slots in rising order. A code group i
 it is sent from bit 9 down. A disparity argument or result is 1 for positive running disparity.
 ``roc_model_encode_symbol`` returns -1 for a control byte without a K code, and
 ``roc_model_decode_symbol`` for a code group that the encoder would not send at that disparity.
+
+Flags cleared by another domain's reset
+---------------------------------------
+
+A register that another domain's reset clears asynchronously falls at any time with respect to
+its own clock. Two registers that sample it at the same edge can disagree, and logic in front of a
+register can glitch. Such a flag must therefore feed exactly one flip-flop on the reading clock
+that the far reset does not clear, and no logic may come before that flip-flop.
+``scripts/reset_crossings.py`` checks this rule on the whole design with ``make reset-flags``, which
+CI runs. It reads the RTL as ``flow/read.tcl`` does and then runs ``proc``, ``flatten``,
+``opt_expr``, ``opt_dff`` and ``opt_clean``, so that sampling is seen bit by bit and synchronous
+resets are seen as such.
+
+* An event is a top-level input, a PLL lock output, or a register that changes on its own clock.
+  A register takes the events behind its asynchronous clear, including those of every register
+  before it in a reset chain.
+* Each register with events is followed through logic to the sampling inputs of registers and
+  block RAMs. A reader is exposed to an event that is on neither its own clock nor the flag's, and
+  that clears the reader neither asynchronously nor through its synchronous reset.
+* Each flag bit may reach exactly one exposed register bit, at its data input and with no logic
+  between. Anything else is reported with its events and one path to each register.
+* Memory writes are not checked, because memory contents are cleared by the pointers in front of
+  them. Registers of one clock that read that clock's own domain reset are not checked either,
+  because the whole domain enters reset together.
+
+The check is seen to fail on ``tests/cases/reset_flags.sv``, where a ready flag cleared by a far
+reset is read through logic (``reset_flag_logic``), by two registers (``reset_flag_split``) and by
+two bits of one register (``reset_flag_split_bus``), and to pass on ``reset_flag_registered``, which
+registers the flag once. A split sample cannot happen in a simulation at zero delay, so no
+testbench shows this fault.
+
+Host unit testbench
+-------------------
+
+Besides the tests of each reset and of the clock stop, ``tb/unit/host`` checks the SIWU# strobe.
+
+=============================== ===============================================================
+Test                            Check
+=============================== ===============================================================
+``test_siwu_strobe``            32 rounds of READ, BURST_READ of a link register (count 2 to 8),
+                                READ and WRITE queued together, with TXE# high on 40% of the
+                                edges. Every SIWU# strobe must come after the last byte of a
+                                reply, and one must follow the last reply of each round.
+``+siwu_only``                  the same rounds alone, run on seeds 2 to 4 with both clock sets
+=============================== ===============================================================

@@ -44,6 +44,7 @@ stage parse make --no-print-directory parse &
   wait ) &
 stage units make --no-print-directory units &
 stage registers make --no-print-directory registers &
+stage reset-flags make --no-print-directory reset-flags &
 stage xcheck make --no-print-directory -f tb/top/tb.mk tb-xcheck &
 stage faults make --no-print-directory faults &
 wait
@@ -52,7 +53,7 @@ wait
 passed=0
 failed=0
 printf '%-14s %-6s %s\n' stage result seconds | tee "$out/times.txt"
-for name in tools lint parse synth constraints pack model-test tb-build tb misses host registers units xcheck faults; do
+for name in tools lint parse synth constraints pack model-test tb-build tb misses host registers reset-flags units xcheck faults; do
     if [ -f "$out/$name.result" ]; then
         read -r _ result seconds < "$out/$name.result"
     else
