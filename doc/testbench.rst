@@ -102,7 +102,9 @@ The bench then hands the relock to the model with ``roc_model_relock``. Where ev
 and there is no jitter the model follows the search itself and checks the relock against its own.
 Otherwise it takes the slot and delay from the design, and the bench checks the scenario's
 ``expect_link`` and ``expect_relock`` lines at the end of the run with
-``roc_model_check_expectations``.
+``roc_model_check_expectations``. When the model follows the search itself, the bench checks
+them again at the end of the run, because the model loaded the scenario with trained bit offset 0
+and has the design's trained delays only by then.
 
 A case is a link whose signal returns in a train, at the end of a ``stuck_low`` fault or with a
 move. A move inside the fault joins the case of its return, because the line is low until then.
@@ -124,6 +126,21 @@ A miss fails the run at ``M = 64`` only. Two frame times of ``M = 16`` are 512 s
 the 560 slots of one re-centring, so no search can meet them. The short scenarios instead expect
 the link from the first frame that starts 705 slots after its return, the decision of a search
 that has not relocked on pixel bits, and their closing lines report the miss against 14.63 us.
+
+Word faults and link counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fault LINK TRAIN FIRST LAST word VALUE`` puts the 10-bit line word ``VALUE`` (0 to 0x3FF) in
+slots ``FIRST`` to ``LAST`` of the link, in the slot numbering of the other faults, gaps included.
+The ASIC models take it through ``roc_model_link_word`` like every other word. A bit error in a
+gap is a word with one bit set below the start bit, for example 0x010.
+
+``expect_counts LINK LOCK_LOSSES REALIGNMENTS START_ERRORS`` gives the counters of one link at
+the end of the run. Once every readout has ended, the bench selects each listed link with
+``SELECT`` and reads ``LINK_LOCK`` and ``LINK_ERRORS`` through the FT232H model. The counters
+count from the last link reset, so the directive suits scenarios without one. The bench reads
+these numbers in decimal only. ``+plant=link_counts`` expects one start-bit error more on the
+first listed link.
 
 Frame numbers and pixel sources
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -768,6 +785,35 @@ Scenario              Stimulus                                               Exp
 
 The expected masks come from the model. The table gives them so that a run can be read without it.
 
+Three scenarios cover start-bit errors that a locked link must count without a realignment. They
+fail on the receiver's relock at a rise after an idle slot, which realigns a link at a single bit
+error in a gap or at the first errors of a frame.
+
+============================== ================================================ ============================
+Scenario                       Stimulus                                         Expected
+============================== ================================================ ============================
+``tb_start_error_gap``         one word with a single bit below the start bit   every link present in every
+                               in the gap of 30 words before frame              frame, one start-bit error
+                               1 + (i / 2) mod 4 of each even link ``i``, bit   on each hit link, no lock
+                               i mod 9                                          loss or realignment
+``tb_start_error_gap_two``     two such words in every gap of each even link    as above, 8 start-bit errors
+                                                                                on each even link
+``tb_start_error_frame_start`` 5 to 20 start-bit errors from the first slot of  each link absent from the
+                               frame 1, 2 or 3 after a gap of 20 words on links frame of its errors only,
+                               0 to 7, the same 100 slots into it on links 8    one lock loss, no
+                               to 15                                            realignment, every error
+                                                                                counted
+============================== ================================================ ============================
+
+On the RTL of this note all three fail. In ``tb_start_error_gap`` links 0, 2, 4, 6 and 8 are each
+realigned twice and count 3 start-bit errors, and link 0 is absent from frame 1 with the trained
+delays (26 failed). The model takes the other two only with the same rule as the receiver, so both
+fail when they load. Without their presence lines they fail with realignments of every even link,
+and of links 0 to 7 with 1 or 2 lock losses and 1 or 2 realignments, while links 8 to 15 count one
+lock loss, no realignment and every error. The relock monitor refuses every realignment without
+a move. Links 10, 12 and 14 of ``tb_start_error_gap`` counted exactly their one word fault, so
+those words reach the line.
+
 Running
 -------
 
@@ -830,7 +876,9 @@ Plusarg                       Effect
                               ``lane_error`` (one more PRBS-7 error expected at each
                               ``lane_error``), ``trace_lost`` (one more lost event
                               expected at each core reset), ``eye_edge`` (the model
-                              eye moved by a quarter bit)
+                              eye moved by a quarter bit), ``link_counts`` (one more
+                              start-bit error expected on the first ``expect_counts``
+                              link)
 ============================= ========================================================
 
 Bit errors are limited to the test pattern, because the model does not know about random errors

@@ -86,6 +86,9 @@ unsigned LinkStream::word(int train, int link, long slot) const {
       case FaultKind::start_error:
         word &= kValueMask;
         break;
+      case FaultKind::word:
+        word = fault->value;
+        break;
     }
   }
   return word;

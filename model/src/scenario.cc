@@ -280,7 +280,7 @@ void Parser::line(const std::string& text, int number_of_line) {
       fail("pattern_at: repeated for this link, train and frame");
     scenario_.pattern_at[{link, train, frame}] = value;
   } else if (directive == "fault") {
-    arguments(5);
+    arguments(words_.size() > 5 && words_[5] == "word" ? 6 : 5);
     Fault fault;
     fault.link = static_cast<int>(number(1, "link", 0, last_link));
     fault.train = static_cast<int>(number(2, "train", 0, kMaxTrains - 1));
@@ -294,6 +294,9 @@ void Parser::line(const std::string& text, int number_of_line) {
       fault.kind = FaultKind::stuck_high;
     } else if (kind == "start_error") {
       fault.kind = FaultKind::start_error;
+    } else if (kind == "word") {
+      fault.kind = FaultKind::word;
+      fault.value = static_cast<unsigned>(number(6, "word", 0, kWordMask));
     } else {
       fail("fault: unknown kind '" + kind + "'");
     }
@@ -513,6 +516,18 @@ void Parser::line(const std::string& text, int number_of_line) {
     expectation.relock = true;
     expectation.line = line_;
     add_expectation(expectation);
+  } else if (directive == "expect_counts") {
+    arguments(4);
+    CountExpectation expectation;
+    expectation.link = static_cast<int>(number(1, "link", 0, last_link));
+    expectation.lock_losses = static_cast<int>(number(2, "lock losses", 0, 0xFFFF));
+    expectation.realignments = static_cast<int>(number(3, "realignments", 0, 0xFFFF));
+    expectation.start_errors = static_cast<int>(number(4, "start-bit errors", 0, 0xFFFF));
+    expectation.line = line_;
+    for (const CountExpectation& other : scenario_.count_expectations)
+      if (other.link == expectation.link)
+        fail("expect_counts: repeated for this link, see line " + std::to_string(other.line));
+    scenario_.count_expectations.push_back(expectation);
   } else if (directive == "trace") {
     arguments(1);
     const int train = static_cast<int>(number(1, "train", 0, kMaxTrains - 1));

@@ -125,6 +125,7 @@ set(unit_cases
   scenario_defaults_and_layout
   scenario_errors
   scenario_faults_and_skew
+  scenario_word_fault_and_counts
   scenario_resets_and_trace
   scenario_host_and_usb_clock
   scenario_phase_and_pattern_errors

@@ -89,6 +89,47 @@ TEST_CASE(scenario_faults_and_skew) {
   CHECK_EQ(stream.word(0, 4, stream.train_slots(0) - 1), 0x3FFu);
 }
 
+TEST_CASE(scenario_word_fault_and_counts) {
+  const roc::Scenario scenario = roc::parse_scenario_text(
+      "frames 2\n"
+      "lead 8\n"
+      "gap 4\n"
+      "pattern saturated\n"
+      "fault 1 0 3 3 word 0x010\n"
+      "fault 2 0 8 9 word 0x001\n"
+      "fault 3 0 264 267 word 1023\n"
+      "fault 4 0 10 10 stuck_low\n"
+      "fault 4 0 10 10 word 0x0C0\n"
+      "expect_counts 1 0 0 1\n"
+      "expect_counts 2 1 2 0x10\n");
+  const roc::LinkStream stream(scenario);
+  CHECK_EQ(stream.word(0, 1, 2), 0u);
+  CHECK_EQ(stream.word(0, 1, 3), 0x010u);  // in the lead
+  CHECK_EQ(stream.word(0, 1, 4), 0u);
+  CHECK_EQ(stream.word(0, 2, 8), 0x001u);  // over pixels
+  CHECK_EQ(stream.word(0, 2, 9), 0x001u);
+  CHECK_EQ(stream.word(0, 2, 10), 0x3FFu);
+  CHECK_EQ(stream.word(0, 3, 266), 0x3FFu);  // in the gap
+  CHECK_EQ(stream.word(0, 4, 10), 0x0C0u);   // the later line wins
+  CHECK_EQ(stream.word_at(0, 1, 3, 0), 0x010u);
+  CHECK_EQ(scenario.count_expectations.size(), std::size_t{2});
+  CHECK_EQ(scenario.count_expectations[1].link, 2);
+  CHECK_EQ(scenario.count_expectations[1].lock_losses, 1);
+  CHECK_EQ(scenario.count_expectations[1].realignments, 2);
+  CHECK_EQ(scenario.count_expectations[1].start_errors, 16);
+
+  expect_error("fault 1 0 3 9 word 0x400\n", "fault: word 0x400 out of range 0 to 1023");
+  expect_error("fault 1 0 3 9 word -1\n", "fault: word -1 out of range 0 to 1023");
+  expect_error("fault 1 0 3 9 word 0x01g\n", "fault: bad number '0x01g' for word");
+  expect_error("fault 1 0 3 9 word\n", "fault: missing arguments, expected 6");
+  expect_error("fault 1 0 3 9 word 1 2\n", "fault: unexpected argument '2'");
+  expect_error("fault 1 0 3 9 stuck_low 1\n", "fault: unexpected argument '1'");
+  expect_error("expect_counts 16 0 0 0\n", "expect_counts: link 16 out of range 0 to 15");
+  expect_error("expect_counts 3 0 0 65536\n", "start-bit errors 65536 out of range 0 to 65535");
+  expect_error("expect_counts 3 0 0\n", "expect_counts: missing arguments, expected 4");
+  expect_error("expect_counts 3 0 0 1\nexpect_counts 3 1 0 4\n", "case:2: expect_counts: repeated for this link");
+}
+
 TEST_CASE(scenario_errors) {
   expect_error("matrix 16\nbogus 3\n", "case:2: unknown directive 'bogus'");
   expect_error("frames 1x\n", "case:1: frames: bad number '1x'");

@@ -1037,6 +1037,75 @@ module tb_roc_top
     end
   endtask
 
+  // LINK COUNTERS
+  // Each expect_counts line of the scenario gives the lock losses, realignments and start-bit
+  // errors that LINK_LOCK and LINK_ERRORS of one link hold once every readout has ended.
+  localparam byte unsigned LINK_ERRORS = 8'h45;
+  localparam byte unsigned LINK_LOCK = 8'h46;
+
+  typedef struct {
+    int link;
+    int lock_losses;
+    int realignments;
+    int start_errors;
+  } link_counts_t;
+
+  link_counts_t expected_counts [$];
+
+  function automatic int counts_number(input string word, input string path);
+    int value = word.atoi();
+    if ($sformatf("%0d", value) != word)
+      abort($sformatf("%s: the testbench reads expect_counts numbers in decimal only, not %s", path, word));
+    return value;
+  endfunction
+
+  initial begin
+    automatic string path;
+    automatic string text;
+    automatic string word [5];
+    automatic int file;
+    if ($value$plusargs("scenario=%s", path)) begin
+      file = $fopen(path, "r");
+      if (file == 0) abort($sformatf("cannot open scenario %s", path));
+      while ($fgets(text, file) != 0) begin
+        foreach (word[index]) word[index] = "";
+        void'($sscanf(text, "%s %s %s %s %s", word[0], word[1], word[2], word[3], word[4]));
+        if (word[0] == "expect_counts")
+          expected_counts.push_back('{counts_number(word[1], path), counts_number(word[2], path),
+                                      counts_number(word[3], path), counts_number(word[4], path)});
+      end
+      $fclose(file);
+    end
+  end
+
+  task automatic check_link_counts();
+    logic [31:0] lock;
+    logic [31:0] errors;
+    foreach (expected_counts[index]) begin
+      automatic link_counts_t expected = expected_counts[index];
+      u_host.write_register(LINK_SELECT, 32'(expected.link), OK);
+      u_host.read_register(LINK_LOCK, OK, lock);
+      u_host.read_register(LINK_ERRORS, OK, errors);
+      if (plant == "link_counts" && index == 0) errors++;
+      check(int'(lock[15:0]) == expected.lock_losses && int'(lock[31:16]) == expected.realignments &&
+            int'(errors[15:0]) == expected.start_errors,
+            $sformatf("link %0d counts %0d lock losses, %0d realignments and %0d start-bit errors, expected %0d, %0d and %0d",
+                      expected.link, lock[15:0], lock[31:16], errors[15:0], expected.lock_losses,
+                      expected.realignments, expected.start_errors));
+    end
+    if (expected_counts.size() > 0) note($sformatf("counters of %0d links read", expected_counts.size()));
+
+    // The model aligned the scenario with trained bit offset 0 when it loaded it. It has the
+    // design's trained delays by now, so expect_link and expect_relock are checked again here,
+    // unless the relock monitor checks them with the relocks taken from the design.
+`ifndef TB_NO_LINK_PROBE
+    if (!relock_pkg::design_relocks())
+      for (int train = 0; train < trains; train++)
+        check(roc_model_check_expectations(train) == 0,
+              $sformatf("train %0d meets the expectations of the scenario with the trained delays", train));
+`endif
+  endtask
+
   // HOST SEQUENCE
   bit host_done;
 
@@ -1098,6 +1167,7 @@ module tb_roc_top
       #1us;
     #(may_lose ? 3 * FRAME_TIME : 8 * LANE_FRAME_TIME);
     check_core_registers();
+    check_link_counts();
     host_done = 1;
   end
 

@@ -38,7 +38,7 @@ struct Pattern {
   unsigned value = 0;
 };
 
-enum class FaultKind { stuck_low, stuck_high, start_error };
+enum class FaultKind { stuck_low, stuck_high, start_error, word };
 
 struct Fault {
   int link = 0;
@@ -46,6 +46,7 @@ struct Fault {
   long first = 0;
   long last = 0;  // -1 for the end of the train
   FaultKind kind = FaultKind::stuck_low;
+  unsigned value = 0;  // 10-bit line word of a word fault
   int line = 0;
 };
 
@@ -145,6 +146,15 @@ struct LinkExpectation {
   int line = 0;
 };
 
+// Counters of one link read at the end of the run, which only the testbench checks
+struct CountExpectation {
+  int link = 0;
+  int lock_losses = 0;
+  int realignments = 0;
+  int start_errors = 0;
+  int line = 0;
+};
+
 // One inverted bit of a link's training answer
 struct PatternError {
   int link = 0;
@@ -178,6 +188,7 @@ struct Scenario {
   std::vector<PatternError> pattern_errors;
   std::map<std::pair<int, int>, int> bit_offset;  // link, train
   std::vector<LinkExpectation> expectations;
+  std::vector<CountExpectation> count_expectations;
   int jitter_ps = 0;
   std::vector<MapWrite> map_writes;
   std::vector<MapSweep> map_sweeps;
