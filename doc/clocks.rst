@@ -64,9 +64,10 @@ READY     0     0                                  PLL lock lost, back to WAIT_L
 
 Eight reference cycles are 320 ns, far longer than the few edge clock cycles that the ECLKSYNCB
 needs to retime STOP. The divider reset also leaves ``roc_clocking`` as ``link_gearing_reset`` and
-``lane_gearing_reset`` for the RST inputs of the gearing cells. Until the link and lane units take
-them, their gearing cells are reset by the domain reset, which is released after the edge clock
-has restarted. A cell can then start one edge clock period away from the CLKDIVF. The links absorb
+``lane_gearing_reset`` for the RST inputs of the gearing cells. The link domain takes
+``link_gearing_reset`` to clear its command serializer, and with it the ODDRX2F of the ASIC clock
+and command, while ``clk_link`` is stopped. The other gearing cells are reset by the domain
+reset, which is released after the edge clock has restarted. A cell can then start one edge clock period away from the CLKDIVF. The links absorb
 such an offset in training, while a lane would be shifted by two bits against its forwarded clock.
 
 Resets
@@ -166,7 +167,8 @@ Host clock loss                clk_ref, clk_host  asynchronous assertion, releas
                                                   ``roc_reset_sync`` in clk_host
 PLL lock                       PLL, clk_ref       two flip-flops in ``roc_edge_clock_start``
 Edge clock STOP                clk_ref, eclk      retimed inside the ECLKSYNCB
-Divider and gearing reset      clk_ref, eclk      released only while the edge clock is stopped
+Divider and gearing reset      clk_ref, eclk,     released only while the edge clock is stopped
+                               clk_link
 Status to the host             clk_ref and        two flip-flops in ``roc_clocking`` and two more
                                domains, clk_host  in ``roc_host``
 Crossing resets                either side        ``roc_crossing_reset``, see above

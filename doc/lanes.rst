@@ -154,7 +154,10 @@ The lane reset is copied the same way. Each logical lane has one registered copy
 buffer and its first map stage, each physical lane one for its map stage and its encoder, and
 each serializer one for its gearbox and ODDRX2F. The register block keeps its own copy and takes
 the direct reset only for the request flag, so that a request in the first cycle after the reset
-is not lost. The copies delay the start and the end of a lane reset by one cycle. The gate of a
+is not lost. The copies of the slot buffers, the map stages, the encoders and the serializers are
+asserted asynchronously with the lane reset and released one cycle after it, so a lane reset
+reaches them also while ``clk_lane`` is stopped (PLL B unlocked). The slot buffers then take the
+core side down at once, and the lane and lane clock pads go low. The gate of a
 map stage or an encoder is open during reset, and its flops test the enable outside the reset,
 which keeps the strobe on the CE pins.
 

@@ -361,12 +361,19 @@ The sequencer starts at reset when the enable register is set, which is its rese
    is sent.
 4. START_READOUT is sent in word timer cycle 0. The readout window opens at the next even slot,
    which is slot 0 of the train.
-5. The window closes when the period counter reaches the period register. If the sequencer is
-   still enabled, the next START_BURST follows.
+5. The window closes so that the next START_BURST, if the sequencer is still enabled, follows
+   the last one by exactly ``PERIOD`` link cycles. A period that has ended before the window
+   opens gives a readout of no slots, and START_BURST follows as soon as START_READOUT is sent.
 
 Commands are sent MSB first, one bit per link cycle, with at least 8 idle bits after the last bit
 of a command. The ASIC clock is an ODDRX2F with the pattern 1010, and the command is an ODDRX2F
 with the same bit on all four inputs.
+
+A link reset never cuts a command. A command under way is sent whole with the ASIC clock
+running, and then both ODDRX2F are held in reset, so the clock and command pair is low until the
+reset ends. No command begins in reset, and the first one after it follows 8 idle bits of the
+running clock. A board reset or a loss of PLL A lock stops ``clk_link``. The link gearing reset
+then clears the serializer and holds the pair low at once, so a command under way is cut there.
 
 Speed bridges
 -------------
@@ -441,9 +448,9 @@ copy one cycle late holds the same value there. The bridge flag copy repeats the
 shift registers.
 
 The receiver's copy of the reset also resets its IDDRX2F and the write side of its speed bridge.
-The sequencer, the register port, the eye scan control and the ODDRX2F of the ASIC clock and
-command stay on ``rst_link_n``, so an access in the first cycle after a reset is taken exactly as
-before. A receiver therefore runs one cycle into a reset. Nothing that it gives in that cycle is
+The sequencer, the register port and the eye scan control stay on ``rst_link_n``, so an access
+in the first cycle after a reset is taken exactly as before. The ODDRX2F of the ASIC clock and
+command follow the serializer (Train sequence). A receiver therefore runs one cycle into a reset. Nothing that it gives in that cycle is
 taken, because the bridges' up flag and the eye scan control are already reset. A reset must
 last two cycles for the receivers to show their reset values at its release, which every reset
 source of the design does.
@@ -545,7 +552,8 @@ Unlisted addresses read 0 and ignore writes.
 Address Name          Type Reset                    Fields
 ======= ============= ==== ======================== =================================================
 0x00    CONTROL       rw   1                        [0] sequencer enable
-0x01    PERIOD        rw   ``TRAIN_PERIOD``         [31:0] train period in link cycles
+0x01    PERIOD        rw   ``TRAIN_PERIOD``         [31:0] train period in link cycles between
+                                                    START_BURST issues, below 2 acts as 2
 0x02    NOMINAL       rw   ``NOMINAL_DELAY``        [8:0] delay ``D`` of untrained links, 319 at most
 0x03    SELECT        rw   0                        [3:0] link shown at 0x04 to 0x06
 0x04    LINK_STATUS   ro                            [0] trained, [1] locked, [2] training done,

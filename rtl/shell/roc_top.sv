@@ -37,7 +37,7 @@ module roc_top
 
   // CLOCKS AND RESETS
   logic       eclk_link, clk_link, clk_core, eclk_lane, clk_lane, clk_host;
-  // The link and lane units still reset their gearing cells from their domain resets.
+  // The lane units still reset their gearing cells from the lane reset.
   /* verilator lint_off UNUSEDSIGNAL */
   logic       link_gearing_reset, lane_gearing_reset;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -121,6 +121,7 @@ module roc_top
     .eclk_link,
     .clk_link,
     .rst_link_n,
+    .link_gearing_reset,
     .clk_core,
     .rst_core_n,
     .link_pad       (link),

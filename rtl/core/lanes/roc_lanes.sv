@@ -70,14 +70,18 @@ module roc_lanes #(
   end
 
   // Every physical lane also gets its own copy of the lane reset for its map stage and
-  // encoder. One reset net over all lanes had spanned the die in the full design.
+  // encoder. One reset net over all lanes had spanned the die in the full design. The lane
+  // reset copies are asserted asynchronously, so a lane reset reaches them with clk_lane
+  // stopped, and released on clk_lane one cycle after rst_lane_n.
   logic [PHYS-1:0]  physical_reset_n;
 
   for (genvar p = 0; p < PHYS; p++) begin : physical_copy
     (* keep *) logic copy;
     (* keep *) logic reset_copy_n;
     (* keep *) always_ff @(posedge clk_lane) copy <= symbol_strobe;
-    (* keep *) always_ff @(posedge clk_lane) reset_copy_n <= rst_lane_n;
+    (* keep *) always_ff @(posedge clk_lane or negedge rst_lane_n)
+      if (!rst_lane_n) reset_copy_n <= 1'b0;
+      else             reset_copy_n <= 1'b1;
     assign physical_strobe[p]  = copy;
     assign physical_reset_n[p] = reset_copy_n;
   end
@@ -106,12 +110,14 @@ module roc_lanes #(
 
     // Each slot buffer gets its own copy of the two resets, so that its crossing stays
     // local instead of being merged with the other eleven into one reset tree. The lane
-    // copy also resets the first map stage of this lane. The core copy is asserted
-    // asynchronously, so a core reset reaches the lane side even with clk_core stopped.
+    // copy also resets the first map stage of this lane. Both copies are asserted
+    // asynchronously, so a reset reaches the slot buffer even with its own clock stopped.
     (* keep *) always_ff @(posedge clk_core or negedge rst_core_n)
       if (!rst_core_n) core_reset_copy <= 1'b0;
       else             core_reset_copy <= 1'b1;
-    (* keep *) always_ff @(posedge clk_lane) lane_reset_copy <= rst_lane_n;
+    (* keep *) always_ff @(posedge clk_lane or negedge rst_lane_n)
+      if (!rst_lane_n) lane_reset_copy <= 1'b0;
+      else             lane_reset_copy <= 1'b1;
     assign logical_reset_n[l] = lane_reset_copy;
 
     roc_slot_buffer #(

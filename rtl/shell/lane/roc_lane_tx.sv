@@ -16,10 +16,13 @@ module roc_lane_tx (
 
     // One registered take and one reset copy per lane, kept apart in synthesis. The code
     // groups hold for at least two cycles, so the extra cycle is safe. All copies leave
-    // reset on the same edge, so the lanes and the forwarded clock stay in step.
+    // reset on the same edge, so the lanes and the forwarded clock stay in step. The reset
+    // copies are asserted asynchronously, so the pads go low with clk_lane stopped.
     (* keep *) logic take;
     (* keep *) logic reset_copy_n;
-    (* keep *) always_ff @(posedge clk_lane) reset_copy_n <= rst_lane_n;
+    (* keep *) always_ff @(posedge clk_lane or negedge rst_lane_n)
+      if (!rst_lane_n) reset_copy_n <= 1'b0;
+      else             reset_copy_n <= 1'b1;
     (* keep *) always_ff @(posedge clk_lane)
       if (!reset_copy_n) take <= 1'b0;
       else               take <= lane_symbol_enable;
@@ -47,7 +50,9 @@ module roc_lane_tx (
   // FORWARDED CLOCK
   // Pattern 1010 gives a 300 MHz clock with an edge at every data bit boundary.
   (* keep *) logic clock_reset_n;
-  (* keep *) always_ff @(posedge clk_lane) clock_reset_n <= rst_lane_n;
+  (* keep *) always_ff @(posedge clk_lane or negedge rst_lane_n)
+    if (!rst_lane_n) clock_reset_n <= 1'b0;
+    else             clock_reset_n <= 1'b1;
 
   ODDRX2F clock_serializer (
     .D0  (1'b1),

@@ -15,6 +15,7 @@ module roc_link_domain
   input  logic                         eclk_link,
   input  logic                         clk_link,
   input  logic                         rst_link_n,
+  input  logic                         link_gearing_reset, // clk_ref, clock stopped
   input  logic                         clk_core,
   input  logic                         rst_core_n,
 
@@ -201,6 +202,7 @@ module roc_link_domain
   logic [30:0] window_shift, first_shift;
   logic        bridges_up;
   logic        command_bit;
+  logic        pair_enable;
 
   roc_link_sequencer #(
     .BURST_CYCLES       (BURST_CYCLES),
@@ -208,6 +210,7 @@ module roc_link_domain
   ) sequencer (
     .clk              (clk_link),
     .rst_n            (rst_link_n),
+    .hard_reset       (link_gearing_reset),
     .enable           (sequencer_enable),
     .period           (period),
     .all_trained_done (&train_done),
@@ -227,6 +230,7 @@ module roc_link_domain
     .first_shift        (first_shift),
     .bridges_up       (bridges_up),
     .command_bit      (command_bit),
+    .pair_enable      (pair_enable),
     .state_code       (state_code),
     .training         (training),
     .readout          (readout),
@@ -241,7 +245,7 @@ module roc_link_domain
   ODDRX2F asic_clock_out (
     .SCLK (clk_link),
     .ECLK (eclk_link),
-    .RST  (!rst_link_n),
+    .RST  (!pair_enable),
     .D0   (1'b0),
     .D1   (1'b1),
     .D2   (1'b0),
@@ -252,7 +256,7 @@ module roc_link_domain
   ODDRX2F asic_command_out (
     .SCLK (clk_link),
     .ECLK (eclk_link),
-    .RST  (!rst_link_n),
+    .RST  (!pair_enable),
     .D0   (command_bit),
     .D1   (command_bit),
     .D2   (command_bit),

@@ -5,6 +5,7 @@ module roc_link_sequencer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        hard_reset,         // clk_ref, board reset or PLL A unlocked
 
   // registers
   input  logic        enable,
@@ -32,6 +33,7 @@ module roc_link_sequencer #(
 
   // ASIC command, one bit per cycle
   output logic        command_bit,
+  output logic        pair_enable,        // ASIC clock and command out of reset
 
   // status
   output logic [2:0]  state_code,
@@ -83,28 +85,55 @@ module roc_link_sequencer #(
   logic [2:0] command_left;
   logic [3:0] command_gap;
   logic       command_ready;   // at least COMMAND_GAP idle bits since the last command
+  logic       command_quiet;     // nothing left to send
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  // A command under way is sent whole through a link reset, and none is begun in one. The gap
+  // restarts in reset because the ASIC clock stops with the pair, so the ASIC counts the idle
+  // bits only from the release.
+  always_ff @(posedge clk or posedge hard_reset) begin
+    if (hard_reset) begin
       command_bit   <= 1'b0;
       command_shift <= '0;
       command_left  <= '0;
-      command_gap   <= 4'(COMMAND_GAP);
-      command_ready <= 1'b1;
-    end else if (command_issue) begin
-      command_bit   <= 1'b1;
-      command_shift <= command_code;
-      command_left  <= 3'd4;
       command_gap   <= '0;
       command_ready <= 1'b0;
     end else if (command_left != 3'd0) begin
       command_bit   <= command_shift[3];
       command_shift <= {command_shift[2:0], 1'b0};
       command_left  <= command_left - 3'd1;
+    end else if (command_issue && rst_n) begin
+      command_bit   <= 1'b1;
+      command_shift <= command_code;
+      command_left  <= 3'd4;
+      command_gap   <= '0;
+      command_ready <= 1'b0;
+    end else if (!rst_n) begin
+      command_bit   <= 1'b0;
+      command_gap   <= '0;
+      command_ready <= 1'b0;
     end else begin
       command_bit   <= 1'b0;
       command_ready <= command_gap >= 4'(COMMAND_GAP - 1);
       if (command_gap != 4'hF) command_gap <= command_gap + 4'd1;
+    end
+  end
+
+  // PAIR ENABLE
+  // The ODDRX2F cells send the last clock edge of a bit in the cycle after the next one, so the pair
+  // is held only when nothing has been left to send for a whole cycle. A hard reset stops
+  // clk_link, so it clears the serializer and the enable asynchronously and cuts any command
+  // under way. It is released while the edge clock is stopped, so its release needs no timing.
+  logic command_drained;
+
+  assign command_quiet = command_left == 3'd0 && !command_bit;
+
+  always_ff @(posedge clk or posedge hard_reset) begin
+    if (hard_reset) begin
+      command_drained <= 1'b1;
+      pair_enable     <= 1'b0;
+    end else begin
+      command_drained <= command_quiet;
+      pair_enable     <= rst_n || (pair_enable && !(command_quiet && command_drained));
     end
   end
 
@@ -132,6 +161,7 @@ module roc_link_sequencer #(
   logic        window_now;
   logic        first_now;
   logic        burst_elapsed, limit_reached, period_end, train_settled;
+  logic [31:0] period_limit;
   logic        window_drained;
   logic        pattern_issue, readout_issue, limit_stop;
 
@@ -158,10 +188,15 @@ module roc_link_sequencer #(
       burst_elapsed <= step_count >= 32'(BURST_CYCLES);
       limit_reached <= step_count >= 32'(TRAIN_LIMIT_CYCLES);
       train_settled <= step_count >= 32'd4;
-      period_end    <= period_count >= period - 32'd1;
+      period_end    <= period_count >= period_limit;
     end
     window_drained <= window_shift == '0;
   end
+
+  // The compare is registered and the issue follows period_end by a cycle, so the limit is two
+  // below the period. A period below 2 acts as 2.
+  always_ff @(posedge clk)
+    period_limit <= (period < 32'd2) ? '0 : period - 32'd2;
 
   assign train_judged = train_settled && !step_fresh;
 
@@ -224,8 +259,11 @@ module roc_link_sequencer #(
             state       <= SEQ_READOUT;
           end
 
+        // A period that has ended before the window opens gives a readout of no slots. The
+        // state waits for the pending start to clear, so that the window does not open in
+        // the next burst.
         SEQ_READOUT:
-          if (period_end) begin
+          if (period_end && !readout_start_pending) begin
             if (enable) state <= SEQ_BURST;
             else        state <= SEQ_OFF;
           end

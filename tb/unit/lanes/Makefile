@@ -23,9 +23,9 @@ VERILATOR := verilator --binary --timing -j 3 --timescale 1ps/1ps -Wno-fatal -Wn
 LANE_TESTS := normal backpressure lane_reset core_reset map_change failover refused persist \
               pattern_spare pattern_failed pattern_sweep trace_reset trace_core
 
-.PHONY: all lint crc enc lanes planted timing clean
+.PHONY: all lint crc enc lanes lane-stop planted timing clean
 
-all: lint crc enc lanes
+all: lint crc enc lanes lane-stop
 
 lint:
 	verilator --lint-only -Wall --timescale 1ps/1ps lint.vlt $(PACKAGE) $(WRAPPERS) $(RAM_CELL) $(CORE) \
@@ -137,3 +137,12 @@ $(OOC)/%.log: $(OOC)/%.json $(OOC)/%.py
 
 clean:
 	rm -rf $(SIM) $(PLANTED) $(OOC)
+
+# Lane reset asserted while clk_lane is stopped: the core side of every slot buffer goes down
+# and the lane and lane clock pads go low with the edge clock running.
+lane-stop:
+	mkdir -p $(SIM)
+	$(VERILATOR) --top-module tb_lane_stop -Mdir $(SIM)/lane_stop $(PACKAGE) $(WRAPPERS) \
+	  $(RAM_CELL) $(TX_CELL) $(CORE) $(SHELL_TX) tb_lane_stop.sv > $(SIM)/lane_stop.build.log 2>&1
+	$(SIM)/lane_stop/Vtb_lane_stop > $(SIM)/lane_stop.log 2>&1; cat $(SIM)/lane_stop.log
+	grep -q "tb_lane_stop PASSED" $(SIM)/lane_stop.log

@@ -19,9 +19,9 @@ TB := tb_link_pkg.sv tb_asic.sv tb_link_domain.sv
 VERILATOR_FLAGS := --timing --timescale 1ps/1ps -Wall lint.vlt
 JOBS            ?= 3
 
-.PHONY: all lint sim sim-errors sim-across sim-moves sim-constant sim-scan sim-rise sim-taps sim-icarus timing clean
+.PHONY: all lint sim sim-sequencer sim-errors sim-across sim-moves sim-constant sim-scan sim-rise sim-taps sim-icarus timing clean
 
-all: lint sim sim-errors sim-across sim-moves sim-constant sim-scan sim-rise
+all: lint sim sim-errors sim-across sim-moves sim-constant sim-scan sim-rise sim-sequencer
 
 lint:
 	verilator --lint-only $(VERILATOR_FLAGS) $(RTL) $(MODELS) --top-module roc_link_domain
@@ -266,3 +266,15 @@ sim-faults:
 	  if grep -q "tb_link_domain PASSED" $$dir/sim.log; then echo "fault $$fault: not caught"; exit 1; fi; \
 	  echo "fault $$fault: caught, $$(grep -m1 FAIL $$dir/sim.log)"; \
 	done
+
+# Train period at the pins, and the ASIC clock and command through soft resets at every offset
+# around START_TESTPATTERN and a hard reset with clk_link stopped.
+$(BUILD)/sequencer/Vtb_sequencer: $(RTL) $(MODELS) tb_sequencer.sv lint.vlt
+	mkdir -p $(@D)
+	verilator --binary -j $(JOBS) $(VERILATOR_FLAGS) -Wno-fatal $(RTL) $(MODELS) tb_sequencer.sv \
+	  --top-module tb_sequencer --Mdir $(@D) -o Vtb_sequencer >$(@D)/verilator.log 2>&1 \
+	  || (tail -30 $(@D)/verilator.log; exit 1)
+
+sim-sequencer: $(BUILD)/sequencer/Vtb_sequencer
+	$< > $(BUILD)/sequencer/sim.log 2>&1; cat $(BUILD)/sequencer/sim.log
+	grep -q "tb_sequencer PASSED" $(BUILD)/sequencer/sim.log

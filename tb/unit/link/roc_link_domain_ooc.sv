@@ -28,7 +28,7 @@ module roc_link_domain_ooc
   always_ff @(posedge clk_link) reset_n <= rst_link_n;
 
   roc_link_domain domain (
-    .eclk_link, .clk_link, .rst_link_n (reset_n), .clk_core, .rst_core_n, .link_pad,
+    .eclk_link, .clk_link, .rst_link_n (reset_n), .link_gearing_reset (1'b0), .clk_core, .rst_core_n, .link_pad,
     .asic_clk_pad, .asic_cmd_pad, .bridge_valid, .bridge_entry, .bridge_pop, .reg_req,
     .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata, .status
   );

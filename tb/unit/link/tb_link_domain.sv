@@ -64,6 +64,7 @@ module tb_link_domain #(
     .eclk_link    (eclk_link),
     .clk_link     (clk_link),
     .rst_link_n   (rst_link_n),
+    .link_gearing_reset (!rst_link_n),
     .clk_core     (clk_core),
     .rst_core_n   (rst_core_n),
     .link_pad     (link_pad),
