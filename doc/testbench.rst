@@ -16,6 +16,8 @@ File                           Contents
 ============================== ===============================================================
 ``tb/top/tb_roc_top.sv``       clocks, reset, DUT, run control, copy time probe, final checks
 ``tb/top/asic_model.sv``       one pixel ASIC: command decoder, test pattern, readout words
+``tb/top/command_check.sv``    command pair at the pins: bit timing, ASIC clock, spacing, train
+                               period
 ``tb/top/lane_receiver.sv``    one lane: sampling, comma alignment, 8b/10b, lane frame checks
 ``tb/top/ft232h_model.sv``     FT232H FIFO with a 60 MHz CLKOUT that can be offset and wander,
                                and the host command driver
@@ -765,6 +767,20 @@ Scenario              Stimulus                                               Exp
                       before every frame, ``+training_to_limit``, outside    within 99.4 ms of the start
                       CI
 ===================== ====================================================== ==============================
+
+The command pair is checked at the pins in every scenario. Each command must hold each of its five
+bits for one link cycle with two ASIC clock periods in it, and 16 ASIC clock periods must pass
+between two commands, so a command cut by a reset or one sent too soon after it fails the run.
+
+========================== ================================================= ==========================
+Scenario                   Stimulus                                          Expected
+========================== ================================================= ==========================
+``tb_reset_link_command``  link soft reset in 12 steps of one host cycle,    every command whole, both
+                           from 2 host cycles ahead of the START_TESTPATTERN trains whole
+                           of train 1 to the end of the idle bits after it
+``tb_link_period``         PERIOD written with 31,999 in frame 2 of train 0  START_BURST to START_BURST
+                                                                             31,999 link cycles
+========================== ================================================= ==========================
 
 The expected masks come from the model. The table gives them so that a run can be read without it.
 

@@ -518,6 +518,18 @@ void Parser::line(const std::string& text, int number_of_line) {
     const int train = static_cast<int>(number(1, "train", 0, kMaxTrains - 1));
     if (!trace_lines_.emplace(train, line_).second) fail("trace: repeated for this train");
     scenario_.trace_trains.insert(train);
+  } else if (directive == "link_period") {
+    // Only the testbench acts on these two, so the model checks their syntax.
+    arguments(3);
+    once(directive);
+    number(1, "train", 0, kMaxTrains - 1);
+    number(2, "frame", 0, kMaxFrames - 1);
+    number(3, "period in link cycles", 2, 0x7FFFFFFF);
+  } else if (directive == "link_reset_sweep") {
+    arguments(2);
+    once(directive);
+    number(1, "train", 0, kMaxTrains - 1);
+    number(2, "steps", 1, 64);
   } else if (directive == "expect_drops") {
     arguments(0);
     once(directive);

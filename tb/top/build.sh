@@ -87,6 +87,6 @@ verilator "${common[@]}" "${quick[@]}" --top-module tb_roc_top \
   --Mdir "$output" -o tb_roc_top -GM="$M" -GFRAMES="$FRAMES" -GTRAIN_PERIOD="$TRAIN_PERIOD" -GBURST_CYCLES="$BURST_CYCLES" \
   -GTRAIN_LIMIT_CYCLES="$TRAIN_LIMIT_CYCLES" \
   "${dpi[@]}" "${design[@]}" "${primitives[@]}" \
-  "${testbench[@]}" tb/top/relock_monitor.sv tb/top/ft232h_model.sv tb/top/lane_map_check.sv \
+  "${testbench[@]}" tb/top/command_check.sv tb/top/relock_monitor.sv tb/top/ft232h_model.sv tb/top/lane_map_check.sv \
   tb/top/eye_scan_check.sv tb/top/board_socket.cc tb/top/board_bridge.sv tb/top/tb_roc_top.sv
 echo "$output/tb_roc_top"

@@ -207,7 +207,7 @@ verilator --binary --timing -j "${GATE_JOBS:-8}" --timescale 1ps/1ps -O2 -Wno-fa
   -GTRAIN_LIMIT_CYCLES="$TRAIN_LIMIT_CYCLES" \
   -LDFLAGS "$root/$model_build/libroc_model_dpi.a" model/dpi/roc_model_dpi_pkg.sv \
   "$netlist" "$library" -v "$(yosys-config --datdir)/simcells.v" "${primitives[@]}" \
-  tb/top/tb_pkg.sv tb/top/lane_receiver.sv tb/top/relock_pkg.sv tb/top/asic_model.sv tb/top/ft232h_model.sv \
+  tb/top/tb_pkg.sv tb/top/lane_receiver.sv tb/top/relock_pkg.sv tb/top/asic_model.sv tb/top/command_check.sv tb/top/ft232h_model.sv \
   tb/top/lane_map_check.sv tb/top/tb_roc_top.sv "$output/gate_eye_scan.sv" > "$output/build.log" 2>&1 ||
   { grep -m 10 '%Error' "$output/build.log"; exit 1; }
 

@@ -111,6 +111,12 @@ module tb_roc_top
     );
   end
 
+  // COMMAND PAIR
+  command_check #(.LINK_CYCLE(LINK_CYCLE)) u_command (
+    .asic_clk,
+    .asic_cmd
+  );
+
   // RELOCK MONITOR
   // Link events and delays are probed where the receivers write the speed bridges, which a
   // netlist and the stand-in do not have.
@@ -1037,6 +1043,139 @@ module tb_roc_top
     end
   endtask
 
+  // TRAIN PERIOD AND LINK RESETS ACROSS A COMMAND
+  // link_period TRAIN FRAME CYCLES writes PERIOD in the middle of that frame, and every
+  // START_BURST after it must follow the one before by CYCLES link cycles. link_reset_sweep
+  // TRAIN STEPS writes the link soft reset in STEPS steps of one host cycle across the
+  // START_TESTPATTERN of that train. The reset net only aims the steps and times the log.
+  int period_train = -1;
+  int period_frame;
+  int period_cycles;
+  realtime period_written_at = -1us;
+  int sweep_train = -1;
+  int sweep_steps;
+  realtime link_reset_fell = -1us;
+
+`ifndef TB_GATE_LEVEL
+  always @(negedge dut.rst_link_n) link_reset_fell = $realtime;
+`endif
+
+  function automatic void read_command_directives(input string path);
+    int file = $fopen(path, "r");
+    string text;
+    string directive;
+    string first;
+    string second;
+    string third;
+    bit link_reset = 0;
+    if (file == 0) abort($sformatf("cannot open scenario %s", path));
+    while ($fgets(text, file) != 0) begin
+      if ($sscanf(text, "%s", directive) != 1) continue;
+      if (directive == "link_period" && $sscanf(text, "%s %s %s %s", directive, first, second, third) == 4) begin
+        period_train = directive_number(first, path);
+        period_frame = directive_number(second, path);
+        period_cycles = directive_number(third, path);
+      end else if (directive == "link_reset_sweep" && $sscanf(text, "%s %s %s", directive, first, second) == 3) begin
+        sweep_train = directive_number(first, path);
+        sweep_steps = directive_number(second, path);
+      end else if (directive == "reset" && $sscanf(text, "%s %s", directive, first) == 2 && first == "link") begin
+        link_reset = 1;
+      end
+    end
+    $fclose(file);
+    // A link reset returns PERIOD to TRAIN_PERIOD, and the domain probe expects that value.
+    if (period_train >= 0 && (link_reset || sweep_train >= 0))
+      abort($sformatf("%s: the testbench takes no link reset with link_period", path));
+`ifdef TB_GATE_LEVEL
+    if (sweep_train >= 0) abort("link_reset_sweep needs the link reset net of roc_top, which a netlist hides");
+`endif
+  endfunction
+
+  task automatic write_link_period(input int train, input int frame);
+    if (train != period_train || frame != period_frame) return;
+    wait_for_slot(train, roc_model_frame_slot(train, frame) + M * M / 2);
+    u_host.write_register(LINK_PERIOD, 32'(period_cycles), OK);
+    period_written_at = $realtime;
+    note($sformatf("PERIOD written with %0d in train %0d frame %0d", period_cycles, train, frame));
+  endtask
+
+  task automatic wait_for_command(input logic [3:0] code, input int seen, output realtime start);
+    realtime deadline = $realtime + 50us;
+    int index = seen;
+    start = -1us;
+    while (start < 0 && $realtime < deadline) begin
+      #10ns;
+      for (; index < u_command.commands.size(); index++)
+        if (start < 0 && u_command.commands[index].code == code) start = u_command.commands[index].start;
+    end
+    if (start < 0) abort($sformatf("no command 1 %04b at the pins within 50 us", code));
+  endtask
+
+  task automatic link_reset_sweep(input int train);
+    realtime issued;
+    realtime latency;
+    realtime burst_at;
+    realtime pattern_at;
+    realtime pattern_delay;
+    realtime aim;
+    realtime first_offset;
+    realtime offset;
+    int seen;
+    string heard;
+
+    if (train != sweep_train) return;
+    while (readouts_done[0] < train) #1us;
+
+    // first reset, which gives the delay from a WRITE to the reset
+    @(posedge usb_clk);
+    issued = $realtime;
+    u_host.write_register(SOFT_RESET, 32'h1, OK);
+    latency = link_reset_fell - issued;
+    check(link_reset_fell > issued, "link reset asserted by the first WRITE of the sweep");
+    seen = u_command.commands.size();
+    u_host.write_register(SOFT_RESET, 32'h0, OK);
+    wait_for_command(4'b0000, seen, burst_at);
+    wait_for_command(4'b0011, seen, pattern_at);
+    pattern_delay = pattern_at - burst_at;
+    note($sformatf("link reset sweep in train %0d: WRITE to reset %0.2f ns, START_TESTPATTERN %0.2f ns after START_BURST",
+                   train, latency / 1ns, pattern_delay / 1ns));
+
+    // steps of one host cycle from two cycles ahead of the command, each aimed at the
+    // START_BURST that follows the release of the reset before
+    u_host.write_register(SOFT_RESET, 32'h1, OK);
+    seen = u_command.commands.size();
+    u_host.write_register(SOFT_RESET, 32'h0, OK);
+    for (int step = 0; step < sweep_steps; step++) begin
+      wait_for_command(4'b0000, seen, burst_at);
+      aim = burst_at + pattern_delay + (step - 2) * USB_PERIOD - latency;
+      check($realtime < aim, $sformatf("step %0d of the sweep aimed in time", step));
+      while ($realtime < aim) @(posedge usb_clk);
+      issued = $realtime;
+      u_host.write_register(SOFT_RESET, 32'h1, OK);
+      offset = link_reset_fell - (burst_at + pattern_delay);
+      if (step == 0) first_offset = offset;
+      heard = "";
+      for (int index = seen; index < u_command.commands.size(); index++)
+        heard = $sformatf("%s %s at %0.2f ns", heard, u_command.command_name(u_command.commands[index].code),
+                          (u_command.commands[index].start - burst_at) / 1ns);
+      note($sformatf("step %0d: link reset %0.2f ns after the START_TESTPATTERN is due, commands from the START_BURST on:%s",
+                     step, offset / 1ns, heard));
+      check(link_reset_fell > issued, $sformatf("link reset asserted in step %0d of the sweep", step));
+      seen = u_command.commands.size();
+      u_host.write_register(SOFT_RESET, 32'h0, OK);
+    end
+    check(first_offset < 0 && offset > 5 * LINK_CYCLE,
+          $sformatf("the sweep spans the command, from %0.2f to %0.2f ns", first_offset / 1ns, offset / 1ns));
+  endtask
+
+  function automatic void command_checks();
+    u_command.report();
+    if (period_train >= 0) begin
+      check(period_written_at >= 0, "PERIOD written");
+      u_command.check_periods(period_written_at, period_cycles);
+    end
+  endfunction
+
   // HOST SEQUENCE
   bit host_done;
 
@@ -1068,6 +1207,7 @@ module tb_roc_top
     check(!train_start.exists(0), "FRAME_PERIOD set before the first train start");
 
     for (int train = 0; train < trains; train++) begin
+      link_reset_sweep(train);
       check_bit_offsets(train);
       if (trace_train.exists(train)) begin
         while (readouts_done[0] < train) #1us;
@@ -1078,6 +1218,7 @@ module tb_roc_top
 `ifndef TB_NO_LINK_PROBE
         u_eye_scan.frame_directives(train, frame);
 `endif
+        write_link_period(train, frame);
         foreach (reset_requests[index])
           if (reset_requests[index].train == train && reset_requests[index].frame == frame)
             domain_reset(reset_requests[index]);
@@ -1207,6 +1348,7 @@ module tb_roc_top
     note("copy time not checked in this build");
 `endif
     check_train_times();
+    command_checks();
 `ifndef TB_NO_LINK_PROBE
     u_eye_scan.report();
     u_relock.report(scenario_name);
@@ -1233,6 +1375,7 @@ module tb_roc_top
       scenario_name = scenario_name.substr(0, scenario_name.len() - 5);
     if (roc_model_load(path) != 0) abort($sformatf("cannot load scenario %s", path));
     read_host_directives(path);
+    read_command_directives(path);
     trains = roc_model_param("trains");
     frames = roc_model_param("frames");
     expect_drops = roc_model_param("expect_drops") != 0;

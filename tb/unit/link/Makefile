@@ -19,9 +19,9 @@ TB := tb_link_pkg.sv tb_asic.sv tb_link_domain.sv
 VERILATOR_FLAGS := --timing --timescale 1ps/1ps -Wall lint.vlt
 JOBS            ?= 3
 
-.PHONY: all lint sim sim-errors sim-across sim-moves sim-constant sim-scan sim-rise sim-taps sim-icarus timing clean
+.PHONY: all lint sim sim-errors sim-across sim-moves sim-constant sim-scan sim-rise sim-period sim-taps sim-icarus timing clean
 
-all: lint sim sim-errors sim-across sim-moves sim-constant sim-scan sim-rise
+all: lint sim sim-errors sim-across sim-moves sim-constant sim-scan sim-rise sim-period
 
 lint:
 	verilator --lint-only $(VERILATOR_FLAGS) $(RTL) $(MODELS) --top-module roc_link_domain
@@ -162,6 +162,16 @@ $(BUILD)/scan/%.log: $(BUILD)/verilator/Vtb_link_domain
 	$< $(SCAN_$*) > $@.run 2>&1; grep -q "tb_link_domain PASSED" $@.run || (grep -m5 FAIL $@.run; exit 1)
 	mv $@.run $@
 
+# Train period of the sequencer alone, for PERIOD 2 and 3, below the length of the sequence, and
+# for longer periods.
+sim-period: $(ROOT)/rtl/shell/link/roc_link_sequencer.sv tb_sequencer_period.sv
+	mkdir -p $(BUILD)
+	verilator --binary -j $(JOBS) --timing --timescale 1ps/1ps -Wno-fatal $^ --top-module tb_sequencer_period \
+	  --Mdir $(BUILD)/verilator_period -o Vtb >$(BUILD)/verilator_period.log 2>&1 \
+	  || (tail -30 $(BUILD)/verilator_period.log; exit 1)
+	$(BUILD)/verilator_period/Vtb | tee $(BUILD)/sim_period.log
+	grep -q "tb_sequencer_period PASSED" $(BUILD)/sim_period.log
+
 # Every tap swept, against the real training limit of 0.5 ms.
 sim-taps: $(RTL) $(MODELS) $(TB)
 	verilator --binary -j $(JOBS) $(VERILATOR_FLAGS) -Wno-fatal $(RTL) $(MODELS) $(TB) \
@@ -208,7 +218,7 @@ $(BUILD)/%.log: $(BUILD)/%.json
 	  --freq 117 --json $< --log $@ --seed $(SEED) $(PNR_REPORT)
 
 clean:
-	rm -rf $(BUILD)/verilator $(BUILD)/errors $(BUILD)/across $(BUILD)/moves $(BUILD)/constant $(BUILD)/scan $(BUILD)/rise \
+	rm -rf $(BUILD)/verilator $(BUILD)/verilator_period $(BUILD)/errors $(BUILD)/across $(BUILD)/moves $(BUILD)/constant $(BUILD)/scan $(BUILD)/rise \
 	  $(BUILD)/*.json $(BUILD)/*.log $(BUILD)/*.vvp
 
 # Planted faults in a copy of the receiver; the testbench must fail on every one. The

@@ -27,3 +27,15 @@ run_bench wrap \
     "$root/tb/unit/top/tb_divider_case.sv" "$root/rtl/wrap/roc_sram_2p.sv" \
     "$root/rtl/wrap/roc_clock_gate.sv" "$root/rtl/wrap/roc_clock_divider.sv" \
     "$root/sim/ecp5/DP16KD.sv"
+
+# Icarus cannot read the lane encoder, so the unlock of PLL B runs in Verilator only. The package
+# parameters of the other units are unused here.
+verilator --binary --timing -j 3 -Wall -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-SYNCASYNCNET -Wno-UNUSEDPARAM \
+    --timescale 1ps/1ps --top-module tb_lane_unlock -Mdir "$out/verilator_lane_unlock" \
+    "$root/rtl/core/roc_pkg.sv" "$root/tb/unit/top/tb_lane_unlock.sv" \
+    "$root/rtl/shell/roc_clocking.sv" "$root/rtl/shell/roc_edge_clock_start.sv" \
+    "$root"/rtl/common/*.sv "$root"/rtl/core/lanes/*.sv "$root"/rtl/shell/lane/*.sv \
+    "$root/rtl/wrap/roc_sram_2p.sv" "$root/rtl/wrap/roc_clock_gate.sv" "$root/rtl/wrap/roc_clock_divider.sv" \
+    "$root/sim/ecp5/EHXPLLL.sv" "$root/sim/ecp5/ECLKSYNCB.sv" "$root/sim/ecp5/CLKDIVF.sv" \
+    "$root/sim/ecp5/DP16KD.sv" "$root/sim/ecp5/ODDRX2F.sv"
+"$out/verilator_lane_unlock/Vtb_lane_unlock"
