@@ -1040,11 +1040,11 @@ module tb_host;
   // TXE# is high on 40% of the edges. Every SIWU# strobe must fall where a reply ends, with the
   // bytes of the whole group taken.
   int          siwu_bytes [$];   // bytes taken before each strobe
-  bit          siwu_watch = 0;
+  bit          group_watch = 0;
 
   // SIWU# set at a rising edge is sampled by the FT232H at the next one, so the count at the
   // falling edge between them is what that strobe follows.
-  always @(negedge clk_host) if (siwu_watch && !usb_siwu_n) siwu_bytes.push_back(usb.bytes_written);
+  always @(negedge clk_host) if (group_watch && !usb_siwu_n) siwu_bytes.push_back(usb.bytes_written);
 
   task automatic test_siwu_reply_end();
     int           stall_before;
@@ -1063,14 +1063,14 @@ module tb_host;
       ends  = '{start + 5, start + 5 + 4 * count + 1, start + 5 + 4 * count + 6,
                 start + 5 + 4 * count + 7};
       siwu_bytes.delete();
-      siwu_watch = 1;
+      group_watch = 1;
       send('{READ, domain_address(LINK, 6'h05)});
       send('{BURST, domain_address(LINK, 6'h06), 8'(count), 8'd0});
       send('{READ, domain_address(LINK, 6'h07)});
       send('{WRITE, HOST_SCRATCH, 8'h5A, 8'hA5, 8'h00, 8'h00});
       receive(4 * count + 12, reply);
       repeat (20) @(posedge clk_host);
-      siwu_watch = 0;
+      group_watch = 0;
       if (reply.size() == 4 * count + 12)
         check(reply[0] == OK && reply[4 * count + 5] == OK && reply[4 * count + 6] == OK &&
               reply[4 * count + 11] == OK, $sformatf("group %0d statuses", group));
