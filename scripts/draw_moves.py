@@ -166,12 +166,10 @@ def draw(stream):
     links = stream.sample(range(LINKS), 3)
     lines = header("Three links return half a bit off after a dropout, with jitter",
                    SHORT_MATRIX, SHORT_FRAMES, seed, GAP, JITTER_PS)
-    lines[1:1] = ["# Listed as a miss: link 0 realigns at its rise, at the bit edge after a half-bit move. The",
-                  "# receiver ignores the rises that bit errors at that edge fake in its pixels, so the link loses",
-                  "# lock and a search realigns it at the other neighbour of the move (delay 72), in frame 3. The",
-                  "# relock monitor and the model count the move as used by the first realignment and refuse the",
-                  "# second one as a realignment without a move.",
-                  "# Expected failure: link 0 realigned at slot 807 with delay 72"]
+    lines[1:1] = ["# Listed as a miss: link 0 realigns at its rise, at the bit edge after a half-bit move. Its",
+                  "# bit errors at that edge then lose it in frame 1, which the model holds present, and a search",
+                  "# realigns it at slot 795 with no move, which the relock monitor refuses.",
+                  "# Expected failure: FAIL link 0 realigned at slot 795"]
     for link, eighths in zip(links, (4, 44, 52)):
         first = frame_slot(SHORT_MATRIX, GAP, 0) + stream.below(SHORT_MATRIX * SHORT_MATRIX - DROPOUT_SLOTS)
         back = first + DROPOUT_SLOTS
