@@ -13,9 +13,17 @@ bridges, trace capture and a 60 MHz FT232H host bridge.
 Release 1.2 is commit `fa2f1e0`. The rows that name `runs/release-1.2.md` come from
 `make -k -j 6 release` on a clean checkout of that commit, from `make relock` on a clean checkout
 of 15fd5d9 (the same RTL, with the draw of one short scenario's header corrected) and from
-`.ci/run` on a clean checkout of f03edd7. Commit c579585 then changes the model's relock hand-in
-and the relock monitor, with no RTL change; `make relock` and `.ci/run` ran again on it. The first
-run of release 1.2, on 521cbf7, is in `runs/release-1.2-first.md`. The pins and clock constraints are those of release 1.0 (`856cdda`).
+`.ci/run` on a clean checkout of f03edd7. The first run of release 1.2, on 521cbf7, is in
+`runs/release-1.2-first.md`. The pins and clock constraints are those of release 1.0 (`856cdda`).
+
+Later commits change the RTL of the frame store (no correction at a start without a gap, a frame
+forced onto the measured grid after a frame that no link ended), the link sequencer (the train
+period at the pins, no command cut by a link reset), the lane reset copies (asserted without a
+lane clock) and the host bridge (SIWU# only after the last reply, crossing flags registered once).
+Place and route, the trains, the relock table, the gate-level and four-state runs and the bitstream
+have not run on these commits, so the figures of the release rows are those of fa2f1e0, not of
+the current RTL. There is no ECO script or patch in the tree. The current RTL was run only
+through `make tb`, `make misses`, `make units` and `.ci/run`.
 
 | Item | Result | Record |
 |---|---|---|
@@ -82,6 +90,21 @@ their results under `build/` and rerun when the content of their inputs changes.
 
 Each item is open or is a limit of what was run.
 
+- The RTL changes after release 1.2 (Status) have not been placed and routed, and the full-size
+  runs of the release have not run on them.
+- A locked link still relocks at one rise at another phase after an idle slot (*Link domain*,
+  Phase ties and rises), so one bit error in a gap, or start-bit errors from the first slot of a
+  frame, realign it without a move and drop it from a frame. `tb_start_error_gap`,
+  `tb_start_error_gap_two` and `tb_start_error_frame_start` are listed misses for this.
+- The host reset clears the register crossing's request, write, address and data flags at any
+  moment, and they reach every domain's register port through decode logic (94 paths that the
+  reset path check prints and does not judge). The read side of the link speed bridges has the
+  same pattern: a link reset clears `rd_valid`, which reaches the store's pop and slot enable.
+- `roc_lane_registers` keeps a plain `clk_lane` reset copy, and the 16 receiver reset copies of the
+  link domain are plain `clk_link` registers. Nothing is seen to go wrong while those clocks stop.
+- The lane stop unit bench checks `lanes_up`, `slot_ready` and the outputs, not the abandoned image
+  at the core, which the crossbar bench checks from `lanes_up` falling.
+
 - With `FRAME_PERIOD` at 0 (its reset value) a stuck-low dropout of every link across the second
   frame start of a train keeps the links locked, so the store sees idle where the frame should
   start, as in a gap, and starts the frame at the links' return, off the train's grid and with the
@@ -119,9 +142,8 @@ Each item is open or is a limit of what was run.
   wrongly. A rise that does not follow an idle slot is taken only after a steady word, so a link on
   the edge of its eye no longer realigns at rises that its bit errors fake inside its pixels. After
   an idle slot, at a frame start, they still can. `tb_relock_half` is listed: its link 0 realigns
-  half a bit off after the move, loses lock at that edge and is realigned by a search at the other
-  neighbour of the move (delay 72 at slot 807), which the relock monitor and the model refuse as a
-  realignment without a move. It rejoins in frame 3.
+  half a bit off after the move, is lost in frame 1, which the model holds present, and is realigned
+  by a search at slot 795 with no move, which the relock monitor refuses.
 - `make relock` fails: besides its 32 missed cases without `FRAME_PERIOD` (first item), 7 of its
   55 runs fail because a link that did not move realigns by one bit at a rise after an idle slot
   that bit errors fake under 100 ps of jitter, long after any return. In the release run 2 more
