@@ -114,7 +114,11 @@ reset-flags:
 	grep -q 'read by 2 bits of 1 registers on clk_near, 0 of them through logic' $(BUILD)/reset_flags/split_bus.txt
 	scripts/reset_crossings.py $(BUILD)/reset_flags/reset_flag_registered.json --top reset_flag_registered
 	yosys -q -l $(BUILD)/reset_flags/roc_top.log -p "tcl flow/read.tcl; $(ELABORATE); write_json $(BUILD)/reset_flags/roc_top.json"
-	scripts/reset_crossings.py $(BUILD)/reset_flags/roc_top.json | tee $(BUILD)/reset_flags/roc_top.txt
+	! scripts/reset_crossings.py $(BUILD)/reset_flags/roc_top.json > $(BUILD)/reset_flags/roc_top.txt
+	grep -q 'of them through logic' $(BUILD)/reset_flags/roc_top.txt
+	grep 'of them through logic' $(BUILD)/reset_flags/roc_top.txt | grep -v ' 0 of them' | sed 's/ (.*//; s/\[[0-9]*\]/[*]/g' | \
+	  sort | uniq -c | awk '{print $$2, $$1}' > $(BUILD)/reset_flags/roc_top_found.txt
+	diff tests/cases/reset_flags_listed.txt $(BUILD)/reset_flags/roc_top_found.txt
 
 # PLANTED FAULTS
 faults:

@@ -100,6 +100,13 @@ Each item is open or is a limit of what was run.
   moment, and they reach every domain's register port through decode logic (94 paths that the
   reset path check prints and does not judge). The read side of the link speed bridges has the
   same pattern: a link reset clears `rd_valid`, which reaches the store's pop and slot enable.
+- The reset path check of the whole design (`make reset-flags`, in CI) finds 27 groups of flags
+  that another domain's reset clears and that reach a register through logic, among them the
+  host side of the three register crossings, the lane side of the lanes' core flags, the trace's
+  crossing flags and the write side of the link speed bridges. They are listed with their counts
+  in `tests/cases/reset_flags_listed.txt`, and the stage fails when the found set differs from the
+  list. Each has yet to be judged: some may be safe because the reading domain is held in reset
+  with the clearing one.
 - `roc_lane_registers` keeps a plain `clk_lane` reset copy, and the 16 receiver reset copies of the
   link domain are plain `clk_link` registers. Nothing is seen to go wrong while those clocks stop.
 - The lane stop unit bench checks `lanes_up`, `slot_ready` and the outputs, not the abandoned image
