@@ -23,7 +23,8 @@ lane clock) and the host bridge (SIWU# only after the last reply, crossing flags
 Place and route, the trains, the relock table, the gate-level and four-state runs and the bitstream
 have not run on these commits, so the figures of the release rows are those of fa2f1e0, not of
 the current RTL. There is no ECO script or patch in the tree. The current RTL was run only
-through `make tb`, `make misses`, `make units` and `.ci/run`.
+through `make tb`, `make misses`, `make units` and `.ci/run`, which passed all 16 stages in 9 min
+1 s on a clean checkout of 1e6e715 with an empty HOME.
 
 | Item | Result | Record |
 |---|---|---|
