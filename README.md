@@ -24,7 +24,7 @@ Place and route, the trains, the relock table, the gate-level and four-state run
 have not run on these commits, so the figures of the release rows are those of fa2f1e0, not of
 the current RTL. There is no ECO script or patch in the tree. The current RTL was run only
 through `make tb`, `make misses`, `make units` and `.ci/run`, which passed all 16 stages in 9 min
-1 s on a clean checkout of 1e6e715 with an empty HOME.
+1 s on a clean checkout of 1e6e715 with an empty HOME (`runs/ci-after-1.2.md`).
 
 | Item | Result | Record |
 |---|---|---|
@@ -99,7 +99,7 @@ Each item is open or is a limit of what was run.
   `tb_start_error_gap_two` and `tb_start_error_frame_start` are listed misses for this.
 - The host reset clears the register crossing's request, write, address and data flags at any
   moment, and they reach every domain's register port through decode logic (94 paths that the
-  reset path check prints and does not judge). The read side of the link speed bridges has the
+  host unit bench's reset path check prints and does not judge). The read side of the link speed bridges has the
   same pattern: a link reset clears `rd_valid`, which reaches the store's pop and slot enable.
 - The reset path check of the whole design (`make reset-flags`, in CI) finds 27 groups of flags
   that another domain's reset clears and that reach a register through logic, among them the
@@ -112,7 +112,6 @@ Each item is open or is a limit of what was run.
   link domain are plain `clk_link` registers. Nothing is seen to go wrong while those clocks stop.
 - The lane stop unit bench checks `lanes_up`, `slot_ready` and the outputs, not the abandoned image
   at the core, which the crossbar bench checks from `lanes_up` falling.
-
 - With `FRAME_PERIOD` at 0 (its reset value) a stuck-low dropout of every link across the second
   frame start of a train keeps the links locked, so the store sees idle where the frame should
   start, as in a gap, and starts the frame at the links' return, off the train's grid and with the
