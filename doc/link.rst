@@ -199,23 +199,37 @@ link relocks at the phase of its first rise, in that slot, with a realigned even
 A locked link is checked at every rise too. With correct alignment a rise can only show at the
 locked phase, both in the direct read and in the read one word back. A rise at any other phase
 means that the link has moved under data that kept it locked, as 0x1FF does at every phase, or
-that the locked phase lost a start bit. The two cannot be told apart in one slot when the rise is
-later in the slot than the locked phase, because a start bit sampled as 0 right after an idle
-slot leaves ten zeros before the next set bit. The top-level testbench showed relocks by one or
-two bits on links that had not moved (100 ps of jitter), which is what a lost start bit gives. A
-locked link therefore relocks, without a lock-lost event, as follows.
+that one word faked it. After an idle slot one word is enough: a bit error in a gap shows ten
+zeros and a set bit at whatever phase the bit falls, and a start bit sampled as 0 right after an
+idle slot shows a rise at a later phase. The top-level testbench showed relocks by one or two bits
+on links that had not moved (100 ps of jitter), and a single bit error in a gap realigned a clean
+link twice and dropped it from a frame. A locked link therefore relocks, without a lock-lost event,
+only as follows.
 
-* A rise earlier in the slot than the locked phase relocks at once when the locked phase read
-  the same word in the two slots before the one that holds the new start bit. That word is zero
-  after a dropout or in a gap, and the constant pixel after a move under constant pixels.
-* A later rise whose slot follows a non-zero slot at the locked phase relocks at once when that
-  slot repeats the word before it. This is the late move of a constant word that ends in zeros
-  (0x000, 0x100, 0x180), which shows ten zeros and a start bit at the move itself.
-* A later rise after an all-zero slot is noted with its phase. The link relocks at the noted
-  phase in the first later slot in which the locked phase reads a start-bit error, or at the next
-  rise if that is at the noted phase. Any other rise, a lock loss or a readout start drops the
-  note.
-* Any other rise is ignored and is not noted.
+* A rise after an idle slot is noted with its phase. For a rise later in the slot than the locked
+  phase the idle slot is the slot before the rise. For an earlier rise, whose start bit falls in
+  the slot before, it is the slot before that one. The link relocks at the next rise after an
+  idle slot at the noted phase, provided that the locked phase has read a pixel since the note.
+  A rise after an idle slot at another phase replaces the note. Any other rise, the locked phase
+  included, a lock loss, a realignment and a readout start drop it.
+* A rise that does not follow an idle slot relocks at once when it follows a steady word. A later
+  rise needs the slot before it to repeat the word before that. This is the late move of a
+  constant word that ends in zeros (0x000, 0x100, 0x180), which shows ten zeros and a start bit at
+  the move itself. An earlier rise needs the locked phase to have read the same word, not zero,
+  in the two slots before the one that holds the new start bit.
+
+Two rises at one phase after idle slots, with a pixel between them, do not come from one word. With
+gaps a link that moved under constant pixels shows such a rise at each frame start, so it relocks
+at the second frame start after the move, or at the first after its return from a dropout, whose
+end is a rise too. A single bit error in a gap is noted and dropped again at the next frame start,
+which rises at the locked phase, and two errors in one gap have no pixel between them. The
+link counts the start-bit error of the word that holds the bit and stays locked. Start-bit errors
+from the first slot of a frame follow the frame's rise as they would in mid-frame: the link loses
+lock at the fourth and relocks by prediction.
+
+A move under pixels that read errors at the locked phase, constant or random, is left to the lock
+loss and the search, as are moves without gaps, where no rise follows an idle slot. The relock time
+above bounds that path.
 
 The steady word is needed because a link sampled on the edge of its eye, as a half-bit move
 leaves it after a relock at its rise, fakes rises inside random pixels. A zero pixel followed by a
@@ -226,13 +240,11 @@ one slot of 512, so the check rejects nearly every such rise, while the link's s
 take it through lock loss and the search as usual. A real move under random pixels that happens
 to show a rise is also left to the search.
 
-The check does not help after an idle slot. A link on the edge of its eye that is still locked
-at a frame start can relock one bit early on an early sample of its start bit, or note a rise one
-bit late and relock at its next start-bit error. Both are realignments without a move.
+A link on the edge of its eye can still fake a rise at one phase after the idle slots before two
+frame starts in a row, with a pixel read between them, and then relocks one bit off without a move.
 
-At a relock in the slot of the rise the word is the rising word. At a relock confirmed by an
-error it is the word that the noted phase reads in that slot, so the rising word itself went out
-as it was read at the old phase. The same rules bring a link back at the end of a dropout.
+At a relock the word of the slot is the rising word. The same rules bring a link back at the end
+of a dropout.
 
 The word offset at a relock is the one that puts the new delay (word offset times ten plus bit
 phase) nearest to the stored delay, and of two at the same distance the later word. With the
@@ -255,9 +267,9 @@ goes past 31 and its word offset never below 0, so the word is kept in those cas
 "next" the rising word lands one slot after its own, which the frame store's word correction
 takes up at the frame start that the rise belongs to, as it does for the whole word offset.
 
-A bit error inside a long idle stretch also looks like a rise. If it is earlier in the slot than
-the locked phase the link relocks on it, reads errors at the next words and takes the normal path
-of lock loss and search. Only in a train without gaps can a constant value with no rise keep a
+A bit error inside a long idle stretch also looks like a rise. A locked link only notes it. A tied
+link relocks on it, reads errors at the next words and takes the normal path of lock loss and
+search. Only in a train without gaps can a constant value with no rise keep a
 link absent (tied) or locked at a wrong phase until its data change.
 
 The unit testbench runs these cases (``make sim-constant``) on link 3, trained at bit offset 3,

@@ -178,6 +178,7 @@ BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases, const Ph
   const bool error = !idle && !start;
   start_error_ = error;
   const bool after_idle = last_word_ == 0;
+  const bool earlier_idle = earlier_word_ == 0;
   const bool steady = last_word_ == earlier_word_;
   const bool steady_before = earlier_word_ == earliest_word_;
   earliest_word_ = earlier_word_;
@@ -192,29 +193,36 @@ BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases, const Ph
 
   if (locked_) {
     // RISE AT ANOTHER PHASE
-    // A start bit sampled as 0 right after an idle slot shows the same bits as a move to a later
-    // phase, so such a rise is only noted. The link relocks at the noted phase at the next
-    // start-bit error or the next rise at that phase. Any other rise away from the locked phase
-    // means that the link moved under data that kept it locked (0x1FF passes at every phase), but
-    // only after a steady word, because a link sampled on the edge fakes rises in random data. A
-    // later rise needs the word before to repeat, and an earlier one, whose start bit falls in the
-    // word before, the two words before that to match.
+    // One word can fake a rise after an idle slot: a bit error in a gap, or a start bit sampled
+    // as 0 at the locked phase. Such a rise is only noted. The link relocks at the next rise after
+    // an idle slot at the noted phase, once the locked phase has read a pixel since the note. A
+    // rise that does not follow an idle slot means that the link moved under data that kept it
+    // locked (0x1FF passes at every phase), but only after a steady word, because a link sampled
+    // on the edge fakes rises in random data. A later rise needs the word before to repeat, and
+    // an earlier one, whose start bit falls in the word before, the two words before that to
+    // match. Any rise that is not taken drops the note, or replaces it when it follows an idle
+    // slot.
+    bool noting = false;
     if (forced >= 0 && phases != nullptr && before != nullptr) {
       relock_at_rise(forced, *phases, *before, entry);
       return entry;
     }
     if (phases != nullptr && before != nullptr && !held) {
       const int rising = rise_phase_;
-      const bool second = noted_ && noted_phase_ == rising;
+      const bool later = rising > phase_;
+      const bool rise_idle = later ? after_idle : earlier_idle;
+      const bool second = noted_ && noted_pixel_ && noted_phase_ == rising;
       const bool now = rising >= 0 && rising != phase_ &&
-                       (rising < phase_ ? steady_before : second || (!after_idle && steady));
-      if (now || (noted_ && error)) {
-        relock_at_rise(now ? rising : noted_phase_, *phases, *before, entry);
+                       (rise_idle ? second : later ? steady : steady_before);
+      if (now) {
+        relock_at_rise(rising, *phases, *before, entry);
         return entry;
       }
       if (rising >= 0) {
-        noted_ = rising > phase_ && after_idle;
+        noted_ = rising != phase_ && rise_idle;
         noted_phase_ = rising;
+        noted_pixel_ = false;
+        noting = true;
       }
     }
 
@@ -241,6 +249,7 @@ BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases, const Ph
     } else if (start) {
       entry.kind = SlotKind::pixel;
       entry.pixel = word & kValueMask;
+      if (!noting) noted_pixel_ = true;
     } else {
       entry.kind = SlotKind::lost;
     }

@@ -103,7 +103,8 @@ class LockState {
   unsigned last_word_ = 0;   // word read in the slot before
   unsigned earlier_word_ = 0;   // and in the two slots before that
   unsigned earliest_word_ = 0;
-  bool noted_ = false;       // a later rise after an idle slot waits for its confirmation
+  bool noted_ = false;       // a rise after an idle slot waits for a second rise at its phase
+  bool noted_pixel_ = false;  // the locked phase read a pixel since the note
   int noted_phase_ = 0;
   int forced_phase_ = -1;   // relocks the next slot at this phase
   bool held_ = false;       // the next slot does not relock at a rise

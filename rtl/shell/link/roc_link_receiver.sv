@@ -80,7 +80,7 @@ module roc_link_receiver
   logic [3:0]  active_bit;
   logic        realign;          // from the phase search or a rise
   logic        realign_rise;     // at a rise from idle
-  logic        rise_moved, rise_confirm, rise_up, rise_down;
+  logic        rise_moved, rise_up, rise_down;
   logic        slot_start, slot_error;
   logic [3:0]  realign_phase;
   logic        search_up;        // into the next word
@@ -126,6 +126,7 @@ module roc_link_receiver
   logic [9:0] slot_word, slot_word_next;
   logic       slot_zero;
   logic       slot_same, last_same;   // word repeats the slot before, now and one slot back
+  logic       last_zero;              // the slot before the last was idle
 
   assign slot_word_next = word_back ? snapshot[31 - active_bit -: 10] : snapshot[21 - active_bit -: 10];
 
@@ -135,6 +136,7 @@ module roc_link_receiver
       slot_zero <= slot_word_next == 10'd0;
       slot_same <= slot_word_next == slot_word;
       last_same <= slot_same;
+      last_zero <= slot_zero;
     end
 
   // rise from idle at every phase of this slot
@@ -559,38 +561,38 @@ module roc_link_receiver
   // every phase), so it relocks there too. With correct alignment a rise can only show at the
   // locked phase, in both the direct and the one word back read.
   //
-  // A start bit lost at the locked phase (a sample on the edge) shows the same bits as a move
-  // to a later phase in that slot. Such a rise after an idle slot is only noted. The link
-  // relocks at the noted phase in the first later slot in which the locked phase reads an
-  // error, or at the next rise if that is at the same phase. Any other rise drops the note.
+  // One word can fake a rise after an idle slot: a bit error in a gap, or a start bit lost at
+  // the locked phase. Such a rise is only noted. The link relocks at the next rise after an
+  // idle slot at the noted phase, once the locked phase has read a pixel since the note. A rise
+  // at any other phase drops the note or replaces it.
   //
   // A link sampled on the edge also fakes rises inside random data, so a rise that does not
   // follow an idle slot must follow a steady word. A later rise needs the slot before to
   // repeat its own predecessor (constant pixels), and an earlier rise, whose start bit falls
-  // in the slot before, needs the two slots before that to match (idle or constant pixels).
+  // in the slot before, needs the two slots before that to match.
   logic       rise_unique, rise_now, rise_notable;
   logic [3:0] rise_phase;
   logic [8:0] rise_pixel;
   logic       rise_later, rise_earlier;   // over half a word from the stored delay
   logic [9:0] later_phases;               // after the locked phase in the slot
-  logic       noted;
+  logic       noted, noted_pixel;
   logic [3:0] noted_phase;
-  logic       noted_later, noted_earlier;
-  logic [9:0] noted_word, noted_word_back;
+  logic       rise_other, rise_after_idle;
 
   always_comb
     for (int phase = 0; phase < PHASES; phase++) later_phases[phase] = phase > int'(bit_offset);
 
   // The slot word still holds the slot before here.
+  assign rise_other      = rise_phases != '0 && !more_than_one(rise_phases) && !rise_phases[bit_offset];
+  assign rise_after_idle = (rise_phases & later_phases) != '0 ? slot_zero : last_zero;
+
   always_ff @(posedge clk)
     if (tick_1) begin
-      rise_unique     <= rise_phases != '0 && !more_than_one(rise_phases);
-      rise_now        <= rise_phases != '0 && !more_than_one(rise_phases) && !rise_phases[bit_offset]
-                      && ((rise_phases & later_phases) == '0 ? last_same
-                          : (!slot_zero && slot_same) || (noted && rise_phases[noted_phase]));
-      rise_notable    <= (rise_phases & later_phases) != '0 && slot_zero;
-      noted_word      <= snapshot[21 - noted_phase -: 10];
-      noted_word_back <= snapshot[31 - noted_phase -: 10];
+      rise_unique  <= rise_phases != '0 && !more_than_one(rise_phases);
+      rise_now     <= rise_other
+                   && (rise_after_idle ? noted && noted_pixel && rise_phases[noted_phase]
+                                       : (rise_phases & later_phases) != '0 ? slot_same : last_same);
+      rise_notable <= rise_other && rise_after_idle;
       for (int phase = 0; phase < PHASES; phase++)
         if (rise_phases[phase]) begin
           rise_phase   <= 4'(phase);
@@ -600,37 +602,34 @@ module roc_link_receiver
         end
     end
 
-  assign rise_confirm = noted && !rise_now && slot_error;
-  assign rise_moved   = rise_now || rise_confirm;
+  assign rise_moved = rise_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n || train_begin || readout_begin || !locked || (window_2 && realign)) begin
-      noted <= 1'b0;
+      noted       <= 1'b0;
+      noted_pixel <= 1'b0;
     end else if (window_2 && trained && !scan_busy && rise_unique) begin
-      noted         <= rise_notable;
-      noted_phase   <= rise_phase;
-      noted_later   <= rise_later;
-      noted_earlier <= rise_earlier;
+      noted       <= rise_notable;
+      noted_phase <= rise_phase;
+      noted_pixel <= 1'b0;
+    end else if (window_2 && trained && !scan_busy && slot_start) begin
+      noted_pixel <= 1'b1;
     end
   end
 
   // The new delay is the one nearest the stored delay, the later word on a tie. A link read one
   // word back cannot go a further word back, so it takes the nearest delay it can read.
-  logic       relock_later, relock_earlier;
   logic [9:0] relock_word;
 
-  assign relock_later   = rise_confirm ? noted_later : rise_later;
-  assign relock_earlier = rise_confirm ? noted_earlier : rise_earlier;
-  assign rise_up        = relock_later && !word_back && window_word != 5'd31;
-  assign rise_down      = word_back ? !relock_later : relock_earlier && word_offset != 5'd0;
+  assign rise_up   = rise_later && !word_back && window_word != 5'd31;
+  assign rise_down = word_back ? !rise_later : rise_earlier && word_offset != 5'd0;
 
   always_comb begin
-    if (rise_confirm)   relock_word = rise_down ? noted_word_back : noted_word;
-    else if (rise_down) relock_word = 10'd0;
-    else                relock_word = {1'b1, rise_pixel};
+    if (rise_down) relock_word = 10'd0;
+    else           relock_word = {1'b1, rise_pixel};
   end
 
-  assign realign_phase = !realign_rise ? survivor_phase : rise_confirm ? noted_phase : rise_phase;
+  assign realign_phase = !realign_rise ? survivor_phase : rise_phase;
 
   // A move into the next word raises the window word, and the next window slot would give the
   // decision slot again, so it is skipped. A move into the previous word reads every later slot
