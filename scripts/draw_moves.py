@@ -166,10 +166,6 @@ def draw(stream):
     links = stream.sample(range(LINKS), 3)
     lines = header("Three links return half a bit off after a dropout, with jitter",
                    SHORT_MATRIX, SHORT_FRAMES, seed, GAP, JITTER_PS)
-    lines[1:1] = ["# Listed as a miss: link 0 realigns at its rise, at the bit edge after a half-bit move. Its",
-                  "# bit errors at that edge then lose it in frame 1, which the model holds present, and a search",
-                  "# realigns it at slot 795 with no move, which the relock monitor refuses.",
-                  "# Expected failure: FAIL link 0 realigned at slot 795"]
     for link, eighths in zip(links, (4, 44, 52)):
         first = frame_slot(SHORT_MATRIX, GAP, 0) + stream.below(SHORT_MATRIX * SHORT_MATRIX - DROPOUT_SLOTS)
         back = first + DROPOUT_SLOTS
@@ -205,8 +201,10 @@ def draw(stream):
         f"bit offset 9 and link {second} five bits from bit offset {bit_offset(second)}, both into the next word, "
         f"and link {third} five bits inside its word", seed, cases, frame)
     # SHORT RELOCK, COMMON MOVE
-    # Every link realigns at its rise from idle at the return. Without gaps the links rejoin
-    # unconfirmed, with gaps confirmed by the word correction.
+    # Every link reads errors at its old phase after the return, loses lock and is realigned by
+    # the search. Without gaps the links rejoin unconfirmed. With gaps the lock loss reaches the
+    # end of frame 0, before the period is known, so the rest of the train starts provisionally
+    # and the scenario is listed.
     for gap, name in ((0, "tb_relock_common.scn"), (GAP, "tb_relock_common_gaps.scn")):
         seed = 1 + stream.below(99999)
         first = frame_slot(SHORT_MATRIX, gap, 0) + stream.below(SHORT_MATRIX * SHORT_MATRIX - DROPOUT_SLOTS)
@@ -215,6 +213,11 @@ def draw(stream):
         lines = header("All 16 links lose their signal and return 7 bits later, "
                        + ("without gaps" if gap == 0 else "with gaps between frames"), SHORT_MATRIX, SHORT_FRAMES,
                        seed, gap, 0)
+        if gap:
+            lines[1:1] = ["# Listed as a miss: the links lose lock after the return and are searched, so every link is",
+                          "# LOST at the end of frame 0. Frame 1 starts right after it, before the period is known, and",
+                          "# the rest of the train starts provisionally with every link absent.",
+                          "# Expected failure: expect_relock: the model has link 0 absent from frame 3"]
         lines.append("")
         lines += [dropout(link, first) for link in range(LINKS)]
         lines.append(f"phase all 0 {back} 7")
