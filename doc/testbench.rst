@@ -840,9 +840,9 @@ Scenario                   Stimulus                                          Exp
 
 The expected masks come from the model. The table gives them so that a run can be read without it.
 
-Three scenarios cover start-bit errors that a locked link must count without a realignment. They
-fail on the receiver's relock at a rise after an idle slot, which realigns a link at a single bit
-error in a gap or at the first errors of a frame.
+Three scenarios cover start-bit errors that a locked link must count without a realignment, at a
+single bit error in a gap and at the first errors of a frame, where a rise after an idle slot is
+only noted (*Link domain*, Phase ties and rises).
 
 ============================== ================================================ ============================
 Scenario                       Stimulus                                         Expected
@@ -860,14 +860,12 @@ Scenario                       Stimulus                                         
                                                                                 counted
 ============================== ================================================ ============================
 
-On the RTL of this note all three fail. In ``tb_start_error_gap`` links 0, 2, 4, 6 and 8 are each
-realigned twice and count 3 start-bit errors, and link 0 is absent from frame 1 with the trained
-delays (26 failed). The model takes the other two only with the same rule as the receiver, so both
-fail when they load. Without their presence lines they fail with realignments of every even link,
-and of links 0 to 7 with 1 or 2 lock losses and 1 or 2 realignments, while links 8 to 15 count one
-lock loss, no realignment and every error. The relock monitor refuses every realignment without
-a move. Links 10, 12 and 14 of ``tb_start_error_gap`` counted exactly their one word fault, so
-those words reach the line.
+They failed on the receiver's earlier rule, which relocked at one rise after an idle slot. In
+``tb_start_error_gap`` links 0, 2, 4, 6 and 8 were each realigned twice and counted 3 start-bit
+errors, and link 0 was absent from frame 1 (26 failed). The model, with the same rule, refused the
+presence lines of the other two. Under the rule of two rises at one phase all three pass:
+``tb_start_error_gap`` with 4,028 checks, ``tb_start_error_gap_two`` with 4,028 and
+``tb_start_error_frame_start`` with 4,204, none failed.
 
 Running
 -------
@@ -1198,12 +1196,12 @@ Scenario               Links and moves           Relock time        Rejoin time 
 ``tb_relock_common``   all 16 by 7, no gaps      18.11 to 19.83 us  18.89 to 26.20 us miss
 ====================== ========================= ================== ================= ===========
 
-``tb_relock_common_gaps`` is the common 7-bit move with gaps of 40 words. In release 1.1 every
-link was still searching when frame 0 ended, the core started the next frame inside the gap, and
-no link was present again in the train (it was then the listed miss ``miss_relock_common``). The
-design now realigns every link at its rise from idle at the return, within 0.03 us, and has it
-present from frame 1. The model takes each link's trained phase from the delay the design trained,
-so its own relocks land in the design's slots, and both scenarios pass.
+``tb_relock_common_gaps`` is the common 7-bit move with gaps of 40 words. Its links read errors at
+their old phase after the return, because a rise after an idle slot is only noted, so they lose
+lock and search. Every link is LOST at the end of frame 0, the core starts frame 1 right after it
+before the period is known, and no link is present again in the train. It is a listed miss, as it
+was in release 1.1 (then ``miss_relock_common``). The ``tb_relock_full_period_*`` sets cover the
+same common moves at full size with ``FRAME_PERIOD`` set.
 
 Relock sets of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1248,21 +1246,19 @@ Scenario                    Stimulus
 ``tb_relock_constant_40``   five links with constant pixels moved 7 bits, 10 slots after the
                             start of frame 1, gaps of 40 words
 ``tb_phase_7_rejoin``       links 4 and 11 moved 7 bits at their return from a dropout, present
-                            from frame 3, two frame times after the return
+                            from frame 4, after the search
 =========================== ==================================================================
 
 A scenario named in the known-issues list of ``scripts/misses.sh`` leaves ``make tb`` and runs
 in ``make misses``, where it must fail with the reason on its ``# Expected failure:`` line.
-Every link of these short scenarios returns from a dropout with a rise from idle at one phase and
-realigns there at once, so ``tb_relock_constant_40`` (0x1FF included), ``tb_phase_refused`` (link 5
-present from frame 3, as in release 1.0) and ``tb_phase_7_rejoin`` pass and run in ``make tb``.
-``tb_relock_common`` and ``tb_relock_common_gaps`` pass. Their links realign one to four slots
-after the return and rejoin in frame 1, and the model, which takes each link's trained phase from
-the delay the design trained, relocks in the same slots. It accepts a design relock one slot from
-its own and moves its own there; two slots or more are refused.
-``tb_relock_half`` is listed because link 0, locked at
-the bit edge after its half-bit move, realigns 16 slots later at a rise that bit errors fake, 4
-bits off. It then loses lock and rejoins after a search in frame 3.
+A link that returns from a dropout with random pixels at another phase reads errors at its old
+phase, loses lock and is realigned by the search, so ``tb_phase_7_rejoin`` and ``tb_phase_refused``
+(link 5, tied at 0x100 until the rise of frame 4) expect their links from frame 4, the first frame
+after the search in short frames. ``tb_relock_constant_40`` (0x1FF included) and ``tb_relock_common``
+pass. The model takes each link's trained phase from the delay the design trained, so its relocks
+land in the design's slots. It accepts a design relock one slot from its own and moves its own
+there; two slots or more are refused. ``tb_relock_half`` passes: its links are realigned by the
+search and rejoin in frame 3 or 4.
 ``tb_gaps`` is listed because its gap of 1,280 words in train 1 lies beyond the limit of the frame
 numbers that the specification states (*Frame numbers*), so the readout ends after frame 3.
 ``tb_gaps_long`` covers long gaps within that limit.
@@ -1329,8 +1325,8 @@ Scenario                         Stimulus                                       
                                                                                    flagged from frame 2
 ``tb_period_dropout_gaps``       gaps of 40 words, ``frame_period 296``, all 16    frames start at 20, 316, 612,
                                  links low for slots 266 to 365, from 10 slots     908 and 1204, no link in
-                                 before the end of frame 0, back 7 bits later      frames 0 and 1, every link
-                                                                                   confirmed from frame 2
+                                 before the end of frame 0, back 7 bits later and  frames 0 to 3, every link
+                                 searched                                          confirmed from frame 4
 ``tb_period_gap_dropout``        gaps of 100 words, ``frame_period 356``, all 16   frame 1 forced at slot 376
                                  links low for slots 286 to 385, from inside the   with no link, no restart at
                                  gap to 10 slots after the start of frame 1        the return, every link
@@ -1352,6 +1348,8 @@ Scenario                         Checks passed Failed Frame sources
 ================================ ============= ====== ====================================================
 ``tb_period_dropout_gapless``    2,849         0      768 link rows as sent, all 768 unconfirmed
 ``tb_period_dropout_gaps``       2,913         0      768 link rows as sent, none unconfirmed
+\                                2,407         0      after the receiver's rule of two rises, links
+                                                      back in frame 4
 ``tb_period_gap_dropout``        3,105         0      1,024 link rows as sent, none unconfirmed
 ``tb_period_word_late``          3,377         0      1,280 link rows as sent, none unconfirmed
 ``miss_period_unset_gapless``    2,070         768    fails as listed
@@ -1385,13 +1383,13 @@ We first ran the 16 runs of the set, three at a time, on one build of the workin
 18:20 UTC, with ``tb/top/run.sh``. ``make relock`` of the release run then ran them with every
 older set. Both times every run passed with no failed check, and all 256 cases passed:
 
-======================== ===== ====== ============ ================= ========================================
-Runs                     Cases Missed Relock time  Rejoin            Frame sources
-======================== ===== ====== ============ ================= ========================================
-gaps of 40 words         128   0      0 to 0.17 us frame 2, confirmed every link row as sent
-no gaps, moves 0 and 3   64    0      0 to 0.17 us frame 2, flagged   every link row as sent
-no gaps, moves 7 and 10  64    0      0 to 0.14 us frame 2, flagged   frames 2 and 3 one slot off and flagged
-======================== ===== ====== ============ ================= ========================================
+======================== ===== ====== ============ ================== ========================================
+Runs                     Cases Missed Relock time  Rejoin             Frame sources
+======================== ===== ====== ============ ================== ========================================
+gaps of 40 words         128   0      0 to 0.17 us frame 2, confirmed  every link row as sent
+no gaps, moves 0 and 3   64    0      0 to 0.17 us frame 2, flagged    every link row as sent
+no gaps, moves 7 and 10  64    0      0 to 0.14 us frame 2, flagged    frames 2 and 3 one slot off and flagged
+======================== ===== ====== ============ ================== ========================================
 
 The rejoin came 5.43 to 116.26 us after the return. The gapless runs of 0 and 7 bits returning
 early are those that missed in ``tb_relock_full_grid_*``, where frame 1 restarted at the return.
