@@ -521,3 +521,96 @@ frame alignment sections alone, by working slot-by-slot cases at ``M = 16`` with
        correction applies at a forced start as at any other.
      - Same tests as H2; ``tb_period_dropout_gapless``, ``tb_period_dropout_gaps``,
        ``tb_period_gap_dropout`` and the ``tb_relock_full_period_*`` set in ``make relock``.
+
+Review of the alignment and receiver changes
+--------------------------------------------
+
+Three rules changed after release 1.2: no correction or confirmation at a start in the first slot
+after a frame end, a frame forced onto ``S + n * P`` after a frame that no link ended with a PIXEL,
+and a relock of a locked link only at a second rise after idle slots at one phase (*Link domain*,
+Phase ties and rises). Their rule text was reviewed in the same way, from the requirements and the
+frame alignment, word correction, set frame period and phase rise sections alone, by working
+slot-by-slot cases at ``M = 16`` with gaps of 0 and 40 words. The review did not read the RTL, the
+model or the tests. Rows J1 to J9 are its findings. Where a row names a model run, the case was run
+afterwards through ``roc-model frames``; the other cases were worked by hand only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Row
+     - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - J1
+     - A common dropout that begins in the first slot of a frame. Without gaps and without
+       ``FRAME_PERIOD`` the last slot before it is PIXEL, so no frame is forced, and the return
+       starts a frame with every link confirmed, off the grid. With gaps of 40 words and a dropout
+       from the gap to 100 slots into frame 3, frames 3 and 4 start off the grid with every link
+       absent.
+     - high
+     - None in this release. With ``FRAME_PERIOD`` set both cases stay on the grid: frame 3 is
+       forced with no link and frame 4 carries every link. Listed in the README's known issues.
+     - Model runs at ``M = 16``: without gaps frame 3 started at slot 888 instead of 788 with every
+       link present; with gaps frames 3 and 4 started at 1008 and 1264 with no link; with the
+       period set they started at 908 and 1204, frame 4 with every link.
+   * - J2
+     - Without gaps a common return within one slot of a grid slot restarts or starts the frame
+       there and confirms every link, one slot off, also with ``FRAME_PERIOD`` set.
+     - high
+     - None. This is H1: the return cannot be told from a common move of one word.
+     - Model run: a dropout of slots 720 to 1042 with the period set restarted frame 3 at slot 1043,
+       one slot before the grid, with every link present. Known limitation H1.
+   * - J3
+     - Without gaps, with every link already unconfirmed, a one-slot common dropout in the second
+       slot of a frame stops the start in its first slot (next raw slot check) and the frame starts
+       two slots late at the rise, with every link confirmed.
+     - high
+     - None in this release; not run. With ``FRAME_PERIOD`` set the frame is forced on the grid and
+       the late restart is refused. Listed in the README's known issues.
+     - Hand-worked case only.
+   * - J4
+     - A common dropout across the end of the first frame of a train, before ``P`` is known.
+       Without gaps the train follows the return; with gaps ``P`` is measured wrong.
+     - high
+     - None. This is H4 and the first-frame limit of the specification.
+     - Known limitation; ``miss_period_unset_gapless`` and the 32 missed gapless early cases of
+       ``make relock``.
+   * - J5
+     - With one link live (``R`` of 1) a single bit error in a gap starts a frame.
+     - medium
+     - None. The specification's known limitations state it for fewer than 3 eligible links that
+       are not LOST.
+     - Known limitation.
+   * - J6
+     - The table of expected relocks and the fault CONFIRM under Phase ties and rises still gave
+       the relock on one word after an idle slot.
+     - medium
+     - The unit runs and the table were brought to the rule of two rises, and the fault CONFIRM was
+       replaced by one that the new rule needs.
+     - ``tb/unit/link`` ``sim-constant``, ``sim-rise`` and ``sim-faults``.
+   * - J7
+     - Without gaps a link that moves a whole word early while it keeps lock shows no slot that is
+       not PIXEL, so it stays confirmed one slot off.
+     - medium
+     - None. Listed with the faults that look like legal traffic without gaps.
+     - Known limitation; no test claims it.
+   * - J8
+     - A link on the edge of its eye that loses its start bit after the idle slots of two frame
+       starts in a row relocks one bit late at the second. With constant 0x180 it then reads 0x101
+       in every slot and is sent present and confirmed with wrong pixels for one frame. A bit error
+       in the last slot of a gap also hides the next rise at the locked phase, so that note
+       survives the start.
+     - low
+     - None. Both need the same fault twice in a row at one phase. Listed in the README's known
+       issues and in Phase ties and rises.
+     - Hand-worked cases only.
+   * - J9
+     - A move under constant pixels without a dropout relocks at the second frame start after it,
+       up to 2P - 1 slots later: 8,271 slots with gaps of 40 words and 10,869 with gaps of 1,339
+       words at ``M = 64``, above the 8,192 slots of two frame times. It is not a return of a
+       signal, so the relock requirement does not apply, but the figure was not stated.
+     - low
+     - The figure is given in Phase ties and rises.
+     - ``tb_relock_full_constant_*`` in ``make relock`` (returns from a dropout).

@@ -210,8 +210,8 @@ only as follows.
   phase the idle slot is the slot before the rise. For an earlier rise, whose start bit falls in
   the slot before, it is the slot before that one. The link relocks at the next rise after an
   idle slot at the noted phase, provided that the locked phase has read a pixel since the note.
-  A rise after an idle slot at another phase replaces the note. Any other rise, the locked phase
-  included, a lock loss, a realignment and a readout start drop it.
+  A rise after an idle slot at a third phase replaces the note. A rise at the locked phase, any
+  rise that is not taken, a lock loss, a realignment and a readout start drop it.
 * A rise that does not follow an idle slot relocks at once when it follows a steady word. A later
   rise needs the slot before it to repeat the word before that. This is the late move of a
   constant word that ends in zeros (0x000, 0x100, 0x180), which shows ten zeros and a start bit at
@@ -240,8 +240,15 @@ one slot of 512, so the check rejects nearly every such rise, while the link's s
 take it through lock loss and the search as usual. A real move under random pixels that happens
 to show a rise is also left to the search.
 
+A move under constant pixels without a dropout relocks at the second frame start after it, up to
+``2P - 1`` slots later: 8,271 slots with gaps of 40 words and 10,869 with gaps of 1,339 words at
+``M = 64``. The link is absent from the frames between.
+
 A link on the edge of its eye can still fake a rise at one phase after the idle slots before two
 frame starts in a row, with a pixel read between them, and then relocks one bit off without a move.
+With constant pixels whose top bit is set it then stays locked and is sent with wrong pixels for a
+frame. A bit error in the last slot of a gap hides the rise of the next frame start at the locked
+phase, so its note is not dropped there.
 
 At a relock the word of the slot is the rising word. The same rules bring a link back at the end
 of a dropout.
