@@ -308,3 +308,26 @@ The link domain at 222f71f sits 0.4 MHz under the third and 6.9 MHz over it afte
 change. Both lie inside the run-to-run spread of about 10% seen above. The frame store keeps 62%
 over its 50 MHz clock and stays below the 85 MHz that the store reached before the release 1.2
 rules. The set frame period adds only registered flags, so its worst path is unchanged.
+
+## Link domain and frame store after the design bug fixes
+
+The receiver's rule of two rises (commit a49e655, timed on d9b8eb9 with the same RTL) and the frame
+store's start rules without a gap and forced grid frame were timed again out of context, seed 1,
+with `make -C tb/unit/link timing` and `make -C tb/unit/store timing`. nextpnr prints a figure after
+placement and one after routing. The routed figure is the one in the table.
+
+| Unit | Target (MHz) | Before (MHz) | After (MHz) | Worst path after |
+|---|---|---|---|---|
+| Link receiver, one link | 117 | 141.56 | 143.23 | `slot_zero` through the slot start and scan loss logic |
+| Link domain, 16 links and bridges | 117 | 123.90 | 121.86 | `slot_zero` of link 7 through the scan word count to the CE of its `scan_state`, 8.21 ns |
+| Frame store | 85 aim, 67 floor | 81.03 | 81.91 | 3,982 LUT4 and 220 CCU2C |
+
+```
+link receiver: Info: Max frequency for clock 'clk': 143.23 MHz (PASS at 117.00 MHz)
+link domain:   Info: Max frequency for clock  'clk_link': 121.86 MHz (PASS at 117.00 MHz)
+frame store:   Info: Max frequency for clock 'clk_core': 81.91 MHz (PASS at 67.00 MHz)
+```
+
+The link domain keeps 39% over its 87.5 MHz clock and the frame store 64% over 50 MHz, both above a
+third. The frame store is still below the 85 MHz aim it met before the release 1.2 rules. The
+placement estimate of the link domain was 99.63 MHz, below the target, and routing recovered it.
