@@ -241,19 +241,24 @@ TEST_CASE(correction_relock_from_design) {
   CHECK(reason.find("does not read a move") != std::string::npos);
   CHECK(!off.relock(0, 4, 1000, 71, reason));
   CHECK(reason.find("the model has no realignment") != std::string::npos);
-  // without a relock handed in, the model's own receiver takes the rise after the return
-  CHECK_EQ(off.frames(0)[3].present, roc::kAllLinks);
+  // Without a relock handed in, the model's own receiver only notes the rise after the return. The
+  // old phase reads start-bit errors, and the search realigns the link inside frame 3.
+  CHECK_EQ(off.frames(0)[3].present, 0xFFDF);
+  CHECK_EQ(off.frames(0)[4].present, roc::kAllLinks);
 }
 
-// Link 5 returns 7 bits late at slot 361 and the model relocks it at its rise in slot 363. The
-// design may take that relock one slot early or late, and the model then relocks in the
-// design's slot. Two slots off is refused.
+// Link 5 sends 0x1FF and returns 7 bits late at slot 361. The rise there follows the dropout and
+// is only noted, and the model relocks at the second rise at that phase, the start of frame 2 in
+// slot 612, one word back. The design may take that relock one slot early or late, and the model
+// then relocks in the design's slot. Two slots off is refused.
 TEST_CASE(correction_rise_relock_one_slot_off) {
-  const std::string text = "frames 5\nlead 20\ngap 40\nseed 7\nfault 5 0 300 360 stuck_low\nphase 5 0 361 7\n";
+  std::string text = "frames 5\nlead 20\ngap 40\nseed 7\nfault 5 0 300 360 stuck_low\nphase 5 0 361 7\n";
+  for (int frame = 0; frame < 5; ++frame) text += "pattern_at 5 0 " + std::to_string(frame) + " constant 511\n";
+  const long rise = 612;
   const auto realigned_slots = [](const roc::Model& model) {
     roc::BridgeCursor cursor(model);
     std::vector<long> slots;
-    for (long slot = 350; slot < 380; ++slot)
+    for (long slot = 350; slot < 700; ++slot)
       if (cursor.entry(0, 5, slot).event == roc::LinkEvent::realigned) slots.push_back(slot);
     return slots;
   };
@@ -261,57 +266,59 @@ TEST_CASE(correction_rise_relock_one_slot_off) {
 
   roc::Model own(roc::parse_scenario_text(text));
   CHECK(own.follows_search(0, 5));
-  CHECK(realigned_slots(own) == std::vector<long>{363});
-  CHECK_EQ(own.read_offset(0, 5, 400), -3);
+  CHECK(realigned_slots(own) == std::vector<long>{rise});
+  CHECK_EQ(own.read_offset(0, 5, 700), -3);
   CHECK(own.trained_delay(0, 5, 70, reason));
-  CHECK(own.relock(0, 5, 363, 67, reason));
-  CHECK(realigned_slots(own) == std::vector<long>{363});
+  CHECK(own.relock(0, 5, rise, 67, reason));
+  CHECK(realigned_slots(own) == std::vector<long>{rise});
+  CHECK_EQ(own.frames(0)[1].present, 0xFFDF);
+  CHECK_EQ(own.frames(0)[2].present, roc::kAllLinks);
 
-  for (long slot : {362L, 364L}) {
+  for (long slot : {rise - 1, rise + 1}) {
     roc::Model moved(roc::parse_scenario_text(text));
     CHECK(moved.trained_delay(0, 5, 70, reason));
     CHECK(moved.relock(0, 5, slot, 67, reason));
     CHECK(realigned_slots(moved) == std::vector<long>{slot});
-    CHECK_EQ(moved.read_offset(0, 5, 400), -3);
+    CHECK_EQ(moved.read_offset(0, 5, 700), -3);
     CHECK(moved.relock(0, 5, slot, 67, reason));
-    roc::BridgeCursor cursor(moved);
-    CHECK(cursor.entry(0, 5, slot).kind == roc::SlotKind::pixel);
     CHECK_EQ(moved.frames(0)[2].present, roc::kAllLinks);
     CHECK_EQ(moved.frames(0)[2].unconfirmed, 0);
   }
 
   // Refused: two slots off, and one slot off at another offset
-  for (long slot : {361L, 365L}) {
+  for (long slot : {rise - 2, rise + 2}) {
     roc::Model far(roc::parse_scenario_text(text));
     CHECK(!far.relock(0, 5, slot, 67, reason));
     CHECK(reason.find("no realignment of link 5 within one slot") != std::string::npos);
-    CHECK(realigned_slots(far) == std::vector<long>{363});
+    CHECK(realigned_slots(far) == std::vector<long>{rise});
   }
   roc::Model word(roc::parse_scenario_text(text));
   CHECK(word.trained_delay(0, 5, 70, reason));
-  CHECK(!word.relock(0, 5, 364, 77, reason));
+  CHECK(!word.relock(0, 5, rise + 1, 77, reason));
   CHECK(reason.find("realigns link 5 at offset -3, not 7") != std::string::npos);
-  CHECK(realigned_slots(word) == std::vector<long>{363});
+  CHECK(realigned_slots(word) == std::vector<long>{rise});
 
   // A relock that one design relock moved is not taken again by the next slot
   roc::Model twice(roc::parse_scenario_text(text));
-  CHECK(twice.relock(0, 5, 364, 67, reason));
-  CHECK(!twice.relock(0, 5, 365, 67, reason));
+  CHECK(twice.relock(0, 5, rise + 1, 67, reason));
+  CHECK(!twice.relock(0, 5, rise + 2, 67, reason));
 }
 
 // Which slot a rise relocks in depends on the phase labels of the receiver, so the trained delay
-// of the design sets them where the scenario gives no bit_offset
+// of the design sets them where the scenario gives no bit_offset. From phase 3 the 7-bit move
+// rises at phase 0, earlier in the slot, and relocks one slot after the start of frame 2.
 TEST_CASE(correction_trained_delay_sets_phase) {
-  const std::string text = "frames 5\nlead 20\ngap 40\nseed 7\nfault 5 0 300 360 stuck_low\nphase 5 0 361 7\n";
+  std::string text = "frames 5\nlead 20\ngap 40\nseed 7\nfault 5 0 300 360 stuck_low\nphase 5 0 361 7\n";
+  for (int frame = 0; frame < 5; ++frame) text += "pattern_at 5 0 " + std::to_string(frame) + " constant 511\n";
   std::string reason;
   roc::Model model(roc::parse_scenario_text(text));
   CHECK_EQ(model.trained_phase(0, 5), 0);
   CHECK(model.trained_delay(0, 5, 73, reason));
   CHECK_EQ(model.trained_phase(0, 5), 3);
   roc::BridgeCursor cursor(model);
-  CHECK(cursor.entry(0, 5, 362).event == roc::LinkEvent::realigned);
-  CHECK(cursor.entry(0, 5, 363).event == roc::LinkEvent::none);
-  CHECK(model.relock(0, 5, 362, 70, reason));
+  CHECK(cursor.entry(0, 5, 612).event == roc::LinkEvent::none);
+  CHECK(cursor.entry(0, 5, 613).event == roc::LinkEvent::realigned);
+  CHECK(model.relock(0, 5, 613, 70, reason));
 
   roc::Model given(roc::parse_scenario_text(text + "bit_offset 5 0 3\n"));
   CHECK(!given.trained_delay(0, 5, 74, reason));
@@ -451,16 +458,18 @@ TEST_CASE(correction_provisional_abandoned) {
 }
 
 // Without gaps a common dropout leaves no confirmed link, and the frames still start in the first
-// slot after each end. Every later frame is present and unconfirmed, with lock kept through the
-// dropout, and after a 7-bit move whose rise at the return relocks every link at once, one word
-// late because 3 bits back is nearer than 7 on.
+// slot after each end. With lock kept through the dropout every later frame is present and
+// unconfirmed. After a 7-bit move the rise at the return follows the dropout and is only noted.
+// The old phases read start-bit errors, so every link loses lock, and the search realigns it in
+// frame 5, one word late because 3 bits back is nearer than 7 on. Frames 6 and 7 are present and
+// unconfirmed.
 TEST_CASE(correction_gapless_common_dropout) {
   const std::string text = "frames 8\nlead 20\ngap 0\nseed 19\n" + bit_offsets() + all_links("fault", "0 600 699 stuck_low");
   const roc::Model kept(roc::parse_scenario_text(text));
   const roc::Model moved(roc::parse_scenario_text(text + "phase all 0 700 7\n"));
   for (const roc::Model* model : {&kept, &moved}) {
     const auto& frames = model->frames(0);
-    const int back = 3;
+    const int back = model == &kept ? 3 : 6;
     CHECK_EQ(frames.size(), std::size_t{8});
     for (int frame = 0; frame < 8; ++frame) {
       CHECK_EQ(frames[frame].number, frame);
@@ -652,27 +661,31 @@ TEST_CASE(correction_gapless_no_restart) {
 
 // Without gaps and with the period set to one frame, every link is stuck low from 64 slots before
 // the start of frame 1 to 36 slots after it. Frame 1 is forced on the grid with every link absent,
-// and the return inside it restarts nothing. Frames 2 and 3 follow on the grid with every link
-// present and unconfirmed, after a move of 0 or of 7 bits, which relocks one word late.
+// and the return inside it restarts nothing. With no move frames 2 and 3 follow on the grid with
+// every link present and unconfirmed. After a move of 7 bits the old phases read start-bit errors,
+// so every link loses lock and the search realigns it one word late in frame 3. Frames 4 and 5 are
+// present and unconfirmed.
 TEST_CASE(correction_period_gapless_dropout) {
-  const std::string text = "frames 4\nlead 20\ngap 0\nseed 19\nframe_period 256\n" + bit_offsets() +
+  const std::string text = "lead 20\ngap 0\nseed 19\nframe_period 256\n" + bit_offsets() +
                            all_links("fault", "0 212 311 stuck_low");
-  const roc::Model kept(roc::parse_scenario_text(text));
-  const roc::Model moved(roc::parse_scenario_text(text + "phase all 0 312 7\n"));
+  const roc::Model kept(roc::parse_scenario_text("frames 4\n" + text));
+  const roc::Model moved(roc::parse_scenario_text("frames 6\n" + text + "phase all 0 312 7\n"));
   for (const roc::Model* model : {&kept, &moved}) {
+    const std::size_t count = model == &kept ? 4 : 6;
+    const int back = model == &kept ? 2 : 4;
     const auto& frames = model->frames(0);
-    CHECK_EQ(frames.size(), std::size_t{4});
-    if (frames.size() != 4) return;
-    for (int frame = 0; frame < 4; ++frame) {
+    CHECK_EQ(frames.size(), count);
+    if (frames.size() != count) return;
+    for (int frame = 0; frame < static_cast<int>(count); ++frame) {
       CHECK_EQ(frames[frame].number, frame);
       CHECK_EQ(frames[frame].start, 20L + 256 * frame);
       CHECK_EQ(frames[frame].asic_frame, frame);
       CHECK_EQ(frames[frame].abandoned, -1L);
-      CHECK_EQ(frames[frame].present, frame < 2 ? 0 : roc::kAllLinks);
-      CHECK_EQ(frames[frame].unconfirmed, frame < 2 ? 0 : roc::kAllLinks);
+      CHECK_EQ(frames[frame].present, frame < back ? 0 : roc::kAllLinks);
+      CHECK_EQ(frames[frame].unconfirmed, frame < back ? 0 : roc::kAllLinks);
     }
-    const unsigned expected = model == &kept ? roc::pixel_value(19, 0, 3, 0, 0) : roc::pixel_value(19, 0, 2, 0, 255);
-    CHECK_EQ(static_cast<unsigned>(model->image_row(0, 3, 0)[0]), expected);
+    const unsigned expected = model == &kept ? roc::pixel_value(19, 0, 3, 0, 0) : roc::pixel_value(19, 0, 4, 0, 255);
+    CHECK_EQ(static_cast<unsigned>(model->image_row(0, back + 1, 0)[0]), expected);
   }
 }
 
@@ -695,27 +708,32 @@ TEST_CASE(correction_measured_period_gapless_shift) {
 }
 
 // With 40-word gaps and the period set to 296 slots, the same dropout forces frame 1 on the grid
-// between frames, with every link absent. The next start is at the links' rise, or forced on the
-// grid and corrected one slot late after the 7-bit move, and confirms every link.
+// between frames, with every link absent. Without a move the next start is at the links' rise and
+// confirms every link. After the 7-bit move the rise at the return is only noted and the old
+// phases read start-bit errors, so every link loses lock and the search realigns it one word late
+// in frame 3. Frames 2 and 3 have every link absent. Frames 4 and 5 start on the grid and confirm
+// every link, with its entries taken one slot later.
 TEST_CASE(correction_period_dropout_with_gaps) {
-  const std::string text = "frames 4\nlead 20\ngap 40\nseed 19\nframe_period 296\n" + bit_offsets() +
+  const std::string text = "lead 20\ngap 40\nseed 19\nframe_period 296\n" + bit_offsets() +
                            all_links("fault", "0 252 351 stuck_low");
-  const roc::Model kept(roc::parse_scenario_text(text));
-  const roc::Model moved(roc::parse_scenario_text(text + "phase all 0 352 7\n"));
+  const roc::Model kept(roc::parse_scenario_text("frames 4\n" + text));
+  const roc::Model moved(roc::parse_scenario_text("frames 6\n" + text + "phase all 0 352 7\n"));
   for (const roc::Model* model : {&kept, &moved}) {
+    const std::size_t count = model == &kept ? 4 : 6;
+    const int back = model == &kept ? 2 : 4;
     const auto& frames = model->frames(0);
-    CHECK_EQ(frames.size(), std::size_t{4});
-    if (frames.size() != 4) return;
-    for (int frame = 0; frame < 4; ++frame) {
+    CHECK_EQ(frames.size(), count);
+    if (frames.size() != count) return;
+    for (int frame = 0; frame < static_cast<int>(count); ++frame) {
       CHECK_EQ(frames[frame].number, frame);
       CHECK_EQ(frames[frame].start, 20L + 296 * frame);
       CHECK_EQ(frames[frame].abandoned, -1L);
-      CHECK_EQ(frames[frame].present, frame < 2 ? 0 : roc::kAllLinks);
+      CHECK_EQ(frames[frame].present, frame < back ? 0 : roc::kAllLinks);
       CHECK_EQ(frames[frame].unconfirmed, 0);
     }
-    for (int frame = 2; frame < 4; ++frame)
+    for (int frame = back; frame < static_cast<int>(count); ++frame)
       for (int link = 0; link < roc::kLinks; ++link) CHECK_EQ(frames[frame].select[link], model == &kept ? 0 : 1);
-    CHECK_EQ(static_cast<unsigned>(model->image_row(0, 3, 0)[0]), roc::pixel_value(19, 0, 3, 0, 0));
+    CHECK_EQ(static_cast<unsigned>(model->image_row(0, back + 1, 0)[0]), roc::pixel_value(19, 0, back + 1, 0, 0));
   }
 }
 
