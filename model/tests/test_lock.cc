@@ -455,48 +455,70 @@ TEST_CASE(lock_rise_nearest_word) {
   CHECK(twice.word_back());
 }
 
-// A rise later in the slot than the locked phase right after an idle slot may be a start bit
-// sampled as 0, so it is only noted. A start-bit error confirms it and relocks at the noted phase
-// with the word that phase reads, and a rise at the locked phase drops the note.
+// A rise at another phase right after an idle slot may come from one word (a bit error in a gap, or
+// a start bit sampled as 0), so it is only noted. For an earlier rise the idle slot is the one
+// before the slot before. The link relocks at the next rise after an idle slot at the noted phase
+// once the locked phase has read a pixel since the note, with the rising word as the entry. A
+// start-bit error after the note relocks nothing, and a rise at the locked phase drops the note.
 TEST_CASE(lock_rise_noted_after_idle) {
-  roc::LockState confirmed(true, 3);
-  feed(confirmed, {kIdle});
-  CHECK_EQ(tied_slot(confirmed, {5}).event, roc::LinkEvent::none);
-  CHECK_EQ(confirmed.offset(), 0);
   roc::PhaseWords phases;
   phases.fill(kPixel);
   phases[5] = 0x2C3;
-  const auto entry = confirmed.receive(kError, &phases, &phases);
-  CHECK_EQ(entry.event, roc::LinkEvent::realigned);
-  CHECK_EQ(entry.kind, roc::SlotKind::pixel);
-  CHECK_EQ(entry.pixel, 0x0C3u);
-  CHECK_EQ(confirmed.offset(), 2);
 
-  // a second rise at the noted phase relocks as well
+  roc::LockState error(true, 3);
+  feed(error, {kIdle});
+  CHECK_EQ(tied_slot(error, {5}).event, roc::LinkEvent::none);
+  CHECK_EQ(error.offset(), 0);
+  const auto entry = error.receive(kError, &phases, &phases);
+  CHECK_EQ(entry.event, roc::LinkEvent::none);
+  CHECK_EQ(entry.kind, roc::SlotKind::lost);
+  CHECK(error.locked());
+  CHECK_EQ(error.offset(), 0);
+
+  // a second rise at the noted phase after a pixel relocks with the rising word
   roc::LockState again(true, 3);
   feed(again, {kIdle});
   tied_slot(again, {5});
+  feed(again, {kPixel, kIdle});
+  const auto rise = again.receive(kError, &phases, &phases);
+  CHECK_EQ(rise.event, roc::LinkEvent::none);
   feed(again, {kIdle});
-  CHECK_EQ(tied_slot(again, {5}).event, roc::LinkEvent::realigned);
+  roc::PhaseWords before;
+  before.fill(kError);
+  before[5] = kIdle;
+  const auto relocked = again.receive(kError, &phases, &before);
+  CHECK_EQ(relocked.event, roc::LinkEvent::realigned);
+  CHECK_EQ(relocked.kind, roc::SlotKind::pixel);
+  CHECK_EQ(relocked.pixel, 0x0C3u);
   CHECK_EQ(again.offset(), 2);
 
-  // a rise at the locked phase drops the note, and an earlier rise after idle relocks at once
+  // a rise at the locked phase drops the note, so the next rise at the noted phase is noted again
   roc::LockState dropped(true, 3);
   feed(dropped, {kIdle});
   tied_slot(dropped, {5});
-  feed(dropped, {kIdle});
+  feed(dropped, {kPixel, kIdle});
   tied_slot(dropped, {3}, kPixel);
-  CHECK_EQ(dropped.receive(kError, &phases, &phases).event, roc::LinkEvent::none);
+  feed(dropped, {kPixel, kIdle});
+  CHECK_EQ(tied_slot(dropped, {5}).event, roc::LinkEvent::none);
   CHECK_EQ(dropped.offset(), 0);
-  feed(dropped, {kIdle, kIdle, kIdle});
-  CHECK_EQ(tied_slot(dropped, {1}).event, roc::LinkEvent::realigned);
-  CHECK_EQ(dropped.offset(), -2);
+  feed(dropped, {kPixel, kIdle});
+  CHECK_EQ(tied_slot(dropped, {5}).event, roc::LinkEvent::realigned);
+  CHECK_EQ(dropped.offset(), 2);
+
+  // an earlier rise two slots after an idle slot is noted the same way
+  roc::LockState earlier(true, 3);
+  feed(earlier, {kIdle, kIdle, kIdle});
+  CHECK_EQ(tied_slot(earlier, {1}).event, roc::LinkEvent::none);
+  CHECK_EQ(earlier.offset(), 0);
+  feed(earlier, {kPixel, kIdle, kIdle});
+  CHECK_EQ(tied_slot(earlier, {1}).event, roc::LinkEvent::realigned);
+  CHECK_EQ(earlier.offset(), -2);
 }
 
 // A link sampled on the edge fakes rises in random data (a zero pixel, then a lost start bit), so
 // a rise that does not follow an idle slot is taken only after a steady word. A later rise needs
-// the word before to repeat, an earlier one the two words before that. Constant pixels and a gap
-// keep both relocks.
+// the word before to repeat, an earlier one the two words before that. Constant pixels keep both
+// relocks. After a gap the earlier rise follows an idle slot and is only noted.
 TEST_CASE(lock_rise_needs_steady_word) {
   roc::PhaseWords phases;
   phases.fill(kPixel);
@@ -525,8 +547,9 @@ TEST_CASE(lock_rise_needs_steady_word) {
 
   roc::LockState gap(true, 3);
   feed(gap, {kPixel, kIdle, kIdle, kError});
-  CHECK_EQ(tied_slot(gap, {1}).event, roc::LinkEvent::realigned);
-  CHECK_EQ(gap.offset(), -2);
+  CHECK_EQ(tied_slot(gap, {1}).event, roc::LinkEvent::none);
+  CHECK(gap.locked());
+  CHECK_EQ(gap.offset(), 0);
 }
 
 // Link 10 sends 0x1FF and returns from a dropout 3 bits late at slot 326, 10 slots into frame 1,
