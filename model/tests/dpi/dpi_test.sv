@@ -147,15 +147,18 @@ module dpi_test;
     end
 
     // RELOCK TAKEN FROM THE DESIGN
-    // Link 5 returns 6.5 bits late at slot 361. Trained at D = 73, it relocks at slot 1000 with
-    // D = 69, one word early, and the core takes its entries one slot later from frame 4 on.
+    // Link 5 returns 6.5 bits late at slot 361. On its own the model only notes the rise there,
+    // loses lock on the errors at the old phase and realigns by its search inside frame 3. Trained
+    // at D = 73, the design relocks it at slot 1000 with D = 69, one word early, and the core
+    // takes its entries one slot later from frame 4 on.
     if ($value$plusargs("relock_scenario=%s", scenario)) begin
       expect_equal("load relock scenario", roc_model_load(scenario), 0);
       expect_equal("jitter", roc_model_param("jitter"), 100);
       expect_equal("fractional move", roc_model_param("integer_moves"), 0);
       expect_equal("move in eighths", roc_model_phase_eighths(0, 5, 0), 52);
       expect_equal("move rounded", roc_model_phase_move(0, 5, 0), 361 * 16 + 7);
-      expect_equal("own relock at the rise", roc_model_present(0, 3), 'hFFFF);
+      expect_equal("own search after the return", roc_model_present(0, 3), 'hFFDF);
+      expect_equal("own search realigned", roc_model_present(0, 4), 'hFFFF);
       expect_equal("trained delay off its bit offset", roc_model_trained_delay(0, 5, 74), -1);
       expect_equal("trained delay", roc_model_trained_delay(0, 5, 73), 0);
       expect_equal("relock without a move", roc_model_relock(0, 5, 300, 73), -1);
