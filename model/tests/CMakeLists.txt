@@ -115,6 +115,10 @@ set(unit_cases
   lock_rise_noted_after_idle
   lock_rise_needs_steady_word
   lock_kept_relock_from_design
+  lock_bit_error_in_gap
+  lock_two_bit_errors_in_gap
+  lock_noted_rise_dropped_at_frame_start
+  lock_second_rise_after_idle
   lock_search_timing
   lock_untrained_never_locks
   lock_window_slides

@@ -591,13 +591,119 @@ TEST_CASE(lock_kept_relock_from_design) {
   CHECK_EQ(lost.entry(0, 10, 400).event, roc::LinkEvent::realigned);
   CHECK(lost.entry(0, 10, 400).kind == roc::SlotKind::lost);
 
-  // With 0x000 the rise at the return is noted, and the error at the old phase in the next slot
-  // relocks the link there
+  // With 0x000 the rise at the return is only noted, and no error at the old phase confirms it.
+  // A design relock in the next slot is therefore no relock at a rise and is taken as a search,
+  // with the link LOST up to it.
   roc::Model noted(scenario("0x000"));
   CHECK(noted.trained_delay(0, 10, 81, reason));
   CHECK(noted.relock(0, 10, 327, 84, reason));
-  CHECK(noted.relock_plans(0, 10)->front().rise);
-  roc::BridgeCursor confirmed(noted);
-  CHECK_EQ(confirmed.entry(0, 10, 327).event, roc::LinkEvent::realigned);
-  CHECK(confirmed.entry(0, 10, 327).kind == roc::SlotKind::pixel);
+  CHECK(!noted.relock_plans(0, 10)->front().rise);
+  roc::BridgeCursor unconfirmed(noted);
+  CHECK(unconfirmed.entry(0, 10, 326).kind == roc::SlotKind::lost);
+  CHECK_EQ(unconfirmed.entry(0, 10, 327).event, roc::LinkEvent::realigned);
+  CHECK(unconfirmed.entry(0, 10, 327).kind == roc::SlotKind::lost);
+}
+
+// BIT ERRORS IN GAPS AND NOTED RISES
+
+namespace {
+
+// Link 3 trained at bit offset 3, frames of 256 random words from slot 20 with 40-word gaps
+std::string gap_errors(const std::vector<std::pair<long, unsigned>>& words) {
+  std::string text = "frames 3\nlead 20\ngap 40\nseed 11\nbit_offset 3 0 3\n";
+  for (const auto& [slot, word] : words)
+    text += "fault 3 0 " + std::to_string(slot) + " " + std::to_string(slot) + " word " + std::to_string(word) + "\n";
+  return text;
+}
+
+struct LinkHistory {
+  std::vector<long> lost;  // slots with a LOST entry
+  int events = 0;
+};
+
+LinkHistory history(const roc::Model& model, int link) {
+  LinkHistory result;
+  roc::BridgeCursor cursor(model);
+  for (long slot = 0; slot < model.stream().train_slots(0); ++slot) {
+    const roc::BridgeEntry entry = cursor.entry(0, link, slot);
+    if (entry.kind == roc::SlotKind::lost) result.lost.push_back(slot);
+    if (entry.event != roc::LinkEvent::none) ++result.events;
+  }
+  return result;
+}
+
+void check_all_present(const roc::Model& model) {
+  CHECK_EQ(model.frames(0).size(), std::size_t{3});
+  for (const roc::FrameRecord& record : model.frames(0)) {
+    CHECK_EQ(record.present, roc::kAllLinks);
+    CHECK_EQ(record.unconfirmed, 0);
+  }
+}
+
+}  // namespace
+
+// One set bit below the start bit in the gap before frame 1 rises at phase 3 + k, where k counts
+// the bit from the start bit. Bits 0 to 2 rise early in the next slot, the others later in the
+// same slot. Each is only noted, and the start of frame 1 drops the note. The link counts the
+// start-bit error of that word and nothing else.
+TEST_CASE(lock_bit_error_in_gap) {
+  for (int bit = 0; bit < 9; ++bit) {
+    const roc::Model model(roc::parse_scenario_text(gap_errors({{290, 1u << bit}})));
+    const LinkHistory seen = history(model, 3);
+    CHECK(seen.lost == std::vector<long>{290});
+    CHECK_EQ(seen.events, 0);
+    CHECK_EQ(model.read_offset(0, 3, 700), 0);
+    check_all_present(model);
+  }
+}
+
+// Two bit errors at one phase in one gap have no pixel between them, so the second rise is no
+// second rise after a pixel. Both words count a start-bit error.
+TEST_CASE(lock_two_bit_errors_in_gap) {
+  for (unsigned word : {0x020u, 0x002u}) {
+    const roc::Model model(roc::parse_scenario_text(gap_errors({{285, word}, {295, word}})));
+    const LinkHistory seen = history(model, 3);
+    CHECK(seen.lost == (std::vector<long>{285, 295}));
+    CHECK_EQ(seen.events, 0);
+    check_all_present(model);
+  }
+}
+
+// The same bit error in the gaps before frames 1 and 2. The start of frame 1 rises at the locked
+// phase and drops the first note, so the second error is noted afresh although pixels came
+// between the two.
+TEST_CASE(lock_noted_rise_dropped_at_frame_start) {
+  for (unsigned word : {0x020u, 0x002u}) {
+    const roc::Model model(roc::parse_scenario_text(gap_errors({{290, word}, {586, word}})));
+    const LinkHistory seen = history(model, 3);
+    CHECK(seen.lost == (std::vector<long>{290, 586}));
+    CHECK_EQ(seen.events, 0);
+    check_all_present(model);
+  }
+}
+
+// Link 3 sends 0x1FF and moves 3 bits late inside frame 0, which shows no rise. The start of
+// frame 1 rises at phase 6 after the gap and is noted. A word of frame 1 with bit 2 clear gives a
+// start-bit error at the old phase in the next slot, which relocks nothing. The start of frame 2
+// is the second rise at phase 6 with pixels between, and the link relocks there with the rising
+// word as the entry and no lock loss.
+TEST_CASE(lock_second_rise_after_idle) {
+  std::string text = "frames 4\nlead 20\ngap 40\nbit_offset 3 0 3\nphase 3 0 100 3\nfault 3 0 400 400 word 0x3FB\n";
+  for (int frame = 0; frame < 4; ++frame) text += "pattern_at 3 0 " + std::to_string(frame) + " constant 0x1FF\n";
+  const roc::Model model(roc::parse_scenario_text(text));
+  const long second = model.scenario().frame_slot(0, 2);
+  roc::BridgeCursor cursor(model);
+  const roc::BridgeEntry error = cursor.entry(0, 3, 401);
+  CHECK_EQ(error.kind, roc::SlotKind::lost);
+  CHECK_EQ(error.event, roc::LinkEvent::none);
+  for (long slot = 0; slot < model.stream().train_slots(0); ++slot) {
+    const roc::BridgeEntry entry = cursor.entry(0, 3, slot);
+    CHECK(entry.event == (slot == second ? roc::LinkEvent::realigned : roc::LinkEvent::none));
+  }
+  const roc::BridgeEntry rise = cursor.entry(0, 3, second);
+  CHECK_EQ(rise.kind, roc::SlotKind::pixel);
+  CHECK_EQ(rise.pixel, 0x1FFu);
+  CHECK_EQ(model.read_offset(0, 3, second + 1), 3);
+  CHECK_EQ(model.frames(0)[2].present, roc::kAllLinks);
+  CHECK_EQ(model.frames(0)[3].present, roc::kAllLinks);
 }
