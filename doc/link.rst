@@ -281,24 +281,33 @@ is nearer to 63 than the 70 that it moved to.
 ============================== ========== ========================================================
 Pixels                         Dropout    Expected relock
 ============================== ========== ========================================================
-0x000, 0x100, 0x180, 7 bits    yes        at the return
-0x000, 0x100, 0x180, 3 bits    yes        slot after the return (error at the old phase)
-0x1FF, 7 bits                  yes        at the return
-0x1FF, 3 bits                  yes        next frame start (second rise at phase 6)
+0x000                          yes        end of the search, after a lock loss
+0x100, 0x180                   yes        first frame start after the search (tie), after a lock
+                                          loss
+0x1FF                          yes        next frame start (second rise after idle)
 0x000, 0x100, 0x180            no         at the move
-0x1FF, 3 bits                  no         second frame start after the move
-0x1FF, 7 bits                  no         next frame start
-0x140 (3 bits), 0x104 (7 bits) no         first frame start after the search, after a lock loss
+0x1FF                          no         second frame start after the move
+0x140 (3 bits), 0x104 (7 bits) no         first frame start after the search (tie), after a lock
+                                          loss
 ============================== ========== ========================================================
+
+The return from the dropout is a rise after idle slots, so it is only noted. Of the constant
+values only 0x1FF keeps the old phase reading start bits after the move, and it relocks at the
+next rise after idle at the noted phase. The other values read start-bit errors at the old phase
+and lose lock, and 0x000, with one set bit, is the only one whose search finds a single phase.
 
 Each run checks the slot of the realigned event against the rise in the words sent, the entry of
 that slot, the counters (no lock loss where none is expected) and every later entry against the
-moved stream. ``make sim-rise`` adds three runs. Link 4 (bit offset 9) with 0x180 pixels moves
-2 bits into the next word over a dropout and must relock at delay 71, not 61. Link 9 loses the
-start bit of the first word of every other frame, with pixel bit 8 set so that phase ``b + 1``
-rises, in 90 frames with 100 ps of jitter, and must count 45 start-bit errors and no lock loss or
-realignment. A third run loses the start bit in mid-frame instead, after a pixel of 0x000, so that
-the rise follows a pixel, and must count the same. Faults planted in a copy of the receiver by
+moved stream. ``make sim-rise`` adds five runs. Link 4 (bit offset 9) with 0x180 pixels moves
+2 bits into the next word over a dropout, loses lock, ties in the search and must relock at the
+first frame start after it at delay 71, not 61. Link 9 loses the start bit of the first word of every other
+frame, with pixel bit 8 set so that phase ``b + 1`` rises, in 90 frames with 100 ps of jitter,
+and must count 45 start-bit errors and no lock loss or realignment. A third run loses the start
+bit in mid-frame instead, after a pixel of 0x000, so that the rise follows a pixel, and must count
+the same. In the last two runs link 12 gets a word with only pixel bit 0 set in the middle of the
+20-word gap after frame 0, and in the second run another one four slots later. The bit rises at
+phase ``b - 1`` in the next slot, earlier than the locked phase. The link must count one or two
+start-bit errors, with no lock loss or realignment. Faults planted in a copy of the receiver by
 ``make sim-faults`` must fail these runs.
 
 ============ ============================================== ===================================
@@ -308,7 +317,8 @@ TIE          a search that finds no phase ends the tie      0x140, 3 bits, 1,280
 RISE         a locked link ignores every rise               0x1FF, 3 bits, no dropout
 NEAREST      no relock into the next word                   link 4, 2 bits over a dropout
 LATE         every late rise relocks at once                link 9 with lost start bits
-CONFIRM      no relock on an error after a noted rise       0x000, 3 bits, dropout
+PIXEL        a second rise after idle needs no pixel        link 12 with two bit errors in a
+             between the two rises                          gap
 STEADY       a later rise after a pixel needs no steady     link 9 with lost start bits in
              word                                           mid-frame
 ============ ============================================== ===================================

@@ -356,21 +356,6 @@ module tb_link_domain #(
     return 0;
   endfunction
 
-  // A late whole-bit move of constant pixels rises later in the slot than the old phase. After
-  // an idle slot the relock waits for the first slot in which the old phase reads an error (1,
-  // the slot after the rise) or, where it reads bit m-1 of the word before as a start bit, for
-  // the next rise (-1). Otherwise it is at the rise (0).
-  function automatic int rise_relock_delay();
-    int         bits, old_phase;
-    logic [9:0] word;
-    bits      = shift_eighths / 8;
-    old_phase = trained_delay[shift_link] % 10;
-    if (constant_pixel < 0 || shift_eighths <= 0 || old_phase + bits >= 10) return 0;
-    if (dropout_slots == 0 && constant_rises_at_move()) return 0;
-    word = {1'b1, 9'(constant_pixel)};
-    return word[bits - 1] ? -1 : 1;
-  endfunction
-
   // Every count of start bits must begin at least ten cycles after the last tap step.
   int since_move [LINKS];
 
@@ -661,7 +646,6 @@ module tb_link_domain #(
           word = readout_word(link, train_index, slot - shift_slip - rise_late_slot);
           if (got.kind != KIND_PIXEL || got.pixel != word[8:0] || !word[9]
               || (readout_word(link, train_index, slot - shift_slip - rise_late_slot - 1) != 0
-                  && rise_relock_delay() != 1
                   && !(dropout_slots == 0 && constant_rises_at_move())))
             fail($sformatf("link %0d slot %0d: realigned with kind %0d pixel %03x, not at a rise",
                            link, slot, got.kind, got.pixel));
@@ -982,13 +966,11 @@ module tb_link_domain #(
       if (moved_offset > BIT_PS / 2 - 300 || moved_offset < 300 - BIT_PS / 2)
         fail($sformatf("sample point %0d ps from the eye centre", moved_offset));
     end
-    // A link that keeps lock over the move, or returns from a dropout, relocks at its next rise.
-    // A tie waits for the first rise after the search that found it, which decides 689 slots
-    // after the lock was lost.
+    // A link that keeps lock over the move relocks at a rise after a steady word, or at the
+    // second rise after idle slots. A tie waits for the first rise after the search that found
+    // it, which decides 689 slots after the lock was lost.
     if (shift_phase == 2 && constant_relock_in_lock()) begin
       rise_slot = constant_rise_slot();
-      if (rise_relock_delay() < 0) rise_slot = first_rise(shift_link, shift_train, rise_slot);
-      else                         rise_slot += rise_relock_delay();
       $display("link %0d with pixels at %03x: lock lost at slot %0d, rise at slot %0d, relocked at slot %0d",
                shift_link, constant_pixel, shift_lost_slot, rise_slot, shift_realigned_slot);
       if (shift_lost_slot >= 0 || shift_realigned_slot != rise_slot + shift_slip + rise_late_slot)
@@ -1002,9 +984,9 @@ module tb_link_domain #(
                shift_link, constant_pixel, search_end, rise_slot, shift_realigned_slot);
       if (rise_slot - search_end < 70 || rise_slot > LEAD + frames * (frame_words + gap_words))
         fail("the frame layout puts no rise clear of the first search");
-      if (shift_realigned_slot != rise_slot + shift_slip)
+      if (shift_realigned_slot != rise_slot + shift_slip + rise_late_slot)
         fail($sformatf("link %0d relocked at slot %0d, its rise is at slot %0d", shift_link,
-                       shift_realigned_slot, rise_slot + shift_slip));
+                       shift_realigned_slot, rise_slot + shift_slip + rise_late_slot));
     end
 
     if (scan_link >= 0 && !scan_aborted) begin
@@ -1042,6 +1024,14 @@ module tb_link_domain #(
                                  || (lock[15:0] > 1 && !shift_random && !shift_quarter
                                      && shift_eighths % 8 == 0)))
         fail("counters of the shifted link");
+      if (link == gap_error_link) begin
+        $display("link %2d: start-bit errors %0d, lock losses %0d, realignments %0d after %0d bit errors in a gap, bit offset %0d, rise at phase %0d",
+                 link, errors[15:0], lock[15:0], lock[31:16], gap_errors, trained_delay[link] % 10,
+                 (trained_delay[link] + 9 - gap_error_bit) % 10);
+        if (errors != gap_errors || lock != 0)
+          fail($sformatf("counters of link %0d with bit errors in a gap", link));
+        continue;
+      end
       if (link == lost_start_link) begin
         $display("link %2d: start-bit errors %0d, lock losses %0d, realignments %0d after lost start bits",
                  link, errors[15:0], lock[15:0], lock[31:16]);

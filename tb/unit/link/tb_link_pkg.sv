@@ -31,6 +31,13 @@ package tb_link_pkg;
   int lost_start_link;
   bit lost_start_inside;   // the lost start bit follows a zero pixel in mid-frame
 
+  // BIT ERRORS IN A GAP
+  // A clean link gets one or two words with a single set bit below the start bit in the gap
+  // after frame 0 of train 0, in the middle of the gap and four slots later.
+  int gap_error_link;
+  int gap_errors;
+  int gap_error_bit;       // pixel bit that is set, 0 to 8
+
   // PHASE MOVE OF ONE LINK
   // The move is counted in eighths of a bit. A pixel bit is held at 0 so that the old phase
   // sees start-bit errors, unless the pixels are left random. Held in one word of four and set
@@ -115,6 +122,12 @@ package tb_link_pkg;
     lost_start_link = -1;
     void'($value$plusargs("lost_start=%d", lost_start_link));
     lost_start_inside = $test$plusargs("lost_start_inside");
+    gap_error_link = -1;
+    gap_errors     = 1;
+    gap_error_bit  = 0;
+    void'($value$plusargs("gap_error=%d", gap_error_link));
+    void'($value$plusargs("gap_errors=%d", gap_errors));
+    void'($value$plusargs("gap_error_bit=%d", gap_error_bit));
 
     core_reset_slot = 120;
 
@@ -145,6 +158,9 @@ package tb_link_pkg;
     offset = slot - LEAD;
     frame  = offset / (frame_words + gap_words);
     word   = offset % (frame_words + gap_words);
+    if (link == gap_error_link && train == 0 && frame == 0
+        && (word == frame_words + gap_words / 2 || (gap_errors > 1 && word == frame_words + gap_words / 2 + 4)))
+      return {1'b0, 9'(1 << gap_error_bit)};
     if (frame >= frames || word >= frame_words) return 10'd0;
     if (link == shift_link && train == shift_train && slot >= shift_slot
         && slot < shift_slot + dropout_slots)
@@ -195,16 +211,18 @@ package tb_link_pkg;
     return constant_pixel >= 0 && zeros > 0 && zeros + bits >= 10;
   endfunction
 
-  // The link keeps lock over the move and relocks at its next rise, at the move, at the end of
-  // a dropout or at the next frame start, with no lock loss.
+  // The link keeps lock over the move and relocks at a rise with no lock loss. A rise at the move
+  // follows a pixel and relocks there. A rise after idle slots, at the return from a dropout or at
+  // a frame start, is only noted, and the next one relocks. A word that loses lock at the old
+  // phase goes through the search, also after a dropout.
   function automatic bit constant_relock_in_lock();
     return constant_pixel >= 0
-        && (dropout_slots > 0 || constant_keeps_lock() || constant_rises_at_move());
+        && (constant_keeps_lock() || (dropout_slots == 0 && constant_rises_at_move()));
   endfunction
 
   function automatic int constant_rise_slot();
     if (dropout_slots == 0 && constant_rises_at_move()) return shift_slot;
-    return first_rise(shift_link, shift_train, shift_slot);
+    return first_rise(shift_link, shift_train, first_rise(shift_link, shift_train, shift_slot));
   endfunction
 
   // first rise from idle after a slot, in the words as sent
