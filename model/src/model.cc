@@ -556,18 +556,17 @@ bool Model::plan_relocks(int train, int link, std::string& reason) {
   plans_[{train, link}] = plans;
 
   // RELOCKS AT A RISE
-  // The design relocks a locked link only at a rise at the new phase, or at a start-bit error at
-  // the old phase after such a rise was noted. A relock is taken as one when the model's receiver,
-  // held at the old offset, keeps lock from the move to the relock slot, lands on the design's
-  // offset there and shows the rise or the error within one slot of it. Any other relock stays a
-  // search with the link LOST up to it.
+  // The design relocks a locked link only at a rise at the new phase that its rule takes: a second
+  // rise after idle at a noted phase, or a rise after a steady word. A relock is taken as one when
+  // the model's receiver, held at the old offset, keeps lock from the move to the relock slot, lands
+  // on the design's offset there and takes such a rise in that slot or the one before. Any other
+  // relock stays a search with the link LOST up to it.
   std::vector<RelockPlan>& stored = plans_[{train, link}];
   const int trained = trained_phase(train, link);
   for (RelockPlan& plan : stored) {
     plan.rise = true;
     const int phase = modulo(plan.offset + trained, kPhaseCount);
     LinkReceiver receiver(*this, train, link);
-    bool noted = false;
     bool taken = false;
     while (plan.rise && receiver.slot() <= plan.slot + 1) {
       const long slot = receiver.slot();
@@ -576,9 +575,8 @@ bool Model::plan_relocks(int train, int link, std::string& reason) {
         plan.rise = false;
       if (slot == plan.slot && (entry.event != LinkEvent::realigned || receiver.offset() != plan.offset))
         plan.rise = false;
-      const bool rising = slot >= plan.loss && receiver.rise_phase() == phase;
-      if (slot >= plan.slot - 1 && (rising || (noted && slot <= plan.slot && receiver.start_error()))) taken = true;
-      noted = noted || rising;
+      if (slot >= plan.slot - 1 && slot <= plan.slot && receiver.rise_phase() == phase && receiver.rise_taken())
+        taken = true;
     }
     plan.rise = plan.rise && taken;
   }

@@ -168,6 +168,7 @@ void LockState::end_scan() {
 BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases, const PhaseWords* before) {
   BridgeEntry entry;
   rose_ = false;
+  rise_taken_ = false;
   rise_phase_ = phases != nullptr && before != nullptr ? rising_phase(*phases, *before) : -1;
   const int forced = forced_phase_;
   const bool held = held_;
@@ -203,18 +204,23 @@ BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases, const Ph
     // match. Any rise that is not taken drops the note, or replaces it when it follows an idle
     // slot.
     bool noting = false;
-    if (forced >= 0 && phases != nullptr && before != nullptr) {
-      relock_at_rise(forced, *phases, *before, entry);
-      return entry;
-    }
-    if (phases != nullptr && before != nullptr && !held) {
+    if (phases != nullptr && before != nullptr) {
       const int rising = rise_phase_;
       const bool later = rising > phase_;
       const bool rise_idle = later ? after_idle : earlier_idle;
       const bool second = noted_ && noted_pixel_ && noted_phase_ == rising;
-      const bool now = rising >= 0 && rising != phase_ &&
-                       (rise_idle ? second : later ? steady : steady_before);
-      if (now) {
+      rise_taken_ = rising >= 0 && rising != phase_ &&
+                    (rise_idle ? second : later ? steady : steady_before);
+    }
+    if (forced >= 0 && phases != nullptr && before != nullptr) {
+      relock_at_rise(forced, *phases, *before, entry);
+      return entry;
+    }
+    if (phases != nullptr && before != nullptr) {
+      const int rising = rise_phase_;
+      const bool later = rising > phase_;
+      const bool rise_idle = later ? after_idle : earlier_idle;
+      if (rise_taken_ && !held) {
         relock_at_rise(rising, *phases, *before, entry);
         return entry;
       }

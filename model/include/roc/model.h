@@ -71,6 +71,7 @@ class LinkReceiver {
   int rise_offset() const { return state_.rise_offset(); }
   int rise_phase() const { return state_.rise_phase(); }
   bool start_error() const { return state_.start_error(); }
+  bool rise_taken() const { return state_.rise_taken(); }
   int phase() const { return state_.phase(); }
   bool searched() const { return state_.searched(); }
   bool locked() const { return state_.locked(); }

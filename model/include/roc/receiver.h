@@ -61,6 +61,9 @@ class LockState {
   int rise_offset() const { return rise_offset_; }
   // Phase of the rise in the last slot, -1 when none or when no phase words came with it
   int rise_phase() const { return rise_phase_; }
+  // The rise of the last slot is one that relocks a locked link, also where a design relock held
+  // or forced it
+  bool rise_taken() const { return rise_taken_; }
   // The last slot read a start-bit error at the offset it had before any relock in that slot
   bool start_error() const { return start_error_; }
 
@@ -99,6 +102,7 @@ class LockState {
   bool rose_ = false;
   int rise_offset_ = 0;
   int rise_phase_ = -1;
+  bool rise_taken_ = false;
   bool start_error_ = false;
   unsigned last_word_ = 0;   // word read in the slot before
   unsigned earlier_word_ = 0;   // and in the two slots before that
