@@ -169,9 +169,10 @@ search of a moved link. The testbench hands each relock of the design to
 carries the realigned event, and is read at the new delay after it. A relock of a link that kept
 lock is the exception. The model's receiver is held at the old delay with its own rise relocks
 off. When it keeps lock from the move to the relock slot, lands on the design's delay there and
-shows, within one slot of it, a rise at the new phase or a start-bit error at the old phase after
-such a rise, the link stays locked up to that slot and relocks there as at a rise, with the word
-read at the new phase (PIXEL for the rising word). The line counts as moved by
+shows, in that slot or the one before, a rise at the new phase that its own rule would take (a
+second rise after idle slots at a noted phase, or a rise after a steady word), the link stays
+locked up to that slot and relocks there as at a rise, with the word read at the new phase (PIXEL
+for the rising word). A relock on one word after an idle slot is therefore taken as a search. The line counts as moved by
 the floor or the ceiling of the moves, whichever the new delay reads aligned. Until a relock is
 handed, the model reads such a move as the nearest whole number of bits, a half rounded up. The
 train is aligned again when next asked for, and its ``expect_`` lines are checked by
