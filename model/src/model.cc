@@ -20,7 +20,7 @@ int nearest_change(int bits) { return modulo(bits + 4, kPhaseCount) - 4; }
 
 BridgeEntry receive_slot(LockState& state, const LinkStream& stream, int train, int link, long slot) {
   const unsigned word = stream.word_at(train, link, slot, state.offset());
-  const bool rises = state.locked() || state.tied();
+  const bool rises = state.locked() || state.tied() || state.noted();
   if (!state.counting() && !rises && !state.forced()) return state.receive(word);
   // One read of the 29 line bits that the ten phases of this slot and of the slot before cover
   const unsigned long long bits = stream.bits_at(train, link, 10 * (slot - 1) + state.search_offset(0), 29);

@@ -128,6 +128,8 @@ void LockState::enter_lock() {
   searching_ = false;
   tied_ = false;
   noted_ = false;
+  noted_run_ = 0;
+  noted_broken_ = false;
   probation_ = 0;
   errors_ = 0;
   starts_ = 0;
@@ -144,6 +146,12 @@ void LockState::relock_at(int offset) {
   word_back_ = word_ < window_word_;
   window_word_ = word_ + (word_back_ ? 1 : 0);
   enter_lock();
+}
+
+// Start bits at the noted phase in the slots after the note
+void LockState::count_noted(const PhaseWords& phases) {
+  if ((phases[noted_phase_] & kStartBit) == 0) noted_broken_ = true;
+  else if (noted_run_ < kNotedRun) ++noted_run_;
 }
 
 void LockState::begin_scan() {
@@ -228,9 +236,12 @@ BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases, const Ph
         noted_ = rising != phase_ && rise_idle;
         noted_phase_ = rising;
         noted_pixel_ = false;
+        noted_run_ = 0;
+        noted_broken_ = false;
         noting = true;
       }
     }
+    if (!noting && phases != nullptr) count_noted(*phases);
 
     // LOCK LOSS
     // An error in the probation after a relock by prediction means that it relocked on pixel
@@ -240,7 +251,7 @@ BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases, const Ph
     errors_ = static_cast<std::uint16_t>((errors_ << 1) | (error ? 1u : 0u));
     if ((on_probation && error) || static_cast<int>(std::bitset<kLockWindow>(errors_).count()) >= kLockErrors) {
       locked_ = false;
-      noted_ = false;
+      if (on_probation) noted_ = false;
       searching_ = on_probation;
       searched_ = searched_ || on_probation;
       probation_ = 0;
@@ -299,9 +310,22 @@ BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases, const Ph
     return entry;
   }
 
+  // RELOCK AT A NOTED RISE
+  // A rise noted before the lock loss whose phase then read a start bit in every slot ends the
+  // prediction there, and holds it off while that run lasts.
+  const bool run_alive = noted_ && !noted_broken_;
+  if (run_alive && phases != nullptr && before != nullptr && noted_run_ == kNotedRun &&
+      ((*phases)[noted_phase_] & kStartBit) != 0) {
+    relock_at_rise(noted_phase_, *phases, *before, entry);
+    return entry;
+  }
+  if (phases != nullptr) count_noted(*phases);
+
   // RELOCK BY PREDICTION
   starts_ = start ? starts_ + 1 : 0;
+  if (starts_ == kRelockStarts && run_alive) starts_ = 0;
   if (starts_ == kRelockStarts) {
+    noted_ = false;
     locked_ = true;
     probation_ = kProbationSlots;
     errors_ = 0;
@@ -310,6 +334,7 @@ BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases, const Ph
     return entry;
   }
   if (++unlocked_slots_ == kPredictionSlots) {
+    noted_ = false;
     searching_ = true;
     searched_ = true;
     starts_ = 0;

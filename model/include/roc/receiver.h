@@ -11,6 +11,7 @@ enum class LinkEvent : unsigned { none = 0, locked = 1, lock_lost = 2, realigned
 inline constexpr int kLockWindow = 16;
 inline constexpr int kLockErrors = 4;
 inline constexpr int kRelockStarts = 4;
+inline constexpr int kNotedRun = 16;       // start bits at a noted phase that end a prediction there
 inline constexpr int kPredictionSlots = 64;
 inline constexpr int kSearchSlots = 64;
 inline constexpr int kRecentreSlots = 560;  // tap re-centring ahead of the phase search
@@ -64,6 +65,8 @@ class LockState {
   // The rise of the last slot is one that relocks a locked link, also where a design relock held
   // or forced it
   bool rise_taken() const { return rise_taken_; }
+  // A rise is noted, also after a lock loss, so the phase words of every slot are needed
+  bool noted() const { return noted_; }
   // The last slot read a start-bit error at the offset it had before any relock in that slot
   bool start_error() const { return start_error_; }
 
@@ -88,6 +91,7 @@ class LockState {
   int rising_phase(const PhaseWords& phases, const PhaseWords& before) const;
   void relock_at_rise(int phase, const PhaseWords& phases, const PhaseWords& before, BridgeEntry& entry);
   void enter_lock();
+  void count_noted(const PhaseWords& phases);
 
   bool trained_;
   bool locked_;
@@ -109,6 +113,8 @@ class LockState {
   unsigned earliest_word_ = 0;
   bool noted_ = false;       // a rise after an idle slot waits for a second rise at its phase
   bool noted_pixel_ = false;  // the locked phase read a pixel since the note
+  int noted_run_ = 0;         // start bits at the noted phase in the slots after the note
+  bool noted_broken_ = false;  // a slot after the note read no start bit at its phase
   int noted_phase_ = 0;
   int forced_phase_ = -1;   // relocks the next slot at this phase
   bool held_ = false;       // the next slot does not relock at a rise

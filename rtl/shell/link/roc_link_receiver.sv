@@ -62,6 +62,7 @@ module roc_link_receiver
   localparam int PHASES     = 10;
   localparam int LAST_TAP   = 127;
   localparam int WAIT_SLOTS = 34;  // longest delay of the first pattern word, plus margin
+  localparam logic [4:0] NOTED_RUN = 5'd16;  // start bits that relock an unlocked link at a note
 
   // ---------------------------------------------------------------------------------------
   // CAPTURE AND SLOT EXTRACTION
@@ -564,7 +565,9 @@ module roc_link_receiver
   // One word can fake a rise after an idle slot: a bit error in a gap, or a start bit lost at
   // the locked phase. Such a rise is only noted. The link relocks at the next rise after an
   // idle slot at the noted phase, once the locked phase has read a pixel since the note. A rise
-  // at any other phase drops the note or replaces it.
+  // at any other phase drops the note or replaces it. A link that loses lock after a note
+  // relocks at the noted phase when that phase has read a start bit in every one of the
+  // NOTED_RUN slots after the note, and it holds off the prediction while that run lasts.
   //
   // A link sampled on the edge also fakes rises inside random data, so a rise that does not
   // follow an idle slot must follow a steady word. A later rise needs the slot before to
@@ -577,6 +580,10 @@ module roc_link_receiver
   logic [9:0] later_phases;               // after the locked phase in the slot
   logic       noted, noted_pixel;
   logic [3:0] noted_phase;
+  logic       noted_later, noted_earlier;
+  logic       noted_start, noted_broken, noted_relock;
+  logic [4:0] noted_run;                  // start bits at the noted phase since the note
+  logic [9:0] noted_word, noted_word_back;
   logic       rise_other, rise_after_idle;
 
   always_comb
@@ -593,6 +600,9 @@ module roc_link_receiver
                    && (rise_after_idle ? noted && noted_pixel && rise_phases[noted_phase]
                                        : (rise_phases & later_phases) != '0 ? slot_same : last_same);
       rise_notable <= rise_other && rise_after_idle;
+      noted_start     <= snapshot[21 - noted_phase];
+      noted_word      <= snapshot[21 - noted_phase -: 10];
+      noted_word_back <= snapshot[31 - noted_phase -: 10];
       for (int phase = 0; phase < PHASES; phase++)
         if (rise_phases[phase]) begin
           rise_phase   <= 4'(phase);
@@ -602,34 +612,49 @@ module roc_link_receiver
         end
     end
 
-  assign rise_moved = rise_now;
+  assign rise_moved   = rise_now;
+  assign noted_relock = !locked && noted && !noted_broken && noted_run == NOTED_RUN && noted_start;
 
+  // The note outlives a lock loss into the prediction, which it may end.
   always_ff @(posedge clk) begin
-    if (!rst_n || train_begin || readout_begin || !locked || (window_2 && realign)) begin
-      noted       <= 1'b0;
-      noted_pixel <= 1'b0;
-    end else if (window_2 && trained && !scan_busy && rise_unique) begin
-      noted       <= rise_notable;
-      noted_phase <= rise_phase;
-      noted_pixel <= 1'b0;
-    end else if (window_2 && trained && !scan_busy && slot_start) begin
-      noted_pixel <= 1'b1;
+    if (!rst_n || train_begin || readout_begin || scan_launch || searching || !trained
+        || (window_2 && (realign || gain_lock))) begin
+      noted        <= 1'b0;
+      noted_pixel  <= 1'b0;
+      noted_broken <= 1'b0;
+      noted_run    <= '0;
+    end else if (window_2 && !scan_busy && locked && rise_unique) begin
+      noted         <= rise_notable;
+      noted_phase   <= rise_phase;
+      noted_later   <= rise_later;
+      noted_earlier <= rise_earlier;
+      noted_pixel   <= 1'b0;
+      noted_broken  <= 1'b0;
+      noted_run     <= '0;
+    end else if (window_2 && !scan_busy) begin
+      if (locked && slot_start) noted_pixel <= 1'b1;
+      if (!noted_start)                 noted_broken <= 1'b1;
+      else if (noted_run != NOTED_RUN)  noted_run    <= noted_run + 5'd1;
     end
   end
 
   // The new delay is the one nearest the stored delay, the later word on a tie. A link read one
   // word back cannot go a further word back, so it takes the nearest delay it can read.
+  logic       relock_later, relock_earlier;
   logic [9:0] relock_word;
 
-  assign rise_up   = rise_later && !word_back && window_word != 5'd31;
-  assign rise_down = word_back ? !rise_later : rise_earlier && word_offset != 5'd0;
+  assign relock_later   = noted_relock ? noted_later : rise_later;
+  assign relock_earlier = noted_relock ? noted_earlier : rise_earlier;
+  assign rise_up        = relock_later && !word_back && window_word != 5'd31;
+  assign rise_down      = word_back ? !relock_later : relock_earlier && word_offset != 5'd0;
 
   always_comb begin
-    if (rise_down) relock_word = 10'd0;
-    else           relock_word = {1'b1, rise_pixel};
+    if (noted_relock)   relock_word = rise_down ? noted_word_back : noted_word;
+    else if (rise_down) relock_word = 10'd0;
+    else                relock_word = {1'b1, rise_pixel};
   end
 
-  assign realign_phase = !realign_rise ? survivor_phase : rise_phase;
+  assign realign_phase = !realign_rise ? survivor_phase : noted_relock ? noted_phase : rise_phase;
 
   // A move into the next word raises the window word, and the next window slot would give the
   // decision slot again, so it is skipped. A move into the previous word reads every later slot
@@ -910,7 +935,12 @@ module roc_link_receiver
           realign    = 1'b1;
           event_code = LINK_EVENT_REALIGNED;
         end
-      end else if (slot_start && confirm_count == 2'd3) begin
+      end else if (noted_relock) begin
+        realign      = 1'b1;
+        realign_rise = 1'b1;
+        kind         = relock_kind;
+        event_code   = LINK_EVENT_REALIGNED;
+      end else if (slot_start && confirm_count == 2'd3 && !(noted && !noted_broken)) begin
         gain_lock  = 1'b1;
         event_code = LINK_EVENT_LOCKED;
       end
@@ -988,7 +1018,11 @@ module roc_link_receiver
       end else begin
         unlocked_slots <= unlocked_slots + 7'd1;
         confirm_count  <= slot_start ? confirm_count + 2'd1 : 2'd0;
-        if (gain_lock) begin
+        if (realign) begin
+          locked         <= 1'b1;
+          unlocked_slots <= '0;
+          confirm_count  <= '0;
+        end else if (gain_lock) begin
           locked          <= 1'b1;
           probation       <= 1'b1;
           probation_slots <= '0;
