@@ -211,7 +211,8 @@ only as follows.
   the slot before, it is the slot before that one. The link relocks at the next rise after an
   idle slot at the noted phase, provided that the locked phase has read a pixel since the note.
   A rise after an idle slot at a third phase replaces the note. A rise at the locked phase, any
-  rise that is not taken, a lock loss, a realignment and a readout start drop it.
+  rise that is not taken, a realignment and a readout start drop it. A lock loss keeps it (see
+  below).
 * A rise that does not follow an idle slot relocks at once when it follows a steady word. A later
   rise needs the slot before it to repeat the word before that. This is the late move of a
   constant word that ends in zeros (0x000, 0x100, 0x180), which shows ten zeros and a start bit at
@@ -227,9 +228,19 @@ link counts the start-bit error of the word that holds the bit and stays locked.
 from the first slot of a frame follow the frame's rise as they would in mid-frame: the link loses
 lock at the fourth and relocks by prediction.
 
-A move under pixels that read errors at the locked phase, constant or random, is left to the lock
-loss and the search, as are moves without gaps, where no rise follows an idle slot. The relock time
-above bounds that path.
+A move under pixels that read errors at the locked phase, constant or random, loses lock within a
+few slots of its rise. The note then outlives the lock loss, and every slot after the note counts
+whether the noted phase reads a start bit. When it has read one in each of the 16 slots after the
+note, the link relocks at the noted phase in the next slot that reads a start bit there, as at a
+rise, with the word read at the noted phase and a realigned event. While that run lasts, the
+prediction at the old phase does not relock, and the first slot without a start bit at the noted
+phase ends the run. The prediction's end, at the search, drops the note, and so does a relock by
+prediction. A return from a dropout at another phase is therefore back about 17 slots after its
+rise, whatever its pixels, where the search would take up to 1,378. Start-bit errors from the first
+slot of a frame break the run within a few slots, because their bits at the noted phase are
+random, so the link relocks by prediction at its own phase as in mid-frame. A run of 16 start bits
+at a wrong phase needs 16 random bits in a row (one case in 65,536). Moves without gaps, where no
+rise follows an idle slot, are left to the search.
 
 The steady word is needed because a link sampled on the edge of its eye, as a half-bit move
 leaves it after a relock at its rise, fakes rises inside random pixels. A zero pixel followed by a
