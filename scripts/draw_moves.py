@@ -166,6 +166,10 @@ def draw(stream):
     links = stream.sample(range(LINKS), 3)
     lines = header("Three links return half a bit off after a dropout, with jitter",
                    SHORT_MATRIX, SHORT_FRAMES, seed, GAP, JITTER_PS)
+    lines[1:1] = ["# Listed as a miss: link 0, half a bit off after its return, is absent from frame 1 in the",
+                  "# design, which the model holds present there, and a search realigns it at slot 786. The",
+                  "# cause of the difference was not traced.",
+                  "# Expected failure: FAIL train 0 frame 1 present mask fffe, expected ffff"]
     for link, eighths in zip(links, (4, 44, 52)):
         first = frame_slot(SHORT_MATRIX, GAP, 0) + stream.below(SHORT_MATRIX * SHORT_MATRIX - DROPOUT_SLOTS)
         back = first + DROPOUT_SLOTS
@@ -201,10 +205,9 @@ def draw(stream):
         f"bit offset 9 and link {second} five bits from bit offset {bit_offset(second)}, both into the next word, "
         f"and link {third} five bits inside its word", seed, cases, frame)
     # SHORT RELOCK, COMMON MOVE
-    # Every link reads errors at its old phase after the return, loses lock and is realigned by
-    # the search. Without gaps the links rejoin unconfirmed. With gaps the lock loss reaches the
-    # end of frame 0, before the period is known, so the rest of the train starts provisionally
-    # and the scenario is listed.
+    # Every link reads errors at its old phase after the return, loses lock and relocks at the
+    # phase of its rise after 16 start bits there. Without gaps the links rejoin unconfirmed, with
+    # gaps confirmed by the word correction.
     for gap, name in ((0, "tb_relock_common.scn"), (GAP, "tb_relock_common_gaps.scn")):
         seed = 1 + stream.below(99999)
         first = frame_slot(SHORT_MATRIX, gap, 0) + stream.below(SHORT_MATRIX * SHORT_MATRIX - DROPOUT_SLOTS)
@@ -213,11 +216,6 @@ def draw(stream):
         lines = header("All 16 links lose their signal and return 7 bits later, "
                        + ("without gaps" if gap == 0 else "with gaps between frames"), SHORT_MATRIX, SHORT_FRAMES,
                        seed, gap, 0)
-        if gap:
-            lines[1:1] = ["# Listed as a miss: the links lose lock after the return and are searched, so every link is",
-                          "# LOST at the end of frame 0. Frame 1 starts right after it, before the period is known, and",
-                          "# the rest of the train starts provisionally with every link absent.",
-                          "# Expected failure: expect_relock: the model has link 0 absent from frame 3"]
         lines.append("")
         lines += [dropout(link, first) for link in range(LINKS)]
         lines.append(f"phase all 0 {back} 7")
