@@ -93,10 +93,14 @@ Each item is open or is a limit of what was run.
 
 - The RTL changes after release 1.2 (Status) have not been placed and routed, and the full-size
   runs of the release have not run on them.
-- A locked link still relocks at one rise at another phase after an idle slot (*Link domain*,
-  Phase ties and rises), so one bit error in a gap, or start-bit errors from the first slot of a
-  frame, realign it without a move and drop it from a frame. `tb_start_error_gap`,
-  `tb_start_error_gap_two` and `tb_start_error_frame_start` are listed misses for this.
+- A locked link relocks without a lock loss only at a second rise after idle slots at one phase,
+  with a pixel between, or after a steady word, and after a lock loss at a noted phase that read 16
+  start bits in a row (*Link domain*, Phase ties and rises). The same fault twice can still fake
+  it: a link on the edge of its eye that loses its start bit at two frame starts in a row relocks
+  one bit late, and with constant pixels whose top bit is set it is then sent present and confirmed
+  with wrong pixels for one frame (design review J8, worked by hand, not run). Sixteen random bits
+  at one wrong phase after a noted rise would relock a link there (one case in 65,536). A bit error
+  in the last slot of a gap makes the link absent from the next frame.
 - The host reset clears the register crossing's request, write, address and data flags at any
   moment, and they reach every domain's register port through decode logic (94 paths that the
   host unit bench's reset path check prints and does not judge). The read side of the link speed bridges has the
@@ -125,6 +129,12 @@ Each item is open or is a limit of what was run.
   guide sets it. Also without the register, a common dropout across the end of frame 0 of a train
   with gaps makes frame 1 provisional and the period one frame length, and the rest of the train
   starts provisionally with its links absent (model test only).
+- Also with `FRAME_PERIOD` at 0, a common dropout that begins in a gap and ends after the next
+  frame's first slot starts that frame at the return, off the grid, and the frames after it lose
+  every link until a frame end falls in a gap (a model run at `M = 16` lost frames 3 and 4; design
+  review J1). Without gaps, with every link already unconfirmed, a one-slot common dropout in the
+  second slot of a frame starts it two slots late with every link confirmed (J3, worked by hand,
+  not run). A set period keeps both on the grid.
 - With `FRAME_PERIOD` set, a common return within one slot of a frame start cannot be told from a
   common move of one word and is read one slot off without a mark, and a common dropout across the
   first frame start of a train moves the grid of the whole train (design review H1 and H4, listed in
@@ -143,14 +153,9 @@ Each item is open or is a limit of what was run.
   fault in the mask that keeps them out of the restart count would not be caught there. No store
   case sets a `FRAME_PERIOD` below one frame; the model test does. `roc-host status` does not show
   `FRAME_PERIOD`; `roc-host read FRAME_PERIOD` does.
-- The relock at a rise at another phase (receiver, *Link domain*, Phase ties and rises) waits for a
-  confirming start-bit error when the rise comes late after an idle slot. Until then pixels read
-  at the old phase pass as PIXEL, and an unrelated start-bit error while a rise is noted relocks
-  wrongly. A rise that does not follow an idle slot is taken only after a steady word, so a link on
-  the edge of its eye no longer realigns at rises that its bit errors fake inside its pixels. After
-  an idle slot, at a frame start, they still can. `tb_relock_half` is listed: its link 0 realigns
-  half a bit off after the move, is lost in frame 1, which the model holds present, and is realigned
-  by a search at slot 795 with no move, which the relock monitor refuses.
+- `tb_relock_half` is listed: its link 0, half a bit off after its return, is absent from frame 1
+  in the design while the model holds it present, and a search realigns it at slot 786. The cause
+  of the difference was not traced.
 - `make relock` fails: besides its 32 missed cases without `FRAME_PERIOD` (first item), 7 of its
   55 runs fail because a link that did not move realigns by one bit at a rise after an idle slot
   that bit errors fake under 100 ps of jitter, long after any return. In the release run 2 more
