@@ -234,12 +234,13 @@ whether the noted phase reads a start bit. When it has read one in each of the 1
 note, the link relocks at the noted phase in the next slot that reads a start bit there, as at a
 rise, with the word read at the noted phase and a realigned event. While that run lasts, the
 prediction at the old phase does not relock, and the first slot without a start bit at the noted
-phase ends the run. The prediction's end, at the search, drops the note, and so does a relock by
-prediction. A return from a dropout at another phase is therefore back about 17 slots after its
+phase ends the run. Both the relock and the hold end 48 slots after the note, so an old note, as
+constant pixels without gaps can keep, never takes over an unrelated lock loss. The prediction's
+end, at the search, drops the note, and so does a relock by prediction. A return from a dropout at another phase is therefore back about 17 slots after its
 rise, whatever its pixels, where the search would take up to 1,378. Start-bit errors from the first
 slot of a frame break the run within a few slots, because their bits at the noted phase are
 random, so the link relocks by prediction at its own phase as in mid-frame. A run of 16 start bits
-at a wrong phase needs 16 random bits in a row (one case in 65,536). Moves without gaps, where no
+at a wrong phase needs 17 random bits in a row (one case in 131,072). Moves without gaps, where no
 rise follows an idle slot, are left to the search.
 
 The steady word is needed because a link sampled on the edge of its eye, as a half-bit move

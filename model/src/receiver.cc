@@ -129,6 +129,7 @@ void LockState::enter_lock() {
   tied_ = false;
   noted_ = false;
   noted_run_ = 0;
+  noted_age_ = 0;
   noted_broken_ = false;
   probation_ = 0;
   errors_ = 0;
@@ -150,6 +151,7 @@ void LockState::relock_at(int offset) {
 
 // Start bits at the noted phase in the slots after the note
 void LockState::count_noted(const PhaseWords& phases) {
+  if (noted_age_ < kNotedAge) ++noted_age_;
   if ((phases[noted_phase_] & kStartBit) == 0) noted_broken_ = true;
   else if (noted_run_ < kNotedRun) ++noted_run_;
 }
@@ -237,6 +239,7 @@ BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases, const Ph
         noted_phase_ = rising;
         noted_pixel_ = false;
         noted_run_ = 0;
+        noted_age_ = 0;
         noted_broken_ = false;
         noting = true;
       }
@@ -313,7 +316,7 @@ BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases, const Ph
   // RELOCK AT A NOTED RISE
   // A rise noted before the lock loss whose phase then read a start bit in every slot ends the
   // prediction there, and holds it off while that run lasts.
-  const bool run_alive = noted_ && !noted_broken_;
+  const bool run_alive = noted_ && !noted_broken_ && noted_age_ < kNotedAge;
   if (run_alive && phases != nullptr && before != nullptr && noted_run_ == kNotedRun &&
       ((*phases)[noted_phase_] & kStartBit) != 0) {
     relock_at_rise(noted_phase_, *phases, *before, entry);

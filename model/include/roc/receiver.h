@@ -11,7 +11,8 @@ enum class LinkEvent : unsigned { none = 0, locked = 1, lock_lost = 2, realigned
 inline constexpr int kLockWindow = 16;
 inline constexpr int kLockErrors = 4;
 inline constexpr int kRelockStarts = 4;
-inline constexpr int kNotedRun = 16;       // start bits at a noted phase that end a prediction there
+inline constexpr int kNotedRun = 16;
+inline constexpr int kNotedAge = 48;       // slots after a note in which its run can relock       // start bits at a noted phase that end a prediction there
 inline constexpr int kPredictionSlots = 64;
 inline constexpr int kSearchSlots = 64;
 inline constexpr int kRecentreSlots = 560;  // tap re-centring ahead of the phase search
@@ -114,6 +115,7 @@ class LockState {
   bool noted_ = false;       // a rise after an idle slot waits for a second rise at its phase
   bool noted_pixel_ = false;  // the locked phase read a pixel since the note
   int noted_run_ = 0;         // start bits at the noted phase in the slots after the note
+  int noted_age_ = 0;         // slots after the note
   bool noted_broken_ = false;  // a slot after the note read no start bit at its phase
   int noted_phase_ = 0;
   int forced_phase_ = -1;   // relocks the next slot at this phase

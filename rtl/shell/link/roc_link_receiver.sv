@@ -63,6 +63,7 @@ module roc_link_receiver
   localparam int LAST_TAP   = 127;
   localparam int WAIT_SLOTS = 34;  // longest delay of the first pattern word, plus margin
   localparam logic [4:0] NOTED_RUN = 5'd16;  // start bits that relock an unlocked link at a note
+  localparam logic [5:0] NOTED_AGE = 6'd48;  // slots after the note in which that relock is taken
 
   // ---------------------------------------------------------------------------------------
   // CAPTURE AND SLOT EXTRACTION
@@ -567,7 +568,8 @@ module roc_link_receiver
   // idle slot at the noted phase, once the locked phase has read a pixel since the note. A rise
   // at any other phase drops the note or replaces it. A link that loses lock after a note
   // relocks at the noted phase when that phase has read a start bit in every one of the
-  // NOTED_RUN slots after the note, and it holds off the prediction while that run lasts.
+  // NOTED_RUN slots after the note, and it holds off the prediction while that run lasts. Both
+  // end NOTED_AGE slots after the note, so an old note cannot take over an unrelated lock loss.
   //
   // A link sampled on the edge also fakes rises inside random data, so a rise that does not
   // follow an idle slot must follow a steady word. A later rise needs the slot before to
@@ -578,11 +580,13 @@ module roc_link_receiver
   logic [8:0] rise_pixel;
   logic       rise_later, rise_earlier;   // over half a word from the stored delay
   logic [9:0] later_phases;               // after the locked phase in the slot
+  logic       searching, gain_lock;       // lock state, used by the note
   logic       noted, noted_pixel;
   logic [3:0] noted_phase;
   logic       noted_later, noted_earlier;
-  logic       noted_start, noted_broken, noted_relock;
+  logic       noted_start, noted_broken, noted_relock, noted_alive;
   logic [4:0] noted_run;                  // start bits at the noted phase since the note
+  logic [5:0] noted_age;                  // slots since the note
   logic [9:0] noted_word, noted_word_back;
   logic       rise_other, rise_after_idle;
 
@@ -613,7 +617,8 @@ module roc_link_receiver
     end
 
   assign rise_moved   = rise_now;
-  assign noted_relock = !locked && noted && !noted_broken && noted_run == NOTED_RUN && noted_start;
+  assign noted_alive  = noted && !noted_broken && noted_age < NOTED_AGE;
+  assign noted_relock = !locked && noted_alive && noted_run == NOTED_RUN && noted_start;
 
   // The note outlives a lock loss into the prediction, which it may end.
   always_ff @(posedge clk) begin
@@ -623,6 +628,7 @@ module roc_link_receiver
       noted_pixel  <= 1'b0;
       noted_broken <= 1'b0;
       noted_run    <= '0;
+      noted_age    <= '0;
     end else if (window_2 && !scan_busy && locked && rise_unique) begin
       noted         <= rise_notable;
       noted_phase   <= rise_phase;
@@ -631,7 +637,9 @@ module roc_link_receiver
       noted_pixel   <= 1'b0;
       noted_broken  <= 1'b0;
       noted_run     <= '0;
+      noted_age     <= '0;
     end else if (window_2 && !scan_busy) begin
+      if (noted_age != NOTED_AGE)       noted_age    <= noted_age + 6'd1;
       if (locked && slot_start) noted_pixel <= 1'b1;
       if (!noted_start)                 noted_broken <= 1'b1;
       else if (noted_run != NOTED_RUN)  noted_run    <= noted_run + 5'd1;
@@ -872,8 +880,8 @@ module roc_link_receiver
   logic [6:0]  unlocked_slots;
   slot_kind_e  kind;
   link_event_e event_code;
-  logic        lose_lock, gain_lock;
-  logic        searching, recentring, search_full;
+  logic        lose_lock;
+  logic        recentring, search_full;
   logic        probation;         // after a relock by prediction
   logic [5:0]  probation_slots;
   logic        tied;              // searches that end on two or more phases
@@ -940,7 +948,7 @@ module roc_link_receiver
         realign_rise = 1'b1;
         kind         = relock_kind;
         event_code   = LINK_EVENT_REALIGNED;
-      end else if (slot_start && confirm_count == 2'd3 && !(noted && !noted_broken)) begin
+      end else if (slot_start && confirm_count == 2'd3 && !noted_alive) begin
         gain_lock  = 1'b1;
         event_code = LINK_EVENT_LOCKED;
       end
