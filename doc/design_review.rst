@@ -614,3 +614,48 @@ afterwards through ``roc-model frames``; the other cases were worked by hand onl
      - low
      - The figure is given in Phase ties and rises.
      - ``tb_relock_full_constant_*`` in ``make relock`` (returns from a dropout).
+
+The relock at a noted phase after a lock loss was added after rows J1 to J9, because under the
+rule of two rises alone the full-size relock runs with constant pixels and with late common moves
+failed (``runs/relock-rise-rules.md``). Its rule text was reviewed in the same way, by hand. Rows K1
+to K4 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Row
+     - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - K1
+     - A link on the edge of its eye loses the start bit of a frame's first slot, so phase ``b + 1``
+       is noted, and three more start bits within 16 slots, so it loses lock. With pixel bit 8 set
+       in the first 17 slots (constant 0x180, or a bright area) phase ``b + 1`` reads a start bit in
+       every slot, and the link relocks there, one bit off, without a move.
+     - high
+     - None in this release. It needs four lost start bits in 16 slots and 17 pixels with bit 8
+       set. Listed in the README's known issues with J8.
+     - Hand-worked case only.
+   * - K2
+     - A note never aged. Without gaps and with constant pixels one bit error before the first
+       frame left a full run that held off the prediction at an unrelated lock loss much later
+       and relocked the link at the noted phase.
+     - medium
+     - The relock at a noted phase and the hold of the prediction end 48 slots after the note.
+     - Hand-worked case; the age is in the RTL and the model, and no run reaches it.
+   * - K3
+     - With gaps, a return in the last 16 slots of a frame has its run broken by the gap, and the
+       link falls to the prediction and the search, up to 1,378 slots. At ``M = 16`` that is more
+       than two frame times.
+     - medium at ``M = 16``
+     - None. At ``M = 64`` the search path stays within two frame times (Relock time).
+     - ``make relock`` returns drawn at full size.
+   * - K4
+     - A relock at a noted phase in mid-frame takes the nearest delay, which can be a word from the
+       ASIC's own, with no unconfirmed mark stated in Phase ties and rises.
+     - medium
+     - None needed. The realigned entry makes the link unconfirmed (*Specification*, Word
+       correction), and the next start at its rise corrects the word.
+     - ``tb_phase_7_rejoin`` (7-bit move read at the nearest delay); the full-size relock runs.

@@ -237,7 +237,9 @@ at the next frame start. It reads the bridges one slot behind the newest entry, 
 of a link can be taken from raw slot ``k`` (nominal), ``k + 1`` (late) or ``k - 1`` (early). A raw
 slot ``j`` is a rise when the link is IDLE in raw slot ``j - 1`` and PIXEL in ``j``. A PIXEL entry
 that carries the realigned event is also a rise, whatever the entry before it, because the receiver
-relocks only at the link's own rise and holds a tied link LOST up to it.
+relocks a locked or tied link only at the link's own rise and holds a tied link LOST up to it. A
+relock at a noted phase after a lock loss needs start bits in the 16 slots before it, so with gaps
+it never falls in the first slot of a frame.
 
 * A train start confirms every link and reads it at its nominal slot.
 * A link becomes unconfirmed with the bridge entry that carries its realigned event, and it is

@@ -98,9 +98,13 @@ Each item is open or is a limit of what was run.
   start bits in a row (*Link domain*, Phase ties and rises). The same fault twice can still fake
   it: a link on the edge of its eye that loses its start bit at two frame starts in a row relocks
   one bit late, and with constant pixels whose top bit is set it is then sent present and confirmed
-  with wrong pixels for one frame (design review J8, worked by hand, not run). Sixteen random bits
-  at one wrong phase after a noted rise would relock a link there (one case in 65,536). A bit error
-  in the last slot of a gap makes the link absent from the next frame.
+  with wrong pixels for one frame (design review J8, worked by hand, not run). A link on the edge
+  that loses four start bits in 16 slots after a frame start, with pixel bit 8 set in those slots,
+  relocks one bit late at its noted phase (K1, worked by hand, not run). Seventeen random start bits
+  at one wrong phase after a noted rise would relock a link there (one case in 131,072). A bit
+  error in the last slot of a gap makes the link absent from the next frame. A return in the last
+  16 slots of a frame before a gap falls to the search (K3), which at `M = 16` takes more than two
+  frame times.
 - The host reset clears the register crossing's request, write, address and data flags at any
   moment, and they reach every domain's register port through decode logic (94 paths that the
   host unit bench's reset path check prints and does not judge). The read side of the link speed bridges has the
