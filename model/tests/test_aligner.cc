@@ -337,15 +337,20 @@ void check_rejoin(const roc::Model& model, int link, long realigned, int select)
 
 // Frames start at 20 + 296 f. The link keeps lock through the dropout and returns one bit later
 // at slot 361. Its rise at phase 6 follows an idle slot, so it is only noted. The locked phase 5
-// reads the random pixels one bit early and counts start-bit errors, so the link loses lock, fails
-// the probation of its relock by prediction and is realigned by the search.
+// reads the random pixels one bit early and loses lock on their start-bit errors. Phase 6 then
+// reads a start bit in each of the 16 slots after the note, so the link relocks there in slot 378
+// with the word at phase 6, without a search and without a second lock loss.
 TEST_CASE(aligner_phase_search_accepts_one_bit) {
   const roc::Model model(roc::parse_scenario_text(moved_link(3, 5, 1)));
   const long realigned = event_slot(model, 3, roc::LinkEvent::realigned);
-  const long lost = last_event_slot(model, 3, roc::LinkEvent::lock_lost, realigned);
-  CHECK_EQ(event_slot(model, 3, roc::LinkEvent::lock_lost), 366L);
-  CHECK_EQ(lost, 371L);
-  CHECK_EQ(realigned, lost + roc::kRecentreSlots + roc::kSearchSlots + 1);
+  const long lost = event_slot(model, 3, roc::LinkEvent::lock_lost);
+  CHECK_EQ(lost, 366L);
+  CHECK_EQ(last_event_slot(model, 3, roc::LinkEvent::lock_lost, realigned), lost);
+  CHECK_EQ(realigned, 361L + roc::kNotedRun + 1);
+  roc::BridgeCursor cursor(model);
+  const roc::BridgeEntry entry = cursor.entry(0, 3, realigned);
+  CHECK_EQ(entry.kind, roc::SlotKind::pixel);
+  CHECK_EQ(entry.pixel, model.stream().word(0, 3, realigned) & 0x1FFu);
   CHECK_EQ(model.frames(0).size(), std::size_t{8});
   check_rejoin(model, 3, realigned, 0);
   CHECK_EQ(model.read_offset(0, 3, realigned + 1), 1);
@@ -359,9 +364,9 @@ TEST_CASE(aligner_phase_search_accepts_one_bit) {
              roc::pixel_value(101, 0, 7, 3, static_cast<unsigned>(16 * column + 5)));
 }
 
-// A 7-bit move under random pixels reads start-bit errors at the old phase, so the search
-// realigns it, one word late, and the core takes the link's entries one slot later from the next
-// frame start on
+// A 7-bit move under random pixels reads start-bit errors at the old phase, so the link loses
+// lock and relocks at the phase of the rise after the return, 3 bits back, one word late. The core
+// takes the link's entries one slot later from the next frame start on.
 TEST_CASE(aligner_phase_search_seven_bits) {
   // phase 6 to phase 3 of the next word, taken as phase 3 of the same word
   const roc::Model accepted(roc::parse_scenario_text(moved_link(4, 6, 7)));
@@ -386,14 +391,18 @@ TEST_CASE(aligner_phase_search_seven_bits) {
              roc::pixel_value(101, 0, 7, 11, static_cast<unsigned>(16 * column + 5)));
 }
 
-// Phase 9 to phase 0 of the next word. The rise after the return is earlier in the slot than the
-// locked phase and follows the idle slots of the dropout, so it is only noted. The locked phase
-// reads start-bit errors in the random pixels, and the search finds phase 0 in the next word.
+// Phase 9 to phase 0 of the next word. The start bit of word 361 falls into slot 362, where it
+// rises earlier in the slot than the locked phase after the idle slots of the dropout, so it is
+// only noted. The locked phase reads start-bit errors in the random pixels and loses lock. Phase 0
+// reads a start bit in the 16 slots after the note, and the link relocks there in slot 379, in the
+// next word and without a search.
 TEST_CASE(aligner_phase_search_next_word) {
   const roc::Model model(roc::parse_scenario_text(moved_link(8, 9, 1)));
   const long realigned = event_slot(model, 8, roc::LinkEvent::realigned);
-  CHECK(realigned > 361 + roc::kRecentreSlots + roc::kSearchSlots);
-  CHECK(last_event_slot(model, 8, roc::LinkEvent::lock_lost, realigned) > 361);
+  const long lost = event_slot(model, 8, roc::LinkEvent::lock_lost);
+  CHECK_EQ(realigned, 362L + roc::kNotedRun + 1);
+  CHECK(lost > 362 && lost < realigned);
+  CHECK_EQ(last_event_slot(model, 8, roc::LinkEvent::lock_lost, realigned), lost);
   check_rejoin(model, 8, realigned, 0);
   CHECK_EQ(model.read_offset(0, 8, realigned + 1), 1);
 
@@ -442,7 +451,7 @@ TEST_CASE(aligner_expect_link) {
   const roc::Model model(roc::parse_scenario_text(text + "expect_link 4 0 5 present\nexpect_link 7 0 0 present\n"));
   CHECK_EQ(model.frames(0)[0].present, 0xFFFF);
   CHECK_THROWS(roc::Model(roc::parse_scenario_text(text + "expect_link 4 0 1 absent\n")),
-               roc::ScenarioError, "scenario:8: expect_link: the model has link 4 present in frame 4");
+               roc::ScenarioError, "scenario:8: expect_link: the model has link 4 present in frame 2");
   CHECK_THROWS(roc::Model(roc::parse_scenario_text(text + "expect_link 4 0 0 absent\n")),
                roc::ScenarioError, "link 4 present in frame 0");
   CHECK_THROWS(roc::Model(roc::parse_scenario_text(text + "expect_relock 4 0 1\n")),
@@ -654,12 +663,13 @@ TEST_CASE(aligner_tie_decided_at_rise) {
 // trained at bit offset 3, frames of 256 words with 40-word gaps, a move 3 or 7 bits late at
 // slot 40, and either no dropout or a dropout of 20 slots that ends at the move. A move whose
 // rise follows a steady word relocks there. A return from the dropout is a rise after idle slots
-// and is only noted. Under 0x1FF the link stays locked and relocks at the next frame start, the
-// second rise at that phase. Under the other values the old phase reads start-bit errors, so the
-// link loses lock. Its search then finds one phase (0x000), or a tie (0x100, 0x180) that the
-// first frame start after the search decides.
+// and is only noted, at slot 40 for a 3-bit move (phase 6) and at slot 41 for a 7-bit move, whose
+// start bit falls into the next slot at phase 0. Under 0x1FF the link stays locked and relocks at
+// the next frame start, the second rise at that phase. Under the other values the old phase reads
+// start-bit errors, so the link loses lock. The noted phase reads a start bit in each of the 16
+// slots after the note, and the link relocks there 17 slots after the rise, without a search.
 TEST_CASE(aligner_rise_relock_cases) {
-  enum class Path { rise, search, tie };
+  enum class Path { rise, run };
   struct Case {
     unsigned value;
     int bits;
@@ -669,9 +679,9 @@ TEST_CASE(aligner_rise_relock_cases) {
   };
   const long move = 40;
   const std::vector<Case> cases = {
-      {0x000, 7, true, Path::search, 0},  {0x100, 7, true, Path::tie, 0},      {0x180, 7, true, Path::tie, 0},
-      {0x000, 3, true, Path::search, 0},  {0x100, 3, true, Path::tie, 0},      {0x180, 3, true, Path::tie, 0},
-      {0x1FF, 7, true, Path::rise, -1},   {0x1FF, 3, true, Path::rise, -1},    {0x000, 7, false, Path::rise, move},
+      {0x000, 7, true, Path::run, 0},      {0x100, 7, true, Path::run, 0},      {0x180, 7, true, Path::run, 0},
+      {0x000, 3, true, Path::run, 0},      {0x100, 3, true, Path::run, 0},      {0x180, 3, true, Path::run, 0},
+      {0x1FF, 7, true, Path::rise, -1},    {0x1FF, 3, true, Path::rise, -1},    {0x000, 7, false, Path::rise, move},
       {0x100, 3, false, Path::rise, move}, {0x180, 7, false, Path::rise, move}, {0x1FF, 3, false, Path::rise, -2},
       {0x1FF, 7, false, Path::rise, -2},
   };
@@ -683,21 +693,27 @@ TEST_CASE(aligner_rise_relock_cases) {
       text += "pattern_at 3 0 " + std::to_string(frame) + " constant " + std::to_string(item.value) + "\n";
     const roc::Model model(roc::parse_scenario_text(text));
     const long lost = event_slot(model, 3, roc::LinkEvent::lock_lost);
-    const long search_end = lost + roc::kPredictionSlots + roc::kRecentreSlots + roc::kSearchSlots;
+    const long rise = move + (3 + item.bits >= 10 ? 1 : 0);
     long expected = item.expected;
-    if (item.path == Path::search) expected = search_end + 1;
-    if (item.path == Path::tie) expected = model.scenario().frame_slot(0, 3);
+    if (item.path == Path::run) expected = rise + roc::kNotedRun + 1;
     if (expected < 0) expected = model.scenario().frame_slot(0, static_cast<int>(-expected));
     const long realigned = event_slot(model, 3, roc::LinkEvent::realigned);
-    if (realigned != expected && realigned != expected + 1)
+    const bool exact = item.path == Path::run ? realigned == expected : realigned == expected || realigned == expected + 1;
+    if (!exact)
       std::printf("value %03x, %d bits, dropout %d: realigned at %ld, expected %ld\n", item.value, item.bits,
                   item.dropout ? 1 : 0, realigned, expected);
-    CHECK(realigned == expected || realigned == expected + 1);
+    CHECK(exact);
     if (item.path == Path::rise) {
       CHECK_EQ(lost, -1L);
     } else {
       CHECK(lost > move && lost < move + 8);
-      CHECK(search_end < model.scenario().frame_slot(0, 3));
+      CHECK_EQ(last_event_slot(model, 3, roc::LinkEvent::lock_lost, realigned), lost);
+      roc::BridgeCursor cursor(model);
+      const roc::BridgeEntry entry = cursor.entry(0, 3, realigned);
+      const bool previous_word = item.bits == 7;
+      CHECK_EQ(entry.kind, roc::SlotKind::pixel);
+      CHECK_EQ(entry.pixel, item.value);
+      CHECK_EQ(model.read_offset(0, 3, realigned + 1), previous_word ? -3 : 3);
     }
   }
 }

@@ -241,10 +241,11 @@ TEST_CASE(correction_relock_from_design) {
   CHECK(reason.find("does not read a move") != std::string::npos);
   CHECK(!off.relock(0, 4, 1000, 71, reason));
   CHECK(reason.find("the model has no realignment") != std::string::npos);
-  // Without a relock handed in, the model's own receiver only notes the rise after the return. The
-  // old phase reads start-bit errors, and the search realigns the link inside frame 3.
-  CHECK_EQ(off.frames(0)[3].present, 0xFFDF);
-  CHECK_EQ(off.frames(0)[4].present, roc::kAllLinks);
+  // Without a relock handed in, the model's own receiver notes the rise after the return and loses
+  // lock on the start-bit errors at the old phase. The noted phase reads 16 start bits after the
+  // note, and the link relocks there in frame 1, so it is back from frame 2.
+  CHECK_EQ(off.frames(0)[1].present, 0xFFDF);
+  for (int frame = 2; frame < 5; ++frame) CHECK_EQ(off.frames(0)[frame].present, roc::kAllLinks);
 }
 
 // Link 5 sends 0x1FF and returns 7 bits late at slot 361. The rise there follows the dropout and
@@ -460,16 +461,17 @@ TEST_CASE(correction_provisional_abandoned) {
 // Without gaps a common dropout leaves no confirmed link, and the frames still start in the first
 // slot after each end. With lock kept through the dropout every later frame is present and
 // unconfirmed. After a 7-bit move the rise at the return follows the dropout and is only noted.
-// The old phases read start-bit errors, so every link loses lock, and the search realigns it in
-// frame 5, one word late because 3 bits back is nearer than 7 on. Frames 6 and 7 are present and
-// unconfirmed.
+// The old phases read start-bit errors, so every link loses lock. The noted phase reads a start
+// bit in the 16 slots after the note, so every link relocks there 17 slots after its rise, one
+// word late because 3 bits back is nearer than 7 on, still inside frame 2. Frames 3 to 7 are
+// present and unconfirmed, as without the move.
 TEST_CASE(correction_gapless_common_dropout) {
   const std::string text = "frames 8\nlead 20\ngap 0\nseed 19\n" + bit_offsets() + all_links("fault", "0 600 699 stuck_low");
   const roc::Model kept(roc::parse_scenario_text(text));
   const roc::Model moved(roc::parse_scenario_text(text + "phase all 0 700 7\n"));
   for (const roc::Model* model : {&kept, &moved}) {
     const auto& frames = model->frames(0);
-    const int back = model == &kept ? 3 : 6;
+    const int back = 3;
     CHECK_EQ(frames.size(), std::size_t{8});
     for (int frame = 0; frame < 8; ++frame) {
       CHECK_EQ(frames[frame].number, frame);
@@ -663,8 +665,8 @@ TEST_CASE(correction_gapless_no_restart) {
 // the start of frame 1 to 36 slots after it. Frame 1 is forced on the grid with every link absent,
 // and the return inside it restarts nothing. With no move frames 2 and 3 follow on the grid with
 // every link present and unconfirmed. After a move of 7 bits the old phases read start-bit errors,
-// so every link loses lock and the search realigns it one word late in frame 3. Frames 4 and 5 are
-// present and unconfirmed.
+// so every link loses lock. It relocks at the phase noted at the return 17 slots after its rise,
+// one word late and still inside frame 1, so frames 2 to 5 are present and unconfirmed.
 TEST_CASE(correction_period_gapless_dropout) {
   const std::string text = "lead 20\ngap 0\nseed 19\nframe_period 256\n" + bit_offsets() +
                            all_links("fault", "0 212 311 stuck_low");
@@ -672,7 +674,7 @@ TEST_CASE(correction_period_gapless_dropout) {
   const roc::Model moved(roc::parse_scenario_text("frames 6\n" + text + "phase all 0 312 7\n"));
   for (const roc::Model* model : {&kept, &moved}) {
     const std::size_t count = model == &kept ? 4 : 6;
-    const int back = model == &kept ? 2 : 4;
+    const int back = 2;
     const auto& frames = model->frames(0);
     CHECK_EQ(frames.size(), count);
     if (frames.size() != count) return;
@@ -684,7 +686,7 @@ TEST_CASE(correction_period_gapless_dropout) {
       CHECK_EQ(frames[frame].present, frame < back ? 0 : roc::kAllLinks);
       CHECK_EQ(frames[frame].unconfirmed, frame < back ? 0 : roc::kAllLinks);
     }
-    const unsigned expected = model == &kept ? roc::pixel_value(19, 0, 3, 0, 0) : roc::pixel_value(19, 0, 4, 0, 255);
+    const unsigned expected = model == &kept ? roc::pixel_value(19, 0, 3, 0, 0) : roc::pixel_value(19, 0, 2, 0, 255);
     CHECK_EQ(static_cast<unsigned>(model->image_row(0, back + 1, 0)[0]), expected);
   }
 }
@@ -710,8 +712,8 @@ TEST_CASE(correction_measured_period_gapless_shift) {
 // With 40-word gaps and the period set to 296 slots, the same dropout forces frame 1 on the grid
 // between frames, with every link absent. Without a move the next start is at the links' rise and
 // confirms every link. After the 7-bit move the rise at the return is only noted and the old
-// phases read start-bit errors, so every link loses lock and the search realigns it one word late
-// in frame 3. Frames 2 and 3 have every link absent. Frames 4 and 5 start on the grid and confirm
+// phases read start-bit errors, so every link loses lock. It relocks one word late at the noted
+// phase 17 slots after its rise, inside frame 1, and frames 2 to 5 start on the grid and confirm
 // every link, with its entries taken one slot later.
 TEST_CASE(correction_period_dropout_with_gaps) {
   const std::string text = "lead 20\ngap 40\nseed 19\nframe_period 296\n" + bit_offsets() +
@@ -720,7 +722,7 @@ TEST_CASE(correction_period_dropout_with_gaps) {
   const roc::Model moved(roc::parse_scenario_text("frames 6\n" + text + "phase all 0 352 7\n"));
   for (const roc::Model* model : {&kept, &moved}) {
     const std::size_t count = model == &kept ? 4 : 6;
-    const int back = model == &kept ? 2 : 4;
+    const int back = 2;
     const auto& frames = model->frames(0);
     CHECK_EQ(frames.size(), count);
     if (frames.size() != count) return;

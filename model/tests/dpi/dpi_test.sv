@@ -147,8 +147,9 @@ module dpi_test;
     end
 
     // RELOCK TAKEN FROM THE DESIGN
-    // Link 5 returns 6.5 bits late at slot 361. On its own the model only notes the rise there,
-    // loses lock on the errors at the old phase and realigns by its search inside frame 3. Trained
+    // Link 5 returns 6.5 bits late at slot 361. On its own the model notes the rise there, loses
+    // lock on the errors at the old phase and relocks at the noted phase 17 slots after the rise,
+    // so the link is back from frame 2. Trained
     // at D = 73, the design relocks it at slot 1000 with D = 69, one word early, and the core
     // takes its entries one slot later from frame 4 on.
     if ($value$plusargs("relock_scenario=%s", scenario)) begin
@@ -157,8 +158,9 @@ module dpi_test;
       expect_equal("fractional move", roc_model_param("integer_moves"), 0);
       expect_equal("move in eighths", roc_model_phase_eighths(0, 5, 0), 52);
       expect_equal("move rounded", roc_model_phase_move(0, 5, 0), 361 * 16 + 7);
-      expect_equal("own search after the return", roc_model_present(0, 3), 'hFFDF);
-      expect_equal("own search realigned", roc_model_present(0, 4), 'hFFFF);
+      expect_equal("own relock absent at the return", roc_model_present(0, 1), 'hFFDF);
+      expect_equal("own relock at the noted phase", roc_model_present(0, 2), 'hFFFF);
+      expect_equal("own relock before frame 3", roc_model_present(0, 3), 'hFFFF);
       expect_equal("trained delay off its bit offset", roc_model_trained_delay(0, 5, 74), -1);
       expect_equal("trained delay", roc_model_trained_delay(0, 5, 73), 0);
       expect_equal("relock without a move", roc_model_relock(0, 5, 300, 73), -1);
