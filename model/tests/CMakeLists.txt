@@ -119,6 +119,9 @@ set(unit_cases
   lock_two_bit_errors_in_gap
   lock_noted_rise_dropped_at_frame_start
   lock_second_rise_after_idle
+  lock_noted_run_after_return
+  lock_noted_run_holds_prediction
+  lock_noted_run_broken_at_frame_start
   lock_search_timing
   lock_untrained_never_locks
   lock_window_slides

@@ -1,4 +1,6 @@
+#include <memory>
 #include <string>
+#include <utility>
 #include <vector>
 
 #include "check.h"
@@ -706,4 +708,98 @@ TEST_CASE(lock_second_rise_after_idle) {
   CHECK_EQ(model.read_offset(0, 3, second + 1), 3);
   CHECK_EQ(model.frames(0)[2].present, roc::kAllLinks);
   CHECK_EQ(model.frames(0)[3].present, roc::kAllLinks);
+}
+
+// RELOCK AT A NOTED PHASE AFTER A LOCK LOSS
+
+namespace {
+
+// Link 3 trained at bit offset 3, dropout from slot 300 and a return 3 bits late at slot 361,
+// which rises at phase 6 after idle slots and is only noted
+const char* const kReturn = "frames 3\nlead 20\ngap 40\nseed 11\nbit_offset 3 0 3\n"
+                            "fault 3 0 300 360 stuck_low\nphase 3 0 361 3\n";
+
+std::vector<std::pair<long, roc::LinkEvent>> link_events(const roc::Model& model, int link) {
+  std::vector<std::pair<long, roc::LinkEvent>> events;
+  roc::BridgeCursor cursor(model);
+  for (long slot = 0; slot < model.stream().train_slots(0); ++slot) {
+    const roc::LinkEvent event = cursor.entry(0, link, slot).event;
+    if (event != roc::LinkEvent::none) events.emplace_back(slot, event);
+  }
+  return events;
+}
+
+}  // namespace
+
+// Random pixels read start-bit errors at the old phase, so the link loses lock a few slots after
+// the return. Phase 6 reads a start bit in each of the 16 slots after the note, and the link
+// relocks there in the next one, 17 slots after its rise, with the word at phase 6 and no search.
+TEST_CASE(lock_noted_run_after_return) {
+  const roc::Model model(roc::parse_scenario_text(kReturn));
+  const auto events = link_events(model, 3);
+  CHECK_EQ(events.size(), std::size_t{2});
+  if (events.size() != 2) return;
+  CHECK_EQ(events[0].second, roc::LinkEvent::lock_lost);
+  CHECK(events[0].first > 361 && events[0].first < 361 + roc::kNotedRun);
+  CHECK_EQ(events[1].second, roc::LinkEvent::realigned);
+  CHECK_EQ(events[1].first, 361L + roc::kNotedRun + 1);
+
+  roc::BridgeCursor cursor(model);
+  const roc::BridgeEntry entry = cursor.entry(0, 3, events[1].first);
+  CHECK_EQ(entry.kind, roc::SlotKind::pixel);
+  CHECK_EQ(entry.pixel, model.stream().word(0, 3, events[1].first) & 0x1FFu);
+  CHECK_EQ(model.read_offset(0, 3, events[1].first + 1), 3);
+  CHECK_EQ(model.frames(0)[1].present, 0xFFF7);
+  CHECK_EQ(model.frames(0)[2].present, roc::kAllLinks);
+}
+
+// The same return with 0x004 pixels in frame 1, whose bit 2 the old phase reads as its start bit,
+// and four 0x200 words at the return, which give the old phase the errors that lose lock in
+// slot 364. The prediction at the old phase then reads a start bit in every slot but is held off
+// while phase 6 reads start bits, and the link relocks at phase 6 in slot 378. One word without
+// its start bit in slot 372 ends the run, and the prediction then relocks at the old phase within
+// four slots, with no realignment.
+TEST_CASE(lock_noted_run_holds_prediction) {
+  const std::string text = std::string(kReturn) + "pattern_at 3 0 1 constant 0x004\nfault 3 0 361 364 word 0x200\n";
+  const roc::Model held(roc::parse_scenario_text(text));
+  const auto held_events = link_events(held, 3);
+  CHECK_EQ(held_events.size(), std::size_t{2});
+  if (held_events.size() == 2) {
+    CHECK(held_events[0] == std::make_pair(364L, roc::LinkEvent::lock_lost));
+    CHECK(held_events[1] == std::make_pair(378L, roc::LinkEvent::realigned));
+  }
+  roc::BridgeCursor cursor(held);
+  CHECK_EQ(cursor.entry(0, 3, 378).pixel, 0x004u);
+  CHECK_EQ(held.read_offset(0, 3, 379), 3);
+
+  const roc::Model broken(roc::parse_scenario_text(text + "fault 3 0 372 372 word 0x004\n"));
+  const auto broken_events = link_events(broken, 3);
+  CHECK(broken_events.size() >= std::size_t{2});
+  if (broken_events.size() < 2) return;
+  CHECK(broken_events[0] == std::make_pair(364L, roc::LinkEvent::lock_lost));
+  CHECK_EQ(broken_events[1].second, roc::LinkEvent::locked);
+  CHECK(broken_events[1].first > 372 && broken_events[1].first <= 372 + roc::kRelockStarts);
+  CHECK_EQ(broken.read_offset(0, 3, broken_events[1].first + 1), 0);
+  for (const auto& [slot, event] : broken_events) CHECK(slot > 611 || event != roc::LinkEvent::realigned);
+}
+
+// Start-bit errors over the first four words of frame 2 (slots 560 to 563). The first one follows
+// the gap and is noted at a later phase, whose bits in the random pixels after it break the run
+// within a few slots. Every link with the errors loses lock at the fourth and relocks by
+// prediction at its own phase four slots later, and no link realigns.
+TEST_CASE(lock_noted_run_broken_at_frame_start) {
+  const std::unique_ptr<roc::Model> model =
+      roc::Model::load(std::string(ROC_CASES_DIR) + "/model_lost_start.scn");
+  for (int link = 0; link < roc::kLinks; ++link) {
+    const auto events = link_events(*model, link);
+    if (link > 5) {
+      CHECK(events.empty());
+      continue;
+    }
+    CHECK(events == (std::vector<std::pair<long, roc::LinkEvent>>{{563, roc::LinkEvent::lock_lost},
+                                                                   {567, roc::LinkEvent::locked}}));
+    CHECK_EQ(model->read_offset(0, link, 600), 0);
+  }
+  CHECK_EQ(model->frames(0)[2].present, 0xFFC0);
+  CHECK_EQ(model->frames(0)[3].present, roc::kAllLinks);
 }
