@@ -299,9 +299,8 @@ is nearer to 63 than the 70 that it moved to.
 ============================== ========== ========================================================
 Pixels                         Dropout    Expected relock
 ============================== ========== ========================================================
-0x000                          yes        end of the search, after a lock loss
-0x100, 0x180                   yes        first frame start after the search (tie), after a lock
-                                          loss
+0x000, 0x100, 0x180            yes        17 slots after the rise at the return, after a lock
+                                          loss (noted run)
 0x1FF                          yes        next frame start (second rise after idle)
 0x000, 0x100, 0x180            no         at the move
 0x1FF                          no         second frame start after the move
@@ -312,17 +311,23 @@ Pixels                         Dropout    Expected relock
 The return from the dropout is a rise after idle slots, so it is only noted. Of the constant
 values only 0x1FF keeps the old phase reading start bits after the move, and it relocks at the
 next rise after idle at the noted phase. The other values read start-bit errors at the old phase
-and lose lock, and 0x000, with one set bit, is the only one whose search finds a single phase.
+and lose lock a few slots after the return. Every word after it has its start bit at the noted
+phase, so the link relocks there without a search or a tie. The return rises in slot 40 for a
+3-bit move and in slot 41 for a 7-bit move, whose start bit falls into the next slot, so the
+relock is in slot 57 or 58.
 
 Each run checks the slot of the realigned event against the rise in the words sent, the entry of
 that slot, the counters (no lock loss where none is expected) and every later entry against the
-moved stream. ``make sim-rise`` adds five runs. Link 4 (bit offset 9) with 0x180 pixels moves
-2 bits into the next word over a dropout, loses lock, ties in the search and must relock at the
-first frame start after it at delay 71, not 61. Link 9 loses the start bit of the first word of every other
-frame, with pixel bit 8 set so that phase ``b + 1`` rises, in 90 frames with 100 ps of jitter,
-and must count 45 start-bit errors and no lock loss or realignment. A third run loses the start
-bit in mid-frame instead, after a pixel of 0x000, so that the rise follows a pixel, and must count
-the same. In the last two runs link 12 gets a word with only pixel bit 0 set in the middle of the
+moved stream. ``make sim-rise`` adds six runs. Link 4 (bit offset 9) with 0x180 pixels moves
+2 bits into the next word over a dropout, loses lock and must relock at the noted phase 17 slots
+after the rise at the return, at delay 71, not 61. Link 9 loses the start bit of the first word of
+every other frame, with pixel bit 8 set so that phase ``b + 1`` rises, in 90 frames with 100 ps of
+jitter, and must count 45 start-bit errors and no lock loss or realignment. A third run loses the
+start bit in mid-frame instead, after a pixel of 0x000, so that the rise follows a pixel, and must
+count the same. A fourth run loses the start bits of the first four words of every other frame in
+30 frames, with bit 8 clear in the fifth word so that the noted phase breaks its run there. The
+link must count 60 start-bit errors and 15 lock losses, relock by prediction every time and never
+realign. In the last two runs link 12 gets a word with only pixel bit 0 set in the middle of the
 20-word gap after frame 0, and in the second run another one four slots later. The bit rises at
 phase ``b - 1`` in the next slot, earlier than the locked phase. The link must count one or two
 start-bit errors, with no lock loss or realignment. Faults planted in a copy of the receiver by
@@ -339,6 +344,9 @@ PIXEL        a second rise after idle needs no pixel        link 12 with two bit
              between the two rises                          gap
 STEADY       a later rise after a pixel needs no steady     link 9 with lost start bits in
              word                                           mid-frame
+RUN          a slot without a start bit at the noted phase  link 9 with four lost start bits
+             does not end the run
+KEEP         a lock loss drops the note                     0x000, 3 bits, 40-word gaps, dropout
 ============ ============================================== ===================================
 
 Eye scan stepping

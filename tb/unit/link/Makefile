@@ -105,10 +105,10 @@ $(BUILD)/moves/%.log: $(BUILD)/verilator/Vtb_link_domain
 # frame 0, in three frames of 1,000 words with 40- or 1,280-word gaps. Names are
 # pixel_bits_gap_dropout. 0x1FF keeps lock and relocks at the second rise after idle slots, the
 # first frame start after a dropout of 20 slots and the second one without. After the dropout
-# 0x000 loses lock and the search realigns it, and 0x100 and 0x180 tie in the search and relock at
-# the first frame start after it. Without the dropout 0x000, 0x100 and 0x180 show ten zeros and a
-# start bit at the move and relock there, and 0x140 and 0x104 lose lock and tie, also after
-# searches inside a 1,280-word gap.
+# 0x000, 0x100 and 0x180 lose lock and relock at the phase noted at the return 17 slots after its
+# rise. Without the dropout 0x000, 0x100 and 0x180 show ten zeros and a start bit at the move and
+# relock there, and 0x140 and 0x104 lose lock and tie, also after searches inside a 1,280-word
+# gap.
 CONSTANTS := $(foreach pixel,000 100 180 1FF,$(foreach bits,3 7,$(foreach gap,40 1280,$(pixel)_$(bits)_$(gap)_20))) \
              000_3_1280_0 100_7_40_0 180_3_40_0 1FF_3_40_0 1FF_7_1280_0 \
              140_3_40_0 140_3_1280_0 104_7_40_0 104_7_1280_0
@@ -122,14 +122,16 @@ constant_args   = +constant=$(call constant_field,$(1),1) +move=$(shell echo $$(
 # over a dropout and must take the word nearest its stored delay. Link 9 loses the start bit of
 # the first word of every other frame, which shows a rise one bit later, in a long run with
 # 100 ps of jitter, and must never realign. The inside run loses it in mid-frame after a zero
-# pixel instead, where the rise follows a pixel. Link 12 gets one word with pixel bit 0 set in the
+# pixel instead, where the rise follows a pixel. The first-words run loses the start bits of the
+# first four words, so the link loses lock after the noted rise and must relock by prediction. Link 12 gets one word with pixel bit 0 set in the
 # gap after frame 0, or two such words four slots apart, and must count them as start-bit errors
 # without a realignment or a lock loss.
-RISES := nearest lost_start lost_start_inside gap_error gap_errors_two
+RISES := nearest lost_start lost_start_inside lost_start_first gap_error gap_errors_two
 
 RISE_nearest           := +shift_link=4 +constant=180 +move=16 +gap_words=40 +frames=3 +frame_words=1000 +period=15000 +dropout=20
 RISE_lost_start        := +lost_start=9 +jitter=100 +random_pixels +frames=90 +period=25000
 RISE_lost_start_inside := $(RISE_lost_start) +lost_start_inside
+RISE_lost_start_first  := +lost_start=9 +lost_start_words=4 +jitter=100 +random_pixels +frames=30 +period=25000
 RISE_gap_error         := +gap_error=12 +gap_words=20 +period=15000
 RISE_gap_errors_two    := $(RISE_gap_error) +gap_errors=2
 
@@ -230,8 +232,8 @@ clean:
 # Planted faults in a copy of the receiver; the testbench must fail on every one. The
 # tolerance faults need the runs with pattern bit errors, the word faults the moves across a word,
 # the re-centring faults the moves of half a bit, the tie and rise faults the constant pixels,
-# the lost start bits or the bit errors in a gap, and
-# the time-out fault the scan cut by a training.
+# the lost start bits or the bit errors in a gap, the noted-run faults four lost start bits at a
+# frame start or a return from a dropout, and the time-out fault the scan cut by a training.
 FAULT_WORD      := s/vote_offset <= vote_slot - vote_index;/vote_offset <= vote_slot + 5'd1 - vote_index;/
 FAULT_LOCK      := s/error_count == 4'd3/error_count == 4'd4/
 FAULT_THRESHOLD := s/assign check_pass\[phase\]             = !errors\[4\];/assign check_pass[phase] = errors == 5'd0;/
@@ -248,8 +250,10 @@ FAULT_LATE      := s/(rise_after_idle ? noted/((rise_phases \& later_phases) != 
 FAULT_STEADY    := s/? slot_same : last_same/? 1'b1 : last_same/
 FAULT_PIXEL     := s/noted \&\& noted_pixel \&\& rise_phases/noted \&\& rise_phases/
 FAULT_TIMEOUT   := s/scan_measured <= scan_words_full;/scan_measured <= 1'b1;/
+FAULT_RUN       := s/if (!noted_start)                 noted_broken <= 1'b1;/if (1'b0) noted_broken <= 1'b1;/
+FAULT_KEEP      := s/|| searching || !trained/|| searching || !trained || !locked/
 
-FAULTS ?= WORD LOCK THRESHOLD VOTE SKIP BACK CENTRE RANK PROBATION TIE RISE TIMEOUT NEAREST LATE PIXEL STEADY
+FAULTS ?= WORD LOCK THRESHOLD VOTE SKIP BACK CENTRE RANK PROBATION TIE RISE TIMEOUT NEAREST LATE PIXEL STEADY RUN KEEP
 
 .PHONY: sim-faults
 sim-faults:
@@ -271,6 +275,8 @@ sim-faults:
 	    LATE)      edit="$(FAULT_LATE)";      args="$(RISE_lost_start)";; \
 	    STEADY)    edit="$(FAULT_STEADY)";    args="$(RISE_lost_start_inside)";; \
 	    PIXEL)     edit="$(FAULT_PIXEL)";     args="$(RISE_gap_errors_two)";; \
+	    RUN)       edit="$(FAULT_RUN)";       args="$(RISE_lost_start_first)";; \
+	    KEEP)      edit="$(FAULT_KEEP)";      args="$(call constant_args,000_3_40_20)";; \
 	  esac; \
 	  dir=$(BUILD)/fault_$$fault; mkdir -p $$dir; \
 	  sed "$$edit" $(ROOT)/rtl/shell/link/roc_link_receiver.sv > $$dir/roc_link_receiver.sv; \

@@ -13,6 +13,7 @@ module tb_link_domain #(
 
   localparam int BURST        = 40;
   localparam int RELOCK_BOUND = 1_378;  // slots from a phase move to the realignment
+  localparam int NOTED_RUN    = 16;     // start bits at a noted phase before a relock there
   localparam int ECLK_HALF_PS = 2857;
   localparam int CORE_HALF_PS = 10_000;
 
@@ -640,13 +641,14 @@ module tb_link_domain #(
         reference_locked[link] = 1'b1;
         reference_history[link] = '0;
         // A tie, or a lock kept over the move, ends at the link's own rise with that slot's pixel.
-        if (constant_ties() || constant_relock_in_lock()) begin
+        // A relock at a noted phase after a lock loss gives the pixel of its slot after a pixel.
+        if (constant_ties() || constant_relock_in_lock() || constant_relock_after_loss()) begin
           // a relock into the next word gives the rising word in the slot after its own
           rise_late_slot = shift_delay / 10 > trained_delay[link] / 10 ? 1 : 0;
           word = readout_word(link, train_index, slot - shift_slip - rise_late_slot);
           if (got.kind != KIND_PIXEL || got.pixel != word[8:0] || !word[9]
               || (readout_word(link, train_index, slot - shift_slip - rise_late_slot - 1) != 0
-                  && !(dropout_slots == 0 && constant_rises_at_move())))
+                  && !(dropout_slots == 0 && constant_rises_at_move()) && !constant_relock_after_loss()))
             fail($sformatf("link %0d slot %0d: realigned with kind %0d pixel %03x, not at a rise",
                            link, slot, got.kind, got.pixel));
         end
@@ -976,6 +978,16 @@ module tb_link_domain #(
       if (shift_lost_slot >= 0 || shift_realigned_slot != rise_slot + shift_slip + rise_late_slot)
         fail($sformatf("link %0d relocked at slot %0d, lost at %0d, its rise is at slot %0d", shift_link,
                        shift_realigned_slot, shift_lost_slot, rise_slot + shift_slip + rise_late_slot));
+    end else if (constant_relock_after_loss() && shift_phase == 2) begin
+      // the return rises in the slot after it when the new start bit falls past bit 9
+      rise_slot = shift_slot + dropout_slots
+                + ((trained_delay[shift_link] % 10 + (shift_eighths + 7) / 8 >= 10) ? 1 : 0);
+      $display("link %0d with pixels at %03x: lock lost at slot %0d, noted rise at slot %0d, relocked at slot %0d",
+               shift_link, constant_pixel, shift_lost_slot, rise_slot, shift_realigned_slot);
+      if (shift_lost_slot <= rise_slot || shift_lost_slot > rise_slot + NOTED_RUN
+          || shift_realigned_slot != rise_slot + NOTED_RUN + 1)
+        fail($sformatf("link %0d relocked at slot %0d, lost at %0d, its noted rise is at slot %0d", shift_link,
+                       shift_realigned_slot, shift_lost_slot, rise_slot));
     end else if (constant_ties() && shift_phase == 2) begin
       search_end = shift_lost_slot + 689;
       rise_slot  = LEAD;
@@ -1035,7 +1047,8 @@ module tb_link_domain #(
       if (link == lost_start_link) begin
         $display("link %2d: start-bit errors %0d, lock losses %0d, realignments %0d after lost start bits",
                  link, errors[15:0], lock[15:0], lock[31:16]);
-        if (errors != (frames + 1) / 2 || lock != 0)
+        if (errors != lost_start_words * ((frames + 1) / 2)
+            || lock != (lost_start_words >= 4 ? 32'((frames + 1) / 2) : 32'd0))
           fail($sformatf("counters of link %0d with lost start bits", link));
         continue;
       end

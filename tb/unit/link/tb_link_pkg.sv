@@ -30,6 +30,7 @@ package tb_link_pkg;
   // pixel bit 8 set so that the next phase seems to rise from idle
   int lost_start_link;
   bit lost_start_inside;   // the lost start bit follows a zero pixel in mid-frame
+  int lost_start_words;    // words that lose their start bit at a frame start
 
   // BIT ERRORS IN A GAP
   // A clean link gets one or two words with a single set bit below the start bit in the gap
@@ -122,6 +123,8 @@ package tb_link_pkg;
     lost_start_link = -1;
     void'($value$plusargs("lost_start=%d", lost_start_link));
     lost_start_inside = $test$plusargs("lost_start_inside");
+    lost_start_words  = 1;
+    void'($value$plusargs("lost_start_words=%d", lost_start_words));
     gap_error_link = -1;
     gap_errors     = 1;
     gap_error_bit  = 0;
@@ -172,7 +175,10 @@ package tb_link_pkg;
     if (link == scan_link) pixel[0] = 1'b0;
     if (link == lost_start_link && train == 0 && frame % 2 == 0) begin
       if (lost_start_inside && word == frame_words / 2 - 1) return 10'h200;
-      if (word == (lost_start_inside ? frame_words / 2 : 0)) return {2'b01, pixel[7:0]};
+      if (lost_start_inside ? word == frame_words / 2 : word < lost_start_words) return {2'b01, pixel[7:0]};
+      // Bit 8 is clear in the word after four lost start bits, so the rise noted at the first
+      // one reads no start bit there and the prediction relocks at the link's own phase.
+      if (!lost_start_inside && lost_start_words >= 4 && word == lost_start_words) pixel[8] = 1'b0;
     end
     if (link == error_link && train == error_train) begin
       if (slot >= error_first && slot <= error_last) return {1'b0, pixel | 9'd1};
@@ -214,10 +220,16 @@ package tb_link_pkg;
   // The link keeps lock over the move and relocks at a rise with no lock loss. A rise at the move
   // follows a pixel and relocks there. A rise after idle slots, at the return from a dropout or at
   // a frame start, is only noted, and the next one relocks. A word that loses lock at the old
-  // phase goes through the search, also after a dropout.
+  // phase without a dropout goes through the search.
   function automatic bit constant_relock_in_lock();
     return constant_pixel >= 0
         && (constant_keeps_lock() || (dropout_slots == 0 && constant_rises_at_move()));
+  endfunction
+
+  // After a dropout a word that loses lock at the old phase relocks at the phase noted at the
+  // return, once that phase has read a start bit in each of the NOTED_RUN slots after the rise.
+  function automatic bit constant_relock_after_loss();
+    return constant_pixel >= 0 && dropout_slots > 0 && !constant_keeps_lock();
   endfunction
 
   function automatic int constant_rise_slot();
