@@ -312,9 +312,9 @@ The return from the dropout is a rise after idle slots, so it is only noted. Of 
 values only 0x1FF keeps the old phase reading start bits after the move, and it relocks at the
 next rise after idle at the noted phase. The other values read start-bit errors at the old phase
 and lose lock a few slots after the return. Every word after it has its start bit at the noted
-phase, so the link relocks there without a search or a tie. The return rises in slot 40 for a
-3-bit move and in slot 41 for a 7-bit move, whose start bit falls into the next slot, so the
-relock is in slot 57 or 58.
+phase, so the link relocks there without a search or a tie. The dropout covers slots 20 to 39.
+The return rises in slot 40 for a 3-bit move and in slot 41 for a 7-bit move, whose start bit
+falls into the next slot, so the relock is in slot 57 or 58.
 
 Each run checks the slot of the realigned event against the rise in the words sent, the entry of
 that slot, the counters (no lock loss where none is expected) and every later entry against the
@@ -346,7 +346,8 @@ STEADY       a later rise after a pixel needs no steady     link 9 with lost sta
              word                                           mid-frame
 RUN          a slot without a start bit at the noted phase  link 9 with four lost start bits
              does not end the run
-KEEP         a lock loss drops the note                     0x000, 3 bits, 40-word gaps, dropout
+KEEP         a lock loss drops the note                     0x000, 3 bits, 40-word gaps,
+                                                            dropout
 ============ ============================================== ===================================
 
 Eye scan stepping
