@@ -244,8 +244,8 @@ FAULT_CENTRE    := s/centre_tap <= chosen_found && !sweep_tied ? chosen_centre :
 FAULT_RANK      := s/|| candidate_length > chosen_length/|| candidate_distance < chosen_distance/
 FAULT_PROBATION := s/probation       <= 1'b1;/probation       <= 1'b0;/
 FAULT_TIE       := s/searching      <= search_tie || tied;/searching      <= search_tie;/
-FAULT_RISE      := s/assign rise_moved = rise_now;/assign rise_moved = 1'b0;/
-FAULT_NEAREST   := s/assign rise_up   = rise_later/assign rise_up   = 1'b0 \&\& rise_later/
+FAULT_RISE      := s/assign rise_moved   = rise_now;/assign rise_moved   = 1'b0;/
+FAULT_NEAREST   := s/assign rise_up        = relock_later/assign rise_up        = 1'b0 \&\& relock_later/
 FAULT_LATE      := s/(rise_after_idle ? noted/((rise_phases \& later_phases) != '0 ? 1'b1 : rise_after_idle ? noted/
 FAULT_STEADY    := s/? slot_same : last_same/? 1'b1 : last_same/
 FAULT_PIXEL     := s/noted \&\& noted_pixel \&\& rise_phases/noted \&\& rise_phases/
