@@ -863,7 +863,7 @@ Scenario                       Stimulus                                         
 They failed on the receiver's earlier rule, which relocked at one rise after an idle slot. In
 ``tb_start_error_gap`` links 0, 2, 4, 6 and 8 were each realigned twice and counted 3 start-bit
 errors, and link 0 was absent from frame 1 (26 failed). The model, with the same rule, refused the
-presence lines of the other two. Under the rule of two rises at one phase all three pass:
+presence lines of the other two. Under the current rules (*Link domain*, Phase ties and rises) all three pass:
 ``tb_start_error_gap`` with 4,028 checks, ``tb_start_error_gap_two`` with 4,028 and
 ``tb_start_error_frame_start`` with 4,204, none failed.
 
@@ -1196,12 +1196,11 @@ Scenario               Links and moves           Relock time        Rejoin time 
 ``tb_relock_common``   all 16 by 7, no gaps      18.11 to 19.83 us  18.89 to 26.20 us miss
 ====================== ========================= ================== ================= ===========
 
-``tb_relock_common_gaps`` is the common 7-bit move with gaps of 40 words. Its links read errors at
-their old phase after the return, because a rise after an idle slot is only noted, so they lose
-lock and search. Every link is LOST at the end of frame 0, the core starts frame 1 right after it
-before the period is known, and no link is present again in the train. It is a listed miss, as it
-was in release 1.1 (then ``miss_relock_common``). The ``tb_relock_full_period_*`` sets cover the
-same common moves at full size with ``FRAME_PERIOD`` set.
+``tb_relock_common_gaps`` is the common 7-bit move with gaps of 40 words. In release 1.1 every
+link was still searching when frame 0 ended, the core started the next frame inside the gap, and
+no link was present again in the train (it was then the listed miss ``miss_relock_common``). Now
+each link notes its rise at the return, loses lock on the errors at its old phase and relocks at
+the noted phase 17 slots after the rise, so it is present from frame 1 and the scenario passes.
 
 Relock sets of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1246,19 +1245,20 @@ Scenario                    Stimulus
 ``tb_relock_constant_40``   five links with constant pixels moved 7 bits, 10 slots after the
                             start of frame 1, gaps of 40 words
 ``tb_phase_7_rejoin``       links 4 and 11 moved 7 bits at their return from a dropout, present
-                            from frame 4, after the search
+                            from frame 3, two frame times after the return
 =========================== ==================================================================
 
 A scenario named in the known-issues list of ``scripts/misses.sh`` leaves ``make tb`` and runs
 in ``make misses``, where it must fail with the reason on its ``# Expected failure:`` line.
-A link that returns from a dropout with random pixels at another phase reads errors at its old
-phase, loses lock and is realigned by the search, so ``tb_phase_7_rejoin`` and ``tb_phase_refused``
-(link 5, tied at 0x100 until the rise of frame 4) expect their links from frame 4, the first frame
-after the search in short frames. ``tb_relock_constant_40`` (0x1FF included) and ``tb_relock_common``
-pass. The model takes each link's trained phase from the delay the design trained, so its relocks
-land in the design's slots. It accepts a design relock one slot from its own and moves its own
-there; two slots or more are refused. ``tb_relock_half`` passes: its links are realigned by the
-search and rejoin in frame 3 or 4.
+A link that returns from a dropout at another phase with pixels that read errors at its old phase
+loses lock and relocks at the phase of its rise 17 slots after it, so ``tb_phase_7_rejoin`` and
+``tb_phase_refused`` (link 5 present from frame 3, as in release 1.0) pass without a search. A
+return under 0x1FF keeps lock and relocks at the next frame start, so ``tb_relock_constant_40``
+passes as well. The model takes each link's trained phase from the delay the design trained, so its
+relocks land in the design's slots. It accepts a design relock one slot from its own and moves its
+own there; two slots or more are refused. ``tb_relock_half`` is listed: its link 0, half a bit off
+after the return, is absent from frame 1 in the design while the model holds it present, and a
+search realigns it at slot 786.
 ``tb_gaps`` is listed because its gap of 1,280 words in train 1 lies beyond the limit of the frame
 numbers that the specification states (*Frame numbers*), so the readout ends after frame 3.
 ``tb_gaps_long`` covers long gaps within that limit.
@@ -1325,8 +1325,8 @@ Scenario                         Stimulus                                       
                                                                                    flagged from frame 2
 ``tb_period_dropout_gaps``       gaps of 40 words, ``frame_period 296``, all 16    frames start at 20, 316, 612,
                                  links low for slots 266 to 365, from 10 slots     908 and 1204, no link in
-                                 before the end of frame 0, back 7 bits later and  frames 0 to 3, every link
-                                 searched                                          confirmed from frame 4
+                                 before the end of frame 0, back 7 bits later      frames 0 and 1, every link
+                                                                                   confirmed from frame 2
 ``tb_period_gap_dropout``        gaps of 100 words, ``frame_period 356``, all 16   frame 1 forced at slot 376
                                  links low for slots 286 to 385, from inside the   with no link, no restart at
                                  gap to 10 slots after the start of frame 1        the return, every link
@@ -1348,8 +1348,6 @@ Scenario                         Checks passed Failed Frame sources
 ================================ ============= ====== ====================================================
 ``tb_period_dropout_gapless``    2,849         0      768 link rows as sent, all 768 unconfirmed
 ``tb_period_dropout_gaps``       2,913         0      768 link rows as sent, none unconfirmed
-\                                2,407         0      after the receiver's rule of two rises, links
-                                                      back in frame 4
 ``tb_period_gap_dropout``        3,105         0      1,024 link rows as sent, none unconfirmed
 ``tb_period_word_late``          3,377         0      1,280 link rows as sent, none unconfirmed
 ``miss_period_unset_gapless``    2,070         768    fails as listed
