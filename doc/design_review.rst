@@ -455,8 +455,9 @@ the fixes made. The runs that cover them are in the release 1.2 record.
        234.06 us. A link at 0x1FF stayed absent for the rest of the train.
      - medium
      - A tie, 0x1FF included, is decided at the link's own rise from idle, and the link joins the frame
-       that this rise starts. A locked link that shows a rise at another phase relocks there. Only
-       gapless trains keep the constant-value limit.
+       that this rise starts. A locked link that shows a rise at another phase after idle slots
+       relocks there at a second such rise, or after a lock loss once that phase has read 16 start
+       bits (rows J and K below). Only gapless trains keep the constant-value limit.
      - ``tb_relock_full_constant_*`` in ``make relock`` (40- and 1,280-word gaps, moves of 3 and 7 bits,
        pixels 0x000, 0x100, 0x180, 0x1FF and one drawn value); ``tb_relock_constant_40``;
        ``tb/unit/link`` ``sim-constant`` (25 runs). Every case rejoins in the next frame; in the runs
