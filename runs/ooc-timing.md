@@ -311,23 +311,29 @@ rules. The set frame period adds only registered flags, so its worst path is unc
 
 ## Link domain and frame store after the design bug fixes
 
-The receiver's rule of two rises (commit a49e655, timed on d9b8eb9 with the same RTL) and the frame
-store's start rules without a gap and forced grid frame were timed again out of context, seed 1,
-with `make -C tb/unit/link timing` and `make -C tb/unit/store timing`. nextpnr prints a figure after
-placement and one after routing. The routed figure is the one in the table.
+The receiver's relock rules (two rises after idle slots at one phase, and the relock at a noted
+phase after a lock loss) and the frame store's start rules without a gap and forced grid frame were
+timed again out of context, seed 1, with `make -C tb/unit/link timing` and
+`make -C tb/unit/store timing`. The receiver ran twice: on d9b8eb9, with the rule of two rises
+alone, and on 5063265, the RTL of the release run. nextpnr prints a figure after placement and one
+after routing; the routed figure is in the table.
 
-| Unit | Target (MHz) | Before (MHz) | After (MHz) | Worst path after |
+| Unit | Target (MHz) | Release 1.2 (MHz) | Two rises, d9b8eb9 (MHz) | 5063265 (MHz) |
 |---|---|---|---|---|
-| Link receiver, one link | 117 | 141.56 | 143.23 | `slot_zero` through the slot start and scan loss logic |
-| Link domain, 16 links and bridges | 117 | 123.90 | 121.86 | `slot_zero` of link 7 through the scan word count to the CE of its `scan_state`, 8.21 ns |
-| Frame store | 85 aim, 67 floor | 81.03 | 81.91 | 3,982 LUT4 and 220 CCU2C |
+| Link receiver, one link | 117 | 141.56 | 143.23 | 125.60 |
+| Link domain, 16 links and bridges | 117 | 123.90 | 121.86 | 117.30 |
+| Frame store | 85 aim, 67 floor | 81.03 | 81.91 | same RTL |
 
 ```
-link receiver: Info: Max frequency for clock 'clk': 143.23 MHz (PASS at 117.00 MHz)
-link domain:   Info: Max frequency for clock  'clk_link': 121.86 MHz (PASS at 117.00 MHz)
+link receiver: Info: Max frequency for clock 'clk': 125.60 MHz (PASS at 117.00 MHz)
+link domain:   Info: Max frequency for clock  'clk_link': 117.30 MHz (PASS at 117.00 MHz)
 frame store:   Info: Max frequency for clock 'clk_core': 81.91 MHz (PASS at 67.00 MHz)
 ```
 
-The link domain keeps 39% over its 87.5 MHz clock and the frame store 64% over 50 MHz, both above a
-third. The frame store is still below the 85 MHz aim it met before the release 1.2 rules. The
-placement estimate of the link domain was 99.63 MHz, below the target, and routing recovered it.
+The worst link domain path of 5063265 runs from the `noted` flag of link 3 through the run's
+broken and age checks into the realignment and the CE of `point_on_line` (8.53 ns, 2.02 ns of
+logic). The relock at a noted phase put the note's state in front of the realignment, which the
+search and re-centring enables also read. The link domain keeps 34% over its 87.5 MHz clock, just
+over a third, and the frame store 64% over 50 MHz. The frame store is still below the 85 MHz aim it
+met before the release 1.2 rules. The placement estimates were below the target (94.28 MHz for the
+link domain), and routing recovered them.
