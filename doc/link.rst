@@ -262,8 +262,9 @@ With constant pixels whose top bit is set it then stays locked and is sent with 
 frame. A bit error in the last slot of a gap hides the rise of the next frame start at the locked
 phase, so its note is not dropped there.
 
-At a relock the word of the slot is the rising word. The same rules bring a link back at the end
-of a dropout.
+At a relock at a rise the word of the slot is the rising word, and at a relock at a noted phase
+after a lock loss it is the word read at that phase. The same rules bring a link back at the end of
+a dropout.
 
 The word offset at a relock is the one that puts the new delay (word offset times ten plus bit
 phase) nearest to the stored delay, and of two at the same distance the later word. With the

@@ -10,43 +10,38 @@ bridges, trace capture and a 60 MHz FT232H host bridge.
 
 ## Status
 
-Release 1.2 is commit `fa2f1e0`. The rows that name `runs/release-1.2.md` come from
-`make -k -j 6 release` on a clean checkout of that commit, from `make relock` on a clean checkout
-of 15fd5d9 (the same RTL, with the draw of one short scenario's header corrected) and from
-`.ci/run` on a clean checkout of f03edd7. The first run of release 1.2, on 521cbf7, is in
-`runs/release-1.2-first.md`. The pins and clock constraints are those of release 1.0 (`856cdda`).
-
-Later commits change the RTL of the frame store (no correction at a start without a gap, a frame
-forced onto the measured grid after a frame that no link ended), the link sequencer (the train
-period at the pins, no command cut by a link reset), the lane reset copies (asserted without a
-lane clock) and the host bridge (SIWU# only after the last reply, crossing flags registered once).
-Place and route, the trains, the relock table, the gate-level and four-state runs and the bitstream
-have not run on these commits, so the figures of the release rows are those of fa2f1e0, not of
-the current RTL. There is no ECO script or patch in the tree. The current RTL was run only
-through `make tb`, `make misses`, `make units` and `.ci/run`, which passed all 16 stages in 9 min
-1 s on a clean checkout of 1e6e715 with an empty HOME (`runs/ci-after-1.2.md`).
+Release 1.3 is commit `5063265`. The rows that name `runs/release-1.3.md` come from
+`make -k -j 6 release` on a clean checkout of that commit (with the model's ctest stage skipped
+there, see the record) and from `.ci/run` on a clean checkout of 4c581d1, whose RTL, model source,
+testbench and flow are those of 5063265. The later commits change tests, documents and run records
+only. Release 1.3 covers the design faults found at the top level after release 1.2: the frame
+store's start without a gap and its grid frame after a frame that no link ended, the link
+sequencer's train period and command cut, the lane reset copies, the host bridge's SIWU# and
+crossing flags, and the receiver's relock rules at a rise. The pins and clock constraints are those
+of release 1.0 (`856cdda`). There is no ECO script or patch in the tree. Release 1.2 (`fa2f1e0`) is
+in `runs/release-1.2.md`.
 
 | Item | Result | Record |
 |---|---|---|
-| Specification, interface, clock and reset plan, pin plan, register table, interface budgets | written, with the loss-of-signal rule, provisional frames on the train's grid, frame numbers by periods, the set frame period, the eye scan and the lane test pattern; one register table (`doc/registers.toml`) checked against the RTL decoding and the interface tables in CI | `doc/` |
-| Design review | 49 rows; G1 to G5 for release 1.2 and H1 to H5 for the set frame period, G1 and G4 partly open, H1 and H4 listed as limits | `doc/design_review.rst` |
-| Reference model | 123 ctest cases pass on fa2f1e0, 124 on c579585 (`make model-test`) | `runs/release-1.2.md` |
-| Unit testbenches | link (ties and rises, steady word at a rise, constant pixels, eye scan stepping, scan registers), frame store (loss of signal, provisional frames, grid, numbering, rise relock, set frame period), lanes (test pattern, refused writes, trace losses at lane and core resets), host and clocking pass (`make units`) | `runs/release-1.2.md` |
-| Top-level scenarios, short frames | 61 of 61 in `make tb` pass bit-exact on all 13 lanes, each header's frame number and every pixel checked against the ASIC model's own frame, among them 4 with a set frame period and a switch event counted in `TRACE_LOST` through a core reset; 3 listed misses fail as listed (`make misses`) | `runs/release-1.2.md` |
-| Host program | `roc-host` with every command, the unconfirmed mask in `status`: 12 unit and stand-in cases and 16 simulated-board cases pass in CI (`make host-test`); the FT232H setup only against a stand-in of pyftdi | `doc/roc-host.rst`, `doc/bringup.rst`, `runs/release-1.2.md` |
-| Relock at full size | 743 cases drawn by rule (`make relock`): 711 relock and rejoin within two frame times; 32 miss, the two gapless common dropouts across the first frame start without `FRAME_PERIOD`, which all 256 cases of the same dropouts with it pass; 11 of 55 runs fail other checks, 9 on c579585 | `runs/release-1.2.md`, `runs/release-1.2/relock.md` |
-| Full-size frames and eye scan | 3 frames of 64 x 64 pass bit-exact (7,378 checks); a scan of one link during a full-size train, all 128 taps measured, both edges within the ASIC model's eye, the link back in frame 3 and every lane frame bit-exact (10,887 checks) | `runs/release-1.2.md` |
-| Whole trains | trains A (no gaps), B (lead and gaps of 1,280 words, training held to 0.5 ms) and a failover train (lane 3 to the spare at frame 200 and back at frame 400) of 640 full-size frames (`make trains`), each with 640 images and 81,920 lane frames bit-exact and 0 failed: train A 1,476,300 checks, last EOP 75.276 ms after the train start, 24.124 ms inside the 99.4 ms gap; train B 1,476,301 checks, last EOP 98.920 ms, 0.480 ms inside the gap; the failover train 1,476,425 checks, last EOP 75.276 ms | `runs/release-1.2.md` |
-| Line coverage of the RTL | 94.6% of 2,916 lines over the short scenarios and the full-size run (`make coverage`) | `runs/release-1.2.md` |
-| Gate-level smoke run | on the synthesized netlist (`make gate`): `tb_failover_busy` 3,843 checks, `tb_lane_test_spare` (PRBS-7 on the spare with one inserted error) 2,131 checks and `tb_eye_scan_after` (a scan after the last frame) 5,299 checks, 0 failed | `runs/release-1.2.md` |
-| Four-state run (Icarus) | no X or Z over a short train with a failover, a reset of each domain, a CLKOUT stop, a link retraining, an eye scan and a lane test of the spare: 151,580, 139,109 and 186,216 checks, 0 failed | `runs/release-1.2.md` |
-| Synthesis | 49,178 LUT4 and 4,973 CCU2C, 33,817 FF, 137 of 208 block RAMs, 2 of 4 PLLs, 53 I/O, no multipliers | `runs/release-1.2.md` |
-| Place and route | every clock met on seeds 1 to 4, no hold violation reported; seed 1: clk_link 98.15, clk_core 74.37, clk_lane 173.43, usb_clk 141.24 MHz; least margin 8.7% (clk_lane, seed 4), above the 5% aim on every clock and seed | `runs/release-1.2.md` |
-| Clock crossings | every crossing net a register-to-register net under 2.57 ns; no sink reached through logic | `runs/release-1.2.md` |
-| Out-of-context timing | every changed unit at least a third over its clock: link domain 123.90 MHz, frame store 80.89 MHz (below the 85 MHz it had before the release 1.2 rules), trace 110.57 and 252.97 MHz | `runs/ooc-timing.md` |
-| Bitstream | packs with ecppack from seed 1 (`make bitstream`) | `runs/release-1.2.md` |
-| Planted faults | 7 rows; 6 caught (4 by the short scenarios, one each by the constraint and flow checks), fault 3 listed as equivalent, its copy made and its checks no longer run | `tests/faults/faults.csv` |
-| CI | all 15 stages passed in 18 min 44 s on a clean checkout of f03edd7 and in 16 min 23 s on one of c579585, each with an empty HOME on a machine shared with other runs | `runs/release-1.2.md` |
+| Specification, interface, clock and reset plan, pin plan, register table, interface budgets | written, with the loss-of-signal rule, provisional frames on the train's grid, frame numbers by periods, the set frame period, the relock rules at a rise, the eye scan and the lane test pattern; one register table (`doc/registers.toml`) checked against the RTL decoding and the interface tables in CI | `doc/` |
+| Design review | 62 rows; J1 to J9 and K1 to K4 for the alignment and receiver changes, of which J1, J3, K1 and K3 are open and listed below and J2, J4, J5 and J7 are the specification's limits | `doc/design_review.rst` |
+| Reference model | 141 ctest cases pass (`make model-test`) on 4c581d1 | `runs/release-1.3.md` |
+| Unit testbenches | link (ties and rises, bit errors in a gap, the noted run, constant pixels, eye scan stepping, scan registers, sequencer period), frame store (start without a gap, dropout grid frame, loss of signal, provisional frames, set frame period), lanes (lane stop, lane unlock, test pattern, trace losses), host (SIWU#, reset paths) and clocking pass (`make units`) | `runs/release-1.3.md` |
+| Top-level scenarios, short frames | 68 of 68 in `make tb` pass bit-exact on all 13 lanes, each header's frame number and every pixel checked against the ASIC model's own frame, among them the three start-bit error scenarios; 3 listed misses fail as listed (`make misses`) | `runs/release-1.3.md` |
+| Host program | `roc-host` with every command: unit, stand-in and simulated-board cases pass in CI (`make host-test`); the FT232H setup only against a stand-in of pyftdi | `doc/roc-host.rst`, `doc/bringup.rst` |
+| Relock at full size | 743 cases drawn by rule (`make relock`): 711 relock and rejoin within two frame times; 32 miss, the two gapless common dropouts across the first frame start without `FRAME_PERIOD`, which all 256 cases of the same dropouts with it pass; 3 of 55 runs fail other checks | `runs/release-1.3.md`, `runs/release-1.3/relock.md`, `runs/relock-rise-rules.md` |
+| Full-size frames and eye scan | 3 frames of 64 x 64 pass bit-exact (7,384 checks); a scan of one link during a full-size train, all 128 taps measured, both edges within the ASIC model's eye, every lane frame bit-exact (10,892 checks) | `runs/release-1.3.md` |
+| Whole trains | trains A (no gaps), B (lead and gaps of 1,280 words, training held to 0.5 ms) and a failover train (lane 3 to the spare at frame 200 and back at frame 400) of 640 full-size frames (`make trains`), each with 640 images and 81,920 lane frames bit-exact and 0 failed: train A 1,476,306 checks, last EOP 75.276 ms after the train start, 24.124 ms inside the 99.4 ms gap; train B 1,476,307 checks, last EOP 98.920 ms, 0.480 ms inside the gap; the failover train 1,476,431 checks | `runs/release-1.3.md` |
+| Line coverage of the RTL | 94.7% of 2,998 lines over the short scenarios and the full-size run (`make coverage`) | `runs/release-1.3.md` |
+| Gate-level smoke run | on the synthesized netlist (`make gate`): `tb_failover_busy` 3,848 checks, `tb_lane_test_spare` 2,136 checks and `tb_eye_scan_after` 5,298 checks, 0 failed | `runs/release-1.3.md` |
+| Four-state run (Icarus) | no X or Z over a short train with a failover, a reset of each domain, a CLKOUT stop, a link retraining, an eye scan and a lane test of the spare: 151,817, 139,101 and 188,587 checks, 0 failed | `runs/release-1.3.md` |
+| Synthesis | 49,601 LUT4 and 5,069 CCU2C, 34,093 FF, 137 of 208 block RAMs, 2 of 4 PLLs, 53 I/O, no multipliers | `runs/release-1.3.md` |
+| Place and route | every clock met on seeds 1 to 4, no hold violation reported; seed 1: clk_link 104.05, clk_core 75.48, clk_lane 170.44, usb_clk 139.45 MHz; least margin 10.5% (clk_lane, seed 3), above the 5% aim on every clock and seed | `runs/release-1.3.md` |
+| Clock crossings | every crossing net a register-to-register net under 2.77 ns; no sink reached through logic | `runs/release-1.3.md` |
+| Out-of-context timing | link domain 117.30 MHz, 34% over its clock; frame store 81.91 MHz, below the 85 MHz it had before the release 1.2 rules | `runs/ooc-timing.md` |
+| Bitstream | packs with ecppack from seed 1 (`make bitstream`) | `runs/release-1.3.md` |
+| Planted faults | 7 rows in the CI table; 6 caught (4 by the short scenarios, one each by the constraint and flow checks), fault 3 listed as equivalent; the link unit bench plants 18 faults in the receiver (`make -C tb/unit/link sim-faults`) | `tests/faults/faults.csv`, `doc/link.rst` |
+| CI | all 16 stages passed in 23 min 20 s on a clean checkout of 4c581d1 with an empty HOME, while the release runs shared the machine, over the twenty-minute aim; 9 min 1 s on 1e6e715 on a quieter machine | `runs/release-1.3.md` |
 
 ## Commands
 
@@ -91,8 +86,6 @@ their results under `build/` and rerun when the content of their inputs changes.
 
 Each item is open or is a limit of what was run.
 
-- The RTL changes after release 1.2 (Status) have not been placed and routed, and the full-size
-  runs of the release have not run on them.
 - A locked link relocks without a lock loss only at a second rise after idle slots at one phase,
   with a pixel between, or after a steady word, and after a lock loss at a noted phase that read 16
   start bits in a row (*Link domain*, Phase ties and rises). The same fault twice can still fake
@@ -160,17 +153,21 @@ Each item is open or is a limit of what was run.
 - `tb_relock_half` is listed: its link 0, half a bit off after its return, is absent from frame 1
   in the design while the model holds it present, and a search realigns it at slot 786. The cause
   of the difference was not traced.
-- `make relock` fails: besides its 32 missed cases without `FRAME_PERIOD` (first item), 7 of its
-  55 runs fail because a link that did not move realigns by one bit at a rise after an idle slot
-  that bit errors fake under 100 ps of jitter, long after any return. In the release run 2 more
-  runs failed because the model held two links with constant pixels, moved 3 bits with lock kept,
-  absent in the frame where the design realigns them at its rise and sends them. The model and the
-  relock monitor take that relock since c579585, on which `make relock` gave the same 743 rows with
-  9 runs failing checks (`runs/release-1.2.md`, Later commits).
+- `make relock` fails: besides its 32 missed cases without `FRAME_PERIOD` (the `FRAME_PERIOD` item
+  above), `tb_relock_full_word_no_gaps_2` fails 3 checks. Its link 3, moved 8.625 bits, relocks at
+  its noted phase on the edge of its eye, loses lock, and a search moves it one bit with no move in
+  between, which the relock monitor and the model refuse. The link is back within two frame times.
 - The model accepts a design relock one slot from its own and moves its own there. That tolerance
   is covered only by a ctest case. The relock monitor allows a realignment past the search bound
   only for a link without a lock loss at the first frame start after its return; it does not check
   that the pixels are constant.
+- The planted fault RANK of the link unit bench (the re-centring ranks runs by distance instead of
+  length) is not caught by its run, `half_wide`, which picks the same tap with or without it; this
+  was seen on 45dbdba as well. PROBATION (no probation after a relock by prediction) is not caught
+  either on the current receiver: in its run, `one_quarter`, the link then relocks at its noted
+  phase after a further lock loss, at the right delay, and the run checks only that outcome.
+  `sim-faults` stops at the first fault not caught, so the faults after them in its list were run
+  separately (`runs/release-1.3.md`).
 - The model's planted-fault target (`mutants`, outside CI) has six rows whose text is no longer
   found exactly once in `model.cc` and `aligner.cc`, so it fails until they are redrawn.
 - `tb_gaps` is listed: its 1,280-word gap before frame 4 of train 1 is longer than the gap after the
@@ -196,9 +193,9 @@ Each item is open or is a limit of what was run.
 - At gate level an eye scan runs only after the last frame of a train, where every tap times out,
   because the eye scan check reads receiver nets that the flat netlist lacks. The eye itself is
   graded on the RTL only.
-- Out of context the frame store reaches 80.89 MHz, 62% over its 50 MHz clock and below the 85 MHz
-  it reached before the release 1.2 rules. The link domain reaches 123.90 MHz after the last
-  receiver change (116.28 MHz before it, 0.4 MHz under a third over its clock). The host bridge run
+- Out of context the frame store reaches 81.91 MHz, 64% over its 50 MHz clock and below the 85 MHz
+  it reached before the release 1.2 rules. The link domain reaches 117.30 MHz, 34% over its clock,
+  with the note's run and age of the receiver in front of its realignment. The host bridge run
   stops in packing on the DELAYG of the FT232H inputs, so only the trace was timed there.
 - The re-centring needs start bits, so a re-centring in the lead of a train keeps the stored tap.
   A point where two phases pass splits a run, and near an end of the delay line the window is cut.
@@ -227,8 +224,9 @@ Each item is open or is a limit of what was run.
   like legal traffic without gaps, constant pixels in trains without gaps, half the links stuck
   high, frame numbers after gaps that differ by half a period or more).
 - The whole design (LUT4 and carry cells in the status table) is above the estimate of 46,000 LUTs
-  in the requirements' resource table, and fills 76% of the device's LUT sites. The eye scan and the rise
+  in the requirements' resource table, and fills 78% of the device's LUT sites. The eye scan and the rise
   relock make a link receiver about 1,600 LUT-equivalents against 800 in that table.
-- CI ran 18 min 44 s on a clean checkout while the release runs shared the machine, under its aim
-  of twenty minutes with little to spare. The model tests, testbench build and short scenarios
-  (1,116 s in a row) and the unit testbenches (1,082 s) are its longest stages.
+- CI ran 23 min 20 s on a clean checkout of 4c581d1 while the trains and seeds of the release
+  shared the machine, over its aim of twenty minutes, and 9 min 1 s on 1e6e715 on a quieter machine.
+  The unit testbenches (1,389 s), the synthesis (1,041 s) and the short scenarios (1,031 s) are its
+  longest stages and run side by side.
