@@ -568,7 +568,7 @@ bool Model::plan_relocks(int train, int link, std::string& reason) {
     const int phase = modulo(plan.offset + trained, kPhaseCount);
     LinkReceiver receiver(*this, train, link);
     bool taken = false;
-    while (plan.rise && receiver.slot() <= plan.slot + 1) {
+    while (plan.rise && receiver.slot() <= plan.slot) {
       const long slot = receiver.slot();
       const BridgeEntry entry = receiver.next();
       if (slot >= plan.loss && slot < plan.slot && (!receiver.locked() || entry.event != LinkEvent::none))

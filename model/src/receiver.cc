@@ -128,9 +128,6 @@ void LockState::enter_lock() {
   searching_ = false;
   tied_ = false;
   noted_ = false;
-  noted_run_ = 0;
-  noted_age_ = 0;
-  noted_broken_ = false;
   probation_ = 0;
   errors_ = 0;
   starts_ = 0;
@@ -221,15 +218,10 @@ BridgeEntry LockState::receive(unsigned word, const PhaseWords* phases, const Ph
       const bool second = noted_ && noted_pixel_ && noted_phase_ == rising;
       rise_taken_ = rising >= 0 && rising != phase_ &&
                     (rise_idle ? second : later ? steady : steady_before);
-    }
-    if (forced >= 0 && phases != nullptr && before != nullptr) {
-      relock_at_rise(forced, *phases, *before, entry);
-      return entry;
-    }
-    if (phases != nullptr && before != nullptr) {
-      const int rising = rise_phase_;
-      const bool later = rising > phase_;
-      const bool rise_idle = later ? after_idle : earlier_idle;
+      if (forced >= 0) {
+        relock_at_rise(forced, *phases, *before, entry);
+        return entry;
+      }
       if (rise_taken_ && !held) {
         relock_at_rise(rising, *phases, *before, entry);
         return entry;

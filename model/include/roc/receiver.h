@@ -11,8 +11,8 @@ enum class LinkEvent : unsigned { none = 0, locked = 1, lock_lost = 2, realigned
 inline constexpr int kLockWindow = 16;
 inline constexpr int kLockErrors = 4;
 inline constexpr int kRelockStarts = 4;
-inline constexpr int kNotedRun = 16;
-inline constexpr int kNotedAge = 48;       // slots after a note in which its run can relock       // start bits at a noted phase that end a prediction there
+inline constexpr int kNotedRun = 16;       // start bits at a noted phase that end a prediction there
+inline constexpr int kNotedAge = 48;       // slots after a note in which its run can relock
 inline constexpr int kPredictionSlots = 64;
 inline constexpr int kSearchSlots = 64;
 inline constexpr int kRecentreSlots = 560;  // tap re-centring ahead of the phase search

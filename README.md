@@ -13,8 +13,10 @@ bridges, trace capture and a 60 MHz FT232H host bridge.
 Release 1.3 is commit `5063265`. The rows that name `runs/release-1.3.md` come from
 `make -k -j 6 release` on a clean checkout of that commit (with the model's ctest stage skipped
 there, see the record) and from `.ci/run` on a clean checkout of 4c581d1, whose RTL, model source,
-testbench and flow are those of 5063265. The later commits change tests, documents and run records
-only. Release 1.3 covers the design faults found at the top level after release 1.2: the frame
+testbench and flow are those of 5063265. The later commits change tests, documents and run records,
+and one tidies the model's receiver code (the rise rule read once, a dead reset and a loop slot
+removed), after which the 141 model cases, the 68 short scenarios and the listed misses gave the
+same results. Release 1.3 covers the design faults found at the top level after release 1.2: the frame
 store's start without a gap and its grid frame after a frame that no link ended, the link
 sequencer's train period and command cut, the lane reset copies, the host bridge's SIWU# and
 crossing flags, and the receiver's relock rules at a rise. The pins and clock constraints are those
