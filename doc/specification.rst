@@ -291,24 +291,36 @@ looks for the rise from the second slot after the start, because a rise in the s
 start in the first slot after a frame end only ends a dropout. A frame forced onto the grid (below)
 can be restarted from the slot right after its start.
 
-The rise must also fall on the frame grid. Let ``S`` be the last frame start of the train that was
-neither provisional nor a restart, ``D`` the number of slots from ``S`` to the rise and ``n`` equal
-to ``round(D / P)``, with halves rounded up, and at least 1. The rise restarts the frame only if
-``D`` is within one slot of ``n * P``. Otherwise the provisional frame runs on, and its unconfirmed
-links are present or absent as in any frame that starts right after a frame end. Without this
-condition, the return of every link from a common dropout in a train without gaps restarts the
-frame at the return and moves every later frame off the ASICs' grid. A provisional frame is never
-the first of its train, so ``P`` is always known. It is taken from the start of the second frame,
-even when that start is provisional, and moved to its restart. A restart leaves ``S`` in place. In
-a train without gaps only a rise in the last slot of a provisional frame, one slot ahead of the
-next frame, can restart it.
+The rise must also fall where a frame of the train may start. Let ``S`` be the last frame start of
+the train that was neither provisional nor a restart, ``D`` the number of slots from ``S`` to the
+rise and ``n`` equal to ``round(D / P)``, with halves rounded up, and at least 1. A provisional
+frame is never the first of its train, so ``P`` is always known. It is taken from the start of the
+second frame, even when that start is provisional, and moved to its restart. A restart leaves ``S``
+in place.
+
+* When ``P`` is ``M * M``, so the train has no gap after its first frame, or ``FRAME_PERIOD`` is
+  set, the rise restarts the frame only if ``D`` is within one slot of ``n * P``. Without this
+  condition, the return of every link from a common dropout in a train without gaps restarts the
+  frame at the return and moves every later frame off the ASICs' grid. In a train without gaps only
+  a rise in the last slot of a provisional frame, one slot ahead of the next frame, can restart it.
+* When ``P`` is measured and longer than ``M * M``, the later gaps of the train may be longer or
+  shorter than the first (*Frame numbers*), so ``S + n * P`` is not always the ASICs' grid. The
+  rise restarts the frame when ``D`` is at least ``P`` and ``D mod P`` is less than ``P / 2``,
+  rounded up, or when ``D mod P`` is ``M * M`` or more, which is the first gap before a grid slot.
+  A frame restarted there at the return of every link from a common dropout is read off the ASICs'
+  words. The gap after the ASICs' frame then falls inside it and makes its links absent.
+
+Otherwise the provisional frame runs on, and its unconfirmed links are present or absent as in any
+frame that starts right after a frame end.
 
 A frame that ends with no link PIXEL in its last slot is no legal traffic, because only a dropout
 makes a link leave a frame before its end. Once ``P`` is known, the slot at ``S + n * P`` that
 follows such an end starts a frame when no frame has started by then, as with a set frame period
 (below). This frame is forced and provisional, even when every link is IDLE. A dropout common to
 every link across the start of any frame after the second then keeps the later frames on the grid,
-and the frames that it touches are sent with their links absent or flagged.
+and the frames that it touches are sent with their links absent or flagged. When a later gap is
+longer than the first, the forced frame starts inside that gap, and the rise of the ASICs' frame
+restarts it by the rule above.
 
 Set frame period
 ~~~~~~~~~~~~~~~~
@@ -368,6 +380,17 @@ Some faults cannot be told apart from legal traffic, and these are known limitat
   pixel one slot off if it is one word off. The unconfirmed mask marks these lane frames.
 * Frame numbers follow the ASICs only while the gaps of a train stay within half a period of the
   gap after its first frame (*Frame numbers* above).
+* In a train whose first gap is 0 words, a longer later gap after a frame whose last slot a dropout
+  common to every link has hit cannot be told apart from a dropout across a frame start. The frame
+  forced onto the grid is not restarted off it, and it is sent with every link absent. The later
+  frames of the train keep that grid and are sent with their links unconfirmed, or absent where a
+  gap falls inside them.
+* In a train with gaps, the return of every link from a dropout common to all of them across a frame
+  start, less than half a period after it, cannot be told apart from the start after a longer gap.
+  The frame restarts at the return and is sent with every link absent. When the return comes later
+  than the gap after that frame is long, the next frame is also sent with every link absent. When
+  the gap after that frame is 0 words, the frame and the frames after it up to the next gap are sent
+  with their links present and confirmed, and with every pixel taken from the wrong slot.
 * With gaps and without ``FRAME_PERIOD``, a dropout common to every link across the end of the
   first frame of a train makes the second frame provisional, and ``P`` is then one frame length, shorter than the true period. The
   links return at the start of the second ASIC frame, which is off that grid, so the frame is not

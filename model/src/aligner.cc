@@ -107,6 +107,17 @@ bool FrameAligner::on_grid(long slot) const {
   return std::abs(distance - periods * period_) <= 1;
 }
 
+// With a gap after the first frame the later gaps may differ from it, so a provisional frame
+// also restarts wherever a frame of the train may start: less than half a period, rounded up,
+// past a grid slot, or in the first gap before one. A wrong restart there meets the gap after the
+// ASICs' frame before its own end, which makes its links absent.
+bool FrameAligner::in_window(long slot) const {
+  if (fixed_period_ || period_ <= frame_words_) return false;
+  const long distance = slot - grid_start_;
+  const long phase = distance % period_;
+  return (distance >= period_ && phase < (period_ + 1) / 2) || phase >= frame_words_;
+}
+
 // Exactly a whole number of periods, at least one, from the last start that was neither
 // provisional nor a restart
 bool FrameAligner::grid_point(long slot) const {
@@ -168,7 +179,7 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
     // The design counts the rises of the slot after a forced start before that start has moved
     // the links it corrected, so it leaves those links out, and the model does the same.
     const auto risen = position_ == 1 ? static_cast<std::uint16_t>(rising & ~forced_corrected_) : rising;
-    restarts = on_grid(slot) && starts_on_rise(kinds, risen, eligible_);
+    restarts = (on_grid(slot) || in_window(slot)) && starts_on_rise(kinds, risen, eligible_);
   }
 
   int number = current_.number;

@@ -187,7 +187,7 @@ module roc_frame_store
   logic [LINKS-1:0]       kept_next;       // links that stay confirmed after the last slot
   logic                   provisional;     // frame started with no confirmed link eligible
   logic                   provisional_open; // same, while a rise may restart it
-  logic                   on_grid;         // slot within one slot of the frame grid
+  logic                   on_grid;         // slot where a rise may restart a provisional frame
   logic                   grid_open;       // a start after the first may be taken here
   logic                   grid_force;      // grid slot that forces a start
   logic                   grid_held;       // last frame ended with no link PIXEL
@@ -726,10 +726,13 @@ module roc_frame_store
   end
 
   // FRAME GRID
-  // A provisional frame restarts only within one slot of a whole number of periods, at least one,
-  // from the last start that was neither provisional nor a restart. Otherwise the return of every
-  // link from a common dropout would move the frame off the ASICs' grid. The phase is the distance
-  // of the next slot from that start modulo the period.
+  // Without a gap after the first frame, a provisional frame restarts only within one slot of a
+  // whole number of periods, at least one, from the last start that was neither provisional nor a
+  // restart. Otherwise the return of every link from a common dropout would move the frame off the
+  // ASICs' grid. With such a gap the later gaps may differ from it, so the window is every phase
+  // where a frame of the train may start, up to half a period after a grid slot and from the first
+  // gap before one. A wrong restart there still meets the gap after the ASICs' frame before its own
+  // end. The phase is the distance of the next slot from that start modulo the period.
   //
   // With a set period the grid also gates every start after the first of the train, and a slot
   // exactly a whole number of periods from the base forces one. Both flags are registered for the
@@ -746,8 +749,15 @@ module roc_frame_store
   logic                 on_grid_count;
   logic                 grid_fixed_next; // set period and a first start, for the next slot
   logic                 held_next;
+  logic                 grid_loose;      // measured period longer than a frame
+  logic                 grid_early_count; // next slot under half a period past a grid slot
+  logic                 grid_gap_count;  // next slot in the first gap before a grid slot
+  logic                 window_count;
 
-  always_ff @(posedge clk_core) period_last <= period - 1'b1;
+  always_ff @(posedge clk_core) begin
+    period_last <= period - 1'b1;
+    grid_loose  <= period_known && !period_fixed && period != SPAN_BITS'(M * M);
+  end
 
   always_comb begin
     grid_base         = start && !provisional_start;
@@ -759,6 +769,12 @@ module roc_frame_store
     grid_point_count  = grid_passed_count && grid_phase_count == '0;
     on_grid_count     = (grid_passed_count && grid_phase_count <= SPAN_BITS'(1))
                      || grid_phase_count == period_last;
+
+    // Both compare the phase before the increment, which keeps them off the adder.
+    grid_early_count  = grid_wrap || grid_phase < (period_last >> 1);
+    grid_gap_count    = !grid_wrap && grid_phase >= SPAN_BITS'(M * M - 1);
+    window_count      = on_grid_count
+                     || (grid_loose && ((grid_passed_count && grid_early_count) || grid_gap_count));
     grid_fixed_next   = (restart ? period_given : period_fixed)
                      && (start || (first_started && !restart));
 
@@ -793,7 +809,7 @@ module roc_frame_store
       end else begin
         grid_phase  <= grid_phase_count;
         grid_passed <= grid_passed_count;
-        on_grid     <= on_grid_count;
+        on_grid     <= window_count;
         grid_open   <= !grid_fixed_next || on_grid_count;
         grid_force  <= (grid_fixed_next || held_next) && grid_point_count;
       end
