@@ -283,44 +283,47 @@ A frame that starts in the first slot after a frame end while no confirmed link 
 provisional. It keeps the frame grid through a dropout common to every link. While it runs, from
 the slot after its start slot up to its last slot, a slot in which the rule for slots between
 frames is met abandons it. At least ``R`` eligible links must rise there, unconfirmed links
-included. The frame then starts again in that slot, in the same half and with the same number, and
-the word correction applies as at any other start. The restarted frame is not provisional, and a
-provisional frame that reaches its end without such a rise is an ordinary frame. A restart is not
-counted again in ``FRAMES`` or ``DROPS``, and the trace records it as a frame start event. The core
-looks for the rise from the second slot after the start, because a rise in the slot right after a
-start in the first slot after a frame end only ends a dropout. A frame forced onto the grid (below)
-can be restarted from the slot right after its start.
+included. The frame then starts again in that slot, in the same half, and the word correction
+applies as at any other start. The restarted frame is not provisional, and a provisional frame that
+reaches its end without such a rise is an ordinary frame. A restart is not counted again in
+``FRAMES`` or ``DROPS``, and the trace records it as a frame start event. The core looks for the
+rise from the second slot after the start, because a rise in the slot right after a start in the
+first slot after a frame end only ends a dropout. A frame forced onto the grid (below) can be
+restarted from the slot right after its start.
 
-The rise must also fall where a frame of the train may start. Let ``S`` be the last frame start of
-the train that was neither provisional nor a restart, ``D`` the number of slots from ``S`` to the
-rise and ``n`` equal to ``round(D / P)``, with halves rounded up, and at least 1. A provisional
-frame is never the first of its train, so ``P`` is always known. It is taken from the start of the
-second frame, even when that start is provisional, and moved to its restart. A restart leaves ``S``
-in place.
+A restart less than ``P / 2``, rounded up, after the start that it replaces keeps the number of
+that start. A later one takes the next number, because the rise is then the next frame of the
+ASICs. A restart that sets ``P`` (below) keeps the number, and a restart whose number would be
+``FRAMES_PER_TRAIN`` or more does not take place.
 
-* When ``P`` is ``M * M``, so the train has no gap after its first frame, or ``FRAME_PERIOD`` is
-  set, the rise restarts the frame only if ``D`` is within one slot of ``n * P``. Without this
-  condition, the return of every link from a common dropout in a train without gaps restarts the
-  frame at the return and moves every later frame off the ASICs' grid. In a train without gaps only
-  a rise in the last slot of a provisional frame, one slot ahead of the next frame, can restart it.
-* When ``P`` is measured and longer than ``M * M``, the later gaps of the train may be longer or
-  shorter than the first (*Frame numbers*), so ``S + n * P`` is not always the ASICs' grid. The
-  rise restarts the frame when ``D`` is at least ``P`` and ``D mod P`` is less than ``P / 2``,
-  rounded up, or when ``D mod P`` is ``M * M`` or more, which is the first gap before a grid slot.
-  A frame restarted there at the return of every link from a common dropout is read off the ASICs'
-  words. The gap after the ASICs' frame then falls inside it and makes its links absent.
+Where the rise may fall depends on the gaps. Let ``S`` be the last frame start of the train that
+was neither provisional nor a restart, ``D`` the number of slots from ``S`` to the rise and ``n``
+equal to ``round(D / P)``, with halves rounded up, and at least 1. A provisional frame is never the
+first of its train, so ``P`` is always known. It is taken from the start of the second frame, even
+when that start is provisional, and moved to its restart. A restart leaves ``S`` in place.
 
-Otherwise the provisional frame runs on, and its unconfirmed links are present or absent as in any
-frame that starts right after a frame end.
+* When ``P`` is ``M * M`` or ``M * M + 1``, so the train has no gap after its first frame, or
+  when ``FRAME_PERIOD`` is set, the rise restarts the frame only if ``D`` is within one slot of
+  ``n * P``. Otherwise the provisional frame runs on, and its unconfirmed links are present or
+  absent as in any frame that starts right after a frame end. Without this condition, the return
+  of every link from a common dropout in a train without gaps restarts the frame at the return and
+  moves every later frame off the ASICs' grid. In a train without gaps only a rise in the last
+  slot of a provisional frame, one slot ahead of the next frame, can restart it.
+* When ``P`` is measured and at least ``M * M + 2``, the later gaps of the train may be longer or
+  shorter than the first (*Frame numbers*), so ``S + n * P`` is not always the ASICs' grid, and
+  any rise restarts the frame. A frame restarted at the return of every link from a common dropout
+  is read off the ASICs' words, but the gap after the ASICs' frame falls inside it and makes its
+  links absent. A measured gap of one slot is taken as no gap, because a common move of one word
+  at the end of the first frame gives it.
 
 A frame that ends with no link PIXEL in its last slot is no legal traffic, because only a dropout
 makes a link leave a frame before its end. Once ``P`` is known, the slot at ``S + n * P`` that
 follows such an end starts a frame when no frame has started by then, as with a set frame period
 (below). This frame is forced and provisional, even when every link is IDLE. A dropout common to
-every link across the start of any frame after the second then keeps the later frames on the grid,
-and the frames that it touches are sent with their links absent or flagged. When a later gap is
-longer than the first, the forced frame starts inside that gap, and the rise of the ASICs' frame
-restarts it by the rule above.
+every link across the start of any frame after the second then leaves the later frames in place,
+and the frames that it touches are sent with their links absent or flagged, or are not sent
+(*Known limitations*). When a later gap is longer than the first, the forced frame starts inside
+that gap, and with gaps the rise of the ASICs' frame restarts it.
 
 Set frame period
 ~~~~~~~~~~~~~~~~
@@ -380,17 +383,21 @@ Some faults cannot be told apart from legal traffic, and these are known limitat
   pixel one slot off if it is one word off. The unconfirmed mask marks these lane frames.
 * Frame numbers follow the ASICs only while the gaps of a train stay within half a period of the
   gap after its first frame (*Frame numbers* above).
-* In a train whose first gap is 0 words, a longer later gap after a frame whose last slot a dropout
-  common to every link has hit cannot be told apart from a dropout across a frame start. The frame
-  forced onto the grid is not restarted off it, and it is sent with every link absent. The later
-  frames of the train keep that grid and are sent with their links unconfirmed, or absent where a
-  gap falls inside them.
-* In a train with gaps, the return of every link from a dropout common to all of them across a frame
-  start, less than half a period after it, cannot be told apart from the start after a longer gap.
-  The frame restarts at the return and is sent with every link absent. When the return comes later
-  than the gap after that frame is long, the next frame is also sent with every link absent. When
-  the gap after that frame is 0 words, the frame and the frames after it up to the next gap are sent
-  with their links present and confirmed, and with every pixel taken from the wrong slot.
+* In a train whose first gap is 0 or 1 words, a longer later gap after a frame whose last slot a
+  dropout common to every link has hit cannot be told apart from a dropout across a frame start.
+  The frame forced onto the grid is not restarted off it and is sent with every link absent. The
+  later frames of the train keep that grid. Where the later gaps are 0 words they are sent with
+  their links present and unconfirmed, and where a gap falls inside them with every link absent,
+  which with later gaps that are not 0 is every frame to the end of the train.
+* In a train with gaps, the return of every link from a dropout common to all of them across a
+  frame start cannot be told apart from the start after a longer gap. The frame starts or restarts
+  at the return and is sent with every link absent, because the gap after the ASICs' frame falls
+  inside it. When that frame ends inside the next frame of the ASICs, the next frame is not sent,
+  or sent with every link absent, and the frames after it are in place. When the gap after the
+  ASICs' frame is 0 words, the frame and the frames after it up to the next gap are sent with
+  their links present and confirmed, and with every pixel taken from the wrong slot.
+* In the same case, links that rose at the ASICs' start before the others returned are absent from
+  the restarted frame, because they show no rise at the restart.
 * With gaps and without ``FRAME_PERIOD``, a dropout common to every link across the end of the
   first frame of a train makes the second frame provisional, and ``P`` is then one frame length, shorter than the true period. The
   links return at the start of the second ASIC frame, which is off that grid, so the frame is not
@@ -403,7 +410,8 @@ Some faults cannot be told apart from legal traffic, and these are known limitat
   start moves the first frame, and with ``FRAME_PERIOD`` set the grid of the whole train, to the
   links' return. Without ``FRAME_PERIOD`` a common dropout of IDLE slots across the start of the
   second frame does the same, because ``P`` is not known before that start, and that frame is sent
-  with its links present and confirmed.
+  with its links present and confirmed. ``P`` then counts the dropout as a gap, so a train without gaps is
+  taken as one with gaps.
 * Constant pixels can let two or more receiver phases pass (three for 0x180, ten for 0x1FF), and
   the receiver then holds the link LOST. With gaps the link's own rise from idle decides the tie,
   0x1FF included, and the link joins the frame that this rise starts (*Word correction* above).

@@ -107,16 +107,10 @@ bool FrameAligner::on_grid(long slot) const {
   return std::abs(distance - periods * period_) <= 1;
 }
 
-// With a gap after the first frame the later gaps may differ from it, so a provisional frame
-// also restarts wherever a frame of the train may start: less than half a period, rounded up,
-// past a grid slot, or in the first gap before one. A wrong restart there meets the gap after the
-// ASICs' frame before its own end, which makes its links absent.
-bool FrameAligner::in_window(long slot) const {
-  if (fixed_period_ || period_ <= frame_words_) return false;
-  const long distance = slot - grid_start_;
-  const long phase = distance % period_;
-  return (distance >= period_ && phase < (period_ + 1) / 2) || phase >= frame_words_;
-}
+// With a measured gap of two slots or more after the first frame the later gaps may differ from
+// it, so any rise restarts a provisional frame. A wrong restart meets the gap after the ASICs'
+// frame before its own end, which makes its links absent.
+bool FrameAligner::restarts_anywhere() const { return !fixed_period_ && period_ >= frame_words_ + 2; }
 
 // Exactly a whole number of periods, at least one, from the last start that was neither
 // provisional nor a restart
@@ -179,10 +173,17 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
     // The design counts the rises of the slot after a forced start before that start has moved
     // the links it corrected, so it leaves those links out, and the model does the same.
     const auto risen = position_ == 1 ? static_cast<std::uint16_t>(rising & ~forced_corrected_) : rising;
-    restarts = (on_grid(slot) || in_window(slot)) && starts_on_rise(kinds, risen, eligible_);
+    restarts = (on_grid(slot) || restarts_anywhere()) && starts_on_rise(kinds, risen, eligible_);
   }
 
+  // A restart half a period or more after the start that it replaces holds the next frame of the
+  // ASICs, unless it sets the period. A number past the train restarts nothing.
   int number = current_.number;
+  if (restarts && !(starts_ == 2 && !fixed_period_) && 2 * (slot - last_start_) >= period_) {
+    number = current_.number + 1;
+    restarts = number < frames_;
+  }
+
   bool ends_readout = false;
   if (starts) {
     number = next_number(slot);

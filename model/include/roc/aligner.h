@@ -57,7 +57,7 @@ class FrameAligner {
   bool rises(int link, int from_slot, const SlotKinds& kinds, const SlotKinds& next) const;
   int next_number(long slot) const;
   bool on_grid(long slot) const;
-  bool in_window(long slot) const;
+  bool restarts_anywhere() const;
   bool grid_point(long slot) const;
   void unconfirm(int link);
 

@@ -188,6 +188,8 @@ module roc_frame_store
   logic                   provisional;     // frame started with no confirmed link eligible
   logic                   provisional_open; // same, while a rise may restart it
   logic                   on_grid;         // slot where a rise may restart a provisional frame
+  logic                   span_half;       // half a period or more since the last start
+  logic                   second_provisional;
   logic                   grid_open;       // a start after the first may be taken here
   logic                   grid_force;      // grid slot that forces a start
   logic                   grid_held;       // last frame ended with no link PIXEL
@@ -439,6 +441,8 @@ module roc_frame_store
   logic                   start_rule;      // rise or follow rule met
   logic                   start_forced;    // grid slot that no rule start takes
   logic                   reopen;
+  logic                   reopen_next;     // restart that takes the next frame number
+  logic                   rise_restarts;   // a rise here restarts the provisional frame
   logic                   provisional_start;
   logic                   frame_begin;
   logic                   correcting;      // start with a gap before it, or reopen
@@ -491,9 +495,12 @@ module roc_frame_store
     start_forced = !restart && grid_force && (after_end || align_state == BETWEEN) && !start_rule;
     start        = slot_active && frames_left && (start_rule || start_forced);
 
-    // A rise inside a provisional frame starts it again in the same half with the same number,
-    // but only on the frame grid.
-    reopen      = slot_active && in_frame && !restart && provisional_open && staged_rise_all && on_grid;
+    // A rise inside a provisional frame starts it again in the same half. Half a period or more
+    // after the start it holds the next frame of the ASICs, unless it sets the period, and a
+    // number past the train restarts nothing.
+    reopen_next   = span_half && !second_provisional;
+    rise_restarts = provisional_open && staged_rise_all && on_grid && !(reopen_next && train_done);
+    reopen        = slot_active && in_frame && !restart && rise_restarts;
     frame_begin = start || reopen;
 
     // A frame started by the train start that abandoned the last one goes straight into the
@@ -508,7 +515,7 @@ module roc_frame_store
     frame_slot  = start || (slot_active && in_frame && !restart);
     slot_index  = frame_begin ? '0 : slot_count;
     count_end   = slot_active && in_frame && !restart && count_at_last;
-    last        = count_end && !(provisional_open && staged_rise_all && on_grid);
+    last        = count_end && !rise_restarts;
     written_now = start ? claim : frame_written;
     half_now    = start ? claim_half : frame_half;
 
@@ -624,9 +631,10 @@ module roc_frame_store
         frame_number  <= frame_count_now;
         frame_written <= claim;
         frame_half    <= claim_half;
-      end else if (skip) begin
+      end else if (skip || (reopen && reopen_next)) begin
         frame_next    <= frame_next + 16'd1;
       end
+      if (reopen && reopen_next) frame_number <= frame_next;
 
       if (frame_slot) begin
         slot_count    <= slot_index + 1'b1;
@@ -666,6 +674,7 @@ module roc_frame_store
   logic [SPAN_BITS-1:0] span;
   logic [SPAN_BITS-1:0] period;
   logic [SPAN_BITS-1:0] period_half;     // period / 2 rounded up
+  logic [SPAN_BITS-1:0] period_last;     // period - 1
   logic [SPAN_BITS-1:0] skip_at;         // span one slot before 1.5 periods
   logic                 period_known;
   logic                 period_fixed;    // set period in force for this train
@@ -674,7 +683,6 @@ module roc_frame_store
   // A period shorter than a frame cannot be the ASICs' own, and is measured instead.
   assign period_given = staged_period >= 16'(M * M);
   logic                 first_started;   // first frame of the train has started
-  logic                 second_provisional;
 
   // A set period is known before the first start, when the span still counts from the last train.
   assign skip = slot_active && !restart && !frame_begin && period_known && first_started
@@ -689,6 +697,7 @@ module roc_frame_store
   always_ff @(posedge clk_core) begin
     if (!rst_core_n || !staged_ready) begin
       span               <= '0;
+      span_half          <= 1'b0;
       period             <= '0;
       period_known       <= 1'b0;
       period_fixed       <= 1'b0;
@@ -705,6 +714,7 @@ module roc_frame_store
 
       if (start) begin
         span          <= SPAN_BITS'(1);
+        span_half     <= 1'b0;
         first_started <= 1'b1;
         if (first_started && !period_known && !restart) begin
           period             <= span;
@@ -715,31 +725,33 @@ module roc_frame_store
         end
       end else if (reopen) begin
         span               <= SPAN_BITS'(1);
+        span_half          <= 1'b0;
         second_provisional <= 1'b0;
         if (second_provisional) period <= period + span;
       end else if (skip) begin
-        span <= period_half;
+        span      <= period_half;
+        span_half <= 1'b1;
       end else if (~&span) begin
-        span <= span + 1'b1;
+        span      <= span + 1'b1;
+        span_half <= span_half || span == (period_last >> 1);
       end
     end
   end
 
   // FRAME GRID
-  // Without a gap after the first frame, a provisional frame restarts only within one slot of a
-  // whole number of periods, at least one, from the last start that was neither provisional nor a
-  // restart. Otherwise the return of every link from a common dropout would move the frame off the
-  // ASICs' grid. With such a gap the later gaps may differ from it, so the window is every phase
-  // where a frame of the train may start, up to half a period after a grid slot and from the first
-  // gap before one. A wrong restart there still meets the gap after the ASICs' frame before its own
-  // end. The phase is the distance of the next slot from that start modulo the period.
+  // Without a gap after the first frame, or with a set period, a provisional frame restarts only
+  // within one slot of a whole number of periods, at least one, from the last start that was
+  // neither provisional nor a restart. Otherwise the return of every link from a common dropout
+  // would move the frame off the ASICs' grid. With a measured gap of two slots or more the later
+  // gaps may differ from it, so any rise restarts the frame. A wrong restart there meets the gap
+  // after the ASICs' frame before its own end. The phase is the distance of the next slot from
+  // the grid base modulo the period.
   //
   // With a set period the grid also gates every start after the first of the train, and a slot
   // exactly a whole number of periods from the base forces one. Both flags are registered for the
   // next slot to keep them off the start decision path.
   logic [SPAN_BITS-1:0] grid_phase;
   logic [SPAN_BITS-1:0] grid_phase_count;
-  logic [SPAN_BITS-1:0] period_last;     // period - 1
   logic                 grid_passed;     // a whole period has passed
   logic                 grid_passed_count;
   logic                 grid_wrap;
@@ -749,14 +761,11 @@ module roc_frame_store
   logic                 on_grid_count;
   logic                 grid_fixed_next; // set period and a first start, for the next slot
   logic                 held_next;
-  logic                 grid_loose;      // measured period longer than a frame
-  logic                 grid_early_count; // next slot under half a period past a grid slot
-  logic                 grid_gap_count;  // next slot in the first gap before a grid slot
-  logic                 window_count;
+  logic                 grid_loose;      // measured period two slots or more over a frame
 
   always_ff @(posedge clk_core) begin
     period_last <= period - 1'b1;
-    grid_loose  <= period_known && !period_fixed && period != SPAN_BITS'(M * M);
+    grid_loose  <= period_known && !period_fixed && period > SPAN_BITS'(M * M + 1);
   end
 
   always_comb begin
@@ -769,12 +778,6 @@ module roc_frame_store
     grid_point_count  = grid_passed_count && grid_phase_count == '0;
     on_grid_count     = (grid_passed_count && grid_phase_count <= SPAN_BITS'(1))
                      || grid_phase_count == period_last;
-
-    // Both compare the phase before the increment, which keeps them off the adder.
-    grid_early_count  = grid_wrap || grid_phase < (period_last >> 1);
-    grid_gap_count    = !grid_wrap && grid_phase >= SPAN_BITS'(M * M - 1);
-    window_count      = on_grid_count
-                     || (grid_loose && ((grid_passed_count && grid_early_count) || grid_gap_count));
     grid_fixed_next   = (restart ? period_given : period_fixed)
                      && (start || (first_started && !restart));
 
@@ -797,7 +800,7 @@ module roc_frame_store
       if (grid_base) begin
         grid_phase  <= SPAN_BITS'(1);
         grid_passed <= 1'b0;
-        on_grid     <= 1'b0;
+        on_grid     <= grid_loose;
         grid_open   <= !grid_fixed_next;
         grid_force  <= 1'b0;
       end else if (grid_period) begin
@@ -809,7 +812,7 @@ module roc_frame_store
       end else begin
         grid_phase  <= grid_phase_count;
         grid_passed <= grid_passed_count;
-        on_grid     <= window_count;
+        on_grid     <= on_grid_count || grid_loose;
         grid_open   <= !grid_fixed_next || on_grid_count;
         grid_force  <= (grid_fixed_next || held_next) && grid_point_count;
       end
@@ -979,6 +982,7 @@ module roc_frame_store
       half_train[claim_half] <= restart ? (train_seen ? train_number + 16'd1 : 16'd0) : train_number;
       half_frame[claim_half] <= frame_count_now;
     end
+    if (reopen && reopen_next && frame_written) half_frame[frame_half] <= frame_next;
     if (end_valid) begin
       half_present[end_half]     <= end_present;
       half_unconfirmed[end_half] <= end_unconfirmed;
@@ -1044,7 +1048,7 @@ module roc_frame_store
       core_events.frame_start    <= frame_begin;
       core_events.frame_end      <= complete;
       core_events.frame_drop     <= drop || link_abandon;
-      core_events.frame_number   <= start ? frame_count_now : frame_number;
+      core_events.frame_number   <= start ? frame_count_now : reopen && reopen_next ? frame_next : frame_number;
       core_events.started        <= frame_begin ? present_now : '0;
       core_events.completed      <= complete ? complete_present : '0;
       core_events.half_take      <= take_ok;
