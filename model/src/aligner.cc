@@ -177,9 +177,10 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
   }
 
   // A restart half a period or more after the start that it replaces holds the next frame of the
-  // ASICs, unless it sets the period. A number past the train restarts nothing.
+  // ASICs, unless it sets the period. A provisional start counts from the grid slot of its number.
+  // A number past the train restarts nothing.
   int number = current_.number;
-  if (restarts && !(starts_ == 2 && !fixed_period_) && 2 * (slot - last_start_) >= period_) {
+  if (restarts && !(starts_ == 2 && !fixed_period_) && 2 * (slot - restart_base_) >= period_) {
     number = current_.number + 1;
     restarts = number < frames_;
   }
@@ -243,6 +244,7 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
     if (starts_ == 2 && !fixed_period_) period_ = slot - first_start_;
     current_.abandoned = current_.start;
   }
+  if (starts) restart_base_ = provisional ? last_start_ + (number - last_number_) * period_ : slot;
   if (starts || restarts) {
     last_start_ = slot;
     last_number_ = number;

@@ -188,7 +188,7 @@ module roc_frame_store
   logic                   provisional;     // frame started with no confirmed link eligible
   logic                   provisional_open; // same, while a rise may restart it
   logic                   on_grid;         // slot where a rise may restart a provisional frame
-  logic                   span_half;       // half a period or more since the last start
+  logic                   span_half;       // half a period or more past the last start
   logic                   second_provisional;
   logic                   grid_open;       // a start after the first may be taken here
   logic                   grid_force;      // grid slot that forces a start
@@ -675,6 +675,8 @@ module roc_frame_store
   logic [SPAN_BITS-1:0] period;
   logic [SPAN_BITS-1:0] period_half;     // period / 2 rounded up
   logic [SPAN_BITS-1:0] period_last;     // period - 1
+  logic [SPAN_BITS-1:0] half_last;       // span one slot before half a period past the start
+  logic [SPAN_BITS-1:0] provisional_half_last;
   logic [SPAN_BITS-1:0] skip_at;         // span one slot before 1.5 periods
   logic                 period_known;
   logic                 period_fixed;    // set period in force for this train
@@ -688,6 +690,10 @@ module roc_frame_store
   assign skip = slot_active && !restart && !frame_begin && period_known && first_started
              && !train_done && span == skip_at;
 
+  // A provisional start stands for the grid slot of the number it takes, so half a period is
+  // counted from that slot, which keeps a start off the grid from moving the next restart's number.
+  assign provisional_half_last = (period_last >> 1) + period - span;
+
   // The derived bounds lag the period by two cycles, while the span is still near 1.
   always_ff @(posedge clk_core) begin
     period_half <= (period >> 1) + SPAN_BITS'(period[0]);
@@ -698,6 +704,7 @@ module roc_frame_store
     if (!rst_core_n || !staged_ready) begin
       span               <= '0;
       span_half          <= 1'b0;
+      half_last          <= '1;
       period             <= '0;
       period_known       <= 1'b0;
       period_fixed       <= 1'b0;
@@ -715,6 +722,7 @@ module roc_frame_store
       if (start) begin
         span          <= SPAN_BITS'(1);
         span_half     <= 1'b0;
+        half_last     <= provisional_start ? provisional_half_last : period_last >> 1;
         first_started <= 1'b1;
         if (first_started && !period_known && !restart) begin
           period             <= span;
@@ -733,7 +741,7 @@ module roc_frame_store
         span_half <= 1'b1;
       end else if (~&span) begin
         span      <= span + 1'b1;
-        span_half <= span_half || span == (period_last >> 1);
+        span_half <= span_half || span == half_last;
       end
     end
   end
