@@ -199,8 +199,8 @@ links.
   as dropped.
 
 An absent link covers a line stuck low or high, a dropout, a slipped word and a link that is early
-or late. A short dropout common to all links makes every link absent for that frame and leaves the
-later frames in place. With gaps the next frame start confirms the links again, and without gaps
+or late. A short dropout common to all links makes every link absent for that frame and, apart
+from the cases in *Known limitations*, leaves the later frames in place. With gaps the next frame start confirms the links again, and without gaps
 they are sent with their unconfirmed bits set until the next train. A relocked link rejoins at the
 first frame whose first slot finds it locked, which is within two frame times of its signal
 returning.
@@ -387,17 +387,34 @@ Some faults cannot be told apart from legal traffic, and these are known limitat
   dropout common to every link has hit cannot be told apart from a dropout across a frame start.
   The frame forced onto the grid is not restarted off it and is sent with every link absent. The
   later frames of the train keep that grid. Where the later gaps are 0 words they are sent with
-  their links present and unconfirmed, and where a gap falls inside them with every link absent,
-  which with later gaps that are not 0 is every frame to the end of the train.
-* In a train with gaps, the return of every link from a dropout common to all of them across a
-  frame start cannot be told apart from the start after a longer gap. The frame starts or restarts
-  at the return and is sent with every link absent, because the gap after the ASICs' frame falls
-  inside it. When that frame ends inside the next frame of the ASICs, the next frame is not sent,
-  or sent with every link absent, and the frames after it are in place. When the gap after the
-  ASICs' frame is 0 words, the frame and the frames after it up to the next gap are sent with
-  their links present and confirmed, and with every pixel taken from the wrong slot.
+  their links present and unconfirmed. Where a gap falls inside them they are sent with every
+  link absent, which with later gaps that are not 0 goes on until the drift of the gaps adds up
+  to a whole frame. From there the frames are sent present and confirmed, with numbers one above
+  the ASICs' own and with another frame's pixels.
+* In a train with gaps of ``G`` words, the return of every link from a dropout common to all of
+  them across a frame start cannot be told apart from the start after a longer gap. The frame
+  starts or restarts at the return and is sent with every link absent, because the gap after the
+  ASICs' frame falls inside it. At ``M = 16`` and ``G = 11``, for a return ``r`` slots after the
+  ASICs' start, the next frame is sent as usual for ``r`` up to 10, with its links unconfirmed
+  for ``r = 11``, with every link absent for ``r`` from 12 to 22, and not sent for ``r`` from 23
+  to 133, although its words arrive intact. From 134 slots on the frame at the return takes the
+  next number, so the frame crossed by the dropout is the one not sent. The frames after these are
+  in place. When the gap after the ASICs' frame is 0 words, the frame and the frames after it up
+  to the next gap are sent with their links present and confirmed, and with every pixel taken
+  from the wrong slot.
 * In the same case, links that rose at the ASICs' start before the others returned are absent from
   the restarted frame, because they show no rise at the restart.
+* A second dropout common to every link after one that returned ``r1`` slots after a frame start
+  can leave every later frame of the train one number low, with every link present and confirmed
+  and the next frame's pixels, and the last frame of the train unsent. This happens when the
+  second one also crosses a frame start and returns between ``P / 2`` and about ``P / 2 + r1``
+  slots after it, because the restart that ended the first dropout lies off the grid and the next
+  restart's number is counted from it.
+* A relock of every link at once inside a provisional frame of a train with gaps restarts the
+  frame there. The later frames of the train can then carry the next frame of the ASICs under
+  their number, with every link present and confirmed.
+* With gaps, one error word common to every link in the first slot after a frame starts a frame
+  there, and that frame is sent with every link absent. The later frames are in place.
 * With gaps and without ``FRAME_PERIOD``, a dropout common to every link across the end of the
   first frame of a train makes the second frame provisional, and ``P`` is then one frame length, shorter than the true period. The
   links return at the start of the second ASIC frame, which is off that grid, so the frame is not
