@@ -69,8 +69,11 @@ Directive                                               Meaning
                                                         174,999
 ``bit_offset LINK TRAIN P``                             the link trains to bit offset ``P``
                                                         (``D mod 10``), 0 to 9
-``expect_link LINK TRAIN FRAME STATE``                  the link is ``present`` or ``absent`` in
-                                                        every frame of the train from ``FRAME`` on
+``expect_link LINK TRAIN FRAME STATE``                  the link is ``present``, ``confirmed``
+                                                        (present with its unconfirmed bit clear)
+                                                        or ``absent`` in every frame of the train
+                                                        from ``FRAME`` up to the next line of that
+                                                        link and train
 ``expect_relock LINK TRAIN FRAME``                      as ``expect_link`` present, and the
                                                         testbench reports the relock time
 ``map_write TRAIN FRAME LOGICAL PHYSICAL [NS]``         the host writes ``LANE_MAP[LOGICAL]``, 0 to
@@ -180,7 +183,8 @@ train is aligned again when next asked for, and its ``expect_`` lines are checke
 
 An ``expect_link`` line is checked by the model when it loads the scenario. A scenario whose model
 disagrees with it does not load, and the testbench compares every lane frame header, the present
-mask included, with the model, so the RTL is held to it as well.
+and unconfirmed masks included, with the model, so the RTL is held to it as well. The lines of one
+link and train, ``expect_relock`` included, must come in rising frame order.
 
 The top-level scenarios of phase moves use matrix 16, 5 frames, a gap of 40 words and two trains.
 Every link of the second train is trained again at its new delay and must be present.

@@ -233,11 +233,15 @@ void Model::check_expectations(int train) const {
       throw ScenarioError(where + "the core closes no frame " + std::to_string(expectation.frame));
     for (const FrameRecord& record : records) {
       if (record.number < expectation.frame) continue;
+      if (expectation.last >= 0 && record.number > expectation.last) break;
       const bool present = ((record.present >> expectation.link) & 1u) != 0;
       if (present != expectation.present)
         throw ScenarioError(where + "the model has link " + std::to_string(expectation.link) +
                             (present ? " present in" : " absent from") + " frame " +
                             std::to_string(record.number));
+      if (expectation.confirmed && ((record.unconfirmed >> expectation.link) & 1u) != 0)
+        throw ScenarioError(where + "the model has link " + std::to_string(expectation.link) +
+                            " unconfirmed in frame " + std::to_string(record.number));
     }
   }
 }

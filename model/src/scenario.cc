@@ -213,10 +213,17 @@ Pattern Parser::pattern(std::size_t index) {
   fail(words_[0] + ": unknown pattern '" + kind + "'");
 }
 
+// Later lines of one link and train take over from their frame on, so they must come in frame order.
 void Parser::add_expectation(const LinkExpectation& expectation) {
-  for (const LinkExpectation& other : scenario_.expectations)
-    if (other.link == expectation.link && other.train == expectation.train)
-      fail(words_[0] + ": repeated for this link and train, see line " + std::to_string(other.line));
+  LinkExpectation* before = nullptr;
+  for (LinkExpectation& other : scenario_.expectations) {
+    if (other.link != expectation.link || other.train != expectation.train) continue;
+    if (other.frame >= expectation.frame)
+      fail(words_[0] + ": repeated for this link and train from frame " + std::to_string(expectation.frame) +
+           " or later, see line " + std::to_string(other.line));
+    before = &other;
+  }
+  if (before != nullptr) before->last = expectation.frame - 1;
   scenario_.expectations.push_back(expectation);
 }
 
@@ -501,9 +508,10 @@ void Parser::line(const std::string& text, int number_of_line) {
     expectation.train = static_cast<int>(number(2, "train", 0, kMaxTrains - 1));
     expectation.frame = static_cast<int>(number(3, "frame", 0, kMaxFrames - 1));
     const std::string& state = words_[4];
-    if (state != "present" && state != "absent")
-      fail("expect_link: state must be present or absent, not '" + state + "'");
-    expectation.present = state == "present";
+    if (state != "present" && state != "absent" && state != "confirmed")
+      fail("expect_link: state must be present, confirmed or absent, not '" + state + "'");
+    expectation.present = state != "absent";
+    expectation.confirmed = state == "confirmed";
     expectation.line = line_;
     add_expectation(expectation);
   } else if (directive == "expect_relock") {

@@ -38,6 +38,7 @@ set(unit_cases
   aligner_phase_search_next_word
   aligner_phase_search_seven_bits
   aligner_expect_link
+  aligner_expect_link_ranges
   aligner_relock_saturated
   aligner_rising_start
   aligner_start_after_frame_end

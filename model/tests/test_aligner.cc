@@ -458,6 +458,28 @@ TEST_CASE(aligner_expect_link) {
                roc::ScenarioError, "scenario:8: expect_relock: the model has link 4 absent from frame 1");
 }
 
+// Every link IDLE in the last slot of frame 2 of a train without a first gap, then a gap of 16
+// words: frames 2 and 3 have every link absent, and frames 4 and 5 every link present and
+// unconfirmed.
+TEST_CASE(aligner_expect_link_ranges) {
+  std::string text = "frames 6\nlead 20\ngap 0\ngap_at 0 3 16\nseed 4401\npattern random\n";
+  for (int link = 0; link < roc::kLinks; ++link) text += "fault " + std::to_string(link) + " 0 787 787 stuck_low\n";
+  const roc::Model model(roc::parse_scenario_text(text));
+  CHECK_EQ(model.frames(0)[3].present, 0x0000);
+  CHECK_EQ(model.frames(0)[4].present, 0xFFFF);
+  CHECK_EQ(model.frames(0)[4].unconfirmed, 0xFFFF);
+
+  const roc::Model ranged(roc::parse_scenario_text(
+      text + "expect_link 9 0 0 confirmed\nexpect_link 9 0 2 absent\nexpect_link 9 0 4 present\n"));
+  CHECK_EQ(ranged.frames(0).size(), std::size_t{6});
+  CHECK_THROWS(roc::Model(roc::parse_scenario_text(text + "expect_link 9 0 2 absent\nexpect_link 9 0 3 present\n")),
+               roc::ScenarioError, "scenario:24: expect_link: the model has link 9 absent from frame 3");
+  CHECK_THROWS(roc::Model(roc::parse_scenario_text(text + "expect_link 9 0 0 present\nexpect_link 9 0 3 absent\n")),
+               roc::ScenarioError, "scenario:23: expect_link: the model has link 9 absent from frame 2");
+  CHECK_THROWS(roc::Model(roc::parse_scenario_text(text + "expect_link 9 0 2 absent\nexpect_link 9 0 4 confirmed\n")),
+               roc::ScenarioError, "scenario:24: expect_link: the model has link 9 unconfirmed in frame 4");
+}
+
 // All links LOST for one slot exactly at a boundary without a gap, the frame still starts on time
 TEST_CASE(aligner_all_lost_at_frame_start) {
   const auto model = load_case("model_lost_boundary.scn");

@@ -378,9 +378,25 @@ TEST_CASE(scenario_bit_offset_and_expectations) {
   expect_error("bit_offset 4 0 10\n", "bit offset 10 out of range 0 to 9");
   expect_error("bit_offset 4 0 1\nbit_offset 4 0 2\n", "case:2: bit_offset: repeated");
   expect_error("bit_offset 4 1 1\n", "case:1: train 1 beyond the last train 0");
-  expect_error("expect_link 4 0 0 gone\n", "state must be present or absent, not 'gone'");
+  expect_error("expect_link 4 0 0 gone\n", "state must be present, confirmed or absent, not 'gone'");
   expect_error("expect_link 4 0 1 present\n", "case:1: frame 1 beyond the last frame 0");
   expect_error("expect_link 4 0 0 present\nexpect_link 4 0 0 absent\n", "case:2: expect_link: repeated");
+  expect_error("frames 4\nexpect_link 4 0 2 absent\nexpect_link 4 0 1 present\n",
+               "case:3: expect_link: repeated for this link and train from frame 1 or later, see line 2");
+
+  // Later lines of a link take over from their frame
+  const roc::Scenario ranges = roc::parse_scenario_text(
+      "frames 8\nexpect_link 4 0 0 present\nexpect_link 5 0 1 absent\nexpect_link 4 0 2 absent\n"
+      "expect_link 4 0 3 confirmed\n");
+  CHECK_EQ(ranges.expectations.size(), std::size_t{4});
+  CHECK_EQ(ranges.expectations[0].last, 1);
+  CHECK_EQ(ranges.expectations[1].last, -1);
+  CHECK_EQ(ranges.expectations[2].last, 2);
+  CHECK(!ranges.expectations[2].present);
+  CHECK_EQ(ranges.expectations[3].last, -1);
+  CHECK(ranges.expectations[3].present);
+  CHECK(ranges.expectations[3].confirmed);
+  CHECK(!ranges.expectations[0].confirmed);
   expect_error("expect_link 4 0 present\n", "expect_link: missing arguments");
 }
 

@@ -136,12 +136,15 @@ struct LaneTest {
   int line = 0;
 };
 
-// Presence of one link in every frame of a train from one frame on
+// Presence of one link in every frame of a train from one frame on, up to the next line of that
+// link and train
 struct LinkExpectation {
   int link = 0;
   int train = 0;
   int frame = 0;
+  int last = -1;  // last frame covered, -1 for the end of the train
   bool present = false;
+  bool confirmed = false;  // present with its unconfirmed bit clear
   bool relock = false;  // from expect_relock
   int line = 0;
 };
