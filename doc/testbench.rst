@@ -774,7 +774,8 @@ line.
 Scenarios
 ---------
 
-Every CI scenario uses ``M = 16`` and 5 frames per train, so one build serves them all.
+Every CI scenario uses ``M = 16`` and 5 frames per train, so one build serves them all, except
+those of 32 frames, which share a second build (``tb-build-short-long``).
 
 ===================== ====================================================== ==============================
 Scenario              Stimulus                                               Expected
@@ -874,7 +875,7 @@ Running
 Command                                     Does
 =========================================== ==================================================
 ``tb/top/run.sh tests/cases/tb_normal.scn`` builds for the scenario size and runs it
-``make -f tb/top/tb.mk tb-short -j3``       builds once and runs every ``M = 16`` scenario
+``make -f tb/top/tb.mk tb-short -j3``       builds for 5 and 32 frames, runs every ``M = 16`` scenario
 ``make -f tb/top/tb.mk tb-full``            full-size scenario
 ``make -f tb/top/tb.mk tb-train-a``         whole train without gaps
 ``make -f tb/top/tb.mk tb-train-b``         whole train with the largest gaps
@@ -1393,6 +1394,44 @@ The rejoin came 5.43 to 116.26 us after the return. The gapless runs of 0 and 7 
 early are those that missed in ``tb_relock_full_grid_*``, where frame 1 restarted at the return.
 Without gaps a link moved by 7 or 10 bits is one word off until the next train, as stated in
 *Known limitations*, and it is sent with its unconfirmed bit set.
+
+Longer gaps after a common dropout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame that ends with no link PIXEL in its last slot is followed by a frame forced at the next
+grid slot (*Specification*, Word correction). When the gap after that frame is longer than the
+first gap of the train, the grid slot falls inside it, and the rise of the ASICs' frame must
+restart the forced frame. Three scenarios send every link 0x000 in the last slot of frame 2 while
+the links keep lock, without ``frame_period``. The first two run 32 frames, so a slip of the
+frame numbers over the train would show.
+
+=========================================== ============================================ ==============================
+Scenario                                    Stimulus                                     Expected
+=========================================== ============================================ ==============================
+``tb_gap_longer_after_dropout``             gaps of 11 words, 16 before frame 3, lead    frame 2 with no link, frames 3
+                                            12, slot 801 low on all 16 links, 32 frames  to 31 restarted at the ASICs'
+                                                                                         starts, every link confirmed
+``tb_gap_much_longer_after_dropout``        as above with 61 words before frame 3        as above, frame 3 at slot 863
+``tb_gapless_gap_after_dropout``            no gap after frames 0 and 1, 16 words        frames 2 and 3 with no link,
+                                            before frame 3, lead 20, slot 787 low on     frame 4 16 slots ahead of the
+                                            all 16 links, 5 frames                       ASICs with every link flagged
+=========================================== ============================================ ==============================
+
+Each gives its expectations as ``expect_link`` lines for every link (frames 0 and 1 confirmed,
+frame 2 absent, then confirmed or present) and checks its own pixels. On the current RTL the two
+gapped scenarios pass with 18,707 checks each, all 7,936 link rows of present links as their ASICs
+sent them and all 32 images full within their ASIC frames. On the store's earlier rule, which
+restarted a forced frame only within one slot of the grid, the model refuses their presence lines,
+and with the current model as reference the design sends frame 3 with present mask 0000 against
+the model's ffff. Without the ``expect_`` lines the bench's own checks fail from frame 3 or 4 on
+(``the ASICs have not sent frame 4 of train 0``), and from frame 27, or 23 with the longer gap,
+every present link carries pixels that are not those of the numbered frame.
+
+``tb_gapless_gap_after_dropout`` is the case that *Known limitations* lists for a train without a
+first gap, and it is a listed miss. Its model lines and its own-pixel check pass. The bench allows
+an unconfirmed link one slot off at most and wants each image full after the ASICs end its frame,
+so frame 4, whose links are 16 slots off, fails both checks, and frame 3 fails the second (258
+failed).
 
 Simulation speed
 ~~~~~~~~~~~~~~~~

@@ -8,8 +8,10 @@ mkdir -p "$out"
 
 # BUILDS
 COVERAGE=1 M=16 FRAMES=5 tb/top/build.sh top > "$out/build_m16.log" 2>&1
+COVERAGE=1 M=16 FRAMES=32 tb/top/build.sh top > "$out/build_m16_f32.log" 2>&1
 COVERAGE=1 M=64 FRAMES=3 tb/top/build.sh top > "$out/build_m64.log" 2>&1
 short=$(tail -1 "$out/build_m16.log")
+long=$(tail -1 "$out/build_m16_f32.log")
 full=$(tail -1 "$out/build_m64.log")
 
 # RUNS
@@ -28,6 +30,9 @@ run() {
 pids=()
 for scenario in $(make --no-print-directory -s -f tb/top/tb.mk tb-short-list); do
     run "$short" "$scenario" & pids+=($!)
+done
+for scenario in $(make --no-print-directory -s -f tb/top/tb.mk tb-short-long-list); do
+    run "$long" "$scenario" & pids+=($!)
 done
 run "$full" tests/cases/tb_full.scn & pids+=($!)
 failed=0

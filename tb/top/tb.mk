@@ -1,11 +1,14 @@
 TB_LISTED := $(patsubst %,tests/cases/%.scn,$(shell scripts/misses.sh --list))
 TB_SHORT_CASES := $(filter-out tests/cases/tb_full% tests/cases/tb_relock_full% tests/cases/tb_train% tests/cases/tb_selftest.scn \
                     $(TB_LISTED),$(wildcard tests/cases/tb_*.scn))
+# Scenarios of 32 frames run on a second build of the same matrix.
+TB_SHORT_LONG := $(shell grep -lx 'frames 32' /dev/null $(TB_SHORT_CASES))
+TB_SHORT_FIVE := $(filter-out $(TB_SHORT_LONG),$(TB_SHORT_CASES))
 TB_TARGET ?= top
 TB_BUILD_ROOT ?= build/tb
 export TB_BUILD_ROOT
 
-.PHONY: tb-selftest tb-build-short tb-short tb-short-list tb-full tb-gate tb-xcheck tb-build-train tb-train-a tb-train-b
+.PHONY: tb-selftest tb-build-short tb-build-short-long tb-short tb-short-list tb-short-long-list tb-full tb-gate tb-xcheck tb-build-train tb-train-a tb-train-b
 
 tb-selftest:
 	mkdir -p $(TB_BUILD_ROOT)/logs
@@ -13,17 +16,27 @@ tb-selftest:
 	$(TB_BUILD_ROOT)/selftest/selftest > $(TB_BUILD_ROOT)/logs/selftest.log 2>&1 || (tail -20 $(TB_BUILD_ROOT)/logs/selftest.log; exit 1)
 	@grep -E '^[0-9]+ passed, [0-9]+ failed' $(TB_BUILD_ROOT)/logs/selftest.log
 
-# Every short scenario uses matrix 16 and 5 frames, so one build serves them all.
+# Every short scenario uses matrix 16 and 5 or 32 frames. The 32-frame build waits for the first,
+# because both build the model library in one folder.
 tb-build-short:
 	mkdir -p $(TB_BUILD_ROOT)/logs
 	M=16 FRAMES=5 tb/top/build.sh $(TB_TARGET) > $(TB_BUILD_ROOT)/logs/build_$(TB_TARGET)_m16_f5.log 2>&1
 
+tb-build-short-long: tb-build-short
+	M=16 FRAMES=32 tb/top/build.sh $(TB_TARGET) > $(TB_BUILD_ROOT)/logs/build_$(TB_TARGET)_m16_f32.log 2>&1
+
 tb-short-list:
-	@echo $(TB_SHORT_CASES)
+	@echo $(TB_SHORT_FIVE)
+
+tb-short-long-list:
+	@echo $(TB_SHORT_LONG)
 
 tb-short: $(patsubst tests/cases/%.scn,tb-case-%,$(TB_SHORT_CASES))
 
-tb-case-%: tb-build-short
+$(patsubst tests/cases/%.scn,tb-case-%,$(TB_SHORT_FIVE)): tb-case-%: tb-build-short
+$(patsubst tests/cases/%.scn,tb-case-%,$(TB_SHORT_LONG)): tb-case-%: tb-build-short-long
+
+tb-case-%:
 	TB_NO_BUILD=1 TB_TARGET=$(TB_TARGET) tb/top/run.sh tests/cases/$*.scn
 
 tb-full:

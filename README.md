@@ -176,6 +176,12 @@ Each item is open or is a limit of what was run.
   first frame by more than half a period at `M = 16`, so the frame numbers jump by six and the
   readout ends after frame 3. This is the limit of the frame numbering (*Specification*, Frame
   numbers). `tb_gaps_long` covers long gaps within the limit.
+- `tb_gapless_gap_after_dropout` is listed: in a train without a first gap, every link IDLE in the
+  last slot of a frame and a longer gap after it leave the later frames on the grid, 16 slots
+  ahead of the ASICs' frames, with every link present and unconfirmed (*Specification*, Known
+  limitations). The testbench allows an unconfirmed link one slot off at most and wants an image
+  full after the ASICs end its frame, so frames 3 and 4 fail there. Its model lines and own-pixel
+  check pass.
 - A core reset drains the lane switch events into `TRACE_LOST` until 69 lane cycles after it
   ends, so an event made in that time is counted although it did not wait at the reset. No
   top-level scenario reaches a lane reset with an event waiting; the lanes unit bench does
