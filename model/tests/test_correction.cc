@@ -1,4 +1,5 @@
 #include <functional>
+#include <memory>
 #include <string>
 #include <utility>
 #include <vector>
@@ -13,6 +14,10 @@ namespace {
 
 using KindOf = std::function<roc::SlotKind(int link, long slot)>;
 using RealignedAt = std::function<bool(int link, long slot)>;
+
+std::unique_ptr<roc::Model> load_case(const char* name) {
+  return roc::Model::load(std::string(ROC_CASES_DIR) + "/" + name);
+}
 
 // Frames of 256 slots from slot 4 and 300 with a gap between them
 roc::SlotKind framed(long slot, long first) {
@@ -594,8 +599,9 @@ TEST_CASE(correction_rise_relock_early) {
 }
 
 // Frames of 256 slots with 40-slot gaps, so the period is 296. Every link is LOST from slot 540
-// to 570, across the end of frame 1, and is realigned at 570. Frame 2 starts provisionally at 556
-// and restarts at the links' rise only within one slot of 596, one period after frame 1.
+// to 570, across the end of frame 1, and is realigned at 570. Frame 2 starts provisionally at 556.
+// With a gap after frame 0 the later gaps may differ, so it restarts at the links' rise in the gap
+// before 596, one period after frame 1, or up to half a period after it. Farther off it runs on.
 TEST_CASE(correction_restart_on_grid) {
   const auto frames_with_rise = [](long rise) {
     const auto kind_of = [rise](int, long slot) {
@@ -610,9 +616,10 @@ TEST_CASE(correction_restart_on_grid) {
     return aligner.records();
   };
 
-  for (long rise : {595L, 596L, 597L}) {
+  for (long rise : {594L, 595L, 596L, 597L, 598L, 620L}) {
     const auto records = frames_with_rise(rise);
     CHECK_EQ(records.size(), std::size_t{4});
+    if (records.size() != 4) continue;
     CHECK_EQ(records[2].number, 2);
     CHECK_EQ(records[2].start, rise);
     CHECK_EQ(records[2].abandoned, 556L);
@@ -622,8 +629,8 @@ TEST_CASE(correction_restart_on_grid) {
     CHECK_EQ(records[3].start, 892L);
   }
 
-  // off the grid the provisional frame runs on, without the links
-  for (long rise : {594L, 598L, 620L}) {
+  // half a period or more after the grid slot the provisional frame runs on, without the links
+  for (long rise : {744L, 800L}) {
     const auto records = frames_with_rise(rise);
     CHECK(records.size() >= std::size_t{3});
     CHECK_EQ(records[2].number, 2);
@@ -879,8 +886,10 @@ TEST_CASE(correction_no_gap_rise_at_boundary) {
 
 // Every link is IDLE from 3 slots before the start of frame 2 to 6 slots into it, with the period
 // measured. Frame 1 ends with no link PIXEL, which is no legal traffic, so frame 2 is forced on the
-// grid with every link absent, and the return off the grid restarts nothing. Without gaps frame 3
-// follows with every link flagged, with gaps its rise confirms them.
+// grid with every link absent. Without gaps the return off the grid restarts nothing, and frame 3
+// follows with every link flagged. With gaps the return 6 slots after the grid slot could be the
+// start after a longer gap, so it restarts frame 2 there. The gap after the ASICs' frame falls
+// inside it, so its links are still absent, and the rise of frame 3 on the grid confirms them.
 TEST_CASE(correction_common_dropout_keeps_grid) {
   for (const long gap : {0L, 40L}) {
     const long period = 256 + gap;
@@ -896,14 +905,129 @@ TEST_CASE(correction_common_dropout_keeps_grid) {
     CHECK_EQ(records.size(), std::size_t{4});
     if (records.size() != 4) continue;
     for (int frame = 0; frame < 4; ++frame) {
+      const bool restarted = gap != 0 && frame == 2;
       CHECK_EQ(records[frame].number, frame);
-      CHECK_EQ(records[frame].start, 4 + period * frame);
-      CHECK_EQ(records[frame].abandoned, -1L);
+      CHECK_EQ(records[frame].start, restarted ? second + 6 : 4 + period * frame);
+      CHECK_EQ(records[frame].abandoned, restarted ? second : -1L);
     }
     CHECK_EQ(records[1].present, 0);
     CHECK_EQ(records[2].present, 0);
     CHECK_EQ(records[3].present, roc::kAllLinks);
     CHECK_EQ(records[3].unconfirmed, gap == 0 ? roc::kAllLinks : 0);
+  }
+}
+
+// Frames of 256 slots from slot 12 with gaps of 11, so P is 267, and a longer gap before frame 3.
+// Every link is IDLE in slot 801, the last of frame 2, so frame 3 is forced at 813 inside that gap
+// and must restart at the rise of the ASICs' frame 3. Every later frame then starts with the
+// ASICs' frame, confirmed and with its own number.
+TEST_CASE(correction_longer_gap_after_dropout) {
+  for (const long third : {818L, 863L}) {
+    const auto start_of = [third](long frame) { return frame < 3 ? 12 + 267 * frame : third + 267 * (frame - 3); };
+    const auto kind_of = [start_of](int, long slot) {
+      if (slot == 801) return roc::SlotKind::idle;
+      for (long frame = 0; frame < 32; ++frame)
+        if (slot >= start_of(frame) && slot < start_of(frame) + 256) return roc::SlotKind::pixel;
+      return roc::SlotKind::idle;
+    };
+    roc::FrameAligner aligner(16, 32);
+    step_slots(aligner, kind_of, [](int, long) { return false; }, 0, start_of(31) + 300);
+    const auto& records = aligner.records();
+    CHECK_EQ(records.size(), std::size_t{32});
+    for (int frame = 0; frame < 32 && frame < static_cast<int>(records.size()); ++frame) {
+      CHECK_EQ(records[frame].number, frame);
+      CHECK_EQ(records[frame].start, start_of(frame));
+      CHECK_EQ(records[frame].abandoned, frame == 3 ? 813L : -1L);
+      CHECK_EQ(records[frame].present, frame == 2 ? 0 : roc::kAllLinks);
+      CHECK_EQ(records[frame].unconfirmed, 0);
+    }
+  }
+
+  // The testbench scenarios of the same input, each image cut from the ASIC frame of its number
+  for (const char* name : {"tb_gap_longer_after_dropout.scn", "tb_gap_much_longer_after_dropout.scn"}) {
+    const auto model = load_case(name);
+    const auto& frames = model->frames(0);
+    CHECK_EQ(frames.size(), std::size_t{32});
+    for (const roc::FrameRecord& record : frames) {
+      CHECK_EQ(record.asic_frame, record.number);
+      CHECK_EQ(record.present, record.number == 2 ? 0 : roc::kAllLinks);
+      CHECK_EQ(record.unconfirmed, 0);
+    }
+  }
+}
+
+// Gaps of 40 or 41 words, so P is 296 or 297 and S is the start of frame 1. Every link is LOST
+// from 16 slots before the end of frame 1 and realigned at `back`, then IDLE up to its rise and
+// PIXEL for 256 slots. Frame 2 starts provisionally right after frame 1, and when the links stay
+// LOST through it frame 3 does as well. The rise restarts the frame when D mod P is below P / 2,
+// rounded up, or M * M or more, and at no phase in between.
+TEST_CASE(correction_window_edges_with_gaps) {
+  for (const long gap : {40L, 41L}) {
+    const long period = 256 + gap;
+    const long base = 260 + gap;
+    const long half = (period + 1) / 2;
+    const auto records_with = [base](long back, long rise) {
+      const auto kind_of = [base, back, rise](int, long slot) {
+        if (slot >= base + 240 && slot <= back) return roc::SlotKind::lost;
+        if (slot > back) return slot >= rise && slot < rise + 256 ? roc::SlotKind::pixel : roc::SlotKind::idle;
+        const bool in_frame = (slot >= 4 && slot < 260) || (slot >= base && slot < base + 256);
+        return in_frame ? roc::SlotKind::pixel : roc::SlotKind::idle;
+      };
+      const auto realigned_at = [back](int, long slot) { return slot == back; };
+      roc::FrameAligner aligner(16, 6);
+      step_slots(aligner, kind_of, realigned_at, 0, base + 1400);
+      return aligner.records();
+    };
+
+    struct Edge {
+      long back;
+      long phase;
+      std::size_t frame;
+      bool restarts;
+    };
+    const Edge edges[] = {
+        {base + 270, half - 1, 2, true},
+        {base + 270, half, 2, false},
+        {base + 530, 255, 3, false},
+        {base + 530, 256, 3, true},
+    };
+    for (const Edge& edge : edges) {
+      const long rise = base + period + edge.phase;
+      const long provisional = base + 256 * (static_cast<long>(edge.frame) - 1);
+      const auto records = records_with(edge.back, rise);
+      CHECK(records.size() > edge.frame);
+      if (records.size() <= edge.frame) continue;
+      CHECK_EQ(records[edge.frame].number, static_cast<int>(edge.frame));
+      CHECK_EQ(records[edge.frame].start, edge.restarts ? rise : provisional);
+      CHECK_EQ(records[edge.frame].abandoned, edge.restarts ? provisional : -1L);
+      CHECK_EQ(records[edge.frame].present, edge.restarts ? roc::kAllLinks : 0);
+    }
+  }
+}
+
+// The input of correction_longer_gap_after_dropout with FRAME_PERIOD at 267. A set period holds
+// every start to the grid, so the rise of the ASICs' frame 3 off it restarts nothing, and frame 3
+// stays at 813 with every link absent.
+TEST_CASE(correction_period_longer_gap_no_restart) {
+  for (const long third : {818L, 863L}) {
+    const auto start_of = [third](long frame) { return frame < 3 ? 12 + 267 * frame : third + 267 * (frame - 3); };
+    const auto kind_of = [start_of](int, long slot) {
+      if (slot == 801) return roc::SlotKind::idle;
+      for (long frame = 0; frame < 6; ++frame)
+        if (slot >= start_of(frame) && slot < start_of(frame) + 256) return roc::SlotKind::pixel;
+      return roc::SlotKind::idle;
+    };
+    roc::FrameAligner aligner(16, 6, 267);
+    step_slots(aligner, kind_of, [](int, long) { return false; }, 0, start_of(5) + 300);
+    const auto& records = aligner.records();
+    CHECK(records.size() >= std::size_t{4});
+    if (records.size() < 4) continue;
+    CHECK_EQ(records[2].start, 546L);
+    CHECK_EQ(records[2].present, 0);
+    CHECK_EQ(records[3].number, 3);
+    CHECK_EQ(records[3].start, 813L);
+    CHECK_EQ(records[3].abandoned, -1L);
+    CHECK_EQ(records[3].present, 0);
   }
 }
 
