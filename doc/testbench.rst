@@ -1401,9 +1401,9 @@ Longer gaps after a common dropout
 A frame that ends with no link PIXEL in its last slot is followed by a frame forced at the next
 grid slot (*Specification*, Word correction). When the gap after that frame is longer than the
 first gap of the train, the grid slot falls inside it, and the rise of the ASICs' frame must
-restart the forced frame. Three scenarios send every link 0x000 in the last slot of frame 2 while
-the links keep lock, without ``frame_period``. The first two run 32 frames, so a slip of the
-frame numbers over the train would show.
+restart the forced frame. The first three scenarios send every link 0x000 in the last slot of
+frame 2 while the links keep lock, without ``frame_period``. The first two run 32 frames, so a
+slip of the frame numbers over the train would show.
 
 =========================================== ============================================ ==============================
 Scenario                                    Stimulus                                     Expected
@@ -1415,6 +1415,9 @@ Scenario                                    Stimulus                            
 ``tb_gapless_gap_after_dropout``            no gap after frames 0 and 1, 16 words        frames 2 and 3 with no link,
                                             before frame 3, lead 20, slot 787 low on     frame 4 16 slots ahead of the
                                             all 16 links, 5 frames                       ASICs with every link flagged
+``tb_gap_zero_after_return``                gaps of 11 words, none before frame 4, all   no link present and confirmed
+                                            16 links low for slots 795 to 820, from the  with pixels that are not its
+                                            end of frame 2 to 7 slots into frame 3       own
 =========================================== ============================================ ==============================
 
 Each gives its expectations as ``expect_link`` lines for every link (frames 0 and 1 confirmed,
@@ -1432,6 +1435,13 @@ first gap, and it is a listed miss. Its model lines and its own-pixel check pass
 an unconfirmed link one slot off at most and wants each image full after the ASICs end its frame,
 so frame 4, whose links are 16 slots off, fails both checks, and frame 3 fails the second (258
 failed).
+
+``tb_gap_zero_after_return`` is the other case of *Known limitations*, a return less than half a
+period after a forced start in a train with gaps. It is a listed miss as well. Frame 3 restarts
+at the return in slot 821, and with no gap after the ASICs' frame 3 it holds words 8 to 255 of
+that frame and words 0 to 7 of frame 4 with every link present and confirmed. The pixel source
+check and the own-pixel check fail for every link (257 failed). On the store's earlier rule the
+same scenario passed with 2,845 checks, with frame 3 absent and frame 4 present and flagged.
 
 Simulation speed
 ~~~~~~~~~~~~~~~~

@@ -182,6 +182,11 @@ Each item is open or is a limit of what was run.
   limitations). The testbench allows an unconfirmed link one slot off at most and wants an image
   full after the ASICs end its frame, so frames 3 and 4 fail there. Its model lines and own-pixel
   check pass.
+- `tb_gap_zero_after_return` is listed: in a train with gaps, a common return 8 slots after a
+  frame forced onto the grid restarts it there, and with no gap after the ASICs' frame the frame
+  is sent with every link present and confirmed and every pixel 8 slots off (*Specification*,
+  Known limitations). The scenario passed on the store that restarted only within one slot of
+  the grid, where the frame had every link absent and the next one every link flagged.
 - A core reset drains the lane switch events into `TRACE_LOST` until 69 lane cycles after it
   ends, so an event made in that time is counted although it did not wait at the reset. No
   top-level scenario reaches a lane reset with an event waiting; the lanes unit bench does
