@@ -1420,13 +1420,13 @@ Scenario                                    Stimulus                            
                                             end of frame 2 to 7 slots into frame 3       own
 =========================================== ============================================ ==============================
 
-Each gives its expectations as ``expect_link`` lines for every link (frames 0 and 1 confirmed,
-frame 2 absent, then confirmed or present) and checks its own pixels. On the current RTL the two
-gapped scenarios pass with 18,707 checks each, all 7,936 link rows of present links as their ASICs
-sent them and all 32 images full within their ASIC frames. On the store's earlier rule, which
-restarted a forced frame only within one slot of the grid, the model refuses their presence lines,
-and with the current model as reference the design sends frame 3 with present mask 0000 against
-the model's ffff. Without the ``expect_`` lines the bench's own checks fail from frame 3 or 4 on
+The first three give their expectations as ``expect_link`` lines for every link (frames 0 and 1
+confirmed, frame 2 absent, then confirmed or present), and all four check their own pixels. On the
+current RTL the two gapped scenarios pass with 18,707 checks each, all 7,936 link rows of present
+links as their ASICs sent them and all 32 images full within their ASIC frames. On the store's
+earlier rule, which restarted a forced frame only within one slot of the grid, the model of that
+rule has every link absent from frame 3 and refuses a presence line there, and with the current
+model as reference the design sends frame 3 with present mask 0000 against the model's ffff. Without the ``expect_`` lines the bench's own checks fail from frame 3 or 4 on
 (``the ASICs have not sent frame 4 of train 0``), and from frame 27, or 23 with the longer gap,
 every present link carries pixels that are not those of the numbered frame.
 
