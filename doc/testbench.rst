@@ -876,6 +876,7 @@ Command                                     Does
 =========================================== ==================================================
 ``tb/top/run.sh tests/cases/tb_normal.scn`` builds for the scenario size and runs it
 ``make -f tb/top/tb.mk tb-short -j3``       builds for 5 and 32 frames, runs every ``M = 16`` scenario
+``make -f tb/top/tb.mk tb-short-five -j3``  the five-frame scenarios only, as the planted faults run them
 ``make -f tb/top/tb.mk tb-full``            full-size scenario
 ``make -f tb/top/tb.mk tb-train-a``         whole train without gaps
 ``make -f tb/top/tb.mk tb-train-b``         whole train with the largest gaps

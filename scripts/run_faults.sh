@@ -31,7 +31,7 @@ run_one() {
         tb)
             if ! (cd "$copy" && make --no-print-directory lint) >> "$log" 2>&1; then
                 caught=1
-            elif ! (cd "$copy" && make --no-print-directory -f tb/top/tb.mk tb-short -j 4) >> "$log" 2>&1; then
+            elif ! (cd "$copy" && make --no-print-directory -f tb/top/tb.mk tb-short-five -j 4) >> "$log" 2>&1; then
                 caught=1
             fi ;;
         constraints)

@@ -8,7 +8,7 @@ TB_TARGET ?= top
 TB_BUILD_ROOT ?= build/tb
 export TB_BUILD_ROOT
 
-.PHONY: tb-selftest tb-build-short tb-build-short-long tb-short tb-short-list tb-short-long-list tb-full tb-gate tb-xcheck tb-build-train tb-train-a tb-train-b
+.PHONY: tb-selftest tb-build-short tb-build-short-long tb-short tb-short-five tb-short-list tb-short-long-list tb-full tb-gate tb-xcheck tb-build-train tb-train-a tb-train-b
 
 tb-selftest:
 	mkdir -p $(TB_BUILD_ROOT)/logs
@@ -32,6 +32,9 @@ tb-short-long-list:
 	@echo $(TB_SHORT_LONG)
 
 tb-short: $(patsubst tests/cases/%.scn,tb-case-%,$(TB_SHORT_CASES))
+
+# The planted faults run the five-frame scenarios only, which saves the second build in every copy.
+tb-short-five: $(patsubst tests/cases/%.scn,tb-case-%,$(TB_SHORT_FIVE))
 
 $(patsubst tests/cases/%.scn,tb-case-%,$(TB_SHORT_FIVE)): tb-case-%: tb-build-short
 $(patsubst tests/cases/%.scn,tb-case-%,$(TB_SHORT_LONG)): tb-case-%: tb-build-short-long
