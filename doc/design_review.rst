@@ -660,3 +660,105 @@ to K4 are the findings.
      - None needed. The realigned entry makes the link unconfirmed (*Specification*, Word
        correction), and the next start at its rise corrects the word.
      - ``tb_phase_7_rejoin`` (7-bit move read at the nearest delay); the full-size relock runs.
+
+Review of the restart rule with varying gaps
+--------------------------------------------
+
+A one-slot dropout of every link in the last slot of a frame, followed by a gap longer than the
+first, lost the rest of the train (row L1). The fix changed the restart of a provisional frame in a
+train with gaps, and with it the grid condition of row G1, which now holds only for trains whose
+first gap is 0 or 1 slots and for a set frame period. The changed rule text was reviewed three
+times, from the requirements and the specification, and each review ran its cases through the
+reference model with a slot-by-slot driver of the aligner and through ``roc-model``, including
+sweeps of every single common dropout over a 12-frame train at ``M = 16`` (301,604 cases) and of
+pairs of dropouts. The second review also read the RTL's half-period flag by hand, and the others
+did not read the RTL. Rows L2 to L9 are their findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Row
+     - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - L1
+     - With gaps of 11 words at ``M = 16``, every link IDLE in the last slot of frame 2 and a gap of
+       16 words before frame 3. Frame 3 is forced at ``S + P``, 5 slots before the ASICs' start,
+       with every link absent, and their rise is off the grid, so it does not restart the frame.
+       Each later frame starts in the first slot after the one before and slips by one gap, and
+       frames 3 to 26 are sent with every link absent, the later ones one number high.
+     - high
+     - With ``P`` measured and at least ``M * M + 2``, any rise restarts a provisional frame. A wrong
+       restart at a dropout return meets the gap after the ASICs' frame before its own end, which
+       makes its links absent.
+     - ``tb_gap_longer_after_dropout`` and ``tb_gap_much_longer_after_dropout`` (gaps of 16 and 61
+       words, 32 frames; both fail on the earlier store); model test
+       ``correction_longer_gap_after_dropout``; store unit case of the forced frame restarted at
+       the ASICs' start.
+   * - L2
+     - The first fix allowed a restart only in a window where a frame of the train may start, within
+       half a period after a grid slot or in the first gap before one. A restart at a late return
+       kept the number of the frame it replaced. The frame after it then restarted on the rise of
+       the next ASIC frame under the old number, and every later frame was numbered one low.
+     - high
+     - A restart ``P / 2`` or more after the start it replaces takes the next number. A restart that
+       sets ``P`` keeps it, and one whose number would reach ``FRAMES_PER_TRAIN`` does not take place.
+     - Store unit cases of a late return, with restarts 133 and 134 slots after their starts, and of
+       a renumbering restart past the train end; model tests of the renumbering.
+   * - L3
+     - A dropout that starts in the gap and returns more than twice the gap after the ASICs' start
+       moves ``S`` to the return. The rises of the later ASIC frames fell outside the window, and
+       about ``x / G - 1`` frames were sent with every link absent, 10 frames for a return 100 slots
+       late at ``M = 16``.
+     - high
+     - As L1. Without the window, the next provisional frame restarts at the rise of an ASIC frame.
+     - Model sweep of single dropouts: no frame lost after the one crossed and the next.
+   * - L4
+     - A train without gaps whose links all move one word late at the end of frame 0 measures
+       ``P = M * M + 1``, which opened the window, and the return from the gapless dropout of 3
+       slots before a start to 6 after it then restarted the frame, with every later frame present
+       and confirmed and 6 slots off.
+     - high
+     - A measured gap of one slot is taken as no gap.
+     - Store unit case of a one-slot first gap; model test ``correction_restart_anywhere_with_gaps``.
+   * - L5
+     - A later gap longer than the first by half a period or more, after a one-slot dropout, left
+       the forced frame unrestarted under the window, and frames were lost to the end of the train.
+     - medium
+     - As L1. The numbers then follow the limit of *Frame numbers*.
+     - Model runs of gaps of 145 and 200 words longer.
+   * - L6
+     - With the renumbering counted from the provisional start itself, a return between ``P / 2`` and
+       ``P / 2 + G`` slots after a frame start numbered the frame at the return one high and the
+       next restart one high again, so every later frame was numbered one high with another frame's
+       pixels, confirmed (8,657 of the 301,604 single dropouts).
+     - high
+     - A provisional start counts half a period for its restart from the grid slot of the number it
+       takes.
+     - Model sweep of single dropouts: 0 cases of wrong data after the fix.
+   * - L7
+     - Two common dropouts across frame starts, the second returning between ``P / 2`` and about
+       ``P / 2 + r1`` slots after its start, where ``r1`` is the return of the first, leave every
+       later frame one number low, confirmed, with the next frame's pixels (1,508 cases of the pair
+       sweep).
+     - medium
+     - None in this release. Counting the renumbering from the last start that was neither
+       provisional nor a restart would remove it and was not tried. Listed in *Known limitations*.
+     - Model pair sweep only.
+   * - L8
+     - A relock of every link at once inside a provisional frame of a train with gaps restarts it
+       mid-frame, and the later frames can carry the next ASIC frame under their number.
+     - low
+     - None. It needs a common dropout and a common relock in one frame. Listed in *Known
+       limitations*.
+     - Model run only.
+   * - L9
+     - The new limitations understated the losses: without a first gap the later gaps that are not 0
+       drift the frames back onto the ASICs' starts with numbers one high, a return 23 to 133 slots
+       after a start loses the next frame with no record, and a common error word in the first gap
+       slot costs a frame.
+     - low
+     - *Known limitations* states each case with its windows at ``M = 16``.
+     - ``tb_gap_zero_after_return`` and ``tb_gapless_gap_after_dropout``, listed misses; model runs.
