@@ -78,7 +78,7 @@ set(unit_cases
   correction_no_gap_rise_at_boundary
   correction_common_dropout_keeps_grid
   correction_longer_gap_after_dropout
-  correction_window_edges_with_gaps
+  correction_restart_anywhere_with_gaps
   correction_period_longer_gap_no_restart
   correction_forced_after_end_moves_nothing
   correction_restart_after_end_ignores_start_slot

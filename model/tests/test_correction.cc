@@ -599,9 +599,10 @@ TEST_CASE(correction_rise_relock_early) {
 }
 
 // Frames of 256 slots with 40-slot gaps, so the period is 296. Every link is LOST from slot 540
-// to 570, across the end of frame 1, and is realigned at 570. Frame 2 starts provisionally at 556.
-// With a gap after frame 0 the later gaps may differ, so it restarts at the links' rise in the gap
-// before 596, one period after frame 1, or up to half a period after it. Farther off it runs on.
+// to 570, across the end of frame 1, and is realigned at 570. Frame 2 starts provisionally at 556,
+// and its number belongs to the grid slot 596. With a gap after frame 0 any rise restarts it. The
+// restart keeps number 2 up to 147 slots after 596 and takes number 3 from 148 slots on, counted
+// from 596 and not from 556.
 TEST_CASE(correction_restart_on_grid) {
   const auto frames_with_rise = [](long rise) {
     const auto kind_of = [rise](int, long slot) {
@@ -611,32 +612,23 @@ TEST_CASE(correction_restart_on_grid) {
       return in_frame ? roc::SlotKind::pixel : roc::SlotKind::idle;
     };
     const auto realigned_at = [](int, long slot) { return slot == 570; };
-    roc::FrameAligner aligner(16, 4);
-    step_slots(aligner, kind_of, realigned_at, 0, 1200);
+    roc::FrameAligner aligner(16, 5);
+    step_slots(aligner, kind_of, realigned_at, 0, 1500);
     return aligner.records();
   };
 
-  for (long rise : {594L, 595L, 596L, 597L, 598L, 620L}) {
-    const auto records = frames_with_rise(rise);
-    CHECK_EQ(records.size(), std::size_t{4});
-    if (records.size() != 4) continue;
-    CHECK_EQ(records[2].number, 2);
-    CHECK_EQ(records[2].start, rise);
-    CHECK_EQ(records[2].abandoned, 556L);
-    CHECK_EQ(records[2].present, roc::kAllLinks);
-    CHECK_EQ(records[2].unconfirmed, 0);
-    CHECK_EQ(records[3].number, 3);
-    CHECK_EQ(records[3].start, 892L);
-  }
-
-  // half a period or more after the grid slot the provisional frame runs on, without the links
-  for (long rise : {744L, 800L}) {
+  for (long rise : {580L, 594L, 595L, 596L, 597L, 598L, 620L, 704L, 743L, 744L, 800L}) {
+    const int number = rise - 596 >= 148 ? 3 : 2;
     const auto records = frames_with_rise(rise);
     CHECK(records.size() >= std::size_t{3});
-    CHECK_EQ(records[2].number, 2);
-    CHECK_EQ(records[2].start, 556L);
-    CHECK_EQ(records[2].abandoned, -1L);
-    CHECK_EQ(records[2].present, 0);
+    if (records.size() < 3) continue;
+    const roc::FrameRecord& restarted = records[2];
+    CHECK_EQ(restarted.number, number);
+    CHECK_EQ(restarted.start, rise);
+    CHECK_EQ(restarted.abandoned, 556L);
+    CHECK_EQ(restarted.present, roc::kAllLinks);
+    CHECK_EQ(restarted.unconfirmed, 0);
+    for (const roc::FrameRecord& record : records) CHECK(record.number != 2 || number == 2);
   }
 }
 
@@ -956,52 +948,75 @@ TEST_CASE(correction_longer_gap_after_dropout) {
   }
 }
 
-// Gaps of 40 or 41 words, so P is 296 or 297 and S is the start of frame 1. Every link is LOST
-// from 16 slots before the end of frame 1 and realigned at `back`, then IDLE up to its rise and
-// PIXEL for 256 slots. Frame 2 starts provisionally right after frame 1, and when the links stay
-// LOST through it frame 3 does as well. The rise restarts the frame when D mod P is below P / 2,
-// rounded up, or M * M or more, and at no phase in between.
-TEST_CASE(correction_window_edges_with_gaps) {
-  for (const long gap : {40L, 41L}) {
-    const long period = 256 + gap;
-    const long base = 260 + gap;
-    const long half = (period + 1) / 2;
-    const auto records_with = [base](long back, long rise) {
-      const auto kind_of = [base, back, rise](int, long slot) {
-        if (slot >= base + 240 && slot <= back) return roc::SlotKind::lost;
-        if (slot > back) return slot >= rise && slot < rise + 256 ? roc::SlotKind::pixel : roc::SlotKind::idle;
-        const bool in_frame = (slot >= 4 && slot < 260) || (slot >= base && slot < base + 256);
-        return in_frame ? roc::SlotKind::pixel : roc::SlotKind::idle;
-      };
-      const auto realigned_at = [back](int, long slot) { return slot == back; };
-      roc::FrameAligner aligner(16, 6);
-      step_slots(aligner, kind_of, realigned_at, 0, base + 1400);
-      return aligner.records();
+// Gaps of 40 words, so P is 296 and S is frame 1 at slot 300. Every link is LOST from slot 540 and
+// realigned at `back`, then IDLE up to its rise and PIXEL for 256 slots. Frame 2 starts
+// provisionally at 556. When the links stay LOST through it, frame 3 starts provisionally at 812
+// as well. A rise restarts the provisional frame at every phase D mod P, 150 and 250 included.
+// Its number follows the grid slot of the provisional start, 596 for frame 2 and 852 for frame 3.
+TEST_CASE(correction_restart_anywhere_with_gaps) {
+  const auto records_with = [](long back, long rise) {
+    const auto kind_of = [back, rise](int, long slot) {
+      if (slot >= 540 && slot <= back) return roc::SlotKind::lost;
+      if (slot > back) return slot >= rise && slot < rise + 256 ? roc::SlotKind::pixel : roc::SlotKind::idle;
+      const bool in_frame = (slot >= 4 && slot < 260) || (slot >= 300 && slot < 556);
+      return in_frame ? roc::SlotKind::pixel : roc::SlotKind::idle;
     };
+    const auto realigned_at = [back](int, long slot) { return slot == back; };
+    roc::FrameAligner aligner(16, 6);
+    step_slots(aligner, kind_of, realigned_at, 0, 1700);
+    return aligner.records();
+  };
 
-    struct Edge {
-      long back;
-      long phase;
-      std::size_t frame;
-      bool restarts;
+  struct Rise {
+    long back;
+    long slot;
+    long provisional;
+    int number;
+  };
+  const Rise rises[] = {
+      {570, 580, 556, 2},  {570, 600, 556, 2},  {570, 650, 556, 2}, {570, 746, 556, 3},
+      {570, 800, 556, 3},  {830, 846, 812, 3},  {830, 900, 812, 3}, {830, 999, 812, 3},
+      {830, 1000, 812, 4}, {830, 1050, 812, 4},
+  };
+  for (const Rise& rise : rises) {
+    const auto records = records_with(rise.back, rise.slot);
+    const roc::FrameRecord* restarted = nullptr;
+    for (const roc::FrameRecord& record : records)
+      if (record.abandoned != -1) restarted = &record;
+    CHECK(restarted != nullptr);
+    if (restarted == nullptr) continue;
+    CHECK_EQ(restarted->abandoned, rise.provisional);
+    CHECK_EQ(restarted->start, rise.slot);
+    CHECK_EQ(restarted->number, rise.number);
+    CHECK_EQ(restarted->present, roc::kAllLinks);
+    CHECK_EQ(restarted->unconfirmed, 0);
+  }
+
+  // A first gap of one slot is taken as none, so a rise off the grid leaves the provisional frame
+  // running. Two slots are a gap, and the same rise restarts it.
+  for (const long gap : {1L, 2L}) {
+    const long period = 256 + gap;
+    const long first = 4 + period;
+    const long back = first + 270;
+    const long rise = first + 296;
+    const auto kind_of = [first, back, rise](int, long slot) {
+      if (slot >= first + 240 && slot <= back) return roc::SlotKind::lost;
+      if (slot > back) return slot >= rise && slot < rise + 256 ? roc::SlotKind::pixel : roc::SlotKind::idle;
+      const bool in_frame = (slot >= 4 && slot < 260) || (slot >= first && slot < first + 256);
+      return in_frame ? roc::SlotKind::pixel : roc::SlotKind::idle;
     };
-    const Edge edges[] = {
-        {base + 270, half - 1, 2, true},
-        {base + 270, half, 2, false},
-        {base + 530, 255, 3, false},
-        {base + 530, 256, 3, true},
-    };
-    for (const Edge& edge : edges) {
-      const long rise = base + period + edge.phase;
-      const long provisional = base + 256 * (static_cast<long>(edge.frame) - 1);
-      const auto records = records_with(edge.back, rise);
-      CHECK(records.size() > edge.frame);
-      if (records.size() <= edge.frame) continue;
-      CHECK_EQ(records[edge.frame].number, static_cast<int>(edge.frame));
-      CHECK_EQ(records[edge.frame].start, edge.restarts ? rise : provisional);
-      CHECK_EQ(records[edge.frame].abandoned, edge.restarts ? provisional : -1L);
-      CHECK_EQ(records[edge.frame].present, edge.restarts ? roc::kAllLinks : 0);
-    }
+    const auto realigned_at = [back](int, long slot) { return slot == back; };
+    roc::FrameAligner aligner(16, 4);
+    step_slots(aligner, kind_of, realigned_at, 0, first + 1100);
+    const auto& records = aligner.records();
+    CHECK(records.size() >= std::size_t{3});
+    if (records.size() < 3) continue;
+    const bool restarts = gap == 2;
+    CHECK_EQ(records[1].start, first);
+    CHECK_EQ(records[2].number, 2);
+    CHECK_EQ(records[2].start, restarts ? rise : first + 256);
+    CHECK_EQ(records[2].abandoned, restarts ? first + 256 : -1L);
+    CHECK_EQ(records[2].present, restarts ? roc::kAllLinks : 0);
   }
 }
 
