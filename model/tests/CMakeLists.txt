@@ -82,6 +82,10 @@ set(unit_cases
   correction_period_longer_gap_no_restart
   correction_forced_after_end_moves_nothing
   correction_restart_after_end_ignores_start_slot
+  correction_restart_number_after_forced_start
+  correction_restart_number_past_train
+  correction_period_restart_in_last_slot
+  correction_late_return_numbers
   crc_check_value
   crc_known_strings
   crc_residue

@@ -8,6 +8,7 @@
 #include "roc/aligner.h"
 #include "roc/lane.h"
 #include "roc/model.h"
+#include "roc/own_pixels.h"
 #include "roc/pixel.h"
 
 namespace {
@@ -572,6 +573,7 @@ TEST_CASE(correction_restart_sets_period) {
   const auto& restarted = moved.records();
   CHECK_EQ(restarted.size(), std::size_t{3});
   if (restarted.size() != 3) return;
+  CHECK_EQ(restarted[1].number, 1);
   CHECK_EQ(restarted[1].start, 515L);
   CHECK_EQ(restarted[1].abandoned, 260L);
   CHECK_EQ(restarted[2].start, 1026L);
@@ -1091,4 +1093,138 @@ TEST_CASE(correction_restart_after_end_ignores_start_slot) {
   CHECK_EQ(records[2].select[15], 0);
   CHECK_EQ(records[3].present, roc::kAllLinks);
   CHECK_EQ(records[3].unconfirmed, 0x8000);
+}
+
+// RESTART NUMBERS
+
+namespace {
+
+// Frames of 256 slots from slot 4 with gaps of `gap`. Every link is IDLE from the last slot of
+// frame 1 to `rise`, so frame 2 is forced on the grid at 4 + 2P, and PIXEL for 256 slots from there.
+std::vector<roc::FrameRecord> forced_restart(long gap, long rise, int frames) {
+  const long period = 256 + gap;
+  const auto kind_of = [period, rise](int, long slot) {
+    if (slot >= 4 + period + 255 && slot < rise) return roc::SlotKind::idle;
+    const bool in_frame = (slot >= 4 && slot < 260) || (slot >= 4 + period && slot < 4 + period + 256) ||
+                          (slot >= rise && slot < rise + 256);
+    return in_frame ? roc::SlotKind::pixel : roc::SlotKind::idle;
+  };
+  roc::FrameAligner aligner(16, frames);
+  step_slots(aligner, kind_of, [](int, long) { return false; }, 0, rise + 700);
+  return aligner.records();
+}
+
+}  // namespace
+
+// The rise restarts the forced frame 2. Up to P / 2, rounded up, less one slot after the forced
+// start it keeps number 2, and from P / 2, rounded up, it takes number 3, for an even and an odd P.
+TEST_CASE(correction_restart_number_after_forced_start) {
+  for (const long gap : {40L, 41L}) {
+    const long period = 256 + gap;
+    const long forced = 4 + 2 * period;
+    const long half = (period + 1) / 2;
+    for (const long distance : {half - 1, half}) {
+      const auto records = forced_restart(gap, forced + distance, 5);
+      CHECK(records.size() >= std::size_t{3});
+      if (records.size() < 3) continue;
+      CHECK_EQ(records[1].present, 0);
+      CHECK_EQ(records[2].number, distance < half ? 2 : 3);
+      CHECK_EQ(records[2].start, forced + distance);
+      CHECK_EQ(records[2].abandoned, forced);
+      CHECK_EQ(records[2].present, roc::kAllLinks);
+      CHECK_EQ(records[2].unconfirmed, 0);
+    }
+  }
+}
+
+// With FRAMES_PER_TRAIN at 3 the forced frame 2 is the last. A rise that would restart it as
+// number 3 restarts nothing, and frame 2 runs to its end from the forced start. One slot earlier
+// the rise still restarts it as number 2.
+TEST_CASE(correction_restart_number_past_train) {
+  const long forced = 4 + 2 * 296;
+  for (const long distance : {147L, 148L}) {
+    const auto records = forced_restart(40, forced + distance, 3);
+    const bool restarts = distance == 147;
+    CHECK_EQ(records.size(), std::size_t{3});
+    if (records.size() != 3) continue;
+    CHECK_EQ(records[2].number, 2);
+    CHECK_EQ(records[2].start, restarts ? forced + distance : forced);
+    CHECK_EQ(records[2].abandoned, restarts ? forced : -1L);
+    CHECK_EQ(records[2].present, restarts ? roc::kAllLinks : 0);
+  }
+}
+
+// FRAME_PERIOD at 256 without gaps. Every link is IDLE from the last slot of frame 1, so frame 2 is
+// forced at 516, and the links come back one word early with ASIC frame 3 in slot 771, the last
+// slot of the forced frame. That slot is within one slot of the grid, so the rise restarts the
+// frame, 255 slots after its start, as number 3. Frame 4 follows right after it.
+TEST_CASE(correction_period_restart_in_last_slot) {
+  const auto kind_of = [](int, long slot) {
+    if (slot >= 515 && slot < 771) return roc::SlotKind::idle;
+    return slot >= 4 && slot < 4 + 5 * 256 - 1 ? roc::SlotKind::pixel : roc::SlotKind::idle;
+  };
+  roc::FrameAligner aligner(16, 5, 256);
+  step_slots(aligner, kind_of, [](int, long) { return false; }, 0, 1500);
+  const auto& records = aligner.records();
+  CHECK_EQ(records.size(), std::size_t{4});
+  if (records.size() != 4) return;
+  CHECK_EQ(records[1].present, 0);
+  CHECK_EQ(records[2].number, 3);
+  CHECK_EQ(records[2].start, 771L);
+  CHECK_EQ(records[2].abandoned, 516L);
+  CHECK_EQ(records[2].present, roc::kAllLinks);
+  CHECK_EQ(records[2].unconfirmed, 0);
+  CHECK_EQ(records[3].number, 4);
+  CHECK_EQ(records[3].start, 1027L);
+  CHECK_EQ(records[3].present, roc::kAllLinks);
+}
+
+// Gaps of 11 words, so P is 267 and ASIC frame k starts at 12 + 267 k. Every link sends 0x000 from
+// slot 801, the last of frame 2, and returns `back` slots after the ASICs' frame 3 starts at 813.
+// Frame 3 is forced at 813 and restarted at the return, with the gap after the ASICs' frame inside
+// it. The rows of the known limitation: frame 4 as usual up to 10, unconfirmed at 11, absent from
+// 12 to 22, not sent from 23 to 133, and from 134 on the restart takes number 4 and frame 3 is the
+// one not sent. Frame 5 and later are in place, and every number is the ASIC frame cut.
+TEST_CASE(correction_late_return_numbers) {
+  for (const long back : {5L, 11L, 20L, 30L, 100L, 133L, 134L, 140L, 144L, 150L}) {
+    const std::string text = "matrix 16\nframes 9\nlead 12\ngap 11\nseed 5170\n" +
+                             all_links("fault", "0 801 " + std::to_string(812 + back) + " stuck_low");
+    const roc::Model model(roc::parse_scenario_text(text));
+    const long rise = 813 + back;
+    const long second_end = 1069 + back;
+    const bool late = back >= 134;
+
+    for (const roc::FrameRecord& record : model.frames(0)) CHECK_EQ(record.asic_frame, record.number);
+    CHECK(roc::check_own_pixels(model, 0).empty());
+    for (int frame = 0; frame < 9; ++frame) CHECK_EQ(model.scenario().frame_slot(0, frame), 12L + 267 * frame);
+
+    const roc::FrameRecord* crossed = model.frame(0, 3);
+    const roc::FrameRecord* next = model.frame(0, 4);
+    CHECK_EQ(model.frame(0, 2)->present, 0);
+    CHECK_EQ(crossed == nullptr, late);
+    if (crossed != nullptr) {
+      CHECK_EQ(crossed->start, rise);
+      CHECK_EQ(crossed->abandoned, 813L);
+      CHECK_EQ(crossed->present, 0);
+    }
+
+    CHECK_EQ(next == nullptr, back >= 23 && !late);
+    if (next != nullptr) {
+      const long start = late ? rise : back <= 11 ? 1080 : second_end;
+      CHECK_EQ(next->start, start);
+      CHECK_EQ(next->abandoned, late ? 813L : -1L);
+      CHECK_EQ(next->present, back <= 11 ? roc::kAllLinks : 0);
+      CHECK_EQ(next->unconfirmed, back == 11 ? roc::kAllLinks : 0);
+    }
+
+    for (int frame = 5; frame < 9; ++frame) {
+      const roc::FrameRecord* record = model.frame(0, frame);
+      CHECK(record != nullptr);
+      if (record == nullptr) continue;
+      CHECK_EQ(record->start, 12L + 267 * frame);
+      CHECK_EQ(record->abandoned, frame == 5 && back >= 23 ? second_end : -1L);
+      CHECK_EQ(record->present, roc::kAllLinks);
+      CHECK_EQ(record->unconfirmed, 0);
+    }
+  }
 }
