@@ -78,10 +78,14 @@ set(unit_cases
   correction_no_gap_rise_at_boundary
   correction_common_dropout_keeps_grid
   correction_longer_gap_after_dropout
-  correction_window_edges_with_gaps
+  correction_restart_anywhere_with_gaps
   correction_period_longer_gap_no_restart
   correction_forced_after_end_moves_nothing
   correction_restart_after_end_ignores_start_slot
+  correction_restart_number_after_forced_start
+  correction_restart_number_past_train
+  correction_period_restart_in_last_slot
+  correction_late_return_numbers
   crc_check_value
   crc_known_strings
   crc_residue
