@@ -403,7 +403,8 @@ the fixes made. The runs that cover them are in the release 1.2 record.
      - The frame grid is kept. With no confirmed link eligible at a frame end, the next frame starts in
        the first slot after it as a provisional frame, with its unconfirmed links sent present and
        marked. A provisional frame is restarted only at a rise that lies within one slot of the
-       period the train has shown, so a gapless train never restarts.
+       period the train has shown, so a gapless train never restarts. Trains with a gap of two
+       slots or more after the first frame later lost this condition (row L1).
      - ``tb_relock_full_grid_*`` in ``make relock``: common 100-slot dropouts with moves of 0, 3, 7 and
        10 bits, early and 100 to 700 slots before a frame end, with and without gaps, each header's
        frame number checked against the ASIC model's own frame; ``tb/unit/store`` ``grid`` cases;

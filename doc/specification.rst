@@ -293,7 +293,9 @@ restarted from the slot right after its start.
 
 A restart less than ``P / 2``, rounded up, after the start that it replaces keeps the number of
 that start. A later one takes the next number, because the rise is then the next frame of the
-ASICs. A restart that sets ``P`` (below) keeps the number, and a restart whose number would be
+ASICs. For a provisional start the distance is counted from the slot that its number stands for,
+the start before it plus ``P`` for every number it advanced, because that start can lie off the
+grid. A restart that sets ``P`` (below) keeps the number, and a restart whose number would be
 ``FRAMES_PER_TRAIN`` or more does not take place.
 
 Where the rise may fall depends on the gaps. Let ``S`` be the last frame start of the train that
