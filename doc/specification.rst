@@ -207,6 +207,10 @@ returning.
 
 A missing link is sent as zero pixels, and its bit in the present mask is cleared in every lane
 frame of that image.
+The words that the frame buffer holds for a link absent from a frame are not defined. In a
+provisional frame the core writes an unconfirmed link's words as if a restart corrected it in
+that slot, which keeps the restart decision off the write path, so they can come from a raw slot
+next to the nominal one.
 
 Frame numbers
 ~~~~~~~~~~~~~
@@ -412,6 +416,12 @@ Some faults cannot be told apart from legal traffic, and these are known limitat
   second one also crosses a frame start and returns between ``P / 2`` and about ``P / 2 + r1``
   slots after it, because the restart that ended the first dropout lies off the grid and the next
   restart's number is counted from it.
+* When a later gap is shorter than the first, a restart at the rise of the next ASIC frame after a
+  late return can come less than ``P / 2`` after the slot that the provisional start's number
+  stands for, although that start holds the frame before. The restart then keeps the number, and
+  the later frames of the train carry the next frame of the ASICs under their number, with every
+  link present and confirmed. At ``M = 16`` with a first gap of 11 words, a return 128 slots after
+  a frame start followed by gaps of 3 words does this.
 * A relock of every link at once inside a provisional frame of a train with gaps restarts the
   frame there. The later frames of the train can then carry the next frame of the ASICs under
   their number, with every link present and confirmed.
