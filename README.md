@@ -128,10 +128,16 @@ Each item is open or is a limit of what was run.
   guide sets it. Also without the register, a common dropout across the end of frame 0 of a train
   with gaps makes frame 1 provisional and the period one frame length, and the rest of the train
   starts provisionally with its links absent (model test only).
-- Also with `FRAME_PERIOD` at 0, a common dropout that begins in a gap and ends after the next
-  frame's first slot starts that frame at the return, off the grid, and the frames after it lose
-  every link until a frame end falls in a gap (a model run at `M = 16` lost frames 3 and 4; design
-  review J1). Without gaps, with every link already unconfirmed, a one-slot common dropout in the
+- Also with `FRAME_PERIOD` at 0, a common dropout that crosses a frame start in a train with gaps
+  starts or restarts that frame at the return, which is sent with every link absent, and the next
+  frame can be lost or sent absent too (the return windows at `M = 16` are in *Specification*,
+  Known limitations, from a model sweep of every single dropout of a 12-frame train). Two such
+  dropouts, the second returning between `P / 2` and about `P / 2 + r1` slots after its start,
+  leave every later frame one number low with the next frame's pixels, confirmed (1,508 pair
+  cases of the model sweep; design review L7). So do a late return followed by later gaps shorter
+  than the first, and a relock of every link at once inside a provisional frame (L8). In a train
+  whose first gap is 0 or 1 words, a longer later gap after a frame whose last slot a common
+  dropout hit leaves the later frames off the ASICs' starts, unconfirmed or absent. Without gaps, with every link already unconfirmed, a one-slot common dropout in the
   second slot of a frame starts it two slots late with every link confirmed (J3, worked by hand,
   not run). A set period keeps both on the grid.
 - With `FRAME_PERIOD` set, a common return within one slot of a frame start cannot be told from a
@@ -206,7 +212,7 @@ Each item is open or is a limit of what was run.
 - At gate level an eye scan runs only after the last frame of a train, where every tap times out,
   because the eye scan check reads receiver nets that the flat netlist lacks. The eye itself is
   graded on the RTL only.
-- Out of context the frame store reaches 81.91 MHz, 64% over its 50 MHz clock and below the 85 MHz
+- Out of context the frame store reaches 81.50 MHz, 63% over its 50 MHz clock and below the 85 MHz
   it reached before the release 1.2 rules. The link domain reaches 117.30 MHz, 34% over its clock,
   with the note's run and age of the receiver in front of its realignment. The host bridge run
   stops in packing on the DELAYG of the FT232H inputs, so only the trace was timed there.
