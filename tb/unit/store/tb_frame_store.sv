@@ -56,7 +56,7 @@ module tb_frame_store;
   typedef struct {
     int        train;
     int        frame;
-    int        first;                   // stream index of the first slot
+    int        first;                   // stream index of the first slot, or of the restart
     int        present;
     int        unconfirmed;
     int        late;                    // links whose pixels are one slot later in the stream
@@ -975,9 +975,12 @@ module tb_frame_store;
   endtask
 
   // Every link lost from the end of frame 2 into the gap before frame 3, with 40-slot gaps, and
-  // relocked `shift` words late. Frame 3 starts provisional right after frame 2. A rise one period
-  // after the start of frame 2 restarts it there. A rise two slots later does not, and frame 3,
-  // the last of the train, runs on with every link absent. Train 1 reads the links nominal again.
+  // relocked `shift` words late. Frame 3 starts provisional right after frame 2. The measured
+  // period is 40 slots over a frame, so the rise of every link restarts it wherever it falls, one
+  // period after the start of frame 2 or two slots later. The restart comes 40 or 42 slots after
+  // the provisional start and keeps number 3. It reads every link at its nominal slot from the
+  // rise on, so frame 3, the last of the train, holds the ASIC words with every link present and
+  // confirmed. Train 1 reads the links nominal again.
   task automatic test_grid_gaps(int shift);
     int index;
     int train_end;
@@ -997,14 +1000,10 @@ module tb_frame_store;
     for (int link = 0; link < LINKS; link++)
       relock(link, frames[2].first + FRAME_SLOTS - 6, frames[3].first - 10, shift, train_end);
     frames[2].present = 0;
-    if (shift != 0) begin
-      frames[3].present = 0;
-      frames[3].loose   = 16'hFFFF;  // starts 40 slots ahead of the ASIC frame
-    end
+    frames[3].first  += shift;
     drain($sformatf("gaps, back %0d off the grid", shift), 0);
-    if (status_frames != 32'd6 || start_events != (shift != 0 ? 6 : 7)) begin
-      $display("ERROR: %0d frames and %0d start events, expected 6 and %0d", status_frames,
-               start_events, shift != 0 ? 6 : 7);
+    if (status_frames != 32'd6 || start_events != 7) begin
+      $display("ERROR: %0d frames and %0d start events, expected 6 and 7", status_frames, start_events);
       errors++;
     end
     frames_per_train = 16'd64;
@@ -1125,11 +1124,14 @@ module tb_frame_store;
   endtask
 
   // Every link IDLE from 3 slots before frame 2 to 6 slots into it, with the period measured.
-  // Frame 1 ends with no link PIXEL, so frame 2 is forced on the grid with every link absent and
-  // the return off the grid restarts nothing. Without gaps the later frames follow with every link
-  // flagged. With gaps frame 3 confirms the links at its rise.
+  // Frame 1 ends with no link PIXEL, so frame 2 is forced on the grid with every link absent.
+  // Without gaps the return off the grid restarts nothing, and the later frames follow with every
+  // link flagged. With gaps of 40 slots the return restarts frame 2 with its number, 6 slots after
+  // the forced start. Frame 2 then holds the ASIC words from word 6 on and the first 6 slots of the
+  // gap, which make every link absent. Frame 3 confirms the links at its rise.
   task automatic test_common_dropout(int gap);
     int index;
+    int restarts;
     reset_all();
     frames_per_train = 16'd6;
     add_gap(4, 1'b1);
@@ -1142,9 +1144,12 @@ module tb_frame_store;
     set_all(frames[2].first - gap - 3, frames[2].first + 5, KIND_IDLE);
     frames[1].present = 0;
     frames[2].present = 0;
+    restarts = gap >= 2 ? 1 : 0;
+    frames[2].first += 6 * restarts;
     drain(gap == 0 ? "common dropout, no gap" : "common dropout, gaps", 0);
-    if (status_frames != 32'd6 || start_events != 6) begin
-      $display("ERROR: %0d frames and %0d start events, expected 6 and 6", status_frames, start_events);
+    if (status_frames != 32'd6 || start_events != 6 + restarts) begin
+      $display("ERROR: %0d frames and %0d start events, expected 6 and %0d", status_frames,
+               start_events, 6 + restarts);
       errors++;
     end
     frames_per_train = 16'd64;
