@@ -316,12 +316,40 @@ module tb_frame_store;
     if (!rst_core_n)                    start_events <= 0;
     else if (core_events.frame_start)   start_events <= start_events + 1;
 
+  // Stream index of every frame start and restart. The aligner takes a slot two cycles after the
+  // pop of the slot that follows it, and the event comes one cycle later.
+  int start_slots[$];
+  int popped[3];
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && core_events.frame_start) start_slots.push_back(popped[2] - 1);
+    popped[2] = popped[1];
+    popped[1] = popped[0];
+    popped[0] = bridge_pop ? head : -1;
+  end
+
+  function automatic string slot_list(int slots[$]);
+    string text = "";
+    foreach (slots[index]) text = {text, $sformatf(" %0d", slots[index])};
+    return text;
+  endfunction
+
+  task automatic check_starts(string name, int expected[$]);
+    bit same = start_slots.size() == expected.size();
+    foreach (expected[index]) if (same && start_slots[index] != expected[index]) same = 1'b0;
+    if (!same) begin
+      $display("ERROR: %s: starts at%s, expected%s", name, slot_list(start_slots), slot_list(expected));
+      errors++;
+    end
+  endtask
+
   // RUN CONTROL
   task automatic reset_all();
     rst_core_n = 1'b0;
     stream.delete();
     frames.delete();
     head = 0;
+    start_slots.delete();
     expected_next = 0;
     last_sent = -1;
     hold = 1'b0;
@@ -1002,6 +1030,9 @@ module tb_frame_store;
     frames[2].present = 0;
     frames[3].first  += shift;
     drain($sformatf("gaps, back %0d off the grid", shift), 0);
+    check_starts($sformatf("gaps, back %0d off the grid", shift),
+                 '{frames[0].first, frames[1].first, frames[2].first, frames[2].first + FRAME_SLOTS,
+                   frames[3].first, frames[4].first, frames[5].first});
     if (status_frames != 32'd6 || start_events != 7) begin
       $display("ERROR: %0d frames and %0d start events, expected 6 and 7", status_frames, start_events);
       errors++;
@@ -1132,6 +1163,7 @@ module tb_frame_store;
   task automatic test_common_dropout(int gap);
     int index;
     int restarts;
+    int starts[$];
     reset_all();
     frames_per_train = 16'd6;
     add_gap(4, 1'b1);
@@ -1146,12 +1178,139 @@ module tb_frame_store;
     frames[2].present = 0;
     restarts = gap >= 2 ? 1 : 0;
     frames[2].first += 6 * restarts;
+    foreach (frames[index]) starts.push_back(frames[index].first);
+    if (restarts != 0) starts.insert(2, frames[2].first - 6);
     drain(gap == 0 ? "common dropout, no gap" : "common dropout, gaps", 0);
+    check_starts(gap == 0 ? "common dropout, no gap" : "common dropout, gaps", starts);
     if (status_frames != 32'd6 || start_events != 6 + restarts) begin
       $display("ERROR: %0d frames and %0d start events, expected 6 and %0d", status_frames,
                start_events, 6 + restarts);
       errors++;
     end
+    frames_per_train = 16'd64;
+  endtask
+
+  // RESTARTS AND FRAME NUMBERS WITH GAPS
+  // One train with gaps of 11 slots, one of 16 before frame 3 and `later` before frames 4 and 5.
+  // The measured period is 267 slots, so a grid slot after frame 2 falls 11 slots into the gap.
+  task automatic long_gap_train(int count, int later = 11);
+    int index;
+    add_gap(8, 1'b1);
+    for (int frame = 0; frame < count; frame++) begin
+      if (frame > 0) add_gap(frame == 3 ? 16 : frame == 4 || frame == 5 ? later : 11);
+      index = add_frame(0, frame);
+    end
+    add_gap(11);
+  endtask
+
+  task automatic check_frame_count(string name, int count);
+    if (status_frames != 32'(count)) begin
+      $display("ERROR: %s: %0d frames, expected %0d", name, status_frames, count);
+      errors++;
+    end
+  endtask
+
+  // Every link IDLE in the last slot of frame 2. Frame 2 ends with no link PIXEL, so frame 3 is
+  // forced at the grid slot 11 slots into its gap. The rise of every link 5 slots later restarts
+  // it at the ASIC start with number 3. Frame 3 and every later frame hold their ASIC words with
+  // every link present and confirmed.
+  task automatic test_forced_in_gap();
+    reset_all();
+    frames_per_train = 16'd6;
+    long_gap_train(6);
+    set_all(frames[2].first + FRAME_SLOTS - 1, frames[2].first + FRAME_SLOTS - 1, KIND_IDLE);
+    frames[2].present = 0;
+    drain("forced in a longer gap", 0);
+    check_starts("forced in a longer gap",
+                 '{frames[0].first, frames[1].first, frames[2].first, frames[3].first - 5,
+                   frames[3].first, frames[4].first, frames[5].first});
+    check_frame_count("forced in a longer gap", 6);
+    frames_per_train = 16'd64;
+  endtask
+
+  // Every link IDLE from the last slot of frame 2 to `late` slots into frame 3. Frame 3 is forced
+  // in its gap as above, and the return restarts it `late` + 5 slots later with number 3. The
+  // restarted frame runs into ASIC frame 4, so the gap after ASIC frame 3 makes every link absent
+  // and unconfirmed, and frame 4 starts provisional right after its end. The rise of ASIC frame 5
+  // comes half a period or more after that start, so it restarts frame 4 as frame 5. No image
+  // carries number 4, and image 5 has its overrun flag set. With `late` at 128 and `later` at 3 the
+  // two restarts come 133 and 134 slots after the starts they replace, on either side of half the
+  // period of 267 slots.
+  task automatic test_late_return(int late, int later);
+    string name = $sformatf("return %0d late, gaps %0d", late, later);
+    int    restart;
+    reset_all();
+    frames_per_train = 16'd8;
+    long_gap_train(8, later);
+    set_all(frames[2].first + FRAME_SLOTS - 1, frames[3].first + late - 1, KIND_IDLE);
+    frames[2].present = 0;
+    restart = frames[3].first + late;
+    frames[3].first   = restart;
+    frames[3].present = 0;
+    frames.delete(4);
+    drain(name, 0);
+    check_starts(name, '{frames[0].first, frames[1].first, frames[2].first,
+                         frames[2].first + FRAME_SLOTS + 11, restart, restart + FRAME_SLOTS,
+                         frames[4].first, frames[5].first, frames[6].first});
+    check_frame_count(name, 7);
+    frames_per_train = 16'd64;
+  endtask
+
+  // The return 40 slots late in a train of 5 frames. Frame 4 starts provisional as above, but its
+  // restart would be numbered 5, past the train, so none takes place. Frame 4 runs on to its end as
+  // the last frame of the train, read at the nominal slots with every link absent, and train 1
+  // starts as usual.
+  task automatic test_restart_past_end();
+    int index;
+    int restart;
+    reset_all();
+    frames_per_train = 16'd5;
+    long_gap_train(6);
+    add_gap(4, 1'b1);
+    for (int frame = 0; frame < 2; frame++) begin
+      index = add_frame(1, frame);
+      add_gap(6);
+    end
+    set_all(frames[2].first + FRAME_SLOTS - 1, frames[3].first + 39, KIND_IDLE);
+    frames[2].present = 0;
+    restart = frames[3].first + 40;
+    frames[3].first   = restart;
+    frames[3].present = 0;
+    frames[4].first   = restart + FRAME_SLOTS;
+    frames[4].present = 0;
+    frames.delete(5);
+    drain("restart past the train end", 0);
+    check_starts("restart past the train end",
+                 '{frames[0].first, frames[1].first, frames[2].first,
+                   frames[2].first + FRAME_SLOTS + 11, restart, restart + FRAME_SLOTS,
+                   frames[5].first, frames[6].first});
+    check_frame_count("restart past the train end", 7);
+    frames_per_train = 16'd64;
+  endtask
+
+  // Gaps of 1 slot, so the period is M * M + 1 and the train is taken as one without gaps. Every
+  // link IDLE from 3 slots before frame 2 to 39 slots into it. Frame 1 ends with no link PIXEL, so
+  // frame 2 is forced at the grid slot, its ASIC start, with every link absent. The return 40
+  // slots into frame 2 is off the grid and restarts nothing, so frame 2 keeps its ASIC words. Frame
+  // 3 confirms the links at its rise.
+  task automatic test_one_slot_gap();
+    int index;
+    int starts[$];
+    reset_all();
+    frames_per_train = 16'd6;
+    add_gap(4, 1'b1);
+    for (int frame = 0; frame < 6; frame++) begin
+      if (frame > 0) add_gap(1);
+      index = add_frame(0, frame);
+      starts.push_back(frames[index].first);
+    end
+    add_gap(4);
+    set_all(frames[2].first - 3, frames[2].first + 39, KIND_IDLE);
+    frames[1].present = 0;
+    frames[2].present = 0;
+    drain("gaps of one slot", 0);
+    check_starts("gaps of one slot", starts);
+    check_frame_count("gaps of one slot", 6);
     frames_per_train = 16'd64;
   endtask
 
@@ -1358,6 +1517,11 @@ module tb_frame_store;
       if (only == "all" || only == "nogapstart") test_boundary_no_gap(1'b1);
       if (only == "all" || only == "dropout")    test_common_dropout(0);
       if (only == "all" || only == "dropout")    test_common_dropout(40);
+      if (only == "all" || only == "forcedgap")  test_forced_in_gap();
+      if (only == "all" || only == "latereturn") test_late_return(40, 11);
+      if (only == "all" || only == "latereturn") test_late_return(128, 3);
+      if (only == "all" || only == "pastend")    test_restart_past_end();
+      if (only == "all" || only == "onegap")     test_one_slot_gap();
       if (only == "lockstep")                    test_lockstep();
     end
     if (only == "all" || only == "period" || only == "periodforced") test_period_forced();
