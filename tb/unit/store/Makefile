@@ -18,6 +18,7 @@ lint: $(RTL)
 sim: sim16 sim64
 
 $(BUILD)/m%/Vtb_frame_store: $(RTL) $(MODELS) $(TB)
+	mkdir -p $(BUILD)
 	verilator $(VFLAGS) -GM=$* --Mdir $(BUILD)/m$* --top-module tb_frame_store $(RTL) $(MODELS) $(TB) > $(BUILD)/m$*.build.log 2>&1
 
 sim16: $(BUILD)/m16/Vtb_frame_store
@@ -54,7 +55,10 @@ endef
 # slot late undo its correction. With a set frame period, a store that starts a frame after a frame
 # end or at a rise off the grid, never forces a start at a grid slot, or refuses a rise one slot
 # ahead of it, must fail as well. So must a store that corrects a link at a start right after a
-# frame end, or that forces no start on the grid after a frame that no link ended.
+# frame end, or that forces no start on the grid after a frame that no link ended. With a measured
+# gap of two slots or more, a store that restarts a provisional frame only on the grid must fail,
+# and so must one that keeps the number of a restart half a period or more after its start, or
+# moves that bound by one slot either way. A gap of one slot must keep the grid rule.
 planted: $(BUILD)/m16/Vtb_frame_store
 	$< +test=basic +plant=1 | tee $(BUILD)/planted.log
 	grep -q '^FAIL' $(BUILD)/planted.log
@@ -78,6 +82,11 @@ planted: $(BUILD)/m16/Vtb_frame_store
 	$(call plant,nogapcorrect,s/correcting    = (start \&\& !after_end) || reopen;/correcting    = start || reopen;/,nogapstart)
 	$(call plant,held,s/(grid_fixed_next || held_next) \&\& grid_point_count/grid_fixed_next \&\& grid_point_count/,dropout)
 	$(call plant,periodearly,s/|| grid_phase_count == period_last;/|| 1'b0;/,periodearly)
+	$(call plant,loose,s/period > SPAN_BITS'(M \* M + 1);/1'b0;/,forcedgap)
+	$(call plant,renumber,s/reopen_next   = span_half/reopen_next   = 1'b0/,latereturn)
+	$(call plant,halfearly,s/span == (period_last >> 1);/span == (period_last >> 1) - 1'b1;/,latereturn)
+	$(call plant,halflate,s/span == (period_last >> 1);/span == (period_last >> 1) + 1'b1;/,latereturn)
+	$(call plant,onegap,s/SPAN_BITS'(M \* M + 1)/SPAN_BITS'(M * M)/,onegap)
 
 # Train start bits that differ between links must trip the lockstep assertion.
 lockstep: $(BUILD)/m16/Vtb_frame_store
