@@ -69,7 +69,7 @@ planted: $(BUILD)/m16/Vtb_frame_store
 	$(call plant,follow,s/&& rule_follow/|| rule_follow/,common)
 	$(call plant,loss,s/lost_now   = {LINKS{frame_slot}}/lost_now   = {LINKS{frame_begin}}/,slip)
 	$(call plant,rise,s/confirmed_now \& ~needed_now;/confirmed_now \& ~needed_now \& ~{LINKS{frame_begin}};/,missed)
-	$(call plant,reopen,s/provisional_open \&\& staged_rise_all \&\& on_grid;/1'b0;/,provisional)
+	$(call plant,reopen,s/rise_restarts = provisional_open/rise_restarts = 1'b0 \&\& provisional_open/,provisional)
 	$(call plant,kept,s/eligible_next \& kept_next/eligible_next/,provisional)
 	$(call plant,grid,s/ \&\& on_grid//g,grid)
 	$(call plant,skip,s/\&\& span == skip_at/\&\& 1'b0/,unseen)
