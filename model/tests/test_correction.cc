@@ -1,4 +1,5 @@
 #include <functional>
+#include <memory>
 #include <string>
 #include <utility>
 #include <vector>
@@ -7,12 +8,17 @@
 #include "roc/aligner.h"
 #include "roc/lane.h"
 #include "roc/model.h"
+#include "roc/own_pixels.h"
 #include "roc/pixel.h"
 
 namespace {
 
 using KindOf = std::function<roc::SlotKind(int link, long slot)>;
 using RealignedAt = std::function<bool(int link, long slot)>;
+
+std::unique_ptr<roc::Model> load_case(const char* name) {
+  return roc::Model::load(std::string(ROC_CASES_DIR) + "/" + name);
+}
 
 // Frames of 256 slots from slot 4 and 300 with a gap between them
 roc::SlotKind framed(long slot, long first) {
@@ -567,6 +573,7 @@ TEST_CASE(correction_restart_sets_period) {
   const auto& restarted = moved.records();
   CHECK_EQ(restarted.size(), std::size_t{3});
   if (restarted.size() != 3) return;
+  CHECK_EQ(restarted[1].number, 1);
   CHECK_EQ(restarted[1].start, 515L);
   CHECK_EQ(restarted[1].abandoned, 260L);
   CHECK_EQ(restarted[2].start, 1026L);
@@ -594,8 +601,10 @@ TEST_CASE(correction_rise_relock_early) {
 }
 
 // Frames of 256 slots with 40-slot gaps, so the period is 296. Every link is LOST from slot 540
-// to 570, across the end of frame 1, and is realigned at 570. Frame 2 starts provisionally at 556
-// and restarts at the links' rise only within one slot of 596, one period after frame 1.
+// to 570, across the end of frame 1, and is realigned at 570. Frame 2 starts provisionally at 556,
+// and its number belongs to the grid slot 596. With a gap after frame 0 any rise restarts it. The
+// restart keeps number 2 up to 147 slots after 596 and takes number 3 from 148 slots on, counted
+// from 596 and not from 556.
 TEST_CASE(correction_restart_on_grid) {
   const auto frames_with_rise = [](long rise) {
     const auto kind_of = [rise](int, long slot) {
@@ -605,31 +614,23 @@ TEST_CASE(correction_restart_on_grid) {
       return in_frame ? roc::SlotKind::pixel : roc::SlotKind::idle;
     };
     const auto realigned_at = [](int, long slot) { return slot == 570; };
-    roc::FrameAligner aligner(16, 4);
-    step_slots(aligner, kind_of, realigned_at, 0, 1200);
+    roc::FrameAligner aligner(16, 5);
+    step_slots(aligner, kind_of, realigned_at, 0, 1500);
     return aligner.records();
   };
 
-  for (long rise : {595L, 596L, 597L}) {
-    const auto records = frames_with_rise(rise);
-    CHECK_EQ(records.size(), std::size_t{4});
-    CHECK_EQ(records[2].number, 2);
-    CHECK_EQ(records[2].start, rise);
-    CHECK_EQ(records[2].abandoned, 556L);
-    CHECK_EQ(records[2].present, roc::kAllLinks);
-    CHECK_EQ(records[2].unconfirmed, 0);
-    CHECK_EQ(records[3].number, 3);
-    CHECK_EQ(records[3].start, 892L);
-  }
-
-  // off the grid the provisional frame runs on, without the links
-  for (long rise : {594L, 598L, 620L}) {
+  for (long rise : {580L, 594L, 595L, 596L, 597L, 598L, 620L, 704L, 743L, 744L, 800L}) {
+    const int number = rise - 596 >= 148 ? 3 : 2;
     const auto records = frames_with_rise(rise);
     CHECK(records.size() >= std::size_t{3});
-    CHECK_EQ(records[2].number, 2);
-    CHECK_EQ(records[2].start, 556L);
-    CHECK_EQ(records[2].abandoned, -1L);
-    CHECK_EQ(records[2].present, 0);
+    if (records.size() < 3) continue;
+    const roc::FrameRecord& restarted = records[2];
+    CHECK_EQ(restarted.number, number);
+    CHECK_EQ(restarted.start, rise);
+    CHECK_EQ(restarted.abandoned, 556L);
+    CHECK_EQ(restarted.present, roc::kAllLinks);
+    CHECK_EQ(restarted.unconfirmed, 0);
+    for (const roc::FrameRecord& record : records) CHECK(record.number != 2 || number == 2);
   }
 }
 
@@ -879,8 +880,10 @@ TEST_CASE(correction_no_gap_rise_at_boundary) {
 
 // Every link is IDLE from 3 slots before the start of frame 2 to 6 slots into it, with the period
 // measured. Frame 1 ends with no link PIXEL, which is no legal traffic, so frame 2 is forced on the
-// grid with every link absent, and the return off the grid restarts nothing. Without gaps frame 3
-// follows with every link flagged, with gaps its rise confirms them.
+// grid with every link absent. Without gaps the return off the grid restarts nothing, and frame 3
+// follows with every link flagged. With gaps the return 6 slots after the grid slot could be the
+// start after a longer gap, so it restarts frame 2 there. The gap after the ASICs' frame falls
+// inside it, so its links are still absent, and the rise of frame 3 on the grid confirms them.
 TEST_CASE(correction_common_dropout_keeps_grid) {
   for (const long gap : {0L, 40L}) {
     const long period = 256 + gap;
@@ -896,14 +899,152 @@ TEST_CASE(correction_common_dropout_keeps_grid) {
     CHECK_EQ(records.size(), std::size_t{4});
     if (records.size() != 4) continue;
     for (int frame = 0; frame < 4; ++frame) {
+      const bool restarted = gap != 0 && frame == 2;
       CHECK_EQ(records[frame].number, frame);
-      CHECK_EQ(records[frame].start, 4 + period * frame);
-      CHECK_EQ(records[frame].abandoned, -1L);
+      CHECK_EQ(records[frame].start, restarted ? second + 6 : 4 + period * frame);
+      CHECK_EQ(records[frame].abandoned, restarted ? second : -1L);
     }
     CHECK_EQ(records[1].present, 0);
     CHECK_EQ(records[2].present, 0);
     CHECK_EQ(records[3].present, roc::kAllLinks);
     CHECK_EQ(records[3].unconfirmed, gap == 0 ? roc::kAllLinks : 0);
+  }
+}
+
+// Frames of 256 slots from slot 12 with gaps of 11, so P is 267, and a longer gap before frame 3.
+// Every link is IDLE in slot 801, the last of frame 2, so frame 3 is forced at 813 inside that gap
+// and must restart at the rise of the ASICs' frame 3. Every later frame then starts with the
+// ASICs' frame, confirmed and with its own number.
+TEST_CASE(correction_longer_gap_after_dropout) {
+  for (const long third : {818L, 863L}) {
+    const auto start_of = [third](long frame) { return frame < 3 ? 12 + 267 * frame : third + 267 * (frame - 3); };
+    const auto kind_of = [start_of](int, long slot) {
+      if (slot == 801) return roc::SlotKind::idle;
+      for (long frame = 0; frame < 32; ++frame)
+        if (slot >= start_of(frame) && slot < start_of(frame) + 256) return roc::SlotKind::pixel;
+      return roc::SlotKind::idle;
+    };
+    roc::FrameAligner aligner(16, 32);
+    step_slots(aligner, kind_of, [](int, long) { return false; }, 0, start_of(31) + 300);
+    const auto& records = aligner.records();
+    CHECK_EQ(records.size(), std::size_t{32});
+    for (int frame = 0; frame < 32 && frame < static_cast<int>(records.size()); ++frame) {
+      CHECK_EQ(records[frame].number, frame);
+      CHECK_EQ(records[frame].start, start_of(frame));
+      CHECK_EQ(records[frame].abandoned, frame == 3 ? 813L : -1L);
+      CHECK_EQ(records[frame].present, frame == 2 ? 0 : roc::kAllLinks);
+      CHECK_EQ(records[frame].unconfirmed, 0);
+    }
+  }
+
+  // The testbench scenarios of the same input, each image cut from the ASIC frame of its number
+  for (const char* name : {"tb_gap_longer_after_dropout.scn", "tb_gap_much_longer_after_dropout.scn"}) {
+    const auto model = load_case(name);
+    const auto& frames = model->frames(0);
+    CHECK_EQ(frames.size(), std::size_t{32});
+    for (const roc::FrameRecord& record : frames) {
+      CHECK_EQ(record.asic_frame, record.number);
+      CHECK_EQ(record.present, record.number == 2 ? 0 : roc::kAllLinks);
+      CHECK_EQ(record.unconfirmed, 0);
+    }
+  }
+}
+
+// Gaps of 40 words, so P is 296 and S is frame 1 at slot 300. Every link is LOST from slot 540 and
+// realigned at `back`, then IDLE up to its rise and PIXEL for 256 slots. Frame 2 starts
+// provisionally at 556. When the links stay LOST through it, frame 3 starts provisionally at 812
+// as well. A rise restarts the provisional frame at every phase D mod P, 150 and 250 included.
+// Its number follows the grid slot of the provisional start, 596 for frame 2 and 852 for frame 3.
+TEST_CASE(correction_restart_anywhere_with_gaps) {
+  const auto records_with = [](long back, long rise) {
+    const auto kind_of = [back, rise](int, long slot) {
+      if (slot >= 540 && slot <= back) return roc::SlotKind::lost;
+      if (slot > back) return slot >= rise && slot < rise + 256 ? roc::SlotKind::pixel : roc::SlotKind::idle;
+      const bool in_frame = (slot >= 4 && slot < 260) || (slot >= 300 && slot < 556);
+      return in_frame ? roc::SlotKind::pixel : roc::SlotKind::idle;
+    };
+    const auto realigned_at = [back](int, long slot) { return slot == back; };
+    roc::FrameAligner aligner(16, 6);
+    step_slots(aligner, kind_of, realigned_at, 0, 1700);
+    return aligner.records();
+  };
+
+  struct Rise {
+    long back;
+    long slot;
+    long provisional;
+    int number;
+  };
+  const Rise rises[] = {
+      {570, 580, 556, 2},  {570, 600, 556, 2},  {570, 650, 556, 2}, {570, 746, 556, 3},
+      {570, 800, 556, 3},  {830, 846, 812, 3},  {830, 900, 812, 3}, {830, 999, 812, 3},
+      {830, 1000, 812, 4}, {830, 1050, 812, 4},
+  };
+  for (const Rise& rise : rises) {
+    const auto records = records_with(rise.back, rise.slot);
+    const roc::FrameRecord* restarted = nullptr;
+    for (const roc::FrameRecord& record : records)
+      if (record.abandoned != -1) restarted = &record;
+    CHECK(restarted != nullptr);
+    if (restarted == nullptr) continue;
+    CHECK_EQ(restarted->abandoned, rise.provisional);
+    CHECK_EQ(restarted->start, rise.slot);
+    CHECK_EQ(restarted->number, rise.number);
+    CHECK_EQ(restarted->present, roc::kAllLinks);
+    CHECK_EQ(restarted->unconfirmed, 0);
+  }
+
+  // A first gap of one slot is taken as none, so a rise off the grid leaves the provisional frame
+  // running. Two slots are a gap, and the same rise restarts it.
+  for (const long gap : {1L, 2L}) {
+    const long period = 256 + gap;
+    const long first = 4 + period;
+    const long back = first + 270;
+    const long rise = first + 296;
+    const auto kind_of = [first, back, rise](int, long slot) {
+      if (slot >= first + 240 && slot <= back) return roc::SlotKind::lost;
+      if (slot > back) return slot >= rise && slot < rise + 256 ? roc::SlotKind::pixel : roc::SlotKind::idle;
+      const bool in_frame = (slot >= 4 && slot < 260) || (slot >= first && slot < first + 256);
+      return in_frame ? roc::SlotKind::pixel : roc::SlotKind::idle;
+    };
+    const auto realigned_at = [back](int, long slot) { return slot == back; };
+    roc::FrameAligner aligner(16, 4);
+    step_slots(aligner, kind_of, realigned_at, 0, first + 1100);
+    const auto& records = aligner.records();
+    CHECK(records.size() >= std::size_t{3});
+    if (records.size() < 3) continue;
+    const bool restarts = gap == 2;
+    CHECK_EQ(records[1].start, first);
+    CHECK_EQ(records[2].number, 2);
+    CHECK_EQ(records[2].start, restarts ? rise : first + 256);
+    CHECK_EQ(records[2].abandoned, restarts ? first + 256 : -1L);
+    CHECK_EQ(records[2].present, restarts ? roc::kAllLinks : 0);
+  }
+}
+
+// The input of correction_longer_gap_after_dropout with FRAME_PERIOD at 267. A set period holds
+// every start to the grid, so the rise of the ASICs' frame 3 off it restarts nothing, and frame 3
+// stays at 813 with every link absent.
+TEST_CASE(correction_period_longer_gap_no_restart) {
+  for (const long third : {818L, 863L}) {
+    const auto start_of = [third](long frame) { return frame < 3 ? 12 + 267 * frame : third + 267 * (frame - 3); };
+    const auto kind_of = [start_of](int, long slot) {
+      if (slot == 801) return roc::SlotKind::idle;
+      for (long frame = 0; frame < 6; ++frame)
+        if (slot >= start_of(frame) && slot < start_of(frame) + 256) return roc::SlotKind::pixel;
+      return roc::SlotKind::idle;
+    };
+    roc::FrameAligner aligner(16, 6, 267);
+    step_slots(aligner, kind_of, [](int, long) { return false; }, 0, start_of(5) + 300);
+    const auto& records = aligner.records();
+    CHECK(records.size() >= std::size_t{4});
+    if (records.size() < 4) continue;
+    CHECK_EQ(records[2].start, 546L);
+    CHECK_EQ(records[2].present, 0);
+    CHECK_EQ(records[3].number, 3);
+    CHECK_EQ(records[3].start, 813L);
+    CHECK_EQ(records[3].abandoned, -1L);
+    CHECK_EQ(records[3].present, 0);
   }
 }
 
@@ -952,4 +1093,138 @@ TEST_CASE(correction_restart_after_end_ignores_start_slot) {
   CHECK_EQ(records[2].select[15], 0);
   CHECK_EQ(records[3].present, roc::kAllLinks);
   CHECK_EQ(records[3].unconfirmed, 0x8000);
+}
+
+// RESTART NUMBERS
+
+namespace {
+
+// Frames of 256 slots from slot 4 with gaps of `gap`. Every link is IDLE from the last slot of
+// frame 1 to `rise`, so frame 2 is forced on the grid at 4 + 2P, and PIXEL for 256 slots from there.
+std::vector<roc::FrameRecord> forced_restart(long gap, long rise, int frames) {
+  const long period = 256 + gap;
+  const auto kind_of = [period, rise](int, long slot) {
+    if (slot >= 4 + period + 255 && slot < rise) return roc::SlotKind::idle;
+    const bool in_frame = (slot >= 4 && slot < 260) || (slot >= 4 + period && slot < 4 + period + 256) ||
+                          (slot >= rise && slot < rise + 256);
+    return in_frame ? roc::SlotKind::pixel : roc::SlotKind::idle;
+  };
+  roc::FrameAligner aligner(16, frames);
+  step_slots(aligner, kind_of, [](int, long) { return false; }, 0, rise + 700);
+  return aligner.records();
+}
+
+}  // namespace
+
+// The rise restarts the forced frame 2. Up to P / 2, rounded up, less one slot after the forced
+// start it keeps number 2, and from P / 2, rounded up, it takes number 3, for an even and an odd P.
+TEST_CASE(correction_restart_number_after_forced_start) {
+  for (const long gap : {40L, 41L}) {
+    const long period = 256 + gap;
+    const long forced = 4 + 2 * period;
+    const long half = (period + 1) / 2;
+    for (const long distance : {half - 1, half}) {
+      const auto records = forced_restart(gap, forced + distance, 5);
+      CHECK(records.size() >= std::size_t{3});
+      if (records.size() < 3) continue;
+      CHECK_EQ(records[1].present, 0);
+      CHECK_EQ(records[2].number, distance < half ? 2 : 3);
+      CHECK_EQ(records[2].start, forced + distance);
+      CHECK_EQ(records[2].abandoned, forced);
+      CHECK_EQ(records[2].present, roc::kAllLinks);
+      CHECK_EQ(records[2].unconfirmed, 0);
+    }
+  }
+}
+
+// With FRAMES_PER_TRAIN at 3 the forced frame 2 is the last. A rise that would restart it as
+// number 3 restarts nothing, and frame 2 runs to its end from the forced start. One slot earlier
+// the rise still restarts it as number 2.
+TEST_CASE(correction_restart_number_past_train) {
+  const long forced = 4 + 2 * 296;
+  for (const long distance : {147L, 148L}) {
+    const auto records = forced_restart(40, forced + distance, 3);
+    const bool restarts = distance == 147;
+    CHECK_EQ(records.size(), std::size_t{3});
+    if (records.size() != 3) continue;
+    CHECK_EQ(records[2].number, 2);
+    CHECK_EQ(records[2].start, restarts ? forced + distance : forced);
+    CHECK_EQ(records[2].abandoned, restarts ? forced : -1L);
+    CHECK_EQ(records[2].present, restarts ? roc::kAllLinks : 0);
+  }
+}
+
+// FRAME_PERIOD at 256 without gaps. Every link is IDLE from the last slot of frame 1, so frame 2 is
+// forced at 516, and the links come back one word early with ASIC frame 3 in slot 771, the last
+// slot of the forced frame. That slot is within one slot of the grid, so the rise restarts the
+// frame, 255 slots after its start, as number 3. Frame 4 follows right after it.
+TEST_CASE(correction_period_restart_in_last_slot) {
+  const auto kind_of = [](int, long slot) {
+    if (slot >= 515 && slot < 771) return roc::SlotKind::idle;
+    return slot >= 4 && slot < 4 + 5 * 256 - 1 ? roc::SlotKind::pixel : roc::SlotKind::idle;
+  };
+  roc::FrameAligner aligner(16, 5, 256);
+  step_slots(aligner, kind_of, [](int, long) { return false; }, 0, 1500);
+  const auto& records = aligner.records();
+  CHECK_EQ(records.size(), std::size_t{4});
+  if (records.size() != 4) return;
+  CHECK_EQ(records[1].present, 0);
+  CHECK_EQ(records[2].number, 3);
+  CHECK_EQ(records[2].start, 771L);
+  CHECK_EQ(records[2].abandoned, 516L);
+  CHECK_EQ(records[2].present, roc::kAllLinks);
+  CHECK_EQ(records[2].unconfirmed, 0);
+  CHECK_EQ(records[3].number, 4);
+  CHECK_EQ(records[3].start, 1027L);
+  CHECK_EQ(records[3].present, roc::kAllLinks);
+}
+
+// Gaps of 11 words, so P is 267 and ASIC frame k starts at 12 + 267 k. Every link sends 0x000 from
+// slot 801, the last of frame 2, and returns `back` slots after the ASICs' frame 3 starts at 813.
+// Frame 3 is forced at 813 and restarted at the return, with the gap after the ASICs' frame inside
+// it. The rows of the known limitation: frame 4 as usual up to 10, unconfirmed at 11, absent from
+// 12 to 22, not sent from 23 to 133, and from 134 on the restart takes number 4 and frame 3 is the
+// one not sent. Frame 5 and later are in place, and every number is the ASIC frame cut.
+TEST_CASE(correction_late_return_numbers) {
+  for (const long back : {5L, 11L, 20L, 30L, 100L, 133L, 134L, 140L, 144L, 150L}) {
+    const std::string text = "matrix 16\nframes 9\nlead 12\ngap 11\nseed 5170\n" +
+                             all_links("fault", "0 801 " + std::to_string(812 + back) + " stuck_low");
+    const roc::Model model(roc::parse_scenario_text(text));
+    const long rise = 813 + back;
+    const long second_end = 1069 + back;
+    const bool late = back >= 134;
+
+    for (const roc::FrameRecord& record : model.frames(0)) CHECK_EQ(record.asic_frame, record.number);
+    CHECK(roc::check_own_pixels(model, 0).empty());
+    for (int frame = 0; frame < 9; ++frame) CHECK_EQ(model.scenario().frame_slot(0, frame), 12L + 267 * frame);
+
+    const roc::FrameRecord* crossed = model.frame(0, 3);
+    const roc::FrameRecord* next = model.frame(0, 4);
+    CHECK_EQ(model.frame(0, 2)->present, 0);
+    CHECK_EQ(crossed == nullptr, late);
+    if (crossed != nullptr) {
+      CHECK_EQ(crossed->start, rise);
+      CHECK_EQ(crossed->abandoned, 813L);
+      CHECK_EQ(crossed->present, 0);
+    }
+
+    CHECK_EQ(next == nullptr, back >= 23 && !late);
+    if (next != nullptr) {
+      const long start = late ? rise : back <= 11 ? 1080 : second_end;
+      CHECK_EQ(next->start, start);
+      CHECK_EQ(next->abandoned, late ? 813L : -1L);
+      CHECK_EQ(next->present, back <= 11 ? roc::kAllLinks : 0);
+      CHECK_EQ(next->unconfirmed, back == 11 ? roc::kAllLinks : 0);
+    }
+
+    for (int frame = 5; frame < 9; ++frame) {
+      const roc::FrameRecord* record = model.frame(0, frame);
+      CHECK(record != nullptr);
+      if (record == nullptr) continue;
+      CHECK_EQ(record->start, 12L + 267 * frame);
+      CHECK_EQ(record->abandoned, frame == 5 && back >= 23 ? second_end : -1L);
+      CHECK_EQ(record->present, roc::kAllLinks);
+      CHECK_EQ(record->unconfirmed, 0);
+    }
+  }
 }
