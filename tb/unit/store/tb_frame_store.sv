@@ -1258,8 +1258,7 @@ module tb_frame_store;
 
   // The return 40 slots late in a train of 5 frames. Frame 4 starts provisional as above, but its
   // restart would be numbered 5, past the train, so none takes place. Frame 4 runs on to its end as
-  // the last frame of the train, read at the nominal slots with every link absent, and train 1
-  // starts as usual.
+  // the last frame of the train with every link absent, and train 1 starts as usual.
   task automatic test_restart_past_end();
     int index;
     int restart;
@@ -1278,6 +1277,7 @@ module tb_frame_store;
     frames[3].present = 0;
     frames[4].first   = restart + FRAME_SLOTS;
     frames[4].present = 0;
+    frames[4].loose   = 16'hFFFF;  // words of a link absent from a frame are not defined
     frames.delete(5);
     drain("restart past the train end", 0);
     check_starts("restart past the train end",
