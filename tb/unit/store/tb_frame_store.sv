@@ -321,8 +321,13 @@ module tb_frame_store;
   int start_slots[$];
   int popped[3];
 
+  int start_numbers[$];
+
   always @(posedge clk_core) begin
-    if (rst_core_n && core_events.frame_start) start_slots.push_back(popped[2] - 1);
+    if (rst_core_n && core_events.frame_start) begin
+      start_slots.push_back(popped[2] - 1);
+      start_numbers.push_back(int'(core_events.frame_number));
+    end
     popped[2] = popped[1];
     popped[1] = popped[0];
     popped[0] = bridge_pop ? head : -1;
@@ -343,6 +348,16 @@ module tb_frame_store;
     end
   endtask
 
+  task automatic check_numbers(string name, int expected[$]);
+    bit same = start_numbers.size() == expected.size();
+    foreach (expected[index]) if (same && start_numbers[index] != expected[index]) same = 1'b0;
+    if (!same) begin
+      $display("ERROR: %s: start numbers%s, expected%s", name, slot_list(start_numbers),
+               slot_list(expected));
+      errors++;
+    end
+  endtask
+
   // RUN CONTROL
   task automatic reset_all();
     rst_core_n = 1'b0;
@@ -350,6 +365,7 @@ module tb_frame_store;
     frames.delete();
     head = 0;
     start_slots.delete();
+    start_numbers.delete();
     expected_next = 0;
     last_sent = -1;
     hold = 1'b0;
@@ -1191,13 +1207,13 @@ module tb_frame_store;
   endtask
 
   // RESTARTS AND FRAME NUMBERS WITH GAPS
-  // One train with gaps of 11 slots, one of 16 before frame 3 and `later` before frames 4 and 5.
+  // One train with gaps of 11 slots, `third` before frame 3 and `later` before frames 4 and 5.
   // The measured period is 267 slots, so a grid slot after frame 2 falls 11 slots into the gap.
-  task automatic long_gap_train(int count, int later = 11);
+  task automatic long_gap_train(int count, int later = 11, int third = 16);
     int index;
     add_gap(8, 1'b1);
     for (int frame = 0; frame < count; frame++) begin
-      if (frame > 0) add_gap(frame == 3 ? 16 : frame == 4 || frame == 5 ? later : 11);
+      if (frame > 0) add_gap(frame == 3 ? third : frame == 4 || frame == 5 ? later : 11);
       index = add_frame(0, frame);
     end
     add_gap(11);
@@ -1229,29 +1245,43 @@ module tb_frame_store;
   endtask
 
   // Every link IDLE from the last slot of frame 2 to `late` slots into frame 3. Frame 3 is forced
-  // in its gap as above, and the return restarts it `late` + 5 slots later with number 3. The
-  // restarted frame runs into ASIC frame 4, so the gap after ASIC frame 3 makes every link absent
-  // and unconfirmed, and frame 4 starts provisional right after its end. The rise of ASIC frame 5
-  // comes half a period or more after that start, so it restarts frame 4 as frame 5. No image
-  // carries number 4, and image 5 has its overrun flag set. With `late` at 128 and `later` at 3 the
-  // two restarts come 133 and 134 slots after the starts they replace, on either side of half the
-  // period of 267 slots.
-  task automatic test_late_return(int late, int later);
-    string name = $sformatf("return %0d late, gaps %0d", late, later);
+  // at the grid slot 11 slots into its gap, and the return restarts it. The restarted frame runs
+  // into ASIC frame 4, so the gap after ASIC frame 3 makes every link absent and unconfirmed, and
+  // frame 4 starts provisional right after its end. Its number stands for the slot one period
+  // after the restart, and the rise of ASIC frame 5 restarts it. A restart keeps its number up to
+  // 133 slots after the slot that the number of the start it replaces stands for, and takes the
+  // next one from 134 on, half the period of 267 rounded up. The start numbers are checked:
+  // * 40 late after a gap of 16: the restarts come 45 and 227 slots on, so they take 3 and 5.
+  // * 133 late with every gap 11: 133 and 134 slots on, so they take 3 and 5.
+  // * 134 late with every gap 11: 134 and 133 slots on, so they take 4 and keep 5. Image 4 then
+  //   holds ASIC frame 3 from word 134 on with every link absent.
+  // No image carries the number of the ASIC frame that the dropout crossed, the next image has its
+  // overrun flag set, and ASIC frame 5 onwards keeps its own number.
+  task automatic test_late_return(int late, int third, int later);
+    string name = $sformatf("return %0d late, gaps %0d, %0d", late, third, later);
+    int    half = (FRAME_SLOTS + 11 + 1) / 2;
+    int    forced;
     int    restart;
+    int    first_next;
+    int    second_next;
     reset_all();
     frames_per_train = 16'd8;
-    long_gap_train(8, later);
+    long_gap_train(8, later, third);
     set_all(frames[2].first + FRAME_SLOTS - 1, frames[3].first + late - 1, KIND_IDLE);
+    forced      = frames[2].first + FRAME_SLOTS + 11;
+    restart     = frames[3].first + late;
+    first_next  = restart - forced >= half;
+    second_next = frames[5].first - (restart + FRAME_SLOTS + 11) >= half;
     frames[2].present = 0;
-    restart = frames[3].first + late;
     frames[3].first   = restart;
+    frames[3].frame   = 3 + first_next;
     frames[3].present = 0;
     frames.delete(4);
     drain(name, 0);
-    check_starts(name, '{frames[0].first, frames[1].first, frames[2].first,
-                         frames[2].first + FRAME_SLOTS + 11, restart, restart + FRAME_SLOTS,
-                         frames[4].first, frames[5].first, frames[6].first});
+    check_starts(name, '{frames[0].first, frames[1].first, frames[2].first, forced, restart,
+                         restart + FRAME_SLOTS, frames[4].first, frames[5].first, frames[6].first});
+    check_numbers(name, '{0, 1, 2, 3, 3 + first_next, 4 + first_next, 4 + first_next + second_next,
+                          6, 7});
     check_frame_count(name, 7);
     frames_per_train = 16'd64;
   endtask
@@ -1518,8 +1548,9 @@ module tb_frame_store;
       if (only == "all" || only == "dropout")    test_common_dropout(0);
       if (only == "all" || only == "dropout")    test_common_dropout(40);
       if (only == "all" || only == "forcedgap")  test_forced_in_gap();
-      if (only == "all" || only == "latereturn") test_late_return(40, 11);
-      if (only == "all" || only == "latereturn") test_late_return(128, 3);
+      if (only == "all" || only == "latereturn") test_late_return(40, 16, 11);
+      if (only == "all" || only == "latereturn") test_late_return(133, 11, 11);
+      if (only == "all" || only == "latereturn") test_late_return(134, 11, 11);
       if (only == "all" || only == "pastend")    test_restart_past_end();
       if (only == "all" || only == "onegap")     test_one_slot_gap();
       if (only == "lockstep")                    test_lockstep();
