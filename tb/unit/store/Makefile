@@ -57,35 +57,67 @@ endef
 # ahead of it, must fail as well. So must a store that corrects a link at a start right after a
 # frame end, or that forces no start on the grid after a frame that no link ended. With a measured
 # gap of two slots or more, a store that restarts a provisional frame only on the grid must fail,
-# and so must one that keeps the number of a restart half a period or more after its start, or
-# moves that bound by one slot either way. A gap of one slot must keep the grid rule.
-planted: $(BUILD)/m16/Vtb_frame_store
+# and so must one that keeps the number of a restart half a period or more after the slot that the
+# number of the start it replaces stands for, or moves that bound by one slot either way. A gap of
+# one slot must keep the grid rule. Every fault is its own target, so the copies can build with -j.
+PLANTS := correct confirm select flag follow loss rise reopen kept grid skip relock taken \
+          periodfollow periodrise periodforce periodgapless nogapcorrect held periodearly loose \
+          renumber halfearly halflate onegap
+
+planted: $(BUILD)/m16/Vtb_frame_store $(addprefix planted-,$(PLANTS))
 	$< +test=basic +plant=1 | tee $(BUILD)/planted.log
 	grep -q '^FAIL' $(BUILD)/planted.log
+
+.PHONY: $(addprefix planted-,$(PLANTS))
+planted-correct:
 	$(call plant,correct,s/corrected     = {LINKS{correcting}}/corrected     = {LINKS{1'b0}}/,relock)
+planted-confirm:
 	$(call plant,confirm,s/(confirmed | {LINKS{staged_restart}})/(confirmed)/,relock)
+planted-select:
 	$(call plant,select,s/read_late \& ~realigned_kept \& ~{LINKS{staged_restart}}/read_late/,relock)
+planted-flag:
 	$(call plant,flag,s/frame_begin ? ~confirmed_now \& ~corrected/frame_begin ? confirmed_now \& ~corrected/,nogap)
+planted-follow:
 	$(call plant,follow,s/&& rule_follow/|| rule_follow/,common)
+planted-loss:
 	$(call plant,loss,s/lost_now   = {LINKS{frame_slot}}/lost_now   = {LINKS{frame_begin}}/,slip)
+planted-rise:
 	$(call plant,rise,s/confirmed_now \& ~needed_now;/confirmed_now \& ~needed_now \& ~{LINKS{frame_begin}};/,missed)
+planted-reopen:
 	$(call plant,reopen,s/rise_restarts = provisional_open/rise_restarts = 1'b0 \&\& provisional_open/,provisional)
+planted-kept:
 	$(call plant,kept,s/eligible_next \& kept_next/eligible_next/,provisional)
+planted-grid:
 	$(call plant,grid,s/ \&\& on_grid//g,grid)
+planted-skip:
 	$(call plant,skip,s/\&\& span == skip_at/\&\& 1'b0/,unseen)
+planted-relock:
 	$(call plant,relock,s/|| bridge_entry\[link\].event_code == LINK_EVENT_REALIGNED//,riserelock)
+planted-taken:
 	$(call plant,taken,s/corrected \& candidate_late \& staged_realigned_late/{LINKS{1'b0}}/,riserelock)
+planted-periodfollow:
 	$(call plant,periodfollow,s/(restart || grid_open);/(restart || grid_open || after_end);/,periodfollow)
+planted-periodrise:
 	$(call plant,periodrise,s/(restart || grid_open);/(restart || grid_open || !after_end);/,periodrise)
+planted-periodforce:
 	$(call plant,periodforce,s/start_forced = !restart \&\& grid_force/start_forced = 1'b0 \&\& grid_force/,periodforced)
+planted-periodgapless:
 	$(call plant,periodgapless,s/start_forced = !restart \&\& grid_force/start_forced = 1'b0 \&\& grid_force/,periodgapless)
+planted-nogapcorrect:
 	$(call plant,nogapcorrect,s/correcting    = (start \&\& !after_end) || reopen;/correcting    = start || reopen;/,nogapstart)
+planted-held:
 	$(call plant,held,s/(grid_fixed_next || held_next) \&\& grid_point_count/grid_fixed_next \&\& grid_point_count/,dropout)
+planted-periodearly:
 	$(call plant,periodearly,s/|| grid_phase_count == period_last;/|| 1'b0;/,periodearly)
+planted-loose:
 	$(call plant,loose,s/period > SPAN_BITS'(M \* M + 1);/1'b0;/,forcedgap)
+planted-renumber:
 	$(call plant,renumber,s/reopen_next   = span_half/reopen_next   = 1'b0/,latereturn)
-	$(call plant,halfearly,s/span == (period_last >> 1);/span == (period_last >> 1) - 1'b1;/,latereturn)
-	$(call plant,halflate,s/span == (period_last >> 1);/span == (period_last >> 1) + 1'b1;/,latereturn)
+planted-halfearly:
+	$(call plant,halfearly,s/span == half_last;/span == half_last - 1'b1;/,latereturn)
+planted-halflate:
+	$(call plant,halflate,s/span == half_last;/span == half_last + 1'b1;/,latereturn)
+planted-onegap:
 	$(call plant,onegap,s/SPAN_BITS'(M \* M + 1)/SPAN_BITS'(M * M)/,onegap)
 
 # Train start bits that differ between links must trip the lockstep assertion.
