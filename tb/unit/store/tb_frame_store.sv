@@ -1251,12 +1251,14 @@ module tb_frame_store;
   // after the restart, and the rise of ASIC frame 5 restarts it. A restart keeps its number up to
   // 133 slots after the slot that the number of the start it replaces stands for, and takes the
   // next one from 134 on, half the period of 267 rounded up. The start numbers are checked:
-  // * 40 late after a gap of 16: the restarts come 45 and 227 slots on, so they take 3 and 5.
-  // * 133 late with every gap 11: 133 and 134 slots on, so they take 3 and 5.
-  // * 134 late with every gap 11: 134 and 133 slots on, so they take 4 and keep 5. Image 4 then
-  //   holds ASIC frame 3 from word 134 on with every link absent.
-  // No image carries the number of the ASIC frame that the dropout crossed, the next image has its
-  // overrun flag set, and ASIC frame 5 onwards keeps its own number.
+  // * 40 late after a gap of 16: the restarts come 45 and 227 slots after those slots, so they
+  //   take 3 and 5, and no image carries number 4.
+  // * 133 late with every gap 11: 133 and 134 slots after, so they take 3 and 5, and no image
+  //   carries number 4.
+  // * 134 late with every gap 11: 134 and 133 slots after, so they take 4 and keep 5, and no image
+  //   carries number 3. Image 4 holds ASIC frame 3 from word 134 on with every link absent.
+  // The image after the missing number has its overrun flag set, and from ASIC frame 5 on every
+  // frame keeps its own number.
   task automatic test_late_return(int late, int third, int later);
     string name = $sformatf("return %0d late, gaps %0d, %0d", late, third, later);
     int    half = (FRAME_SLOTS + 11 + 1) / 2;
