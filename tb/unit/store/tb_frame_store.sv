@@ -56,7 +56,7 @@ module tb_frame_store;
   typedef struct {
     int        train;
     int        frame;
-    int        first;                   // stream index of the first slot
+    int        first;                   // stream index of the first slot, or of the restart
     int        present;
     int        unconfirmed;
     int        late;                    // links whose pixels are one slot later in the stream
@@ -316,12 +316,56 @@ module tb_frame_store;
     if (!rst_core_n)                    start_events <= 0;
     else if (core_events.frame_start)   start_events <= start_events + 1;
 
+  // Stream index of every frame start and restart. The aligner takes a slot two cycles after the
+  // pop of the slot that follows it, and the event comes one cycle later.
+  int start_slots[$];
+  int popped[3];
+
+  int start_numbers[$];
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && core_events.frame_start) begin
+      start_slots.push_back(popped[2] - 1);
+      start_numbers.push_back(int'(core_events.frame_number));
+    end
+    popped[2] = popped[1];
+    popped[1] = popped[0];
+    popped[0] = bridge_pop ? head : -1;
+  end
+
+  function automatic string slot_list(int slots[$]);
+    string text = "";
+    foreach (slots[index]) text = {text, $sformatf(" %0d", slots[index])};
+    return text;
+  endfunction
+
+  task automatic check_starts(string name, int expected[$]);
+    bit same = start_slots.size() == expected.size();
+    foreach (expected[index]) if (same && start_slots[index] != expected[index]) same = 1'b0;
+    if (!same) begin
+      $display("ERROR: %s: starts at%s, expected%s", name, slot_list(start_slots), slot_list(expected));
+      errors++;
+    end
+  endtask
+
+  task automatic check_numbers(string name, int expected[$]);
+    bit same = start_numbers.size() == expected.size();
+    foreach (expected[index]) if (same && start_numbers[index] != expected[index]) same = 1'b0;
+    if (!same) begin
+      $display("ERROR: %s: start numbers%s, expected%s", name, slot_list(start_numbers),
+               slot_list(expected));
+      errors++;
+    end
+  endtask
+
   // RUN CONTROL
   task automatic reset_all();
     rst_core_n = 1'b0;
     stream.delete();
     frames.delete();
     head = 0;
+    start_slots.delete();
+    start_numbers.delete();
     expected_next = 0;
     last_sent = -1;
     hold = 1'b0;
@@ -975,10 +1019,12 @@ module tb_frame_store;
   endtask
 
   // Every link lost from the end of frame 2 into the gap before frame 3, with 40-slot gaps, and
-  // relocked `shift` words late. Frame 3 starts provisional right after frame 2. The later gaps of
-  // a train with gaps may differ from the first, so the rise one period after the start of frame 2,
-  // or two slots later, restarts it there with every link confirmed. Train 1 reads the links
-  // nominal again.
+  // relocked `shift` words late. Frame 3 starts provisional right after frame 2. The measured
+  // period is 40 slots over a frame, so the rise of every link restarts it wherever it falls, one
+  // period after the start of frame 2 or two slots later. The restart comes 40 or 42 slots after
+  // the provisional start and keeps number 3. It reads every link at its nominal slot from the
+  // rise on, so frame 3, the last of the train, holds the ASIC words with every link present and
+  // confirmed. Train 1 reads the links nominal again.
   task automatic test_grid_gaps(int shift);
     int index;
     int train_end;
@@ -998,8 +1044,11 @@ module tb_frame_store;
     for (int link = 0; link < LINKS; link++)
       relock(link, frames[2].first + FRAME_SLOTS - 6, frames[3].first - 10, shift, train_end);
     frames[2].present = 0;
-    frames[3].first += shift;
+    frames[3].first  += shift;
     drain($sformatf("gaps, back %0d off the grid", shift), 0);
+    check_starts($sformatf("gaps, back %0d off the grid", shift),
+                 '{frames[0].first, frames[1].first, frames[2].first, frames[2].first + FRAME_SLOTS,
+                   frames[3].first, frames[4].first, frames[5].first});
     if (status_frames != 32'd6 || start_events != 7) begin
       $display("ERROR: %0d frames and %0d start events, expected 6 and 7", status_frames, start_events);
       errors++;
@@ -1124,11 +1173,13 @@ module tb_frame_store;
   // Every link IDLE from 3 slots before frame 2 to 6 slots into it, with the period measured.
   // Frame 1 ends with no link PIXEL, so frame 2 is forced on the grid with every link absent.
   // Without gaps the return off the grid restarts nothing, and the later frames follow with every
-  // link flagged. With gaps the return could be the start after a longer gap, so it restarts frame
-  // 2, whose links stay absent because the gap after the ASIC frame falls inside it. Frame 3
-  // confirms the links at its rise.
+  // link flagged. With gaps of 40 slots the return restarts frame 2 with its number, 6 slots after
+  // the forced start. Frame 2 then holds the ASIC words from word 6 on and the first 6 slots of the
+  // gap, which make every link absent. Frame 3 confirms the links at its rise.
   task automatic test_common_dropout(int gap);
     int index;
+    int restarts;
+    int starts[$];
     reset_all();
     frames_per_train = 16'd6;
     add_gap(4, 1'b1);
@@ -1141,13 +1192,157 @@ module tb_frame_store;
     set_all(frames[2].first - gap - 3, frames[2].first + 5, KIND_IDLE);
     frames[1].present = 0;
     frames[2].present = 0;
-    if (gap != 0) frames[2].first += 6;
+    restarts = gap >= 2 ? 1 : 0;
+    frames[2].first += 6 * restarts;
+    foreach (frames[index]) starts.push_back(frames[index].first);
+    if (restarts != 0) starts.insert(2, frames[2].first - 6);
     drain(gap == 0 ? "common dropout, no gap" : "common dropout, gaps", 0);
-    if (status_frames != 32'd6 || start_events != (gap == 0 ? 6 : 7)) begin
-      $display("ERROR: %0d frames and %0d start events, expected 6 and %0d", status_frames, start_events,
-               gap == 0 ? 6 : 7);
+    check_starts(gap == 0 ? "common dropout, no gap" : "common dropout, gaps", starts);
+    if (status_frames != 32'd6 || start_events != 6 + restarts) begin
+      $display("ERROR: %0d frames and %0d start events, expected 6 and %0d", status_frames,
+               start_events, 6 + restarts);
       errors++;
     end
+    frames_per_train = 16'd64;
+  endtask
+
+  // RESTARTS AND FRAME NUMBERS WITH GAPS
+  // One train with gaps of 11 slots, `third` before frame 3 and `later` before frames 4 and 5.
+  // The measured period is 267 slots, so a grid slot after frame 2 falls 11 slots into the gap.
+  task automatic long_gap_train(int count, int later = 11, int third = 16);
+    int index;
+    add_gap(8, 1'b1);
+    for (int frame = 0; frame < count; frame++) begin
+      if (frame > 0) add_gap(frame == 3 ? third : frame == 4 || frame == 5 ? later : 11);
+      index = add_frame(0, frame);
+    end
+    add_gap(11);
+  endtask
+
+  task automatic check_frame_count(string name, int count);
+    if (status_frames != 32'(count)) begin
+      $display("ERROR: %s: %0d frames, expected %0d", name, status_frames, count);
+      errors++;
+    end
+  endtask
+
+  // Every link IDLE in the last slot of frame 2. Frame 2 ends with no link PIXEL, so frame 3 is
+  // forced at the grid slot 11 slots into its gap. The rise of every link 5 slots later restarts
+  // it at the ASIC start with number 3. Frame 3 and every later frame hold their ASIC words with
+  // every link present and confirmed.
+  task automatic test_forced_in_gap();
+    reset_all();
+    frames_per_train = 16'd6;
+    long_gap_train(6);
+    set_all(frames[2].first + FRAME_SLOTS - 1, frames[2].first + FRAME_SLOTS - 1, KIND_IDLE);
+    frames[2].present = 0;
+    drain("forced in a longer gap", 0);
+    check_starts("forced in a longer gap",
+                 '{frames[0].first, frames[1].first, frames[2].first, frames[3].first - 5,
+                   frames[3].first, frames[4].first, frames[5].first});
+    check_frame_count("forced in a longer gap", 6);
+    frames_per_train = 16'd64;
+  endtask
+
+  // Every link IDLE from the last slot of frame 2 to `late` slots into frame 3. Frame 3 is forced
+  // at the grid slot 11 slots into its gap, and the return restarts it. The restarted frame runs
+  // into ASIC frame 4, so the gap after ASIC frame 3 makes every link absent and unconfirmed, and
+  // frame 4 starts provisional right after its end. Its number stands for the slot one period
+  // after the restart, and the rise of ASIC frame 5 restarts it. A restart keeps its number up to
+  // 133 slots after the slot that the number of the start it replaces stands for, and takes the
+  // next one from 134 on, half the period of 267 rounded up. The start numbers are checked:
+  // * 40 late after a gap of 16: the restarts come 45 and 227 slots after those slots, so they
+  //   take 3 and 5, and no image carries number 4.
+  // * 133 late with every gap 11: 133 and 134 slots after, so they take 3 and 5, and no image
+  //   carries number 4.
+  // * 134 late with every gap 11: 134 and 133 slots after, so they take 4 and keep 5, and no image
+  //   carries number 3. Image 4 holds ASIC frame 3 from word 134 on with every link absent.
+  // The image after the missing number has its overrun flag set, and from ASIC frame 5 on every
+  // frame keeps its own number.
+  task automatic test_late_return(int late, int third, int later);
+    string name = $sformatf("return %0d late, gaps %0d, %0d", late, third, later);
+    int    half = (FRAME_SLOTS + 11 + 1) / 2;
+    int    forced;
+    int    restart;
+    int    first_next;
+    int    second_next;
+    reset_all();
+    frames_per_train = 16'd8;
+    long_gap_train(8, later, third);
+    set_all(frames[2].first + FRAME_SLOTS - 1, frames[3].first + late - 1, KIND_IDLE);
+    forced      = frames[2].first + FRAME_SLOTS + 11;
+    restart     = frames[3].first + late;
+    first_next  = restart - forced >= half;
+    second_next = frames[5].first - (restart + FRAME_SLOTS + 11) >= half;
+    frames[2].present = 0;
+    frames[3].first   = restart;
+    frames[3].frame   = 3 + first_next;
+    frames[3].present = 0;
+    frames.delete(4);
+    drain(name, 0);
+    check_starts(name, '{frames[0].first, frames[1].first, frames[2].first, forced, restart,
+                         restart + FRAME_SLOTS, frames[4].first, frames[5].first, frames[6].first});
+    check_numbers(name, '{0, 1, 2, 3, 3 + first_next, 4 + first_next, 4 + first_next + second_next,
+                          6, 7});
+    check_frame_count(name, 7);
+    frames_per_train = 16'd64;
+  endtask
+
+  // The return 40 slots late in a train of 5 frames. Frame 4 starts provisional as above, but its
+  // restart would be numbered 5, past the train, so none takes place. Frame 4 runs on to its end as
+  // the last frame of the train with every link absent, and train 1 starts as usual.
+  task automatic test_restart_past_end();
+    int index;
+    int restart;
+    reset_all();
+    frames_per_train = 16'd5;
+    long_gap_train(6);
+    add_gap(4, 1'b1);
+    for (int frame = 0; frame < 2; frame++) begin
+      index = add_frame(1, frame);
+      add_gap(6);
+    end
+    set_all(frames[2].first + FRAME_SLOTS - 1, frames[3].first + 39, KIND_IDLE);
+    frames[2].present = 0;
+    restart = frames[3].first + 40;
+    frames[3].first   = restart;
+    frames[3].present = 0;
+    frames[4].first   = restart + FRAME_SLOTS;
+    frames[4].present = 0;
+    frames[4].loose   = 16'hFFFF;  // words of a link absent from a frame are not defined
+    frames.delete(5);
+    drain("restart past the train end", 0);
+    check_starts("restart past the train end",
+                 '{frames[0].first, frames[1].first, frames[2].first,
+                   frames[2].first + FRAME_SLOTS + 11, restart, restart + FRAME_SLOTS,
+                   frames[5].first, frames[6].first});
+    check_frame_count("restart past the train end", 7);
+    frames_per_train = 16'd64;
+  endtask
+
+  // Gaps of 1 slot, so the period is M * M + 1 and the train is taken as one without gaps. Every
+  // link IDLE from 3 slots before frame 2 to 39 slots into it. Frame 1 ends with no link PIXEL, so
+  // frame 2 is forced at the grid slot, its ASIC start, with every link absent. The return 40
+  // slots into frame 2 is off the grid and restarts nothing, so frame 2 keeps its ASIC words. Frame
+  // 3 confirms the links at its rise.
+  task automatic test_one_slot_gap();
+    int index;
+    int starts[$];
+    reset_all();
+    frames_per_train = 16'd6;
+    add_gap(4, 1'b1);
+    for (int frame = 0; frame < 6; frame++) begin
+      if (frame > 0) add_gap(1);
+      index = add_frame(0, frame);
+      starts.push_back(frames[index].first);
+    end
+    add_gap(4);
+    set_all(frames[2].first - 3, frames[2].first + 39, KIND_IDLE);
+    frames[1].present = 0;
+    frames[2].present = 0;
+    drain("gaps of one slot", 0);
+    check_starts("gaps of one slot", starts);
+    check_frame_count("gaps of one slot", 6);
     frames_per_train = 16'd64;
   endtask
 
@@ -1354,6 +1549,12 @@ module tb_frame_store;
       if (only == "all" || only == "nogapstart") test_boundary_no_gap(1'b1);
       if (only == "all" || only == "dropout")    test_common_dropout(0);
       if (only == "all" || only == "dropout")    test_common_dropout(40);
+      if (only == "all" || only == "forcedgap")  test_forced_in_gap();
+      if (only == "all" || only == "latereturn") test_late_return(40, 16, 11);
+      if (only == "all" || only == "latereturn") test_late_return(133, 11, 11);
+      if (only == "all" || only == "latereturn") test_late_return(134, 11, 11);
+      if (only == "all" || only == "pastend")    test_restart_past_end();
+      if (only == "all" || only == "onegap")     test_one_slot_gap();
       if (only == "lockstep")                    test_lockstep();
     end
     if (only == "all" || only == "period" || only == "periodforced") test_period_forced();
