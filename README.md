@@ -10,40 +10,41 @@ bridges, trace capture and a 60 MHz FT232H host bridge.
 
 ## Status
 
-Release 1.3 is commit `5063265`. The rows that name `runs/release-1.3.md` come from
+Release 1.4 is commit `276df2e`. The rows that name `runs/release-1.4.md` come from
 `make -k -j 6 release` on a clean checkout of that commit (with the model's ctest stage skipped
-there, see the record) and from `.ci/run` on a clean checkout of 4c581d1, whose RTL, model source,
-testbench and flow are those of 5063265. The later commits change tests, documents and run records,
-and one tidies the model's receiver code (the rise rule read once, a dead reset and a loop slot
-removed), after which the 141 model cases, the 68 short scenarios and the listed misses gave the
-same results. Release 1.3 covers the design faults found at the top level after release 1.2: the frame
-store's start without a gap and its grid frame after a frame that no link ended, the link
-sequencer's train period and command cut, the lane reset copies, the host bridge's SIWU# and
-crossing flags, and the receiver's relock rules at a rise. The pins and clock constraints are those
-of release 1.0 (`856cdda`). There is no ECO script or patch in the tree. Release 1.2 (`fa2f1e0`) is
-in `runs/release-1.2.md`.
+there, see the record) and from `.ci/run` on a clean checkout of b560d2d. The later commits change
+no RTL, no place-and-route flow file and no line of the model's aligner. They rewrite the model
+cases of the earlier restart rule, add model cases, a confirmed state of the scenarios'
+`expect_link` lines (in the model's scenario reader and expectation check), the longer-gap
+scenarios with a 32-frame short build, store unit cases, documents and run records, after which
+the model cases, the short scenarios, the listed misses and the units gave the results below. Release 1.4 covers one change of the frame store and the model since
+release 1.3: with the period measured and at least two slots over a frame, any rise restarts a
+provisional frame, so a frame forced into a gap longer than the first is restarted by the ASICs'
+frame, and a late restart takes the next frame number (`runs/restart-rule.md`). The pins and clock
+constraints are those of release 1.0 (`856cdda`). There is no ECO script or patch in the tree.
+Release 1.3 (`5063265`) is in `runs/release-1.3.md`.
 
 | Item | Result | Record |
 |---|---|---|
-| Specification, interface, clock and reset plan, pin plan, register table, interface budgets | written, with the loss-of-signal rule, provisional frames on the train's grid, frame numbers by periods, the set frame period, the relock rules at a rise, the eye scan and the lane test pattern; one register table (`doc/registers.toml`) checked against the RTL decoding and the interface tables in CI | `doc/` |
-| Design review | 62 rows; J1 to J9 and K1 to K4 for the alignment and receiver changes, of which J1, J3, K1 and K3 are open and listed below and J2, J4, J5 and J7 are the specification's limits | `doc/design_review.rst` |
-| Reference model | 141 ctest cases pass (`make model-test`) on 4c581d1 | `runs/release-1.3.md` |
-| Unit testbenches | link (ties and rises, bit errors in a gap, the noted run, constant pixels, eye scan stepping, scan registers, sequencer period), frame store (start without a gap, dropout grid frame, loss of signal, provisional frames, set frame period), lanes (lane stop, lane unlock, test pattern, trace losses), host (SIWU#, reset paths) and clocking pass (`make units`) | `runs/release-1.3.md` |
-| Top-level scenarios, short frames | 68 of 68 in `make tb` pass bit-exact on all 13 lanes, each header's frame number and every pixel checked against the ASIC model's own frame, among them the three start-bit error scenarios; 3 listed misses fail as listed (`make misses`) | `runs/release-1.3.md` |
+| Specification, interface, clock and reset plan, pin plan, register table, interface budgets | written, with the loss-of-signal rule, provisional frames on the train's grid and their restart in trains with gaps, frame numbers by periods, the set frame period, the relock rules at a rise, the eye scan and the lane test pattern; one register table (`doc/registers.toml`) checked against the RTL decoding and the interface tables in CI | `doc/` |
+| Design review | 71 rows; L1 to L9 for the restart rule with varying gaps, of which L7 and L8 are open, and J1 to J9 and K1 to K4 for the alignment and receiver changes, of which J1, J3, K1 and K3 are open; all open rows are listed below, and J2, J4, J5 and J7 are the specification's limits | `doc/design_review.rst` |
+| Reference model | 149 ctest cases pass (`make model-test`) on b560d2d | `runs/release-1.4.md` |
+| Unit testbenches | link (ties and rises, bit errors in a gap, the noted run, constant pixels, eye scan stepping, scan registers, sequencer period), frame store (start without a gap, dropout grid frame, loss of signal, provisional frames, restarts in trains with gaps and their numbers, the one-slot first gap, set frame period), lanes (lane stop, lane unlock, test pattern, trace losses), host (SIWU#, reset paths) and clocking pass (`make units`) | `runs/release-1.4.md` |
+| Top-level scenarios, short frames | 70 of 70 in `make tb` pass bit-exact on all 13 lanes, each header's frame number and every pixel checked against the ASIC model's own frame, among them the two longer gaps after a one-slot dropout of 32 frames; 5 listed misses fail as listed (`make misses`) | `runs/release-1.4.md` |
 | Host program | `roc-host` with every command: unit, stand-in and simulated-board cases pass in CI (`make host-test`); the FT232H setup only against a stand-in of pyftdi | `doc/roc-host.rst`, `doc/bringup.rst` |
-| Relock at full size | 743 cases drawn by rule (`make relock`): 711 relock and rejoin within two frame times; 32 miss, the two gapless common dropouts across the first frame start without `FRAME_PERIOD`, which all 256 cases of the same dropouts with it pass; 3 of 55 runs fail other checks | `runs/release-1.3.md`, `runs/release-1.3/relock.md`, `runs/relock-rise-rules.md` |
-| Full-size frames and eye scan | 3 frames of 64 x 64 pass bit-exact (7,384 checks); a scan of one link during a full-size train, all 128 taps measured, both edges within the ASIC model's eye, every lane frame bit-exact (10,892 checks) | `runs/release-1.3.md` |
+| Relock at full size | 743 cases drawn by rule (`make relock`), every row as in release 1.3: 711 relock and rejoin within two frame times; 32 miss, the two gapless common dropouts across the first frame start without `FRAME_PERIOD`, which all 256 cases of the same dropouts with it pass; 3 of 55 runs fail other checks | `runs/release-1.4.md`, `runs/release-1.4/relock.md`, `runs/relock-rise-rules.md` |
+| Full-size frames and eye scan | 3 frames of 64 x 64 pass bit-exact (7,384 checks); a scan of one link during a full-size train, all 128 taps measured, both edges within the ASIC model's eye, every lane frame bit-exact (10,892 checks) | `runs/release-1.4.md` |
 | Whole trains | trains A (no gaps), B (lead and gaps of 1,280 words, training held to 0.5 ms) and a failover train (lane 3 to the spare at frame 200 and back at frame 400) of 640 full-size frames (`make trains`), each with 640 images and 81,920 lane frames bit-exact and 0 failed: train A 1,476,306 checks, last EOP 75.276 ms after the train start, 24.124 ms inside the 99.4 ms gap; train B 1,476,307 checks, last EOP 98.920 ms, 0.480 ms inside the gap; the failover train 1,476,431 checks | `runs/release-1.3.md` |
-| Line coverage of the RTL | 94.7% of 2,998 lines over the short scenarios and the full-size run (`make coverage`) | `runs/release-1.3.md` |
-| Gate-level smoke run | on the synthesized netlist (`make gate`): `tb_failover_busy` 3,848 checks, `tb_lane_test_spare` 2,136 checks and `tb_eye_scan_after` 5,298 checks, 0 failed | `runs/release-1.3.md` |
-| Four-state run (Icarus) | no X or Z over a short train with a failover, a reset of each domain, a CLKOUT stop, a link retraining, an eye scan and a lane test of the spare: 151,817, 139,101 and 188,587 checks, 0 failed | `runs/release-1.3.md` |
-| Synthesis | 49,601 LUT4 and 5,069 CCU2C, 34,093 FF, 137 of 208 block RAMs, 2 of 4 PLLs, 53 I/O, no multipliers | `runs/release-1.3.md` |
-| Place and route | every clock met on seeds 1 to 4, no hold violation reported; seed 1: clk_link 104.05, clk_core 75.48, clk_lane 170.44, usb_clk 139.45 MHz; least margin 10.5% (clk_lane, seed 3), above the 5% aim on every clock and seed | `runs/release-1.3.md` |
-| Clock crossings | every crossing net a register-to-register net under 2.77 ns; no sink reached through logic | `runs/release-1.3.md` |
-| Out-of-context timing | link domain 117.30 MHz, 34% over its clock; frame store 81.91 MHz, below the 85 MHz it had before the release 1.2 rules | `runs/ooc-timing.md` |
-| Bitstream | packs with ecppack from seed 1 (`make bitstream`) | `runs/release-1.3.md` |
-| Planted faults | 7 rows in the CI table; 6 caught (4 by the short scenarios, one each by the constraint and flow checks), fault 3 listed as equivalent; the link unit bench plants 18 faults in the receiver (`make -C tb/unit/link sim-faults`) | `tests/faults/faults.csv`, `doc/link.rst` |
-| CI | all 16 stages passed in 23 min 20 s on a clean checkout of 4c581d1 with an empty HOME, while the release runs shared the machine, over the twenty-minute aim; 9 min 1 s on 1e6e715 on a quieter machine | `runs/release-1.3.md` |
+| Line coverage of the RTL | 94.7% of 3,011 lines over the short scenarios and the full-size run (`make coverage`) | `runs/release-1.4.md` |
+| Gate-level smoke run | on the synthesized netlist (`make gate`): `tb_failover_busy` 3,848 checks, `tb_lane_test_spare` 2,136 checks and `tb_eye_scan_after` 5,298 checks, 0 failed | `runs/release-1.4.md` |
+| Four-state run (Icarus) | no X or Z over a short train with a failover, a reset of each domain, a CLKOUT stop, a link retraining, an eye scan and a lane test of the spare: 151,817, 139,101 and 188,587 checks, 0 failed | `runs/release-1.4.md` |
+| Synthesis | 49,714 LUT4 and 5,093 CCU2C, 34,119 FF, 137 of 208 block RAMs, 2 of 4 PLLs, 53 I/O, no multipliers | `runs/release-1.4.md` |
+| Place and route | every clock met on seeds 1 to 4, no hold violation reported; seed 1: clk_link 101.68, clk_core 73.53, clk_lane 179.79, usb_clk 152.79 MHz; least margin 5.2% (clk_lane, seed 3), just above the 5% aim | `runs/release-1.4.md` |
+| Clock crossings | every crossing net a register-to-register net under 3.05 ns, against 3.33 ns; no sink reached through logic | `runs/release-1.4.md` |
+| Out-of-context timing | link domain 117.30 MHz, 34% over its clock; frame store 81.50 MHz, below the 85 MHz it had before the release 1.2 rules | `runs/ooc-timing.md`, `runs/restart-rule.md` |
+| Bitstream | packs with ecppack from seed 1 (`make bitstream`) | `runs/release-1.4.md` |
+| Planted faults | 7 rows in the CI table; 6 caught (4 by the short scenarios, one each by the constraint and flow checks), fault 3 listed as equivalent; the link unit bench plants 18 faults in the receiver (`make -C tb/unit/link sim-faults`) and the store unit bench 24 in the frame store, 5 of them for the restart rule, all caught (`make -C tb/unit/store planted`) | `tests/faults/faults.csv`, `doc/link.rst`, `runs/release-1.4.md` |
+| CI | all 16 stages passed in 25 min 24 s on a clean checkout of b560d2d with an empty HOME, while the release trains and the store's planted faults shared the machine, over the twenty-minute aim; 9 min 1 s on 1e6e715 on a quieter machine | `runs/release-1.4.md` |
 
 ## Commands
 
