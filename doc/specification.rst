@@ -200,10 +200,10 @@ links.
 
 An absent link covers a line stuck low or high, a dropout, a slipped word and a link that is early
 or late. A short dropout common to all links makes every link absent for that frame and, apart
-from the cases in *Known limitations*, leaves the later frames in place. With gaps the next frame start confirms the links again, and without gaps
-they are sent with their unconfirmed bits set until the next train. A relocked link rejoins at the
-first frame whose first slot finds it locked, which is within two frame times of its signal
-returning.
+from the cases in *Known limitations*, leaves the later frames in place. With gaps the next frame
+start confirms the links again, and without gaps they are sent with their unconfirmed bits set
+until the next train. A relocked link rejoins at the first frame whose first slot finds it locked,
+which is within two frame times of its signal returning.
 
 A missing link is sent as zero pixels, and its bit in the present mask is cleared in every lane
 frame of that image.
@@ -439,8 +439,8 @@ Some faults cannot be told apart from legal traffic, and these are known limitat
   start moves the first frame, and with ``FRAME_PERIOD`` set the grid of the whole train, to the
   links' return. Without ``FRAME_PERIOD`` a common dropout of IDLE slots across the start of the
   second frame does the same, because ``P`` is not known before that start, and that frame is sent
-  with its links present and confirmed. ``P`` then counts the dropout as a gap, so a train without gaps is
-  taken as one with gaps.
+  with its links present and confirmed. ``P`` then counts the dropout as a gap, so a train without
+  gaps is taken as one with gaps.
 * Constant pixels can let two or more receiver phases pass (three for 0x180, ten for 0x1FF), and
   the receiver then holds the link LOST. With gaps the link's own rise from idle decides the tie,
   0x1FF included, and the link joins the frame that this rise starts (*Word correction* above).
