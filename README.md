@@ -34,7 +34,7 @@ Release 1.3 (`5063265`) is in `runs/release-1.3.md`.
 | Host program | `roc-host` with every command: unit, stand-in and simulated-board cases pass in CI (`make host-test`); the FT232H setup only against a stand-in of pyftdi | `doc/roc-host.rst`, `doc/bringup.rst` |
 | Relock at full size | 743 cases drawn by rule (`make relock`), every row as in release 1.3: 711 relock and rejoin within two frame times; 32 miss, the two gapless common dropouts across the first frame start without `FRAME_PERIOD`, which all 256 cases of the same dropouts with it pass; 3 of 55 runs fail other checks | `runs/release-1.4.md`, `runs/release-1.4/relock.md`, `runs/relock-rise-rules.md` |
 | Full-size frames and eye scan | 3 frames of 64 x 64 pass bit-exact (7,384 checks); a scan of one link during a full-size train, all 128 taps measured, both edges within the ASIC model's eye, every lane frame bit-exact (10,892 checks) | `runs/release-1.4.md` |
-| Whole trains | trains A (no gaps), B (lead and gaps of 1,280 words, training held to 0.5 ms) and a failover train (lane 3 to the spare at frame 200 and back at frame 400) of 640 full-size frames (`make trains`), each with 640 images and 81,920 lane frames bit-exact and 0 failed: train A 1,476,306 checks, last EOP 75.276 ms after the train start, 24.124 ms inside the 99.4 ms gap; train B 1,476,307 checks, last EOP 98.920 ms, 0.480 ms inside the gap; the failover train 1,476,431 checks | `runs/release-1.3.md` |
+| Whole trains | trains A (no gaps), B (lead and gaps of 1,280 words, training held to 0.5 ms) and a failover train (lane 3 to the spare at frame 200 and back at frame 400) of 640 full-size frames (`make trains`), each with 640 images and 81,920 lane frames bit-exact and 0 failed: train A 1,476,306 checks, last EOP 75.276 ms after the train start, 24.124 ms inside the 99.4 ms gap; train B 1,476,307 checks, last EOP 98.920 ms, 0.480 ms inside the gap; the failover train 1,476,431 checks | `runs/release-1.4.md` |
 | Line coverage of the RTL | 94.7% of 3,011 lines over the short scenarios and the full-size run (`make coverage`) | `runs/release-1.4.md` |
 | Gate-level smoke run | on the synthesized netlist (`make gate`): `tb_failover_busy` 3,848 checks, `tb_lane_test_spare` 2,136 checks and `tb_eye_scan_after` 5,298 checks, 0 failed | `runs/release-1.4.md` |
 | Four-state run (Icarus) | no X or Z over a short train with a failover, a reset of each domain, a CLKOUT stop, a link retraining, an eye scan and a lane test of the spare: 151,817, 139,101 and 188,587 checks, 0 failed | `runs/release-1.4.md` |

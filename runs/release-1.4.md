@@ -84,7 +84,9 @@ same 3 of the 55 runs fail checks: those two (2,064 and 530 failed checks) and
 
 | Run | Result |
 |---|---|
-TRAINS
+| Train A, 640 full-size frames, no gaps (`tb-train-a`) | 1,476,306 passed, 0 failed; 640 images, 81,920 lane frames bit-exact; last EOP 75.276 ms after the train start, 24.124 ms inside the gap |
+| Train B, 640 full-size frames, lead and gaps of 1,280 words, training held to 0.5 ms (`tb-train-b`) | 1,476,307 passed, 0 failed; 640 images, 81,920 lane frames bit-exact; last EOP 98.920 ms, 0.480 ms inside the gap |
+| Failover train, 640 full-size frames, logical lane 3 to the spare at frame 200 and back at frame 400 (`tb-train-failover`) | 1,476,431 passed, 0 failed; 640 images, 81,920 lane frames bit-exact; switches at lane frames 25,479 and 51,075, the spare after an even K28.5 count |
 | Full-size scenario, 3 frames (`tb_full`) | 7,384 passed, 0 failed; 384 lane frames bit-exact; copies 58.90 to 70.84 us of 117.03 us |
 | Full-size eye scan of link 9 during a train of 4 frames (`tb_full_eye_scan`) | 10,892 passed, 0 failed; eye taps 6 to 101 (2,400 ps), model taps 6 to 100; every lane frame bit-exact |
 | Line coverage, every short scenario of `make tb` at 276df2e and `tb_full` | 2,851 of 3,011 lines, 94.7%; frame store 96.5%, link receiver 96.9%, link sequencer 98.1% |
@@ -95,7 +97,17 @@ TRAINS
 | Gate-level `tb_lane_test_spare` | 2,136 passed, 0 failed |
 | Gate-level `tb_eye_scan_after` | 5,298 passed, 0 failed |
 
-CLOSING
+The trains took 7,888 to 8,550 s of wall time at 10.5 to 12.7 us of simulated time per second.
+`make release` ended with exit code 2, from `make relock`, which fails while any check fails
+(above); every other target passed. Closing lines:
+
+```
+tb_train_a: 640 images, 81920 lane frames bit-exact, 0 non-data symbols inside lane frames, copies 58.90 to 70.84 us, last EOP 75.276 ms after the start of train 0, margin 24.124 ms, 0 failed
+tb_train_b: 640 images, 81920 lane frames bit-exact, 0 non-data symbols inside lane frames, copies 58.90 to 70.84 us, last EOP 98.920 ms after the start of train 0, margin 0.480 ms, 0 failed
+tb_train_failover: 640 images, 81920 lane frames bit-exact, 0 non-data symbols inside lane frames, copies 58.90 to 70.84 us, last EOP 75.276 ms after the start of train 0, margin 24.124 ms, 0 failed
+tb_full: 3 images, 384 lane frames bit-exact, 0 non-data symbols inside lane frames, copies 58.90 to 70.84 us, last EOP 0.732 ms after the start of train 0, margin 98.668 ms, 0 failed
+eye scan of link 9 in train 0: eye taps 6 to 101, 96 taps (2400 ps), model taps 6 to 100 (2375 ps)
+```
 
 ## Short scenarios, units and CI
 
