@@ -40,7 +40,7 @@ Release 1.3 (`5063265`) is in `runs/release-1.3.md`.
 | Four-state run (Icarus) | no X or Z over a short train with a failover, a reset of each domain, a CLKOUT stop, a link retraining, an eye scan and a lane test of the spare: 151,817, 139,101 and 188,587 checks, 0 failed | `runs/release-1.4.md` |
 | Synthesis | 49,714 LUT4 and 5,093 CCU2C, 34,119 FF, 137 of 208 block RAMs, 2 of 4 PLLs, 53 I/O, no multipliers | `runs/release-1.4.md` |
 | Place and route | every clock met on seeds 1 to 4, no hold violation reported; seed 1: clk_link 101.68, clk_core 73.53, clk_lane 179.79, usb_clk 152.79 MHz; least margin 5.2% (clk_lane, seed 3), just above the 5% aim | `runs/release-1.4.md` |
-| Clock crossings | every crossing net a register-to-register net under 3.05 ns, against 3.33 ns; no sink reached through logic | `runs/release-1.4.md` |
+| Clock crossings | every crossing net a register-to-register net, the worst 3.05 ns against a bound of 3.33 ns; no sink reached through logic | `runs/release-1.4.md` |
 | Out-of-context timing | link domain 117.30 MHz, 34% over its clock; frame store 81.50 MHz, below the 85 MHz it had before the release 1.2 rules | `runs/ooc-timing.md`, `runs/restart-rule.md` |
 | Bitstream | packs with ecppack from seed 1 (`make bitstream`) | `runs/release-1.4.md` |
 | Planted faults | 7 rows in the CI table; 6 caught (4 by the short scenarios, one each by the constraint and flow checks), fault 3 listed as equivalent; the link unit bench plants 18 faults in the receiver (`make -C tb/unit/link sim-faults`) and the store unit bench 24 in the frame store, 5 of them for the restart rule, all caught (`make -C tb/unit/store planted`) | `tests/faults/faults.csv`, `doc/link.rst`, `runs/release-1.4.md` |
