@@ -65,6 +65,21 @@ std::string common_move(int bits, int gap) {
   return text + "phase all 0 1000 " + std::to_string(bits) + "\n";
 }
 
+// Frames of 256 slots from slot 12 with gaps of 11, the gap before frame 3 longer so that it starts
+// at `third`, and every link IDLE in slot 801, the last slot of frame 2
+long longer_gap_start(long third, long frame) { return frame < 3 ? 12 + 267 * frame : third + 267 * (frame - 3); }
+
+KindOf longer_gap_kind(long third, long frames) {
+  return [third, frames](int, long slot) {
+    if (slot == 801) return roc::SlotKind::idle;
+    for (long frame = 0; frame < frames; ++frame) {
+      const long first = longer_gap_start(third, frame);
+      if (slot >= first && slot < first + 256) return roc::SlotKind::pixel;
+    }
+    return roc::SlotKind::idle;
+  };
+}
+
 }  // namespace
 
 // A realigned link that rises within one slot of the frame start is moved by that many slots
@@ -917,13 +932,8 @@ TEST_CASE(correction_common_dropout_keeps_grid) {
 // ASICs' frame, confirmed and with its own number.
 TEST_CASE(correction_longer_gap_after_dropout) {
   for (const long third : {818L, 863L}) {
-    const auto start_of = [third](long frame) { return frame < 3 ? 12 + 267 * frame : third + 267 * (frame - 3); };
-    const auto kind_of = [start_of](int, long slot) {
-      if (slot == 801) return roc::SlotKind::idle;
-      for (long frame = 0; frame < 32; ++frame)
-        if (slot >= start_of(frame) && slot < start_of(frame) + 256) return roc::SlotKind::pixel;
-      return roc::SlotKind::idle;
-    };
+    const auto start_of = [third](long frame) { return longer_gap_start(third, frame); };
+    const auto kind_of = longer_gap_kind(third, 32);
     roc::FrameAligner aligner(16, 32);
     step_slots(aligner, kind_of, [](int, long) { return false; }, 0, start_of(31) + 300);
     const auto& records = aligner.records();
@@ -1027,13 +1037,8 @@ TEST_CASE(correction_restart_anywhere_with_gaps) {
 // stays at 813 with every link absent.
 TEST_CASE(correction_period_longer_gap_no_restart) {
   for (const long third : {818L, 863L}) {
-    const auto start_of = [third](long frame) { return frame < 3 ? 12 + 267 * frame : third + 267 * (frame - 3); };
-    const auto kind_of = [start_of](int, long slot) {
-      if (slot == 801) return roc::SlotKind::idle;
-      for (long frame = 0; frame < 6; ++frame)
-        if (slot >= start_of(frame) && slot < start_of(frame) + 256) return roc::SlotKind::pixel;
-      return roc::SlotKind::idle;
-    };
+    const auto start_of = [third](long frame) { return longer_gap_start(third, frame); };
+    const auto kind_of = longer_gap_kind(third, 6);
     roc::FrameAligner aligner(16, 6, 267);
     step_slots(aligner, kind_of, [](int, long) { return false; }, 0, start_of(5) + 300);
     const auto& records = aligner.records();
