@@ -9,6 +9,18 @@ namespace {
 
 bool has(std::uint16_t mask, int link) { return ((mask >> link) & 1u) != 0; }
 
+// No more links of the group IDLE than PIXEL
+bool no_more_idle(const SlotKinds& slot, std::uint16_t group) {
+  int idles = 0;
+  int pixels = 0;
+  for (int link = 0; link < kLinks; ++link) {
+    if (!has(group, link)) continue;
+    idles += (slot[link] == SlotKind::idle) ? 1 : 0;
+    pixels += (slot[link] == SlotKind::pixel) ? 1 : 0;
+  }
+  return idles <= pixels;
+}
+
 std::uint16_t with(std::uint16_t mask, int link) { return static_cast<std::uint16_t>(mask | (1u << link)); }
 
 std::uint16_t without(std::uint16_t mask, int link) {
@@ -17,7 +29,8 @@ std::uint16_t without(std::uint16_t mask, int link) {
 
 }  // namespace
 
-FrameAligner::FrameAligner(int matrix, int frames, long period) : frame_words_(matrix * matrix), frames_(frames) {
+FrameAligner::FrameAligner(int matrix, int frames, long period)
+    : frame_words_(matrix * matrix), frames_(frames), run_(matrix * matrix), idle_before_(true) {
   before_.fill(SlotKind::idle);
   two_before_.fill(SlotKind::idle);
 
@@ -61,18 +74,8 @@ std::uint16_t FrameAligner::start_group() const {
 // which keeps a common late relock from starting a frame one slot after the end of the frame in
 // which it relocked.
 bool FrameAligner::starts_after_end(const SlotKinds& kinds, const SlotKinds& next, std::uint16_t group) const {
-  const auto more_pixels = [group](const SlotKinds& slot) {
-    int idles = 0;
-    int pixels = 0;
-    for (int link = 0; link < kLinks; ++link) {
-      if (!has(group, link)) continue;
-      idles += (slot[link] == SlotKind::idle) ? 1 : 0;
-      pixels += (slot[link] == SlotKind::pixel) ? 1 : 0;
-    }
-    return idles <= pixels;
-  };
   const bool confirmed = (eligible_ & ~unconfirmed_) != 0;
-  return more_pixels(kinds) && (confirmed || more_pixels(next));
+  return no_more_idle(kinds, group) && (confirmed || no_more_idle(next, group));
 }
 
 bool FrameAligner::starts_on_rise(const SlotKinds& kinds, std::uint16_t rising, std::uint16_t group) const {
@@ -112,6 +115,18 @@ bool FrameAligner::on_grid(long slot) const {
 // frame before its own end, which makes its links absent.
 bool FrameAligner::restarts_anywhere() const { return !fixed_period_ && period_ >= frame_words_ + 2; }
 
+// The second frame of a train with a measured period sets the period at its start and again at
+// a restart, so only a provisional second frame restarts, and it keeps its number.
+bool FrameAligner::second_measured() const { return starts_ == 2 && !fixed_period_; }
+
+// With a measured gap a provisional frame, and any other frame that every link has left, gives
+// way to a rise anywhere. Otherwise only a provisional frame does, on the grid or after the links
+// showed a gap right after a whole frame.
+bool FrameAligner::open(long slot, bool gap_shown) const {
+  if (restarts_anywhere()) return provisional_ || (current_.present == 0 && !second_measured());
+  return provisional_ && (on_grid(slot) || gap_shown);
+}
+
 // Exactly a whole number of periods, at least one, from the last start that was neither
 // provisional nor a restart
 bool FrameAligner::grid_point(long slot) const {
@@ -144,6 +159,21 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
     if (rises(link, select_[link], raw_kinds, next)) rising = with(rising, link);
   }
 
+  // WHOLE FRAME BEFORE A GAP
+  // Without a measured gap the grid holds a provisional frame, unless the links have shown a gap
+  // right after a whole frame since their last common rise.
+  const bool common_rise = starts_on_rise(kinds, rising, eligible_);
+  const bool more_idle = !no_more_idle(kinds, eligible_);
+  const bool gap_shown = full_run_;
+  if (common_rise) {
+    run_ = 0;
+    full_run_ = false;
+  } else if (run_ < frame_words_) {
+    ++run_;
+    full_run_ = full_run_ || (run_ == frame_words_ && more_idle && !idle_before_ && period_ != 0 && !fixed_period_);
+  }
+  idle_before_ = more_idle;
+
   const bool between = !in_frame_;
   const bool after_end = closing_;
   const bool confirmed_eligible = (eligible_ & ~unconfirmed_) != 0;
@@ -169,20 +199,27 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
       forced = grid_point(slot);
       starts = forced;
     }
-  } else if (provisional_ && position_ > (forced_ ? 0 : 1)) {
+  } else if (position_ > (forced_ ? 0 : 1) && open(slot, gap_shown)) {
     // The design counts the rises of the slot after a forced start before that start has moved
     // the links it corrected, so it leaves those links out, and the model does the same.
     const auto risen = position_ == 1 ? static_cast<std::uint16_t>(rising & ~forced_corrected_) : rising;
-    restarts = (on_grid(slot) || restarts_anywhere()) && starts_on_rise(kinds, risen, eligible_);
+    restarts = starts_on_rise(kinds, risen, eligible_);
   }
 
-  // A restart half a period or more after the start that it replaces holds the next frame of the
-  // ASICs, unless it sets the period. A provisional start counts from the grid slot of its number.
-  // A number past the train restarts nothing.
+  // A rise half a period or more after the grid slot of the frame's number holds the next frame
+  // of the ASICs. The frame ends there with every link absent and the next one starts at the
+  // rise, unless its number is past the train. A restart that sets the period keeps the number.
+  bool cuts = false;
+  if (restarts && !second_measured() && 2 * (slot - restart_base_) >= period_) {
+    restarts = false;
+    cuts = current_.number + 1 < frames_;
+  }
   int number = current_.number;
-  if (restarts && !(starts_ == 2 && !fixed_period_) && 2 * (slot - restart_base_) >= period_) {
-    number = current_.number + 1;
-    restarts = number < frames_;
+  if (cuts) {
+    current_.present = 0;
+    current_.unconfirmed = 0;
+    records_.push_back(current_);
+    starts = true;
   }
 
   bool ends_readout = false;
@@ -198,6 +235,9 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
       for (int link = 0; link < kLinks; ++link) {
         if (kinds[link] != SlotKind::idle) current_.present = without(current_.present, link);
       }
+    } else if (restarts_anywhere()) {
+      // A missing gap in a train with gaps can be the return from a dropout inside the frame
+      current_.unconfirmed = current_.present;
     }
     current_.unconfirmed &= current_.present;
     records_.push_back(current_);
@@ -241,7 +281,7 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
     ++starts_;
     current_.abandoned = -1;
   } else if (restarts) {
-    if (starts_ == 2 && !fixed_period_) period_ = slot - first_start_;
+    if (second_measured()) period_ = slot - first_start_;
     current_.abandoned = current_.start;
   }
   if (starts) restart_base_ = provisional ? last_start_ + (number - last_number_) * period_ : slot;
@@ -257,7 +297,10 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
   if (starts) {
     forced_ = forced;
     without_gap_ = after_end;
+    flag_all_ = after_end && restarts_anywhere();
     held_ = false;
+  } else if (restarts) {
+    flag_all_ = false;
   }
   if (starts || restarts) {
     in_frame_ = true;
@@ -293,7 +336,7 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
   if (in_frame_ && ++position_ == frame_words_) {
     in_frame_ = false;
     provisional_ = false;
-    current_.unconfirmed = unconfirmed_;
+    current_.unconfirmed = flag_all_ ? kAllLinks : unconfirmed_;
     eligible_ = 0;
     for (int link = 0; link < kLinks; ++link) {
       if (kinds[link] == SlotKind::pixel) eligible_ = with(eligible_, link);

@@ -552,8 +552,9 @@ TEST_CASE(correction_restart_needs_rise) {
 // Frame 1 starts provisionally after the common loss at the end of frame 0, so the period is 256
 // slots until a restart moves it. The links' rise at slot 300 is 40 slots off that grid and does
 // not restart the frame, which keeps its start and number and runs on without the links. The
-// links are PIXEL and unconfirmed at its end, so frame 2 starts provisionally right after it as
-// well, and no later rise of this train is on the grid of 256 slots.
+// links are PIXEL and unconfirmed at its end, so frame 2 starts provisionally right after it at
+// 516. Their gap at 556 comes exactly one frame after their rise, so the rise at 700 ends frame 2,
+// half a period or more after its grid slot, and frame 3 starts there.
 TEST_CASE(correction_restart_sets_period) {
   const auto kind_of = [](int, long slot) {
     if (slot >= 250 && slot <= 270) return roc::SlotKind::lost;
@@ -566,13 +567,15 @@ TEST_CASE(correction_restart_sets_period) {
   step_slots(aligner, kind_of, realigned_at, 0, 1300);
 
   const auto& records = aligner.records();
+  const long starts[] = {4, 260, 516, 700, 996};
   CHECK_EQ(records.size(), std::size_t{5});
   if (records.size() != 5) return;
   for (int frame = 1; frame < 5; ++frame) {
     CHECK_EQ(records[frame].number, frame);
-    CHECK_EQ(records[frame].start, 4L + 256 * frame);
+    CHECK_EQ(records[frame].start, starts[frame]);
     CHECK_EQ(records[frame].abandoned, -1L);
-    CHECK_EQ(records[frame].present, 0);
+    CHECK_EQ(records[frame].present, frame < 3 ? 0 : roc::kAllLinks);
+    CHECK_EQ(records[frame].unconfirmed, 0);
   }
 
   // A restart in the last slot of the provisional frame is on that grid and moves the period to
@@ -617,9 +620,10 @@ TEST_CASE(correction_rise_relock_early) {
 
 // Frames of 256 slots with 40-slot gaps, so the period is 296. Every link is LOST from slot 540
 // to 570, across the end of frame 1, and is realigned at 570. Frame 2 starts provisionally at 556,
-// and its number belongs to the grid slot 596. With a gap after frame 0 any rise restarts it. The
-// restart keeps number 2 up to 147 slots after 596 and takes number 3 from 148 slots on, counted
-// from 596 and not from 556.
+// and its number belongs to the grid slot 596. With a gap after frame 0 any rise restarts it up to
+// 147 slots after 596, counted from 596 and not from 556. From 148 slots on frame 2 ends at the
+// rise with every link absent and frame 3 starts there. A frame that reaches the ASICs' frame at
+// 892 without a gap is sent unconfirmed.
 TEST_CASE(correction_restart_on_grid) {
   const auto frames_with_rise = [](long rise) {
     const auto kind_of = [rise](int, long slot) {
@@ -635,17 +639,19 @@ TEST_CASE(correction_restart_on_grid) {
   };
 
   for (long rise : {580L, 594L, 595L, 596L, 597L, 598L, 620L, 704L, 743L, 744L, 800L}) {
-    const int number = rise - 596 >= 148 ? 3 : 2;
+    const bool restarts = rise - 596 < 148;
     const auto records = frames_with_rise(rise);
-    CHECK(records.size() >= std::size_t{3});
-    if (records.size() < 3) continue;
-    const roc::FrameRecord& restarted = records[2];
-    CHECK_EQ(restarted.number, number);
-    CHECK_EQ(restarted.start, rise);
-    CHECK_EQ(restarted.abandoned, 556L);
-    CHECK_EQ(restarted.present, roc::kAllLinks);
-    CHECK_EQ(restarted.unconfirmed, 0);
-    for (const roc::FrameRecord& record : records) CHECK(record.number != 2 || number == 2);
+    const std::size_t risen = restarts ? 2 : 3;
+    CHECK(records.size() > risen);
+    if (records.size() <= risen) continue;
+    const roc::FrameRecord& record = records[risen];
+    CHECK_EQ(record.number, static_cast<int>(risen));
+    CHECK_EQ(record.start, rise);
+    CHECK_EQ(record.abandoned, restarts ? 556L : -1L);
+    CHECK_EQ(record.present, roc::kAllLinks);
+    CHECK_EQ(record.unconfirmed, rise + 256 >= 892 ? roc::kAllLinks : 0);
+    CHECK_EQ(records[2].number, 2);
+    if (!restarts) CHECK_EQ(records[2].present, 0);
   }
 }
 
@@ -707,10 +713,10 @@ TEST_CASE(correction_period_gapless_dropout) {
   }
 }
 
-// The same dropout with the period measured is the silent shift that a set period removes. Frame 1
-// is the second start of the train, so no period is known and nothing holds it to a grid. It starts
-// at the return, 36 slots late, with every link present and confirmed, and carries the words 36 on
-// of every link.
+// The same dropout with the period measured is the shift that a set period removes. Frame 1 is the
+// second start of the train, so no period is known and nothing holds it to a grid. It starts at
+// the return, 36 slots late, and carries the words 36 on of every link. The period then counts the
+// dropout as a gap, and frame 2 follows frame 1 without one, so both are sent unconfirmed.
 TEST_CASE(correction_measured_period_gapless_shift) {
   const std::string text = "frames 4\nlead 20\ngap 0\nseed 19\n" + bit_offsets() + all_links("fault", "0 212 311 stuck_low");
   const roc::Model model(roc::parse_scenario_text(text));
@@ -720,8 +726,9 @@ TEST_CASE(correction_measured_period_gapless_shift) {
   CHECK_EQ(frames[1].number, 1);
   CHECK_EQ(frames[1].start, 312L);
   CHECK_EQ(frames[1].present, roc::kAllLinks);
-  CHECK_EQ(frames[1].unconfirmed, 0);
+  CHECK_EQ(frames[1].unconfirmed, roc::kAllLinks);
   CHECK_EQ(frames[2].start, 568L);
+  CHECK_EQ(frames[2].unconfirmed, roc::kAllLinks);
   CHECK_EQ(static_cast<unsigned>(model.image_row(0, 1, 0)[0]), roc::pixel_value(19, 0, 1, 0, 36));
 }
 
@@ -963,8 +970,10 @@ TEST_CASE(correction_longer_gap_after_dropout) {
 // Gaps of 40 words, so P is 296 and S is frame 1 at slot 300. Every link is LOST from slot 540 and
 // realigned at `back`, then IDLE up to its rise and PIXEL for 256 slots. Frame 2 starts
 // provisionally at 556. When the links stay LOST through it, frame 3 starts provisionally at 812
-// as well. A rise restarts the provisional frame at every phase D mod P, 150 and 250 included.
-// Its number follows the grid slot of the provisional start, 596 for frame 2 and 852 for frame 3.
+// as well. A rise restarts the provisional frame at every phase D mod P, 150 and 250 included,
+// while it comes less than P / 2 after the grid slot of the frame's number, 596 for frame 2 and
+// 852 for frame 3. A later rise ends the provisional frame with every link absent and starts the
+// next number there.
 TEST_CASE(correction_restart_anywhere_with_gaps) {
   const auto records_with = [](long back, long rise) {
     const auto kind_of = [back, rise](int, long slot) {
@@ -992,16 +1001,23 @@ TEST_CASE(correction_restart_anywhere_with_gaps) {
   };
   for (const Rise& rise : rises) {
     const auto records = records_with(rise.back, rise.slot);
-    const roc::FrameRecord* restarted = nullptr;
-    for (const roc::FrameRecord& record : records)
-      if (record.abandoned != -1) restarted = &record;
-    CHECK(restarted != nullptr);
-    if (restarted == nullptr) continue;
-    CHECK_EQ(restarted->abandoned, rise.provisional);
-    CHECK_EQ(restarted->start, rise.slot);
-    CHECK_EQ(restarted->number, rise.number);
-    CHECK_EQ(restarted->present, roc::kAllLinks);
-    CHECK_EQ(restarted->unconfirmed, 0);
+    const roc::FrameRecord* risen = nullptr;
+    const roc::FrameRecord* provisional = nullptr;
+    for (const roc::FrameRecord& record : records) {
+      if (record.start == rise.slot) risen = &record;
+      if (record.start == rise.provisional) provisional = &record;
+    }
+    CHECK(risen != nullptr);
+    if (risen == nullptr) continue;
+    const bool restarted = rise.number == (rise.provisional == 556 ? 2 : 3);
+    CHECK_EQ(risen->number, rise.number);
+    CHECK_EQ(risen->abandoned, restarted ? rise.provisional : -1L);
+    CHECK_EQ(risen->present, roc::kAllLinks);
+    CHECK_EQ(risen->unconfirmed, 0);
+    CHECK_EQ(provisional == nullptr, restarted);
+    if (provisional == nullptr) continue;
+    CHECK_EQ(provisional->number, rise.number - 1);
+    CHECK_EQ(provisional->present, 0);
   }
 
   // A first gap of one slot is taken as none, so a rise off the grid leaves the provisional frame
@@ -1121,8 +1137,9 @@ std::vector<roc::FrameRecord> forced_restart(long gap, long rise, int frames) {
 
 }  // namespace
 
-// The rise restarts the forced frame 2. Up to P / 2, rounded up, less one slot after the forced
-// start it keeps number 2, and from P / 2, rounded up, it takes number 3, for an even and an odd P.
+// The rise restarts the forced frame 2 up to P / 2, rounded up, less one slot after the forced
+// start. From P / 2, rounded up, frame 2 ends at the rise with every link absent and frame 3 starts
+// there, for an even and an odd P.
 TEST_CASE(correction_restart_number_after_forced_start) {
   for (const long gap : {40L, 41L}) {
     const long period = 256 + gap;
@@ -1130,14 +1147,20 @@ TEST_CASE(correction_restart_number_after_forced_start) {
     const long half = (period + 1) / 2;
     for (const long distance : {half - 1, half}) {
       const auto records = forced_restart(gap, forced + distance, 5);
-      CHECK(records.size() >= std::size_t{3});
-      if (records.size() < 3) continue;
+      const bool restarts = distance < half;
+      const std::size_t risen = restarts ? 2 : 3;
+      CHECK(records.size() > risen);
+      if (records.size() <= risen) continue;
       CHECK_EQ(records[1].present, 0);
-      CHECK_EQ(records[2].number, distance < half ? 2 : 3);
-      CHECK_EQ(records[2].start, forced + distance);
-      CHECK_EQ(records[2].abandoned, forced);
-      CHECK_EQ(records[2].present, roc::kAllLinks);
-      CHECK_EQ(records[2].unconfirmed, 0);
+      CHECK_EQ(records[2].number, 2);
+      CHECK_EQ(records[risen].number, static_cast<int>(risen));
+      CHECK_EQ(records[risen].start, forced + distance);
+      CHECK_EQ(records[risen].abandoned, restarts ? forced : -1L);
+      CHECK_EQ(records[risen].present, roc::kAllLinks);
+      CHECK_EQ(records[risen].unconfirmed, 0);
+      if (restarts) continue;
+      CHECK_EQ(records[2].start, forced);
+      CHECK_EQ(records[2].present, 0);
     }
   }
 }
@@ -1161,8 +1184,9 @@ TEST_CASE(correction_restart_number_past_train) {
 
 // FRAME_PERIOD at 256 without gaps. Every link is IDLE from the last slot of frame 1, so frame 2 is
 // forced at 516, and the links come back one word early with ASIC frame 3 in slot 771, the last
-// slot of the forced frame. That slot is within one slot of the grid, so the rise restarts the
-// frame, 255 slots after its start, as number 3. Frame 4 follows right after it.
+// slot of the forced frame. That slot is within one slot of the grid and 255 slots after the
+// forced start, so frame 2 ends there with every link absent and frame 3 starts at the rise.
+// Frame 4 follows right after it.
 TEST_CASE(correction_period_restart_in_last_slot) {
   const auto kind_of = [](int, long slot) {
     if (slot >= 515 && slot < 771) return roc::SlotKind::idle;
@@ -1171,63 +1195,61 @@ TEST_CASE(correction_period_restart_in_last_slot) {
   roc::FrameAligner aligner(16, 5, 256);
   step_slots(aligner, kind_of, [](int, long) { return false; }, 0, 1500);
   const auto& records = aligner.records();
-  CHECK_EQ(records.size(), std::size_t{4});
-  if (records.size() != 4) return;
+  CHECK_EQ(records.size(), std::size_t{5});
+  if (records.size() != 5) return;
   CHECK_EQ(records[1].present, 0);
-  CHECK_EQ(records[2].number, 3);
-  CHECK_EQ(records[2].start, 771L);
-  CHECK_EQ(records[2].abandoned, 516L);
-  CHECK_EQ(records[2].present, roc::kAllLinks);
-  CHECK_EQ(records[2].unconfirmed, 0);
-  CHECK_EQ(records[3].number, 4);
-  CHECK_EQ(records[3].start, 1027L);
+  CHECK_EQ(records[2].number, 2);
+  CHECK_EQ(records[2].start, 516L);
+  CHECK_EQ(records[2].present, 0);
+  CHECK_EQ(records[3].number, 3);
+  CHECK_EQ(records[3].start, 771L);
+  CHECK_EQ(records[3].abandoned, -1L);
   CHECK_EQ(records[3].present, roc::kAllLinks);
+  CHECK_EQ(records[3].unconfirmed, 0);
+  CHECK_EQ(records[4].number, 4);
+  CHECK_EQ(records[4].start, 1027L);
+  CHECK_EQ(records[4].present, roc::kAllLinks);
 }
 
 // Gaps of 11 words, so P is 267 and ASIC frame k starts at 12 + 267 k. Every link sends 0x000 from
 // slot 801, the last of frame 2, and returns `back` slots after the ASICs' frame 3 starts at 813.
 // Frame 3 is forced at 813 and restarted at the return, with the gap after the ASICs' frame inside
-// it. The rows of the known limitation: frame 4 as usual up to 10, unconfirmed at 11, absent from
-// 12 to 22, not sent from 23 to 133, and from 134 on the restart takes number 4 and frame 3 is the
-// one not sent. Frame 5 and later are in place, and every number is the ASIC frame cut.
+// it. Up to 10 slots it ends in that gap, at 11 frame 4 follows it without a gap and is sent
+// unconfirmed, and from 12 on the ASICs' rise at 1080 ends it. From 134 on the return comes half a
+// period after 813, so frame 3 ends there, frame 4 starts at the return and restarts at 1080. Every
+// frame is sent, frame 3 with every link absent, and every number is the ASIC frame cut.
 TEST_CASE(correction_late_return_numbers) {
-  for (const long back : {5L, 11L, 20L, 30L, 100L, 133L, 134L, 140L, 144L, 150L}) {
+  for (const long back : {5L, 10L, 11L, 12L, 20L, 30L, 100L, 133L, 134L, 140L, 144L, 150L}) {
     const std::string text = "matrix 16\nframes 9\nlead 12\ngap 11\nseed 5170\n" +
                              all_links("fault", "0 801 " + std::to_string(812 + back) + " stuck_low");
     const roc::Model model(roc::parse_scenario_text(text));
     const long rise = 813 + back;
-    const long second_end = 1069 + back;
     const bool late = back >= 134;
 
     for (const roc::FrameRecord& record : model.frames(0)) CHECK_EQ(record.asic_frame, record.number);
     CHECK(roc::check_own_pixels(model, 0).empty());
     for (int frame = 0; frame < 9; ++frame) CHECK_EQ(model.scenario().frame_slot(0, frame), 12L + 267 * frame);
+    CHECK_EQ(model.frames(0).size(), std::size_t{9});
 
     const roc::FrameRecord* crossed = model.frame(0, 3);
     const roc::FrameRecord* next = model.frame(0, 4);
     CHECK_EQ(model.frame(0, 2)->present, 0);
-    CHECK_EQ(crossed == nullptr, late);
-    if (crossed != nullptr) {
-      CHECK_EQ(crossed->start, rise);
-      CHECK_EQ(crossed->abandoned, 813L);
-      CHECK_EQ(crossed->present, 0);
-    }
-
-    CHECK_EQ(next == nullptr, back >= 23 && !late);
-    if (next != nullptr) {
-      const long start = late ? rise : back <= 11 ? 1080 : second_end;
-      CHECK_EQ(next->start, start);
-      CHECK_EQ(next->abandoned, late ? 813L : -1L);
-      CHECK_EQ(next->present, back <= 11 ? roc::kAllLinks : 0);
-      CHECK_EQ(next->unconfirmed, back == 11 ? roc::kAllLinks : 0);
-    }
+    CHECK(crossed != nullptr && next != nullptr);
+    if (crossed == nullptr || next == nullptr) continue;
+    CHECK_EQ(crossed->start, late ? 813L : rise);
+    CHECK_EQ(crossed->abandoned, late ? -1L : 813L);
+    CHECK_EQ(crossed->present, 0);
+    CHECK_EQ(next->start, 1080L);
+    CHECK_EQ(next->abandoned, late ? rise : -1L);
+    CHECK_EQ(next->present, roc::kAllLinks);
+    CHECK_EQ(next->unconfirmed, back == 11 ? roc::kAllLinks : 0);
 
     for (int frame = 5; frame < 9; ++frame) {
       const roc::FrameRecord* record = model.frame(0, frame);
       CHECK(record != nullptr);
       if (record == nullptr) continue;
       CHECK_EQ(record->start, 12L + 267 * frame);
-      CHECK_EQ(record->abandoned, frame == 5 && back >= 23 ? second_end : -1L);
+      CHECK_EQ(record->abandoned, -1L);
       CHECK_EQ(record->present, roc::kAllLinks);
       CHECK_EQ(record->unconfirmed, 0);
     }

@@ -228,8 +228,8 @@ module relock_monitor
 
   // FRAME SOURCES
   // Every pixel of a present link must be the word that its ASIC sent at that place of the frame
-  // with the header's number. Only a link with its unconfirmed bit set may be one slot off. The
-  // ASICs send their words column by column.
+  // with the header's number. A link with its unconfirmed bit set may carry other words, because
+  // the core sets the bit where it cannot tell. The ASICs send their words column by column.
   localparam int SHIFTS [3] = '{0, -1, 1};   // ASIC word taken for a pixel, relative to its own
   // A string ternary of two lengths comes out padded with a space in Verilator.
   string direction [2] = '{"early", "late"};
@@ -298,14 +298,14 @@ module relock_monitor
         end
         if (found == 0 && marked[group]) rows_marked_exact++;
         else if (found == 0) rows_exact++;
-        else if (found != 2 && marked[group]) rows_marked_off++;
-        check(found == 0 || (found != 2 && marked[group]),
+        else if (marked[group]) rows_marked_off++;
+        check(found == 0 || marked[group],
               $sformatf("train %0d frame %0d row %0d link %0d: %s", train, frame, row, link,
                         found == 2 ? $sformatf("pixels are not those of ASIC frame %0d", frame + frame_shift) :
                         $sformatf("pixels one word %s without the unconfirmed bit", direction[found < 0])));
       end
     end
-    note($sformatf("frame sources: %0d link rows of present links as their ASICs sent them, %0d of them unconfirmed, %0d one slot off and unconfirmed",
+    note($sformatf("frame sources: %0d link rows of present links as their ASICs sent them, %0d of them unconfirmed, %0d off and unconfirmed",
                    rows_exact + rows_marked_exact, rows_marked_exact, rows_marked_off));
   endfunction
 

@@ -58,6 +58,8 @@ class FrameAligner {
   int next_number(long slot) const;
   bool on_grid(long slot) const;
   bool restarts_anywhere() const;
+  bool second_measured() const;
+  bool open(long slot, bool gap_shown) const;
   bool grid_point(long slot) const;
   void unconfirm(int link);
 
@@ -69,6 +71,7 @@ class FrameAligner {
   bool provisional_ = false;  // started after a frame end with no confirmed link eligible, or forced
   bool forced_ = false;       // started on the grid by force
   bool without_gap_ = false;  // started in the first slot after a frame end
+  bool flag_all_ = false;     // same, in a train with a measured gap, so every link is flagged
   long position_ = 0;
 
   // FRAME NUMBERS
@@ -81,6 +84,11 @@ class FrameAligner {
   bool fixed_period_ = false;  // period set from slot 0, never measured
   bool held_ = false;       // last frame ended with no link PIXEL, so the grid forces the next start
   int last_number_ = 0;
+
+  // GAP AFTER A WHOLE FRAME
+  long run_;                  // slots since the last rise of the eligible links, up to a frame
+  bool full_run_ = false;     // their gap came exactly one frame after that rise
+  bool idle_before_;          // more eligible links IDLE than PIXEL in the slot before
 
   FrameRecord current_;
   std::uint16_t eligible_ = kAllLinks;

@@ -187,9 +187,15 @@ module roc_frame_store
   logic [LINKS-1:0]       kept_next;       // links that stay confirmed after the last slot
   logic                   provisional;     // frame started with no confirmed link eligible
   logic                   provisional_open; // same, while a rise may restart it
+  logic                   cut_open;        // past the slots after a start where a rise is ignored
+  logic                   present_none;    // every link absent from the frame so far
   logic                   on_grid;         // slot where a rise may restart a provisional frame
-  logic                   span_half;       // half a period or more past the last start
+  logic                   full_run;        // the links showed a gap right after a whole frame
+  logic                   span_half;       // half a period or more past the grid slot of the number
   logic                   second_provisional;
+  logic                   second_measured; // second frame of a train with a measured period
+  logic                   grid_loose;      // measured period two slots or more over a frame
+  logic                   restart_open;    // a rise may restart or cut the frame here
   logic                   grid_open;       // a start after the first may be taken here
   logic                   grid_force;      // grid slot that forces a start
   logic                   grid_held;       // last frame ended with no link PIXEL
@@ -408,8 +414,7 @@ module roc_frame_store
     // unconfirmed link are read as if it were corrected in this slot, which keeps the start
     // decision off the data path. Such a link was IDLE inside the provisional frame, so it is
     // absent unless the frame restarts here.
-    correction_open = (align_state != IN_FRAME && align_state != AFTER_END)
-                   || (provisional_open && on_grid);
+    correction_open = (align_state != IN_FRAME && align_state != AFTER_END) || restart_open;
     data_late  = (confirmed_now & late_now) | (~confirmed_now & candidate_late & {LINKS{correction_open}});
     data_early = (confirmed_now & early_now) | (~confirmed_now & candidate_early & {LINKS{correction_open}});
 
@@ -441,8 +446,10 @@ module roc_frame_store
   logic                   start_rule;      // rise or follow rule met
   logic                   start_forced;    // grid slot that no rule start takes
   logic                   reopen;
-  logic                   reopen_next;     // restart that takes the next frame number
-  logic                   rise_restarts;   // a rise here restarts the provisional frame
+  logic                   reopen_next;     // rise that holds the next frame number
+  logic                   rise_restarts;   // a rise here restarts or cuts the frame
+  logic                   cut;             // the frame ends at a rise that starts the next one
+  logic                   no_gap;          // start right after a frame end with a measured gap
   logic                   provisional_start;
   logic                   frame_begin;
   logic                   correcting;      // start with a gap before it, or reopen
@@ -493,15 +500,20 @@ module roc_frame_store
                                           : (restart || align_state == BETWEEN) && staged_rise)
                 && (restart || grid_open);
     start_forced = !restart && grid_force && (after_end || align_state == BETWEEN) && !start_rule;
-    start        = slot_active && frames_left && (start_rule || start_forced);
-
-    // A rise inside a provisional frame starts it again in the same half. Half a period or more
-    // after the start it holds the next frame of the ASICs, unless it sets the period, and a
-    // number past the train restarts nothing.
-    reopen_next   = span_half && !second_provisional;
-    rise_restarts = provisional_open && staged_rise_all && on_grid && !(reopen_next && train_done);
-    reopen        = slot_active && in_frame && !restart && rise_restarts;
-    frame_begin = start || reopen;
+    // A rise inside a provisional frame starts it again in the same half, and with a measured gap
+    // so does a rise inside any frame that every link has left. Half a period or more after the
+    // grid slot of the frame's number it holds the next frame of the ASICs, unless it sets the
+    // period, so the frame ends there and the next one starts. A number past the train does
+    // neither.
+    restart_open  = grid_loose ? provisional_open || (cut_open && present_none && !second_measured)
+                               : provisional_open && (on_grid || full_run);
+    reopen_next   = span_half && !second_measured;
+    rise_restarts = restart_open && staged_rise_all && !(reopen_next && train_done);
+    reopen        = slot_active && in_frame && !restart && rise_restarts && !reopen_next;
+    cut           = slot_active && in_frame && !restart && rise_restarts && reopen_next;
+    start         = (slot_active && frames_left && (start_rule || start_forced)) || cut;
+    frame_begin   = start || reopen;
+    no_gap        = start && after_end && !restart && grid_loose;
 
     // A frame started by the train start that abandoned the last one goes straight into the
     // abandoned half, which the table shows as FREE only one cycle later.
@@ -532,15 +544,17 @@ module roc_frame_store
     start_present = (confirmed_now & needed_now)
                   | (~confirmed_now & (after_end ? pixel_now : candidate));
     present_now   = frame_begin ? start_present : present & pixel_now;
-    flag_now      = frame_begin ? ~confirmed_now & ~corrected : flagged;
+    flag_now      = frame_begin ? (~confirmed_now & ~corrected) | {LINKS{no_gap}} : flagged;
 
-    // The last frame of a train is complete at its last slot, any other one slot later.
+    // The last frame of a train is complete at its last slot, a cut one at the cut with every
+    // link absent, and any other one slot after its last. Without the gap after it in a train
+    // with gaps, a frame can hold the return from a dropout, so its links are flagged.
     closing_done     = slot_active && after_end;
-    complete         = closing_done || (last && train_done);
-    complete_written = closing_done ? closing_written : written_now;
-    complete_half    = closing_done ? closing_half : half_now;
-    complete_present = closing_done ? closing_present & (start ? '1 : idle_now) : present_now;
-    complete_flag    = closing_done ? closing_flag : flag_now;
+    complete         = closing_done || (last && train_done) || cut;
+    complete_written = closing_done ? closing_written : cut ? frame_written : written_now;
+    complete_half    = closing_done ? closing_half : cut ? frame_half : half_now;
+    complete_present = closing_done ? closing_present & (start ? '1 : idle_now) : cut ? '0 : present_now;
+    complete_flag    = closing_done ? closing_flag | {LINKS{no_gap}} : flag_now;
 
     // State met by the next slot
     eligible_next = eligible;
@@ -595,6 +609,8 @@ module roc_frame_store
       flagged          <= '0;
       provisional      <= 1'b0;
       provisional_open <= 1'b0;
+      cut_open         <= 1'b0;
+      present_none     <= 1'b0;
       follows_end      <= 1'b0;
       closing_written  <= 1'b0;
       closing_half     <= 1'b0;
@@ -631,22 +647,24 @@ module roc_frame_store
         frame_number  <= frame_count_now;
         frame_written <= claim;
         frame_half    <= claim_half;
-      end else if (skip || (reopen && reopen_next)) begin
+      end else if (skip) begin
         frame_next    <= frame_next + 16'd1;
       end
-      if (reopen && reopen_next) frame_number <= frame_next;
 
       if (frame_slot) begin
         slot_count    <= slot_index + 1'b1;
         count_at_last <= !frame_begin && slot_count == LAST_SLOT - 1'b1;
         present       <= present_now;
+        present_none  <= present_now == '0;
         flagged       <= flag_now;
         if (frame_begin) begin
           provisional      <= provisional_start;
           provisional_open <= start_forced;
+          cut_open         <= start_forced;
         end else begin
           provisional      <= provisional && !last;
           provisional_open <= provisional && !last;
+          cut_open         <= !last;
         end
         if (!last) begin
           align_state <= IN_FRAME;
@@ -710,12 +728,14 @@ module roc_frame_store
       period_fixed       <= 1'b0;
       first_started      <= 1'b0;
       second_provisional <= 1'b0;
+      second_measured    <= 1'b0;
     end else if (slot_active) begin
       if (restart) begin
         period_known       <= period_given;
         period_fixed       <= period_given;
         first_started      <= 1'b0;
         second_provisional <= 1'b0;
+        second_measured    <= 1'b0;
         if (period_given) period <= SPAN_BITS'(staged_period);
       end
 
@@ -728,12 +748,17 @@ module roc_frame_store
           period             <= span;
           period_known       <= 1'b1;
           second_provisional <= provisional_start;
+          second_measured    <= 1'b1;
         end else begin
           second_provisional <= 1'b0;
+          second_measured    <= 1'b0;
         end
       end else if (reopen) begin
+        // A restart keeps the grid slot of its number, so half a period stays counted from there.
+        // The second frame of a train restarts only once, so it never uses the moved bound.
         span               <= SPAN_BITS'(1);
-        span_half          <= 1'b0;
+        span_half          <= span == half_last;
+        half_last          <= half_last - span;
         second_provisional <= 1'b0;
         if (second_provisional) period <= period + span;
       end else if (skip) begin
@@ -769,7 +794,6 @@ module roc_frame_store
   logic                 on_grid_count;
   logic                 grid_fixed_next; // set period and a first start, for the next slot
   logic                 held_next;
-  logic                 grid_loose;      // measured period two slots or more over a frame
 
   always_ff @(posedge clk_core) begin
     period_last <= period - 1'b1;
@@ -823,6 +847,46 @@ module roc_frame_store
         on_grid     <= on_grid_count || grid_loose;
         grid_open   <= !grid_fixed_next || on_grid_count;
         grid_force  <= (grid_fixed_next || held_next) && grid_point_count;
+      end
+    end
+  end
+
+  // GAP AFTER A WHOLE FRAME
+  // Without a measured gap, a rise off the grid restarts a provisional frame only once the links
+  // have fallen idle exactly one frame after their last common rise. That shows a gap which the
+  // measured period does not hold, where a dropout return rarely falls one frame after a rise.
+  localparam int RUN_BITS = SLOT_BITS + 1;
+  localparam logic [RUN_BITS-1:0] RUN_FULL = RUN_BITS'(M * M);
+
+  logic [RUN_BITS-1:0] run_count;      // slots since the last common rise, up to a frame
+  logic [LINKS-1:0]    eligible_now;
+  logic                common_rise;
+  logic                more_idle;
+  logic                idle_before;    // more eligible links IDLE than PIXEL in the slot before
+
+  always_comb begin
+    eligible_now = staged_restart ? '1 : eligible;
+    common_rise  = rule_rise(eligible_now & rise_now, eligible_now & (pixel_now | idle_now));
+    more_idle    = !rule_follow(eligible_now & idle_now, eligible_now & pixel_now);
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n || !staged_ready) begin
+      run_count   <= RUN_FULL;
+      full_run    <= 1'b0;
+      idle_before <= 1'b1;
+    end else if (slot_active) begin
+      idle_before <= more_idle;
+      if (common_rise) begin
+        run_count <= '0;
+        full_run  <= 1'b0;
+      end else if (restart) begin
+        run_count <= RUN_FULL;
+        full_run  <= 1'b0;
+      end else if (run_count != RUN_FULL) begin
+        run_count <= run_count + 1'b1;
+        if (run_count == RUN_FULL - 1'b1 && more_idle && !idle_before && period_known && !period_fixed)
+          full_run <= 1'b1;
       end
     end
   end

@@ -1245,27 +1245,18 @@ module tb_frame_store;
   endtask
 
   // Every link IDLE from the last slot of frame 2 to `late` slots into frame 3. Frame 3 is forced
-  // at the grid slot 11 slots into its gap, and the return restarts it. The restarted frame runs
-  // into ASIC frame 4, so the gap after ASIC frame 3 makes every link absent and unconfirmed, and
-  // frame 4 starts provisional right after its end. Its number stands for the slot one period
-  // after the restart, and the rise of ASIC frame 5 restarts it. A restart keeps its number up to
-  // 133 slots after the slot that the number of the start it replaces stands for, and takes the
-  // next one from 134 on, half the period of 267 rounded up. The start numbers are checked:
-  // * 40 late after a gap of 16: the restarts come 45 and 227 slots after those slots, so they
-  //   take 3 and 5, and no image carries number 4.
-  // * 133 late with every gap 11: 133 and 134 slots after, so they take 3 and 5, and no image
-  //   carries number 4.
-  // * 134 late with every gap 11: 134 and 133 slots after, so they take 4 and keep 5, and no image
-  //   carries number 3. Image 4 holds ASIC frame 3 from word 134 on with every link absent.
-  // The image after the missing number has its overrun flag set, and from ASIC frame 5 on every
-  // frame keeps its own number.
+  // at the grid slot 11 slots into its gap. A return less than 134 slots after that slot, half
+  // the period of 267 rounded up, restarts it, and the gap after ASIC frame 3 makes every link
+  // absent. The rise of ASIC frame 4 comes half a period or more after the grid slot, so frame 3
+  // ends there and frame 4 starts on the ASICs' frame. From 134 slots on the return itself ends
+  // the forced frame, and frame 4 starts at the return and restarts at the rise of ASIC frame 4.
+  // Every frame is sent, frame 3 with every link absent, and every frame keeps its own number.
   task automatic test_late_return(int late, int third, int later);
     string name = $sformatf("return %0d late, gaps %0d, %0d", late, third, later);
     int    half = (FRAME_SLOTS + 11 + 1) / 2;
     int    forced;
     int    restart;
     int    first_next;
-    int    second_next;
     reset_all();
     frames_per_train = 16'd8;
     long_gap_train(8, later, third);
@@ -1273,29 +1264,26 @@ module tb_frame_store;
     forced      = frames[2].first + FRAME_SLOTS + 11;
     restart     = frames[3].first + late;
     first_next  = restart - forced >= half;
-    second_next = frames[5].first - (restart + FRAME_SLOTS + 11) >= half;
     frames[2].present = 0;
-    frames[3].first   = restart;
-    frames[3].frame   = 3 + first_next;
+    frames[3].first   = first_next ? forced : restart;
     frames[3].present = 0;
-    frames.delete(4);
+    frames[3].loose   = 16'hFFFF;  // words of a link absent from a frame are not defined
     drain(name, 0);
     check_starts(name, '{frames[0].first, frames[1].first, frames[2].first, forced, restart,
-                         restart + FRAME_SLOTS, frames[4].first, frames[5].first, frames[6].first});
-    check_numbers(name, '{0, 1, 2, 3, 3 + first_next, 4 + first_next, 4 + first_next + second_next,
-                          6, 7});
-    check_frame_count(name, 7);
+                         frames[4].first, frames[5].first, frames[6].first, frames[7].first});
+    check_numbers(name, '{0, 1, 2, 3, 3 + first_next, 4, 5, 6, 7});
+    check_frame_count(name, 8);
     frames_per_train = 16'd64;
   endtask
 
-  // The return 40 slots late in a train of 5 frames. Frame 4 starts provisional as above, but its
-  // restart would be numbered 5, past the train, so none takes place. Frame 4 runs on to its end as
-  // the last frame of the train with every link absent, and train 1 starts as usual.
+  // The return 40 slots late in a train of 4 frames. The restarted frame 3 is the last of the
+  // train, and the rise of ASIC frame 4 would start number 4, past the train, so it does not end
+  // frame 3. Frame 3 runs on to its end with every link absent, and train 1 starts as usual.
   task automatic test_restart_past_end();
     int index;
     int restart;
     reset_all();
-    frames_per_train = 16'd5;
+    frames_per_train = 16'd4;
     long_gap_train(6);
     add_gap(4, 1'b1);
     for (int frame = 0; frame < 2; frame++) begin
@@ -1307,16 +1295,14 @@ module tb_frame_store;
     restart = frames[3].first + 40;
     frames[3].first   = restart;
     frames[3].present = 0;
-    frames[4].first   = restart + FRAME_SLOTS;
-    frames[4].present = 0;
-    frames[4].loose   = 16'hFFFF;  // words of a link absent from a frame are not defined
+    frames[3].loose   = 16'hFFFF;  // words of a link absent from a frame are not defined
     frames.delete(5);
+    frames.delete(4);
     drain("restart past the train end", 0);
     check_starts("restart past the train end",
                  '{frames[0].first, frames[1].first, frames[2].first,
-                   frames[2].first + FRAME_SLOTS + 11, restart, restart + FRAME_SLOTS,
-                   frames[5].first, frames[6].first});
-    check_frame_count("restart past the train end", 7);
+                   frames[2].first + FRAME_SLOTS + 11, restart, frames[4].first, frames[5].first});
+    check_frame_count("restart past the train end", 6);
     frames_per_train = 16'd64;
   endtask
 
