@@ -199,10 +199,12 @@ links.
   as dropped.
 
 An absent link covers a line stuck low or high, a dropout, a slipped word and a link that is early
-or late. A short dropout common to all links makes every link absent for that frame and, apart
-from the cases in *Known limitations*, leaves the later frames in place. With gaps the next frame
-start confirms the links again, and without gaps they are sent with their unconfirmed bits set
-until the next train. A relocked link rejoins at the first frame whose first slot finds it locked,
+or late. A short dropout common to all links makes every link absent for that frame and leaves
+the later frames in place. The exceptions are a dropout across one of the first two frame starts
+of a train, a return within one slot of a frame start, and a train whose first gap is 0 or 1 words
+while its later gaps are not (*Known limitations*). With gaps the next frame start confirms the
+links again, and without gaps they are sent with their unconfirmed bits set until the next
+train. A relocked link rejoins at the first frame whose first slot finds it locked,
 which is within two frame times of its signal returning.
 
 A missing link is sent as zero pixels, and its bit in the present mask is cleared in every lane
@@ -280,27 +282,33 @@ it never falls in the first slot of a frame.
 
 A link whose words are found one slot off is therefore either corrected or sent with its bit set.
 Because a search leaves a link at most one word off, the links that agree with the start are
-every link within one slot of it. After a common move of all 16 links the next frame starts on
+every link within one slot of it. The bit also marks a frame that the core cannot place after a
+common dropout (below), whose words can be many slots off. After a common move of all 16 links the next frame starts on
 the moved links, so the later frames of the train move by one slot with them.
 
 A frame that starts in the first slot after a frame end while no confirmed link is eligible is
 provisional. It keeps the frame grid through a dropout common to every link. While it runs, from
-the slot after its start slot up to its last slot, a slot in which the rule for slots between
-frames is met abandons it. At least ``R`` eligible links must rise there, unconfirmed links
-included. The frame then starts again in that slot, in the same half, and the word correction
-applies as at any other start. The restarted frame is not provisional, and a provisional frame that
-reaches its end without such a rise is an ordinary frame. A restart is not counted again in
-``FRAMES`` or ``DROPS``, and the trace records it as a frame start event. The core looks for the
-rise from the second slot after the start, because a rise in the slot right after a start in the
-first slot after a frame end only ends a dropout. A frame forced onto the grid (below) can be
-restarted from the slot right after its start.
+the slot after its start slot up to its last slot, it gives way to a slot in which the rule for
+slots between frames is met. At least ``R`` eligible links must rise there, unconfirmed links
+included. The core looks for the rise from the second slot after the start, because a rise in the
+slot right after a start in the first slot after a frame end only ends a dropout. A frame forced
+onto the grid (below) gives way from the slot right after its start. A provisional frame that
+reaches its end without such a rise is an ordinary frame.
 
-A restart less than ``P / 2``, rounded up, after the start that it replaces keeps the number of
-that start. A later one takes the next number, because the rise is then the next frame of the
-ASICs. For a provisional start the distance is counted from the slot that its number stands for,
-the start before it plus ``P`` for every number it advanced, because that start can lie off the
-grid. A restart that sets ``P`` (below) keeps the number, and a restart whose number would be
-``FRAMES_PER_TRAIN`` or more does not take place.
+The number of a frame stands for a grid slot. That is its start slot for a start at a rise and
+for a forced start. For any other provisional start it is the grid slot of the start before it
+plus ``P`` for every number that it advanced, because that start can lie off the grid.
+
+* A rise less than ``P / 2``, rounded up, after the grid slot restarts the frame. The frame starts
+  again in that slot, in the same half and with the same number and grid slot, and the word
+  correction applies as at any other start. The restarted frame is not provisional. A restart is
+  not counted again in ``FRAMES`` or ``DROPS``, and the trace records it as a frame start event.
+* A later rise holds the next frame of the ASICs. The frame ends in the slot before the rise and
+  is sent with every link absent, and the next frame starts at the rise as at a start between
+  frames. Where that frame's number would be ``FRAMES_PER_TRAIN`` or more, nothing happens and
+  the frame runs on.
+* In the second frame of a train with ``P`` measured, the rise always restarts the frame and moves
+  ``P`` to the restart (below).
 
 Where the rise may fall depends on the gaps. Let ``S`` be the last frame start of the train that
 was neither provisional nor a restart, ``D`` the number of slots from ``S`` to the rise and ``n``
@@ -309,27 +317,40 @@ first of its train, so ``P`` is always known. It is taken from the start of the 
 when that start is provisional, and moved to its restart. A restart leaves ``S`` in place.
 
 * When ``P`` is ``M * M`` or ``M * M + 1``, so the train has no gap after its first frame, or
-  when ``FRAME_PERIOD`` is set, the rise restarts the frame only if ``D`` is within one slot of
-  ``n * P``. Otherwise the provisional frame runs on, and its unconfirmed links are present or
-  absent as in any frame that starts right after a frame end. Without this condition, the return
-  of every link from a common dropout in a train without gaps restarts the frame at the return and
-  moves every later frame off the ASICs' grid. In a train without gaps only a rise in the last
-  slot of a provisional frame, one slot ahead of the next frame, can restart it.
+  when ``FRAME_PERIOD`` is set, a provisional frame gives way only to a rise with ``D`` within one
+  slot of ``n * P``. Otherwise the return of every link from a common dropout in a train without
+  gaps would restart the frame at the return and move every later frame off the ASICs' grid. In a
+  train without gaps only a rise in the last slot of a provisional frame, one slot ahead of the
+  next frame, can take it.
+* Without ``FRAME_PERIOD`` there is one exception. When more eligible links are IDLE than PIXEL
+  in a slot exactly ``M * M`` slots after the last slot in which ``R`` of them rose, and not in
+  the slot before it, the links have shown a gap after a whole frame, so the train has gaps after
+  all. A provisional frame then gives way to the next such rise wherever it falls. A dropout
+  return rarely comes exactly one frame after a rise.
 * When ``P`` is measured and at least ``M * M + 2``, the later gaps of the train may be longer or
-  shorter than the first (*Frame numbers*), so ``S + n * P`` is not always the ASICs' grid, and
-  any rise restarts the frame. A frame restarted at the return of every link from a common dropout
-  is read off the ASICs' words, but the gap after the ASICs' frame falls inside it and makes its
-  links absent. A measured gap of one slot is taken as no gap, because a common move of one word
+  shorter than the first (*Frame numbers*), so ``S + n * P`` is not always the ASICs' grid. A
+  provisional frame gives way to any rise, and so does any other frame from which every link is
+  absent so far, except the second frame of the train. A frame that starts or restarts at the
+  return of every link from a common dropout is read off the ASICs' words, but the gap after the
+  ASICs' frame falls inside it and makes its links absent, and the ASICs' next rise then ends it
+  or restarts it. A measured gap of one slot is taken as no gap, because a common move of one word
   at the end of the first frame gives it.
+* In the same trains a frame that starts in the first slot after a frame end, and the frame
+  before it, are sent with every present link unconfirmed. Without the gap the core cannot tell
+  the ASICs' frame from one started at the return from a dropout inside it.
 
 A frame that ends with no link PIXEL in its last slot is no legal traffic, because only a dropout
 makes a link leave a frame before its end. Once ``P`` is known, the slot at ``S + n * P`` that
 follows such an end starts a frame when no frame has started by then, as with a set frame period
-(below). This frame is forced and provisional, even when every link is IDLE. A dropout common to
-every link across the start of any frame after the second then leaves the later frames in place,
-and the frames that it touches are sent with their links absent or flagged, or are not sent
-(*Known limitations*). When a later gap is longer than the first, the forced frame starts inside
-that gap, and with gaps the rise of the ASICs' frame restarts it.
+(below). This frame is forced and provisional, even when every link is IDLE. When a later gap is
+longer than the first, the forced frame starts inside that gap, and with gaps the rise of the
+ASICs' frame restarts it.
+
+A dropout common to every link across the start of any frame after the second then leaves the
+later frames in place. The frames that it touches are sent with their links absent or flagged,
+and only a frame whose first half period the dropout covers is not sent, because its number goes
+to the frame at the return. With gaps, from the second ASIC frame start after the return on,
+every frame is sent on its ASIC start with its links present and confirmed.
 
 Set frame period
 ~~~~~~~~~~~~~~~~
@@ -392,46 +413,27 @@ Some faults cannot be told apart from legal traffic, and these are known limitat
 * In a train whose first gap is 0 or 1 words, a longer later gap after a frame whose last slot a
   dropout common to every link has hit cannot be told apart from a dropout across a frame start.
   The frame forced onto the grid is not restarted off it and is sent with every link absent. The
-  later frames of the train keep that grid. Where the later gaps are 0 words they are sent with
-  their links present and unconfirmed. Where a gap falls inside them they are sent with every
-  link absent, which with later gaps that are not 0 goes on until the drift of the gaps adds up
-  to a whole frame. From there the frames are sent present and confirmed, with numbers one above
-  the ASICs' own and with another frame's pixels.
-* In a train with gaps of ``G`` words, the return of every link from a dropout common to all of
-  them across a frame start cannot be told apart from the start after a longer gap. The frame
-  starts or restarts at the return and is sent with every link absent, because the gap after the
-  ASICs' frame falls inside it. At ``M = 16`` and ``G = 11``, for a return ``r`` slots after the
-  ASICs' start, the next frame is sent as usual for ``r`` up to 10, with its links unconfirmed
-  for ``r = 11``, with every link absent for ``r`` from 12 to 22, and not sent for ``r`` from 23
-  to 133, although its words arrive intact. From 134 slots on the frame at the return takes the
-  next number, so the frame crossed by the dropout is the one not sent. The frames after these are
-  in place. When the gap after the ASICs' frame is 0 words, the frame and the frames after it up
-  to the next gap are sent with their links present and confirmed, and with every pixel taken
-  from the wrong slot.
+  later frames keep that grid until the links fall idle exactly one frame after a common rise,
+  which shows a gap, and the next rise then restarts the provisional frame on the ASICs' start.
+  Where the later gaps are 0 words no such gap comes, and the frames are sent until the train
+  ends with their links present and unconfirmed and their words off by the longer gap.
+* In a train with gaps, the return of every link from a dropout common to all of them across a
+  frame start cannot be told apart from the start after a longer gap. The frame starts or
+  restarts at the return, and the gap after the ASICs' frame falls inside it and makes every link
+  absent. A return exactly one gap after the ASICs' start ends that frame right before the next
+  ASIC frame, which then follows without a gap and is sent with its links unconfirmed. When the gap
+  after the ASICs' frame is 0 words, the frame at the return and the frames after it up to the next
+  gap are sent with their links present and unconfirmed, with their words off by the return.
 * In the same case, links that rose at the ASICs' start before the others returned are absent from
-  the restarted frame, because they show no rise at the restart.
-* A second dropout common to every link after one that returned ``r1`` slots after a frame start
-  can leave every later frame of the train one number low, with every link present and confirmed
-  and the next frame's pixels, and the last frame of the train unsent. This happens when the
-  second one also crosses a frame start and returns between ``P / 2`` and about ``P / 2 + r1``
-  slots after it, because the restart that ended the first dropout lies off the grid and the next
-  restart's number is counted from it.
-* When a later gap is shorter than the first, a restart at the rise of the next ASIC frame after a
-  late return can come less than ``P / 2`` after the slot that the provisional start's number
-  stands for, although that start holds the frame before. The restart then keeps the number, and
-  the later frames of the train carry the next frame of the ASICs under their number, with every
-  link present and confirmed. At ``M = 16`` with a first gap of 11 words, a return 128 slots after
-  a frame start followed by gaps of 3 words does this.
-* A relock of every link at once inside a provisional frame of a train with gaps restarts the
-  frame there. The later frames of the train can then carry the next frame of the ASICs under
-  their number, with every link present and confirmed.
+  a restarted provisional frame, because they show no rise at the restart.
 * With gaps, one error word common to every link in the first slot after a frame starts a frame
-  there, and that frame is sent with every link absent. The later frames are in place.
+  there. The frame before it is sent with its links unconfirmed, and the ASICs' rise restarts the
+  new frame.
 * With gaps and without ``FRAME_PERIOD``, a dropout common to every link across the end of the
-  first frame of a train makes the second frame provisional, and ``P`` is then one frame length, shorter than the true period. The
-  links return at the start of the second ASIC frame, which is off that grid, so the frame is not
-  restarted. The frames are aligned again only at the next start at a rise, and their numbers can
-  be wrong until the next train.
+  first frame of a train makes the second frame provisional, and ``P`` is then one frame length,
+  shorter than the true period. The links return at the start of the second ASIC frame, which is
+  off that grid, so the frame is not restarted. The frames are aligned again only once the links
+  have shown a gap after a whole frame, and their numbers can be wrong until the next train.
 * A common return from a dropout within one slot of a frame start looks exactly like a common move
   of one word, with or without ``FRAME_PERIOD``. The word correction then reads every link one
   slot off the ASICs' words, without a mark, until the train ends or a gap shows the offset.

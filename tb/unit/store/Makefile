@@ -57,12 +57,16 @@ endef
 # ahead of it, must fail as well. So must a store that corrects a link at a start right after a
 # frame end, or that forces no start on the grid after a frame that no link ended. With a measured
 # gap of two slots or more, a store that restarts a provisional frame only on the grid must fail,
-# and so must one that keeps the number of a restart half a period or more after the slot that the
-# number of the start it replaces stands for, or moves that bound by one slot either way. A gap of
-# one slot must keep the grid rule. Every fault is its own target, so the copies can build with -j.
+# and so must one that restarts a frame at a rise half a period or more after the grid slot of
+# its number instead of ending it, moves that bound by one slot either way, or counts it from a
+# restart. A gap of one slot must keep the grid rule. With gaps, a store that flags no frame
+# without a gap after it, never ends a frame that every link left, or sends a cut frame with its
+# links present must fail, and so must one that never restarts a provisional frame off the grid
+# after the links showed a gap one frame after their rise. Every fault is its own target, so the
+# copies can build with -j.
 PLANTS := correct confirm select flag follow loss rise reopen kept grid skip relock taken \
           periodfollow periodrise periodforce periodgapless nogapcorrect held periodearly loose \
-          renumber halfearly halflate onegap
+          renumber halfearly halflate onegap nogapflag absentopen wholerun cutpresent restartbound
 
 planted: $(BUILD)/m16/Vtb_frame_store $(addprefix planted-,$(PLANTS))
 	$< +test=basic +plant=1 | tee $(BUILD)/planted.log
@@ -76,7 +80,7 @@ planted-confirm:
 planted-select:
 	$(call plant,select,s/read_late \& ~realigned_kept \& ~{LINKS{staged_restart}}/read_late/,relock)
 planted-flag:
-	$(call plant,flag,s/frame_begin ? ~confirmed_now \& ~corrected/frame_begin ? confirmed_now \& ~corrected/,nogap)
+	$(call plant,flag,s/frame_begin ? (~confirmed_now \& ~corrected)/frame_begin ? (confirmed_now \& ~corrected)/,nogap)
 planted-follow:
 	$(call plant,follow,s/&& rule_follow/|| rule_follow/,common)
 planted-loss:
@@ -84,11 +88,11 @@ planted-loss:
 planted-rise:
 	$(call plant,rise,s/confirmed_now \& ~needed_now;/confirmed_now \& ~needed_now \& ~{LINKS{frame_begin}};/,missed)
 planted-reopen:
-	$(call plant,reopen,s/rise_restarts = provisional_open/rise_restarts = 1'b0 \&\& provisional_open/,provisional)
+	$(call plant,reopen,s/rise_restarts = restart_open/rise_restarts = 1'b0 \&\& restart_open/,provisional)
 planted-kept:
 	$(call plant,kept,s/eligible_next \& kept_next/eligible_next/,provisional)
 planted-grid:
-	$(call plant,grid,s/ \&\& on_grid//g,grid)
+	$(call plant,grid,s/provisional_open \&\& (on_grid || full_run)/provisional_open/,grid)
 planted-skip:
 	$(call plant,skip,s/\&\& span == skip_at/\&\& 1'b0/,unseen)
 planted-relock:
@@ -119,6 +123,16 @@ planted-halflate:
 	$(call plant,halflate,s/span == half_last;/span == half_last + 1'b1;/,latereturn)
 planted-onegap:
 	$(call plant,onegap,s/SPAN_BITS'(M \* M + 1)/SPAN_BITS'(M * M)/,onegap)
+planted-nogapflag:
+	$(call plant,nogapflag,s/ | {LINKS{no_gap}}//g,nogapflag)
+planted-absentopen:
+	$(call plant,absentopen,s/(cut_open \&\& present_none \&\& !second_measured)/1'b0/,fromgap)
+planted-wholerun:
+	$(call plant,wholerun,s/          full_run <= 1'b1;/          full_run <= 1'b0;/,wholerun)
+planted-cutpresent:
+	$(call plant,cutpresent,s/: cut ? '0 : present_now;/: present_now;/,latereturn)
+planted-restartbound:
+	$(call plant,restartbound,s/half_last          <= half_last - span;/half_last          <= half_last;/,secondreturn)
 
 # Train start bits that differ between links must trip the lockstep assertion.
 lockstep: $(BUILD)/m16/Vtb_frame_store

@@ -1306,6 +1306,124 @@ module tb_frame_store;
     frames_per_train = 16'd64;
   endtask
 
+  // One train of `count` frames after a train start and 8 idle slots, with `gap` slots before every
+  // frame except those listed in `gaps`, which take the gap given there.
+  task automatic gap_train(int count, int gap, int gaps[int]);
+    int index;
+    add_gap(8, 1'b1);
+    for (int frame = 0; frame < count; frame++) begin
+      if (frame > 0) add_gap(gaps.exists(frame) ? gaps[frame] : gap);
+      index = add_frame(0, frame);
+    end
+    add_gap(gap);
+  endtask
+
+  // Gaps of 11 slots and none before frame 4. Every link IDLE from 6 slots before the end of frame 2
+  // to 11 slots into frame 3, so frame 3 is forced at its ASIC start and restarted at the return.
+  // With no gap after ASIC frame 3 it runs into ASIC frame 4 with every link PIXEL, and frame 4
+  // starts right after it, so both frames are sent with every link unconfirmed. The gap after ASIC
+  // frame 4 falls inside frame 4, and frame 5 starts on the ASICs' frame, confirmed.
+  task automatic test_gap_zero_return();
+    int gaps[int];
+    int restart;
+    reset_all();
+    frames_per_train = 16'd7;
+    gaps[4] = 0;
+    gap_train(7, 11, gaps);
+    set_all(frames[2].first + FRAME_SLOTS - 6, frames[3].first + 11, KIND_IDLE);
+    restart = frames[3].first + 12;
+    frames[2].present = 0;
+    frames[3].first       = restart;
+    frames[3].unconfirmed = 16'hFFFF;
+    frames[3].loose       = 16'hFFFF;  // words 12 on of ASIC frame 3, then ASIC frame 4
+    frames[4].first   = restart + FRAME_SLOTS;
+    frames[4].present = 0;
+    frames[4].loose   = 16'hFFFF;
+    drain("no gap after the return", 0);
+    check_starts("no gap after the return",
+                 '{frames[0].first, frames[1].first, frames[2].first, restart - 12, restart,
+                   frames[4].first, frames[5].first, frames[6].first});
+    check_numbers("no gap after the return", '{0, 1, 2, 3, 3, 4, 5, 6});
+    frames_per_train = 16'd64;
+  endtask
+
+  // No gap before frames 1 and 2, 9 slots before frame 3 and 10 before the later ones. Every link
+  // IDLE in the last 2 slots of frame 2, so frame 3 is forced one period of 256 slots after frame
+  // 2 and the rise of ASIC frame 3 is off that grid. Frame 4 starts provisional right after frame 3.
+  // The links fall idle exactly one frame after that rise, so the rise of ASIC frame 4 restarts
+  // frame 4 on its start, and every later frame is on its own.
+  task automatic test_gap_after_whole_frame();
+    int gaps[int];
+    int forced;
+    reset_all();
+    frames_per_train = 16'd8;
+    gaps[1] = 0;
+    gaps[2] = 0;
+    gaps[3] = 9;
+    gap_train(8, 10, gaps);
+    set_all(frames[2].first + FRAME_SLOTS - 2, frames[2].first + FRAME_SLOTS - 1, KIND_IDLE);
+    forced = frames[2].first + FRAME_SLOTS;
+    frames[2].present = 0;
+    frames[3].first   = forced;
+    frames[3].present = 0;
+    frames[3].loose   = 16'hFFFF;
+    drain("gap after a whole frame", 0);
+    check_starts("gap after a whole frame",
+                 '{frames[0].first, frames[1].first, frames[2].first, forced, forced + FRAME_SLOTS,
+                   frames[4].first, frames[5].first, frames[6].first, frames[7].first});
+    check_numbers("gap after a whole frame", '{0, 1, 2, 3, 4, 4, 5, 6, 7});
+    frames_per_train = 16'd64;
+  endtask
+
+  // Gaps of 12 slots. Every link IDLE from 4 slots into the gap before frame 3 to 46 slots into
+  // frame 3. Frame 3 starts at the return as at any rise, and the gap after ASIC frame 3 makes
+  // every link absent. The rise of ASIC frame 4 comes half a period or more after the return, so
+  // frame 3 ends there and frame 4 starts on its own, present and confirmed.
+  task automatic test_return_from_gap();
+    int gaps[int];
+    int back;
+    reset_all();
+    frames_per_train = 16'd8;
+    gap_train(8, 12, gaps);
+    set_all(frames[3].first - 8, frames[3].first + 46, KIND_IDLE);
+    back = frames[3].first + 47;
+    frames[3].first   = back;
+    frames[3].present = 0;
+    frames[3].loose   = 16'hFFFF;
+    drain("return from a gap", 0);
+    check_starts("return from a gap",
+                 '{frames[0].first, frames[1].first, frames[2].first, back, frames[4].first,
+                   frames[5].first, frames[6].first, frames[7].first});
+    check_numbers("return from a gap", '{0, 1, 2, 3, 4, 5, 6, 7});
+    frames_per_train = 16'd64;
+  endtask
+
+  // Gaps of 11 slots. Every link IDLE from the last slot of frame 2 to 99 slots into frame 3 and
+  // again from 130 to 149. Frame 3 is forced at its ASIC start and restarted at the first return,
+  // which keeps its grid slot. The second return is 150 slots after that slot, half the period of
+  // 267 or more, so frame 3 ends there and frame 4 starts. The rise of ASIC frame 4 comes 117 slots
+  // later and restarts frame 4 on its own.
+  task automatic test_second_return();
+    int gaps[int];
+    int asic;
+    reset_all();
+    frames_per_train = 16'd8;
+    gap_train(8, 11, gaps);
+    asic = frames[3].first;
+    set_all(frames[2].first + FRAME_SLOTS - 1, asic + 99, KIND_IDLE);
+    set_all(asic + 130, asic + 149, KIND_IDLE);
+    frames[2].present = 0;
+    frames[3].first   = asic + 100;
+    frames[3].present = 0;
+    frames[3].loose   = 16'hFFFF;
+    drain("second return", 0);
+    check_starts("second return",
+                 '{frames[0].first, frames[1].first, frames[2].first, asic, asic + 100, asic + 150,
+                   frames[4].first, frames[5].first, frames[6].first, frames[7].first});
+    check_numbers("second return", '{0, 1, 2, 3, 3, 4, 4, 5, 6, 7});
+    frames_per_train = 16'd64;
+  endtask
+
   // Gaps of 1 slot, so the period is M * M + 1 and the train is taken as one without gaps. Every
   // link IDLE from 3 slots before frame 2 to 39 slots into it. Frame 1 ends with no link PIXEL, so
   // frame 2 is forced at the grid slot, its ASIC start, with every link absent. The return 40
@@ -1540,6 +1658,10 @@ module tb_frame_store;
       if (only == "all" || only == "latereturn") test_late_return(133, 11, 11);
       if (only == "all" || only == "latereturn") test_late_return(134, 11, 11);
       if (only == "all" || only == "pastend")    test_restart_past_end();
+      if (only == "all" || only == "nogapflag")  test_gap_zero_return();
+      if (only == "all" || only == "wholerun")   test_gap_after_whole_frame();
+      if (only == "all" || only == "fromgap")    test_return_from_gap();
+      if (only == "all" || only == "secondreturn") test_second_return();
       if (only == "all" || only == "onegap")     test_one_slot_gap();
       if (only == "lockstep")                    test_lockstep();
     end
