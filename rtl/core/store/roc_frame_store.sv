@@ -258,7 +258,7 @@ module roc_frame_store
   // The start rules are evaluated while the slot is still in the delay line, against the aligner
   // state that the slot will meet one cycle later. They are counted both over the confirmed
   // eligible links and over all eligible links, and the second count is used when no confirmed
-  // link is eligible. The rise over all eligible links also restarts a provisional frame.
+  // link is eligible. The rise over all eligible links also restarts or ends an open frame.
   //
   // A forced start can be restarted in the very next slot, which this lookahead evaluates before
   // the start has moved the links it corrects. A link corrected one slot late would show its rise
@@ -1054,7 +1054,6 @@ module roc_frame_store
       half_train[claim_half] <= restart ? (train_seen ? train_number + 16'd1 : 16'd0) : train_number;
       half_frame[claim_half] <= frame_count_now;
     end
-    if (reopen && reopen_next && frame_written) half_frame[frame_half] <= frame_next;
     if (end_valid) begin
       half_present[end_half]     <= end_present;
       half_unconfirmed[end_half] <= end_unconfirmed;
@@ -1120,7 +1119,7 @@ module roc_frame_store
       core_events.frame_start    <= frame_begin;
       core_events.frame_end      <= complete;
       core_events.frame_drop     <= drop || link_abandon;
-      core_events.frame_number   <= start ? frame_count_now : reopen && reopen_next ? frame_next : frame_number;
+      core_events.frame_number   <= start ? frame_count_now : frame_number;
       core_events.started        <= frame_begin ? present_now : '0;
       core_events.completed      <= complete ? complete_present : '0;
       core_events.half_take      <= take_ok;

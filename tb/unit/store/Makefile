@@ -90,7 +90,7 @@ planted-rise:
 planted-reopen:
 	$(call plant,reopen,s/rise_restarts = restart_open/rise_restarts = 1'b0 \&\& restart_open/,provisional)
 planted-kept:
-	$(call plant,kept,s/eligible_next \& kept_next/eligible_next/,provisional)
+	$(call plant,kept,s/eligible_next \& kept_next/eligible_next/,gaplesscut)
 planted-grid:
 	$(call plant,grid,s/provisional_open \&\& (on_grid || full_run)/provisional_open/,grid)
 planted-skip:

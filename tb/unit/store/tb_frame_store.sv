@@ -1018,6 +1018,36 @@ module tb_frame_store;
     frames_per_train = 16'd64;
   endtask
 
+  // Without gaps, every link lost from the last slot of frame 1 and relocked one word early in the
+  // last slot of frame 2. Frame 1 ends with no link PIXEL, so frame 2 starts provisional right
+  // after it. The relock is a rise one slot ahead of the grid and half a period or more after the
+  // start, so frame 2 ends there with every link absent and frame 3 starts at the rise.
+  task automatic test_gapless_last_slot();
+    int index;
+    int rise;
+    reset_all();
+    frames_per_train = 16'd5;
+    add_gap(4, 1'b1);
+    for (int frame = 0; frame < 5; frame++) index = add_frame(0, frame);
+    add_gap(4);
+    rise = frames[2].first + FRAME_SLOTS - 1;
+    for (int link = 0; link < LINKS; link++) begin
+      for (int slot = rise; slot + 1 < stream.size(); slot++) stream[slot].entry[link] = stream[slot + 1].entry[link];
+      for (int slot = frames[1].first + FRAME_SLOTS - 1; slot < rise; slot++) set_kind(slot, link, KIND_LOST);
+      stream[rise].entry[link].event_code = LINK_EVENT_REALIGNED;
+    end
+    frames[1].present = 0;
+    frames[2].present = 0;
+    frames[2].loose   = 16'hFFFF;
+    frames[3].first   = rise;
+    frames[4].first   = rise + FRAME_SLOTS;
+    drain("no gap, last slot rise", 0);
+    check_starts("no gap, last slot rise",
+                 '{frames[0].first, frames[1].first, frames[2].first, rise, rise + FRAME_SLOTS});
+    check_numbers("no gap, last slot rise", '{0, 1, 2, 3, 4});
+    frames_per_train = 16'd64;
+  endtask
+
   // Every link lost from the end of frame 2 into the gap before frame 3, with 40-slot gaps, and
   // relocked `shift` words late. Frame 3 starts provisional right after frame 2. The measured
   // period is 40 slots over a frame, so the rise of every link restarts it wherever it falls, one
@@ -1642,6 +1672,7 @@ module tb_frame_store;
       if (only == "all" || only == "provisional") test_provisional(FRAME_SLOTS - 1, 1, 1'b1);
       if (only == "all" || only == "provisional") test_provisional(FRAME_SLOTS - 1, -1, 1'b1);
       if (only == "all" || only == "grid")       test_grid_no_gap();
+      if (only == "all" || only == "gaplesscut") test_gapless_last_slot();
       if (only == "all" || only == "grid")       test_grid_gaps(0);
       if (only == "all" || only == "grid")       test_grid_gaps(2);
       if (only == "all" || only == "riserelock") test_rise_relock(0);
