@@ -123,7 +123,7 @@ bool FrameAligner::second_measured() const { return starts_ == 2 && !fixed_perio
 // way to a rise anywhere. Otherwise only a provisional frame does, on the grid or after the links
 // showed a gap right after a whole frame.
 bool FrameAligner::open(long slot, bool gap_shown) const {
-  if (restarts_anywhere()) return provisional_ || (current_.present == 0 && !second_measured());
+  if (restarts_anywhere()) return provisional_ || (doubtful_ && current_.present == 0 && !second_measured());
   return provisional_ && (on_grid(slot) || gap_shown);
 }
 
@@ -209,6 +209,7 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
   // A rise half a period or more after the grid slot of the frame's number holds the next frame
   // of the ASICs. The frame ends there with every link absent and the next one starts at the
   // rise, unless its number is past the train. A restart that sets the period keeps the number.
+  const long since_start = slot - last_start_;
   bool cuts = false;
   if (restarts && !second_measured() && 2 * (slot - restart_base_) >= period_) {
     restarts = false;
@@ -284,7 +285,10 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
     if (second_measured()) period_ = slot - first_start_;
     current_.abandoned = current_.start;
   }
-  if (starts) restart_base_ = provisional ? last_start_ + (number - last_number_) * period_ : slot;
+  if (cuts || (starts && after_end && doubtful_ && restarts_anywhere()))
+    restart_base_ += (number - last_number_) * period_;
+  else if (starts)
+    restart_base_ = last_start_ + (number - last_number_) * period_;
   if (starts || restarts) {
     last_start_ = slot;
     last_number_ = number;
@@ -298,9 +302,11 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
     forced_ = forced;
     without_gap_ = after_end;
     flag_all_ = after_end && restarts_anywhere();
+    doubtful_ = cuts || forced || (after_end ? doubtful_ : since_start > period_ || held_);
     held_ = false;
   } else if (restarts) {
     flag_all_ = false;
+    doubtful_ = true;
   }
   if (starts || restarts) {
     in_frame_ = true;

@@ -72,6 +72,7 @@ class FrameAligner {
   bool forced_ = false;       // started on the grid by force
   bool without_gap_ = false;  // started in the first slot after a frame end
   bool flag_all_ = false;     // same, in a train with a measured gap, so every link is flagged
+  bool doubtful_ = false;     // may hold the return from a dropout
   long position_ = 0;
 
   // FRAME NUMBERS

@@ -189,6 +189,8 @@ module roc_frame_store
   logic                   provisional_open; // same, while a rise may restart it
   logic                   cut_open;        // past the slots after a start where a rise is ignored
   logic                   present_none;    // every link absent from the frame so far
+  logic                   doubtful;        // frame may hold the return from a dropout
+  logic                   span_long;       // over one period past the last start
   logic                   on_grid;         // slot where a rise may restart a provisional frame
   logic                   full_run;        // the links showed a gap right after a whole frame
   logic                   span_half;       // half a period or more past the grid slot of the number
@@ -505,7 +507,7 @@ module roc_frame_store
     // grid slot of the frame's number it holds the next frame of the ASICs, unless it sets the
     // period, so the frame ends there and the next one starts. A number past the train does
     // neither.
-    restart_open  = grid_loose ? provisional_open || (cut_open && present_none && !second_measured)
+    restart_open  = grid_loose ? provisional_open || (cut_open && doubtful && present_none && !second_measured)
                                : provisional_open && (on_grid || full_run);
     reopen_next   = span_half && !second_measured;
     rise_restarts = restart_open && staged_rise_all && !(reopen_next && train_done);
@@ -611,6 +613,7 @@ module roc_frame_store
       provisional_open <= 1'b0;
       cut_open         <= 1'b0;
       present_none     <= 1'b0;
+      doubtful         <= 1'b0;
       follows_end      <= 1'b0;
       closing_written  <= 1'b0;
       closing_half     <= 1'b0;
@@ -661,6 +664,7 @@ module roc_frame_store
           provisional      <= provisional_start;
           provisional_open <= start_forced;
           cut_open         <= start_forced;
+          doubtful         <= reopen || cut || start_forced || (after_end ? doubtful : span_long || grid_held);
         end else begin
           provisional      <= provisional && !last;
           provisional_open <= provisional && !last;
@@ -694,7 +698,7 @@ module roc_frame_store
   logic [SPAN_BITS-1:0] period_half;     // period / 2 rounded up
   logic [SPAN_BITS-1:0] period_last;     // period - 1
   logic [SPAN_BITS-1:0] half_last;       // span one slot before half a period past the start
-  logic [SPAN_BITS-1:0] provisional_half_last;
+  logic [SPAN_BITS-1:0] start_half_last;
   logic [SPAN_BITS-1:0] skip_at;         // span one slot before 1.5 periods
   logic                 period_known;
   logic                 period_fixed;    // set period in force for this train
@@ -708,9 +712,10 @@ module roc_frame_store
   assign skip = slot_active && !restart && !frame_begin && period_known && first_started
              && !train_done && span == skip_at;
 
-  // A provisional start stands for the grid slot of the number it takes, so half a period is
-  // counted from that slot, which keeps a start off the grid from moving the next restart's number.
-  assign provisional_half_last = (period_last >> 1) + period - span;
+  // A start stands for the grid slot one period past the last start for every number it takes, and
+  // one that a rise starts by ending a frame one period past that frame's grid slot. Half a period
+  // is counted from there, which keeps a start off the grid from moving the next number.
+  assign start_half_last = (period_last >> 1) + period - span;
 
   // The derived bounds lag the period by two cycles, while the span is still near 1.
   always_ff @(posedge clk_core) begin
@@ -722,6 +727,7 @@ module roc_frame_store
     if (!rst_core_n || !staged_ready) begin
       span               <= '0;
       span_half          <= 1'b0;
+      span_long          <= 1'b0;
       half_last          <= '1;
       period             <= '0;
       period_known       <= 1'b0;
@@ -742,7 +748,8 @@ module roc_frame_store
       if (start) begin
         span          <= SPAN_BITS'(1);
         span_half     <= 1'b0;
-        half_last     <= provisional_start ? provisional_half_last : period_last >> 1;
+        span_long     <= 1'b0;
+        half_last     <= cut || (after_end && doubtful && grid_loose) ? half_last + period - span : start_half_last;
         first_started <= 1'b1;
         if (first_started && !period_known && !restart) begin
           period             <= span;
@@ -758,15 +765,18 @@ module roc_frame_store
         // The second frame of a train restarts only once, so it never uses the moved bound.
         span               <= SPAN_BITS'(1);
         span_half          <= span == half_last;
+        span_long          <= 1'b0;
         half_last          <= half_last - span;
         second_provisional <= 1'b0;
         if (second_provisional) period <= period + span;
       end else if (skip) begin
         span      <= period_half;
         span_half <= 1'b1;
+        span_long <= 1'b1;
       end else if (~&span) begin
         span      <= span + 1'b1;
         span_half <= span_half || span == half_last;
+        span_long <= span_long || span == period;
       end
     end
   end
