@@ -763,3 +763,97 @@ did not read the RTL. Rows L2 to L9 are their findings.
      - low
      - *Known limitations* states each case with its windows at ``M = 16``.
      - ``tb_gap_zero_after_return`` and ``tb_gapless_gap_after_dropout``, listed misses; model runs.
+
+Review of frame alignment after common dropouts
+-----------------------------------------------
+
+Without ``FRAME_PERIOD``, a dropout of every link across a frame start could leave a frame sent
+with every link present and confirmed and the words of another slot, lose a frame whose words
+arrived intact, or number every later frame one off, and in a train whose first gap is 0 it lost
+the rest of the train (rows M1 to M4). The fix changed the restart of provisional frames into a
+rule for frames in doubt (*Specification*, Word correction). The changed rules were run through a
+sweep of the model's aligner (``sweep_alignment``, *Verification*) that checks every case against
+three conditions: no link present and confirmed with words other than those of its number, every
+frame sent except one whose first half period the dropout covers, and every frame from two frame
+times after the return on its start, present, and confirmed where a gap comes before it. Rows M5
+to M8 are what the sweep found in the first version of the rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Row
+     - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - M1
+     - Gaps of 16 words and none after frame 3, every link low from the last 6 slots of frame 2 to
+       12 slots into frame 3. The return restarts the forced frame 3, which runs into ASIC frame 4
+       without a gap and is sent with every link present and confirmed and every word 12 slots off.
+     - high
+     - With gaps, a frame that starts right after the end of a frame, and the frame before it, are
+       sent with every present link unconfirmed.
+     - ``tb_dropout_return_in_frame``, ``tb_dropout_return_in_frame_gap_9``,
+       ``tb_gap_zero_after_return``; store case of a return without a gap after it and planted
+       fault ``nogapflag``; model tests ``lane_frame_from_scenario`` and
+       ``correction_measured_period_gapless_shift``.
+   * - M2
+     - A return later than the gap after the ASICs' frame: the restarted frame ran into the next
+       ASIC frame, which was then not sent, and with later gaps shorter than the first every later
+       frame carried the next frame of the ASICs under its number, confirmed.
+     - high
+     - A rise half a period or more after the grid slot of the frame's number ends the frame, which
+       is sent with every link absent, and starts the next one. With gaps a frame in doubt gives
+       way to a rise once every link has left it. A restart keeps the grid slot of its number.
+     - ``tb_dropout_late_even_gaps``, ``tb_dropout_late_shorter_gaps`` and its two variants,
+       ``tb_dropout_from_gap_late`` and ``tb_dropout_from_gap_late_20``; store cases of late
+       returns, a return from a gap and a second return, planted faults ``absentopen``,
+       ``cutpresent``, ``restartbound`` and ``renumber``; model test
+       ``correction_late_return_numbers``.
+   * - M3
+     - First gap 0, 9 words after frame 2, then 10; every link low in the last 2 slots of frame 2.
+       The frame forced one frame length after frame 2 is not restarted off the grid, and every
+       later frame is sent with every link absent.
+     - high
+     - Without a measured gap, a rise anywhere restarts a provisional frame once the links have
+       fallen idle exactly one frame after their last common rise.
+     - ``tb_dropout_first_gap_zero``, ``tb_dropout_first_gap_one``; store case of a gap after a
+       whole frame and planted fault ``wholerun``; model test ``correction_restart_sets_period``.
+   * - M4
+     - The frame restarted or started at a return of every link and ended by the ASICs' next rise
+       counted the next restart's half period from its own start, off the grid.
+     - medium
+     - As M2, and every start but a cut counts its grid slot from the start before it.
+     - Sweep family E, pairs of dropouts: 0 failing cases of 2,385 in the quick set.
+   * - M5
+     - The first version opened every frame that all links had left. A one-slot dropout inside a
+       frame on its ASIC start, in a train whose later gaps are 0, then restarted the frame at the
+       return and moved every later frame off the grid (sweep family B, later gaps 0).
+     - high
+     - Only a frame in doubt gives way once every link has left it.
+     - Sweep family B.
+   * - M6
+     - A return exactly half a period after a forced start with an even ``P`` took the next number
+       at the return and again at the ASICs' next rise, so every later frame was one number high.
+     - high
+     - A frame that a rise starts by ending the one before counts from the grid slot of that frame
+       plus ``P``.
+     - Sweep family A, constant gaps of 2 words.
+   * - M7
+     - A frame at a return that follows a frame that no link ended, 258 slots after a forced start
+       that was itself off the grid, was not in doubt by the one-period test and kept its wrong
+       number to the end of the train (sweep family E).
+     - high
+     - A start at a rise after a frame that ended with no link PIXEL is in doubt.
+     - Sweep family E.
+   * - M8
+     - With gaps, a frame that follows a frame in doubt without a gap counted its grid slot from the
+       off-grid start before it, and a return 131 slots into a frame with no gap after it numbered
+       the later frames one high (sweep family C). Counting from the grid slot in trains without a
+       measured gap made first-gap-0 trains with later gaps of 34 words worse, because ``P`` is
+       then the frame length.
+     - medium
+     - In trains with gaps, such a frame counts from the grid slot of the frame before plus ``P``.
+     - Sweep families C and D.
+

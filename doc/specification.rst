@@ -295,9 +295,10 @@ slot right after a start in the first slot after a frame end only ends a dropout
 onto the grid (below) gives way from the slot right after its start. A provisional frame that
 reaches its end without such a rise is an ordinary frame.
 
-The number of a frame stands for a grid slot. That is its start slot for a start at a rise and
-for a forced start. For any other provisional start it is the grid slot of the start before it
-plus ``P`` for every number that it advanced, because that start can lie off the grid.
+The number of a frame stands for a grid slot, the start before it plus ``P`` for every number
+that it advanced. A frame that a rise starts by ending the frame before, and with gaps a frame
+that starts right after the end of a frame in doubt (below), count instead from the grid slot of
+the frame before, because their own start and the one before can lie off the grid.
 
 * A rise less than ``P / 2``, rounded up, after the grid slot restarts the frame. The frame starts
   again in that slot, in the same half and with the same number and grid slot, and the word
@@ -329,11 +330,16 @@ when that start is provisional, and moved to its restart. A restart leaves ``S``
   return rarely comes exactly one frame after a rise.
 * When ``P`` is measured and at least ``M * M + 2``, the later gaps of the train may be longer or
   shorter than the first (*Frame numbers*), so ``S + n * P`` is not always the ASICs' grid. A
-  provisional frame gives way to any rise, and so does any other frame from which every link is
+  provisional frame gives way to any rise, and so does a frame in doubt from which every link is
   absent so far, except the second frame of the train. A frame that starts or restarts at the
   return of every link from a common dropout is read off the ASICs' words, but the gap after the
   ASICs' frame falls inside it and makes its links absent, and the ASICs' next rise then ends it
-  or restarts it. A measured gap of one slot is taken as no gap, because a common move of one word
+  or restarts it.
+* A frame is in doubt when it was forced, restarted or started by a rise that ended the frame
+  before, when it started at a rise more than ``P`` slots after the start before it or after a
+  frame that ended with no link PIXEL, and when it starts right after the end of a frame in
+  doubt. A frame that started on its ASIC start and loses every link inside it is not in doubt,
+  so it stays on the grid even when no gap follows it. A measured gap of one slot is taken as no gap, because a common move of one word
   at the end of the first frame gives it.
 * In the same trains a frame that starts in the first slot after a frame end, and the frame
   before it, are sent with every present link unconfirmed. Without the gap the core cannot tell
@@ -409,7 +415,15 @@ Some faults cannot be told apart from legal traffic, and these are known limitat
   until the next train and is present wherever it is PIXEL in every slot of a frame, with every
   pixel one slot off if it is one word off. The unconfirmed mask marks these lane frames.
 * Frame numbers follow the ASICs only while the gaps of a train stay within half a period of the
-  gap after its first frame (*Frame numbers* above).
+  gap after its first frame (*Frame numbers* above). A dropout common to every link across a
+  frame start adds its part inside the frame to the gap before it. When the later gaps are longer
+  than the first by ``x`` slots, a return about ``P / 2 - x`` slots or more after the ASICs' start
+  can take the next number, and the later frames then carry the next frame of the ASICs under
+  their number with every link present and confirmed. The same holds for a return near
+  ``P / 2`` after a frame whose gap after it is shorter than the first.
+* In a train whose first gap is 1 word and whose later gaps are 0, ``P`` is one slot longer than
+  the ASICs' period. A frame forced onto the grid after a common dropout starts one slot late for
+  every frame since ``S``, and the frames after it follow it with their links unconfirmed.
 * In a train whose first gap is 0 or 1 words, a longer later gap after a frame whose last slot a
   dropout common to every link has hit cannot be told apart from a dropout across a frame start.
   The frame forced onto the grid is not restarted off it and is sent with every link absent. The

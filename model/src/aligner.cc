@@ -184,6 +184,7 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
   // FRAME START
   // A provisional frame gives way to a rise of its links, all eligible links counting.
   const std::uint16_t group = start_group();
+  bool gap_only = false;  // a restart that only the gap after a whole frame allows
   if (between) {
     starts = after_end ? starts_after_end(kinds, next, group) : starts_on_rise(kinds, rising, group);
     // A set period keeps every later start on its grid and fills each grid slot left empty
@@ -204,6 +205,7 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
     // the links it corrected, so it leaves those links out, and the model does the same.
     const auto risen = position_ == 1 ? static_cast<std::uint16_t>(rising & ~forced_corrected_) : rising;
     restarts = starts_on_rise(kinds, risen, eligible_);
+    gap_only = !restarts_anywhere() && !fixed_period_ && !on_grid(slot);
   }
 
   // A rise half a period or more after the grid slot of the frame's number holds the next frame
@@ -211,7 +213,7 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
   // rise, unless its number is past the train. A restart that sets the period keeps the number.
   const long since_start = slot - last_start_;
   bool cuts = false;
-  if (restarts && !second_measured() && 2 * (slot - restart_base_) >= period_) {
+  if (restarts && !second_measured() && !gap_only && 2 * (slot - restart_base_) >= period_) {
     restarts = false;
     cuts = current_.number + 1 < frames_;
   }
@@ -236,7 +238,7 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
       for (int link = 0; link < kLinks; ++link) {
         if (kinds[link] != SlotKind::idle) current_.present = without(current_.present, link);
       }
-    } else if (restarts_anywhere()) {
+    } else if (restarts_anywhere() && doubtful_) {
       // A missing gap in a train with gaps can be the return from a dropout inside the frame
       current_.unconfirmed = current_.present;
     }
@@ -301,8 +303,8 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
   if (starts) {
     forced_ = forced;
     without_gap_ = after_end;
-    flag_all_ = after_end && restarts_anywhere();
-    doubtful_ = cuts || forced || (after_end ? doubtful_ : since_start > period_ || held_);
+    flag_all_ = after_end && restarts_anywhere() && doubtful_;
+    doubtful_ = cuts || forced || (after_end ? doubtful_ : since_start > period_ || left_);
     held_ = false;
   } else if (restarts) {
     flag_all_ = false;
@@ -347,7 +349,8 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
     for (int link = 0; link < kLinks; ++link) {
       if (kinds[link] == SlotKind::pixel) eligible_ = with(eligible_, link);
     }
-    held_ = eligible_ == 0 && period_ != 0;
+    left_ = eligible_ == 0;
+    held_ = left_ && period_ != 0;
     if (eligible_ == 0) eligible_ = kAllLinks;
 
     // The last frame of the train closes at its own last slot, without the check after the end

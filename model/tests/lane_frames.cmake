@@ -9,10 +9,9 @@ if(NOT count EQUAL 257)
   message(FATAL_ERROR "expected a title and 256 lane frames, got ${count} lines")
 endif()
 
-# Train 1, frame 2, row 17 goes to lane 81 mod 12 with its header first, unconfirmed because no
-# gap comes before the frame
+# Train 1, frame 2, row 17 goes to lane 81 mod 12 with its header first
 list(GET lines 210 line)
-if(NOT line MATCHES "^1 2 17 9 010002001100ffff510000ff[0-9a-f]+$")
+if(NOT line MATCHES "^1 2 17 9 010002001100ffff51000000[0-9a-f]+$")
   message(FATAL_ERROR "unexpected lane frame line: ${line}")
 endif()
 string(REGEX REPLACE "^[0-9 ]+ " "" bytes "${line}")

@@ -553,8 +553,8 @@ TEST_CASE(correction_restart_needs_rise) {
 // slots until a restart moves it. The links' rise at slot 300 is 40 slots off that grid and does
 // not restart the frame, which keeps its start and number and runs on without the links. The
 // links are PIXEL and unconfirmed at its end, so frame 2 starts provisionally right after it at
-// 516. Their gap at 556 comes exactly one frame after their rise, so the rise at 700 ends frame 2,
-// half a period or more after its grid slot, and frame 3 starts there.
+// 516. Their gap at 556 comes exactly one frame after their rise, so the rise at 700 restarts
+// frame 2 off the grid. Such a restart keeps its number, because the period is not the ASICs'.
 TEST_CASE(correction_restart_sets_period) {
   const auto kind_of = [](int, long slot) {
     if (slot >= 250 && slot <= 270) return roc::SlotKind::lost;
@@ -567,14 +567,14 @@ TEST_CASE(correction_restart_sets_period) {
   step_slots(aligner, kind_of, realigned_at, 0, 1300);
 
   const auto& records = aligner.records();
-  const long starts[] = {4, 260, 516, 700, 996};
-  CHECK_EQ(records.size(), std::size_t{5});
-  if (records.size() != 5) return;
-  for (int frame = 1; frame < 5; ++frame) {
+  const long starts[] = {4, 260, 700, 996};
+  CHECK_EQ(records.size(), std::size_t{4});
+  if (records.size() != 4) return;
+  for (int frame = 1; frame < 4; ++frame) {
     CHECK_EQ(records[frame].number, frame);
     CHECK_EQ(records[frame].start, starts[frame]);
-    CHECK_EQ(records[frame].abandoned, -1L);
-    CHECK_EQ(records[frame].present, frame < 3 ? 0 : roc::kAllLinks);
+    CHECK_EQ(records[frame].abandoned, frame == 2 ? 516L : -1L);
+    CHECK_EQ(records[frame].present, frame < 2 ? 0 : roc::kAllLinks);
     CHECK_EQ(records[frame].unconfirmed, 0);
   }
 

@@ -59,15 +59,14 @@ TEST_CASE(lane_frame_crc) {
   CHECK_EQ(roc::crc32(frame.data(), frame.size()), 0x2144DF1Cu);
 }
 
-// Image row 17 at M = 16 comes from band 1, so column 0 is ASIC 8 at row 14, column 15. Frame 2
-// of train 1 follows frame 1 without a gap in a train with gaps, so its links are unconfirmed.
+// Image row 17 at M = 16 comes from band 1, so column 0 is ASIC 8 at row 14, column 15
 TEST_CASE(lane_frame_from_scenario) {
   const auto model = roc::Model::load(case_path("model_basic.scn"));
   const std::vector<std::uint8_t> frame = model->lane_frame(1, 2, 17, false);
   CHECK_EQ(frame.size(), std::size_t{160});
 
   const std::vector<std::uint8_t> header = {0x01, 0x00, 0x02, 0x00, 0x11, 0x00,
-                                            0xFF, 0xFF, 0x51, 0x00, 0x00, 0xFF};
+                                            0xFF, 0xFF, 0x51, 0x00, 0x00, 0x00};
   CHECK(std::vector<std::uint8_t>(frame.begin(), frame.begin() + 12) == header);
 
   const unsigned first = roc::pixel_value(1, 1, 2, 8, 15 * 16 + 14);

@@ -83,7 +83,8 @@ class FrameAligner {
   long grid_start_ = 0;     // last start that was neither provisional nor a restart
   long period_ = 0;         // slots from the first to the second frame start, 0 until known
   bool fixed_period_ = false;  // period set from slot 0, never measured
-  bool held_ = false;       // last frame ended with no link PIXEL, so the grid forces the next start
+  bool left_ = false;       // last frame ended with no link PIXEL
+  bool held_ = false;       // same with the period known, so the grid forces the next start
   int last_number_ = 0;
 
   // GAP AFTER A WHOLE FRAME

@@ -71,7 +71,7 @@ module dpi_test;
     expect_equal("header row", roc_model_lane_frame_byte(1, 2, 17, 0, 4), 17);
     expect_equal("header sequence", roc_model_lane_frame_byte(1, 2, 17, 0, 8), 81);
     expect_equal("header sequence bits 23:16", roc_model_lane_frame_byte(1, 2, 17, 0, 10), 0);
-    expect_equal("header unconfirmed", roc_model_lane_frame_byte(1, 2, 17, 0, 11), 255);
+    expect_equal("header unconfirmed", roc_model_lane_frame_byte(1, 2, 17, 0, 11), 0);
     expect_equal("no overrun", roc_model_lane_frame_byte(1, 2, 17, 0, 5), 0);
     expect_equal("overrun", roc_model_lane_frame_byte(1, 2, 17, 1, 5), 1);
     expect_equal("past the end", roc_model_lane_frame_byte(1, 2, 17, 0, length), -1);

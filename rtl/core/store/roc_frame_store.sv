@@ -191,6 +191,7 @@ module roc_frame_store
   logic                   present_none;    // every link absent from the frame so far
   logic                   doubtful;        // frame may hold the return from a dropout
   logic                   span_long;       // over one period past the last start
+  logic                   frame_left;      // last frame ended with no link PIXEL
   logic                   on_grid;         // slot where a rise may restart a provisional frame
   logic                   full_run;        // the links showed a gap right after a whole frame
   logic                   span_half;       // half a period or more past the grid slot of the number
@@ -503,19 +504,20 @@ module roc_frame_store
                 && (restart || grid_open);
     start_forced = !restart && grid_force && (after_end || align_state == BETWEEN) && !start_rule;
     // A rise inside a provisional frame starts it again in the same half, and with a measured gap
-    // so does a rise inside any frame that every link has left. Half a period or more after the
-    // grid slot of the frame's number it holds the next frame of the ASICs, unless it sets the
-    // period, so the frame ends there and the next one starts. A number past the train does
-    // neither.
+    // so does a rise inside a frame in doubt that every link has left. Half a period or more after
+    // the grid slot of the frame's number it holds the next frame of the ASICs, so the frame ends
+    // there and the next one starts. A number past the train does neither, and a restart in the
+    // second frame, or one off the grid that only the gap after a whole frame allows, keeps the
+    // number, because the period is not the ASICs' own there.
     restart_open  = grid_loose ? provisional_open || (cut_open && doubtful && present_none && !second_measured)
                                : provisional_open && (on_grid || full_run);
-    reopen_next   = span_half && !second_measured;
+    reopen_next   = span_half && !second_measured && !(full_run && !on_grid && !grid_loose);
     rise_restarts = restart_open && staged_rise_all && !(reopen_next && train_done);
     reopen        = slot_active && in_frame && !restart && rise_restarts && !reopen_next;
     cut           = slot_active && in_frame && !restart && rise_restarts && reopen_next;
     start         = (slot_active && frames_left && (start_rule || start_forced)) || cut;
     frame_begin   = start || reopen;
-    no_gap        = start && after_end && !restart && grid_loose;
+    no_gap        = start && after_end && !restart && grid_loose && doubtful;
 
     // A frame started by the train start that abandoned the last one goes straight into the
     // abandoned half, which the table shows as FREE only one cycle later.
@@ -614,6 +616,7 @@ module roc_frame_store
       cut_open         <= 1'b0;
       present_none     <= 1'b0;
       doubtful         <= 1'b0;
+      frame_left       <= 1'b0;
       follows_end      <= 1'b0;
       closing_written  <= 1'b0;
       closing_half     <= 1'b0;
@@ -664,12 +667,13 @@ module roc_frame_store
           provisional      <= provisional_start;
           provisional_open <= start_forced;
           cut_open         <= start_forced;
-          doubtful         <= reopen || cut || start_forced || (after_end ? doubtful : span_long || grid_held);
+          doubtful         <= reopen || cut || start_forced || (after_end ? doubtful : span_long || frame_left);
         end else begin
           provisional      <= provisional && !last;
           provisional_open <= provisional && !last;
           cut_open         <= !last;
         end
+        if (last) frame_left <= !staged_any_pixel;
         if (!last) begin
           align_state <= IN_FRAME;
         end else if (train_done) begin

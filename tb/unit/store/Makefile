@@ -60,13 +60,15 @@ endef
 # and so must one that restarts a frame at a rise half a period or more after the grid slot of
 # its number instead of ending it, moves that bound by one slot either way, or counts it from a
 # restart. A gap of one slot must keep the grid rule. With gaps, a store that flags no frame
-# without a gap after it, never ends a frame that every link left, or sends a cut frame with its
-# links present must fail, and so must one that never restarts a provisional frame off the grid
-# after the links showed a gap one frame after their rise. Every fault is its own target, so the
+# in doubt without a gap after it, flags one that is not in doubt, never ends a frame in doubt
+# that every link left, or sends a cut frame with its links present must fail, and so must one
+# that never restarts a provisional frame off the grid after the links showed a gap one frame
+# after their rise, or takes the next number at such a restart. Every fault is its own target, so the
 # copies can build with -j.
 PLANTS := correct confirm select flag follow loss rise reopen kept grid skip relock taken \
           periodfollow periodrise periodforce periodgapless nogapcorrect held periodearly loose \
-          renumber halfearly halflate onegap nogapflag absentopen wholerun cutpresent restartbound
+          renumber halfearly halflate onegap nogapflag absentopen wholerun cutpresent restartbound \
+          nogapdoubt gaponly
 
 planted: $(BUILD)/m16/Vtb_frame_store $(addprefix planted-,$(PLANTS))
 	$< +test=basic +plant=1 | tee $(BUILD)/planted.log
@@ -131,6 +133,10 @@ planted-wholerun:
 	$(call plant,wholerun,s/          full_run <= 1'b1;/          full_run <= 1'b0;/,wholerun)
 planted-cutpresent:
 	$(call plant,cutpresent,s/: cut ? '0 : present_now;/: present_now;/,latereturn)
+planted-nogapdoubt:
+	$(call plant,nogapdoubt,s/grid_loose \&\& doubtful;/grid_loose;/,legalgap)
+planted-gaponly:
+	$(call plant,gaponly,s/ \&\& !(full_run \&\& !on_grid \&\& !grid_loose)//,latergaps)
 planted-restartbound:
 	$(call plant,restartbound,s/half_last          <= half_last - span;/half_last          <= half_last;/,secondreturn)
 

@@ -1428,6 +1428,47 @@ module tb_frame_store;
     frames_per_train = 16'd64;
   endtask
 
+  // Gaps of 11 slots and none before frame 4, with no dropout. Frame 4 follows frame 3 without a
+  // gap, but neither frame is in doubt, so both are sent with every link confirmed.
+  task automatic test_legal_gap_zero();
+    int gaps[int];
+    int starts[$];
+    reset_all();
+    frames_per_train = 16'd7;
+    gaps[4] = 0;
+    gap_train(7, 11, gaps);
+    drain("legal gap of 0", 0);
+    foreach (frames[index]) starts.push_back(frames[index].first);
+    check_starts("legal gap of 0", starts);
+    frames_per_train = 16'd64;
+  endtask
+
+  // No gap before frames 1 and 2 and 57 slots before the later ones, so the measured period is one
+  // frame. Every link IDLE from 6 slots before the end of frame 2 to 12 slots into frame 3. Frames 3
+  // to 5 are forced or start on that grid, which drifts from the ASICs' frames, with every link
+  // absent. The links fall idle one frame after their rise at ASIC frame 3, so the rise of ASIC
+  // frame 5 restarts frame 5 off the grid and keeps its number.
+  task automatic test_longer_later_gaps();
+    int gaps[int];
+    reset_all();
+    frames_per_train = 16'd8;
+    gaps[1] = 0;
+    gaps[2] = 0;
+    gap_train(8, 57, gaps);
+    set_all(frames[2].first + FRAME_SLOTS - 6, frames[3].first + 12, KIND_IDLE);
+    for (int frame = 2; frame < 5; frame++) begin
+      frames[frame].first   = frames[2].first + (frame - 2) * FRAME_SLOTS;
+      frames[frame].present = 0;
+      frames[frame].loose   = 16'hFFFF;
+    end
+    drain("longer later gaps", 0);
+    check_starts("longer later gaps",
+                 '{frames[0].first, frames[1].first, frames[2].first, frames[3].first, frames[4].first,
+                   frames[4].first + FRAME_SLOTS, frames[5].first, frames[6].first, frames[7].first});
+    check_numbers("longer later gaps", '{0, 1, 2, 3, 4, 5, 5, 6, 7});
+    frames_per_train = 16'd64;
+  endtask
+
   // Gaps of 11 slots. Every link IDLE from the last slot of frame 2 to 99 slots into frame 3 and
   // again from 130 to 149. Frame 3 is forced at its ASIC start and restarted at the first return,
   // which keeps its grid slot. The second return is 150 slots after that slot, half the period of
@@ -1693,6 +1734,8 @@ module tb_frame_store;
       if (only == "all" || only == "wholerun")   test_gap_after_whole_frame();
       if (only == "all" || only == "fromgap")    test_return_from_gap();
       if (only == "all" || only == "secondreturn") test_second_return();
+      if (only == "all" || only == "legalgap")   test_legal_gap_zero();
+      if (only == "all" || only == "latergaps")  test_longer_later_gaps();
       if (only == "all" || only == "onegap")     test_one_slot_gap();
       if (only == "lockstep")                    test_lockstep();
     end
