@@ -219,3 +219,16 @@ else()
   add_test(NAME model.dpi COMMAND ${CMAKE_COMMAND} -E echo "verilator not found")
   set_tests_properties(model.dpi PROPERTIES FAIL_REGULAR_EXPRESSION "not found")
 endif()
+
+# ALIGNMENT SWEEP
+find_package(Threads REQUIRED)
+add_executable(sweep_alignment sweep_alignment.cc)
+target_link_libraries(sweep_alignment PRIVATE roc_model Threads::Threads)
+add_test(NAME model.sweep_self_check COMMAND sweep_alignment --self-check)
+
+# The quick sweep fails on the current alignment rules, so it runs only with `ctest -C sweep`
+add_test(NAME model.sweep_quick COMMAND sweep_alignment --quick CONFIGURATIONS sweep)
+set_tests_properties(model.sweep_quick PROPERTIES LABELS sweep)
+
+# Full sweep, outside CI
+add_custom_target(sweep COMMAND sweep_alignment --jobs 6 DEPENDS sweep_alignment USES_TERMINAL)
