@@ -5,6 +5,7 @@
 #include <cstring>
 #include <string>
 #include <thread>
+#include <utility>
 #include <vector>
 
 #include "roc/aligner.h"
@@ -403,20 +404,31 @@ bool sweep_family(char family, bool quick, int jobs) {
   const auto groups = family_groups(family, quick);
   const auto tallies = run_groups(groups, jobs);
 
+  // Groups of one gap set come in a row
   Tally total;
+  std::vector<std::pair<std::string, Tally>> by_gaps;
   std::vector<const std::string*> examples[3];
-  for (const Tally& tally : tallies) {
-    total.cases += tally.cases;
-    for (int check = 0; check < 3; ++check) {
-      total.failed[check] += tally.failed[check];
-      if (tally.failed[check] != 0) examples[check].push_back(&tally.example[check]);
+  for (std::size_t index = 0; index < tallies.size(); ++index) {
+    const Tally& tally = tallies[index];
+    const std::string gaps = gaps_text(groups[index].train.gaps);
+    if (by_gaps.empty() || by_gaps.back().first != gaps) by_gaps.push_back({gaps, Tally{}});
+    for (Tally* sum : {&total, &by_gaps.back().second}) {
+      sum->cases += tally.cases;
+      for (int check = 0; check < 3; ++check) sum->failed[check] += tally.failed[check];
     }
+    for (int check = 0; check < 3; ++check)
+      if (tally.failed[check] != 0) examples[check].push_back(&tally.example[check]);
   }
 
   // Without dropouts the third check is the whole train, so it reports as I4
   const char* names[3] = {"I1", "I2", family == 'F' ? "I4" : "I3"};
   std::printf("family %c: %ld cases, failing I1 %ld, I2 %ld, %s %ld\n", family, total.cases, total.failed[0],
               total.failed[1], names[2], total.failed[2]);
+  if (family != 'F' && by_gaps.size() > 1) {
+    for (const auto& [gaps, sum] : by_gaps)
+      std::printf("  gaps %-14s %8ld cases, I1 %7ld, I2 %7ld, %s %7ld\n", gaps.c_str(), sum.cases, sum.failed[0],
+                  sum.failed[1], names[2], sum.failed[2]);
+  }
   for (int check = 0; check < 3; ++check) {
     const auto& list = examples[check];
     const std::size_t shown = std::min<std::size_t>(kExamples, list.size());
