@@ -262,6 +262,69 @@ train has started and closed, so the testbench must keep the readout running unt
 ``roc-model lane-frames FILE`` every expected lane frame with its logical lane. A bad scenario ends
 with a message giving the file and line and a nonzero exit code.
 
+Alignment sweep
+---------------
+
+``model/tests/sweep_alignment.cc`` drives the model's frame aligner directly, without receivers,
+over a grid of common dropouts in trains of 12 frames at ``M = 16`` with ``FRAME_PERIOD`` at 0. We
+build the bridge entry kinds ourselves. Every ASIC frame is 256 PIXEL slots, the lead of 12 slots
+and the gaps are IDLE, all 16 links are alike, and a dropout makes every link IDLE over a range of
+slots while it keeps lock. Idle slots follow the readout until the aligner has closed its last
+number, or for four periods. ``P`` is the period of the first gap, and the return is the first
+slot after a dropout. Each case is held to four rules:
+
+* I1. A link that is present and confirmed in an image is read from the first slot of the ASIC
+  frame of the image's number (``start + select``), and no dropout slot falls in that ASIC frame.
+* I2. Image numbers rise, and every ASIC frame is sent unless a dropout covers its first
+  ``ceil(P / 2)`` slots.
+* I3. Every ASIC frame that starts ``2 * P`` slots or more after the return is sent under its own
+  number, on its own start slot and with every link present. Its links are confirmed when a gap of
+  at least one word comes before it. With two dropouts, a frame between them counts when its words
+  end before the second one starts.
+* I4. Without a dropout, I3 holds for every frame of the train.
+
+A dropout lasts 1 to ``2 * P + 1`` slots. The families are:
+
+====== ========================================= ===============================================
+Family Gaps in words                             Dropout first slots and lengths
+====== ========================================= ===============================================
+A      2, 5, 11 or 16 throughout                 every slot from ``P`` slots before the end of
+                                                 frame 1 to the end of frame 4, every length
+B      5, 9, 11 or 16 after frame 0, then 0,     every slot from ``P`` slots before the end of
+       4 less, 5 more or 50 more                 frame 2 to the end of frame 4, every fifth
+                                                 length
+C      8, 12, 16 or 19, none after frame 2 or 3  every slot from the start of the frame before
+                                                 the one without a gap to the end of the frame
+                                                 after it, every third length
+D      0 or 1 after frames 0 and 1, or 0 to 2,   every second slot from 32 slots before frame 2
+       then 0, 9, 10, 16, 34, or 9 once and then to the end of frame 4, every fourth length
+       10
+E      11 throughout                             one from 1, 11 or 40 slots before frame 2 to 0
+                                                 to ``2 * P`` slots after it in steps of 9, and a
+                                                 second that starts after it, across the start
+                                                 of frame 3, 4 or 5 in the same way in steps of 4
+F      every gap set above                       none
+====== ========================================= ===============================================
+
+The program prints, for each family and each of its gap sets, the number of cases and the number
+failing each rule, then up to five examples per rule, spread over the failing first slots.
+``--family`` picks families (such as ``AD``), ``--quick`` takes a coarse subset of about 12,900
+cases, and ``--jobs`` runs up to 6 threads. ``--report-case`` prints the records of one train with gaps of 16 words and none after
+frame 3, 7 frames, a lead of 2 and every link IDLE from slot 796 to 829.
+
+A self-check runs before the sweep and alone as ``model.sweep_self_check`` in the default ctest
+run. It corrupts the records of a clean train and fails unless the rule concerned flags each fault:
+an image one slot late, a link read one slot early, a missing image, two swapped numbers, a link
+unconfirmed or absent after a gap, and a frame unsent under a dropout one slot short of its first
+half period. It also checks that an aligner copied two slots before a dropout gives the records of
+a whole run, because the sweep steps the slots before the dropout once for all lengths.
+
+The quick sweep is ``model.sweep_quick`` and takes about 12 s. It is registered for the ``sweep``
+configuration only, because the alignment rules of release 1.4 fail it, so ``ctest`` leaves it
+out and ``ctest -C sweep -L sweep`` runs it. The full sweep of about 6.2 million cases runs
+outside CI with ``cmake --build build/model --target sweep`` and takes about 16 minutes on 6
+threads.
+
 DPI-C functions
 ---------------
 
