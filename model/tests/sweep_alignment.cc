@@ -2,7 +2,6 @@
 #include <atomic>
 #include <cstdio>
 #include <cstdlib>
-#include <cstring>
 #include <string>
 #include <thread>
 #include <utility>
@@ -35,12 +34,6 @@ struct Train {
     long slot = lead;
     for (int earlier = 0; earlier < frame; ++earlier) slot += kWords + gaps[earlier];
     return slot;
-  }
-
-  bool dropped(long slot) const {
-    for (const Dropout& dropout : dropouts)
-      if (slot >= dropout.first && slot <= dropout.last) return true;
-    return false;
   }
 
   bool dropout_in(long first, long last) const {
