@@ -577,8 +577,8 @@ afterwards through ``roc-model frames``; the other cases were worked by hand onl
        Without gaps the train follows the return; with gaps ``P`` is measured wrong.
      - high
      - None. This is H4 and the first-frame limit of the specification.
-     - Known limitation; ``miss_period_unset_gapless`` and the 32 missed gapless early cases of
-       ``make relock``.
+     - Known limitation; ``tb_period_unset_gapless`` (a listed miss until its frames were flagged,
+       row M1) and the gapless early cases of ``make relock``.
    * - J5
      - With one link live (``R`` of 1) a single bit error in a gap starts a frame.
      - medium
@@ -770,13 +770,15 @@ Review of frame alignment after common dropouts
 Without ``FRAME_PERIOD``, a dropout of every link across a frame start could leave a frame sent
 with every link present and confirmed and the words of another slot, lose a frame whose words
 arrived intact, or number every later frame one off, and in a train whose first gap is 0 it lost
-the rest of the train (rows M1 to M4). The fix changed the restart of provisional frames into a
-rule for frames in doubt (*Specification*, Word correction). The changed rules were run through a
-sweep of the model's aligner (``sweep_alignment``, *Verification*) that checks every case against
-three conditions: no link present and confirmed with words other than those of its number, every
-frame sent except one whose first half period the dropout covers, and every frame from two frame
-times after the return on its start, present, and confirmed where a gap comes before it. Rows M5
-to M8 are what the sweep found in the first version of the rules.
+the rest of the train (rows M1 to M4). The fix turned the restart of provisional frames into rules
+for frames in doubt (*Specification*, Word correction). The rules were checked in two ways. A sweep
+of the model's aligner (``sweep_alignment``, *Verification*) holds every case to three conditions:
+no link present and confirmed with words other than those of its number, every frame sent except
+one whose first half period the dropout covers, and every frame from two frame times after the
+return on its start, present, and confirmed where a gap comes before it. Rows M5 to M8 are what it
+found in the first versions. A review from the requirements and the rule text alone, which ran
+about 100,000 cases of its own through the model of the first version and did not read the RTL or
+the aligner, gave rows M9 to M18.
 
 .. list-table::
    :header-rows: 1
@@ -792,12 +794,11 @@ to M8 are what the sweep found in the first version of the rules.
        12 slots into frame 3. The return restarts the forced frame 3, which runs into ASIC frame 4
        without a gap and is sent with every link present and confirmed and every word 12 slots off.
      - high
-     - With gaps, a frame that starts right after the end of a frame, and the frame before it, are
-       sent with every present link unconfirmed.
+     - With gaps, a frame in doubt that a frame follows without a gap, and that frame, are sent with
+       every present link unconfirmed.
      - ``tb_dropout_return_in_frame``, ``tb_dropout_return_in_frame_gap_9``,
-       ``tb_gap_zero_after_return``; store case of a return without a gap after it and planted
-       fault ``nogapflag``; model tests ``lane_frame_from_scenario`` and
-       ``correction_measured_period_gapless_shift``.
+       ``tb_gap_zero_after_return``; store case of a return without a gap after it, planted fault
+       ``nogapflag``.
    * - M2
      - A return later than the gap after the ASICs' frame: the restarted frame ran into the next
        ASIC frame, which was then not sent, and with later gaps shorter than the first every later
@@ -808,7 +809,7 @@ to M8 are what the sweep found in the first version of the rules.
        way to a rise once every link has left it. A restart keeps the grid slot of its number.
      - ``tb_dropout_late_even_gaps``, ``tb_dropout_late_shorter_gaps`` and its two variants,
        ``tb_dropout_from_gap_late`` and ``tb_dropout_from_gap_late_20``; store cases of late
-       returns, a return from a gap and a second return, planted faults ``absentopen``,
+       returns, a return from a gap and a second return; planted faults ``absentopen``,
        ``cutpresent``, ``restartbound`` and ``renumber``; model test
        ``correction_late_return_numbers``.
    * - M3
@@ -819,17 +820,17 @@ to M8 are what the sweep found in the first version of the rules.
      - Without a measured gap, a rise anywhere restarts a provisional frame once the links have
        fallen idle exactly one frame after their last common rise.
      - ``tb_dropout_first_gap_zero``, ``tb_dropout_first_gap_one``; store case of a gap after a
-       whole frame and planted fault ``wholerun``; model test ``correction_restart_sets_period``.
+       whole frame, planted fault ``wholerun``.
    * - M4
-     - The frame restarted or started at a return of every link and ended by the ASICs' next rise
-       counted the next restart's half period from its own start, off the grid.
+     - The frame restarted at a return and ended by the ASICs' next rise counted the next restart's
+       half period from its own start, off the grid (row L7).
      - medium
-     - As M2, and every start but a cut counts its grid slot from the start before it.
-     - Sweep family E, pairs of dropouts: 0 failing cases of 2,385 in the quick set.
+     - Every start counts its grid slot from the start before it, a cut from the frame it ends.
+     - Sweep family E, pairs of dropouts.
    * - M5
      - The first version opened every frame that all links had left. A one-slot dropout inside a
        frame on its ASIC start, in a train whose later gaps are 0, then restarted the frame at the
-       return and moved every later frame off the grid (sweep family B, later gaps 0).
+       return and moved every later frame off the grid.
      - high
      - Only a frame in doubt gives way once every link has left it.
      - Sweep family B.
@@ -839,21 +840,85 @@ to M8 are what the sweep found in the first version of the rules.
      - high
      - A frame that a rise starts by ending the one before counts from the grid slot of that frame
        plus ``P``.
-     - Sweep family A, constant gaps of 2 words.
+     - Sweep family A, gaps of 2 words.
    * - M7
-     - A frame at a return that follows a frame that no link ended, 258 slots after a forced start
-       that was itself off the grid, was not in doubt by the one-period test and kept its wrong
-       number to the end of the train (sweep family E).
+     - A return after a frame that no link ended, 258 slots after a forced start that was itself
+       off the grid, was not in doubt by the one-period test and kept a wrong number to the end of
+       the train.
      - high
      - A start at a rise after a frame that ended with no link PIXEL is in doubt.
      - Sweep family E.
    * - M8
      - With gaps, a frame that follows a frame in doubt without a gap counted its grid slot from the
-       off-grid start before it, and a return 131 slots into a frame with no gap after it numbered
-       the later frames one high (sweep family C). Counting from the grid slot in trains without a
-       measured gap made first-gap-0 trains with later gaps of 34 words worse, because ``P`` is
-       then the frame length.
+       start before it, which lay off the grid, and a return 131 slots into a frame with no gap after
+       it numbered the later frames one high. Counting from the grid slot in trains without a
+       measured gap made first-gap-0 trains with later gaps of 34 words worse.
      - medium
-     - In trains with gaps, such a frame counts from the grid slot of the frame before plus ``P``.
+     - With gaps, such a frame counts from the grid slot of the frame before plus ``P``.
      - Sweep families C and D.
-
+   * - M9
+     - Gaps of 8 words, every link low in one slot. The return, exactly half a period after the
+       frame start, took the next number at the return and again at the ASICs' rise, so images 4
+       to 9 held ASIC frames 3 to 8, confirmed.
+     - high
+     - As M6 and M4.
+     - Model run of the review's case: every frame right.
+   * - M10
+     - Two short dropouts in successive frames, neither across a frame start, with gaps of 8: the
+       frame restarted at the first return kept that off-grid slot, and the second return took the
+       next number.
+     - high
+     - Only frames in doubt give way once every link has left them (M5).
+     - Model run of the review's case: every frame right.
+   * - M11
+     - Without gaps, a dropout of every link from 3 slots before a start to 1 after it and a second
+       one-slot dropout exactly one frame after the return. The second looks like a gap after a
+       whole frame, and the later frames start 3 slots late, confirmed.
+     - medium
+     - None. It needs two common dropouts one frame apart. Listed in *Known limitations*.
+     - Model run only.
+   * - M12
+     - A dropout that starts in the gap, returns under half a period, with later gaps shorter than
+       the first: every later image held the next ASIC frame, confirmed.
+     - high
+     - As M4.
+     - Model run of the review's case: every frame right.
+   * - M13
+     - One later gap longer than the first within *Frame numbers* and a late return: the return
+       takes the next number and the ASIC frame is not sent.
+     - medium
+     - None. A dropout adds its part inside the frame to the gap, which the numbering limit of
+       *Frame numbers* covers. Stated in *Known limitations*.
+     - Model run and sweep family B.
+   * - M14
+     - First gap 0, later gaps of 57 words: the frames forced every 256 slots drift, and the restart
+       after the gap shows took the next number, so images 6 to 11 held ASIC frames 5 to 10.
+     - high
+     - A restart off the grid that only the gap after a whole frame allows keeps its number.
+     - Store case of longer later gaps, planted fault ``gaponly``; model run of the review's case.
+   * - M15
+     - Every link relocks with gaps of 127 words: frames chain every 256 slots while the links are
+       LOST, and images 8 to 11 held ASIC frames 7 to 10. The same on release 1.4.
+     - medium
+     - None. Listed in *Known limitations*.
+     - Model run only.
+   * - M16
+     - Legal traffic with gaps of 8 words and none before frame 6: frames 5 and 6 were flagged by
+       the first version of M1, although frame 5 has a gap before it.
+     - medium
+     - Only frames in doubt are flagged for a missing gap.
+     - Store case of a legal gap of 0, planted fault ``nogapdoubt``; sweep family F.
+   * - M17
+     - Links that return one by one with fewer than 3 rising in any slot start no frame, and that
+       ASIC frame is not sent. The same on release 1.4.
+     - low
+     - None. Listed in *Known limitations*.
+     - Model run only.
+   * - M18
+     - With gaps of 2 words, one common error word in the slot before a frame start loses that frame;
+       a late return before a long last gap leaves the last frame unclosed in the model. Both the
+       same on release 1.4.
+     - low
+     - The first is listed in *Known limitations*; the second joins the known issue of frames that
+       the model completes after the readout ends.
+     - Model runs only.

@@ -326,8 +326,9 @@ when that start is provisional, and moved to its restart. A restart leaves ``S``
 * Without ``FRAME_PERIOD`` there is one exception. When more eligible links are IDLE than PIXEL
   in a slot exactly ``M * M`` slots after the last slot in which ``R`` of them rose, and not in
   the slot before it, the links have shown a gap after a whole frame, so the train has gaps after
-  all. A provisional frame then gives way to the next such rise wherever it falls. A dropout
-  return rarely comes exactly one frame after a rise.
+  all. A provisional frame then gives way to the next such rise wherever it falls, and keeps its
+  number, because ``P`` is not the ASICs' period there. A dropout return rarely comes exactly one
+  frame after a rise.
 * When ``P`` is measured and at least ``M * M + 2``, the later gaps of the train may be longer or
   shorter than the first (*Frame numbers*), so ``S + n * P`` is not always the ASICs' grid. A
   provisional frame gives way to any rise, and so does a frame in doubt from which every link is
@@ -341,9 +342,10 @@ when that start is provisional, and moved to its restart. A restart leaves ``S``
   doubt. A frame that started on its ASIC start and loses every link inside it is not in doubt,
   so it stays on the grid even when no gap follows it. A measured gap of one slot is taken as no gap, because a common move of one word
   at the end of the first frame gives it.
-* In the same trains a frame that starts in the first slot after a frame end, and the frame
-  before it, are sent with every present link unconfirmed. Without the gap the core cannot tell
-  the ASICs' frame from one started at the return from a dropout inside it.
+* In the same trains a frame in doubt that is followed by a frame in the first slot after its
+  end is sent with every present link unconfirmed, and so is the frame that follows it. Without
+  the gap the core cannot tell the ASICs' frame from one started at the return from a dropout
+  inside it. Frames that are not in doubt keep their bits when no gap follows.
 
 A frame that ends with no link PIXEL in its last slot is no legal traffic, because only a dropout
 makes a link leave a frame before its end. Once ``P`` is known, the slot at ``S + n * P`` that
@@ -440,9 +442,21 @@ Some faults cannot be told apart from legal traffic, and these are known limitat
   gap are sent with their links present and unconfirmed, with their words off by the return.
 * In the same case, links that rose at the ASICs' start before the others returned are absent from
   a restarted provisional frame, because they show no rise at the restart.
+* Without gaps, a second common dropout that begins exactly one frame after the return from a
+  first one looks like a gap after a whole frame. The provisional frame then restarts at its
+  return, off the grid, and the later frames are sent with every link present and confirmed and
+  words off by the difference.
+* While every link is LOST, frames follow each other every ``M * M`` slots, because a LOST slot
+  counts as neither IDLE nor PIXEL. With long gaps this chain drifts from the ASICs' frames, and
+  when every link relocks more than half a period off, the later frames carry the next frame of
+  the ASICs under their number (gaps of 127 words at ``M = 16``).
+* Links that return one by one, with fewer than ``R`` of them rising in any one slot, start no
+  frame, and the ASIC frame in which they return is not sent.
+* With gaps of a few words, one error word common to every link in the slot before a frame start
+  can start a frame there, one slot early, and that ASIC frame is then not sent (gaps of 2 words
+  at ``M = 16``).
 * With gaps, one error word common to every link in the first slot after a frame starts a frame
-  there. The frame before it is sent with its links unconfirmed, and the ASICs' rise restarts the
-  new frame.
+  there, and that frame is sent with every link absent. The later frames are in place.
 * With gaps and without ``FRAME_PERIOD``, a dropout common to every link across the end of the
   first frame of a train makes the second frame provisional, and ``P`` is then one frame length,
   shorter than the true period. The links return at the start of the second ASIC frame, which is

@@ -214,8 +214,9 @@ Scenario                         Stimulus                                       
 
 Only these two scenarios switch the check on. We also ran it on every other short scenario of
 this RTL with a local switch. It passed in 63 of the 64, among them the listed misses ``tb_gaps``
-and ``tb_relock_half``, whose failures are other checks. It failed in ``miss_period_unset_gapless``
-for all 16 links of frames 1 to 3, which are present and confirmed 60 slots off the ASICs' frames.
+and ``tb_relock_half``, whose failures are other checks. It failed in the scenario now named
+``tb_period_unset_gapless`` for all 16 links of frames 1 to 3, which were then present and
+confirmed 60 slots off the ASICs' frames. They are now sent unconfirmed, and the check passes.
 
 Lane receiver
 ~~~~~~~~~~~~~
@@ -1336,8 +1337,8 @@ Scenario                         Stimulus                                       
 ``tb_period_word_late``          gaps of 40 words, ``frame_period 296``, all 16    frames 2 to 4 forced on the
                                  links moved 10 bits at slot 590, in the gap       grid and restarted one slot
                                  before frame 2                                    later, every link present
-``miss_period_unset_gapless``    ``tb_period_dropout_gapless`` without             a listed miss, see below
-                                 ``frame_period``
+``tb_period_unset_gapless``      ``tb_period_dropout_gapless`` without             frames 1 to 3 60 slots off,
+                                 ``frame_period``                                  every link flagged
 ================================ ================================================= ==============================
 
 All four ``tb_period`` scenarios passed on one short build of the working tree, with the RTL and
@@ -1352,15 +1353,17 @@ Scenario                         Checks passed Failed Frame sources
 ``tb_period_dropout_gaps``       2,913         0      768 link rows as sent, none unconfirmed
 ``tb_period_gap_dropout``        3,105         0      1,024 link rows as sent, none unconfirmed
 ``tb_period_word_late``          3,377         0      1,280 link rows as sent, none unconfirmed
-``miss_period_unset_gapless``    2,070         768    fails as listed
 ================================ ============= ====== ====================================================
 
-``miss_period_unset_gapless`` is the silent shift that the set period removes. Every link is IDLE
-in the first slot after frame 0, so frame 1 cannot follow it, and ``P`` is not known before the
-second start. The return 60 slots into frame 1 starts it there, and frames 1 to 3 carry every
-link present and confirmed, 60 slots off the ASICs' frames. The model agrees with the design, and
-768 checks fail, as many as those frames have link rows. The 40 that the log prints are all pixel
-source checks (``train 0 frame 1 row 8 link 0: pixels are not those of ASIC frame 1``).
+``tb_period_unset_gapless`` is the shift that the set period removes. Every link is IDLE in the
+first slot after frame 0, so frame 1 cannot follow it, and ``P`` is not known before the second
+start. The return 60 slots into frame 1 starts it there, and frames 1 to 3 carry every link
+present, 60 slots off the ASICs' frames. Frame 0 ended with no link PIXEL, so frame 1 is in doubt,
+and the frames after it follow without a gap while ``P`` counts the dropout as one, so all three
+are sent unconfirmed (*Specification*, Word correction). On the store before that rule they were
+sent confirmed, and 768 pixel source checks failed, as many as those frames have link rows; the
+scenario was then a listed miss named ``miss_period_unset_gapless``. It now passes with 2,845
+checks.
 
 In ``tb_period_word_late`` the model and the design restart each forced frame at the rise one
 slot after the grid slot, so the move costs no frame, as *Set frame period* in the specification

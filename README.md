@@ -118,29 +118,33 @@ Each item is open or is a limit of what was run.
   at the core, which the crossbar bench checks from `lanes_up` falling.
 - With `FRAME_PERIOD` at 0 (its reset value) a stuck-low dropout of every link across the second
   frame start of a train keeps the links locked, so the store sees idle where the frame should
-  start, as in a gap, and starts the frame at the links' return, off the train's grid and with the
-  links present and confirmed. The period is not known before that start, so this cannot be told
-  from a gap. The listed miss `miss_period_unset_gapless` and the 32 gapless early cases of
-  `tb_relock_full_grid_*` show it. Across a later frame start the frame before it ends with no link
+  start, as in a gap, and starts the frame at the links' return, off the train's grid. The period
+  is not known before that start, so this cannot be told from a gap. In a train without gaps the
+  frames after it are sent 60 slots off with every link present and unconfirmed
+  (`tb_period_unset_gapless`). Across a later frame start the frame before it ends with no link
   PIXEL, and the next grid slot forces a start as a set period does (*Specification*, Word
   correction). A dropout that begins exactly at a frame boundary without a gap still looks like a
-  gap, and the next frame starts at the links' return. With the ASICs' period in `FRAME_PERIOD` the frames stay on the grid (*Specification*, Set frame
-  period), and the same draws with the register set (`tb_relock_full_period_*`) pass. The bring-up
-  guide sets it. Also without the register, a common dropout across the end of frame 0 of a train
-  with gaps makes frame 1 provisional and the period one frame length, and the rest of the train
-  starts provisionally with its links absent (model test only).
-- Also with `FRAME_PERIOD` at 0, a common dropout that crosses a frame start in a train with gaps
-  starts or restarts that frame at the return, which is sent with every link absent, and the next
-  frame can be lost or sent absent too (the return windows at `M = 16` are in *Specification*,
-  Known limitations, from a model sweep of every single dropout of a 12-frame train). Two such
-  dropouts, the second returning between `P / 2` and about `P / 2 + r1` slots after its start,
-  leave every later frame one number low with the next frame's pixels, confirmed (1,508 pair
-  cases of the model sweep; design review L7). So do a late return followed by later gaps shorter
-  than the first, and a relock of every link at once inside a provisional frame (L8). In a train
-  whose first gap is 0 or 1 words, a longer later gap after a frame whose last slot a common
-  dropout hit leaves the later frames off the ASICs' starts, unconfirmed or absent. Without gaps, with every link already unconfirmed, a one-slot common dropout in the
-  second slot of a frame starts it two slots late with every link confirmed (J3, worked by hand,
-  not run). A set period keeps both on the grid.
+  gap, and the next frame starts at the links' return. With the ASICs' period in `FRAME_PERIOD`
+  the frames stay on the grid (*Specification*, Set frame period), and the same draws with the
+  register set (`tb_relock_full_period_*`) pass. The bring-up guide sets it. Also without the
+  register, a common dropout across the end of frame 0 of a train with gaps makes frame 1
+  provisional and the period one frame length (model test only).
+- Also with `FRAME_PERIOD` at 0, the sweep of the model's aligner over single and paired common
+  dropouts (`runs/alignment-sweep.md`) still finds cases where a frame is sent with every link
+  present and confirmed and another frame's words, where a frame whose first half the dropout did
+  not cover is not sent, or where the frames two frame times after the return are not yet on their
+  ASIC starts. Each group is a limit stated in *Specification*, Known limitations: dropouts across
+  the start of the second frame of a train; a return near half a period when the later gaps are
+  longer or shorter than the first; later gaps of 0 after a first gap, where no gap brings the
+  frames back to the ASICs' starts; a first gap of 1 word with later gaps of 0; a first gap of 0 or
+  1 with later gaps of about an eighth of a frame or more; and a common return within one slot of a
+  frame start. The review of the rules found four more, run in the model only: a second common
+  dropout exactly one frame after the return in a train without gaps, a relock of every link with
+  gaps near half a period, links that return one by one, and a common error word in the slot
+  before a frame start with gaps of 2 words (design review M11, M13, M15, M17 and M18). Without
+  gaps, with every link already unconfirmed, a one-slot common dropout in the second slot of a
+  frame starts it two slots late with every link confirmed (J3, worked by hand, not run). A set
+  period keeps these on the grid.
 - With `FRAME_PERIOD` set, a common return within one slot of a frame start cannot be told from a
   common move of one word and is read one slot off without a mark, and a common dropout across the
   first frame start of a train moves the grid of the whole train (design review H1 and H4, listed in
@@ -186,14 +190,8 @@ Each item is open or is a limit of what was run.
 - `tb_gapless_gap_after_dropout` is listed: in a train without a first gap, every link IDLE in the
   last slot of a frame and a longer gap after it leave the later frames on the grid, 16 slots
   ahead of the ASICs' frames, with every link present and unconfirmed (*Specification*, Known
-  limitations). The testbench allows an unconfirmed link one slot off at most and wants an image
-  full after the ASICs end its frame, so frames 3 and 4 fail there. Its model lines and own-pixel
-  check pass.
-- `tb_gap_zero_after_return` is listed: in a train with gaps, a common return 8 slots after a
-  frame forced onto the grid restarts it there, and with no gap after the ASICs' frame the frame
-  is sent with every link present and confirmed and every pixel 8 slots off (*Specification*,
-  Known limitations). The scenario passed on the store that restarted only within one slot of
-  the grid, where the frame had every link absent and the next one every link flagged.
+  limitations). The testbench wants an image full after the ASICs have sent its frame, so frames 3
+  and 4 fail there. Its model lines and own-pixel check pass.
 - A core reset drains the lane switch events into `TRACE_LOST` until 69 lane cycles after it
   ends, so an event made in that time is counted although it did not wait at the reset. No
   top-level scenario reaches a lane reset with an event waiting; the lanes unit bench does
