@@ -425,7 +425,9 @@ Some faults cannot be told apart from legal traffic, and these are known limitat
   ``P / 2`` after a frame whose gap after it is shorter than the first.
 * In a train whose first gap is 1 word and whose later gaps are 0, ``P`` is one slot longer than
   the ASICs' period. A frame forced onto the grid after a common dropout starts one slot late for
-  every frame since ``S``, and the frames after it follow it with their links unconfirmed.
+  every frame since ``S``, and the frames after it follow it with their links unconfirmed. A
+  return within one slot of that late grid slot restarts the frame there, off the ASICs' start,
+  with every link confirmed.
 * In a train whose first gap is 0 or 1 words, a longer later gap after a frame whose last slot a
   dropout common to every link has hit cannot be told apart from a dropout across a frame start.
   The frame forced onto the grid is not restarted off it and is sent with every link absent. The

@@ -320,8 +320,10 @@ half period. It also checks that an aligner copied two slots before a dropout gi
 a whole run, because the sweep steps the slots before the dropout once for all lengths.
 
 The quick sweep is ``model.sweep_quick`` and takes about 12 s. It is registered for the ``sweep``
-configuration only, because the alignment rules of release 1.4 fail it, so ``ctest`` leaves it
-out and ``ctest -C sweep -L sweep`` runs it. The full sweep of about 6.2 million cases runs
+configuration only, because the cases that *Known limitations* of the specification lists still
+fail it, so ``ctest`` leaves it out and ``ctest -C sweep -L sweep`` runs it. The results of both
+sweeps, with the groups of failing cases and the limits that they fall under, are in
+``runs/alignment-sweep.md``. The full sweep of about 6.2 million cases runs
 outside CI with ``cmake --build build/model --target sweep`` and takes about 16 minutes on 6
 threads.
 

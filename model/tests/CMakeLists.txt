@@ -226,7 +226,7 @@ add_executable(sweep_alignment sweep_alignment.cc)
 target_link_libraries(sweep_alignment PRIVATE roc_model Threads::Threads)
 add_test(NAME model.sweep_self_check COMMAND sweep_alignment --self-check)
 
-# The quick sweep fails on the current alignment rules, so it runs only with `ctest -C sweep`
+# The quick sweep fails on the listed limits of the alignment rules, so it runs only with `ctest -C sweep`
 add_test(NAME model.sweep_quick COMMAND sweep_alignment --quick CONFIGURATIONS sweep)
 set_tests_properties(model.sweep_quick PROPERTIES LABELS sweep)
 
