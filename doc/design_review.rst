@@ -922,3 +922,16 @@ the aligner, gave rows M9 to M18.
      - The first is listed in *Known limitations*; the second joins the known issue of frames that
        the model completes after the readout ends.
      - Model runs only.
+   * - M19
+     - Found by the full sweep after the release run had started. First gap 0, later gaps of 9
+       words, every link low from the last gap slot before frame 3 to 19 slots into it: the restart
+       that the gap after a whole frame allows keeps its number (M14), one low here, and every later
+       image holds the next ASIC frame, confirmed. The full sweep counts 11,210 cases with a
+       confirmed link off its words in family D, against 3,943 on release 1.4.
+     - high
+     - None in this release. Such a restart should take the number of the ASIC frame that began
+       with the links' last common rise, plus one. A model with that rule gave 2,892 such cases in
+       family D and none in the gap sets of 9, 10 and 16 words; it is not in the design. Listed in
+       *Known limitations*.
+     - ``tb_dropout_first_gap_zero_early_return``, a listed miss; sweep family D.
+

@@ -428,6 +428,13 @@ Some faults cannot be told apart from legal traffic, and these are known limitat
   every frame since ``S``, and the frames after it follow it with their links unconfirmed. A
   return within one slot of that late grid slot restarts the frame there, off the ASICs' start,
   with every link confirmed.
+* In a train whose first gap is 0 or 1 words and whose later gaps are not, a dropout common to
+  every link from the gap before a frame start to a few tens of slots into the frame starts that
+  frame at the return. The gap after the ASICs' frame falls inside it, and the frame that follows
+  it runs into the next ASIC frame. When the links have shown their gap after a whole frame, that
+  provisional frame restarts at the ASICs' next start but keeps its number, one low, and the later
+  frames carry the next frame of the ASICs under their number with every link present and
+  confirmed (``tb_dropout_first_gap_zero_early_return``).
 * In a train whose first gap is 0 or 1 words, a longer later gap after a frame whose last slot a
   dropout common to every link has hit cannot be told apart from a dropout across a frame start.
   The frame forced onto the grid is not restarted off it and is sent with every link absent. The

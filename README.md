@@ -187,6 +187,13 @@ Each item is open or is a limit of what was run.
   first frame by more than half a period at `M = 16`, so the frame numbers jump by six and the
   readout ends after frame 3. This is the limit of the frame numbering (*Specification*, Frame
   numbers). `tb_gaps_long` covers long gaps within the limit.
+- `tb_dropout_first_gap_zero_early_return` is listed: in a train without a first gap and with
+  later gaps of 9 words, a common dropout from the gap before frame 3 to 20 slots into it leaves
+  every frame from 4 on one number low, with every link confirmed and the next frame's pixels. The
+  restart that the links' gap after a whole frame allows keeps the number of the frame it replaces
+  (design review M19). A model with the number taken from the frame of the links' last common rise
+  passes the case, and the full sweep then drops from 11,210 to 2,892 such cases in family D; it is
+  not in the design yet.
 - `tb_gapless_gap_after_dropout` is listed: in a train without a first gap, every link IDLE in the
   last slot of a frame and a longer gap after it leave the later frames on the grid, 16 slots
   ahead of the ASICs' frames, with every link present and unconfirmed (*Specification*, Known

@@ -42,3 +42,25 @@ The 809b5b2 column is the same program run on the model of release 1.4, the
   `P / 2 - 34` with later gaps of 34 words after a first gap of 0 or 1.
 
 ## Full sweep
+
+The full sweep of 6,169,539 cases on 0813553 ran on 3 threads in 38 min 9 s. The release 1.4
+column is the same program on 809b5b2.
+
+| Family | Cases | 809b5b2 I1 / I2 / I3 | 0813553 I1 / I2 / I3 |
+|---|---|---|---|
+| A | 2,243,896 | 21,291 / 849,400 / 21,291 | 18,135 / 18,135 / 18,135 |
+| B | 1,402,562 | 422,523 / 399,967 / 423,321 | 35,049 / 16,575 / 287,989 |
+| C | 1,128,936 | 203,586 / 405,504 / 21,074 | 649 / 649 / 650 |
+| D | 1,218,018 | 3,943 / 4,553 / 770,056 | 11,210 / 12,444 / 77,115 |
+| E | 176,076 | 30,946 / 94,278 / 30,946 | 36 / 0 / 36 |
+| F | 51 | 0 (I4) | 0 (I4) |
+
+The A and C cases are those across the second frame start. B's I3 cases are mostly those of later
+gaps of 0. Family D got worse in I1: with a first gap of 0 and later gaps of 9 to 16 words, about
+500 cases per gap set, dropouts from the gap before a start to some 20 slots into it, number every
+later frame one low, confirmed (design review M19). The restart that the gap after a whole frame
+allows keeps the number of the frame it replaces, which is one low there. A copy of the model, not
+committed, that gives such a restart the number of the ASIC frame that began with the links' last
+common rise, plus one, gave in family D 2,892 / 4,009 / 68,702, with no I1 case in the gap sets of
+9, 10 and 16 words; the quick sweep of every other family was unchanged. The change needs the RTL
+and a release run, which did not fit this run.
