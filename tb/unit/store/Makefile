@@ -128,7 +128,7 @@ planted-onegap:
 planted-nogapflag:
 	$(call plant,nogapflag,s/ | {LINKS{no_gap}}//g,nogapflag)
 planted-absentopen:
-	$(call plant,absentopen,s/(cut_open \&\& present_none \&\& !second_measured)/1'b0/,fromgap)
+	$(call plant,absentopen,s/(cut_open \&\& doubtful \&\& present_none \&\& !second_measured)/1'b0/,fromgap)
 planted-wholerun:
 	$(call plant,wholerun,s/          full_run <= 1'b1;/          full_run <= 1'b0;/,wholerun)
 planted-cutpresent:

@@ -10,41 +10,38 @@ bridges, trace capture and a 60 MHz FT232H host bridge.
 
 ## Status
 
-Release 1.4 is commit `276df2e`. The rows that name `runs/release-1.4.md` come from
-`make -k -j 6 release` on a clean checkout of that commit (with the model's ctest stage skipped
-there, see the record) and from `.ci/run` on a clean checkout of b560d2d. The later commits change
-no RTL, no place-and-route flow file and no line of the model's aligner. They rewrite the model
-cases of the earlier restart rule, add model cases, a confirmed state of the scenarios'
-`expect_link` lines (in the model's scenario reader and expectation check), the longer-gap
-scenarios with a 32-frame short build, store unit cases, documents and run records, after which
-the model cases, the short scenarios, the listed misses and the units gave the results below. Release 1.4 covers one change of the frame store and the model since
-release 1.3: with the period measured and at least two slots over a frame, any rise restarts a
-provisional frame, so a frame forced into a gap longer than the first is restarted by the ASICs'
-frame, and a late restart takes the next frame number (`runs/restart-rule.md`). The pins and clock
-constraints are those of release 1.0 (`856cdda`). There is no ECO script or patch in the tree.
-Release 1.3 (`5063265`) is in `runs/release-1.3.md`.
+Release 1.5 is commit `0813553`. The rows that name `runs/release-1.5.md` come from
+`make -k -j 6 release` on a clean checkout of that commit and from `.ci/run` on a clean checkout
+of c97fd3e. The later commits change no RTL, no model source and no flow file. Release 1.5 covers
+the frame alignment rules for common dropouts without `FRAME_PERIOD`: a rise half a period after
+the grid slot of a frame's number ends that frame and starts the next, frames in doubt give way to
+a rise once every link has left them, a frame in doubt followed without a gap is flagged, and the
+links' gap after a whole frame restarts a provisional frame in trains without a measured gap
+(`runs/alignment-sweep.md`, design review M1 to M19). The pins and clock constraints are those of
+release 1.0 (`856cdda`). There is no ECO script or patch in the tree. Release 1.4 (`276df2e`) is
+in `runs/release-1.4.md`.
 
 | Item | Result | Record |
 |---|---|---|
 | Specification, interface, clock and reset plan, pin plan, register table, interface budgets | written, with the loss-of-signal rule, provisional frames on the train's grid and their restart in trains with gaps, frame numbers by periods, the set frame period, the relock rules at a rise, the eye scan and the lane test pattern; one register table (`doc/registers.toml`) checked against the RTL decoding and the interface tables in CI | `doc/` |
-| Design review | 71 rows; L1 to L9 for the restart rule with varying gaps, of which L7 and L8 are open, and J1 to J9 and K1 to K4 for the alignment and receiver changes, of which J1, J3, K1 and K3 are open; all open rows are listed below, and J2, J4, J5 and J7 are the specification's limits | `doc/design_review.rst` |
-| Reference model | 149 ctest cases pass (`make model-test`) on b560d2d | `runs/release-1.4.md` |
-| Unit testbenches | link (ties and rises, bit errors in a gap, the noted run, constant pixels, eye scan stepping, scan registers, sequencer period), frame store (start without a gap, dropout grid frame, loss of signal, provisional frames, restarts in trains with gaps and their numbers, the one-slot first gap, set frame period), lanes (lane stop, lane unlock, test pattern, trace losses), host (SIWU#, reset paths) and clocking pass (`make units`) | `runs/release-1.4.md` |
-| Top-level scenarios, short frames | 70 of 70 in `make tb` pass bit-exact on all 13 lanes, each header's frame number and every pixel checked against the ASIC model's own frame, among them the two longer gaps after a one-slot dropout of 32 frames; 5 listed misses fail as listed (`make misses`) | `runs/release-1.4.md` |
+| Design review | 90 rows; M1 to M19 for the alignment after common dropouts, of which M11, M13, M15, M17, M18 and M19 are open; J1, J3, K1 and K3 are open; all open rows are listed below | `doc/design_review.rst` |
+| Reference model | 149 ctest cases pass on 0813553, 150 with the sweep self-check on c97fd3e; the alignment sweep of 6.2 million dropouts is in `runs/alignment-sweep.md` | `runs/release-1.5.md` |
+| Unit testbenches | link (ties and rises, bit errors in a gap, the noted run, constant pixels, eye scan stepping, scan registers, sequencer period), frame store (start without a gap, dropout grid frame, loss of signal, provisional frames, restarts in trains with gaps and their numbers, the one-slot first gap, set frame period), lanes (lane stop, lane unlock, test pattern, trace losses), host (SIWU#, reset paths) and clocking pass (`make units`) | `runs/release-1.5.md` |
+| Top-level scenarios, short frames | 82 of 82 in `make tb` pass bit-exact on all 13 lanes, each header's frame number and every pixel checked, among them 14 common dropouts without `FRAME_PERIOD`; 4 listed misses fail as listed (`make misses`) | `runs/release-1.5.md` |
 | Host program | `roc-host` with every command: unit, stand-in and simulated-board cases pass in CI (`make host-test`); the FT232H setup only against a stand-in of pyftdi | `doc/roc-host.rst`, `doc/bringup.rst` |
-| Relock at full size | 743 cases drawn by rule (`make relock`), every row as in release 1.3: 711 relock and rejoin within two frame times; 32 miss, the two gapless common dropouts across the first frame start without `FRAME_PERIOD`, which all 256 cases of the same dropouts with it pass; 3 of 55 runs fail other checks | `runs/release-1.4.md`, `runs/release-1.4/relock.md`, `runs/relock-rise-rules.md` |
-| Full-size frames and eye scan | 3 frames of 64 x 64 pass bit-exact (7,384 checks); a scan of one link during a full-size train, all 128 taps measured, both edges within the ASIC model's eye, every lane frame bit-exact (10,892 checks) | `runs/release-1.4.md` |
-| Whole trains | trains A (no gaps), B (lead and gaps of 1,280 words, training held to 0.5 ms) and a failover train (lane 3 to the spare at frame 200 and back at frame 400) of 640 full-size frames (`make trains`), each with 640 images and 81,920 lane frames bit-exact and 0 failed: train A 1,476,306 checks, last EOP 75.276 ms after the train start, 24.124 ms inside the 99.4 ms gap; train B 1,476,307 checks, last EOP 98.920 ms, 0.480 ms inside the gap; the failover train 1,476,431 checks | `runs/release-1.4.md` |
-| Line coverage of the RTL | 94.7% of 3,011 lines over the short scenarios and the full-size run (`make coverage`) | `runs/release-1.4.md` |
-| Gate-level smoke run | on the synthesized netlist (`make gate`): `tb_failover_busy` 3,848 checks, `tb_lane_test_spare` 2,136 checks and `tb_eye_scan_after` 5,298 checks, 0 failed | `runs/release-1.4.md` |
-| Four-state run (Icarus) | no X or Z over a short train with a failover, a reset of each domain, a CLKOUT stop, a link retraining, an eye scan and a lane test of the spare: 151,817, 139,101 and 188,587 checks, 0 failed | `runs/release-1.4.md` |
-| Synthesis | 49,714 LUT4 and 5,093 CCU2C, 34,119 FF, 137 of 208 block RAMs, 2 of 4 PLLs, 53 I/O, no multipliers | `runs/release-1.4.md` |
-| Place and route | every clock met on seeds 1 to 4, no hold violation reported; seed 1: clk_link 101.68, clk_core 73.53, clk_lane 179.79, usb_clk 152.79 MHz; least margin 5.2% (clk_lane, seed 3), just above the 5% aim | `runs/release-1.4.md` |
-| Clock crossings | every crossing net a register-to-register net, the worst 3.05 ns against a bound of 3.33 ns; no sink reached through logic | `runs/release-1.4.md` |
-| Out-of-context timing | link domain 117.30 MHz, 34% over its clock; frame store 81.50 MHz, below the 85 MHz it had before the release 1.2 rules | `runs/ooc-timing.md`, `runs/restart-rule.md` |
-| Bitstream | packs with ecppack from seed 1 (`make bitstream`) | `runs/release-1.4.md` |
-| Planted faults | 7 rows in the CI table; 6 caught (4 by the short scenarios, one each by the constraint and flow checks), fault 3 listed as equivalent; the link unit bench plants 18 faults in the receiver (`make -C tb/unit/link sim-faults`) and the store unit bench 24 in the frame store, 5 of them for the restart rule, all caught (`make -C tb/unit/store planted`) | `tests/faults/faults.csv`, `doc/link.rst`, `runs/release-1.4.md` |
-| CI | all 16 stages passed in 25 min 24 s on a clean checkout of b560d2d with an empty HOME, while the release trains and the store's planted faults shared the machine, over the twenty-minute aim; 9 min 1 s on 1e6e715 on a quieter machine | `runs/release-1.4.md` |
+| Relock at full size | 743 cases (`make relock`): 711 relock and rejoin within two frame times, 32 miss, the two gapless common dropouts across the first frame start without `FRAME_PERIOD`; 3 of 55 runs fail checks | `runs/release-1.5.md` |
+| Full-size frames and eye scan | 3 frames of 64 x 64 pass bit-exact (7,384 checks); a scan of one link during a full-size train, all 128 taps measured, both edges within the ASIC model's eye, every lane frame bit-exact (10,892 checks) | `runs/release-1.5.md` |
+| Whole trains | trains A, B and the failover train of 640 full-size frames, 81,920 lane frames bit-exact each, 0 failed: 1,476,306, 1,476,307 and 1,476,431 checks; last EOP of train A 75.276 ms, 24.124 ms inside the gap, of train B 98.920 ms, 0.480 ms inside | `runs/release-1.5.md` |
+| Line coverage of the RTL | 94.8% of 3,052 lines (`make coverage`) | `runs/release-1.5.md` |
+| Gate-level smoke run | on the synthesized netlist (`make gate`): `tb_failover_busy` 3,848 checks, `tb_lane_test_spare` 2,136 checks and `tb_eye_scan_after` 5,298 checks, 0 failed | `runs/release-1.5.md` |
+| Four-state run (Icarus) | no X or Z over a short train with a failover, a reset of each domain, a CLKOUT stop, a link retraining, an eye scan and a lane test of the spare: 151,817, 139,101 and 188,587 checks, 0 failed | `runs/release-1.5.md` |
+| Synthesis | 50,061 LUT4 and 5,133 CCU2C, 34,140 FF, 137 of 208 block RAMs, 2 of 4 PLLs, 53 I/O, no multipliers | `runs/release-1.5.md` |
+| Place and route | every clock met on seeds 1 to 4, no hold violation reported; seed 1: clk_link 106.71, clk_core 72.87, clk_lane 163.37, usb_clk 125.38 MHz; least margin 1.5% (clk_lane, seed 4), below the 5% aim | `runs/release-1.5.md` |
+| Clock crossings | every crossing net register to register, the worst 2.43 ns against a bound of 3.33 ns | `runs/release-1.5.md` |
+| Out-of-context timing | frame store 78.88 MHz against 67 MHz (aad7c79); link domain 117.30 MHz | `runs/ooc-timing.md`, `runs/release-1.5.md` |
+| Bitstream | packs with ecppack from seed 1 | `runs/release-1.5.md` |
+| Planted faults | 7 rows in the CI table; 6 caught, fault 3 listed as equivalent; the link unit bench plants 18 faults in the receiver and the store unit bench 32 in the frame store, all caught (`make -C tb/unit/store planted`) | `tests/faults/faults.csv`, `doc/link.rst`, `runs/release-1.5.md` |
+| CI | all 16 stages passed in 33 min 28 s on a clean checkout of c97fd3e with an empty HOME while the release shared the machine, over the twenty-minute aim | `runs/release-1.5.md` |
 
 ## Commands
 
@@ -218,8 +215,7 @@ Each item is open or is a limit of what was run.
 - At gate level an eye scan runs only after the last frame of a train, where every tap times out,
   because the eye scan check reads receiver nets that the flat netlist lacks. The eye itself is
   graded on the RTL only.
-- Out of context the frame store reaches 81.50 MHz, 63% over its 50 MHz clock and below the 85 MHz
-  it reached before the release 1.2 rules. The link domain reaches 117.30 MHz, 34% over its clock,
+- Out of context the frame store reaches 78.88 MHz, 58% over its 50 MHz clock. The link domain reaches 117.30 MHz, 34% over its clock,
   with the note's run and age of the receiver in front of its realignment. The host bridge run
   stops in packing on the DELAYG of the FT232H inputs, so only the trace was timed there.
 - The re-centring needs start bits, so a re-centring in the lead of a train keeps the stored tap.
@@ -251,7 +247,6 @@ Each item is open or is a limit of what was run.
 - The whole design (LUT4 and carry cells in the status table) is above the estimate of 46,000 LUTs
   in the requirements' resource table, and fills 78% of the device's LUT sites. The eye scan and the rise
   relock make a link receiver about 1,600 LUT-equivalents against 800 in that table.
-- CI ran 23 min 20 s on a clean checkout of 4c581d1 while the trains and seeds of the release
-  shared the machine, over its aim of twenty minutes, and 9 min 1 s on 1e6e715 on a quieter machine.
-  The unit testbenches (1,389 s), the synthesis (1,041 s) and the short scenarios (1,031 s) are its
-  longest stages and run side by side.
+- CI runs over its twenty-minute aim when the release runs share the machine (status table). The
+  unit testbenches, the synthesis and the short scenarios are its longest stages and run side by
+  side.
