@@ -119,7 +119,7 @@ bool FrameAligner::restarts_anywhere() const { return !fixed_period_ && period_ 
 // a restart, so only a provisional second frame restarts, and it keeps its number.
 bool FrameAligner::second_measured() const { return starts_ == 2 && !fixed_period_; }
 
-// With a measured gap a provisional frame, and any other frame that every link has left, gives
+// With a measured gap a provisional frame, and a frame in doubt that every link has left, gives
 // way to a rise anywhere. Otherwise only a provisional frame does, on the grid or after the links
 // showed a gap right after a whole frame.
 bool FrameAligner::open(long slot, bool gap_shown) const {
@@ -210,7 +210,8 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
 
   // A rise half a period or more after the grid slot of the frame's number holds the next frame
   // of the ASICs. The frame ends there with every link absent and the next one starts at the
-  // rise, unless its number is past the train. A restart that sets the period keeps the number.
+  // rise, unless its number is past the train. A restart that sets the period keeps the number, and
+  // so does one off the grid that only the gap after a whole frame allows.
   const long since_start = slot - last_start_;
   bool cuts = false;
   if (restarts && !second_measured() && !gap_only && 2 * (slot - restart_base_) >= period_) {

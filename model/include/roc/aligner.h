@@ -79,7 +79,7 @@ class FrameAligner {
   int starts_ = 0;          // final frame starts of the train
   long first_start_ = 0;
   long last_start_ = 0;
-  long restart_base_ = 0;   // grid slot of the number of a provisional start, else its slot
+  long restart_base_ = 0;   // grid slot that the current frame's number stands for
   long grid_start_ = 0;     // last start that was neither provisional nor a restart
   long period_ = 0;         // slots from the first to the second frame start, 0 until known
   bool fixed_period_ = false;  // period set from slot 0, never measured

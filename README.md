@@ -12,7 +12,7 @@ bridges, trace capture and a 60 MHz FT232H host bridge.
 
 Release 1.5 is commit `0813553`. The rows that name `runs/release-1.5.md` come from
 `make -k -j 6 release` on a clean checkout of that commit and from `.ci/run` on a clean checkout
-of c97fd3e. The later commits change no RTL, no model source and no flow file. Release 1.5 covers
+of c97fd3e. The later commits change no RTL, no model code outside three comments and no flow file. Release 1.5 covers
 the frame alignment rules for common dropouts without `FRAME_PERIOD`: a rise half a period after
 the grid slot of a frame's number ends that frame and starts the next, frames in doubt give way to
 a rise once every link has left them, a frame in doubt followed without a gap is flagged, and the
