@@ -42,7 +42,8 @@ unit-%:
 tb: model-test
 	$(MAKE) --no-print-directory -f tb/top/tb.mk tb-short -j $(JOBS)
 
-# Listed misses must still fail, each for its stated reason. They run on the build of `make tb`.
+# Listed misses must still fail, each for its stated reason. They run on the builds of `make tb`
+# (both the five-frame and the 32-frame build), and fail when a build they need is missing.
 misses:
 	scripts/misses.sh
 

@@ -37,7 +37,9 @@ stage parse make --no-print-directory parse &
   stage constraints make --no-print-directory constraints
   stage pack make --no-print-directory pack ) &
 ( stage model-test make --no-print-directory model-test
-  stage tb-build env TB_JOBS=8 make --no-print-directory -f tb/top/tb.mk tb-build-short
+  # Both builds come before the stages that use them: a listed miss of 32 frames runs beside
+  # make tb and must not start before its build exists or race a build of the same folder.
+  stage tb-build env TB_JOBS=8 make --no-print-directory -f tb/top/tb.mk tb-build-short-long
   stage tb make --no-print-directory tb JOBS=8 &
   stage misses make --no-print-directory misses &
   stage host make --no-print-directory host-test &
