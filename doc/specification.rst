@@ -326,9 +326,14 @@ when that start is provisional, and moved to its restart. A restart leaves ``S``
 * Without ``FRAME_PERIOD`` there is one exception. When more eligible links are IDLE than PIXEL
   in a slot exactly ``M * M`` slots after the last slot in which ``R`` of them rose, and not in
   the slot before it, the links have shown a gap after a whole frame, so the train has gaps after
-  all. A provisional frame then gives way to the next such rise wherever it falls, and keeps its
-  number, because ``P`` is not the ASICs' period there. A dropout return rarely comes exactly one
-  frame after a rise.
+  all. A provisional frame then gives way to the next such rise wherever it falls, because ``P``
+  is not the ASICs' period there. A dropout return rarely comes exactly one frame after a rise.
+  The number is not taken from ``P`` either, but from the last slot in which ``R`` eligible links
+  rose: that rise began the next ASIC frame when it came between frames or ``P / 2`` or more
+  after the grid slot of the frame's number, and the current one otherwise. Where it began the
+  current frame, the rise restarts the frame and the frame keeps its number. Where it began a later
+  one, the rise ends the frame as above, and the next frame starts at the rise with the next
+  number, or a later one where frames were counted unseen since.
 * When ``P`` is measured and at least ``M * M + 2``, the later gaps of the train may be longer or
   shorter than the first (*Frame numbers*), so ``S + n * P`` is not always the ASICs' grid. A
   provisional frame gives way to any rise, and so does a frame in doubt from which every link is
@@ -428,13 +433,6 @@ Some faults cannot be told apart from legal traffic, and these are known limitat
   every frame since ``S``, and the frames after it follow it with their links unconfirmed. A
   return within one slot of that late grid slot restarts the frame there, off the ASICs' start,
   with every link confirmed.
-* In a train whose first gap is 0 or 1 words and whose later gaps are not, a dropout common to
-  every link from the gap before a frame start to a few tens of slots into the frame starts that
-  frame at the return. The gap after the ASICs' frame falls inside it, and the frame that follows
-  it runs into the next ASIC frame. When the links have shown their gap after a whole frame, that
-  provisional frame restarts at the ASICs' next start but keeps its number, one low, and the later
-  frames carry the next frame of the ASICs under their number with every link present and
-  confirmed (``tb_dropout_first_gap_zero_early_return``).
 * In a train whose first gap is 0 or 1 words, a longer later gap after a frame whose last slot a
   dropout common to every link has hit cannot be told apart from a dropout across a frame start.
   The frame forced onto the grid is not restarted off it and is sent with every link absent. The

@@ -90,6 +90,7 @@ class FrameAligner {
   // GAP AFTER A WHOLE FRAME
   long run_;                  // slots since the last rise of the eligible links, up to a frame
   bool full_run_ = false;     // their gap came exactly one frame after that rise
+  int run_number_ = -1;       // number of the ASIC frame that their last common rise began
   bool idle_before_;          // more eligible links IDLE than PIXEL in the slot before
 
   FrameRecord current_;

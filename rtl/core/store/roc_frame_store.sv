@@ -194,6 +194,8 @@ module roc_frame_store
   logic                   frame_left;      // last frame ended with no link PIXEL
   logic                   on_grid;         // slot where a rise may restart a provisional frame
   logic                   full_run;        // the links showed a gap right after a whole frame
+  logic [1:0]             run_offset;      // number begun by their last common rise, less the
+                                           // frame number, from -1 (or less) to 1
   logic                   span_half;       // half a period or more past the grid slot of the number
   logic                   second_provisional;
   logic                   second_measured; // second frame of a train with a measured period
@@ -508,10 +510,12 @@ module roc_frame_store
     // the grid slot of the frame's number it holds the next frame of the ASICs, so the frame ends
     // there and the next one starts. A number past the train does neither, and a restart in the
     // second frame, or one off the grid that only the gap after a whole frame allows, keeps the
-    // number, because the period is not the ASICs' own there.
+    // number, because the period is not the ASICs' own there. A restart off the grid that only the
+    // gap after a whole frame allows goes by the links' last common rise instead: it keeps the
+    // number when that rise began the current frame, and cuts when it began a later one.
     restart_open  = grid_loose ? provisional_open || (cut_open && doubtful && present_none && !second_measured)
                                : provisional_open && (on_grid || full_run);
-    reopen_next   = span_half && !second_measured && !(full_run && !on_grid && !grid_loose);
+    reopen_next   = !second_measured && (full_run && !on_grid && !grid_loose ? !run_offset[1] : span_half);
     rise_restarts = restart_open && staged_rise_all && !(reopen_next && train_done);
     reopen        = slot_active && in_frame && !restart && rise_restarts && !reopen_next;
     cut           = slot_active && in_frame && !restart && rise_restarts && reopen_next;
@@ -882,6 +886,28 @@ module roc_frame_store
     eligible_now = staged_restart ? '1 : eligible;
     common_rise  = rule_rise(eligible_now & rise_now, eligible_now & (pixel_now | idle_now));
     more_idle    = !rule_follow(eligible_now & idle_now, eligible_now & pixel_now);
+  end
+
+  // The number of the ASIC frame that a common rise begins is the next one between frames and from
+  // half a period past the grid slot of the frame's number, else the current one. It is kept
+  // against the frame number, so every later start takes off the numbers it advanced, one plus
+  // one per frame counted unseen. Only the signs of -1 and below are told apart.
+  logic skipped;                       // a frame counted unseen since the last start
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n || !staged_ready) begin
+      run_offset <= 2'b11;
+      skipped    <= 1'b0;
+    end else if (slot_active) begin
+      if (start) skipped <= 1'b0;
+      else if (skip) skipped <= 1'b1;
+      if (restart)
+        run_offset <= common_rise && start ? 2'b00 : 2'b11;
+      else if (common_rise)
+        run_offset <= frame_begin ? 2'b00 : in_frame ? {1'b0, span_half} : 2'b01;
+      else if (start)
+        run_offset <= skipped || run_offset[1] ? 2'b11 : run_offset - 1'b1;
+    end
   end
 
   always_ff @(posedge clk_core) begin

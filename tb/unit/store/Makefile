@@ -118,7 +118,7 @@ planted-periodearly:
 planted-loose:
 	$(call plant,loose,s/period > SPAN_BITS'(M \* M + 1);/1'b0;/,forcedgap)
 planted-renumber:
-	$(call plant,renumber,s/reopen_next   = span_half/reopen_next   = 1'b0/,latereturn)
+	$(call plant,renumber,s/: span_half);/: 1'b0);/,latereturn)
 planted-halfearly:
 	$(call plant,halfearly,s/span == half_last;/span == half_last - 1'b1;/,latereturn)
 planted-halflate:
@@ -136,7 +136,7 @@ planted-cutpresent:
 planted-nogapdoubt:
 	$(call plant,nogapdoubt,s/grid_loose \&\& doubtful;/grid_loose;/,legalgap)
 planted-gaponly:
-	$(call plant,gaponly,s/ \&\& !(full_run \&\& !on_grid \&\& !grid_loose)//,latergaps)
+	$(call plant,gaponly,s/? !run_offset\[1\] : span_half/? span_half : span_half/,latergaps)
 planted-restartbound:
 	$(call plant,restartbound,s/half_last          <= half_last - span;/half_last          <= half_last;/,secondreturn)
 
