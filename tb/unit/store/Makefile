@@ -118,7 +118,7 @@ planted-periodearly:
 planted-loose:
 	$(call plant,loose,s/period > SPAN_BITS'(M \* M + 1);/1'b0;/,forcedgap)
 planted-renumber:
-	$(call plant,renumber,s/: span_half);/: 1'b0);/,latereturn)
+	$(call plant,renumber,s/!run_offset\[1\] : span_half/!run_offset[1] : 1'b0/,latereturn)
 planted-halfearly:
 	$(call plant,halfearly,s/span == half_last;/span == half_last - 1'b1;/,latereturn)
 planted-halflate:
