@@ -1439,8 +1439,9 @@ Scenario                                    Stimulus                            
 ``tb_dropout_first_gap_one``                gaps of 1 word after frames 0 and 1, 12      as above
                                             after frame 2, then 7; slots 772 to 774 low
 ``tb_dropout_first_gap_zero_early_return``  no gap after frames 0 and 1, then 9 words;    frame 3 at the return with no
-                                            slots 788 to 808 low, 20 slots into frame 3  link, later frames on their
-                                                                                         own, a listed miss
+                                            slots 788 to 808 low, 20 slots into frame 3  link, frame 4 ended at the
+                                                                                         ASICs' frame 5, later frames
+                                                                                         on their own
 ``tb_gapless_gap_after_dropout``            no gap after frames 0 and 1, 16 words        frames 2 and 3 with no link,
                                             before frame 3, then none; slot 787 low,     frame 4 16 slots ahead of the
                                             5 frames                                     ASICs, every link flagged
@@ -1456,10 +1457,11 @@ absent up to the end of the train. ``tb_gap_zero_after_return`` and
 one slot off at most, and it now accepts any words in a link with its unconfirmed bit set,
 because the store sets the bit where it cannot place a frame.
 
-``tb_dropout_first_gap_zero_early_return`` is a listed miss for the limit of *Known limitations*
-that a restart after the gap of a whole frame keeps a number one low. It fails 6,943 of 18,183
-checks, from image 4 on, which holds ASIC frame 5 with every link confirmed, and frame 31 is not
-sent.
+``tb_dropout_first_gap_zero_early_return`` failed 6,943 of 18,183 checks on the store of release
+1.5, from image 4 on, which held ASIC frame 5 with every link confirmed, and frame 31 was not
+sent: the restart after the gap of a whole frame kept the number of the frame it replaced. With
+the number taken from the links' last common rise (*Specification*, Word correction) it passes
+with 18,451 checks.
 
 Simulation speed
 ~~~~~~~~~~~~~~~~

@@ -705,7 +705,7 @@ module roc_frame_store
   logic [SPAN_BITS-1:0] period;
   logic [SPAN_BITS-1:0] period_half;     // period / 2 rounded up
   logic [SPAN_BITS-1:0] period_last;     // period - 1
-  logic [SPAN_BITS-1:0] half_last;       // span one slot before half a period past the start
+  logic [SPAN_BITS-1:0] half_last;       // span one slot before half a period past the grid slot
   logic [SPAN_BITS-1:0] start_half_last;
   logic [SPAN_BITS-1:0] skip_at;         // span one slot before 1.5 periods
   logic                 period_known;
