@@ -337,3 +337,18 @@ search and re-centring enables also read. The link domain keeps 34% over its 87.
 over a third, and the frame store 64% over 50 MHz. The frame store is still below the 85 MHz aim it
 met before the release 1.2 rules. The placement estimates were below the target (94.28 MHz for the
 link domain), and routing recovered them.
+
+## Frame store with the alignment rules of release 1.6
+
+`make -C tb/unit/store timing` on the working tree of 01a73f8 (the RTL of release 1.6 plus one
+comment), seed 1, `M = 64`: 4,472 LUT4, 285 CCU2C and 4,754 FF. Release 1.5 (78.88 MHz on aad7c79)
+was the last earlier figure; the rules of 0813553 were not timed alone.
+
+```
+frame store:   Info: Max frequency for clock 'clk_core': 79.73 MHz (PASS at 67.00 MHz)
+```
+
+The placement estimate was 75.80 MHz. The worst routed path (12.54 ns) runs from `staged_restart`
+through the present count of the frame and the common rise count into the enable of
+`run_offset`, the number that the links' last common rise began. The store keeps 59% over its
+50 MHz clock, above the 67 MHz floor and below the 85 MHz aim.
