@@ -349,6 +349,7 @@ frame store:   Info: Max frequency for clock 'clk_core': 79.73 MHz (PASS at 67.0
 ```
 
 The placement estimate was 75.80 MHz. The worst routed path (12.54 ns) runs from `staged_restart`
-through the present count of the frame and the common rise count into the enable of
-`run_offset`, the number that the links' last common rise began. The store keeps 59% over its
+through the eligible set and a carry chain of the rise count, which decides a common rise, into
+the enable of `run_offset`, the number that the links' last common rise began (net names as
+synthesis gave them). The store keeps 59% over its
 50 MHz clock, above the 67 MHz floor and below the 85 MHz aim.
