@@ -63,12 +63,14 @@ endef
 # in doubt without a gap after it, flags one that is not in doubt, never ends a frame in doubt
 # that every link left, or sends a cut frame with its links present must fail, and so must one
 # that never restarts a provisional frame off the grid after the links showed a gap one frame
-# after their rise, or takes the next number at such a restart. Every fault is its own target, so the
-# copies can build with -j.
+# after their rise, or takes the next number at such a restart. A store that always keeps the
+# number there, always ends the frame there, or misses a frame counted unseen since the links'
+# last common rise must fail as well. Every fault is its own target, so the copies can build
+# with -j.
 PLANTS := correct confirm select flag follow loss rise reopen kept grid skip relock taken \
           periodfollow periodrise periodforce periodgapless nogapcorrect held periodearly loose \
           renumber halfearly halflate onegap nogapflag absentopen wholerun cutpresent restartbound \
-          nogapdoubt gaponly
+          nogapdoubt gaponly runkeep runcut runskip
 
 planted: $(BUILD)/m16/Vtb_frame_store $(addprefix planted-,$(PLANTS))
 	$< +test=basic +plant=1 | tee $(BUILD)/planted.log
@@ -139,6 +141,12 @@ planted-gaponly:
 	$(call plant,gaponly,s/? !run_offset\[1\] : span_half/? span_half : span_half/,latergaps)
 planted-restartbound:
 	$(call plant,restartbound,s/half_last          <= half_last - span;/half_last          <= half_last;/,secondreturn)
+planted-runkeep:
+	$(call plant,runkeep,s/? !run_offset\[1\] : span_half/? 1'b0 : span_half/,runnumber)
+planted-runcut:
+	$(call plant,runcut,s/? !run_offset\[1\] : span_half/? 1'b1 : span_half/,runkeep)
+planted-runskip:
+	$(call plant,runskip,s/skipped || run_offset\[1\]/run_offset[1]/,runskip)
 
 # Train start bits that differ between links must trip the lockstep assertion.
 lockstep: $(BUILD)/m16/Vtb_frame_store

@@ -1521,6 +1521,115 @@ module tb_frame_store;
     frames_per_train = 16'd64;
   endtask
 
+  // GAP AFTER A WHOLE FRAME AND FRAME NUMBERS
+  // No gap before frames 1 and 2 and 9 slots before the later ones, so the period is 256. Every
+  // link IDLE from the last slot of the gap before frame 3 to 19 slots into frame 3. Frame 3 starts
+  // at the return with number 3 and holds the gap after ASIC frame 3, so every link is absent. The
+  // rise of ASIC frame 4 comes 245 slots after that start, half a period or more, so it begins
+  // ASIC frame 4. Frame 4 follows frame 3 without a gap, 11 slots into ASIC frame 4, provisional
+  // and on the grid. The links fall idle exactly one frame after their rise, so the rise of ASIC
+  // frame 5 ends frame 4, which is sent with every link absent, and starts frame 5 with number 5.
+  // Frames 5 to 7 hold their own words with every link present and confirmed.
+  task automatic test_run_number();
+    int gaps[int];
+    int asic[$];
+    int back;
+    reset_all();
+    frames_per_train = 16'd8;
+    gaps[1] = 0;
+    gaps[2] = 0;
+    gap_train(8, 9, gaps);
+    foreach (frames[index]) asic.push_back(frames[index].first);
+    set_all(asic[3] - 1, asic[3] + 19, KIND_IDLE);
+    back = asic[3] + 20;
+    frames[3].first   = back;
+    frames[3].present = 0;
+    frames[3].loose   = 16'hFFFF;
+    frames[4].first   = back + FRAME_SLOTS;
+    frames[4].present = 0;
+    frames[4].loose   = 16'hFFFF;
+    drain("run ends a frame", 0);
+    check_starts("run ends a frame",
+                 '{asic[0], asic[1], asic[2], back, back + FRAME_SLOTS, asic[5], asic[6], asic[7]});
+    check_numbers("run ends a frame", '{0, 1, 2, 3, 4, 5, 6, 7});
+    check_frame_count("run ends a frame", 8);
+    frames_per_train = 16'd64;
+  endtask
+
+  // No gap before frames 1 and 2 and 14 slots before the later ones. Every link IDLE in the last
+  // 2 slots of frame 2, so frame 3 is forced 256 slots after frame 2, 14 slots ahead of ASIC frame
+  // 3, and the rise of ASIC frame 3 is off that grid. It comes 14 slots after the grid slot of
+  // frame 3, less than half a period, so it begins ASIC frame 3. Frame 4 starts provisional right
+  // after frame 3, 28 slots ahead of ASIC frame 4. The links fall idle exactly one frame after
+  // their rise, so the rise of ASIC frame 4 restarts frame 4 on its start with number 4.
+  task automatic test_run_keep();
+    int gaps[int];
+    int asic[$];
+    int forced;
+    reset_all();
+    frames_per_train = 16'd8;
+    gaps[1] = 0;
+    gaps[2] = 0;
+    gap_train(8, 14, gaps);
+    foreach (frames[index]) asic.push_back(frames[index].first);
+    set_all(asic[2] + FRAME_SLOTS - 2, asic[2] + FRAME_SLOTS - 1, KIND_IDLE);
+    forced = asic[2] + FRAME_SLOTS;
+    frames[2].present = 0;
+    frames[3].first   = forced;
+    frames[3].present = 0;
+    frames[3].loose   = 16'hFFFF;
+    drain("run keeps a number", 0);
+    check_starts("run keeps a number",
+                 '{asic[0], asic[1], asic[2], forced, forced + FRAME_SLOTS, asic[4], asic[5], asic[6],
+                   asic[7]});
+    check_numbers("run keeps a number", '{0, 1, 2, 3, 4, 4, 5, 6, 7});
+    check_frame_count("run keeps a number", 8);
+    frames_per_train = 16'd64;
+  endtask
+
+  // The stream of the case above up to the restart of frame 4 at its ASIC start, 540 slots after
+  // frame 2, with the grid at frame 2 plus whole periods. Every link IDLE 149 slots into frame 4,
+  // so their return one slot later is a common rise 178 slots after the grid slot of frame 4, which
+  // begins ASIC frame 5. Every link LOST in the last slot of frame 4, IDLE in the slot after it and
+  // LOST again up to the slot before one frame after the return, where they fall IDLE up to ASIC
+  // frame 6. LOST entries show no rise, so the return stays the last common rise. Frame 4 ends
+  // with no link PIXEL, and 384 slots after its restart one frame is counted unseen. Frame 6 is
+  // forced at the grid slot 484 slots after the restart. The rise of ASIC frame 6, 56 slots
+  // later and off the grid, is the one after the gap that the return began, so it restarts frame 6
+  // with number 6. Frame 5 is never sent.
+  task automatic test_run_skip();
+    int gaps[int];
+    int asic[$];
+    int forced;
+    reset_all();
+    frames_per_train = 16'd8;
+    gaps[1] = 0;
+    gaps[2] = 0;
+    gap_train(8, 14, gaps);
+    foreach (frames[index]) asic.push_back(frames[index].first);
+    set_all(asic[2] + FRAME_SLOTS - 2, asic[2] + FRAME_SLOTS - 1, KIND_IDLE);
+    set_all(asic[4] + 149, asic[4] + 149, KIND_IDLE);
+    set_all(asic[4] + FRAME_SLOTS - 1, asic[4] + FRAME_SLOTS - 1, KIND_LOST);
+    set_all(asic[4] + FRAME_SLOTS, asic[4] + FRAME_SLOTS, KIND_IDLE);
+    set_all(asic[4] + FRAME_SLOTS + 1, asic[4] + 150 + FRAME_SLOTS - 1, KIND_LOST);
+    set_all(asic[4] + 150 + FRAME_SLOTS, asic[6] - 1, KIND_IDLE);
+    forced = asic[2] + 4 * FRAME_SLOTS;
+    frames[2].present = 0;
+    frames[3].first   = asic[2] + FRAME_SLOTS;
+    frames[3].present = 0;
+    frames[3].loose   = 16'hFFFF;
+    frames[4].present = 0;
+    frames[4].loose   = 16'hFFFF;
+    frames.delete(5);
+    drain("run after an unseen frame", 0);
+    check_starts("run after an unseen frame",
+                 '{asic[0], asic[1], asic[2], asic[2] + FRAME_SLOTS, asic[2] + 2 * FRAME_SLOTS, asic[4],
+                   forced, asic[6], asic[7]});
+    check_numbers("run after an unseen frame", '{0, 1, 2, 3, 4, 4, 6, 6, 7});
+    check_frame_count("run after an unseen frame", 7);
+    frames_per_train = 16'd64;
+  endtask
+
   // SET FRAME PERIOD
   // Every period case sets FRAMES_PER_TRAIN to the frames it sends, so that no grid slot after
   // the stream forces a frame that never completes.
@@ -1737,6 +1846,9 @@ module tb_frame_store;
       if (only == "all" || only == "legalgap")   test_legal_gap_zero();
       if (only == "all" || only == "latergaps")  test_longer_later_gaps();
       if (only == "all" || only == "onegap")     test_one_slot_gap();
+      if (only == "all" || only == "runnumber")  test_run_number();
+      if (only == "all" || only == "runkeep")    test_run_keep();
+      if (only == "all" || only == "runskip")    test_run_skip();
       if (only == "lockstep")                    test_lockstep();
     end
     if (only == "all" || only == "period" || only == "periodforced") test_period_forced();
