@@ -50,6 +50,7 @@ set(unit_cases
   aligner_frame_numbers_from_slots
   aligner_tie_decided_at_rise
   aligner_rise_relock_cases
+  aligner_gap_after_whole_frame_numbers
   correction_within_one_slot
   correction_unconfirmed_not_eligible
   correction_no_gap_unconfirmed

@@ -739,3 +739,105 @@ TEST_CASE(aligner_rise_relock_cases) {
     }
   }
 }
+
+namespace {
+
+// Train of the store testbench: 8 idle slots, then frames of 256 words with no gap before frames
+// 1 and 2 and `gap` idle slots before every later frame and after the last
+struct GapTrain {
+  std::vector<roc::SlotKinds> slots;
+  std::vector<long> asic;  // ASIC frame starts
+};
+
+GapTrain gap_train(int frames, int gap) {
+  GapTrain train;
+  train.slots.assign(8, kinds_of(0, 16));
+  for (int frame = 0; frame < frames; ++frame) {
+    if (frame > 2) train.slots.insert(train.slots.end(), gap, kinds_of(0, 16));
+    train.asic.push_back(static_cast<long>(train.slots.size()));
+    train.slots.insert(train.slots.end(), 256, kinds_of(16, 0));
+  }
+  train.slots.insert(train.slots.end(), gap, kinds_of(0, 16));
+  return train;
+}
+
+void set_all(GapTrain& train, long first, long last, roc::SlotKind kind) {
+  for (long slot = first; slot <= last; ++slot) train.slots[slot].fill(kind);
+}
+
+struct Sent {
+  int number;
+  long start;
+  std::uint16_t present;
+  long abandoned;
+};
+
+void check_sent(const GapTrain& train, int frames, const std::vector<Sent>& expected) {
+  roc::FrameAligner aligner(16, frames);
+  const long count = static_cast<long>(train.slots.size());
+  for (long slot = 0; slot < count; ++slot)
+    aligner.step(slot, train.slots[slot], train.slots[slot + 1 < count ? slot + 1 : slot], 0);
+
+  const auto& records = aligner.records();
+  CHECK_EQ(records.size(), expected.size());
+  for (std::size_t index = 0; index < records.size() && index < expected.size(); ++index) {
+    const roc::FrameRecord& record = records[index];
+    const Sent& sent = expected[index];
+    if (record.number != sent.number || record.start != sent.start || record.present != sent.present ||
+        record.abandoned != sent.abandoned || record.unconfirmed != 0)
+      std::printf("record %zu: frame %d at %ld present %04x unconfirmed %04x after %ld, expected %d at %ld %04x after %ld\n",
+                  index, record.number, record.start, record.present, record.unconfirmed, record.abandoned,
+                  sent.number, sent.start, sent.present, sent.abandoned);
+    CHECK_EQ(record.number, sent.number);
+    CHECK_EQ(record.start, sent.start);
+    CHECK_EQ(record.present, sent.present);
+    CHECK_EQ(record.abandoned, sent.abandoned);
+    CHECK_EQ(record.unconfirmed, 0);
+  }
+}
+
+}  // namespace
+
+// The period is 256 in every case, so only the gap that the links show one frame after their last
+// common rise lets a provisional frame give way off the grid. That rise sets the number.
+TEST_CASE(aligner_gap_after_whole_frame_numbers) {
+  // Gaps of 9. Every link IDLE from the last gap slot before frame 3 to 19 slots into it. Frame 3
+  // starts at the return and the rise of ASIC frame 4 comes 245 slots later, so it begins frame
+  // 4. The provisional frame 4 right after frame 3 ends at the rise of ASIC frame 5, every link
+  // absent, and frame 5 starts there.
+  GapTrain ends = gap_train(8, 9);
+  const std::vector<long>& asic = ends.asic;
+  set_all(ends, asic[3] - 1, asic[3] + 19, roc::SlotKind::idle);
+  check_sent(ends, 8,
+             {{0, asic[0], 0xFFFF, -1}, {1, asic[1], 0xFFFF, -1}, {2, asic[2], 0xFFFF, -1},
+              {3, asic[3] + 20, 0x0000, -1}, {4, asic[3] + 276, 0x0000, -1}, {5, asic[5], 0xFFFF, -1},
+              {6, asic[6], 0xFFFF, -1}, {7, asic[7], 0xFFFF, -1}});
+
+  // Gaps of 14. Every link IDLE in the last 2 slots of frame 2, so frame 3 is forced 14 slots
+  // ahead of ASIC frame 3, whose rise therefore begins frame 3. The rise of ASIC frame 4 restarts
+  // the provisional frame 4 that started 28 slots earlier, and the number stays 4.
+  GapTrain keeps = gap_train(8, 14);
+  const std::vector<long>& kept = keeps.asic;
+  set_all(keeps, kept[2] + 254, kept[2] + 255, roc::SlotKind::idle);
+  check_sent(keeps, 8,
+             {{0, kept[0], 0xFFFF, -1}, {1, kept[1], 0xFFFF, -1}, {2, kept[2], 0x0000, -1},
+              {3, kept[2] + 256, 0x0000, -1}, {4, kept[4], 0xFFFF, kept[2] + 512}, {5, kept[5], 0xFFFF, -1},
+              {6, kept[6], 0xFFFF, -1}, {7, kept[7], 0xFFFF, -1}});
+
+  // The same train with a return 150 slots into the restarted frame 4, which begins ASIC frame
+  // 5. LOST in the last slot of frame 4, IDLE after it and LOST up to one frame after the return,
+  // then IDLE up to ASIC frame 6. Frame 5 is counted unseen, frame 6 is forced on the grid 1024
+  // slots after frame 2, and the rise of ASIC frame 6 restarts it with its number.
+  GapTrain skips = gap_train(8, 14);
+  const std::vector<long>& skip = skips.asic;
+  set_all(skips, skip[2] + 254, skip[2] + 255, roc::SlotKind::idle);
+  set_all(skips, skip[4] + 149, skip[4] + 149, roc::SlotKind::idle);
+  set_all(skips, skip[4] + 255, skip[4] + 255, roc::SlotKind::lost);
+  set_all(skips, skip[4] + 256, skip[4] + 256, roc::SlotKind::idle);
+  set_all(skips, skip[4] + 257, skip[4] + 405, roc::SlotKind::lost);
+  set_all(skips, skip[4] + 406, skip[6] - 1, roc::SlotKind::idle);
+  check_sent(skips, 8,
+             {{0, skip[0], 0xFFFF, -1}, {1, skip[1], 0xFFFF, -1}, {2, skip[2], 0x0000, -1},
+              {3, skip[2] + 256, 0x0000, -1}, {4, skip[4], 0x0000, skip[2] + 512},
+              {6, skip[6], 0xFFFF, skip[2] + 1024}, {7, skip[7], 0xFFFF, -1}});
+}
