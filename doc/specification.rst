@@ -328,12 +328,12 @@ when that start is provisional, and moved to its restart. A restart leaves ``S``
   the slot before it, the links have shown a gap after a whole frame, so the train has gaps after
   all. A provisional frame then gives way to the next such rise wherever it falls, because ``P``
   is not the ASICs' period there. A dropout return rarely comes exactly one frame after a rise.
-  The number is not taken from ``P`` either, but from the last slot in which ``R`` eligible links
-  rose: that rise began the next ASIC frame when it came between frames or ``P / 2`` or more
-  after the grid slot of the frame's number, and the current one otherwise. Where it began the
-  current frame, the rise restarts the frame and the frame keeps its number. Where it began a later
-  one, the rise ends the frame as above, and the next frame starts at the rise with the next
-  number, or a later one where frames were counted unseen since.
+  The number is not taken from ``P`` either. The rise holds the ASIC frame after the one that
+  began with the last slot in which ``R`` eligible links rose. That slot began the frame after the
+  one being written then when it came between frames or ``P / 2`` or more after the grid slot of
+  that frame's number, and that frame otherwise. Where the rise holds the frame now being written, or an
+  earlier one, it restarts that frame, which keeps its number. Where it holds a later one, it ends
+  the frame as above, and the next frame starts at the rise.
 * When ``P`` is measured and at least ``M * M + 2``, the later gaps of the train may be longer or
   shorter than the first (*Frame numbers*), so ``S + n * P`` is not always the ASICs' grid. A
   provisional frame gives way to any rise, and so does a frame in doubt from which every link is
