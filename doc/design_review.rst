@@ -894,7 +894,8 @@ the aligner, gave rows M9 to M18.
      - First gap 0, later gaps of 57 words: the frames forced every 256 slots drift, and the restart
        after the gap shows took the next number, so images 6 to 11 held ASIC frames 5 to 10.
      - high
-     - A restart off the grid that only the gap after a whole frame allows keeps its number.
+     - A restart off the grid that only the gap after a whole frame allows keeps its number where
+       the rise holds the frame being written (narrowed by M19).
      - Store case of longer later gaps, planted fault ``gaponly``; model run of the review's case.
    * - M15
      - Every link relocks with gaps of 127 words: frames chain every 256 slots while the links are
@@ -923,15 +924,20 @@ the aligner, gave rows M9 to M18.
        the model completes after the readout ends.
      - Model runs only.
    * - M19
-     - Found by the full sweep after the release run had started. First gap 0, later gaps of 9
-       words, every link low from the last gap slot before frame 3 to 19 slots into it: the restart
-       that the gap after a whole frame allows keeps its number (M14), one low here, and every later
-       image holds the next ASIC frame, confirmed. The full sweep counts 11,210 cases with a
-       confirmed link off its words in family D, against 3,943 on release 1.4.
+     - Found by the full sweep of release 1.5. First gap 0, later gaps of 9 words, every link low
+       from the last gap slot before frame 3 to 19 slots into it: the restart that the gap after a
+       whole frame allows kept its number (M14), one low here, and every later image held the next
+       ASIC frame, confirmed. The full sweep of release 1.5 counts 11,210 cases with a confirmed
+       link off its words in family D, against 3,943 on release 1.4.
      - high
-     - None in this release. Such a restart should take the number of the ASIC frame that began
-       with the links' last common rise, plus one. A model with that rule gave 2,892 such cases in
-       family D and none in the gap sets of 9, 10 and 16 words; it is not in the design. Listed in
-       *Known limitations*.
-     - ``tb_dropout_first_gap_zero_early_return``, a listed miss; sweep family D.
+     - Such a rise holds the ASIC frame after the one that began with the links' last common rise.
+       It restarts the frame and keeps the number where that is the frame being written, and ends
+       the frame and starts the next one where it is a later one.
+     - ``tb_dropout_first_gap_zero_early_return``, which was a listed miss and now passes; store
+       cases ``runnumber``, ``runkeep`` and ``runskip`` with planted faults ``runkeep``, ``runcut``
+       and ``runskip``; model test of the same three trains. Full sweep family D: 2,892 cases with
+       a confirmed link off its words against 11,210, none in the sets of gaps 0 or 1 before frames
+       1 and 2, or of 1 before frames 1 to 3, with later gaps of 9, 10 or 16 words. With gaps of 0 before frames 1 to
+       3 each set keeps 80; those of later gaps of 9 and 16 words were listed one by one, and all
+       are returns within one slot of a frame start (*Known limitations*).
 

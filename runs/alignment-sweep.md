@@ -17,17 +17,19 @@ and to keeping the number at a restart that only the gap after a whole frame all
 
 ## Quick sweep, failing cases per condition
 
-| Family | Cases | 809b5b2 (release 1.4 rules) I1 / I2 / I3 | 0813553 I1 / I2 / I3 |
-|---|---|---|---|
-| A, constant gaps | 2,492 | 84 / 966 / 84 | 81 / 81 / 81 |
-| B, later gaps differ | 2,593 | 766 / 740 / 767 | 74 / 42 / 527 |
-| C, one gap of 0 | 2,280 | 450 / 854 / 95 | 52 / 52 / 53 |
-| D, first gap 0 or 1 | 3,068 | 6 / 2 / 1,753 | 6 / 4 / 156 |
-| E, two dropouts | 2,385 | 369 / 1,116 / 369 | 0 / 0 / 0 |
-| F, no dropout (I4) | 51 | 0 | 0 |
+| Family | Cases | 809b5b2 (release 1.4 rules) I1 / I2 / I3 | 0813553 I1 / I2 / I3 | 245d604 I1 / I2 / I3 |
+|---|---|---|---|---|
+| A, constant gaps | 2,492 | 84 / 966 / 84 | 81 / 81 / 81 | 81 / 81 / 81 |
+| B, later gaps differ | 2,593 | 766 / 740 / 767 | 74 / 42 / 527 | 74 / 42 / 527 |
+| C, one gap of 0 | 2,280 | 450 / 854 / 95 | 52 / 52 / 53 | 52 / 52 / 53 |
+| D, first gap 0 or 1 | 3,068 | 6 / 2 / 1,753 | 6 / 4 / 156 | 4 / 2 / 154 |
+| E, two dropouts | 2,385 | 369 / 1,116 / 369 | 0 / 0 / 0 | 0 / 0 / 0 |
+| F, no dropout (I4) | 51 | 0 | 0 | 0 |
 
 The 809b5b2 column is the same program run on the model of release 1.4, the
-0813553 column the model of this release. Every case that still fails falls under a limit that
+0813553 column the model of release 1.5 and the 245d604 column that of release 1.6, where a
+restart that only the gap after a whole frame allows takes its number from the links' last common
+rise (design review M19). Every case that still fails falls under a limit that
 *Known limitations* states:
 
 - A and C: every failing case crosses the start of frame 1, the second frame of the train, where
@@ -43,24 +45,31 @@ The 809b5b2 column is the same program run on the model of release 1.4, the
 
 ## Full sweep
 
-The full sweep of 6,169,539 cases on 0813553 ran on 3 threads in 38 min 9 s. The release 1.4
-column is the same program on 809b5b2.
+The full sweep of 6,169,539 cases on 0813553 ran on 3 threads in 38 min 9 s, and on 245d604 in
+38 min 46 s while the release 1.6 run shared the machine. The release 1.4 column is the same
+program on 809b5b2.
 
-| Family | Cases | 809b5b2 I1 / I2 / I3 | 0813553 I1 / I2 / I3 |
-|---|---|---|---|
-| A | 2,243,896 | 21,291 / 849,400 / 21,291 | 18,135 / 18,135 / 18,135 |
-| B | 1,402,562 | 422,523 / 399,967 / 423,321 | 35,049 / 16,575 / 287,989 |
-| C | 1,128,936 | 203,586 / 405,504 / 21,074 | 649 / 649 / 650 |
-| D | 1,218,018 | 3,943 / 4,553 / 770,056 | 11,210 / 12,444 / 77,115 |
-| E | 176,076 | 30,946 / 94,278 / 30,946 | 36 / 0 / 36 |
-| F | 51 | 0 (I4) | 0 (I4) |
+| Family | Cases | 809b5b2 I1 / I2 / I3 | 0813553 I1 / I2 / I3 | 245d604 I1 / I2 / I3 |
+|---|---|---|---|---|
+| A | 2,243,896 | 21,291 / 849,400 / 21,291 | 18,135 / 18,135 / 18,135 | 18,135 / 18,135 / 18,135 |
+| B | 1,402,562 | 422,523 / 399,967 / 423,321 | 35,049 / 16,575 / 287,989 | 35,049 / 16,575 / 287,989 |
+| C | 1,128,936 | 203,586 / 405,504 / 21,074 | 649 / 649 / 650 | 649 / 649 / 650 |
+| D | 1,218,018 | 3,943 / 4,553 / 770,056 | 11,210 / 12,444 / 77,115 | 2,892 / 4,009 / 68,702 |
+| E | 176,076 | 30,946 / 94,278 / 30,946 | 36 / 0 / 36 | 36 / 0 / 36 |
+| F | 51 | 0 (I4) | 0 (I4) | 0 (I4) |
 
 The A and C cases are those across the second frame start. B's I3 cases are mostly those of later
 gaps of 0. Family D got worse in I1: with a first gap of 0 and later gaps of 9 to 16 words, about
 500 cases per gap set, dropouts from the gap before a start to some 20 slots into it, number every
 later frame one low, confirmed (design review M19). The restart that the gap after a whole frame
-allows keeps the number of the frame it replaces, which is one low there. A copy of the model, not
-committed, that gives such a restart the number of the ASIC frame that began with the links' last
-common rise, plus one, gave in family D 2,892 / 4,009 / 68,702, with no I1 case in the gap sets of
-9, 10 and 16 words; the quick sweep of every other family was unchanged. The change needs the RTL
-and a release run, which did not fit this run.
+allows kept the number of the frame it replaces, which is one low there.
+
+On 245d604 such a restart takes its number from the links' last common rise. Family D falls to
+2,892 / 4,009 / 68,702, with no I1 case in the sets of gaps 0 or 1 before frames 1 and 2, or of 1
+before frames 1 to 3, with later gaps of 9, 10 or 16 words; every other family is unchanged. Of
+the 2,892 I1 cases, 985 have no gaps and 1,293 gaps of 1 and then 0 (the limits of a return within
+one slot of a frame start and of a one-slot first gap), 294 later gaps of 34 words (returns near
+`P / 2 - 34`), and 320 fall 80 each in the four other sets with gaps of 0 before frames 1 to 3.
+The two of those with later gaps of 9 and 16 words were listed case by case with a copy of the
+program, not committed, that prints every failing group: all 80 of each are returns within one
+slot of a frame start.
