@@ -10,38 +10,39 @@ bridges, trace capture and a 60 MHz FT232H host bridge.
 
 ## Status
 
-Release 1.5 is commit `0813553`. The rows that name `runs/release-1.5.md` come from
+Release 1.6 is commit `ed2ede7`. The rows that name `runs/release-1.6.md` come from
 `make -k -j 6 release` on a clean checkout of that commit and from `.ci/run` on a clean checkout
-of c97fd3e. The later commits change no RTL, no model code outside three comments and no flow file. Release 1.5 covers
-the frame alignment rules for common dropouts without `FRAME_PERIOD`: a rise half a period after
-the grid slot of a frame's number ends that frame and starts the next, frames in doubt give way to
-a rise once every link has left them, a frame in doubt followed without a gap is flagged, and the
-links' gap after a whole frame restarts a provisional frame in trains without a measured gap
-(`runs/alignment-sweep.md`, design review M1 to M19). The pins and clock constraints are those of
-release 1.0 (`856cdda`). There is no ECO script or patch in the tree. Release 1.4 (`276df2e`) is
-in `runs/release-1.4.md`.
+of e345f60. The later commits change one RTL comment and add tests, records and documents; they
+change no RTL logic, model source or flow file. Release 1.6 covers the frame alignment rules for
+common dropouts without `FRAME_PERIOD`: a rise half a period after the grid slot of a frame's
+number ends that frame and starts the next, frames in doubt give way to a rise once every link has
+left them, a frame in doubt followed without a gap is flagged, and the links' gap after a whole
+frame restarts a provisional frame in trains without a measured gap, with the number of the ASIC
+frame after the one that the links' last common rise began (`runs/alignment-sweep.md`, design
+review M1 to M19). The pins and clock constraints are those of release 1.0 (`856cdda`). There is
+no ECO script or patch in the tree. Release 1.5 (`0813553`) is in `runs/release-1.5.md`.
 
 | Item | Result | Record |
 |---|---|---|
 | Specification, interface, clock and reset plan, pin plan, register table, interface budgets | written, with the loss-of-signal rule, provisional frames on the train's grid and their restart in trains with gaps, frame numbers by periods, the set frame period, the relock rules at a rise, the eye scan and the lane test pattern; one register table (`doc/registers.toml`) checked against the RTL decoding and the interface tables in CI | `doc/` |
-| Design review | 90 rows; M1 to M19 for the alignment after common dropouts, of which M11, M13, M15, M17, M18 and M19 are open; J1, J3, K1 and K3 are open; all open rows are listed below | `doc/design_review.rst` |
-| Reference model | 149 ctest cases pass on 0813553, 150 with the sweep self-check on c97fd3e; the alignment sweep of 6.2 million dropouts is in `runs/alignment-sweep.md` | `runs/release-1.5.md` |
-| Unit testbenches | link (ties and rises, bit errors in a gap, the noted run, constant pixels, eye scan stepping, scan registers, sequencer period), frame store (start without a gap, dropout grid frame, loss of signal, provisional frames, restarts in trains with gaps and their numbers, the one-slot first gap, set frame period), lanes (lane stop, lane unlock, test pattern, trace losses), host (SIWU#, reset paths) and clocking pass (`make units`) | `runs/release-1.5.md` |
-| Top-level scenarios, short frames | 82 of 82 in `make tb` pass bit-exact on all 13 lanes, each header's frame number and every pixel checked, among them 14 common dropouts without `FRAME_PERIOD`; 4 listed misses fail as listed (`make misses`) | `runs/release-1.5.md` |
+| Design review | 90 rows; M1 to M19 for the alignment after common dropouts, of which M11, M13, M15, M17 and M18 are open; J1, J3, K1 and K3 are open; all open rows are listed below | `doc/design_review.rst` |
+| Reference model | 151 ctest cases pass, among them the sweep self-check and the test of the number after the gap of a whole frame; the alignment sweep of 6.2 million dropouts on 245d604 is in `runs/alignment-sweep.md` | `runs/release-1.6.md` |
+| Unit testbenches | link (ties and rises, bit errors in a gap, the noted run, constant pixels, eye scan stepping, scan registers, sequencer period), frame store (start without a gap, dropout grid frame, loss of signal, provisional frames, restarts in trains with gaps and their numbers, the number after the gap of a whole frame, the one-slot first gap, set frame period), lanes (lane stop, lane unlock, test pattern, trace losses), host (SIWU#, reset paths) and clocking pass (`make units`) | `runs/release-1.6.md` |
+| Top-level scenarios, short frames | 83 of 83 in `make tb` pass bit-exact on all 13 lanes, each header's frame number and every pixel checked, among them 15 common dropouts without `FRAME_PERIOD`; 3 listed misses fail as listed (`make misses`) | `runs/release-1.6.md` |
 | Host program | `roc-host` with every command: unit, stand-in and simulated-board cases pass in CI (`make host-test`); the FT232H setup only against a stand-in of pyftdi | `doc/roc-host.rst`, `doc/bringup.rst` |
-| Relock at full size | 743 cases (`make relock`): 711 relock and rejoin within two frame times, 32 miss, the two gapless common dropouts across the first frame start without `FRAME_PERIOD`; 3 of 55 runs fail checks | `runs/release-1.5.md` |
-| Full-size frames and eye scan | 3 frames of 64 x 64 pass bit-exact (7,384 checks); a scan of one link during a full-size train, all 128 taps measured, both edges within the ASIC model's eye, every lane frame bit-exact (10,892 checks) | `runs/release-1.5.md` |
+| Relock at full size | 743 cases (`make relock`): 711 relock and rejoin within two frame times, 32 miss, the two gapless common dropouts across the first frame start without `FRAME_PERIOD`; 3 of 55 runs fail checks | `runs/release-1.6.md` |
+| Full-size frames and eye scan | 3 frames of 64 x 64 pass bit-exact (7,384 checks); a scan of one link during a full-size train, all 128 taps measured, both edges within the ASIC model's eye, every lane frame bit-exact (10,892 checks) | `runs/release-1.6.md` |
 | Whole trains | trains A, B and the failover train of 640 full-size frames, 81,920 lane frames bit-exact each, 0 failed: 1,476,306, 1,476,307 and 1,476,431 checks; last EOP of train A 75.276 ms, 24.124 ms inside the gap, of train B 98.920 ms, 0.480 ms inside | `runs/release-1.5.md` |
-| Line coverage of the RTL | 94.8% of 3,052 lines (`make coverage`) | `runs/release-1.5.md` |
-| Gate-level smoke run | on the synthesized netlist (`make gate`): `tb_failover_busy` 3,848 checks, `tb_lane_test_spare` 2,136 checks and `tb_eye_scan_after` 5,298 checks, 0 failed | `runs/release-1.5.md` |
-| Four-state run (Icarus) | no X or Z over a short train with a failover, a reset of each domain, a CLKOUT stop, a link retraining, an eye scan and a lane test of the spare: 151,817, 139,101 and 188,587 checks, 0 failed | `runs/release-1.5.md` |
-| Synthesis | 50,061 LUT4 and 5,133 CCU2C, 34,140 FF, 137 of 208 block RAMs, 2 of 4 PLLs, 53 I/O, no multipliers | `runs/release-1.5.md` |
-| Place and route | every clock met on seeds 1 to 4, no hold violation reported; seed 1: clk_link 106.71, clk_core 72.87, clk_lane 163.37, usb_clk 125.38 MHz; least margin 1.5% (clk_lane, seed 4), below the 5% aim | `runs/release-1.5.md` |
-| Clock crossings | every crossing net register to register, the worst 2.43 ns against a bound of 3.33 ns | `runs/release-1.5.md` |
-| Out-of-context timing | frame store 78.88 MHz against 67 MHz (aad7c79); link domain 117.30 MHz | `runs/ooc-timing.md`, `runs/release-1.5.md` |
-| Bitstream | packs with ecppack from seed 1 | `runs/release-1.5.md` |
+| Line coverage of the RTL | 94.8% of 3,065 lines (`make coverage`) | `runs/release-1.6.md` |
+| Gate-level smoke run | on the synthesized netlist (`make gate`): `tb_failover_busy` 3,848 checks, `tb_lane_test_spare` 2,136 checks and `tb_eye_scan_after` 5,298 checks, 0 failed | `runs/release-1.6.md` |
+| Four-state run (Icarus) | no X or Z over a short train with a failover, a reset of each domain, a CLKOUT stop, a link retraining, an eye scan and a lane test of the spare: 151,817, 139,101 and 188,587 checks, 0 failed | `runs/release-1.6.md` |
+| Synthesis | 50,051 LUT4 and 5,134 CCU2C, 34,143 FF, 137 of 208 block RAMs, 2 of 4 PLLs, 53 I/O, no multipliers | `runs/release-1.6.md` |
+| Place and route | every clock met on seeds 1 to 4, no hold violation reported; seed 1: clk_link 106.08, clk_core 74.25, clk_lane 176.96, usb_clk 146.22 MHz; least margin 7.3% (clk_lane, seed 2) | `runs/release-1.6.md` |
+| Clock crossings | every crossing net register to register, the worst 2.31 ns against a bound of 3.33 ns | `runs/release-1.6.md` |
+| Out-of-context timing | frame store 79.73 MHz against 67 MHz on the RTL of release 1.6; link domain 117.30 MHz | `runs/ooc-timing.md` |
+| Bitstream | packs with ecppack from seed 1 | `runs/release-1.6.md` |
 | Planted faults | 7 rows in the CI table; 6 caught, fault 3 listed as equivalent; the link unit bench plants 18 faults in the receiver and the store unit bench 32 in the frame store, all caught (`make -C tb/unit/store planted`) | `tests/faults/faults.csv`, `doc/link.rst`, `runs/release-1.5.md` |
-| CI | all 16 stages passed in 33 min 28 s on a clean checkout of c97fd3e with an empty HOME while the release shared the machine, over the twenty-minute aim | `runs/release-1.5.md` |
+| CI | all 16 stages passed in 29 min 48 s on a clean checkout of e345f60 with an empty HOME while the release shared the machine, over the twenty-minute aim | `runs/release-1.6.md` |
 
 ## Commands
 
@@ -184,13 +185,6 @@ Each item is open or is a limit of what was run.
   first frame by more than half a period at `M = 16`, so the frame numbers jump by six and the
   readout ends after frame 3. This is the limit of the frame numbering (*Specification*, Frame
   numbers). `tb_gaps_long` covers long gaps within the limit.
-- `tb_dropout_first_gap_zero_early_return` is listed: in a train without a first gap and with
-  later gaps of 9 words, a common dropout from the gap before frame 3 to 20 slots into it leaves
-  every frame from 4 on one number low, with every link confirmed and the next frame's pixels. The
-  restart that the links' gap after a whole frame allows keeps the number of the frame it replaces
-  (design review M19). A model with the number taken from the frame of the links' last common rise
-  passes the case, and the full sweep then drops from 11,210 to 2,892 such cases in family D; it is
-  not in the design yet.
 - `tb_gapless_gap_after_dropout` is listed: in a train without a first gap, every link IDLE in the
   last slot of a frame and a longer gap after it leave the later frames on the grid, 16 slots
   ahead of the ASICs' frames, with every link present and unconfirmed (*Specification*, Known
@@ -215,7 +209,7 @@ Each item is open or is a limit of what was run.
 - At gate level an eye scan runs only after the last frame of a train, where every tap times out,
   because the eye scan check reads receiver nets that the flat netlist lacks. The eye itself is
   graded on the RTL only.
-- Out of context the frame store reaches 78.88 MHz, 58% over its 50 MHz clock. The link domain reaches 117.30 MHz, 34% over its clock,
+- Out of context the frame store reaches 79.73 MHz, 59% over its 50 MHz clock. The link domain reaches 117.30 MHz, 34% over its clock,
   with the note's run and age of the receiver in front of its realignment. The host bridge run
   stops in packing on the DELAYG of the FT232H inputs, so only the trace was timed there.
 - The re-centring needs start bits, so a re-centring in the lead of a train keeps the stored tap.
