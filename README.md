@@ -32,7 +32,7 @@ no ECO script or patch in the tree. Release 1.5 (`0813553`) is in `runs/release-
 | Host program | `roc-host` with every command: unit, stand-in and simulated-board cases pass in CI (`make host-test`); the FT232H setup only against a stand-in of pyftdi | `doc/roc-host.rst`, `doc/bringup.rst` |
 | Relock at full size | 743 cases (`make relock`): 711 relock and rejoin within two frame times, 32 miss, the two gapless common dropouts across the first frame start without `FRAME_PERIOD`; 3 of 55 runs fail checks | `runs/release-1.6.md` |
 | Full-size frames and eye scan | 3 frames of 64 x 64 pass bit-exact (7,384 checks); a scan of one link during a full-size train, all 128 taps measured, both edges within the ASIC model's eye, every lane frame bit-exact (10,892 checks) | `runs/release-1.6.md` |
-| Whole trains | trains A, B and the failover train of 640 full-size frames, 81,920 lane frames bit-exact each, 0 failed: 1,476,306, 1,476,307 and 1,476,431 checks; last EOP of train A 75.276 ms, 24.124 ms inside the gap, of train B 98.920 ms, 0.480 ms inside | `runs/release-1.5.md` |
+| Whole trains | trains A, B and the failover train of 640 full-size frames, 81,920 lane frames bit-exact each, 0 failed: 1,476,306, 1,476,307 and 1,476,431 checks; last EOP of train A 75.276 ms, 24.124 ms inside the gap, of train B 98.920 ms, 0.480 ms inside | `runs/release-1.6.md` |
 | Line coverage of the RTL | 94.8% of 3,065 lines (`make coverage`) | `runs/release-1.6.md` |
 | Gate-level smoke run | on the synthesized netlist (`make gate`): `tb_failover_busy` 3,848 checks, `tb_lane_test_spare` 2,136 checks and `tb_eye_scan_after` 5,298 checks, 0 failed | `runs/release-1.6.md` |
 | Four-state run (Icarus) | no X or Z over a short train with a failover, a reset of each domain, a CLKOUT stop, a link retraining, an eye scan and a lane test of the spare: 151,817, 139,101 and 188,587 checks, 0 failed | `runs/release-1.6.md` |
@@ -41,7 +41,7 @@ no ECO script or patch in the tree. Release 1.5 (`0813553`) is in `runs/release-
 | Clock crossings | every crossing net register to register, the worst 2.31 ns against a bound of 3.33 ns | `runs/release-1.6.md` |
 | Out-of-context timing | frame store 79.73 MHz against 67 MHz on the RTL of release 1.6; link domain 117.30 MHz | `runs/ooc-timing.md` |
 | Bitstream | packs with ecppack from seed 1 | `runs/release-1.6.md` |
-| Planted faults | 7 rows in the CI table; 6 caught, fault 3 listed as equivalent; the link unit bench plants 18 faults in the receiver and the store unit bench 32 in the frame store, all caught (`make -C tb/unit/store planted`) | `tests/faults/faults.csv`, `doc/link.rst`, `runs/release-1.5.md` |
+| Planted faults | 7 rows in the CI table; 6 caught, fault 3 listed as equivalent; the link unit bench plants 18 faults in the receiver and the store unit bench 35 in the frame store, all caught (`make -C tb/unit/store planted`) | `tests/faults/faults.csv`, `doc/link.rst`, `runs/release-1.6.md` |
 | CI | all 16 stages passed in 29 min 48 s on a clean checkout of e345f60 with an empty HOME while the release shared the machine, over the twenty-minute aim | `runs/release-1.6.md` |
 
 ## Commands

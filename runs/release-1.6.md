@@ -1,7 +1,7 @@
 # Release 1.6
 
 `make -k -j 6 release TB_RELOCK_JOBS=4` ran on a clean clone of commit ed2ede7, with `build/`
-empty and linked to a folder of its own and an empty HOME, from 15:22 to about TRAINEND UTC. It ran
+empty and linked to a folder of its own and an empty HOME, from 15:22 to 17:43 UTC. It ran
 the four seeds, the bitstream, trains A, B and the failover train, the full-size relocks, the
 full-size scenario and eye scan, line coverage, the gate-level run and the four-state run. The
 runs shared the machine with the short scenarios, the full alignment sweep, the store's planted
@@ -65,16 +65,16 @@ release 1.5.
 
 | Run | Result |
 |---|---|
-| Train A, 640 frames, no gaps | TRAINA |
-| Train B, lead and gaps of 1,280 words | TRAINB |
-| Failover train | TRAINF |
+| Train A, 640 frames, no gaps | 1,476,306 passed, 0 failed; 81,920 lane frames bit-exact; last EOP 75.276 ms, 24.124 ms inside the gap; 7,281 s |
+| Train B, lead and gaps of 1,280 words | 1,476,307 passed, 0 failed; last EOP 98.920 ms, 0.480 ms inside the gap; 7,831 s |
+| Failover train | 1,476,431 passed, 0 failed; 7,250 s |
 | `tb_full` | 7,384 passed, 0 failed |
 | `tb_full_eye_scan` | 10,892 passed, 0 failed |
 | Line coverage | 2,905 of 3,065 lines, 94.8% |
 | Four-state runs | 151,817, 139,101 and 188,587 passed, 0 failed |
 | Gate level | `tb_failover_busy` 3,848, `tb_lane_test_spare` 2,136, `tb_eye_scan_after` 5,298 passed, 0 failed |
 
-RELEASERC
+`make release` ended with exit code 2, from `make relock` (above); every other target passed.
 
 ## Short scenarios, units and CI
 
@@ -82,12 +82,13 @@ On 245d604 in a working tree: all 83 short scenarios pass, among them
 `tb_dropout_first_gap_zero_early_return` (18,451 checks), which failed 6,943 checks on release 1.5
 and was a listed miss; the three other listed misses fail as listed. The model ctest passes 150 of
 150, and 151 with the model test of the new rule. The store unit bench passes at `M = 16` and
-`M = 64` with its three new cases of the rule; PLANTED. `.ci/run` on a clean clone of e345f60 with an empty HOME
-passed all 16 stages in 29 min 48 s while this release, the sweep and the store's planted faults
-shared the machine, over the twenty-minute aim (units 1,596 s, synth 1,188 s, xcheck 1,161 s,
+`M = 64` with its three new cases of the rule; all 35 of its planted faults were run
+(`make -C tb/unit/store planted -k -j 3` on the tree of e345f60, exit 0) and all are caught.
+`.ci/run` on a clean clone of e345f60 with an empty HOME passed all 16 stages in 29 min 48 s
+while this release, the sweep and the store's planted faults shared the machine, over the twenty-minute aim (units 1,596 s, synth 1,188 s, xcheck 1,161 s,
 tb 1,036 s after a tb-build of 645 s that now holds both builds).
 
-The CI run of release 1.5's commit had failed in the listed-miss stage: the new 32-frame miss ran
+The CI run of 42f479e, the last commit of release 1.5, failed in the listed-miss stage: the new 32-frame miss ran
 beside `make tb` before its build existed. The 32-frame build now comes before both stages, and
 `scripts/misses.sh` names a build it needs and fails when that build is missing.
 
