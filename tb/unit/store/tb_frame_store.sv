@@ -1556,16 +1556,10 @@ module tb_frame_store;
     frames_per_train = 16'd64;
   endtask
 
-  // No gap before frames 1 and 2 and 14 slots before the later ones. Every link IDLE in the last
-  // 2 slots of frame 2, so frame 3 is forced 256 slots after frame 2, 14 slots ahead of ASIC frame
-  // 3, and the rise of ASIC frame 3 is off that grid. It comes 14 slots after the grid slot of
-  // frame 3, less than half a period, so it begins ASIC frame 3. Frame 4 starts provisional right
-  // after frame 3, 28 slots ahead of ASIC frame 4. The links fall idle exactly one frame after
-  // their rise, so the rise of ASIC frame 4 restarts frame 4 on its start with number 4.
-  task automatic test_run_keep();
+  // Train of the two cases below: 8 frames, no gap before frames 1 and 2, 14 slots before the
+  // later ones, every link IDLE in the last 2 slots of frame 2 and frame 3 forced after it.
+  task automatic forced_run_train(ref int asic[$]);
     int gaps[int];
-    int asic[$];
-    int forced;
     reset_all();
     frames_per_train = 16'd8;
     gaps[1] = 0;
@@ -1573,11 +1567,23 @@ module tb_frame_store;
     gap_train(8, 14, gaps);
     foreach (frames[index]) asic.push_back(frames[index].first);
     set_all(asic[2] + FRAME_SLOTS - 2, asic[2] + FRAME_SLOTS - 1, KIND_IDLE);
-    forced = asic[2] + FRAME_SLOTS;
     frames[2].present = 0;
-    frames[3].first   = forced;
+    frames[3].first   = asic[2] + FRAME_SLOTS;
     frames[3].present = 0;
     frames[3].loose   = 16'hFFFF;
+  endtask
+
+  // No gap before frames 1 and 2 and 14 slots before the later ones. Every link IDLE in the last
+  // 2 slots of frame 2, so frame 3 is forced 256 slots after frame 2, 14 slots ahead of ASIC frame
+  // 3, and the rise of ASIC frame 3 is off that grid. It comes 14 slots after the grid slot of
+  // frame 3, less than half a period, so it begins ASIC frame 3. Frame 4 starts provisional right
+  // after frame 3, 28 slots ahead of ASIC frame 4. The links fall idle exactly one frame after
+  // their rise, so the rise of ASIC frame 4 restarts frame 4 on its start with number 4.
+  task automatic test_run_keep();
+    int asic[$];
+    int forced;
+    forced_run_train(asic);
+    forced = asic[2] + FRAME_SLOTS;
     drain("run keeps a number", 0);
     check_starts("run keeps a number",
                  '{asic[0], asic[1], asic[2], forced, forced + FRAME_SLOTS, asic[4], asic[5], asic[6],
@@ -1598,26 +1604,15 @@ module tb_frame_store;
   // later and off the grid, is the one after the gap that the return began, so it restarts frame 6
   // with number 6. Frame 5 is never sent.
   task automatic test_run_skip();
-    int gaps[int];
     int asic[$];
     int forced;
-    reset_all();
-    frames_per_train = 16'd8;
-    gaps[1] = 0;
-    gaps[2] = 0;
-    gap_train(8, 14, gaps);
-    foreach (frames[index]) asic.push_back(frames[index].first);
-    set_all(asic[2] + FRAME_SLOTS - 2, asic[2] + FRAME_SLOTS - 1, KIND_IDLE);
+    forced_run_train(asic);
     set_all(asic[4] + 149, asic[4] + 149, KIND_IDLE);
     set_all(asic[4] + FRAME_SLOTS - 1, asic[4] + FRAME_SLOTS - 1, KIND_LOST);
     set_all(asic[4] + FRAME_SLOTS, asic[4] + FRAME_SLOTS, KIND_IDLE);
     set_all(asic[4] + FRAME_SLOTS + 1, asic[4] + 150 + FRAME_SLOTS - 1, KIND_LOST);
     set_all(asic[4] + 150 + FRAME_SLOTS, asic[6] - 1, KIND_IDLE);
     forced = asic[2] + 4 * FRAME_SLOTS;
-    frames[2].present = 0;
-    frames[3].first   = asic[2] + FRAME_SLOTS;
-    frames[3].present = 0;
-    frames[3].loose   = 16'hFFFF;
     frames[4].present = 0;
     frames[4].loose   = 16'hFFFF;
     frames.delete(5);
