@@ -11,8 +11,8 @@ bridges, trace capture and a 60 MHz FT232H host bridge.
 ## Status
 
 Release 1.6 is commit `ed2ede7`. The rows that name `runs/release-1.6.md` come from
-`make -k -j 6 release` on a clean checkout of that commit and from `.ci/run` on a clean checkout
-of e345f60. The later commits change one RTL comment and add tests, records and documents; they
+`make -k -j 6 release` on a clean checkout of that commit and from `.ci/run` on clean checkouts
+of e345f60 and 28c358f. The later commits change one RTL comment and add tests, records and documents; they
 change no RTL logic, model source or flow file. Release 1.6 covers the frame alignment rules for
 common dropouts without `FRAME_PERIOD`: a rise half a period after the grid slot of a frame's
 number ends that frame and starts the next, frames in doubt give way to a rise once every link has
@@ -42,7 +42,7 @@ no ECO script or patch in the tree. Release 1.5 (`0813553`) is in `runs/release-
 | Out-of-context timing | frame store 79.73 MHz against 67 MHz on the RTL of release 1.6; link domain 117.30 MHz | `runs/ooc-timing.md` |
 | Bitstream | packs with ecppack from seed 1 | `runs/release-1.6.md` |
 | Planted faults | 7 rows in the CI table; 6 caught, fault 3 listed as equivalent; the link unit bench plants 18 faults in the receiver and the store unit bench 35 in the frame store, all caught (`make -C tb/unit/store planted`) | `tests/faults/faults.csv`, `doc/link.rst`, `runs/release-1.6.md` |
-| CI | all 16 stages passed in 29 min 48 s on a clean checkout of e345f60 with an empty HOME while the release shared the machine, over the twenty-minute aim | `runs/release-1.6.md` |
+| CI | all 16 stages passed in 19 min 54 s on a clean checkout of 28c358f with an empty HOME and the machine otherwise idle, within the twenty-minute aim; 29 min 48 s on e345f60 while the release shared the machine | `runs/release-1.6.md` |
 
 ## Commands
 
