@@ -163,10 +163,6 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
   // Without a measured gap the grid holds a provisional frame, unless the links have shown a gap
   // right after a whole frame since their last common rise.
   const bool common_rise = starts_on_rise(kinds, rising, eligible_);
-  // Number of the ASIC frame that a common rise here begins: the next one between frames or from
-  // half a period after the grid slot, else the current one.
-  const int run_here = in_frame_ ? current_.number + (period_ != 0 && 2 * (slot - restart_base_) >= period_ ? 1 : 0)
-                                 : current_.number + 1;
   const bool more_idle = !no_more_idle(kinds, eligible_);
   const bool gap_shown = full_run_;
   if (common_rise) {
@@ -215,8 +211,9 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
   // A rise half a period or more after the grid slot of the frame's number holds the next frame
   // of the ASICs. The frame ends there with every link absent and the next one starts at the
   // rise, unless its number is past the train. A restart that sets the period keeps the number.
-  // A restart off the grid that only the gap after a whole frame allows keeps the number when the
-  // links' last common rise began the current frame, and cuts when it began a later one.
+  // A restart off the grid that only the gap after a whole frame allows holds the frame after the
+  // one that the links' last common rise began. It keeps the number when that rise began an
+  // earlier frame, and cuts when it began the current frame or a later one.
   const long since_start = slot - last_start_;
   bool cuts = false;
   if (restarts && !second_measured() &&
@@ -298,7 +295,17 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
     restart_base_ += (number - last_number_) * period_;
   else if (starts)
     restart_base_ = last_start_ + (number - last_number_) * period_;
-  if (common_rise) run_number_ = (starts || restarts) ? number : run_here;
+  // Number of the ASIC frame that a common rise begins: its own at a start or restart, else the
+  // next one between frames or from half a period after the grid slot, else the current one.
+  // Without a start the frame, its number and its grid slot are still those of the slot.
+  if (common_rise) {
+    if (starts || restarts)
+      run_number_ = number;
+    else if (!in_frame_)
+      run_number_ = current_.number + 1;
+    else
+      run_number_ = current_.number + (period_ != 0 && 2 * (slot - restart_base_) >= period_ ? 1 : 0);
+  }
   if (starts || restarts) {
     last_start_ = slot;
     last_number_ = number;

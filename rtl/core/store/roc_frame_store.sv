@@ -509,10 +509,10 @@ module roc_frame_store
     // so does a rise inside a frame in doubt that every link has left. Half a period or more after
     // the grid slot of the frame's number it holds the next frame of the ASICs, so the frame ends
     // there and the next one starts. A number past the train does neither, and a restart in the
-    // second frame, or one off the grid that only the gap after a whole frame allows, keeps the
-    // number, because the period is not the ASICs' own there. A restart off the grid that only the
-    // gap after a whole frame allows goes by the links' last common rise instead: it keeps the
-    // number when that rise began the current frame, and cuts when it began a later one.
+    // second frame keeps the number. A rise off the grid that only the gap after a whole frame
+    // allows goes by the links' last common rise instead, because the period is not the ASICs' own
+    // there: it holds the frame after the one that rise began, so it keeps the number when that
+    // rise began an earlier frame and cuts when it began this one or a later one.
     restart_open  = grid_loose ? provisional_open || (cut_open && doubtful && present_none && !second_measured)
                                : provisional_open && (on_grid || full_run);
     reopen_next   = !second_measured && (full_run && !on_grid && !grid_loose ? !run_offset[1] : span_half);
