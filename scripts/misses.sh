@@ -44,14 +44,6 @@ for name in "${listed[@]}"; do
         status=1
         continue
     fi
-    matrix=$(awk '$1 == "matrix" { print $2 }' "$scenario")
-    frames=$(awk '$1 == "frames" { print $2 }' "$scenario")
-    binary=${TB_BUILD_ROOT:-build/tb}/top_m${matrix}_f${frames}/tb_roc_top
-    if [ ! -x "$binary" ]; then
-        echo "misses: $name needs $binary, which is not built (make -f tb/top/tb.mk tb-build-short-long)"
-        status=1
-        continue
-    fi
     rm -f "$logs/top_$name.log"
     if TB_NO_BUILD=1 tb/top/run.sh "$scenario" > "$logs/$name.out" 2>&1; then
         echo "misses: $name now passes; take it off the known-issues list"
@@ -59,7 +51,8 @@ for name in "${listed[@]}"; do
     elif cat "$logs/$name.out" "$logs/top_$name.log" 2> /dev/null | grep -qF -- "$expected"; then
         echo "known miss: $name fails as listed ($expected)"
     else
-        echo "misses: $name fails, but not with '$expected'; see $logs/$name.out"
+        echo "misses: $name fails, but not with '$expected'; see $logs/$name.out:"
+        tail -n 2 "$logs/$name.out" | sed 's/^/    /'
         status=1
     fi
 done

@@ -20,6 +20,10 @@ fi
 build_log=$build_root/logs/build_${target}_m${matrix}_f${frames}.log
 if [ -n "${TB_NO_BUILD:-}" ]; then
   binary=$build_root/${target}_m${matrix}_f${frames}/tb_roc_top
+  if [ ! -x "$binary" ]; then
+    echo "run.sh: TB_NO_BUILD is set and $binary is not built" >&2
+    exit 1
+  fi
 elif ! M=$matrix FRAMES=$frames tb/top/build.sh "$target" > "$build_log" 2>&1; then
   echo "run.sh: build failed, see $build_log" >&2
   tail -20 "$build_log" >&2
