@@ -12,8 +12,9 @@ bridges, trace capture and a 60 MHz FT232H host bridge.
 
 Release 1.6 is commit `ed2ede7`. The rows that name `runs/release-1.6.md` come from
 `make -k -j 6 release` on a clean checkout of that commit and from `.ci/run` on clean checkouts
-of e345f60 and 28c358f. The later commits change one RTL comment and add tests, records and documents; they
-change no RTL logic, model source or flow file. Release 1.6 covers the frame alignment rules for
+of e345f60 and 28c358f. The later commits change RTL comments only, compute one model value at the
+place where it is stored without a change in behaviour, and add tests, scripts, records and
+documents; they change no RTL logic and no flow file. Release 1.6 covers the frame alignment rules for
 common dropouts without `FRAME_PERIOD`: a rise half a period after the grid slot of a frame's
 number ends that frame and starts the next, frames in doubt give way to a rise once every link has
 left them, a frame in doubt followed without a gap is flagged, and the links' gap after a whole

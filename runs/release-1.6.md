@@ -13,9 +13,11 @@ frame allows takes its number from the links' last common rise. It keeps the num
 rise began the frame before the one being written, and otherwise ends the frame with every link
 absent and starts the next one at the rise. Before, it always kept the number, which in trains
 without a first gap left every later frame one number low with every link confirmed. The later
-commits change one RTL comment (the bound `half_last` counts from the grid slot) and add tests,
-records and documents; no RTL logic, model source or flow file. The pins and clock constraints
-are those of release 1.0. There is no ECO script or patch in the tree.
+commits change RTL comments only (the bound `half_last` counts from the grid slot, and the
+comments on this rule said keep and cut the wrong way round), compute the model's number of the
+last common rise only where it is stored, with ctest, the quick sweep and the 83 short scenarios
+unchanged, and add tests, scripts, records and documents; no RTL logic or flow file. The pins
+and clock constraints are those of release 1.0. There is no ECO script or patch in the tree.
 
 ## Synthesis and place and route
 
