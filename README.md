@@ -12,7 +12,7 @@ bridges, trace capture and a 60 MHz FT232H host bridge.
 
 Release 1.6 is commit `ed2ede7`. The rows that name `runs/release-1.6.md` come from
 `make -k -j 6 release` on a clean checkout of that commit and from `.ci/run` on clean checkouts
-of e345f60 and 28c358f. The later commits change RTL comments only, compute one model value at the
+of e345f60 and 3e296d6. The later commits change RTL comments only, compute one model value at the
 place where it is stored without a change in behaviour, and add tests, scripts, records and
 documents; they change no RTL logic and no flow file. Release 1.6 covers the frame alignment rules for
 common dropouts without `FRAME_PERIOD`: a rise half a period after the grid slot of a frame's
@@ -43,7 +43,7 @@ no ECO script or patch in the tree. Release 1.5 (`0813553`) is in `runs/release-
 | Out-of-context timing | frame store 79.73 MHz against 67 MHz on the RTL of release 1.6; link domain 117.30 MHz | `runs/ooc-timing.md` |
 | Bitstream | packs with ecppack from seed 1 | `runs/release-1.6.md` |
 | Planted faults | 7 rows in the CI table; 6 caught, fault 3 listed as equivalent; the link unit bench plants 18 faults in the receiver and the store unit bench 35 in the frame store, all caught (`make -C tb/unit/store planted`) | `tests/faults/faults.csv`, `doc/link.rst`, `runs/release-1.6.md` |
-| CI | all 16 stages passed in 19 min 54 s on a clean checkout of 28c358f with an empty HOME and the machine otherwise idle, within the twenty-minute aim; 29 min 48 s on e345f60 while the release shared the machine | `runs/release-1.6.md` |
+| CI | all 16 stages passed in 18 min 38 s on a clean checkout of 3e296d6 with an empty HOME and the machine otherwise idle, within the twenty-minute aim; 29 min 48 s on e345f60 while the release shared the machine | `runs/release-1.6.md` |
 
 ## Commands
 

@@ -89,7 +89,8 @@ and was a listed miss; the three other listed misses fail as listed. The model c
 `.ci/run` on a clean clone of e345f60 with an empty HOME passed all 16 stages in 29 min 48 s
 while this release, the sweep and the store's planted faults shared the machine, over the twenty-minute aim (units 1,596 s, synth 1,188 s, xcheck 1,161 s,
 tb 1,036 s after a tb-build of 645 s that now holds both builds). On 28c358f, with the machine otherwise idle, it passed all 16
-stages in 19 min 54 s (units 1,016 s, tb 841 s after a tb-build of 294 s, synth 660 s).
+stages in 19 min 54 s (units 1,016 s, tb 841 s after a tb-build of 294 s, synth 660 s). On 3e296d6, the
+last commit of this record, with the machine idle, it passed all 16 stages in 18 min 38 s.
 
 The CI run of 42f479e, the last commit of release 1.5, failed in the listed-miss stage: the new 32-frame miss ran
 beside `make tb` before its build existed. The 32-frame build now comes before both stages, and
