@@ -28,7 +28,11 @@ In normal operation the table moves as follows.
 
 * At a frame start the half under the write pointer is checked. A FREE half becomes WRITING and
   takes the train and frame number. The write pointer moves to the other half. A half that is not
-  FREE drops the frame.
+  FREE leaves the frame without a half. Each restart of a frame without a half checks the half
+  under the write pointer again in the same way, and the restarted frame is written there when it
+  is FREE. A frame that ends, is cut or is abandoned without a half is dropped there.
+* While its half is WRITING, a frame can take a number one lower at the links' fall
+  (*Specification*, Fall inside a frame at a return). The half's frame number follows it.
 * A frame is complete in the slot after its end, once the presence check of that slot is done.
   The last frame of a train is complete at its own last slot. Two cycles after completion, once
   the last RAM write of the pipelined bank writers is done, the half becomes FULL and its present
@@ -36,8 +40,9 @@ In normal operation the table moves as follows.
 * ``image_take`` turns the half READING and moves the read pointer. ``image_release`` frees it.
   The image fields are register reads of the half under the read pointer.
 
-The table is read at its registered value. A release is therefore seen by the drop decision one
-cycle later, and a release in the cycle of a frame start drops that frame.
+The table is read at its registered value. A release is therefore seen by the half check one
+cycle later, and a release in the cycle of a frame start or restart leaves that frame without a
+half.
 
 When a frame starts in the slot right after the previous frame end, that slot completes the old
 frame and claims the other half for the new one. The two table writes go to different halves.
@@ -61,7 +66,8 @@ Lost frames
 
 A frame can be lost in three ways, and each is counted as a drop.
 
-* The drop decision finds the half busy.
+* The frame finds the half busy at its start and at every restart. It is counted where it ends,
+  is cut or is abandoned without a half.
 * The link side resets (``bridge_ready`` low), or a train start arrives while a frame is being
   written. The half returns to FREE and becomes the next half written, so the write pointer goes
   back to it. A frame that has ended but waits for its check slot is abandoned by a link reset in

@@ -397,9 +397,10 @@ Where requests meet
      - Takes effect at the next train start, so a train never changes length or grid. A write
        between START_READOUT and slot 0 of that train reaching the core may take effect in that
        train or the next.
-   * - Frame start in the cycle in which the crossbar releases the half it needs
-     - The frame is dropped. The drop decision reads the half states at their registered value,
-       so it sees the release one cycle later.
+   * - Frame start or restart in the cycle in which the crossbar releases the half it needs
+     - The frame runs without a half and is dropped where it ends, unless a later restart finds
+       the half FREE. The half check reads the half states at their registered value, so it sees
+       the release one cycle later.
    * - Take of an image in the cycle of the release of the one before
      - Allowed. The overrun flag of the taken image already counts the released one.
    * - Lane map write while the logical lane has a lane frame in flight

@@ -230,6 +230,9 @@ up, without a start, it adds one frame that was not seen and subtracts ``P``. Th
 long as no gap of a train is longer than the gap after its first frame by half a period or more.
 At ``M = 64`` a frame lasts 4,096 slots, so every gap up to the assumed 1,330 words is safe. At
 ``M = 16`` a frame lasts 256 slots, and gaps that differ by 128 slots or more shift the numbers.
+A dropout common to every link across a frame start adds its part inside the frame to the gap
+before the return. Where that counts a frame that was not seen, the gap after the ASICs' frame
+takes it back (*Fall inside a frame at a return* below).
 
 A dropped frame keeps its number too, so the overrun flag of the next image covers both.
 
@@ -302,8 +305,9 @@ the frame before, because their own start and the one before can lie off the gri
 
 * A rise less than ``P / 2``, rounded up, after the grid slot restarts the frame. The frame starts
   again in that slot, in the same half and with the same number and grid slot, and the word
-  correction applies as at any other start. The restarted frame is not provisional. A restart is
-  not counted again in ``FRAMES`` or ``DROPS``, and the trace records it as a frame start event.
+  correction applies as at any other start. A frame without a half checks for one again
+  (*Frame buffers and drop decision*). The restarted frame is not provisional. A restart is not
+  counted again in ``FRAMES`` or ``DROPS``, and the trace records it as a frame start event.
 * A later rise holds the next frame of the ASICs. The frame ends in the slot before the rise and
   is sent with every link absent, and the next frame starts at the rise as at a start between
   frames. Where that frame's number would be ``FRAMES_PER_TRAIN`` or more, nothing happens and
@@ -365,6 +369,38 @@ and only a frame whose first half period the dropout covers is not sent, because
 to the frame at the return. With gaps, from the second ASIC frame start after the return on,
 every frame is sent on its ASIC start with its links present and confirmed.
 
+Fall inside a frame at a return
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame that a rise starts, between frames or by ending the frame before, after the count has
+added a frame that was not seen can hold the return of every link from a dropout inside the
+ASICs' frame before its number. This happens when a later gap is longer than the first. The gap
+after that ASIC frame then falls inside the frame, one frame after the ASIC frame began.
+
+A fall is a slot in which more eligible links are IDLE than PIXEL, and not in the slot before.
+Let ``F`` be the first fall inside such a frame after its start slot and ``B = F - M * M``. A
+fall in a slot where the frame restarts or is cut decides nothing. Otherwise the frame takes a
+lower number when both of these hold:
+
+* ``B`` is not before the links' last fall before the frame start. An ASIC frame that began
+  earlier would have shown its rise before the dropout.
+* A frame start at ``B`` would take a lower number than the frame's by the rule of *Frame
+  numbers*, counted from the start before the frame. It is then one lower.
+
+The frame takes the lower number in the slot after ``F``, once the decisions of that slot are
+made, and not when it restarts, is cut or has ended there. It keeps its start, and its words and
+presence are unchanged. ``B`` becomes the grid slot of its number and ``S``, the base of the
+frame grid (*Word correction* above). The next frame start counts its grid slot from there, as a
+frame that a rise starts by ending the frame before, and the number of every later start still
+counts from the frame's own start. The number of the ASIC frame that the links' last common rise
+began (*Word correction*) moves down with the frame's. The rule does not apply with
+``FRAME_PERIOD`` set, to a frame forced onto the grid, or to a frame that starts in the first
+slot after a frame end.
+
+The frame is then sent under the number of the ASIC frame that it holds, with every link absent
+from the fall on. The ASICs' next rise ends it by the rules of *Word correction*, or the frame
+after it takes that ASIC frame, so the frames after the return keep their numbers.
+
 Set frame period
 ~~~~~~~~~~~~~~~~
 
@@ -423,11 +459,11 @@ Some faults cannot be told apart from legal traffic, and these are known limitat
   pixel one slot off if it is one word off. The unconfirmed mask marks these lane frames.
 * Frame numbers follow the ASICs only while the gaps of a train stay within half a period of the
   gap after its first frame (*Frame numbers* above). A dropout common to every link across a
-  frame start adds its part inside the frame to the gap before it. When the later gaps are longer
-  than the first by ``x`` slots, a return about ``P / 2 - x`` slots or more after the ASICs' start
+  frame start adds its part inside the frame to the gap before it, which the links' fall inside
+  the frame at the return takes back (*Fall inside a frame at a return* above). After a frame
+  whose gap after it is shorter than the first, a return near ``P / 2`` after the ASICs' start
   can take the next number, and the later frames then carry the next frame of the ASICs under
-  their number with every link present and confirmed. The same holds for a return near
-  ``P / 2`` after a frame whose gap after it is shorter than the first.
+  their number with every link present and confirmed.
 * In a train whose first gap is 1 word and whose later gaps are 0, ``P`` is one slot longer than
   the ASICs' period. A frame forced onto the grid after a common dropout starts one slot late for
   every frame since ``S``, and the frames after it follow it with their links unconfirmed. A
@@ -497,8 +533,10 @@ The two halves are handed between the writers and the crossbar in a fixed order.
 FREE, WRITING, FULL or READING.
 
 1. At each frame start the core checks the half that follows the last one written. If it is FREE,
-   the frame is written there and the half becomes WRITING. If not, the frame is dropped whole. All
-   16 writers share this one decision, because they write in lockstep.
+   the frame is written there and the half becomes WRITING. If not, the frame runs without a half,
+   and each restart of it checks the same half again, so the restarted frame is written there
+   when it has become FREE. A frame that ends, is cut or is abandoned without a half is dropped
+   whole. All 16 writers share these decisions, because they write in lockstep.
 2. When the frame is complete the half becomes FULL and the frame is queued for the crossbar with
    its present mask and frame number.
 3. The crossbar takes FULL halves in order, marks them READING and releases them to FREE when all
@@ -507,15 +545,19 @@ FREE, WRITING, FULL or READING.
 An abandoned frame returns its half to FREE, and that half is written next. The full table of
 the handoff, and what its Murphi models check, are in *Frame buffer half handoff*.
 
-A release is seen by the drop decision one core cycle later. A release and a frame start in the
-same cycle therefore give a drop. A dropped frame is counted and traced, and its frame number is
-skipped.
+A release is seen by the half check one core cycle later. A release and a frame start or restart
+in the same cycle therefore leave the frame without a half. A dropped frame is counted and traced
+in the slot where it ends without a half, and its frame number is skipped. A frame cut by the
+rise of the next one (*Word correction*) can end while the frame before it is still being copied,
+and the frame that the cut starts then finds no half FREE. It runs without one until the ASICs'
+rise restarts it, and takes the half there once the copy has freed it.
 
 The overrun flag of an image is set when its frame number is not the one that follows the last
 image of the same train that was copied whole, or frame 0 when none was. It is computed when the
 crossbar takes the image, so it covers drops and abandoned images alike and does not depend on
 crossing timing. A loss at the end of a train is counted and traced but flagged in no image.
-Under the rates of this note a drop can only happen when the lanes are held by a lane reset.
+Under the rates of this note a drop can only happen when the lanes are held by a lane reset, or
+when a frame that a cut started without a half is cut in turn before a rise restarts it.
 
 Image order
 -----------

@@ -165,6 +165,8 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
   const bool common_rise = starts_on_rise(kinds, rising, eligible_);
   const bool more_idle = !no_more_idle(kinds, eligible_);
   const bool gap_shown = full_run_;
+  const bool falls = more_idle && !idle_before_;
+  if (falls) last_fall_ = slot;
   if (common_rise) {
     run_ = 0;
     full_run_ = false;
@@ -221,6 +223,28 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
     restarts = false;
     cuts = current_.number + 1 < frames_;
   }
+  // FALL INSIDE A FRAME AT A RETURN
+  // A frame that a rise started after counting a frame that no link showed can hold the return of
+  // every link from a dropout inside the ASICs' frame before that number. The gap after that ASIC
+  // frame then falls inside it, and the ASIC frame began one frame before the links' fall, not
+  // before their last fall ahead of the start, or its rise would have started a frame. When the
+  // number taken from that slot is lower, the frame takes it, and that slot becomes its grid slot
+  // and the base of the grid. The next start counts from that grid slot, as after a cut, and the
+  // later numbers still count from the frame's own start. The number of the links' last common
+  // rise moves with the frame. The first fall decides, unless the frame restarts or is cut in that
+  // slot. The number changes in the slot after the fall, unless the frame restarts, is cut or has
+  // ended by then, so the decisions of that slot still see the number before.
+  const bool lowers = lower_due_ && in_frame_ && !starts && !cuts && !restarts;
+  lower_due_ = false;
+  if (fall_open_ && in_frame_ && !starts && !cuts && !restarts && position_ > 0 && falls) {
+    const long began = slot - frame_words_;
+    const int number = fall_number_ + static_cast<int>(std::max(1L, (2 * (began - fall_start_) + period_) / (2 * period_)));
+    lower_due_ = number < current_.number && began >= fall_low_;
+    lower_number_ = number;
+    lower_began_ = began;
+    fall_open_ = false;
+  }
+
   int number = current_.number;
   if (cuts) {
     current_.present = 0;
@@ -291,7 +315,7 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
     if (second_measured()) period_ = slot - first_start_;
     current_.abandoned = current_.start;
   }
-  if (cuts || (starts && after_end && doubtful_ && restarts_anywhere()))
+  if (cuts || (starts && after_end && doubtful_ && restarts_anywhere()) || (starts && renumbered_))
     restart_base_ += (number - last_number_) * period_;
   else if (starts)
     restart_base_ = last_start_ + (number - last_number_) * period_;
@@ -305,6 +329,23 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
       run_number_ = current_.number + 1;
     else
       run_number_ = current_.number + (period_ != 0 && 2 * (slot - restart_base_) >= period_ ? 1 : 0);
+  }
+  if (lowers) {
+    current_.number = lower_number_;
+    last_number_ = lower_number_;
+    restart_base_ = lower_began_;
+    grid_start_ = lower_began_;
+    run_number_ -= 1;
+    renumbered_ = true;
+  }
+  if (starts) {
+    renumbered_ = false;
+    fall_open_ = !after_end && !forced && !fixed_period_ && number - last_number_ >= 2;
+    fall_low_ = last_fall_;
+    fall_start_ = last_start_;
+    fall_number_ = last_number_;
+  } else if (restarts) {
+    fall_open_ = false;
   }
   if (starts || restarts) {
     last_start_ = slot;
@@ -358,6 +399,7 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
   // FRAME END
   if (in_frame_ && ++position_ == frame_words_) {
     in_frame_ = false;
+    fall_open_ = false;
     provisional_ = false;
     current_.unconfirmed = flag_all_ ? kAllLinks : unconfirmed_;
     eligible_ = 0;

@@ -86,6 +86,15 @@ class FrameAligner {
   bool left_ = false;       // last frame ended with no link PIXEL
   bool held_ = false;       // same with the period known, so the grid forces the next start
   int last_number_ = 0;
+  bool fall_open_ = false;  // frame started at a rise that counted a frame unseen, no fall yet
+  long fall_start_ = 0;     // start before that frame, and its number
+  int fall_number_ = 0;
+  bool renumbered_ = false; // the frame took a lower number at the links' fall
+  bool lower_due_ = false;  // it takes it in this slot
+  int lower_number_ = 0;
+  long lower_began_ = 0;
+  long last_fall_ = -1;     // last slot in which the links fell idle
+  long fall_low_ = -1;      // same, at the start of the frame
 
   // GAP AFTER A WHOLE FRAME
   long run_;                  // slots since the last rise of the eligible links, up to a frame

@@ -167,6 +167,8 @@ module roc_frame_store
   logic [SLOT_BITS-1:0]   slot_count;
   logic                   count_at_last;   // slot_count is LAST_SLOT
   logic [15:0]            frame_next;      // number of the next frame that starts
+  logic [15:0]            next_below;      // frame_next - 1, kept as a register off the start path
+  logic [15:0]            frame_below;     // frame_number - 1, the same
   logic [15:0]            frame_number;
   logic [15:0]            train_number;
   logic                   train_seen;
@@ -459,6 +461,7 @@ module roc_frame_store
   logic                   frame_begin;
   logic                   correcting;      // start with a gap before it, or reopen
   logic                   skip;            // next slot counts a frame that was not seen
+  logic                   renumber;        // the links' fall lowers the frame number by one
   logic                   claim;
   logic                   claim_half;
   logic                   drop;
@@ -524,10 +527,11 @@ module roc_frame_store
     no_gap        = start && after_end && !restart && grid_loose && doubtful;
 
     // A frame started by the train start that abandoned the last one goes straight into the
-    // abandoned half, which the table shows as FREE only one cycle later.
-    claim      = start && (link_abandon || half_state[write_pointer] == FREE);
+    // abandoned half, which the table shows as FREE only one cycle later. A frame that found no
+    // half FREE at its start checks again at each restart. It is dropped where it ends, is cut
+    // or is abandoned without a half.
+    claim      = (start || (reopen && !frame_written)) && (link_abandon || half_state[write_pointer] == FREE);
     claim_half = link_abandon ? abandon_half : write_pointer;
-    drop       = start && !claim;
 
     provisional_start = start && !restart && ((after_end && !staged_confirmed) || start_forced);
 
@@ -536,8 +540,8 @@ module roc_frame_store
     slot_index  = frame_begin ? '0 : slot_count;
     count_end   = slot_active && in_frame && !restart && count_at_last;
     last        = count_end && !rise_restarts;
-    written_now = start ? claim : frame_written;
-    half_now    = start ? claim_half : frame_half;
+    written_now = start ? claim : frame_written || claim;
+    half_now    = start || claim ? claim_half : frame_half;
 
     // A confirmed link must rise at a start between frames and at a restart, and be PIXEL at a
     // start right after a frame end and in every other slot of the frame. Failing that, it is
@@ -563,6 +567,9 @@ module roc_frame_store
     complete_half    = closing_done ? closing_half : cut ? frame_half : half_now;
     complete_present = closing_done ? closing_present & (start ? '1 : idle_now) : cut ? '0 : present_now;
     complete_flag    = closing_done ? closing_flag | {LINKS{no_gap}} : flag_now;
+    drop             = (complete && !complete_written)
+                    || ((!staged_ready || restart) && in_frame && !frame_written)
+                    || (!staged_ready && after_end && !closing_written);
 
     // State met by the next slot
     eligible_next = eligible;
@@ -607,7 +614,9 @@ module roc_frame_store
       slot_count       <= '0;
       count_at_last    <= 1'b0;
       frame_next       <= '0;
+      next_below       <= '1;
       frame_number     <= '0;
+      frame_below      <= '1;
       train_number     <= '0;
       train_seen       <= 1'b0;
       train_frames     <= 16'(FRAMES);
@@ -646,6 +655,7 @@ module roc_frame_store
         train_seen       <= 1'b1;
         train_frames     <= staged_frames;
         frame_next       <= '0;
+        next_below       <= '1;
         frame_written    <= 1'b0;
         provisional      <= 1'b0;
         provisional_open <= 1'b0;
@@ -654,11 +664,23 @@ module roc_frame_store
 
       if (start) begin
         frame_next    <= frame_count_now + 16'd1;
+        next_below    <= frame_count_now;
         frame_number  <= frame_count_now;
+        frame_below   <= restart ? 16'hFFFF : next_below;
         frame_written <= claim;
         frame_half    <= claim_half;
       end else if (skip) begin
         frame_next    <= frame_next + 16'd1;
+        next_below    <= frame_next;
+      end else if (renumber) begin
+        frame_next    <= next_below;
+        next_below    <= next_below - 16'd1;
+        frame_number  <= frame_below;
+        frame_below   <= frame_below - 16'd1;
+      end
+      if (claim && !start) begin
+        frame_written <= 1'b1;
+        frame_half    <= claim_half;
       end
 
       if (frame_slot) begin
@@ -707,6 +729,11 @@ module roc_frame_store
   logic [SPAN_BITS-1:0] period_last;     // period - 1
   logic [SPAN_BITS-1:0] half_last;       // span one slot before half a period past the grid slot
   logic [SPAN_BITS-1:0] start_half_last;
+  logic [SPAN_BITS-1:0] begin_half_last; // half_last of a start
+  logic [SPAN_BITS-1:0] fall_half_last;  // half_last of the grid slot one frame before a fall
+  logic [SPAN_BITS-1:0] fall_bound;      // slot of the frame below which a fall lowers the number
+  logic                 renumbered;      // the frame took a lower number at the links' fall
+  logic                 fall_wraps_half; // half a period is at most one frame
   logic [SPAN_BITS-1:0] skip_at;         // span one slot before 1.5 periods
   logic                 period_known;
   logic                 period_fixed;    // set period in force for this train
@@ -723,7 +750,13 @@ module roc_frame_store
   // A start stands for the grid slot one period past the last start for every number it takes, and
   // one that a rise starts by ending a frame one period past that frame's grid slot. Half a period
   // is counted from there, which keeps a start off the grid from moving the next number.
+  // The bound is kept as a signed distance, because a start or a restart can already be half a
+  // period or more past the grid slot when it sets it.
   assign start_half_last = (period_last >> 1) + period - span;
+  assign begin_half_last = cut || (after_end && doubtful && grid_loose) || renumbered ? half_last + period - span
+                                                                                    : start_half_last;
+  assign fall_half_last  = span - SPAN_BITS'(M * M + 1) + (period_last >> 1);
+  assign fall_wraps_half = (period_last >> 1) <= SPAN_BITS'(M * M + 1);
 
   // The derived bounds lag the period by two cycles, while the span is still near 1.
   always_ff @(posedge clk_core) begin
@@ -737,6 +770,7 @@ module roc_frame_store
       span_half          <= 1'b0;
       span_long          <= 1'b0;
       half_last          <= '1;
+      renumbered         <= 1'b0;
       period             <= '0;
       period_known       <= 1'b0;
       period_fixed       <= 1'b0;
@@ -753,11 +787,14 @@ module roc_frame_store
         if (period_given) period <= SPAN_BITS'(staged_period);
       end
 
+      if (start || restart) renumbered <= 1'b0;
+      else if (renumber) renumbered <= 1'b1;
+
       if (start) begin
         span          <= SPAN_BITS'(1);
-        span_half     <= 1'b0;
+        span_half     <= $signed(begin_half_last) <= 0;
         span_long     <= 1'b0;
-        half_last     <= cut || (after_end && doubtful && grid_loose) ? half_last + period - span : start_half_last;
+        half_last     <= begin_half_last;
         first_started <= 1'b1;
         if (first_started && !period_known && !restart) begin
           period             <= span;
@@ -772,7 +809,7 @@ module roc_frame_store
         // A restart keeps the grid slot of its number, so half a period stays counted from there.
         // The second frame of a train restarts only once, so it never uses the moved bound.
         span               <= SPAN_BITS'(1);
-        span_half          <= span == half_last;
+        span_half          <= span_half || span == half_last;
         span_long          <= 1'b0;
         half_last          <= half_last - span;
         second_provisional <= 1'b0;
@@ -781,6 +818,12 @@ module roc_frame_store
         span      <= period_half;
         span_half <= 1'b1;
         span_long <= 1'b1;
+      end else if (renumber) begin
+        // The grid slot is now one frame before the fall, so the next slot is M * M + 2 past it.
+        span      <= span + 1'b1;
+        span_half <= fall_wraps_half;
+        span_long <= span_long || span == period;
+        half_last <= fall_half_last;
       end else if (~&span) begin
         span      <= span + 1'b1;
         span_half <= span_half || span == half_last;
@@ -812,6 +855,9 @@ module roc_frame_store
   logic                 on_grid_count;
   logic                 grid_fixed_next; // set period and a first start, for the next slot
   logic                 held_next;
+  logic                 fall_wraps;      // period of at most M * M + 2 slots
+  logic [SPAN_BITS-1:0] fall_phase;      // phase of the next slot from a grid base moved by a fall
+  logic                 fall_on_grid;
 
   always_ff @(posedge clk_core) begin
     period_last <= period - 1'b1;
@@ -834,6 +880,9 @@ module roc_frame_store
     // A frame that every link left before its end is no legal traffic, so the next grid slot
     // starts a frame as with a set period.
     held_next         = !restart && !start && (last ? period_known && !staged_any_pixel : grid_held);
+    fall_wraps        = period <= SPAN_BITS'(M * M + 2);
+    fall_phase        = fall_wraps ? SPAN_BITS'(M * M + 2) - period : SPAN_BITS'(M * M + 2);
+    fall_on_grid      = (fall_wraps && fall_phase <= SPAN_BITS'(1)) || fall_phase == period_last;
   end
 
   always_ff @(posedge clk_core) begin
@@ -859,6 +908,15 @@ module roc_frame_store
         on_grid     <= 1'b1;
         grid_open   <= 1'b1;
         grid_force  <= 1'b0;
+      end else if (renumber) begin
+        // The grid moves to one frame before the fall, so the next slot is M * M + 2 past its base.
+        // A measured period is at least one frame, so that is at most one period past it, and the
+        // period is never set here.
+        grid_phase  <= fall_phase;
+        grid_passed <= fall_wraps;
+        on_grid     <= fall_on_grid || grid_loose;
+        grid_open   <= 1'b1;
+        grid_force  <= held_next && fall_wraps && fall_phase == '0;
       end else begin
         grid_phase  <= grid_phase_count;
         grid_passed <= grid_passed_count;
@@ -907,6 +965,63 @@ module roc_frame_store
         run_offset <= frame_begin ? 2'b00 : in_frame ? {1'b0, span_half} : 2'b01;
       else if (start)
         run_offset <= skipped || run_offset[1] ? 2'b11 : run_offset - 1'b1;
+    end
+  end
+
+  // FALL INSIDE A FRAME AT A RETURN
+  // A frame that a rise started after counting a frame that no link showed can hold the return of
+  // every link from a dropout inside the ASICs' frame before that number. The gap after that ASIC
+  // frame then falls inside it, and the ASIC frame began one frame before the links' fall. The
+  // number taken from there is one lower when the fall comes before the frame's slot
+  // period / 2 + M * M - D, with D the span at its start, so the frame takes it. Its grid slot and
+  // the base of the grid move to one frame before the fall, and the next start counts from that
+  // grid slot, as after a cut. The first fall decides, unless the frame restarts or ends at a rise
+  // in that slot. The number changes in the slot after the fall, which keeps the count of the
+  // fall off the registers it changes, unless the frame restarts, ends or is cut there. The
+  // number of the links' last common rise is kept against the frame number, so it moves with the
+  // frame.
+  logic                renumber_open;  // frame started at a rise after counting a frame unseen
+  logic                fall_now;
+  logic                fall_seen;
+  logic                fall_take;      // the fall lowers the number from the next slot
+  logic                renumber_due;   // same, registered for that slot
+  logic [RUN_BITS-1:0] fall_age;       // slots since the links' last fall, up to a frame
+  logic [RUN_BITS-1:0] fall_low;       // slot of the frame from which a fall may lower the number
+
+  always_comb begin
+    fall_now  = more_idle && !idle_before;
+    fall_seen = slot_active && in_frame && !restart && renumber_open && fall_now;
+    fall_take = fall_seen && !frame_begin && $signed(SPAN_BITS'(slot_count)) < $signed(fall_bound)
+             && RUN_BITS'(slot_count) >= fall_low;
+    renumber  = renumber_due && slot_active && in_frame && !restart && !frame_begin;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n || !staged_ready) begin
+      renumber_open <= 1'b0;
+      renumber_due  <= 1'b0;
+      fall_age      <= RUN_FULL;
+    end else if (slot_active) begin
+      renumber_due <= fall_take;
+      if (frame_begin)
+        renumber_open <= start && !after_end && !start_forced && !restart && skipped && !period_fixed;
+      else if (fall_seen)
+        renumber_open <= 1'b0;
+      if (restart)
+        fall_age <= RUN_FULL;
+      else if (fall_now)
+        fall_age <= RUN_BITS'(1);
+      else if (fall_age != RUN_FULL)
+        fall_age <= fall_age + 1'b1;
+    end
+  end
+
+  // The ASIC frame began one frame before the fall, and not before the links' last fall before
+  // the start, because its rise would have started a frame otherwise.
+  always_ff @(posedge clk_core) begin
+    if (start) begin
+      fall_bound <= period_half + SPAN_BITS'(M * M) - span;
+      fall_low   <= RUN_FULL - fall_age;
     end
   end
 
@@ -1092,7 +1207,9 @@ module roc_frame_store
   always_ff @(posedge clk_core) begin
     if (claim) begin
       half_train[claim_half] <= restart ? (train_seen ? train_number + 16'd1 : 16'd0) : train_number;
-      half_frame[claim_half] <= frame_count_now;
+      half_frame[claim_half] <= start ? frame_count_now : frame_number;
+    end else if (renumber && frame_written) begin
+      half_frame[frame_half] <= frame_below;
     end
     if (end_valid) begin
       half_present[end_half]     <= end_present;
@@ -1159,7 +1276,7 @@ module roc_frame_store
       core_events.frame_start    <= frame_begin;
       core_events.frame_end      <= complete;
       core_events.frame_drop     <= drop || link_abandon;
-      core_events.frame_number   <= start ? frame_count_now : frame_number;
+      core_events.frame_number   <= frame_number;
       core_events.started        <= frame_begin ? present_now : '0;
       core_events.completed      <= complete ? complete_present : '0;
       core_events.half_take      <= take_ok;
