@@ -23,7 +23,8 @@ module relock_monitor
   input logic [15:0]      image_unconfirmed,
   input logic             half_full,      // a frame buffer half turns FULL
   input logic [15:0]      full_train,
-  input logic [15:0]      full_frame
+  input logic [15:0]      full_frame,
+  input logic [15:0]      full_present    // links present in that frame
 );
 
   localparam int LOCKED = 1;
@@ -186,7 +187,7 @@ module relock_monitor
   // The header waits at the crossbar while a lane reset is held, so the number is timed when the
   // half turns FULL.
   always @(posedge clk_core)
-    if (half_full) check_frame_number(int'(full_train), int'(full_frame));
+    if (half_full) check_frame_number(int'(full_train), int'(full_frame), full_present == '0);
 
   function automatic bit design_present(input int train, input int frame, input int link);
     if (!image_masks.exists(image_key(train, frame))) return 0;
@@ -201,16 +202,25 @@ module relock_monitor
   // FRAME NUMBERS
   // An image is complete one slot after its last slot, so its half turns FULL less than half a
   // frame time after the ASICs sent the last word of their frame of that number, and not before
-  // they sent half of it. A number one off misses this window by a frame time.
+  // they sent half of it. A number one off misses this window by a frame time. A frame that the
+  // next frame's rise cuts is complete at the cut with every link absent, which can come before
+  // the ASICs have sent the rest of their frame, so an image without a present link needs only
+  // that the ASICs have started its frame.
   localparam realtime HALF_FRAME = M * M / 2 * LINK_WORD_TIME;
   int numbered;
   realtime latency_low;
   realtime latency_high;
 
-  function automatic void check_frame_number(input int header_train, input int frame);
+  function automatic void check_frame_number(input int header_train, input int frame, input bit none_present);
     int train = model_train_of(header_train);
     longint key = layout_key(train, frame + frame_shift);
     realtime latency;
+    if (none_present && !asic_last.exists(key)) begin
+      check(asic_first.exists(key),
+            $sformatf("image train %0d frame %0d full at %0.2f us with no link present, the ASICs have started frame %0d of train %0d",
+                      header_train, frame, $realtime / 1us, frame + frame_shift, train));
+      return;
+    end
     if (!asic_first.exists(key) || !asic_last.exists(key)) begin
       check(0, $sformatf("image train %0d frame %0d full at %0.2f us, the ASICs have not sent frame %0d of train %0d",
                          header_train, frame, $realtime / 1us, frame + frame_shift, train));

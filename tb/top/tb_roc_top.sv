@@ -150,7 +150,8 @@ module tb_roc_top
     .image_unconfirmed(dut.u_core.image_unconfirmed),
     .half_full(dut.u_core.u_store.end_valid),
     .full_train(dut.u_core.u_store.half_train[dut.u_core.u_store.end_half]),
-    .full_frame(dut.u_core.u_store.half_frame[dut.u_core.u_store.end_half])
+    .full_frame(dut.u_core.u_store.half_frame[dut.u_core.u_store.end_half]),
+    .full_present(dut.u_core.u_store.end_present)
   );
 
   // EYE SCAN
