@@ -51,6 +51,11 @@ set(unit_cases
   aligner_tie_decided_at_rise
   aligner_rise_relock_cases
   aligner_gap_after_whole_frame_numbers
+  aligner_fall_at_return_first_gaps_zero
+  aligner_fall_at_return_first_gap_14
+  aligner_fall_at_return_second_dropout
+  aligner_fall_at_return_set_period
+  aligner_fall_at_return_same_number
   correction_within_one_slot
   correction_unconfirmed_not_eligible
   correction_no_gap_unconfirmed

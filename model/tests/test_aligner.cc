@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <cstdio>
 #include <memory>
 #include <string>
@@ -761,6 +762,23 @@ GapTrain gap_train(int frames, int gap) {
   return train;
 }
 
+// Train of `lead` idle slots and frames of 256 words, with gaps[f - 1] idle slots before frame f,
+// the last entry for every later frame and after the last one
+GapTrain spaced_train(int frames, int lead, const std::vector<int>& gaps) {
+  GapTrain train;
+  train.slots.assign(lead, kinds_of(0, 16));
+  for (int frame = 0; frame < frames; ++frame) {
+    if (frame > 0) {
+      const int gap = gaps[std::min<std::size_t>(frame - 1, gaps.size() - 1)];
+      train.slots.insert(train.slots.end(), gap, kinds_of(0, 16));
+    }
+    train.asic.push_back(static_cast<long>(train.slots.size()));
+    train.slots.insert(train.slots.end(), 256, kinds_of(16, 0));
+  }
+  train.slots.insert(train.slots.end(), gaps.back(), kinds_of(0, 16));
+  return train;
+}
+
 void set_all(GapTrain& train, long first, long last, roc::SlotKind kind) {
   for (long slot = first; slot <= last; ++slot) train.slots[slot].fill(kind);
 }
@@ -772,8 +790,8 @@ struct Sent {
   long abandoned;
 };
 
-void check_sent(const GapTrain& train, int frames, const std::vector<Sent>& expected) {
-  roc::FrameAligner aligner(16, frames);
+void check_sent(const GapTrain& train, int frames, const std::vector<Sent>& expected, long period = 0) {
+  roc::FrameAligner aligner(16, frames, period);
   const long count = static_cast<long>(train.slots.size());
   for (long slot = 0; slot < count; ++slot)
     aligner.step(slot, train.slots[slot], train.slots[slot + 1 < count ? slot + 1 : slot], 0);
@@ -840,4 +858,94 @@ TEST_CASE(aligner_gap_after_whole_frame_numbers) {
              {{0, skip[0], 0xFFFF, -1}, {1, skip[1], 0xFFFF, -1}, {2, skip[2], 0x0000, -1},
               {3, skip[2] + 256, 0x0000, -1}, {4, skip[4], 0x0000, skip[2] + 512},
               {6, skip[6], 0xFFFF, skip[2] + 1024}, {7, skip[7], 0xFFFF, -1}});
+}
+
+// FALL INSIDE A FRAME AT A RETURN
+
+// No gap after frames 0 and 1 and 58 idle slots before every later frame, so P is 256 and the
+// count adds frame 3 unseen at slot 906. Every link IDLE in slots 801 to 907 and back 72 slots
+// into ASIC frame 3. The frame at the return starts as frame 4, and the links fall at 1092, one
+// frame after ASIC frame 3 began at 836, which a start at 836 numbers 3. The frame is frame 3
+// from slot 1093 on and runs to its end with every link absent. The provisional frame 4 after it
+// holds the gap after ASIC frame 4, and frame 5 starts at its own rise.
+TEST_CASE(aligner_fall_at_return_first_gaps_zero) {
+  GapTrain train = spaced_train(8, 10, {0, 0, 58});
+  const std::vector<long>& asic = train.asic;
+  CHECK_EQ(asic[3], 836L);
+  set_all(train, 801, 907, roc::SlotKind::idle);
+  check_sent(train, 8,
+             {{0, asic[0], 0xFFFF, -1}, {1, asic[1], 0xFFFF, -1}, {2, asic[2], 0xFFFF, -1},
+              {3, 908, 0x0000, -1}, {4, 1164, 0x0000, -1}, {5, asic[5], 0xFFFF, -1},
+              {6, asic[6], 0xFFFF, -1}, {7, asic[7], 0xFFFF, -1}});
+}
+
+// First gap 14 and later gaps 49, so P is 270 and the count adds frame 3 unseen at slot 990.
+// Every link IDLE in slots 855 to 990, across the start of ASIC frame 3 at 890. The frame at the
+// return at 991 starts as frame 4 and becomes frame 3 after the links fall at 1146. The rise of
+// ASIC frame 4 at 1195 lies 305 slots after the new grid slot 890, so it ends frame 3 with every
+// link absent instead of restarting it, and frame 3 is sent.
+TEST_CASE(aligner_fall_at_return_first_gap_14) {
+  GapTrain train = spaced_train(8, 10, {14, 49});
+  const std::vector<long>& asic = train.asic;
+  CHECK_EQ(asic[3], 890L);
+  set_all(train, 855, 990, roc::SlotKind::idle);
+  check_sent(train, 8,
+             {{0, asic[0], 0xFFFF, -1}, {1, asic[1], 0xFFFF, -1}, {2, asic[2], 0xFFFF, -1},
+              {3, 991, 0x0000, -1}, {4, asic[4], 0xFFFF, -1}, {5, asic[5], 0xFFFF, -1},
+              {6, asic[6], 0xFFFF, -1}, {7, asic[7], 0xFFFF, -1}});
+}
+
+// The train and first dropout of the case above, and a second dropout from slot 1050 up to ASIC
+// frame 4. Its start is the first fall inside the frame at the return, and 1050 - 256 = 794 lies
+// before the links' last fall ahead of that frame, at 841. A start at 794 would be numbered 3, but
+// the frame keeps 4, and the rise of ASIC frame 4 restarts it 70 slots after its grid slot 1125.
+TEST_CASE(aligner_fall_at_return_second_dropout) {
+  GapTrain train = spaced_train(8, 10, {14, 49});
+  const std::vector<long>& asic = train.asic;
+  set_all(train, 855, 990, roc::SlotKind::idle);
+  set_all(train, 1050, asic[4] - 1, roc::SlotKind::idle);
+  check_sent(train, 8,
+             {{0, asic[0], 0xFFFF, -1}, {1, asic[1], 0xFFFF, -1}, {2, asic[2], 0xFFFF, -1},
+              {4, asic[4], 0xFFFF, 991}, {5, asic[5], 0xFFFF, -1}, {6, asic[6], 0xFFFF, -1},
+              {7, asic[7], 0xFFFF, -1}});
+}
+
+// Gaps of 49 and FRAME_PERIOD 305. Every link IDLE in slots 880 to 1089, a return 165 slots into
+// ASIC frame 3. Without the period the frame at the return would start as frame 4 and fall back
+// to 3. With it, frame 3 is forced onto the grid at 925 with every link absent, the return starts
+// nothing, and every number stays on the grid.
+TEST_CASE(aligner_fall_at_return_set_period) {
+  GapTrain train = spaced_train(8, 10, {49});
+  const std::vector<long>& asic = train.asic;
+  CHECK_EQ(asic[3], 925L);
+  set_all(train, 880, 1089, roc::SlotKind::idle);
+  check_sent(train, 8,
+             {{0, asic[0], 0xFFFF, -1}, {1, asic[1], 0xFFFF, -1}, {2, asic[2], 0xFFFF, -1},
+              {3, asic[3], 0x0000, -1}, {4, asic[4], 0xFFFF, -1}, {5, asic[5], 0xFFFF, -1},
+              {6, asic[6], 0xFFFF, -1}, {7, asic[7], 0xFFFF, -1}},
+             305);
+
+  // The same train measured, for comparison
+  check_sent(train, 8,
+             {{0, asic[0], 0xFFFF, -1}, {1, asic[1], 0xFFFF, -1}, {2, asic[2], 0xFFFF, -1},
+              {3, 1090, 0x0000, -1}, {4, asic[4], 0xFFFF, -1}, {5, asic[5], 0xFFFF, -1},
+              {6, asic[6], 0xFFFF, -1}, {7, asic[7], 0xFFFF, -1}});
+}
+
+// First gap 14 and later gaps 160, so P is 270 and every ASIC frame after a longer gap starts 416
+// slots after the one before, past the count's bound of 405, and is numbered as if one frame had
+// been skipped. Every link IDLE in slots 1000 to 1291, across the start of ASIC frame 3 at 1112.
+// The frame at the return starts as frame 5 and the links fall at 1368, one frame after 1112,
+// which is after their last fall at 952. A start at 1112 would also be numbered 5, so the number
+// stays. The rise of ASIC frame 4 lies 292 slots after the grid slot 1236 of frame 5, so it ends
+// frame 5 and starts frame 6.
+TEST_CASE(aligner_fall_at_return_same_number) {
+  GapTrain train = spaced_train(12, 10, {14, 160});
+  const std::vector<long>& asic = train.asic;
+  CHECK_EQ(asic[3], 1112L);
+  set_all(train, 1000, 1291, roc::SlotKind::idle);
+  check_sent(train, 12,
+             {{0, asic[0], 0xFFFF, -1}, {1, asic[1], 0xFFFF, -1}, {3, asic[2], 0xFFFF, -1},
+              {5, 1292, 0x0000, -1}, {6, asic[4], 0xFFFF, -1}, {8, asic[5], 0xFFFF, -1},
+              {10, asic[6], 0xFFFF, -1}});
 }
