@@ -1445,6 +1445,25 @@ Scenario                                    Stimulus                            
 ``tb_gapless_gap_after_dropout``            no gap after frames 0 and 1, 16 words        frames 2 and 3 with no link,
                                             before frame 3, then none; slot 787 low,     frame 4 16 slots ahead of the
                                             5 frames                                     ASICs, every link flagged
+``tb_dropout_half_at_last_span``            gaps of 14 words, low 801 to 822 and 1622    frames 3 and 6 at the returns
+                                            to 1756, 134 slots into frame 6              with no link, frames 4 and 7
+                                                                                         on their starts
+``tb_dropout_half_at_last_span_11``         gaps of 11 words, low 797 to 806 and 1600    as above
+                                            to 1736, 133 slots into frame 6
+``tb_dropout_cut_halves_taken``             gaps of 13 words, low 798 to 958, from the   frames 2 and 3 with no link,
+                                            end of frame 2 to 145 slots into frame 3     frame 4 started at the return
+                                                                                         without a half, restarted on
+                                                                                         its start in a half
+``tb_dropout_cut_halves_taken_longer``      gap of 13 words, then 60, low 839 to 992,    as above
+                                            from the end of frame 2 to 90 slots into
+                                            frame 3
+``tb_dropout_longer_gaps_58``               no gap after frames 0 and 1, then 58 words;  frame 3 at the return with no
+                                            low 801 to 907, 72 slots into frame 3        link, renumbered at the fall,
+                                                                                         frame 4 with no link, later
+                                                                                         frames on their starts
+``tb_dropout_longer_gaps_49``               gap of 14 words, then 49, low 855 to 990,    frame 3 at the return with no
+                                            101 slots into frame 3                       link, renumbered at the fall
+                                                                                         and cut by the rise of frame 4
 =========================================== ============================================ ==============================
 
 On the store before the rules of the frame that a rise ends (*Specification*, Word correction),
@@ -1462,6 +1481,19 @@ because the store sets the bit where it cannot place a frame.
 sent: the restart after the gap of a whole frame kept the number of the frame it replaced. With
 the number taken from the links' last common rise (*Specification*, Word correction) it passes
 with 18,451 checks.
+
+The six scenarios after it cover three later changes to the store and the model. On the store and
+model of c87d3b9, run with this bench, ``tb_dropout_half_at_last_span`` and its 11-word variant
+failed 860 checks each, because the rise of the ASICs' frame 7 restarted frame 6 instead of ending
+it, so frame 6 was completed a frame late with every link present and 31 images were sent. Both
+``tb_dropout_cut_halves_taken`` scenarios failed 3 checks, because frame 4 found no half FREE after
+the cut and was dropped. ``tb_dropout_longer_gaps_49`` failed 3 checks with frame 3 not sent, and
+``tb_dropout_longer_gaps_58`` did not load, because the model had link 0 absent from frame 5
+against its ``expect_link`` lines. Without those lines it failed 6,687 of 17,927 checks, with
+frame 3 not sent and every frame from the return on numbered one high. With the half period kept at a restart, a half taken at
+a restart (*Specification*, Frame buffers and drop decision) and the fall inside a frame at a
+return (*Specification*, Fall inside a frame at a return), all six pass, with 18,451 checks each
+and 18,707 for ``tb_dropout_longer_gaps_49``.
 
 Simulation speed
 ~~~~~~~~~~~~~~~~
