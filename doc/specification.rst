@@ -366,7 +366,9 @@ ASICs' frame restarts it.
 A dropout common to every link across the start of any frame after the second then leaves the
 later frames in place. The frames that it touches are sent with their links absent or flagged,
 and only a frame whose first half period the dropout covers is not sent, because its number goes
-to the frame at the return. With gaps, from the second ASIC frame start after the return on,
+to the frame at the return. Where the gap after that frame falls inside the frame at the return,
+the number comes back to it (*Fall inside a frame at a return* below), and it is sent with every
+link absent. With gaps, from the second ASIC frame start after the return on,
 every frame is sent on its ASIC start with its links present and confirmed.
 
 Fall inside a frame at a return
@@ -374,13 +376,15 @@ Fall inside a frame at a return
 
 A frame that a rise starts, between frames or by ending the frame before, after the count has
 added a frame that was not seen can hold the return of every link from a dropout inside the
-ASICs' frame before its number. This happens when a later gap is longer than the first. The gap
-after that ASIC frame then falls inside the frame, one frame after the ASIC frame began.
+ASICs' frame before its number. This happens when the return comes half a period or more after
+that ASIC frame's start, or earlier when a later gap is longer than the first. The gap after that
+ASIC frame then falls inside the frame, one frame after the ASIC frame began.
 
 A fall is a slot in which more eligible links are IDLE than PIXEL, and not in the slot before.
 Let ``F`` be the first fall inside such a frame after its start slot and ``B = F - M * M``. A
-fall in a slot where the frame restarts or is cut decides nothing. Otherwise the frame takes a
-lower number when both of these hold:
+restart of the frame before ``F``, or in the slot of ``F``, ends the rule for it, and a fall in
+the slot of a cut decides nothing. Otherwise the frame takes a lower number when both of these
+hold:
 
 * ``B`` is not before the links' last fall before the frame start. An ASIC frame that began
   earlier would have shown its rise before the dropout.
