@@ -189,8 +189,8 @@ Each item is open or is a limit of what was run.
 - `tb_gapless_gap_after_dropout` is listed: in a train without a first gap, every link IDLE in the
   last slot of a frame and a longer gap after it leave the later frames on the grid, 16 slots
   ahead of the ASICs' frames, with every link present and unconfirmed (*Specification*, Known
-  limitations). The testbench wants an image full after the ASICs have sent its frame, so frames 3
-  and 4 fail there. Its model lines and own-pixel check pass.
+  limitations). The testbench wants an image with a present link full after the ASICs have sent
+  its frame, so frame 4 fails there. Its model lines and own-pixel check pass.
 - A core reset drains the lane switch events into `TRACE_LOST` until 69 lane cycles after it
   ends, so an event made in that time is counted although it did not wait at the reset. No
   top-level scenario reaches a lane reset with an event waiting; the lanes unit bench does
