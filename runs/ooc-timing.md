@@ -353,3 +353,24 @@ through the eligible set and a carry chain of the rise count, which decides a co
 the enable of `run_offset`, the number that the links' last common rise began (net names as
 synthesis gave them). The store keeps 59% over its
 50 MHz clock, above the 67 MHz floor and below the 85 MHz aim.
+
+## Frame store with the mends of release 1.7
+
+`make -C tb/unit/store timing`, seed 1, `M = 64`, against 67 MHz, on the working tree while the
+three mends of release 1.7 were written. The last run is the RTL of commit 52da9d5: 4,742 LUT4,
+372 CCU2C and 4,839 FF.
+
+| Run | clk_core (MHz) | Worst routed path | Change that followed |
+|---|---|---|---|
+| First version: the lower number taken in the slot of the fall, gated by the slot's start | 72.44 | start decision through `frame_begin` into the enable of `frame_number` | the gate by the start moved onto the registers' own priority |
+| Gate moved | 67.92 | start decision through `frame_begin` into a carry chain that synthesis shared between `frame_next + 1` and `frame_next - 1`, into `half_frame` | `frame_number - 1` and `frame_next - 1` kept as registers |
+| Registers for the numbers one lower | 64.61 (miss) | receiver kinds through the IDLE-against-PIXEL count of the fall, a carry chain, into the enables of `half_frame` and the frame numbers | the fall registered, and the number lowered in the slot after it |
+| Fall registered (52da9d5) | 76.91 | `staged_restart` through the eligible set and the rise count into the enable of `run_count`, as in release 1.6, 13.00 ns | none |
+
+```
+frame store:   Info: Max frequency for clock 'clk_core': 76.91 MHz (PASS at 67.00 MHz)
+```
+
+The placement estimate was 75.10 MHz. The store keeps 54% over its 50 MHz clock, above the
+67 MHz floor and below both the 85 MHz aim and the 79.73 MHz of release 1.6. The specification
+takes the lower number in the slot after the fall because of the third run.
