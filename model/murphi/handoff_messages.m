@@ -40,6 +40,7 @@ type
     train: train_t;
     frame: frame_t;
     overrun: boolean;
+    present: boolean;   -- some link present, none in a cut frame
   end;
 
   channel_t: record
@@ -58,7 +59,8 @@ type
     overrun: boolean;
   end;
 
-  -- W_CLOSE waits for the slot after the frame end, which decides the present mask
+  -- W_CLOSE waits for the slot after the frame end, which decides the present mask. W_SKIP runs
+  -- a frame without a half.
   writer_state_t: enum { W_WAIT_TRAIN, W_BETWEEN, W_DECIDE, W_DECIDE_ABANDON, W_WRITE, W_CLOSE,
                          W_SKIP };
   crossbar_state_t: enum { X_IDLE, X_WAIT_GRANT, X_COPY };
@@ -74,6 +76,7 @@ var
   -- HANDOFF TABLE
   half_state: array [half_t] of half_state_t;
   half_info: array [half_t] of image_t;
+  half_present: array [half_t] of boolean;
   write_pointer: half_t;
   read_pointer: half_t;
   whole_valid: boolean;             -- an image of whole_image was copied whole
@@ -94,6 +97,7 @@ var
   crossbar_queued: 0..2;
   crossbar_half: half_t;
   crossbar_image: info_t;
+  crossbar_present: boolean;        -- the group ports read only present links
   crossbar_word: word_count_t;
   lanes_up: boolean;
   lanes_env_up: boolean;
@@ -174,6 +178,19 @@ begin
   return false;
 end;
 
+-- Losses up to the last image sent whole are never looked at again, because images are taken
+-- in order. They are cleared, so states that differ only in them are counted once.
+procedure forget_losses();
+begin
+  for train: train_t do
+    for frame: frame_t do
+      if train < last_sent.train | (train = last_sent.train & frame <= last_sent.frame) then
+        dropped[train][frame] := false;
+      end;
+    end;
+  end;
+end;
+
 procedure check_take(image: info_t);
 var taken: image_t;
 begin
@@ -214,6 +231,7 @@ begin
   for half: half_t do
     half_state[half] := FREE;
     undefine half_info[half];
+    undefine half_present[half];
   end;
   write_pointer := 0;
   read_pointer := 0;
@@ -233,6 +251,7 @@ begin
   crossbar_queued := 0;
   undefine crossbar_half;
   undefine crossbar_image;
+  undefine crossbar_present;
   crossbar_word := 0;
   lanes_up := true;
   lanes_env_up := true;
@@ -266,19 +285,34 @@ begin
   writer_state := W_BETWEEN;
 end;
 
-rule "frame start"
-  writer_state = W_BETWEEN & writer_next < FRAMES
-==>
+procedure send_start();
 var message: message_t;
 begin
-  writer_frame := writer_next;
-  writer_next := writer_next + 1;
   undefine message;
   message.kind := FRAME_START;
   message.train := writer_trains - 1;
   message.frame := writer_frame;
   send(writer_to_handoff, message);
   writer_state := W_DECIDE;
+end;
+
+procedure send_end(half: half_t; present: boolean);
+var message: message_t;
+begin
+  undefine message;
+  message.kind := FRAME_END;
+  message.half := half;
+  message.present := present;
+  send(writer_to_handoff, message);
+end;
+
+rule "frame start"
+  writer_state = W_BETWEEN & writer_next < FRAMES
+==>
+begin
+  writer_frame := writer_next;
+  writer_next := writer_next + 1;
+  send_start();
 end;
 
 rule "writer receives"
@@ -296,8 +330,8 @@ begin
     -- a link reset came while the decision was on its way
     if !message.drop then
       send_half(writer_to_handoff, LINK_ABANDON, message.half);
-      dropped[writer_trains - 1][writer_frame] := true;
     end;
+    dropped[writer_trains - 1][writer_frame] := true;
     undefine writer_frame;
     writer_state := W_WAIT_TRAIN;
   elsif message.drop then
@@ -311,6 +345,7 @@ end;
 
 procedure writer_frame_done();
 begin
+  undefine writer_frame;
   undefine writer_half;
   writer_word := 0;
   if writer_next = FRAMES then
@@ -337,7 +372,7 @@ rule "frame end"
 ==>
 begin
   if writer_next = FRAMES then
-    send_half(writer_to_handoff, FRAME_END, writer_half);
+    send_end(writer_half, true);
     writer_frame_done();
   else
     writer_state := W_CLOSE;
@@ -348,7 +383,7 @@ rule "frame complete"
   writer_state = W_CLOSE
 ==>
 begin
-  send_half(writer_to_handoff, FRAME_END, writer_half);
+  send_end(writer_half, true);
   writer_frame_done();
 end;
 
@@ -356,7 +391,40 @@ rule "dropped frame end"
   writer_state = W_SKIP
 ==>
 begin
+  dropped[writer_trains - 1][writer_frame] := true;
   writer_frame_done();
+end;
+
+-- A rise inside a frame restarts it with the same number. A frame with a half writes it again
+-- from the first word, and one without a half checks the half under the write pointer again.
+rule "frame restart"
+  ((writer_state = W_WRITE & writer_word > 0) | writer_state = W_SKIP)
+  & writer_to_handoff.count < DEPTH
+==>
+begin
+  if writer_state = W_WRITE then
+    writer_word := 0;
+  else
+    send_start();
+  end;
+end;
+
+-- A cut ends the frame with every link absent and starts the next one in the same slot.
+rule "frame cut"
+  ((writer_state = W_WRITE & writer_word > 0) | writer_state = W_SKIP)
+  & writer_next < FRAMES & writer_to_handoff.count = 0
+==>
+begin
+  if writer_state = W_WRITE then
+    send_end(writer_half, false);
+  else
+    dropped[writer_trains - 1][writer_frame] := true;
+  end;
+  undefine writer_half;
+  writer_word := 0;
+  writer_frame := writer_next;
+  writer_next := writer_next + 1;
+  send_start();
 end;
 
 rule "link reset"
@@ -370,6 +438,8 @@ begin
   else
     if writer_state = W_WRITE | writer_state = W_CLOSE then
       send_half(writer_to_handoff, LINK_ABANDON, writer_half);
+      dropped[writer_trains - 1][writer_frame] := true;
+    elsif writer_state = W_SKIP then
       dropped[writer_trains - 1][writer_frame] := true;
     end;
     undefine writer_frame;
@@ -402,7 +472,6 @@ begin
       write_pointer := 1 - write_pointer;
     else
       reply.drop := true;
-      dropped[message.train][message.frame] := true;
     end;
     send(handoff_to_writer, reply);
   case FRAME_END:
@@ -410,6 +479,7 @@ begin
       error "handoff: frame end for a half that is not WRITING";
     end;
     half_state[message.half] := FULL;
+    half_present[message.half] := message.present;
     send_half(handoff_to_crossbar, IMAGE_QUEUED, message.half);
   case LINK_ABANDON:
     if half_state[message.half] != WRITING then
@@ -418,6 +488,8 @@ begin
     -- the abandoned half is written next, or the read pointer loses step
     half_state[message.half] := FREE;
     undefine half_info[message.half];
+    undefine half_present[message.half];
+    undefine memory[message.half];
     write_pointer := message.half;
   else
     error "handoff: unexpected message from writer";
@@ -444,6 +516,7 @@ begin
     reply.half := message.half;
     reply.train := half_info[message.half].train;
     reply.frame := half_info[message.half].frame;
+    reply.present := half_present[message.half];
     if whole_valid & whole_image.train = reply.train then
       reply.overrun := reply.frame != whole_image.frame + 1;
     else
@@ -461,6 +534,8 @@ begin
     end;
     half_state[message.half] := FREE;
     undefine half_info[message.half];
+    undefine half_present[message.half];
+    undefine memory[message.half];
   else
     error "handoff: unexpected message from crossbar";
   end;
@@ -489,6 +564,7 @@ begin
     crossbar_image.train := message.train;
     crossbar_image.frame := message.frame;
     crossbar_image.overrun := message.overrun;
+    crossbar_present := message.present;
     check_take(crossbar_image);
     crossbar_word := 0;
     crossbar_state := X_COPY;
@@ -519,9 +595,12 @@ rule "read word"
 ==>
 begin
   assert half_state[crossbar_half] != WRITING "half read while WRITING";
-  assert memory[crossbar_half][crossbar_word].train = crossbar_image.train
-       & memory[crossbar_half][crossbar_word].frame = crossbar_image.frame
-    "crossbar copied another frame";
+  -- The group ports of a cut frame read nothing, because every link is absent from it.
+  if crossbar_present then
+    assert memory[crossbar_half][crossbar_word].train = crossbar_image.train
+         & memory[crossbar_half][crossbar_word].frame = crossbar_image.frame
+      "crossbar copied another frame";
+  end;
   crossbar_word := crossbar_word + 1;
 end;
 
@@ -534,8 +613,10 @@ begin
   last_sent.train := crossbar_image.train;
   last_sent.frame := crossbar_image.frame;
   last_sent_valid := true;
+  forget_losses();
   undefine crossbar_half;
   undefine crossbar_image;
+  undefine crossbar_present;
   crossbar_word := 0;
   crossbar_state := X_IDLE;
 end;
@@ -559,6 +640,7 @@ begin
       dropped[crossbar_image.train][crossbar_image.frame] := true;
       undefine crossbar_half;
       undefine crossbar_image;
+      undefine crossbar_present;
       crossbar_word := 0;
       crossbar_state := X_IDLE;
     end;

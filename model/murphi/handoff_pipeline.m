@@ -20,8 +20,9 @@ type
   align_state_t: enum { WAIT_TRAIN, BETWEEN, IN_FRAME, AFTER_END };
 
   -- slot seen by the aligner: no start or a start by the rule of its state, with or without the
-  -- train start bit
-  slot_t: enum { NO_SLOT, GAP, START, TRAIN_GAP, TRAIN_START };
+  -- train start bit, or inside a frame a rise that restarts the frame (REOPEN) or ends it and
+  -- starts the next one (CUT)
+  slot_t: enum { NO_SLOT, GAP, START, REOPEN, CUT, TRAIN_GAP, TRAIN_START };
 
   -- crossbar control: HOLDING from the take register to the release, HOLD while the lanes are down
   control_t: enum { IDLE, HOLDING, HOLD };
@@ -46,8 +47,7 @@ type
 var
   -- SLOT REGISTER
   slot_valid: boolean;
-  slot_train_start: boolean;
-  slot_start: boolean;              -- the start rule of the aligner state holds
+  slot_kind: slot_t;
 
   -- ALIGNER
   align_state: align_state_t;
@@ -75,12 +75,15 @@ var
   -- FRAME END
   seen_valid: boolean;
   seen_half: half_t;
+  seen_present: boolean;           -- some link present, none in a cut frame
   end_valid: boolean;
   end_half: half_t;
+  end_present: boolean;
 
   -- HALF TABLE
   half_state: array [half_t] of half_state_t;
   half_info: array [half_t] of image_t;
+  half_present: array [half_t] of boolean;
   write_pointer: half_t;
   read_pointer: half_t;
   reading_half: half_t;
@@ -94,6 +97,7 @@ var
   release_abandon: boolean;        -- image_abandon register
   copy_image: info_t;              -- fields sampled for the take
   copy_half: half_t;               -- fb_rd_half
+  copy_present: boolean;           -- the group ports read only present links
   words_read: word_count_t;        -- words read in row order
   read_valid: boolean;             -- read enable register of the bank
   read_half: half_t;
@@ -148,6 +152,19 @@ begin
   return false;
 end;
 
+-- Losses up to the last image sent whole are never looked at again, because images are taken
+-- in order. They are cleared, so states that differ only in them are counted once.
+procedure forget_losses();
+begin
+  for train: train_t do
+    for frame: frame_t do
+      if train < last_sent.train | (train = last_sent.train & frame <= last_sent.frame) then
+        dropped[train][frame] := false;
+      end;
+    end;
+  end;
+end;
+
 procedure check_take(image: info_t);
 var taken: image_t;
 begin
@@ -173,8 +190,7 @@ end;
 procedure initialise();
 begin
   slot_valid := false;
-  undefine slot_train_start;
-  undefine slot_start;
+  undefine slot_kind;
 
   align_state := WAIT_TRAIN;
   trains := 0;
@@ -199,12 +215,15 @@ begin
 
   seen_valid := false;
   undefine seen_half;
+  undefine seen_present;
   end_valid := false;
   undefine end_half;
+  undefine end_present;
 
   for half: half_t do
     half_state[half] := FREE;
     undefine half_info[half];
+    undefine half_present[half];
   end;
   write_pointer := 0;
   read_pointer := 0;
@@ -218,6 +237,7 @@ begin
   undefine release_abandon;
   undefine copy_image;
   undefine copy_half;
+  undefine copy_present;
   undefine words_read;
   read_valid := false;
   undefine read_half;
@@ -271,6 +291,9 @@ var
   old_control: control_t;
   touched: array [half_t] of boolean;
   slot_active: boolean;
+  train_start: boolean;
+  reopen: boolean;
+  cut: boolean;
   releasing: boolean;
   abandon: boolean;
   successor_valid: boolean;
@@ -305,7 +328,8 @@ begin
 
   -- RAM WRITE PORT
   -- A frame abandoned by a link reset still has writes in the pipeline, which land in a FREE
-  -- half or in the half its successor has claimed.
+  -- half or in the half its successor has claimed. A half that turns FREE forgets its words, and
+  -- rumur stops at a read of a word that was not written since.
   if bank_valid then
     assert old_state[bank_half] != FULL & old_state[bank_half] != READING
       "half written while FULL or READING";
@@ -330,16 +354,20 @@ begin
   if end_valid then
     assert old_state[end_half] = WRITING "frame end for a half that is not WRITING";
     half_state[end_half] := FULL;
+    half_present[end_half] := end_present;
     touched[end_half] := true;
   end;
   end_valid := seen_valid;
   if seen_valid then
     end_half := seen_half;
+    end_present := seen_present;
   else
     undefine end_half;
+    undefine end_present;
   end;
   seen_valid := false;
   undefine seen_half;
+  undefine seen_present;
 
   -- RELEASE
   -- The overrun flag of an image sampled in the cycle of a whole release already counts that
@@ -365,11 +393,15 @@ begin
       last_sent.train := copy_image.train;
       last_sent.frame := copy_image.frame;
       last_sent_valid := true;
+      forget_losses();
     end;
     undefine half_info[reading_half];
+    undefine memory[reading_half];
+    undefine half_present[reading_half];
     undefine reading_half;
     undefine copy_image;
     undefine copy_half;
+    undefine copy_present;
     undefine words_read;
   end;
 
@@ -381,6 +413,7 @@ begin
     assert copy_half = old_read_pointer
          & half_info[old_read_pointer].train = copy_image.train
          & half_info[old_read_pointer].frame = copy_image.frame
+         & half_present[old_read_pointer] = copy_present
       "image fields changed between sample and take";
     taken := half_info[old_read_pointer];
     assert flag_of(successor_valid, successor, taken) = copy_image.overrun
@@ -417,15 +450,19 @@ begin
     check_take(image);
     copy_image := image;
     copy_half := old_read_pointer;
+    copy_present := half_present[old_read_pointer];
     words_read := 0;
     take_pending := true;
     control := HOLDING;
   end;
 
+  -- The group ports of a cut frame read nothing, because every link is absent from it.
   if action = X_READ then
-    read_valid := true;
-    read_half := copy_half;
-    read_word := words_read;
+    if copy_present then
+      read_valid := true;
+      read_half := copy_half;
+      read_word := words_read;
+    end;
     words_read := words_read + 1;
   end;
 
@@ -440,10 +477,17 @@ begin
   -- A link reset drops the slot of its cycle and abandons a frame that is written or waits for
   -- its check slot. A train start in the middle of a frame abandons it like a link reset and
   -- may start the next frame in the same slot. A train start in the check slot completes the
-  -- frame before it.
+  -- frame before it. A frame without a half is dropped where it is abandoned or ends.
   slot_active := slot_valid & ready;
-  link_abandon := ((!ready | (slot_active & slot_train_start)) & old_align = IN_FRAME & frame_written)
+  train_start := slot_active & (slot_kind = TRAIN_GAP | slot_kind = TRAIN_START);
+  link_abandon := ((!ready | train_start) & old_align = IN_FRAME & frame_written)
                 | (!ready & old_align = AFTER_END & closing_written);
+  if (!ready | train_start) & old_align = IN_FRAME & !frame_written then
+    dropped[trains - 1][frame_number] := true;
+  end;
+  if !ready & old_align = AFTER_END & !closing_written then
+    dropped[trains - 1][closing_number] := true;
+  end;
   undefine abandoned_half;
   if link_abandon then
     if old_align = AFTER_END then
@@ -457,6 +501,7 @@ begin
     half_state[abandoned_half] := FREE;
     touched[abandoned_half] := true;
     undefine half_info[abandoned_half];
+    undefine memory[abandoned_half];
     write_pointer := abandoned_half;
   end;
 
@@ -465,6 +510,9 @@ begin
     if closing_written then
       seen_valid := true;
       seen_half := closing_half;
+      seen_present := true;
+    else
+      dropped[trains - 1][closing_number] := true;
     end;
     align_state := BETWEEN;
   end;
@@ -479,7 +527,7 @@ begin
     link_resets := link_resets + 1;
     align_state := WAIT_TRAIN;
     in_frame := false;
-  elsif slot_active & slot_train_start then
+  elsif train_start then
     in_frame := false;
     if trains < TRAINS then
       trains := trains + 1;
@@ -496,13 +544,36 @@ begin
     slot_count := 0;
   end;
 
+  -- rise inside a frame
+  -- A cut completes the frame in its own slot with every link absent, as the last slot of a
+  -- train does, and the next frame starts in the same slot.
+  reopen := slot_active & in_frame & slot_kind = REOPEN;
+  cut := slot_active & in_frame & slot_kind = CUT & frames < FRAMES;
+  if cut then
+    if frame_written then
+      seen_valid := true;
+      seen_half := frame_half;
+      seen_present := false;
+    else
+      dropped[trains - 1][frame_number] := true;
+    end;
+    frame_written := false;
+    undefine frame_half;
+    undefine frame_number;
+  end;
+
   -- drop decision
-  start := slot_active & align_state = BETWEEN & slot_start & frames < FRAMES;
+  -- A frame without a half checks the half under the write pointer again at each restart.
+  start := (slot_active & align_state = BETWEEN & (slot_kind = START | slot_kind = TRAIN_START)
+            & frames < FRAMES)
+         | cut;
   claim := false;
   undefine claim_half;
   if start then
     frame_number := frames;
     frames := frames + 1;
+  end;
+  if start | (reopen & !frame_written) then
     -- A frame started by the train start that abandoned the last one goes straight into the
     -- abandoned half, which the registers show as FREE only a cycle later.
     if link_abandon then
@@ -523,8 +594,9 @@ begin
       write_pointer := 1 - claim_half;
     else
       frame_written := false;
-      dropped[trains - 1][frame_number] := true;
     end;
+  end;
+  if start | reopen then
     in_frame := true;
     align_state := IN_FRAME;
     slot_count := 0;
@@ -546,6 +618,9 @@ begin
         if frame_written then
           seen_valid := true;
           seen_half := frame_half;
+          seen_present := true;
+        else
+          dropped[trains - 1][frame_number] := true;
         end;
         align_state := WAIT_TRAIN;
       else
@@ -564,14 +639,22 @@ begin
   end;
 
   -- NEXT SLOT
+  -- A slot whose start or rise the aligner state ignores is stored as GAP, so equal states are
+  -- not counted twice. A start counts between frames and in the check slot, a restart inside a
+  -- frame, and a cut inside a frame that is not the last of its train.
   if slot = NO_SLOT then
     slot_valid := false;
-    undefine slot_train_start;
-    undefine slot_start;
+    undefine slot_kind;
   else
     slot_valid := true;
-    slot_train_start := slot = TRAIN_GAP | slot = TRAIN_START;
-    slot_start := slot = START | slot = TRAIN_START;
+    slot_kind := slot;
+    if slot = START & align_state != BETWEEN & align_state != AFTER_END then
+      slot_kind := GAP;
+    elsif (slot = REOPEN | slot = CUT) & align_state != IN_FRAME then
+      slot_kind := GAP;
+    elsif slot = CUT & frames = FRAMES then
+      slot_kind := GAP;
+    end;
   end;
 end;
 end;
