@@ -94,7 +94,8 @@ Models
 
 Both models live in ``model/murphi`` and ``make model`` runs them through ``run.sh`` with rumur.
 They run at the smallest size at which the requests collide: two halves, two trains of a few
-frames, a frame of two words (slots), one link reset and two lane resets.
+frames, a frame of two words (slots), one link reset and two lane resets. Inside a frame the
+environment may choose a rise that restarts the frame or cuts it, any number of times.
 
 The message model (``handoff_messages.m``) has four parties: the writer, the handoff table, the
 crossbar and the lanes. They exchange frame start, drop decision, frame end, link abandon, image
@@ -102,11 +103,16 @@ queued, take, grant, release, abandon, lane reset and lane up over ordered chann
 message that the receiver's state does not expect is an error. The writer stands for all 16
 writers, because they pop in lockstep and share each decision. After the last word of a frame
 that is not the last of its train the writer waits for the check slot, where it either completes
-the frame or meets a link reset and abandons it.
+the frame or meets a link reset and abandons it. A frame whose decision is a drop runs on without a
+half. A restart of a frame with a half writes it again from the first word. A restart of a frame
+without a half sends a new frame start with the same number, which the table decides like any
+other. A cut sends the frame end with no link present and then the frame start of the next
+frame. A frame without a half is dropped where it ends, is cut or meets a link reset.
 
 The pipeline model (``handoff_pipeline.m``) is one rule per core cycle, with the registers of the
 RTL. Each cycle the environment chooses the slot in the slot register (no start or a start by the
-rule of the aligner state, with or without the train start), whether ``bridge_ready`` is high,
+rule of the aligner state, with or without the train start, or inside a frame a rise that
+restarts the frame or cuts it), whether ``bridge_ready`` is high,
 whether ``lanes_up`` falls or rises, and one crossbar step (read one word, or end the copy). The
 rule reads every register at its value from the start of the cycle and writes the next values: the
 slot register, the aligner with its check slot state, the two frame end registers, the bank copy
@@ -114,6 +120,17 @@ and bank write registers, the half table with both pointers and the last whole i
 crossbar's take, release and abandon registers, the bank read enable register and the RAM
 contents. The crossbar takes in the first cycle in which it is idle with an image, and a fall of
 ``lanes_up`` cuts the copy, as in the RTL.
+
+Restarts and cuts follow the registered timing of ``roc_frame_store``. A restart of a frame
+without a half (``reopen`` with ``frame_written`` low) reads the half under the write pointer at
+its registered value, as a start does, so a release in the same cycle still leaves the frame
+without a half. When the half is FREE it turns WRITING with the frame's train and number, the
+write pointer moves, and the restart slot is the first word written there (``written_now``,
+``half_now``). A restart of a frame with a half leaves the table alone and writes from the first
+word again. A cut completes the frame in its own slot with every link absent, so the half turns
+FULL two cycles later through the usual end registers. The next frame starts in the same slot and
+claims the other half when it is FREE. The crossbar reads no word of a cut frame, because the
+group ports read only present links. A cut is possible in every frame but the last of a train.
 
 Both models check the same properties.
 
@@ -124,6 +141,8 @@ ownership    a half is written only while WRITING and never read while WRITING (
              never written while FULL or READING, because writes of a frame abandoned by a link
              reset are still in the bank pipeline, and read only while READING)
 data         every word the crossbar reads holds the train and frame number of the image taken
+             (a cut image is not read, and a half that turns FREE forgets its words, so a word
+             not written since is an error when it is read)
 order        images are taken in strictly increasing train and frame order
 overrun      an image carries the flag exactly when it is not the successor of the last image
              of its train sent whole (frame 0 when there is none), and this holds exactly when a
@@ -141,9 +160,13 @@ The run record is in ``runs/handoff-model.md``.
 ============ ========= ================ ===================== ========
 Model        Frames    States           Rules fired           Time
 ============ ========= ================ ===================== ========
-messages     2 x 4     791,232          2,129,532             6 s
-pipeline     2 x 3     1,083,895        12,324,482            111 s
+messages     2 x 4     1,787,084        5,868,758             24 s
+pipeline     2 x 3     1,652,700        26,495,642            217 s
 ============ ========= ================ ===================== ========
+
+Most of the pipeline time goes into the liveness proof, which runs on one thread after the
+search. The times were taken on a shared machine under load, and ``make model`` took 4 min 14 s
+for both.
 
 The models found five faults in the first versions of the rules. Each is now a directed test of
 the unit testbench (``tb/unit/store``). The third and fourth concerned an overrun flag stored in
@@ -168,9 +191,10 @@ a train start inside a frame starts frame 0  the new frame takes the abandoned  
 in a half the read pointer does not expect   half directly                      frame
 ============================================ ================================== =====================
 
-The model of the revised rules had no counterexample. Its planted faults are listed in the run
-record. The bypass of a whole release to the overrun flag is covered by the unit test "overrun
-rule", which takes an image in the cycle of the release of the one before.
+The model of the revised rules had no counterexample, and neither had the models with restarts
+and cuts. Their planted faults are listed in the run record. The bypass of a whole release to the
+overrun flag is covered by the unit test "overrun rule", which takes an image in the cycle of the
+release of the one before.
 
 Left out
 --------
@@ -180,6 +204,17 @@ Left out
 * The start rules are not modelled. The environment chooses in each slot whether the rule of the
   aligner state starts a frame, so the eligible links, rising links and the presence check are
   covered by the testbench only.
+* The restart and cut rules are not modelled either. The environment may restart or cut any frame
+  in any slot after its first, so the grid, the provisional and doubtful states and the number
+  that a rise holds are covered by the testbench only.
+* A frame has two slots, so in the pipeline model a restart or a cut always falls in the last
+  slot of the frame, where it takes the place of the frame end. The message model allows both
+  after any word.
+* Frame numbers only count up by one per start. The skip of a number that the ASICs sent unseen
+  and the lower number that a frame takes at the links' fall while its half is WRITING are not
+  modelled. The skip changes only the number that the next frame takes, and the lower number
+  changes only the number stored with a WRITING half. The overrun flag follows the number read
+  at the take, so the models do not check the flag of such frames.
 * The models do not count frames, so the drop and abandon counters, the events and the copy time
   are covered by the testbench only.
 * The crossbar of the pipeline model reads one word per cycle, in row order, and the port read

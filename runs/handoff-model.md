@@ -166,3 +166,62 @@ In the first trace the last frame of the first train completes at its last slot 
 ### Not checked
 
 The crossbar of the model never takes in the cycle of a release, because the RTL crossbar samples in that cycle and takes in the next. The frame store port allows both in one cycle, and that case is covered by the unit test "overrun rule" only. Reads from several engines in one cycle, the present mask written with the FULL state, and the copy time counter are not modelled.
+
+## Restarts and cuts
+
+A frame that finds its half busy at the start now runs without a half, and each restart of it checks the half under the write pointer again. A frame without a half is dropped where it ends, is cut or is abandoned, no longer at its start. Both models gained the two rises inside a frame that the aligner can take:
+
+- a restart, which keeps the frame number and writes from the first word again, or claims the half under the write pointer when the frame has none and that half is FREE at its registered value;
+- a cut, which completes the frame in its own slot with every link absent and starts the next frame in the same slot.
+
+The pipeline model also carries a present bit through the end registers into the half table, because the crossbar group ports read no word of a cut frame. The message model carries it on the frame end and the grant.
+
+### Runs
+
+The first pipeline model with restarts and cuts found no error, but it was far too large:
+
+```
+5282846 states, 80505301 rules fired in 573s.
+```
+
+That run used four threads, and the search took 99 s of it. The rest was the liveness proof, which runs on one thread. Three changes cut the state count without removing a behaviour:
+
+- A slot whose start or rise the aligner state ignores is stored as GAP (a start inside a frame, a restart or cut outside one, a cut in the last frame of a train). This left 4.47 million states, and the liveness proof was still far from done after six minutes, so that run was stopped.
+- A half that turns FREE forgets its RAM words in the model. Stale writes of an abandoned frame still land there, and rumur stops at any read of a word that was not written since, which is a stricter data check than the comparison with an older frame.
+- The loss record of the frames up to the last image sent whole is cleared at each whole release, because the order check guarantees that no later take looks at them.
+
+```
+model/murphi/run.sh build/murphi
+handoff_messages: passed (1787084 states, 5868758 rules fired, 24 s)
+handoff_pipeline: passed (1652700 states, 26495642 rules fired, 217 s)
+```
+
+| Model | Before | After |
+|---|---|---|
+| messages | 791,232 states, 2,129,532 rules, 6 s | 1,787,084 states, 5,868,758 rules, 24 s |
+| pipeline | 1,083,895 states, 12,324,482 rules, 91 s | 1,652,700 states, 26,495,642 rules, 217 s |
+| `make model` | 1 min 48 s | 4 min 14 s |
+
+Both columns were measured on the same shared machine, with a load average of about 20 on 15 cores from other jobs, so both times are high. A second run of `make model` at a load average that rose from 40 to 76 gave the same counts in 20 s and 226 s (4 min 17 s in all). The sizes are unchanged (two trains of four and of three frames, one link reset, two lane resets). The pipeline model stays under the five-minute limit, but with less margin than before. No counterexample came up, and the liveness property was proved for every state, so no new test follows from this run.
+
+### Checks of the checks
+
+Seven faults were planted in copies of the models, each run with one thread and a 600 s limit.
+
+| Planted fault | Model | Result |
+|---|---|---|
+| a restart without a half claims the half under the write pointer without checking FREE | pipeline | `two table writes to one half` after 7,421 states |
+| a cut of a frame without a half is not recorded as a drop | pipeline | `overrun flag without a loss in the train` after 695,812 states, trace of 13 cycles |
+| a cut frame keeps its links present | pipeline | read of an undefined RAM word after 245,682 states |
+| a restart of a frame with a half claims again | pipeline | liveness `run completes` violated after 1,972,305 states in 558 s, trace of 14 cycles; at two frames per train and one lane reset after 184,475 states in 47 s, trace of 7 cycles |
+| a restart without a half writes the half under the write pointer without asking the table | messages | `half written while READING or FULL` after 1,994 states |
+| a frame without a half that ends is not recorded as a drop | messages | `overrun flag without a loss in the train` after 769,221 states |
+| a cut frame is queued with its links present | messages | read of an undefined RAM word after 664 states |
+
+The fourth fault leaves the first half WRITING with no frame to end it, so no safety check fires and only the liveness proof can see it. At full size the proof crawled for about seven minutes through its last 810,000 states before it reported the violation, which is past the 300 s limit of `run.sh`. There a fault of this kind shows as a time-out, which `run.sh` also reports as a failure, and the smaller run gives the trace in under a minute.
+
+In the trace of the second fault, frame 0 of train 1 starts in the cycle in which a lane reset abandons the copy of half 0. The registered table still shows that half READING, so the frame runs without a half. It is cut in the next slot, and frame 1 claims half 0, which is FREE by then. The crossbar later takes frame 1 with the overrun flag set, while the loss record of train 1 is empty.
+
+### Not checked
+
+The environment restarts and cuts frames freely, so the rules that allow a rise (the grid, the provisional and doubtful states, the number a rise holds) are not in the models. A frame has two slots, so the pipeline model only restarts or cuts a frame in its last slot. The skip of frame numbers and the lower number that a frame takes at the links' fall while its half is WRITING are not modelled.
