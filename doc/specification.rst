@@ -397,7 +397,8 @@ presence are unchanged. ``B`` becomes the grid slot of its number and ``S``, the
 frame grid (*Word correction* above). The next frame start counts its grid slot from there, as a
 frame that a rise starts by ending the frame before, and the number of every later start still
 counts from the frame's own start. The number of the ASIC frame that the links' last common rise
-began (*Word correction*) moves down with the frame's. The rule does not apply with
+began (*Word correction*) moves down with the frame's, and a common rise in the slot where the
+frame takes the lower number counts from the moved grid slot. The rule does not apply with
 ``FRAME_PERIOD`` set, to a frame forced onto the grid, or to a frame that starts in the first
 slot after a frame end.
 

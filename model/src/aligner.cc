@@ -319,6 +319,16 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
     restart_base_ += (number - last_number_) * period_;
   else if (starts)
     restart_base_ = last_start_ + (number - last_number_) * period_;
+  // A lower number from a fall in the slot before. The number of the links' last common rise
+  // moves down with it, and a common rise in this slot counts from the moved grid slot.
+  if (lowers) {
+    current_.number = lower_number_;
+    last_number_ = lower_number_;
+    restart_base_ = lower_began_;
+    grid_start_ = lower_began_;
+    run_number_ -= 1;
+    renumbered_ = true;
+  }
   // Number of the ASIC frame that a common rise begins: its own at a start or restart, else the
   // next one between frames or from half a period after the grid slot, else the current one.
   // Without a start the frame, its number and its grid slot are still those of the slot.
@@ -329,14 +339,6 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
       run_number_ = current_.number + 1;
     else
       run_number_ = current_.number + (period_ != 0 && 2 * (slot - restart_base_) >= period_ ? 1 : 0);
-  }
-  if (lowers) {
-    current_.number = lower_number_;
-    last_number_ = lower_number_;
-    restart_base_ = lower_began_;
-    grid_start_ = lower_began_;
-    run_number_ -= 1;
-    renumbered_ = true;
   }
   if (starts) {
     renumbered_ = false;

@@ -733,7 +733,8 @@ module roc_frame_store
   logic [SPAN_BITS-1:0] fall_half_last;  // half_last of the grid slot one frame before a fall
   logic [SPAN_BITS-1:0] fall_bound;      // slot of the frame below which a fall lowers the number
   logic                 renumbered;      // the frame took a lower number at the links' fall
-  logic                 fall_wraps_half; // half a period is at most one frame
+  logic                 fall_wraps_half; // the slot after a lower number is half a period past its grid slot
+  logic                 fall_half_now;   // the slot of a lower number is
   logic [SPAN_BITS-1:0] skip_at;         // span one slot before 1.5 periods
   logic                 period_known;
   logic                 period_fixed;    // set period in force for this train
@@ -757,6 +758,7 @@ module roc_frame_store
                                                                                     : start_half_last;
   assign fall_half_last  = span - SPAN_BITS'(M * M + 1) + (period_last >> 1);
   assign fall_wraps_half = (period_last >> 1) <= SPAN_BITS'(M * M + 1);
+  assign fall_half_now   = (period_last >> 1) <= SPAN_BITS'(M * M);
 
   // The derived bounds lag the period by two cycles, while the span is still near 1.
   always_ff @(posedge clk_core) begin
@@ -947,7 +949,8 @@ module roc_frame_store
   end
 
   // The number of the ASIC frame that a common rise begins is the next one between frames and from
-  // half a period past the grid slot of the frame's number, else the current one. It is kept
+  // half a period past the grid slot of the frame's number, else the current one. In the slot
+  // that lowers the frame's number the grid slot is the moved one. It is kept
   // against the frame number, so every later start takes off the numbers it advanced, one plus
   // one per frame counted unseen. Only the signs of -1 and below are told apart.
   logic skipped;                       // a frame counted unseen since the last start
@@ -962,7 +965,7 @@ module roc_frame_store
       if (restart)
         run_offset <= common_rise && start ? 2'b00 : 2'b11;
       else if (common_rise)
-        run_offset <= frame_begin ? 2'b00 : in_frame ? {1'b0, span_half} : 2'b01;
+        run_offset <= frame_begin ? 2'b00 : in_frame ? {1'b0, renumber ? fall_half_now : span_half} : 2'b01;
       else if (start)
         run_offset <= skipped || run_offset[1] ? 2'b11 : run_offset - 1'b1;
     end
