@@ -469,6 +469,18 @@ Some faults cannot be told apart from legal traffic, and these are known limitat
   whose gap after it is shorter than the first, a return near ``P / 2`` after the ASICs' start
   can take the next number, and the later frames then carry the next frame of the ASICs under
   their number with every link present and confirmed.
+* When the later gaps are longer than the first, the frames forced onto the grid through a
+  dropout common to every link across two or more frame starts fall behind the ASICs' frames by
+  the difference at each forced frame. A return half a period or more after the grid slot of the
+  last forced frame then ends it and takes the next number, although it lies inside the ASIC
+  frame of that number, and the later frames carry the next frame of the ASICs under their number
+  with every link present and confirmed (later gaps 50 words longer than the first at ``M = 16``).
+* After a frame takes a lower number at the links' fall (*Fall inside a frame at a return*), the
+  later numbers count from its own start, which lies after the ASICs' start by the part of the
+  dropout inside their frame. A second dropout common to every link across the next ASIC frame
+  start then counts one frame too few, and the later frames carry the next frame of the ASICs under
+  their number with every link present and confirmed. A second dropout that begins inside the
+  frame at the return, before the ASICs' gap, gives a fall that is taken for that gap.
 * In a train whose first gap is 1 word and whose later gaps are 0, ``P`` is one slot longer than
   the ASICs' period. A frame forced onto the grid after a common dropout starts one slot late for
   every frame since ``S``, and the frames after it follow it with their links unconfirmed. A
