@@ -56,6 +56,7 @@ set(unit_cases
   aligner_fall_at_return_second_dropout
   aligner_fall_at_return_set_period
   aligner_fall_at_return_same_number
+  aligner_fall_at_return_rise_at_lower_number
   correction_within_one_slot
   correction_unconfirmed_not_eligible
   correction_no_gap_unconfirmed

@@ -949,3 +949,25 @@ TEST_CASE(aligner_fall_at_return_same_number) {
               {5, 1292, 0x0000, -1}, {6, asic[4], 0xFFFF, -1}, {8, asic[5], 0xFFFF, -1},
               {10, asic[6], 0xFFFF, -1}});
 }
+
+// Gaps of 1 word before frames 1 to 3 and 9 after every later frame, so P is 257 and the count adds
+// frame 2 unseen at slot 653. Every link IDLE in slots 524 to 652, from the start of ASIC frame 2 to
+// 128 slots into it. The frame at the return starts as frame 3, and the links fall at 780, in the
+// gap after ASIC frame 2, after their last fall at 523. A start at 524 numbers 2, so the frame is
+// frame 2 from slot 781 on, and the rise of ASIC frame 3 in that slot lies 257 slots after the moved
+// grid slot, so it begins frame 3. The provisional frame 3 after frame 2 is ended by the rise of
+// ASIC frame 4, which follows the gap one frame after that rise, and every later number is the
+// ASICs' own.
+TEST_CASE(aligner_fall_at_return_rise_at_lower_number) {
+  GapTrain train = spaced_train(12, 10, {1, 1, 1, 9});
+  const std::vector<long>& asic = train.asic;
+  CHECK_EQ(asic[2], 524L);
+  CHECK_EQ(asic[3], 781L);
+  CHECK_EQ(asic[4], 1046L);
+  set_all(train, asic[2], asic[2] + 128, roc::SlotKind::idle);
+  check_sent(train, 12,
+             {{0, asic[0], 0xFFFF, -1}, {1, asic[1], 0xFFFF, -1}, {2, 653, 0x0000, -1},
+              {3, 909, 0x0000, -1}, {4, asic[4], 0xFFFF, -1}, {5, asic[5], 0xFFFF, -1},
+              {6, asic[6], 0xFFFF, -1}, {7, asic[7], 0xFFFF, -1}, {8, asic[8], 0xFFFF, -1},
+              {9, asic[9], 0xFFFF, -1}, {10, asic[10], 0xFFFF, -1}, {11, asic[11], 0xFFFF, -1}});
+}
