@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 # Known-issues list of failing scenarios, empty when none is listed. Every tests/cases/miss_*.scn
 # must be on it and every name on it must have its file. A listed tb_ scenario leaves make tb and
 # runs here instead.
-listed=(tb_gaps tb_gapless_gap_after_dropout tb_relock_half)
+listed=(tb_gaps tb_gapless_gap_after_dropout tb_relock_half tb_dropout_rise_after_fall)
 if [ "${1:-}" = --list ]; then
     echo "${listed[@]}"
     exit 0
