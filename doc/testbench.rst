@@ -1464,6 +1464,10 @@ Scenario                                    Stimulus                            
 ``tb_dropout_longer_gaps_49``               gap of 14 words, then 49, low 855 to 990,    frame 3 at the return with no
                                             101 slots into frame 3                       link, renumbered at the fall
                                                                                          and cut by the rise of frame 4
+``tb_dropout_rise_after_fall``              gaps of 1 word after frames 0 to 2, then 9;  frame 2 at the return with no
+                                            low 524 to 652, 129 slots into frame 2       link, renumbered at the fall,
+                                                                                         frame 3 with no link, ended
+                                                                                         by the rise of frame 4
 =========================================== ============================================ ==============================
 
 On the store before the rules of the frame that a rise ends (*Specification*, Word correction),
@@ -1494,6 +1498,16 @@ frame 3 not sent and every frame from the return on numbered one high. With the 
 a restart (*Specification*, Frame buffers and drop decision) and the fall inside a frame at a
 return (*Specification*, Fall inside a frame at a return), all six pass, with 18,451 checks each
 and 18,707 for ``tb_dropout_longer_gaps_49``.
+
+``tb_dropout_rise_after_fall`` has the ASICs' frame 3 rise in the slot where the frame at the
+return takes number 2. On the store and model of 52da9d5, run with this bench, it failed 7,201 of
+18,183 checks: the rise was counted against the old grid slot, frame 3 restarted at the ASICs'
+frame 4, every later frame carried the ASICs' next frame and frame 31 was not sent. With the rise
+counted from the moved grid slot (*Specification*, Fall inside a frame at a return) the numbers
+follow the ASICs, but it still fails 4 of 17,927 checks and is a listed miss. Frame 2 turns FULL
+3.99 us after the ASICs' last word of frame 2, past the half frame time of the frame number
+check. Frame 4 starts at the cut of frame 3 while frame 2 is still being copied, finds no half
+FREE and is dropped, so 31 images arrive and the run waits out its time.
 
 Simulation speed
 ~~~~~~~~~~~~~~~~
