@@ -573,8 +573,13 @@ The overrun flag of an image is set when its frame number is not the one that fo
 image of the same train that was copied whole, or frame 0 when none was. It is computed when the
 crossbar takes the image, so it covers drops and abandoned images alike and does not depend on
 crossing timing. A loss at the end of a train is counted and traced but flagged in no image.
-Under the rates of this note a drop can only happen when the lanes are held by a lane reset, or
-when a frame that a cut started without a half is cut in turn before a rise restarts it.
+Under the rates of this note a drop should only happen when the lanes are held by a lane reset,
+or when a frame that a cut started without a half is cut in turn before a rise restarts it. This
+version also drops the frame that a cut on the ASICs' own start begins while the frame before the
+cut one is still being copied. That follows a frame that started at the return from a common
+dropout and so ended up to a frame after the ASICs' frame: gaps of 1 word before frames 1 to 3,
+then 9, every link low from the start of frame 2 to 128 slots into it, at ``M = 16``. It is an
+open fault (*Design review*, M25).
 
 Image order
 -----------

@@ -202,10 +202,11 @@ module relock_monitor
   // FRAME NUMBERS
   // An image is complete one slot after its last slot, so its half turns FULL less than half a
   // frame time after the ASICs sent the last word of their frame of that number, and not before
-  // they sent half of it. A number one off misses this window by a frame time. A frame that the
-  // next frame's rise cuts is complete at the cut with every link absent, which can come before
-  // the ASICs have sent the rest of their frame, so an image without a present link needs only
-  // that the ASICs have started its frame.
+  // they sent half of it. A number one off misses this window by a frame time. An image without a
+  // present link holds no ASIC word, and its frame can end off the ASICs' frame: a frame that the
+  // next frame's rise cuts is complete at the cut, before the ASICs have sent the rest of their
+  // frame, and a frame started at a return ends up to a frame after theirs. Such an image needs
+  // only that the ASICs have started its frame.
   localparam realtime HALF_FRAME = M * M / 2 * LINK_WORD_TIME;
   int numbered;
   realtime latency_low;
@@ -215,7 +216,7 @@ module relock_monitor
     int train = model_train_of(header_train);
     longint key = layout_key(train, frame + frame_shift);
     realtime latency;
-    if (none_present && !asic_last.exists(key)) begin
+    if (none_present) begin
       check(asic_first.exists(key),
             $sformatf("image train %0d frame %0d full at %0.2f us with no link present, the ASICs have started frame %0d of train %0d",
                       header_train, frame, $realtime / 1us, frame + frame_shift, train));

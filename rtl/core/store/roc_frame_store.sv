@@ -734,7 +734,7 @@ module roc_frame_store
   logic [SPAN_BITS-1:0] fall_bound;      // slot of the frame below which a fall lowers the number
   logic                 renumbered;      // the frame took a lower number at the links' fall
   logic                 fall_wraps_half; // the slot after a lower number is half a period past its grid slot
-  logic                 fall_half_now;   // the slot of a lower number is
+  logic                 fall_half_now;   // the slot that lowers the number is half a period past it
   logic [SPAN_BITS-1:0] skip_at;         // span one slot before 1.5 periods
   logic                 period_known;
   logic                 period_fixed;    // set period in force for this train

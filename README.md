@@ -193,11 +193,12 @@ Each item is open or is a limit of what was run.
   its frame, so frame 4 fails there. Its model lines and own-pixel check pass.
 - `tb_dropout_rise_after_fall` is listed: gaps of 1 word to frame 3, then 9, and every link IDLE
   from the start of frame 2 to 128 slots into it. The frame at the return takes number 2 at the
-  fall and ends 129 slots after the ASICs' frame 2, later than the testbench allows for an image.
-  Frame 3 after it is cut at the ASICs' rise of frame 4 while frame 2 is still being copied, so
-  frame 4 finds no half FREE and, started on its own ASIC start, is never restarted. The design
-  drops it (`DROPS` reads 1) and the model sends it, so the train has 31 images. *Specification*,
-  Frame buffers and drop decision, does not list this drop.
+  fall and ends 129 slots after the ASICs' frame 2. Frame 3 after it is cut at the ASICs' rise of
+  frame 4 while frame 2 is still being copied, so frame 4 finds no half FREE and, started on its
+  own ASIC start, is never restarted. The design drops it (`DROPS` reads 1) and the model sends
+  it, so the train has 31 images. This is a design fault: the cause of the lost frame at a cut
+  while both halves are taken is mended only where a rise restarts the frame that the cut
+  starts (design review M25).
 - A core reset drains the lane switch events into `TRACE_LOST` until 69 lane cycles after it
   ends, so an event made in that time is counted although it did not wait at the reset. No
   top-level scenario reaches a lane reset with an event waiting; the lanes unit bench does
