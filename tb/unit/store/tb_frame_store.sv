@@ -182,6 +182,7 @@ module tb_frame_store;
   int  release_at_tag = -2;           // release relative to the tagged pop, -2 for off
   bit  tag_abandons  = 1'b0;
   bit  take_with_release = 1'b0;     // take the next image in the cycle of a release
+  bit  tag_restart   = 1'b0;          // the tagged slot restarts a frame instead of starting one
   int  expected_next;                 // index of the next frame expected at take
   int  last_sent     = -1;            // index of the last frame sent whole
 
@@ -287,8 +288,9 @@ module tb_frame_store;
           // The pop of the tagged slot is seen at the falling edge of its own cycle.
           while (!pop_tagged && rst_core_n) crossbar_cycle_end();
           repeat (START_DELAY + release_at_tag) crossbar_cycle_end();
-          if (dut.start != (release_at_tag == 0)) begin
-            $display("ERROR: release %0d cycles from the frame start decision", release_at_tag);
+          if ((tag_restart ? dut.reopen : dut.start) != (release_at_tag == 0)) begin
+            $display("ERROR: release %0d cycles from the frame %s decision", release_at_tag,
+                     tag_restart ? "restart" : "start");
             errors++;
           end
           release_image(tag_abandons);
@@ -323,10 +325,21 @@ module tb_frame_store;
 
   int start_numbers[$];
 
+  // The number register of the frame at each start and restart, and the slot and number of each
+  // drop, which the trace reports with the number of the dropped frame.
+  int start_frames[$];
+  int drop_slots[$];
+  int drop_numbers[$];
+
   always @(posedge clk_core) begin
     if (rst_core_n && core_events.frame_start) begin
       start_slots.push_back(popped[2] - 1);
       start_numbers.push_back(int'(core_events.frame_number));
+      start_frames.push_back(int'(dut.frame_number));
+    end
+    if (rst_core_n && core_events.frame_drop) begin
+      drop_slots.push_back(popped[2] - 1);
+      drop_numbers.push_back(int'(core_events.frame_number));
     end
     popped[2] = popped[1];
     popped[1] = popped[0];
@@ -366,12 +379,16 @@ module tb_frame_store;
     head = 0;
     start_slots.delete();
     start_numbers.delete();
+    start_frames.delete();
+    drop_slots.delete();
+    drop_numbers.delete();
     expected_next = 0;
     last_sent = -1;
     hold = 1'b0;
     abandon_now = 1'b0;
     release_at_tag = -2;
     tag_abandons = 1'b0;
+    tag_restart = 1'b0;
     take_with_release = 1'b0;
     bridge_ready = 1'b1;
     repeat (4) @(posedge clk_core);
@@ -1625,6 +1642,287 @@ module tb_frame_store;
     frames_per_train = 16'd64;
   endtask
 
+  // FALLS AND HALVES AFTER A COMMON DROPOUT
+  // One train of `count` frames after a train start and `lead` idle slots, with `gap` slots before
+  // every frame except those listed in `gaps`. The ASIC start of every frame goes to `asic`.
+  task automatic lead_train(int count, int lead, int gap, int gaps[int], ref int asic[$]);
+    int index;
+    reset_all();
+    frames_per_train = 16'(count);
+    add_gap(lead, 1'b1);
+    for (int frame = 0; frame < count; frame++) begin
+      if (frame > 0) add_gap(gaps.exists(frame) ? gaps[frame] : gap);
+      index = add_frame(0, frame);
+      asic.push_back(frames[index].first);
+    end
+    add_gap(gap);
+  endtask
+
+  // Frame `index` of the list starts at `first` with every link absent.
+  task automatic absent_from(int index, int first);
+    frames[index].first   = first;
+    frames[index].present = 0;
+    frames[index].loose   = 16'hFFFF;
+  endtask
+
+  task automatic check_frames(string name, int expected[$]);
+    bit same = start_frames.size() == expected.size();
+    foreach (expected[index]) if (same && start_frames[index] != expected[index]) same = 1'b0;
+    if (!same) begin
+      $display("ERROR: %s: frame numbers at the starts%s, expected%s", name, slot_list(start_frames),
+               slot_list(expected));
+      errors++;
+    end
+  endtask
+
+  // A frame that ends without a half is dropped at its last slot or at the check slot after it.
+  task automatic check_drops(string name, int last_slots[$], int numbers[$]);
+    bit same = drop_slots.size() == last_slots.size() && drop_numbers.size() == numbers.size();
+    foreach (last_slots[index])
+      if (same && (drop_slots[index] < last_slots[index] || drop_slots[index] > last_slots[index] + 1
+                   || drop_numbers[index] != numbers[index])) same = 1'b0;
+    if (!same) begin
+      $display("ERROR: %s: drops at%s numbered%s, expected at or after%s numbered%s", name,
+               slot_list(drop_slots), slot_list(drop_numbers), slot_list(last_slots), slot_list(numbers));
+      errors++;
+    end
+  endtask
+
+  // Gaps of 14 slots, so P is 270 and the count adds a frame unseen 405 slots after a start. Every
+  // link IDLE in slots 801 to 822 and 1622 to 1756. Frame 3 starts at the first return, 10 slots
+  // into ASIC frame 3, and the gap after that frame makes every link absent. Frame 6 starts at the
+  // second return, 134 slots into ASIC frame 6 and 404 slots after frame 5, which is the last start
+  // before the count adds a frame. Its grid slot, the ASIC start, is 134 slots behind it, so the
+  // rise of ASIC frame 7 is half a period or more past that slot. It ends frame 6 with every link
+  // absent, and frames 7 to 9 start on their own with their own numbers. With the half of frame 4
+  // held until slot 1800, frame 6 finds no half FREE at its start and meets no rise that restarts
+  // it, so the cut drops it there under its own number, and frame 7 takes the freed half.
+  task automatic test_last_span(bit held);
+    string name = held ? "half at the last span, cut without a half" : "half at the last span";
+    int gaps[int];
+    int asic[$];
+    int none[$];
+    lead_train(10, 3, 14, gaps, asic);
+    set_all(801, 822, KIND_IDLE);
+    set_all(1622, 1756, KIND_IDLE);
+    absent_from(3, 823);
+    absent_from(6, 1757);
+    frames[6].lost = held;
+    if (held) begin
+      stream[1800].tag = 1'b1;
+      while (expected_next < 4) @(posedge clk_core);
+      release_at_tag = 1;
+    end
+    drain(name, held ? 1 : 0);
+    check_starts(name, '{asic[0], asic[1], asic[2], 823, asic[4], asic[5], 1757, asic[7], asic[8], asic[9]});
+    check_frames(name, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9});
+    check_frame_count(name, 10);
+    if (held) check_drops(name, '{asic[7] - 1}, '{6});
+    else      check_drops(name, none, none);
+    frames_per_train = 16'd64;
+  endtask
+
+  // Gaps of 13 slots, so P is 269. Every link IDLE from slot 798, the last 3 slots of frame 2, to
+  // slot 958. Frame 2 ends with no link PIXEL, so frame 3 is forced at its grid slot 814, the ASIC
+  // start, and the return 145 slots later ends it and starts frame 4. The crossbar holds the half of
+  // frame 2 until the tagged slot, so frame 4 finds no half FREE at its start. The rise of ASIC frame
+  // 4 at its grid slot 1083 restarts it and checks the half again. Released before that restart
+  // decision, the half takes frame 4, which is written whole. Released in its cycle or later, frame
+  // 4 runs without a half to its end and is dropped there under its own number.
+  task automatic test_cut_half(int tag_slot, int offset, bit at_restart, bit written);
+    string name = $sformatf("cut without a half, release %0d%s", tag_slot, at_restart
+                            ? $sformatf(" at restart %0d", offset) : "");
+    int gaps[int];
+    int asic[$];
+    int none[$];
+    lead_train(10, 7, 13, gaps, asic);
+    set_all(798, 958, KIND_IDLE);
+    frames[2].present = 0;
+    frames[2].loose   = 16'hFFFF;
+    absent_from(3, asic[3]);
+    frames[4].lost = !written;
+    stream[tag_slot].tag = 1'b1;
+    while (expected_next < 2) @(posedge clk_core);
+    release_at_tag = offset;
+    tag_restart    = at_restart;
+    drain(name, written ? 0 : 1);
+    check_starts(name, '{asic[0], asic[1], asic[2], asic[3], 959, asic[4], asic[5], asic[6], asic[7],
+                         asic[8], asic[9]});
+    check_frames(name, '{0, 1, 2, 3, 4, 4, 5, 6, 7, 8, 9});
+    check_frame_count(name, 10);
+    if (written) check_drops(name, none, none);
+    else         check_drops(name, '{asic[4] + FRAME_SLOTS - 1}, '{4});
+    frames_per_train = 16'd64;
+  endtask
+
+  // The train of the case above, with the half of frame 2 released at slot 990 while frame 4 runs
+  // without one. A train start at slot 1001 abandons frame 4, which is dropped there under its
+  // own number, and frame 0 of train 1 starts in the same slot and takes the freed half.
+  task automatic test_cut_abandon();
+    string name = "cut without a half, abandoned";
+    int gaps[int];
+    int asic[$];
+    int index;
+    lead_train(10, 7, 13, gaps, asic);
+    set_all(798, 958, KIND_IDLE);
+    frames[2].present = 0;
+    frames[2].loose   = 16'hFFFF;
+    absent_from(3, asic[3]);
+    stream = stream[0:1000];
+    frames = frames[0:4];
+    frames[4].lost = 1'b1;
+    index = add_frame(1, 0, 1'b1);
+    add_gap(13);
+    index = add_frame(1, 1);
+    add_gap(13);
+    stream[990].tag = 1'b1;
+    while (expected_next < 2) @(posedge clk_core);
+    release_at_tag = 1;
+    drain(name, 1);
+    check_starts(name, '{asic[0], asic[1], asic[2], asic[3], 959, 1001, frames[6].first});
+    check_frames(name, '{0, 1, 2, 3, 4, 0, 1});
+    check_drops(name, '{1001}, '{4});
+    frames_per_train = 16'd64;
+  endtask
+
+  // No gap before frames 1 and 2 and 58 slots before the later ones, so P is 256 and the count adds
+  // a frame unseen 384 slots after a start. Every link IDLE in slots 801 to 907, so they return 72
+  // slots into ASIC frame 3. Frame 3 was counted unseen there, and the return starts a frame
+  // numbered 4. The links fall at the gap after ASIC frame 3, slot 1092. One frame before it lies
+  // slot 836, after their last fall before the start and numbered 3 from frame 2, so the frame
+  // takes number 3 and is sent with every link absent. It runs on to its end, frame 4 follows it
+  // as a provisional frame with every link absent, and frames 5 to 9 start on their own with their
+  // own numbers. A second dropout in slots 950 to 960 falls first, one frame after slot 694, which
+  // lies before the links' last fall. The first fall decides, so the frame keeps number 4, and the
+  // frames after it carry the next number of the ASICs. Frame 5 then ends with no link PIXEL one
+  // slot before the grid slot 1420, where frame 6 is forced, and the rise of ASIC frame 5 after the
+  // gap after a whole frame restarts it there with number 6. ASIC frame 9 would be number 10.
+  task automatic test_fall_gapless(bit first_fall);
+    string name = first_fall ? "first fall decides" : "fall without gaps";
+    int gaps[int];
+    int asic[$];
+    gaps[1] = 0;
+    gaps[2] = 0;
+    lead_train(10, 10, 58, gaps, asic);
+    set_all(801, 907, KIND_IDLE);
+    absent_from(3, 908);
+    absent_from(4, 1164);
+    if (first_fall) begin
+      set_all(950, 960, KIND_IDLE);
+      for (int index = 3; index < 9; index++) frames[index].frame = index + 1;
+      frames.delete(9);
+    end
+    drain(name, 0);
+    if (first_fall) begin
+      check_starts(name, '{asic[0], asic[1], asic[2], 908, 1164, 1420, asic[5], asic[6], asic[7], asic[8]});
+      check_frames(name, '{0, 1, 2, 4, 5, 6, 6, 7, 8, 9});
+      check_frame_count(name, 9);
+    end else begin
+      check_starts(name, '{asic[0], asic[1], asic[2], 908, 1164, asic[5], asic[6], asic[7], asic[8], asic[9]});
+      check_frames(name, '{0, 1, 2, 4, 4, 5, 6, 7, 8, 9});
+      check_frame_count(name, 10);
+    end
+    frames_per_train = 16'd64;
+  endtask
+
+  // First gap 14 slots and 49 before the later frames, so P is 270 and the count adds a frame
+  // unseen 405 slots after a start. Every link IDLE in slots 855 to 990, so they return 101 slots
+  // into ASIC frame 3, where frame 3 was counted unseen, and the return starts a frame numbered 4.
+  // The links fall at the gap after ASIC frame 3, slot 1146, one frame after its start 890, which
+  // lies after their last fall 841 and is numbered 3 from frame 2. The frame takes number 3 and
+  // its grid slot moves to 890. The rise of ASIC frame 4 is half a period or more past it, so it
+  // ends frame 3, which is sent with every link absent, and frame 4 starts there with number 4.
+  // With a second dropout in slots 1295 to 1329, frame 4 counts its grid slot 1160 from the moved
+  // grid slot, and the return 170 slots past it ends frame 4 and starts frame 5. The rise of ASIC
+  // frame 5, 70 slots past its grid slot, restarts frame 5 with its number.
+  task automatic test_fall_cut(bit second);
+    string name = second ? "fall, then a cut frame" : "fall in a cut frame";
+    int gaps[int];
+    int asic[$];
+    gaps[1] = 14;
+    lead_train(10, 10, 49, gaps, asic);
+    set_all(855, 990, KIND_IDLE);
+    absent_from(3, 991);
+    if (second) begin
+      set_all(1295, 1329, KIND_IDLE);
+      absent_from(4, asic[4]);
+    end
+    drain(name, 0);
+    if (second) begin
+      check_starts(name, '{asic[0], asic[1], asic[2], 991, asic[4], 1330, asic[5], asic[6], asic[7],
+                           asic[8], asic[9]});
+      check_frames(name, '{0, 1, 2, 4, 4, 5, 5, 6, 7, 8, 9});
+    end else begin
+      check_starts(name, '{asic[0], asic[1], asic[2], 991, asic[4], asic[5], asic[6], asic[7], asic[8],
+                           asic[9]});
+      check_frames(name, '{0, 1, 2, 4, 4, 5, 6, 7, 8, 9});
+    end
+    check_frame_count(name, 10);
+    frames_per_train = 16'd64;
+  endtask
+
+  // The train of the case above with every link also IDLE in slots 1020 to 1030. The first fall
+  // inside the frame that the return starts is then at slot 1020, and one frame before it lies
+  // slot 764, before the links' last fall 841 before the start. The frame keeps number 4. The
+  // return at 1031 and the rise of ASIC frame 4 are both less than half a period past its grid
+  // slot 1125, so each restarts it, and ASIC frame 3 is never sent.
+  task automatic test_fall_before();
+    string name = "fall before the last fall";
+    int gaps[int];
+    int asic[$];
+    gaps[1] = 14;
+    lead_train(10, 10, 49, gaps, asic);
+    set_all(855, 990, KIND_IDLE);
+    set_all(1020, 1030, KIND_IDLE);
+    frames.delete(3);
+    drain(name, 0);
+    check_starts(name, '{asic[0], asic[1], asic[2], 991, 1031, asic[4], asic[5], asic[6], asic[7],
+                         asic[8], asic[9]});
+    check_frames(name, '{0, 1, 2, 4, 4, 4, 5, 6, 7, 8, 9});
+    check_frame_count(name, 9);
+    frames_per_train = 16'd64;
+  endtask
+
+  // First gap 40 slots and 96 before the later frames, so P is 296 and the count adds a frame
+  // unseen 444 slots after a start. Every link IDLE in slots 1000 to 1103, so they return 94 slots
+  // into ASIC frame 3, where frame 3 was counted unseen, and the return starts a frame numbered 4.
+  // The links fall at slot 1266, one frame after the ASIC start 1010, so the frame takes number 3,
+  // and its grid slot and the grid base move to 1010. It ends at slot 1359 with no link PIXEL,
+  // before the rise of ASIC frame 4 at 1362. That rise starts frame 4, which counts its grid slot
+  // 1306 from the moved grid slot. A second dropout in slots 1450 to 1499 returns 194 slots past
+  // it, which ends frame 4 and starts frame 5, and the rise of ASIC frame 5 restarts frame 5. With
+  // every link IDLE in slots 1266 to 1420 instead, the grid slots after the moved base are 1306 and
+  // 1602, so no frame is forced, and the return at 1421 starts frame 4. The rise of ASIC frame 5
+  // is 408 slots past its grid slot 1306, so it ends frame 4 and starts frame 5.
+  task automatic test_fall_next(bit base);
+    string name = base ? "fall moves the grid base" : "fall moves the next grid slot";
+    int gaps[int];
+    int asic[$];
+    gaps[1] = 40;
+    lead_train(10, 10, 96, gaps, asic);
+    set_all(1000, 1103, KIND_IDLE);
+    absent_from(3, 1104);
+    if (base) begin
+      set_all(1266, 1420, KIND_IDLE);
+      absent_from(4, 1421);
+    end else begin
+      set_all(1450, 1499, KIND_IDLE);
+      absent_from(4, asic[4]);
+    end
+    drain(name, 0);
+    if (base) begin
+      check_starts(name, '{asic[0], asic[1], asic[2], 1104, 1421, asic[5], asic[6], asic[7], asic[8],
+                           asic[9]});
+      check_frames(name, '{0, 1, 2, 4, 4, 5, 6, 7, 8, 9});
+    end else begin
+      check_starts(name, '{asic[0], asic[1], asic[2], 1104, asic[4], 1500, asic[5], asic[6], asic[7],
+                           asic[8], asic[9]});
+      check_frames(name, '{0, 1, 2, 4, 4, 5, 5, 6, 7, 8, 9});
+    end
+    check_frame_count(name, 10);
+    frames_per_train = 16'd64;
+  endtask
+
   // SET FRAME PERIOD
   // Every period case sets FRAMES_PER_TRAIN to the frames it sends, so that no grid slot after
   // the stream forces a frame that never completes.
@@ -1844,6 +2142,20 @@ module tb_frame_store;
       if (only == "all" || only == "runnumber")  test_run_number();
       if (only == "all" || only == "runkeep")    test_run_keep();
       if (only == "all" || only == "runskip")    test_run_skip();
+      if (only == "all" || only == "lastspan")   test_last_span(1'b0);
+      if (only == "all" || only == "lastspan")   test_last_span(1'b1);
+      if (only == "all" || only == "cuthalf")    test_cut_half(1020, 1, 1'b0, 1'b1);
+      if (only == "all" || only == "cuthalf")    test_cut_half(1100, 1, 1'b0, 1'b0);
+      if (only == "all" || only == "restartrace") test_cut_half(1083 + READ_DELAY, 0, 1'b1, 1'b0);
+      if (only == "all" || only == "restartrace") test_cut_half(1083 + READ_DELAY, -1, 1'b1, 1'b1);
+      if (only == "all" || only == "cutabandon") test_cut_abandon();
+      if (only == "all" || only == "fallgapless") test_fall_gapless(1'b0);
+      if (only == "all" || only == "fallfirst")  test_fall_gapless(1'b1);
+      if (only == "all" || only == "fallcut")    test_fall_cut(1'b0);
+      if (only == "all" || only == "fallcut")    test_fall_cut(1'b1);
+      if (only == "all" || only == "fallbefore") test_fall_before();
+      if (only == "all" || only == "fallnext")   test_fall_next(1'b0);
+      if (only == "all" || only == "fallbase")   test_fall_next(1'b1);
       if (only == "lockstep")                    test_lockstep();
     end
     if (only == "all" || only == "period" || only == "periodforced") test_period_forced();
