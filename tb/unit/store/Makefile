@@ -65,12 +65,17 @@ endef
 # that never restarts a provisional frame off the grid after the links showed a gap one frame
 # after their rise, or takes the next number at such a restart. A store that always keeps the
 # number there, always ends the frame there, or misses a frame counted unseen since the links'
-# last common rise must fail as well. Every fault is its own target, so the copies can build
-# with -j.
+# last common rise must fail as well. A frame that starts at the last span before a frame is
+# counted unseen must end at a later rise, a frame without a half must take one at a restart and be
+# dropped only where it ends, and a frame numbered past an unseen frame must take the lower number
+# at the links' fall one frame after a slot past their last fall, with its grid slot and grid base
+# moved there for the next start. A store that misses any of these must fail. Every fault is its
+# own target, so the copies can build with -j.
 PLANTS := correct confirm select flag follow loss rise reopen kept grid skip relock taken \
           periodfollow periodrise periodforce periodgapless nogapcorrect held periodearly loose \
           renumber halfearly halflate onegap nogapflag absentopen wholerun cutpresent restartbound \
-          nogapdoubt gaponly runkeep runcut runskip
+          nogapdoubt gaponly runkeep runcut runskip halfstart halfcheck dropstart norenumber \
+          fallbound fallgrid fallbase fallnext fallfirst
 
 planted: $(BUILD)/m16/Vtb_frame_store $(addprefix planted-,$(PLANTS))
 	$< +test=basic +plant=1 | tee $(BUILD)/planted.log
@@ -147,6 +152,24 @@ planted-runcut:
 	$(call plant,runcut,s/? !run_offset\[1\] : span_half/? 1'b1 : span_half/,runkeep)
 planted-runskip:
 	$(call plant,runskip,s/skipped || run_offset\[1\]/run_offset[1]/,runskip)
+planted-halfstart:
+	$(call plant,halfstart,s/span_half     <= .signed.begin_half_last. <= 0;/span_half     <= 1'b0;/,lastspan)
+planted-halfcheck:
+	$(call plant,halfcheck,s/claim      = .start || .reopen \&\& !frame_written../claim      = start/,cuthalf)
+planted-dropstart:
+	$(call plant,dropstart,s/drop             = .complete \&\& !complete_written./drop             = start \&\& !claim || 1'b0/,cuthalf)
+planted-norenumber:
+	$(call plant,norenumber,s/renumber  = renumber_due/renumber  = 1'b0 \&\& renumber_due/,fallcut)
+planted-fallbound:
+	$(call plant,fallbound,s/ \&\& RUN_BITS'.slot_count. >= fall_low;/;/,fallbefore)
+planted-fallgrid:
+	$(call plant,fallgrid,s/half_last <= fall_half_last;/half_last <= half_last;/,fallcut)
+planted-fallbase:
+	$(call plant,fallbase,s/grid_phase  <= fall_phase;/grid_phase  <= grid_phase_count;/;s/grid_passed <= fall_wraps;/grid_passed <= grid_passed_count;/,fallbase)
+planted-fallnext:
+	$(call plant,fallnext,s/ || renumbered ? half_last/ ? half_last/,fallnext)
+planted-fallfirst:
+	$(call plant,fallfirst,/else if .fall_seen./{n;s/renumber_open <= 1'b0;/renumber_open <= renumber_open;/},fallfirst)
 
 # Train start bits that differ between links must trip the lockstep assertion.
 lockstep: $(BUILD)/m16/Vtb_frame_store
