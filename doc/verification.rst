@@ -455,3 +455,70 @@ Test                            Check
                                 reply, and one must follow the last reply of each round.
 ``+siwu_only``                  the same rounds alone, run on seeds 2 to 4 with both clock sets
 =============================== ===============================================================
+
+Frame store unit testbench
+--------------------------
+
+``tb/unit/store`` drives the 16 bridges of ``roc_frame_store`` from a stream of slots and copies
+every image with a simple crossbar, which checks the number, masks, overrun flag and words of each
+image. ``make`` there lints the store and runs the default set at ``M = 16`` and three tests at
+``M = 64``. ``make planted`` builds a copy of the store for each planted fault and runs the test
+named for it, which must fail.
+
+The cases below cover the cut at the last span, the half check at a restart and the fall inside a
+frame at a return (*Specification*, Word correction, Fall inside a frame at a return, Frame buffers
+and drop decision). Slots count from the train start, and every link is IDLE in the dropout slots.
+The frame number at each start and restart is read from the store's number register, and each
+drop from its drop event.
+
+=============== ======================================================================= ===========
+``+test=``      Train and check                                                         Plants
+=============== ======================================================================= ===========
+``lastspan``    Gaps of 14, lead 3, dropouts 801 to 822 and 1622 to 1756. Frame 6       halfstart
+                starts at the return 404 slots after frame 5, and the rise of ASIC
+                frame 7 ends it, so frames 7 to 9 keep their starts and numbers. With
+                the half of frame 4 held to slot 1800, the cut drops frame 6 with
+                number 6.
+``cuthalf``     Gaps of 13, lead 7, dropout 798 to 958. Frame 4, started by the cut     halfcheck,
+                while frame 2 is copied, takes the half at its restart at 1083 and is   dropstart
+                written whole with DROPS at 0. Released after the restart, frame 4 is
+                dropped at its end with number 4.
+``restartrace`` The same train with the release in the cycle of the restart, which
+                drops frame 4 at its end, or one cycle ahead, which writes it.
+``cutabandon``  The same train, released at 990, with a train start at 1001. Frame 4
+                is dropped there with number 4, and frame 0 of train 1 is written.
+``fallgapless`` Gaps of 0, 0 then 58, lead 10, dropout 801 to 907. The return starts
+                number 4, the fall at 1092 lowers it to 3, and frames 5 to 9 carry the
+                ASICs' numbers.
+``fallfirst``   The same train with a second dropout 950 to 960. Its fall comes first,  fallfirst
+                one frame after slot 694, before the last fall 778, so the frame keeps
+                number 4 and the later frames carry the next ASIC number.
+``fallcut``     First gap 14 then 49, lead 10, dropout 855 to 990. The frame at the     norenumber,
+                return takes number 3 at the fall, and the rise of ASIC frame 4 cuts    fallgrid
+                it, so frame 3 is sent. With a dropout 1295 to 1329, frame 4 counts its
+                grid slot from the moved one, and the return at 1330 cuts it.
+``fallbefore``  The same train with a dropout 1020 to 1030. One frame before its fall   fallbound
+                lies before the last fall 841, so the number stays 4, and the return at
+                1031 and the rise of ASIC frame 4 both restart the frame.
+``fallnext``    First gap 40 then 96, lead 10, dropouts 1000 to 1103 and 1450 to 1499.  fallnext
+                The frame at the return takes number 3 and ends by itself. Frame 4
+                starts at the rise at 1362 and counts its grid slot 1306 from the moved
+                one, so the return at 1500 cuts it.
+``fallbase``    The same train with dropouts 1000 to 1103 and 1266 to 1420. The grid    fallbase
+                base moves to 1010, so no frame is forced at 1400, and the return at
+                1421 starts frame 4.
+=============== ======================================================================= ===========
+
+On the store of c87d3b9, before these rules, twelve of the fourteen cases fail. ``fallfirst`` and
+``fallbefore`` pass there, because no fall lowers the number in them, and they serve the plants.
+Each plant in the table is caught by its case.
+
+Twelve older cases of the default set fail on the current store, all in the same check. They read
+the frame number of the trace event at each start. The store now sets that field from its number
+register, so a drop event carries the number of the dropped frame, but a start event carries the
+number of the frame before. The thirteen planted faults that run these cases are therefore caught
+whether or not the fault takes effect.
+
+No case covers a restart that keeps the half bound already reached, a fall in a slot that restarts
+or cuts the frame, or the exclusion of a set period, a forced frame and a start right after a frame
+end from the fall rule.
