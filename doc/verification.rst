@@ -513,11 +513,12 @@ On the store of c87d3b9, before these rules, twelve of the fourteen cases fail. 
 ``fallbefore`` pass there, because no fall lowers the number in them, and they serve the plants.
 Each plant in the table is caught by its case.
 
-Twelve older cases of the default set fail on the current store, all in the same check. They read
-the frame number of the trace event at each start. The store now sets that field from its number
-register, so a drop event carries the number of the dropped frame, but a start event carries the
-number of the frame before. The thirteen planted faults that run these cases are therefore caught
-whether or not the fault takes effect.
+The trace event of the store carries a frame number for drops only: the number of the frame
+that is dropped, which is the number register of the store when the event is made. The bench
+takes the number of each start and restart from that register in the cycle of the start event
+(``check_numbers``). It took it from the event before, which after the mends gave the number of
+the frame before and failed twelve older cases; those pass again, and the thirteen planted faults
+that run them were run again and are caught.
 
 No case covers a restart that keeps the half bound already reached, a fall in a slot that restarts
 or cuts the frame, or the exclusion of a set period, a forced frame and a start right after a frame

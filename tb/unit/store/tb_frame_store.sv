@@ -323,7 +323,6 @@ module tb_frame_store;
   int start_slots[$];
   int popped[3];
 
-  int start_numbers[$];
 
   // The number register of the frame at each start and restart, and the slot and number of each
   // drop, which the trace reports with the number of the dropped frame.
@@ -334,7 +333,6 @@ module tb_frame_store;
   always @(posedge clk_core) begin
     if (rst_core_n && core_events.frame_start) begin
       start_slots.push_back(popped[2] - 1);
-      start_numbers.push_back(int'(core_events.frame_number));
       start_frames.push_back(int'(dut.frame_number));
     end
     if (rst_core_n && core_events.frame_drop) begin
@@ -361,14 +359,10 @@ module tb_frame_store;
     end
   endtask
 
+  // The trace event carries a number for drops only, so the number of each start or restart is
+  // the store's number register when the event comes.
   task automatic check_numbers(string name, int expected[$]);
-    bit same = start_numbers.size() == expected.size();
-    foreach (expected[index]) if (same && start_numbers[index] != expected[index]) same = 1'b0;
-    if (!same) begin
-      $display("ERROR: %s: start numbers%s, expected%s", name, slot_list(start_numbers),
-               slot_list(expected));
-      errors++;
-    end
+    check_frames(name, expected);
   endtask
 
   // RUN CONTROL
@@ -378,7 +372,6 @@ module tb_frame_store;
     frames.delete();
     head = 0;
     start_slots.delete();
-    start_numbers.delete();
     start_frames.delete();
     drop_slots.delete();
     drop_numbers.delete();
