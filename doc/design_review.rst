@@ -941,3 +941,74 @@ the aligner, gave rows M9 to M18.
        3 each set keeps 80; those of later gaps of 9 and 16 words were listed one by one, and all
        are returns within one slot of a frame start (*Known limitations*).
 
+   * - M20
+     - Found at the pins of ``roc_top`` on release 1.6, short-frame build. Gaps of 14 words, every
+       link low in slots 801 to 822 and 1622 to 1756: the start at the return came
+       ``P + (P - 1) / 2`` slots after the start before it, the last span before the count adds a
+       frame unseen, which set the half-period bound to 0, and a bound set by equality was never
+       met. Every later rise restarted the frame under its number, and images 6 to 8 held ASIC
+       frames 7 to 9, confirmed. The same with gaps of 11 words.
+     - high
+     - A start sets ``span_half`` when its bound is already reached, and a restart keeps it once
+       set.
+     - ``tb_dropout_half_at_last_span`` and ``tb_dropout_half_at_last_span_11`` (860 failed checks
+       each on c87d3b9, pass now); store cases of the cut at the last span with planted fault
+       ``halfstart``.
+   * - M21
+     - Found in the same way. Gaps of 13 words, every link low from the last 3 slots of frame 2 to
+       145 slots into frame 3: the rise at the return ended the forced frame 3 while frame 2 was
+       still being copied, so the frame it started found both halves taken and was dropped at its
+       start, and the ASICs' rise restarted it without a half. Frame 4 was never sent.
+     - high
+     - A frame that finds no half FREE runs without one, takes the half at a restart, and is
+       dropped where it ends, is cut or is abandoned without a half (*Specification*, Frame buffers
+       and drop decision; *Frame buffer half handoff*).
+     - ``tb_dropout_cut_halves_taken`` and ``tb_dropout_cut_halves_taken_longer``; store cases of
+       the half check at a restart with planted faults ``halfcheck`` and ``dropstart``; both Murphi
+       models with restarts and cuts, seven planted faults (``runs/handoff-model.md``). Narrowed by
+       M25.
+   * - M22
+     - Found in the same way. No gap after frames 0 and 1, then 58 words, every link low from 35
+       slots before frame 3 to 72 slots into it: the return came 1.5 periods after the start of
+       frame 2, so the count added frame 3 unseen and the frame at the return, which held ASIC
+       frame 3, took number 4. Images 6 to 9 held ASIC frames 5 to 8, confirmed. A listed limit
+       before (later gaps longer by ``x``, returns near ``P / 2 - x``).
+     - high
+     - A frame that a rise starts after counting a frame unseen takes a number one lower at the
+       links' fall inside it, with its grid slot and the grid base one frame before the fall
+       (*Specification*, Fall inside a frame at a return). The fall is registered and the number
+       changes in the slot after it, which keeps the store at 77.62 MHz out of context.
+     - ``tb_dropout_longer_gaps_58`` and ``tb_dropout_longer_gaps_49``; model tests
+       ``aligner_fall_at_return_*``; store cases of the fall with planted faults ``norenumber``,
+       ``fallbound``, ``fallgrid``, ``fallbase``, ``fallnext`` and ``fallfirst``. Full sweep family B:
+       18,342 cases with a confirmed link off its words against 35,049, and none with a frame not
+       sent against 16,575. The cases left lie behind forced frames of two or more frame starts
+       (*Known limitations*).
+   * - M23
+     - Found by the full sweep of 52da9d5, the first version of M22: 160 cases in family D, a gap of
+       1 word before frames 1 to 3 and later gaps of 9 to 34 words, a dropout from the start of
+       frame 2 to 128 slots into it. The ASICs' frame 3 rose in the slot that lowered the number
+       and was counted against the old grid slot; every later frame was one low.
+     - high
+     - A common rise in that slot counts from the moved grid slot.
+     - Model test ``aligner_fall_at_return_rise_at_lower_number`` (fails on the model of 52da9d5);
+       full sweep family D 2,678 / 0 / 68,488 against 2,838 / 160 / 68,648;
+       ``tb_dropout_rise_after_fall``, a listed miss for M25.
+   * - M24
+     - Found by the full sweep of 61209c2. Family E rises from 36 to 864 cases with a confirmed link
+       off its words, all with gaps of 11 words: after the frame at the first return takes its
+       lower number, later numbers count from its own start, and a second dropout across the next
+       ASIC frame start counts one frame too few. A second dropout that begins inside the frame at
+       the return before the ASICs' gap gives a fall that is taken for the gap.
+     - medium
+     - None. Listed in *Known limitations*.
+     - Full sweep only.
+   * - M25
+     - Found by ``tb_dropout_rise_after_fall`` on 61209c2. The frame at the return ends 129 slots
+       after the ASICs' frame 2, frame 3 is cut at the ASICs' rise of frame 4 while frame 2 is still
+       copied, and the frame that the cut starts on the ASICs' own start finds no half FREE. No
+       rise restarts it, and it is dropped (``DROPS`` reads 1); the model sends it.
+     - high
+     - None yet. A cut frame has no link present, so its image needs no RAM words; a mend would let
+       it leave its half to the next frame.
+     - ``tb_dropout_rise_after_fall``, a listed miss (4 failed checks).

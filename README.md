@@ -133,11 +133,13 @@ Each item is open or is a limit of what was run.
   present and confirmed and another frame's words, where a frame whose first half the dropout did
   not cover is not sent, or where the frames two frame times after the return are not yet on their
   ASIC starts. Each group is a limit stated in *Specification*, Known limitations: dropouts across
-  the start of the second frame of a train; a return near half a period when the later gaps are
-  longer or shorter than the first; later gaps of 0 after a first gap, where no gap brings the
-  frames back to the ASICs' starts; a first gap of 1 word with later gaps of 0; a first gap of 0 or
-  1 with later gaps of about an eighth of a frame or more; and a common return within one slot of a
-  frame start. The review of the rules found four more, run in the model only: a second common
+  the start of the second frame of a train; frames forced through a dropout across two or more
+  frame starts when the later gaps are longer than the first; a return near half a period when the
+  later gaps are shorter than the first; later gaps of 0 after a first gap, where no gap brings the
+  frames back to the ASICs' starts; a first gap of 1 word with later gaps of 0; a common return
+  within one slot of a frame start; and a second dropout after a frame that took a lower number
+  at the links' fall, which the fall rule of release 1.7 made more frequent (family E: 864 cases
+  against 36, design review M24). The review of the rules found four more, run in the model only: a second common
   dropout exactly one frame after the return in a train without gaps, a relock of every link with
   gaps near half a period, links that return one by one, and a common error word in the slot
   before a frame start with gaps of 2 words (design review M11, M13, M15, M17 and M18). Without
