@@ -10,40 +10,44 @@ bridges, trace capture and a 60 MHz FT232H host bridge.
 
 ## Status
 
-Release 1.6 is commit `ed2ede7`. The rows that name `runs/release-1.6.md` come from
-`make -k -j 6 release` on a clean checkout of that commit and from `.ci/run` on clean checkouts
-of e345f60 and 3e296d6. The later commits change RTL comments only, compute one model value at the
-place where it is stored without a change in behaviour, and add tests, scripts, records and
-documents; they change no RTL logic and no flow file. Release 1.6 covers the frame alignment rules for
-common dropouts without `FRAME_PERIOD`: a rise half a period after the grid slot of a frame's
-number ends that frame and starts the next, frames in doubt give way to a rise once every link has
-left them, a frame in doubt followed without a gap is flagged, and the links' gap after a whole
-frame restarts a provisional frame in trains without a measured gap, with the number of the ASIC
-frame after the one that the links' last common rise began (`runs/alignment-sweep.md`, design
-review M1 to M19). The pins and clock constraints are those of release 1.0 (`856cdda`). There is
-no ECO script or patch in the tree. Release 1.5 (`0813553`) is in `runs/release-1.5.md`.
+Release 1.7 is commit `61209c2`. The rows that name `runs/release-1.7.md` come from
+`make -k -j 6 release` on a clean checkout of that commit and from `.ci/run` on a clean checkout
+of 55abe61. The later commits change one RTL comment, the testbench's frame number check for an
+image with no link present, the store bench's source of start numbers, and add tests, records and
+documents; they change no RTL logic and no flow file. Release 1.7 mends three faults of the frame
+alignment after a dropout common to every link without `FRAME_PERIOD`: a start at the last span
+before a frame is counted unseen now counts half a period from its grid slot, a frame that finds
+both halves taken takes a half at its restart and is dropped only where it ends without one, and
+a frame at a return that counted a frame unseen takes a number one lower at the links' fall
+inside it (*Specification*, Fall inside a frame at a return; design review M20 to M23). One fault
+of the same kind is open: a frame that a cut starts on the ASICs' own start while the frame
+before the cut one is still being copied is dropped (M25, `tb_dropout_rise_after_fall`), and the
+fall rule made one two-dropout case more frequent (M24). The pins and clock constraints are those
+of release 1.0 (`856cdda`). There is no ECO script or patch in the tree. Release 1.6 (`ed2ede7`)
+is in `runs/release-1.6.md`.
 
 | Item | Result | Record |
 |---|---|---|
-| Specification, interface, clock and reset plan, pin plan, register table, interface budgets | written, with the loss-of-signal rule, provisional frames on the train's grid and their restart in trains with gaps, frame numbers by periods, the set frame period, the relock rules at a rise, the eye scan and the lane test pattern; one register table (`doc/registers.toml`) checked against the RTL decoding and the interface tables in CI | `doc/` |
-| Design review | 90 rows; M1 to M19 for the alignment after common dropouts, of which M11, M13, M15, M17 and M18 are open; J1, J3, K1 and K3 are open; all open rows are listed below | `doc/design_review.rst` |
-| Reference model | 151 ctest cases pass, among them the sweep self-check and the test of the number after the gap of a whole frame; the alignment sweep of 6.2 million dropouts on 245d604 is in `runs/alignment-sweep.md` | `runs/release-1.6.md` |
-| Unit testbenches | link (ties and rises, bit errors in a gap, the noted run, constant pixels, eye scan stepping, scan registers, sequencer period), frame store (start without a gap, dropout grid frame, loss of signal, provisional frames, restarts in trains with gaps and their numbers, the number after the gap of a whole frame, the one-slot first gap, set frame period), lanes (lane stop, lane unlock, test pattern, trace losses), host (SIWU#, reset paths) and clocking pass (`make units`) | `runs/release-1.6.md` |
-| Top-level scenarios, short frames | 83 of 83 in `make tb` pass bit-exact on all 13 lanes, each header's frame number and every pixel checked, among them 15 common dropouts without `FRAME_PERIOD`; 3 listed misses fail as listed (`make misses`) | `runs/release-1.6.md` |
+| Specification, interface, clock and reset plan, pin plan, register table, interface budgets | written, with the loss-of-signal rule, provisional frames on the train's grid and their restart in trains with gaps, frame numbers by periods and the fall inside a frame at a return, the set frame period, the relock rules at a rise, the eye scan and the lane test pattern; one register table (`doc/registers.toml`) checked against the RTL decoding and the interface tables in CI | `doc/` |
+| Design review | 96 rows; M1 to M25 for the alignment after common dropouts, of which M11, M13, M15, M17, M18, M24 and M25 are open; J1, J3, K1 and K3 are open; all open rows are listed below | `doc/design_review.rst` |
+| Reference model | 157 ctest cases pass, among them six of the fall inside a frame at a return; the alignment sweep of 6.2 million dropouts on 61209c2 is in `runs/alignment-sweep.md` | `runs/release-1.7.md` |
+| Unit testbenches | link (ties and rises, bit errors in a gap, the noted run, constant pixels, eye scan stepping, scan registers, sequencer period), frame store (start without a gap, dropout grid frame, loss of signal, provisional frames, restarts in trains with gaps and their numbers, the number after the gap of a whole frame, the one-slot first gap, the cut at the last span, the half check at a restart, the fall at a return, set frame period), lanes (lane stop, lane unlock, test pattern, trace losses), host (SIWU#, reset paths) and clocking pass (`make units`) | `runs/release-1.7.md` |
+| Handoff models | both Murphi models with restarts and cuts of a frame pass every property; seven planted faults caught (`make model`, outside CI, 4 min 14 s) | `runs/handoff-model.md` |
+| Top-level scenarios, short frames | 89 of 89 in `make tb` pass bit-exact on all 13 lanes, each header's frame number and every pixel checked, among them 21 common dropouts without `FRAME_PERIOD`; 4 listed misses fail as listed (`make misses`) | `runs/release-1.7.md` |
 | Host program | `roc-host` with every command: unit, stand-in and simulated-board cases pass in CI (`make host-test`); the FT232H setup only against a stand-in of pyftdi | `doc/roc-host.rst`, `doc/bringup.rst` |
-| Relock at full size | 743 cases (`make relock`): 711 relock and rejoin within two frame times, 32 miss, the two gapless common dropouts across the first frame start without `FRAME_PERIOD`; 3 of 55 runs fail checks | `runs/release-1.6.md` |
-| Full-size frames and eye scan | 3 frames of 64 x 64 pass bit-exact (7,384 checks); a scan of one link during a full-size train, all 128 taps measured, both edges within the ASIC model's eye, every lane frame bit-exact (10,892 checks) | `runs/release-1.6.md` |
-| Whole trains | trains A, B and the failover train of 640 full-size frames, 81,920 lane frames bit-exact each, 0 failed: 1,476,306, 1,476,307 and 1,476,431 checks; last EOP of train A 75.276 ms, 24.124 ms inside the gap, of train B 98.920 ms, 0.480 ms inside | `runs/release-1.6.md` |
-| Line coverage of the RTL | 94.8% of 3,065 lines (`make coverage`) | `runs/release-1.6.md` |
-| Gate-level smoke run | on the synthesized netlist (`make gate`): `tb_failover_busy` 3,848 checks, `tb_lane_test_spare` 2,136 checks and `tb_eye_scan_after` 5,298 checks, 0 failed | `runs/release-1.6.md` |
-| Four-state run (Icarus) | no X or Z over a short train with a failover, a reset of each domain, a CLKOUT stop, a link retraining, an eye scan and a lane test of the spare: 151,817, 139,101 and 188,587 checks, 0 failed | `runs/release-1.6.md` |
-| Synthesis | 50,051 LUT4 and 5,134 CCU2C, 34,143 FF, 137 of 208 block RAMs, 2 of 4 PLLs, 53 I/O, no multipliers | `runs/release-1.6.md` |
-| Place and route | every clock met on seeds 1 to 4, no hold violation reported; seed 1: clk_link 106.08, clk_core 74.25, clk_lane 176.96, usb_clk 146.22 MHz; least margin 7.3% (clk_lane, seed 2) | `runs/release-1.6.md` |
-| Clock crossings | every crossing net register to register, the worst 2.31 ns against a bound of 3.33 ns | `runs/release-1.6.md` |
-| Out-of-context timing | frame store 79.73 MHz against 67 MHz on the RTL of release 1.6; link domain 117.30 MHz | `runs/ooc-timing.md` |
-| Bitstream | packs with ecppack from seed 1 | `runs/release-1.6.md` |
-| Planted faults | 7 rows in the CI table; 6 caught, fault 3 listed as equivalent; the link unit bench plants 18 faults in the receiver and the store unit bench 35 in the frame store, all caught (`make -C tb/unit/store planted`) | `tests/faults/faults.csv`, `doc/link.rst`, `runs/release-1.6.md` |
-| CI | all 16 stages passed in 18 min 38 s on a clean checkout of 3e296d6 with an empty HOME and the machine otherwise idle, within the twenty-minute aim; 29 min 48 s on e345f60 while the release shared the machine | `runs/release-1.6.md` |
+| Relock at full size | 743 cases (`make relock`): 711 relock and rejoin within two frame times, 32 miss, the two gapless common dropouts across the first frame start without `FRAME_PERIOD`; 3 of 55 runs fail checks | `runs/release-1.7.md` |
+| Full-size frames and eye scan | 3 frames of 64 x 64 pass bit-exact (7,384 checks); a scan of one link during a full-size train, all 128 taps measured, both edges within the ASIC model's eye, every lane frame bit-exact (10,892 checks) | `runs/release-1.7.md` |
+| Whole trains | trains A, B and the failover train of 640 full-size frames, 81,920 lane frames bit-exact each, 0 failed: 1,476,306, 1,476,307 and 1,476,431 checks; last EOP of train A 75.276 ms, 24.124 ms inside the gap, of train B 98.920 ms, 0.480 ms inside | `runs/release-1.7.md` |
+| Line coverage of the RTL | 95.0% of 3,128 lines (`make coverage`) | `runs/release-1.7.md` |
+| Gate-level smoke run | on the synthesized netlist (`make gate`): `tb_failover_busy` 3,848 checks, `tb_lane_test_spare` 2,136 checks and `tb_eye_scan_after` 5,298 checks, 0 failed | `runs/release-1.7.md` |
+| Four-state run (Icarus) | no X or Z over a short train with a failover, a reset of each domain, a CLKOUT stop, a link retraining, an eye scan and a lane test of the spare: 151,817, 139,101 and 188,587 checks, 0 failed | `runs/release-1.7.md` |
+| Synthesis | 50,376 LUT4 and 5,221 CCU2C, 34,228 FF, 137 of 208 block RAMs, 2 of 4 PLLs, 53 I/O, no multipliers | `runs/release-1.7.md` |
+| Place and route | every clock met on seeds 1 to 4, no hold violation reported; seed 1: clk_link 99.97, clk_core 74.92, clk_lane 158.73, usb_clk 140.75 MHz; least margin 5.8% (clk_lane, seed 1) | `runs/release-1.7.md` |
+| Clock crossings | every crossing net register to register, the worst 3.13 ns against a bound of 3.33 ns | `runs/release-1.7.md` |
+| Out-of-context timing | frame store 77.62 MHz against 67 MHz on the RTL of release 1.7; link domain 117.30 MHz | `runs/ooc-timing.md` |
+| Bitstream | packs with ecppack from seed 1 | `runs/release-1.7.md` |
+| Planted faults | 7 rows in the CI table; 6 caught, fault 3 listed as equivalent; the link unit bench plants 18 faults in the receiver and the store unit bench 44 in the frame store, all caught (`make -C tb/unit/store planted`) | `tests/faults/faults.csv`, `doc/link.rst`, `runs/release-1.7.md` |
+| CI | on a clean checkout of 55abe61 with an empty HOME, 15 of 16 stages passed in 14 min 14 s while the release shared the machine; the planted-fault stage failed, because row 2 of the fault table still named the line of the frame store before the mends, which the next commit moves (`make faults` passes there) | `runs/release-1.7.md` |
 
 ## Commands
 
