@@ -12,7 +12,7 @@ bridges, trace capture and a 60 MHz FT232H host bridge.
 
 Release 1.7 is commit `61209c2`. The rows that name `runs/release-1.7.md` come from
 `make -k -j 6 release` on a clean checkout of that commit and from `.ci/run` on a clean checkout
-of 55abe61. The later commits change one RTL comment, the testbench's frame number check for an
+of 223078d. The later commits change one RTL comment, the testbench's frame number check for an
 image with no link present, the store bench's source of start numbers, and add tests, records and
 documents; they change no RTL logic and no flow file. Release 1.7 mends three faults of the frame
 alignment after a dropout common to every link without `FRAME_PERIOD`: a start at the last span
@@ -47,7 +47,7 @@ is in `runs/release-1.6.md`.
 | Out-of-context timing | frame store 77.62 MHz against 67 MHz on the RTL of release 1.7; link domain 117.30 MHz | `runs/ooc-timing.md` |
 | Bitstream | packs with ecppack from seed 1 | `runs/release-1.7.md` |
 | Planted faults | 7 rows in the CI table; 6 caught, fault 3 listed as equivalent; the link unit bench plants 18 faults in the receiver and the store unit bench 44 in the frame store, all caught (`make -C tb/unit/store planted`) | `tests/faults/faults.csv`, `doc/link.rst`, `runs/release-1.7.md` |
-| CI | on a clean checkout of 55abe61 with an empty HOME, 15 of 16 stages passed in 14 min 14 s while the release shared the machine; the planted-fault stage failed, because row 2 of the fault table still named the line of the frame store before the mends, which the next commit moves (`make faults` passes there) | `runs/release-1.7.md` |
+| CI | all 16 stages passed in 13 min 53 s on a clean checkout of 223078d with an empty HOME, within the twenty-minute aim, while the store's planted faults shared the machine; on 55abe61 the planted-fault stage had failed on a stale line number in the fault table, which f8c7f39 moves | `runs/release-1.7.md` |
 
 ## Commands
 

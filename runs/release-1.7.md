@@ -101,7 +101,10 @@ caught all 43. Both Murphi models of the handoff, with restarts and cuts, pass e
 (`handoff-model.md`, `make model` 4 min 14 s). `.ci/run` on a clean clone of 55abe61 with an empty HOME passed 15 of 16 stages in 14 min 14 s
 while this release shared the machine. The planted-fault stage failed: row 2 of the fault table
 named line 952 of the frame store, which the mends had moved to 1070. The next commit moves the
-row, and `make faults` passes there.
+row, and on a clean clone of 223078d, with an empty HOME, `.ci/run` passed all 16 stages in
+13 min 53 s (units 710 s, tb 582 s after a tb-build of 216 s, synth 557 s, faults 368 s) while the
+store's planted faults shared the machine. The commit after it changes only this record and the
+README.
 
 ## Full alignment sweep
 
