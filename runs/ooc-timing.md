@@ -357,8 +357,8 @@ synthesis gave them). The store keeps 59% over its
 ## Frame store with the mends of release 1.7
 
 `make -C tb/unit/store timing`, seed 1, `M = 64`, against 67 MHz, on the working tree while the
-three mends of release 1.7 were written. The last run is the RTL of commit 52da9d5: 4,742 LUT4,
-372 CCU2C and 4,839 FF.
+three mends of release 1.7 were written. The fourth run is the RTL of commit 52da9d5 (4,742 LUT4,
+372 CCU2C and 4,839 FF), the fifth that of 61209c2, the RTL of release 1.7.
 
 | Run | clk_core (MHz) | Worst routed path | Change that followed |
 |---|---|---|---|
@@ -366,11 +366,14 @@ three mends of release 1.7 were written. The last run is the RTL of commit 52da9
 | Gate moved | 67.92 | start decision through `frame_begin` into a carry chain that synthesis shared between `frame_next + 1` and `frame_next - 1`, into `half_frame` | `frame_number - 1` and `frame_next - 1` kept as registers |
 | Registers for the numbers one lower | 64.61 (miss) | receiver kinds through the IDLE-against-PIXEL count of the fall, a carry chain, into the enables of `half_frame` and the frame numbers | the fall registered, and the number lowered in the slot after it |
 | Fall registered (52da9d5) | 76.91 | `staged_restart` through the eligible set and the rise count into the enable of `run_count`, as in release 1.6, 13.00 ns | none |
+| Common rise in the slot of a lower number counted from the moved grid slot (61209c2, release 1.7) | 77.62 | the same path into the enable of `run_count`, 12.88 ns; 4,731 LUT4, 369 CCU2C, 4,839 FF | none |
 
 ```
-frame store:   Info: Max frequency for clock 'clk_core': 76.91 MHz (PASS at 67.00 MHz)
+frame store, 52da9d5:   Info: Max frequency for clock 'clk_core': 76.91 MHz (PASS at 67.00 MHz)
+frame store, 61209c2:   Info: Max frequency for clock 'clk_core': 77.62 MHz (PASS at 67.00 MHz)
 ```
 
-The placement estimate was 75.10 MHz. The store keeps 54% over its 50 MHz clock, above the
-67 MHz floor and below both the 85 MHz aim and the 79.73 MHz of release 1.6. The specification
+The placement estimates were 75.10 and 72.76 MHz. On the RTL of release 1.7 the store keeps 55%
+over its 50 MHz clock, above the 67 MHz floor and below both the 85 MHz aim and the 79.73 MHz of
+release 1.6. The specification
 takes the lower number in the slot after the fall because of the third run.
