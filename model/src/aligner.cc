@@ -95,8 +95,13 @@ bool FrameAligner::starts_on_rise(const SlotKinds& kinds, std::uint16_t rising, 
 int FrameAligner::next_number(long slot) const {
   if (starts_ == 0) return 0;
   if (period_ == 0) return last_number_ + 1;
-  const long frames = (2 * (slot - last_start_) + period_) / (2 * period_);
-  return last_number_ + static_cast<int>(std::max(1L, frames));
+  return number_after(last_number_, last_start_, slot);
+}
+
+// The number of a start in slot after a start in slot from that took number, with the period known
+int FrameAligner::number_after(int number, long from, long slot) const {
+  const long frames = (2 * (slot - from) + period_) / (2 * period_);
+  return number + static_cast<int>(std::max(1L, frames));
 }
 
 // Once the period is known, a provisional frame restarts only within one slot of a whole number
@@ -238,7 +243,7 @@ void FrameAligner::step(long slot, const SlotKinds& raw_kinds, const SlotKinds& 
   lower_due_ = false;
   if (fall_open_ && in_frame_ && !starts && !cuts && !restarts && position_ > 0 && falls) {
     const long began = slot - frame_words_;
-    const int number = fall_number_ + static_cast<int>(std::max(1L, (2 * (began - fall_start_) + period_) / (2 * period_)));
+    const int number = number_after(fall_number_, fall_start_, began);
     lower_due_ = number < current_.number && began >= fall_low_;
     lower_number_ = number;
     lower_began_ = began;

@@ -56,6 +56,7 @@ class FrameAligner {
   SlotKind raw(int link, int from_slot, const SlotKinds& kinds, const SlotKinds& next) const;
   bool rises(int link, int from_slot, const SlotKinds& kinds, const SlotKinds& next) const;
   int next_number(long slot) const;
+  int number_after(int number, long from, long slot) const;
   bool on_grid(long slot) const;
   bool restarts_anywhere() const;
   bool second_measured() const;
