@@ -13,8 +13,9 @@ bridges, trace capture and a 60 MHz FT232H host bridge.
 Release 1.7 is commit `61209c2`. The rows that name `runs/release-1.7.md` come from
 `make -k -j 6 release` on a clean checkout of that commit and from `.ci/run` on a clean checkout
 of 223078d. The later commits change one RTL comment, the testbench's frame number check for an
-image with no link present, the store bench's source of start numbers, and add tests, records and
-documents; they change no RTL logic and no flow file. Release 1.7 mends three faults of the frame
+image with no link present, the store bench's source of start numbers, let the model's fall rule
+use the model's existing number rounding with ctest and the quick sweep unchanged, and add tests,
+records and documents; they change no RTL logic and no flow file. Release 1.7 mends three faults of the frame
 alignment after a dropout common to every link without `FRAME_PERIOD`: a start at the last span
 before a frame is counted unseen now counts half a period from its grid slot, a frame that finds
 both halves taken takes a half at its restart and is dropped only where it ends without one, and

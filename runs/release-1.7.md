@@ -21,8 +21,9 @@ This run covers four changes to the frame alignment after a dropout common to ev
 - a common rise in the slot that lowers the number counts from the moved grid slot (M23).
 
 The later commits change one RTL comment, the testbench's frame number check for images with no
-link present, the store bench's source of start numbers, and add tests, records and documents; no
-RTL logic or flow file. The pins and clock constraints are those of release 1.0. There is no ECO
+link present, the store bench's source of start numbers, let the model's fall rule use the
+model's existing number rounding (ctest and the quick sweep unchanged), and add tests, records and
+documents; no RTL logic or flow file. The pins and clock constraints are those of release 1.0. There is no ECO
 script or patch in the tree.
 
 ## Synthesis and place and route
